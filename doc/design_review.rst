@@ -1,0 +1,66 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case. The plan and the specification were changed as the fix column says, and each serious finding is covered by a testbench run or a flow run.
+
+Bench runs are named by their ``+test=`` plusarg in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 100 queues each hold a full open word and one descriptor a cycle arrives for queues 0, 1, 2 and so on. Every descriptor closes a word, and with closes using the open-word read port and the state macro a grant waited about 100 cycles for its reads.
+     - serious
+     - The packer keeps each queue's tail address in its tags and never reads the state macro. The burst wins the open-word read port and a displaced close waits in a two-entry close queue. ``enq_ready`` drops only when the input skid or the close queue is full or the free words reach the reserve. A read of a word still in a bank write buffer is served from the buffer.
+     - bench run ``r1_closes``
+   * - R2
+     - Grant A (4 cells) is accepted in cycle 0 and sends in cycles 5 to 8. Grant B, accepted in cycle 1 into a second queue entry in the slice, cannot send before cycle 9. Bursts run one after another gave about 4 requests in 8 cycles.
+     - serious
+     - ``gnt_ready`` is high only when the grant's first request can leave within 6 cycles. Waiting grants stay in the top's queue of that slice. The next burst's state and head word are fetched during the running burst's last cycles, so bursts follow each other without a gap.
+     - bench runs ``workload`` (figures ``request_pct`` and ``grant_latency_max``) and ``r2_bursts``
+   * - R3
+     - G1 (queue 5, 2 cells) is accepted in cycle 0 and consumes word W0, whose state is written back in cycle 7. G2 (queue 5), accepted in cycle 1, read the stale state, sent W0's descriptors twice and freed W0 twice.
+     - serious
+     - A grant for the running queue, or for a queue whose write-back is in flight, takes the forwarded state and starts after the running burst.
+     - bench run ``r3_same_queue``
+   * - R4
+     - An append to queue 12 and the burst's read of queue 12's open word meet in one cycle, which is a read during a write of one macro entry. A close just after a grant's state read moved the word to a bank while the burst still read the open entry.
+     - serious
+     - The burst's open-word read is one operation of the packer, ordered against that queue's appends and close and bypassed like them, so tag, tail and slots come from one cycle.
+     - bench run ``r4_races``
+   * - R5
+     - Three one-slot descriptors fill slots 0 to 2 and a two-slot descriptor closes the word. A 4-bit field of slot starts cannot tell this word from one that ends in a two-slot descriptor in slots 2 and 3.
+     - serious
+     - The 4-bit field holds slot ends. Starts, empty slots and the descriptor count follow from it, in the queue word, the tag and the request.
+     - bench run ``r5_layouts``
+   * - R6
+     - In revision aging, limit 10, stamp 2 and a queue unserved for 20 epochs give an age of (2 + 20) mod 16 - 2 = 4, and the descriptor leaves unflagged.
+     - serious
+     - Limits run from 1 to 15. A saturating count for each queue of the epochs since its last enqueue marks all of the queue's descriptors stale at the limit. The specification of revision aging states the case left open and the prescaler bound that excludes it.
+     - revision aging bench run (not in revision base)
+   * - R7
+     - 64 four-cell grants to empty queue 7 carried 256 cells of credit, and a later one-cell grant became a 257-request burst that held every other grant of the slice.
+     - serious
+     - Credit is capped at 4 cells. A grant that finds its queue empty is answered by one request with no slots and ``last`` set.
+     - bench run ``empty``
+   * - R8
+     - With 3 banks, excluding the bank being read and the queue's current bank leaves one eligible bank. If it is full, the close stalls while other banks hold free words.
+     - minor
+     - The exclusions are preferences, with a fall-back to any bank with a free word.
+     - bench run ``fill`` (4 banks only, the other bank counts are not simulated)
+   * - R9
+     - 833 of the 1,168 request pins along the whole east edge could only be reached through the 12 um east channel, and lane 7's skid stood about 300 um from its pins.
+     - serious
+     - The request pins sit on the band's 112 um of the east edge in lane order, every third track of M4 and M6, beside the request skids.
+     - floorplan check in CI and the top's global route
+   * - R10
+     - About 28 mW a slice over 22,500 um2 is 1.24 W/mm2, and one feed point per 50 um bump gives 2.1% of drop at the top, above a 2.0% share.
+     - serious
+     - The 3% is shared as 0.5% in a slice and 2.5% in the top, and each bump is given as points spread over its 16 um pad on the M9 straps.
+     - sign-off ``ir`` at both levels and the project's sum of the two drops

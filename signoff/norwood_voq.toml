@@ -1,0 +1,39 @@
+include = "signoff/norwood_voq.limits.toml"
+name = "norwood_voq-$rev"
+design = "design.json"
+
+[vars]
+rev = "base"
+
+[files]
+synth = "build/norwood_voq/$rev/synth.v"
+odb = "build/norwood_voq/$rev/final.odb"
+gds = "build/norwood_voq/$rev/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/norwood_voq.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/norwood_voq.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "voq_slice"
+lef = "build/voq_slice/$rev/views/voq_slice.lef"
+gds = "build/voq_slice/$rev/final.gds"
+lib = { slow = "build/voq_slice/$rev/views/voq_slice_ss.lib", typical = "build/voq_slice/$rev/views/voq_slice_tt.lib", fast = "build/voq_slice/$rev/views/voq_slice_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"

@@ -1,0 +1,23 @@
+// behavioural model of the 256x128 single-port macro
+// a read in the cycle of a write returns unknown data
+module fakeram_256x128 (
+    output reg [127:0] rd_out,
+    input      [7:0]   addr_in,
+    input              we_in,
+    input      [127:0] wd_in,
+    input              clk,
+    input              ce_in
+);
+
+    reg [127:0] mem [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            mem[addr_in] <= wd_in;
+            rd_out <= {128{1'bx}};
+        end else if (ce_in) begin
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule
