@@ -1,0 +1,122 @@
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PYTHON_EXE ?= /opt/eda/bin/python3
+THREADS ?= 6
+REV ?= base
+export TMPDIR := /tmp
+
+BUILD := $(CURDIR)/build
+SLICE := $(BUILD)/voq_slice/$(REV)
+TOP := $(BUILD)/norwood_voq/$(REV)
+
+SLICE_SOURCES ?= $(wildcard $(CURDIR)/rtl/lib/*.sv) $(wildcard $(CURDIR)/rtl/slice/*.sv)
+TOP_SOURCES ?= $(wildcard $(CURDIR)/rtl/lib/*.sv) $(wildcard $(CURDIR)/rtl/top/*.sv)
+
+# the platform sets its own list, so this one must come from the command line
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+.PHONY: all slice top ci-flow early clean-slice clean-top
+all: slice top
+slice: $(SLICE)/3_place.odb $(SLICE)/views/voq_slice.lef $(SLICE)/place.png
+top: $(TOP)/3_place.odb $(TOP)/place.png
+
+# synthesis in ORFS
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	PROJECT_ROOT=$(CURDIR) FLOW_VARIANT=$(REV) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+$(SLICE)/synth.v: $(SLICE_SOURCES) flow/slice/config.mk constraints/voq_slice.func.sdc
+	mkdir -p $(SLICE)/logs
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(SLICE)/orfs \
+		SLICE_SOURCES="$(SLICE_SOURCES)" clean_synth synth
+	cp $(SLICE)/orfs/results/asap7/voq_slice/$(REV)/1_2_yosys.v $@
+	cp $(SLICE)/orfs/reports/asap7/voq_slice/$(REV)/synth_stat.txt $(SLICE)/logs/synth_stat.txt
+
+$(TOP)/synth.v: $(TOP_SOURCES) flow/top/config.mk constraints/norwood_voq.func.sdc $(SLICE)/views/voq_slice.lef
+	mkdir -p $(TOP)/logs
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP)/orfs \
+		TOP_SOURCES="$(TOP_SOURCES)" SLICE_VIEWS=$(SLICE)/views clean_synth synth
+	cp $(TOP)/orfs/results/asap7/norwood_voq/$(REV)/1_2_yosys.v $@
+	cp $(TOP)/orfs/reports/asap7/norwood_voq/$(REV)/synth_stat.txt $(TOP)/logs/synth_stat.txt
+
+# own stages, each from the database of the one before
+
+STAGE = mkdir -p $(BUILD)/$(1)/$(REV)/logs && $(3) \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)/$(REV) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	SDC_FILE=$(CURDIR)/constraints/$(1).func.sdc DONT_USE="$(DONT_USE)" \
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/$(1)/$(REV)/logs/$(2).log
+
+SLICE_WIDTH = 180.0
+SLICE_HEIGHT = 125.0
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/synth.v flow/common.tcl flow/slice/floorplan.tcl constraints/voq_slice.func.sdc
+	$(call STAGE,voq_slice,2_floorplan,NETLIST=$< SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)) \
+		flow/slice/floorplan.tcl
+
+$(SLICE)/2_1_scan.odb: $(SLICE)/2_floorplan.odb flow/scan.tcl
+	$(call STAGE,voq_slice,2_1_scan) flow/scan.tcl
+
+$(SLICE)/2_2_power.odb: $(SLICE)/2_1_scan.odb flow/slice/power.tcl
+	$(call STAGE,voq_slice,2_2_power) flow/slice/power.tcl
+
+$(SLICE)/3_1_global.odb: $(SLICE)/2_2_power.odb flow/global_place.tcl
+	$(call STAGE,voq_slice,3_1_global,PLACE_DENSITY=0.65) flow/global_place.tcl
+
+$(SLICE)/3_place.odb: $(SLICE)/3_1_global.odb flow/place.tcl
+	$(call STAGE,voq_slice,3_place) flow/place.tcl
+
+# abstract and timing views of the placed slice for the top
+$(SLICE)/views/voq_slice.lef: $(SLICE)/3_place.odb flow/views.tcl constraints/voq_slice.func.sdc
+	$(call STAGE,voq_slice,views) flow/views.tcl
+
+SLICE_VIEWS = BLOCK_LEFS=$(SLICE)/views/voq_slice.lef BLOCK_LIBS_SS=$(SLICE)/views/voq_slice_ss.lib
+
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v flow/common.tcl flow/top/floorplan.tcl constraints/norwood_voq.func.sdc
+	$(call STAGE,norwood_voq,2_floorplan,NETLIST=$< $(SLICE_VIEWS)) flow/top/floorplan.tcl
+
+$(TOP)/2_1_scan.odb: $(TOP)/2_floorplan.odb flow/scan.tcl
+	$(call STAGE,norwood_voq,2_1_scan,$(SLICE_VIEWS)) flow/scan.tcl
+
+$(TOP)/2_2_power.odb: $(TOP)/2_1_scan.odb flow/top/power.tcl
+	$(call STAGE,norwood_voq,2_2_power,$(SLICE_VIEWS)) flow/top/power.tcl
+
+$(TOP)/3_1_global.odb: $(TOP)/2_2_power.odb flow/global_place.tcl
+	$(call STAGE,norwood_voq,3_1_global,$(SLICE_VIEWS) PLACE_DENSITY=0.60) flow/global_place.tcl
+
+$(TOP)/3_place.odb: $(TOP)/3_1_global.odb flow/place.tcl
+	$(call STAGE,norwood_voq,3_place,$(SLICE_VIEWS)) flow/place.tcl
+
+# pictures for the run records
+%/place.png: %/3_place.odb flow/picture.tcl
+	PICTURE_DB=$< PICTURE=$@ $(OPENROAD) -exit -no_init -threads 1 flow/picture.tcl
+
+# stage names for use by hand
+.PHONY: slice-synth slice-floorplan slice-scan slice-power slice-global slice-place slice-views
+slice-synth: $(SLICE)/synth.v
+slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-scan: $(SLICE)/2_1_scan.odb
+slice-power: $(SLICE)/2_2_power.odb
+slice-global: $(SLICE)/3_1_global.odb
+slice-place: $(SLICE)/3_place.odb
+slice-views: $(SLICE)/views/voq_slice.lef
+
+.PHONY: top-synth top-floorplan top-scan top-power top-global top-place
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-scan: $(TOP)/2_1_scan.odb
+top-power: $(TOP)/2_2_power.odb
+top-global: $(TOP)/3_1_global.odb
+top-place: $(TOP)/3_place.odb
+
+# continuous integration of the flow: the slice through global placement, its
+# floorplan and scan targets, and the early sign-off of its constraints
+ci-flow: $(SLICE)/3_1_global.odb
+	LEVEL=voq_slice $(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl $< \
+		| tee $(SLICE)/logs/check_floorplan.log
+	signoff run signoff/voq_slice.toml --early $<
+
+clean-slice:
+	rm -rf $(SLICE)
+clean-top:
+	rm -rf $(TOP)
