@@ -1,0 +1,109 @@
+module voq_enq_in (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        enable,
+    input  logic        enq_valid,
+    output logic        enq_ready,
+    input  logic [43:0] enq_data,
+    input  logic [3:0]  epoch,
+    output logic        out_valid,
+    output logic [47:0] out_data,
+    input  logic        out_pop,
+    output logic        accepted
+);
+
+    logic        in_valid;
+    logic [47:0] in_data;
+    logic [1:0]  count;
+    logic [47:0] entry [0:1];
+    logic        accept;
+    logic        push;
+    logic [1:0]  count_next;
+    logic        gclk_in;
+    logic [1:0]  gclk_entry;
+    logic [1:0]  load_entry;
+    logic [47:0] load_data [0:1];
+
+    assign accept   = enq_valid && enq_ready;
+    assign accepted = in_valid;
+
+    // input register
+    clock_gate u_gate_in (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_in)
+    );
+
+    always_ff @(posedge gclk_in) begin
+        in_data <= {enq_data, epoch};
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            in_valid <= 1'b0;
+        else
+            in_valid <= accept;
+    end
+
+    // skid, head first, the input register serves when the skid is empty
+    assign out_valid = (count != 2'd0) || in_valid;
+    assign out_data  = (count != 2'd0) ? entry[0] : in_data;
+    assign push      = in_valid && !(count == 2'd0 && out_pop);
+
+    always_comb begin
+        count_next = count;
+        if (out_pop && count != 2'd0)
+            count_next = count_next - 2'd1;
+        if (push)
+            count_next = count_next + 2'd1;
+    end
+
+    always_comb begin
+        load_entry   = 2'b00;
+        load_data[0] = in_data;
+        load_data[1] = in_data;
+        if (out_pop && count != 2'd0) begin
+            load_entry[0] = (count == 2'd2) || push;
+            load_data[0]  = (count == 2'd2) ? entry[1] : in_data;
+            load_entry[1] = push && count == 2'd2;
+        end else if (push) begin
+            load_entry[0] = (count == 2'd0);
+            load_entry[1] = (count == 2'd1);
+        end
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : g_entry
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (load_entry[i]),
+            .test_enable (scan_en),
+            .gated_clk   (gclk_entry[i])
+        );
+
+        logic [47:0] stored;
+
+        always_ff @(posedge gclk_entry[i]) begin
+            stored <= load_data[i];
+        end
+
+        assign entry[i] = stored;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            count <= 2'd0;
+        else
+            count <= count_next;
+    end
+
+    // ready assumes a transfer in this cycle, so that it never depends on enq_valid
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            enq_ready <= 1'b0;
+        else
+            enq_ready <= enable && ({1'b0, count_next} + {2'b00, enq_ready}) <= 3'd1;
+    end
+
+endmodule

@@ -1,0 +1,452 @@
+module voq_packer #(
+    parameter int BANKS = 4
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             scan_en,
+    input  logic             in_valid,
+    input  logic [47:0]      in_data,
+    output logic             in_pop,
+    output logic             take,
+    output logic [2:0]       avoid_current,
+    input  logic             take_ok,
+    input  logic [10:0]      take_address,
+    output logic             push,
+    output logic [10:0]      push_address,
+    output logic [127:0]     push_word,
+    input  logic [BANKS-1:0] room_one,
+    input  logic [BANKS-1:0] room_two,
+    input  logic             open_request,
+    input  logic [1:0]       open_kind,
+    input  logic [6:0]       open_queue,
+    input  logic             open_entry,
+    output logic [127:0]     open_word,
+    output logic [10:0]      open_address,
+    output logic             open_last,
+    input  logic [6:0]       query_queue,
+    output logic [10:0]      query_tail,
+    output logic [10:0]      query_head_next,
+    output logic [1:0]       close_valid,
+    output logic [13:0]      close_queue,
+    output logic [21:0]      close_address
+);
+
+    localparam logic [1:0] KIND_OPEN    = 2'd0;
+    localparam logic [1:0] KIND_CLOSING = 2'd1;
+    localparam logic [1:0] KIND_PENDING = 2'd2;
+
+    // tags
+    logic [16:0] tag_header    [0:127];
+    logic [3:0]  tag_ends      [0:127];
+    logic [10:0] tag_tail      [0:127];
+    logic [10:0] tag_head_next [0:127];
+    logic [127:0] armed;
+
+    // close queue, entry 0 is the oldest
+    logic        cq_valid   [0:1];
+    logic [6:0]  cq_queue   [0:1];
+    logic [10:0] cq_address [0:1];
+    logic [10:0] cq_link    [0:1];
+    logic [16:0] cq_header  [0:1];
+    logic [3:0]  cq_ends    [0:1];
+    logic [23:0] cq_body    [0:1];
+
+    // descriptor fields
+    logic [6:0]  queue;
+    logic [16:0] header;
+    logic [23:0] body;
+
+    assign queue  = in_data[47:41];
+    assign header = {in_data[40:28], in_data[3:0]};
+    assign body   = in_data[27:4];
+
+    // decision
+    logic [16:0] current_header;
+    logic [3:0]  current_ends;
+    logic [10:0] current_tail;
+    logic [2:0]  used;
+    logic        empty;
+    logic        same_header;
+    logic [2:0]  need;
+    logic        closes;
+
+    assign current_header = tag_header[queue];
+    assign current_ends   = tag_ends[queue];
+    assign current_tail   = tag_tail[queue];
+
+    always_comb begin
+        used = 3'd0;
+        for (int i = 0; i < 4; i++) begin
+            if (current_ends[i])
+                used = 3'(i + 1);
+        end
+    end
+
+    assign empty       = current_ends == 4'd0;
+    assign same_header = current_header == header;
+    assign need        = (empty || same_header) ? 3'd1 : 3'd2;
+    assign closes      = !empty && (used + need > 3'd4);
+
+    // open-word read port, the unpacker first, then the oldest waiting close, then a new close
+    logic       unpacker_port;
+    logic       shared_read;
+    logic       old_room;
+    logic       head_room;
+    logic       queued_for_queue;
+    logic       cq_issue;
+    logic       direct_read;
+    logic       stall;
+    logic       proceed;
+    logic       close_now;
+    logic       close_defer;
+    logic       cq_full;
+
+    function automatic logic bank_room(input logic [2:0] bank, input logic busy, input logic [2:0] busy_bank,
+                                       input logic [BANKS-1:0] one, input logic [BANKS-1:0] two);
+        logic result;
+        result = 1'b0;
+        for (int b = 0; b < BANKS; b++) begin
+            if (bank == 3'(b))
+                result = (busy && busy_bank == 3'(b)) ? two[b] : one[b];
+        end
+        return result;
+    endfunction
+
+    logic        p1_valid;
+    logic [10:0] p1_address;
+    logic [10:0] p1_link;
+    logic [3:0]  p1_ends;
+    logic [16:0] p1_header;
+    logic [6:0]  read_queue;
+    logic        read_port;
+
+    assign unpacker_port    = open_request && open_kind != KIND_PENDING;
+    assign old_room         = bank_room(current_tail[10:8], p1_valid, p1_address[10:8], room_one, room_two);
+    assign head_room        = bank_room(cq_address[0][10:8], p1_valid, p1_address[10:8], room_one, room_two);
+    assign queued_for_queue = (cq_valid[0] && cq_queue[0] == queue) || (cq_valid[1] && cq_queue[1] == queue);
+    assign cq_full          = cq_valid[1];
+    assign shared_read      = unpacker_port && open_kind == KIND_OPEN && open_queue == queue && old_room;
+    assign cq_issue         = !unpacker_port && cq_valid[0] && head_room;
+    assign direct_read      = !unpacker_port && !cq_issue && old_room;
+
+    always_comb begin
+        stall = !in_valid || queued_for_queue || cq_issue;
+        if (closes) begin
+            if (!take_ok)
+                stall = 1'b1;
+            if (!(shared_read || direct_read) && cq_full)
+                stall = 1'b1;
+        end
+    end
+
+    assign proceed     = !stall;
+    assign in_pop      = proceed;
+    assign close_now   = proceed && closes && (shared_read || direct_read);
+    assign close_defer = proceed && closes && !(shared_read || direct_read);
+    assign take        = proceed && closes;
+    assign avoid_current = current_tail[10:8];
+
+    assign read_port  = unpacker_port || cq_issue || close_now;
+    assign read_queue = unpacker_port ? (open_kind == KIND_CLOSING ? cq_queue[open_entry] : open_queue)
+                                      : (cq_issue ? cq_queue[0] : queue);
+
+    // slots of the append
+    logic [3:0]  write_mask_next;
+    logic [95:0] write_slots_next;
+    logic [3:0]  ends_next;
+    logic [16:0] header_next;
+
+    always_comb begin
+        logic [1:0] position;
+        logic [1:0] following;
+        position         = empty ? 2'd0 : used[1:0];
+        following        = position + 2'd1;
+        write_mask_next  = 4'd0;
+        write_slots_next = 96'd0;
+        ends_next        = current_ends;
+        header_next      = (empty || closes) ? header : current_header;
+        if (closes) begin
+            write_mask_next        = 4'b0001;
+            write_slots_next[23:0] = body;
+            ends_next              = 4'b0001;
+        end else if (need == 3'd1) begin
+            write_mask_next[position]          = 1'b1;
+            write_slots_next[24*position +: 24] = body;
+            ends_next[position]                = 1'b1;
+        end else begin
+            write_mask_next[position]            = 1'b1;
+            write_mask_next[following]           = 1'b1;
+            write_slots_next[24*position +: 24]  = {7'd0, header};
+            write_slots_next[24*following +: 24] = body;
+            ends_next[following]                 = 1'b1;
+        end
+    end
+
+    // tag update, one gate per queue
+    logic capture;
+
+    assign capture = proceed && closes
+                   && (armed[queue] || (open_request && open_kind != KIND_CLOSING && open_queue == queue));
+
+    for (genvar q = 0; q < 128; q++) begin : g_tag
+        logic gclk_tag;
+        logic write_tag;
+
+        assign write_tag = proceed && queue == 7'(q);
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (write_tag || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (gclk_tag)
+        );
+
+        logic [3:0]  ends;
+        logic [10:0] tail;
+        logic [16:0] word_header;
+
+        always_ff @(posedge gclk_tag) begin
+            if (!rst_n) begin
+                ends <= 4'd0;
+                tail <= {3'(q % BANKS), 8'(q / BANKS)};
+            end else begin
+                ends <= ends_next;
+                if (closes)
+                    tail <= take_address;
+            end
+        end
+
+        always_ff @(posedge gclk_tag) begin
+            word_header <= header_next;
+        end
+
+        assign tag_ends[q]   = ends;
+        assign tag_tail[q]   = tail;
+        assign tag_header[q] = word_header;
+
+        always_ff @(posedge clk) begin
+            if (capture && queue == 7'(q))
+                tag_head_next[q] <= take_address;
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst_n)
+                armed[q] <= 1'b0;
+            else if (capture && queue == 7'(q))
+                armed[q] <= 1'b0;
+            else if (open_request && open_kind != KIND_CLOSING && open_queue == 7'(q))
+                armed[q] <= 1'b1;
+        end
+    end
+
+    // close queue
+    logic cq_push;
+
+    assign cq_push = close_defer;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            cq_valid[0] <= 1'b0;
+            cq_valid[1] <= 1'b0;
+        end else begin
+            if (cq_issue) begin
+                cq_valid[0] <= cq_valid[1] || cq_push;
+                cq_valid[1] <= cq_valid[1] && cq_push;
+            end else if (cq_push) begin
+                if (cq_valid[0])
+                    cq_valid[1] <= 1'b1;
+                else
+                    cq_valid[0] <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (cq_issue) begin
+            if (cq_valid[1]) begin
+                cq_queue[0]   <= cq_queue[1];
+                cq_address[0] <= cq_address[1];
+                cq_link[0]    <= cq_link[1];
+                cq_header[0]  <= cq_header[1];
+                cq_ends[0]    <= cq_ends[1];
+                cq_body[0]    <= cq_body[1];
+            end else begin
+                cq_queue[0]   <= queue;
+                cq_address[0] <= current_tail;
+                cq_link[0]    <= take_address;
+                cq_header[0]  <= current_header;
+                cq_ends[0]    <= current_ends;
+                cq_body[0]    <= body;
+            end
+        end else if (cq_push && !cq_valid[0]) begin
+            cq_queue[0]   <= queue;
+            cq_address[0] <= current_tail;
+            cq_link[0]    <= take_address;
+            cq_header[0]  <= current_header;
+            cq_ends[0]    <= current_ends;
+            cq_body[0]    <= body;
+        end
+        if ((cq_push && cq_valid[0] && !cq_issue) || (cq_push && cq_issue && cq_valid[1])) begin
+            cq_queue[1]   <= queue;
+            cq_address[1] <= current_tail;
+            cq_link[1]    <= take_address;
+            cq_header[1]  <= current_header;
+            cq_ends[1]    <= current_ends;
+            cq_body[1]    <= body;
+        end
+    end
+
+    assign close_valid   = {cq_valid[1], cq_valid[0]};
+    assign close_queue   = {cq_queue[1], cq_queue[0]};
+    assign close_address = {cq_address[1], cq_address[0]};
+
+    // macro write, the slot 0 of a waiting close is written after its read
+    logic        write_valid;
+    logic [6:0]  write_queue;
+    logic [3:0]  write_mask;
+    logic [95:0] write_slots;
+    logic        previous_valid;
+    logic [6:0]  previous_queue;
+    logic [3:0]  previous_mask;
+    logic [95:0] previous_slots;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_valid    <= 1'b0;
+            previous_valid <= 1'b0;
+        end else begin
+            write_valid    <= (proceed && !close_defer) || cq_issue;
+            previous_valid <= write_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (cq_issue) begin
+            write_queue <= cq_queue[0];
+            write_mask  <= 4'b0001;
+            write_slots <= {72'd0, cq_body[0]};
+        end else begin
+            write_queue <= queue;
+            write_mask  <= write_mask_next;
+            write_slots <= write_slots_next;
+        end
+        previous_queue <= write_queue;
+        previous_mask  <= write_mask;
+        previous_slots <= write_slots;
+    end
+
+    logic [63:0] low_mask;
+    logic [63:0] high_mask;
+    // bits 63:48 of both macros are spare and never read
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] low_word;
+    logic [63:0] high_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // slots 0 and 1 in the low macro, slots 2 and 3 in the high macro, bits 63:48 unused
+    assign low_mask  = {16'd0, {24{write_mask[1]}}, {24{write_mask[0]}}};
+    assign high_mask = {16'd0, {24{write_mask[3]}}, {24{write_mask[2]}}};
+
+    voq_regfile_128x64 u_open_lo (
+        .clk           (clk),
+        .read_enable   (read_port),
+        .read_address  (read_queue),
+        .read_data     (low_word),
+        .write_enable  (write_valid && (write_mask[1:0] != 2'b00)),
+        .write_address (write_queue),
+        .write_mask    (low_mask),
+        .write_data    ({16'd0, write_slots[47:0]})
+    );
+
+    voq_regfile_128x64 u_open_hi (
+        .clk           (clk),
+        .read_enable   (read_port),
+        .read_address  (read_queue),
+        .read_data     (high_word),
+        .write_enable  (write_valid && (write_mask[3:2] != 2'b00)),
+        .write_address (write_queue),
+        .write_mask    (high_mask),
+        .write_data    ({16'd0, write_slots[95:48]})
+    );
+
+    // read data with the write of the read cycle merged in
+    logic [6:0]  merge_queue;
+    logic [95:0] read_slots;
+
+    always_ff @(posedge clk) begin
+        merge_queue <= read_queue;
+    end
+
+    always_comb begin
+        read_slots = {high_word[47:0], low_word[47:0]};
+        if (previous_valid && previous_queue == merge_queue) begin
+            for (int i = 0; i < 4; i++) begin
+                if (previous_mask[i])
+                    read_slots[24*i +: 24] = previous_slots[24*i +: 24];
+            end
+        end
+    end
+
+    // closed word to the bank write buffer
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            p1_valid <= 1'b0;
+        else
+            p1_valid <= cq_issue || close_now;
+    end
+
+    always_ff @(posedge clk) begin
+        if (cq_issue) begin
+            p1_address <= cq_address[0];
+            p1_link    <= cq_link[0];
+            p1_ends    <= cq_ends[0];
+            p1_header  <= cq_header[0];
+        end else begin
+            p1_address <= current_tail;
+            p1_link    <= take_address;
+            p1_ends    <= current_ends;
+            p1_header  <= current_header;
+        end
+    end
+
+    assign push           = p1_valid;
+    assign push_address   = p1_address;
+    assign push_word      = {p1_link, p1_ends, p1_header, read_slots};
+
+    // unpacker reads
+    logic [16:0] query_header;
+    logic [3:0]  query_ends;
+    logic [1:0]  view_kind;
+    logic [16:0] view_header;
+    logic [3:0]  view_ends;
+    logic [10:0] view_address;
+    logic [10:0] view_link;
+    logic [23:0] view_body;
+
+    assign query_header    = tag_header[query_queue];
+    assign query_ends      = tag_ends[query_queue];
+    assign query_tail      = tag_tail[query_queue];
+    assign query_head_next = tag_head_next[query_queue];
+
+    always_ff @(posedge clk) begin
+        view_kind <= open_kind;
+        if (open_kind == KIND_CLOSING) begin
+            view_header  <= cq_header[open_entry];
+            view_ends    <= cq_ends[open_entry];
+            view_address <= cq_address[open_entry];
+            view_link    <= cq_link[open_entry];
+        end else begin
+            view_header  <= query_header;
+            view_ends    <= (open_kind == KIND_PENDING) ? 4'b0001 : query_ends;
+            view_address <= query_tail;
+            view_link    <= 11'd0;
+        end
+        view_body <= cq_body[open_entry];
+    end
+
+    assign open_address = view_address;
+    assign open_last    = view_kind != KIND_CLOSING;
+    assign open_word    = {view_link, view_ends, view_header,
+                           (view_kind == KIND_PENDING) ? {72'd0, view_body} : read_slots};
+
+endmodule

@@ -1,0 +1,251 @@
+module voq_slice #(
+    parameter int BANKS = 4
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         enq_valid,
+    output logic         enq_ready,
+    input  logic [43:0]  enq_data,
+    input  logic [3:0]   epoch,
+    input  logic         cfg_valid,
+    input  logic         cfg_write,
+    input  logic [7:0]   cfg_addr,
+    input  logic [31:0]  cfg_wdata,
+    output logic         cfg_rvalid,
+    output logic [31:0]  cfg_rdata,
+    input  logic         gnt_valid,
+    output logic         gnt_ready,
+    input  logic [8:0]   gnt_data,
+    output logic         req_valid,
+    input  logic         req_ready,
+    output logic [143:0] req_data,
+    input  logic         scan_en,
+    // chains are stitched from scan_in by the flow
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [7:0]   scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic [7:0]   scan_out
+);
+
+    logic                 state_ready;
+    logic                 enqueue_enable;
+    logic                 grant_enable;
+    logic [10:0]          free_words;
+    logic                 above_reserve;
+    logic                 enqueue_event;
+    logic                 grant_event;
+    logic                 empty_event;
+    logic                 request_event;
+
+    logic                 descriptor_valid;
+    logic [47:0]          descriptor;
+    logic                 descriptor_pop;
+
+    logic                 take;
+    logic [2:0]           avoid_current;
+    logic                 take_ok;
+    logic [10:0]          take_address;
+    logic [2:0]           read_bank;
+    logic                 release_0;
+    logic [10:0]          release_address_0;
+    logic                 release_1;
+    logic [10:0]          release_address_1;
+
+    logic                 push;
+    logic [10:0]          push_address;
+    logic [127:0]         push_word;
+    logic [BANKS-1:0]     room_one;
+    logic [BANKS-1:0]     room_two;
+    logic [BANKS-1:0]     read_enable;
+    logic [8*BANKS-1:0]   read_row;
+    logic [128*BANKS-1:0] read_word;
+
+    logic                 open_request;
+    logic [1:0]           open_kind;
+    logic [6:0]           open_queue;
+    logic                 open_entry;
+    logic [127:0]         open_word;
+    logic [10:0]          open_address;
+    logic                 open_last;
+    logic [6:0]           query_queue;
+    logic [10:0]          query_tail;
+    logic [10:0]          query_head_next;
+    logic [1:0]           close_valid;
+    logic [13:0]          close_queue;
+    logic [21:0]          close_address;
+
+    logic                 state_read_enable;
+    logic [6:0]           state_read_queue;
+    logic [63:0]          state_read_data;
+    logic                 state_write_enable;
+    logic [6:0]           state_write_queue;
+    logic [63:0]          state_write_data;
+
+    logic                 request_valid;
+    logic [143:0]         request;
+    logic                 request_ready;
+
+    assign scan_out = 8'd0;
+
+    voq_enq_in u_enq_in (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .enable    (state_ready && enqueue_enable && above_reserve),
+        .enq_valid (enq_valid),
+        .enq_ready (enq_ready),
+        .enq_data  (enq_data),
+        .epoch     (epoch),
+        .out_valid (descriptor_valid),
+        .out_data  (descriptor),
+        .out_pop   (descriptor_pop),
+        .accepted  (enqueue_event)
+    );
+
+    voq_packer #(.BANKS(BANKS)) u_packer (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .in_valid        (descriptor_valid),
+        .in_data         (descriptor),
+        .in_pop          (descriptor_pop),
+        .take            (take),
+        .avoid_current   (avoid_current),
+        .take_ok         (take_ok),
+        .take_address    (take_address),
+        .push            (push),
+        .push_address    (push_address),
+        .push_word       (push_word),
+        .room_one        (room_one),
+        .room_two        (room_two),
+        .open_request    (open_request),
+        .open_kind       (open_kind),
+        .open_queue      (open_queue),
+        .open_entry      (open_entry),
+        .open_word       (open_word),
+        .open_address    (open_address),
+        .open_last       (open_last),
+        .query_queue     (query_queue),
+        .query_tail      (query_tail),
+        .query_head_next (query_head_next),
+        .close_valid     (close_valid),
+        .close_queue     (close_queue),
+        .close_address   (close_address)
+    );
+
+    voq_alloc #(.BANKS(BANKS)) u_alloc (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .take              (take),
+        .avoid_current     (avoid_current),
+        .avoid_read        (read_bank),
+        .take_ok           (take_ok),
+        .take_address      (take_address),
+        .release_0         (release_0),
+        .release_address_0 (release_address_0),
+        .release_1         (release_1),
+        .release_address_1 (release_address_1),
+        .free_words        (free_words),
+        .above_reserve     (above_reserve)
+    );
+
+    voq_bank_ctl #(.BANKS(BANKS)) u_bank_ctl (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .push         (push),
+        .push_address (push_address),
+        .push_word    (push_word),
+        .room_one     (room_one),
+        .room_two     (room_two),
+        .read_enable  (read_enable),
+        .read_row     (read_row),
+        .read_word    (read_word)
+    );
+
+    voq_state #(.BANKS(BANKS)) u_state_ctl (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .ready        (state_ready),
+        .read_enable  (state_read_enable),
+        .read_queue   (state_read_queue),
+        .read_data    (state_read_data),
+        .write_enable (state_write_enable),
+        .write_queue  (state_write_queue),
+        .write_data   (state_write_data)
+    );
+
+    voq_unpacker #(.BANKS(BANKS)) u_unpacker (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .enable             (state_ready && grant_enable),
+        .gnt_valid          (gnt_valid),
+        .gnt_ready          (gnt_ready),
+        .gnt_data           (gnt_data),
+        .state_read_enable  (state_read_enable),
+        .state_read_queue   (state_read_queue),
+        .state_read_data    (state_read_data),
+        .state_write_enable (state_write_enable),
+        .state_write_queue  (state_write_queue),
+        .state_write_data   (state_write_data),
+        .open_request       (open_request),
+        .open_kind          (open_kind),
+        .open_queue         (open_queue),
+        .open_entry         (open_entry),
+        .open_word          (open_word),
+        .open_address       (open_address),
+        .open_last          (open_last),
+        .query_queue        (query_queue),
+        .query_tail         (query_tail),
+        .query_head_next    (query_head_next),
+        .close_valid        (close_valid),
+        .close_queue        (close_queue),
+        .close_address      (close_address),
+        .read_enable        (read_enable),
+        .read_row           (read_row),
+        .read_word          (read_word),
+        .read_bank          (read_bank),
+        .release_0          (release_0),
+        .release_address_0  (release_address_0),
+        .release_1          (release_1),
+        .release_address_1  (release_address_1),
+        .out_valid          (request_valid),
+        .out_data           (request),
+        .out_ready          (request_ready),
+        .grant_accepted     (grant_event),
+        .empty_answered     (empty_event)
+    );
+
+    voq_req_out u_req_out (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .in_valid        (request_valid),
+        .in_data         (request),
+        .in_ready        (request_ready),
+        .req_valid       (req_valid),
+        .req_ready       (req_ready),
+        .req_data        (req_data),
+        .sent_with_slots (request_event)
+    );
+
+    voq_slice_regs u_regs (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .cfg_valid      (cfg_valid),
+        .cfg_write      (cfg_write),
+        .cfg_addr       (cfg_addr),
+        .cfg_wdata      (cfg_wdata),
+        .cfg_rvalid     (cfg_rvalid),
+        .cfg_rdata      (cfg_rdata),
+        .enqueue_enable (enqueue_enable),
+        .grant_enable   (grant_enable),
+        .free_words     (free_words),
+        .enqueue_event  (enqueue_event),
+        .request_event  (request_event),
+        .grant_event    (grant_event),
+        .empty_event    (empty_event)
+    );
+
+endmodule
