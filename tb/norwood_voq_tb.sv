@@ -1,0 +1,1129 @@
+`timescale 1ns/1ps
+
+module norwood_voq_tb;
+
+  import voq_model_pkg::*;
+  import voq_scoreboard_pkg::*;
+
+  logic clk;
+  logic rst_n;
+  logic [7:0] enq_valid;
+  logic [7:0] enq_ready;
+  logic [447:0] enq_data;
+  logic [1:0] gnt_valid;
+  logic [1:0] gnt_ready;
+  logic [23:0] gnt_data;
+  logic [7:0] req_valid;
+  logic [7:0] req_ready;
+  logic [1151:0] req_data;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  norwood_voq dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enq_valid (enq_valid),
+    .enq_ready (enq_ready),
+    .enq_data  (enq_data),
+    .gnt_valid (gnt_valid),
+    .gnt_ready (gnt_ready),
+    .gnt_data  (gnt_data),
+    .req_valid (req_valid),
+    .req_ready (req_ready),
+    .req_data  (req_data),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  localparam int WATCHDOG_CYCLES = 40000;
+
+  localparam int TRAFFIC_NONE = 0;
+  localparam int TRAFFIC_WORKLOAD = 1;
+
+  voq_scoreboard sb;
+  string test;
+  int seed;
+  real period_ns;
+  longint cycle;
+  longint rise_cycle;
+  bit in_reset;
+  bit first_edge_checked;
+  bit ready_seen;
+
+  // sources
+  enqueue_word_t enq_fifo[STREAMS][$];
+  bit enq_fifo_exact[STREAMS][$];
+  bit enq_busy[STREAMS];
+  bit enq_done[STREAMS];
+  bit enq_exact[STREAMS];
+  logic [11:0] gnt_fifo[GRANT_STREAMS][$];
+  bit gnt_busy[GRANT_STREAMS];
+  bit gnt_done[GRANT_STREAMS];
+  int enq_gap_pct;
+  int gnt_gap_pct;
+  int traffic;
+  int traffic_rate_pct;
+  int traffic_queues;
+  int traffic_slices;
+  bit planner;
+  int planner_slices;
+  int planner_queues;
+  bit planner_same_queue;
+  bit planner_loose;
+  int stall_lanes;
+  int lane_hold[SLICES];
+  bit lane_high[SLICES];
+  bit lane_forbidden[SLICES];
+  bit enqueue_held;
+
+  // per queue content
+  int sequence_number[SLICES][QUEUES];
+  logic [8:0] queue_page[SLICES][QUEUES];
+  logic [3:0] queue_flags[SLICES][QUEUES];
+  int offered_stream[SLICES][QUEUES];
+  longint offered_cycle[SLICES][QUEUES];
+  int next_tag;
+
+  // observation
+  bit req_stalled[SLICES];
+  logic [143:0] req_held[SLICES];
+  bit enq_stalled[STREAMS];
+  logic [55:0] enq_held[STREAMS];
+  longint enq_window_count;
+  enqueue_word_t fill_log[$];
+  logic [11:0] gnt_last[GRANT_STREAMS];
+  request_word_t responses[$];
+
+  // clock
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // outputs are sampled on the rising edge, inputs change on the falling edge
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    now = cycle;
+    if (!rst_n)
+      check_reset_outputs("at a rising edge");
+    else begin
+      if (!first_edge_checked) begin
+        first_edge_checked = 1;
+        rise_cycle = cycle;
+        sb.reset_released(cycle);
+        if (enq_ready != 0 || gnt_ready != 0)
+          fail("a ready output is high in the first cycle after reset ends");
+      end
+      if (!ready_seen && enq_ready == 8'hFF && gnt_ready == 2'b11) begin
+        ready_seen = 1;
+        if (cycle - rise_cycle > INIT_CYCLES_MAX)
+          fail($sformatf("ready outputs rose %0d cycles after reset", cycle - rise_cycle));
+      end
+      observe();
+    end
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail("watchdog expired");
+      finish_run();
+    end
+  end
+
+  always @(negedge clk)
+    drive();
+
+  always @(negedge rst_n) begin
+    #(period_ns / 10.0);
+    if (!rst_n)
+      check_reset_outputs("just after reset was asserted");
+  end
+
+  function automatic void check_reset_outputs(string when);
+    if (enq_ready != 0 || gnt_ready != 0 || req_valid != 0)
+      fail($sformatf("reset is low %s but enq_ready %b gnt_ready %b req_valid %b", when, enq_ready, gnt_ready, req_valid));
+  endfunction
+
+  task automatic observe();
+    bit stalled;
+    bit packet_open;
+    bit response_now;
+    response_now = req_valid[0] && req_ready[0] && req_data[132];
+    packet_open = sb.packets.size() > (response_now ? 1 : 0);
+
+    for (int n = 0; n < STREAMS; n++) begin
+      enqueue_word_t word;
+      word = enq_data[56*n +: 56];
+      enq_done[n] = enq_valid[n] && enq_ready[n];
+      if (enq_valid[n] && enq_ready[n]) begin
+        if (n == 0 && packet_open)
+          fail("stream 0 took a word while a configuration packet waited for its response");
+        if (!word[55] && sb.in_window(cycle)) begin
+          enq_window_count++;
+        end
+        if (n == 1 && !word[55] && word[54:52] == 0)
+          fill_log.push_back(word);
+        sb.on_enqueue(n, word, enq_exact[n]);
+      end
+    end
+
+    for (int g = 0; g < GRANT_STREAMS; g++) begin
+      logic [11:0] grant;
+      grant = gnt_data[12*g +: 12];
+      gnt_done[g] = gnt_valid[g] && gnt_ready[g];
+      if (gnt_valid[g] && gnt_ready[g]) begin
+        int s;
+        int q;
+        s = int'(grant[11:9]);
+        q = int'(grant[8:2]);
+        sb.on_grant(g, grant);
+        gnt_last[g] = grant;
+        if (offered_stream[s][q] == g)
+          offered_stream[s][q] = -1;
+      end else if (gnt_valid[g] && ready_seen) begin
+        int s;
+        s = int'(grant[11:9]);
+        if (sb.unstarted(s) < GRANT_QUEUE_DEPTH && sb.unstarted(int'(gnt_last[g][11:9])) < GRANT_QUEUE_DEPTH)
+          fail($sformatf("grant stream %0d stalled while slice %0d has %0d grants outstanding", g, s, sb.unstarted(s)));
+      end
+    end
+
+    for (int n = 0; n < SLICES; n++) begin
+      request_word_t word;
+      word = req_data[144*n +: 144];
+      if (req_stalled[n] && (!req_valid[n] || word !== req_held[n]))
+        fail($sformatf("lane %0d dropped or changed a stalled request", n));
+      if (!req_ready[n])
+        sb.lane_dirty[n] = cycle;
+      if (req_valid[n] && req_ready[n]) begin
+        if (word[132]) begin
+          sb.lane_dirty[n] = cycle;
+          responses.push_back(word);
+        end else if (lane_forbidden[n])
+          fail($sformatf("lane %0d sends a request while its slice has grants disabled", n));
+        sb.on_request(n, word);
+      end
+      req_stalled[n] = req_valid[n] && !req_ready[n];
+      req_held[n] = word;
+    end
+
+    stalled = 0;
+    for (int n = 0; n < STREAMS; n++)
+      if (!enq_ready[n] && !(n == 0 && sb.packets.size() > 0))
+        stalled = 1;
+    sb.record_stall(stalled || !ready_seen || enqueue_held);
+  endtask
+
+  // sources
+
+  task automatic drive();
+    for (int n = 0; n < STREAMS; n++) begin
+      bit done;
+      done = enq_done[n];
+      enq_done[n] = 0;
+      if (enq_busy[n] && !done)
+        continue;
+      enq_busy[n] = 0;
+      if (enq_fifo[n].size() == 0 && traffic != TRAFFIC_NONE && !in_reset)
+        generate_descriptor(n);
+      if (enq_fifo[n].size() > 0 && $urandom_range(99) >= enq_gap_pct) begin
+        enq_data[56*n +: 56] = enq_fifo[n].pop_front();
+        enq_exact[n] = enq_fifo_exact[n].pop_front();
+        enq_busy[n] = 1;
+      end else begin
+        enq_data[56*n +: 56] = {$urandom, $urandom};
+      end
+      enq_valid[n] = enq_busy[n];
+    end
+
+    for (int g = 0; g < GRANT_STREAMS; g++) begin
+      bit done;
+      done = gnt_done[g];
+      gnt_done[g] = 0;
+      if (gnt_busy[g] && !done)
+        continue;
+      gnt_busy[g] = 0;
+      if ($urandom_range(99) >= gnt_gap_pct) begin
+        if (gnt_fifo[g].size() == 0 && planner && !in_reset)
+          plan_grant(g);
+        if (gnt_fifo[g].size() > 0) begin
+          gnt_data[12*g +: 12] = gnt_fifo[g].pop_front();
+          gnt_busy[g] = 1;
+        end
+      end
+      if (!gnt_busy[g])
+        gnt_data[12*g +: 12] = 12'($urandom);
+      gnt_valid[g] = gnt_busy[g];
+    end
+
+    for (int n = 0; n < SLICES; n++) begin
+      if (n < stall_lanes) begin
+        if (lane_hold[n] == 0) begin
+          lane_high[n] = !lane_high[n];
+          lane_hold[n] = lane_high[n] ? $urandom_range(40, 1) : $urandom_range(60, 1);
+        end
+        lane_hold[n]--;
+        req_ready[n] = lane_high[n];
+      end else begin
+        req_ready[n] = 1'b1;
+      end
+    end
+  endtask
+
+  function automatic int stream_of(int queue);
+    return queue % STREAMS;
+  endfunction
+
+  function automatic int pick_length(int kind);
+    int r;
+    r = $urandom_range(99);
+    case (kind)
+      0: begin
+        if (r < 60) return $urandom_range(64, 8);
+        if (r < 90) return $urandom_range(128, 65);
+        if (r < 98) return $urandom_range(256, 129);
+        return $urandom_range(511, 257);
+      end
+      1: begin
+        if (r < 55) return $urandom_range(64, 1);
+        if (r < 85) return $urandom_range(128, 65);
+        if (r < 95) return $urandom_range(256, 129);
+        return $urandom_range(300, 257);
+      end
+      default: return kind;
+    endcase
+  endfunction
+
+  function automatic enqueue_word_t make_descriptor(int s, int q, int length);
+    logic [23:0] body;
+    body = {9'(length), 15'(sequence_number[s][q])};
+    sequence_number[s][q]++;
+    return descriptor_word(s, q, queue_page[s][q], queue_flags[s][q], body, 8'($urandom));
+  endfunction
+
+  function automatic void new_header(int s, int q);
+    logic [8:0] page;
+    logic [3:0] flags;
+    page = queue_page[s][q];
+    flags = queue_flags[s][q];
+    while (page == queue_page[s][q] && flags == queue_flags[s][q]) begin
+      page = 9'($urandom);
+      flags = 4'($urandom);
+    end
+    queue_page[s][q] = page;
+    queue_flags[s][q] = flags;
+  endfunction
+
+  function automatic void push_descriptor(int s, int q, int length);
+    int n;
+    n = stream_of(q);
+    enq_fifo[n].push_back(make_descriptor(s, q, length));
+    enq_fifo_exact[n].push_back(1'b1);
+  endfunction
+
+  // every slice is offered one descriptor a cycle while the streams rotate over the slices
+  function automatic void generate_descriptor(int n);
+    int s;
+    int q;
+    if ($urandom_range(99) >= traffic_rate_pct)
+      return;
+    s = int'((longint'(n) + cycle) % traffic_slices);
+    q = n + STREAMS * $urandom_range(traffic_queues - 1);
+    if ($urandom_range(99) < 10)
+      new_header(s, q);
+    enq_fifo[n].push_back(make_descriptor(s, q, pick_length(0)));
+    enq_fifo_exact[n].push_back(1'b1);
+  endfunction
+
+  // grants cover only backlog that is certainly visible, so every planned burst is exact
+  function automatic void plan_grant(int g);
+    int first_slice;
+    int first_queue;
+    first_slice = $urandom_range(planner_slices - 1);
+    first_queue = $urandom_range(planner_queues - 1);
+    for (int i = 0; i < planner_slices; i++) begin
+      int s;
+      s = (first_slice + i) % planner_slices;
+      for (int j = 0; j < planner_queues; j++) begin
+        int q;
+        int cells;
+        q = (first_queue + j) % planner_queues;
+        if (offered_stream[s][q] >= 0 &&
+            !(planner_same_queue && g == 1 && offered_stream[s][q] == 0 && offered_cycle[s][q] == cycle))
+          continue;
+        if (planner_loose) begin
+          if (sb.queues[s][q].waiting() == 0 || sb.queues[s][q].pending_grants > 0)
+            continue;
+          cells = $urandom_range(4, 1);
+        end else
+          cells = sb.plan(s, q, $urandom_range(4, 1));
+        if (cells == 0)
+          continue;
+        gnt_fifo[g].push_back({3'(s), 7'(q), 2'(cells - 1)});
+        offered_stream[s][q] = g;
+        offered_cycle[s][q] = cycle;
+        return;
+      end
+    end
+  endfunction
+
+  // test steps
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic at_negedge();
+    @(negedge clk);
+  endtask
+
+  task automatic apply_reset(int cycles);
+    at_negedge();
+    #(period_ns / 7.0);
+    rst_n = 1'b0;
+    in_reset = 1;
+    sb.clear();
+    for (int n = 0; n < STREAMS; n++) begin
+      enq_fifo[n].delete();
+      enq_fifo_exact[n].delete();
+    end
+    for (int g = 0; g < GRANT_STREAMS; g++)
+      gnt_fifo[g].delete();
+    for (int s = 0; s < SLICES; s++)
+      for (int q = 0; q < QUEUES; q++)
+        offered_stream[s][q] = -1;
+    enq_busy = '{default: 0};
+    gnt_busy = '{default: 0};
+    req_stalled = '{default: 0};
+    responses.delete();
+    ready_seen = 0;
+    first_edge_checked = 0;
+    wait_cycles(cycles);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    in_reset = 0;
+  endtask
+
+  task automatic wait_ready();
+    int limit;
+    limit = 0;
+    while (!ready_seen) begin
+      wait_cycles(1);
+      limit++;
+      if (limit > 400) begin
+        fail("ready outputs never rose after reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_sources();
+    int limit;
+    limit = 0;
+    forever begin
+      bit empty;
+      empty = 1;
+      for (int n = 0; n < STREAMS; n++)
+        if (enq_fifo[n].size() > 0 || enq_busy[n])
+          empty = 0;
+      for (int g = 0; g < GRANT_STREAMS; g++)
+        if (gnt_fifo[g].size() > 0 || gnt_busy[g])
+          empty = 0;
+      if (empty)
+        break;
+      wait_cycles(1);
+      limit++;
+      if (limit > 6000) begin
+        fail("sources never emptied");
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic bit enqueue_idle();
+    for (int n = 0; n < STREAMS; n++)
+      if (enq_fifo[n].size() > 0 || enq_busy[n])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_grants();
+    int limit;
+    limit = 0;
+    while (gnt_fifo[0].size() > 0 || gnt_fifo[1].size() > 0 || gnt_busy[0] || gnt_busy[1] ||
+           sb.waiting_grants() > 0 || sb.packets.size() > 0) begin
+      wait_cycles(1);
+      limit++;
+      if (limit > 6000) begin
+        fail($sformatf("%0d grants and %0d packets never answered", sb.waiting_grants(), sb.packets.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_bursts();
+    int limit;
+    limit = 0;
+    wait_sources();
+    while (sb.waiting_grants() > 0 || sb.packets.size() > 0) begin
+      wait_cycles(1);
+      limit++;
+      if (limit > 6000) begin
+        fail($sformatf("%0d grants and %0d packets never answered", sb.waiting_grants(), sb.packets.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic grant(int g, int s, int q, int cells);
+    gnt_fifo[g].push_back({3'(s), 7'(q), 2'(cells - 1)});
+  endtask
+
+  task automatic config_access(bit write, int select, int address, logic [31:0] data, bit exact);
+    enq_fifo[0].push_back(config_word(write, select, address, next_tag, data));
+    enq_fifo_exact[0].push_back(exact);
+    next_tag = (next_tag + 37) % 1024;
+  endtask
+
+  task automatic config_write(int select, int address, logic [31:0] data);
+    config_access(1, select, address, data, 1);
+  endtask
+
+  task automatic config_read(int select, int address, bit exact);
+    config_access(0, select, address, $urandom, exact);
+  endtask
+
+  task automatic wait_packets();
+    int limit;
+    limit = 0;
+    while (enq_fifo[0].size() > 0 || enq_busy[0] || sb.packets.size() > 0) begin
+      wait_cycles(1);
+      limit++;
+      if (limit > 4000) begin
+        fail("configuration packets never answered");
+        finish_run();
+      end
+    end
+  endtask
+
+  // grant every queue that holds descriptors until nothing is left
+  task automatic drain(bit random_cells);
+    for (int round = 0; round < 400; round++) begin
+      int issued;
+      wait_grants();
+      wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+      if (sb.waiting_descriptors() == 0 && enqueue_idle())
+        return;
+      issued = 0;
+      for (int s = 0; s < SLICES; s++)
+        for (int q = 0; q < QUEUES; q++)
+          if (sb.queues[s][q].waiting() > 0) begin
+            int grants;
+            grants = 1 + sb.queues[s][q].waiting() / 8;
+            if (grants > 8)
+              grants = 8;
+            repeat (grants) begin
+              grant(issued % GRANT_STREAMS, s, q, random_cells ? $urandom_range(4, 1) : 4);
+              issued++;
+            end
+          end
+    end
+    fail($sformatf("%0d descriptors never drained", sb.waiting_descriptors()));
+  endtask
+
+  task automatic final_checks();
+    traffic = TRAFFIC_NONE;
+    planner = 0;
+    stall_lanes = 0;
+    enq_gap_pct = 0;
+    gnt_gap_pct = 0;
+    drain(0);
+    for (int s = 0; s < SLICES; s++)
+      config_read(s, SLICE_FREE_WORDS, 1);
+    config_read(0, SLICE_ENQ_COUNT, 1);
+    config_read(0, SLICE_REQ_COUNT, 1);
+    config_read(0, SLICE_GNT_COUNT, 1);
+    config_read(0, SLICE_EMPTY_COUNT, 1);
+    config_read(SELECT_TOP, TOP_DISCARDED, 1);
+    wait_packets();
+    wait_cycles(20);
+    if (sb.waiting_descriptors() != 0 || sb.waiting_grants() != 0)
+      fail($sformatf("run ends with %0d descriptors and %0d grants outstanding", sb.waiting_descriptors(), sb.waiting_grants()));
+    if (req_valid != 0)
+      fail($sformatf("requests still valid at the end: %b", req_valid));
+  endtask
+
+  task automatic finish_run();
+    $display("NOTE run %s: %0d cycles, %0d descriptors accepted, %0d delivered, %0d empty answers, %0d short bursts",
+             test, cycle, sb.accepted_descriptors, sb.delivered, sb.empty_answers, sb.early_ends);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // runs
+
+  task automatic start_traffic(int rate, int queues, int slices);
+    traffic = TRAFFIC_WORKLOAD;
+    traffic_rate_pct = rate;
+    traffic_queues = queues;
+    traffic_slices = slices;
+  endtask
+
+  task automatic start_planner(int slices, int queues);
+    planner = 1;
+    planner_slices = slices;
+    planner_queues = queues;
+  endtask
+
+  task automatic stop_sources();
+    traffic = TRAFFIC_NONE;
+    planner = 0;
+    wait_bursts();
+  endtask
+
+  task automatic run_workload();
+    longint from;
+    longint cycles;
+    real enqueue_pct;
+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
+    wait_packets();
+    start_traffic(100, 4, SLICES);
+    start_planner(SLICES, STREAMS * 4);
+    wait_cycles(300);
+    from = cycle;
+    enq_window_count = 0;
+    sb.measure_from = from;
+    wait_cycles(12000);
+    sb.measure_to = cycle;
+    cycles = cycle - from + 1;
+    stop_sources();
+    enqueue_pct = 100.0 * real'(enq_window_count) / real'(SLICES * cycles);
+    $display("FIGURE enqueue_pct %0.3f", enqueue_pct);
+    $display("FIGURE request_pct %0.3f", sb.request_pct());
+    $display("FIGURE grant_latency_max %0d", sb.latency_max);
+    $display("NOTE workload: %0d latency samples, %0d requests over %0d outstanding slice cycles, %0d short bursts, %0d empty answers",
+             sb.latency_samples, sum(sb.outstanding_requests), sum(sb.outstanding_cycles), sb.early_ends, sb.empty_answers);
+    if (sb.latency_samples < 100)
+      fail("workload measured too few grant latencies");
+    final_checks();
+  endtask
+
+  function automatic longint sum(longint values[SLICES]);
+    longint total;
+    total = 0;
+    foreach (values[i])
+      total += values[i];
+    return total;
+  endfunction
+
+  task automatic run_backpressure();
+    start_traffic(70, 4, SLICES);
+    start_planner(SLICES, STREAMS * 4);
+    enq_gap_pct = 30;
+    gnt_gap_pct = 40;
+    stall_lanes = SLICES;
+    wait_cycles(3000);
+    stop_sources();
+    final_checks();
+  endtask
+
+  task automatic run_reset();
+    start_traffic(100, 4, SLICES);
+    start_planner(SLICES, STREAMS * 4);
+    config_write(0, SLICE_SCRATCH, 32'h1234_5678);
+    config_write(SELECT_TOP, TOP_SCRATCH, 32'h8765_4321);
+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h0000_0100);
+    config_write(3, SLICE_CONTROL, 32'h0000_0001);
+    wait_cycles(600);
+    if (sb.waiting_descriptors() == 0)
+      fail("bench error: no traffic stored before the reset");
+    stop_sources_now();
+    apply_reset(12);
+
+    // offered in the first cycle after reset ends, held until ready
+    enq_fifo[0].push_back(make_descriptor(0, 0, 40));
+    enq_fifo_exact[0].push_back(1'b1);
+    enq_fifo[1].push_back(make_descriptor(2, 1, 40));
+    enq_fifo_exact[1].push_back(1'b1);
+    grant(0, 0, 0, 1);
+    grant(1, 2, 1, 2);
+    wait_ready();
+    wait_bursts();
+    config_read(0, SLICE_SCRATCH, 1);
+    config_read(3, SLICE_CONTROL, 1);
+    config_read(SELECT_TOP, TOP_SCRATCH, 1);
+    config_read(SELECT_TOP, TOP_EPOCH_PERIOD, 1);
+    config_read(SELECT_TOP, TOP_EPOCH, 1);
+    config_read(0, SLICE_FREE_WORDS, 1);
+    config_read(0, SLICE_GNT_COUNT, 1);
+    wait_packets();
+    start_traffic(100, 4, SLICES);
+    start_planner(SLICES, STREAMS * 4);
+    wait_cycles(400);
+    stop_sources();
+    final_checks();
+  endtask
+
+  task automatic stop_sources_now();
+    traffic = TRAFFIC_NONE;
+    planner = 0;
+  endtask
+
+  task automatic run_config();
+    int s;
+    int enq_before;
+    int gnt_before;
+    // reset values and plain accesses
+    for (int k = 0; k < 3; k++) begin
+      s = k == 0 ? 0 : (k == 1 ? 3 : 7);
+      for (int a = 0; a <= SLICE_SCRATCH; a++)
+        config_read(s, a, 1);
+    end
+    for (int a = 0; a <= TOP_SCRATCH; a++)
+      config_read(SELECT_TOP, a, 1);
+    wait_packets();
+
+    // traffic with packets between descriptors on stream 0
+    start_traffic(60, 2, SLICES);
+    start_planner(SLICES, STREAMS * 2);
+    planner_loose = 1;
+    config_write(0, SLICE_SCRATCH, 32'hA5A5_0F0F);
+    config_read(0, SLICE_SCRATCH, 1);
+    config_write(3, SLICE_SCRATCH, 32'hFFFF_FFFF);
+    config_write(7, SLICE_SCRATCH, 32'h0000_0001);
+    config_read(3, SLICE_SCRATCH, 1);
+    config_read(7, SLICE_SCRATCH, 1);
+    config_write(0, SLICE_CONTROL, 32'hFFFF_FFFF);
+    config_read(0, SLICE_CONTROL, 1);
+    config_write(SELECT_TOP, TOP_SCRATCH, 32'hC3C3_3C3C);
+    config_read(SELECT_TOP, TOP_SCRATCH, 1);
+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'hFFFF_FFFF);
+    config_read(SELECT_TOP, TOP_EPOCH_PERIOD, 1);
+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'd47);
+    config_read(SELECT_TOP, TOP_EPOCH_PERIOD, 1);
+
+    // unmapped addresses and read-only registers
+    config_read(0, 8'h08, 1);
+    config_read(5, 8'hFF, 1);
+    config_read(SELECT_TOP, 8'h05, 1);
+    config_read(9, 8'h00, 1);
+    config_read(15, 8'h01, 1);
+    config_write(0, 8'h08, 32'h1111_1111);
+    config_write(12, 8'h07, 32'h2222_2222);
+    config_write(SELECT_TOP, 8'h80, 32'h3333_3333);
+    config_read(0, SLICE_SCRATCH, 1);
+    config_write(0, SLICE_VERSION, 32'hDEAD_BEEF);
+    config_write(0, SLICE_FREE_WORDS, 32'h0000_0001);
+    config_write(1, SLICE_ENQ_COUNT, 32'h0000_0001);
+    config_write(SELECT_TOP, TOP_VERSION, 32'hDEAD_BEEF);
+    config_write(SELECT_TOP, TOP_EPOCH, 32'h0000_0005);
+    config_write(SELECT_TOP, TOP_DISCARDED, 32'h0000_0009);
+    config_read(0, SLICE_VERSION, 1);
+    config_read(0, SLICE_FREE_WORDS, 0);
+    config_read(1, SLICE_ENQ_COUNT, 0);
+    config_read(SELECT_TOP, TOP_VERSION, 1);
+    config_read(SELECT_TOP, TOP_EPOCH, 1);
+    wait_cycles(100);
+    for (int i = 0; i < 12; i++) begin
+      config_read(SELECT_TOP, TOP_EPOCH, 1);
+      config_read($urandom_range(7), $urandom_range(SLICE_SCRATCH), 0);
+      config_write(SELECT_TOP, TOP_SCRATCH, $urandom);
+      wait_cycles($urandom_range(40, 5));
+    end
+
+    // marked words on the other streams are dropped and counted
+    for (int n = 1; n < STREAMS; n++) begin
+      enq_fifo[n].push_back(config_word(1, 0, SLICE_SCRATCH, 5, 32'h0BAD_0BAD) | (56'(n) << 8));
+      enq_fifo_exact[n].push_back(1'b1);
+    end
+    wait_cycles(600);
+    stop_sources();
+    config_read(0, SLICE_SCRATCH, 1);
+    config_read(SELECT_TOP, TOP_DISCARDED, 1);
+    wait_packets();
+
+    // enqueue and grant enables of slice 0, with no slice 0 descriptor on stream 0
+    planner_loose = 0;
+    drain(0);
+    enqueue_held = 1;
+    config_write(0, SLICE_CONTROL, 32'h0000_0000);
+    wait_packets();
+    lane_forbidden[0] = 1;
+    enq_before = sb.enq_count[0];
+    gnt_before = sb.gnt_count[0];
+    for (int q = 1; q < 8; q++)
+      push_descriptor(0, q * 9, 64);
+    grant(0, 0, 9, 2);
+    grant(1, 0, 18, 1);
+    config_read(0, SLICE_CONTROL, 1);
+    wait_cycles(150);
+    responses.delete();
+    config_access(0, 0, SLICE_ENQ_COUNT, 0, 0);
+    config_access(0, 0, SLICE_GNT_COUNT, 0, 0);
+    wait_packets();
+    check_count("ENQ_COUNT with enqueue disabled", 0, enq_before);
+    check_count("GNT_COUNT with grants disabled", 1, gnt_before);
+    config_write(0, SLICE_CONTROL, 32'h0000_0001);
+    wait_packets();
+    wait_cycles(60);
+    responses.delete();
+    config_access(0, 0, SLICE_ENQ_COUNT, 0, 0);
+    config_access(0, 0, SLICE_GNT_COUNT, 0, 0);
+    wait_packets();
+    check_count("ENQ_COUNT with enqueue enabled", 0, enq_before + 7);
+    check_count("GNT_COUNT with grants disabled", 1, gnt_before);
+    enqueue_held = 0;
+    lane_forbidden[0] = 0;
+    config_write(0, SLICE_CONTROL, 32'h0000_0003);
+    wait_packets();
+    final_checks();
+  endtask
+
+  task automatic check_count(string name, int index, int expected);
+    if (responses.size() <= index)
+      fail($sformatf("%s: no response", name));
+    else if (responses[index][31:0] != 32'(expected))
+      fail($sformatf("%s reads %0d, expected %0d", name, responses[index][31:0], expected));
+  endtask
+
+  task automatic run_fill();
+    int queues[$];
+    int count;
+    int free;
+    int closed;
+    pack_state_t states[QUEUES];
+    int low_run;
+    int index;
+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
+    wait_packets();
+
+    // stream 1 alone fills slice 0, so the slice takes the words in stream order
+    for (int q = 1; q < QUEUES; q += STREAMS)
+      queues.push_back(q);
+    fill_log.delete();
+    low_run = 0;
+    index = 0;
+    while (low_run < 64) begin
+      if (enq_fifo[1].size() < 4) begin
+        int q;
+        q = queues[index % queues.size()];
+        new_header(0, q);
+        push_descriptor(0, q, $urandom_range(120, 1));
+        index++;
+      end
+      wait_cycles(1);
+      low_run = enq_ready[1] ? 0 : low_run + 1;
+      if (cycle > 6000) begin
+        fail("slice 0 never filled");
+        break;
+      end
+    end
+    enq_fifo[1].delete();
+    enq_fifo_exact[1].delete();
+    responses.delete();
+    config_access(0, 0, SLICE_ENQ_COUNT, 0, 0);
+    config_access(0, 0, SLICE_FREE_WORDS, 0, 0);
+    wait_packets();
+    if (responses.size() != 2) begin
+      fail("fill: missing responses");
+    end else begin
+      count = int'(responses[0][31:0]);
+      free = int'(responses[1][31:0]);
+      closed = 0;
+      for (int q = 0; q < QUEUES; q++)
+        states[q] = pack_reset();
+      // replay the first ENQ_COUNT descriptors in the order the slice took them
+      for (int i = 0; i < count && i < fill_log.size(); i++) begin
+        int size;
+        header_t word_header;
+        int word;
+        int q;
+        q = int'(fill_log[i][51:45]);
+        pack_step(states[q], make_header(fill_log[i][44:36], fill_log[i][35:32], 0), size, word_header, word);
+      end
+      for (int q = 0; q < QUEUES; q++)
+        closed += states[q].word;
+      $display("NOTE fill: slice 0 took %0d of %0d descriptors, %0d words closed, FREE_WORDS %0d",
+               count, fill_log.size(), closed, free);
+      if (count > fill_log.size() || count < fill_log.size() - 12)
+        fail($sformatf("fill: ENQ_COUNT %0d against %0d accepted at the top", count, fill_log.size()));
+      if (free != FREE_AFTER_RESET - closed)
+        fail($sformatf("fill: FREE_WORDS %0d, expected %0d", free, FREE_AFTER_RESET - closed));
+      if (free > RESERVE_WORDS)
+        fail($sformatf("fill: enqueue stopped with %0d free words", free));
+      if (closed < BANK_WORDS - QUEUES - RESERVE_WORDS)
+        fail($sformatf("fill: only %0d words stored", closed));
+    end
+    drain(0);
+    final_checks();
+  endtask
+
+  task automatic run_empty();
+    // credit from empty answers, capped at four
+    grant(0, 0, 3, 4);
+    wait_bursts();
+    grant(0, 0, 3, 2);
+    wait_bursts();
+    grant(1, 0, 3, 3);
+    grant(0, 0, 5, 1);
+    grant(1, 0, 5, 1);
+    wait_bursts();
+    for (int i = 0; i < 10; i++)
+      push_descriptor(0, 3, 200);
+    wait_sources();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+    grant(0, 0, 3, 1);
+    wait_bursts();
+
+    // nearly empty queues
+    push_descriptor(0, 4, 30);
+    push_descriptor(1, 4, 30);
+    wait_sources();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+    grant(0, 0, 4, 3);
+    grant(1, 1, 4, 4);
+    wait_bursts();
+    grant(0, 0, 4, 1);
+    wait_bursts();
+    push_descriptor(0, 4, 150);
+    push_descriptor(0, 4, 150);
+    wait_sources();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+    grant(1, 0, 4, 1);
+    wait_bursts();
+
+    // racing enqueues and grants on a few queues
+    for (int i = 0; i < 400; i++) begin
+      int q;
+      q = $urandom_range(15);
+      if ($urandom_range(99) < 30) begin
+        if ($urandom_range(99) < 20)
+          new_header(0, q);
+        push_descriptor(0, q, pick_length(1));
+      end
+      if ($urandom_range(99) < 25)
+        grant($urandom_range(1), 0, $urandom_range(15), $urandom_range(4, 1));
+      if ($urandom_range(99) < 10)
+        grant($urandom_range(1), 1 + $urandom_range(6), $urandom_range(127), $urandom_range(4, 1));
+      wait_cycles(1);
+    end
+    final_checks();
+    if (sb.credit_cap_seen == 0 || sb.credit_burst_seen == 0)
+      fail("bench error: credit cap or credit burst not exercised");
+  endtask
+
+  // every descriptor closes a word, on all slices at once
+  task automatic run_closes();
+    longint from;
+    longint closes;
+    longint accepted;
+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
+    wait_packets();
+    for (int pass = 0; pass < 9; pass++) begin
+      bit closing;
+      closing = pass >= 2 && pass % 2 == 0;
+      for (int k = 0; k < QUEUES / STREAMS; k++)
+        for (int c = 0; c < SLICES; c++)
+          for (int n = 0; n < STREAMS; n++) begin
+            int s;
+            int q;
+            s = (n + c) % SLICES;
+            q = n + STREAMS * k;
+            new_header(s, q);
+            enq_fifo[n].push_back(make_descriptor(s, q, $urandom_range(100, 1)));
+            enq_fifo_exact[n].push_back(1'b1);
+          end
+      if (pass == 2)
+        start_planner(SLICES, QUEUES);
+      from = cycle;
+      accepted = sb.enq_count[0];
+      wait_sources_enqueue();
+      if (closing) begin
+        closes += cycle - from;
+        $display("NOTE closes pass %0d: slice 0 took %0d descriptors in %0d cycles", pass, sb.enq_count[0] - accepted, cycle - from);
+        if (real'(sb.enq_count[0] - accepted) < 0.99 * real'(cycle - from - 1))
+          fail($sformatf("closes: slice 0 took %0d descriptors in %0d cycles", sb.enq_count[0] - accepted, cycle - from));
+      end
+    end
+    stop_sources();
+    final_checks();
+  endtask
+
+  task automatic wait_sources_enqueue();
+    int limit;
+    limit = 0;
+    forever begin
+      bit empty;
+      empty = 1;
+      for (int n = 0; n < STREAMS; n++)
+        if (enq_fifo[n].size() > 0 || enq_busy[n])
+          empty = 0;
+      if (empty)
+        break;
+      wait_cycles(1);
+      if (++limit > 5000) begin
+        fail("enqueue sources never emptied");
+        finish_run();
+      end
+    end
+  endtask
+
+  // back-to-back bursts of mixed size, often to one queue, with both grant streams on slice 0
+  task automatic run_bursts();
+    for (int i = 0; i < 64; i++)
+      for (int q = 0; q < 8; q++) begin
+        if ($urandom_range(99) < 30)
+          new_header(0, q);
+        push_descriptor(0, q, pick_length(1));
+      end
+    wait_sources();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+    sb.measure_from = cycle;
+    planner_same_queue = 1;
+    start_planner(1, 8);
+    wait_cycles(500);
+    stop_sources();
+    $display("NOTE bursts: request rate %0.2f%% over %0d outstanding cycles of slice 0, latency at most %0d over %0d grants",
+             100.0 * real'(sb.outstanding_requests[0]) / real'(sb.outstanding_cycles[0] > 0 ? sb.outstanding_cycles[0] : 1),
+             sb.outstanding_cycles[0], sb.latency_max, sb.latency_samples);
+    if (sb.outstanding_cycles[0] < 200)
+      fail("bench error: too few back-to-back bursts");
+    final_checks();
+  endtask
+
+  // enqueue, close and grant of one queue meeting at the slice, at every offset
+  task automatic run_race();
+    int q;
+    q = 0;
+    for (int scenario = 0; scenario < 4; scenario++)
+      for (int offset = -6; offset <= 10; offset++) begin
+        int count;
+        count = scenario == 0 ? 0 : (scenario == 1 ? 2 : (scenario == 2 ? 2 : 5));
+        for (int i = 0; i < count; i++) begin
+          if (scenario == 2 || scenario == 3)
+            new_header(0, q);
+          push_descriptor(0, q, $urandom_range(90, 10));
+        end
+        q++;
+      end
+    wait_sources();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+    q = 0;
+    for (int scenario = 0; scenario < 4; scenario++)
+      for (int offset = -6; offset <= 10; offset++) begin
+        at_negedge();
+        if (scenario >= 2)
+          new_header(0, q);
+        // the descriptor reaches the slice 3 cycles after the top, the grant 2
+        if (offset >= 0) begin
+          push_descriptor(0, q, $urandom_range(90, 10));
+          repeat (offset) at_negedge();
+          grant(q % 2, 0, q, scenario == 3 ? 2 : 1);
+        end else begin
+          grant(q % 2, 0, q, scenario == 3 ? 2 : 1);
+          repeat (-offset) at_negedge();
+          push_descriptor(0, q, $urandom_range(90, 10));
+        end
+        q++;
+        repeat (4) at_negedge();
+      end
+    final_checks();
+  endtask
+
+  // every slot layout of a word and of a request
+  task automatic run_layouts();
+    int request_layouts[$] = '{1, 2, 4, 5, 7, 13, 14, 16, 22, 40};
+    for (int i = 0; i < 160; i++)
+      for (int s = 0; s < 2; s++)
+        for (int q = 0; q < 8; q++) begin
+          int r;
+          r = $urandom_range(99);
+          if (r < 45) begin
+            logic [8:0] page;
+            logic [3:0] flags;
+            // alternate between two headers so that one-slot descriptors follow two-slot ones
+            page = queue_page[s][q] ^ 9'h1;
+            queue_page[s][q] = page;
+          end
+          push_descriptor(s, q, pick_length(1));
+        end
+    wait_sources();
+    drain(1);
+    foreach (request_layouts[i])
+      if (!sb.request_layout_seen.exists(request_layouts[i]))
+        fail($sformatf("layouts: request layout %0d never seen", request_layouts[i]));
+    foreach (word_layouts_expected[i])
+      if (!closed_word_layouts.exists(word_layouts_expected[i]))
+        fail($sformatf("layouts: closed word layout %0d never formed", word_layouts_expected[i]));
+    final_checks();
+  endtask
+
+  int word_layouts_expected[$] = '{40, 14, 16, 13, 5};
+
+  initial begin
+    enq_valid = '0;
+    enq_data = '0;
+    gnt_valid = '0;
+    gnt_data = '0;
+    req_ready = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    cycle = 0;
+    in_reset = 1;
+    errors = 0;
+    next_tag = 1;
+    traffic = TRAFFIC_NONE;
+    planner = 0;
+    planner_same_queue = 0;
+    stall_lanes = 0;
+    enq_gap_pct = 0;
+    gnt_gap_pct = 0;
+    gnt_last = '{default: '0};
+    planner_loose = 0;
+    enqueue_held = 0;
+    enq_done = '{default: 0};
+    gnt_done = '{default: 0};
+    lane_high = '{default: 1};
+    lane_hold = '{default: 0};
+    lane_forbidden = '{default: 0};
+    for (int s = 0; s < SLICES; s++)
+      for (int q = 0; q < QUEUES; q++) begin
+        sequence_number[s][q] = 0;
+        queue_page[s][q] = 9'(s * 64 + q);
+        queue_flags[s][q] = 4'(q);
+        offered_stream[s][q] = -1;
+      end
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    sb = new();
+
+    wait_cycles(6);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    in_reset = 0;
+    wait_ready();
+    case (test)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "reset": run_reset();
+      "config": run_config();
+      "fill": run_fill();
+      "empty": run_empty();
+      "closes": run_closes();
+      "bursts": run_bursts();
+      "race": run_race();
+      "layouts": run_layouts();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,672 @@
+`timescale 1ns/1ps
+package voq_scoreboard_pkg;
+
+  import voq_model_pkg::*;
+
+  // the specification bounds the enqueue path only from below, so a descriptor is taken to be at its
+  // slice once every enqueue stream has been ready for SETTLE + 1 cycles after its three stages
+  localparam int SETTLE = 20;
+
+  longint now;
+  int errors;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL cycle %0d: %s", now, text);
+  endfunction
+
+  class voq_grant;
+    int slice;
+    int queue;
+    int cells;
+    int stream;
+    longint accepted;
+    int burst;
+    int requests;
+    int slot_requests;
+    int requests_counted;
+    longint first_slice;
+    longint last_slice;
+    longint last_lane;
+    longint estimate;
+    longint outstanding_from;
+    bit started;
+  endclass
+
+  class voq_packet;
+    bit write;
+    int select;
+    int address;
+    int tag;
+    logic [31:0] data;
+    longint accepted;
+    bit exact;
+  endclass
+
+  class voq_scoreboard;
+    voq_queue_model queues[SLICES][QUEUES];
+    voq_grant grants[SLICES][$];
+    voq_grant previous[SLICES];
+    voq_packet packets[$];
+    voq_register_model registers;
+    voq_epoch_model epochs;
+
+    int enq_count[SLICES];
+    int req_count[SLICES];
+    int gnt_count[SLICES];
+    int empty_count[SLICES];
+    int discarded;
+    int delivered;
+    int accepted_descriptors;
+
+    int quiet_run[$];
+    longint lane_dirty[SLICES];
+    longint packet_open_since;
+
+    // figures
+    longint measure_from;
+    longint measure_to;
+    int latency_max;
+    int latency_samples;
+    longint outstanding_cycles[SLICES];
+    longint outstanding_requests[SLICES];
+    longint covered_until[SLICES];
+    int early_ends;
+    int empty_answers;
+
+    // coverage of layouts
+    bit request_layout_seen[int];
+    bit word_layout_seen[int];
+    int credit_cap_seen;
+    int credit_burst_seen;
+
+    function new();
+      registers = new();
+      epochs = new();
+      measure_from = -1;
+      measure_to = -1;
+      latency_max = 0;
+      latency_samples = 0;
+      early_ends = 0;
+      empty_answers = 0;
+      credit_cap_seen = 0;
+      credit_burst_seen = 0;
+      clear();
+    endfunction
+
+    // reset discards every descriptor, grant, response and credit
+    function void clear();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int q = 0; q < QUEUES; q++)
+          queues[s][q] = new();
+        grants[s].delete();
+        previous[s] = null;
+        enq_count[s] = 0;
+        req_count[s] = 0;
+        gnt_count[s] = 0;
+        empty_count[s] = 0;
+        lane_dirty[s] = now;
+        covered_until[s] = -1;
+      end
+      packets.delete();
+      registers.reset();
+      epochs.clear();
+      discarded = 0;
+    endfunction
+
+    function void reset_released(longint rise);
+      epochs.clear();
+      epochs.restart(rise, rise + INIT_CYCLES_MAX + 40, 0, 0, longint'(EPOCH_PERIOD_RESET) + 1);
+    endfunction
+
+    // cycles since an enqueue stream was last not ready, one entry per cycle
+    function void record_stall(bit stalled);
+      while (longint'(quiet_run.size()) < now)
+        quiet_run.push_back(0);
+      if (stalled || quiet_run.size() == 0)
+        quiet_run.push_back(0);
+      else
+        quiet_run.push_back(quiet_run[quiet_run.size() - 1] + 1);
+    endfunction
+
+    // first cycle by which the descriptor has certainly reached its slice, or -1 if not yet
+    function longint arrival(voq_descriptor d);
+      longint t;
+      if (d.arrival > 0)
+        return d.arrival;
+      t = d.accepted + ENQUEUE_STAGES + SETTLE;
+      while (t < longint'(quiet_run.size()) && quiet_run[t] <= SETTLE)
+        t++;
+      if (t >= longint'(quiet_run.size()))
+        return -1;
+      d.arrival = t;
+      return t;
+    endfunction
+
+    function bit settled(voq_descriptor d);
+      return arrival(d) >= 0;
+    endfunction
+
+    function bit visible_to(voq_descriptor d, longint grant_accepted);
+      longint t;
+      t = arrival(d);
+      return t >= 0 && t + VISIBLE_AFTER <= grant_accepted + GRANT_STAGES;
+    endfunction
+
+    // headers become known once the epoch of the arrival window is certain
+    function void refresh(voq_queue_model m);
+      for (int i = m.packed_count; i < m.size(); i++) begin
+        voq_descriptor d;
+        longint low;
+        longint high;
+        d = m.items[i];
+        if (d.header_known)
+          continue;
+        if (!settled(d))
+          break;
+        epochs.range(d.accepted + ENQUEUE_STAGES, arrival(d), low, high);
+        if (low != high)
+          break;
+        d.epoch = low;
+        d.header_known = 1;
+      end
+      m.advance();
+    endfunction
+
+    // transfers seen at the top ports
+
+    function void on_enqueue(int stream, enqueue_word_t word, bit exact);
+      if (word[55]) begin
+        if (stream == 0) begin
+          voq_packet p;
+          p = new();
+          p.write = word[54];
+          p.select = int'(word[53:50]);
+          p.address = int'(word[49:42]);
+          p.tag = int'(word[41:32]);
+          p.data = word[31:0];
+          p.accepted = now;
+          p.exact = exact;
+          if (packets.size() == 0)
+            packet_open_since = now;
+          packets.push_back(p);
+        end else begin
+          discarded++;
+        end
+        return;
+      end
+      begin
+        voq_descriptor d;
+        voq_queue_model m;
+        d = new();
+        d.slice = int'(word[54:52]);
+        d.queue = int'(word[51:45]);
+        d.stream = stream;
+        d.page = word[44:36];
+        d.flags = word[35:32];
+        d.body = word[31:8];
+        d.accepted = now;
+        m = queues[d.slice][d.queue];
+        if (m.size() > 0 && m.items[m.size() - 1].stream != stream)
+          fail($sformatf("bench error: queue %0d.%0d fed from two streams", d.slice, d.queue));
+        m.items.push_back(d);
+        enq_count[d.slice]++;
+        accepted_descriptors++;
+      end
+    endfunction
+
+    function void on_grant(int stream, logic [11:0] data);
+      voq_grant g;
+      g = new();
+      g.slice = int'(data[11:9]);
+      g.queue = int'(data[8:2]);
+      g.cells = int'(data[1:0]) + 1;
+      g.stream = stream;
+      g.accepted = now;
+      grants[g.slice].push_back(g);
+      queues[g.slice][g.queue].pending_grants++;
+      gnt_count[g.slice]++;
+    endfunction
+
+    function int unstarted(int slice);
+      int n;
+      n = 0;
+      foreach (grants[slice][i])
+        if (!grants[slice][i].started)
+          n++;
+      return n;
+    endfunction
+
+    function int waiting_descriptors();
+      int n;
+      n = 0;
+      for (int s = 0; s < SLICES; s++)
+        for (int q = 0; q < QUEUES; q++)
+          n += queues[s][q].waiting();
+      return n;
+    endfunction
+
+    function int waiting_grants();
+      int n;
+      n = 0;
+      for (int s = 0; s < SLICES; s++)
+        n += grants[s].size();
+      return n;
+    endfunction
+
+    function int free_words(int slice);
+      int held;
+      held = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        int h;
+        refresh(queues[slice][q]);
+        if (queues[slice][q].packed_count < queues[slice][q].size())
+          return -1;
+        h = queues[slice][q].words_held();
+        if (h < 0)
+          return -1;
+        held += h;
+      end
+      return FREE_AFTER_RESET - held;
+    endfunction
+
+    // lane 0 responses
+
+    function void on_response(request_word_t word);
+      voq_packet p;
+      logic [31:0] value;
+      bit known;
+      bit error;
+      request_word_t expected;
+      if (packets.size() == 0) begin
+        fail("response without a configuration packet");
+        return;
+      end
+      p = packets.pop_front();
+      if (packets.size() > 0)
+        packet_open_since = now;
+      error = !register_exists(p.select, p.address);
+      known = 1;
+      value = '0;
+      if (p.write) begin
+        if (!error)
+          registers.write(p.select, p.address, p.data);
+        if (!error && p.select == SELECT_TOP && p.address == TOP_EPOCH_PERIOD) begin
+          longint low;
+          longint high;
+          epochs.range(p.accepted, now, low, high);
+          epochs.restart(p.accepted, now, low, high, longint'(registers.epoch_period) + 1);
+        end
+      end else if (!error && !registers.read_stored(p.select, p.address, value)) begin
+        known = p.exact;
+        value = status(p.select, p.address, known);
+        if (p.select == SELECT_TOP && p.address == TOP_EPOCH) begin
+          longint low;
+          longint high;
+          epochs.range(p.accepted, now, low, high);
+          known = 0;
+          if (!epoch_in_range(int'(word[3:0]), low, high) || word[31:4] != 0)
+            fail($sformatf("EPOCH read %0d outside the epochs %0d to %0d of its interval", word[31:0], low % 16, high % 16));
+        end
+      end
+      expected = response_word(value, p.tag, p.write, error);
+      if (!known) begin
+        expected[31:0] = word[31:0];
+      end
+      if (word !== expected)
+        fail($sformatf("response to %s select %0d address 0x%02x tag %0d: got %h, expected %h",
+                       p.write ? "write" : "read", p.select, p.address, p.tag, word, expected));
+    endfunction
+
+    function logic [31:0] status(int select, int address, inout bit known);
+      if (select == SELECT_TOP) begin
+        if (address == TOP_DISCARDED)
+          return 32'(discarded);
+        return '0;
+      end
+      case (address)
+        SLICE_FREE_WORDS: begin
+          int free;
+          free = free_words(select);
+          if (free < 0)
+            known = 0;
+          return 32'(free);
+        end
+        SLICE_ENQ_COUNT: return 32'(enq_count[select]);
+        SLICE_REQ_COUNT: return 32'(req_count[select]);
+        SLICE_GNT_COUNT: return 32'(gnt_count[select]);
+        SLICE_EMPTY_COUNT: return 32'(empty_count[select]);
+        default: return '0;
+      endcase
+    endfunction
+
+    function bit epoch_in_range(int value, longint low, longint high);
+      if (high - low >= 15)
+        return 1;
+      return ((value - int'(low % 16) + 16) % 16) <= int'(high - low);
+    endfunction
+
+    // requests on lane s
+
+    function void on_request(int lane, request_word_t word);
+      voq_grant g;
+      voq_queue_model m;
+      int count;
+      logic [3:0] ends;
+      bit last;
+      header_t request_header;
+      int slots;
+      int bytes;
+      int taken;
+      int layout;
+      if (word[132]) begin
+        if (lane != 0)
+          fail($sformatf("response bit set on lane %0d", lane));
+        else
+          on_response(word);
+        return;
+      end
+      if (grants[lane].size() == 0) begin
+        fail($sformatf("request on lane %0d without a grant: %h", lane, word));
+        return;
+      end
+      g = grants[lane][0];
+      m = queues[lane][g.queue];
+      if (!g.started)
+        start_burst(lane, g, m);
+      else if (lane_dirty[lane] < g.last_lane - 4 && now != g.last_lane + 1)
+        fail($sformatf("lane %0d: %0d idle cycles inside the burst of queue %0d", lane, now - g.last_lane - 1, g.queue));
+      g.requests++;
+      g.last_lane = now;
+      g.last_slice = now - REQUEST_STAGES;
+      if (g.last_slice >= g.outstanding_from && in_window(g.last_slice))
+        g.requests_counted++;
+
+      count = int'(word[122:120]);
+      ends = word[126:123];
+      last = word[131];
+      request_header = word[112:96];
+      if (int'(word[119:113]) != g.queue)
+        fail($sformatf("lane %0d: request for queue %0d during the burst of queue %0d", lane, word[119:113], g.queue));
+      if (word[143:133] != 0 || word[130:127] != 0)
+        fail($sformatf("lane %0d: spare or drop bits set: %h", lane, word));
+      if (count > SLOTS) begin
+        fail($sformatf("lane %0d: slot count %0d", lane, count));
+        count = SLOTS;
+      end
+      for (int i = count; i < SLOTS; i++)
+        if (request_slot(word, i) != 0 || ends[i])
+          fail($sformatf("lane %0d: slot %0d beyond the count %0d is not empty: %h", lane, i, count, word));
+
+      slots = 0;
+      bytes = 0;
+      taken = 0;
+      layout = 0;
+      if (count == 0) begin
+        if (g.requests != 1)
+          fail($sformatf("lane %0d: request without slots inside the burst of queue %0d", lane, g.queue));
+        if (!last)
+          fail($sformatf("lane %0d: empty answer to queue %0d without last", lane, g.queue));
+        if (m.head < m.size() && visible_to(m.items[m.head], g.accepted))
+          fail($sformatf("lane %0d: empty answer to queue %0d while a visible descriptor waits", lane, g.queue));
+        empty_count[lane]++;
+        empty_answers++;
+      end else begin
+        if (!ends[count - 1])
+          fail($sformatf("lane %0d: last slot %0d ends no descriptor: %h", lane, count - 1, word));
+        while (slots < count) begin
+          voq_descriptor d;
+          int size;
+          header_t header;
+          logic [23:0] body;
+          longint low;
+          longint high;
+          if (ends[slots]) begin
+            size = 1;
+            header = request_header;
+            body = request_slot(word, slots);
+          end else begin
+            logic [23:0] header_slot;
+            size = 2;
+            header_slot = request_slot(word, slots);
+            if (header_slot[23:17] != 0)
+              fail($sformatf("lane %0d: header slot %0d has upper bits set: %h", lane, slots, word));
+            header = header_slot[16:0];
+            body = slots + 1 < SLOTS ? request_slot(word, slots + 1) : '0;
+            if (slots + 1 >= count || !ends[slots + 1])
+              fail($sformatf("lane %0d: two-slot descriptor at slot %0d has no end: %h", lane, slots, word));
+          end
+          layout = layout * 3 + size;
+          if (m.head >= m.size()) begin
+            fail($sformatf("lane %0d: queue %0d sends a descriptor that was never enqueued or was sent earlier: body %h",
+                           lane, g.queue, body));
+            slots += size;
+            continue;
+          end
+          d = m.items[m.head];
+          if (d.body != body || d.page != header[16:8] || d.flags != header[7:4])
+            fail($sformatf("lane %0d queue %0d: descriptor %0d out of order or altered: got page %h flags %h body %h, expected page %h flags %h body %h",
+                           lane, g.queue, m.head, header[16:8], header[7:4], body, d.page, d.flags, d.body));
+          if (d.accepted + ENQUEUE_STAGES + 1 + REQUEST_STAGES > now)
+            fail($sformatf("lane %0d queue %0d: descriptor %0d sent before it could reach the slice", lane, g.queue, m.head));
+          epochs.range(d.accepted + ENQUEUE_STAGES, now - REQUEST_STAGES, low, high);
+          if (!epoch_in_range(int'(header[3:0]), low, high))
+            fail($sformatf("lane %0d queue %0d: descriptor %0d has epoch %0d outside %0d to %0d",
+                           lane, g.queue, m.head, header[3:0], low % 16, high % 16));
+          learn(m, d, int'(header[3:0]), low);
+          if (d.layout_known) begin
+            if (d.size != size)
+              fail($sformatf("lane %0d queue %0d: descriptor %0d takes %0d slots, packing gives %0d",
+                             lane, g.queue, m.head, size, d.size));
+            if (taken == 0 && d.word_header != request_header)
+              fail($sformatf("lane %0d queue %0d: request header %h is not the word header %h of its first descriptor",
+                             lane, g.queue, request_header, d.word_header));
+            if (d.word == 0 || m.items.size() == 0)
+              word_layout_note(m, d);
+          end
+          if (taken > 0 && bytes + d.length() > CELL_BYTES)
+            fail($sformatf("lane %0d queue %0d: request holds %0d bytes", lane, g.queue, bytes + d.length()));
+          d.delivered = 1;
+          m.head++;
+          delivered++;
+          taken++;
+          slots += size;
+          bytes += d.length();
+        end
+        request_layout_seen[layout] = 1;
+        g.slot_requests++;
+        req_count[lane]++;
+        check_maximal(lane, g, m, slots, bytes, request_header, last);
+      end
+
+      if (!last && g.requests >= g.burst) begin
+        fail($sformatf("lane %0d queue %0d: request %0d of a burst of %0d is not last", lane, g.queue, g.requests, g.burst));
+        last = 1;
+      end
+      if (!last && m.head >= m.size()) begin
+        fail($sformatf("lane %0d queue %0d: burst goes on with no descriptor left", lane, g.queue));
+        last = 1;
+      end
+      if (last)
+        end_burst(lane, g, m);
+    endfunction
+
+    function void learn(voq_queue_model m, voq_descriptor d, int field, longint low);
+      longint value;
+      value = low + longint'((field - int'(low % 16) + 16) % 16);
+      if (m.head > 0 && m.items[m.head - 1].epoch > value)
+        fail($sformatf("queue %0d.%0d: epoch goes back from %0d to %0d", d.slice, d.queue,
+                       m.items[m.head - 1].epoch % 16, field));
+      if (d.header_known) begin
+        if (d.epoch != value)
+          fail($sformatf("queue %0d.%0d: descriptor %0d has epoch %0d, expected %0d",
+                         d.slice, d.queue, m.head, field, d.epoch % 16));
+      end else begin
+        d.epoch = value;
+        d.header_known = 1;
+        m.advance();
+      end
+    endfunction
+
+    function void word_layout_note(voq_queue_model m, voq_descriptor d);
+    endfunction
+
+    // the request must end at a rule, or before a descriptor that the burst may not yet see
+    function void check_maximal(int lane, voq_grant g, voq_queue_model m, int slots, int bytes,
+                                header_t request_header, bit last);
+      voq_descriptor d;
+      if (m.head >= m.size())
+        return;
+      d = m.items[m.head];
+      refresh(m);
+      if (d.layout_known && request_takes(slots, bytes, request_header, d.size, d.length(), d.header())) begin
+        if (visible_to(d, g.accepted))
+          fail($sformatf("lane %0d queue %0d: request ends before descriptor %0d, which fits and is visible",
+                         lane, g.queue, m.head));
+        else if (!last)
+          fail($sformatf("lane %0d queue %0d: request ends before descriptor %0d, which fits, yet the burst goes on",
+                         lane, g.queue, m.head));
+      end
+      if (last && g.requests < g.burst && visible_to(d, g.accepted))
+        fail($sformatf("lane %0d queue %0d: burst ends after %0d of %0d requests while descriptor %0d is visible",
+                       lane, g.queue, g.requests, g.burst, m.head));
+    endfunction
+
+    // slice acceptance is taken at the earliest cycle that the ports and the latency rule allow:
+    // arrival two cycles after the top accepted it, after the slice took the previous grant, and no
+    // earlier than six cycles before the previous burst's last request (its planned last if it ended short)
+    function void start_burst(int lane, voq_grant g, voq_queue_model m);
+      voq_grant p;
+      longint arrival;
+      longint planned_end;
+      longint clean_from;
+      int latency;
+      bit idle;
+      g.started = 1;
+      g.burst = g.cells + m.credit;
+      if (m.credit > 0)
+        credit_burst_seen++;
+      g.first_slice = now - REQUEST_STAGES;
+      arrival = g.accepted + GRANT_STAGES;
+      g.estimate = arrival;
+      p = previous[lane];
+      planned_end = -1;
+      idle = 1;
+      clean_from = g.accepted;
+      if (p != null) begin
+        planned_end = p.last_slice;
+        if (p.first_slice + p.burst - 1 > planned_end)
+          planned_end = p.first_slice + p.burst - 1;
+        if (p.estimate + 1 > g.estimate)
+          g.estimate = p.estimate + 1;
+        if (planned_end - SLICE_LATENCY_IDLE > g.estimate)
+          g.estimate = planned_end - SLICE_LATENCY_IDLE;
+        idle = g.estimate > planned_end;
+        if (p.first_slice < clean_from)
+          clean_from = p.first_slice;
+      end
+      g.outstanding_from = g.estimate + SLICE_LATENCY_IDLE;
+      latency = int'(g.first_slice - g.estimate);
+      if (g.first_slice <= arrival)
+        fail($sformatf("lane %0d: request of queue %0d before its grant reached the slice", lane, g.queue));
+      if (lane_dirty[lane] < clean_from - 8) begin
+        if (in_window(g.first_slice)) begin
+          latency_samples++;
+          if (latency > latency_max)
+            latency_max = latency;
+        end
+        if (latency > SLICE_LATENCY_MAX)
+          fail($sformatf("lane %0d queue %0d: first request %0d cycles after the grant reached the slice (top grant %0d, taken at %0d, previous burst ends %0d)",
+                         lane, g.queue, latency, g.accepted, g.estimate, planned_end));
+        else if (idle && latency > SLICE_LATENCY_IDLE)
+          fail($sformatf("lane %0d queue %0d: idle slice answers after %0d cycles", lane, g.queue, latency));
+      end
+    endfunction
+
+    function bit in_window(longint t);
+      return measure_from >= 0 && t >= measure_from && (measure_to < 0 || t <= measure_to);
+    endfunction
+
+    function void end_burst(int lane, voq_grant g, voq_queue_model m);
+      longint from;
+      longint to;
+      void'(grants[lane].pop_front());
+      previous[lane] = g;
+      if (g.slot_requests < g.burst && g.slot_requests > 0)
+        early_ends++;
+      if (g.burst > MAX_CREDIT && g.slot_requests == 0)
+        credit_cap_seen++;
+      m.credit = credit_after(g.burst, g.slot_requests);
+      m.pending_grants--;
+      if (m.pending_grants == 0 && m.reserved < m.head)
+        m.reserved = m.head;
+
+      from = g.outstanding_from;
+      if (from <= covered_until[lane])
+        from = covered_until[lane] + 1;
+      to = g.last_slice;
+      if (to > covered_until[lane])
+        covered_until[lane] = to;
+      if (measure_from >= 0) begin
+        if (from < measure_from)
+          from = measure_from;
+        if (measure_to >= 0 && to > measure_to)
+          to = measure_to;
+        if (to >= from) begin
+          outstanding_cycles[lane] += to - from + 1;
+          outstanding_requests[lane] += g.requests_counted;
+        end
+      end
+    endfunction
+
+    // grant planning: cells that the queue's certainly visible backlog fills exactly
+    function int plan(int slice, int queue, int want);
+      voq_queue_model m;
+      int credit;
+      int start;
+      int limit;
+      int parts;
+      int ends[$];
+      int i;
+      int next;
+      m = queues[slice][queue];
+      credit = m.pending_grants == 0 ? m.credit : 0;
+      start = m.reserved > m.head ? m.reserved : m.head;
+      refresh(m);
+      limit = start;
+      while (limit < m.size() && visible_to(m.items[limit], now))
+        limit++;
+      i = start;
+      parts = 0;
+      while (parts < want + credit && form_part(m, i, limit, next)) begin
+        parts++;
+        ends.push_back(next);
+        i = next;
+      end
+      if (parts <= credit)
+        return 0;
+      m.reserved = ends[parts - 1];
+      return parts - credit;
+    endfunction
+
+    function bit form_part(voq_queue_model m, int first, int limit, output int next);
+      return m.form_request(first, limit, next) != 0;
+    endfunction
+
+    function real request_pct();
+      longint cycles;
+      longint requests;
+      cycles = 0;
+      requests = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        cycles += outstanding_cycles[s];
+        requests += outstanding_requests[s];
+      end
+      if (cycles == 0)
+        return 0.0;
+      return 100.0 * real'(requests) / real'(cycles);
+    endfunction
+  endclass
+
+endpackage
