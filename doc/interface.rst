@@ -179,7 +179,7 @@ descriptors accepted per slice                             one per cycle
 requests issued per slice                                  one per cycle while a burst has cells left
 ========================================================== =========================
 
-The slice accepts a grant (``gnt_ready`` high) only when the grant's first request can leave within 6 cycles, counted while ``req_ready`` is high, given the bursts already accepted. The slice holds at most one accepted grant waiting behind a running burst. Back-to-back bursts, of the same queue or of different queues, leave no idle cycle between them when their grants are accepted in time.
+The slice accepts a grant (``gnt_ready`` high) only when the grant's first request can leave within 6 cycles, counted while ``req_ready`` is high, given the bursts already accepted. It raises ``gnt_ready`` no later than five cycles before the last request of the bursts already accepted, counted at their full cell count, so that a grant waiting at its port is taken in time. A burst whose grant was accepted at least five cycles before the previous burst's last request follows that request without an idle cycle, whether the two bursts are of one queue or of two.
 
 Capacity
 ~~~~~~~~
