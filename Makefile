@@ -47,8 +47,12 @@ STAGE = mkdir -p $(BUILD)/$(1)/$(REV)/logs && $(3) \
 	SDC_FILE=$(CURDIR)/constraints/$(1).func.sdc DONT_USE="$(DONT_USE)" \
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/$(1)/$(REV)/logs/$(2).log
 
-SLICE_WIDTH = 180.0
-SLICE_HEIGHT = 125.0
+# slice outline for about 50% utilization at placement with the base RTL
+# (14,800 um2 of cells, taps and macros), which leaves the aging revision and
+# the growth of later stages under 55%; about 51 um wider than tall, so that
+# the top comes out near 2:1
+SLICE_WIDTH = 202.8
+SLICE_HEIGHT = 149.9
 
 $(SLICE)/2_floorplan.odb: $(SLICE)/synth.v flow/common.tcl flow/slice/floorplan.tcl constraints/voq_slice.func.sdc
 	$(call STAGE,voq_slice,2_floorplan,NETLIST=$< SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)) \
@@ -68,7 +72,9 @@ $(SLICE)/3_place.odb: $(SLICE)/3_1_global.odb flow/place.tcl
 
 # abstract and timing views of the placed slice for the top
 $(SLICE)/views/voq_slice.lef: $(SLICE)/3_place.odb flow/views.tcl constraints/voq_slice.func.sdc
-	$(call STAGE,voq_slice,views) flow/views.tcl
+	$(call STAGE,voq_slice,views_ff,VIEW_CORNER=FF) flow/views.tcl
+	$(call STAGE,voq_slice,views_tt,VIEW_CORNER=TT) flow/views.tcl
+	$(call STAGE,voq_slice,views_ss,VIEW_CORNER=SS) flow/views.tcl
 
 SLICE_VIEWS = BLOCK_LEFS=$(SLICE)/views/voq_slice.lef BLOCK_LIBS_SS=$(SLICE)/views/voq_slice_ss.lib
 
@@ -88,8 +94,19 @@ $(TOP)/3_place.odb: $(TOP)/3_1_global.odb flow/place.tcl
 	$(call STAGE,norwood_voq,3_place,$(SLICE_VIEWS)) flow/place.tcl
 
 # pictures for the run records
-%/place.png: %/3_place.odb flow/picture.tcl
-	PICTURE_DB=$< PICTURE=$@ $(OPENROAD) -exit -no_init -threads 1 flow/picture.tcl
+PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x128.lef fakeregfile_128x64.lef)
+PICTURE = PICTURE_DB=$(1) PICTURE_DEF=$(2:.png=.def) $(OPENROAD) -exit -no_init -threads 1 \
+		-log $(dir $(2))logs/picture.log flow/picture.tcl && \
+	PICTURE_DEF=$(2:.png=.def) PICTURE=$(2) PICTURE_LEFS="$(3)" $(PYTHON_EXE) flow/picture.py && \
+	rm $(2:.png=.def)
+
+$(SLICE)/place.png: $(SLICE)/3_place.odb flow/picture.tcl flow/picture.py
+	$(call PICTURE,$<,$@,$(PLATFORM_LEFS))
+
+$(TOP)/place.png: $(TOP)/3_place.odb flow/picture.tcl flow/picture.py
+	$(call PICTURE,$<,$@,$(PLATFORM_LEFS) $(SLICE)/views/voq_slice.lef)
 
 # stage names for use by hand
 .PHONY: slice-synth slice-floorplan slice-scan slice-power slice-global slice-place slice-views
@@ -112,8 +129,8 @@ top-place: $(TOP)/3_place.odb
 # continuous integration of the flow: the slice through global placement, its
 # floorplan and scan targets, and the early sign-off of its constraints
 ci-flow: $(SLICE)/3_1_global.odb
-	LEVEL=voq_slice $(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl $< \
-		| tee $(SLICE)/logs/check_floorplan.log
+	LEVEL=voq_slice CHECK_DB=$< PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
+		-log $(SLICE)/logs/check_floorplan.log scripts/check_floorplan.tcl
 	signoff run signoff/voq_slice.toml --early $<
 
 clean-slice:

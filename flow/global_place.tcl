@@ -13,4 +13,6 @@ if {[regexp {There are [0-9]+ unconstrained endpoints} [utl::teeStringEnd] found
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# the placer's timing buffers join the supplies
+global_connect
 finish_stage 3_1_global

@@ -15,6 +15,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose

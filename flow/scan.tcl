@@ -3,19 +3,13 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 open_stage $build/2_floorplan.odb
 set block [ord::get_db_block]
 
-# swap every plain flop for its scan twin of the same drive and threshold; the
-# reset synchroniser stays off the chains
+# swap every plain flop for its scan twin of the same drive and threshold
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} { error "scan_en drives nothing" }
 set swapped 0
-set kept {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} continue
-    if {[string match *reset_sync* [$inst getName]]} {
-        lappend kept [$inst getName]
-        continue
-    }
     set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
     set name [$inst getName]
     set data [[$inst findITerm D] getNet]
@@ -34,12 +28,16 @@ foreach inst [$block getInsts] {
     [$inst findITerm SI] connect $data
     incr swapped
 }
-puts "scan flops: $swapped swapped, [llength $kept] kept ($kept)"
 
-set plain 0
+# only the reset synchroniser's two stages, with their asynchronous reset,
+# stay off the chains
+set kept {}
 foreach inst [$block getInsts] {
-    if {[string match DFF* [[$inst getMaster] getName]] && ![string match *reset_sync* [$inst getName]]} { incr plain }
+    if {[string match DFF* [[$inst getMaster] getName]]} { lappend kept [$inst getName] }
 }
-if {$plain} { error "$plain flops without a scan twin remain" }
+puts "scan flops: $swapped swapped, [llength $kept] kept ($kept)"
+foreach name $kept {
+    if {![string match *reset_sync* $name]} { error "$name has no scan twin" }
+}
 
 finish_stage 2_1_scan

@@ -31,11 +31,13 @@ set bank_x [list \
     [expr {$core_right - 2 * $bank_width - $bank_channel}] \
     [expr {$core_right - $bank_width}]]
 set bank_orientation {MY R0 MY R0}
-foreach bank {0 1 2 3} {
-    set inst [find_instance *u_bank_${bank}.*]
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
-        error "[$inst getName] is not a fakeram_256x128"
-    }
+
+# the bank number is the one in the instance path, u_bank_N or g_bank[N]
+# (escaped in a flat netlist)
+set banks [instances_of fakeram_256x128]
+if {[llength $banks] != 4} { error "expected 4 banks, found [llength $banks]" }
+foreach inst $banks {
+    if {![regexp {bank(?:_|\\?\[)([0-9]+)} [$inst getName] -> bank]} { error "no bank number in [$inst getName]" }
     place_macro -macro_name [$inst getName] \
         -location [list [lindex $bank_x $bank] $bank_y] \
         -orientation [lindex $bank_orientation $bank]
@@ -80,7 +82,7 @@ proc place_pin_group {names start end} {
     set track [expr {int(ceil(($start - $track_offset) / $track_pitch))}]
     foreach name $names {
         place_pin -pin_name $name -layer M5 -pin_size {0.024 0.192} \
-            -location [list [expr {$track_offset + $track * $track_pitch}] $height]
+            -location [list [expr {$track_offset + $track * $track_pitch}] [expr {$height - 0.096}]]
         incr track $step
     }
 }
@@ -98,8 +100,7 @@ foreach bus {req_valid req_ready req_data scan_out} {
     lappend east_pins {*}[bus_bits $bus]
 }
 
-# the west group starts east of the regfiles, which leave no rows beneath the edge
-set west_start [expr {$state_x + $regfile_width + 4.0}]
+set west_start [expr {$core_left + 4.0}]
 set centre [expr {$width / 2}]
 place_pin_group $west_pins $west_start [expr {$centre - 6.0}]
 place_pin_group $middle_pins [expr {$centre - 6.0}] [expr {$centre + 6.0}]

@@ -26,6 +26,6 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 foreach net {VDD VSS} {
-    check_power_grid -net $net
+    if {![check_power_grid -net $net]} { error "$net is not connected throughout" }
 }
 finish_stage 2_2_power

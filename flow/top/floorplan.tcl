@@ -1,0 +1,149 @@
+source $::env(PROJECT_ROOT)/flow/common.tcl
+
+read_physical
+read_libraries SS
+read_verilog $::env(NETLIST)
+link_design norwood_voq
+read_constraints
+
+# outline from the slice: two rows of four slices under a 112 um band, with
+# channels of 12 um across and 11.88 um (44 rows) up between them and at the
+# edges, so that every slice stands on whole rows and on the M5 pin tracks
+set slice_master [[ord::get_db] findMaster voq_slice]
+set slice_width [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+set channel_x 12.0
+set channel_y 11.88
+set band 112.05
+set width [expr {4 * $slice_width + 5 * $channel_x}]
+set height [expr {2 * $slice_height + 2 * $channel_y + $band}]
+set margin 1.08
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $width $height] \
+    -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# slices 0 to 3 in the upper row and 4 to 7 below, west to east, all R0
+foreach index {0 1 2 3 4 5 6 7} {
+    set inst [find_instance u_slice_$index]
+    set column [expr {$index % 4}]
+    set row [expr {$index < 4 ? 1 : 0}]
+    set x [expr {$channel_x + $column * ($slice_width + $channel_x)}]
+    set y [expr {$channel_y + $row * ($slice_height + $channel_y)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+}
+
+# keep-out for the core's repair fuse bank, 40 um square, centred a third of
+# the way along the north edge with its north side 60 um below that edge
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set keepout [list [expr {$width / 3 - 20}] [expr {$height - 100}] [expr {$width / 3 + 20}] [expr {$height - 60}]]
+lassign [lmap value $keepout {expr {round($value * $units)}}] x0 y0 x1 y1
+odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+}
+
+# pin sites on the band's part of the east and west edges: every third track
+# of M4 and M6, from the north
+set band_bottom [expr {$height - $band}]
+set sites {}
+foreach {layer offset pitch} {M4 0.012 0.048 M6 0.016 0.064} {
+    set step [expr {3 * $pitch}]
+    for {set k [expr {int(ceil(($band_bottom + 0.5 - $offset) / $step))}]} {$offset + $k * $step < $height - 0.5} {incr k} {
+        lappend sites [list [expr {$offset + $k * $step}] $layer]
+    }
+}
+set sites [lsort -real -decreasing -index 0 $sites]
+
+proc bits {name} {
+    set found {}
+    foreach port [get_ports -quiet ${name}*] {
+        set bit [get_full_name $port]
+        regexp {^([^\[]+)} $bit -> base
+        if {$base eq $name} { lappend found $bit }
+    }
+    if {![llength $found]} { error "no port $name" }
+    return [lsort -dictionary $found]
+}
+
+proc place_side_pin {name site side} {
+    global width
+    lassign $site y layer
+    set size [dict get {M4 {0.192 0.024} M6 {0.256 0.032}} $layer]
+    set half [expr {[lindex $size 0] / 2}]
+    set x [expr {$side eq "west" ? $half : $width - $half}]
+    place_pin -pin_name $name -layer $layer -pin_size $size -location [list $x $y]
+}
+
+# requests on the east edge in lane order, each lane on its own run of sites
+set lane_sites [expr {[llength $sites] / 8}]
+for {set lane 0} {$lane < 8} {incr lane} {
+    set names [list req_valid\[$lane\] req_ready\[$lane\]]
+    for {set bit 0} {$bit < 144} {incr bit} { lappend names req_data\[[expr {144 * $lane + $bit}]\] }
+    set site [expr {$lane * $lane_sites}]
+    foreach name $names {
+        place_side_pin $name [lindex $sites $site] east
+        incr site
+    }
+}
+
+# reset, scan and enqueue streams on the west edge, on every other site
+set names [concat rst_n scan_en [bits scan_in] [bits scan_out]]
+for {set stream 0} {$stream < 8} {incr stream} {
+    lappend names enq_valid\[$stream\] enq_ready\[$stream\]
+    for {set bit 0} {$bit < 56} {incr bit} { lappend names enq_data\[[expr {56 * $stream + $bit}]\] }
+}
+set step [expr {[llength $sites] / [llength $names]}]
+set site 0
+foreach name $names {
+    place_side_pin $name [lindex $sites $site] west
+    incr site $step
+}
+
+# clock in the middle of the south edge, grants on either side, M5
+set names [concat [bits gnt_valid] [bits gnt_ready] [lrange [bits gnt_data] 0 11] clk [lrange [bits gnt_data] 12 end]]
+set track [expr {int(($width / 2 - 0.012) / 0.048) - 4 * 14}]
+foreach name $names {
+    place_pin -pin_name $name -layer M5 -pin_size {0.024 0.192} -location [list [expr {0.012 + $track * 0.048}] 0.096]
+    incr track 4
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} { error "pins left unplaced: $unplaced" }
+
+# rows are cut around the keep-out here, since the tap insertion cuts them
+# only around instances
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    set row_x [$box xMin]
+    set row_y [$box yMin]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $row_x) / $site_width}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $site_width
+    }
+    set east_x [expr {$row_x + (($x1 - $row_x + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {($row_end - $east_x) / $site_width}]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $site_width
+    }
+}
+
+# taps, with rows cut around the slices as well
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 2 -halo_width_y 2
+
+report_design_area
+finish_stage 2_floorplan

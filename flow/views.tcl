@@ -1,0 +1,29 @@
+source $::env(PROJECT_ROOT)/flow/common.tcl
+
+# one corner a session, since with several loaded every view gets the slow
+# clock-to-output
+set corner $::env(VIEW_CORNER)
+read_libraries $corner
+read_db $build/3_place.odb
+read_constraints
+set_parasitics
+estimate_parasitics -placement
+
+# the top drives these ports with its own cells, and a driving cell left on
+# clk would be counted into every arc of the model
+set_drive 0 [all_inputs]
+
+file mkdir $build/views
+write_timing_model -library_name voq_slice_[string tolower $corner] -cell_name voq_slice \
+    $build/views/voq_slice_[string tolower $corner].lib
+
+# the abstract blocks every layer up to M6 over the whole slice, routed or not
+if {$corner eq "SS"} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach name {M1 M2 M3 M4 M5 M6} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+            [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+    write_abstract_lef -bloat_occupied_layers $build/views/voq_slice.lef
+}
