@@ -318,6 +318,7 @@ package voq_model_pkg;
     logic [23:0] body;
     longint accepted;
     longint arrival;
+    longint scan;
     bit header_known;
     longint epoch;
     bit layout_known;

@@ -38,6 +38,7 @@ module norwood_voq_tb;
   );
 
   localparam int WATCHDOG_CYCLES = 40000;
+  localparam int PROGRESS_CYCLES = 2000;
 
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_WORKLOAD = 1;
@@ -72,6 +73,8 @@ module norwood_voq_tb;
   int planner_queues;
   bit planner_same_queue;
   bit planner_loose;
+  longint planned_last[GRANT_STREAMS];
+  int loose_grants;
   int stall_lanes;
   int lane_hold[SLICES];
   bit lane_high[SLICES];
@@ -108,9 +111,11 @@ module norwood_voq_tb;
   always @(posedge clk) begin
     cycle = cycle + 1;
     now = cycle;
-    if (!rst_n)
-      check_reset_outputs("at a rising edge");
-    else begin
+    // outputs are judged from the fourth edge of the power-up reset, once it has acted
+    if (!rst_n) begin
+      if (cycle > 3)
+        check_reset_outputs("at a rising edge");
+    end else begin
       if (!first_edge_checked) begin
         first_edge_checked = 1;
         rise_cycle = cycle;
@@ -125,8 +130,15 @@ module norwood_voq_tb;
       end
       observe();
     end
-    if (cycle > WATCHDOG_CYCLES) begin
-      fail("watchdog expired");
+    if (sb.waiting_grants() == 0 || !rst_n)
+      sb.last_progress = cycle;
+    if (cycle > WATCHDOG_CYCLES || cycle - sb.last_progress > PROGRESS_CYCLES) begin
+      fail($sformatf("watchdog: %0d grants waiting, last request at %0d; enq_ready %b gnt_valid %b gnt_ready %b req_valid %b req_ready %b",
+                     sb.waiting_grants(), sb.last_progress, enq_ready, gnt_valid, gnt_ready, req_valid, req_ready));
+      for (int s = 0; s < SLICES; s++)
+        if (sb.grants[s].size() > 0)
+          $display("NOTE slice %0d: %0d grants waiting, first for queue %0d accepted at %0d", s, sb.grants[s].size(),
+                   sb.grants[s][0].queue, sb.grants[s][0].accepted);
       finish_run();
     end
   end
@@ -136,7 +148,7 @@ module norwood_voq_tb;
 
   always @(negedge rst_n) begin
     #(period_ns / 10.0);
-    if (!rst_n)
+    if (!rst_n && cycle > 3)
       check_reset_outputs("just after reset was asserted");
   end
 
@@ -336,34 +348,46 @@ module norwood_voq_tb;
     enq_fifo_exact[n].push_back(1'b1);
   endfunction
 
-  // grants cover only backlog that is certainly visible, so every planned burst is exact
+  // grants cover only backlog that is certainly visible, so every planned burst is exact; when the
+  // enqueue streams stall so often that nothing is certain, grants fall back to any waiting queue
   function automatic void plan_grant(int g);
     int first_slice;
     int first_queue;
     first_slice = $urandom_range(planner_slices - 1);
     first_queue = $urandom_range(planner_queues - 1);
-    for (int i = 0; i < planner_slices; i++) begin
-      int s;
-      s = (first_slice + i) % planner_slices;
-      for (int j = 0; j < planner_queues; j++) begin
-        int q;
-        int cells;
-        q = (first_queue + j) % planner_queues;
-        if (offered_stream[s][q] >= 0 &&
-            !(planner_same_queue && g == 1 && offered_stream[s][q] == 0 && offered_cycle[s][q] == cycle))
-          continue;
-        if (planner_loose) begin
-          if (sb.queues[s][q].waiting() == 0 || sb.queues[s][q].pending_grants > 0)
-            continue;
-          cells = $urandom_range(4, 1);
-        end else
-          cells = sb.plan(s, q, $urandom_range(4, 1));
-        if (cells == 0)
-          continue;
-        gnt_fifo[g].push_back({3'(s), 7'(q), 2'(cells - 1)});
-        offered_stream[s][q] = g;
-        offered_cycle[s][q] = cycle;
+    for (int pass = 0; pass < 2; pass++) begin
+      bit loose;
+      loose = pass == 1;
+      if (loose && !planner_loose && cycle - planned_last[g] <= 64)
         return;
+      if (!loose && planner_loose)
+        continue;
+      for (int i = 0; i < planner_slices; i++) begin
+        int s;
+        s = (first_slice + i) % planner_slices;
+        for (int j = 0; j < planner_queues; j++) begin
+          int q;
+          int cells;
+          q = (first_queue + j) % planner_queues;
+          if (offered_stream[s][q] >= 0 &&
+              !(planner_same_queue && g == 1 && offered_stream[s][q] == 0 && offered_cycle[s][q] == cycle))
+            continue;
+          if (loose) begin
+            if (sb.queues[s][q].waiting() == 0 || sb.queues[s][q].pending_grants > 0)
+              continue;
+            cells = $urandom_range(4, 1);
+            loose_grants++;
+          end else begin
+            cells = sb.plan(s, q, $urandom_range(4, 1));
+            if (cells == 0)
+              continue;
+            planned_last[g] = cycle;
+          end
+          gnt_fifo[g].push_back({3'(s), 7'(q), 2'(cells - 1)});
+          offered_stream[s][q] = g;
+          offered_cycle[s][q] = cycle;
+          return;
+        end
       end
     end
   endfunction
@@ -555,8 +579,8 @@ module norwood_voq_tb;
   endtask
 
   task automatic finish_run();
-    $display("NOTE run %s: %0d cycles, %0d descriptors accepted, %0d delivered, %0d empty answers, %0d short bursts",
-             test, cycle, sb.accepted_descriptors, sb.delivered, sb.empty_answers, sb.early_ends);
+    $display("NOTE run %s: %0d cycles, %0d descriptors accepted, %0d delivered, %0d empty answers, %0d short bursts, %0d grants without certain backlog",
+             test, cycle, sb.accepted_descriptors, sb.delivered, sb.empty_answers, sb.early_ends, loose_grants);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -574,6 +598,7 @@ module norwood_voq_tb;
   endtask
 
   task automatic start_planner(int slices, int queues);
+    planned_last = '{default: cycle};
     planner = 1;
     planner_slices = slices;
     planner_queues = queues;
@@ -1102,6 +1127,8 @@ module norwood_voq_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("fail_limit=%d", print_limit))
+      print_limit = 40;
     void'($urandom(seed));
     sb = new();
 

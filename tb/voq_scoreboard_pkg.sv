@@ -9,10 +9,11 @@ package voq_scoreboard_pkg;
 
   longint now;
   int errors;
+  int print_limit = 40;
 
   function automatic void fail(string text);
     errors++;
-    if (errors <= 40)
+    if (errors <= print_limit)
       $display("BENCH FAIL cycle %0d: %s", now, text);
   endfunction
 
@@ -63,6 +64,7 @@ package voq_scoreboard_pkg;
     int quiet_run[$];
     longint lane_dirty[SLICES];
     longint packet_open_since;
+    longint last_progress;
 
     // figures
     longint measure_from;
@@ -136,10 +138,14 @@ package voq_scoreboard_pkg;
       if (d.arrival > 0)
         return d.arrival;
       t = d.accepted + ENQUEUE_STAGES + SETTLE;
+      if (d.scan > t)
+        t = d.scan;
       while (t < longint'(quiet_run.size()) && quiet_run[t] <= SETTLE)
         t++;
-      if (t >= longint'(quiet_run.size()))
+      if (t >= longint'(quiet_run.size())) begin
+        d.scan = t;
         return -1;
+      end
       d.arrival = t;
       return t;
     endfunction
@@ -373,6 +379,7 @@ package voq_scoreboard_pkg;
       end
       g = grants[lane][0];
       m = queues[lane][g.queue];
+      last_progress = now;
       if (!g.started)
         start_burst(lane, g, m);
       else if (lane_dirty[lane] < g.last_lane - 4 && now != g.last_lane + 1)
@@ -635,7 +642,7 @@ package voq_scoreboard_pkg;
       start = m.reserved > m.head ? m.reserved : m.head;
       refresh(m);
       limit = start;
-      while (limit < m.size() && visible_to(m.items[limit], now))
+      while (limit < m.size() && limit < start + 40 && visible_to(m.items[limit], now))
         limit++;
       i = start;
       parts = 0;
