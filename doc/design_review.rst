@@ -18,27 +18,27 @@ Bench runs are named by their ``+test=`` plusarg in ``design.json``.
      - 100 queues each hold a full open word and one descriptor a cycle arrives for queues 0, 1, 2 and so on. Every descriptor closes a word, and with closes using the open-word read port and the state macro a grant waited about 100 cycles for its reads.
      - serious
      - The packer keeps each queue's tail address in its tags and never reads the state macro. The burst wins the open-word read port and a displaced close waits in a two-entry close queue. ``enq_ready`` drops only when the input skid or the close queue is full or the free words reach the reserve. A read of a word still in a bank write buffer is served from the buffer.
-     - bench run ``r1_closes``
+     - bench run ``closes``
    * - R2
      - Grant A (4 cells) is accepted in cycle 0 and sends in cycles 5 to 8. Grant B, accepted in cycle 1 into a second queue entry in the slice, cannot send before cycle 9. Bursts run one after another gave about 4 requests in 8 cycles.
      - serious
      - ``gnt_ready`` is high only when the grant's first request can leave within 6 cycles. Waiting grants stay in the top's queue of that slice. The next burst's state and head word are fetched during the running burst's last cycles, so bursts follow each other without a gap.
-     - bench runs ``workload`` (figures ``request_pct`` and ``grant_latency_max``) and ``r2_bursts``
+     - bench runs ``workload`` (figures ``request_pct`` and ``grant_latency_max``) and ``bursts``
    * - R3
      - G1 (queue 5, 2 cells) is accepted in cycle 0 and consumes word W0, whose state is written back in cycle 7. G2 (queue 5), accepted in cycle 1, read the stale state, sent W0's descriptors twice and freed W0 twice.
      - serious
      - A grant for the running queue, or for a queue whose write-back is in flight, takes the forwarded state and starts after the running burst.
-     - bench run ``r3_same_queue``
+     - bench run ``bursts`` (same-queue grants in one cycle and back to back)
    * - R4
      - An append to queue 12 and the burst's read of queue 12's open word meet in one cycle, which is a read during a write of one macro entry. A close just after a grant's state read moved the word to a bank while the burst still read the open entry.
      - serious
      - The burst's open-word read is one operation of the packer, ordered against that queue's appends and close and bypassed like them, so tag, tail and slots come from one cycle.
-     - bench run ``r4_races``
+     - bench run ``race``
    * - R5
      - Three one-slot descriptors fill slots 0 to 2 and a two-slot descriptor closes the word. A 4-bit field of slot starts cannot tell this word from one that ends in a two-slot descriptor in slots 2 and 3.
      - serious
      - The 4-bit field holds slot ends. Starts, empty slots and the descriptor count follow from it, in the queue word, the tag and the request.
-     - bench run ``r5_layouts``
+     - bench run ``layouts``
    * - R6
      - In revision aging, limit 10, stamp 2 and a queue unserved for 20 epochs give an age of (2 + 20) mod 16 - 2 = 4, and the descriptor leaves unflagged.
      - serious
