@@ -15,7 +15,7 @@ TOP_SOURCES ?= $(wildcard $(CURDIR)/rtl/lib/*.sv) $(wildcard $(CURDIR)/rtl/top/*
 # the platform sets its own list, so this one must come from the command line
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-.PHONY: all slice top ci-flow early clean-slice clean-top
+.PHONY: all slice top ci-flow early-top clean-slice clean-top
 all: slice top
 slice: $(SLICE)/3_place.odb $(SLICE)/views/voq_slice.lef $(SLICE)/place.png
 top: $(TOP)/3_place.odb $(TOP)/place.png
@@ -48,13 +48,13 @@ STAGE = mkdir -p $(BUILD)/$(1)/$(REV)/logs && $(3) \
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/$(1)/$(REV)/logs/$(2).log
 
 # slice outline for about 50% utilization at placement with the base RTL
-# (14,800 um2 of cells, taps and macros), which leaves the aging revision and
-# the growth of later stages under 55%; about 51 um wider than tall, so that
-# the top comes out near 2:1
-SLICE_WIDTH = 202.8
-SLICE_HEIGHT = 149.9
+# (15,400 um2 of cells, taps and macros), which leaves room for the aging
+# revision and the growth of later stages under 55%; about 53 um wider than
+# tall, so that the top comes out near 2:1
+SLICE_WIDTH = 206.0
+SLICE_HEIGHT = 153.1
 
-$(SLICE)/2_floorplan.odb: $(SLICE)/synth.v flow/common.tcl flow/slice/floorplan.tcl constraints/voq_slice.func.sdc
+$(SLICE)/2_floorplan.odb: $(SLICE)/synth.v Makefile flow/common.tcl flow/slice/floorplan.tcl constraints/voq_slice.func.sdc
 	$(call STAGE,voq_slice,2_floorplan,NETLIST=$< SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)) \
 		flow/slice/floorplan.tcl
 
@@ -132,6 +132,10 @@ ci-flow: $(SLICE)/3_1_global.odb
 	LEVEL=voq_slice CHECK_DB=$< PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
 		-log $(SLICE)/logs/check_floorplan.log scripts/check_floorplan.tcl
 	signoff run signoff/voq_slice.toml --early $<
+
+# early sign-off of the top's constraints, on its synthesized netlist
+early-top: $(TOP)/synth.v
+	signoff run signoff/norwood_voq.toml --early $<
 
 clean-slice:
 	rm -rf $(SLICE)
