@@ -1,0 +1,163 @@
+Norwood-VOQ implementation plan
+===============================
+
+Norwood-VOQ is the virtual output queue descriptor buffer of one 4.8 Tb/s ingress core. It holds 1,024 queues in eight identical slices of 128 queues (16 destination ports by 8 traffic classes). The slice, ``voq_slice``, is hardened once and placed eight times as ``u_slice_0`` to ``u_slice_7`` under the top, ``norwood_voq``, which holds the shared logic. The block runs on one clock, ``core_clk``, at 1.0625 GHz (0.941 ns), which is the 106.25 Gb/s fabric lane rate at 100 bits a cycle. The kit is ASAP7.
+
+What is seen at the ports is specified in the interface specification. This document gives the implementation: units, memories, floorplan, clocking, reset, scan, power and the budgets, with the derivation of the main sizes and margins.
+
+Slice
+-----
+
+Units
+~~~~~
+
+=============== ==========================================================================================
+Unit            Function
+=============== ==========================================================================================
+voq_enq_in      input register and two-entry skid for the descriptor from the top
+voq_packer      per-queue tags in flops, masked appends, close queue, bypass, open-word reads for the unpacker, epoch stamp
+voq_alloc       per-bank free bitmaps in flops, one prefetched free address per bank, bank choice
+voq_bank_ctl    per-bank read and write arbitration, two-entry write buffer per bank
+voq_state       the unpacker's queue state, initialisation sweep, forwarding of a write-back
+voq_unpacker    grant queue, admission, head fetch, window, offset loop, request build, word release
+voq_req_out     request output register and skid
+voq_slice_regs  slice registers and counters
+=============== ==========================================================================================
+
+Memories
+~~~~~~~~
+
+========================= =================== =================================================================
+Instance                  Macro               Contents
+========================= =================== =================================================================
+u_open_lo, u_open_hi      fakeregfile_128x64  slots 0 and 1, and slots 2 and 3, of each queue's open word
+u_state                   fakeregfile_128x64  head address, head slot offset, successor and credit of each queue
+u_bank_0 to u_bank_3      fakeram_256x128     closed queue words, 1,024 words with four banks
+========================= =================== =================================================================
+
+The macros are reached only through the wrappers ``voq_regfile_128x64`` and ``voq_sram_256x128``. Their contents are unknown at power-up. The state macro is written by a 128-cycle sweep after reset, and everything that must be valid before the first enqueue of a queue (the open word's header and slot ends, its tail address) is held in flops. A read and a write of one macro address in one cycle are never relied on, because the project's macro models return unknown data there.
+
+Bank count
+~~~~~~~~~~
+
+The bank count is a parameter of the slice, legal from 3 to 5. Four banks give 7 macros a slice and 56 in the block, which is the macro count that the requirements name. Capacity is 256 words a bank, so 768, 1,024 or 1,280 words.
+
+Enqueue
+~~~~~~~
+
+A descriptor enters through the input register and the skid. The packer reads the queue's tag, compares the descriptor's header (page, flags and the stamped epoch) with the word's header, and decides between an append and a close in one cycle. An append is a masked write of one or two slots into the open-word macros in the next cycle. A close reads the old slots, adds the header, slot ends and link, and sends the full word to the bank controller, which writes it at the address that the allocator gave the queue when its previous word closed. The closing descriptor becomes slot 0 of the queue's new open word.
+
+The burst's reads of an open word take the open-word read port before a close. A close displaced in this way waits in a two-entry close queue. An append to a queue whose close waits is held behind it.
+
+Dequeue
+~~~~~~~
+
+A grant is accepted when its first request can leave within 6 cycles. The state read starts in the cycle after acceptance. The head word and its successor are read together, from a bank, from a bank's write buffer, or through the packer when the head is the open word. The words enter the window, and the offset loop forms one request a cycle. The loop runs from the registered slot offset through slot select, descriptor boundary decode, cell fit and count back to the offset, in one cycle. Slot lengths, descriptor starts, header equality between window words and per-slot flags are computed when a word enters the window, so that the stale flag of revision aging joins the loop without lengthening it.
+
+A word whose descriptors have all been sent is returned to the allocator. The running burst's state is kept in registers and written back once at its end. A grant for the running queue, or for a queue whose write-back is in flight, takes the forwarded state.
+
+Top
+---
+
+=================== ==========================================================================================
+Unit                Function
+=================== ==========================================================================================
+norwood_enq_skid    registered skid at each enqueue pin (8)
+norwood_xbar        8x8 crossbar with a round-robin arbiter for each slice; configuration packets taken off stream 0
+norwood_cfg         configuration decoder, slice register bus, top registers, responses into lane 0
+norwood_epoch       epoch counter with its prescaler, registered to every slice
+norwood_gnt_decode  grant registers at the south pins and a 4-entry grant queue for each slice
+norwood_req_retime  request column register and output skid for each lane, lane 0 merging responses
+reset_sync          reset synchroniser and the registered reset tree
+=================== ==========================================================================================
+
+Every top port is registered next to its pin and every slice port inside the slice. The top adds three stages to the enqueue path, two to the grant path and two to the request path.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a rectangle. Its size follows from the cell area at the first placement and the utilization target. Utilization counts standard cells, taps and macros over the core area, and must be 55% with the revision aging RTL, which adds about 2,000 cells. The base revision is therefore placed at about 50%.
+
+=================================== ======================
+Item                                Value
+=================================== ======================
+outline                             202.6 by 149.9 um
+bank macro (fakeram_256x128)        16.72 by 84.0 um
+register file (fakeregfile_128x64)  8.36 by 33.6 um
+macro area                          6,461 um2
+=================================== ======================
+
+The four banks stand along the south edge in two pairs. Each pair is mirrored (MY on the west bank, R0 on the east bank) so that the pins of both banks, which lie on one edge of the macro, face a channel of 25 um between them. The channel holds the read and write buffers of the bank pair and the hold buffers on the bank inputs. The open-word and state macros sit north-west of the banks near the packer, and the window and request logic sit north of the bank channels.
+
+All slice pins are on the north edge on M5: reset, scan, configuration, epoch and enqueue in the west half, grants and the clock in the middle and requests in the east half. The edge has 301 signal pins, which need 301 of its 4,200 M5 tracks.
+
+Top
+~~~
+
+The top is a rectangle of about 2:1. A band 112 um deep runs along the north edge and holds all top logic and the long wires. Its depth is the keep-out's 40 um, the 60 um between the keep-out and the north edge, and a 12 um channel below the keep-out. The slices stand below the band in two rows of four, all in orientation R0, with channels of 12 um between them and at the die edges.
+
+========================================= =================================================================
+Item                                      Value
+========================================= =================================================================
+width                                     4 x 202.6 + 5 x 12 = 870.4 um
+height                                    112 + 2 x 149.9 + 2 x 12 = 435.8 um
+aspect                                    2.0
+keep-out                                  40 x 40 um, centred at one third of the width, north side 60 um below the north edge
+========================================= =================================================================
+
+The keep-out holds the core's repair fuse bank. It is a placement blockage and a routing blockage on M1 to M7. Horizontal top wiring runs in the band on M2, M4 and M6 and passes the keep-out above and below it. The slices route up to M6, and M7 runs north and south over them, so the top reaches the lower row over the upper row on M7 and no top wire turns east or west over a slice.
+
+========== ====== ==========================================================================
+Edge       Pins   Contents
+========== ====== ==========================================================================
+west       482    rst_n, enq_valid, enq_ready, enq_data, scan_en, scan_in, scan_out, in the band
+east       1,168  req_valid, req_ready, req_data in lane order, in the band
+south      29     clk (centre), gnt_valid, gnt_ready, gnt_data
+========== ====== ==========================================================================
+
+The request pins use every third track of M4 (0.048 um pitch) and M6 (0.064 um pitch) on the band's 112 um of the east edge, about 1,360 sites for 1,168 pins. The enqueue pins use the same pattern on the west edge. The grant registers stand in the south channel, and M7 carries the grants north to the band.
+
+Clocks and reset
+----------------
+
+``core_clk`` (0.941 ns) and ``scan_clk`` (10 ns) reach the block on the one port ``clk``, because the core's clock controller selects between them upstream. The two clocks never exist in one mode, so no path is timed between them.
+
+Each level has one clock tree. The top's tree balances its own registers against the insertion delay that the slice's timing views give. Clock gates are explicit instances of ``clock_gate`` on register groups with a common enable, with the test enable tied to ``scan_en``. The macros' clock pins hang on the register tree.
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchroniser in the top. The synchronised reset is then registered through a tree to the top logic and to each slice, where it acts synchronously.
+
+Scan
+----
+
+Every flip-flop is on a chain except the two stages of the reset synchroniser. ASAP7's scan flop has no asynchronous reset and only an inverted output, so all functional flops use a synchronous reset and the chains invert. A slice has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which are declared in its RTL. Top chain k runs through the top's own segment k and then through chain k of slices 0 to 7. Shift runs at 100 MHz with ``scan_en`` high.
+
+Power
+-----
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top's grid has the same in the band and channels, M7 straps over the whole die that reach the slices' M6 pins, and M8 and M9 straps. Sign-off feeds the top at the core's bump sites, one each 50 um for each rail, each bump given as points spread over its 16 um pad on the M9 straps.
+
+The static drop limit of 3% of the supply is shared between the levels because their drops add: 0.5% inside a slice and 2.5% in the top. Macro power for the drop analysis is 3.5 mW for each 256x128 bank and 2 mW for each 128x64 register file, 20 mW a slice.
+
+Timing budgets
+--------------
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with extracted parasitics, 5% derates on cells and nets, 10% on the macros, which have only a typical view, 28 ps of setup uncertainty and 8 ps of hold uncertainty.
+
+================================ ======== =================================================================
+Budget                           Value    Derivation
+================================ ======== =================================================================
+enqueue ports of the top         470 ps   the specification's input and output delay
+grant ports of the top           500 ps   the specification's input and output delay
+request ports of the top         420 ps   the specification's output delay
+slice ports                      565 ps   60% of 941 ps given to the top, 376 ps left to the slice's port register
+macro clock to output            240 ps   218 ps at the typical corner plus the 10% derate
+macro setup                      55 ps    50 ps plus the 10% derate
+bank to bank link path           618 ps   941 less 28, 240 and 55 for the link mux and the address wiring
+================================ ======== =================================================================
+
+Every slice boundary path starts or ends at a flop inside the slice, so the 376 ps left to the slice covers its port buffers, the wire to the port register and that register's setup.
+
+SLVT cells stay at or below 25% of the cells of each level, which is the chip's leakage budget.
