@@ -25,6 +25,7 @@ module norwood_enq_skid #(
     logic [WIDTH-1:0] skid_data;
     logic             packet_open;
     logic             packet_open_next;
+    logic             ready;
     logic             main_clk;
     logic             skid_clk;
 
@@ -56,14 +57,16 @@ module norwood_enq_skid #(
         end
     end
 
-    // pin ready
+    // pin ready, forced low from the moment rst_n falls
     always_ff @(posedge clk) begin
-        if (!port_reset_n) begin
-            in_ready <= 1'b0;
+        if (!reset_n) begin
+            ready <= 1'b0;
         end else begin
-            in_ready <= started & ~skid_valid_next & ~packet_open_next;
+            ready <= started & ~skid_valid_next & ~packet_open_next;
         end
     end
+
+    assign in_ready = ready & port_reset_n;
 
     // data
     clock_gate u_main_gate (

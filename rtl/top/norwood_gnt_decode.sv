@@ -17,6 +17,7 @@ module norwood_gnt_decode (
     // queue entries plus the column register
     localparam logic [2:0] CAPACITY = 3'd5;
 
+    logic [1:0]      ready;
     logic [1:0]      accept;
     logic [1:0][7:0] incoming_slice;
     logic [1:0]      pin_valid;
@@ -101,12 +102,15 @@ module norwood_gnt_decode (
     assign push_next = pushes(pin_valid_next, pin_slice_next, stream_1_older_next, one_free_next, two_free_next);
 
     always_ff @(posedge clk) begin
-        if (!port_reset_n) begin
-            gnt_ready <= 2'd0;
+        if (!pin_reset_n) begin
+            ready <= 2'd0;
         end else begin
-            gnt_ready <= {2{started}} & (~pin_valid_next | push_next);
+            ready <= {2{started}} & (~pin_valid_next | push_next);
         end
     end
+
+    // forced low from the moment rst_n falls
+    assign gnt_ready = ready & {2{port_reset_n}};
 
     for (genvar s = 0; s < 8; s++) begin : g_slice
         logic            push_0;

@@ -35,6 +35,7 @@ module norwood_req_retime #(
     logic             column_main_clk;
     logic             column_skid_clk;
     logic             lane_ready_to_column;
+    logic             lane_main_valid;
     logic             lane_pop;
     logic             lane_main_load;
     logic             lane_skid_load;
@@ -106,8 +107,8 @@ module norwood_req_retime #(
 
     // output skid at the pins
     assign lane_pop = lane_valid & lane_ready;
-    assign lane_main_load = (lane_skid_valid | column_pop) & (~lane_valid | lane_pop);
-    assign lane_skid_load = column_pop & lane_valid & ~lane_pop;
+    assign lane_main_load = (lane_skid_valid | column_pop) & (~lane_main_valid | lane_pop);
+    assign lane_skid_load = column_pop & lane_main_valid & ~lane_pop;
     assign lane_skid_valid_next = lane_skid_load | (lane_skid_valid & ~lane_pop);
 
     always_ff @(posedge clk) begin
@@ -123,12 +124,15 @@ module norwood_req_retime #(
     end
 
     always_ff @(posedge clk) begin
-        if (!port_reset_n) begin
-            lane_valid <= 1'b0;
+        if (!lane_reset_n) begin
+            lane_main_valid <= 1'b0;
         end else begin
-            lane_valid <= lane_skid_valid | column_pop | (lane_valid & ~lane_pop);
+            lane_main_valid <= lane_skid_valid | column_pop | (lane_main_valid & ~lane_pop);
         end
     end
+
+    // forced low from the moment rst_n falls
+    assign lane_valid = lane_main_valid & port_reset_n;
 
     clock_gate u_lane_main_gate (
         .clk         (clk),

@@ -76,7 +76,8 @@ module norwood_voq (
     logic [7:1][7:0]   enq_spare_unused;
     logic [8:0][7:0]   chain;
 
-    // reset
+    // reset, with the handshake outputs gated by the synchroniser output so that they
+    // fall as soon as rst_n falls, ahead of the registers behind them
     reset_sync #(
         .LEAVES (LEAVES)
     ) u_reset_sync (
