@@ -49,8 +49,9 @@ module norwood_epoch (
 
     // one register per slice
     for (genvar s = 0; s < 8; s++) begin : g_slice
-        (* keep *) logic [3:0] copy;
+        logic [3:0] copy;
 
+        (* keep *)
         always_ff @(posedge clk) begin
             copy <= epoch;
         end

@@ -10,8 +10,7 @@ module reset_sync #(
     logic first_n;
     logic second_n;
 
-    (* keep *) logic trunk_n;
-    (* keep *) logic [LEAVES-1:0] leaf_n;
+    logic trunk_n;
 
     // synchroniser
     always_ff @(posedge clk or negedge rst_n) begin
@@ -26,12 +25,20 @@ module reset_sync #(
 
     assign port_reset_n = second_n;
 
-    // registered tree
+    // registered tree, one register per leaf
     always_ff @(posedge clk) begin
         trunk_n <= second_n;
-        leaf_n <= {LEAVES{trunk_n}};
     end
 
-    assign leaf_reset_n = leaf_n;
+    for (genvar i = 0; i < LEAVES; i++) begin : g_leaf
+        logic leaf_n;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            leaf_n <= trunk_n;
+        end
+
+        assign leaf_reset_n[i] = leaf_n;
+    end
 
 endmodule
