@@ -109,7 +109,7 @@ $(TOP)/place.png: $(TOP)/3_place.odb flow/picture.tcl flow/picture.py
 	$(call PICTURE,$<,$@,$(PLATFORM_LEFS) $(SLICE)/views/voq_slice.lef)
 
 # stage names for use by hand
-.PHONY: slice-synth slice-floorplan slice-scan slice-power slice-global slice-place slice-views
+.PHONY: slice-synth slice-floorplan slice-scan slice-power slice-global slice-place slice-views slice-picture
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-scan: $(SLICE)/2_1_scan.odb
@@ -117,14 +117,16 @@ slice-power: $(SLICE)/2_2_power.odb
 slice-global: $(SLICE)/3_1_global.odb
 slice-place: $(SLICE)/3_place.odb
 slice-views: $(SLICE)/views/voq_slice.lef
+slice-picture: $(SLICE)/place.png
 
-.PHONY: top-synth top-floorplan top-scan top-power top-global top-place
+.PHONY: top-synth top-floorplan top-scan top-power top-global top-place top-picture
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/2_1_scan.odb
 top-power: $(TOP)/2_2_power.odb
 top-global: $(TOP)/3_1_global.odb
 top-place: $(TOP)/3_place.odb
+top-picture: $(TOP)/place.png
 
 # continuous integration of the flow: the slice through global placement, its
 # floorplan and scan targets, and the early sign-off of its constraints

@@ -23,9 +23,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
     }
 
-    # the scan input joins the flop's own data until the chains are stitched,
-    # so that no input floats and no tie net spans the block
-    [$inst findITerm SI] connect $data
+    # the scan input stays open until the chains are stitched, after placement
     incr swapped
 }
 
