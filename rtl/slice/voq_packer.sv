@@ -21,11 +21,12 @@ module voq_packer #(
     input  logic [6:0]       open_queue,
     input  logic             open_entry,
     output logic [127:0]     open_word,
-    output logic [10:0]      open_address,
     output logic             open_last,
     input  logic [6:0]       query_queue,
     output logic [10:0]      query_tail,
-    output logic [10:0]      query_head_next,
+    output logic             tail_update,
+    output logic [6:0]       tail_update_queue,
+    output logic [10:0]      tail_update_address,
     output logic [1:0]       close_valid,
     output logic [13:0]      close_queue,
     output logic [21:0]      close_address
@@ -39,8 +40,6 @@ module voq_packer #(
     logic [16:0] tag_header    [0:127];
     logic [3:0]  tag_ends      [0:127];
     logic [10:0] tag_tail      [0:127];
-    logic [10:0] tag_head_next [0:127];
-    logic [127:0] armed;
 
     // close queue, entry 0 is the oldest
     logic        cq_valid   [0:1];
@@ -144,6 +143,10 @@ module voq_packer #(
     assign close_now   = proceed && closes && (shared_read || direct_read);
     assign close_defer = proceed && closes && !(shared_read || direct_read);
     assign take        = proceed && closes;
+
+    assign tail_update         = proceed && closes;
+    assign tail_update_queue   = queue;
+    assign tail_update_address = take_address;
     assign avoid_current = current_tail[10:8];
 
     assign read_port  = unpacker_port || cq_issue || close_now;
@@ -183,11 +186,6 @@ module voq_packer #(
     end
 
     // tag update, one gate per queue
-    logic capture;
-
-    assign capture = proceed && closes
-                   && (armed[queue] || (open_request && open_kind != KIND_CLOSING && open_queue == queue));
-
     for (genvar q = 0; q < 128; q++) begin : g_tag
         logic gclk_tag;
         logic write_tag;
@@ -223,20 +221,6 @@ module voq_packer #(
         assign tag_ends[q]   = ends;
         assign tag_tail[q]   = tail;
         assign tag_header[q] = word_header;
-
-        always_ff @(posedge clk) begin
-            if (capture && queue == 7'(q))
-                tag_head_next[q] <= take_address;
-        end
-
-        always_ff @(posedge clk) begin
-            if (!rst_n)
-                armed[q] <= 1'b0;
-            else if (capture && queue == 7'(q))
-                armed[q] <= 1'b0;
-            else if (open_request && open_kind != KIND_CLOSING && open_queue == 7'(q))
-                armed[q] <= 1'b1;
-        end
     end
 
     // close queue
@@ -413,40 +397,31 @@ module voq_packer #(
     assign push_address   = p1_address;
     assign push_word      = {p1_link, p1_ends, p1_header, read_slots};
 
-    // unpacker reads
-    logic [16:0] query_header;
-    logic [3:0]  query_ends;
+    // unpacker reads, the view of one word as it stands in the cycle of the read
     logic [1:0]  view_kind;
     logic [16:0] view_header;
     logic [3:0]  view_ends;
-    logic [10:0] view_address;
     logic [10:0] view_link;
     logic [23:0] view_body;
 
-    assign query_header    = tag_header[query_queue];
-    assign query_ends      = tag_ends[query_queue];
-    assign query_tail      = tag_tail[query_queue];
-    assign query_head_next = tag_head_next[query_queue];
+    assign query_tail = tag_tail[query_queue];
 
     always_ff @(posedge clk) begin
         view_kind <= open_kind;
         if (open_kind == KIND_CLOSING) begin
-            view_header  <= cq_header[open_entry];
-            view_ends    <= cq_ends[open_entry];
-            view_address <= cq_address[open_entry];
-            view_link    <= cq_link[open_entry];
+            view_header <= cq_header[open_entry];
+            view_ends   <= cq_ends[open_entry];
+            view_link   <= cq_link[open_entry];
         end else begin
-            view_header  <= query_header;
-            view_ends    <= (open_kind == KIND_PENDING) ? 4'b0001 : query_ends;
-            view_address <= query_tail;
-            view_link    <= 11'd0;
+            view_header <= tag_header[open_queue];
+            view_ends   <= (open_kind == KIND_PENDING) ? 4'b0001 : tag_ends[open_queue];
+            view_link   <= 11'd0;
         end
         view_body <= cq_body[open_entry];
     end
 
-    assign open_address = view_address;
-    assign open_last    = view_kind != KIND_CLOSING;
-    assign open_word    = {view_link, view_ends, view_header,
-                           (view_kind == KIND_PENDING) ? {72'd0, view_body} : read_slots};
+    assign open_last = view_kind != KIND_CLOSING;
+    assign open_word = {view_link, view_ends, view_header,
+                        (view_kind == KIND_PENDING) ? {72'd0, view_body} : read_slots};
 
 endmodule

@@ -65,11 +65,12 @@ module voq_slice #(
     logic [6:0]           open_queue;
     logic                 open_entry;
     logic [127:0]         open_word;
-    logic [10:0]          open_address;
     logic                 open_last;
     logic [6:0]           query_queue;
     logic [10:0]          query_tail;
-    logic [10:0]          query_head_next;
+    logic                 tail_update;
+    logic [6:0]           tail_update_queue;
+    logic [10:0]          tail_update_address;
     logic [1:0]           close_valid;
     logic [13:0]          close_queue;
     logic [21:0]          close_address;
@@ -123,11 +124,12 @@ module voq_slice #(
         .open_queue      (open_queue),
         .open_entry      (open_entry),
         .open_word       (open_word),
-        .open_address    (open_address),
         .open_last       (open_last),
         .query_queue     (query_queue),
         .query_tail      (query_tail),
-        .query_head_next (query_head_next),
+        .tail_update         (tail_update),
+        .tail_update_queue   (tail_update_queue),
+        .tail_update_address (tail_update_address),
         .close_valid     (close_valid),
         .close_queue     (close_queue),
         .close_address   (close_address)
@@ -163,7 +165,7 @@ module voq_slice #(
         .read_word    (read_word)
     );
 
-    voq_state #(.BANKS(BANKS)) u_state_ctl (
+    voq_state u_state_ctl (
         .clk          (clk),
         .rst_n        (rst_n),
         .ready        (state_ready),
@@ -193,11 +195,12 @@ module voq_slice #(
         .open_queue         (open_queue),
         .open_entry         (open_entry),
         .open_word          (open_word),
-        .open_address       (open_address),
         .open_last          (open_last),
         .query_queue        (query_queue),
         .query_tail         (query_tail),
-        .query_head_next    (query_head_next),
+        .tail_update         (tail_update),
+        .tail_update_queue   (tail_update_queue),
+        .tail_update_address (tail_update_address),
         .close_valid        (close_valid),
         .close_queue        (close_queue),
         .close_address      (close_address),

@@ -1,6 +1,4 @@
-module voq_state #(
-    parameter int BANKS = 4
-) (
+module voq_state (
     input  logic        clk,
     input  logic        rst_n,
     output logic        ready,
@@ -14,9 +12,6 @@ module voq_state #(
 
     logic        sweep;
     logic [6:0]  sweep_queue;
-    logic [2:0]  sweep_bank;
-    logic [7:0]  sweep_row;
-    logic [63:0] sweep_data;
     logic        macro_write;
     logic [6:0]  macro_queue;
     logic [63:0] macro_data;
@@ -24,22 +19,14 @@ module voq_state #(
     logic        forward;
     logic [63:0] forward_data;
 
-    // initial sweep, the head of each queue is its first open word
+    // initial sweep, every head offset starts at zero
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             sweep       <= 1'b1;
             ready       <= 1'b0;
             sweep_queue <= 7'd0;
-            sweep_bank  <= 3'd0;
-            sweep_row   <= 8'd0;
         end else if (sweep) begin
             sweep_queue <= sweep_queue + 7'd1;
-            if (sweep_bank == 3'(BANKS - 1)) begin
-                sweep_bank <= 3'd0;
-                sweep_row  <= sweep_row + 8'd1;
-            end else begin
-                sweep_bank <= sweep_bank + 3'd1;
-            end
             if (sweep_queue == 7'd127) begin
                 sweep <= 1'b0;
                 ready <= 1'b1;
@@ -47,10 +34,9 @@ module voq_state #(
         end
     end
 
-    assign sweep_data  = {53'd0, sweep_bank, sweep_row};
     assign macro_write = sweep || write_enable;
     assign macro_queue = sweep ? sweep_queue : write_queue;
-    assign macro_data  = sweep ? sweep_data : write_data;
+    assign macro_data  = sweep ? 64'd0 : write_data;
 
     voq_regfile_128x64 u_state (
         .clk           (clk),

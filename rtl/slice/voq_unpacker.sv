@@ -9,7 +9,7 @@ module voq_unpacker #(
     input  logic [8:0]           gnt_data,
     output logic                 state_read_enable,
     output logic [6:0]           state_read_queue,
-    // bits 63:30 of the state word are spare
+    // bits 63:3 of the state word are spare
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [63:0]          state_read_data,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -21,11 +21,12 @@ module voq_unpacker #(
     output logic [6:0]           open_queue,
     output logic                 open_entry,
     input  logic [127:0]         open_word,
-    input  logic [10:0]          open_address,
     input  logic                 open_last,
     output logic [6:0]           query_queue,
     input  logic [10:0]          query_tail,
-    input  logic [10:0]          query_head_next,
+    input  logic                 tail_update,
+    input  logic [6:0]           tail_update_queue,
+    input  logic [10:0]          tail_update_address,
     input  logic [1:0]           close_valid,
     input  logic [13:0]          close_queue,
     input  logic [21:0]          close_address,
@@ -44,14 +45,12 @@ module voq_unpacker #(
     output logic                 empty_answered
 );
 
+    localparam int         CONTEXTS     = 6;
+    localparam logic [2:0] PORT_OPEN    = 3'd7;
     localparam logic [1:0] KIND_OPEN    = 2'd0;
     localparam logic [1:0] KIND_CLOSING = 2'd1;
     localparam logic [1:0] KIND_PENDING = 2'd2;
     localparam logic [1:0] KIND_BANK    = 2'd3;
-
-    localparam logic [1:0] NEXT_UNKNOWN = 2'd0;
-    localparam logic [1:0] NEXT_VALID   = 2'd1;
-    localparam logic [1:0] NEXT_TAGS    = 2'd2;
 
     function automatic logic [2:0] used_slots(input logic [3:0] ends);
         logic [2:0] result;
@@ -63,214 +62,23 @@ module voq_unpacker #(
         return result;
     endfunction
 
-    // window of the running burst, and the head words of the next one
-    logic         window_valid [0:3];
-    logic         window_last  [0:3];
-    logic [10:0]  window_address [0:3];
-    logic [127:0] window_word  [0:3];
-    logic         window_equal [0:3];
-    logic         head_valid   [0:1];
-    logic         head_last    [0:1];
-    logic [10:0]  head_address [0:1];
-    logic [127:0] head_word    [0:1];
-    logic         head_equal   [0:1];
+    function automatic logic [2:0] ring_add(input logic [2:0] index, input logic [2:0] step);
+        logic [3:0] sum;
+        sum = {1'b0, index} + {1'b0, step};
+        if (sum >= 4'(CONTEXTS))
+            sum = sum - 4'(CONTEXTS);
+        return sum[2:0];
+    endfunction
 
-    // running burst
-    logic        active;
-    logic [6:0]  active_queue;
-    logic [3:0]  active_cells;
-    logic [3:0]  active_sent;
-    logic [3:0]  active_filled;
-    logic        active_generation;
-    logic [2:0]  offset;
-    logic [2:0]  last_credit;
+    function automatic logic [2:0] ring_age(input logic [2:0] index, input logic [2:0] head);
+        logic [3:0] difference;
+        difference = {1'b0, index} - {1'b0, head};
+        if (difference[3])
+            difference = difference + 4'(CONTEXTS);
+        return difference[2:0];
+    endfunction
 
-    // next burst
-    logic        waiting;
-    logic [6:0]  waiting_queue;
-    logic [2:0]  waiting_cells;
-    logic        waiting_join;
-    logic        waiting_fetched;
-    logic        waiting_refreshed;
-    logic        waiting_due;
-    logic        waiting_generation;
-    logic [10:0] waiting_head;
-    logic [2:0]  waiting_offset;
-    logic [10:0] waiting_next;
-    logic [1:0]  waiting_next_kind;
-    logic [2:0]  waiting_credit;
-
-    // grant input and admission
-    logic       granted;
-    logic       grant_valid;
-    logic [6:0] grant_queue;
-    logic [2:0] grant_cells;
-    logic       grant_join;
-
-    assign granted        = gnt_valid && gnt_ready;
-    assign grant_accepted = grant_valid;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n)
-            grant_valid <= 1'b0;
-        else
-            grant_valid <= granted;
-    end
-
-    always_ff @(posedge clk) begin
-        if (granted) begin
-            grant_queue <= gnt_data[8:2];
-            grant_cells <= {1'b0, gnt_data[1:0]} + 3'd1;
-        end
-    end
-
-    assign grant_join        = active && grant_queue == active_queue;
-    assign state_read_enable = grant_valid && !grant_join;
-    assign state_read_queue  = grant_queue;
-
-    // head of the next burst, from the state macro in its first cycle
-    logic [10:0] record_head;
-    logic [10:0] record_next;
-    logic [1:0]  record_next_kind;
-
-    assign record_head      = waiting_due ? state_read_data[10:0]  : waiting_head;
-    assign record_next      = waiting_due ? state_read_data[24:14] : waiting_next;
-    assign record_next_kind = waiting_due ? state_read_data[26:25] : waiting_next_kind;
-
-    // reads in flight, slot a and slot b
-    logic        flight_a;
-    logic        flight_a_generation;
-    logic        flight_a_open;
-    logic [10:0] flight_a_address;
-    logic        flight_a_refresh;
-    logic        flight_a_second;
-    logic        flight_b;
-    logic        flight_b_generation;
-    logic        flight_b_open;
-    logic [10:0] flight_b_address;
-
-    logic [127:0] arrive_a_word;
-    logic [10:0]  arrive_a_address;
-    logic         arrive_a_last;
-    logic [127:0] arrive_b_word;
-    logic [10:0]  arrive_b_address;
-    logic         arrive_b_last;
-
-    always_comb begin
-        arrive_a_word = open_word;
-        arrive_b_word = open_word;
-        for (int b = 0; b < BANKS; b++) begin
-            if (!flight_a_open && flight_a_address[10:8] == 3'(b))
-                arrive_a_word = read_word[128*b +: 128];
-            if (!flight_b_open && flight_b_address[10:8] == 3'(b))
-                arrive_b_word = read_word[128*b +: 128];
-        end
-    end
-
-    assign arrive_a_address = flight_a_open ? open_address : flight_a_address;
-    assign arrive_a_last    = flight_a_open && open_last;
-    assign arrive_b_address = flight_b_open ? open_address : flight_b_address;
-    assign arrive_b_last    = flight_b_open && open_last;
-
-    // window occupancy and youngest words
-    logic [2:0] window_count;
-    logic       youngest_valid;
-    logic       youngest_last;
-    logic [10:0] youngest_link;
-    logic [10:0] youngest_address;
-
-    always_comb begin
-        window_count     = 3'd0;
-        youngest_valid   = 1'b0;
-        youngest_last    = 1'b0;
-        youngest_link    = window_word[0][127:117];
-        youngest_address = window_address[0];
-        for (int i = 0; i < 4; i++) begin
-            if (window_valid[i]) begin
-                window_count     = 3'(i + 1);
-                youngest_valid   = 1'b1;
-                youngest_last    = window_last[i];
-                youngest_link    = window_word[i][127:117];
-                youngest_address = window_address[i];
-            end
-        end
-    end
-
-    logic active_arrival;
-    logic refresh_arrival;
-    logic waiting_arrival_a;
-    logic waiting_arrival_b;
-
-    assign active_arrival    = flight_a && !flight_a_refresh && flight_a_generation == active_generation && active;
-    assign refresh_arrival   = flight_a && flight_a_refresh && flight_a_generation == active_generation;
-    assign waiting_arrival_a = flight_a && waiting && !waiting_join && flight_a_generation == waiting_generation;
-    assign waiting_arrival_b = flight_b && waiting && !waiting_join && flight_b_generation == waiting_generation;
-
-    // read issue, the next burst's head first, then the running burst's link chase
-    logic        fetch_head;
-    logic        chase_active;
-    logic        refresh_active;
-    logic        chase_waiting;
-    logic [10:0] chase_address;
-    logic        chase_last;
-    logic [3:0]  remaining;
-
-    assign remaining  = active_cells - active_sent;
-    assign fetch_head = waiting && !waiting_join && !waiting_fetched;
-
-    always_comb begin
-        chase_address = youngest_link;
-        chase_last    = youngest_last || !youngest_valid;
-        if (active_arrival || refresh_arrival) begin
-            chase_address = arrive_a_word[127:117];
-            chase_last    = arrive_a_last;
-        end
-    end
-
-    assign chase_active = !fetch_head && active && !chase_last
-                       && ({1'b0, window_count} + 4'(active_arrival) <= 4'd3)
-                       && (({1'b0, window_count} + 4'(active_arrival) <= remaining) || (waiting && waiting_join));
-
-    assign refresh_active = !fetch_head && waiting && waiting_join && !waiting_refreshed
-                         && !flight_a && youngest_valid && youngest_last;
-
-    // link chase of the next burst while no burst runs
-    logic        waiting_youngest;
-    logic        waiting_youngest_last;
-    logic [10:0] waiting_youngest_link;
-
-    always_comb begin
-        waiting_youngest      = 1'b0;
-        waiting_youngest_last = 1'b1;
-        waiting_youngest_link = head_word[0][127:117];
-        if (head_valid[0]) begin
-            waiting_youngest      = 1'b1;
-            waiting_youngest_last = head_last[0];
-            waiting_youngest_link = head_word[0][127:117];
-        end
-        if (head_valid[1]) begin
-            waiting_youngest      = 1'b1;
-            waiting_youngest_last = head_last[1];
-            waiting_youngest_link = head_word[1][127:117];
-        end
-        if (waiting_arrival_a) begin
-            waiting_youngest      = 1'b1;
-            waiting_youngest_last = arrive_a_last;
-            waiting_youngest_link = arrive_a_word[127:117];
-        end
-        if (waiting_arrival_b) begin
-            waiting_youngest      = 1'b1;
-            waiting_youngest_last = arrive_b_last;
-            waiting_youngest_link = arrive_b_word[127:117];
-        end
-    end
-
-    assign chase_waiting = !fetch_head && !active && waiting && !waiting_join && waiting_fetched
-                        && waiting_youngest && !waiting_youngest_last && !(flight_a && !waiting_arrival_a);
-
-    // address classification against the tail and the close queue
-    assign query_queue = (fetch_head || !active) ? waiting_queue : active_queue;
-
+    // open word, closing word in the close queue, new word waiting behind its close, or bank
     function automatic logic [2:0] classify(input logic [10:0] address, input logic [6:0] queue,
                                             input logic [10:0] tail, input logic [1:0] cq_valid,
                                             input logic [13:0] cq_queue, input logic [21:0] cq_address);
@@ -297,124 +105,362 @@ module voq_unpacker #(
         return {entry, kind};
     endfunction
 
-    logic [10:0] first_address;
-    logic [10:0] second_address;
-    logic        second_known;
-    logic [2:0]  first_class;
-    logic [2:0]  second_class;
-    logic        issue_a;
-    logic        issue_b;
-    logic        issue_a_refresh;
+    // per-queue head address and credit, read when a grant is registered
+    logic [10:0] head_table   [0:127];
+    logic [2:0]  credit_table [0:127];
+    logic        end_write;
+    logic [6:0]  end_queue;
+    logic [10:0] end_head;
+    logic [2:0]  end_credit;
 
-    always_comb begin
-        first_address = record_head;
-        if (refresh_active)
-            first_address = youngest_address;
-        else if (chase_active)
-            first_address = chase_address;
-        else if (chase_waiting)
-            first_address = waiting_youngest_link;
+    for (genvar q = 0; q < 128; q++) begin : g_queue
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                head_table[q]   <= {3'(q % BANKS), 8'(q / BANKS)};
+                credit_table[q] <= 3'd0;
+            end else if (end_write && end_queue == 7'(q)) begin
+                head_table[q]   <= end_head;
+                credit_table[q] <= end_credit;
+            end
+        end
     end
 
-    assign second_address = (record_next_kind == NEXT_VALID) ? record_next : query_head_next;
-    assign second_known   = record_next_kind != NEXT_UNKNOWN;
-    assign first_class    = classify(first_address, query_queue, query_tail, close_valid, close_queue, close_address);
-    assign second_class   = classify(second_address, query_queue, query_tail, close_valid, close_queue, close_address);
+    // grant register
+    logic       granted;
+    logic       grant_valid;
+    logic [6:0] grant_queue;
+    logic [2:0] grant_cells;
 
-    assign issue_a         = fetch_head || chase_active || refresh_active || chase_waiting;
-    assign issue_a_refresh = !fetch_head && refresh_active;
+    assign granted        = gnt_valid && gnt_ready;
+    assign grant_accepted = grant_valid;
 
-    // the second head word is read with the first when they need neither the same bank nor both the open port
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            grant_valid <= 1'b0;
+        else
+            grant_valid <= granted;
+    end
+
+    always_ff @(posedge clk) begin
+        if (granted) begin
+            grant_queue <= gnt_data[8:2];
+            grant_cells <= {1'b0, gnt_data[1:0]} + 3'd1;
+        end
+    end
+
+    // contexts, one for each accepted burst, in a ring from the running one
+    logic         context_valid         [CONTEXTS];
+    logic [6:0]   context_queue         [CONTEXTS];
+    logic [2:0]   context_cells         [CONTEXTS];
+    logic [2:0]   context_credit        [CONTEXTS];
+    logic [2:0]   context_offset        [CONTEXTS];
+    logic [1:0]   context_wait          [CONTEXTS];
+    logic         context_follow        [CONTEXTS];
+    logic         context_fresh         [CONTEXTS];
+    logic         context_stale         [CONTEXTS];
+    logic [10:0]  context_tail          [CONTEXTS];
+    logic         context_head_due      [CONTEXTS];
+    logic [10:0]  context_head          [CONTEXTS];
+    logic         context_flight        [CONTEXTS];
+    logic [2:0]   context_flight_port   [CONTEXTS];
+    logic [10:0]  context_flight_address [CONTEXTS];
+    logic         context_flight_refresh [CONTEXTS];
+    logic         context_flight_open   [CONTEXTS];
+    logic [1:0]   context_word_valid    [CONTEXTS];
+    logic [1:0]   context_word_open     [CONTEXTS];
+    logic [10:0]  context_word_address  [CONTEXTS][2];
+    logic [127:0] context_word          [CONTEXTS][2];
+    logic         context_word_equal    [CONTEXTS];
+
+    logic [2:0]   ring_head;
+    logic [2:0]   ring_count;
+    logic         active;
+    logic         state_due;
+    logic [2:0]   state_due_index;
+
+    // window of the running burst
+    logic [3:0]   window_valid;
+    logic [3:0]   window_open;
+    logic [10:0]  window_address [4];
+    logic [127:0] window_word    [4];
+    logic [3:0]   window_equal;
+    logic [2:0]   offset;
+    logic [3:0]   burst_cells;
+    logic [3:0]   burst_sent;
+    logic [3:0]   burst_filled;
+
+    // arrivals of last cycle's reads
+    logic         arrive         [CONTEXTS];
+    logic [127:0] arrive_word    [CONTEXTS];
+    logic         arrive_open    [CONTEXTS];
+    logic [10:0]  arrive_address [CONTEXTS];
+    logic         arrive_refresh [CONTEXTS];
+    logic         is_active      [CONTEXTS];
+
     always_comb begin
-        issue_b = fetch_head && second_known && first_class[1:0] != KIND_OPEN && first_class[1:0] != KIND_PENDING;
-        if (first_class[1:0] != KIND_BANK && second_class[1:0] != KIND_BANK)
-            issue_b = 1'b0;
-        if (first_class[1:0] == KIND_BANK && second_class[1:0] == KIND_BANK && first_address[10:8] == second_address[10:8])
-            issue_b = 1'b0;
+        for (int i = 0; i < CONTEXTS; i++) begin
+            arrive[i]         = context_valid[i] && context_flight[i];
+            arrive_word[i]    = open_word;
+            arrive_open[i]    = context_flight_port[i] == PORT_OPEN && open_last;
+            arrive_address[i] = context_flight_address[i];
+            arrive_refresh[i] = context_flight_refresh[i];
+            for (int b = 0; b < BANKS; b++) begin
+                if (context_flight_port[i] == 3'(b))
+                    arrive_word[i] = read_word[128*b +: 128];
+            end
+            is_active[i] = active && ring_head == 3'(i);
+        end
+    end
+
+    // window occupancy and youngest word
+    logic [2:0]   window_count;
+    logic [10:0]  window_youngest_link;
+    logic [16:0]  window_youngest_header;
+    logic         window_youngest_open;
+    logic [10:0]  window_youngest_address;
+
+    always_comb begin
+        window_count            = 3'd0;
+        window_youngest_link    = window_word[0][127:117];
+        window_youngest_header  = window_word[0][112:96];
+        window_youngest_open    = window_open[0];
+        window_youngest_address = window_address[0];
+        for (int k = 0; k < 4; k++) begin
+            if (window_valid[k]) begin
+                window_count            = 3'(k + 1);
+                window_youngest_link    = window_word[k][127:117];
+                window_youngest_header  = window_word[k][112:96];
+                window_youngest_open    = window_open[k];
+                window_youngest_address = window_address[k];
+            end
+        end
+    end
+
+    // a request that waited for its second word last cycle lets the chase fetch it
+    logic word_stall;
+
+    // follower of the running burst, the next context and the new grant
+    logic [3:0] remaining;
+    logic       queue_followed;
+
+    assign remaining = burst_cells - burst_sent;
+
+    always_comb begin
+        queue_followed = grant_valid && active && grant_queue == context_queue[ring_head];
+        for (int k = 1; k < CONTEXTS; k++) begin
+            logic [2:0] index;
+            index = ring_add(ring_head, 3'(k));
+            if (3'(k) < ring_count && context_valid[index] && active
+                && context_queue[index] == context_queue[ring_head])
+                queue_followed = 1'b1;
+        end
+    end
+
+    // a later burst of the same queue will take over the words
+    logic followed [CONTEXTS];
+
+    always_comb begin
+        for (int i = 0; i < CONTEXTS; i++) begin
+            followed[i] = grant_valid && grant_queue == context_queue[i];
+            for (int j = 0; j < CONTEXTS; j++) begin
+                if (j != i && context_valid[j] && context_queue[j] == context_queue[i]
+                    && ring_age(3'(j), ring_head) > ring_age(3'(i), ring_head))
+                    followed[i] = 1'b1;
+            end
+        end
+    end
+
+    // chain of each context: next read and its limit
+    logic        want         [CONTEXTS];
+    logic [10:0] want_address [CONTEXTS];
+    logic        want_refresh [CONTEXTS];
+    logic        want_urgent  [CONTEXTS];
+    logic [2:0]  want_port    [CONTEXTS];
+    logic [2:0]  want_class   [CONTEXTS];
+    logic        launching    [CONTEXTS];
+
+    always_comb begin
+        for (int i = 0; i < CONTEXTS; i++) begin
+            logic         chain_has;
+            logic         chain_open;
+            logic [10:0]  chain_link;
+            logic [10:0]  chain_address;
+            logic [2:0]   held;
+            logic [2:0]   limit;
+            logic [2:0]   age;
+            logic [2:0]   head_offset;
+            logic [3:0]   head_ends;
+            logic         more;
+            age        = ring_age(3'(i), ring_head);
+            launching[i] = (active && age == 3'd1 && remaining <= 4'd1) || (!active && age == 3'd0);
+            head_offset  = (state_due && state_due_index == 3'(i)) ? state_read_data[2:0] : context_offset[i];
+            head_ends    = context_word_valid[i][0] ? context_word[i][0][116:113] : arrive_word[i][116:113];
+            more         = followed[i] || context_cells[i] != 3'd1 || context_credit[i] != 3'd0;
+            if (is_active[i]) begin
+                chain_has     = window_count != 3'd0;
+                chain_open    = window_youngest_open;
+                chain_link    = window_youngest_link;
+                chain_address = window_youngest_address;
+                held          = window_count;
+                if (queue_followed || remaining >= 4'd3)
+                    limit = 3'd4;
+                else
+                    limit = remaining[2:0] + 3'd1;
+            end else begin
+                chain_has     = context_word_valid[i] != 2'b00;
+                chain_open    = context_word_valid[i][1] ? context_word_open[i][1] : context_word_open[i][0];
+                chain_link    = context_word_valid[i][1] ? context_word[i][1][127:117] : context_word[i][0][127:117];
+                chain_address = context_word_valid[i][1] ? context_word_address[i][1] : context_word_address[i][0];
+                held          = context_word_valid[i][1] ? 3'd2 : (context_word_valid[i][0] ? 3'd1 : 3'd0);
+                // the first request reaches the second word only from a full word partly sent or an exhausted one
+                if (more)
+                    limit = launching[i] ? 3'd3 : 3'd2;
+                else if ((head_ends[3] && head_offset != 3'd0) || head_offset >= used_slots(head_ends))
+                    limit = 3'd2;
+                else
+                    limit = 3'd1;
+            end
+            if (arrive[i]) begin
+                chain_has  = 1'b1;
+                chain_open = arrive_open[i];
+                chain_link = arrive_word[i][127:117];
+                if (!arrive_refresh[i]) begin
+                    chain_address = arrive_address[i];
+                    held          = held + 3'd1;
+                end
+            end
+            // the second word of the window, or a word of the next burst to start, is urgent
+            if (is_active[i])
+                want_urgent[i] = held < 3'd2 || word_stall;
+            else
+                want_urgent[i] = held == 3'd0 || !more || age <= 3'd1 || (!active && age == 3'd2);
+            want[i]         = 1'b0;
+            want_address[i] = chain_link;
+            want_refresh[i] = 1'b0;
+            if (context_valid[i] && !context_follow[i]) begin
+                if (context_head_due[i]) begin
+                    want[i]         = 1'b1;
+                    want_address[i] = context_head[i];
+                end else if (chain_has && !chain_open && held < limit) begin
+                    want[i] = 1'b1;
+                end else if (chain_has && chain_open && context_stale[i]) begin
+                    want[i]         = 1'b1;
+                    want_address[i] = chain_address;
+                    want_refresh[i] = 1'b1;
+                end
+            end
+            want_class[i] = classify(want_address[i], context_queue[i], context_tail[i],
+                                     close_valid, close_queue, close_address);
+            want_port[i]  = (want_class[i][1:0] == KIND_BANK) ? want_address[i][10:8] : PORT_OPEN;
+        end
+    end
+
+    // head read of a new grant, lowest priority
+    logic        new_follow;
+    logic [10:0] new_head;
+    logic [2:0]  new_credit;
+    logic [2:0]  new_class;
+    logic [2:0]  new_port;
+    logic        new_want;
+    logic [10:0] new_tail;
+
+    assign query_queue = grant_queue;
+    assign new_head    = head_table[grant_queue];
+    assign new_credit  = credit_table[grant_queue];
+    assign new_class   = classify(new_head, grant_queue, query_tail, close_valid, close_queue, close_address);
+    assign new_port    = (new_class[1:0] == KIND_BANK) ? new_head[10:8] : PORT_OPEN;
+    assign new_tail    = (tail_update && tail_update_queue == grant_queue) ? tail_update_address : query_tail;
+
+    always_comb begin
+        new_follow = 1'b0;
+        for (int i = 0; i < CONTEXTS; i++) begin
+            if (context_valid[i] && context_queue[i] == grant_queue)
+                new_follow = 1'b1;
+        end
+    end
+
+    assign new_want          = grant_valid && !new_follow;
+    assign state_read_enable = new_want;
+    assign state_read_queue  = grant_queue;
+
+    // read arbitration, oldest context first on each bank and on the open-word port
+    logic granted_read [CONTEXTS];
+    logic new_granted;
+
+    // urgent reads first, each class oldest first; the new grant's head read is urgent and youngest
+    always_comb begin
+        new_granted = new_want;
+        for (int i = 0; i < CONTEXTS; i++) begin
+            granted_read[i] = want[i];
+            for (int j = 0; j < CONTEXTS; j++) begin
+                if (j != i && want[j] && want_port[j] == want_port[i]
+                    && ((want_urgent[j] && !want_urgent[i])
+                        || (want_urgent[j] == want_urgent[i]
+                            && ring_age(3'(j), ring_head) < ring_age(3'(i), ring_head))))
+                    granted_read[i] = 1'b0;
+            end
+            if (new_want && !want_urgent[i] && want_port[i] == new_port)
+                granted_read[i] = 1'b0;
+            if (want[i] && want_urgent[i] && want_port[i] == new_port)
+                new_granted = 1'b0;
+        end
     end
 
     always_comb begin
+        read_enable  = '0;
+        read_row     = '0;
         open_request = 1'b0;
         open_kind    = KIND_OPEN;
         open_entry   = 1'b0;
-        if (issue_a && first_class[1:0] != KIND_BANK) begin
-            open_request = 1'b1;
-            open_kind    = first_class[1:0];
-            open_entry   = first_class[2];
-        end else if (issue_b && second_class[1:0] != KIND_BANK) begin
-            open_request = 1'b1;
-            open_kind    = second_class[1:0];
-            open_entry   = second_class[2];
-        end
-    end
-
-    assign open_queue = query_queue;
-
-    always_comb begin
-        read_enable = '0;
-        read_row    = '0;
+        open_queue   = grant_queue;
         for (int b = 0; b < BANKS; b++) begin
-            if (issue_a && first_class[1:0] == KIND_BANK && first_address[10:8] == 3'(b)) begin
-                read_enable[b]      = 1'b1;
-                read_row[8*b +: 8]  = first_address[7:0];
+            if (new_granted && new_port == 3'(b)) begin
+                read_enable[b]     = 1'b1;
+                read_row[8*b +: 8] = new_head[7:0];
             end
-            if (issue_b && second_class[1:0] == KIND_BANK && second_address[10:8] == 3'(b)) begin
-                read_enable[b]      = 1'b1;
-                read_row[8*b +: 8]  = second_address[7:0];
+            for (int i = 0; i < CONTEXTS; i++) begin
+                if (granted_read[i] && want_port[i] == 3'(b)) begin
+                    read_enable[b]     = 1'b1;
+                    read_row[8*b +: 8] = want_address[i][7:0];
+                end
+            end
+        end
+        if (new_granted && new_port == PORT_OPEN) begin
+            open_request = 1'b1;
+            open_kind    = new_class[1:0];
+            open_entry   = new_class[2];
+        end
+        for (int i = 0; i < CONTEXTS; i++) begin
+            if (granted_read[i] && want_port[i] == PORT_OPEN) begin
+                open_request = 1'b1;
+                open_kind    = want_class[i][1:0];
+                open_entry   = want_class[i][2];
+                open_queue   = context_queue[i];
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (issue_a)
-            read_bank <= first_address[10:8];
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            flight_a <= 1'b0;
-            flight_b <= 1'b0;
-        end else begin
-            flight_a <= issue_a;
-            flight_b <= issue_b;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        flight_a_generation <= (fetch_head || chase_waiting) ? waiting_generation : active_generation;
-        flight_a_open       <= first_class[1:0] != KIND_BANK;
-        flight_a_address    <= first_address;
-        flight_a_refresh    <= issue_a_refresh;
-        flight_a_second     <= !fetch_head;
-        flight_b_generation <= waiting_generation;
-        flight_b_open       <= second_class[1:0] != KIND_BANK;
-        flight_b_address    <= second_address;
+        if (!rst_n)
+            read_bank <= 3'd0;
+        else if (active && granted_read[ring_head] && want_port[ring_head] != PORT_OPEN)
+            read_bank <= want_port[ring_head];
     end
 
     // request formation, one cycle from the registered offset back to the offset
-    logic [2:0]   used_0;
-    logic [2:0]   used_1;
-    logic         exhausted;
-    logic         in_first   [0:3];
-    logic         slot_valid [0:3];
-    logic         slot_end   [0:3];
-    logic [23:0]  slot_data  [0:3];
-    logic [3:0]   taken;
-    logic         stopped_short;
-    logic         can_form;
-    logic         form;
-    logic         skip;
-    logic         stall_for_word;
-    logic         request_last;
-    logic         drained;
-    logic [3:0]   position_end;
-    logic [1:0]   shift;
-    logic [2:0]   offset_next;
+    logic [2:0]  used_0;
+    logic [2:0]  used_1;
+    logic        start_second;
+    logic        slot_first [4];
+    logic        slot_valid [4];
+    logic        slot_end   [4];
+    logic [23:0] slot_data  [4];
+    logic [2:0]  taken;
+    logic        need_word;
 
-    assign used_0    = used_slots(window_word[0][116:113]);
-    assign used_1    = used_slots(window_word[1][116:113]);
-    assign exhausted = offset >= used_0;
-    assign can_form  = active && window_valid[0] && out_ready;
+    assign used_0       = used_slots(window_word[0][116:113]);
+    assign used_1       = used_slots(window_word[1][116:113]);
+    assign start_second = offset >= used_0;
 
     always_comb begin
         for (int j = 0; j < 4; j++) begin
@@ -422,37 +468,40 @@ module voq_unpacker #(
             logic [3:0] second_index;
             index         = {1'b0, offset} + 4'(j);
             second_index  = index - {1'b0, used_0};
-            in_first[j]   = index < {1'b0, used_0};
-            slot_valid[j] = in_first[j] || (window_valid[1] && second_index < {1'b0, used_1});
-            slot_end[j]   = in_first[j] ? window_word[0][7'd113 + 7'(index[1:0])] : window_word[1][7'd113 + 7'(second_index[1:0])];
-            slot_data[j]  = in_first[j] ? window_word[0][24*index[1:0] +: 24] : window_word[1][24*second_index[1:0] +: 24];
+            slot_first[j] = index < {1'b0, used_0};
+            slot_valid[j] = slot_first[j] || (window_valid[1] && second_index < {1'b0, used_1});
+            slot_end[j]   = slot_first[j] ? window_word[0][7'd113 + 7'(index[1:0])]
+                                          : window_word[1][7'd113 + 7'(second_index[1:0])];
+            slot_data[j]  = slot_first[j] ? window_word[0][24*index[1:0] +: 24]
+                                          : window_word[1][24*second_index[1:0] +: 24];
         end
     end
 
-    // cell fit, slot fit and header rule
+    // slot fit, cell fit and header rule; a closed word of three slots is followed by another header
     always_comb begin
-        logic       open_run;
-        logic       first_descriptor;
-        logic [2:0] start;
+        logic        run;
+        logic        first_descriptor;
+        logic [2:0]  start;
         logic [10:0] sum;
-        open_run         = 1'b1;
+        run              = 1'b1;
         first_descriptor = 1'b1;
         start            = 3'd0;
         sum              = 11'd0;
-        taken            = 4'd0;
-        stopped_short    = 1'b0;
+        taken            = 3'd0;
+        need_word        = 1'b0;
         for (int j = 0; j < 4; j++) begin
-            if (open_run) begin
+            if (run) begin
                 if (!slot_valid[j]) begin
-                    open_run      = 1'b0;
-                    stopped_short = 1'b1;
+                    run = 1'b0;
+                    if (!window_valid[1] && !window_open[0] && (first_descriptor || used_0 == 3'd4))
+                        need_word = 1'b1;
                 end else if (slot_end[j]) begin
                     if (!first_descriptor
                         && ((sum + {2'd0, slot_data[j][23:15]} > 11'd256)
-                            || (start == 3'(j) && !in_first[j] && !window_equal[1]))) begin
-                        open_run = 1'b0;
+                            || (start == 3'(j) && !slot_first[j] && !start_second && !window_equal[1]))) begin
+                        run = 1'b0;
                     end else begin
-                        taken            = 4'(j + 1);
+                        taken            = 3'(j + 1);
                         sum              = sum + {2'd0, slot_data[j][23:15]};
                         first_descriptor = 1'b0;
                         start            = 3'(j + 1);
@@ -462,37 +511,43 @@ module voq_unpacker #(
         end
     end
 
-    assign stall_for_word = stopped_short && !window_valid[1] && !window_last[0];
-    assign skip           = can_form && exhausted && !window_last[0];
-    assign form           = can_form && !(exhausted && !window_last[0]) && !(!exhausted && stall_for_word);
-    assign position_end   = {1'b0, offset} + (exhausted ? 4'd0 : taken);
+    // position after the request
+    logic [3:0]  position;
+    logic [3:0]  into_second;
+    logic        open_end;
+    logic        fresh;
+    logic        can_form;
+    logic        form;
+    logic        request_last;
+    logic [1:0]  shift;
+    logic [2:0]  offset_next;
+
+    assign position    = {1'b0, offset} + {1'b0, taken};
+    assign into_second = position - {1'b0, used_0};
+    assign open_end    = window_valid[1] ? (window_open[1] && into_second == {1'b0, used_1})
+                                         : (window_open[0] && position == {1'b0, used_0});
+    assign fresh       = !context_fresh[ring_head]
+                      || (!context_stale[ring_head] && !(context_flight[ring_head] && context_flight_open[ring_head]));
+    assign can_form    = active && window_valid[0] && out_ready && context_wait[ring_head] == 2'd0;
+    assign form        = can_form && !need_word && !(open_end && !fresh) && !(taken == 3'd0 && burst_sent != 4'd0);
+    assign request_last = form && (open_end || burst_sent + 4'd1 == burst_cells);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            word_stall <= 1'b0;
+        else
+            word_stall <= can_form && need_word;
+    end
 
     always_comb begin
-        logic [3:0] into_second;
-        into_second = position_end - {1'b0, used_0};
         shift       = 2'd0;
         offset_next = offset;
-        drained     = 1'b0;
-        if (skip) begin
-            shift       = 2'd1;
-            offset_next = 3'd0;
-        end else if (form) begin
-            if (exhausted) begin
-                drained = 1'b1;
-            end else if (position_end < {1'b0, used_0}) begin
-                offset_next = position_end[2:0];
-            end else if (window_last[0]) begin
-                offset_next = used_0;
-                drained     = 1'b1;
-            end else if (window_valid[1] && into_second >= {1'b0, used_1}) begin
-                if (window_last[1]) begin
-                    shift       = 2'd1;
-                    offset_next = used_1;
-                    drained     = 1'b1;
-                end else begin
-                    shift       = 2'd2;
-                    offset_next = 3'd0;
-                end
+        if (form) begin
+            if (position < {1'b0, used_0} || window_open[0]) begin
+                offset_next = position[2:0];
+            end else if (window_valid[1] && into_second == {1'b0, used_1} && !window_open[1]) begin
+                shift       = 2'd2;
+                offset_next = 3'd0;
             end else begin
                 shift       = 2'd1;
                 offset_next = into_second[2:0];
@@ -500,28 +555,27 @@ module voq_unpacker #(
         end
     end
 
-    assign request_last = form && (drained || (active_sent + 4'd1 == active_cells));
-
     // request word
     always_comb begin
         logic [3:0] slot_ends;
         out_data  = 144'd0;
         slot_ends = 4'd0;
         for (int j = 0; j < 4; j++) begin
-            if (4'(j) < taken && !exhausted) begin
+            if (3'(j) < taken) begin
                 out_data[24*j +: 24] = slot_data[j];
                 slot_ends[j]         = slot_end[j];
             end
         end
-        out_data[112:96]  = window_word[0][112:96];
-        out_data[119:113] = active_queue;
-        out_data[122:120] = exhausted ? 3'd0 : taken[2:0];
+        if (taken != 3'd0)
+            out_data[112:96] = start_second ? window_word[1][112:96] : window_word[0][112:96];
+        out_data[119:113] = context_queue[ring_head];
+        out_data[122:120] = taken;
         out_data[126:123] = slot_ends;
         out_data[131]     = request_last;
     end
 
     assign out_valid      = form;
-    assign empty_answered = form && exhausted;
+    assign empty_answered = form && taken == 3'd0;
 
     // word release
     assign release_0         = shift != 2'd0;
@@ -529,34 +583,30 @@ module voq_unpacker #(
     assign release_1         = shift == 2'd2;
     assign release_address_1 = window_address[1];
 
-    // burst end, state write-back
+    // burst end
     logic [3:0]  filled_next;
     logic [3:0]  unfilled;
     logic [2:0]  credit_end;
-    logic        after_valid;
-    logic        after_last;
-    logic [10:0] after_address;
-    logic [10:0] after_link;
+    logic [3:0]  unsent;
     logic [10:0] after_head;
-    logic [1:0]  after_kind;
 
-    assign filled_next = active_filled + 4'(form && !exhausted);
-    assign unfilled    = active_cells - filled_next;
+    assign filled_next = burst_filled + 4'(form && taken != 3'd0);
+    assign unfilled    = burst_cells - filled_next;
     assign credit_end  = (unfilled > 4'd4) ? 3'd4 : unfilled[2:0];
+    assign unsent      = request_last ? burst_cells - burst_sent - 4'd1 : 4'd0;
 
     always_comb begin
-        after_valid   = window_valid[shift];
-        after_last    = window_last[shift];
-        after_address = window_address[shift];
-        after_link    = window_word[shift][127:117];
-        after_head    = after_valid ? after_address : window_word[shift - 2'd1][127:117];
-        if (!after_valid)
-            after_kind = NEXT_UNKNOWN;
-        else if (after_last)
-            after_kind = NEXT_TAGS;
-        else
-            after_kind = NEXT_VALID;
+        case (shift)
+            2'd0:    after_head = window_address[0];
+            2'd1:    after_head = window_valid[1] ? window_address[1] : window_word[0][127:117];
+            default: after_head = window_valid[2] ? window_address[2] : window_word[1][127:117];
+        endcase
     end
+
+    assign end_write  = request_last;
+    assign end_queue  = context_queue[ring_head];
+    assign end_head   = after_head;
+    assign end_credit = credit_end;
 
     always_ff @(posedge clk) begin
         if (!rst_n)
@@ -567,219 +617,410 @@ module voq_unpacker #(
 
     always_ff @(posedge clk) begin
         if (request_last) begin
-            state_write_queue <= active_queue;
-            state_write_data  <= {34'd0, credit_end, after_kind, after_link, offset_next, after_head};
+            state_write_queue <= context_queue[ring_head];
+            state_write_data  <= {61'd0, offset_next};
         end
     end
 
-    // burst hand-over
-    logic active_free;
-    logic start_join;
-    logic start_new;
-    logic waiting_ready_head;
-
-    assign active_free        = !active || request_last;
-    assign waiting_ready_head = head_valid[0] || (waiting_arrival_a && !flight_a_second);
-    assign start_join         = waiting && waiting_join && active_free && (waiting_refreshed || !(youngest_valid && youngest_last));
-    assign start_new          = waiting && !waiting_join && waiting_fetched && active_free && waiting_ready_head;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            active            <= 1'b0;
-            active_generation <= 1'b0;
-            last_credit       <= 3'd0;
-        end else begin
-            if (request_last)
-                last_credit <= credit_end;
-            if (start_new) begin
-                active            <= 1'b1;
-                active_generation <= waiting_generation;
-            end else if (start_join) begin
-                active <= 1'b1;
-            end else if (request_last) begin
-                active <= 1'b0;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (start_new) begin
-            active_queue  <= waiting_queue;
-            active_cells  <= {1'b0, waiting_cells} + {1'b0, waiting_credit};
-            active_sent   <= 4'd0;
-            active_filled <= 4'd0;
-            offset        <= waiting_offset;
-        end else if (start_join) begin
-            active_cells  <= {1'b0, waiting_cells} + {1'b0, request_last ? credit_end : last_credit};
-            active_sent   <= 4'd0;
-            active_filled <= 4'd0;
-            offset        <= offset_next;
-        end else begin
-            active_sent   <= active_sent + 4'(form);
-            active_filled <= filled_next;
-            offset        <= offset_next;
-        end
-    end
-
-    // waiting grant record
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            waiting     <= 1'b0;
-            waiting_due <= 1'b0;
-        end else begin
-            if (grant_valid)
-                waiting <= 1'b1;
-            else if (start_new || start_join)
-                waiting <= 1'b0;
-            waiting_due <= grant_valid && !grant_join;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (grant_valid) begin
-            waiting_queue      <= grant_queue;
-            waiting_cells      <= grant_cells;
-            waiting_join       <= grant_join;
-            waiting_fetched    <= 1'b0;
-            waiting_refreshed  <= 1'b0;
-            waiting_generation <= !active_generation;
-        end else begin
-            if (fetch_head)
-                waiting_fetched <= 1'b1;
-            if (refresh_active)
-                waiting_refreshed <= 1'b1;
-        end
-        if (waiting_due) begin
-            waiting_head      <= state_read_data[10:0];
-            waiting_offset    <= state_read_data[13:11];
-            waiting_next      <= state_read_data[24:14];
-            waiting_next_kind <= state_read_data[26:25];
-            waiting_credit    <= state_read_data[29:27];
-        end
-    end
-
-    // window and head registers
-    logic         base_valid   [0:3];
-    logic         base_last    [0:3];
-    logic [10:0]  base_address [0:3];
-    logic [127:0] base_word    [0:3];
-    logic         base_equal   [0:3];
-    logic         append_a;
-    logic         append_b;
-    assign append_a = (active_arrival && !start_new) || (waiting_arrival_a && start_new);
-    assign append_b = waiting_arrival_b && start_new;
+    // window after this cycle, if the burst goes on
+    logic [3:0]   after_valid;
+    logic [3:0]   after_open;
+    logic [10:0]  after_address [4];
+    logic [127:0] after_word    [4];
+    logic [3:0]   after_equal;
 
     always_comb begin
-        for (int i = 0; i < 4; i++) begin
-            if (start_new) begin
-                base_valid[i]   = (i < 2) ? head_valid[i] : 1'b0;
-                base_last[i]    = (i < 2) ? head_last[i] : 1'b0;
-                base_address[i] = (i < 2) ? head_address[i] : 11'd0;
-                base_word[i]    = (i < 2) ? head_word[i] : 128'd0;
-                base_equal[i]   = (i < 2) ? head_equal[i] : 1'b0;
-            end else if (32'(shift) + i < 4) begin
-                base_valid[i]   = window_valid[32'(shift) + i];
-                base_last[i]    = window_last[32'(shift) + i];
-                base_address[i] = window_address[32'(shift) + i];
-                base_word[i]    = window_word[32'(shift) + i];
-                base_equal[i]   = window_equal[32'(shift) + i];
-            end else begin
-                base_valid[i]   = 1'b0;
-                base_last[i]    = 1'b0;
-                base_address[i] = 11'd0;
-                base_word[i]    = 128'd0;
-                base_equal[i]   = 1'b0;
-            end
-            if (refresh_arrival && base_valid[i] && base_last[i] && base_address[i] == arrive_a_address) begin
-                base_last[i] = arrive_a_last;
-                base_word[i] = arrive_a_word;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
         logic [2:0]  count;
         logic [16:0] previous_header;
-        count           = 3'd0;
-        previous_header = 17'd0;
-        for (int i = 0; i < 4; i++) begin
-            if (base_valid[i]) begin
-                count           = 3'(i + 1);
-                previous_header = base_word[i][112:96];
-            end
-        end
-        for (int i = 0; i < 4; i++) begin
-            if (!rst_n) begin
-                window_valid[i] <= 1'b0;
-            end else if (32'(count) > i) begin
-                window_valid[i]   <= 1'b1;
-                window_last[i]    <= base_last[i];
-                window_address[i] <= base_address[i];
-                window_word[i]    <= base_word[i];
-                window_equal[i]   <= base_equal[i];
-            end else if (append_a && 32'(count) == i) begin
-                window_valid[i]   <= 1'b1;
-                window_last[i]    <= arrive_a_last;
-                window_address[i] <= arrive_a_address;
-                window_word[i]    <= arrive_a_word;
-                window_equal[i]   <= arrive_a_word[112:96] == previous_header;
-            end else if (append_b && 32'(count) + 32'(append_a) == i) begin
-                window_valid[i]   <= 1'b1;
-                window_last[i]    <= arrive_b_last;
-                window_address[i] <= arrive_b_address;
-                window_word[i]    <= arrive_b_word;
-                window_equal[i]   <= arrive_b_word[112:96] == (append_a ? arrive_a_word[112:96] : previous_header);
+        for (int k = 0; k < 4; k++) begin
+            if (k + 32'(shift) < 4) begin
+                after_valid[k]   = window_valid[k + 32'(shift)];
+                after_open[k]    = window_open[k + 32'(shift)];
+                after_address[k] = window_address[k + 32'(shift)];
+                after_word[k]    = window_word[k + 32'(shift)];
+                after_equal[k]   = window_equal[k + 32'(shift)];
             end else begin
-                window_valid[i] <= 1'b0;
+                after_valid[k]   = 1'b0;
+                after_open[k]    = 1'b0;
+                after_address[k] = 11'd0;
+                after_word[k]    = 128'd0;
+                after_equal[k]   = 1'b0;
+            end
+        end
+        count           = window_count - 3'(shift);
+        previous_header = window_youngest_header;
+        if (active && arrive[ring_head]) begin
+            if (arrive_refresh[ring_head]) begin
+                for (int k = 0; k < 4; k++) begin
+                    if (after_valid[k] && after_address[k] == arrive_address[ring_head]) begin
+                        after_open[k] = arrive_open[ring_head];
+                        after_word[k] = arrive_word[ring_head];
+                    end
+                end
+            end else if (count < 3'd4) begin
+                for (int k = 0; k < 4; k++) begin
+                    if (3'(k) == count) begin
+                        after_valid[k]   = 1'b1;
+                        after_open[k]    = arrive_open[ring_head];
+                        after_address[k] = arrive_address[ring_head];
+                        after_word[k]    = arrive_word[ring_head];
+                        after_equal[k]   = arrive_word[ring_head][112:96] == previous_header;
+                    end
+                end
             end
         end
     end
 
-    // head words of the next burst
-    always_ff @(posedge clk) begin
-        if (!rst_n || start_new || grant_valid) begin
-            head_valid[0] <= 1'b0;
-            head_valid[1] <= 1'b0;
-        end else begin
-            if (waiting_arrival_a && !flight_a_second) begin
-                head_valid[0]   <= 1'b1;
-                head_last[0]    <= arrive_a_last;
-                head_address[0] <= arrive_a_address;
-                head_word[0]    <= arrive_a_word;
-                head_equal[0]   <= 1'b1;
-            end
-            if (waiting_arrival_b || (waiting_arrival_a && flight_a_second)) begin
-                head_valid[1]   <= 1'b1;
-                head_last[1]    <= waiting_arrival_b ? arrive_b_last : arrive_a_last;
-                head_address[1] <= waiting_arrival_b ? arrive_b_address : arrive_a_address;
-                head_word[1]    <= waiting_arrival_b ? arrive_b_word : arrive_a_word;
-                head_equal[1]   <= waiting_arrival_b ? (arrive_b_word[112:96] == arrive_a_word[112:96])
-                                                     : (arrive_a_word[112:96] == head_word[0][112:96]);
-            end
-        end
-    end
-
-    // admission, the first request of a new grant within six cycles
-    logic [3:0] remaining_next;
-    logic       waiting_next_cycle;
+    // context words after this cycle's arrival
+    logic [1:0]   update_valid   [CONTEXTS];
+    logic [1:0]   update_open    [CONTEXTS];
+    logic [10:0]  update_address [CONTEXTS][2];
+    logic [127:0] update_word    [CONTEXTS][2];
+    logic         update_equal   [CONTEXTS];
+    logic         extra_valid    [CONTEXTS];
+    logic         extra_open     [CONTEXTS];
+    logic         extra_equal    [CONTEXTS];
 
     always_comb begin
-        remaining_next = 4'd0;
-        if (start_new)
-            remaining_next = {1'b0, waiting_cells} + {1'b0, waiting_credit};
-        else if (start_join)
-            remaining_next = {1'b0, waiting_cells} + {1'b0, request_last ? credit_end : last_credit};
-        else if (active && !request_last)
-            remaining_next = remaining - 4'(form);
+        for (int i = 0; i < CONTEXTS; i++) begin
+            update_valid[i]      = context_word_valid[i];
+            update_open[i]       = context_word_open[i];
+            update_address[i][0] = context_word_address[i][0];
+            update_address[i][1] = context_word_address[i][1];
+            update_word[i][0]    = context_word[i][0];
+            update_word[i][1]    = context_word[i][1];
+            update_equal[i]      = context_word_equal[i];
+            extra_valid[i]       = 1'b0;
+            extra_open[i]        = arrive_open[i];
+            extra_equal[i]       = arrive_word[i][112:96] == context_word[i][1][112:96];
+            if (arrive[i] && !is_active[i]) begin
+                if (arrive_refresh[i]) begin
+                    for (int k = 0; k < 2; k++) begin
+                        if (context_word_valid[i][k] && context_word_address[i][k] == arrive_address[i]) begin
+                            update_open[i][k] = arrive_open[i];
+                            update_word[i][k] = arrive_word[i];
+                        end
+                    end
+                end else if (!context_word_valid[i][0]) begin
+                    update_valid[i][0]   = 1'b1;
+                    update_open[i][0]    = arrive_open[i];
+                    update_address[i][0] = arrive_address[i];
+                    update_word[i][0]    = arrive_word[i];
+                end else if (!context_word_valid[i][1]) begin
+                    update_valid[i][1]   = 1'b1;
+                    update_open[i][1]    = arrive_open[i];
+                    update_address[i][1] = arrive_address[i];
+                    update_word[i][1]    = arrive_word[i];
+                    update_equal[i]      = arrive_word[i][112:96] == context_word[i][0][112:96];
+                end else begin
+                    extra_valid[i] = 1'b1;
+                end
+            end
+        end
     end
 
-    assign waiting_next_cycle = grant_valid || (waiting && !(start_new || start_join));
+    // a grant for a queue with an earlier burst marks that burst's open-word copy stale
+    logic marked          [CONTEXTS];
+    logic issue_open_read [CONTEXTS];
+    logic stale_after     [CONTEXTS];
+
+    always_comb begin
+        for (int i = 0; i < CONTEXTS; i++) begin
+            marked[i]          = grant_valid && new_follow && context_valid[i] && context_queue[i] == grant_queue;
+            issue_open_read[i] = granted_read[i] && want_port[i] == PORT_OPEN && want_class[i][1:0] != KIND_CLOSING;
+            stale_after[i]     = issue_open_read[i] ? 1'b0 : (context_stale[i] || marked[i]);
+        end
+    end
+
+    // hand-over at the end of a burst: the next burst of the queue joins the window or takes its words
+    logic       ending;
+    logic [2:0] next_index;
+    logic [2:0] new_index;
+    logic       target_found;
+    logic       target_new;
+    logic [2:0] target_index;
+    logic       join_burst;
+    logic       forward;
+    logic [2:0] start_index;
+    logic       start_ready;
+    logic       start;
+    logic       keep_flight;
+
+    assign ending     = request_last;
+    assign next_index = ring_add(ring_head, 3'd1);
+    assign new_index  = ring_add(ring_head, ring_count);
+
+    always_comb begin
+        target_found = 1'b0;
+        target_new   = 1'b0;
+        target_index = next_index;
+        for (int k = CONTEXTS - 1; k >= 1; k--) begin
+            logic [2:0] index;
+            index = ring_add(ring_head, 3'(k));
+            if (3'(k) < ring_count && context_valid[index] && context_queue[index] == context_queue[ring_head]) begin
+                target_found = 1'b1;
+                target_new   = 1'b0;
+                target_index = index;
+            end
+        end
+        if (!target_found && grant_valid && grant_queue == context_queue[ring_head]) begin
+            target_found = 1'b1;
+            target_new   = 1'b1;
+            target_index = new_index;
+        end
+    end
+
+    assign join_burst        = ending && target_found && target_index == next_index;
+    assign forward     = ending && target_found && target_index != next_index;
+    assign keep_flight = !after_valid[2];
+    assign start_index = active ? next_index : ring_head;
+    assign start_ready = context_valid[start_index] && !context_follow[start_index]
+                      && context_wait[start_index] != 2'd2
+                      && (ring_count > (active ? 3'd1 : 3'd0))
+                      && (update_valid[start_index][0] || extra_valid[start_index]);
+    assign start       = (!active || (ending && !join_burst)) && start_ready;
+
+    // window load and update
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            window_valid <= 4'd0;
+        end else if (start) begin
+            window_valid <= {1'b0, extra_valid[start_index], update_valid[start_index]};
+            window_open  <= {1'b0, extra_open[start_index], update_open[start_index]};
+            window_equal <= {1'b0, extra_equal[start_index], update_equal[start_index], 1'b0};
+            window_address[0] <= update_address[start_index][0];
+            window_address[1] <= update_address[start_index][1];
+            window_address[2] <= arrive_address[start_index];
+            window_word[0]    <= update_word[start_index][0];
+            window_word[1]    <= update_word[start_index][1];
+            window_word[2]    <= arrive_word[start_index];
+        end else if (ending && !join_burst) begin
+            window_valid <= 4'd0;
+        end else if (active) begin
+            window_valid <= after_valid;
+            window_open  <= after_open;
+            window_equal <= after_equal;
+            for (int k = 0; k < 4; k++) begin
+                window_address[k] <= after_address[k];
+                window_word[k]    <= after_word[k];
+            end
+        end
+    end
+
+    // burst registers
+    always_ff @(posedge clk) begin
+        if (start) begin
+            burst_cells  <= {1'b0, context_cells[start_index]} + {1'b0, context_credit[start_index]};
+            burst_sent   <= 4'd0;
+            burst_filled <= 4'd0;
+            offset       <= (state_due && state_due_index == start_index) ? state_read_data[2:0]
+                                                                          : context_offset[start_index];
+        end else if (join_burst) begin
+            burst_cells  <= {1'b0, target_new ? grant_cells : context_cells[target_index]} + {1'b0, credit_end};
+            burst_sent   <= 4'd0;
+            burst_filled <= 4'd0;
+            offset       <= offset_next;
+        end else begin
+            burst_sent   <= burst_sent + 4'(form);
+            burst_filled <= filled_next;
+            offset       <= offset_next;
+        end
+    end
+
+    // ring
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ring_head  <= 3'd0;
+            ring_count <= 3'd0;
+            active     <= 1'b0;
+            state_due  <= 1'b0;
+        end else begin
+            if (ending)
+                ring_head <= next_index;
+            ring_count <= ring_count + 3'(grant_valid) - 3'(ending);
+            if (join_burst || start)
+                active <= 1'b1;
+            else if (ending)
+                active <= 1'b0;
+            state_due <= new_want;
+        end
+    end
 
     always_ff @(posedge clk) begin
-        if (!rst_n)
+        state_due_index <= new_index;
+    end
+
+    // context registers
+    for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
+        logic creating;
+        logic mark;
+        logic take_join;
+        logic take_forward;
+        logic word_load;
+
+        assign creating     = grant_valid && new_index == 3'(i);
+        assign mark         = marked[i];
+        assign take_join    = join_burst && target_index == 3'(i);
+        assign take_forward = forward && target_index == 3'(i);
+        assign word_load    = take_forward || creating || (arrive[i] && !is_active[i]);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                context_valid[i] <= 1'b0;
+            end else begin
+                if (creating)
+                    context_valid[i] <= 1'b1;
+                else if (ending && ring_head == 3'(i))
+                    context_valid[i] <= 1'b0;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (creating) begin
+                context_queue[i]    <= grant_queue;
+                context_cells[i]    <= grant_cells;
+                context_credit[i]   <= new_follow ? 3'd0 : new_credit;
+                context_wait[i]     <= 2'd2;
+                context_follow[i]   <= new_follow && !take_join && !take_forward;
+                context_fresh[i]    <= new_follow;
+                context_head[i]     <= new_head;
+                context_head_due[i] <= new_want && !new_granted;
+            end else begin
+                if (context_wait[i] != 2'd0)
+                    context_wait[i] <= context_wait[i] - 2'd1;
+                if (take_join || take_forward)
+                    context_follow[i] <= 1'b0;
+                if (granted_read[i])
+                    context_head_due[i] <= 1'b0;
+            end
+            if (take_join || take_forward)
+                context_credit[i] <= credit_end;
+            if (take_forward)
+                context_offset[i] <= offset_next;
+            else if (state_due && state_due_index == 3'(i))
+                context_offset[i] <= state_read_data[2:0];
+        end
+
+        // tail copy follows the packer's closes
+        always_ff @(posedge clk) begin
+            if (creating)
+                context_tail[i] <= new_tail;
+            else if (tail_update && tail_update_queue == context_queue[i])
+                context_tail[i] <= tail_update_address;
+        end
+
+        // reads in flight and freshness of the open-word copy
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                context_flight[i] <= 1'b0;
+                context_stale[i]  <= 1'b0;
+            end else if (take_join || take_forward) begin
+                context_flight[i] <= granted_read[ring_head] && (take_join || keep_flight);
+                context_stale[i]  <= stale_after[ring_head] || mark || (take_forward && !keep_flight);
+            end else if (creating) begin
+                context_flight[i] <= new_granted;
+                context_stale[i]  <= 1'b0;
+            end else begin
+                context_flight[i] <= granted_read[i];
+                context_stale[i]  <= stale_after[i];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (take_join || take_forward) begin
+                context_flight_port[i]    <= want_port[ring_head];
+                context_flight_address[i] <= want_address[ring_head];
+                context_flight_refresh[i] <= want_refresh[ring_head];
+                context_flight_open[i]    <= issue_open_read[ring_head];
+            end else if (creating) begin
+                context_flight_port[i]    <= new_port;
+                context_flight_address[i] <= new_head;
+                context_flight_refresh[i] <= 1'b0;
+                context_flight_open[i]    <= new_class[1:0] != KIND_CLOSING && new_class[1:0] != KIND_BANK;
+            end else begin
+                context_flight_port[i]    <= want_port[i];
+                context_flight_address[i] <= want_address[i];
+                context_flight_refresh[i] <= want_refresh[i];
+                context_flight_open[i]    <= issue_open_read[i];
+            end
+        end
+
+        // held words of a context that has not started
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                context_word_valid[i] <= 2'b00;
+            end else if (take_forward) begin
+                context_word_valid[i] <= after_valid[1:0];
+            end else if (creating) begin
+                context_word_valid[i] <= 2'b00;
+            end else if (arrive[i] && !is_active[i]) begin
+                context_word_valid[i] <= update_valid[i];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (take_forward) begin
+                context_word_open[i]       <= after_open[1:0];
+                context_word_address[i][0] <= after_address[0];
+                context_word_address[i][1] <= after_address[1];
+                context_word[i][0]         <= after_word[0];
+                context_word[i][1]         <= after_word[1];
+                context_word_equal[i]      <= after_equal[1];
+            end else if (word_load && !creating) begin
+                context_word_open[i]       <= update_open[i];
+                context_word_address[i][0] <= update_address[i][0];
+                context_word_address[i][1] <= update_address[i][1];
+                context_word[i][0]         <= update_word[i][0];
+                context_word[i][1]         <= update_word[i][1];
+                context_word_equal[i]      <= update_equal[i];
+            end
+        end
+    end
+
+    // admission: owed requests at full count and the cycle after the last of them
+    logic [4:0] owed;
+    logic [4:0] owed_next;
+    logic [4:0] horizon;
+    logic [4:0] horizon_pass;
+    logic [4:0] horizon_next;
+    logic [3:0] new_burst;
+    logic [3:0] credit_added;
+    logic       expected;
+    logic       single_cell;
+
+    // a grant taken at this edge leaves room for another only if it owes one request
+    assign single_cell = gnt_data[1:0] == 2'd0 && credit_table[gnt_data[8:2]] == 3'd0;
+
+    assign new_burst    = {1'b0, grant_cells} + (new_follow ? 4'd0 : {1'b0, new_credit});
+    assign credit_added = (join_burst || forward) ? {1'b0, credit_end} : 4'd0;
+    assign expected     = owed != 5'd0 && horizon == owed;
+    assign owed_next    = owed - 5'(form) - {1'b0, unsent} + {1'b0, credit_added}
+                        + (grant_valid ? {1'b0, new_burst} : 5'd0);
+
+    always_comb begin
+        logic [5:0] base;
+        logic [5:0] floor;
+        base = (expected && !form) ? {1'b0, horizon} : ((horizon != 5'd0) ? {1'b0, horizon} - 6'd1 : 6'd0);
+        base = base + {2'd0, credit_added};
+        base = (base > {2'd0, unsent}) ? base - {2'd0, unsent} : 6'd0;
+        floor = {1'b0, owed} - 6'(form) - {2'd0, unsent} + {2'd0, credit_added};
+        horizon_pass = (base < floor) ? floor[4:0] : base[4:0];
+        horizon_next = horizon_pass;
+        if (grant_valid)
+            horizon_next = ((horizon_pass < 5'd2) ? 5'd2 : horizon_pass) + {1'b0, new_burst};
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            owed      <= 5'd0;
+            horizon   <= 5'd0;
             gnt_ready <= 1'b0;
-        else
-            gnt_ready <= enable && !gnt_ready && !waiting_next_cycle && remaining_next <= 4'd5;
+        end else begin
+            owed      <= owed_next;
+            horizon   <= horizon_next;
+            gnt_ready <= enable && (granted ? (single_cell && horizon_next <= 5'd3) : horizon_next <= 5'd4)
+                      && (ring_count + 3'(grant_valid) + 3'(granted) - 3'(ending)) < 3'(CONTEXTS);
+        end
     end
 
 endmodule
