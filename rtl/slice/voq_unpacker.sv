@@ -270,6 +270,26 @@ module voq_unpacker #(
         end
     end
 
+    // cycles until each waiting context forms its first request, from the requests owed ahead of it
+    logic [3:0] lead [CONTEXTS];
+
+    always_comb begin
+        logic [4:0] sum;
+        sum = active ? {1'b0, remaining} : 5'd0;
+        for (int i = 0; i < CONTEXTS; i++)
+            lead[i] = 4'd15;
+        for (int k = 0; k < CONTEXTS; k++) begin
+            logic [2:0] index;
+            index = ring_add(ring_head, 3'(k));
+            if (3'(k) < ring_count && !(active && k == 0)) begin
+                lead[index] = (sum > 5'd15) ? 4'd15 : sum[3:0];
+                if (lead[index] < {2'd0, context_wait[index]} + 4'd1)
+                    lead[index] = {2'd0, context_wait[index]} + 4'd1;
+                sum = sum + {2'd0, context_cells[index]} + {2'd0, context_credit[index]};
+            end
+        end
+    end
+
     // chain of each context: next read and its limit
     logic        want         [CONTEXTS];
     logic [10:0] want_address [CONTEXTS];
@@ -302,10 +322,11 @@ module voq_unpacker #(
                 chain_link    = window_youngest_link;
                 chain_address = window_youngest_address;
                 held          = window_count;
+                // a read now serves the requests from two cycles on, so near the end it only looks ahead
                 if (queue_followed || remaining >= 4'd3)
                     limit = 3'd4;
                 else
-                    limit = remaining[2:0] + 3'd1;
+                    limit = 3'd2;
             end else begin
                 chain_has     = context_word_valid[i] != 2'b00;
                 chain_open    = context_word_valid[i][1] ? context_word_open[i][1] : context_word_open[i][0];
@@ -331,9 +352,9 @@ module voq_unpacker #(
             end
             // the second word of the window, or a word of the next burst to start, is urgent
             if (is_active[i])
-                want_urgent[i] = held < 3'd2 || word_stall;
+                want_urgent[i] = word_stall || (held < 3'd2 && (queue_followed || remaining >= 4'd3));
             else
-                want_urgent[i] = held == 3'd0 || !more || age <= 3'd1 || (!active && age == 3'd2);
+                want_urgent[i] = {1'b0, lead[i]} + {2'd0, held} <= 5'd4;
             want[i]         = 1'b0;
             want_address[i] = chain_link;
             want_refresh[i] = 1'b0;
@@ -551,6 +572,11 @@ module voq_unpacker #(
             end else begin
                 shift       = 2'd1;
                 offset_next = into_second[2:0];
+            end
+            // the last word is kept exhausted when nothing follows it yet, because its link leads the chase
+            if (shift != 2'd0 && window_count == 3'(shift) && !(arrive[ring_head] && !arrive_refresh[ring_head])) begin
+                shift       = shift - 2'd1;
+                offset_next = (shift == 2'd1) ? used_1 : used_0;
             end
         end
     end
