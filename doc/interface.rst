@@ -157,7 +157,7 @@ A request that fails one of these ends before that descriptor, which is then the
 
 A request can take slots from two consecutive words of a queue. No request takes slots from three words.
 
-The burst ends with the request that has ``last`` set. That is the B-th request, or an earlier request after which the queue holds no visible descriptor. A grant that finds its queue holding no visible descriptor is answered by a single request with no slots (slot count 0) and ``last`` set. When the burst ends, the queue's credit becomes the smaller of 4 and the number of the burst's cells that carried no descriptor (B less the requests with slots).
+The burst ends with the request that has ``last`` set. That is the B-th request, or an earlier request after which the queue holds no visible descriptor. A grant that finds its queue holding no visible descriptor is answered by a single request with no slots (slot count 0) and ``last`` set. Such an empty answer carries the granted queue, and its header, slots, slot ends and drop flags are zero. When the burst ends, the queue's credit becomes the smaller of 4 and the number of the burst's cells that carried no descriptor (B less the requests with slots).
 
 Bursts of one slice are sent in the order in which the slice accepted their grants, one after another, and never interleave. A grant for a queue whose earlier burst is still running or waiting starts after that burst ends, with the head and credit that it leaves.
 
@@ -205,7 +205,7 @@ slice to request pins             2 (column register, output skid)
 
 A descriptor accepted on enqueue stream s in cycle t reaches its slice at cycle t+3 at the earliest. A grant accepted on grant stream g reaches its slice at t+2 at the earliest. A request that leaves a slice in cycle t is valid on its lane at t+2 at the earliest. A slice's enqueue port takes one descriptor per cycle. When several streams hold descriptors for one slice, the crossbar serves them in round-robin order. Descriptors of one stream for one queue keep their order. The order of descriptors of one queue from different streams follows the crossbar's arbitration and is otherwise free.
 
-Grants of both streams are queued for each slice in a queue of 4 entries at the top. A grant stream is stalled only when the queue of the grant's slice is full. Grants for one slice accepted in the same cycle on both streams are queued stream 0 first.
+Grants of both streams are queued for each slice at the top, in a queue of 4 entries behind the slice's column register, so that up to 5 grants wait for one slice between the pin registers and the slice. A grant stream stalls when the queue of the grant's slice is full, and for at most 2 further cycles while the queue's count catches up with grants that the slice has taken. Grants for one slice accepted in the same cycle on both streams are queued stream 0 first.
 
 Configuration packets
 ---------------------
