@@ -87,8 +87,13 @@ $(TOP)/2_1_scan.odb: $(TOP)/2_floorplan.odb flow/scan.tcl
 $(TOP)/2_2_power.odb: $(TOP)/2_1_scan.odb flow/top/power.tcl
 	$(call STAGE,norwood_voq,2_2_power,$(SLICE_VIEWS)) flow/top/power.tcl
 
+# endpoints left unconstrained by the slice's tied outputs: its scan outputs
+# until the chains are stitched, and the drop flags of revision base
+TOP_WAIVED = scan_out* *.column_skid_data\[12[789]\]* *.column_skid_data\[130\]*
+
 $(TOP)/3_1_global.odb: $(TOP)/2_2_power.odb flow/global_place.tcl
-	$(call STAGE,norwood_voq,3_1_global,$(SLICE_VIEWS) PLACE_DENSITY=0.60) flow/global_place.tcl
+	$(call STAGE,norwood_voq,3_1_global,$(SLICE_VIEWS) PLACE_DENSITY=0.60 WAIVED_ENDPOINTS='$(TOP_WAIVED)') \
+		flow/global_place.tcl
 
 $(TOP)/3_place.odb: $(TOP)/3_1_global.odb flow/place.tcl
 	$(call STAGE,norwood_voq,3_place,$(SLICE_VIEWS)) flow/place.tcl

@@ -23,7 +23,10 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
     }
 
-    # the scan input stays open until the chains are stitched, after placement
+    # until the chains are stitched, after placement, each scan input takes
+    # the flop's own output, so that no scan input is left unconstrained
+    if {$output eq "NULL"} { error "$name drives nothing" }
+    [$inst findITerm SI] connect $output
     incr swapped
 }
 

@@ -288,6 +288,27 @@ proc check_top {block} {
     result [expr {$in_order && [llength $lanes] == 1168}] request_order "[llength $lanes] request pins, lane 0 northmost, on every third track"
 }
 
+# the flop or port behind a scan input, through buffers and inverters; a flop
+# whose scan input takes its own output is not on a chain yet
+proc scan_source {inst} {
+    set net [[$inst findITerm SI] getNet]
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return port }
+        set source [$driver getInst]
+        set inputs {}
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        }
+        if {[string match SDFH* [[$source getMaster] getName]] || [llength $inputs] != 1} { return $source }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return unknown
+}
+
 # both levels
 
 proc check_common {block level} {
@@ -363,7 +384,7 @@ proc check_common {block level} {
             incr scan
             set se [[$inst findITerm SE] getNet]
             if {$se eq "NULL"} { incr enable_off }
-            if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
+            if {[scan_source $inst] ne $inst} { incr stitched }
         } elseif {[string match DFF* $master] && ![string match *reset_sync* [$inst getName]]} {
             lappend plain [$inst getName]
         }
@@ -372,7 +393,7 @@ proc check_common {block level} {
     if {$stitched == 0} {
         puts "NOTE scan_chains            not stitched yet, not checked"
     } else {
-        result [expr {$stitched == $scan}] scan_chains "$stitched of $scan scan inputs connected"
+        result [expr {$stitched == $scan}] scan_chains "$stitched of $scan scan inputs fed by another flop or a port"
     }
 }
 
