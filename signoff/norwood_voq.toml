@@ -18,6 +18,26 @@ sdc = ["constraints/norwood_voq.func.sdc"]
 name = "shift"
 sdc = ["constraints/norwood_voq.shift.sdc"]
 
+# drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# scan ports in functional mode, with the budget of the enqueue ports beside them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# shift at 100 MHz: the core takes half of the scan cycle
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]

@@ -18,6 +18,24 @@ sdc = ["constraints/voq_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/voq_slice.shift.sdc"]
 
+# slice port budgets: the top takes 60% of the cycle on every port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# shift at 100 MHz: the top takes 60% of the scan cycle
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
