@@ -72,7 +72,7 @@ module norwood_voq (
     logic [7:0]        slice_req_valid;
     logic [7:0]        slice_req_ready;
     logic [7:0][143:0] slice_req_data;
-    logic [7:0][11:0]  slice_req_spare_unused;
+    logic [7:0][15:0]  slice_req_spare_unused;
     logic [7:1][7:0]   enq_spare_unused;
     logic [8:0][7:0]   chain;
 
@@ -347,7 +347,7 @@ module norwood_voq (
         .scan_en        (scan_en),
         .slice_valid    (slice_req_valid[0]),
         .slice_ready    (slice_req_ready[0]),
-        .slice_data     (slice_req_data[0][131:0]),
+        .slice_data     ({slice_req_data[0][131], 4'd0, slice_req_data[0][126:0]}),
         .response_valid (response_valid),
         .response_next  (response_next),
         .response_data  (response_data),
@@ -358,7 +358,8 @@ module norwood_voq (
         .lane_data      (req_data[143:0])
     );
 
-    assign slice_req_spare_unused[0] = slice_req_data[0][143:132];
+    // revision base sends no drop flags, and the slice ties them low
+    assign slice_req_spare_unused[0] = {slice_req_data[0][143:132], slice_req_data[0][130:127]};
 
     for (genvar n = 1; n < 8; n++) begin : g_lane
         norwood_req_retime #(
@@ -371,7 +372,7 @@ module norwood_voq (
             .scan_en        (scan_en),
             .slice_valid    (slice_req_valid[n]),
             .slice_ready    (slice_req_ready[n]),
-            .slice_data     (slice_req_data[n][131:0]),
+            .slice_data     ({slice_req_data[n][131], 4'd0, slice_req_data[n][126:0]}),
             .response_valid (1'b0),
             .response_next  (1'b0),
             .response_data  (44'd0),
@@ -382,7 +383,7 @@ module norwood_voq (
             .lane_data      (req_data[144 * n +: 144])
         );
 
-        assign slice_req_spare_unused[n] = slice_req_data[n][143:132];
+        assign slice_req_spare_unused[n] = {slice_req_data[n][143:132], slice_req_data[n][130:127]};
     end
 
     // slices
