@@ -47,15 +47,8 @@ STAGE = mkdir -p $(BUILD)/$(1)/$(REV)/logs && $(3) \
 	SDC_FILE=$(CURDIR)/constraints/$(1).func.sdc DONT_USE="$(DONT_USE)" \
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/$(1)/$(REV)/logs/$(2).log
 
-# slice outline for about 50% utilization at placement with the base RTL
-# (15,400 um2 of cells, taps and macros), which leaves room for the aging
-# revision and the growth of later stages under 55%; about 53 um wider than
-# tall, so that the top comes out near 2:1
-SLICE_WIDTH = 206.0
-SLICE_HEIGHT = 153.1
-
-$(SLICE)/2_floorplan.odb: $(SLICE)/synth.v Makefile flow/common.tcl flow/slice/floorplan.tcl constraints/voq_slice.func.sdc
-	$(call STAGE,voq_slice,2_floorplan,NETLIST=$< SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)) \
+$(SLICE)/2_floorplan.odb: $(SLICE)/synth.v flow/common.tcl flow/slice/floorplan.tcl constraints/voq_slice.func.sdc
+	$(call STAGE,voq_slice,2_floorplan,NETLIST=$<) \
 		flow/slice/floorplan.tcl
 
 $(SLICE)/2_1_scan.odb: $(SLICE)/2_floorplan.odb flow/scan.tcl
@@ -99,19 +92,16 @@ $(TOP)/3_place.odb: $(TOP)/3_1_global.odb flow/place.tcl
 	$(call STAGE,norwood_voq,3_place,$(SLICE_VIEWS)) flow/place.tcl
 
 # pictures for the run records
-PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-	fakeram_256x128.lef fakeregfile_128x64.lef)
-PICTURE = PICTURE_DB=$(1) PICTURE_DEF=$(2:.png=.def) $(OPENROAD) -exit -no_init -threads 1 \
+PICTURE = PICTURE_DB=$(1) PICTURE_BOXES=$(2:.png=.boxes) $(OPENROAD) -exit -no_init -threads 1 \
 		-log $(dir $(2))logs/picture.log flow/picture.tcl && \
-	PICTURE_DEF=$(2:.png=.def) PICTURE=$(2) PICTURE_LEFS="$(3)" $(PYTHON_EXE) flow/picture.py && \
-	rm $(2:.png=.def)
+	PICTURE_BOXES=$(2:.png=.boxes) PICTURE=$(2) $(PYTHON_EXE) flow/picture.py && \
+	rm $(2:.png=.boxes)
 
 $(SLICE)/place.png: $(SLICE)/3_place.odb flow/picture.tcl flow/picture.py
-	$(call PICTURE,$<,$@,$(PLATFORM_LEFS))
+	$(call PICTURE,$<,$@)
 
 $(TOP)/place.png: $(TOP)/3_place.odb flow/picture.tcl flow/picture.py
-	$(call PICTURE,$<,$@,$(PLATFORM_LEFS) $(SLICE)/views/voq_slice.lef)
+	$(call PICTURE,$<,$@)
 
 # stage names for use by hand
 .PHONY: slice-synth slice-floorplan slice-scan slice-power slice-global slice-place slice-views slice-picture

@@ -2,29 +2,42 @@ import os
 import klayout.db as db
 import klayout.lay as lay
 
-options = db.LoadLayoutOptions()
-options.lefdef_config.lef_files = os.environ["PICTURE_LEFS"].split()
-options.lefdef_config.read_lef_with_def = False
+# layers and colours by kind of box
+kinds = {
+    "die": (1, "#000000"),
+    "cell": (2, "#4a7fb5"),
+    "flop": (3, "#d98c2b"),
+    "tap": (4, "#9aa5b1"),
+    "macro": (5, "#5a9e5a"),
+    "blockage": (6, "#c0392b"),
+    "pin": (7, "#7b2d8b"),
+}
+
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("picture")
+indexes = {kind: layout.layer(number, 0) for kind, (number, colour) in kinds.items()}
+with open(os.environ["PICTURE_BOXES"]) as boxes:
+    for line in boxes:
+        kind, *corners = line.split()
+        x0, y0, x1, y1 = (round(float(value) * 1000) for value in corners)
+        top.shapes(indexes[kind]).insert(db.Box(x0, y0, x1, y1))
 
 view = lay.LayoutView()
-view.load_layout(os.environ["PICTURE_DEF"], options, True)
-view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+view.show_layout(layout, False)
+view.clear_layers()
+for kind, (number, colour) in kinds.items():
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{number}/0"
+    properties.fill_color = int(colour[1:], 16)
+    properties.frame_color = int(colour[1:], 16)
+    properties.dither_pattern = 1 if kind == "die" else 0
+    view.insert_layer(view.end_layers(), properties)
+view.max_hier()
 
-# cell outlines and the straps from M5 to M7
-shown = {"M5", "M6", "M7"}
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current()
-    name = properties.source_name or properties.name or ""
-    base = name.split(".")[0].split("/")[0]
-    properties.visible = base in shown or "OUTLINE" in name.upper() or "PR" in name.upper()
-    view.set_layer_properties(layer, properties)
-    layer.next()
-
-box = view.cellview(0).cell.dbbox()
+box = top.dbbox()
 width = int(os.environ.get("PICTURE_WIDTH", "800"))
 height = max(1, round(width * box.height() / box.width()))
 view.resize(width, height)

@@ -7,6 +7,14 @@ read_libraries $corner
 read_db $build/3_place.odb
 read_constraints
 set_parasitics
+
+# the placed slice has no clock tree yet, and its unbuffered clock net would
+# put nanoseconds of insertion delay into the model, so a tree is built in
+# this session only; the database keeps none
+set_dont_use $::env(DONT_USE)
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+    -root_buf BUFx12_ASAP7_75t_R -sink_clustering_enable
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # the top drives these ports with its own cells, and a driving cell left on

@@ -6,9 +6,12 @@ read_verilog $::env(NETLIST)
 link_design voq_slice
 read_constraints
 
-# outline on whole sites and M5 tracks across, whole rows up
-set width [expr {round($::env(SLICE_WIDTH) / 0.432) * 0.432}]
-set height [expr {round($::env(SLICE_HEIGHT) / 0.27) * 0.27}]
+# outline for 50% utilization at placement with 15,400 um2 of cells, taps and
+# macros, which keeps the aging revision and the growth of later stages under
+# 55%; 53 um wider than tall, so that the top comes out near 2:1; on whole
+# sites and M5 tracks across, whole rows up
+set width [expr {round(206.0 / 0.432) * 0.432}]
+set height [expr {round(153.1 / 0.27) * 0.27}]
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $width $height] \
