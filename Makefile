@@ -138,3 +138,5 @@ clean-slice:
 	rm -rf $(SLICE)
 clean-top:
 	rm -rf $(TOP)
+
+include ci.mk
