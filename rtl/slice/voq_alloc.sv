@@ -16,14 +16,17 @@ module voq_alloc #(
     output logic        above_reserve
 );
 
-    logic [255:0] free_map     [0:BANKS-1];
-    logic [8:0]   bank_free    [0:BANKS-1];
-    logic         spare_valid  [0:BANKS-1];
-    logic [7:0]   spare_row    [0:BANKS-1];
+    logic [255:0]     free_map    [0:BANKS-1];
+    logic [8:0]       bank_free   [0:BANKS-1];
+    logic [1:0]       spare_count [0:BANKS-1];
+    logic [7:0]       spare_row   [0:BANKS-1][2];
     logic [BANKS-1:0] candidate;
     logic [BANKS-1:0] preferred;
-    logic [2:0]   chosen;
-    logic         chosen_ok;
+    logic [BANKS-1:0] eligible;
+    logic [BANKS-1:0] winner;
+    logic [BANKS-1:0] beats      [0:BANKS-1];
+    logic [2:0]       chosen;
+    logic             chosen_ok;
 
     function automatic logic [4:0] first_of_16(input logic [15:0] bits);
         logic [4:0] result;
@@ -57,89 +60,155 @@ module voq_alloc #(
         return (row * BANKS + bank) < 128;
     endfunction
 
-    // bank choice
-    always_comb begin
-        for (int b = 0; b < BANKS; b++) begin
-            candidate[b] = spare_valid[b];
-            preferred[b] = spare_valid[b] && (3'(b) != avoid_current) && (3'(b) != avoid_read);
+    // releases are registered, so a freed word is searchable two cycles later
+    logic        freed_valid   [2];
+    logic [10:0] freed_address [2];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            freed_valid[0] <= 1'b0;
+            freed_valid[1] <= 1'b0;
+        end else begin
+            freed_valid[0] <= release_0;
+            freed_valid[1] <= release_1;
         end
     end
 
+    always_ff @(posedge clk) begin
+        freed_address[0] <= release_address_0;
+        freed_address[1] <= release_address_1;
+    end
+
+    // bank order by free words
     always_comb begin
-        logic [8:0] best;
-        logic       any_preferred;
-        chosen        = 3'd0;
-        chosen_ok     = 1'b0;
-        best          = 9'd0;
-        any_preferred = |preferred;
-        for (int b = 0; b < BANKS; b++) begin
-            if ((any_preferred ? preferred[b] : candidate[b]) && (!chosen_ok || bank_free[b] > best)) begin
-                chosen    = 3'(b);
-                chosen_ok = 1'b1;
-                best      = bank_free[b];
+        for (int a = 0; a < BANKS; a++) begin
+            for (int b = 0; b < BANKS; b++) begin
+                if (a < b)
+                    beats[a][b] = bank_free[a] >= bank_free[b];
+                else if (a > b)
+                    beats[a][b] = bank_free[a] > bank_free[b];
+                else
+                    beats[a][b] = 1'b1;
             end
         end
     end
 
-    assign take_ok      = chosen_ok;
+    // bank choice, away from the read bank and the queue's current bank if possible
     always_comb begin
-        take_address = {chosen, 8'd0};
         for (int b = 0; b < BANKS; b++) begin
-            if (chosen == 3'(b))
-                take_address[7:0] = spare_row[b];
+            candidate[b] = spare_count[b] != 2'd0;
+            preferred[b] = candidate[b] && (3'(b) != avoid_current) && (3'(b) != avoid_read);
+        end
+        eligible = (preferred != '0) ? preferred : candidate;
+        for (int b = 0; b < BANKS; b++) begin
+            winner[b] = eligible[b];
+            for (int a = 0; a < BANKS; a++) begin
+                if (a != b && eligible[a] && !beats[b][a])
+                    winner[b] = 1'b0;
+            end
         end
     end
 
-    // free maps, spare address and count per bank
+    always_comb begin
+        chosen = 3'd0;
+        for (int b = 0; b < BANKS; b++) begin
+            if (winner[b])
+                chosen = 3'(b);
+        end
+    end
+
+    assign chosen_ok = candidate != '0;
+    assign take_ok   = chosen_ok;
+
+    always_comb begin
+        take_address = {chosen, 8'd0};
+        for (int b = 0; b < BANKS; b++) begin
+            if (winner[b])
+                take_address[7:0] = spare_row[b][0];
+        end
+    end
+
+    // free maps, two prefetched rows and count per bank
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
         logic [8:0] search;
         logic       taken;
-        logic       refill;
+        logic       claim;
         logic       freed_0;
         logic       freed_1;
+        logic [8:0] free_base;
+        logic [8:0] free_less;
 
         assign search  = first_free(free_map[b]);
-        assign taken   = take && chosen_ok && chosen == 3'(b);
-        assign refill  = (!spare_valid[b] || taken) && !search[8];
-        assign freed_0 = release_0 && release_address_0[10:8] == 3'(b);
-        assign freed_1 = release_1 && release_address_1[10:8] == 3'(b);
+        assign taken   = take && winner[b];
+        assign claim   = spare_count[b] != 2'd2 && !search[8];
+        assign freed_0 = freed_valid[0] && freed_address[0][10:8] == 3'(b);
+        assign freed_1 = freed_valid[1] && freed_address[1][10:8] == 3'(b);
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 for (int r = 0; r < 256; r++) begin
                     free_map[b][r] <= !initial_owner(b, r);
                 end
-                spare_valid[b] <= 1'b0;
-                bank_free[b]   <= 9'(256 - (128 / BANKS) - ((b < 128 % BANKS) ? 1 : 0));
             end else begin
                 for (int r = 0; r < 256; r++) begin
-                    if ((freed_0 && release_address_0[7:0] == 8'(r)) || (freed_1 && release_address_1[7:0] == 8'(r)))
+                    if ((freed_0 && freed_address[0][7:0] == 8'(r)) || (freed_1 && freed_address[1][7:0] == 8'(r)))
                         free_map[b][r] <= 1'b1;
-                    else if (refill && search[7:0] == 8'(r))
+                    else if (claim && search[7:0] == 8'(r))
                         free_map[b][r] <= 1'b0;
                 end
-                if (refill)
-                    spare_valid[b] <= 1'b1;
-                else if (taken)
-                    spare_valid[b] <= 1'b0;
-                bank_free[b] <= bank_free[b] + 9'(freed_0) + 9'(freed_1) - 9'(taken);
             end
         end
 
         always_ff @(posedge clk) begin
-            if (refill)
-                spare_row[b] <= search[7:0];
+            if (!rst_n)
+                spare_count[b] <= 2'd0;
+            else
+                spare_count[b] <= spare_count[b] + 2'(claim) - 2'(taken);
+        end
+
+        // oldest row in entry 0
+        always_ff @(posedge clk) begin
+            if (taken) begin
+                if (spare_count[b] == 2'd2)
+                    spare_row[b][0] <= spare_row[b][1];
+                else
+                    spare_row[b][0] <= search[7:0];
+            end else if (spare_count[b] == 2'd0) begin
+                spare_row[b][0] <= search[7:0];
+            end
+            if (spare_count[b] == 2'd1)
+                spare_row[b][1] <= search[7:0];
+        end
+
+        assign free_base = bank_free[b] + 9'(freed_0) + 9'(freed_1);
+        assign free_less = free_base - 9'd1;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n)
+                bank_free[b] <= 9'(256 - (128 / BANKS) - ((b < 128 % BANKS) ? 1 : 0));
+            else
+                bank_free[b] <= taken ? free_less : free_base;
         end
     end
 
     // free words, reserve of eight
+    logic [10:0] words_base;
+    logic [10:0] words_less;
+    logic        base_above;
+    logic        less_above;
+
+    assign words_base = free_words + 11'(freed_valid[0]) + 11'(freed_valid[1]);
+    assign words_less = words_base - 11'd1;
+    assign base_above = words_base > 11'd8;
+    assign less_above = words_base > 11'd9;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             free_words    <= 11'(BANKS * 256 - 128);
             above_reserve <= 1'b1;
         end else begin
-            free_words    <= free_words + 11'(release_0) + 11'(release_1) - 11'(take && chosen_ok);
-            above_reserve <= (free_words + 11'(release_0) + 11'(release_1) - 11'(take && chosen_ok)) > 11'd8;
+            free_words    <= (take && chosen_ok) ? words_less : words_base;
+            above_reserve <= (take && chosen_ok) ? less_above : base_above;
         end
     end
 

@@ -119,23 +119,34 @@ module voq_packer #(
     logic [6:0]  read_queue;
     logic        read_port;
 
+    // both outcomes of the unpacker's port request are formed first, because it arrives late
+    logic       free_issue;
+    logic       free_direct;
+    logic       stall_base;
+    logic       stall_free;
+    logic       stall_taken;
+
     assign unpacker_port    = open_request && open_kind != KIND_PENDING;
     assign old_room         = bank_room(current_tail[10:8], p1_valid, p1_address[10:8], room_one, room_two);
     assign head_room        = bank_room(cq_address[0][10:8], p1_valid, p1_address[10:8], room_one, room_two);
     assign queued_for_queue = (cq_valid[0] && cq_queue[0] == queue) || (cq_valid[1] && cq_queue[1] == queue);
     assign cq_full          = cq_valid[1];
+    assign free_issue       = cq_valid[0] && head_room;
+    assign free_direct      = !free_issue && old_room;
+    assign stall_base       = !in_valid || queued_for_queue || (closes && !take_ok);
+    assign stall_free       = stall_base || free_issue || (closes && !free_direct && cq_full);
+    assign stall_taken      = stall_base || (closes && cq_full && !old_room);
     assign shared_read      = unpacker_port && open_kind == KIND_OPEN && open_queue == queue && old_room;
-    assign cq_issue         = !unpacker_port && cq_valid[0] && head_room;
-    assign direct_read      = !unpacker_port && !cq_issue && old_room;
+    assign cq_issue         = !unpacker_port && free_issue;
+    assign direct_read      = !unpacker_port && free_direct;
 
     always_comb begin
-        stall = !in_valid || queued_for_queue || cq_issue;
-        if (closes) begin
-            if (!take_ok)
-                stall = 1'b1;
-            if (!(shared_read || direct_read) && cq_full)
-                stall = 1'b1;
-        end
+        if (!unpacker_port)
+            stall = stall_free;
+        else if (closes && cq_full && !(open_kind == KIND_OPEN && open_queue == queue))
+            stall = 1'b1;
+        else
+            stall = stall_taken;
     end
 
     assign proceed     = !stall;
@@ -149,9 +160,10 @@ module voq_packer #(
     assign tail_update_address = take_address;
     assign avoid_current = current_tail[10:8];
 
-    assign read_port  = unpacker_port || cq_issue || close_now;
+    // a read that nobody takes is harmless, so the enable does not wait for the decision
+    assign read_port  = unpacker_port || cq_valid[0] || in_valid;
     assign read_queue = unpacker_port ? (open_kind == KIND_CLOSING ? cq_queue[open_entry] : open_queue)
-                                      : (cq_issue ? cq_queue[0] : queue);
+                                      : (free_issue ? cq_queue[0] : queue);
 
     // slots of the append
     logic [3:0]  write_mask_next;

@@ -180,6 +180,7 @@ module voq_slice #(
     voq_unpacker #(.BANKS(BANKS)) u_unpacker (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_en            (scan_en),
         .enable             (state_ready && grant_enable),
         .gnt_valid          (gnt_valid),
         .gnt_ready          (gnt_ready),

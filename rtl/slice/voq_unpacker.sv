@@ -3,6 +3,7 @@ module voq_unpacker #(
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
+    input  logic                 scan_en,
     input  logic                 enable,
     input  logic                 gnt_valid,
     output logic                 gnt_ready,
@@ -105,24 +106,62 @@ module voq_unpacker #(
         return {entry, kind};
     endfunction
 
-    // per-queue head address and credit, read when a grant is registered
+    // per-queue head address and credit, written a cycle after the burst end and forwarded
     logic [10:0] head_table   [0:127];
     logic [2:0]  credit_table [0:127];
+    logic        credit_zero  [0:127];
     logic        end_write;
     logic [6:0]  end_queue;
     logic [10:0] end_head;
     logic [2:0]  end_credit;
+    logic        table_write;
+    logic [6:0]  table_queue;
+    logic [10:0] table_head;
+    logic [2:0]  table_credit;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            table_write <= 1'b0;
+        else
+            table_write <= end_write;
+    end
+
+    always_ff @(posedge clk) begin
+        if (end_write) begin
+            table_queue  <= end_queue;
+            table_head   <= end_head;
+            table_credit <= end_credit;
+        end
+    end
 
     for (genvar q = 0; q < 128; q++) begin : g_queue
-        always_ff @(posedge clk) begin
+        logic        gclk_queue;
+        logic [10:0] head;
+        logic [2:0]  credit;
+        logic        zero;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      ((table_write && table_queue == 7'(q)) || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (gclk_queue)
+        );
+
+        always_ff @(posedge gclk_queue) begin
             if (!rst_n) begin
-                head_table[q]   <= {3'(q % BANKS), 8'(q / BANKS)};
-                credit_table[q] <= 3'd0;
-            end else if (end_write && end_queue == 7'(q)) begin
-                head_table[q]   <= end_head;
-                credit_table[q] <= end_credit;
+                head   <= {3'(q % BANKS), 8'(q / BANKS)};
+                credit <= 3'd0;
+                zero   <= 1'b1;
+            end else begin
+                head   <= table_head;
+                credit <= table_credit;
+                zero   <= table_credit == 3'd0;
             end
         end
+
+        assign head_table[q]   = head;
+        assign credit_table[q] = credit;
+        assign credit_zero[q]  = zero;
     end
 
     // grant register
@@ -386,8 +425,8 @@ module voq_unpacker #(
     logic [10:0] new_tail;
 
     assign query_queue = grant_queue;
-    assign new_head    = head_table[grant_queue];
-    assign new_credit  = credit_table[grant_queue];
+    assign new_head    = (table_write && table_queue == grant_queue) ? table_head : head_table[grant_queue];
+    assign new_credit  = (table_write && table_queue == grant_queue) ? table_credit : credit_table[grant_queue];
     assign new_class   = classify(new_head, grant_queue, query_tail, close_valid, close_queue, close_address);
     assign new_port    = (new_class[1:0] == KIND_BANK) ? new_head[10:8] : PORT_OPEN;
     assign new_tail    = (tail_update && tail_update_queue == grant_queue) ? tail_update_address : query_tail;
@@ -613,13 +652,11 @@ module voq_unpacker #(
     logic [3:0]  filled_next;
     logic [3:0]  unfilled;
     logic [2:0]  credit_end;
-    logic [3:0]  unsent;
     logic [10:0] after_head;
 
     assign filled_next = burst_filled + 4'(form && taken != 3'd0);
     assign unfilled    = burst_cells - filled_next;
     assign credit_end  = (unfilled > 4'd4) ? 3'd4 : unfilled[2:0];
-    assign unsent      = request_last ? burst_cells - burst_sent - 4'd1 : 4'd0;
 
     always_comb begin
         case (shift)
@@ -984,57 +1021,117 @@ module voq_unpacker #(
             end
         end
 
-        always_ff @(posedge clk) begin
+        logic gclk_word;
+
+        clock_gate u_gate_word (
+            .clk         (clk),
+            .enable      (take_forward || (word_load && !creating)),
+            .test_enable (scan_en),
+            .gated_clk   (gclk_word)
+        );
+
+        logic [1:0]   held_open;
+        logic [10:0]  held_address [2];
+        logic [127:0] held_word    [2];
+        logic         held_equal;
+
+        always_ff @(posedge gclk_word) begin
             if (take_forward) begin
-                context_word_open[i]       <= after_open[1:0];
-                context_word_address[i][0] <= after_address[0];
-                context_word_address[i][1] <= after_address[1];
-                context_word[i][0]         <= after_word[0];
-                context_word[i][1]         <= after_word[1];
-                context_word_equal[i]      <= after_equal[1];
-            end else if (word_load && !creating) begin
-                context_word_open[i]       <= update_open[i];
-                context_word_address[i][0] <= update_address[i][0];
-                context_word_address[i][1] <= update_address[i][1];
-                context_word[i][0]         <= update_word[i][0];
-                context_word[i][1]         <= update_word[i][1];
-                context_word_equal[i]      <= update_equal[i];
+                held_open       <= after_open[1:0];
+                held_address[0] <= after_address[0];
+                held_address[1] <= after_address[1];
+                held_word[0]    <= after_word[0];
+                held_word[1]    <= after_word[1];
+                held_equal      <= after_equal[1];
+            end else begin
+                held_open       <= update_open[i];
+                held_address[0] <= update_address[i][0];
+                held_address[1] <= update_address[i][1];
+                held_word[0]    <= update_word[i][0];
+                held_word[1]    <= update_word[i][1];
+                held_equal      <= update_equal[i];
             end
+        end
+
+        assign context_word_open[i]       = held_open;
+        assign context_word_address[i][0] = held_address[0];
+        assign context_word_address[i][1] = held_address[1];
+        assign context_word[i][0]         = held_word[0];
+        assign context_word[i][1]         = held_word[1];
+        assign context_word_equal[i]      = held_equal;
+    end
+
+    // admission, formed for each outcome of the offset loop and selected by it at the end
+    logic [4:0] owed;
+    logic [4:0] horizon;
+    logic [3:0] new_burst;
+    logic       single_cell;
+    logic [3:0] end_unsent;
+    logic [3:0] end_unfilled_full;
+    logic [3:0] end_unfilled_empty;
+    logic [3:0] end_credit_full;
+    logic [3:0] end_credit_empty;
+    logic [4:0] owed_case    [4];
+    logic [4:0] horizon_case [4];
+    logic       ready_case   [4];
+    logic [1:0] outcome;
+
+    function automatic logic [9:0] account(input logic [4:0] owed_now, input logic [4:0] horizon_now,
+                                           input logic sent, input logic [3:0] unsent_now,
+                                           input logic [3:0] credit_now, input logic grant_now,
+                                           input logic [3:0] burst_now);
+        logic       expected_now;
+        logic [4:0] owed_after;
+        logic [5:0] base;
+        logic [5:0] floor;
+        logic [4:0] pass;
+        logic [4:0] horizon_after;
+        expected_now = owed_now != 5'd0 && horizon_now == owed_now;
+        owed_after   = owed_now - 5'(sent) - {1'b0, unsent_now} + {1'b0, credit_now}
+                     + (grant_now ? {1'b0, burst_now} : 5'd0);
+        base  = (expected_now && !sent) ? {1'b0, horizon_now}
+                                        : ((horizon_now != 5'd0) ? {1'b0, horizon_now} - 6'd1 : 6'd0);
+        base  = base + {2'd0, credit_now};
+        base  = (base > {2'd0, unsent_now}) ? base - {2'd0, unsent_now} : 6'd0;
+        floor = {1'b0, owed_now} - 6'(sent) - {2'd0, unsent_now} + {2'd0, credit_now};
+        pass  = (base < floor) ? floor[4:0] : base[4:0];
+        horizon_after = pass;
+        if (grant_now)
+            horizon_after = ((pass < 5'd2) ? 5'd2 : pass) + {1'b0, burst_now};
+        return {owed_after, horizon_after};
+    endfunction
+
+    assign new_burst          = {1'b0, grant_cells} + (new_follow ? 4'd0 : {1'b0, new_credit});
+    assign end_unsent         = burst_cells - burst_sent - 4'd1;
+    assign end_unfilled_full  = burst_cells - burst_filled - 4'd1;
+    assign end_unfilled_empty = burst_cells - burst_filled;
+    assign end_credit_full    = !target_found ? 4'd0 : ((end_unfilled_full > 4'd4) ? 4'd4 : end_unfilled_full);
+    assign end_credit_empty   = !target_found ? 4'd0 : ((end_unfilled_empty > 4'd4) ? 4'd4 : end_unfilled_empty);
+
+    // a grant taken at this edge leaves room for another only if it owes one request
+    assign single_cell = gnt_data[1:0] == 2'd0
+                      && ((table_write && table_queue == gnt_data[8:2]) ? table_credit == 3'd0 : credit_zero[gnt_data[8:2]]);
+
+    // outcomes: no request, a request that goes on, a last request with slots, an empty last request
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            logic       sent;
+            logic       last;
+            logic [3:0] unsent_case;
+            logic [3:0] credit_case;
+            sent        = k != 0;
+            last        = k >= 2;
+            unsent_case = last ? end_unsent : 4'd0;
+            credit_case = (k == 2) ? end_credit_full : ((k == 3) ? end_credit_empty : 4'd0);
+            {owed_case[k], horizon_case[k]} = account(owed, horizon, sent, unsent_case, credit_case,
+                                                      grant_valid, new_burst);
+            ready_case[k] = enable
+                         && (granted ? (single_cell && horizon_case[k] <= 5'd3) : horizon_case[k] <= 5'd4)
+                         && (ring_count + 3'(grant_valid) + 3'(granted) - 3'(last)) < 3'(CONTEXTS);
         end
     end
 
-    // admission: owed requests at full count and the cycle after the last of them
-    logic [4:0] owed;
-    logic [4:0] owed_next;
-    logic [4:0] horizon;
-    logic [4:0] horizon_pass;
-    logic [4:0] horizon_next;
-    logic [3:0] new_burst;
-    logic [3:0] credit_added;
-    logic       expected;
-    logic       single_cell;
-
-    // a grant taken at this edge leaves room for another only if it owes one request
-    assign single_cell = gnt_data[1:0] == 2'd0 && credit_table[gnt_data[8:2]] == 3'd0;
-
-    assign new_burst    = {1'b0, grant_cells} + (new_follow ? 4'd0 : {1'b0, new_credit});
-    assign credit_added = (join_burst || forward) ? {1'b0, credit_end} : 4'd0;
-    assign expected     = owed != 5'd0 && horizon == owed;
-    assign owed_next    = owed - 5'(form) - {1'b0, unsent} + {1'b0, credit_added}
-                        + (grant_valid ? {1'b0, new_burst} : 5'd0);
-
-    always_comb begin
-        logic [5:0] base;
-        logic [5:0] floor;
-        base = (expected && !form) ? {1'b0, horizon} : ((horizon != 5'd0) ? {1'b0, horizon} - 6'd1 : 6'd0);
-        base = base + {2'd0, credit_added};
-        base = (base > {2'd0, unsent}) ? base - {2'd0, unsent} : 6'd0;
-        floor = {1'b0, owed} - 6'(form) - {2'd0, unsent} + {2'd0, credit_added};
-        horizon_pass = (base < floor) ? floor[4:0] : base[4:0];
-        horizon_next = horizon_pass;
-        if (grant_valid)
-            horizon_next = ((horizon_pass < 5'd2) ? 5'd2 : horizon_pass) + {1'b0, new_burst};
-    end
+    assign outcome = !form ? 2'd0 : (!request_last ? 2'd1 : ((taken != 3'd0) ? 2'd2 : 2'd3));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -1042,10 +1139,9 @@ module voq_unpacker #(
             horizon   <= 5'd0;
             gnt_ready <= 1'b0;
         end else begin
-            owed      <= owed_next;
-            horizon   <= horizon_next;
-            gnt_ready <= enable && (granted ? (single_cell && horizon_next <= 5'd3) : horizon_next <= 5'd4)
-                      && (ring_count + 3'(grant_valid) + 3'(granted) - 3'(ending)) < 3'(CONTEXTS);
+            owed      <= owed_case[outcome];
+            horizon   <= horizon_case[outcome];
+            gnt_ready <= ready_case[outcome];
         end
     end
 
