@@ -10,7 +10,7 @@ SLICE := $(BUILD)/voq_slice/$(REV)
 TOP := $(BUILD)/norwood_voq/$(REV)
 
 SLICE_SOURCES ?= $(wildcard $(CURDIR)/rtl/lib/*.sv) $(wildcard $(CURDIR)/rtl/slice/*.sv)
-TOP_SOURCES ?= $(wildcard $(CURDIR)/rtl/lib/*.sv) $(wildcard $(CURDIR)/rtl/top/*.sv)
+TOP_SOURCES ?= $(wildcard $(CURDIR)/rtl/lib/*.sv) $(wildcard $(CURDIR)/rtl/top/*.sv) $(wildcard $(CURDIR)/rtl/slice/*.sv)
 
 # the platform sets its own list, so this one must come from the command line
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -33,11 +33,15 @@ $(SLICE)/synth.v: $(SLICE_SOURCES) flow/slice/config.mk constraints/voq_slice.fu
 	cp $(SLICE)/orfs/results/asap7/voq_slice/$(REV)/1_2_yosys.v $@
 	cp $(SLICE)/orfs/reports/asap7/voq_slice/$(REV)/synth_stat.txt $(SLICE)/logs/synth_stat.txt
 
-$(TOP)/synth.v: $(TOP_SOURCES) flow/top/config.mk constraints/norwood_voq.func.sdc $(SLICE)/views/voq_slice.lef
+# the top's netlist ends at Yosys, since the slice's views come in at the floorplan
+$(TOP)/synth.v: $(TOP_SOURCES) flow/top/config.mk constraints/norwood_voq.func.sdc
 	mkdir -p $(TOP)/logs
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP)/orfs \
-		TOP_SOURCES="$(TOP_SOURCES)" SLICE_VIEWS=$(SLICE)/views clean_synth synth
-	cp $(TOP)/orfs/results/asap7/norwood_voq/$(REV)/1_2_yosys.v $@
+		TOP_SOURCES="$(TOP_SOURCES)" clean_synth $(TOP)/orfs/results/asap7/norwood_voq/$(REV)/1_2_yosys.v
+	# the front end writes the black box's default bank count onto each slice
+	# instance, which the netlist readers refuse, so the parameter is dropped
+	sed -e '/^  voq_slice #($$/{N;N;s/ #(\n.*\n  )//}' \
+		$(TOP)/orfs/results/asap7/norwood_voq/$(REV)/1_2_yosys.v > $@
 	cp $(TOP)/orfs/reports/asap7/norwood_voq/$(REV)/synth_stat.txt $(TOP)/logs/synth_stat.txt
 
 # own stages, each from the database of the one before
@@ -71,7 +75,7 @@ $(SLICE)/views/voq_slice.lef: $(SLICE)/3_place.odb flow/views.tcl constraints/vo
 
 SLICE_VIEWS = BLOCK_LEFS=$(SLICE)/views/voq_slice.lef BLOCK_LIBS_SS=$(SLICE)/views/voq_slice_ss.lib
 
-$(TOP)/2_floorplan.odb: $(TOP)/synth.v flow/common.tcl flow/top/floorplan.tcl constraints/norwood_voq.func.sdc
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(SLICE)/views/voq_slice.lef flow/common.tcl flow/top/floorplan.tcl constraints/norwood_voq.func.sdc
 	$(call STAGE,norwood_voq,2_floorplan,NETLIST=$< $(SLICE_VIEWS)) flow/top/floorplan.tcl
 
 $(TOP)/2_1_scan.odb: $(TOP)/2_floorplan.odb flow/scan.tcl
@@ -80,9 +84,9 @@ $(TOP)/2_1_scan.odb: $(TOP)/2_floorplan.odb flow/scan.tcl
 $(TOP)/2_2_power.odb: $(TOP)/2_1_scan.odb flow/top/power.tcl
 	$(call STAGE,norwood_voq,2_2_power,$(SLICE_VIEWS)) flow/top/power.tcl
 
-# endpoints left unconstrained by the slice's tied outputs: its scan outputs
-# until the chains are stitched, and the drop flags of revision base
-TOP_WAIVED = scan_out* *.column_skid_data\[12[789]\]* *.column_skid_data\[130\]*
+# endpoints left unconstrained by the slice's scan outputs, which are tied
+# until the chains are stitched
+TOP_WAIVED = scan_out*
 
 $(TOP)/3_1_global.odb: $(TOP)/2_2_power.odb flow/global_place.tcl
 	$(call STAGE,norwood_voq,3_1_global,$(SLICE_VIEWS) PLACE_DENSITY=0.60 WAIVED_ENDPOINTS='$(TOP_WAIVED)') \

@@ -6,13 +6,12 @@ export VERILOG_FILES = $(TOP_SOURCES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/norwood_voq.func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
-# the hardened slice by its views, and the macros whose derates the
-# constraints name
-export ADDITIONAL_LEFS = $(SLICE_VIEWS)/voq_slice.lef \
-                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+# the slice is a black box here, so that the top needs none of its views
+# until the floorplan; the macro views serve the constraints' derates
+export SYNTH_BLACKBOXES = voq_slice
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS = $(SLICE_VIEWS)/voq_slice_ss.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # synthesis for speed at the slow corner
