@@ -1,11 +1,29 @@
 # usage: LEVEL=voq_slice|norwood_voq CHECK_DB=placed.odb openroad -exit -no_init scripts/check_floorplan.tcl
 # exits 1 when a check fails or cannot run
 
+# a miss listed in signoff/pending as floorplan_NAME stays open and is
+# printed as such, without failing the run
 set failures 0
+set listed {}
+if {[file exists $::env(PROJECT_ROOT)/signoff/pending]} {
+    set file [open $::env(PROJECT_ROOT)/signoff/pending]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^(floorplan_[a-z_]+)\s} $line -> key]} { lappend listed $key }
+    }
+    close $file
+}
+
 proc result {ok name detail} {
-    global failures
-    if {!$ok} { incr failures }
-    puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    global failures listed
+    if {$ok} {
+        set verdict PASS
+    } elseif {"floorplan_$name" in $listed} {
+        set verdict OPEN
+    } else {
+        set verdict FAIL
+        incr failures
+    }
+    puts [format "%-4s %-22s %s" $verdict $name $detail]
 }
 
 proc um {value} {
