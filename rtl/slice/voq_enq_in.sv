@@ -16,14 +16,14 @@ module voq_enq_in (
     logic        in_valid;
     logic [47:0] in_data;
     logic [1:0]  count;
-    logic [47:0] entry [0:1];
+    logic [47:0] entry [0:2];
     logic        accept;
     logic        push;
     logic [1:0]  count_next;
     logic        gclk_in;
-    logic [1:0]  gclk_entry;
-    logic [1:0]  load_entry;
-    logic [47:0] load_data [0:1];
+    logic [2:0]  gclk_entry;
+    logic [2:0]  load_entry;
+    logic [47:0] load_data [0:2];
 
     assign accept   = enq_valid && enq_ready;
     assign accepted = in_valid;
@@ -47,34 +47,40 @@ module voq_enq_in (
             in_valid <= accept;
     end
 
-    // skid, head first, the input register serves when the skid is empty
-    assign out_valid = (count != 2'd0) || in_valid;
-    assign out_data  = (count != 2'd0) ? entry[0] : in_data;
-    assign push      = in_valid && !(count == 2'd0 && out_pop);
+    // skid of three behind the input register, and the head register alone drives the packer
+    logic        load_head;
+    logic        pop;
+
+    assign out_valid = count != 2'd0;
+    assign out_data  = entry[0];
+    assign pop       = out_pop && count != 2'd0;
+    assign push      = in_valid;
+    assign load_head = pop || count == 2'd0;
 
     always_comb begin
         count_next = count;
-        if (out_pop && count != 2'd0)
+        if (pop)
             count_next = count_next - 2'd1;
         if (push)
             count_next = count_next + 2'd1;
     end
 
     always_comb begin
-        load_entry   = 2'b00;
-        load_data[0] = in_data;
-        load_data[1] = in_data;
-        if (out_pop && count != 2'd0) begin
-            load_entry[0] = (count == 2'd2) || push;
-            load_data[0]  = (count == 2'd2) ? entry[1] : in_data;
-            load_entry[1] = push && count == 2'd2;
-        end else if (push) begin
-            load_entry[0] = (count == 2'd0);
-            load_entry[1] = (count == 2'd1);
+        load_entry   = 3'b000;
+        load_data[0] = (count >= 2'd2) ? entry[1] : in_data;
+        load_data[1] = (count == 2'd3) ? entry[2] : in_data;
+        load_data[2] = in_data;
+        load_entry[0] = load_head;
+        if (pop) begin
+            load_entry[1] = count >= 2'd2;
+            load_entry[2] = count == 2'd3;
+        end else begin
+            load_entry[1] = push && count == 2'd1;
+            load_entry[2] = push && count == 2'd2;
         end
     end
 
-    for (genvar i = 0; i < 2; i++) begin : g_entry
+    for (genvar i = 0; i < 3; i++) begin : g_entry
         clock_gate u_gate (
             .clk         (clk),
             .enable      (load_entry[i]),
@@ -103,7 +109,7 @@ module voq_enq_in (
         if (!rst_n)
             enq_ready <= 1'b0;
         else
-            enq_ready <= enable && ({1'b0, count_next} + {2'b00, enq_ready}) <= 3'd1;
+            enq_ready <= enable && ({1'b0, count_next} + {2'b00, enq_ready}) <= 3'd2;
     end
 
 endmodule

@@ -69,9 +69,20 @@ module voq_packer #(
     logic [2:0]  need;
     logic        closes;
 
-    assign current_header = tag_header[queue];
-    assign current_ends   = tag_ends[queue];
-    assign current_tail   = tag_tail[queue];
+    // the tags are written a cycle after the decision, and the staged entry is forwarded to every reader
+    logic        stage_valid;
+    logic [6:0]  stage_queue;
+    logic        stage_starts;
+    logic        stage_closes;
+    logic [3:0]  stage_ends;
+    logic [16:0] stage_header;
+    logic [10:0] stage_tail;
+    logic        stage_hit;
+
+    assign stage_hit      = stage_valid && stage_queue == queue;
+    assign current_header = (stage_hit && stage_starts) ? stage_header : tag_header[queue];
+    assign current_ends   = stage_hit ? stage_ends : tag_ends[queue];
+    assign current_tail   = (stage_hit && stage_closes) ? stage_tail : tag_tail[queue];
 
     always_comb begin
         used = 3'd0;
@@ -112,6 +123,9 @@ module voq_packer #(
     endfunction
 
     logic        p1_valid;
+    logic        hold_valid;
+    logic [6:0]  hold_queue;
+    logic [23:0] hold_body;
     logic [10:0] p1_address;
     logic [10:0] p1_link;
     logic [3:0]  p1_ends;
@@ -131,10 +145,10 @@ module voq_packer #(
     assign head_room        = bank_room(cq_address[0][10:8], p1_valid, p1_address[10:8], room_one, room_two);
     assign queued_for_queue = (cq_valid[0] && cq_queue[0] == queue) || (cq_valid[1] && cq_queue[1] == queue);
     assign cq_full          = cq_valid[1];
-    assign free_issue       = cq_valid[0] && head_room;
+    assign free_issue       = cq_valid[0] && head_room && !hold_valid;
     assign free_direct      = !free_issue && old_room;
     assign stall_base       = !in_valid || queued_for_queue || (closes && !take_ok);
-    assign stall_free       = stall_base || free_issue || (closes && !free_direct && cq_full);
+    assign stall_free       = stall_base || (closes && !free_direct && cq_full && !free_issue);
     assign stall_taken      = stall_base || (closes && cq_full && !old_room);
     assign shared_read      = unpacker_port && open_kind == KIND_OPEN && open_queue == queue && old_room;
     assign cq_issue         = !unpacker_port && free_issue;
@@ -169,7 +183,6 @@ module voq_packer #(
     logic [3:0]  write_mask_next;
     logic [95:0] write_slots_next;
     logic [3:0]  ends_next;
-    logic [16:0] header_next;
 
     always_comb begin
         logic [1:0] position;
@@ -179,7 +192,6 @@ module voq_packer #(
         write_mask_next  = 4'd0;
         write_slots_next = 96'd0;
         ends_next        = current_ends;
-        header_next      = (empty || closes) ? header : current_header;
         if (closes) begin
             write_mask_next        = 4'b0001;
             write_slots_next[23:0] = body;
@@ -198,11 +210,35 @@ module voq_packer #(
     end
 
     // tag update, one gate per queue
+    // the header and the tail have gates of their own, so that their data comes straight from the
+    // descriptor and the allocator and the late decision reaches only the gate enables
+    logic starts;
+
+    assign starts = empty || closes;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            stage_valid <= 1'b0;
+        else
+            stage_valid <= proceed;
+    end
+
+    always_ff @(posedge clk) begin
+        stage_queue  <= queue;
+        stage_starts <= starts;
+        stage_closes <= closes;
+        stage_ends   <= ends_next;
+        stage_header <= header;
+        stage_tail   <= take_address;
+    end
+
     for (genvar q = 0; q < 128; q++) begin : g_tag
         logic gclk_tag;
+        logic gclk_header;
+        logic gclk_tail;
         logic write_tag;
 
-        assign write_tag = proceed && queue == 7'(q);
+        assign write_tag = stage_valid && stage_queue == 7'(q);
 
         clock_gate u_gate (
             .clk         (clk),
@@ -211,23 +247,40 @@ module voq_packer #(
             .gated_clk   (gclk_tag)
         );
 
+        clock_gate u_gate_header (
+            .clk         (clk),
+            .enable      (write_tag && stage_starts),
+            .test_enable (scan_en),
+            .gated_clk   (gclk_header)
+        );
+
+        clock_gate u_gate_tail (
+            .clk         (clk),
+            .enable      ((write_tag && stage_closes) || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (gclk_tail)
+        );
+
         logic [3:0]  ends;
         logic [10:0] tail;
         logic [16:0] word_header;
 
         always_ff @(posedge gclk_tag) begin
-            if (!rst_n) begin
+            if (!rst_n)
                 ends <= 4'd0;
-                tail <= {3'(q % BANKS), 8'(q / BANKS)};
-            end else begin
-                ends <= ends_next;
-                if (closes)
-                    tail <= take_address;
-            end
+            else
+                ends <= stage_ends;
         end
 
-        always_ff @(posedge gclk_tag) begin
-            word_header <= header_next;
+        always_ff @(posedge gclk_tail) begin
+            if (!rst_n)
+                tail <= {3'(q % BANKS), 8'(q / BANKS)};
+            else
+                tail <= stage_tail;
+        end
+
+        always_ff @(posedge gclk_header) begin
+            word_header <= stage_header;
         end
 
         assign tag_ends[q]   = ends;
@@ -306,25 +359,57 @@ module voq_packer #(
     logic [3:0]  previous_mask;
     logic [95:0] previous_slots;
 
+    // the new word's first slot of a close issued beside an append waits in the holder for a free
+    // write cycle or for the next append to its queue, which carries it
+    logic in_write;
+    logic hold_merge;
+    logic hold_load;
+    logic hold_drain;
+
+    assign in_write   = proceed && !close_defer;
+    assign hold_merge = hold_valid && hold_queue == queue;
+    assign hold_load  = cq_issue && in_write;
+    assign hold_drain = hold_valid && (!in_write || hold_merge);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            hold_valid <= 1'b0;
+        else if (hold_load)
+            hold_valid <= 1'b1;
+        else if (hold_drain)
+            hold_valid <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (hold_load) begin
+            hold_queue <= cq_queue[0];
+            hold_body  <= cq_body[0];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_valid    <= 1'b0;
             previous_valid <= 1'b0;
         end else begin
-            write_valid    <= (proceed && !close_defer) || cq_issue;
+            write_valid    <= in_write || cq_issue || hold_valid;
             previous_valid <= write_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (cq_issue) begin
+        if (in_write) begin
+            write_queue <= queue;
+            write_mask  <= write_mask_next | {3'b000, hold_merge};
+            write_slots <= hold_merge ? {write_slots_next[95:24], hold_body} : write_slots_next;
+        end else if (hold_valid) begin
+            write_queue <= hold_queue;
+            write_mask  <= 4'b0001;
+            write_slots <= {72'd0, hold_body};
+        end else begin
             write_queue <= cq_queue[0];
             write_mask  <= 4'b0001;
             write_slots <= {72'd0, cq_body[0]};
-        end else begin
-            write_queue <= queue;
-            write_mask  <= write_mask_next;
-            write_slots <= write_slots_next;
         end
         previous_queue <= write_queue;
         previous_mask  <= write_mask;
@@ -367,14 +452,20 @@ module voq_packer #(
 
     // read data with the write of the read cycle merged in
     logic [6:0]  merge_queue;
+    logic        merge_hold;
+    logic [23:0] merge_body;
     logic [95:0] read_slots;
 
     always_ff @(posedge clk) begin
         merge_queue <= read_queue;
+        merge_hold  <= hold_valid && hold_queue == read_queue;
+        merge_body  <= hold_body;
     end
 
     always_comb begin
         read_slots = {high_word[47:0], low_word[47:0]};
+        if (merge_hold)
+            read_slots[23:0] = merge_body;
         if (previous_valid && previous_queue == merge_queue) begin
             for (int i = 0; i < 4; i++) begin
                 if (previous_mask[i])
@@ -416,7 +507,11 @@ module voq_packer #(
     logic [10:0] view_link;
     logic [23:0] view_body;
 
-    assign query_tail = tag_tail[query_queue];
+    logic        open_stage;
+
+    assign open_stage = stage_valid && stage_queue == open_queue;
+    assign query_tail = (stage_valid && stage_closes && stage_queue == query_queue) ? stage_tail
+                                                                                    : tag_tail[query_queue];
 
     always_ff @(posedge clk) begin
         view_kind <= open_kind;
@@ -425,8 +520,11 @@ module voq_packer #(
             view_ends   <= cq_ends[open_entry];
             view_link   <= cq_link[open_entry];
         end else begin
-            view_header <= tag_header[open_queue];
-            view_ends   <= (open_kind == KIND_PENDING) ? 4'b0001 : tag_ends[open_queue];
+            view_header <= (open_stage && stage_starts) ? stage_header : tag_header[open_queue];
+            if (open_kind == KIND_PENDING)
+                view_ends <= 4'b0001;
+            else
+                view_ends <= open_stage ? stage_ends : tag_ends[open_queue];
             view_link   <= 11'd0;
         end
         view_body <= cq_body[open_entry];
