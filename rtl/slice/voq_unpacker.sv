@@ -538,34 +538,48 @@ module voq_unpacker #(
     end
 
     // slot fit, cell fit and header rule; a closed word of three slots is followed by another header
+    logic [8:0]  end_length [4];
+    logic [10:0] sum_to     [4];
+    logic        end_before [4];
+    logic        start_here [4];
+    logic        slot_pass  [4];
+
     always_comb begin
-        logic        run;
-        logic        first_descriptor;
-        logic [2:0]  start;
-        logic [10:0] sum;
-        run              = 1'b1;
-        first_descriptor = 1'b1;
-        start            = 3'd0;
-        sum              = 11'd0;
-        taken            = 3'd0;
-        need_word        = 1'b0;
+        for (int j = 0; j < 4; j++)
+            end_length[j] = slot_end[j] ? slot_data[j][23:15] : 9'd0;
+        sum_to[0] = {2'd0, end_length[0]};
+        sum_to[1] = {2'd0, end_length[0]} + {2'd0, end_length[1]};
+        sum_to[2] = sum_to[1] + {2'd0, end_length[2]};
+        sum_to[3] = sum_to[1] + ({2'd0, end_length[2]} + {2'd0, end_length[3]});
+        end_before[0] = 1'b0;
+        start_here[0] = 1'b1;
+        for (int j = 1; j < 4; j++) begin
+            end_before[j] = end_before[j - 1] || slot_end[j - 1];
+            start_here[j] = slot_end[j - 1];
+        end
+        for (int j = 0; j < 4; j++) begin
+            logic header_break;
+            header_break = start_here[j] && !slot_first[j] && !start_second && !window_equal[1];
+            slot_pass[j] = slot_valid[j]
+                        && (!slot_end[j] || !end_before[j] || (sum_to[j] <= 11'd256 && !header_break));
+        end
+    end
+
+    always_comb begin
+        logic run;
+        run       = 1'b1;
+        taken     = 3'd0;
+        need_word = 1'b0;
         for (int j = 0; j < 4; j++) begin
             if (run) begin
                 if (!slot_valid[j]) begin
                     run = 1'b0;
-                    if (!window_valid[1] && !window_open[0] && (first_descriptor || used_0 == 3'd4))
+                    if (!window_valid[1] && !window_open[0] && (!end_before[j] || used_0 == 3'd4))
                         need_word = 1'b1;
+                end else if (!slot_pass[j]) begin
+                    run = 1'b0;
                 end else if (slot_end[j]) begin
-                    if (!first_descriptor
-                        && ((sum + {2'd0, slot_data[j][23:15]} > 11'd256)
-                            || (start == 3'(j) && !slot_first[j] && !start_second && !window_equal[1]))) begin
-                        run = 1'b0;
-                    end else begin
-                        taken            = 3'(j + 1);
-                        sum              = sum + {2'd0, slot_data[j][23:15]};
-                        first_descriptor = 1'b0;
-                        start            = 3'(j + 1);
-                    end
+                    taken = 3'(j + 1);
                 end
             end
         end
