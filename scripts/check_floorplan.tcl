@@ -409,7 +409,7 @@ proc check_common {block level} {
     }
     result [expr {![llength $plain] && !$enable_off}] scan_flops "$scan scan flops, [llength $plain] plain flops outside the reset synchroniser, $enable_off scan enables open"
     if {$stitched == 0} {
-        puts "NOTE scan_chains            not stitched yet, not checked"
+        result 0 scan_chains "no chain stitched yet: 0 of $scan scan inputs fed by another flop or a port"
     } else {
         result [expr {$stitched == $scan}] scan_chains "$stitched of $scan scan inputs fed by another flop or a port"
     }
