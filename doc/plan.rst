@@ -31,9 +31,11 @@ Memories
 Instance                  Macro               Contents
 ========================= =================== =================================================================
 u_open_lo, u_open_hi      fakeregfile_128x64  slots 0 and 1, and slots 2 and 3, of each queue's open word
-u_state                   fakeregfile_128x64  head address, head slot offset, successor and credit of each queue
+u_state                   fakeregfile_128x64  head slot offset of each queue
 u_bank_0 to u_bank_3      fakeram_256x128     closed queue words, 1,024 words with four banks
 ========================= =================== =================================================================
+
+The head address and the credit of each queue are held in flops beside the state macro, so that a grant's head word is read in the cycle after acceptance. This moves part of the queue state that the plan put in the state macro into flops, and the change has not been through a design review yet.
 
 The macros are reached only through the wrappers ``voq_regfile_128x64`` and ``voq_sram_256x128``. Their contents are unknown at power-up. The state macro is written by a 128-cycle sweep after reset, and everything that must be valid before the first enqueue of a queue (the open word's header and slot ends, its tail address) is held in flops. A read and a write of one macro address in one cycle are never relied on, because the project's macro models return unknown data there.
 
@@ -41,6 +43,18 @@ Bank count
 ~~~~~~~~~~
 
 The bank count is a parameter of the slice, legal from 3 to 5. Four banks give 7 macros a slice and 56 in the block, which is the macro count that the requirements name. Capacity is 256 words a bank, so 768, 1,024 or 1,280 words.
+
+The slice was synthesized at each bank count (see the bank count run record). The cell counts are those of the project's synthesis, and the block total adds a top of about 22,000 cells.
+
+===== ========= ============================= ============
+Banks Slice     Block                         SRAMs
+===== ========= ============================= ============
+3     82,109    about 679,000                 48
+4     86,781    about 716,000                 56
+5     92,677    about 763,000                 64
+===== ========= ============================= ============
+
+The requirements estimate about 223,000 instances and 56 SRAMs. Only four banks give 56 SRAMs, and no bank count brings the instance count near the estimate, because the slice logic is about three times the planned 26,000 cells. The slice is built with four banks.
 
 Enqueue
 ~~~~~~~
@@ -79,12 +93,12 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a rectangle. Its size follows from the cell area at the first placement and the utilization target. Utilization counts standard cells, taps and macros over the core area, and must be 55% with the revision aging RTL, which adds about 2,000 cells. The base revision is therefore placed at about 50%.
+The slice is a rectangle. Its size follows from the cell area at the first placement and the utilization target. Utilization counts standard cells, taps and macros over the core area, and must be 55% with the revision aging RTL, which adds about 2,000 cells. The base revision is therefore planned at about 50%. The outline below was sized for the first synthesis. The RTL has since grown to about 82,000 cells a slice, which places at 61%, so the outline is set again once the timing restructure of the RTL settles its size.
 
 =================================== ======================
 Item                                Value
 =================================== ======================
-outline                             202.6 by 149.9 um
+outline                             206.0 by 153.1 um
 bank macro (fakeram_256x128)        16.72 by 84.0 um
 register file (fakeregfile_128x64)  8.36 by 33.6 um
 macro area                          6,461 um2
@@ -92,18 +106,18 @@ macro area                          6,461 um2
 
 The four banks stand along the south edge in two pairs. Each pair is mirrored (MY on the west bank, R0 on the east bank) so that the pins of both banks, which lie on one edge of the macro, face a channel of 25 um between them. The channel holds the read and write buffers of the bank pair and the hold buffers on the bank inputs. The open-word and state macros sit north-west of the banks near the packer, and the window and request logic sit north of the bank channels.
 
-All slice pins are on the north edge on M5: reset, scan, configuration, epoch and enqueue in the west half, grants and the clock in the middle and requests in the east half. The edge has 301 signal pins, which need 301 of its 4,200 M5 tracks.
+All slice pins are on the north edge on M5: reset, scan, configuration, epoch and enqueue in the west half, grants and the clock in the middle and requests in the east half. The edge has 301 signal pins, which need 301 of its 4,290 M5 tracks.
 
 Top
 ~~~
 
-The top is a rectangle of about 2:1. A band 112 um deep runs along the north edge and holds all top logic and the long wires. Its depth is the keep-out's 40 um, the 60 um between the keep-out and the north edge, and a 12 um channel below the keep-out. The slices stand below the band in two rows of four, all in orientation R0, with channels of 12 um between them and at the die edges.
+The top is a rectangle of about 2:1. A band 112 um deep runs along the north edge and holds all top logic and the long wires. Its depth is the keep-out's 40 um, the 60 um between the keep-out and the north edge, and a 12 um channel below the keep-out. The slices stand below the band in two rows of four, all in orientation R0, with channels of 12 um between them and at the die edges. Vertical channels are 11.88 um (44 rows), so that every slice stands on whole rows and on the M5 pin tracks.
 
 ========================================= =================================================================
 Item                                      Value
 ========================================= =================================================================
-width                                     4 x 202.6 + 5 x 12 = 870.4 um
-height                                    112 + 2 x 149.9 + 2 x 12 = 435.8 um
+width                                     4 x 206.0 + 5 x 12 = 884.3 um
+height                                    112.05 + 2 x 153.1 + 2 x 11.88 = 442.0 um
 aspect                                    2.0
 keep-out                                  40 x 40 um, centred at one third of the width, north side 60 um below the north edge
 ========================================= =================================================================

@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built. Overflow and DRC need global and detailed routing, which no run has reached yet.
+
+=========== ======== ========== ========== ========== ========== ======== ========= ===== ============================ =========================
+Commit      Level    Stage      WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC      Cells Area                         Record
+=========== ======== ========== ========== ========== ========== ======== ========= ===== ============================ =========================
+a002712     slice    placement  -2,005     -14,048    +13.7      not run   not run  86,781 19,396 um2, 63%            `slice_first_placement`
+a9c0cbc     slice    placement  -944       -6,424     +13.1      not run   not run  81,791 18,816 um2, 61%            `slice_rtl_timing`
+a9c0cbc     top      placement  -226       -6.4       +15.0      not run   not run  25,271 258,391 um2, 67% of core   `top_first_placement`
+RUN2_ROWS
+=========== ======== ========== ========== ========== ========== ======== ========= ===== ============================ =========================
+
+Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
+
+Runs that decided something have a record:
+
+* `bank_count`: the slice synthesized at 3, 4 and 5 banks, and the choice of four.
+* `slice_first_placement`: the first placement of the slice and the diagnosis of its 2 ns miss.
+* `slice_rtl_timing`: the slice RTL timing rounds judged at synthesis.
+* `top_first_placement`: the first placement of the top with the slice's views.
