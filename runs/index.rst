@@ -9,7 +9,8 @@ Commit      Level    Stage      WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC  
 a002712     slice    placement  -2,005     -14,048    +13.7      not run   not run  86,781 19,396 um2, 63%            `slice_first_placement`
 a9c0cbc     slice    placement  -944       -6,424     +13.1      not run   not run  81,791 18,816 um2, 61%            `slice_rtl_timing`
 a9c0cbc     top      placement  -226       -6.4       +15.0      not run   not run  25,271 258,391 um2, 67% of core   `top_first_placement`
-RUN2_ROWS
+1d5ac5a     slice    placement  -961       -3,766     +13.2      not run   not run  82,024 18,851 um2, 61%            `placement_1d5ac5a`
+1d5ac5a     top      placement  -260       -9.5       +15.6      not run   not run  25,271 258,387 um2, 67% of core   `placement_1d5ac5a`
 =========== ======== ========== ========== ========== ========== ======== ========= ===== ============================ =========================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -20,3 +21,4 @@ Runs that decided something have a record:
 * `slice_first_placement`: the first placement of the slice and the diagnosis of its 2 ns miss.
 * `slice_rtl_timing`: the slice RTL timing rounds judged at synthesis.
 * `top_first_placement`: the first placement of the top with the slice's views.
+* `placement_1d5ac5a`: both levels placed after the fourth slice timing round.

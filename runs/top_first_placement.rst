@@ -22,15 +22,15 @@ The floorplan check (``scripts/check_floorplan.tcl``) passed every item: outline
 =========================================== ========== ================================================
 Endpoints                                   Slack (ps) Cause
 =========================================== ========== ================================================
-``u_gnt_decode.ready[0..1]``                -226       per-slice queue counts of both grant streams over the die
+``u_gnt_decode.ready[0..1]``                -226       grant pins pass 14 logic levels of the decoder before the first register
 ``req_valid[0..7]`` (outputs)               -219       ready and valid outputs gated by the central reset synchroniser, 880 um from the east pins
 ``gnt_ready[0..1]``, ``enq_ready[0..7]``    -184       the same gate at the south and west pins
 ``enq_return[7]``                           -168       column credit return from the east end of the band
 ``u_slice_1/gnt_data``                      -150       grant column register to a slice input over M7
 =========================================== ========== ================================================
 
-Diagnosis: the handshake outputs were gated with the synchroniser's output so that they drop at once when ``rst_n`` is asserted, as the specification requires. With one synchroniser in the west of the band, that gate's input crosses the die. The grant decoder's ready depends on the queue counts of all eight slices in one cycle.
+Diagnosis: the handshake outputs were gated with the synchroniser's output so that they drop at once when ``rst_n`` is asserted, as the specification requires. With one synchroniser in the west of the band, that gate's input crosses the die. The grant pins feed the decoder's slice decode and queue-count compare before the first register, so they are not registered beside the pins as the plan requires.
 
-Planned change: one synchroniser pair beside each edge's pins, whose outputs gate only that edge, and the grant ready computed from registered per-slice full flags.
+Planned change: one synchroniser pair beside each edge's pins, whose outputs gate only that edge, and a plain register on the grant pins ahead of the decoder, with the grant ready computed from registered per-slice full flags.
 
 Not run: clock tree, routing and sign-off on this database.
