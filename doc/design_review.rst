@@ -64,3 +64,60 @@ Bench runs are named by their ``+test=`` plusarg in ``design.json``.
      - serious
      - The 3% is shared as 0.5% in a slice and 2.5% in the top, and each bump is given as points spread over its 16 um pad on the M9 straps.
      - sign-off ``ir`` at both levels and the project's sum of the two drops
+
+Review of later changes
+-----------------------
+
+Two changes made after the first review were reviewed in the same way, by a reviewer who had no part in them: the slice's head address and credit held in flops with a ring of six grant contexts in the unpacker, and the top's ready and valid outputs gated by the reset synchroniser's output. The fixes below are planned and not yet made. Each serious finding names the run that shows it or will cover the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - The head and credit table and the six contexts add about 4,000 flops, 128 clock gates and a 128-way read select, while the state macro stores 3 of its 64 bits. The slice synthesizes to 82,024 cells against the size check's 78,000 and places at 61% against 52%.
+     - serious
+     - Hold head, credit and offset in the state macro, read with the address from the slice's grant port register, so that the state still appears in the cycle after acceptance. Hold one word a context, not two.
+     - slice placement (utilization in the floorplan check) and sign-off ``size``
+   * - R12
+     - The contexts' age, lead, urgency and link-chase arbitration is about 40 cell levels deep from ``u_unpacker.ring_head`` to ``gnt_ready`` (-715 ps at synthesis, about 200 ps worse placed).
+     - serious
+     - Contexts in fixed slots with registered age, lead and urgency, read arbitration split by bank, each context's next read address registered when its word arrives.
+     - slice placement timing
+   * - R13
+     - Admission projects a new grant's first request from the requests already owed, but not from the bank read that its head needs. A head read that loses its bank to another context's link chase takes the first request to 7 cycles.
+     - serious
+     - Count the head bank's conflicts in the projection, or give a new context's head read priority over look-ahead reads that the window does not need in that cycle.
+     - bench runs ``bursts`` and ``workload`` (``grant_latency_max``)
+   * - R14
+     - The slice's ``rst_n`` is not registered inside the slice and reaches thousands of synchronous resets and 128 clock-gate enables in what the port budget leaves of the cycle.
+     - minor
+     - Register ``rst_n`` once at the slice port and replicate it locally. Release moves one cycle later, inside the 160-cycle bound.
+     - slice placement timing
+   * - R15
+     - The plan does not describe the context ring, its arbiter or the head table written a cycle after a burst's end.
+     - minor
+     - Add them to the plan's dequeue section with the latency derivation.
+     - document
+   * - R16
+     - The gated outputs leave 413 to 493 ps for clock to output, the wire from the west-edge synchroniser and the gate. The top's placement measured -260 ps at ``req_valid``. One synchroniser pair at each edge would need raw ``rst_n`` to cross about 880 um within the 470 ps bound.
+     - serious
+     - Remove the gate and return to registered outputs reset synchronously by the synchroniser output, which drop at the first clock edge after ``rst_n`` falls. Reword the specification's reset section to say so.
+     - top placement timing and bench run ``reset``
+   * - R17
+     - ``rst_n`` reaches 18 output pins through the synchroniser's clear arc and the gate, a combinational path from an asynchronous input that the timer does not time by default. A reset 10 ps before a clock edge changes ``req_valid`` inside the consumer's setup window.
+     - serious
+     - As R16.
+     - as R16
+   * - R18
+     - The specification says every top-level port is registered beside its pin, which no longer holds for the 18 gated outputs, and the constraints say ``rst_n`` reaches only the synchroniser.
+     - minor
+     - Follows from R16.
+     - document
+
+The reviewer found no fault in the forwarding of a queue's head between bursts, the hand-over of credit, the reset values, the release of reset at the top's outputs, hold at the outputs, scan shift, or the crossings of the raw reset. The slice change departs from the requirements' sentence that the queue state sits in the third 128x64, which R11 narrows. The tail had already moved into the packer's tags with the fix of R1. The top change does not depart from the requirements.
