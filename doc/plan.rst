@@ -35,7 +35,7 @@ u_state                   fakeregfile_128x64  head slot offset of each queue
 u_bank_0 to u_bank_3      fakeram_256x128     closed queue words, 1,024 words with four banks
 ========================= =================== =================================================================
 
-The head address and the credit of each queue are held in flops beside the state macro, so that a grant's head word is read in the cycle after acceptance. This moves part of the queue state that the plan put in the state macro into flops, and the change has not been through a design review yet.
+The head address and the credit of each queue are held in flops beside the state macro, so that a grant's head word is read in the cycle after acceptance. This moves part of the queue state that the plan put in the state macro into flops. The design review (R11 to R15) found it too large and too deep for the clock, and plans to return head and credit to the state macro.
 
 The macros are reached only through the wrappers ``voq_regfile_128x64`` and ``voq_sram_256x128``. Their contents are unknown at power-up. The state macro is written by a 128-cycle sweep after reset, and everything that must be valid before the first enqueue of a queue (the open word's header and slot ends, its tail address) is held in flops. A read and a write of one macro address in one cycle are never relied on, because the project's macro models return unknown data there.
 
