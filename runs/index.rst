@@ -22,3 +22,4 @@ Runs that decided something have a record:
 * `slice_rtl_timing`: the slice RTL timing rounds judged at synthesis.
 * `top_first_placement`: the first placement of the top with the slice's views.
 * `placement_1d5ac5a`: both levels placed after the fourth slice timing round.
+* `enqueue_rate`: where the workload's enqueue rate is lost.

@@ -37,7 +37,7 @@ What is open, with causes in [runs/](runs/index.rst) and `signoff/pending`:
 
 - Slice timing. The unpacker's grant-context arbitration is about 40 cell levels deep, and the open-word view and allocator counts that depend on it follow. The planned RTL change keeps the contexts in fixed slots with registered ages and urgency, splits the read arbitration by bank, and registers each context's next read address.
 - Top timing. The handshake outputs are gated by one reset synchroniser at the west edge, and the grant pins pass 14 logic levels of the decoder before their first register.
-- Bench misses: first requests 7 cycles after acceptance and idle cycles inside bursts (bank read conflicts between grant contexts), the enqueue rate of the workload (lost ahead of the slice port, not yet located), and the closes run (one open-word read port for closes and bursts).
+- Bench misses: first requests 7 cycles after acceptance and idle cycles inside bursts (bank read conflicts between grant contexts), the enqueue rate of the workload (head-of-line blocking at the crossbar's stream heads under the bench's rotating targets), and the closes run (one open-word read port for closes and bursts).
 - Slice utilization and cell count: the slice has about 82,000 cells against a plan of 52,000, and is placed at 61%.
 - The design review of the later changes (R11 to R18 in the design review) plans to return head and credit to the state macro and to remove the reset gate on the top's outputs.
 - Scan stitching, clock trees, routing, GDS, hand-off views, revision aging and the whole sign-off.
