@@ -12,6 +12,15 @@ TOP := $(BUILD)/norwood_voq/$(REV)
 SLICE_SOURCES ?= $(wildcard $(CURDIR)/rtl/lib/*.sv) $(wildcard $(CURDIR)/rtl/slice/*.sv)
 TOP_SOURCES ?= $(wildcard $(CURDIR)/rtl/lib/*.sv) $(wildcard $(CURDIR)/rtl/top/*.sv) $(wildcard $(CURDIR)/rtl/slice/*.sv)
 
+# a stage is redone when the content of its inputs changes, not their dates:
+# each group of source files stands behind a stamp that is rewritten only
+# when the hash of their content changes, so a fresh checkout does not
+# rebuild what an earlier one left in build/
+STAMPS := $(BUILD)/stamps/$(REV)
+content = $(shell mkdir -p $(STAMPS) && hash=$$(cat $(2) | sha1sum | cut -c1-40) && \
+	{ [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ] || echo "$$hash" > $(STAMPS)/$(1); } && \
+	echo $(STAMPS)/$(1))
+
 # the platform sets its own list, so this one must come from the command line
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
@@ -26,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_ROOT=$(CURDIR) FLOW_VARIANT=$(REV) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-$(SLICE)/synth.v: $(SLICE_SOURCES) flow/slice/config.mk constraints/voq_slice.func.sdc
+$(SLICE)/synth.v: $(call content,slice_synth,$(SLICE_SOURCES) flow/slice/config.mk constraints/voq_slice.func.sdc)
 	mkdir -p $(SLICE)/logs
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(SLICE)/orfs \
 		SLICE_SOURCES="$(SLICE_SOURCES)" clean_synth synth
@@ -34,7 +43,7 @@ $(SLICE)/synth.v: $(SLICE_SOURCES) flow/slice/config.mk constraints/voq_slice.fu
 	cp $(SLICE)/orfs/reports/asap7/voq_slice/$(REV)/synth_stat.txt $(SLICE)/logs/synth_stat.txt
 
 # the top's netlist ends at Yosys, since the slice's views come in at the floorplan
-$(TOP)/synth.v: $(TOP_SOURCES) flow/top/config.mk constraints/norwood_voq.func.sdc
+$(TOP)/synth.v: $(call content,top_synth,$(TOP_SOURCES) flow/top/config.mk constraints/norwood_voq.func.sdc)
 	mkdir -p $(TOP)/logs
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP)/orfs \
 		TOP_SOURCES="$(TOP_SOURCES)" clean_synth $(TOP)/orfs/results/asap7/norwood_voq/$(REV)/1_2_yosys.v
@@ -51,48 +60,48 @@ STAGE = mkdir -p $(BUILD)/$(1)/$(REV)/logs && $(3) \
 	SDC_FILE=$(CURDIR)/constraints/$(1).func.sdc DONT_USE="$(DONT_USE)" \
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/$(1)/$(REV)/logs/$(2).log
 
-$(SLICE)/2_floorplan.odb: $(SLICE)/synth.v flow/common.tcl flow/slice/floorplan.tcl constraints/voq_slice.func.sdc
+$(SLICE)/2_floorplan.odb: $(SLICE)/synth.v $(call content,slice_floorplan,flow/common.tcl flow/slice/floorplan.tcl constraints/voq_slice.func.sdc)
 	$(call STAGE,voq_slice,2_floorplan,NETLIST=$<) \
 		flow/slice/floorplan.tcl
 
-$(SLICE)/2_1_scan.odb: $(SLICE)/2_floorplan.odb flow/scan.tcl
+$(SLICE)/2_1_scan.odb: $(SLICE)/2_floorplan.odb $(call content,slice_scan,flow/scan.tcl)
 	$(call STAGE,voq_slice,2_1_scan) flow/scan.tcl
 
-$(SLICE)/2_2_power.odb: $(SLICE)/2_1_scan.odb flow/slice/power.tcl
+$(SLICE)/2_2_power.odb: $(SLICE)/2_1_scan.odb $(call content,slice_power,flow/slice/power.tcl)
 	$(call STAGE,voq_slice,2_2_power) flow/slice/power.tcl
 
-$(SLICE)/3_1_global.odb: $(SLICE)/2_2_power.odb flow/global_place.tcl
+$(SLICE)/3_1_global.odb: $(SLICE)/2_2_power.odb $(call content,slice_global,flow/global_place.tcl)
 	$(call STAGE,voq_slice,3_1_global,PLACE_DENSITY=0.65) flow/global_place.tcl
 
-$(SLICE)/3_place.odb: $(SLICE)/3_1_global.odb flow/place.tcl
+$(SLICE)/3_place.odb: $(SLICE)/3_1_global.odb $(call content,slice_place,flow/place.tcl)
 	$(call STAGE,voq_slice,3_place) flow/place.tcl
 
 # abstract and timing views of the placed slice for the top
-$(SLICE)/views/voq_slice.lef: $(SLICE)/3_place.odb flow/views.tcl constraints/voq_slice.func.sdc
+$(SLICE)/views/voq_slice.lef: $(SLICE)/3_place.odb $(call content,slice_views,flow/views.tcl constraints/voq_slice.func.sdc)
 	$(call STAGE,voq_slice,views_ff,VIEW_CORNER=FF) flow/views.tcl
 	$(call STAGE,voq_slice,views_tt,VIEW_CORNER=TT) flow/views.tcl
 	$(call STAGE,voq_slice,views_ss,VIEW_CORNER=SS) flow/views.tcl
 
 SLICE_VIEWS = BLOCK_LEFS=$(SLICE)/views/voq_slice.lef BLOCK_LIBS_SS=$(SLICE)/views/voq_slice_ss.lib
 
-$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(SLICE)/views/voq_slice.lef flow/common.tcl flow/top/floorplan.tcl constraints/norwood_voq.func.sdc
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(SLICE)/views/voq_slice.lef $(call content,top_floorplan,flow/common.tcl flow/top/floorplan.tcl constraints/norwood_voq.func.sdc)
 	$(call STAGE,norwood_voq,2_floorplan,NETLIST=$< $(SLICE_VIEWS)) flow/top/floorplan.tcl
 
-$(TOP)/2_1_scan.odb: $(TOP)/2_floorplan.odb flow/scan.tcl
+$(TOP)/2_1_scan.odb: $(TOP)/2_floorplan.odb $(call content,top_scan,flow/scan.tcl)
 	$(call STAGE,norwood_voq,2_1_scan,$(SLICE_VIEWS)) flow/scan.tcl
 
-$(TOP)/2_2_power.odb: $(TOP)/2_1_scan.odb flow/top/power.tcl
+$(TOP)/2_2_power.odb: $(TOP)/2_1_scan.odb $(call content,top_power,flow/top/power.tcl)
 	$(call STAGE,norwood_voq,2_2_power,$(SLICE_VIEWS)) flow/top/power.tcl
 
 # endpoints left unconstrained by the slice's scan outputs, which are tied
 # until the chains are stitched
 TOP_WAIVED = scan_out*
 
-$(TOP)/3_1_global.odb: $(TOP)/2_2_power.odb flow/global_place.tcl
+$(TOP)/3_1_global.odb: $(TOP)/2_2_power.odb $(call content,top_global,flow/global_place.tcl)
 	$(call STAGE,norwood_voq,3_1_global,$(SLICE_VIEWS) PLACE_DENSITY=0.60 WAIVED_ENDPOINTS='$(TOP_WAIVED)') \
 		flow/global_place.tcl
 
-$(TOP)/3_place.odb: $(TOP)/3_1_global.odb flow/place.tcl
+$(TOP)/3_place.odb: $(TOP)/3_1_global.odb $(call content,top_place,flow/place.tcl)
 	$(call STAGE,norwood_voq,3_place,$(SLICE_VIEWS)) flow/place.tcl
 
 # pictures for the run records
@@ -101,10 +110,10 @@ PICTURE = PICTURE_DB=$(1) PICTURE_BOXES=$(2:.png=.boxes) $(OPENROAD) -exit -no_i
 	PICTURE_BOXES=$(2:.png=.boxes) PICTURE=$(2) $(PYTHON_EXE) flow/picture.py && \
 	rm $(2:.png=.boxes)
 
-$(SLICE)/place.png: $(SLICE)/3_place.odb flow/picture.tcl flow/picture.py
+$(SLICE)/place.png: $(SLICE)/3_place.odb $(call content,slice_picture,flow/picture.tcl flow/picture.py)
 	$(call PICTURE,$<,$@)
 
-$(TOP)/place.png: $(TOP)/3_place.odb flow/picture.tcl flow/picture.py
+$(TOP)/place.png: $(TOP)/3_place.odb $(call content,top_picture,flow/picture.tcl flow/picture.py)
 	$(call PICTURE,$<,$@)
 
 # stage names for use by hand

@@ -4,7 +4,7 @@ Norwood-VOQ is the virtual output queue descriptor buffer of a scheduled-fabric 
 
 ![top level after placement](runs/pictures/top_place_1d5ac5a.png)
 
-The specification is [doc/interface.rst](doc/interface.rst), the implementation plan with its floorplan, clocking and budgets is [doc/plan.rst](doc/plan.rst), and the design review is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/index.rst).
+The documents are the [interface specification](doc/interface.rst), the [implementation plan](doc/plan.rst) with its floorplan, clocking and budgets, and the [design review](doc/design_review.rst). Run records and the table of runs are under [Runs](runs/index.rst).
 
 ## Status
 
@@ -33,7 +33,7 @@ All figures come from commit `1d5ac5a`: placement from a clean `make slice top`,
 
 In place: the specification and plan, the reference model and testbench, the RTL of both levels at full size, the constraints of both modes at both levels, and the flow through placement with designed floorplans, macro and pin placement, scan flop swap and power grid at both levels. CI (`make test`) passes with the misses below listed.
 
-What is open, with causes in [runs/](runs/index.rst) and `signoff/pending`:
+What is open, with causes in the run records and the list of misses in `signoff/pending`:
 
 - Slice timing. The unpacker's grant-context arbitration is about 40 cell levels deep, and the open-word view and allocator counts that depend on it follow. The planned RTL change keeps the contexts in fixed slots with registered ages and urgency, splits the read arbitration by bank, and registers each context's next read address.
 - Top timing. The handshake outputs are gated by one reset synchroniser at the west edge, and the grant pins pass 14 logic levels of the decoder before their first register.
@@ -50,7 +50,7 @@ What is open, with causes in [runs/](runs/index.rst) and `signoff/pending`:
 | `make slice` | synthesis, floorplan, scan flop swap, power grid and placement of the slice, and its views for the top |
 | `make top` | the same for the top, on the slice's views |
 
-The build folder `build/` is local and may be a link to a cache folder. Every result is rebuilt from the committed files.
+The build folder `build/` is local and may be a link to a cache folder. A stage is redone when the content of its inputs changes, not their dates. Every result is rebuilt from the committed files.
 
 ## Tools
 
