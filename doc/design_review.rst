@@ -102,7 +102,7 @@ Two changes made after the first review were reviewed in the same way, by a revi
    * - R15
      - The plan does not describe the context ring, its arbiter or the head table written a cycle after a burst's end.
      - minor
-     - Add them to the plan's dequeue section with the latency derivation.
+     - Add them to the plan's dequeue section. The section now describes the ring, the arbiter, admission and the head table. The cycle-by-cycle latency derivation is still to be written with the restructure of R12.
      - document
    * - R16
      - The gated outputs leave 413 to 493 ps for clock to output, the wire from the west-edge synchroniser and the gate. The top's placement measured -260 ps at ``req_valid``. One synchroniser pair at each edge would need raw ``rst_n`` to cross about 880 um within the 470 ps bound.
