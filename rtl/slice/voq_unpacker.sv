@@ -109,7 +109,6 @@ module voq_unpacker #(
     // per-queue head address and credit, written a cycle after the burst end and forwarded
     logic [10:0] head_table   [0:127];
     logic [2:0]  credit_table [0:127];
-    logic        credit_zero  [0:127];
     logic        end_write;
     logic [6:0]  end_queue;
     logic [10:0] end_head;
@@ -138,7 +137,6 @@ module voq_unpacker #(
         logic        gclk_queue;
         logic [10:0] head;
         logic [2:0]  credit;
-        logic        zero;
 
         clock_gate u_gate (
             .clk         (clk),
@@ -151,17 +149,14 @@ module voq_unpacker #(
             if (!rst_n) begin
                 head   <= {3'(q % BANKS), 8'(q / BANKS)};
                 credit <= 3'd0;
-                zero   <= 1'b1;
             end else begin
                 head   <= table_head;
                 credit <= table_credit;
-                zero   <= table_credit == 3'd0;
             end
         end
 
         assign head_table[q]   = head;
         assign credit_table[q] = credit;
-        assign credit_zero[q]  = zero;
     end
 
     // grant register
@@ -351,7 +346,9 @@ module voq_unpacker #(
             logic [3:0]   head_ends;
             logic         more;
             age        = ring_age(3'(i), ring_head);
-            launching[i] = (active && age == 3'd1 && remaining <= 4'd1) || (!active && age == 3'd0);
+            // a running burst that holds the open word can end at any request
+            launching[i] = (active && age == 3'd1 && (remaining <= 4'd1 || (window_open & window_valid) != 4'd0))
+                        || (!active && age == 3'd0);
             head_offset  = (state_due && state_due_index == 3'(i)) ? state_read_data[2:0] : context_offset[i];
             head_ends    = context_word_valid[i][0] ? context_word[i][0][116:113] : arrive_word[i][116:113];
             more         = followed[i] || context_cells[i] != 3'd1 || context_credit[i] != 3'd0;
@@ -391,7 +388,8 @@ module voq_unpacker #(
             end
             // the second word of the window, or a word of the next burst to start, is urgent
             if (is_active[i])
-                want_urgent[i] = word_stall || (held < 3'd2 && (queue_followed || remaining >= 4'd3));
+                // a request can use up two words, so a read now is needed two requests on
+                want_urgent[i] = word_stall || (held < 3'd4 && (queue_followed || remaining >= 4'd3));
             else
                 want_urgent[i] = {1'b0, lead[i]} + {2'd0, held} <= 5'd4;
             want[i]         = 1'b0;
@@ -1079,7 +1077,8 @@ module voq_unpacker #(
     logic [4:0] owed;
     logic [4:0] horizon;
     logic [3:0] new_burst;
-    logic       single_cell;
+    logic [2:0] taken_credit;
+    logic [3:0] taken_burst;
     logic [3:0] end_unsent;
     logic [3:0] end_unfilled_full;
     logic [3:0] end_unfilled_empty;
@@ -1122,9 +1121,9 @@ module voq_unpacker #(
     assign end_credit_full    = !target_found ? 4'd0 : ((end_unfilled_full > 4'd4) ? 4'd4 : end_unfilled_full);
     assign end_credit_empty   = !target_found ? 4'd0 : ((end_unfilled_empty > 4'd4) ? 4'd4 : end_unfilled_empty);
 
-    // a grant taken at this edge leaves room for another only if it owes one request
-    assign single_cell = gnt_data[1:0] == 2'd0
-                      && ((table_write && table_queue == gnt_data[8:2]) ? table_credit == 3'd0 : credit_zero[gnt_data[8:2]]);
+    // burst of a grant taken at this edge, at its full cell count
+    assign taken_credit = (table_write && table_queue == gnt_data[8:2]) ? table_credit : credit_table[gnt_data[8:2]];
+    assign taken_burst  = {2'd0, gnt_data[1:0]} + 4'd1 + {1'b0, taken_credit};
 
     // outcomes: no request, a request that goes on, a last request with slots, an empty last request
     always_comb begin
@@ -1140,7 +1139,8 @@ module voq_unpacker #(
             {owed_case[k], horizon_case[k]} = account(owed, horizon, sent, unsent_case, credit_case,
                                                       grant_valid, new_burst);
             ready_case[k] = enable
-                         && (granted ? (single_cell && horizon_case[k] <= 5'd3) : horizon_case[k] <= 5'd4)
+                         && (granted ? (((horizon_case[k] < 5'd3) ? 5'd3 : horizon_case[k]) + {1'b0, taken_burst} <= 5'd5)
+                                     : horizon_case[k] <= 5'd5)
                          && (ring_count + 3'(grant_valid) + 3'(granted) - 3'(last)) < 3'(CONTEXTS);
         end
     end
