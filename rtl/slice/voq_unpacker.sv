@@ -329,6 +329,7 @@ module voq_unpacker #(
     logic [10:0] want_address [CONTEXTS];
     logic        want_refresh [CONTEXTS];
     logic        want_urgent  [CONTEXTS];
+    logic        marked       [CONTEXTS];
     logic [2:0]  want_port    [CONTEXTS];
     logic [2:0]  want_class   [CONTEXTS];
     logic        launching    [CONTEXTS];
@@ -401,7 +402,7 @@ module voq_unpacker #(
                     want_address[i] = context_head[i];
                 end else if (chain_has && !chain_open && held < limit) begin
                     want[i] = 1'b1;
-                end else if (chain_has && chain_open && context_stale[i]) begin
+                end else if (chain_has && chain_open && (context_stale[i] || marked[i])) begin
                     want[i]         = 1'b1;
                     want_address[i] = chain_address;
                     want_refresh[i] = 1'b1;
@@ -795,13 +796,16 @@ module voq_unpacker #(
     end
 
     // a grant for a queue with an earlier burst marks that burst's open-word copy stale
-    logic marked          [CONTEXTS];
+    always_comb begin
+        for (int i = 0; i < CONTEXTS; i++)
+            marked[i] = grant_valid && new_follow && context_valid[i] && context_queue[i] == grant_queue;
+    end
+
     logic issue_open_read [CONTEXTS];
     logic stale_after     [CONTEXTS];
 
     always_comb begin
         for (int i = 0; i < CONTEXTS; i++) begin
-            marked[i]          = grant_valid && new_follow && context_valid[i] && context_queue[i] == grant_queue;
             issue_open_read[i] = granted_read[i] && want_port[i] == PORT_OPEN && want_class[i][1:0] != KIND_CLOSING;
             stale_after[i]     = issue_open_read[i] ? 1'b0 : (context_stale[i] || marked[i]);
         end
