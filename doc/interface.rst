@@ -203,7 +203,7 @@ grant pins to slice               2 (pin register, column register)
 slice to request pins             2 (column register, output skid)
 ================================= ============================================================
 
-A descriptor accepted on enqueue stream s in cycle t reaches its slice at cycle t+3 at the earliest. A grant accepted on grant stream g reaches its slice at t+2 at the earliest. A request that leaves a slice in cycle t is valid on its lane at t+2 at the earliest. A slice's enqueue port takes one descriptor per cycle. When several streams hold descriptors for one slice, the crossbar serves them in round-robin order. Descriptors of one stream for one queue keep their order. The order of descriptors of one queue from different streams follows the crossbar's arbitration and is otherwise free.
+A descriptor accepted on enqueue stream s in cycle t reaches its slice at cycle t+3 at the earliest. A grant accepted on grant stream g reaches its slice at t+2 at the earliest. A request that leaves a slice in cycle t is valid on its lane at t+2 at the earliest. A slice's enqueue port takes one descriptor per cycle. The crossbar sees only the oldest descriptor of each stream. When the oldest descriptors of several streams are for one slice, the crossbar passes one of them per cycle in round-robin order over the streams, so while all eight streams wait for one slice each of them gets one of every eight descriptors that the slice takes. A stream whose oldest descriptor waits holds back its later descriptors, whatever their slices, and a slice can then go without a descriptor in a cycle in which descriptors for it wait behind others. One descriptor per cycle at every slice is therefore promised only while each slice is the target of the oldest descriptor of at most one stream, as when every stream sends to a slice of its own. Descriptors of one stream for one queue keep their order. The order of descriptors of one queue from different streams follows the crossbar's arbitration and is otherwise free.
 
 Grants of both streams are queued for each slice at the top, in a queue of 4 entries behind the slice's column register, so that up to 5 grants wait for one slice between the pin registers and the slice. A grant stream stalls when the queue of the grant's slice is full, and for at most 2 further cycles while the queue's count catches up with grants that the slice has taken. Grants for one slice accepted in the same cycle on both streams are queued stream 0 first.
 
