@@ -39,9 +39,17 @@ module norwood_voq_tb;
 
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int PROGRESS_CYCLES = 2000;
+  localparam int STREAM_WAIT_MAX = 100;
+  localparam int HOT_SPREAD_MAX = 2;
 
   localparam int TRAFFIC_NONE = 0;
-  localparam int TRAFFIC_WORKLOAD = 1;
+  localparam int TRAFFIC_ROTATING = 1;
+  localparam int TRAFFIC_SHIFTED = 2;
+  localparam int TRAFFIC_RANDOM = 3;
+  localparam int TRAFFIC_HOT = 4;
+
+  localparam int PHASE_CYCLES = 1500;
+  localparam int PHASE_SETTLE = 40;
 
   voq_scoreboard sb;
   string test;
@@ -68,6 +76,7 @@ module norwood_voq_tb;
   int traffic_rate_pct;
   int traffic_queues;
   int traffic_slices;
+  int traffic_shift;
   bit planner;
   int planner_slices;
   int planner_queues;
@@ -80,6 +89,11 @@ module norwood_voq_tb;
   bit lane_high[SLICES];
   bit lane_forbidden[SLICES];
   bit enqueue_held;
+  bit progress_checked;
+  int enq_waiting[STREAMS];
+  int enq_wait_longest;
+  bit hot_counting;
+  int hot_count[STREAMS];
 
   // per queue content
   int sequence_number[SLICES][QUEUES];
@@ -95,6 +109,9 @@ module norwood_voq_tb;
   bit enq_stalled[STREAMS];
   logic [55:0] enq_held[STREAMS];
   longint enq_window_count;
+  longint enq_slice_count[SLICES];
+  longint enq_window_from[$];
+  longint enq_window_to[$];
   enqueue_word_t fill_log[$];
   logic [11:0] gnt_last[GRANT_STREAMS];
   request_word_t responses[$];
@@ -171,9 +188,12 @@ module norwood_voq_tb;
       if (enq_valid[n] && enq_ready[n]) begin
         if (n == 0 && packet_open)
           fail("stream 0 took a word while a configuration packet waited for its response");
-        if (!word[55] && sb.in_window(cycle)) begin
+        if (!word[55] && in_enqueue_window(cycle)) begin
           enq_window_count++;
+          enq_slice_count[word[54:52]]++;
         end
+        if (hot_counting && !word[55])
+          hot_count[n]++;
         if (n == 1 && !word[55] && word[54:52] == 0)
           fill_log.push_back(word);
         sb.on_enqueue(n, word, enq_exact[n]);
@@ -218,6 +238,18 @@ module norwood_voq_tb;
       end
       req_stalled[n] = req_valid[n] && !req_ready[n];
       req_held[n] = word;
+    end
+
+    // every stream is served in turn, whatever the other streams offer
+    for (int n = 0; n < STREAMS; n++) begin
+      if (enq_valid[n] && !enq_ready[n] && !(n == 0 && sb.packets.size() > 0))
+        enq_waiting[n]++;
+      else
+        enq_waiting[n] = 0;
+      if (progress_checked && enq_waiting[n] > enq_wait_longest)
+        enq_wait_longest = enq_waiting[n];
+      if (progress_checked && enq_waiting[n] == STREAM_WAIT_MAX)
+        fail($sformatf("enqueue stream %0d offered a word for %0d cycles without a transfer", n, STREAM_WAIT_MAX));
     end
 
     stalled = 0;
@@ -283,6 +315,13 @@ module norwood_voq_tb;
     end
   endtask
 
+  function automatic bit in_enqueue_window(longint t);
+    foreach (enq_window_from[i])
+      if (t >= enq_window_from[i] && t <= enq_window_to[i])
+        return 1;
+    return 0;
+  endfunction
+
   function automatic int stream_of(int queue);
     return queue % STREAMS;
   endfunction
@@ -334,13 +373,19 @@ module norwood_voq_tb;
     enq_fifo_exact[n].push_back(1'b1);
   endfunction
 
-  // every slice is offered one descriptor a cycle while the streams rotate over the slices
+  // shifted traffic sends stream n to one slice, so that each slice has one source; rotating and
+  // random traffic make streams meet at a slice
   function automatic void generate_descriptor(int n);
     int s;
     int q;
     if ($urandom_range(99) >= traffic_rate_pct)
       return;
-    s = int'((longint'(n) + cycle) % traffic_slices);
+    case (traffic)
+      TRAFFIC_SHIFTED: s = (n + traffic_shift) % traffic_slices;
+      TRAFFIC_RANDOM: s = $urandom_range(traffic_slices - 1);
+      TRAFFIC_HOT: s = traffic_shift;
+      default: s = int'((longint'(n) + cycle) % traffic_slices);
+    endcase
     q = n + STREAMS * $urandom_range(traffic_queues - 1);
     if ($urandom_range(99) < 10)
       new_header(s, q);
@@ -539,9 +584,10 @@ module norwood_voq_tb;
       wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
       if (sb.waiting_descriptors() == 0 && enqueue_idle())
         return;
+      // slices interleaved, so that both grant streams keep every slice busy
       issued = 0;
-      for (int s = 0; s < SLICES; s++)
-        for (int q = 0; q < QUEUES; q++)
+      for (int q = 0; q < QUEUES; q++)
+        for (int s = 0; s < SLICES; s++)
           if (sb.queues[s][q].waiting() > 0) begin
             int grants;
             grants = 1 + sb.queues[s][q].waiting() / 8;
@@ -581,6 +627,8 @@ module norwood_voq_tb;
   task automatic finish_run();
     $display("NOTE run %s: %0d cycles, %0d descriptors accepted, %0d delivered, %0d empty answers, %0d short bursts, %0d grants without certain backlog",
              test, cycle, sb.accepted_descriptors, sb.delivered, sb.empty_answers, sb.early_ends, loose_grants);
+    if (enq_wait_longest > 0)
+      $display("NOTE run %s: longest wait of an enqueue stream under contention %0d cycles", test, enq_wait_longest);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -590,8 +638,9 @@ module norwood_voq_tb;
 
   // runs
 
-  task automatic start_traffic(int rate, int queues, int slices);
-    traffic = TRAFFIC_WORKLOAD;
+  task automatic start_traffic(int kind, int rate, int queues, int slices);
+    traffic = kind;
+    traffic_shift = 0;
     traffic_rate_pct = rate;
     traffic_queues = queues;
     traffic_slices = slices;
@@ -607,31 +656,76 @@ module norwood_voq_tb;
   task automatic stop_sources();
     traffic = TRAFFIC_NONE;
     planner = 0;
+    progress_checked = 0;
     wait_bursts();
   endtask
 
+  // the enqueue figure is taken while stream n feeds slice n + p alone, for each shift p in turn, and
+  // not in the cycles after a shift, when a stream's older descriptors still go to its last slice
   task automatic run_workload();
-    longint from;
     longint cycles;
     real enqueue_pct;
+    real slice_low;
+    real slice_high;
     config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
     wait_packets();
-    start_traffic(100, 4, SLICES);
+    start_traffic(TRAFFIC_SHIFTED, 100, 4, SLICES);
     start_planner(SLICES, STREAMS * 4);
     wait_cycles(300);
-    from = cycle;
+    sb.measure_from = cycle;
     enq_window_count = 0;
-    sb.measure_from = from;
-    wait_cycles(12000);
+    enq_slice_count = '{default: 0};
+    cycles = 0;
+    for (int p = 0; p < SLICES; p++) begin
+      traffic_shift = p;
+      enq_window_from.push_back(cycle + PHASE_SETTLE);
+      enq_window_to.push_back(cycle + PHASE_SETTLE + PHASE_CYCLES - 1);
+      cycles += PHASE_CYCLES;
+      wait_cycles(PHASE_SETTLE + PHASE_CYCLES);
+    end
     sb.measure_to = cycle;
-    cycles = cycle - from + 1;
-    stop_sources();
     enqueue_pct = 100.0 * real'(enq_window_count) / real'(SLICES * cycles);
+    slice_low = 100.0;
+    slice_high = 0.0;
+    foreach (enq_slice_count[s]) begin
+      real pct;
+      pct = 100.0 * real'(enq_slice_count[s]) / real'(cycles);
+      if (pct < slice_low)
+        slice_low = pct;
+      if (pct > slice_high)
+        slice_high = pct;
+    end
+
+    // every stream sends to one slice, whose round-robin serves them in turn
+    traffic = TRAFFIC_HOT;
+    progress_checked = 1;
+    for (int p = 0; p < 4; p++) begin
+      int low;
+      int high;
+      traffic_shift = 2 * p + 1;
+      wait_cycles(PHASE_SETTLE);
+      hot_count = '{default: 0};
+      hot_counting = 1;
+      wait_cycles(160);
+      hot_counting = 0;
+      low = hot_count.min()[0];
+      high = hot_count.max()[0];
+      $display("NOTE workload: all streams to slice %0d, each took %0d to %0d descriptors in 160 cycles", traffic_shift, low, high);
+      if (high - low > HOT_SPREAD_MAX || low == 0)
+        fail($sformatf("streams sharing slice %0d took from %0d to %0d descriptors each", traffic_shift, low, high));
+    end
+
+    // streams meeting at the slices, with no rate expected
+    traffic = TRAFFIC_ROTATING;
+    wait_cycles(200);
+    stop_sources();
     $display("FIGURE enqueue_pct %0.3f", enqueue_pct);
     $display("FIGURE request_pct %0.3f", sb.request_pct());
     $display("FIGURE grant_latency_max %0d", sb.latency_max);
     $display("NOTE workload: %0d latency samples, %0d requests over %0d outstanding slice cycles, %0d short bursts, %0d empty answers",
              sb.latency_samples, sum(sb.outstanding_requests), sum(sb.outstanding_cycles), sb.early_ends, sb.empty_answers);
+    $display("NOTE workload: enqueue %0d cycles in %0d shifts, slices from %0.3f%% to %0.3f%%",
+             cycles, SLICES, slice_low, slice_high);
     if (sb.latency_samples < 100)
       fail("workload measured too few grant latencies");
     final_checks();
@@ -646,8 +740,9 @@ module norwood_voq_tb;
   endfunction
 
   task automatic run_backpressure();
-    start_traffic(70, 4, SLICES);
+    start_traffic(TRAFFIC_RANDOM, 70, 4, SLICES);
     start_planner(SLICES, STREAMS * 4);
+    progress_checked = 1;
     enq_gap_pct = 30;
     gnt_gap_pct = 40;
     stall_lanes = SLICES;
@@ -657,8 +752,9 @@ module norwood_voq_tb;
   endtask
 
   task automatic run_reset();
-    start_traffic(100, 4, SLICES);
+    start_traffic(TRAFFIC_ROTATING, 100, 4, SLICES);
     start_planner(SLICES, STREAMS * 4);
+    progress_checked = 1;
     config_write(0, SLICE_SCRATCH, 32'h1234_5678);
     config_write(SELECT_TOP, TOP_SCRATCH, 32'h8765_4321);
     config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h0000_0100);
@@ -667,6 +763,7 @@ module norwood_voq_tb;
     if (sb.waiting_descriptors() == 0)
       fail("bench error: no traffic stored before the reset");
     stop_sources_now();
+    progress_checked = 0;
     apply_reset(12);
 
     // offered in the first cycle after reset ends, held until ready
@@ -686,8 +783,9 @@ module norwood_voq_tb;
     config_read(0, SLICE_FREE_WORDS, 1);
     config_read(0, SLICE_GNT_COUNT, 1);
     wait_packets();
-    start_traffic(100, 4, SLICES);
+    start_traffic(TRAFFIC_ROTATING, 100, 4, SLICES);
     start_planner(SLICES, STREAMS * 4);
+    progress_checked = 1;
     wait_cycles(400);
     stop_sources();
     final_checks();
@@ -713,7 +811,7 @@ module norwood_voq_tb;
     wait_packets();
 
     // traffic with packets between descriptors on stream 0
-    start_traffic(60, 2, SLICES);
+    start_traffic(TRAFFIC_ROTATING, 60, 2, SLICES);
     start_planner(SLICES, STREAMS * 2);
     planner_loose = 1;
     config_write(0, SLICE_SCRATCH, 32'hA5A5_0F0F);
@@ -1111,6 +1209,10 @@ module norwood_voq_tb;
     gnt_last = '{default: '0};
     planner_loose = 0;
     enqueue_held = 0;
+    progress_checked = 0;
+    enq_waiting = '{default: 0};
+    enq_wait_longest = 0;
+    hot_counting = 0;
     enq_done = '{default: 0};
     gnt_done = '{default: 0};
     lane_high = '{default: 1};
