@@ -51,6 +51,9 @@ module norwood_voq_tb;
   localparam int PHASE_CYCLES = 1500;
   localparam int PHASE_SETTLE = 40;
 
+  localparam int CLOSES_ROUNDS = 8;
+  localparam int CLOSES_PHASE_B = 5 * QUEUES;
+
   voq_scoreboard sb;
   string test;
   int seed;
@@ -82,6 +85,7 @@ module norwood_voq_tb;
   int planner_queues;
   bit planner_same_queue;
   bit planner_loose;
+  bit planner_exact;
   longint planned_last[GRANT_STREAMS];
   int loose_grants;
   int stall_lanes;
@@ -112,6 +116,9 @@ module norwood_voq_tb;
   longint enq_slice_count[SLICES];
   longint enq_window_from[$];
   longint enq_window_to[$];
+  longint closes_taken[STREAMS][$];
+  bit closes_logging;
+  bit closes_closed_only;
   enqueue_word_t fill_log[$];
   logic [11:0] gnt_last[GRANT_STREAMS];
   request_word_t responses[$];
@@ -194,6 +201,8 @@ module norwood_voq_tb;
         end
         if (hot_counting && !word[55])
           hot_count[n]++;
+        if (closes_logging && n > 0 && !word[55])
+          closes_taken[n].push_back(cycle);
         if (n == 1 && !word[55] && word[54:52] == 0)
           fill_log.push_back(word);
         sb.on_enqueue(n, word, enq_exact[n]);
@@ -403,7 +412,7 @@ module norwood_voq_tb;
     for (int pass = 0; pass < 2; pass++) begin
       bit loose;
       loose = pass == 1;
-      if (loose && !planner_loose && cycle - planned_last[g] <= 64)
+      if (loose && (planner_exact || (!planner_loose && cycle - planned_last[g] <= 64)))
         return;
       if (!loose && planner_loose)
         continue;
@@ -423,7 +432,7 @@ module norwood_voq_tb;
             cells = $urandom_range(4, 1);
             loose_grants++;
           end else begin
-            cells = sb.plan(s, q, $urandom_range(4, 1));
+            cells = sb.plan(s, q, $urandom_range(4, 1), closed_only(s));
             if (cells == 0)
               continue;
             planned_last[g] = cycle;
@@ -435,6 +444,11 @@ module norwood_voq_tb;
         end
       end
     end
+  endfunction
+
+  // the closes run plans bursts in closed words until the slice's stream reaches its second phase
+  function automatic bit closed_only(int s);
+    return closes_closed_only && closes_taken[s].size() < CLOSES_PHASE_B;
   endfunction
 
   // test steps
@@ -1039,41 +1053,134 @@ module norwood_voq_tb;
       fail("bench error: credit cap or credit burst not exercised");
   endtask
 
-  // every descriptor closes a word, on all slices at once
+  // stream s feeds slice s with its queues in turn, each descriptor with a new header, so that a
+  // queue's words hold two descriptors and every second round closes a word in every queue
+  task automatic push_closes_round(int queues);
+    for (int q = 0; q < queues; q++)
+      for (int s = 1; s < SLICES; s++) begin
+        new_header(s, q);
+        enq_fifo[s].push_back(make_descriptor(s, q, $urandom_range(100, 1)));
+        enq_fifo_exact[s].push_back(1'b1);
+      end
+  endtask
+
+  // after the hold, odd rounds close a word with every descriptor: rounds 1 to 4 form phase a, with
+  // bursts in closed words only, and rounds 5 to 7 phase b, with bursts that also reach open words;
+  // slice 0 is left out because stream 0 carries the register writes that hold the other slices
   task automatic run_closes();
-    longint from;
-    longint closes;
-    longint accepted;
+    int stalled_run;
     config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
     wait_packets();
-    for (int pass = 0; pass < 9; pass++) begin
-      bit closing;
-      closing = pass >= 2 && pass % 2 == 0;
-      for (int k = 0; k < QUEUES / STREAMS; k++)
-        for (int c = 0; c < SLICES; c++)
-          for (int n = 0; n < STREAMS; n++) begin
-            int s;
-            int q;
-            s = (n + c) % SLICES;
-            q = n + STREAMS * k;
-            new_header(s, q);
-            enq_fifo[n].push_back(make_descriptor(s, q, $urandom_range(100, 1)));
-            enq_fifo_exact[n].push_back(1'b1);
-          end
-      if (pass == 2)
-        start_planner(SLICES, QUEUES);
-      from = cycle;
-      accepted = sb.enq_count[0];
-      wait_sources_enqueue();
-      if (closing) begin
-        closes += cycle - from;
-        $display("NOTE closes pass %0d: slice 0 took %0d descriptors in %0d cycles", pass, sb.enq_count[0] - accepted, cycle - from);
-        if (real'(sb.enq_count[0] - accepted) < 0.99 * real'(cycle - from - 1))
-          fail($sformatf("closes: slice 0 took %0d descriptors in %0d cycles", sb.enq_count[0] - accepted, cycle - from));
+
+    // two closed words and one open descriptor in every queue
+    repeat (5)
+      push_closes_round(QUEUES);
+    wait_sources_enqueue();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+
+    // the enqueue path is filled while the slices hold enq_ready low, so that from then on the
+    // pins take a descriptor a fixed number of cycles after the slice takes one
+    for (int s = 1; s < SLICES; s++)
+      config_write(s, SLICE_CONTROL, 32'h0000_0002);
+    wait_packets();
+    closes_logging = 1;
+    repeat (CLOSES_ROUNDS)
+      push_closes_round(QUEUES);
+    push_closes_round(32);
+    stalled_run = 0;
+    for (int i = 0; stalled_run < 8; i++) begin
+      bit all;
+      wait_cycles(1);
+      all = 1;
+      for (int s = 1; s < SLICES; s++)
+        if (!enq_valid[s] || enq_ready[s])
+          all = 0;
+      stalled_run = all ? stalled_run + 1 : 0;
+      if (i > 200) begin
+        fail("closes: the enqueue path never filled while the slices held enq_ready low");
+        finish_run();
       end
     end
+    sb.log_bursts = 1;
+    closes_closed_only = 1;
+    planner_exact = 1;
+    start_planner(SLICES, QUEUES);
+    for (int s = 1; s < SLICES; s++)
+      config_write(s, SLICE_CONTROL, 32'h0000_0003);
+    while (closes_taken[1].size() < CLOSES_PHASE_B)
+      wait_cycles(1);
+    planner_exact = 0;
+    wait_sources_enqueue();
+    closes_logging = 0;
     stop_sources();
+    sb.log_bursts = 0;
+    closes_closed_only = 0;
+    for (int s = 1; s < SLICES; s++)
+      check_closes(s);
     final_checks();
+  endtask
+
+  task automatic check_closes(int s);
+    longint taken[$];
+    longint phase_a_from;
+    longint phase_b_from;
+    longint phase_b_to;
+    string rounds;
+    int grants;
+    int open_reads;
+    int latency_max;
+    int cycles;
+    taken = closes_taken[s];
+    if (taken.size() != CLOSES_ROUNDS * QUEUES + 32) begin
+      fail($sformatf("closes: stream %0d took %0d descriptors, %0d pushed", s, taken.size(), CLOSES_ROUNDS * QUEUES + 32));
+      return;
+    end
+    phase_a_from = taken[QUEUES];
+    phase_b_from = taken[CLOSES_PHASE_B];
+    phase_b_to = taken[CLOSES_ROUNDS * QUEUES];
+
+    // phase a: one descriptor a cycle in every round, bursts in closed words only
+    rounds = "";
+    for (int k = 1; k < CLOSES_PHASE_B / QUEUES; k++) begin
+      cycles = int'(taken[(k + 1) * QUEUES] - taken[k * QUEUES]);
+      rounds = {rounds, $sformatf(" %0d", cycles)};
+      if (real'(QUEUES) < 0.99 * real'(cycles))
+        fail($sformatf("closes: slice %0d took %0d descriptors of round %0d in %0d cycles, with bursts in closed words only",
+                       s, QUEUES, k, cycles));
+    end
+    grants = 0;
+    latency_max = 0;
+    foreach (sb.burst_log[s][i]) begin
+      burst_record_t b;
+      b = sb.burst_log[s][i];
+      if (b.accepted >= phase_a_from && b.accepted < phase_b_from) begin
+        grants++;
+        if (b.latency > latency_max)
+          latency_max = b.latency;
+      end
+      if (b.open_read && b.accepted + GRANT_STAGES <= phase_b_from && b.last_lane >= phase_a_from - 64)
+        fail($sformatf("bench error: closes: a burst of slice %0d accepted at %0d may read an open word in phase a", s, b.accepted));
+    end
+    if (grants < 20)
+      fail($sformatf("bench error: closes: only %0d grants for slice %0d in phase a", grants, s));
+
+    // phase b: a burst reads its queue's open word at most once and that read goes before a close,
+    // which waits in the close queue, so with a close due every cycle each burst that may have read
+    // an open word costs at most one enqueue cycle; appends need no read, so round 4 leaves the close
+    // queue empty, and one cycle is allowed for the window's edge
+    open_reads = 0;
+    foreach (sb.burst_log[s][i])
+      if (sb.burst_log[s][i].open_read && sb.burst_log[s][i].accepted <= phase_b_to &&
+          sb.burst_log[s][i].last_lane >= phase_b_from - 64)
+        open_reads++;
+    cycles = int'(phase_b_to - phase_b_from);
+    $display("NOTE closes: slice %0d, phase a %0d grants, latency at most %0d, rounds of %0d descriptors in%s cycles; phase b %0d descriptors in %0d cycles with %0d bursts that may read an open word",
+             s, grants, latency_max, QUEUES, rounds, CLOSES_ROUNDS * QUEUES - CLOSES_PHASE_B, cycles, open_reads);
+    if (cycles - (CLOSES_ROUNDS * QUEUES - CLOSES_PHASE_B) > open_reads + 1)
+      fail($sformatf("closes: slice %0d took %0d descriptors in %0d cycles with %0d bursts that may read an open word",
+                     s, CLOSES_ROUNDS * QUEUES - CLOSES_PHASE_B, cycles, open_reads));
+    if (open_reads < 10)
+      fail($sformatf("bench error: closes: only %0d bursts of slice %0d reach an open word in phase b", open_reads, s));
   endtask
 
   task automatic wait_sources_enqueue();
@@ -1208,11 +1315,14 @@ module norwood_voq_tb;
     gnt_gap_pct = 0;
     gnt_last = '{default: '0};
     planner_loose = 0;
+    planner_exact = 0;
     enqueue_held = 0;
     progress_checked = 0;
     enq_waiting = '{default: 0};
     enq_wait_longest = 0;
     hot_counting = 0;
+    closes_logging = 0;
+    closes_closed_only = 0;
     enq_done = '{default: 0};
     gnt_done = '{default: 0};
     lane_high = '{default: 1};

@@ -32,8 +32,18 @@ package voq_scoreboard_pkg;
     longint last_lane;
     longint estimate;
     longint outstanding_from;
+    int latency;
     bit started;
   endclass
+
+  // a finished burst, kept for the closes run
+  typedef struct {
+    longint accepted;
+    longint first_lane;
+    longint last_lane;
+    int latency;
+    bit open_read;
+  } burst_record_t;
 
   class voq_packet;
     bit write;
@@ -83,6 +93,10 @@ package voq_scoreboard_pkg;
     int credit_cap_seen;
     int credit_burst_seen;
 
+    // finished bursts of each lane, while logging is on
+    bit log_bursts;
+    burst_record_t burst_log[SLICES][$];
+
     function new();
       registers = new();
       epochs = new();
@@ -94,6 +108,7 @@ package voq_scoreboard_pkg;
       empty_answers = 0;
       credit_cap_seen = 0;
       credit_burst_seen = 0;
+      log_bursts = 0;
       clear();
     endfunction
 
@@ -575,6 +590,7 @@ package voq_scoreboard_pkg;
       end
       g.outstanding_from = g.estimate + SLICE_LATENCY_IDLE;
       latency = int'(g.first_slice - g.estimate);
+      g.latency = latency;
       if (g.first_slice <= arrival)
         fail($sformatf("lane %0d: request of queue %0d before its grant reached the slice", lane, g.queue));
       if (lane_dirty[lane] < clean_from - 8) begin
@@ -606,6 +622,15 @@ package voq_scoreboard_pkg;
         credit_cap_seen++;
       m.credit = credit_after(g.burst, g.slot_requests);
       m.pending_grants--;
+      if (log_bursts) begin
+        burst_record_t record;
+        record.accepted = g.accepted;
+        record.first_lane = g.first_slice + REQUEST_STAGES;
+        record.last_lane = now;
+        record.latency = g.latency;
+        record.open_read = may_read_open(m, g);
+        burst_log[lane].push_back(record);
+      end
       if (m.pending_grants == 0 && m.reserved < m.head)
         m.reserved = m.head;
 
@@ -627,8 +652,26 @@ package voq_scoreboard_pkg;
       end
     endfunction
 
-    // grant planning: cells that the queue's certainly visible backlog fills exactly
-    function int plan(int slice, int queue, int want);
+    // a burst reads words up to the one that holds the descriptor after its last, which is the
+    // open word unless a descriptor of a later word was visible to the burst
+    function bit may_read_open(voq_queue_model m, voq_grant g);
+      int reach;
+      refresh(m);
+      if (m.head >= m.size() || !m.items[m.head].layout_known)
+        return 1;
+      reach = m.items[m.head].word;
+      for (int i = m.head + 1; i < m.size(); i++) begin
+        if (!m.items[i].layout_known)
+          return 1;
+        if (m.items[i].word > reach)
+          return !visible_to(m.items[i], g.accepted);
+      end
+      return 1;
+    endfunction
+
+    // grant planning: cells that the queue's certainly visible backlog fills exactly; with
+    // closed_only the burst ends in a word that a later visible descriptor has closed
+    function int plan(int slice, int queue, int want, bit closed_only = 0);
       voq_queue_model m;
       int credit;
       int start;
@@ -644,6 +687,14 @@ package voq_scoreboard_pkg;
       limit = start;
       while (limit < m.size() && limit < start + 40 && visible_to(m.items[limit], now))
         limit++;
+      if (closed_only) begin
+        int last_word;
+        while (limit > start && !m.items[limit - 1].layout_known)
+          limit--;
+        last_word = limit > start ? m.items[limit - 1].word : 0;
+        while (limit > start && m.items[limit - 1].word >= last_word)
+          limit--;
+      end
       i = start;
       parts = 0;
       while (parts < want + credit && form_part(m, i, limit, next)) begin
