@@ -359,8 +359,8 @@ module voq_unpacker #(
                 chain_link    = window_youngest_link;
                 chain_address = window_youngest_address;
                 held          = window_count;
-                // a read now serves the requests from two cycles on, so near the end it only looks ahead
-                if (queue_followed || remaining >= 4'd3)
+                // a read now serves the requests from two cycles on, or from the next one after a stall
+                if (queue_followed || remaining >= 4'd2)
                     limit = 3'd4;
                 else
                     limit = 3'd2;
@@ -459,6 +459,9 @@ module voq_unpacker #(
                     granted_read[i] = 1'b0;
             end
             if (new_want && !want_urgent[i] && want_port[i] == new_port)
+                granted_read[i] = 1'b0;
+            // a waiting close goes before look-ahead reads of the open word, so appends behind it are not held
+            if (close_valid[0] && !want_urgent[i] && want_port[i] == PORT_OPEN)
                 granted_read[i] = 1'b0;
             if (want[i] && want_urgent[i] && want_port[i] == new_port)
                 new_granted = 1'b0;

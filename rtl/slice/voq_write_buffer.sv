@@ -1,4 +1,6 @@
-module voq_write_buffer (
+module voq_write_buffer #(
+    parameter int DEPTH = 4
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
@@ -17,42 +19,44 @@ module voq_write_buffer (
     input  logic [127:0] macro_read_data
 );
 
-    logic         held_valid [2];
-    logic [7:0]   held_row   [2];
-    logic [127:0] held_word  [2];
-    logic [1:0]   count;
-    logic         drain;
-    logic [1:0]   load;
-    logic [7:0]   load_row   [2];
-    logic [127:0] load_word  [2];
-    logic [1:0]   gclk_held;
-    logic [7:0]   last_row;
-    logic         hit_0;
-    logic         hit_1;
+    localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-    assign drain    = !read_enable && count != 2'd0;
-    assign room_one = count != 2'd2;
-    assign room_two = count == 2'd0;
+    logic                  held_valid [DEPTH];
+    logic [7:0]            held_row   [DEPTH];
+    logic [127:0]          held_word  [DEPTH];
+    logic [COUNT_BITS-1:0] count;
+    logic                  drain;
+    logic [DEPTH-1:0]      load;
+    logic [7:0]            load_row   [DEPTH];
+    logic [127:0]          load_word  [DEPTH];
+    logic [DEPTH-1:0]      gclk_held;
+    logic [7:0]            last_row;
 
-    // two entries, oldest in entry 0
+    assign drain    = !read_enable && count != '0;
+    assign room_one = count < COUNT_BITS'(DEPTH);
+    assign room_two = count < COUNT_BITS'(DEPTH - 1);
+
+    // oldest in entry 0; a drain moves every entry down by one
     always_comb begin
-        load         = 2'b00;
-        load_row[0]  = push_row;
-        load_row[1]  = push_row;
-        load_word[0] = push_word;
-        load_word[1] = push_word;
-        if (drain) begin
-            load[0]      = count == 2'd2 || push;
-            load_row[0]  = (count == 2'd2) ? held_row[1] : push_row;
-            load_word[0] = (count == 2'd2) ? held_word[1] : push_word;
-            load[1]      = push && count == 2'd2;
-        end else if (push) begin
-            load[0] = count == 2'd0;
-            load[1] = count == 2'd1;
+        for (int i = 0; i < DEPTH; i++) begin
+            load[i]      = 1'b0;
+            load_row[i]  = push_row;
+            load_word[i] = push_word;
+            if (drain) begin
+                if (i + 1 < DEPTH && count > COUNT_BITS'(i + 1)) begin
+                    load[i]      = 1'b1;
+                    load_row[i]  = held_row[i + 1];
+                    load_word[i] = held_word[i + 1];
+                end else if (push && count == COUNT_BITS'(i + 1)) begin
+                    load[i] = 1'b1;
+                end
+            end else if (push && count == COUNT_BITS'(i)) begin
+                load[i] = 1'b1;
+            end
         end
     end
 
-    for (genvar i = 0; i < 2; i++) begin : g_held
+    for (genvar i = 0; i < DEPTH; i++) begin : g_held
         clock_gate u_gate (
             .clk         (clk),
             .enable      (load[i]),
@@ -70,14 +74,14 @@ module voq_write_buffer (
 
         assign held_row[i]   = stored_row;
         assign held_word[i]  = stored_word;
-        assign held_valid[i] = count > 2'(i);
+        assign held_valid[i] = count > COUNT_BITS'(i);
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n)
-            count <= 2'd0;
+            count <= '0;
         else
-            count <= count - 2'(drain) + 2'(push);
+            count <= count - COUNT_BITS'(drain) + COUNT_BITS'(push);
     end
 
     // the read wins the port, the buffer drains in idle cycles
@@ -92,9 +96,12 @@ module voq_write_buffer (
     end
 
     // a read of a buffered word is served from the buffer, youngest first
-    assign hit_0 = held_valid[0] && held_row[0] == last_row;
-    assign hit_1 = held_valid[1] && held_row[1] == last_row;
-
-    assign read_word = hit_1 ? held_word[1] : (hit_0 ? held_word[0] : macro_read_data);
+    always_comb begin
+        read_word = macro_read_data;
+        for (int i = 0; i < DEPTH; i++) begin
+            if (held_valid[i] && held_row[i] == last_row)
+                read_word = held_word[i];
+        end
+    end
 
 endmodule
