@@ -17,7 +17,7 @@ Unit            Function
 voq_enq_in      input register and two-entry skid for the descriptor from the top
 voq_packer      per-queue tags in flops, masked appends, close queue, bypass, open-word reads for the unpacker, epoch stamp
 voq_alloc       per-bank free bitmaps in flops, one prefetched free address per bank, bank choice
-voq_bank_ctl    per-bank read and write arbitration, two-entry write buffer per bank
+voq_bank_ctl    per-bank read and write arbitration, four-entry write buffer per bank
 voq_state       the unpacker's queue state, initialisation sweep, forwarding of a write-back
 voq_unpacker    grant queue, admission, head fetch, window, offset loop, request build, word release
 voq_req_out     request output register and skid
@@ -61,14 +61,14 @@ Enqueue
 
 A descriptor enters through the input register and the skid. The packer reads the queue's tag, compares the descriptor's header (page, flags and the stamped epoch) with the word's header, and decides between an append and a close in one cycle. An append is a masked write of one or two slots into the open-word macros in the next cycle. A close reads the old slots, adds the header, slot ends and link, and sends the full word to the bank controller, which writes it at the address that the allocator gave the queue when its previous word closed. The closing descriptor becomes slot 0 of the queue's new open word.
 
-The burst's reads of an open word take the open-word read port before a close. A close displaced in this way waits in a two-entry close queue. An append to a queue whose close waits is held behind it.
+The burst's reads of an open word take the open-word read port before a close. A close displaced in this way waits in a two-entry close queue. An append to a queue whose close waits is held behind it. A bank's read goes before its write, so a closed word waits in the bank's write buffer while the bank is read. With closes every cycle the buffers take runs of closes to one bank, and two entries filled often enough to stall the enqueue port (see the design review, R19), so each bank has four.
 
 Dequeue
 ~~~~~~~
 
 A grant is accepted when its first request can leave within 6 cycles. The state read starts in the cycle after acceptance. The head word and its successor are read together, from a bank, from a bank's write buffer, or through the packer when the head is the open word. The words enter the window, and the offset loop forms one request a cycle. The loop runs from the registered slot offset through slot select, descriptor boundary decode, cell fit and count back to the offset, in one cycle. Slot lengths, descriptor starts, header equality between window words and per-slot flags are computed when a word enters the window, so that the stale flag of revision aging joins the loop without lengthening it.
 
-Up to six accepted grants are held in a ring of grant contexts. Each context follows its own chain of word links, and one read arbiter serves the four banks and the open-word port, reads that a burst needs soon before look-ahead reads, judged by when each waiting burst starts. Admission projects the end of the requests already owed, at their full cell count, and raises ``gnt_ready`` when a new grant's first request would still leave within 6 cycles. A grant for a queue whose burst is running or waiting takes no state from the table and continues in that burst's window when the burst ends. The head and credit table is written in the cycle after a burst's end and forwards the new values to a grant that reads them in that cycle. An idle slice answers a grant in 5 cycles. A head read that loses its bank to another context's link chase takes a first request to 7 cycles, which the design review lists as R13.
+Up to six accepted grants are held in a ring of grant contexts. Each context follows its own chain of word links, and one read arbiter serves the four banks and the open-word port, reads that a burst needs soon before look-ahead reads, judged by when each waiting burst starts. A close waiting in the close queue goes before a look-ahead read of an open word. Admission projects the end of the requests already owed, at their full cell count and including a grant taken in the same cycle, and raises ``gnt_ready`` when a new grant's first request would still leave within 6 cycles. A grant for a queue whose burst is running or waiting takes no state from the table and continues in that burst's window when the burst ends. The head and credit table is written in the cycle after a burst's end and forwards the new values to a grant that reads them in that cycle. An idle slice answers a grant in 5 cycles. A head read that loses its bank to another context's link chase takes a first request to 7 cycles, which the design review lists as R13.
 
 A word whose descriptors have all been sent is returned to the allocator. The running burst's state is kept in registers and written back once at its end. A grant for the running queue, or for a queue whose write-back is in flight, takes the forwarded state.
 
