@@ -641,6 +641,8 @@ module norwood_voq_tb;
   task automatic finish_run();
     $display("NOTE run %s: %0d cycles, %0d descriptors accepted, %0d delivered, %0d empty answers, %0d short bursts, %0d grants without certain backlog",
              test, cycle, sb.accepted_descriptors, sb.delivered, sb.empty_answers, sb.early_ends, loose_grants);
+    $display("NOTE run %s: grant latency checked for %0d grants, not for %0d that a stalled lane or a response made uncertain",
+             test, sb.latency_checked, sb.latency_unchecked);
     if (enq_wait_longest > 0)
       $display("NOTE run %s: longest wait of an enqueue stream under contention %0d cycles", test, enq_wait_longest);
     if (errors == 0)

@@ -7,6 +7,8 @@ package voq_scoreboard_pkg;
   // slice once every enqueue stream has been ready for SETTLE + 1 cycles after its three stages
   localparam int SETTLE = 20;
 
+  localparam int HISTORY_DEPTH = 32;
+
   longint now;
   int errors;
   int print_limit = 40;
@@ -34,6 +36,8 @@ package voq_scoreboard_pkg;
     longint outstanding_from;
     int latency;
     bit started;
+    bit uncertain;
+    bit timing_uncertain;
   endclass
 
   // a finished burst, kept for the closes run
@@ -59,6 +63,8 @@ package voq_scoreboard_pkg;
     voq_queue_model queues[SLICES][QUEUES];
     voq_grant grants[SLICES][$];
     voq_grant previous[SLICES];
+    voq_grant history[SLICES][$];
+    bit history_dropped[SLICES];
     voq_packet packets[$];
     voq_register_model registers;
     voq_epoch_model epochs;
@@ -81,6 +87,8 @@ package voq_scoreboard_pkg;
     longint measure_to;
     int latency_max;
     int latency_samples;
+    int latency_checked;
+    int latency_unchecked;
     longint outstanding_cycles[SLICES];
     longint outstanding_requests[SLICES];
     longint covered_until[SLICES];
@@ -104,6 +112,8 @@ package voq_scoreboard_pkg;
       measure_to = -1;
       latency_max = 0;
       latency_samples = 0;
+      latency_checked = 0;
+      latency_unchecked = 0;
       early_ends = 0;
       empty_answers = 0;
       credit_cap_seen = 0;
@@ -119,6 +129,8 @@ package voq_scoreboard_pkg;
           queues[s][q] = new();
         grants[s].delete();
         previous[s] = null;
+        history[s].delete();
+        history_dropped[s] = 0;
         enq_count[s] = 0;
         req_count[s] = 0;
         gnt_count[s] = 0;
@@ -555,16 +567,16 @@ package voq_scoreboard_pkg;
                        lane, g.queue, g.requests, g.burst, m.head));
     endfunction
 
-    // slice acceptance is taken at the earliest cycle that the ports and the latency rule allow:
-    // arrival two cycles after the top accepted it, after the slice took the previous grant, and no
-    // earlier than six cycles before the previous burst's last request (its planned last if it ended short)
+    // slice acceptance is taken as the cycle a in which the admission rule requires it: the first
+    // cycle from the grant's arrival at the slice, and after the previous grant's acceptance, in which
+    // P(a - 1) is at most a + 5
     function void start_burst(int lane, voq_grant g, voq_queue_model m);
       voq_grant p;
       longint arrival;
-      longint planned_end;
+      longint projected;
+      longint limit;
       longint clean_from;
       int latency;
-      bit idle;
       g.started = 1;
       g.burst = g.cells + m.credit;
       if (m.credit > 0)
@@ -573,38 +585,82 @@ package voq_scoreboard_pkg;
       arrival = g.accepted + GRANT_STAGES;
       g.estimate = arrival;
       p = previous[lane];
-      planned_end = -1;
-      idle = 1;
       clean_from = g.accepted;
       if (p != null) begin
-        planned_end = p.last_slice;
-        if (p.first_slice + p.burst - 1 > planned_end)
-          planned_end = p.first_slice + p.burst - 1;
         if (p.estimate + 1 > g.estimate)
           g.estimate = p.estimate + 1;
-        if (planned_end - SLICE_LATENCY_IDLE > g.estimate)
-          g.estimate = planned_end - SLICE_LATENCY_IDLE;
-        idle = g.estimate > planned_end;
         if (p.first_slice < clean_from)
           clean_from = p.first_slice;
       end
+      g.uncertain = lane_dirty[lane] >= clean_from - 8;
+      projected = projected_end(lane, g.estimate - 1, g.uncertain);
+      while (projected > g.estimate - 1 + SLICE_LATENCY_MAX) begin
+        g.estimate++;
+        projected = projected_end(lane, g.estimate - 1, g.uncertain);
+      end
+
+      // first request by a + 5, or right after the previous burst's last
+      limit = g.estimate + SLICE_LATENCY_IDLE;
+      if (p != null && p.last_slice + 1 > limit)
+        limit = p.last_slice + 1;
       g.outstanding_from = g.estimate + SLICE_LATENCY_IDLE;
       latency = int'(g.first_slice - g.estimate);
       g.latency = latency;
       if (g.first_slice <= arrival)
         fail($sformatf("lane %0d: request of queue %0d before its grant reached the slice", lane, g.queue));
-      if (lane_dirty[lane] < clean_from - 8) begin
-        if (in_window(g.first_slice)) begin
-          latency_samples++;
-          if (latency > latency_max)
-            latency_max = latency;
-        end
-        if (latency > SLICE_LATENCY_MAX)
-          fail($sformatf("lane %0d queue %0d: first request %0d cycles after the grant reached the slice (top grant %0d, taken at %0d, previous burst ends %0d)",
-                         lane, g.queue, latency, g.accepted, g.estimate, planned_end));
-        else if (idle && latency > SLICE_LATENCY_IDLE)
-          fail($sformatf("lane %0d queue %0d: idle slice answers after %0d cycles", lane, g.queue, latency));
+      if (g.uncertain) begin
+        latency_unchecked++;
+        return;
       end
+      latency_checked++;
+      if (in_window(g.first_slice)) begin
+        latency_samples++;
+        if (latency > latency_max)
+          latency_max = latency;
+      end
+      if (latency <= 0)
+        fail($sformatf("lane %0d queue %0d: first request at %0d, before the admission rule lets the slice take the grant at %0d",
+                       lane, g.queue, g.first_slice, g.estimate));
+      else if (latency > SLICE_LATENCY_MAX)
+        fail($sformatf("lane %0d queue %0d: first request %0d cycles after the grant was due to be taken (top grant %0d, taken by %0d, P %0d)",
+                       lane, g.queue, latency, g.accepted, g.estimate, projected));
+      else if (g.first_slice > limit && limit == g.estimate + SLICE_LATENCY_IDLE)
+        fail($sformatf("lane %0d queue %0d: first request %0d cycles after the grant was due to be taken, with the previous burst ended at %0d (top grant %0d, taken by %0d)",
+                       lane, g.queue, latency, p != null ? p.last_slice : -1, g.accepted, g.estimate));
+      else if (g.first_slice > limit)
+        fail($sformatf("lane %0d queue %0d: %0d idle cycles after the previous burst, which ended at %0d (top grant %0d, taken by %0d)",
+                       lane, g.queue, g.first_slice - limit, p.last_slice, g.accepted, g.estimate));
+    endfunction
+
+    // P(t): ended bursts count with their last request at the slice port up to t + 1, every later
+    // one with its full count, first no earlier than five cycles after its acceptance; a burst whose
+    // lane was stalled or whose own estimate was uncertain makes the result uncertain, because the
+    // bench cannot tell how long the slice's req_ready was low
+    function longint projected_end(int lane, longint t, inout bit uncertain);
+      longint last;
+      int k;
+      last = t;
+      k = history[lane].size();
+      while (k > 0 && history[lane][k - 1].last_slice > t + 1)
+        k--;
+      if (k > 0) begin
+        last = history[lane][k - 1].last_slice;
+        if (history[lane][k - 1].timing_uncertain)
+          uncertain = 1;
+      end else if (history_dropped[lane])
+        fail($sformatf("bench error: lane %0d has more than %0d bursts running", lane, HISTORY_DEPTH));
+      for (int j = k; j < history[lane].size(); j++) begin
+        longint first;
+        if (history[lane][j].estimate > t)
+          break;
+        if (history[lane][j].uncertain || history[lane][j].timing_uncertain)
+          uncertain = 1;
+        first = history[lane][j].estimate + SLICE_LATENCY_IDLE;
+        if (last + 1 > first)
+          first = last + 1;
+        last = first + history[lane][j].burst - 1;
+      end
+      return last;
     endfunction
 
     function bit in_window(longint t);
@@ -616,6 +672,12 @@ package voq_scoreboard_pkg;
       longint to;
       void'(grants[lane].pop_front());
       previous[lane] = g;
+      g.timing_uncertain = lane_dirty[lane] >= g.first_slice - 8;
+      history[lane].push_back(g);
+      if (history[lane].size() > HISTORY_DEPTH) begin
+        void'(history[lane].pop_front());
+        history_dropped[lane] = 1;
+      end
       if (g.slot_requests < g.burst && g.slot_requests > 0)
         early_ends++;
       if (g.burst > MAX_CREDIT && g.slot_requests == 0)
