@@ -30,10 +30,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # reset
-# rst_n is asynchronous to clk and only reaches the two synchroniser stages,
-# whose release is resynchronised, so it has no hold check and a bound in
-# place of a budget; half a cycle keeps the synchroniser beside its pin
-set_max_delay -ignore_clock_latency 470 -from [get_ports rst_n]
+# rst_n is asynchronous to clk and reaches only the two stages of the four
+# reset synchronisers, whose release is resynchronised, so it has no hold
+# check and a bound in place of a budget; one cycle covers the wire from the
+# west pin to the synchronisers at the east and south pins, about 880 um, and
+# the gated outputs then still fall before the reset tree, at least two cycles
+# after rst_n, clears the registers behind them
+set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # enqueue, west edge

@@ -33,10 +33,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
 # reset
-# rst_n is asynchronous to clk and only reaches the two synchroniser stages,
-# whose release is resynchronised, so it has no hold check and a bound in
-# place of a budget, the same as in mode func
-set_max_delay -ignore_clock_latency 470 -from [get_ports rst_n]
+# rst_n is asynchronous to clk and reaches only the two stages of the four
+# reset synchronisers, whose release is resynchronised, so it has no hold
+# check and a bound in place of a budget, the same as in mode func
+set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan

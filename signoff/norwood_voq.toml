@@ -38,6 +38,14 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# reset synchronisers: the central one before the registered reset tree and
+# one beside the pins of each of the west, south and east edges
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+stages = 2
+reason = "rst_n is asserted asynchronously and clears only the two stages of the four reset_sync instances, whose release is taken through both stages; the central one feeds the registered reset tree and each edge's one gates that edge's ready or valid outputs"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]

@@ -1,6 +1,121 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
 open_stage $build/2_1_scan.odb
+set block [ord::get_db_block]
+
+# registers that serve pins across the die are placed by hand beside those
+# pins, where the placer would draw them toward their far inputs; each takes
+# the free site nearest its target and is held there
+set occupied [dict create]
+set registers [dict create]
+foreach inst [$block getInsts] {
+    regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} [$inst getName]] {} name
+    dict set registers $name $inst
+    if {[$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+
+proc register {name} {
+    global registers
+    if {![dict exists $registers $name]} { error "no register $name" }
+    return [dict get $registers $name]
+}
+
+proc place_beside {inst x y} {
+    global occupied rows
+    set width [[$inst getMaster] getWidth]
+    set nearest 0
+    foreach entry $rows {
+        if {[lindex $entry 0] > $y} break
+        incr nearest
+    }
+    for {set ring 0} {$ring < 200} {incr ring} {
+        foreach index [list [expr {$nearest - $ring - 1}] [expr {$nearest + $ring}]] {
+            if {$index < 0 || $index >= [llength $rows]} continue
+            lassign [lindex $rows $index] row_y row
+            set box [$row getBBox]
+            set site [[$row getSite] getWidth]
+            set start [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+            set spans [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}]
+            for {set step 0} {$step < 100} {incr step} {
+                set left [expr {$start + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
+                set right [expr {$left + $width}]
+                if {$left < [$box xMin] || $right > [$box xMax]} continue
+                set free 1
+                foreach span $spans {
+                    if {$left < [lindex $span 1] && $right > [lindex $span 0]} { set free 0; break }
+                }
+                if {!$free} continue
+                $inst setOrient [$row getOrient]
+                $inst setLocation $left $row_y
+                $inst setPlacementStatus FIRM
+                dict lappend occupied $row_y [list $left $right]
+                return
+            }
+        }
+    }
+    error "no free site near $x $y for [$inst getName]"
+}
+
+# a port's register, inside the core beside its pin
+set core [$block getCoreArea]
+set inset [expr {3 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+
+proc place_at_port {inst port} {
+    global block core inset
+    set box [[$block findBTerm $port] getBBox]
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, [$box xCenter]))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, [$box yCenter]))}]
+    place_beside $inst $x $y
+}
+
+for {set n 0} {$n < 8} {incr n} {
+    set lane [expr {$n == 0 ? "u_req_retime_0" : "g_lane\[$n\].u_req_retime"}]
+    set skid [expr {$n == 0 ? "u_enq_skid_0" : "g_stream\[$n\].u_enq_skid"}]
+    place_at_port [register $skid.ready] enq_ready\[$n\]
+    place_at_port [register $lane.lane_main_valid] req_valid\[$n\]
+    # the drop flags of revision base are tied low and have no register
+    for {set bit 0} {$bit < ($n == 0 ? 133 : 132)} {incr bit} {
+        if {$bit >= 127 && $bit <= 130} continue
+        place_at_port [register $lane.lane_main_data\[$bit\]] req_data\[[expr {144 * $n + $bit}]\]
+    }
+}
+foreach g {0 1} {
+    place_at_port [register u_gnt_decode.ready\[$g\]] gnt_ready\[$g\]
+}
+
+# the synchronisers that gate each edge's ready or valid outputs, beside
+# the middle of those outputs' pins
+foreach {edge ports} {west enq_ready south gnt_ready east req_valid} {
+    set xs {}
+    set ys {}
+    foreach bterm [$block getBTerms] {
+        if {![string match "$ports\\\[*" [$bterm getName]]} continue
+        lappend xs [[$bterm getBBox] xCenter]
+        lappend ys [[$bterm getBBox] yCenter]
+    }
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, [tcl::mathop::+ {*}$xs] / [llength $xs]))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, [tcl::mathop::+ {*}$ys] / [llength $ys]))}]
+    place_beside [register u_reset_sync_$edge.first_n] $x $y
+    place_beside [register u_reset_sync_$edge.sync_reset_n] $x $y
+}
+
+# grant column registers at their slice's grant pins, which leave them
+# little of the cycle
+for {set s 0} {$s < 8} {incr s} {
+    set slice [find_instance u_slice_$s]
+    set top [[$slice getBBox] yMax]
+    for {set bit 0} {$bit < 9} {incr bit} {
+        set pin [[$slice findITerm gnt_data\[$bit\]] getBBox]
+        place_beside [register g_column\[$s\].gnt_register\[$bit\]] [$pin xCenter] $top
+    }
+    set pin [[$slice findITerm gnt_valid] getBBox]
+    foreach name [list slice_gnt_valid\[$s\] g_column\[$s\].gnt_skid_valid g_column\[$s\].gnt_ready_to_queue] {
+        place_beside [register $name] [$pin xCenter] $top
+    }
+}
 
 # supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

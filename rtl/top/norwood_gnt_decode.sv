@@ -14,7 +14,7 @@ module norwood_gnt_decode (
     input  logic [7:0]      head_pop
 );
 
-    // queue entries plus the column register
+    // grants held for a slice between the pin registers and the slice
     localparam logic [2:0] CAPACITY = 3'd5;
 
     logic [1:0]      ready;
@@ -23,43 +23,31 @@ module norwood_gnt_decode (
     logic [1:0]      pin_valid;
     logic [1:0]      pin_valid_next;
     logic [1:0][7:0] pin_slice;
-    logic [1:0][7:0] pin_slice_next;
     logic [1:0][8:0] pin_grant;
     logic            stream_1_older;
     logic            stream_1_older_next;
     logic [1:0]      push;
-    logic [1:0]      push_next;
-    logic [7:0]      one_free;
     logic [7:0]      one_free_next;
-    logic [7:0]      two_free;
     logic [7:0]      two_free_next;
+    logic [1:0]      hold;
+    logic            same_held;
+    logic [1:0][2:0] incoming_index;
+    logic [1:0]      fit_held;
+    logic [1:0]      fit_beside;
+    logic [1:0]      fit_next;
 
-    // the older of two grants for one slice goes first, stream 0 on a tie
-    function automatic logic [1:0] pushes(
-        input logic [1:0]      valid,
-        input logic [1:0][7:0] slice,
-        input logic            older_1,
-        input logic [7:0]      one,
-        input logic [7:0]      two
-    );
-        logic same;
-        same = valid[0] & valid[1] & (|(slice[0] & slice[1]));
-        if (same & older_1) begin
-            pushes[0] = valid[0] & (|(slice[0] & two));
-        end else begin
-            pushes[0] = valid[0] & (|(slice[0] & one));
-        end
-        if (same & ~older_1) begin
-            pushes[1] = valid[1] & (|(slice[1] & two));
-        end else begin
-            pushes[1] = valid[1] & (|(slice[1] & one));
-        end
-    endfunction
+    // kept as nets, so that synthesis leaves the grant pins only the final
+    // selection among these and does not fold them back into deeper logic
+    (* keep *) logic [7:0] one_free;
+    (* keep *) logic [7:0] two_free;
+    (* keep *) logic [7:0] room_beside_0;
+    (* keep *) logic [7:0] room_beside_1;
+    (* keep *) logic [1:0] fit_alone;
+    (* keep *) logic [1:0] fit_first;
 
     // pin registers
     assign accept = gnt_valid & gnt_ready;
-    assign push = pushes(pin_valid, pin_slice, stream_1_older, one_free, two_free);
-    assign pin_valid_next = accept | (pin_valid & ~push);
+    assign pin_valid_next = accept | hold;
 
     // a grant accepted alone on stream 0 is younger than one waiting on stream 1
     assign stream_1_older_next = accept[1] ? 1'b0 : (accept[0] | stream_1_older);
@@ -79,8 +67,8 @@ module norwood_gnt_decode (
         logic [7:0] slice_onehot;
         logic [8:0] grant;
 
-        assign incoming_slice[g] = 8'd1 << gnt_data[12 * g + 9 +: 3];
-        assign pin_slice_next[g] = accept[g] ? incoming_slice[g] : pin_slice[g];
+        assign incoming_index[g] = gnt_data[12 * g + 9 +: 3];
+        assign incoming_slice[g] = 8'd1 << incoming_index[g];
 
         clock_gate u_gate (
             .clk         (clk),
@@ -98,18 +86,56 @@ module norwood_gnt_decode (
         assign pin_grant[g] = grant;
     end
 
-    // ready is high when the pin register is empty or is certain to push in the next cycle
-    assign push_next = pushes(pin_valid_next, pin_slice_next, stream_1_older_next, one_free_next, two_free_next);
+    // the pin register pushes in the next cycle when its grant fits then, and
+    // ready is high when it is empty or pushes; the fit is formed from
+    // registers for each outcome of this cycle's accepts, and the incoming
+    // slice only selects among them, so that the grant pins pass a few gates
+    // before the register, and push is a register of its own
+    assign hold = pin_valid & ~push;
+    assign same_held = hold[0] & hold[1] & (|(pin_slice[0] & pin_slice[1]));
+
+    assign one_free = one_free_next;
+    assign two_free = two_free_next;
+
+    for (genvar s = 0; s < 8; s++) begin : g_room
+        assign room_beside_0[s] = (hold[0] & pin_slice[0][s]) ? two_free[s] : one_free[s];
+        assign room_beside_1[s] = (hold[1] & pin_slice[1][s]) ? two_free[s] : one_free[s];
+    end
+
+    // fit of a held grant with no accept, and with an accept on the other stream only
+    assign fit_alone[0] = (same_held & stream_1_older) ? |(pin_slice[0] & two_free) : |(pin_slice[0] & one_free);
+    assign fit_alone[1] = (same_held & ~stream_1_older) ? |(pin_slice[1] & two_free) : |(pin_slice[1] & one_free);
+    assign fit_first[0] = |(pin_slice[0] & one_free);
+    assign fit_first[1] = |(pin_slice[1] & one_free);
+
+    // the older of two grants for one slice goes first, stream 0 on a tie
+    assign fit_held[0] = accept[1] ? fit_first[0] : fit_alone[0];
+    assign fit_held[1] = accept[0] ? fit_first[1] : fit_alone[1];
+    assign fit_beside[0] = accept[1] ? one_free[incoming_index[0]] : room_beside_1[incoming_index[0]];
+
+    always_comb begin
+        if (!accept[0]) begin
+            fit_beside[1] = room_beside_0[incoming_index[1]];
+        end else if (incoming_index[0] == incoming_index[1]) begin
+            fit_beside[1] = two_free[incoming_index[1]];
+        end else begin
+            fit_beside[1] = one_free[incoming_index[1]];
+        end
+    end
+
+    assign fit_next = (accept & fit_beside) | (~accept & fit_held);
 
     always_ff @(posedge clk) begin
         if (!pin_reset_n) begin
             ready <= 2'd0;
+            push <= 2'd0;
         end else begin
-            ready <= {2{started}} & (~pin_valid_next | push_next);
+            ready <= {2{started}} & (~pin_valid_next | fit_next);
+            push <= pin_valid_next & fit_next;
         end
     end
 
-    // forced low from the moment rst_n falls
+    // forced low from the moment rst_n falls, by the synchroniser beside the pins
     assign gnt_ready = ready & {2{port_reset_n}};
 
     for (genvar s = 0; s < 8; s++) begin : g_slice
@@ -145,12 +171,8 @@ module norwood_gnt_decode (
         always_ff @(posedge clk) begin
             if (!pin_reset_n) begin
                 count <= 3'd0;
-                one_free[s] <= 1'b1;
-                two_free[s] <= 1'b1;
             end else begin
                 count <= count_next;
-                one_free[s] <= one_free_next[s];
-                two_free[s] <= two_free_next[s];
             end
         end
 

@@ -131,7 +131,7 @@ module norwood_req_retime #(
         end
     end
 
-    // forced low from the moment rst_n falls
+    // forced low from the moment rst_n falls, by the synchroniser beside the pins
     assign lane_valid = lane_main_valid & port_reset_n;
 
     clock_gate u_lane_main_gate (

@@ -22,7 +22,10 @@ module norwood_voq (
     localparam int EAST = 18;
 
     logic [LEAVES-1:0] leaf_reset_n;
-    logic              port_reset_n;
+    logic              tree_reset_n;
+    logic              west_reset_n;
+    logic              south_reset_n;
+    logic              east_reset_n;
 
     logic [7:0]        head_valid;
     logic [7:0][47:0]  head_data;
@@ -36,6 +39,8 @@ module norwood_voq (
     logic [7:0]        enq_return;
     logic [7:0]        enq_started;
     logic [7:0]        gnt_started;
+    logic [7:0]        enq_started_seen;
+    logic [7:0]        gnt_started_seen;
     logic              enq_started_all;
     logic              gnt_started_all;
     logic [31:0]       discarded;
@@ -66,6 +71,8 @@ module norwood_voq (
     logic [31:0]       cfg_wdata;
     logic [7:0]        cfg_rvalid;
     logic [7:0][31:0]  cfg_rdata;
+    logic [7:0]        column_rvalid;
+    logic [7:0][31:0]  column_rdata;
     logic [7:0]        slice_gnt_valid;
     logic [7:0]        slice_gnt_ready;
     logic [7:0][8:0]   slice_gnt_data;
@@ -76,31 +83,61 @@ module norwood_voq (
     logic [7:1][7:0]   enq_spare_unused;
     logic [8:0][7:0]   chain;
 
-    // reset, with the handshake outputs gated by the synchroniser output so that they
-    // fall as soon as rst_n falls, ahead of the registers behind them
-    reset_sync #(
-        .LEAVES (LEAVES)
-    ) u_reset_sync (
+    // reset: one synchroniser drives the registered tree, and one beside the
+    // pins of each edge gates that edge's ready or valid outputs, so that they
+    // fall as soon as rst_n falls without a gate input crossing the die
+    reset_sync u_reset_sync (
         .clk          (clk),
         .rst_n        (rst_n),
-        .port_reset_n (port_reset_n),
+        .sync_reset_n (tree_reset_n)
+    );
+
+    norwood_reset_tree #(
+        .LEAVES (LEAVES)
+    ) u_reset_tree (
+        .clk          (clk),
+        .sync_reset_n (tree_reset_n),
         .leaf_reset_n (leaf_reset_n)
     );
 
-    // slices raise their ready once initialised
+    reset_sync u_reset_sync_west (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .sync_reset_n (west_reset_n)
+    );
+
+    reset_sync u_reset_sync_south (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .sync_reset_n (south_reset_n)
+    );
+
+    reset_sync u_reset_sync_east (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .sync_reset_n (east_reset_n)
+    );
+
+    // slices raise their ready once initialised; the columns' flags are
+    // registered once more before they are combined, since they come from
+    // across the die
     always_ff @(posedge clk) begin
         if (!leaf_reset_n[WEST]) begin
+            enq_started_seen <= 8'd0;
             enq_started_all <= 1'b0;
         end else begin
-            enq_started_all <= &enq_started;
+            enq_started_seen <= enq_started;
+            enq_started_all <= &enq_started_seen;
         end
     end
 
     always_ff @(posedge clk) begin
         if (!leaf_reset_n[SOUTH]) begin
+            gnt_started_seen <= 8'd0;
             gnt_started_all <= 1'b0;
         end else begin
-            gnt_started_all <= &gnt_started;
+            gnt_started_seen <= gnt_started;
+            gnt_started_all <= &gnt_started_seen;
         end
     end
 
@@ -111,7 +148,7 @@ module norwood_voq (
     ) u_enq_skid_0 (
         .clk          (clk),
         .reset_n      (leaf_reset_n[WEST]),
-        .port_reset_n (port_reset_n),
+        .port_reset_n (west_reset_n),
         .scan_en      (scan_en),
         .started      (enq_started_all),
         .packet_done  (packet_done),
@@ -130,7 +167,7 @@ module norwood_voq (
         ) u_enq_skid (
             .clk          (clk),
             .reset_n      (leaf_reset_n[WEST]),
-            .port_reset_n (port_reset_n),
+            .port_reset_n (west_reset_n),
             .scan_en      (scan_en),
             .started      (enq_started_all),
             .packet_done  (1'b0),
@@ -174,8 +211,8 @@ module norwood_voq (
         .cfg_write      (cfg_write),
         .cfg_addr       (cfg_addr),
         .cfg_wdata      (cfg_wdata),
-        .cfg_rvalid     (cfg_rvalid),
-        .cfg_rdata      (cfg_rdata),
+        .cfg_rvalid     (column_rvalid),
+        .cfg_rdata      (column_rdata),
         .period_write   (period_write),
         .epoch_period   (epoch_period),
         .epoch          (epoch),
@@ -202,7 +239,7 @@ module norwood_voq (
     norwood_gnt_decode u_gnt_decode (
         .clk            (clk),
         .pin_reset_n    (leaf_reset_n[SOUTH]),
-        .port_reset_n   (port_reset_n),
+        .port_reset_n   (south_reset_n),
         .column_reset_n (leaf_reset_n[15:8]),
         .scan_en        (scan_en),
         .started        (gnt_started_all),
@@ -224,49 +261,59 @@ module norwood_voq (
         logic             enq_unload;
         logic             enq_write;
         logic             enq_load;
-        logic [1:0]       enq_count;
-        logic [2:0]       enq_write_slot;
-        logic [2:0]       enq_read_slot;
-        logic [2:0][43:0] enq_buffer;
+        logic [2:0]       enq_count;
+        logic [3:0]       enq_write_slot;
+        logic [3:0]       enq_read_slot;
+        logic [3:0][43:0] enq_buffer;
         logic [43:0]      enq_buffered;
         logic             enq_clk;
         logic [43:0]      enq_register;
-        logic             gnt_clk;
+        logic             gnt_free;
+        logic             gnt_skid_valid;
+        logic             gnt_skid_valid_next;
+        logic             gnt_main_load;
+        logic             gnt_skid_load;
+        logic             gnt_ready_to_queue;
+        logic             gnt_main_clk;
+        logic             gnt_skid_clk;
         logic [8:0]       gnt_register;
+        logic [8:0]       gnt_skid;
+        logic             rdata_clk;
+        logic [31:0]      rdata_register;
 
         assign reset_n = leaf_reset_n[8 + s];
 
-        // enqueue: column register and three entries, filled on credit from the crossbar
+        // enqueue: column register and four entries, filled on credit from the crossbar
         assign enq_take = slice_enq_valid[s] & slice_enq_ready[s];
         assign enq_free = ~slice_enq_valid[s] | enq_take;
-        assign enq_bypass = enq_free & (enq_count == 2'd0) & xbar_valid[s];
-        assign enq_unload = enq_free & (enq_count != 2'd0);
+        assign enq_bypass = enq_free & (enq_count == 3'd0) & xbar_valid[s];
+        assign enq_unload = enq_free & (enq_count != 3'd0);
         assign enq_write = xbar_valid[s] & ~enq_bypass;
         assign enq_load = enq_bypass | enq_unload;
 
         always_ff @(posedge clk) begin
             if (!reset_n) begin
                 slice_enq_valid[s] <= 1'b0;
-                enq_count <= 2'd0;
-                enq_write_slot <= 3'b001;
-                enq_read_slot <= 3'b001;
+                enq_count <= 3'd0;
+                enq_write_slot <= 4'b0001;
+                enq_read_slot <= 4'b0001;
                 enq_return[s] <= 1'b0;
                 enq_started[s] <= 1'b0;
             end else begin
                 slice_enq_valid[s] <= enq_load | (slice_enq_valid[s] & ~enq_take);
-                enq_count <= enq_count + {1'b0, enq_write} - {1'b0, enq_unload};
+                enq_count <= enq_count + {2'd0, enq_write} - {2'd0, enq_unload};
                 if (enq_write) begin
-                    enq_write_slot <= {enq_write_slot[1:0], enq_write_slot[2]};
+                    enq_write_slot <= {enq_write_slot[2:0], enq_write_slot[3]};
                 end
                 if (enq_unload) begin
-                    enq_read_slot <= {enq_read_slot[1:0], enq_read_slot[2]};
+                    enq_read_slot <= {enq_read_slot[2:0], enq_read_slot[3]};
                 end
                 enq_return[s] <= enq_take;
                 enq_started[s] <= enq_started[s] | slice_enq_ready[s];
             end
         end
 
-        for (genvar i = 0; i < 3; i++) begin : g_entry
+        for (genvar i = 0; i < 4; i++) begin : g_entry
             logic        entry_clk;
             logic [43:0] entry;
 
@@ -286,7 +333,7 @@ module norwood_voq (
 
         always_comb begin
             enq_buffered = 44'd0;
-            for (int i = 0; i < 3; i++) begin
+            for (int i = 0; i < 4; i++) begin
                 enq_buffered = enq_buffered | ({44{enq_read_slot[i]}} & enq_buffer[i]);
             end
         end
@@ -308,32 +355,81 @@ module norwood_voq (
 
         assign slice_enq_data[s] = enq_register;
 
-        // grant column register
+        // grant column register with a skid, so that the slice's ready stays
+        // at the column and the queue pops on a registered ready; that ready
+        // takes any pop as made, so that the queue's head, which comes from
+        // the south pins, reaches only the column's loads and valid bits
         assign gnt_take[s] = slice_gnt_valid[s] & slice_gnt_ready[s];
-        assign gnt_head_pop[s] = gnt_head_valid[s] & (~slice_gnt_valid[s] | gnt_take[s]);
+        assign gnt_free = ~slice_gnt_valid[s] | gnt_take[s];
+        assign gnt_head_pop[s] = gnt_head_valid[s] & gnt_ready_to_queue;
+        assign gnt_main_load = gnt_free & (gnt_skid_valid | gnt_head_pop[s]);
+        assign gnt_skid_load = gnt_head_pop[s] & ~gnt_free;
+        assign gnt_skid_valid_next = gnt_skid_load | (gnt_skid_valid & ~gnt_free);
 
         always_ff @(posedge clk) begin
             if (!reset_n) begin
                 slice_gnt_valid[s] <= 1'b0;
+                gnt_skid_valid <= 1'b0;
+                gnt_ready_to_queue <= 1'b0;
                 gnt_started[s] <= 1'b0;
             end else begin
-                slice_gnt_valid[s] <= gnt_head_pop[s] | (slice_gnt_valid[s] & ~gnt_take[s]);
+                slice_gnt_valid[s] <= gnt_skid_valid | gnt_head_pop[s] | (slice_gnt_valid[s] & ~gnt_take[s]);
+                gnt_skid_valid <= gnt_skid_valid_next;
+                gnt_ready_to_queue <= gnt_free | (~gnt_skid_valid & ~gnt_ready_to_queue);
                 gnt_started[s] <= gnt_started[s] | slice_gnt_ready[s];
             end
         end
 
         clock_gate u_gnt_gate (
             .clk         (clk),
-            .enable      (gnt_head_pop[s]),
+            .enable      (gnt_main_load),
             .test_enable (scan_en),
-            .gated_clk   (gnt_clk)
+            .gated_clk   (gnt_main_clk)
         );
 
-        always_ff @(posedge gnt_clk) begin
-            gnt_register <= gnt_head_data[s];
+        clock_gate u_gnt_skid_gate (
+            .clk         (clk),
+            .enable      (gnt_skid_load),
+            .test_enable (scan_en),
+            .gated_clk   (gnt_skid_clk)
+        );
+
+        always_ff @(posedge gnt_main_clk) begin
+            if (gnt_skid_valid) begin
+                gnt_register <= gnt_skid;
+            end else begin
+                gnt_register <= gnt_head_data[s];
+            end
+        end
+
+        always_ff @(posedge gnt_skid_clk) begin
+            gnt_skid <= gnt_head_data[s];
         end
 
         assign slice_gnt_data[s] = gnt_register;
+
+        // register read-back, taken at the column so that the slice's answer
+        // and the decoder's read select do not share one cycle across the band
+        always_ff @(posedge clk) begin
+            if (!reset_n) begin
+                column_rvalid[s] <= 1'b0;
+            end else begin
+                column_rvalid[s] <= cfg_rvalid[s];
+            end
+        end
+
+        clock_gate u_rdata_gate (
+            .clk         (clk),
+            .enable      (cfg_rvalid[s]),
+            .test_enable (scan_en),
+            .gated_clk   (rdata_clk)
+        );
+
+        always_ff @(posedge rdata_clk) begin
+            rdata_register <= cfg_rdata[s];
+        end
+
+        assign column_rdata[s] = rdata_register;
     end
 
     // requests, lane 0 merging the responses
@@ -343,7 +439,7 @@ module norwood_voq (
         .clk            (clk),
         .column_reset_n (leaf_reset_n[8]),
         .lane_reset_n   (leaf_reset_n[EAST]),
-        .port_reset_n   (port_reset_n),
+        .port_reset_n   (east_reset_n),
         .scan_en        (scan_en),
         .slice_valid    (slice_req_valid[0]),
         .slice_ready    (slice_req_ready[0]),
@@ -368,7 +464,7 @@ module norwood_voq (
             .clk            (clk),
             .column_reset_n (leaf_reset_n[8 + n]),
             .lane_reset_n   (leaf_reset_n[EAST]),
-            .port_reset_n   (port_reset_n),
+            .port_reset_n   (east_reset_n),
             .scan_en        (scan_en),
             .slice_valid    (slice_req_valid[n]),
             .slice_ready    (slice_req_ready[n]),

@@ -13,7 +13,9 @@ module norwood_xbar (
     output logic [31:0]      discarded
 );
 
-    localparam logic [2:0] COLUMN_ENTRIES = 3'd4;
+    // the column register and four entries behind it, which cover the five
+    // cycles from a grant here to its credit's return through two registers
+    localparam logic [2:0] COLUMN_ENTRIES = 3'd5;
 
     logic [7:0]      marked;
     logic [7:0][7:0] target;
@@ -60,6 +62,7 @@ module norwood_xbar (
         logic [2:0]       credit;
         logic [2:0]       credit_next;
         logic             credit_ok;
+        logic             returned;
 
         for (genvar n = 0; n < 8; n++) begin : g_stream
             assign request[n] = head_valid[n] & ~marked[n] & target[n][s] & credit_ok;
@@ -93,14 +96,17 @@ module norwood_xbar (
 
         assign out_data[s] = data;
 
-        // entries free in the column buffer
-        assign credit_next = credit - {2'd0, granted[s]} + {2'd0, column_return[s]};
+        // entries free in the column buffer, returned through a register at
+        // each end of the band
+        assign credit_next = credit - {2'd0, granted[s]} + {2'd0, returned};
 
         always_ff @(posedge clk) begin
             if (!reset_n) begin
+                returned <= 1'b0;
                 credit <= COLUMN_ENTRIES;
                 credit_ok <= 1'b1;
             end else begin
+                returned <= column_return[s];
                 credit <= credit_next;
                 credit_ok <= credit_next != 3'd0;
             end

@@ -1,18 +1,15 @@
-module reset_sync #(
-    parameter int LEAVES = 1
-) (
-    input  logic              clk,
-    input  logic              rst_n,
-    output logic              port_reset_n,
-    output logic [LEAVES-1:0] leaf_reset_n
+module reset_sync (
+    input  logic clk,
+    input  logic rst_n,
+    output logic sync_reset_n
 );
 
     logic first_n;
     logic second_n;
 
-    logic trunk_n;
-
-    // synchroniser
+    // kept apart, since every instance has the same inputs and synthesis
+    // would otherwise merge the copies at the die's edges into one
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_n <= 1'b0;
@@ -23,22 +20,6 @@ module reset_sync #(
         end
     end
 
-    assign port_reset_n = second_n;
-
-    // registered tree, one register per leaf
-    always_ff @(posedge clk) begin
-        trunk_n <= second_n;
-    end
-
-    for (genvar i = 0; i < LEAVES; i++) begin : g_leaf
-        logic leaf_n;
-
-        (* keep *)
-        always_ff @(posedge clk) begin
-            leaf_n <= trunk_n;
-        end
-
-        assign leaf_reset_n[i] = leaf_n;
-    end
+    assign sync_reset_n = second_n;
 
 endmodule
