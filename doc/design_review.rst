@@ -107,17 +107,17 @@ Two changes made after the first review were reviewed in the same way, by a revi
    * - R16
      - The gated outputs leave 413 to 493 ps for clock to output, the wire from the west-edge synchroniser and the gate. The top's placement measured -260 ps at ``req_valid``. One synchroniser pair at each edge would need raw ``rst_n`` to cross about 880 um within the 470 ps bound.
      - serious
-     - Remove the gate and return to registered outputs reset synchronously by the synchroniser output, which drop at the first clock edge after ``rst_n`` falls. Reword the specification's reset section to say so.
-     - top placement timing and bench run ``reset``
+     - Done, with the gate kept, because removing it would let a port accept a transfer at the edges after ``rst_n`` falls, which the specification forbids. Each pin edge has its own ``reset_sync`` instance beside its pins, fed by raw ``rst_n``, whose output gates only that edge's registered outputs (``enq_ready`` west, ``gnt_ready`` south, ``req_valid`` east). The central synchroniser drives only the registered reset tree. The 470 ps bound was set only to hold one synchroniser beside its pin. Each edge's release is resynchronised and the gated registers stay low through the slices' 128-cycle initialisation, so edges that release in different cycles cannot open a port early, and the bound is now one cycle (941 ps). After placement the gated outputs have at least +103 ps of setup slack at SS (``enq_ready``), against -219 ps before, and ``rst_n`` reaches the far synchronisers with +266 ps to spare.
+     - top placement (run record ``top_reset_gate``) and bench run ``reset``
    * - R17
      - ``rst_n`` reaches 18 output pins through the synchroniser's clear arc and the gate, a combinational path from an asynchronous input that the timer does not time by default. A reset 10 ps before a clock edge changes ``req_valid`` inside the consumer's setup window.
      - serious
-     - As R16.
-     - as R16
+     - Done. ``rst_n`` is bounded to each synchroniser's clear pins by its maximum delay, and the path on through the clear arc and the gate now stays beside the pins. Timed with clear arcs enabled on the placed top, ``rst_n`` reaches the 18 outputs in at most 1.03 ns at SS (1.05 ns with the central gate), which is measured and not held by a constraint. The fall is asynchronous by specification. The specification now says that a receiver not reset by ``rst_n`` must treat it as asynchronous, and that a transfer taken before the outputs fall is discarded by the reset.
+     - run record ``top_reset_gate`` and sign-off ``crossings`` (scheme ``reset`` on ``rst_n``)
    * - R18
      - The specification says every top-level port is registered beside its pin, which no longer holds for the 18 gated outputs, and the constraints say ``rst_n`` reaches only the synchroniser.
      - minor
-     - Follows from R16.
+     - Done. The specification's top-level timing section names the one gate after the register on ``enq_ready``, ``gnt_ready`` and ``req_valid``, and its reset section the four synchronisers. The constraints say that ``rst_n`` reaches the two stages of the four synchronisers.
      - document
 
 The reviewer found no fault in the forwarding of a queue's head between bursts, the hand-over of credit, the reset values, the release of reset at the top's outputs, hold at the outputs, scan shift, or the crossings of the raw reset. The slice change departs from the requirements' sentence that the queue state sits in the third 128x64, which R11 narrows. The tail had already moved into the packer's tags with the fix of R1. The top change does not depart from the requirements.

@@ -193,7 +193,7 @@ Stored descriptors are never lost. A descriptor is gone from the slice only once
 Top-level timing
 ----------------
 
-Each top-level port is registered beside its pin. The number of top stages is fixed.
+Each top-level port is registered beside its pin. Between its register and its pin, each of ``enq_ready``, ``gnt_ready`` and ``req_valid`` passes one AND gate with the reset synchroniser of its edge (see `Reset`_). The number of top stages is fixed.
 
 ================================= ============================================================
 Path                              Cycles
@@ -284,9 +284,11 @@ The top's epoch counter is 4 bits wide and advances by one, wrapping from 15 to 
 Reset
 -----
 
-The block has one clock domain, so a reset always resets the whole block. ``rst_n`` is asserted asynchronously. Its release is synchronised to ``clk`` by two stages inside the top and then reaches the slices through the registered reset tree.
+The block has one clock domain, so a reset always resets the whole block. ``rst_n`` is asserted asynchronously. Its release is synchronised to ``clk`` by two stages inside the top and then reaches the top's logic and the slices through the registered reset tree, which clears them at least two cycles after ``rst_n`` falls.
 
-While ``rst_n`` is low, every ready output (``enq_ready``, ``gnt_ready``) and every ``req_valid`` is low. No port accepts a transfer while the logic behind it is in reset. After ``rst_n`` rises, each slice initialises the state of its 128 queues in 128 cycles, and ``enq_ready`` and ``gnt_ready`` stay low until that is done. All ready outputs are high no later than 160 cycles after ``rst_n`` rises, when nothing stalls them.
+While ``rst_n`` is low, every ready output (``enq_ready``, ``gnt_ready``) and every ``req_valid`` is low. Each pin edge has a reset synchroniser of its own beside its pins, which ``rst_n`` clears at once and whose output gates that edge's outputs: ``enq_ready`` on the west edge, ``gnt_ready`` on the south edge and ``req_valid`` on the east edge. The outputs therefore fall asynchronously, about 1 ns after ``rst_n`` at the slow corner, before the reset tree clears any register behind them. No port accepts a transfer while the logic behind it is in reset. A transfer taken at a rising edge between the fall of ``rst_n`` and the fall of the outputs is discarded by the reset like every other stored item. A receiver that is not itself reset by ``rst_n`` must treat the fall of these outputs as asynchronous.
+
+Each edge's synchroniser releases its gate two or three cycles after ``rst_n`` rises, and the edges may release in different cycles. The outputs stay low until the logic behind them raises them, as below. After ``rst_n`` rises, each slice initialises the state of its 128 queues in 128 cycles, and ``enq_ready`` and ``gnt_ready`` stay low until that is done. All ready outputs are high no later than 160 cycles after ``rst_n`` rises, when nothing stalls them.
 
 A reset in mid-traffic discards every stored descriptor, every grant accepted or queued, every response and all credit. Registers return to their reset values and the epoch to 0. A transfer offered in the first cycle after reset ends is held by its source until ready rises, and is then accepted as in normal operation.
 

@@ -84,10 +84,21 @@ norwood_cfg         configuration decoder, slice register bus, top registers, re
 norwood_epoch       epoch counter with its prescaler, registered to every slice
 norwood_gnt_decode  grant registers at the south pins and a 4-entry grant queue for each slice
 norwood_req_retime  request column register and output skid for each lane, lane 0 merging responses
-reset_sync          reset synchroniser and the registered reset tree
+reset_sync          two-stage reset synchroniser, placed four times: before the reset tree and beside the pins of the west, south and east edges
+norwood_reset_tree  registered reset tree to the top's units and to each slice
 =================== ==========================================================================================
 
 Every top port is registered next to its pin and every slice port inside the slice. The top adds three stages to the enqueue path, two to the grant path and two to the request path.
+
+Wires between the west end of the band, the south pins, the east end and the far slices are up to about 900 um long, which takes most of a cycle at SS. Each such wire therefore runs from a register to a register with little logic on it, and the logic that decides sits at one end:
+
+* The grant pin register's ready and its push into the queues are registers of their own. Both are formed for each outcome of the cycle's accepts from registers, and the incoming grant's slice only selects among those outcomes.
+* The grant column register has a skid entry, so that the slice's ``gnt_ready`` stays at the column. The queue pops on a registered ready, which takes any pop as made, so the queue's head reaches only the column's loads and valid bits.
+* The enqueue column returns its credit through a register at the column and another at the crossbar. The credit loop is then five cycles, so the column holds four entries behind its register and the crossbar starts each slice with five credits.
+* Register read data is registered at each column before the configuration decoder's read select. A response leaves one cycle later than without it.
+* The slices' started flags are registered once more before the top combines them.
+
+The placer draws a register toward its far inputs, which leaves too little of the cycle on its output side. The power stage therefore places the registers of the ready, valid and request outputs beside their pins, the edge synchronisers beside the middle of their edge's gated pins, and the grant column registers beside their slice's grant pins, before global placement.
 
 Floorplan
 ---------
@@ -143,12 +154,14 @@ Clocks and reset
 
 Each level has one clock tree. The top's tree balances its own registers against the insertion delay that the slice's timing views give. Clock gates are explicit instances of ``clock_gate`` on register groups with a common enable, with the test enable tied to ``scan_en``. The macros' clock pins hang on the register tree.
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchroniser in the top. The synchronised reset is then registered through a tree to the top logic and to each slice, where it acts synchronously.
+``rst_n`` is asserted asynchronously and released through a two-stage synchroniser in the top. The synchronised reset is then registered through a tree (a trunk register and one register per leaf) to the top logic and to each slice, where it acts synchronously. The logic behind the ports is therefore cleared at least two cycles after ``rst_n`` falls.
+
+The ready outputs and ``req_valid`` must be low while ``rst_n`` is low, ahead of that. Each of the three pin edges has a synchroniser of its own beside its pins, fed by the raw ``rst_n``: ``enq_ready`` on the west edge, ``gnt_ready`` on the south edge and ``req_valid`` on the east edge. Its output gates that edge's registered outputs with one AND gate, so the outputs fall as soon as ``rst_n`` reaches the synchroniser, and no gate input crosses the die. The three edge synchronisers and the central one may release in different cycles, which is harmless because the gated registers stay low for the 128 cycles of the slices' initialisation. ``rst_n`` is bounded to one cycle (941 ps) to every synchroniser, which covers the wire of about 880 um from the west pin to the east and south edges.
 
 Scan
 ----
 
-Every flip-flop is on a chain except the two stages of the reset synchroniser. ASAP7's scan flop has no asynchronous reset and only an inverted output, so all functional flops use a synchronous reset and the chains invert. A slice has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which are declared in its RTL. Top chain k runs through the top's own segment k and then through chain k of slices 0 to 7. Shift runs at 100 MHz with ``scan_en`` high.
+Every flip-flop is on a chain except the two stages of each of the four reset synchronisers, which have an asynchronous clear and no scan twin. No chain starts or ends at a synchroniser stage. ASAP7's scan flop has no asynchronous reset and only an inverted output, so all functional flops use a synchronous reset and the chains invert. A slice has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which are declared in its RTL. Top chain k runs through the top's own segment k and then through chain k of slices 0 to 7. Shift runs at 100 MHz with ``scan_en`` high.
 
 Power
 -----

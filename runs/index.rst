@@ -11,6 +11,7 @@ a9c0cbc     slice    placement  -944       -6,424     +13.1      not run   not r
 a9c0cbc     top      placement  -226       -6.4       +15.0      not run   not run  25,271 258,391 um2, 67% of core   `top_first_placement`
 1d5ac5a     slice    placement  -961       -3,766     +13.2      not run   not run  82,024 18,851 um2, 61%            `placement_1d5ac5a`
 1d5ac5a     top      placement  -260       -9.5       +15.6      not run   not run  25,271 258,387 um2, 67% of core   `placement_1d5ac5a`
+558ba24     top      placement  -219       -2.2       +15.6      not run   not run  26,985 258,694 um2, 67% of core   `top_reset_gate`
 =========== ======== ========== ========== ========== ========== ======== ========= ===== ============================ =========================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -23,3 +24,4 @@ Runs that decided something have a record:
 * `top_first_placement`: the first placement of the top with the slice's views.
 * `placement_1d5ac5a`: both levels placed after the fourth slice timing round.
 * `enqueue_rate`: where the workload's enqueue rate is lost.
+* `top_reset_gate`: the top's outputs gated by a synchroniser at each pin edge, and the top's cross-die paths cut.
