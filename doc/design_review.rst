@@ -68,7 +68,7 @@ Bench runs are named by their ``+test=`` plusarg in ``design.json``.
 Review of later changes
 -----------------------
 
-Two changes made after the first review were reviewed in the same way, by a reviewer who had no part in them: the slice's head address and credit held in flops with a ring of six grant contexts in the unpacker, and the top's ready and valid outputs gated by the reset synchroniser's output. The fixes below are planned and not yet made. Each serious finding names the run that shows it or will cover the fix.
+Two changes made after the first review were reviewed in the same way, by a reviewer who had no part in them: the slice's head address and credit held in flops with a ring of six grant contexts in the unpacker, and the top's ready and valid outputs gated by the reset synchroniser's output. The fixes of R15 to R18 are made. Those of R11 to R14 are planned for the restructure of the unpacker and are not yet made. Each serious finding names the run that shows it or will cover the fix.
 
 .. list-table::
    :header-rows: 1

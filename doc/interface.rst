@@ -314,4 +314,4 @@ a reset in mid-traffic                                              everything i
 Scan
 ----
 
-Every flip-flop is on one of eight scan chains except the two stages of the reset synchroniser. In scan shift mode ``scan_en`` is high and ``clk`` carries the 100 MHz scan clock. Top chain k runs from ``scan_in[k]`` through the top's own segment k and then through chain k of slices 0 to 7 to ``scan_out[k]``. In functional mode ``scan_en`` is low and ``scan_out`` is don't-care.
+Every flip-flop is on one of eight scan chains except the two stages of each of the four reset synchronisers. In scan shift mode ``scan_en`` is high and ``clk`` carries the 100 MHz scan clock. Top chain k runs from ``scan_in[k]`` through the top's own segment k and then through chain k of slices 0 to 7 to ``scan_out[k]``. In functional mode ``scan_en`` is low and ``scan_out`` is don't-care.
