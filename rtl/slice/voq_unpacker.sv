@@ -346,6 +346,8 @@ module voq_unpacker #(
             logic [2:0]   head_offset;
             logic [3:0]   head_ends;
             logic         more;
+            logic         kept;
+            logic         hold_off;
             age        = ring_age(3'(i), ring_head);
             // a running burst that holds the open word can end at any request
             launching[i] = (active && age == 3'd1 && (remaining <= 4'd1 || (window_open & window_valid) != 4'd0))
@@ -378,7 +380,13 @@ module voq_unpacker #(
                 else
                     limit = 3'd1;
             end
-            if (arrive[i]) begin
+            // a waiting context keeps an arrival only in a free held word, or as a refresh of its
+            // youngest word; a third word survives only if the burst starts now, so no read
+            // follows it in this cycle, and an arrival that is dropped never moves the chain
+            kept     = is_active[i] || (arrive_refresh[i] ? (held != 3'd0 && arrive_address[i] == chain_address)
+                                                          : held < 3'd2);
+            hold_off = arrive[i] && !kept && !arrive_refresh[i];
+            if (arrive[i] && kept) begin
                 chain_has  = 1'b1;
                 chain_open = arrive_open[i];
                 chain_link = arrive_word[i][127:117];
@@ -396,13 +404,13 @@ module voq_unpacker #(
             want[i]         = 1'b0;
             want_address[i] = chain_link;
             want_refresh[i] = 1'b0;
-            if (context_valid[i] && !context_follow[i]) begin
+            if (context_valid[i] && !context_follow[i] && !hold_off) begin
                 if (context_head_due[i]) begin
                     want[i]         = 1'b1;
                     want_address[i] = context_head[i];
                 end else if (chain_has && !chain_open && held < limit) begin
                     want[i] = 1'b1;
-                end else if (chain_has && chain_open && (context_stale[i] || marked[i])) begin
+                end else if (chain_has && chain_open && (context_stale[i] || (marked[i] && is_active[i]))) begin
                     want[i]         = 1'b1;
                     want_address[i] = chain_address;
                     want_refresh[i] = 1'b1;
@@ -962,7 +970,7 @@ module voq_unpacker #(
                 context_queue[i]    <= grant_queue;
                 context_cells[i]    <= grant_cells;
                 context_credit[i]   <= new_follow ? 3'd0 : new_credit;
-                context_wait[i]     <= 2'd2;
+                context_wait[i]     <= new_follow ? 2'd0 : 2'd2;
                 context_follow[i]   <= new_follow && !take_join && !take_forward;
                 context_fresh[i]    <= new_follow;
                 context_head[i]     <= new_head;
@@ -1084,6 +1092,7 @@ module voq_unpacker #(
     logic [4:0] owed;
     logic [4:0] horizon;
     logic [3:0] new_burst;
+    logic       taken_follow;
     logic [2:0] taken_credit;
     logic [3:0] taken_burst;
     logic [3:0] end_unsent;
@@ -1098,7 +1107,7 @@ module voq_unpacker #(
 
     function automatic logic [9:0] account(input logic [4:0] owed_now, input logic [4:0] horizon_now,
                                            input logic sent, input logic [3:0] unsent_now,
-                                           input logic [3:0] credit_now, input logic grant_now,
+                                           input logic grant_now,
                                            input logic [3:0] burst_now);
         logic       expected_now;
         logic [4:0] owed_after;
@@ -1107,13 +1116,11 @@ module voq_unpacker #(
         logic [4:0] pass;
         logic [4:0] horizon_after;
         expected_now = owed_now != 5'd0 && horizon_now == owed_now;
-        owed_after   = owed_now - 5'(sent) - {1'b0, unsent_now} + {1'b0, credit_now}
-                     + (grant_now ? {1'b0, burst_now} : 5'd0);
+        owed_after   = owed_now - 5'(sent) - {1'b0, unsent_now} + (grant_now ? {1'b0, burst_now} : 5'd0);
         base  = (expected_now && !sent) ? {1'b0, horizon_now}
                                         : ((horizon_now != 5'd0) ? {1'b0, horizon_now} - 6'd1 : 6'd0);
-        base  = base + {2'd0, credit_now};
         base  = (base > {2'd0, unsent_now}) ? base - {2'd0, unsent_now} : 6'd0;
-        floor = {1'b0, owed_now} - 6'(sent) - {2'd0, unsent_now} + {2'd0, credit_now};
+        floor = {1'b0, owed_now} - 6'(sent) - {2'd0, unsent_now};
         pass  = (base < floor) ? floor[4:0] : base[4:0];
         horizon_after = pass;
         if (grant_now)
@@ -1121,7 +1128,9 @@ module voq_unpacker #(
         return {owed_after, horizon_after};
     endfunction
 
-    assign new_burst          = {1'b0, grant_cells} + (new_follow ? 4'd0 : {1'b0, new_credit});
+    // a grant behind a burst of its own queue starts right after it and inherits its unsent cells as
+    // credit, which is at most one more than that burst's projection leaves, after an empty answer
+    assign new_burst          = {1'b0, grant_cells} + (new_follow ? 4'd1 : {1'b0, new_credit});
     assign end_unsent         = burst_cells - burst_sent - 4'd1;
     assign end_unfilled_full  = burst_cells - burst_filled - 4'd1;
     assign end_unfilled_empty = burst_cells - burst_filled;
@@ -1129,7 +1138,16 @@ module voq_unpacker #(
     assign end_credit_empty   = !target_found ? 4'd0 : ((end_unfilled_empty > 4'd4) ? 4'd4 : end_unfilled_empty);
 
     // burst of a grant taken at this edge, at its full cell count
-    assign taken_credit = (table_write && table_queue == gnt_data[8:2]) ? table_credit : credit_table[gnt_data[8:2]];
+    always_comb begin
+        taken_follow = grant_valid && grant_queue == gnt_data[8:2];
+        for (int i = 0; i < CONTEXTS; i++) begin
+            if (context_valid[i] && context_queue[i] == gnt_data[8:2])
+                taken_follow = 1'b1;
+        end
+    end
+
+    assign taken_credit = taken_follow ? 3'd1
+                        : ((table_write && table_queue == gnt_data[8:2]) ? table_credit : credit_table[gnt_data[8:2]]);
     assign taken_burst  = {2'd0, gnt_data[1:0]} + 4'd1 + {1'b0, taken_credit};
 
     // outcomes: no request, a request that goes on, a last request with slots, an empty last request
@@ -1139,12 +1157,15 @@ module voq_unpacker #(
             logic       last;
             logic [3:0] unsent_case;
             logic [3:0] credit_case;
+            logic [3:0] burst_case;
             sent        = k != 0;
             last        = k >= 2;
-            unsent_case = last ? end_unsent : 4'd0;
             credit_case = (k == 2) ? end_credit_full : ((k == 3) ? end_credit_empty : 4'd0);
-            {owed_case[k], horizon_case[k]} = account(owed, horizon, sent, unsent_case, credit_case,
-                                                      grant_valid, new_burst);
+            // a waiting follower was projected with one cell of credit and takes the credit it gets;
+            // a follower granted in this cycle takes the credit at once
+            unsent_case = last ? end_unsent + ((target_found && !target_new) ? 4'd1 - credit_case : 4'd0) : 4'd0;
+            burst_case  = (last && target_new) ? {1'b0, grant_cells} + credit_case : new_burst;
+            {owed_case[k], horizon_case[k]} = account(owed, horizon, sent, unsent_case, grant_valid, burst_case);
             ready_case[k] = enable
                          && (granted ? (((horizon_case[k] < 5'd3) ? 5'd3 : horizon_case[k]) + {1'b0, taken_burst} <= 5'd5)
                                      : horizon_case[k] <= 5'd5)
