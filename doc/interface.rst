@@ -290,7 +290,7 @@ The block has one clock domain, so a reset always resets the whole block. ``rst_
 
 While ``rst_n`` is low, every ready output (``enq_ready``, ``gnt_ready``) and every ``req_valid`` is low. Each pin edge has a reset synchroniser of its own beside its pins, which ``rst_n`` clears at once and whose output gates that edge's outputs: ``enq_ready`` on the west edge, ``gnt_ready`` on the south edge and ``req_valid`` on the east edge. The outputs therefore fall asynchronously, about 1 ns after ``rst_n`` at the slow corner, before the reset tree clears any register behind them. No port accepts a transfer while the logic behind it is in reset. A transfer taken at a rising edge between the fall of ``rst_n`` and the fall of the outputs is discarded by the reset like every other stored item. A receiver that is not itself reset by ``rst_n`` must treat the fall of these outputs as asynchronous.
 
-Each edge's synchroniser releases its gate two or three cycles after ``rst_n`` rises, and the edges may release in different cycles. The outputs stay low until the logic behind them raises them, as below. After ``rst_n`` rises, each slice initialises the state of its 128 queues in 128 cycles, and ``enq_ready`` and ``gnt_ready`` stay low until that is done. All ready outputs are high no later than 160 cycles after ``rst_n`` rises, when nothing stalls them.
+Each edge's synchroniser releases its gate four or five cycles after ``rst_n`` rises, and the edges may release in different cycles. A pulse of ``rst_n`` of any width, including one shorter than a clock period, resets the whole block in this way. The outputs stay low until the logic behind them raises them, as below. After ``rst_n`` rises, each slice initialises the state of its 128 queues in 128 cycles, and ``enq_ready`` and ``gnt_ready`` stay low until that is done. All ready outputs are high no later than 160 cycles after ``rst_n`` rises, when nothing stalls them.
 
 A reset in mid-traffic discards every stored descriptor, every grant accepted or queued, every response and all credit. Registers return to their reset values and the epoch to 0. A transfer offered in the first cycle after reset ends is held by its source until ready rises, and is then accepted as in normal operation.
 
@@ -314,4 +314,4 @@ a reset in mid-traffic                                              everything i
 Scan
 ----
 
-Every flip-flop is on one of eight scan chains except the two stages of each of the four reset synchronisers. In scan shift mode ``scan_en`` is high and ``clk`` carries the 100 MHz scan clock. Top chain k runs from ``scan_in[k]`` through the top's own segment k and then through chain k of slices 0 to 7 to ``scan_out[k]``. In functional mode ``scan_en`` is low and ``scan_out`` is don't-care.
+Every flip-flop is on one of eight scan chains except the stages of the four reset synchronisers. In scan shift mode ``scan_en`` is high and ``clk`` carries the 100 MHz scan clock. Top chain k runs from ``scan_in[k]`` through the top's own segment k and then through chain k of slices 0 to 7 to ``scan_out[k]``. In functional mode ``scan_en`` is low and ``scan_out`` is don't-care.

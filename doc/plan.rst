@@ -84,7 +84,7 @@ norwood_cfg         configuration decoder, slice register bus, top registers, re
 norwood_epoch       epoch counter with its prescaler, registered to every slice
 norwood_gnt_decode  grant registers at the south pins and a 4-entry grant queue for each slice
 norwood_req_retime  request column register and output skid for each lane, lane 0 merging responses
-reset_sync          two-stage reset synchroniser, placed four times: before the reset tree and beside the pins of the west, south and east edges
+reset_sync          reset synchroniser wrapper, two stages before the reset tree and four beside the pins of the west, south and east edges
 norwood_reset_tree  registered reset tree to the top's units and to each slice
 =================== ==========================================================================================
 
@@ -156,12 +156,12 @@ Each level has one clock tree. The top's tree balances its own registers against
 
 ``rst_n`` is asserted asynchronously and released through a two-stage synchroniser in the top. The synchronised reset is then registered through a tree (a trunk register and one register per leaf) to the top logic and to each slice, where it acts synchronously. The logic behind the ports is therefore cleared at least two cycles after ``rst_n`` falls.
 
-The ready outputs and ``req_valid`` must be low while ``rst_n`` is low, ahead of that. Each of the three pin edges has a synchroniser of its own beside its pins, fed by the raw ``rst_n``: ``enq_ready`` on the west edge, ``gnt_ready`` on the south edge and ``req_valid`` on the east edge. Its output gates that edge's registered outputs with one AND gate, so the outputs fall as soon as ``rst_n`` reaches the synchroniser, and no gate input crosses the die. The three edge synchronisers and the central one may release in different cycles, which is harmless because the gated registers stay low for the 128 cycles of the slices' initialisation. ``rst_n`` is bounded to one cycle (941 ps) to every synchroniser, which covers the wire of about 880 um from the west pin to the east and south edges.
+The ready outputs and ``req_valid`` must be low while ``rst_n`` is low, ahead of that. Each of the three pin edges has a synchroniser of its own beside its pins, fed by the raw ``rst_n``: ``enq_ready`` on the west edge, ``gnt_ready`` on the south edge and ``req_valid`` on the east edge. Its output gates that edge's registered outputs with one AND gate, so the outputs fall as soon as ``rst_n`` reaches the synchroniser, and no gate input crosses the die. The edge synchronisers have four stages against the central one's two, so each gate stays closed two cycles longer than the tree takes to clear the registers behind it. A pulse of ``rst_n`` shorter than a cycle, or one that the two ends see up to a cycle apart, therefore never reopens a port over registers that the tree has not yet cleared. The four synchronisers may release in different cycles, which is harmless because the gated registers stay low for the 128 cycles of the slices' initialisation. ``rst_n`` is bounded to one cycle (941 ps) to every synchroniser, which covers the wire of about 880 um from the west pin to the east and south edges.
 
 Scan
 ----
 
-Every flip-flop is on a chain except the two stages of each of the four reset synchronisers, which have an asynchronous clear and no scan twin. No chain starts or ends at a synchroniser stage. ASAP7's scan flop has no asynchronous reset and only an inverted output, so all functional flops use a synchronous reset and the chains invert. A slice has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which are declared in its RTL. Top chain k runs through the top's own segment k and then through chain k of slices 0 to 7. Shift runs at 100 MHz with ``scan_en`` high.
+Every flip-flop is on a chain except the stages of the four reset synchronisers, which have an asynchronous clear and no scan twin. No chain starts or ends at a synchroniser stage. ASAP7's scan flop has no asynchronous reset and only an inverted output, so all functional flops use a synchronous reset and the chains invert. A slice has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which are declared in its RTL. Top chain k runs through the top's own segment k and then through chain k of slices 0 to 7. Shift runs at 100 MHz with ``scan_en`` high.
 
 Power
 -----

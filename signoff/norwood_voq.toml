@@ -44,7 +44,7 @@ output_ns = [0.0, 5.0]
 scheme = "reset"
 from = ["rst_n"]
 stages = 2
-reason = "rst_n is asserted asynchronously and clears only the two stages of the four reset_sync instances, whose release is taken through both stages; the central one feeds the registered reset tree and each edge's one gates that edge's ready or valid outputs"
+reason = "rst_n is asserted asynchronously and clears only the stages of the four reset_sync instances (two in the central one, four in each edge one), whose release is taken through every stage; the central one feeds the registered reset tree and each edge's one gates that edge's ready or valid outputs"
 
 [[macro]]
 name = "fakeram_256x128"

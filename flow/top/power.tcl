@@ -98,8 +98,9 @@ foreach {edge ports} {west enq_ready south gnt_ready east req_valid} {
     }
     set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, [tcl::mathop::+ {*}$xs] / [llength $xs]))}]
     set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, [tcl::mathop::+ {*}$ys] / [llength $ys]))}]
-    place_beside [register u_reset_sync_$edge.first_n] $x $y
-    place_beside [register u_reset_sync_$edge.sync_reset_n] $x $y
+    for {set stage 0} {$stage < 4} {incr stage} {
+        place_beside [register "u_reset_sync_$edge.shift_n\[$stage\]"] $x $y
+    }
 }
 
 # grant column registers at their slice's grant pins, which leave them

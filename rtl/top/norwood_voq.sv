@@ -85,7 +85,10 @@ module norwood_voq (
 
     // reset: one synchroniser drives the registered tree, and one beside the
     // pins of each edge gates that edge's ready or valid outputs, so that they
-    // fall as soon as rst_n falls without a gate input crossing the die
+    // fall as soon as rst_n falls without a gate input crossing the die; the
+    // edge ones hold their gates two cycles longer than the tree takes to clear
+    // the registers behind them, so a pulse shorter than a cycle, or one seen
+    // a cycle apart at the two ends, never reopens a port over stale state
     reset_sync u_reset_sync (
         .clk          (clk),
         .rst_n        (rst_n),
@@ -100,19 +103,25 @@ module norwood_voq (
         .leaf_reset_n (leaf_reset_n)
     );
 
-    reset_sync u_reset_sync_west (
+    reset_sync #(
+        .STAGES (4)
+    ) u_reset_sync_west (
         .clk          (clk),
         .rst_n        (rst_n),
         .sync_reset_n (west_reset_n)
     );
 
-    reset_sync u_reset_sync_south (
+    reset_sync #(
+        .STAGES (4)
+    ) u_reset_sync_south (
         .clk          (clk),
         .rst_n        (rst_n),
         .sync_reset_n (south_reset_n)
     );
 
-    reset_sync u_reset_sync_east (
+    reset_sync #(
+        .STAGES (4)
+    ) u_reset_sync_east (
         .clk          (clk),
         .rst_n        (rst_n),
         .sync_reset_n (east_reset_n)
