@@ -121,3 +121,50 @@ Two changes made after the first review were reviewed in the same way, by a revi
      - document
 
 The reviewer found no fault in the forwarding of a queue's head between bursts, the hand-over of credit, the reset values, the release of reset at the top's outputs, hold at the outputs, scan shift, or the crossings of the raw reset. The slice change departs from the requirements' sentence that the queue state sits in the third 128x64, which R11 narrows. The tail had already moved into the packer's tags with the fix of R1. The top change does not depart from the requirements.
+
+Review of the admission, write buffer and reset changes
+-------------------------------------------------------
+
+A third round covered the changes that followed the bench's throughput runs: the admission rule stated through the projected end of the accepted bursts, bank write buffers of four entries, the unpacker's read priorities and open-word refresh, and at the top a synchroniser beside each pin edge with the grant and credit paths cut. Two reviewers who had no part in them worked cases through the RTL, one of them with a random slice-level bench of its own (six queues, random enqueues, grants and ``req_ready``, checking order, exactly-once delivery, credit and visibility), which is not part of the repository. R19 comes from the bench's closes run and is listed here with its review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - A close every cycle across all queues while bursts read words already closed. The closed words reach a bank in runs, the read goes first, and a bank's two-entry write buffer fills. The close queue then fills and ``enq_ready`` drops: 169 to 180 cycles for 128 descriptors in the closes run.
+     - serious
+     - Done. Four entries a bank, as a ring whose entries are loaded only by a push. Rounds take 131 to 138 cycles for 128, still short of 99%.
+     - bench run ``closes``
+   * - R20
+     - A waiting grant context that holds two words reads a third, which it keeps only if its burst starts in that cycle. A grant for the same queue in the next cycle refreshed the open word from that third word, the refresh returned a word the context no longer held, and the chain followed its link past it. Descriptors were lost and the bank word leaked (6 of 125 random slice runs).
+     - serious
+     - Done. A waiting context takes its chain only from a word that it keeps, issues no read in the cycle that it may drop a third word, and the refresh at a joining grant is made only for the running burst. 250 random slice runs of the reviewer's bench delivered every descriptor after the fix.
+     - reviewer's random slice runs (outside the repository); bench runs ``race`` and ``bursts``
+   * - R21
+     - A grant behind an unfinished burst of its own queue was projected with its granted cells only. When that burst ended early, its unsent cells became the follower's credit, and the follower still waited five cycles from its own acceptance, so a grant taken after it sent its first request 7 or 8 cycles after acceptance.
+     - serious
+     - Done. Such a follower is projected with its cells and one cell of credit (an empty answer hands on one cell more than it leaves unsent) and starts in the cycle after the previous burst's last request. The specification states the exception.
+     - bench runs ``bursts`` and ``workload``
+   * - R22
+     - ``rst_n`` low for less than a clock period. The edge synchronisers reopened their gates two edges after ``rst_n`` rose, while the reset tree cleared the registers behind them only at the third, so one descriptor and one grant were taken at the pins and discarded.
+     - serious
+     - Done. The edge synchronisers have four stages against the central one's two, which also covers ``rst_n`` seen up to a cycle apart at the two ends.
+     - bench run ``reset`` with a pulse shorter than a cycle
+   * - R23
+     - The reset synchroniser stood in the top's RTL as bare flops, not behind the wrapper library, and is now used four times.
+     - minor
+     - Done. ``reset_sync`` is a wrapper in the library with a stage count.
+     - document
+   * - R24
+     - The four-entry buffers added about 3,500 cells and 1,088 flops a slice in a generic synthesis, on a slice already over its size check, and the plan still said two entries.
+     - minor
+     - The plan states four entries and why, and the ring form loads each entry only on a push. The slice's cell count is measured in the placement run of the record on request rate.
+     - slice placement and sign-off ``size``
+
+The reviewers found no fault in the write buffer's service of reads (a push, drain and read in adjacent cycles, a row released and written again while its old copy waits), in the packer's room checks for four entries, in the waiting close's priority over look-ahead reads (no deadlock or starvation either way), in resets of two cycles or more, in the grant column skid and in the enqueue credit count.
