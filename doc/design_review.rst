@@ -139,7 +139,7 @@ A third round covered the changes that followed the bench's throughput runs: the
    * - R19
      - A close every cycle across all queues while bursts read words already closed. The closed words reach a bank in runs, the read goes first, and a bank's two-entry write buffer fills. The close queue then fills and ``enq_ready`` drops: 169 to 180 cycles for 128 descriptors in the closes run.
      - serious
-     - Done. Four entries a bank, as a ring whose entries are loaded only by a push. Rounds take 131 to 138 cycles for 128, still short of 99%.
+     - Done. Four entries a bank, shifted toward the oldest on each drain. Rounds take 131 to 138 cycles for 128, still short of 99%.
      - bench run ``closes``
    * - R20
      - A waiting grant context that holds two words reads a third, which it keeps only if its burst starts in that cycle. A grant for the same queue in the next cycle refreshed the open word from that third word, the refresh returned a word the context no longer held, and the chain followed its link past it. Descriptors were lost and the bank word leaked (6 of 125 random slice runs).
@@ -164,7 +164,7 @@ A third round covered the changes that followed the bench's throughput runs: the
    * - R24
      - The four-entry buffers added about 3,500 cells and 1,088 flops a slice in a generic synthesis, on a slice already over its size check, and the plan still said two entries.
      - minor
-     - The plan states four entries and why, and the ring form loads each entry only on a push. The slice's cell count is measured in the placement run of the record on request rate.
+     - The plan states four entries and why. A ring form that loads each entry only on a push was tried and was larger in the same generic synthesis (2,826 cells against 1,617 for the shift form), because its oldest entry and its read hits need selects by index. The slice's cell count is measured in the placement run of the record on request rate.
      - slice placement and sign-off ``size``
 
 The reviewers found no fault in the write buffer's service of reads (a push, drain and read in adjacent cycles, a row released and written again while its old copy waits), in the packer's room checks for four entries, in the waiting close's priority over look-ahead reads (no deadlock or starvation either way), in resets of two cycles or more, in the grant column skid and in the enqueue credit count.

@@ -19,15 +19,16 @@ module voq_write_buffer #(
     input  logic [127:0] macro_read_data
 );
 
-    localparam int INDEX_BITS = $clog2(DEPTH);
     localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
+    logic                  held_valid [DEPTH];
     logic [7:0]            held_row   [DEPTH];
     logic [127:0]          held_word  [DEPTH];
     logic [COUNT_BITS-1:0] count;
-    logic [INDEX_BITS-1:0] oldest;
-    logic [INDEX_BITS-1:0] next_free;
     logic                  drain;
+    logic [DEPTH-1:0]      load;
+    logic [7:0]            load_row   [DEPTH];
+    logic [127:0]          load_word  [DEPTH];
     logic [DEPTH-1:0]      gclk_held;
     logic [7:0]            last_row;
 
@@ -35,11 +36,30 @@ module voq_write_buffer #(
     assign room_one = count < COUNT_BITS'(DEPTH);
     assign room_two = count < COUNT_BITS'(DEPTH - 1);
 
-    // ring of entries, each loaded only by a push
+    // oldest in entry 0; a drain moves every entry down by one
+    always_comb begin
+        for (int i = 0; i < DEPTH; i++) begin
+            load[i]      = 1'b0;
+            load_row[i]  = push_row;
+            load_word[i] = push_word;
+            if (drain) begin
+                if (i + 1 < DEPTH && count > COUNT_BITS'(i + 1)) begin
+                    load[i]      = 1'b1;
+                    load_row[i]  = held_row[i + 1];
+                    load_word[i] = held_word[i + 1];
+                end else if (push && count == COUNT_BITS'(i + 1)) begin
+                    load[i] = 1'b1;
+                end
+            end else if (push && count == COUNT_BITS'(i)) begin
+                load[i] = 1'b1;
+            end
+        end
+    end
+
     for (genvar i = 0; i < DEPTH; i++) begin : g_held
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (push && next_free == INDEX_BITS'(i)),
+            .enable      (load[i]),
             .test_enable (scan_en),
             .gated_clk   (gclk_held[i])
         );
@@ -48,48 +68,39 @@ module voq_write_buffer #(
         logic [127:0] stored_word;
 
         always_ff @(posedge gclk_held[i]) begin
-            stored_row  <= push_row;
-            stored_word <= push_word;
+            stored_row  <= load_row[i];
+            stored_word <= load_word[i];
         end
 
-        assign held_row[i]  = stored_row;
-        assign held_word[i] = stored_word;
+        assign held_row[i]   = stored_row;
+        assign held_word[i]  = stored_word;
+        assign held_valid[i] = count > COUNT_BITS'(i);
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            count     <= '0;
-            oldest    <= '0;
-            next_free <= '0;
-        end else begin
+        if (!rst_n)
+            count <= '0;
+        else
             count <= count - COUNT_BITS'(drain) + COUNT_BITS'(push);
-            if (drain)
-                oldest <= oldest + INDEX_BITS'(1);
-            if (push)
-                next_free <= next_free + INDEX_BITS'(1);
-        end
     end
 
     // the read wins the port, the buffer drains in idle cycles
     assign macro_enable     = read_enable || drain;
     assign macro_write      = !read_enable;
-    assign macro_address    = read_enable ? read_row : held_row[oldest];
-    assign macro_write_data = held_word[oldest];
+    assign macro_address    = read_enable ? read_row : held_row[0];
+    assign macro_write_data = held_word[0];
 
     always_ff @(posedge clk) begin
         if (read_enable)
             last_row <= read_row;
     end
 
-    // a read of a buffered word is served from the buffer, youngest first, since a row
-    // can be released and written again while its older copy still waits
+    // a read of a buffered word is served from the buffer, youngest first
     always_comb begin
         read_word = macro_read_data;
-        for (int age = 0; age < DEPTH; age++) begin
-            logic [INDEX_BITS-1:0] index;
-            index = oldest + INDEX_BITS'(age);
-            if (COUNT_BITS'(age) < count && held_row[index] == last_row)
-                read_word = held_word[index];
+        for (int i = 0; i < DEPTH; i++) begin
+            if (held_valid[i] && held_row[i] == last_row)
+                read_word = held_word[i];
         end
     end
 
