@@ -574,8 +574,9 @@ package voq_scoreboard_pkg;
       voq_grant p;
       longint arrival;
       longint projected;
-      longint limit;
       longint clean_from;
+      bit idle;
+      bit follows;
       int latency;
       g.started = 1;
       g.burst = g.cells + m.credit;
@@ -599,10 +600,10 @@ package voq_scoreboard_pkg;
         projected = projected_end(lane, g.estimate - 1, g.uncertain);
       end
 
-      // first request by a + 5, or right after the previous burst's last
-      limit = g.estimate + SLICE_LATENCY_IDLE;
-      if (p != null && p.last_slice + 1 > limit)
-        limit = p.last_slice + 1;
+      // first request by a + 6, by a + 5 when the slice is idle at a, and right after the previous
+      // burst's last when a is at least five cycles before that request
+      idle = p == null || p.last_slice <= g.estimate;
+      follows = p != null && g.estimate + SLICE_LATENCY_IDLE <= p.last_slice;
       g.outstanding_from = g.estimate + SLICE_LATENCY_IDLE;
       latency = int'(g.first_slice - g.estimate);
       g.latency = latency;
@@ -621,15 +622,15 @@ package voq_scoreboard_pkg;
       if (latency <= 0)
         fail($sformatf("lane %0d queue %0d: first request at %0d, before the admission rule lets the slice take the grant at %0d",
                        lane, g.queue, g.first_slice, g.estimate));
-      else if (latency > SLICE_LATENCY_MAX)
+      if (latency > SLICE_LATENCY_MAX)
         fail($sformatf("lane %0d queue %0d: first request %0d cycles after the grant was due to be taken (top grant %0d, taken by %0d, P %0d)",
                        lane, g.queue, latency, g.accepted, g.estimate, projected));
-      else if (g.first_slice > limit && limit == g.estimate + SLICE_LATENCY_IDLE)
-        fail($sformatf("lane %0d queue %0d: first request %0d cycles after the grant was due to be taken, with the previous burst ended at %0d (top grant %0d, taken by %0d)",
+      if (idle && latency > SLICE_LATENCY_IDLE)
+        fail($sformatf("lane %0d queue %0d: first request %0d cycles after the grant was due to be taken with the slice idle, the previous burst ended at %0d (top grant %0d, taken by %0d)",
                        lane, g.queue, latency, p != null ? p.last_slice : -1, g.accepted, g.estimate));
-      else if (g.first_slice > limit)
+      if (follows && g.first_slice > p.last_slice + 1)
         fail($sformatf("lane %0d queue %0d: %0d idle cycles after the previous burst, which ended at %0d (top grant %0d, taken by %0d)",
-                       lane, g.queue, g.first_slice - limit, p.last_slice, g.accepted, g.estimate));
+                       lane, g.queue, g.first_slice - p.last_slice - 1, p.last_slice, g.accepted, g.estimate));
     endfunction
 
     // P(t): ended bursts count with their last request at the slice port up to t + 1, every later
