@@ -179,7 +179,7 @@ descriptors accepted per slice                             one per cycle
 requests issued per slice                                  one per cycle while a burst has cells left
 ========================================================== =========================
 
-The slice accepts a grant only when its first request can leave within 6 cycles, counted while ``req_ready`` is high, given the bursts already accepted. Admission follows the projected end of those bursts. In cycle t, take every burst that the slice has accepted up to and including cycle t. A burst that has sent its last request at the slice port by cycle t+1 counts with that request. Every other burst is assumed to send its full count of B requests, one a cycle (a burst queued behind an unfinished burst of its own queue counts with its granted cells alone, since its credit is known only when that burst ends), the first in the later of the cycle five after its acceptance and the cycle after the previous burst's last request. The projected end P(t) is the slice-port cycle of the last of these requests, or t if there is none. Cycles in which ``req_ready`` is low are not counted. Once its initialisation is done, the slice drives ``gnt_ready`` high in cycle t+1 when P(t) is at most t+6, and low otherwise.
+The slice accepts a grant only when its first request can leave within 6 cycles, counted while ``req_ready`` is high, given the bursts already accepted. Admission follows the projected end of those bursts. In cycle t, take every burst that the slice has accepted up to and including cycle t. A burst that has sent its last request at the slice port by cycle t+1 counts with that request. Every other burst is assumed to send its full count of B requests, one a cycle, the first in the later of the cycle five after its acceptance and the cycle after the previous burst's last request. A burst accepted while an earlier burst of its own queue has not ended is the exception: its credit is known only when that burst ends, so until then it counts with its granted cells and one cell of credit, and its first request is in the cycle after the previous burst's last request, however soon after its own acceptance. Once the earlier burst has ended, it counts with its actual B. The projected end P(t) is the slice-port cycle of the last of these requests, or t if there is none. Cycles in which ``req_ready`` is low are not counted. Once its initialisation is done, the slice drives ``gnt_ready`` high in cycle t+1 when P(t) is at most t+6, and low otherwise.
 
 A grant accepted in cycle a sends its first request at the slice port no later than cycle a+6, counted while ``req_ready`` is high. When the slice is idle in cycle a, which means that every burst accepted before a has sent its last request at the slice port by cycle a, the first request leaves no later than a+5. When the grant was accepted at least five cycles before the previous burst's last request, its first request follows that request without an idle cycle. Because P only moves earlier when a burst ends early, a grant waiting at the port is taken in the first cycle that the admission rule allows.
 
@@ -195,7 +195,7 @@ Stored descriptors are never lost. A descriptor is gone from the slice only once
 Top-level timing
 ----------------
 
-Each top-level port is registered beside its pin. The number of top stages is fixed.
+Each top-level port is registered beside its pin. Between its register and its pin, each of ``enq_ready``, ``gnt_ready`` and ``req_valid`` passes one AND gate with the reset synchroniser of its edge (see `Reset`_). The number of top stages is fixed.
 
 ================================= ============================================================
 Path                              Cycles
@@ -286,9 +286,11 @@ The top's epoch counter is 4 bits wide and advances by one, wrapping from 15 to 
 Reset
 -----
 
-The block has one clock domain, so a reset always resets the whole block. ``rst_n`` is asserted asynchronously. Its release is synchronised to ``clk`` by two stages inside the top and then reaches the slices through the registered reset tree.
+The block has one clock domain, so a reset always resets the whole block. ``rst_n`` is asserted asynchronously. Its release is synchronised to ``clk`` by two stages inside the top and then reaches the top's logic and the slices through the registered reset tree, which clears them at least two cycles after ``rst_n`` falls.
 
-While ``rst_n`` is low, every ready output (``enq_ready``, ``gnt_ready``) and every ``req_valid`` is low. No port accepts a transfer while the logic behind it is in reset. After ``rst_n`` rises, each slice initialises the state of its 128 queues in 128 cycles, and ``enq_ready`` and ``gnt_ready`` stay low until that is done. All ready outputs are high no later than 160 cycles after ``rst_n`` rises, when nothing stalls them.
+While ``rst_n`` is low, every ready output (``enq_ready``, ``gnt_ready``) and every ``req_valid`` is low. Each pin edge has a reset synchroniser of its own beside its pins, which ``rst_n`` clears at once and whose output gates that edge's outputs: ``enq_ready`` on the west edge, ``gnt_ready`` on the south edge and ``req_valid`` on the east edge. The outputs therefore fall asynchronously, about 1 ns after ``rst_n`` at the slow corner, before the reset tree clears any register behind them. No port accepts a transfer while the logic behind it is in reset. A transfer taken at a rising edge between the fall of ``rst_n`` and the fall of the outputs is discarded by the reset like every other stored item. A receiver that is not itself reset by ``rst_n`` must treat the fall of these outputs as asynchronous.
+
+Each edge's synchroniser releases its gate two or three cycles after ``rst_n`` rises, and the edges may release in different cycles. The outputs stay low until the logic behind them raises them, as below. After ``rst_n`` rises, each slice initialises the state of its 128 queues in 128 cycles, and ``enq_ready`` and ``gnt_ready`` stay low until that is done. All ready outputs are high no later than 160 cycles after ``rst_n`` rises, when nothing stalls them.
 
 A reset in mid-traffic discards every stored descriptor, every grant accepted or queued, every response and all credit. Registers return to their reset values and the epoch to 0. A transfer offered in the first cycle after reset ends is held by its source until ready rises, and is then accepted as in normal operation.
 
@@ -312,4 +314,4 @@ a reset in mid-traffic                                              everything i
 Scan
 ----
 
-Every flip-flop is on one of eight scan chains except the two stages of the reset synchroniser. In scan shift mode ``scan_en`` is high and ``clk`` carries the 100 MHz scan clock. Top chain k runs from ``scan_in[k]`` through the top's own segment k and then through chain k of slices 0 to 7 to ``scan_out[k]``. In functional mode ``scan_en`` is low and ``scan_out`` is don't-care.
+Every flip-flop is on one of eight scan chains except the two stages of each of the four reset synchronisers. In scan shift mode ``scan_en`` is high and ``clk`` carries the 100 MHz scan clock. Top chain k runs from ``scan_in[k]`` through the top's own segment k and then through chain k of slices 0 to 7 to ``scan_out[k]``. In functional mode ``scan_en`` is low and ``scan_out`` is don't-care.
