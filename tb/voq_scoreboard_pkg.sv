@@ -38,6 +38,8 @@ package voq_scoreboard_pkg;
     bit started;
     bit uncertain;
     bit timing_uncertain;
+    bit follower;
+    longint leader_last;
   endclass
 
   // a finished burst, kept for the closes run
@@ -600,6 +602,14 @@ package voq_scoreboard_pkg;
         projected = projected_end(lane, g.estimate - 1, g.uncertain);
       end
 
+      // taken while an earlier burst of its queue still runs
+      for (int k = history[lane].size() - 1; k >= 0; k--)
+        if (history[lane][k].queue == g.queue) begin
+          g.follower = history[lane][k].last_slice > g.estimate;
+          g.leader_last = history[lane][k].last_slice;
+          break;
+        end
+
       // first request by a + 6, by a + 5 when the slice is idle at a, and right after the previous
       // burst's last when a is at least five cycles before that request
       idle = p == null || p.last_slice <= g.estimate;
@@ -634,7 +644,9 @@ package voq_scoreboard_pkg;
     endfunction
 
     // P(t): ended bursts count with their last request at the slice port up to t + 1, every later
-    // one with its full count, first no earlier than five cycles after its acceptance; a burst whose
+    // one with its full count, first no earlier than five cycles after its acceptance; a burst taken
+    // while an earlier burst of its queue ran starts right after the previous burst and counts with
+    // one cell of credit until that earlier burst has ended by t + 1; a burst whose
     // lane was stalled or whose own estimate was uncertain makes the result uncertain, because the
     // bench cannot tell how long the slice's req_ready was low
     function longint projected_end(int lane, longint t, inout bit uncertain);
@@ -652,14 +664,21 @@ package voq_scoreboard_pkg;
         fail($sformatf("bench error: lane %0d has more than %0d bursts running", lane, HISTORY_DEPTH));
       for (int j = k; j < history[lane].size(); j++) begin
         longint first;
+        int count;
         if (history[lane][j].estimate > t)
           break;
         if (history[lane][j].uncertain || history[lane][j].timing_uncertain)
           uncertain = 1;
         first = history[lane][j].estimate + SLICE_LATENCY_IDLE;
+        count = history[lane][j].burst;
+        if (history[lane][j].follower) begin
+          first = last + 1;
+          if (history[lane][j].leader_last > t + 1)
+            count = history[lane][j].cells + 1;
+        end
         if (last + 1 > first)
           first = last + 1;
-        last = first + history[lane][j].burst - 1;
+        last = first + count - 1;
       end
       return last;
     endfunction
