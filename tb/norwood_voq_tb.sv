@@ -42,6 +42,9 @@ module norwood_voq_tb;
   localparam int STREAM_WAIT_MAX = 100;
   localparam int HOT_SPREAD_MAX = 2;
 
+  // the slices initialise one queue a cycle once their reset has ended
+  localparam int READY_LOW_CYCLES = QUEUES;
+
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_ROTATING = 1;
   localparam int TRAFFIC_SHIFTED = 2;
@@ -144,9 +147,10 @@ module norwood_voq_tb;
         first_edge_checked = 1;
         rise_cycle = cycle;
         sb.reset_released(cycle);
-        if (enq_ready != 0 || gnt_ready != 0)
-          fail("a ready output is high in the first cycle after reset ends");
       end
+      if (cycle - rise_cycle < READY_LOW_CYCLES && (enq_ready != 0 || gnt_ready != 0 || req_valid != 0))
+        fail($sformatf("%0d cycles after reset ends, before the slices can be initialised: enq_ready %b gnt_ready %b req_valid %b",
+                       cycle - rise_cycle, enq_ready, gnt_ready, req_valid));
       if (!ready_seen && enq_ready == 8'hFF && gnt_ready == 2'b11) begin
         ready_seen = 1;
         if (cycle - rise_cycle > INIT_CYCLES_MAX)
@@ -465,6 +469,25 @@ module norwood_voq_tb;
     at_negedge();
     #(period_ns / 7.0);
     rst_n = 1'b0;
+    discard_sources();
+    wait_cycles(cycles);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    in_reset = 0;
+  endtask
+
+  // a pulse of 0.3 of a period between two rising edges, which no register samples
+  task automatic apply_short_reset();
+    at_negedge();
+    #(period_ns / 10.0);
+    rst_n = 1'b0;
+    discard_sources();
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    in_reset = 0;
+  endtask
+
+  task automatic discard_sources();
     in_reset = 1;
     sb.clear();
     for (int n = 0; n < STREAMS; n++) begin
@@ -482,10 +505,6 @@ module norwood_voq_tb;
     responses.delete();
     ready_seen = 0;
     first_edge_checked = 0;
-    wait_cycles(cycles);
-    #(period_ns / 4.0);
-    rst_n = 1'b1;
-    in_reset = 0;
   endtask
 
   task automatic wait_ready();
@@ -768,6 +787,12 @@ module norwood_voq_tb;
   endtask
 
   task automatic run_reset();
+    reset_in_traffic(0);
+    reset_in_traffic(1);
+    final_checks();
+  endtask
+
+  task automatic reset_in_traffic(bit short_pulse);
     start_traffic(TRAFFIC_ROTATING, 100, 4, SLICES);
     start_planner(SLICES, STREAMS * 4);
     progress_checked = 1;
@@ -780,15 +805,11 @@ module norwood_voq_tb;
       fail("bench error: no traffic stored before the reset");
     stop_sources_now();
     progress_checked = 0;
-    apply_reset(12);
-
-    // offered in the first cycle after reset ends, held until ready
-    enq_fifo[0].push_back(make_descriptor(0, 0, 40));
-    enq_fifo_exact[0].push_back(1'b1);
-    enq_fifo[1].push_back(make_descriptor(2, 1, 40));
-    enq_fifo_exact[1].push_back(1'b1);
-    grant(0, 0, 0, 1);
-    grant(1, 2, 1, 2);
+    if (short_pulse)
+      apply_short_reset();
+    else
+      apply_reset(12);
+    offer_after_reset();
     wait_ready();
     wait_bursts();
     config_read(0, SLICE_SCRATCH, 1);
@@ -804,7 +825,30 @@ module norwood_voq_tb;
     progress_checked = 1;
     wait_cycles(400);
     stop_sources();
-    final_checks();
+  endtask
+
+  // driven at once, so that the pins offer them at the first rising edge after the release and hold
+  // them until ready rises
+  task automatic offer_after_reset();
+    enq_fifo[0].push_back(make_descriptor(0, 0, 40));
+    enq_fifo_exact[0].push_back(1'b1);
+    enq_fifo[1].push_back(make_descriptor(2, 1, 40));
+    enq_fifo_exact[1].push_back(1'b1);
+    grant(0, 0, 0, 1);
+    grant(1, 2, 1, 2);
+    for (int n = 0; n < STREAMS; n++) begin
+      enq_busy[n] = enq_fifo[n].size() > 0;
+      if (enq_busy[n]) begin
+        enq_data[56*n +: 56] = enq_fifo[n].pop_front();
+        enq_exact[n] = enq_fifo_exact[n].pop_front();
+      end
+      enq_valid[n] = enq_busy[n];
+    end
+    for (int g = 0; g < GRANT_STREAMS; g++) begin
+      gnt_data[12*g +: 12] = gnt_fifo[g].pop_front();
+      gnt_busy[g] = 1;
+      gnt_valid[g] = 1;
+    end
   endtask
 
   task automatic stop_sources_now();
