@@ -465,8 +465,8 @@ module norwood_voq_tb;
     @(negedge clk);
   endtask
 
+  // from a falling edge at which a lane holds a request
   task automatic apply_reset(int cycles);
-    at_negedge();
     #(period_ns / 7.0);
     rst_n = 1'b0;
     discard_sources();
@@ -478,7 +478,6 @@ module norwood_voq_tb;
 
   // a pulse of 0.3 of a period between two rising edges, which no register samples
   task automatic apply_short_reset();
-    at_negedge();
     #(period_ns / 10.0);
     rst_n = 1'b0;
     discard_sources();
@@ -792,19 +791,22 @@ module norwood_voq_tb;
     final_checks();
   endtask
 
+  // the last slice holds its grants and the planner leaves it out, so that the grant streams keep
+  // moving and requests are in flight when the reset falls
   task automatic reset_in_traffic(bit short_pulse);
     start_traffic(TRAFFIC_ROTATING, 100, 4, SLICES);
-    start_planner(SLICES, STREAMS * 4);
+    start_planner(SLICES - 1, STREAMS * 4);
     progress_checked = 1;
     config_write(0, SLICE_SCRATCH, 32'h1234_5678);
     config_write(SELECT_TOP, TOP_SCRATCH, 32'h8765_4321);
     config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h0000_0100);
-    config_write(3, SLICE_CONTROL, 32'h0000_0001);
+    config_write(SLICES - 1, SLICE_CONTROL, 32'h0000_0001);
     wait_cycles(600);
     if (sb.waiting_descriptors() == 0)
       fail("bench error: no traffic stored before the reset");
-    stop_sources_now();
     progress_checked = 0;
+    at_request_negedge();
+    stop_sources_now();
     if (short_pulse)
       apply_short_reset();
     else
@@ -813,7 +815,7 @@ module norwood_voq_tb;
     wait_ready();
     wait_bursts();
     config_read(0, SLICE_SCRATCH, 1);
-    config_read(3, SLICE_CONTROL, 1);
+    config_read(SLICES - 1, SLICE_CONTROL, 1);
     config_read(SELECT_TOP, TOP_SCRATCH, 1);
     config_read(SELECT_TOP, TOP_EPOCH_PERIOD, 1);
     config_read(SELECT_TOP, TOP_EPOCH, 1);
@@ -849,6 +851,15 @@ module norwood_voq_tb;
       gnt_busy[g] = 1;
       gnt_valid[g] = 1;
     end
+  endtask
+
+  task automatic at_request_negedge();
+    for (int i = 0; i < 200; i++) begin
+      at_negedge();
+      if (req_valid != 0)
+        return;
+    end
+    fail("bench error: no request in flight for the reset");
   endtask
 
   task automatic stop_sources_now();
