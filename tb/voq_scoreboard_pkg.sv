@@ -38,6 +38,8 @@ package voq_scoreboard_pkg;
     bit started;
     bit uncertain;
     bit timing_uncertain;
+    bit follower;
+    longint leader_last;
   endclass
 
   // a finished burst, kept for the closes run
@@ -574,8 +576,9 @@ package voq_scoreboard_pkg;
       voq_grant p;
       longint arrival;
       longint projected;
-      longint limit;
       longint clean_from;
+      bit idle;
+      bit follows;
       int latency;
       g.started = 1;
       g.burst = g.cells + m.credit;
@@ -599,10 +602,18 @@ package voq_scoreboard_pkg;
         projected = projected_end(lane, g.estimate - 1, g.uncertain);
       end
 
-      // first request by a + 5, or right after the previous burst's last
-      limit = g.estimate + SLICE_LATENCY_IDLE;
-      if (p != null && p.last_slice + 1 > limit)
-        limit = p.last_slice + 1;
+      // taken while an earlier burst of its queue still runs
+      for (int k = history[lane].size() - 1; k >= 0; k--)
+        if (history[lane][k].queue == g.queue) begin
+          g.follower = history[lane][k].last_slice > g.estimate;
+          g.leader_last = history[lane][k].last_slice;
+          break;
+        end
+
+      // first request by a + 6, by a + 5 when the slice is idle at a, and right after the previous
+      // burst's last when a is at least five cycles before that request
+      idle = p == null || p.last_slice <= g.estimate;
+      follows = p != null && g.estimate + SLICE_LATENCY_IDLE <= p.last_slice;
       g.outstanding_from = g.estimate + SLICE_LATENCY_IDLE;
       latency = int'(g.first_slice - g.estimate);
       g.latency = latency;
@@ -621,19 +632,21 @@ package voq_scoreboard_pkg;
       if (latency <= 0)
         fail($sformatf("lane %0d queue %0d: first request at %0d, before the admission rule lets the slice take the grant at %0d",
                        lane, g.queue, g.first_slice, g.estimate));
-      else if (latency > SLICE_LATENCY_MAX)
+      if (latency > SLICE_LATENCY_MAX)
         fail($sformatf("lane %0d queue %0d: first request %0d cycles after the grant was due to be taken (top grant %0d, taken by %0d, P %0d)",
                        lane, g.queue, latency, g.accepted, g.estimate, projected));
-      else if (g.first_slice > limit && limit == g.estimate + SLICE_LATENCY_IDLE)
-        fail($sformatf("lane %0d queue %0d: first request %0d cycles after the grant was due to be taken, with the previous burst ended at %0d (top grant %0d, taken by %0d)",
+      if (idle && latency > SLICE_LATENCY_IDLE)
+        fail($sformatf("lane %0d queue %0d: first request %0d cycles after the grant was due to be taken with the slice idle, the previous burst ended at %0d (top grant %0d, taken by %0d)",
                        lane, g.queue, latency, p != null ? p.last_slice : -1, g.accepted, g.estimate));
-      else if (g.first_slice > limit)
+      if (follows && g.first_slice > p.last_slice + 1)
         fail($sformatf("lane %0d queue %0d: %0d idle cycles after the previous burst, which ended at %0d (top grant %0d, taken by %0d)",
-                       lane, g.queue, g.first_slice - limit, p.last_slice, g.accepted, g.estimate));
+                       lane, g.queue, g.first_slice - p.last_slice - 1, p.last_slice, g.accepted, g.estimate));
     endfunction
 
     // P(t): ended bursts count with their last request at the slice port up to t + 1, every later
-    // one with its full count, first no earlier than five cycles after its acceptance; a burst whose
+    // one with its full count, first no earlier than five cycles after its acceptance; a burst taken
+    // while an earlier burst of its queue ran starts right after the previous burst and counts with
+    // one cell of credit until that earlier burst has ended by t + 1; a burst whose
     // lane was stalled or whose own estimate was uncertain makes the result uncertain, because the
     // bench cannot tell how long the slice's req_ready was low
     function longint projected_end(int lane, longint t, inout bit uncertain);
@@ -651,14 +664,21 @@ package voq_scoreboard_pkg;
         fail($sformatf("bench error: lane %0d has more than %0d bursts running", lane, HISTORY_DEPTH));
       for (int j = k; j < history[lane].size(); j++) begin
         longint first;
+        int count;
         if (history[lane][j].estimate > t)
           break;
         if (history[lane][j].uncertain || history[lane][j].timing_uncertain)
           uncertain = 1;
         first = history[lane][j].estimate + SLICE_LATENCY_IDLE;
+        count = history[lane][j].burst;
+        if (history[lane][j].follower) begin
+          first = last + 1;
+          if (history[lane][j].leader_last > t + 1)
+            count = history[lane][j].cells + 1;
+        end
         if (last + 1 > first)
           first = last + 1;
-        last = first + history[lane][j].burst - 1;
+        last = first + count - 1;
       end
       return last;
     endfunction
