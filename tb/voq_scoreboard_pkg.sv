@@ -602,10 +602,10 @@ package voq_scoreboard_pkg;
         projected = projected_end(lane, g.estimate - 1, g.uncertain);
       end
 
-      // taken while an earlier burst of its queue still runs
+      // taken while an earlier burst of its queue ends after a + 1
       for (int k = history[lane].size() - 1; k >= 0; k--)
         if (history[lane][k].queue == g.queue) begin
-          g.follower = history[lane][k].last_slice > g.estimate;
+          g.follower = history[lane][k].last_slice > g.estimate + 1;
           g.leader_last = history[lane][k].last_slice;
           break;
         end
@@ -645,8 +645,8 @@ package voq_scoreboard_pkg;
 
     // P(t): ended bursts count with their last request at the slice port up to t + 1, every later
     // one with its full count, first no earlier than five cycles after its acceptance; a burst taken
-    // while an earlier burst of its queue ran starts right after the previous burst and counts with
-    // one cell of credit until that earlier burst has ended by t + 1; a burst whose
+    // in cycle a while an earlier burst of its queue ends after a + 1 starts right after the previous
+    // burst and counts with one cell of credit until that earlier burst has ended by t + 1; a burst whose
     // lane was stalled or whose own estimate was uncertain makes the result uncertain, because the
     // bench cannot tell how long the slice's req_ready was low
     function longint projected_end(int lane, longint t, inout bit uncertain);
