@@ -286,7 +286,7 @@ The top's epoch counter is 4 bits wide and advances by one, wrapping from 15 to 
 Reset
 -----
 
-The block has one clock domain, so a reset always resets the whole block. ``rst_n`` is asserted asynchronously. Its release is synchronised to ``clk`` by two stages inside the top and then reaches the top's logic and the slices through the registered reset tree, which clears them at least two cycles after ``rst_n`` falls.
+The block has one clock domain, so a reset always resets the whole block. ``rst_n`` is asserted asynchronously. Its release is synchronised to ``clk`` by the two-stage synchroniser of the reset tree inside the top and then reaches the top's logic and the slices through the registered reset tree, which clears them at least two cycles after ``rst_n`` falls.
 
 While ``rst_n`` is low, every ready output (``enq_ready``, ``gnt_ready``) and every ``req_valid`` is low. Each pin edge has a reset synchroniser of its own beside its pins, which ``rst_n`` clears at once and whose output gates that edge's outputs: ``enq_ready`` on the west edge, ``gnt_ready`` on the south edge and ``req_valid`` on the east edge. The outputs therefore fall asynchronously, about 1 ns after ``rst_n`` at the slow corner, before the reset tree clears any register behind them. No port accepts a transfer while the logic behind it is in reset. A transfer taken at a rising edge between the fall of ``rst_n`` and the fall of the outputs is discarded by the reset like every other stored item. A receiver that is not itself reset by ``rst_n`` must treat the fall of these outputs as asynchronous.
 
