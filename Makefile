@@ -76,6 +76,52 @@ $(SLICE)/3_1_global.odb: $(SLICE)/2_2_power.odb $(call content,slice_global,flow
 $(SLICE)/3_place.odb: $(SLICE)/3_1_global.odb $(call content,slice_place,flow/place.tcl)
 	$(call STAGE,voq_slice,3_place) flow/place.tcl
 
+# scan chains stitched by location on the placed slice
+$(SLICE)/3_4_chains.odb: $(SLICE)/3_place.odb $(call content,slice_chains,flow/chains.tcl)
+	$(call STAGE,voq_slice,3_4_chains) flow/chains.tcl
+
+# clock tree, with the macros' clock pins on the register tree, and repair
+$(SLICE)/4_cts.odb: $(SLICE)/3_4_chains.odb $(call content,slice_cts,flow/cts.tcl flow/corners.tcl)
+	$(call STAGE,voq_slice,4_cts) flow/cts.tcl
+
+# global routing with hold repair on its parasitics, then detailed routing
+# and antennas; global routing stops on overflow
+$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(call content,slice_grt,flow/global_route.tcl flow/corners.tcl flow/slice/route.tcl)
+	$(call STAGE,voq_slice,5_1_grt,ROUTE_SETTINGS=$(CURDIR)/flow/slice/route.tcl) flow/global_route.tcl
+
+$(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb $(call content,slice_route,flow/route.tcl)
+	$(call STAGE,voq_slice,5_2_route) flow/route.tcl
+
+# fill, and the stream from the final DEF; the kit's fake macros have no
+# layout, so their cells are let through empty
+$(SLICE)/final.odb: $(SLICE)/5_2_route.odb $(call content,slice_final,flow/final.tcl)
+	$(call STAGE,voq_slice,6_final) flow/final.tcl
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+$(SLICE)/final.gds: $(SLICE)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(SLICE)/klayout.lyt --reference-dir $(SLICE) \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=voq_slice -rd in_def=$(SLICE)/final.def \
+		-rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(SLICE)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(SLICE)/logs/6_gds.log 2>&1 || { tail $(SLICE)/logs/6_gds.log; rm -f $@; exit 1; }
+
+# hand-off views of the routed slice, each corner in a session of its own and
+# the parasitics extracted in the first
+SLICE_HANDOFF = $(SLICE)/handoff
+$(SLICE_HANDOFF)/voq_slice.lef: $(SLICE)/final.odb $(call content,slice_handoff,flow/handoff.tcl constraints/voq_slice.func.sdc)
+	$(call STAGE,voq_slice,handoff_ss,VIEW_CORNER=SS) flow/handoff.tcl
+	$(call STAGE,voq_slice,handoff_tt,VIEW_CORNER=TT) flow/handoff.tcl
+	$(call STAGE,voq_slice,handoff_ff,VIEW_CORNER=FF) flow/handoff.tcl
+
+# shift through every chain of the hand-off netlist
+.PHONY: slice-scan-shift
+slice-scan-shift: $(SLICE_HANDOFF)/voq_slice.lef
+	scripts/scan_shift.sh $(SLICE_HANDOFF)/voq_slice.v $(SLICE)/scan_shift
+
 # abstract and timing views of the placed slice for the top
 $(SLICE)/views/voq_slice.lef: $(SLICE)/3_place.odb $(call content,slice_views,flow/views.tcl constraints/voq_slice.func.sdc)
 	$(call STAGE,voq_slice,views_ff,VIEW_CORNER=FF) flow/views.tcl
@@ -118,6 +164,7 @@ $(TOP)/place.png: $(TOP)/3_place.odb $(call content,top_picture,flow/picture.tcl
 
 # stage names for use by hand
 .PHONY: slice-synth slice-floorplan slice-scan slice-power slice-global slice-place slice-views slice-picture
+.PHONY: slice-chains slice-cts slice-grt slice-route slice-final slice-gds slice-handoff slice-signoff
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-scan: $(SLICE)/2_1_scan.odb
@@ -126,6 +173,15 @@ slice-global: $(SLICE)/3_1_global.odb
 slice-place: $(SLICE)/3_place.odb
 slice-views: $(SLICE)/views/voq_slice.lef
 slice-picture: $(SLICE)/place.png
+slice-chains: $(SLICE)/3_4_chains.odb
+slice-cts: $(SLICE)/4_cts.odb
+slice-grt: $(SLICE)/5_1_grt.odb
+slice-route: $(SLICE)/5_2_route.odb
+slice-final: $(SLICE)/final.odb
+slice-gds: $(SLICE)/final.gds
+slice-handoff: $(SLICE_HANDOFF)/voq_slice.lef
+slice-signoff: $(SLICE)/final.gds $(SLICE_HANDOFF)/voq_slice.lef slice-scan-shift
+	signoff run signoff/voq_slice.toml -D rev=$(REV)
 
 .PHONY: top-synth top-floorplan top-scan top-power top-global top-place top-picture
 top-synth: $(TOP)/synth.v
