@@ -48,4 +48,4 @@ model = ["sim/fakeregfile_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis"
+reason = "scan flops are swapped in after synthesis and stitched into eight chains after placement, which drive scan_out in place of the RTL's ties"

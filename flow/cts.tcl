@@ -1,0 +1,106 @@
+source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/corners.tcl
+
+open_corners $build/3_4_chains.odb
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+
+# the tree builder would give the macros a tree of their own, clocked well
+# ahead of the flops, so their clock pins leave the net until the register
+# tree is built
+set macro_clocks {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_clocks $iterm
+    }
+}
+foreach iterm $macro_clocks {
+    $iterm disconnect
+}
+puts "[llength $macro_clocks] macro clock pins taken off the tree"
+
+# register tree in LVT, with wires on M5
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
+set_propagated_clock [all_clocks]
+
+# each macro clock pin joins the leaf net of the ungated register tree
+# nearest to it, so that the macros are clocked with their flops
+proc ungated {net} {
+    global clock_net
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq $clock_net} { return 1 }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set drives_flops 0
+    foreach iterm [$output getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set drives_flops 1
+            break
+        }
+    }
+    if {$drives_flops && [ungated $output]} {
+        lassign [$inst getLocation] x y
+        lappend leaves [list $output $x $y]
+    }
+}
+if {![llength $leaves]} { error "no leaf of the register tree found" }
+
+foreach iterm $macro_clocks {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    set best_distance {}
+    foreach leaf $leaves {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$best getName] [microns $best_distance]]
+}
+detailed_placement
+
+# timing repair against the port budgets of the built tree
+estimate_parasitics -placement
+constrain_built_tree
+report_stage 4_1_tree
+
+# setup repair of the worst paths only, since the RTL is still being
+# restructured for the clock
+repair_design
+repair_timing -setup -repair_tns 0 -max_passes 50
+
+# hold at SS and FF, with scan_en free so that the shift paths are repaired
+# too; scan_en itself is constant in each mode
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage 4_cts
+
+finish_stage 4_cts
