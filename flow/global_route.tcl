@@ -1,0 +1,36 @@
+source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/corners.tcl
+
+open_corners $build/4_cts.odb
+constrain_built_tree
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+source $::env(ROUTE_SETTINGS)
+
+# the tree's non-default rule is taken off every clock net: the root nets of
+# the gated trees leave their clock gates side by side, and with double
+# spacing they asked for a hundred times the tracks of their gcells
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
+# the stage stops on overflow, after writing the congestion map
+set report $build/reports/5_1_grt
+global_route -congestion_iterations 100 -congestion_report_file $report.congestion.rpt -verbose
+
+# hold again on the routed parasitics, at SS and FF and with the shift paths
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+global_route -start_incremental
+repair_design
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+finish_stage 5_1_grt
