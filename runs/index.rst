@@ -12,6 +12,8 @@ a9c0cbc top   placement -226     -6.4     +15.0     not run  not run 25,271 258,
 1d5ac5a slice placement -961     -3,766   +13.2     not run  not run 82,024 18,851 um2, 61%          `placement_1d5ac5a`
 1d5ac5a top   placement -260     -9.5     +15.6     not run  not run 25,271 258,387 um2, 67% of core `placement_1d5ac5a`
 558ba24 top   placement -219     -2.2     +15.6     not run  not run 26,985 258,694 um2, 67% of core `top_reset_gate`
+2a680ed slice placement -973     -4,427   +13.2     not run  not run 88,330 19,902 um2, 65%          `placement_2a680ed`
+2a680ed top   placement -633     -9.2     +15.6     not run  not run 26,792 258,638 um2, 67% of core `placement_2a680ed`
 ======= ===== ========= ======== ======== ========= ======== ======= ====== ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -26,3 +28,4 @@ Runs that decided something have a record:
 * `enqueue_rate`: where the workload's enqueue rate is lost.
 * `top_reset_gate`: the top's outputs gated by a synchroniser at each pin edge, and the top's cross-die paths cut.
 * `request_rate`: where the workload's request cycles and first-request latency are lost, and the unpacker changes that followed.
+* `placement_2a680ed`: both levels placed after the request rate work.

@@ -2,45 +2,45 @@
 
 Norwood-VOQ is the virtual output queue descriptor buffer of a scheduled-fabric ingress core, in ASAP7 at 1.0625 GHz. It holds 1,024 queues in eight identical slices of 128 queues (`voq_slice`, hardened once and placed eight times) under a top of shared logic (`norwood_voq`). Descriptors arrive on eight 56-bit enqueue streams, are packed two to four to a 128-bit queue word in each slice's four 256x128 banks, and leave as 144-bit cell requests on eight lanes when the fabric grants a queue.
 
-![top level after placement](runs/pictures/top_place_1d5ac5a.png)
+![slice after placement](runs/pictures/slice_place_2a680ed.png)
 
 The documents are the [interface specification](doc/interface.rst), the [implementation plan](doc/plan.rst) with its floorplan, clocking and budgets, and the [design review](doc/design_review.rst). Run records and the table of runs are under [Runs](runs/index.rst).
 
 ## Status
 
-The design is not signed off. Both levels are placed on their designed floorplans, the testbench delivers every descriptor in order, and the sign-off checks lock, design and bench run in CI with their misses listed in `signoff/pending`. Timing, the throughput figures and the grant latency are not met yet.
+The design is not signed off. Both levels are placed on their designed floorplans, and the slice has been taken through scan stitching, clock tree and global routing on an earlier netlist. The testbench delivers every descriptor in order and exactly once in all ten runs, and four runs pass outright (config, fill, empty, race). The sign-off checks lock, design and bench run in CI with their misses listed in `signoff/pending`. Timing, the throughput figures and the grant latency are not met yet.
 
-All figures come from commit `1d5ac5a`: placement from a clean `make slice top`, bench figures from `signoff run signoff/norwood_voq.toml --only lock,design,bench` on the same RTL.
+Placement figures come from commit `2a680ed`, built with `make slice top` in a clean worktree. Bench figures come from `signoff run signoff/norwood_voq.toml --only lock,design,bench` at commit `e13d0e3`, whose RTL equals `2a680ed`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -961 ps (TNS -3,766 ns) | placement_1d5ac5a |
-| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -260 ps (TNS -9.5 ns) | placement_1d5ac5a |
-| grant to first request in a slice | at most 6 cycles | 7 (`grant_latency_max`) | bench workload |
-| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 80.0% | bench workload |
-| requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 84.4% | bench workload |
-| bench runs | all pass | 3 of 10 pass (race, empty, fill) | bench |
-| slice utilization | 55% with revision aging (52% in base) | 61% on 206.0 x 153.1 um | placement_1d5ac5a |
+| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -973 ps (TNS -4,427 ns) | placement_2a680ed |
+| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -633 ps (TNS -9.2 ns) | placement_2a680ed |
+| grant to first request in a slice | at most 6 cycles (5 when idle) | 8 (`grant_latency_max`) | bench workload |
+| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.769% | bench workload |
+| requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 98.355% | bench workload |
+| bench runs | all pass | 4 of 10 pass (config, fill, empty, race) | bench |
+| slice utilization | 55% with revision aging (52% in base) | 65% on 206.0 x 153.1 um | placement_2a680ed |
 | top outline | rectangle of about 2:1, channels at most 12 um | 884.3 x 442.0 um, 2.00:1, channels 11.88 to 12.00 um | placement_1d5ac5a |
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | placement_1d5ac5a |
 | pin sides | enqueue and configuration west, requests east, grants south | as specified | placement_1d5ac5a |
 | SRAMs | 56 | 56 (7 a slice) | bank_count |
-| cells | about 223,000 instances | 681,000 at synthesis (8 x 82,024 + 25,271), placement adds buffers and taps | placement_1d5ac5a |
-| SLVT share | at most 25% of cells | slice 15.6%, top 11.9% at synthesis; 8.3% and 5.5% placed | placement_1d5ac5a |
-| scan | 8 chains, full scan | scan flops swapped in, chains not stitched | floorplan check |
+| cells | about 223,000 instances | 733,000 at synthesis (8 x 88,330 + 26,792), placement adds buffers and taps | placement_2a680ed |
+| SLVT share | at most 25% of cells | slice 10.2%, top 5.7% placed | placement_2a680ed |
+| scan | 8 chains, full scan | slice: eight chains stitched by location and shifted in simulation (flow stage, earlier netlist); top: not stitched | slice_route |
 | static IR drop | 3% (0.5% slice, 2.5% top) | not run | |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | not run | |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice globally routed without overflow on the netlist of `1d5ac5a`; nothing else run | slice_route |
 
-In place: the specification and plan, the reference model and testbench, the RTL of both levels at full size, the constraints of both modes at both levels, and the flow through placement with designed floorplans, macro and pin placement, scan flop swap and power grid at both levels. CI (`make test`) passes with the misses below listed.
+In place: the specification and plan, the design review in three rounds, the reference model and testbench, the RTL of both levels at full size, the constraints of both modes at both levels, the flow through placement with designed floorplans, macro and pin placement, scan flop swap and power grid at both levels, and the slice's scan stitching, clock tree and global routing stages. CI (`make test`) passes with the misses below listed.
 
 What is open, with causes in the run records and the list of misses in `signoff/pending`:
 
-- Slice timing. The unpacker's grant-context arbitration is about 40 cell levels deep, and the open-word view and allocator counts that depend on it follow. The planned RTL change keeps the contexts in fixed slots with registered ages and urgency, splits the read arbitration by bank, and registers each context's next read address.
-- Top timing. The handshake outputs are gated by one reset synchroniser at the west edge, and the grant pins pass 14 logic levels of the decoder before their first register.
-- Bench misses: first requests 7 cycles after acceptance and idle cycles inside bursts (bank read conflicts between grant contexts), the enqueue rate of the workload (head-of-line blocking at the crossbar's stream heads under the bench's rotating targets), and the closes run (one open-word read port for closes and bursts).
-- Slice utilization and cell count: the slice has about 82,000 cells against a plan of 52,000, and is placed at 61%.
-- The design review of the later changes (R11 to R18 in the design review) plans to return head and credit to the state macro and to remove the reset gate on the top's outputs.
-- Scan stitching, clock trees, routing, GDS, hand-off views, revision aging and the whole sign-off.
+- Grant latency and request rate. The remaining late first requests and idle cycles are bank conflicts: two bursts' reads that need one bank, or the open-word port, in the same cycle with no slack. The planned restructure of the unpacker (review findings R11 to R13) reads the queue state with the head's link from the slice's grant port register, so that a burst's first two words are read together in the cycle after acceptance with a cycle of slack each.
+- Enqueue rate. Appends wait behind a close that waits for the open-word read port, and the closes run's rounds take 131 to 138 cycles for 128 descriptors.
+- Slice timing. The unpacker's grant-context arbitration is about 40 cell levels deep, and the open-word view and allocator counts that depend on it follow (worst path from a bank's output to `u_packer.view_ends`). The same restructure keeps the contexts in fixed slots with registered ages and urgency, splits the read arbitration by bank, and registers each context's next read address.
+- Top timing. Lane 4's handshake between its column registers and the request skid at the east pins misses by 633 ps, and the grant column registers into the slices' `gnt_data` by about 200 ps (placement_2a680ed, top reset gate record).
+- Slice utilization and cell count: about 88,000 cells against a plan of 52,000, placed at 65%.
+- Clock tree, routing and GDS of the slice on the current netlist, everything after placement at the top, hand-off views from the routed slice, revision aging and the whole sign-off.
 
 ## Using the repository
 
@@ -49,6 +49,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 | `make test` | the test command, which `.ci/run` calls: lock, design and bench sign-off at both levels, the slice flow through global placement with the floorplan check and early sign-off, and the top's synthesis with early sign-off |
 | `make slice` | synthesis, floorplan, scan flop swap, power grid and placement of the slice, and its views for the top |
 | `make top` | the same for the top, on the slice's views |
+| `make slice-gds`, `make slice-handoff`, `make slice-signoff` | the slice's scan chains, clock tree, routing, fill, GDS, hand-off views for each corner, the scan shift simulation and the full sign-off of the slice |
 
 The build folder `build/` is local and may be a link to a cache folder. A stage is redone when the content of its inputs changes, not their dates. Every result is rebuilt from the committed files.
 
