@@ -109,6 +109,10 @@ $(SLICE)/final.gds: $(SLICE)/final.odb
 		-rd seal_file= -rd out_file=$@ -rd tech_file=$(SLICE)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(SLICE)/logs/6_gds.log 2>&1 || { tail $(SLICE)/logs/6_gds.log; rm -f $@; exit 1; }
 
+# picture of the stream for the run records
+$(SLICE)/final.png: $(SLICE)/final.gds $(call content,slice_layout_picture,flow/layout_picture.py)
+	PICTURE_GDS=$< PICTURE=$@ $(PYTHON_EXE) flow/layout_picture.py
+
 # hand-off views of the routed slice, each corner in a session of its own and
 # the parasitics extracted in the first
 SLICE_HANDOFF = $(SLICE)/handoff
@@ -164,7 +168,7 @@ $(TOP)/place.png: $(TOP)/3_place.odb $(call content,top_picture,flow/picture.tcl
 
 # stage names for use by hand
 .PHONY: slice-synth slice-floorplan slice-scan slice-power slice-global slice-place slice-views slice-picture
-.PHONY: slice-chains slice-cts slice-grt slice-route slice-final slice-gds slice-handoff slice-signoff
+.PHONY: slice-chains slice-cts slice-grt slice-route slice-final slice-gds slice-layout-picture slice-handoff slice-signoff
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-scan: $(SLICE)/2_1_scan.odb
@@ -179,6 +183,7 @@ slice-grt: $(SLICE)/5_1_grt.odb
 slice-route: $(SLICE)/5_2_route.odb
 slice-final: $(SLICE)/final.odb
 slice-gds: $(SLICE)/final.gds
+slice-layout-picture: $(SLICE)/final.png
 slice-handoff: $(SLICE_HANDOFF)/voq_slice.lef
 slice-signoff: $(SLICE)/final.gds $(SLICE_HANDOFF)/voq_slice.lef slice-scan-shift
 	signoff run signoff/voq_slice.toml -D rev=$(REV)

@@ -1,0 +1,19 @@
+source $::env(PROJECT_ROOT)/flow/common.tcl
+
+open_stage $build/5_2_route.odb
+
+# decaps first, then fillers for the gaps left, in every threshold flavour
+# since a gap takes the implant of its neighbours
+set fill_masters {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# the stream is written from this DEF
+write_def $build/final.def
+finish_stage final

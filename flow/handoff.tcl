@@ -1,0 +1,59 @@
+source $::env(PROJECT_ROOT)/flow/common.tcl
+
+# one corner a session, since with several loaded every view gets the slow
+# clock-to-output
+set corner $::env(VIEW_CORNER)
+read_libraries $corner
+read_db $build/final.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set views $build/handoff
+file mkdir $views
+
+# parasitics extracted once, in the slow session, and read by the others
+if {$corner eq "SS"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $views/voq_slice.spef
+} else {
+    read_spef $views/voq_slice.spef
+}
+
+# timing on the extracted parasitics, with the constraints as handed off
+utl::teeFileBegin $build/reports/handoff_[string tolower $corner].rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout
+utl::teeFileEnd
+if {$corner eq "SS"} {
+    write_sdc -no_timestamp $views/voq_slice.sdc
+}
+
+# the top drives these ports with its own cells, and a driving cell left on
+# clk would be counted into every arc of the model
+set_drive 0 [all_inputs]
+write_timing_model -library_name voq_slice_[string tolower $corner] -cell_name voq_slice \
+    $views/voq_slice_[string tolower $corner].lib
+
+if {$corner eq "SS"} {
+    set physical {TAPCELL_ASAP7_75t_R}
+    foreach vt {R L SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend physical ${cell}_ASAP7_75t_$vt
+        }
+    }
+    write_verilog -remove_cells $physical $views/voq_slice.v
+
+    # the abstract blocks every layer up to M6 over the whole slice, since
+    # the top routes only M7 and above over it
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach name {M1 M2 M3 M4 M5 M6} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+            [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+    write_abstract_lef -bloat_occupied_layers $views/voq_slice.lef
+}
