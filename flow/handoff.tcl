@@ -15,9 +15,8 @@ file mkdir $views
 if {$corner eq "SS"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $views/voq_slice.spef
-} else {
-    read_spef $views/voq_slice.spef
 }
+read_spef $views/voq_slice.spef
 
 # timing on the extracted parasitics, with the constraints as handed off
 utl::teeFileBegin $build/reports/handoff_[string tolower $corner].rpt
