@@ -30,5 +30,6 @@ fi
 iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
     "$root/scripts/scan_shift_tb.sv" "$root/scripts/scan_shift_icg.v" "$work/cells.v" \
     "$root/sim/fakeram_256x128.v" "$root/sim/fakeregfile_128x64.v" "$netlist"
+ulimit -s unlimited 2>/dev/null || true
 vvp -n "$work/scan_shift.vvp" +flops="$flops" | tee "$work/scan_shift.log"
 grep -q '^scan shift: PASS' "$work/scan_shift.log"
