@@ -8,9 +8,9 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. Both levels are placed on their designed floorplans, and the slice has been taken through scan stitching, clock tree and global routing on an earlier netlist. The testbench delivers every descriptor in order and exactly once in all ten runs, and four runs pass outright (config, fill, empty, race). The sign-off checks lock, design and bench run in CI with their misses listed in `signoff/pending`. Timing, the throughput figures and the grant latency are not met yet.
+The design is not signed off. Both levels are placed on their designed floorplans, and the slice has been taken through scan stitching, clock tree, global routing and into detailed routing on an earlier netlist. The testbench delivers every descriptor in order and exactly once in all ten runs, and four runs pass outright (config, fill, empty, race). The sign-off checks lock, design and bench run in CI with their misses listed in `signoff/pending`. Timing, the throughput figures and the grant latency are not met yet.
 
-Placement figures come from commit `2a680ed`, built with `make slice top` in a clean worktree. Bench figures come from `signoff run signoff/norwood_voq.toml --only lock,design,bench` at commit `e13d0e3`, whose RTL equals `2a680ed`.
+Placement figures come from commit `2a680ed`, built with `make slice top` in a clean worktree. The slice's figures after placement come from the netlist of `ddb7368` (the slice RTL of `1d5ac5a`), taken on by `make slice-route`. Bench figures come from `signoff run signoff/norwood_voq.toml --only lock,design,bench` at commit `e13d0e3`, whose RTL equals `2a680ed`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,11 +27,11 @@ Placement figures come from commit `2a680ed`, built with `make slice top` in a c
 | SRAMs | 56 | 56 (7 a slice) | bank_count |
 | cells | about 223,000 instances | 733,000 at synthesis (8 x 88,330 + 26,792), placement adds buffers and taps | placement_2a680ed |
 | SLVT share | at most 25% of cells | slice 10.2%, top 5.7% placed | placement_2a680ed |
-| scan | 8 chains, full scan | slice: eight chains stitched by location and shifted in simulation (flow stage, earlier netlist); top: not stitched | slice_route |
+| scan | 8 chains, full scan | slice: eight chains of 1,501 to 1,502 flops stitched by location, shift simulation passes (netlist of `ddb7368`); top: not stitched | slice_route_ddb7368 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | not run | |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice globally routed without overflow on the netlist of `1d5ac5a`; nothing else run | slice_route |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice: clock tree with hold +9.5 ps at FF, global routing with no overflow, detailed routing at 6,171 violations after its third pass and not finished (netlist of `ddb7368`); nothing else run | slice_route_ddb7368 |
 
-In place: the specification and plan, the design review in three rounds, the reference model and testbench, the RTL of both levels at full size, the constraints of both modes at both levels, the flow through placement with designed floorplans, macro and pin placement, scan flop swap and power grid at both levels, and the slice's scan stitching, clock tree and global routing stages. CI (`make test`) passes with the misses below listed.
+In place: the specification and plan, the design review in three rounds, the reference model and testbench, the RTL of both levels at full size, the constraints of both modes at both levels, the flow through placement with designed floorplans, macro and pin placement, scan flop swap and power grid at both levels, and the slice's stages for scan stitching, clock tree, routing, fill, GDS and hand-off views, of which the last three have not yet run to the end. CI (`make test`) passes with the misses below listed.
 
 What is open, with causes in the run records and the list of misses in `signoff/pending`:
 
