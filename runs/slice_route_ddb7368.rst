@@ -17,7 +17,7 @@ Stage          WNS (ps)   TNS (ns)   Hold (ps)           Overflow   DRC         
 placement      -944       -6,424     +13.1 (SS)          not run    not run        18,816 um2, 61%
 clock tree     -1,152     -6,862     +21.0 SS, +9.5 FF   not run    not run        20,054 um2, 65%
 global route   -1,240     -7,554     +19.7 SS, +9.8 FF   0          not run        20,105 um2, 65%
-detail route   not timed  not timed  not timed           n/a        2              20,105 um2, 65%
+detail route   not timed  not timed  not timed           n/a        2 (router)     20,105 um2, 65%
 ============== ========== ========== =================== ========== ============== ==================
 
 Hold is repaired with ``scan_en`` free, so that the shift paths are covered, and reported with it held low as in mode func.
@@ -91,7 +91,21 @@ After the third iteration the violations lay mostly on M2 (2,301 end-of-line kee
 
 The antenna check found no violation, but the kit's technology LEF carries no antenna rules, so it had nothing to judge.
 
+Fill and stream
+---------------
+
+Fill placed 105,344 decap and filler cells in the three threshold flavours, and ``global_connect`` joined every supply pin. The stream (``final.gds``, 146 MB) was written from the final DEF with the kit's cell layouts. It names the two fake macros as empty, which the kit provides no layout for, and finds no orphan cell::
+
+    [WARNING] LEF Cell 'fakeram_256x128' ignored. Matches GDS_ALLOW_EMPTY.
+    [WARNING] LEF Cell 'fakeregfile_128x64' ignored. Matches GDS_ALLOW_EMPTY.
+    [INFO] No orphan cells in the final layout
+
+.. image:: pictures/slice_route_ddb7368_stream.png
+   :width: 400
+
+The stream is drawn with M3 in blue and M4 in orange over the cell outlines. The macros stand empty.
+
 Not run
 -------
 
-Not in this record: fill, the stream, the hand-off views and the shift simulation of the hand-off netlist (``make slice-gds slice-layout-picture slice-handoff slice-scan-shift``, which were started after the routing), and the sign-off run. Timing up to global routing is from parasitics estimated on placement or on the global routes. Fill and the stream were tried on the clock tree's database only, where the stream named the two fake macros as empty and found no orphan cell. The shift simulation was run on the stitched netlist of ``3_4_chains.odb`` with its tap cells left out.
+Not in this record: the hand-off views and the shift simulation of the hand-off netlist (``make slice-handoff slice-scan-shift``, which were still running when it was written), timing on extracted parasitics, and the sign-off run. Timing up to global routing is from parasitics estimated on placement or on the global routes. The shift simulation was run on the stitched netlist of ``3_4_chains.odb`` with its tap cells left out.
