@@ -17,7 +17,7 @@ Stage          WNS (ps)   TNS (ns)   Hold (ps)           Overflow   DRC         
 placement      -944       -6,424     +13.1 (SS)          not run    not run        18,816 um2, 61%
 clock tree     -1,152     -6,862     +21.0 SS, +9.5 FF   not run    not run        20,054 um2, 65%
 global route   -1,240     -7,554     +19.7 SS, +9.8 FF   0          not run        20,105 um2, 65%
-detail route   not timed  not timed  not timed           n/a        2 (router)     20,105 um2, 65%
+routed         -1,269     -7,393     +16.8 SS, -4.2 FF   n/a        2 (router)     20,105 um2, 65%
 ============== ========== ========== =================== ========== ============== ==================
 
 Hold is repaired with ``scan_en`` free, so that the shift paths are covered, and reported with it held low as in mode func.
@@ -108,4 +108,14 @@ The stream is drawn with M3 in blue and M4 in orange over the cell outlines. The
 Not run
 -------
 
-Not in this record: the hand-off views and the shift simulation of the hand-off netlist (``make slice-handoff slice-scan-shift``, which were still running when it was written), timing on extracted parasitics, and the sign-off run. Timing up to global routing is from parasitics estimated on placement or on the global routes. The shift simulation was run on the stitched netlist of ``3_4_chains.odb`` with its tap cells left out.
+The hand-off views were written, each corner in its own session, from parasitics extracted once by OpenRCX. Timing on them, from ``handoff_ss.rpt`` and ``handoff_ff.rpt``::
+
+    worst slack max -1269.00        (SS)
+    worst slack min 16.83           (SS)
+    worst slack min -4.20           (FF)
+    tns min -7.90                   (FF)
+    u_packer.g_tag[63].u_gate.u_icg/SE    320.00  546.81 -226.81 (VIOLATED)
+
+Hold at FF misses by 4.2 ps on the extracted parasitics, where the global routes' estimate gave +9.8 ps, so the routed database needs a hold repair on extracted parasitics with a routing ECO. The slew of the scan enable is the one described under global routing.
+
+Not in this record: the shift simulation of the hand-off netlist (``make slice-scan-shift``, still running when it was written) and the sign-off run. Timing up to global routing is from parasitics estimated on placement or on the global routes. The shift simulation was run on the stitched netlist of ``3_4_chains.odb`` with its tap cells left out.
