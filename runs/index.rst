@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, on the netlist of ``ddb7368``, and its detailed routing had not finished.
+Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing.
 
 ======= ===== ============ ========= ========= ========= ======== ================ ====== ======================== =======================
 Commit  Level Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC              Cells  Area                     Record
@@ -16,7 +16,7 @@ a9c0cbc top   placement    -226      -6.4      +15.0     not run  not run       
 2a680ed top   placement    -633      -9.2      +15.6     not run  not run          26,792 258,638 um2, 67% of core `placement_2a680ed`
 ddb7368 slice clock tree   -1,152    -6,862    +9.5 (FF) not run  not run          81,791 20,054 um2, 65%          `slice_route_ddb7368`
 ddb7368 slice global route -1,240    -7,554    +9.8 (FF) 0        not run          81,791 20,105 um2, 65%          `slice_route_ddb7368`
-ddb7368 slice detail route not timed not timed not timed n/a      6,171 (3rd pass) 81,791 20,105 um2, 65%          `slice_route_ddb7368`
+ddb7368 slice detail route -1,269    -7,393    -4.2 (FF) n/a      2                81,791 20,105 um2, 65%          `slice_route_ddb7368`
 ======= ===== ============ ========= ========= ========= ======== ================ ====== ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.

@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. Both levels are placed on their designed floorplans, and the slice has been taken through scan stitching, clock tree, global routing and into detailed routing on an earlier netlist. The testbench delivers every descriptor in order and exactly once in all ten runs, and four runs pass outright (config, fill, empty, race). The sign-off checks lock, design and bench run in CI with their misses listed in `signoff/pending`. Timing, the throughput figures and the grant latency are not met yet.
+The design is not signed off. Both levels are placed on their designed floorplans, and the slice has been taken through scan stitching, clock tree, routing, fill and a GDS on an earlier netlist. The testbench delivers every descriptor in order and exactly once in all ten runs, and four runs pass outright (config, fill, empty, race). The sign-off checks lock, design and bench run in CI with their misses listed in `signoff/pending`. Timing, the throughput figures and the grant latency are not met yet.
 
 Placement figures come from commit `2a680ed`, built with `make slice top` in a clean worktree. The slice's figures after placement come from the netlist of `ddb7368` (the slice RTL of `1d5ac5a`), taken on by `make slice-route`. Bench figures come from `signoff run signoff/norwood_voq.toml --only lock,design,bench` at commit `e13d0e3`, whose RTL equals `2a680ed`.
 
@@ -29,9 +29,9 @@ Placement figures come from commit `2a680ed`, built with `make slice top` in a c
 | SLVT share | at most 25% of cells | slice 10.2%, top 5.7% placed | placement_2a680ed |
 | scan | 8 chains, full scan | slice: eight chains of 1,501 to 1,502 flops stitched by location, shift simulation passes (netlist of `ddb7368`); top: not stitched | slice_route_ddb7368 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | not run | |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice: clock tree with hold +9.5 ps at FF, global routing with no overflow, detailed routing at 6,171 violations after its third pass and not finished (netlist of `ddb7368`); nothing else run | slice_route_ddb7368 |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (netlist of `ddb7368`): global routing with no overflow, detailed routing with 2 violations and no antenna violation, GDS streamed; on extracted parasitics setup -1,269 ps and hold +16.8 ps at SS, -4.2 ps at FF; hand-off views written; sign-off not run | slice_route_ddb7368 |
 
-In place: the specification and plan, the design review in three rounds, the reference model and testbench, the RTL of both levels at full size, the constraints of both modes at both levels, the flow through placement with designed floorplans, macro and pin placement, scan flop swap and power grid at both levels, and the slice's stages for scan stitching, clock tree, routing, fill, GDS and hand-off views, of which the last three have not yet run to the end. CI (`make test`) passes with the misses below listed.
+In place: the specification and plan, the design review in three rounds, the reference model and testbench, the RTL of both levels at full size, the constraints of both modes at both levels, the flow through placement with designed floorplans, macro and pin placement, scan flop swap and power grid at both levels, and the slice's stages for scan stitching, clock tree, routing, fill, GDS and hand-off views. CI (`make test`) passes with the misses below listed.
 
 What is open, with causes in the run records and the list of misses in `signoff/pending`:
 
@@ -40,7 +40,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Slice timing. The unpacker's grant-context arbitration is about 40 cell levels deep, and the open-word view and allocator counts that depend on it follow (worst path from a bank's output to `u_packer.view_ends`). The same restructure keeps the contexts in fixed slots with registered ages and urgency, splits the read arbitration by bank, and registers each context's next read address.
 - Top timing. Lane 4's handshake between its column registers and the request skid at the east pins misses by 633 ps, and the grant column registers into the slices' `gnt_data` by about 200 ps (placement_2a680ed, top reset gate record).
 - Slice utilization and cell count: about 88,000 cells against a plan of 52,000, placed at 65%.
-- Clock tree, routing and GDS of the slice on the current netlist, everything after placement at the top, hand-off views from the routed slice, revision aging and the whole sign-off.
+- The routed slice: hold at FF (-4.2 ps after extraction), two routing violations at the state macro's pins, the scan enable's slew at the tag clock gates (547 ps against 320 ps) and buffers of the tree and global routing stages joined to the supplies only at fill. Then the slice on the current netlist, everything after placement at the top, revision aging and the whole sign-off.
 
 ## Using the repository
 
