@@ -179,7 +179,7 @@ descriptors accepted per slice                             one per cycle
 requests issued per slice                                  one per cycle while a burst has cells left
 ========================================================== =========================
 
-The slice accepts a grant only when its first request can leave within 6 cycles, counted while ``req_ready`` is high, given the bursts already accepted. Admission follows the projected end of those bursts. In cycle t, take every burst that the slice has accepted up to and including cycle t. A burst that has sent its last request at the slice port by cycle t+1 counts with that request. Every other burst is assumed to send its full count of B requests, one a cycle, the first in the later of the cycle five after its acceptance and the cycle after the previous burst's last request. A burst accepted in cycle a while an earlier burst of its own queue has its last request at the slice port after cycle a+1 is the exception: its credit is known only when that burst ends, so until then it counts with its granted cells and one cell of credit, and its first request is in the cycle after the previous burst's last request, however soon after its own acceptance. Once the earlier burst has ended, it counts with its actual B. The projected end P(t) is the slice-port cycle of the last of these requests, or t if there is none. Cycles in which ``req_ready`` is low are not counted. Once its initialisation is done, the slice drives ``gnt_ready`` high in cycle t+1 when P(t) is at most t+6, and low otherwise.
+The slice accepts a grant only when its first request can leave within 6 cycles, counted while ``req_ready`` is high, given the bursts already accepted. Admission follows the projected end of those bursts. In cycle t, take every burst that the slice has accepted up to and including cycle t. A burst that has sent its last request at the slice port by cycle t+1 counts with that request. Every other burst is assumed to send its full count of B requests, one a cycle, the first in the later of the cycle five after its acceptance and the cycle after the previous burst's last request. A burst accepted in cycle a while an earlier burst of its own queue has its last request at the slice port after cycle a+1 is the exception: its credit is known only when that burst ends, so until then it counts with its granted cells and one cell of credit, and its first request is in the later of the cycle four after its acceptance and the cycle after the previous burst's last request. Once the earlier burst has ended, it counts with its actual B. The projected end P(t) is the slice-port cycle of the last of these requests, or t if there is none. Cycles in which ``req_ready`` is low are not counted. Once its initialisation is done, the slice drives ``gnt_ready`` high in cycle t+1 when P(t) is at most t+6, and low otherwise. The slice never sends a burst's first request before the cycle that this projection gives it, so a burst that could start sooner waits for that cycle.
 
 A grant accepted in cycle a sends its first request at the slice port no later than cycle a+6, counted while ``req_ready`` is high. When the slice is idle in cycle a, which means that every burst accepted before a has sent its last request at the slice port by cycle a, the first request leaves no later than a+5. When the grant was accepted at least five cycles before the previous burst's last request, its first request follows that request without an idle cycle. Because P only moves earlier when a burst ends early, a grant waiting at the port is taken in the first cycle that the admission rule allows.
 

@@ -31,11 +31,11 @@ Memories
 Instance                  Macro               Contents
 ========================= =================== =================================================================
 u_open_lo, u_open_hi      fakeregfile_128x64  slots 0 and 1, and slots 2 and 3, of each queue's open word
-u_state                   fakeregfile_128x64  head slot offset of each queue
+u_state                   fakeregfile_128x64  head address, slot offset and head link of each queue
 u_bank_0 to u_bank_3      fakeram_256x128     closed queue words, 1,024 words with four banks
 ========================= =================== =================================================================
 
-The head address and the credit of each queue are held in flops beside the state macro, so that a grant's head word is read in the cycle after acceptance. This moves part of the queue state that the plan put in the state macro into flops. The design review (R11 to R15) found it too large and too deep for the clock, and plans to return head and credit to the state macro.
+The state macro holds each queue's head address, its slot offset and, when it is known, the link of the head word (bits 2:0 offset, 13:3 head, 24:14 link, 25 link known). It is read with the queue of the grant at the slice's grant port in the cycle of acceptance, so that the head and its link are both at hand in the next cycle and a burst's first two words are read side by side. The link is known when the burst that wrote the state back already held the new head word, and it is never needed for an open head word. The credit of each queue (3 bits) stays in flops, because admission needs it in the cycle of acceptance.
 
 The macros are reached only through the wrappers ``voq_regfile_128x64`` and ``voq_sram_256x128``. Their contents are unknown at power-up. The state macro is written by a 128-cycle sweep after reset, and everything that must be valid before the first enqueue of a queue (the open word's header and slot ends, its tail address) is held in flops. A read and a write of one macro address in one cycle are never relied on, because the project's macro models return unknown data there.
 
@@ -68,7 +68,7 @@ Dequeue
 
 A grant is accepted when its first request can leave within 6 cycles. The state read starts in the cycle after acceptance. The head word and its successor are read together, from a bank, from a bank's write buffer, or through the packer when the head is the open word. The words enter the window, and the offset loop forms one request a cycle. The loop runs from the registered slot offset through slot select, descriptor boundary decode, cell fit and count back to the offset, in one cycle. Slot lengths, descriptor starts, header equality between window words and per-slot flags are computed when a word enters the window, so that the stale flag of revision aging joins the loop without lengthening it.
 
-Up to six accepted grants are held in a ring of grant contexts. Each context follows its own chain of word links, and one read arbiter serves the four banks and the open-word port, reads that a burst needs soon before look-ahead reads, judged by when each waiting burst starts. A close waiting in the close queue goes before a look-ahead read of an open word. Admission projects the end of the requests already owed, at their full cell count and including a grant taken in the same cycle, and raises ``gnt_ready`` when a new grant's first request would still leave within 6 cycles. A grant for a queue whose burst is running or waiting takes no state from the table and continues in that burst's window when the burst ends. The head and credit table is written in the cycle after a burst's end and forwards the new values to a grant that reads them in that cycle. An idle slice answers a grant in 5 cycles. A head read that loses its bank to another context's link chase takes a first request to 7 cycles, which the design review lists as R13.
+Up to six accepted grants are held in a ring of grant contexts. Each context follows its own chain of word links, and one read arbiter serves the four banks and the open-word port, reads that a burst needs soon before look-ahead reads, judged by when each waiting burst starts. A close waiting in the close queue goes before a look-ahead read of an open word. Admission projects the end of the requests already owed, at their full cell count and including a grant taken in the same cycle, and raises ``gnt_ready`` when a new grant's first request would still leave within 6 cycles. A grant for a queue whose burst is running or waiting takes no state from the table and continues in that burst's window when the burst ends. The state is written in the cycle after a burst's end, and that write is forwarded to a grant that read the macro in the cycle before. An idle slice answers a grant in 5 cycles. A grant's head word and, where the state gives its link, its second word are read in the cycle after acceptance. Each burst sends its first request five cycles after acceptance (four for a grant behind a burst of its own queue, which needs the time to refresh the open word that burst holds), and never sooner, so it runs exactly as admission projects it. Reading the first two words together leaves a cycle of slack for a read that loses its bank.
 
 A word whose descriptors have all been sent is returned to the allocator. The running burst's state is kept in registers and written back once at its end. A grant for the running queue, or for a queue whose write-back is in flight, takes the forwarded state.
 

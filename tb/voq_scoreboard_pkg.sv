@@ -645,8 +645,8 @@ package voq_scoreboard_pkg;
 
     // P(t): ended bursts count with their last request at the slice port up to t + 1, every later
     // one with its full count, first no earlier than five cycles after its acceptance; a burst taken
-    // in cycle a while an earlier burst of its queue ends after a + 1 starts right after the previous
-    // burst and counts with one cell of credit until that earlier burst has ended by t + 1; a burst whose
+    // in cycle a while an earlier burst of its queue ends after a + 1 starts no earlier than four cycles
+    // after its acceptance and counts with one cell of credit until that earlier burst has ended by t + 1; a burst whose
     // lane was stalled or whose own estimate was uncertain makes the result uncertain, because the
     // bench cannot tell how long the slice's req_ready was low
     function longint projected_end(int lane, longint t, inout bit uncertain);
@@ -672,7 +672,7 @@ package voq_scoreboard_pkg;
         first = history[lane][j].estimate + SLICE_LATENCY_IDLE;
         count = history[lane][j].burst;
         if (history[lane][j].follower) begin
-          first = last + 1;
+          first = history[lane][j].estimate + SLICE_LATENCY_IDLE - 1;
           if (history[lane][j].leader_last > t + 1)
             count = history[lane][j].cells + 1;
         end

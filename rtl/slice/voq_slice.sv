@@ -165,7 +165,7 @@ module voq_slice #(
         .read_word    (read_word)
     );
 
-    voq_state u_state_ctl (
+    voq_state #(.BANKS(BANKS)) u_state_ctl (
         .clk          (clk),
         .rst_n        (rst_n),
         .ready        (state_ready),

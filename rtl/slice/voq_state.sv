@@ -1,4 +1,6 @@
-module voq_state (
+module voq_state #(
+    parameter int BANKS = 4
+) (
     input  logic        clk,
     input  logic        rst_n,
     output logic        ready,
@@ -19,7 +21,7 @@ module voq_state (
     logic        forward;
     logic [63:0] forward_data;
 
-    // initial sweep, every head offset starts at zero
+    // initial sweep
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             sweep       <= 1'b1;
@@ -36,7 +38,8 @@ module voq_state (
 
     assign macro_write = sweep || write_enable;
     assign macro_queue = sweep ? sweep_queue : write_queue;
-    assign macro_data  = sweep ? 64'd0 : write_data;
+    // every queue starts with its own open word as head, at offset zero
+    assign macro_data  = sweep ? {50'd0, 3'(sweep_queue % 7'(BANKS)), 8'(sweep_queue / 7'(BANKS)), 3'd0} : write_data;
 
     voq_regfile_128x64 u_state (
         .clk           (clk),

@@ -10,7 +10,7 @@ module voq_unpacker #(
     input  logic [8:0]           gnt_data,
     output logic                 state_read_enable,
     output logic [6:0]           state_read_queue,
-    // bits 63:3 of the state word are spare
+    // bits 63:26 of the state word are spare
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [63:0]          state_read_data,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -106,16 +106,13 @@ module voq_unpacker #(
         return {entry, kind};
     endfunction
 
-    // per-queue head address and credit, written a cycle after the burst end and forwarded
-    logic [10:0] head_table   [0:127];
+    // per-queue credit, written a cycle after the burst end and forwarded
     logic [2:0]  credit_table [0:127];
     logic        end_write;
     logic [6:0]  end_queue;
-    logic [10:0] end_head;
     logic [2:0]  end_credit;
     logic        table_write;
     logic [6:0]  table_queue;
-    logic [10:0] table_head;
     logic [2:0]  table_credit;
 
     always_ff @(posedge clk) begin
@@ -128,14 +125,12 @@ module voq_unpacker #(
     always_ff @(posedge clk) begin
         if (end_write) begin
             table_queue  <= end_queue;
-            table_head   <= end_head;
             table_credit <= end_credit;
         end
     end
 
     for (genvar q = 0; q < 128; q++) begin : g_queue
         logic        gclk_queue;
-        logic [10:0] head;
         logic [2:0]  credit;
 
         clock_gate u_gate (
@@ -146,16 +141,12 @@ module voq_unpacker #(
         );
 
         always_ff @(posedge gclk_queue) begin
-            if (!rst_n) begin
-                head   <= {3'(q % BANKS), 8'(q / BANKS)};
+            if (!rst_n)
                 credit <= 3'd0;
-            end else begin
-                head   <= table_head;
+            else
                 credit <= table_credit;
-            end
         end
 
-        assign head_table[q]   = head;
         assign credit_table[q] = credit;
     end
 
@@ -205,12 +196,13 @@ module voq_unpacker #(
     logic [10:0]  context_word_address  [CONTEXTS][2];
     logic [127:0] context_word          [CONTEXTS][2];
     logic         context_word_equal    [CONTEXTS];
+    logic         context_pair          [CONTEXTS];
+    logic         context_pair_due      [CONTEXTS];
+    logic [10:0]  context_pair_address  [CONTEXTS];
 
     logic [2:0]   ring_head;
     logic [2:0]   ring_count;
     logic         active;
-    logic         state_due;
-    logic [2:0]   state_due_index;
 
     // window of the running burst
     logic [3:0]   window_valid;
@@ -230,6 +222,8 @@ module voq_unpacker #(
     logic [10:0]  arrive_address [CONTEXTS];
     logic         arrive_refresh [CONTEXTS];
     logic         is_active      [CONTEXTS];
+    logic         arrive_pair    [CONTEXTS];
+    logic [127:0] pair_word      [CONTEXTS];
 
     always_comb begin
         for (int i = 0; i < CONTEXTS; i++) begin
@@ -243,6 +237,13 @@ module voq_unpacker #(
                     arrive_word[i] = read_word[128*b +: 128];
             end
             is_active[i] = active && ring_head == 3'(i);
+            // a head's second word read beside it arrives with it
+            arrive_pair[i] = context_valid[i] && context_pair[i];
+            pair_word[i]   = read_word[127:0];
+            for (int b = 0; b < BANKS; b++) begin
+                if (context_pair_address[i][10:8] == 3'(b))
+                    pair_word[i] = read_word[128*b +: 128];
+            end
         end
     end
 
@@ -276,8 +277,14 @@ module voq_unpacker #(
     // follower of the running burst, the next context and the new grant
     logic [3:0] remaining;
     logic       queue_followed;
+    logic       followed_next;
 
     assign remaining = burst_cells - burst_sent;
+
+    // a follower that runs right after the burst needs its words as urgently as the burst
+    assign followed_next = active && ((ring_count > 3'd1) ? (context_valid[ring_add(ring_head, 3'd1)]
+                                                             && context_queue[ring_add(ring_head, 3'd1)] == context_queue[ring_head])
+                                                          : (grant_valid && grant_queue == context_queue[ring_head]));
 
     always_comb begin
         queue_followed = grant_valid && active && grant_queue == context_queue[ring_head];
@@ -352,7 +359,7 @@ module voq_unpacker #(
             // a running burst that holds the open word can end at any request
             launching[i] = (active && age == 3'd1 && (remaining <= 4'd1 || (window_open & window_valid) != 4'd0))
                         || (!active && age == 3'd0);
-            head_offset  = (state_due && state_due_index == 3'(i)) ? state_read_data[2:0] : context_offset[i];
+            head_offset  = context_offset[i];
             head_ends    = context_word_valid[i][0] ? context_word[i][0][116:113] : arrive_word[i][116:113];
             more         = followed[i] || context_cells[i] != 3'd1 || context_credit[i] != 3'd0;
             if (is_active[i]) begin
@@ -367,11 +374,12 @@ module voq_unpacker #(
                 else
                     limit = 3'd2;
             end else begin
-                chain_has     = context_word_valid[i] != 2'b00;
+                // a second word read ahead of its head does not lead the chain until the head is in
+                chain_has     = context_word_valid[i][0];
                 chain_open    = context_word_valid[i][1] ? context_word_open[i][1] : context_word_open[i][0];
                 chain_link    = context_word_valid[i][1] ? context_word[i][1][127:117] : context_word[i][0][127:117];
                 chain_address = context_word_valid[i][1] ? context_word_address[i][1] : context_word_address[i][0];
-                held          = context_word_valid[i][1] ? 3'd2 : (context_word_valid[i][0] ? 3'd1 : 3'd0);
+                held          = {2'd0, context_word_valid[i][1]} + {2'd0, context_word_valid[i][0]};
                 // the first request reaches the second word only from a full word partly sent or an exhausted one
                 if (more)
                     limit = launching[i] ? 3'd3 : 3'd2;
@@ -384,21 +392,35 @@ module voq_unpacker #(
             // youngest word; a third word survives only if the burst starts now, so no read
             // follows it in this cycle, and an arrival that is dropped never moves the chain
             kept     = is_active[i] || (arrive_refresh[i] ? (held != 3'd0 && arrive_address[i] == chain_address)
-                                                          : held < 3'd2);
+                                                          : context_word_valid[i] != 2'b11);
             hold_off = arrive[i] && !kept && !arrive_refresh[i];
             if (arrive[i] && kept) begin
-                chain_has  = 1'b1;
-                chain_open = arrive_open[i];
-                chain_link = arrive_word[i][127:117];
-                if (!arrive_refresh[i]) begin
-                    chain_address = arrive_address[i];
+                chain_has = 1'b1;
+                if (!is_active[i] && !arrive_refresh[i] && context_word_valid[i] == 2'b10) begin
+                    held = held + 3'd1;
+                end else begin
+                    chain_open = arrive_open[i];
+                    chain_link = arrive_word[i][127:117];
+                    if (!arrive_refresh[i]) begin
+                        chain_address = arrive_address[i];
+                        held          = held + 3'd1;
+                    end
+                end
+                if (arrive_pair[i]) begin
+                    chain_open    = 1'b0;
+                    chain_link    = pair_word[i][127:117];
+                    chain_address = context_pair_address[i];
                     held          = held + 3'd1;
                 end
             end
             // the second word of the window, or a word of the next burst to start, is urgent
             if (is_active[i])
                 // a request can use up two words, so a read now is needed two requests on
-                want_urgent[i] = word_stall || (held < 3'd4 && (queue_followed || remaining >= 4'd3));
+                // a read now serves the requests from two cycles on, or from the next one when no request
+                // can leave in this cycle
+                want_urgent[i] = word_stall || (held < 3'd4 && (followed_next || remaining >= 4'd3
+                                                                 || (remaining == 4'd2 && (!window_valid[1] || !out_ready
+                                                                                           || context_wait[i] != 2'd0))));
             else
                 want_urgent[i] = {1'b0, lead[i]} + {2'd0, held} <= 5'd4;
             want[i]         = 1'b0;
@@ -422,7 +444,20 @@ module voq_unpacker #(
         end
     end
 
-    // head read of a new grant, lowest priority
+    // queue state, read at acceptance and forwarded from a write-back in flight
+    logic [63:0] state_now;
+    logic [2:0]  new_offset;
+    logic [10:0] new_link;
+    logic        new_known;
+
+    assign state_read_enable = granted;
+    assign state_read_queue  = gnt_data[8:2];
+    assign state_now  = (state_write_enable && state_write_queue == grant_queue) ? state_write_data : state_read_data;
+    assign new_offset = state_now[2:0];
+    assign new_link   = state_now[24:14];
+    assign new_known  = state_now[25];
+
+    // head read of a new grant, lowest priority, and its second word beside it on a free bank
     logic        new_follow;
     logic [10:0] new_head;
     logic [2:0]  new_credit;
@@ -432,7 +467,7 @@ module voq_unpacker #(
     logic [10:0] new_tail;
 
     assign query_queue = grant_queue;
-    assign new_head    = (table_write && table_queue == grant_queue) ? table_head : head_table[grant_queue];
+    assign new_head    = state_now[13:3];
     assign new_credit  = (table_write && table_queue == grant_queue) ? table_credit : credit_table[grant_queue];
     assign new_class   = classify(new_head, grant_queue, query_tail, close_valid, close_queue, close_address);
     assign new_port    = (new_class[1:0] == KIND_BANK) ? new_head[10:8] : PORT_OPEN;
@@ -447,18 +482,41 @@ module voq_unpacker #(
     end
 
     assign new_want          = grant_valid && !new_follow;
-    assign state_read_enable = new_want;
-    assign state_read_queue  = grant_queue;
+
+    logic [2:0] new_link_class;
+    logic       new_pair;
+
+    assign new_link_class = classify(new_link, grant_queue, query_tail, close_valid, close_queue, close_address);
+    assign new_pair       = new_known && new_class[1:0] != KIND_OPEN && new_class[1:0] != KIND_PENDING
+                         && new_link_class[1:0] == KIND_BANK && new_link[10:8] != new_port;
 
     // read arbitration, oldest context first on each bank and on the open-word port
     logic granted_read [CONTEXTS];
     logic new_granted;
 
-    // urgent reads first, each class oldest first; the new grant's head read is urgent and youngest
+    // second words known from the queue state, wanted beside their heads
+    logic pair_want [CONTEXTS];
+    logic [7:0] pair_ports;
+
+    always_comb begin
+        pair_ports = 8'd0;
+        if (new_want && new_pair)
+            pair_ports[new_link[10:8]] = 1'b1;
+        for (int j = 0; j < CONTEXTS; j++) begin
+            pair_want[j] = context_valid[j] && context_pair_due[j] && !arrive[j] && !context_word_valid[j][0];
+            if (pair_want[j])
+                pair_ports[context_pair_address[j][10:8]] = 1'b1;
+        end
+    end
+
+    // urgent reads first, each class oldest first; the new grant's head and second-word reads are
+    // urgent and youngest
     always_comb begin
         new_granted = new_want;
         for (int i = 0; i < CONTEXTS; i++) begin
             granted_read[i] = want[i];
+            if (!want_urgent[i] && pair_ports[want_port[i]])
+                granted_read[i] = 1'b0;
             for (int j = 0; j < CONTEXTS; j++) begin
                 if (j != i && want[j] && want_port[j] == want_port[i]
                     && ((want_urgent[j] && !want_urgent[i])
@@ -476,6 +534,31 @@ module voq_unpacker #(
         end
     end
 
+    // second words known from the queue state take a bank that no other read uses
+    logic new_link_granted;
+    logic pair_granted [CONTEXTS];
+
+    always_comb begin
+        logic [7:0] port_used;
+        port_used = 8'd0;
+        for (int i = 0; i < CONTEXTS; i++) begin
+            if (granted_read[i])
+                port_used[want_port[i]] = 1'b1;
+        end
+        if (new_granted)
+            port_used[new_port] = 1'b1;
+        new_link_granted = new_want && new_pair && !port_used[new_link[10:8]];
+        if (new_link_granted)
+            port_used[new_link[10:8]] = 1'b1;
+        for (int k = 0; k < CONTEXTS; k++) begin
+            logic [2:0] index;
+            index = ring_add(ring_head, 3'(k));
+            pair_granted[index] = pair_want[index] && !port_used[context_pair_address[index][10:8]];
+            if (pair_granted[index])
+                port_used[context_pair_address[index][10:8]] = 1'b1;
+        end
+    end
+
     always_comb begin
         read_enable  = '0;
         read_row     = '0;
@@ -487,6 +570,16 @@ module voq_unpacker #(
             if (new_granted && new_port == 3'(b)) begin
                 read_enable[b]     = 1'b1;
                 read_row[8*b +: 8] = new_head[7:0];
+            end
+            if (new_link_granted && new_link[10:8] == 3'(b)) begin
+                read_enable[b]     = 1'b1;
+                read_row[8*b +: 8] = new_link[7:0];
+            end
+            for (int i = 0; i < CONTEXTS; i++) begin
+                if (pair_granted[i] && context_pair_address[i][10:8] == 3'(b)) begin
+                    read_enable[b]     = 1'b1;
+                    read_row[8*b +: 8] = context_pair_address[i][7:0];
+                end
             end
             for (int i = 0; i < CONTEXTS; i++) begin
                 if (granted_read[i] && want_port[i] == 3'(b)) begin
@@ -692,7 +785,6 @@ module voq_unpacker #(
 
     assign end_write  = request_last;
     assign end_queue  = context_queue[ring_head];
-    assign end_head   = after_head;
     assign end_credit = credit_end;
 
     always_ff @(posedge clk) begin
@@ -705,7 +797,8 @@ module voq_unpacker #(
     always_ff @(posedge clk) begin
         if (request_last) begin
             state_write_queue <= context_queue[ring_head];
-            state_write_data  <= {61'd0, offset_next};
+            // the new head's link is kept when its word is already held, so the next grant reads both at once
+            state_write_data  <= {38'd0, after_valid[0] && !after_open[0], after_word[0][127:117], after_head, offset_next};
         end
     end
 
@@ -793,6 +886,15 @@ module voq_unpacker #(
                     update_open[i][0]    = arrive_open[i];
                     update_address[i][0] = arrive_address[i];
                     update_word[i][0]    = arrive_word[i];
+                    if (context_word_valid[i][1])
+                        update_equal[i] = context_word[i][1][112:96] == arrive_word[i][112:96];
+                    if (arrive_pair[i]) begin
+                        update_valid[i][1]   = 1'b1;
+                        update_open[i][1]    = 1'b0;
+                        update_address[i][1] = context_pair_address[i];
+                        update_word[i][1]    = pair_word[i];
+                        update_equal[i]      = pair_word[i][112:96] == arrive_word[i][112:96];
+                    end
                 end else if (!context_word_valid[i][1]) begin
                     update_valid[i][1]   = 1'b1;
                     update_open[i][1]    = arrive_open[i];
@@ -802,6 +904,11 @@ module voq_unpacker #(
                 end else begin
                     extra_valid[i] = 1'b1;
                 end
+            end else if (arrive_pair[i] && !is_active[i]) begin
+                update_valid[i][1]   = 1'b1;
+                update_open[i][1]    = 1'b0;
+                update_address[i][1] = context_pair_address[i];
+                update_word[i][1]    = pair_word[i];
             end
         end
     end
@@ -865,7 +972,6 @@ module voq_unpacker #(
     assign keep_flight = !after_valid[2];
     assign start_index = active ? next_index : ring_head;
     assign start_ready = context_valid[start_index] && !context_follow[start_index]
-                      && context_wait[start_index] != 2'd2
                       && (ring_count > (active ? 3'd1 : 3'd0))
                       && (update_valid[start_index][0] || extra_valid[start_index]);
     assign start       = (!active || (ending && !join_burst)) && start_ready;
@@ -903,8 +1009,7 @@ module voq_unpacker #(
             burst_cells  <= {1'b0, context_cells[start_index]} + {1'b0, context_credit[start_index]};
             burst_sent   <= 4'd0;
             burst_filled <= 4'd0;
-            offset       <= (state_due && state_due_index == start_index) ? state_read_data[2:0]
-                                                                          : context_offset[start_index];
+            offset       <= context_offset[start_index];
         end else if (join_burst) begin
             burst_cells  <= {1'b0, target_new ? grant_cells : context_cells[target_index]} + {1'b0, credit_end};
             burst_sent   <= 4'd0;
@@ -923,7 +1028,6 @@ module voq_unpacker #(
             ring_head  <= 3'd0;
             ring_count <= 3'd0;
             active     <= 1'b0;
-            state_due  <= 1'b0;
         end else begin
             if (ending)
                 ring_head <= next_index;
@@ -932,12 +1036,7 @@ module voq_unpacker #(
                 active <= 1'b1;
             else if (ending)
                 active <= 1'b0;
-            state_due <= new_want;
         end
-    end
-
-    always_ff @(posedge clk) begin
-        state_due_index <= new_index;
     end
 
     // context registers
@@ -952,7 +1051,7 @@ module voq_unpacker #(
         assign mark         = marked[i];
         assign take_join    = join_burst && target_index == 3'(i);
         assign take_forward = forward && target_index == 3'(i);
-        assign word_load    = take_forward || creating || (arrive[i] && !is_active[i]);
+        assign word_load    = take_forward || creating || ((arrive[i] || arrive_pair[i]) && !is_active[i]);
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -970,8 +1069,11 @@ module voq_unpacker #(
                 context_queue[i]    <= grant_queue;
                 context_cells[i]    <= grant_cells;
                 context_credit[i]   <= new_follow ? 3'd0 : new_credit;
-                context_wait[i]     <= new_follow ? 2'd0 : 2'd2;
                 context_follow[i]   <= new_follow && !take_join && !take_forward;
+                // a burst sends its first request five cycles after acceptance, a follower four, and
+                // never earlier, so that it runs exactly as admission projects it; a follower's four
+                // leave time to refresh the open word that its queue's running burst holds
+                context_wait[i]     <= new_follow ? 2'd1 : 2'd2;
                 context_fresh[i]    <= new_follow;
                 context_head[i]     <= new_head;
                 context_head_due[i] <= new_want && !new_granted;
@@ -987,8 +1089,8 @@ module voq_unpacker #(
                 context_credit[i] <= credit_end;
             if (take_forward)
                 context_offset[i] <= offset_next;
-            else if (state_due && state_due_index == 3'(i))
-                context_offset[i] <= state_read_data[2:0];
+            else if (creating)
+                context_offset[i] <= new_offset;
         end
 
         // tail copy follows the packer's closes
@@ -1035,6 +1137,25 @@ module voq_unpacker #(
             end
         end
 
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                context_pair[i]     <= 1'b0;
+                context_pair_due[i] <= 1'b0;
+            end else if (creating) begin
+                context_pair[i]     <= new_link_granted;
+                context_pair_due[i] <= new_want && new_pair && !new_link_granted;
+            end else begin
+                context_pair[i] <= pair_granted[i];
+                if (pair_granted[i] || arrive[i])
+                    context_pair_due[i] <= 1'b0;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (creating)
+                context_pair_address[i] <= new_link;
+        end
+
         // held words of a context that has not started
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -1043,7 +1164,7 @@ module voq_unpacker #(
                 context_word_valid[i] <= after_valid[1:0];
             end else if (creating) begin
                 context_word_valid[i] <= 2'b00;
-            end else if (arrive[i] && !is_active[i]) begin
+            end else if ((arrive[i] || arrive_pair[i]) && !is_active[i]) begin
                 context_word_valid[i] <= update_valid[i];
             end
         end
@@ -1094,7 +1215,6 @@ module voq_unpacker #(
     logic [3:0] new_burst;
     logic       taken_follow;
     logic [2:0] taken_credit;
-    logic [3:0] taken_burst;
     logic [3:0] end_unsent;
     logic [3:0] end_unfilled_full;
     logic [3:0] end_unfilled_empty;
@@ -1107,7 +1227,7 @@ module voq_unpacker #(
 
     function automatic logic [9:0] account(input logic [4:0] owed_now, input logic [4:0] horizon_now,
                                            input logic sent, input logic [3:0] unsent_now,
-                                           input logic grant_now,
+                                           input logic grant_now, input logic follow_now,
                                            input logic [3:0] burst_now);
         logic       expected_now;
         logic [4:0] owed_after;
@@ -1124,7 +1244,7 @@ module voq_unpacker #(
         pass  = (base < floor) ? floor[4:0] : base[4:0];
         horizon_after = pass;
         if (grant_now)
-            horizon_after = ((pass < 5'd2) ? 5'd2 : pass) + {1'b0, burst_now};
+            horizon_after = ((pass < 5'd2 && !follow_now) ? 5'd2 : ((pass < 5'd1) ? 5'd1 : pass)) + {1'b0, burst_now};
         return {owed_after, horizon_after};
     endfunction
 
@@ -1137,18 +1257,20 @@ module voq_unpacker #(
     assign end_credit_full    = !target_found ? 4'd0 : ((end_unfilled_full > 4'd4) ? 4'd4 : end_unfilled_full);
     assign end_credit_empty   = !target_found ? 4'd0 : ((end_unfilled_empty > 4'd4) ? 4'd4 : end_unfilled_empty);
 
-    // burst of a grant taken at this edge, at its full cell count
+    // burst of a grant taken at this edge, at its full cell count; the running burst of its queue
+    // makes it a follower only if that burst goes on past this cycle
+    logic taken_head_same;
+
     always_comb begin
         taken_follow = grant_valid && grant_queue == gnt_data[8:2];
         for (int i = 0; i < CONTEXTS; i++) begin
-            if (context_valid[i] && context_queue[i] == gnt_data[8:2])
+            if (context_valid[i] && context_queue[i] == gnt_data[8:2] && !(active && ring_head == 3'(i)))
                 taken_follow = 1'b1;
         end
     end
 
-    assign taken_credit = taken_follow ? 3'd1
-                        : ((table_write && table_queue == gnt_data[8:2]) ? table_credit : credit_table[gnt_data[8:2]]);
-    assign taken_burst  = {2'd0, gnt_data[1:0]} + 4'd1 + {1'b0, taken_credit};
+    assign taken_head_same = active && context_queue[ring_head] == gnt_data[8:2];
+    assign taken_credit    = (table_write && table_queue == gnt_data[8:2]) ? table_credit : credit_table[gnt_data[8:2]];
 
     // outcomes: no request, a request that goes on, a last request with slots, an empty last request
     always_comb begin
@@ -1158,6 +1280,8 @@ module voq_unpacker #(
             logic [3:0] unsent_case;
             logic [3:0] credit_case;
             logic [3:0] burst_case;
+            logic       follow_case;
+            logic [3:0] taken_case;
             sent        = k != 0;
             last        = k >= 2;
             credit_case = (k == 2) ? end_credit_full : ((k == 3) ? end_credit_empty : 4'd0);
@@ -1165,9 +1289,18 @@ module voq_unpacker #(
             // a follower granted in this cycle takes the credit at once
             unsent_case = last ? end_unsent + ((target_found && !target_new) ? 4'd1 - credit_case : 4'd0) : 4'd0;
             burst_case  = (last && target_new) ? {1'b0, grant_cells} + credit_case : new_burst;
-            {owed_case[k], horizon_case[k]} = account(owed, horizon, sent, unsent_case, grant_valid, burst_case);
+            {owed_case[k], horizon_case[k]} = account(owed, horizon, sent, unsent_case, grant_valid, new_follow, burst_case);
+            follow_case = taken_follow || (taken_head_same && !last);
+            if (follow_case)
+                taken_case = {2'd0, gnt_data[1:0]} + 4'd2;
+            else if (taken_head_same)
+                taken_case = {2'd0, gnt_data[1:0]} + 4'd1 + ((k == 2) ? ((end_unfilled_full > 4'd4) ? 4'd4 : end_unfilled_full)
+                                                                   : ((end_unfilled_empty > 4'd4) ? 4'd4 : end_unfilled_empty));
+            else
+                taken_case = {2'd0, gnt_data[1:0]} + 4'd1 + {1'b0, taken_credit};
             ready_case[k] = enable
-                         && (granted ? (((horizon_case[k] < 5'd3) ? 5'd3 : horizon_case[k]) + {1'b0, taken_burst} <= 5'd5)
+                         && (granted ? (((horizon_case[k] < 5'd3 && !follow_case) ? 5'd3
+                                       : ((horizon_case[k] < 5'd2) ? 5'd2 : horizon_case[k])) + {1'b0, taken_case} <= 5'd5)
                                      : horizon_case[k] <= 5'd5)
                          && (ring_count + 3'(grant_valid) + 3'(granted) - 3'(last)) < 3'(CONTEXTS);
         end

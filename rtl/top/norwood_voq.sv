@@ -384,7 +384,7 @@ module norwood_voq (
             end else begin
                 slice_gnt_valid[s] <= gnt_skid_valid | gnt_head_pop[s] | (slice_gnt_valid[s] & ~gnt_take[s]);
                 gnt_skid_valid <= gnt_skid_valid_next;
-                gnt_ready_to_queue <= gnt_free | (~gnt_skid_valid & ~gnt_ready_to_queue);
+                gnt_ready_to_queue <= ~gnt_skid_valid_next;
                 gnt_started[s] <= gnt_started[s] | slice_gnt_ready[s];
             end
         end
