@@ -1,4 +1,4 @@
-# usage: LEVEL=voq_slice|norwood_voq CHECK_DB=placed.odb openroad -exit -no_init scripts/check_floorplan.tcl
+# usage: LEVEL=voq_slice|norwood_voq CHECK_DB=placed.odb [REV=base|aging] openroad -exit -no_init scripts/check_floorplan.tcl
 # exits 1 when a check fails or cannot run
 
 # a miss listed in signoff/pending as floorplan_NAME stays open and is
@@ -80,14 +80,18 @@ proc check_slice {block} {
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
     # utilization: cells, taps and macros over the core, with room left for
-    # the aging revision's 2,000 cells under the 55% target
+    # the aging revision's 2,000 cells under the 55% target; fill and decaps
+    # (LEF class CORE SPACER) are left out, so a routed slice reads as placed
+    set revision [expr {[info exists ::env(REV)] ? $::env(REV) : "base"}]
+    set limit [dict get {base 52.0 aging 55.0} $revision]
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set utilization [expr {100.0 * $used / $core_area}]
-    result [expr {$utilization <= 52.0}] utilization [format "%.1f%% of %.0f um2 (at most 52%% in revision base, 55%% with aging)" $utilization $core_area]
+    result [expr {$utilization <= $limit}] utilization [format "%.1f%% of %.0f um2 (at most %.0f%% in revision %s)" $utilization $core_area $limit $revision]
 
     # macros
     set banks {}
@@ -330,6 +334,13 @@ proc scan_source {inst} {
 # both levels
 
 proc check_common {block level} {
+    # outline: a rectangular die with the rows' box inside it
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set inside [expr {[$core xMin] >= [$die xMin] && [$core yMin] >= [$die yMin] && [$core xMax] <= [$die xMax] && [$core yMax] <= [$die yMax]}]
+    result [expr {[[$block getDieAreaPolygon] isRect] && $inside}] outline \
+        [format "die %.3f by %.3f um, core %.3f by %.3f um at %.3f %.3f" [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] [um [$core xMin]] [um [$core yMin]]]
+
     # macros legal: placed and fixed, inside the core, on the grid, apart
     set macros {}
     foreach inst [$block getInsts] {
@@ -380,12 +391,18 @@ proc check_common {block level} {
         set box [pin_box $bterm]
         if {$box ne "" && [layer_number [lindex $box 4]] > [layer_number $limit]} { lappend above [$bterm getName] }
     }
+    set decoder [odb::dbWireDecoder]
+    set paths [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            if {[layer_number [[$shape getTechLayer] getName]] > [layer_number $limit]} { lappend above [$net getName]; break }
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in $paths && [layer_number [[$decoder getLayer] getName]] > [layer_number $limit]} {
+                lappend above [$net getName]
+                break
+            }
         }
     }
     result [expr {$top_layer eq $limit && ![llength $above]}] routing_layers "flow routes to $top_layer, limit $limit, [llength $above] signal objects above it"
