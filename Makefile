@@ -77,24 +77,24 @@ $(SLICE)/3_place.odb: $(SLICE)/3_1_global.odb $(call content,slice_place,flow/pl
 	$(call STAGE,voq_slice,3_place) flow/place.tcl
 
 # scan chains stitched by location on the placed slice
-$(SLICE)/3_4_chains.odb: $(SLICE)/3_place.odb $(call content,slice_chains,flow/chains.tcl)
+$(SLICE)/3_4_chains.odb: $(SLICE)/3_place.odb $(call content,slice_chains,flow/chains.tcl flow/supplies.tcl)
 	$(call STAGE,voq_slice,3_4_chains) flow/chains.tcl
 
 # clock tree, with the macros' clock pins on the register tree, and repair
-$(SLICE)/4_cts.odb: $(SLICE)/3_4_chains.odb $(call content,slice_cts,flow/cts.tcl flow/corners.tcl)
+$(SLICE)/4_cts.odb: $(SLICE)/3_4_chains.odb $(call content,slice_cts,flow/cts.tcl flow/supplies.tcl flow/corners.tcl)
 	$(call STAGE,voq_slice,4_cts) flow/cts.tcl
 
 # global routing with hold repair on its parasitics, then detailed routing
 # and antennas; global routing stops on overflow
-$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(call content,slice_grt,flow/global_route.tcl flow/corners.tcl flow/slice/route.tcl)
+$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(call content,slice_grt,flow/global_route.tcl flow/supplies.tcl flow/corners.tcl flow/slice/route.tcl)
 	$(call STAGE,voq_slice,5_1_grt,ROUTE_SETTINGS=$(CURDIR)/flow/slice/route.tcl) flow/global_route.tcl
 
-$(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb $(call content,slice_route,flow/route.tcl)
+$(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb $(call content,slice_route,flow/route.tcl flow/supplies.tcl)
 	$(call STAGE,voq_slice,5_2_route) flow/route.tcl
 
 # fill, and the stream from the final DEF; the kit's fake macros have no
 # layout, so their cells are let through empty
-$(SLICE)/final.odb: $(SLICE)/5_2_route.odb $(call content,slice_final,flow/final.tcl)
+$(SLICE)/final.odb: $(SLICE)/5_2_route.odb $(call content,slice_final,flow/final.tcl flow/supplies.tcl)
 	$(call STAGE,voq_slice,6_final) flow/final.tcl
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7

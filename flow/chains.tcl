@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/supplies.tcl
 
 open_stage $build/3_place.odb
 set_dont_use $::env(DONT_USE)
@@ -133,7 +134,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-global_connect
+connect_supplies
 detailed_placement
 check_placement -verbose
 

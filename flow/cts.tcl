@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/supplies.tcl
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 
 open_corners $build/3_4_chains.odb
@@ -86,9 +87,15 @@ estimate_parasitics -placement
 constrain_built_tree
 report_stage 4_1_tree
 
+# slew and capacitance with scan_en free, since the repair passes over a
+# constant net: the enable's buffers across the tag clock gates otherwise
+# keep the slew that the tree and its legalisation leave them
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # setup repair of the worst paths only, since the RTL is still being
 # restructured for the clock
-repair_design
 repair_timing -setup -repair_tns 0 -max_passes 50
 
 # hold at SS and FF, with scan_en free so that the shift paths are repaired
@@ -98,6 +105,7 @@ set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
 
+connect_supplies
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

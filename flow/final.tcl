@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/supplies.tcl
 
 open_stage $build/5_2_route.odb
 
@@ -11,7 +12,7 @@ foreach vt {R L SL} {
     }
 }
 filler_placement $fill_masters
-global_connect
+connect_supplies
 check_placement -verbose
 
 # the stream is written from this DEF

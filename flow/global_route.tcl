@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/supplies.tcl
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 
 open_corners $build/4_cts.odb
@@ -19,15 +20,17 @@ foreach net [[ord::get_db_block] getNets] {
 set report $build/reports/5_1_grt
 global_route -congestion_iterations 100 -congestion_report_file $report.congestion.rpt -verbose
 
-# hold again on the routed parasitics, at SS and FF and with the shift paths
+# slew again and hold on the routed parasitics, at SS and FF, both with
+# scan_en free so that its own tree and the shift paths are repaired
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 global_route -start_incremental
-repair_design
 unset_case_analysis [get_ports scan_en]
+repair_design
 set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
+connect_supplies
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
 

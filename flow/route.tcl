@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/supplies.tcl
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 
 open_corners $build/5_1_grt.odb
@@ -15,5 +16,6 @@ for {set round 1} {[check_antennas -report_file $report.antenna.rpt] > 0} {incr 
     repair_antennas -iterations 5 -ratio_margin 20
     detailed_route -output_drc $report.drc.rpt {*}$route_options
 }
+connect_supplies
 
 finish_stage 5_2_route
