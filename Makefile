@@ -58,7 +58,7 @@ $(TOP)/synth.v: $(call content,top_synth,$(TOP_SOURCES) flow/top/config.mk const
 STAGE = mkdir -p $(BUILD)/$(1)/$(REV)/logs && $(3) \
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)/$(REV) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
 	SDC_FILE=$(CURDIR)/constraints/$(1).func.sdc DONT_USE="$(DONT_USE)" \
-	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/$(1)/$(REV)/logs/$(2).log
+	$(4) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/$(1)/$(REV)/logs/$(2).log
 
 $(SLICE)/2_floorplan.odb: $(SLICE)/synth.v $(call content,slice_floorplan,flow/common.tcl flow/slice/floorplan.tcl constraints/voq_slice.func.sdc)
 	$(call STAGE,voq_slice,2_floorplan,NETLIST=$<) \
@@ -89,12 +89,23 @@ $(SLICE)/4_cts.odb: $(SLICE)/3_4_chains.odb $(call content,slice_cts,flow/cts.tc
 $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(call content,slice_grt,flow/global_route.tcl flow/supplies.tcl flow/corners.tcl flow/slice/route.tcl)
 	$(call STAGE,voq_slice,5_1_grt,ROUTE_SETTINGS=$(CURDIR)/flow/slice/route.tcl) flow/global_route.tcl
 
+# detailed routing of the slice peaks at 30 GB, so on a shared machine its
+# sessions can wait for one another: ROUTE_LOCK="flock FILE"
+ROUTE_LOCK ?=
+
 $(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb $(call content,slice_route,flow/route.tcl flow/supplies.tcl)
-	$(call STAGE,voq_slice,5_2_route) flow/route.tcl
+	$(call STAGE,voq_slice,5_2_route,,$(ROUTE_LOCK)) flow/route.tcl
+
+# the ECO on the routed slice: parasitics extracted in a session of their
+# own, then slew, hold at SS and FF, and the nets of the routing violations,
+# with incremental global and detailed routing
+$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(call content,slice_eco,flow/extract.tcl flow/eco.tcl flow/supplies.tcl flow/corners.tcl flow/slice/route.tcl)
+	$(call STAGE,voq_slice,5_3_extract,EXTRACT_STAGE=5_2_route) flow/extract.tcl
+	$(call STAGE,voq_slice,5_3_eco,ROUTE_SETTINGS=$(CURDIR)/flow/slice/route.tcl,$(ROUTE_LOCK)) flow/eco.tcl
 
 # fill, and the stream from the final DEF; the kit's fake macros have no
 # layout, so their cells are let through empty
-$(SLICE)/final.odb: $(SLICE)/5_2_route.odb $(call content,slice_final,flow/final.tcl flow/supplies.tcl)
+$(SLICE)/final.odb: $(SLICE)/5_3_eco.odb $(call content,slice_final,flow/final.tcl flow/supplies.tcl)
 	$(call STAGE,voq_slice,6_final) flow/final.tcl
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -168,7 +179,7 @@ $(TOP)/place.png: $(TOP)/3_place.odb $(call content,top_picture,flow/picture.tcl
 
 # stage names for use by hand
 .PHONY: slice-synth slice-floorplan slice-scan slice-power slice-global slice-place slice-views slice-picture
-.PHONY: slice-chains slice-cts slice-grt slice-route slice-final slice-gds slice-layout-picture slice-handoff slice-signoff
+.PHONY: slice-chains slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-layout-picture slice-handoff slice-signoff
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-scan: $(SLICE)/2_1_scan.odb
@@ -181,6 +192,7 @@ slice-chains: $(SLICE)/3_4_chains.odb
 slice-cts: $(SLICE)/4_cts.odb
 slice-grt: $(SLICE)/5_1_grt.odb
 slice-route: $(SLICE)/5_2_route.odb
+slice-eco: $(SLICE)/5_3_eco.odb
 slice-final: $(SLICE)/final.odb
 slice-gds: $(SLICE)/final.gds
 slice-layout-picture: $(SLICE)/final.png

@@ -1,7 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/supplies.tcl
 
-open_stage $build/5_2_route.odb
+open_stage $build/5_3_eco.odb
 
 # decaps first, then fillers for the gaps left, in every threshold flavour
 # since a gap takes the implant of its neighbours
