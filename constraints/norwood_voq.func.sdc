@@ -68,3 +68,9 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # chain, so its setup gets ten core cycles here rather than none
 set_multicycle_path -setup 10 -to [get_ports scan_out*]
 set_multicycle_path -hold 9 -to [get_ports scan_out*]
+
+# the slices' scan inputs reach only the scan inputs of their flops, which
+# scan_en, held low here, leaves unselected; like scan_out they are captured
+# only in shift mode, and the chain from slice 3 to slice 4 crosses the die
+set_multicycle_path -setup 10 -to [get_pins u_slice_*/scan_in*]
+set_multicycle_path -hold 9 -to [get_pins u_slice_*/scan_in*]

@@ -83,7 +83,7 @@ norwood_xbar        8x8 crossbar with a round-robin arbiter for each slice; conf
 norwood_cfg         configuration decoder, slice register bus, top registers, responses into lane 0
 norwood_epoch       epoch counter with its prescaler, registered to every slice
 norwood_gnt_decode  grant registers at the south pins and a 4-entry grant queue for each slice
-norwood_req_retime  request column register and output skid for each lane, lane 0 merging responses
+norwood_req_retime  request send register and skid at the column, output register and two entries at the pins, on credits; lane 0 merging responses
 reset_sync          reset synchroniser wrapper, two stages before the reset tree and four beside the pins of the west, south and east edges
 norwood_reset_tree  registered reset tree to the top's units and to each slice
 =================== ==========================================================================================
@@ -95,6 +95,7 @@ Wires between the west end of the band, the south pins, the east end and the far
 * The grant pin register's ready and its push into the queues are registers of their own. Both are formed for each outcome of the cycle's accepts from registers, and the incoming grant's slice only selects among those outcomes.
 * The grant column register has a skid entry, so that the slice's ``gnt_ready`` stays at the column. The queue pops on a registered ready, which takes any pop as made, so the queue's head reaches only the column's loads and valid bits.
 * The enqueue column returns its credit through a register at the column and another at the crossbar. The credit loop is then five cycles, so the column holds four entries behind its register and the crossbar starts each slice with five credits.
+* A request lane crosses the die on credits as well. The column's send register is loaded only while the column holds a credit, and the pins' end takes whatever arrives into its output register or one of two entries behind it. Each request that leaves at the pins returns a credit through a register there. The loop is two cycles, so the lane holds three requests at the pins and the column starts with three credits. The column's skid takes a request that finds no credit, and its registered ready to the slice falls while the skid is full.
 * Register read data is registered at each column before the configuration decoder's read select. A response leaves one cycle later than without it.
 * The slices' started flags are registered once more before the top combines them.
 

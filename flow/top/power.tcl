@@ -39,7 +39,7 @@ proc place_beside {inst x y} {
             set site [[$row getSite] getWidth]
             set start [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
             set spans [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}]
-            for {set step 0} {$step < 100} {incr step} {
+            for {set step 0} {$step < 400} {incr step} {
                 set left [expr {$start + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
                 set right [expr {$left + $width}]
                 if {$left < [$box xMin] || $right > [$box xMax]} continue
@@ -76,10 +76,16 @@ for {set n 0} {$n < 8} {incr n} {
     set skid [expr {$n == 0 ? "u_enq_skid_0" : "g_stream\[$n\].u_enq_skid"}]
     place_at_port [register $skid.ready] enq_ready\[$n\]
     place_at_port [register $lane.lane_main_valid] req_valid\[$n\]
-    # the drop flags of revision base are tied low and have no register
-    for {set bit 0} {$bit < ($n == 0 ? 133 : 132)} {incr bit} {
+    place_at_port [register $lane.credit_return] req_ready\[$n\]
+    # the output register and the two entries behind it; the drop flags of
+    # revision base are tied low and have no register
+    set width [expr {$n == 0 ? 133 : 132}]
+    for {set bit 0} {$bit < $width} {incr bit} {
         if {$bit >= 127 && $bit <= 130} continue
-        place_at_port [register $lane.lane_main_data\[$bit\]] req_data\[[expr {144 * $n + $bit}]\]
+        set port req_data\[[expr {144 * $n + $bit}]\]
+        place_at_port [register $lane.lane_main_data\[$bit\]] $port
+        place_at_port [register $lane.lane_entry\[$bit\]] $port
+        place_at_port [register $lane.lane_entry\[[expr {$width + $bit}]\]] $port
     }
 }
 foreach g {0 1} {

@@ -283,6 +283,8 @@ module norwood_voq (
         logic             gnt_main_load;
         logic             gnt_skid_load;
         logic             gnt_ready_to_queue;
+        logic             gnt_ready_to_pop;
+        logic             gnt_column_pop;
         logic             gnt_main_clk;
         logic             gnt_skid_clk;
         logic [8:0]       gnt_register;
@@ -370,22 +372,43 @@ module norwood_voq (
         // the south pins, reaches only the column's loads and valid bits
         assign gnt_take[s] = slice_gnt_valid[s] & slice_gnt_ready[s];
         assign gnt_free = ~slice_gnt_valid[s] | gnt_take[s];
-        assign gnt_head_pop[s] = gnt_head_valid[s] & gnt_ready_to_queue;
-        assign gnt_main_load = gnt_free & (gnt_skid_valid | gnt_head_pop[s]);
-        assign gnt_skid_load = gnt_head_pop[s] & ~gnt_free;
+        assign gnt_column_pop = gnt_head_valid[s] & gnt_ready_to_queue;
+        assign gnt_head_pop[s] = gnt_head_valid[s] & gnt_ready_to_pop;
+        assign gnt_main_load = gnt_free & (gnt_skid_valid | gnt_column_pop);
+        assign gnt_skid_load = gnt_column_pop & ~gnt_free;
         assign gnt_skid_valid_next = gnt_skid_load | (gnt_skid_valid & ~gnt_free);
 
         always_ff @(posedge clk) begin
             if (!reset_n) begin
                 slice_gnt_valid[s] <= 1'b0;
                 gnt_skid_valid <= 1'b0;
-                gnt_ready_to_queue <= 1'b0;
                 gnt_started[s] <= 1'b0;
             end else begin
-                slice_gnt_valid[s] <= gnt_skid_valid | gnt_head_pop[s] | (slice_gnt_valid[s] & ~gnt_take[s]);
+                slice_gnt_valid[s] <= gnt_skid_valid | gnt_column_pop | (slice_gnt_valid[s] & ~gnt_take[s]);
                 gnt_skid_valid <= gnt_skid_valid_next;
-                gnt_ready_to_queue <= gnt_free | (~gnt_skid_valid & ~gnt_ready_to_queue);
                 gnt_started[s] <= gnt_started[s] | slice_gnt_ready[s];
+            end
+        end
+
+        // the registered ready in two copies, kept apart so that the pop is
+        // formed beside the queue and the column's loads beside the column;
+        // with one gate shared between them, both crossings of the die fell
+        // on one path
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!reset_n) begin
+                gnt_ready_to_queue <= 1'b0;
+            end else begin
+                gnt_ready_to_queue <= gnt_free | (~gnt_skid_valid & ~gnt_ready_to_queue);
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!reset_n) begin
+                gnt_ready_to_pop <= 1'b0;
+            end else begin
+                gnt_ready_to_pop <= gnt_free | (~gnt_skid_valid & ~gnt_ready_to_queue);
             end
         end
 
