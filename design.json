@@ -37,7 +37,9 @@
       "+test=closes",
       "+test=bursts",
       "+test=race",
-      "+test=layouts"
+      "+test=layouts",
+      "+test=review",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",

@@ -54,6 +54,17 @@ module norwood_voq_tb;
   localparam int PHASE_CYCLES = 1500;
   localparam int PHASE_SETTLE = 40;
 
+  localparam int RANDOM_PHASES = 8;
+  localparam int RANDOM_PHASE_CYCLES = 400;
+
+  localparam int RATE_WARMUP = 200;
+  localparam int RATE_WINDOW = 1500;
+  localparam int RATE_LAG = 40;
+  localparam real RATE_PCT_MIN = 99.9;
+
+  localparam int CLOSING_OFFSET_LOW = -8;
+  localparam int CLOSING_OFFSET_HIGH = 10;
+
   localparam int CLOSES_ROUNDS = 8;
   localparam int CLOSES_PHASE_B = 5 * QUEUES;
 
@@ -125,6 +136,10 @@ module norwood_voq_tb;
   enqueue_word_t fill_log[$];
   logic [11:0] gnt_last[GRANT_STREAMS];
   request_word_t responses[$];
+  longint enq_accepted_at[STREAMS];
+  longint gnt_accepted_at[GRANT_STREAMS];
+  bit rate_logging;
+  longint rate_taken[$];
 
   // clock
   initial begin
@@ -209,6 +224,9 @@ module norwood_voq_tb;
           closes_taken[n].push_back(cycle);
         if (n == 1 && !word[55] && word[54:52] == 0)
           fill_log.push_back(word);
+        if (rate_logging && n == 1 && !word[55])
+          rate_taken.push_back(cycle);
+        enq_accepted_at[n] = cycle;
         sb.on_enqueue(n, word, enq_exact[n]);
       end
     end
@@ -224,6 +242,7 @@ module norwood_voq_tb;
         q = int'(grant[8:2]);
         sb.on_grant(g, grant);
         gnt_last[g] = grant;
+        gnt_accepted_at[g] = cycle;
         if (offered_stream[s][q] == g)
           offered_stream[s][q] = -1;
       end else if (gnt_valid[g] && ready_seen) begin
@@ -380,8 +399,10 @@ module norwood_voq_tb;
   endfunction
 
   function automatic void push_descriptor(int s, int q, int length);
-    int n;
-    n = stream_of(q);
+    push_on(stream_of(q), s, q, length);
+  endfunction
+
+  function automatic void push_on(int n, int s, int q, int length);
     enq_fifo[n].push_back(make_descriptor(s, q, length));
     enq_fifo_exact[n].push_back(1'b1);
   endfunction
@@ -1053,7 +1074,84 @@ module norwood_voq_tb;
         fail($sformatf("fill: only %0d words stored", closed));
     end
     drain(0);
+    closing_reads();
     final_checks();
+  endtask
+
+  // a word closes while a burst reads it as its head (two cells) or through the link of a closed
+  // head word (four cells); the fill has left other queues' words at every bank address, so a read
+  // that reaches the bank before the closed word does returns another queue's descriptors
+  task automatic closing_reads();
+    int queues[$];
+    int offsets[$];
+    bit linked[$];
+    int realized[2][int];
+    int q;
+    q = 64;
+    for (int variant = 0; variant < 2; variant++)
+      for (int offset = CLOSING_OFFSET_LOW; offset <= CLOSING_OFFSET_HIGH; offset++) begin
+        while (q % STREAMS == 1)
+          q++;
+        queues.push_back(q);
+        offsets.push_back(offset);
+        linked.push_back(variant == 1);
+        q++;
+      end
+
+    // every queue gets a closed word of two descriptors and an open word of two
+    foreach (queues[i])
+      repeat (4) begin
+        new_header(0, queues[i]);
+        push_descriptor(0, queues[i], 200);
+      end
+    wait_sources();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+
+    // without a link, the closed word is sent first so that the head is the open word
+    foreach (queues[i])
+      if (!linked[i])
+        grant(i % GRANT_STREAMS, 0, queues[i], 2);
+    wait_bursts();
+    wait_cycles(8);
+
+    // the closing descriptor and the grant at the given offset between their top acceptances
+    foreach (queues[i]) begin
+      int cells;
+      int stream;
+      int offset;
+      cells = linked[i] ? 4 : 2;
+      stream = stream_of(queues[i]);
+      at_negedge();
+      new_header(0, queues[i]);
+      if (offsets[i] >= 0) begin
+        push_descriptor(0, queues[i], 200);
+        repeat (offsets[i]) at_negedge();
+        grant(0, 0, queues[i], cells);
+      end else begin
+        grant(0, 0, queues[i], cells);
+        repeat (-offsets[i]) at_negedge();
+        push_descriptor(0, queues[i], 200);
+      end
+      wait_bursts();
+      offset = int'(gnt_accepted_at[0] - enq_accepted_at[stream]);
+      realized[linked[i]][offset] = 1;
+      if (sb.history[0].size() == 0 || sb.history[0][sb.history[0].size() - 1].queue != queues[i])
+        fail($sformatf("closing reads: no burst of queue %0d", queues[i]));
+      else if (sb.history[0][sb.history[0].size() - 1].slot_requests != cells)
+        fail($sformatf("closing reads: queue %0d sent %0d requests with slots for %0d cells",
+                       queues[i], sb.history[0][sb.history[0].size() - 1].slot_requests, cells));
+      wait_cycles(8);
+    end
+    for (int variant = 0; variant < 2; variant++) begin
+      string text;
+      text = "";
+      foreach (realized[variant][offset])
+        text = {text, $sformatf(" %0d", offset)};
+      $display("NOTE fill: closing word read %s at grant minus descriptor offsets%s",
+               variant == 1 ? "through a link" : "as the head", text);
+      if (realized[variant].size() < CLOSING_OFFSET_HIGH - CLOSING_OFFSET_LOW - 1)
+        fail($sformatf("bench error: closing reads met only %0d offsets", realized[variant].size()));
+    end
   endtask
 
   task automatic run_empty();
@@ -1351,6 +1449,225 @@ module norwood_voq_tb;
 
   int word_layouts_expected[$] = '{40, 14, 16, 13, 5};
 
+  // random enqueues, grants and lane stalls on six queues of slice 0, in phases of different rates,
+  // header changes (closes with every second descriptor at the most) and epoch periods
+  task automatic run_random();
+    int queues[6] = '{0, 1, 2, 3, 8, 9};
+    for (int phase = 0; phase < RANDOM_PHASES; phase++) begin
+      int enqueue_pct;
+      int header_pct;
+      int grant_pct;
+      int other_pct;
+      int kind;
+      enqueue_pct = $urandom_range(100, 20);
+      header_pct = phase % 3 == 0 ? 90 : $urandom_range(30);
+      grant_pct = $urandom_range(70, 10);
+      other_pct = $urandom_range(20);
+      kind = $urandom_range(1);
+      stall_lanes = phase % 2;
+      if (phase == 2)
+        config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'd150);
+      if (phase == 5)
+        config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
+      $display("NOTE random: phase %0d, enqueue %0d%%, new header %0d%%, grants %0d%%, lane 0 stalls %0d",
+               phase, enqueue_pct, header_pct, grant_pct, stall_lanes);
+      repeat (RANDOM_PHASE_CYCLES) begin
+        foreach (queues[i]) begin
+          int q;
+          q = queues[i];
+          if ($urandom_range(599) < enqueue_pct && enq_fifo[stream_of(q)].size() < 8) begin
+            if ($urandom_range(99) < header_pct)
+              new_header(0, q);
+            push_descriptor(0, q, pick_length(kind));
+          end
+        end
+        for (int g = 0; g < GRANT_STREAMS; g++) begin
+          if ($urandom_range(99) < grant_pct && gnt_fifo[g].size() < 4)
+            grant(g, 0, queues[$urandom_range(5)], $urandom_range(4, 1));
+          if ($urandom_range(99) < other_pct && gnt_fifo[g].size() < 4)
+            grant(g, 1 + $urandom_range(6), $urandom_range(127), $urandom_range(4, 1));
+        end
+        wait_cycles(1);
+      end
+    end
+    stall_lanes = 0;
+    final_checks();
+  endtask
+
+  // slice 0 traffic of the review run comes on stream 1 alone, so that its enqueue port can take
+  // one descriptor a cycle whatever the queue
+  task automatic run_review();
+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
+    wait_packets();
+    joined_grants();
+    joined_credit();
+    drain(0);
+    open_read_rate(0);
+    open_read_rate(1);
+    final_checks();
+  endtask
+
+  function automatic voq_grant burst_back(int back);
+    int n;
+    n = sb.history[0].size();
+    if (n <= back)
+      return null;
+    return sb.history[0][n - 1 - back];
+  endfunction
+
+  // two four-cell grants for one deep queue, the second taken 0 to 8 cycles after the first: eight
+  // requests, each burst with its own four and its own last
+  task automatic joined_grants();
+    int queues[$];
+    for (int d = 0; d <= 8; d++)
+      queues.push_back(d == 4 ? 5 : 40 + d);
+    foreach (queues[d])
+      repeat (10)
+        push_on(1, 0, queues[d], 200);
+    wait_sources();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+    foreach (queues[d]) begin
+      voq_grant first;
+      voq_grant second;
+      at_negedge();
+      grant(0, 0, queues[d], 4);
+      repeat (d) at_negedge();
+      grant(1, 0, queues[d], 4);
+      wait_bursts();
+      first = burst_back(1);
+      second = burst_back(0);
+      if (first == null || first.queue != queues[d] || second.queue != queues[d]) begin
+        fail($sformatf("joined grants: bursts of queue %0d missing", queues[d]));
+        continue;
+      end
+      $display("NOTE review: queue %0d, grants %0d cycles apart at the top: first burst %0d requests at %0d to %0d, second %0d at %0d to %0d",
+               queues[d], gnt_accepted_at[1] - gnt_accepted_at[0], first.requests, first.first_slice, first.last_slice,
+               second.requests, second.first_slice, second.last_slice);
+      if (first.requests != 4 || first.slot_requests != 4 || second.requests != 4 || second.slot_requests != 4)
+        fail($sformatf("joined grants: queue %0d sent %0d and %0d requests (%0d and %0d with slots) for two grants of 4 cells",
+                       queues[d], first.requests, second.requests, first.slot_requests, second.slot_requests));
+      wait_cycles(8);
+    end
+  endtask
+
+  // an empty answer leaves 4 cells of credit, the first grant (4 cells, so 8) finds 4 descriptors,
+  // and 8 more arrive around it; when it ends after those 4 its credit is 4 and the second burst is
+  // c + credit = 8, which the specification cannot make certain from the ports, so the sweep of
+  // arrival offsets must show it at least once
+  task automatic joined_credit();
+    int queues[$];
+    int offsets[$];
+    int shown;
+    for (int e = -10; e <= 2; e += 2) begin
+      queues.push_back(52 + queues.size());
+      offsets.push_back(e);
+    end
+    foreach (queues[i])
+      grant(i % GRANT_STREAMS, 0, queues[i], 4);
+    wait_bursts();
+    foreach (queues[i])
+      repeat (4)
+        push_on(1, 0, queues[i], 200);
+    wait_sources();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+    shown = 0;
+    foreach (queues[i]) begin
+      voq_grant first;
+      voq_grant second;
+      int low;
+      int high;
+      low = offsets[i] < 0 ? offsets[i] : 0;
+      high = offsets[i] > 4 ? offsets[i] : 4;
+      for (int c = low; c <= high; c++) begin
+        at_negedge();
+        if (c == 0)
+          grant(0, 0, queues[i], 4);
+        if (c == 4)
+          grant(1, 0, queues[i], 4);
+        if (c == offsets[i])
+          repeat (8)
+            push_on(1, 0, queues[i], 200);
+      end
+      wait_bursts();
+      first = burst_back(1);
+      second = burst_back(0);
+      if (first == null || first.queue != queues[i] || second.queue != queues[i]) begin
+        fail($sformatf("joined credit: bursts of queue %0d missing", queues[i]));
+        continue;
+      end
+      $display("NOTE review: queue %0d, descriptors from offset %0d: first burst of %0d cells sent %0d requests, second burst of %0d cells sent %0d",
+               queues[i], offsets[i], first.burst, first.requests, second.burst, second.requests);
+      if (first.burst != 8)
+        fail($sformatf("joined credit: queue %0d, first burst of %0d cells after an empty answer of 4", queues[i], first.burst));
+      if (second.burst == 8 && second.slot_requests > 4)
+        shown++;
+      wait_cycles(8);
+    end
+    if (shown == 0)
+      fail("joined credit: no second burst went past 4 cells on the credit that the first left");
+  endtask
+
+  // slice 0 takes one descriptor a cycle over its 128 queues on one stream, and each queue gets a
+  // one-cell grant about a third of a round later, when it holds that one descriptor in its open
+  // word; equal headers close a word with every fourth descriptor, differing ones with every second
+  task automatic open_read_rate(bit differing);
+    longint from;
+    longint to;
+    int next_descriptor;
+    int next_grant;
+    int taken;
+    real enqueue_pct;
+    real request_pct;
+    wait_bursts();
+    wait_cycles(20);
+    rate_taken.delete();
+    rate_logging = 1;
+    sb.outstanding_cycles[0] = 0;
+    sb.outstanding_requests[0] = 0;
+    from = cycle + RATE_WARMUP;
+    to = from + RATE_WINDOW - 1;
+    sb.measure_from = from;
+    sb.measure_to = to;
+    next_descriptor = 0;
+    next_grant = 0;
+    while (cycle <= to || enq_fifo[1].size() > 0 || enq_busy[1] || next_grant < rate_taken.size()) begin
+      at_negedge();
+      while (cycle <= to && enq_fifo[1].size() < 4) begin
+        if (differing)
+          new_header(0, next_descriptor % QUEUES);
+        push_on(1, 0, next_descriptor % QUEUES, 64);
+        next_descriptor++;
+      end
+      if (next_grant < rate_taken.size() && rate_taken[next_grant] + RATE_LAG <= cycle &&
+          gnt_fifo[next_grant % GRANT_STREAMS].size() < 2) begin
+        grant(next_grant % GRANT_STREAMS, 0, next_grant % QUEUES, 1);
+        next_grant++;
+      end
+    end
+    rate_logging = 0;
+    wait_bursts();
+    taken = 0;
+    foreach (rate_taken[i])
+      if (rate_taken[i] >= from && rate_taken[i] <= to)
+        taken++;
+    enqueue_pct = 100.0 * real'(taken) / real'(RATE_WINDOW);
+    request_pct = 100.0 * real'(sb.outstanding_requests[0]) / real'(sb.outstanding_cycles[0] > 0 ? sb.outstanding_cycles[0] : 1);
+    $display("NOTE review: %s headers, open-word reads for every descriptor: slice 0 took %0d descriptors in %0d cycles (%0.3f%%) and sent %0d requests in %0d cycles with cells due (%0.3f%%)",
+             differing ? "differing" : "equal", taken, RATE_WINDOW, enqueue_pct,
+             sb.outstanding_requests[0], sb.outstanding_cycles[0], request_pct);
+    sb.measure_from = -1;
+    sb.measure_to = -1;
+    if (sb.outstanding_cycles[0] < RATE_WINDOW / 2)
+      fail($sformatf("bench error: open-word read rate with %s headers had only %0d cycles with cells due",
+                     differing ? "differing" : "equal", sb.outstanding_cycles[0]));
+    if (enqueue_pct < RATE_PCT_MIN)
+      fail($sformatf("open-word read rate, %s headers: slice 0 took descriptors in %0.3f%% of cycles",
+                     differing ? "differing" : "equal", enqueue_pct));
+    if (request_pct < RATE_PCT_MIN)
+      fail($sformatf("open-word read rate, %s headers: slice 0 sent requests in %0.3f%% of the cycles with cells due",
+                     differing ? "differing" : "equal", request_pct));
+  endtask
+
   initial begin
     enq_valid = '0;
     enq_data = '0;
@@ -1380,6 +1697,9 @@ module norwood_voq_tb;
     hot_counting = 0;
     closes_logging = 0;
     closes_closed_only = 0;
+    rate_logging = 0;
+    enq_accepted_at = '{default: 0};
+    gnt_accepted_at = '{default: 0};
     enq_done = '{default: 0};
     gnt_done = '{default: 0};
     lane_high = '{default: 1};
@@ -1417,6 +1737,8 @@ module norwood_voq_tb;
       "bursts": run_bursts();
       "race": run_race();
       "layouts": run_layouts();
+      "review": run_review();
+      "random": run_random();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -1,0 +1,63 @@
+Testbench
+=========
+
+The testbench ``norwood_voq_tb`` drives the ports of the top level and checks every response and cell request against the reference model in ``voq_model_pkg`` through the scoreboard in ``voq_scoreboard_pkg``. It is written from the interface specification. The slice level runs the same bench with the instance ``u_slice_0`` as its design.
+
+The scoreboard checks, for every request, the order and exactly-once delivery of each queue's descriptors, the slot layout, header and length limit of the request, the burst length from the granted cells and the carried credit, the ``last`` mark, empty answers, the visibility rule, and the admission and latency rule through the projected end P(t). Register responses are checked against the register model. Every run ends by granting each queue until nothing is left and reading ``FREE_WORDS`` of every slice, so a lost descriptor or a word that is never freed fails the run.
+
+The specification bounds the enqueue path only from below, so a descriptor counts as certainly at its slice once every enqueue stream has been ready for 21 cycles after its three top stages. Rules that depend on visibility are enforced only for descriptors known in this way, and first-request latency only where no lane was stalled near the grant.
+
+Runs
+----
+
+Each run is selected by its ``+test=`` plusarg and listed in ``design.json`` and ``designs/voq_slice.json``.
+
+============ ================================================================= ===================================================================
+Run          Traffic                                                           Checked beyond the scoreboard
+============ ================================================================= ===================================================================
+workload     every stream to a slice of its own, shifted through the slices,   figures ``enqueue_pct``, ``request_pct`` and ``grant_latency_max``,
+             grants of 1 to 4 cells on certain backlog at the full rate of     round-robin share of eight streams that send to one slice
+             both grant streams, then all streams to one slice, then rotating
+reset        a reset of 12 cycles and one shorter than a cycle, each in        outputs low in reset and during initialisation, ready within 160
+             mid-traffic, with transfers offered at the release                cycles, register values after reset
+backpressure random enqueues and grants with gaps, every lane stalled at       a stalled request held unchanged
+             random
+config       reads and writes of every register of slices 0, 3 and 7 and of    every response, error bit and tag, ``DISCARDED``, enqueue and grant
+             the top, unmapped addresses, read-only writes, marked words on    enables of slice 0
+             streams 1 to 7
+fill         stream 1 alone fills slice 0 to the reserve, which is then        ``ENQ_COUNT`` and ``FREE_WORDS`` against the packing of the words
+             drained, then a word close meets a burst's read of that word      taken, the closing-word reads at every offset (see below)
+empty        grants to empty and nearly empty queues, then racing enqueues     credit from empty answers and its cap of 4
+             and grants on 16 queues
+closes       a close with every descriptor on slices 1 to 7 while bursts read  99% of cycles taking a descriptor with bursts in closed words, and
+             closed words, then open words                                     at most one lost cycle for each burst that may read an open word
+bursts       back-to-back grants of mixed size on 8 queues of slice 0, often   request rate inside and between bursts
+             to one queue on both grant streams in one cycle
+race         an enqueue, a close and a grant of one queue meeting at offsets
+             of -6 to 10 cycles
+layouts      alternating headers on 16 queues                                  every closed-word layout and every request layout formed
+review       two 4-cell grants for one deep queue, and a burst on the credit   each grant's own count and ``last``, a burst of c + credit = 8 that
+             left by the burst before it, then one descriptor and one 1-cell   goes past 4 requests, enqueue and request rates of at least 99.9%
+             grant a cycle on slice 0 with every head in the open word         with equal and with differing headers
+random       six queues of slice 0 on four streams with random rates and
+             header changes, grants of 1 to 4 cells to them and to other
+             slices, lane 0 stalled in alternate phases, a short epoch period
+             in some phases
+============ ================================================================= ===================================================================
+
+Word close and burst read
+-------------------------
+
+The ``fill`` run ends by closing a word while a burst reads it. The fill has first written words of other queues at nearly every bank address, so a read that reaches the bank before the closed word does returns another queue's descriptors. Each of 19 queues holds a sent closed word and an open word of two descriptors (head and tail at the open word), and a two-cell grant reads the open word as its head. Each of 19 more holds a closed word of two descriptors and an open word of two, and a four-cell grant reaches the open word through the closed word's link. A descriptor with a new header then closes the open word, and the grant is accepted at the top from 8 cycles before to 10 cycles after that descriptor, one offset for each queue. Every grant must send exactly its cells with the stored descriptors.
+
+Joined grants and open-word reads
+---------------------------------
+
+The ``review`` run sends slice 0's descriptors on stream 1 alone, so that the specification's rate of one descriptor a cycle applies. Two 4-cell grants for one queue holding ten descriptors are taken 0 to 8 cycles apart, and each burst must send exactly four requests with its own ``last``. A second case gives a queue 4 cells of credit through an empty answer and 4 descriptors, then a 4-cell grant, 8 more descriptors at offsets of -10 to 2 cycles and a second 4-cell grant 4 cycles after the first. The split of the later descriptors between the two bursts is free, so the run requires only that some offset gives a second burst of 8 cells that sends more than four requests.
+
+The rate case offers one descriptor a cycle to slice 0, rotating over its 128 queues, and a 1-cell grant for each queue 40 cycles after its descriptor was taken, so that every burst reads an open word. With equal headers every fourth descriptor closes a word, with differing ones every second. Over a window of 1,500 cycles the slice must take a descriptor in 99.9% of cycles and send a request in 99.9% of the cycles in which granted cells are due.
+
+Random run
+----------
+
+The ``random`` run exercises slice 0 on six queues fed on four streams, two queues to each of streams 0 and 1, in eight phases of 400 cycles. Each phase draws its enqueue rate, the share of descriptors with a new header (90% in every third phase), the grant rate and the rate of grants for other slices. Lane 0 is stalled at random in alternate phases, and the epoch advances every 151 cycles in the third to fifth phases. The scoreboard judges every request, and the final drain and ``FREE_WORDS`` reads find lost descriptors and words never freed.
