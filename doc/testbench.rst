@@ -36,9 +36,9 @@ bursts       back-to-back grants of mixed size on 8 queues of slice 0, often   r
 race         an enqueue, a close and a grant of one queue meeting at offsets
              of -6 to 10 cycles
 layouts      alternating headers on 16 queues                                  every closed-word layout and every request layout formed
-review       two 4-cell grants for one deep queue, and a burst on the credit   each grant's own count and ``last``, a burst of c + credit = 8 that
-             left by the burst before it, then one descriptor and one 1-cell   goes past 4 requests, enqueue and request rates of at least 99.9%
-             grant a cycle on slice 0 with every head in the open word         with equal and with differing headers
+review       two 4-cell grants for one deep queue, bursts on the credit left   each grant's own count and ``last``, a burst of c + credit = 8 that
+             by the burst before, then one descriptor and one 1-cell grant a   goes past 4 requests, enqueue and request rates of at least 99.9%
+             cycle on slice 0 with every head in the open word                 with equal and with differing headers
 random       six queues of slice 0 on four streams with random rates and
              header changes, grants of 1 to 4 cells to them and to other
              slices, lane 0 stalled in alternate phases, a short epoch period
@@ -53,7 +53,9 @@ The ``fill`` run ends by closing a word while a burst reads it. The fill has fir
 Joined grants and open-word reads
 ---------------------------------
 
-The ``review`` run sends slice 0's descriptors on stream 1 alone, so that the specification's rate of one descriptor a cycle applies. Two 4-cell grants for one queue holding ten descriptors are taken 0 to 8 cycles apart, and each burst must send exactly four requests with its own ``last``. A second case gives a queue 4 cells of credit through an empty answer and 4 descriptors, then a 4-cell grant, 8 more descriptors at offsets of -10 to 2 cycles and a second 4-cell grant 4 cycles after the first. The split of the later descriptors between the two bursts is free, so the run requires only that some offset gives a second burst of 8 cells that sends more than four requests.
+The ``review`` run sends slice 0's descriptors on stream 1 alone, so that the specification's rate of one descriptor a cycle applies. Two 4-cell grants for one queue holding ten descriptors are offered 0 to 8 cycles apart, and each burst must send exactly four requests with its own ``last``. Offered up to 6 cycles apart, the second grant is a follower of the first.
+
+Two cases build a burst of c + credit = 8. In the first, a queue gets 4 cells of credit through an empty answer and then 4 descriptors, and two 4-cell grants are offered 4 cycles apart while 12 more descriptors arrive at offsets of -10 to 2 cycles from the first. A first burst that ends after its 4 descriptors leaves 4 cells of credit, and the second burst is then 8 cells with more descriptors waiting. Which burst sees the later descriptors is free, so the run requires only that some offset gives a second burst of 8 cells that sends more than four requests, and the scoreboard stops every burst at its count. In the second case, a 4-cell grant for an empty queue is followed by another while its empty answer is due, with 12 descriptors at offsets of -6 to 4 cycles. Admission forms a follower on 4 cells of credit only in this way, behind an empty answer, and the descriptors that such a follower is certain to see are ones that the empty answer was free to ignore, so the number of requests it sends is free up to its 8.
 
 The rate case offers one descriptor a cycle to slice 0, rotating over its 128 queues, and a 1-cell grant for each queue 40 cycles after its descriptor was taken, so that every burst reads an open word. With equal headers every fourth descriptor closes a word, with differing ones every second. Over a window of 1,500 cycles the slice must take a descriptor in 99.9% of cycles and send a request in 99.9% of the cycles in which granted cells are due.
 

@@ -1501,6 +1501,7 @@ module norwood_voq_tb;
     wait_packets();
     joined_grants();
     joined_credit();
+    joined_follower();
     drain(0);
     open_read_rate(0);
     open_read_rate(1);
@@ -1551,9 +1552,9 @@ module norwood_voq_tb;
   endtask
 
   // an empty answer leaves 4 cells of credit, the first grant (4 cells, so 8) finds 4 descriptors,
-  // and 8 more arrive around it; when it ends after those 4 its credit is 4 and the second burst is
+  // and 12 more arrive around it; when it ends after those 4 its credit is 4 and the second burst is
   // c + credit = 8, which the specification cannot make certain from the ports, so the sweep of
-  // arrival offsets must show it at least once
+  // arrival offsets must show it at least once, and it must stop at 8 with more descriptors waiting
   task automatic joined_credit();
     int queues[$];
     int offsets[$];
@@ -1585,7 +1586,7 @@ module norwood_voq_tb;
         if (c == 4)
           grant(1, 0, queues[i], 4);
         if (c == offsets[i])
-          repeat (8)
+          repeat (12)
             push_on(1, 0, queues[i], 200);
       end
       wait_bursts();
@@ -1595,8 +1596,9 @@ module norwood_voq_tb;
         fail($sformatf("joined credit: bursts of queue %0d missing", queues[i]));
         continue;
       end
-      $display("NOTE review: queue %0d, descriptors from offset %0d: first burst of %0d cells sent %0d requests, second burst of %0d cells sent %0d",
-               queues[i], offsets[i], first.burst, first.requests, second.burst, second.requests);
+      $display("NOTE review: queue %0d, descriptors from offset %0d: first burst of %0d cells sent %0d requests, second burst of %0d cells %s sent %0d",
+               queues[i], offsets[i], first.burst, first.requests, second.burst,
+               second.follower ? "as a follower" : "after it", second.requests);
       if (first.burst != 8)
         fail($sformatf("joined credit: queue %0d, first burst of %0d cells after an empty answer of 4", queues[i], first.burst));
       if (second.burst == 8 && second.slot_requests > 4)
@@ -1605,6 +1607,56 @@ module norwood_voq_tb;
     end
     if (shown == 0)
       fail("joined credit: no second burst went past 4 cells on the credit that the first left");
+  endtask
+
+  // a 4-cell grant for an empty queue, and a second one behind it while the empty answer is due, so
+  // that the second follows on 4 cells of credit: c + credit = 8; admission forms such a follower
+  // only behind an empty answer, and the only descriptors that it is certain to see arrived in the
+  // cycles that the empty answer was free to ignore, so how many it sends is free up to its 8
+  task automatic joined_follower();
+    int queues[$];
+    int offsets[$];
+    int shown;
+    for (int e = -6; e <= 4; e++) begin
+      queues.push_back(59 + queues.size());
+      offsets.push_back(e);
+    end
+    shown = 0;
+    foreach (queues[i]) begin
+      voq_grant first;
+      voq_grant second;
+      int low;
+      int high;
+      low = offsets[i] < 0 ? offsets[i] : 0;
+      high = offsets[i] > 1 ? offsets[i] : 1;
+      for (int c = low; c <= high; c++) begin
+        at_negedge();
+        if (c == 0)
+          grant(0, 0, queues[i], 4);
+        if (c == 1)
+          grant(1, 0, queues[i], 4);
+        if (c == offsets[i])
+          repeat (12)
+            push_on(1, 0, queues[i], 200);
+      end
+      wait_bursts();
+      first = burst_back(1);
+      second = burst_back(0);
+      if (first == null || first.queue != queues[i] || second.queue != queues[i]) begin
+        fail($sformatf("joined follower: bursts of queue %0d missing", queues[i]));
+        continue;
+      end
+      $display("NOTE review: queue %0d, descriptors from offset %0d: first burst sent %0d requests (%0d with slots), second burst of %0d cells %s sent %0d",
+               queues[i], offsets[i], first.requests, first.slot_requests, second.burst,
+               second.follower ? "as a follower" : "after it", second.requests);
+      if (first.burst != 4)
+        fail($sformatf("joined follower: queue %0d, first burst of %0d cells on an unused queue", queues[i], first.burst));
+      if (second.follower && second.burst == 8)
+        shown++;
+      wait_cycles(8);
+    end
+    if (shown == 0)
+      fail("bench error: joined follower: no follower of 8 cells formed");
   endtask
 
   // slice 0 takes one descriptor a cycle over its 128 queues on one stream, and each queue gets a
