@@ -140,6 +140,8 @@ module norwood_voq_tb;
   longint gnt_accepted_at[GRANT_STREAMS];
   bit rate_logging;
   longint rate_taken[$];
+  bit random_offsets;
+  bit scan_noise;
 
   // clock
   initial begin
@@ -333,6 +335,9 @@ module norwood_voq_tb;
       gnt_valid[g] = gnt_busy[g];
     end
 
+    // scan_in is free while scan_en is low
+    scan_in = scan_noise ? 8'($urandom) : '0;
+
     for (int n = 0; n < SLICES; n++) begin
       if (n < stall_lanes) begin
         if (lane_hold[n] == 0) begin
@@ -381,6 +386,8 @@ module norwood_voq_tb;
   function automatic enqueue_word_t make_descriptor(int s, int q, int length);
     logic [23:0] body;
     body = {9'(length), 15'(sequence_number[s][q])};
+    if (random_offsets)
+      body[14:0] = 15'($urandom);
     sequence_number[s][q]++;
     return descriptor_word(s, q, queue_page[s][q], queue_flags[s][q], body, 8'($urandom));
   endfunction
@@ -1450,9 +1457,12 @@ module norwood_voq_tb;
   int word_layouts_expected[$] = '{40, 14, 16, 13, 5};
 
   // random enqueues, grants and lane stalls on six queues of slice 0, in phases of different rates,
-  // header changes (closes with every second descriptor at the most) and epoch periods
+  // header changes (closes with every second descriptor at the most) and epoch periods, with random
+  // buffer offsets and scan_in changing every cycle
   task automatic run_random();
     int queues[6] = '{0, 1, 2, 3, 8, 9};
+    random_offsets = 1;
+    scan_noise = 1;
     for (int phase = 0; phase < RANDOM_PHASES; phase++) begin
       int enqueue_pct;
       int header_pct;
@@ -1750,6 +1760,8 @@ module norwood_voq_tb;
     closes_logging = 0;
     closes_closed_only = 0;
     rate_logging = 0;
+    random_offsets = 0;
+    scan_noise = 0;
     enq_accepted_at = '{default: 0};
     gnt_accepted_at = '{default: 0};
     enq_done = '{default: 0};

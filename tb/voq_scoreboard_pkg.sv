@@ -189,6 +189,29 @@ package voq_scoreboard_pkg;
       return t >= 0 && t + VISIBLE_AFTER <= grant_accepted + GRANT_STAGES;
     endfunction
 
+    // the epoch model learns of a period write only from its response, so while one is outstanding
+    // the epoch is held from below by its value at the write's acceptance and from above by the
+    // faster of the two periods
+    function void epoch_bounds(longint from, longint to, output longint low, output longint high);
+      epochs.range(from, to, low, high);
+      foreach (packets[i]) begin
+        voq_packet p;
+        longint before_low;
+        longint before_high;
+        longint ceiling;
+        p = packets[i];
+        if (!p.write || p.select != SELECT_TOP || p.address != TOP_EPOCH_PERIOD || p.accepted > to)
+          continue;
+        epochs.range(from < p.accepted ? from : p.accepted, p.accepted, before_low, before_high);
+        if (before_low < low)
+          low = before_low;
+        ceiling = before_high + (to - p.accepted) / (longint'(p.data[19:0]) + 1) + 1;
+        if (ceiling > high)
+          high = ceiling;
+        break;
+      end
+    endfunction
+
     // headers become known once the epoch of the arrival window is certain
     function void refresh(voq_queue_model m);
       for (int i = m.packed_count; i < m.size(); i++) begin
@@ -200,7 +223,7 @@ package voq_scoreboard_pkg;
           continue;
         if (!settled(d))
           break;
-        epochs.range(d.accepted + ENQUEUE_STAGES, arrival(d), low, high);
+        epoch_bounds(d.accepted + ENQUEUE_STAGES, arrival(d), low, high);
         if (low != high)
           break;
         d.epoch = low;
@@ -486,7 +509,7 @@ package voq_scoreboard_pkg;
                            lane, g.queue, m.head, header[16:8], header[7:4], body, d.page, d.flags, d.body));
           if (d.accepted + ENQUEUE_STAGES + 1 + REQUEST_STAGES > now)
             fail($sformatf("lane %0d queue %0d: descriptor %0d sent before it could reach the slice", lane, g.queue, m.head));
-          epochs.range(d.accepted + ENQUEUE_STAGES, now - REQUEST_STAGES, low, high);
+          epoch_bounds(d.accepted + ENQUEUE_STAGES, now - REQUEST_STAGES, low, high);
           if (!epoch_in_range(int'(header[3:0]), low, high))
             fail($sformatf("lane %0d queue %0d: descriptor %0d has epoch %0d outside %0d to %0d",
                            lane, g.queue, m.head, header[3:0], low % 16, high % 16));
