@@ -213,4 +213,47 @@ clean-slice:
 clean-top:
 	rm -rf $(TOP)
 
+# revision aging: the patch in eco/ applied to a copy of the base RTL, model and
+# bench, with the new files beside it, so that the base sources stay as frozen
+AGING := $(BUILD)/aging
+AGING_INPUTS := $(wildcard $(CURDIR)/rtl/*/*.sv $(CURDIR)/model/*.sv $(CURDIR)/tb/*.sv $(CURDIR)/eco/rtl/*/*.sv) \
+	$(CURDIR)/eco/aging.patch
+
+$(AGING)/src/applied: $(AGING_INPUTS)
+	rm -rf $(AGING)/src
+	mkdir -p $(AGING)/src
+	cp -r rtl model tb $(AGING)/src/
+	patch -d $(AGING)/src -p1 --no-backup-if-mismatch -s < eco/aging.patch
+	cp -r eco/rtl/. $(AGING)/src/rtl/
+	touch $@
+
+AGING_SLICE_SOURCES = $(wildcard $(AGING)/src/rtl/lib/*.sv) $(wildcard $(AGING)/src/rtl/slice/*.sv)
+
+# the bench of revision aging, built as the base bench is, with the clock gate's model
+AGING_TESTS ?= aging_refill aging_wait aging_limits workload reset backpressure config fill empty closes bursts race layouts
+
+$(AGING)/bench/Vnorwood_voq_tb: $(AGING)/src/applied sim/fakeram_256x128.v sim/fakeregfile_128x64.v scripts/scan_shift_icg.v
+	cd $(AGING)/src && verilator --binary --timing -Wno-fatal --top-module norwood_voq_tb -j $(THREADS) \
+		-Mdir $(AGING)/bench $(CURDIR)/scripts/scan_shift_icg.v $(CURDIR)/sim/*.v \
+		rtl/lib/*.sv rtl/slice/*.sv rtl/top/*.sv model/voq_model_pkg.sv tb/voq_scoreboard_pkg.sv tb/norwood_voq_tb.sv \
+		> $(AGING)/bench_build.log 2>&1 || { tail -20 $(AGING)/bench_build.log; exit 1; }
+
+# each run keeps its log; the summary counts runs whose log ends in a pass
+.PHONY: aging-src aging-bench aging-synth
+aging-src: $(AGING)/src/applied
+
+aging-bench: $(AGING)/bench/Vnorwood_voq_tb
+	mkdir -p $(AGING)/runs
+	for test in $(AGING_TESTS); do \
+		timeout 1800 $< +test=$$test > $(AGING)/runs/$$test.log 2>&1; \
+		echo "aging $$test: $$(grep -E '^BENCH (PASS|FAIL)' $(AGING)/runs/$$test.log | tail -1 | grep . || echo 'BENCH FAIL no result')"; \
+	done | tee $(AGING)/runs/summary.txt
+	@passed=$$(grep -c 'BENCH PASS' $(AGING)/runs/summary.txt); failed=$$(grep -vc 'BENCH PASS' $(AGING)/runs/summary.txt); \
+	echo "aging bench: $$passed passed, $$failed failed"
+
+# synthesis of the aging slice, the same ORFS synthesis as the base slice
+aging-synth: $(AGING)/src/applied
+	$(MAKE) --no-print-directory slice-synth REV=aging SLICE_SOURCES="$(AGING_SLICE_SOURCES)"
+
+
 include ci.mk
