@@ -27,6 +27,7 @@ module voq_packer #(
     output logic             tail_update,
     output logic [6:0]       tail_update_queue,
     output logic [10:0]      tail_update_address,
+    output logic [10:0]      tail_update_previous,
     output logic [1:0]       close_valid,
     output logic [13:0]      close_queue,
     output logic [21:0]      close_address
@@ -169,9 +170,10 @@ module voq_packer #(
     assign close_defer = proceed && closes && !(shared_read || direct_read);
     assign take        = proceed && closes;
 
-    assign tail_update         = proceed && closes;
-    assign tail_update_queue   = queue;
-    assign tail_update_address = take_address;
+    assign tail_update          = proceed && closes;
+    assign tail_update_queue    = queue;
+    assign tail_update_address  = take_address;
+    assign tail_update_previous = current_tail;
     assign avoid_current = current_tail[10:8];
 
     // a read that nobody takes is harmless, so the enable does not wait for the decision

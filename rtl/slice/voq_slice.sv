@@ -71,6 +71,10 @@ module voq_slice #(
     logic                 tail_update;
     logic [6:0]           tail_update_queue;
     logic [10:0]          tail_update_address;
+    logic [10:0]          tail_update_previous;
+    logic                 link_write_enable;
+    logic [6:0]           link_write_queue;
+    logic [22:0]          link_write_data;
     logic [1:0]           close_valid;
     logic [13:0]          close_queue;
     logic [21:0]          close_address;
@@ -130,6 +134,7 @@ module voq_slice #(
         .tail_update         (tail_update),
         .tail_update_queue   (tail_update_queue),
         .tail_update_address (tail_update_address),
+        .tail_update_previous (tail_update_previous),
         .close_valid     (close_valid),
         .close_queue     (close_queue),
         .close_address   (close_address)
@@ -174,7 +179,10 @@ module voq_slice #(
         .read_data    (state_read_data),
         .write_enable (state_write_enable),
         .write_queue  (state_write_queue),
-        .write_data   (state_write_data)
+        .write_data   (state_write_data),
+        .link_write_enable (link_write_enable),
+        .link_write_queue  (link_write_queue),
+        .link_write_data   (link_write_data)
     );
 
     voq_unpacker #(.BANKS(BANKS)) u_unpacker (
@@ -202,6 +210,10 @@ module voq_slice #(
         .tail_update         (tail_update),
         .tail_update_queue   (tail_update_queue),
         .tail_update_address (tail_update_address),
+        .tail_update_previous (tail_update_previous),
+        .link_write_enable  (link_write_enable),
+        .link_write_queue   (link_write_queue),
+        .link_write_data    (link_write_data),
         .close_valid        (close_valid),
         .close_queue        (close_queue),
         .close_address      (close_address),

@@ -10,7 +10,7 @@ module voq_unpacker #(
     input  logic [8:0]           gnt_data,
     output logic                 state_read_enable,
     output logic [6:0]           state_read_queue,
-    // bits 63:26 of the state word are spare
+    // bits 63:37 of the state word are spare
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [63:0]          state_read_data,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -28,6 +28,10 @@ module voq_unpacker #(
     input  logic                 tail_update,
     input  logic [6:0]           tail_update_queue,
     input  logic [10:0]          tail_update_address,
+    input  logic [10:0]          tail_update_previous,
+    output logic                 link_write_enable,
+    output logic [6:0]           link_write_queue,
+    output logic [22:0]          link_write_data,
     input  logic [1:0]           close_valid,
     input  logic [13:0]          close_queue,
     input  logic [21:0]          close_address,
@@ -182,6 +186,8 @@ module voq_unpacker #(
     logic [1:0]   context_wait          [CONTEXTS];
     logic         context_follow        [CONTEXTS];
     logic         context_fresh         [CONTEXTS];
+    logic         context_read_due      [CONTEXTS];
+    logic         context_read_landing  [CONTEXTS];
     logic         context_stale         [CONTEXTS];
     logic [10:0]  context_tail          [CONTEXTS];
     logic         context_head_due      [CONTEXTS];
@@ -190,13 +196,17 @@ module voq_unpacker #(
     logic [2:0]   context_flight_port   [CONTEXTS];
     logic [10:0]  context_flight_address [CONTEXTS];
     logic         context_flight_refresh [CONTEXTS];
-    logic         context_flight_open   [CONTEXTS];
     logic [1:0]   context_word_valid    [CONTEXTS];
     logic [1:0]   context_word_open     [CONTEXTS];
     logic [10:0]  context_word_address  [CONTEXTS][2];
     logic [127:0] context_word          [CONTEXTS][2];
     logic         context_word_equal    [CONTEXTS];
     logic         context_pair          [CONTEXTS];
+    logic         context_pair_open     [CONTEXTS];
+    logic         context_close_seen    [CONTEXTS];
+    logic         context_close_known   [CONTEXTS];
+    logic [10:0]  context_close_word    [CONTEXTS];
+    logic [10:0]  context_close_link    [CONTEXTS];
     logic         context_pair_due      [CONTEXTS];
     logic [10:0]  context_pair_address  [CONTEXTS];
 
@@ -224,6 +234,7 @@ module voq_unpacker #(
     logic         is_active      [CONTEXTS];
     logic         arrive_pair    [CONTEXTS];
     logic [127:0] pair_word      [CONTEXTS];
+    logic         pair_open      [CONTEXTS];
 
     always_comb begin
         for (int i = 0; i < CONTEXTS; i++) begin
@@ -239,9 +250,10 @@ module voq_unpacker #(
             is_active[i] = active && ring_head == 3'(i);
             // a head's second word read beside it arrives with it
             arrive_pair[i] = context_valid[i] && context_pair[i];
-            pair_word[i]   = read_word[127:0];
+            pair_word[i]   = open_word;
+            pair_open[i]   = context_pair_open[i] && open_last;
             for (int b = 0; b < BANKS; b++) begin
-                if (context_pair_address[i][10:8] == 3'(b))
+                if (!context_pair_open[i] && context_pair_address[i][10:8] == 3'(b))
                     pair_word[i] = read_word[128*b +: 128];
             end
         end
@@ -407,7 +419,7 @@ module voq_unpacker #(
                     end
                 end
                 if (arrive_pair[i]) begin
-                    chain_open    = 1'b0;
+                    chain_open    = pair_open[i];
                     chain_link    = pair_word[i][127:117];
                     chain_address = context_pair_address[i];
                     held          = held + 3'd1;
@@ -455,7 +467,47 @@ module voq_unpacker #(
     assign state_now  = (state_write_enable && state_write_queue == grant_queue) ? state_write_data : state_read_data;
     assign new_offset = state_now[2:0];
     assign new_link   = state_now[24:14];
-    assign new_known  = state_now[25];
+    assign new_known  = state_now[25] && state_now[36:26] == state_now[13:3];
+
+    // a close records its word's link for a queue whose state holds no known link, which is
+    // what a queue drained to its open word needs once that word has closed; the record names
+    // the closed word, so it only counts while that word is the head
+    logic        record_valid;
+    logic [6:0]  record_queue;
+    logic [10:0] record_word;
+    logic [10:0] record_link;
+    logic [0:127] link_wanted;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            record_valid <= 1'b0;
+        else
+            record_valid <= tail_update;
+    end
+
+    always_ff @(posedge clk) begin
+        if (tail_update) begin
+            record_queue <= tail_update_queue;
+            record_word  <= tail_update_previous;
+            record_link  <= tail_update_address;
+        end
+    end
+
+    // the macro is not written where it is read in the same cycle
+    assign link_write_enable = record_valid && link_wanted[record_queue] && !state_write_enable;
+    assign link_write_queue  = record_queue;
+    assign link_write_data   = {record_word, 1'b1, record_link};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            link_wanted <= '1;
+        end else begin
+            if (state_write_enable)
+                link_wanted[state_write_queue] <= !state_write_data[25];
+            if (link_write_enable)
+                link_wanted[record_queue] <= 1'b0;
+        end
+    end
 
     // head read of a new grant, lowest priority, and its second word beside it on a free bank
     logic        new_follow;
@@ -484,11 +536,13 @@ module voq_unpacker #(
     assign new_want          = grant_valid && !new_follow;
 
     logic [2:0] new_link_class;
+    logic [2:0] new_pair_port;
     logic       new_pair;
 
     assign new_link_class = classify(new_link, grant_queue, query_tail, close_valid, close_queue, close_address);
+    assign new_pair_port  = (new_link_class[1:0] == KIND_BANK) ? new_link[10:8] : PORT_OPEN;
     assign new_pair       = new_known && new_class[1:0] != KIND_OPEN && new_class[1:0] != KIND_PENDING
-                         && new_link_class[1:0] == KIND_BANK && new_link[10:8] != new_port;
+                         && new_pair_port != new_port;
 
     // read arbitration, oldest context first on each bank and on the open-word port
     logic granted_read [CONTEXTS];
@@ -501,7 +555,7 @@ module voq_unpacker #(
     always_comb begin
         pair_ports = 8'd0;
         if (new_want && new_pair)
-            pair_ports[new_link[10:8]] = 1'b1;
+            pair_ports[new_pair_port] = 1'b1;
         for (int j = 0; j < CONTEXTS; j++) begin
             pair_want[j] = context_valid[j] && context_pair_due[j] && !arrive[j] && !context_word_valid[j][0];
             if (pair_want[j])
@@ -547,9 +601,9 @@ module voq_unpacker #(
         end
         if (new_granted)
             port_used[new_port] = 1'b1;
-        new_link_granted = new_want && new_pair && !port_used[new_link[10:8]];
+        new_link_granted = new_want && new_pair && !port_used[new_pair_port];
         if (new_link_granted)
-            port_used[new_link[10:8]] = 1'b1;
+            port_used[new_pair_port] = 1'b1;
         for (int k = 0; k < CONTEXTS; k++) begin
             logic [2:0] index;
             index = ring_add(ring_head, 3'(k));
@@ -571,7 +625,7 @@ module voq_unpacker #(
                 read_enable[b]     = 1'b1;
                 read_row[8*b +: 8] = new_head[7:0];
             end
-            if (new_link_granted && new_link[10:8] == 3'(b)) begin
+            if (new_link_granted && new_pair_port == 3'(b)) begin
                 read_enable[b]     = 1'b1;
                 read_row[8*b +: 8] = new_link[7:0];
             end
@@ -592,6 +646,11 @@ module voq_unpacker #(
             open_request = 1'b1;
             open_kind    = new_class[1:0];
             open_entry   = new_class[2];
+        end
+        if (new_link_granted && new_pair_port == PORT_OPEN) begin
+            open_request = 1'b1;
+            open_kind    = new_link_class[1:0];
+            open_entry   = new_link_class[2];
         end
         for (int i = 0; i < CONTEXTS; i++) begin
             if (granted_read[i] && want_port[i] == PORT_OPEN) begin
@@ -703,8 +762,7 @@ module voq_unpacker #(
     assign into_second = position - {1'b0, used_0};
     assign open_end    = window_valid[1] ? (window_open[1] && into_second == {1'b0, used_1})
                                          : (window_open[0] && position == {1'b0, used_0});
-    assign fresh       = !context_fresh[ring_head]
-                      || (!context_stale[ring_head] && !(context_flight[ring_head] && context_flight_open[ring_head]));
+    assign fresh       = !context_fresh[ring_head] || (!context_read_due[ring_head] && !context_read_landing[ring_head]);
     assign can_form    = active && window_valid[0] && out_ready && context_wait[ring_head] == 2'd0;
     assign form        = can_form && !need_word && !(open_end && !fresh) && !(taken == 3'd0 && burst_sent != 4'd0);
     assign request_last = form && (open_end || burst_sent + 4'd1 == burst_cells);
@@ -794,11 +852,27 @@ module voq_unpacker #(
             state_write_enable <= request_last;
     end
 
+    // the new head's link, from its word when held closed, or from the queue's close of that word
+    logic        head_known;
+    logic [10:0] head_link;
+    logic        close_now;
+
+    assign close_now = tail_update && tail_update_queue == context_queue[ring_head] && tail_update_previous == after_head;
+
+    always_comb begin
+        head_known = 1'b1;
+        head_link  = after_word[0][127:117];
+        if (!(after_valid[0] && !after_open[0])) begin
+            head_known = close_now || (context_close_known[ring_head] && context_close_word[ring_head] == after_head);
+            head_link  = close_now ? tail_update_address : context_close_link[ring_head];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (request_last) begin
             state_write_queue <= context_queue[ring_head];
             // the new head's link is kept when its word is already held, so the next grant reads both at once
-            state_write_data  <= {38'd0, after_valid[0] && !after_open[0], after_word[0][127:117], after_head, offset_next};
+            state_write_data  <= {27'd0, after_head, head_known, head_link, after_head, offset_next};
         end
     end
 
@@ -890,7 +964,7 @@ module voq_unpacker #(
                         update_equal[i] = context_word[i][1][112:96] == arrive_word[i][112:96];
                     if (arrive_pair[i]) begin
                         update_valid[i][1]   = 1'b1;
-                        update_open[i][1]    = 1'b0;
+                        update_open[i][1]    = pair_open[i];
                         update_address[i][1] = context_pair_address[i];
                         update_word[i][1]    = pair_word[i];
                         update_equal[i]      = pair_word[i][112:96] == arrive_word[i][112:96];
@@ -906,7 +980,7 @@ module voq_unpacker #(
                 end
             end else if (arrive_pair[i] && !is_active[i]) begin
                 update_valid[i][1]   = 1'b1;
-                update_open[i][1]    = 1'b0;
+                update_open[i][1]    = pair_open[i];
                 update_address[i][1] = context_pair_address[i];
                 update_word[i][1]    = pair_word[i];
             end
@@ -926,6 +1000,26 @@ module voq_unpacker #(
         for (int i = 0; i < CONTEXTS; i++) begin
             issue_open_read[i] = granted_read[i] && want_port[i] == PORT_OPEN && want_class[i][1:0] != KIND_CLOSING;
             stale_after[i]     = issue_open_read[i] ? 1'b0 : (context_stale[i] || marked[i]);
+        end
+    end
+
+    // a follower needs only a read of its queue's open word issued after its own acceptance, which
+    // later grants of the queue do not undo
+    logic queue_read [CONTEXTS];
+    logic new_queue_read;
+
+    always_comb begin
+        new_queue_read = 1'b0;
+        for (int j = 0; j < CONTEXTS; j++) begin
+            if (issue_open_read[j] && context_queue[j] == grant_queue)
+                new_queue_read = 1'b1;
+        end
+        for (int i = 0; i < CONTEXTS; i++) begin
+            queue_read[i] = 1'b0;
+            for (int j = 0; j < CONTEXTS; j++) begin
+                if (issue_open_read[j] && context_queue[j] == context_queue[i])
+                    queue_read[i] = 1'b1;
+            end
         end
     end
 
@@ -1101,6 +1195,22 @@ module voq_unpacker #(
                 context_tail[i] <= tail_update_address;
         end
 
+        // a read dropped by a forward in its issue cycle does not count
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                context_read_due[i]     <= 1'b0;
+                context_read_landing[i] <= 1'b0;
+            end else if (creating) begin
+                context_read_due[i]     <= new_follow && !new_queue_read;
+                context_read_landing[i] <= new_follow && new_queue_read;
+            end else if (take_forward && !keep_flight) begin
+                context_read_landing[i] <= 1'b0;
+            end else begin
+                context_read_due[i]     <= context_read_due[i] && !queue_read[i];
+                context_read_landing[i] <= context_read_due[i] && queue_read[i];
+            end
+        end
+
         // reads in flight and freshness of the open-word copy
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -1123,17 +1233,14 @@ module voq_unpacker #(
                 context_flight_port[i]    <= want_port[ring_head];
                 context_flight_address[i] <= want_address[ring_head];
                 context_flight_refresh[i] <= want_refresh[ring_head];
-                context_flight_open[i]    <= issue_open_read[ring_head];
             end else if (creating) begin
                 context_flight_port[i]    <= new_port;
                 context_flight_address[i] <= new_head;
                 context_flight_refresh[i] <= 1'b0;
-                context_flight_open[i]    <= new_class[1:0] != KIND_CLOSING && new_class[1:0] != KIND_BANK;
             end else begin
                 context_flight_port[i]    <= want_port[i];
                 context_flight_address[i] <= want_address[i];
                 context_flight_refresh[i] <= want_refresh[i];
-                context_flight_open[i]    <= issue_open_read[i];
             end
         end
 
@@ -1143,7 +1250,7 @@ module voq_unpacker #(
                 context_pair_due[i] <= 1'b0;
             end else if (creating) begin
                 context_pair[i]     <= new_link_granted;
-                context_pair_due[i] <= new_want && new_pair && !new_link_granted;
+                context_pair_due[i] <= new_want && new_pair && !new_link_granted && new_pair_port != PORT_OPEN;
             end else begin
                 context_pair[i] <= pair_granted[i];
                 if (pair_granted[i] || arrive[i])
@@ -1151,9 +1258,41 @@ module voq_unpacker #(
             end
         end
 
+        // an open second word is read only beside its head, since its class can change later
         always_ff @(posedge clk) begin
-            if (creating)
+            if (creating) begin
                 context_pair_address[i] <= new_link;
+                context_pair_open[i]    <= new_pair_port == PORT_OPEN;
+            end else if (pair_granted[i]) begin
+                context_pair_open[i]    <= 1'b0;
+            end
+        end
+
+        // latest close of the queue since the context was created, or as the queue state knew it
+        logic close_here;
+
+        assign close_here = tail_update && tail_update_queue == (creating ? grant_queue : context_queue[i]);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                context_close_seen[i]  <= 1'b0;
+                context_close_known[i] <= 1'b0;
+            end else if (close_here) begin
+                context_close_seen[i]  <= 1'b1;
+                context_close_known[i] <= 1'b1;
+                context_close_word[i]  <= tail_update_previous;
+                context_close_link[i]  <= tail_update_address;
+            end else if (creating) begin
+                context_close_seen[i]  <= record_valid && record_queue == grant_queue;
+                context_close_known[i] <= (record_valid && record_queue == grant_queue) || state_now[25];
+                context_close_word[i]  <= (record_valid && record_queue == grant_queue) ? record_word : state_now[36:26];
+                context_close_link[i]  <= (record_valid && record_queue == grant_queue) ? record_link : state_now[24:14];
+            end else if ((take_join || take_forward) && !context_close_seen[i]) begin
+                context_close_seen[i]  <= context_close_seen[ring_head];
+                context_close_known[i] <= context_close_known[ring_head];
+                context_close_word[i]  <= context_close_word[ring_head];
+                context_close_link[i]  <= context_close_link[ring_head];
+            end
         end
 
         // held words of a context that has not started
