@@ -154,6 +154,20 @@ module voq_unpacker #(
         assign credit_table[q] = credit;
     end
 
+    // a close waits, or closes are running, so the open-word port is in demand; registered, because
+    // the packer's decision comes too late for the read arbitration
+    logic close_pressure;
+    logic close_recent;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            close_recent <= 1'b0;
+        else
+            close_recent <= tail_update;
+    end
+
+    assign close_pressure = close_valid[0] || close_recent;
+
     // grant register
     logic       granted;
     logic       grant_valid;
@@ -580,8 +594,8 @@ module voq_unpacker #(
             end
             if (new_want && !want_urgent[i] && want_port[i] == new_port)
                 granted_read[i] = 1'b0;
-            // a waiting close goes before look-ahead reads of the open word, so appends behind it are not held
-            if (close_valid[0] && !want_urgent[i] && want_port[i] == PORT_OPEN)
+            // closes go before look-ahead reads of the open word, so appends behind them are not held
+            if (close_pressure && !want_urgent[i] && want_port[i] == PORT_OPEN)
                 granted_read[i] = 1'b0;
             if (want[i] && want_urgent[i] && want_port[i] == new_port)
                 new_granted = 1'b0;
@@ -601,7 +615,8 @@ module voq_unpacker #(
         end
         if (new_granted)
             port_used[new_port] = 1'b1;
-        new_link_granted = new_want && new_pair && !port_used[new_pair_port];
+        new_link_granted = new_want && new_pair && !port_used[new_pair_port]
+                        && !(close_pressure && new_pair_port == PORT_OPEN);
         if (new_link_granted)
             port_used[new_pair_port] = 1'b1;
         for (int k = 0; k < CONTEXTS; k++) begin
