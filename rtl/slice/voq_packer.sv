@@ -23,6 +23,11 @@ module voq_packer #(
     output logic [127:0]     open_word,
     output logic             open_last,
     input  logic [6:0]       query_queue,
+    input  logic             drain_valid,
+    input  logic [6:0]       drain_queue,
+    input  logic [10:0]      drain_address,
+    input  logic [2:0]       drain_count,
+    output logic             drain_ok,
     output logic [10:0]      query_tail,
     output logic             tail_update,
     output logic [6:0]       tail_update_queue,
@@ -80,9 +85,17 @@ module voq_packer #(
     logic [10:0] stage_tail;
     logic        stage_hit;
 
+    // an open word whose every descriptor has been sent is marked drained until the next append, and
+    // its close needs no read, because nothing will be taken from its slots
+    logic         drained_valid;
+    logic [6:0]   drained_queue;
+    logic [0:127] drained;
+    logic         drained_now;
+
     assign stage_hit      = stage_valid && stage_queue == queue;
     assign current_header = (stage_hit && stage_starts) ? stage_header : tag_header[queue];
     assign current_ends   = stage_hit ? stage_ends : tag_ends[queue];
+    assign drained_now    = (drained_valid && drained_queue == queue) || (drained[queue] && !stage_hit);
     assign current_tail   = (stage_hit && stage_closes) ? stage_tail : tag_tail[queue];
 
     always_comb begin
@@ -106,6 +119,7 @@ module voq_packer #(
     logic       queued_for_queue;
     logic       cq_issue;
     logic       direct_read;
+    logic       unread_close;
     logic       stall;
     logic       proceed;
     logic       close_now;
@@ -154,11 +168,12 @@ module voq_packer #(
     assign shared_read      = unpacker_port && open_kind == KIND_OPEN && open_queue == queue && old_room;
     assign cq_issue         = !unpacker_port && free_issue;
     assign direct_read      = !unpacker_port && free_direct;
+    assign unread_close     = drained_now && old_room && !cq_issue;
 
     always_comb begin
         if (!unpacker_port)
             stall = stall_free;
-        else if (closes && cq_full && !(open_kind == KIND_OPEN && open_queue == queue))
+        else if (closes && cq_full && !(open_kind == KIND_OPEN && open_queue == queue) && !(drained_now && old_room))
             stall = 1'b1;
         else
             stall = stall_taken;
@@ -166,8 +181,8 @@ module voq_packer #(
 
     assign proceed     = !stall;
     assign in_pop      = proceed;
-    assign close_now   = proceed && closes && (shared_read || direct_read);
-    assign close_defer = proceed && closes && !(shared_read || direct_read);
+    assign close_now   = proceed && closes && (shared_read || direct_read || unread_close);
+    assign close_defer = proceed && closes && !(shared_read || direct_read || unread_close);
     assign take        = proceed && closes;
 
     assign tail_update          = proceed && closes;
@@ -180,6 +195,52 @@ module voq_packer #(
     assign read_port  = unpacker_port || cq_valid[0] || in_valid;
     assign read_queue = unpacker_port ? (open_kind == KIND_CLOSING ? cq_queue[open_entry] : open_queue)
                                       : (free_issue ? cq_queue[0] : queue);
+
+    // the burst has sent every descriptor of the open word, nothing has been appended since, and no
+    // close of the queue is pending
+    logic [3:0]  drain_ends;
+    logic [10:0] drain_tail;
+    logic [2:0]  drain_used;
+    logic        drain_stage;
+
+    assign drain_stage = stage_valid && stage_queue == drain_queue;
+    assign drain_ends  = drain_stage ? stage_ends : tag_ends[drain_queue];
+    assign drain_tail  = (drain_stage && stage_closes) ? stage_tail : tag_tail[drain_queue];
+
+    always_comb begin
+        drain_used = 3'd0;
+        for (int i = 0; i < 4; i++) begin
+            if (drain_ends[i])
+                drain_used = 3'(i + 1);
+        end
+    end
+
+    assign drain_ok = drain_valid && drain_count != 3'd0 && drain_used == drain_count && drain_tail == drain_address
+                   && !(in_valid && queue == drain_queue)
+                   && !(cq_valid[0] && cq_queue[0] == drain_queue) && !(cq_valid[1] && cq_queue[1] == drain_queue)
+                   && !(hold_valid && hold_queue == drain_queue);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            drained_valid <= 1'b0;
+        else
+            drained_valid <= drain_ok;
+    end
+
+    always_ff @(posedge clk) begin
+        drained_queue <= drain_queue;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            drained <= '0;
+        end else begin
+            if (stage_valid)
+                drained[stage_queue] <= 1'b0;
+            if (drained_valid)
+                drained[drained_queue] <= 1'b1;
+        end
+    end
 
     // slots of the append
     logic [3:0]  write_mask_next;

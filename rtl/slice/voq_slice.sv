@@ -72,6 +72,11 @@ module voq_slice #(
     logic [6:0]           tail_update_queue;
     logic [10:0]          tail_update_address;
     logic [10:0]          tail_update_previous;
+    logic                 drain_valid;
+    logic [6:0]           drain_queue;
+    logic [10:0]          drain_address;
+    logic [2:0]           drain_count;
+    logic                 drain_ok;
     logic                 link_write_enable;
     logic [6:0]           link_write_queue;
     logic [22:0]          link_write_data;
@@ -131,6 +136,11 @@ module voq_slice #(
         .open_last       (open_last),
         .query_queue     (query_queue),
         .query_tail      (query_tail),
+        .drain_valid     (drain_valid),
+        .drain_queue     (drain_queue),
+        .drain_address   (drain_address),
+        .drain_count     (drain_count),
+        .drain_ok        (drain_ok),
         .tail_update         (tail_update),
         .tail_update_queue   (tail_update_queue),
         .tail_update_address (tail_update_address),
@@ -207,6 +217,11 @@ module voq_slice #(
         .open_last          (open_last),
         .query_queue        (query_queue),
         .query_tail         (query_tail),
+        .drain_valid        (drain_valid),
+        .drain_queue        (drain_queue),
+        .drain_address      (drain_address),
+        .drain_count        (drain_count),
+        .drain_ok           (drain_ok),
         .tail_update         (tail_update),
         .tail_update_queue   (tail_update_queue),
         .tail_update_address (tail_update_address),

@@ -24,6 +24,11 @@ module voq_unpacker #(
     input  logic [127:0]         open_word,
     input  logic                 open_last,
     output logic [6:0]           query_queue,
+    output logic                 drain_valid,
+    output logic [6:0]           drain_queue,
+    output logic [10:0]          drain_address,
+    output logic [2:0]           drain_count,
+    input  logic                 drain_ok,
     input  logic [10:0]          query_tail,
     input  logic                 tail_update,
     input  logic [6:0]           tail_update_queue,
@@ -866,6 +871,14 @@ module voq_unpacker #(
         else
             state_write_enable <= request_last;
     end
+
+    // a burst that has sent the whole open word of its queue, with no later burst of the queue,
+    // tells the packer, which can then close that word without reading it
+    assign drain_valid   = request_last && !target_found && after_valid[0] && after_open[0]
+                        && offset_next == used_slots(after_word[0][116:113]);
+    assign drain_queue   = context_queue[ring_head];
+    assign drain_address = after_head;
+    assign drain_count   = offset_next;
 
     // the new head's link, from its word when held closed, or from the queue's close of that word
     logic        head_known;
