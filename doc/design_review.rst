@@ -168,3 +168,33 @@ A third round covered the changes that followed the bench's throughput runs: the
      - slice placement and sign-off ``size``
 
 The reviewers found no fault in the write buffer's service of reads (a push, drain and read in adjacent cycles, a row released and written again while its old copy waits), in the packer's room checks for four entries, in the waiting close's priority over look-ahead reads (no deadlock or starvation either way), in resets of two cycles or more, in the grant column skid and in the enqueue credit count.
+
+Second review of the plan
+-------------------------
+
+A further reading of the plan and the requirements raised five cases, with nothing run. Each was then tried on the design with a directed bench run. R25, R26 and R29 concern the base design. R27 and R28 concern the stale flags of revision aging.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - One descriptor a cycle on one slice, rotating over its 128 queues, and a one-cell grant for each queue after its descriptor arrives, so that every burst reads its queue's open word. With equal headers every fourth descriptor also closes a word, and with differing headers every second. Both need the open-word read port, the burst's read goes first, the close queue fills and ``enq_ready`` drops. The slice took a descriptor in 68.3% and 57.5% of cycles.
+     - serious
+     - Partly done. A burst that has sent every descriptor of the open word marks it drained in the packer, and the close of a drained word goes to its bank without a read, since nothing will be taken from its slots. The rates rose to 86.3% and 91.1% (commit ``ec11609``). What remains is a descriptor appended between the burst's read of the open word and its end, after which the word is not drained and its close needs the port again, with the enqueue stalls then delaying later descriptors past their grants. Restarting a drained word in place at slot 0 was built and dropped for now, because it makes the packing of words depend on timing, which the reference model does not predict.
+     - bench run ``review`` (rate case), still failing
+   * - R26
+     - A close at cycle t moves a queue's tail from word X to Y, and in t+1 a burst that got head X from the state reads bank address X while the closing word is still on its way to the bank's write buffer.
+     - serious
+     - Already handled. The bank's write buffer compares the read's row with its held entries in the cycle the data returns, and a word pushed in the read cycle is held by then, so the read returns the closing word. The specification's table of meeting requests states the outcome.
+     - bench run ``fill`` (a close meeting a burst's read of that word at offsets of -8 to 10 cycles)
+   * - R29
+     - Two four-cell grants for one deep queue, the second accepted while the first still owes three cells, so that a credit limited to four cells would lose cells of the second.
+     - serious
+     - Already handled. Each grant keeps its own burst of its cells and the credit carried to it, with its own ``last``. The burst count has four bits, and only the credit carried between bursts is capped at four.
+     - bench run ``review`` (grants 0 to 8 cycles apart, and bursts of c + credit = 8)

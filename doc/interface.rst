@@ -301,7 +301,7 @@ Meeting requests
 Requests that meet                                                  Outcome
 =================================================================== =============================================================================================
 enqueue and grant for one queue in one cycle at the slice           the descriptor is visible to a later grant per `Visibility`_; this grant may or may not send it
-a word close and an open-word read by the burst                     the burst's read goes first; the close waits in the close queue and the descriptor order holds
+a word close and an open-word read by the burst                     the burst's read goes first; the close waits in the close queue and the descriptor order holds; the close of an open word whose every descriptor has been sent, with none appended since, reads nothing and does not wait
 a bank read and a bank write to one bank in one cycle               the read goes first; the write waits in the bank's write buffer, and reads of it are served from there
 a configuration response and slice 0's request on lane 0            the response goes first
 two grants for one slice in one cycle at the top                    stream 0's first

@@ -35,7 +35,7 @@ u_state                   fakeregfile_128x64  head address, slot offset and head
 u_bank_0 to u_bank_3      fakeram_256x128     closed queue words, 1,024 words with four banks
 ========================= =================== =================================================================
 
-The state macro holds each queue's head address, its slot offset and, when it is known, the link of the head word (bits 2:0 offset, 13:3 head, 24:14 link, 25 link known). It is read with the queue of the grant at the slice's grant port in the cycle of acceptance, so that the head and its link are both at hand in the next cycle and a burst's first two words are read side by side. The link is known when the burst that wrote the state back already held the new head word, and it is never needed for an open head word. The credit of each queue (3 bits) stays in flops, because admission needs it in the cycle of acceptance.
+The state macro holds each queue's head address, its slot offset and, when it is known, the link of a word (bits 2:0 offset, 13:3 head, 24:14 link, 25 link known, 36:26 the word that the link belongs to). It is read with the queue of the grant at the slice's grant port in the cycle of acceptance, so that the head and its link are both at hand in the next cycle and a burst's first two words are read side by side, the second from a bank or from the open-word macros. The link counts only while the word it belongs to is the head. A burst that ends writes the state back with the link of the new head word when it holds that word closed, or when it saw the close of that word while it ran. A close of a queue whose state has no link records the closed word and its link in bits 36:14, in a cycle in which no burst writes the state back, which covers a queue that was drained to its open word before that word closed. The credit of each queue (3 bits) stays in flops, because admission needs it in the cycle of acceptance.
 
 The macros are reached only through the wrappers ``voq_regfile_128x64`` and ``voq_sram_256x128``. Their contents are unknown at power-up. The state macro is written by a 128-cycle sweep after reset, and everything that must be valid before the first enqueue of a queue (the open word's header and slot ends, its tail address) is held in flops. A read and a write of one macro address in one cycle are never relied on, because the project's macro models return unknown data there.
 
@@ -61,14 +61,14 @@ Enqueue
 
 A descriptor enters through the input register and the skid. The packer reads the queue's tag, compares the descriptor's header (page, flags and the stamped epoch) with the word's header, and decides between an append and a close in one cycle. An append is a masked write of one or two slots into the open-word macros in the next cycle. A close reads the old slots, adds the header, slot ends and link, and sends the full word to the bank controller, which writes it at the address that the allocator gave the queue when its previous word closed. The closing descriptor becomes slot 0 of the queue's new open word.
 
-The burst's reads of an open word take the open-word read port before a close. A close displaced in this way waits in a two-entry close queue. An append to a queue whose close waits is held behind it. A bank's read goes before its write, so a closed word waits in the bank's write buffer while the bank is read. With closes every cycle the buffers take runs of closes to one bank, and two entries filled often enough to stall the enqueue port (see the design review, R19), so each bank has four.
+The burst's reads of an open word take the open-word read port before a close. A close displaced in this way waits in a two-entry close queue. An append to a queue whose close waits is held behind it. A burst that ends having sent every descriptor of its queue's open word tells the packer, which marks the word drained if nothing was appended since. The close of a drained word pushes its link, ends and header to the bank without reading the open-word macros, because no descriptor will be taken from its slots, so a queue that is emptied by each grant closes its words without using the port. A bank's read goes before its write, so a closed word waits in the bank's write buffer while the bank is read. With closes every cycle the buffers take runs of closes to one bank, and two entries filled often enough to stall the enqueue port (see the design review, R19), so each bank has four.
 
 Dequeue
 ~~~~~~~
 
 A grant is accepted when its first request can leave within 6 cycles. The state read starts in the cycle after acceptance. The head word and its successor are read together, from a bank, from a bank's write buffer, or through the packer when the head is the open word. The words enter the window, and the offset loop forms one request a cycle. The loop runs from the registered slot offset through slot select, descriptor boundary decode, cell fit and count back to the offset, in one cycle. Slot lengths, descriptor starts, header equality between window words and per-slot flags are computed when a word enters the window, so that the stale flag of revision aging joins the loop without lengthening it.
 
-Up to six accepted grants are held in a ring of grant contexts. Each context follows its own chain of word links, and one read arbiter serves the four banks and the open-word port, reads that a burst needs soon before look-ahead reads, judged by when each waiting burst starts. A close waiting in the close queue goes before a look-ahead read of an open word. Admission projects the end of the requests already owed, at their full cell count and including a grant taken in the same cycle, and raises ``gnt_ready`` when a new grant's first request would still leave within 6 cycles. A grant for a queue whose burst is running or waiting takes no state from the table and continues in that burst's window when the burst ends. The state is written in the cycle after a burst's end, and that write is forwarded to a grant that read the macro in the cycle before. An idle slice answers a grant in 5 cycles. A grant's head word and, where the state gives its link, its second word are read in the cycle after acceptance. Each burst sends its first request five cycles after acceptance (four for a grant behind a burst of its own queue, which needs the time to refresh the open word that burst holds), and never sooner, so it runs exactly as admission projects it. Reading the first two words together leaves a cycle of slack for a read that loses its bank.
+Up to six accepted grants are held in a ring of grant contexts. Each context follows its own chain of word links, and one read arbiter serves the four banks and the open-word port, reads that a burst needs soon before look-ahead reads, judged by when each waiting burst starts. A close waiting in the close queue, or a close in the cycle before, goes before a look-ahead read of an open word and before an open second word read beside its head. Admission projects the end of the requests already owed, at their full cell count and including a grant taken in the same cycle, and raises ``gnt_ready`` when a new grant's first request would still leave within 6 cycles. A grant for a queue whose burst is running or waiting takes no state from the table and continues in that burst's window when the burst ends. The state is written in the cycle after a burst's end, and that write is forwarded to a grant that read the macro in the cycle before. An idle slice answers a grant in 5 cycles. A grant's head word and, where the state gives its link, its second word are read in the cycle after acceptance. Each burst sends its first request five cycles after acceptance (four for a grant behind a burst of its own queue, which needs the time to refresh the open word that burst holds), and never sooner, so it runs exactly as admission projects it. Such a follower forms a request from the open word once a read of that word issued after its own acceptance has arrived. A later grant of the same queue does not make it wait again. Reading the first two words together leaves a cycle of slack for a read that loses its bank.
 
 A word whose descriptors have all been sent is returned to the allocator. The running burst's state is kept in registers and written back once at its end. A grant for the running queue, or for a queue whose write-back is in flight, takes the forwarded state.
 
