@@ -244,6 +244,13 @@ module voq_unpacker #(
     logic [3:0]   burst_sent;
     logic [3:0]   burst_filled;
 
+    // window after this cycle, if the burst goes on
+    logic [3:0]   after_valid;
+    logic [3:0]   after_open;
+    logic [10:0]  after_address [4];
+    logic [127:0] after_word    [4];
+    logic [3:0]   after_equal;
+
     // arrivals of last cycle's reads
     logic         arrive         [CONTEXTS];
     logic [127:0] arrive_word    [CONTEXTS];
@@ -905,11 +912,6 @@ module voq_unpacker #(
     end
 
     // window after this cycle, if the burst goes on
-    logic [3:0]   after_valid;
-    logic [3:0]   after_open;
-    logic [10:0]  after_address [4];
-    logic [127:0] after_word    [4];
-    logic [3:0]   after_equal;
 
     always_comb begin
         logic [2:0]  count;
