@@ -191,7 +191,7 @@ A further reading of the plan and the requirements raised five cases, with nothi
    * - R26
      - A close at cycle t moves a queue's tail from word X to Y, and in t+1 a burst that got head X from the state reads bank address X while the closing word is still on its way to the bank's write buffer.
      - serious
-     - Already handled. The bank's write buffer compares the read's row with its held entries in the cycle the data returns, and a word pushed in the read cycle is held by then, so the read returns the closing word. The specification's table of meeting requests states the outcome.
+     - Already handled. The bank's write buffer compares the read's row with its held entries in the cycle the data returns, and a word pushed in the read cycle is held by then, so the read returns the closing word. The specification's table of meeting requests states the outcome. With the forwarding of a word pushed in the read cycle taken out of the buffer, the ``fill`` run fails (a descriptor of queue 77 out of order) and so does ``race``.
      - bench run ``fill`` (a close meeting a burst's read of that word at offsets of -8 to 10 cycles)
    * - R29
      - Two four-cell grants for one deep queue, the second accepted while the first still owes three cells, so that a credit limited to four cells would lose cells of the second.
