@@ -31,5 +31,6 @@ Runs that decided something have a record:
 * `enqueue_rate`: where the workload's enqueue rate is lost.
 * `top_reset_gate`: the top's outputs gated by a synchroniser at each pin edge, and the top's cross-die paths cut.
 * `request_rate`: where the workload's request cycles and first-request latency are lost, and the unpacker changes that followed.
+* `bench_f0ae724`: the bench after the head-link records, open second words and drained closes, with the closes and review runs still failing.
 * `placement_2a680ed`: both levels placed after the request rate work.
 * `slice_route_ddb7368`: the slice's scan chains, clock tree, global routing and detailed routing.
