@@ -28,6 +28,7 @@ module voq_packer #(
     input  logic [10:0]      drain_address,
     input  logic [2:0]       drain_count,
     output logic             drain_ok,
+    output logic             close_read,
     output logic [10:0]      query_tail,
     output logic             tail_update,
     output logic [6:0]       tail_update_queue,
@@ -184,6 +185,7 @@ module voq_packer #(
     assign close_now   = proceed && closes && (shared_read || direct_read || unread_close);
     assign close_defer = proceed && closes && !(shared_read || direct_read || unread_close);
     assign take        = proceed && closes;
+    assign close_read  = proceed && closes && !unread_close;
 
     assign tail_update          = proceed && closes;
     assign tail_update_queue    = queue;

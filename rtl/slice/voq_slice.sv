@@ -77,6 +77,7 @@ module voq_slice #(
     logic [10:0]          drain_address;
     logic [2:0]           drain_count;
     logic                 drain_ok;
+    logic                 close_read;
     logic                 link_write_enable;
     logic [6:0]           link_write_queue;
     logic [22:0]          link_write_data;
@@ -141,6 +142,7 @@ module voq_slice #(
         .drain_address   (drain_address),
         .drain_count     (drain_count),
         .drain_ok        (drain_ok),
+        .close_read      (close_read),
         .tail_update         (tail_update),
         .tail_update_queue   (tail_update_queue),
         .tail_update_address (tail_update_address),
@@ -222,6 +224,7 @@ module voq_slice #(
         .drain_address      (drain_address),
         .drain_count        (drain_count),
         .drain_ok           (drain_ok),
+        .close_read         (close_read),
         .tail_update         (tail_update),
         .tail_update_queue   (tail_update_queue),
         .tail_update_address (tail_update_address),

@@ -29,6 +29,7 @@ module voq_unpacker #(
     output logic [10:0]          drain_address,
     output logic [2:0]           drain_count,
     input  logic                 drain_ok,
+    input  logic                 close_read,
     input  logic [10:0]          query_tail,
     input  logic                 tail_update,
     input  logic [6:0]           tail_update_queue,
@@ -159,8 +160,8 @@ module voq_unpacker #(
         assign credit_table[q] = credit;
     end
 
-    // a close waits, or closes are running, so the open-word port is in demand; registered, because
-    // the packer's decision comes too late for the read arbitration
+    // a close waits, or closes that read the open word are running, so the port is in demand;
+    // registered, because the packer's decision comes too late for the read arbitration
     logic close_pressure;
     logic close_recent;
 
@@ -168,7 +169,7 @@ module voq_unpacker #(
         if (!rst_n)
             close_recent <= 1'b0;
         else
-            close_recent <= tail_update;
+            close_recent <= close_read;
     end
 
     assign close_pressure = close_valid[0] || close_recent;
