@@ -196,5 +196,5 @@ A further reading of the plan and the requirements raised five cases, with nothi
    * - R29
      - Two four-cell grants for one deep queue, the second accepted while the first still owes three cells, so that a credit limited to four cells would lose cells of the second.
      - serious
-     - Already handled. Each grant keeps its own burst of its cells and the credit carried to it, with its own ``last``. The burst count has four bits, and only the credit carried between bursts is capped at four.
+     - Already handled. Each grant keeps its own burst of its cells and the credit carried to it, with its own ``last``. The burst count has four bits, and only the credit carried between bursts is capped at four. With the burst count capped at four cells, the ``empty`` run fails (a burst of five cells ends after four requests while a descriptor is visible) and the ``review`` run stops on its watchdog.
      - bench run ``review`` (grants 0 to 8 cycles apart, and bursts of c + credit = 8)
