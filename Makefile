@@ -226,26 +226,28 @@ clean-top:
 	rm -rf $(TOP)
 
 # revision aging: the patch in eco/ applied to a copy of the base RTL, model and
-# bench, with the new files beside it, so that the base sources stay as frozen
+# bench, with the new files beside it, so that the base sources stay as frozen;
+# the patch holds only hooks where it can, the new logic is in eco/rtl and eco/tb
 AGING := $(BUILD)/aging
-AGING_INPUTS := $(wildcard $(CURDIR)/rtl/*/*.sv $(CURDIR)/model/*.sv $(CURDIR)/tb/*.sv $(CURDIR)/eco/rtl/*/*.sv) \
+AGING_INPUTS := $(wildcard $(CURDIR)/rtl/*/*.sv $(CURDIR)/model/*.sv $(CURDIR)/tb/*.sv $(CURDIR)/eco/rtl/*/*.sv $(CURDIR)/eco/tb/*.svh) \
 	$(CURDIR)/eco/aging.patch
 
 $(AGING)/src/applied: $(AGING_INPUTS)
 	rm -rf $(AGING)/src
 	mkdir -p $(AGING)/src
 	cp -r rtl model tb $(AGING)/src/
-	patch -d $(AGING)/src -p1 --no-backup-if-mismatch -s < eco/aging.patch
+	patch -d $(AGING)/src -p1 --fuzz=0 --no-backup-if-mismatch -s < eco/aging.patch
 	cp -r eco/rtl/. $(AGING)/src/rtl/
+	cp -r eco/tb/. $(AGING)/src/tb/
 	touch $@
 
 AGING_SLICE_SOURCES = $(wildcard $(AGING)/src/rtl/lib/*.sv) $(wildcard $(AGING)/src/rtl/slice/*.sv)
 
 # the bench of revision aging, built as the base bench is, with the clock gate's model
-AGING_TESTS ?= aging_refill aging_wait aging_limits workload reset backpressure config fill empty closes bursts race layouts
+AGING_TESTS ?= aging_refill aging_wait aging_limits workload reset backpressure config fill empty closes bursts race layouts review random
 
 $(AGING)/bench/Vnorwood_voq_tb: $(AGING)/src/applied sim/fakeram_256x128.v sim/fakeregfile_128x64.v scripts/scan_shift_icg.v
-	cd $(AGING)/src && verilator --binary --timing -Wno-fatal --top-module norwood_voq_tb -j $(THREADS) \
+	cd $(AGING)/src && verilator --binary --timing -Wno-fatal --top-module norwood_voq_tb -j $(THREADS) -Itb \
 		-Mdir $(AGING)/bench $(CURDIR)/scripts/scan_shift_icg.v $(CURDIR)/sim/*.v \
 		rtl/lib/*.sv rtl/slice/*.sv rtl/top/*.sv model/voq_model_pkg.sv tb/voq_scoreboard_pkg.sv tb/norwood_voq_tb.sv \
 		> $(AGING)/bench_build.log 2>&1 || { tail -20 $(AGING)/bench_build.log; exit 1; }

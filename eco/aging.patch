@@ -1,6 +1,6 @@
 --- a/model/voq_model_pkg.sv
 +++ b/model/voq_model_pkg.sv
-@@ -66,6 +66,7 @@
+@@ -66,6 +66,7 @@ package voq_model_pkg;
      header_t header;
      int slots;
      int word;
@@ -8,7 +8,7 @@
    } pack_state_t;
  
    function automatic pack_state_t pack_reset();
-@@ -74,15 +75,18 @@
+@@ -74,15 +75,18 @@ package voq_model_pkg;
      state.header = '0;
      state.slots = 0;
      state.word = 0;
@@ -30,7 +30,7 @@
        state.slots += need;
        size = need;
      end else begin
-@@ -91,6 +95,7 @@
+@@ -91,6 +95,7 @@ package voq_model_pkg;
        state.started = 1;
        state.header = header;
        state.slots = 1;
@@ -38,7 +38,7 @@
        size = 1;
      end
      word_header = state.header;
-@@ -108,6 +113,14 @@
+@@ -108,6 +113,14 @@ package voq_model_pkg;
      return size == 2 || header == request_header;
    endfunction
  
@@ -53,7 +53,7 @@
    function automatic int credit_after(int burst_cells, int slot_requests);
      int left;
      left = burst_cells - slot_requests;
-@@ -136,6 +149,7 @@
+@@ -136,6 +149,7 @@ package voq_model_pkg;
  
    localparam int SELECT_TOP = 8;
    localparam logic [31:0] VERSION_BASE = 32'h0001_0000;
@@ -61,7 +61,7 @@
  
    localparam int SLICE_VERSION = 8'h00;
    localparam int SLICE_CONTROL = 8'h01;
-@@ -145,6 +159,9 @@
+@@ -145,6 +159,9 @@ package voq_model_pkg;
    localparam int SLICE_GNT_COUNT = 8'h05;
    localparam int SLICE_EMPTY_COUNT = 8'h06;
    localparam int SLICE_SCRATCH = 8'h07;
@@ -71,7 +71,7 @@
  
    localparam int TOP_VERSION = 8'h00;
    localparam int TOP_EPOCH_PERIOD = 8'h01;
-@@ -157,7 +174,7 @@
+@@ -157,7 +174,7 @@ package voq_model_pkg;
  
    function automatic bit register_exists(int select, int address);
      if (select < SLICES)
@@ -80,7 +80,7 @@
      if (select == SELECT_TOP)
        return address <= TOP_SCRATCH;
      return 0;
-@@ -165,7 +182,7 @@
+@@ -165,7 +182,7 @@ package voq_model_pkg;
  
    function automatic bit register_writable(int select, int address);
      if (select < SLICES)
@@ -89,7 +89,7 @@
      if (select == SELECT_TOP)
        return address == TOP_EPOCH_PERIOD || address == TOP_SCRATCH;
      return 0;
-@@ -183,6 +200,7 @@
+@@ -183,6 +200,7 @@ package voq_model_pkg;
    class voq_register_model;
      logic [31:0] control[SLICES];
      logic [31:0] slice_scratch[SLICES];
@@ -97,7 +97,7 @@
      logic [31:0] epoch_period;
      logic [31:0] top_scratch;
  
-@@ -194,6 +212,7 @@
+@@ -194,6 +212,7 @@ package voq_model_pkg;
        for (int s = 0; s < SLICES; s++) begin
          control[s] = CONTROL_RESET;
          slice_scratch[s] = '0;
@@ -105,7 +105,7 @@
        end
        epoch_period = EPOCH_PERIOD_RESET;
        top_scratch = '0;
-@@ -206,6 +225,8 @@
+@@ -206,6 +225,8 @@ package voq_model_pkg;
        value = data & register_write_mask(select, address);
        if (select < SLICES && address == SLICE_CONTROL)
          control[select] = value;
@@ -114,7 +114,7 @@
        else if (select < SLICES)
          slice_scratch[select] = value;
        else if (address == TOP_EPOCH_PERIOD)
-@@ -221,15 +242,16 @@
+@@ -221,15 +242,16 @@ package voq_model_pkg;
          return 1;
        if (select < SLICES) begin
          case (address)
@@ -133,7 +133,7 @@
          TOP_EPOCH_PERIOD: value = epoch_period;
          TOP_SCRATCH: value = top_scratch;
          default: return 0;
-@@ -378,7 +400,7 @@
+@@ -378,7 +400,7 @@ package voq_model_pkg;
          header_t word_header;
          int word;
          d = items[packed_count];
@@ -144,7 +144,7 @@
            layout = 0;
 --- a/rtl/slice/voq_packer.sv
 +++ b/rtl/slice/voq_packer.sv
-@@ -5,7 +5,10 @@
+@@ -5,7 +5,10 @@ module voq_packer #(
      input  logic             rst_n,
      input  logic             scan_en,
      input  logic             in_valid,
@@ -155,7 +155,7 @@
      output logic             in_pop,
      output logic             take,
      output logic [2:0]       avoid_current,
-@@ -29,7 +32,10 @@
+@@ -29,7 +32,10 @@ module voq_packer #(
      output logic [10:0]      tail_update_address,
      output logic [1:0]       close_valid,
      output logic [13:0]      close_queue,
@@ -167,7 +167,7 @@
  );
  
      localparam logic [1:0] KIND_OPEN    = 2'd0;
-@@ -56,7 +62,8 @@
+@@ -56,7 +62,8 @@ module voq_packer #(
      logic [23:0] body;
  
      assign queue  = in_data[47:41];
@@ -177,7 +177,7 @@
      assign body   = in_data[27:4];
  
      // decision
-@@ -95,7 +102,7 @@
+@@ -95,7 +102,7 @@ module voq_packer #(
      assign empty       = current_ends == 4'd0;
      assign same_header = current_header == header;
      assign need        = (empty || same_header) ? 3'd1 : 3'd2;
@@ -186,7 +186,7 @@
  
      // open-word read port, the unpacker first, then the oldest waiting close, then a new close
      logic       unpacker_port;
-@@ -173,6 +180,7 @@
+@@ -173,6 +180,7 @@ module voq_packer #(
      assign tail_update_queue   = queue;
      assign tail_update_address = take_address;
      assign avoid_current = current_tail[10:8];
@@ -196,7 +196,7 @@
      assign read_port  = unpacker_port || cq_valid[0] || in_valid;
 --- a/rtl/slice/voq_slice.sv
 +++ b/rtl/slice/voq_slice.sv
-@@ -82,6 +82,23 @@
+@@ -82,6 +82,23 @@ module voq_slice #(
      logic [6:0]           state_write_queue;
      logic [63:0]          state_write_data;
  
@@ -220,7 +220,7 @@
      logic                 request_valid;
      logic [143:0]         request;
      logic                 request_ready;
-@@ -107,7 +124,7 @@
+@@ -107,7 +124,7 @@ module voq_slice #(
          .clk             (clk),
          .rst_n           (rst_n),
          .scan_en         (scan_en),
@@ -229,7 +229,7 @@
          .in_data         (descriptor),
          .in_pop          (descriptor_pop),
          .take            (take),
-@@ -132,7 +149,10 @@
+@@ -132,7 +149,10 @@ module voq_slice #(
          .tail_update_address (tail_update_address),
          .close_valid     (close_valid),
          .close_queue     (close_queue),
@@ -241,7 +241,7 @@
      );
  
      voq_alloc #(.BANKS(BANKS)) u_alloc (
-@@ -217,7 +237,17 @@
+@@ -217,7 +237,17 @@ module voq_slice #(
          .out_data           (request),
          .out_ready          (request_ready),
          .grant_accepted     (grant_event),
@@ -260,7 +260,7 @@
      );
  
      voq_req_out u_req_out (
-@@ -249,7 +279,46 @@
+@@ -249,7 +279,46 @@ module voq_slice #(
          .enqueue_event  (enqueue_event),
          .request_event  (request_event),
          .grant_event    (grant_event),
@@ -310,7 +310,7 @@
  endmodule
 --- a/rtl/slice/voq_slice_regs.sv
 +++ b/rtl/slice/voq_slice_regs.sv
-@@ -14,10 +14,15 @@
+@@ -14,10 +14,15 @@ module voq_slice_regs (
      input  logic        enqueue_event,
      input  logic        request_event,
      input  logic        grant_event,
@@ -328,7 +328,7 @@
  
      logic        access_valid;
      logic        access_write;
-@@ -58,6 +63,10 @@
+@@ -58,6 +63,10 @@ module voq_slice_regs (
          end
      end
  
@@ -339,7 +339,7 @@
      assign enqueue_enable = control[0];
      assign grant_enable   = control[1];
  
-@@ -111,6 +120,9 @@
+@@ -111,6 +120,9 @@ module voq_slice_regs (
                      8'h05:   cfg_rdata <= counter[2];
                      8'h06:   cfg_rdata <= counter[3];
                      8'h07:   cfg_rdata <= scratch;
@@ -351,7 +351,7 @@
              end
 --- a/rtl/slice/voq_unpacker.sv
 +++ b/rtl/slice/voq_unpacker.sv
-@@ -43,7 +43,17 @@
+@@ -43,7 +43,17 @@ module voq_unpacker #(
      output logic [143:0]         out_data,
      input  logic                 out_ready,
      output logic                 grant_accepted,
@@ -370,79 +370,28 @@
  );
  
      localparam int         CONTEXTS     = 6;
-@@ -79,6 +89,20 @@
-         return difference[2:0];
-     endfunction
- 
-+    // generation of a word from the one before it: the first word of a generation resets the count
-+    function automatic logic [1:0] generation_of(input logic [1:0] earlier, input logic [10:0] address,
-+                                                 input logic [10:0] previous, input logic [10:0] current);
-+        if (address == current)
-+            return 2'd0;
-+        if (address == previous && earlier == 2'd2)
-+            return 2'd1;
-+        return earlier;
-+    endfunction
-+
-+    function automatic logic [1:0] generation_step(input logic [1:0] generation, input logic step);
-+        return (step && generation != 2'd2) ? generation + 2'd1 : generation;
-+    endfunction
-+
-     // open word, closing word in the close queue, new word waiting behind its close, or bank
-     function automatic logic [2:0] classify(input logic [10:0] address, input logic [6:0] queue,
-                                             input logic [10:0] tail, input logic [1:0] cq_valid,
-@@ -205,6 +229,9 @@
-     logic [10:0]  context_word_address  [CONTEXTS][2];
-     logic [127:0] context_word          [CONTEXTS][2];
-     logic         context_word_equal    [CONTEXTS];
-+    logic [1:0]   context_generation    [CONTEXTS];
-+    logic [10:0]  context_previous      [CONTEXTS];
-+    logic [10:0]  context_current       [CONTEXTS];
- 
-     logic [2:0]   ring_head;
-     logic [2:0]   ring_count;
-@@ -218,6 +245,11 @@
-     logic [10:0]  window_address [4];
-     logic [127:0] window_word    [4];
-     logic [3:0]   window_equal;
-+    logic [1:0]   window_generation [4];
-+    logic [3:0]   window_stale      [4];
-+    logic [3:0]   stale_held        [4];
-+    logic [3:0]   stale_arrival;
-+    logic [1:0]   arrival_generation;
-     logic [2:0]   offset;
-     logic [3:0]   burst_cells;
-     logic [3:0]   burst_sent;
-@@ -524,13 +556,19 @@
+@@ -617,7 +627,11 @@ module voq_unpacker #(
      logic        slot_first [4];
      logic        slot_valid [4];
      logic        slot_end   [4];
 +    logic        slot_count [4];
-+    logic        slot_stale [4];
++    logic        slot_drop  [4];
      logic [23:0] slot_data  [4];
-+    logic [3:0]  counted_0;
-+    logic [3:0]  counted_1;
++    logic [3:0]  counted    [2];
++    logic [3:0]  dropped    [2];
      logic [2:0]  taken;
      logic        need_word;
  
-     assign used_0       = used_slots(window_word[0][116:113]);
-     assign used_1       = used_slots(window_word[1][116:113]);
-     assign start_second = offset >= used_0;
-+    assign counted_0    = window_word[0][116:113] & ~window_stale[0];
-+    assign counted_1    = window_word[1][116:113] & ~window_stale[1];
- 
-     always_comb begin
-         for (int j = 0; j < 4; j++) begin
-@@ -544,6 +582,8 @@
+@@ -637,6 +651,8 @@ module voq_unpacker #(
                                            : window_word[1][7'd113 + 7'(second_index[1:0])];
              slot_data[j]  = slot_first[j] ? window_word[0][24*index[1:0] +: 24]
                                            : window_word[1][24*second_index[1:0] +: 24];
-+            slot_count[j] = slot_first[j] ? counted_0[index[1:0]] : counted_1[second_index[1:0]];
-+            slot_stale[j] = slot_first[j] ? window_stale[0][index[1:0]] : window_stale[1][second_index[1:0]];
++            slot_count[j] = slot_first[j] ? counted[0][index[1:0]] : counted[1][second_index[1:0]];
++            slot_drop[j]  = slot_first[j] ? dropped[0][index[1:0]] : dropped[1][second_index[1:0]];
          end
      end
  
-@@ -556,7 +596,7 @@
+@@ -649,7 +665,7 @@ module voq_unpacker #(
  
      always_comb begin
          for (int j = 0; j < 4; j++)
@@ -451,7 +400,7 @@
          sum_to[0] = {2'd0, end_length[0]};
          sum_to[1] = {2'd0, end_length[0]} + {2'd0, end_length[1]};
          sum_to[2] = sum_to[1] + {2'd0, end_length[2]};
-@@ -647,12 +687,15 @@
+@@ -740,12 +756,15 @@ module voq_unpacker #(
      // request word
      always_comb begin
          logic [3:0] slot_ends;
@@ -463,11 +412,11 @@
              if (3'(j) < taken) begin
                  out_data[24*j +: 24] = slot_data[j];
                  slot_ends[j]         = slot_end[j];
-+                drops[j]             = slot_end[j] && slot_stale[j];
++                drops[j]             = slot_drop[j];
              end
          end
          if (taken != 3'd0)
-@@ -660,6 +703,7 @@
+@@ -753,6 +772,7 @@ module voq_unpacker #(
          out_data[119:113] = context_queue[ring_head];
          out_data[122:120] = taken;
          out_data[126:123] = slot_ends;
@@ -475,192 +424,57 @@
          out_data[131]     = request_last;
      end
  
-@@ -715,6 +759,8 @@
-     logic [10:0]  after_address [4];
-     logic [127:0] after_word    [4];
-     logic [3:0]   after_equal;
-+    logic [1:0]   after_generation [4];
-+    logic [3:0]   after_stale      [4];
- 
-     always_comb begin
-         logic [2:0]  count;
-@@ -726,12 +772,16 @@
-                 after_address[k] = window_address[k + 32'(shift)];
-                 after_word[k]    = window_word[k + 32'(shift)];
-                 after_equal[k]   = window_equal[k + 32'(shift)];
-+                after_generation[k] = window_generation[k + 32'(shift)];
-+                after_stale[k]      = stale_held[k + 32'(shift)];
-             end else begin
-                 after_valid[k]   = 1'b0;
-                 after_open[k]    = 1'b0;
-                 after_address[k] = 11'd0;
-                 after_word[k]    = 128'd0;
-                 after_equal[k]   = 1'b0;
-+                after_generation[k] = 2'd0;
-+                after_stale[k]      = 4'd0;
-             end
-         end
-         count           = window_count - 3'(shift);
-@@ -742,6 +792,7 @@
-                     if (after_valid[k] && after_address[k] == arrive_address[ring_head]) begin
-                         after_open[k] = arrive_open[ring_head];
-                         after_word[k] = arrive_word[ring_head];
-+                        after_stale[k] = stale_arrival;
-                     end
-                 end
-             end else if (count < 3'd4) begin
-@@ -752,6 +803,8 @@
-                         after_address[k] = arrive_address[ring_head];
-                         after_word[k]    = arrive_word[ring_head];
-                         after_equal[k]   = arrive_word[ring_head][112:96] == previous_header;
-+                        after_generation[k] = arrival_generation;
-+                        after_stale[k]      = stale_arrival;
-                     end
-                 end
-             end
-@@ -870,6 +923,90 @@
-                       && (update_valid[start_index][0] || extra_valid[start_index]);
-     assign start       = (!active || (ending && !join_burst)) && start_ready;
- 
-+    // stale flags of every word that can enter the two words of the offset loop next cycle, from
-+    // registered words and the current epoch, so that a flag never waits in the window beyond an epoch
-+    logic [3:0]  limit_active;
-+    logic [3:0]  limit_start;
-+    logic [1:0]  start_generation [3];
-+    logic [3:0]  stale_start      [3];
-+    logic [10:0] start_address    [3];
-+    logic [127:0] start_word      [3];
-+
-+    assign limit_active = limits[4*context_queue[ring_head][2:0] +: 4];
-+    assign limit_start  = limits[4*context_queue[start_index][2:0] +: 4];
-+
-+    always_comb begin
-+        arrival_generation = context_generation[ring_head];
-+        if (window_count != 3'd0)
-+            arrival_generation = window_generation[2'(window_count - 3'd1)];
-+        arrival_generation = generation_of(arrival_generation, arrive_address[ring_head],
-+                                           context_previous[ring_head], context_current[ring_head]);
-+        if (arrive_refresh[ring_head]) begin
-+            for (int k = 0; k < 4; k++) begin
-+                if (window_valid[k] && window_address[k] == arrive_address[ring_head])
-+                    arrival_generation = window_generation[k];
-+            end
-+        end
-+    end
-+
-+    for (genvar k = 0; k < 4; k++) begin : g_window_stale
-+        voq_stale u_stale (
-+            .word       (window_word[k]),
-+            .generation (window_generation[k]),
-+            .epoch      (epoch_now),
-+            .limit      (limit_active),
-+            .stale      (stale_held[k])
-+        );
-+    end
-+
-+    voq_stale u_stale_arrival (
-+        .word       (arrive_word[ring_head]),
-+        .generation (arrival_generation),
-+        .epoch      (epoch_now),
-+        .limit      (limit_active),
-+        .stale      (stale_arrival)
-+    );
-+
-+    assign start_address[0] = update_address[start_index][0];
-+    assign start_address[1] = update_address[start_index][1];
-+    assign start_address[2] = arrive_address[start_index];
-+    assign start_word[0]    = update_word[start_index][0];
-+    assign start_word[1]    = update_word[start_index][1];
-+    assign start_word[2]    = arrive_word[start_index];
-+
-+    always_comb begin
-+        logic [1:0] earlier;
-+        earlier = context_generation[start_index];
-+        for (int k = 0; k < 3; k++) begin
-+            start_generation[k] = generation_of(earlier, start_address[k],
-+                                                context_previous[start_index], context_current[start_index]);
-+            earlier = start_generation[k];
-+        end
-+    end
-+
-+    for (genvar k = 0; k < 3; k++) begin : g_start_stale
-+        voq_stale u_stale (
-+            .word       (start_word[k]),
-+            .generation (start_generation[k]),
-+            .epoch      (epoch_now),
-+            .limit      (limit_start),
-+            .stale      (stale_start[k])
-+        );
-+    end
-+
-+    // generation of the queue's head word after the burst
-+    always_comb begin
-+        case (shift)
-+            2'd0:    end_generation = window_generation[0];
-+            2'd1:    end_generation = window_valid[1] ? window_generation[1]
-+                                    : generation_of(window_generation[0], window_word[0][127:117],
-+                                                    context_previous[ring_head], context_current[ring_head]);
-+            default: end_generation = window_valid[2] ? window_generation[2]
-+                                    : generation_of(window_generation[1], window_word[1][127:117],
-+                                                    context_previous[ring_head], context_current[ring_head]);
-+        endcase
-+    end
-+
-     // window load and update
-     always_ff @(posedge clk) begin
-         if (!rst_n) begin
-@@ -884,6 +1021,10 @@
-             window_word[0]    <= update_word[start_index][0];
-             window_word[1]    <= update_word[start_index][1];
-             window_word[2]    <= arrive_word[start_index];
-+            for (int k = 0; k < 3; k++) begin
-+                window_generation[k] <= generation_step(start_generation[k], wrap);
-+                window_stale[k]      <= stale_start[k];
-+            end
-         end else if (ending && !join_burst) begin
-             window_valid <= 4'd0;
-         end else if (active) begin
-@@ -893,6 +1034,8 @@
-             for (int k = 0; k < 4; k++) begin
-                 window_address[k] <= after_address[k];
-                 window_word[k]    <= after_word[k];
-+                window_generation[k] <= generation_step(after_generation[k], wrap);
-+                window_stale[k]      <= after_stale[k];
-             end
+@@ -1320,4 +1340,47 @@ module voq_unpacker #(
          end
      end
-@@ -991,6 +1134,28 @@
-                 context_offset[i] <= state_read_data[2:0];
-         end
  
-+        // generation of the head word and the first words of the last two generations, aged at a wrap
-+        always_ff @(posedge clk) begin
-+            logic [6:0]  queue;
-+            logic [1:0]  generation;
-+            logic [10:0] current;
-+            queue      = creating ? grant_queue : context_queue[i];
-+            generation = creating ? query_generation : context_generation[i];
-+            current    = creating ? query_current : context_current[i];
-+            if (take_forward)
-+                generation = after_generation[0];
-+            if (mark_valid && mark_queue == queue)
-+                current = mark_address;
-+            context_generation[i] <= generation_step(generation, wrap);
-+            if (wrap) begin
-+                context_previous[i] <= current;
-+                context_current[i]  <= 11'h7FF;
-+            end else begin
-+                context_previous[i] <= creating ? query_previous : context_previous[i];
-+                context_current[i]  <= current;
-+            end
-+        end
++    // revision aging
++    logic [10:0]  start_address [3];
++    logic [127:0] start_word    [3];
 +
-         // tail copy follows the packer's closes
-         always_ff @(posedge clk) begin
-             if (creating)
++    assign start_address = '{update_address[start_index][0], update_address[start_index][1], arrive_address[start_index]};
++    assign start_word    = '{update_word[start_index][0], update_word[start_index][1], arrive_word[start_index]};
++
++    voq_window_aging #(.CONTEXTS(CONTEXTS)) u_aging (
++        .clk              (clk),
++        .epoch_now        (epoch_now),
++        .wrap             (wrap),
++        .limits           (limits),
++        .query_previous   (query_previous),
++        .query_current    (query_current),
++        .query_generation (query_generation),
++        .mark_valid       (mark_valid),
++        .mark_queue       (mark_queue),
++        .mark_address     (mark_address),
++        .create           (grant_valid),
++        .create_index     (new_index),
++        .create_queue     (grant_queue),
++        .forward          (forward),
++        .forward_index    (target_index),
++        .context_queue    (context_queue),
++        .ring_head        (ring_head),
++        .active           (active),
++        .start            (start),
++        .start_index      (start_index),
++        .start_address    (start_address),
++        .start_word       (start_word),
++        .window_valid     (window_valid),
++        .window_address   (window_address),
++        .window_word      (window_word),
++        .shift            (shift),
++        .arrive           (arrive[ring_head]),
++        .arrive_refresh   (arrive_refresh[ring_head]),
++        .arrive_address   (arrive_address[ring_head]),
++        .arrive_word      (arrive_word[ring_head]),
++        .counted          (counted),
++        .dropped          (dropped),
++        .end_generation   (end_generation)
++    );
++
+ endmodule
 --- a/rtl/top/norwood_cfg.sv
 +++ b/rtl/top/norwood_cfg.sv
-@@ -23,7 +23,7 @@
+@@ -23,7 +23,7 @@ module norwood_cfg (
      input  logic             response_sent
  );
  
@@ -669,7 +483,7 @@
      localparam logic [7:0] TOP_REGISTERS = 8'd5;
  
      localparam logic [7:0] TOP_VERSION = 8'h00;
-@@ -32,7 +32,7 @@
+@@ -32,7 +32,7 @@ module norwood_cfg (
      localparam logic [7:0] TOP_DISCARDED = 8'h03;
      localparam logic [7:0] TOP_SCRATCH = 8'h04;
  
@@ -680,7 +494,7 @@
      logic        access;
 --- a/rtl/top/norwood_voq.sv
 +++ b/rtl/top/norwood_voq.sv
-@@ -79,7 +79,7 @@
+@@ -79,7 +79,7 @@ module norwood_voq (
      logic [7:0]        slice_req_valid;
      logic [7:0]        slice_req_ready;
      logic [7:0][143:0] slice_req_data;
@@ -689,7 +503,7 @@
      logic [7:1][7:0]   enq_spare_unused;
      logic [8:0][7:0]   chain;
  
-@@ -452,7 +452,7 @@
+@@ -475,7 +475,7 @@ module norwood_voq (
          .scan_en        (scan_en),
          .slice_valid    (slice_req_valid[0]),
          .slice_ready    (slice_req_ready[0]),
@@ -698,7 +512,7 @@
          .response_valid (response_valid),
          .response_next  (response_next),
          .response_data  (response_data),
-@@ -463,8 +463,7 @@
+@@ -486,8 +486,7 @@ module norwood_voq (
          .lane_data      (req_data[143:0])
      );
  
@@ -708,7 +522,7 @@
  
      for (genvar n = 1; n < 8; n++) begin : g_lane
          norwood_req_retime #(
-@@ -477,7 +476,7 @@
+@@ -500,7 +499,7 @@ module norwood_voq (
              .scan_en        (scan_en),
              .slice_valid    (slice_req_valid[n]),
              .slice_ready    (slice_req_ready[n]),
@@ -717,7 +531,7 @@
              .response_valid (1'b0),
              .response_next  (1'b0),
              .response_data  (44'd0),
-@@ -488,7 +487,7 @@
+@@ -511,7 +510,7 @@ module norwood_voq (
              .lane_data      (req_data[144 * n +: 144])
          );
  
@@ -728,7 +542,7 @@
      // slices
 --- a/tb/norwood_voq_tb.sv
 +++ b/tb/norwood_voq_tb.sv
-@@ -95,6 +95,7 @@
+@@ -106,6 +106,7 @@ module norwood_voq_tb;
    int lane_hold[SLICES];
    bit lane_high[SLICES];
    bit lane_forbidden[SLICES];
@@ -736,7 +550,7 @@
    bit enqueue_held;
    bit progress_checked;
    int enq_waiting[STREAMS];
-@@ -241,6 +242,7 @@
+@@ -262,6 +263,7 @@ module norwood_voq_tb;
          fail($sformatf("lane %0d dropped or changed a stalled request", n));
        if (!req_ready[n])
          sb.lane_dirty[n] = cycle;
@@ -744,7 +558,7 @@
        if (req_valid[n] && req_ready[n]) begin
          if (word[132]) begin
            sb.lane_dirty[n] = cycle;
-@@ -323,7 +325,7 @@
+@@ -347,7 +349,7 @@ module norwood_voq_tb;
          lane_hold[n]--;
          req_ready[n] = lane_high[n];
        end else begin
@@ -753,148 +567,17 @@
        end
      end
    endtask
-@@ -1349,6 +1351,140 @@
-     final_checks();
+@@ -1730,6 +1732,9 @@ module norwood_voq_tb;
+                      differing ? "differing" : "equal", request_pct));
    endtask
  
 +  // revision aging
++  `include "norwood_voq_tb_aging.svh"
 +
-+  // from a cycle that is certainly inside epoch n, plus some cycles
-+  task automatic wait_epoch(longint n, int into);
-+    longint low;
-+    longint high;
-+    forever begin
-+      sb.epochs.bounds(cycle, low, high);
-+      if (low >= n)
-+        break;
-+      wait_cycles(1);
-+    end
-+    wait_cycles(into);
-+  endtask
-+
-+  task automatic aging_setup(int period, logic [31:0] limits);
-+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, period);
-+    config_write(0, SLICE_AGE_LIMITS, limits);
-+    config_read(0, SLICE_AGE_LIMITS, 1);
-+    wait_packets();
-+  endtask
-+
-+  task automatic aging_counts();
-+    for (int c = 0; c < 8; c++)
-+      config_read(0, SLICE_DROP_COUNT + c, 1);
-+    config_read(0, SLICE_VERSION, 1);
-+    wait_packets();
-+  endtask
-+
-+  task automatic aging_report(int stale_min, int fresh_min);
-+    $display("NOTE %s: %0d stale and %0d fresh descriptors checked under a limit, %0d not checked because the request's epoch was uncertain",
-+             test, sb.stale_checked, sb.fresh_checked, sb.age_unchecked);
-+    if (sb.stale_checked < stale_min || sb.fresh_checked < fresh_min)
-+      fail($sformatf("%s: fewer checks than planned (%0d stale, %0d fresh)", test, stale_min, fresh_min));
-+  endtask
-+
-+  // an enqueue after a wrap must not make older descriptors of the queue look fresh; limits of
-+  // 4 (class 3), 1 (class 1) and 15 (class 2), epochs of 100 cycles
-+  task automatic run_aging_refill();
-+    aging_setup(99, 32'h0000_4F10);
-+    for (int e = 0; e <= 34; e++) begin
-+      wait_epoch(e, 20);
-+      if (e == 0) begin
-+        push_descriptor(0, 3, 64);
-+        push_descriptor(0, 11, 64);
-+        push_descriptor(0, 26, 64);
-+      end
-+      // one descriptor an epoch to queue 19, unserved across the wrap
-+      if (e >= 1 && e <= 20)
-+        push_descriptor(0, 19, 64);
-+      if (e == 2) begin
-+        push_descriptor(0, 9, 64);
-+        push_descriptor(0, 17, 64);
-+        wait_cycles(40);
-+        grant(0, 0, 9, 1);
-+      end
-+      if (e == 3) begin
-+        push_descriptor(0, 11, 64);
-+        grant(1, 0, 17, 1);
-+      end
-+      if (e == 5)
-+        grant(0, 0, 11, 2);
-+      if (e == 17) begin
-+        push_descriptor(0, 3, 64);
-+        wait_cycles(40);
-+        grant(0, 0, 3, 2);
-+      end
-+      if (e == 20)
-+        push_descriptor(0, 26, 64);
-+      if (e == 21)
-+        repeat (3)
-+          grant(1, 0, 19, 4);
-+      if (e == 33)
-+        grant(0, 0, 26, 2);
-+    end
-+    wait_bursts();
-+    aging_counts();
-+    aging_report(20, 5);
-+    final_checks();
-+  endtask
-+
-+  // flags must follow the epoch while a word waits in the window or as a prefetched head word:
-+  // limit 2 for class 4, the lane held low for four epochs after the first request
-+  task automatic run_aging_wait();
-+    aging_setup(99, 32'h0002_0000);
-+    wait_epoch(1, 20);
-+    for (int i = 0; i < 12; i++)
-+      push_descriptor(0, 4, 200);
-+    for (int i = 0; i < 8; i++)
-+      push_descriptor(0, 12, 200);
-+    wait_epoch(2, 20);
-+    for (int i = 0; i < 3; i++)
-+      grant(i % 2, 0, 4, 4);
-+    grant(1, 0, 12, 4);
-+    grant(0, 0, 12, 4);
-+    while (sb.grants[0].size() == 0 || sb.grants[0][0].requests == 0)
-+      wait_cycles(1);
-+    lane_stopped[0] = 1;
-+    wait_epoch(6, 20);
-+    lane_stopped[0] = 0;
-+    wait_bursts();
-+    aging_counts();
-+    aging_report(8, 2);
-+    final_checks();
-+  endtask
-+
-+  // limits 1 (class 0) and 15 (class 7) across a wrap, every descriptor stale but one queue's
-+  task automatic run_aging_limits();
-+    aging_setup(49, 32'hF000_0001);
-+    for (int e = 1; e <= 17; e++) begin
-+      wait_epoch(e, 15);
-+      if (e >= 14) begin
-+        push_descriptor(0, 0, 100);
-+        push_descriptor(0, 8, 30);
-+      end
-+      if (e <= 4) begin
-+        push_descriptor(0, 7, 100);
-+        push_descriptor(0, 15, 250);
-+      end
-+      if (e == 10)
-+        push_descriptor(0, 23, 100);
-+    end
-+    wait_epoch(19, 15);
-+    grant(0, 0, 0, 4);
-+    grant(1, 0, 8, 4);
-+    grant(0, 0, 7, 4);
-+    grant(1, 0, 15, 4);
-+    grant(0, 0, 23, 1);
-+    wait_bursts();
-+    aging_counts();
-+    aging_report(16, 1);
-+    final_checks();
-+  endtask
-+
-   int word_layouts_expected[$] = '{40, 14, 16, 13, 5};
- 
    initial begin
-@@ -1385,6 +1521,7 @@
+     enq_valid = '0;
+     enq_data = '0;
+@@ -1769,6 +1774,7 @@ module norwood_voq_tb;
      lane_high = '{default: 1};
      lane_hold = '{default: 0};
      lane_forbidden = '{default: 0};
@@ -902,10 +585,10 @@
      for (int s = 0; s < SLICES; s++)
        for (int q = 0; q < QUEUES; q++) begin
          sequence_number[s][q] = 0;
-@@ -1417,6 +1554,9 @@
-       "bursts": run_bursts();
-       "race": run_race();
+@@ -1803,6 +1809,9 @@ module norwood_voq_tb;
        "layouts": run_layouts();
+       "review": run_review();
+       "random": run_random();
 +      "aging_refill": run_aging_refill();
 +      "aging_wait": run_aging_wait();
 +      "aging_limits": run_aging_limits();
@@ -914,7 +597,7 @@
      finish_run();
 --- a/tb/voq_scoreboard_pkg.sv
 +++ b/tb/voq_scoreboard_pkg.sv
-@@ -9,6 +9,10 @@
+@@ -9,6 +9,10 @@ package voq_scoreboard_pkg;
  
    localparam int HISTORY_DEPTH = 32;
  
@@ -925,7 +608,7 @@
    longint now;
    int errors;
    int print_limit = 40;
-@@ -71,6 +75,12 @@
+@@ -71,6 +75,12 @@ package voq_scoreboard_pkg;
      voq_register_model registers;
      voq_epoch_model epochs;
  
@@ -938,7 +621,7 @@
      int enq_count[SLICES];
      int req_count[SLICES];
      int gnt_count[SLICES];
-@@ -121,6 +131,9 @@
+@@ -121,6 +131,9 @@ package voq_scoreboard_pkg;
        credit_cap_seen = 0;
        credit_burst_seen = 0;
        log_bursts = 0;
@@ -948,7 +631,7 @@
        clear();
      endfunction
  
-@@ -137,6 +150,9 @@
+@@ -137,6 +150,9 @@ package voq_scoreboard_pkg;
          req_count[s] = 0;
          gnt_count[s] = 0;
          empty_count[s] = 0;
@@ -958,7 +641,7 @@
          lane_dirty[s] = now;
          covered_until[s] = -1;
        end
-@@ -372,10 +388,53 @@
+@@ -395,10 +411,53 @@ package voq_scoreboard_pkg;
          SLICE_REQ_COUNT: return 32'(req_count[select]);
          SLICE_GNT_COUNT: return 32'(gnt_count[select]);
          SLICE_EMPTY_COUNT: return 32'(empty_count[select]);
@@ -1013,7 +696,7 @@
      function bit epoch_in_range(int value, longint low, longint high);
        if (high - low >= 15)
          return 1;
-@@ -395,6 +454,9 @@
+@@ -418,6 +477,9 @@ package voq_scoreboard_pkg;
        int bytes;
        int taken;
        int layout;
@@ -1023,7 +706,7 @@
        if (word[132]) begin
          if (lane != 0)
            fail($sformatf("response bit set on lane %0d", lane));
-@@ -425,8 +487,10 @@
+@@ -448,8 +510,10 @@ package voq_scoreboard_pkg;
        request_header = word[112:96];
        if (int'(word[119:113]) != g.queue)
          fail($sformatf("lane %0d: request for queue %0d during the burst of queue %0d", lane, word[119:113], g.queue));
@@ -1036,7 +719,7 @@
        if (count > SLOTS) begin
          fail($sformatf("lane %0d: slot count %0d", lane, count));
          count = SLOTS;
-@@ -439,6 +503,9 @@
+@@ -462,6 +526,9 @@ package voq_scoreboard_pkg;
        bytes = 0;
        taken = 0;
        layout = 0;
@@ -1046,7 +729,7 @@
        if (count == 0) begin
          if (g.requests != 1)
            fail($sformatf("lane %0d: request without slots inside the burst of queue %0d", lane, g.queue));
-@@ -501,19 +568,44 @@
+@@ -524,19 +591,44 @@ package voq_scoreboard_pkg;
              if (d.word == 0 || m.items.size() == 0)
                word_layout_note(m, d);
            end
@@ -1095,7 +778,7 @@
        end
  
        if (!last && g.requests >= g.burst) begin
-@@ -550,13 +642,17 @@
+@@ -573,13 +665,17 @@ package voq_scoreboard_pkg;
  
      // the request must end at a rule, or before a descriptor that the burst may not yet see
      function void check_maximal(int lane, voq_grant g, voq_queue_model m, int slots, int bytes,

@@ -73,7 +73,27 @@ module voq_aging (
     logic [1:0]  generation_end;
 
     assign current_data   = mark_address | {11{wrap || !rst_n}};
-    assign generation_end = (wrap && end_generation != 2'd2) ? end_generation + 2'd1 : end_generation;
+
+    // a burst's end is written a cycle later and forwarded, to keep the offset loop off the 128 enables
+    logic       pending;
+    logic [6:0] pending_queue;
+    logic [1:0] pending_generation;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            pending <= 1'b0;
+        else
+            pending <= end_write;
+    end
+
+    always_ff @(posedge clk) begin
+        if (end_write) begin
+            pending_queue      <= end_queue;
+            pending_generation <= (wrap && end_generation != 2'd2) ? end_generation + 2'd1 : end_generation;
+        end
+    end
+
+    assign generation_end = (wrap && pending_generation != 2'd2) ? pending_generation + 2'd1 : pending_generation;
 
     // an address with both upper bank bits set is no word, and marks a queue without one
     assign renew        = current_start[decision_queue][10:9] == 2'b11;
@@ -81,16 +101,25 @@ module voq_aging (
     assign mark_queue   = decision_queue;
     assign mark_address = decision_closes ? decision_new_tail : decision_tail;
 
+    // every previous start moves at a wrap, so one gate serves them all
+    logic gclk_previous;
+
+    clock_gate u_gate_previous (
+        .clk         (clk),
+        .enable      (wrap || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_previous)
+    );
+
     for (genvar q = 0; q < 128; q++) begin : g_queue
         logic        ended;
         logic        gclk_current;
-        logic        gclk_previous;
         logic        gclk_head;
         logic [10:0] previous;
         logic [10:0] current;
         logic [1:0]  generation;
 
-        assign ended = end_write && end_queue == 7'(q);
+        assign ended = pending && pending_queue == 7'(q);
 
         clock_gate u_gate_current (
             .clk         (clk),
@@ -102,13 +131,6 @@ module voq_aging (
         always_ff @(posedge gclk_current) begin
             current <= current_data;
         end
-
-        clock_gate u_gate_previous (
-            .clk         (clk),
-            .enable      (wrap || !rst_n),
-            .test_enable (scan_en),
-            .gated_clk   (gclk_previous)
-        );
 
         // the previous start is cleared in the second cycle of reset, from the cleared current start
         always_ff @(posedge gclk_previous) begin
@@ -138,7 +160,8 @@ module voq_aging (
 
     assign query_previous   = previous_start[query_queue];
     assign query_current    = current_start[query_queue];
-    assign query_generation = head_generation[query_queue];
+    assign query_generation = (pending && pending_queue == query_queue) ? pending_generation
+                                                                        : head_generation[query_queue];
 
     // drop counters of the eight classes, counted at the request port
     logic       drop_seen;
