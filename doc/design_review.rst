@@ -42,8 +42,8 @@ Bench runs are named by their ``+test=`` plusarg in ``design.json``.
    * - R6
      - In revision aging, limit 10, stamp 2 and a queue unserved for 20 epochs give an age of (2 + 20) mod 16 - 2 = 4, and the descriptor leaves unflagged.
      - serious
-     - Limits run from 1 to 15. A saturating count for each queue of the epochs since its last enqueue marks all of the queue's descriptors stale at the limit. The specification of revision aging states the case left open and the prescaler bound that excludes it.
-     - revision aging bench run (not in revision base)
+     - Limits run from 1 to 15. The planned count of epochs since a queue's last enqueue fails in R25, so the slice follows the generation of every word instead, which leaves no case open and needs no bound on the epoch period.
+     - revision aging bench run ``aging_limits`` (not in revision base)
    * - R7
      - 64 four-cell grants to empty queue 7 carried 256 cells of credit, and a later one-cell grant became a 257-request burst that held every other grant of the slice.
      - serious
@@ -168,3 +168,28 @@ A third round covered the changes that followed the bench's throughput runs: the
      - slice placement and sign-off ``size``
 
 The reviewers found no fault in the write buffer's service of reads (a push, drain and read in adjacent cycles, a row released and written again while its old copy waits), in the packer's room checks for four entries, in the waiting close's priority over look-ahead reads (no deadlock or starvation either way), in resets of two cycles or more, in the grant column skid and in the enqueue credit count.
+
+Review of revision aging
+------------------------
+
+Two cases were raised against the age rule of revision aging, which is kept as a patch in ``eco/`` and is not yet the built design. The rules that settle them are in the specification's section on revision aging, and both fixes are made in the patch. Their runs belong to the bench of revision aging (``make aging-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - With a 4-bit stamp and a count of the epochs since each queue's last enqueue, descriptor A enters an empty queue in epoch 0 and nothing follows for 17 epochs. Descriptor B then arrives in epoch 17 and clears the count, and a grant in the same epoch finds A at an age of (17 - 0) mod 16 = 1, so A leaves unflagged at 17 epochs old.
+     - serious
+     - Done in revision aging. No descriptor older than its class limit may leave unflagged, whatever its queue receives later. The first descriptor of a queue after each wrap starts a word, whose address is kept as the queue's start for that generation, and the two latest starts of each queue supply the missing upper bits of the age as the unpacker follows the queue's words. A leaves flagged and is counted as a drop. With the new word at a generation's first descriptor left out of the packer, the run fails on A (drop flag 0, expected 1).
+     - bench run ``aging_refill`` (queue 3) of revision aging
+   * - R26
+     - Flags formed when a word enters the window are kept while it waits. With a limit of 2, descriptors stamped in epoch 1 enter the window in epoch 2 and are fresh, the lane is held low until epoch 6, and they leave unflagged at age 5.
+     - serious
+     - Done in revision aging. The registered flags of the two window words are formed again in every cycle from the held words and the current epoch, ahead of the window's shift and beside the offset loop. The words of a waiting burst, which is where the next grant's head word is held, carry no flags and get them as the burst starts. With the flags kept while a word stays in its place, the run fails.
+     - bench run ``aging_wait`` of revision aging

@@ -283,6 +283,41 @@ Epoch
 
 The top's epoch counter is 4 bits wide and advances by one, wrapping from 15 to 0, once every EPOCH_PERIOD + 1 cycles. It reaches every slice through one register stage. A write to EPOCH_PERIOD restarts the cycle count.
 
+Revision aging
+--------------
+
+Revision aging flags descriptors that waited too long in their queue. Everything above holds in it except where this section says otherwise. Revision base has no aging, its drop flags are always zero, and its slice addresses 0x08 to 0x10 name no register.
+
+Stamp and generation
+~~~~~~~~~~~~~~~~~~~~
+
+The slice registers its ``epoch`` input twice. The result is the aging epoch, so the aging epoch of cycle t is the ``epoch`` input of cycle t-2. A descriptor is stamped with the aging epoch of the cycle in which the slice stores it in its queue, which is at least one cycle after its acceptance at the slice port. A generation is the 16 epochs from one wrap of the aging epoch to the next. The slice stores no descriptor in the last cycle of aging epoch 15, so that a descriptor is stored in the generation of its stamp.
+
+The first descriptor of a queue stored after each wrap starts a new word, even when it would fit in the open word. Packing therefore depends on the wraps as well as on the order and headers of the descriptors.
+
+Age and drop flags
+~~~~~~~~~~~~~~~~~~
+
+The age of a descriptor is E - S epochs, with S its stamp and E the aging epoch of the cycle before the slice forms the request that carries it, both counted since reset without wrapping. A request is formed at least one cycle before it is valid at the slice port. While ``req_ready`` is low it can be formed earlier, because the slice holds up to two formed requests.
+
+A descriptor of class c is stale when the limit L of class c (AGE_LIMITS bits 4c+3 to 4c) is not zero and the age is L or more. The rule holds for every epoch period and however long the queue waits. In particular, no later enqueue to a queue makes an older descriptor of it fresh. A limit of zero turns aging off for its class.
+
+A stale descriptor counts as zero bytes in the length rule of `Request formation`_. It still takes its slots, and the slot and header rules are unchanged. The request sets its drop flag, bit 127+i for the descriptor that ends in request slot i. The flags of header slots and of empty slots are zero. Top lane n carries slice n's drop flags unchanged.
+
+Registers
+~~~~~~~~~
+
+Revision aging adds these slice registers and reads 0x0001_0001 from VERSION, in each slice and at the top.
+
+========= ================ ====== ======= ============================================================
+Address   Name             Access Reset   Function
+========= ================ ====== ======= ============================================================
+0x08      AGE_LIMITS       RW     0       limit of class c in epochs at bits 4c+3 to 4c, 0 for no aging
+0x09+c    DROP_COUNT_c     RO     0       descriptors of class c sent with their drop flag set, wraps at 2^32
+========= ================ ====== ======= ============================================================
+
+A write to AGE_LIMITS applies to the requests that the slice forms from the third cycle after the write reaches the slice. A read of DROP_COUNT_c counts the flagged descriptors of every request that left the slice port before the cycle in which the read reaches the slice.
+
 Reset
 -----
 

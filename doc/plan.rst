@@ -72,6 +72,38 @@ Up to six accepted grants are held in a ring of grant contexts. Each context fol
 
 A word whose descriptors have all been sent is returned to the allocator. The running burst's state is kept in registers and written back once at its end. A grant for the running queue, or for a queue whose write-back is in flight, takes the forwarded state.
 
+Revision aging
+~~~~~~~~~~~~~~
+
+Revision aging is built from the base sources with the patch in ``eco/``, which adds three units and small hooks in the packer, the unpacker, the slice registers and the top. ``make aging-src`` applies it to a copy, and ``make aging-bench`` and ``make aging-synth`` run the bench and the synthesis on that copy. The flow beyond synthesis builds revision base only.
+
+================= ==========================================================================================
+Unit              Function
+================= ==========================================================================================
+voq_aging         aging epoch, AGE_LIMITS, each queue's generation starts and head generation, drop counters
+voq_stale         stale flags of the four slots of one word
+voq_window_aging  generations of the contexts' head words and of the window's words, registered flags beside the offset loop
+================= ==========================================================================================
+
+A 4-bit stamp gives no age once a descriptor has waited past a wrap of the epoch, and a count of the epochs since a queue's last enqueue is reset by any later enqueue, which would make the older descriptors of that queue look fresh. The slice therefore counts generations, the 16 epochs from one wrap of the aging epoch to the next. The packer starts a new word with the first descriptor of each queue after a wrap, so that every word holds one generation, and ``voq_aging`` records that word's address as the queue's current start. At a wrap every current start becomes the previous start and the current start is cleared. An address with both upper bank bits set is no word and marks a queue with no start.
+
+A word's generation, counted back from the current one, is 0, 1 or 2, where 2 stands for every older generation. The unpacker follows it along the chain of words: a word at the current start is 0, a word at the previous start after a word of 2 is 1, and any other word takes the generation of the word before it. The head word's generation is written for the queue at the end of each burst, beside its head address, and counts up at each wrap. Each grant context keeps its own copy of its queue's two starts, which follow the packer's new starts and the wraps. A word that is still in a queue cannot have the address of a later start, because its address is not free, so the chain never takes an older word for a start.
+
+With its generation g, a descriptor's age A is exact. For g = 0, A = (E - S) mod 16. For g = 1, A = 16 + E - S, so the descriptor is stale at any limit when S is at most E, and otherwise when (E - S) mod 16 reaches the limit. For g = 2, A is at least 17, above every limit. No descriptor older than its limit therefore leaves unflagged, whatever its queue receives later, and the epoch period needs no bound. Descriptors are stamped with the aging epoch at the packer's decision, and the packer takes no descriptor in the last cycle before a wrap, so that a stamp and its word's generation never disagree.
+
+``voq_stale`` forms the flags of the four window words and of the arriving word every cycle, from the registered words and the aging epoch and ahead of the window's shift, and the shift selects them as it selects the words. Only the two words that the offset loop reads keep registered flags, as the slot ends of fresh descriptors and the slot ends of stale ones. The loop's length sum selects the first where base selects the slot ends, at the same depth, so aging adds no logic to the loop. Because the flags are formed again in every cycle, a word that waits in the window while ``req_ready`` is low never carries a flag from an earlier epoch. The words of a waiting burst hold no flags, and get them as the burst starts. The head generation's write is registered and forwarded to a grant that reads it in the next cycle, as the credit is, so that the loop does not reach the 128 enables.
+
+The slice was synthesized in both revisions from commit ``d60082c`` (``make slice-synth`` and ``make aging-synth``, see the run record Revision aging on the base of d60082c). Area is the synthesized area of cells and macros.
+
+========== ======== ========== =========== ============ ====================================
+Revision   Cells    Flip-flops Clock gates Area (um2)   Share of the outline at 55% (aging)
+========== ======== ========== =========== ============ ====================================
+base       91,838   11,816     544         17,410       49.0%
+aging      108,262  15,361     810         19,539       55.0%
+========== ======== ========== =========== ============ ====================================
+
+Revision aging adds 16,424 cells and 3,545 flip-flops, where the requirements estimate about 2,000 cells. The two starts and the head generation of each queue in ``voq_aging`` are 3,072 of the flip-flops, and each of them is read through a 128-way select. Both revisions share one outline, so it must be sized from revision aging. At 55% for aging, base stands at about 49%, inside its limit of 52%. An outline sized from base at 52% would put aging at about 58%, because aging adds 12.2% to the area where the two limits leave room for 5.8%.
+
 Top
 ---
 
@@ -107,7 +139,7 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a rectangle. Its size follows from the cell area at the first placement and the utilization target. Utilization counts standard cells, taps and macros over the core area, and must be 55% with the revision aging RTL, which adds about 2,000 cells. The base revision is therefore planned at about 50%. The outline below was sized for the first synthesis. The RTL has since grown to about 82,000 cells a slice, which places at 61%, so the outline is set again once the timing restructure of the RTL settles its size.
+The slice is a rectangle. Its size follows from the cell area at the first placement and the utilization target. Utilization counts standard cells, taps and macros over the core area, and must be 55% with the revision aging RTL, which is larger than base by the amount given under `Revision aging`_. The base revision is therefore planned at about 49%. The outline below was sized for the first synthesis. The RTL has since grown to about 82,000 cells a slice, which places at 61%, so the outline is set again once the timing restructure of the RTL settles its size.
 
 =================================== ======================
 Item                                Value

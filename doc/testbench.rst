@@ -65,3 +65,27 @@ Random run
 The ``random`` run exercises slice 0 on six queues fed on four streams, two queues to each of streams 0 and 1, in eight phases of 400 cycles. Each phase draws its enqueue rate, the share of descriptors with a new header (90% in every third phase), the grant rate and the rate of grants for other slices. Lane 0 is stalled at random in alternate phases, and the epoch advances every 151 cycles in the third to fifth phases. Buffer offsets take random values over all 15 bits, and ``scan_in`` changes every cycle, which must change nothing while ``scan_en`` is low. The scoreboard judges every request, and the final drain and ``FREE_WORDS`` reads find lost descriptors and words never freed.
 
 The scoreboard learns of a write to ``EPOCH_PERIOD`` only from its response, which can leave lane 0 long after the write has taken effect. While such a write is outstanding, the epoch of a descriptor is bounded from below by its value when the write was accepted and from above by the faster of the two periods.
+
+Revision aging
+--------------
+
+``make aging-bench`` builds the bench of revision aging from the patched copy and runs the three aging runs below and every base run on it. These runs are not in ``design.json``, because the design there is revision base. In revision aging the scoreboard also checks every drop flag. For each descriptor sent it takes the range of aging epochs in which the request may have been formed, from the grant's acceptance, the lane's stalls and the two request registers of the slice and the lane, and requires the flag to be set when the descriptor was stale over the whole range and clear when it was fresh over the whole range. A descriptor whose state changes inside the range is not judged, and neither is the rule that its request takes the longest run. Flags of header slots and of empty answers must be zero, stale descriptors count no bytes toward the 256-byte limit, and the eight DROP_COUNT registers of slice 0 must equal the flags seen.
+
+============= ======================================================================= =====================================================================
+Run           Traffic                                                                 Checked beyond the scoreboard
+============= ======================================================================= =====================================================================
+aging_refill  epochs of 100 cycles, limits 4 (class 3), 1 (class 1) and 15 (class 2).  at least 20 stale and 5 fresh descriptors judged
+              Queue 3 gets a descriptor in epoch 0 and another in epoch 17 and is
+              granted 40 cycles later. Queue 19 gets one descriptor in each of
+              epochs 1 to 20 and is granted in epoch 21. Queue 26 is stamped in
+              epochs 0 and 20 and granted in epoch 33.
+aging_wait    epochs of 100 cycles, limit 2 for class 4. 20 descriptors of 200 bytes  at least 8 stale and 2 fresh descriptors judged
+              are stamped in epoch 1 on queues 4 and 12, five 4-cell grants follow
+              in epoch 2, and lane 0 is held low from the first request to epoch 6.
+aging_limits  epochs of 50 cycles, limits 1 (class 0) and 15 (class 7). Descriptors   at least 16 stale and 1 fresh descriptor judged
+              stamped in epochs 1 to 4, 10 and 14 to 17 are granted in epoch 19.
+============= ======================================================================= =====================================================================
+
+The first queue of ``aging_refill`` is the case of a later enqueue that would make an expired descriptor look fresh. Its first descriptor is 17 epochs old when its request is formed, while its 4-bit stamp reads an age of (17 - 0) mod 16 = 1 and a count of the epochs since the queue's last enqueue reads 0. It must leave flagged and be counted in DROP_COUNT_3. Queue 19 is the case that an idle count leaves open, a queue fed in every epoch and not served for 16.
+
+``aging_wait`` holds words in the window and in waiting bursts while the epoch moves from 2 to 6. The descriptors are fresh when their words are read, in epoch 2, and stale from epoch 3 on, so a flag formed once as a word enters the window and then kept is wrong in every request after the stall.

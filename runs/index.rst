@@ -33,3 +33,4 @@ Runs that decided something have a record:
 * `request_rate`: where the workload's request cycles and first-request latency are lost, and the unpacker changes that followed.
 * `placement_2a680ed`: both levels placed after the request rate work.
 * `slice_route_ddb7368`: the slice's scan chains, clock tree, global routing and detailed routing.
+* `aging_d60082c`: revision aging brought up to the unpacker of ``d60082c``, its bench against base, the two review cases on aging and the size of both revisions at synthesis.
