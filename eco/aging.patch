@@ -144,9 +144,13 @@
            layout = 0;
 --- a/rtl/slice/voq_packer.sv
 +++ b/rtl/slice/voq_packer.sv
-@@ -5,7 +5,10 @@ module voq_packer #(
+@@ -4,8 +4,14 @@ module voq_packer #(
+     input  logic             clk,
      input  logic             rst_n,
      input  logic             scan_en,
++    input  logic [3:0]       epoch_now,
++    input  logic             renew,
++    output logic [10:0]      decision_tail,
      input  logic             in_valid,
 +    // the epoch stamped at the input is replaced by the one at the decision
 +    /* verilator lint_off UNUSEDSIGNAL */
@@ -155,18 +159,6 @@
      output logic             in_pop,
      output logic             take,
      output logic [2:0]       avoid_current,
-@@ -29,7 +32,10 @@ module voq_packer #(
-     output logic [10:0]      tail_update_address,
-     output logic [1:0]       close_valid,
-     output logic [13:0]      close_queue,
--    output logic [21:0]      close_address
-+    output logic [21:0]      close_address,
-+    input  logic [3:0]       epoch_now,
-+    input  logic             renew,
-+    output logic [10:0]      decision_tail
- );
- 
-     localparam logic [1:0] KIND_OPEN    = 2'd0;
 @@ -56,7 +62,8 @@ module voq_packer #(
      logic [23:0] body;
  
@@ -177,23 +169,16 @@
      assign body   = in_data[27:4];
  
      // decision
-@@ -95,7 +102,7 @@ module voq_packer #(
+@@ -95,7 +102,8 @@ module voq_packer #(
      assign empty       = current_ends == 4'd0;
      assign same_header = current_header == header;
      assign need        = (empty || same_header) ? 3'd1 : 3'd2;
 -    assign closes      = !empty && (used + need > 3'd4);
 +    assign closes      = !empty && (used + need > 3'd4 || renew);
++    assign decision_tail = current_tail;
  
      // open-word read port, the unpacker first, then the oldest waiting close, then a new close
      logic       unpacker_port;
-@@ -173,6 +180,7 @@ module voq_packer #(
-     assign tail_update_queue   = queue;
-     assign tail_update_address = take_address;
-     assign avoid_current = current_tail[10:8];
-+    assign decision_tail = current_tail;
- 
-     // a read that nobody takes is harmless, so the enable does not wait for the decision
-     assign read_port  = unpacker_port || cq_valid[0] || in_valid;
 --- a/rtl/slice/voq_slice.sv
 +++ b/rtl/slice/voq_slice.sv
 @@ -82,6 +82,23 @@ module voq_slice #(
@@ -220,33 +205,22 @@
      logic                 request_valid;
      logic [143:0]         request;
      logic                 request_ready;
-@@ -107,7 +124,7 @@ module voq_slice #(
+@@ -107,7 +124,10 @@ module voq_slice #(
          .clk             (clk),
          .rst_n           (rst_n),
          .scan_en         (scan_en),
 -        .in_valid        (descriptor_valid),
++        .epoch_now       (epoch_now),
++        .renew           (renew),
++        .decision_tail   (decision_tail),
 +        .in_valid        (descriptor_valid && !wrap),
          .in_data         (descriptor),
          .in_pop          (descriptor_pop),
          .take            (take),
-@@ -132,7 +149,10 @@ module voq_slice #(
-         .tail_update_address (tail_update_address),
-         .close_valid     (close_valid),
-         .close_queue     (close_queue),
--        .close_address   (close_address)
-+        .close_address   (close_address),
-+        .epoch_now       (epoch_now),
-+        .renew           (renew),
-+        .decision_tail   (decision_tail)
-     );
- 
-     voq_alloc #(.BANKS(BANKS)) u_alloc (
-@@ -217,7 +237,17 @@ module voq_slice #(
-         .out_data           (request),
-         .out_ready          (request_ready),
-         .grant_accepted     (grant_event),
--        .empty_answered     (empty_event)
-+        .empty_answered     (empty_event),
+@@ -181,6 +201,16 @@ module voq_slice #(
+         .clk                (clk),
+         .rst_n              (rst_n),
+         .scan_en            (scan_en),
 +        .epoch_now          (epoch_now),
 +        .wrap               (wrap),
 +        .limits             (limits),
@@ -256,23 +230,26 @@
 +        .mark_valid         (mark_valid),
 +        .mark_queue         (mark_queue),
 +        .mark_address       (mark_address),
-+        .end_generation     (end_generation)
-     );
- 
-     voq_req_out u_req_out (
-@@ -249,7 +279,46 @@ module voq_slice #(
-         .enqueue_event  (enqueue_event),
-         .request_event  (request_event),
-         .grant_event    (grant_event),
--        .empty_event    (empty_event)
-+        .empty_event    (empty_event),
++        .end_generation     (end_generation),
+         .enable             (state_ready && grant_enable),
+         .gnt_valid          (gnt_valid),
+         .gnt_ready          (gnt_ready),
+@@ -237,6 +267,11 @@ module voq_slice #(
+         .clk            (clk),
+         .rst_n          (rst_n),
+         .scan_en        (scan_en),
 +        .limits         (limits),
 +        .limit_write    (limit_write),
 +        .limit_data     (limit_data),
 +        .count_select   (count_select),
-+        .count_data     (count_data)
-+    );
-+
++        .count_data     (count_data),
+         .cfg_valid      (cfg_valid),
+         .cfg_write      (cfg_write),
+         .cfg_addr       (cfg_addr),
+@@ -252,4 +287,38 @@ module voq_slice #(
+         .empty_event    (empty_event)
+     );
+ 
 +    voq_aging u_aging (
 +        .clk               (clk),
 +        .rst_n             (rst_n),
@@ -305,22 +282,25 @@
 +        .req_ready         (req_ready),
 +        .req_class         (req_data[115:113]),
 +        .req_drops         (req_data[130:127])
-     );
- 
++    );
++
  endmodule
 --- a/rtl/slice/voq_slice_regs.sv
 +++ b/rtl/slice/voq_slice_regs.sv
-@@ -14,10 +14,15 @@ module voq_slice_regs (
-     input  logic        enqueue_event,
-     input  logic        request_event,
-     input  logic        grant_event,
--    input  logic        empty_event
-+    input  logic        empty_event,
+@@ -2,6 +2,11 @@ module voq_slice_regs (
+     input  logic        clk,
+     input  logic        rst_n,
+     input  logic        scan_en,
 +    input  logic [31:0] limits,
 +    output logic        limit_write,
 +    output logic [31:0] limit_data,
 +    output logic [2:0]  count_select,
-+    input  logic [31:0] count_data
++    input  logic [31:0] count_data,
+     input  logic        cfg_valid,
+     input  logic        cfg_write,
+     input  logic [7:0]  cfg_addr,
+@@ -17,7 +22,7 @@ module voq_slice_regs (
+     input  logic        empty_event
  );
  
 -    localparam logic [31:0] VERSION = 32'h0001_0000;
@@ -351,12 +331,10 @@
              end
 --- a/rtl/slice/voq_unpacker.sv
 +++ b/rtl/slice/voq_unpacker.sv
-@@ -43,7 +43,17 @@ module voq_unpacker #(
-     output logic [143:0]         out_data,
-     input  logic                 out_ready,
-     output logic                 grant_accepted,
--    output logic                 empty_answered
-+    output logic                 empty_answered,
+@@ -4,6 +4,16 @@ module voq_unpacker #(
+     input  logic                 clk,
+     input  logic                 rst_n,
+     input  logic                 scan_en,
 +    input  logic [3:0]           epoch_now,
 +    input  logic                 wrap,
 +    input  logic [31:0]          limits,
@@ -366,10 +344,10 @@
 +    input  logic                 mark_valid,
 +    input  logic [6:0]           mark_queue,
 +    input  logic [10:0]          mark_address,
-+    output logic [1:0]           end_generation
- );
- 
-     localparam int         CONTEXTS     = 6;
++    output logic [1:0]           end_generation,
+     input  logic                 enable,
+     input  logic                 gnt_valid,
+     output logic                 gnt_ready,
 @@ -617,7 +627,11 @@ module voq_unpacker #(
      logic        slot_first [4];
      logic        slot_valid [4];
