@@ -41,6 +41,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Top timing. Lane 4's handshake between its column registers and the request skid at the east pins misses by 633 ps, and the grant column registers into the slices' `gnt_data` by about 200 ps (placement_2a680ed, top reset gate record).
 - Slice utilization and cell count: about 88,000 cells against a plan of 52,000, placed at 65%.
 - Bench weaknesses: a reviewer's random slice-level bench, outside the repository, found descriptors lost (review finding R20) that none of the ten runs had shown; the bench has no random run at the slice's own ports, each queue is fed by one stream, and grants behind stalled lanes are not checked for latency.
+- Revision aging is a patch in `eco/` (`make aging-src`, `aging-bench`, `aging-synth`) and is not yet built past synthesis. Its three aging runs pass, the base runs on it fail only with base's own latency and enqueue-rate misses, and it synthesizes to 108,262 cells against base's 91,838, where the requirements estimate 2,000 cells for aging (run record aging_d60082c).
 - The routed slice: hold at FF (-4.2 ps after extraction), two routing violations at the state macro's pins, the scan enable's slew at the tag clock gates (547 ps against 320 ps) and buffers of the tree and global routing stages joined to the supplies only at fill. Then the slice on the current netlist, everything after placement at the top, revision aging and the whole sign-off.
 
 ## Using the repository
