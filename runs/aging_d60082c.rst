@@ -42,6 +42,8 @@ The failures of reset, closes, review and random are line for line those of base
 
 These are the same kind of miss as base's reset and review runs, and they depend on the run's random traffic rather than on aging. Config was run again with seeds 2 to 14 (``+seed=N``) in both revisions. Base fails with seeds 11 and 13 (lane 5 queue 5 and lane 0 queue 14, first request 7 cycles after the grant was due), and aging with seed 6 (lane 5 queues 10 and 11, 7 cycles). Every other seed passes in both. Two copies of the patched sources, one stamping descriptors at the slice port as base does and one without the new word after a wrap, fail seed 1 with the same three lines, so neither the later stamp nor the extra closes cause them. The difference in timing is in the register traffic: in revision aging the config run's accesses to slice address 0x08, which the top answers with an error in base without reaching the slice, go to slice 0's AGE_LIMITS and take longer, so the packets on stream 0 and the descriptors behind them move.
 
+The same patch applies with no fuzz to ``70964de``, whose unpacker records each head word's link from its close and reads an open second word beside its head. Its hooks are insertions after each module's ``scan_en`` port and connection, which is what lets it stand across that change. On ``70964de`` the three aging runs pass as above, and every base run gives the same result in both revisions: closes (5 errors) and review (39 errors) fail line for line as in base, and the other ten pass. The workload's figures are equal in both: ``enqueue_pct`` 99.756, ``request_pct`` 100.000 and ``grant_latency_max`` 6.
+
 Directed cases
 --------------
 
