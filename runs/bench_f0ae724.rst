@@ -29,6 +29,6 @@ In the review run's rate case every burst reads its queue's open word. A burst t
 Checks of the tests
 -------------------
 
-With the write buffer's forwarding of a word pushed in the read cycle taken out, the ``fill`` and ``race`` runs fail. This is the review case R26 of the design review.
+With the write buffer's forwarding of a word pushed in the read cycle taken out, the ``fill`` and ``race`` runs fail. This is the review case R28 of the design review.
 
 Not done: the bench's mutants and coverage, which wait for a bench that passes, and timing of the changed RTL.
