@@ -461,7 +461,8 @@ module voq_unpacker #(
                                                                  || (remaining == 4'd2 && (!window_valid[1] || !out_ready
                                                                                            || context_wait[i] != 2'd0))));
             else
-                want_urgent[i] = {1'b0, lead[i]} + {2'd0, held} <= 5'd4;
+                // the next burst to start may start in the next cycle when the running one holds the open word
+                want_urgent[i] = ({1'b0, launching[i] ? 4'd1 : lead[i]} + {2'd0, held}) <= 5'd4;
             want[i]         = 1'b0;
             want_address[i] = chain_link;
             want_refresh[i] = 1'b0;
@@ -593,7 +594,9 @@ module voq_unpacker #(
     // urgent reads first, each class oldest first; the new grant's head and second-word reads are
     // urgent and youngest
     always_comb begin
-        new_granted = new_want;
+        // with the close queue full, a head read of the open word gives the port to the oldest close
+        // for one cycle, which the head read's cycle of slack covers
+        new_granted = new_want && !(close_valid[1] && new_port == PORT_OPEN);
         for (int i = 0; i < CONTEXTS; i++) begin
             granted_read[i] = want[i];
             if (!want_urgent[i] && pair_ports[want_port[i]])
