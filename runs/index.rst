@@ -3,35 +3,37 @@ Runs
 
 Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing.
 
-======= ===== ============ ========= ========= ========= ======== ================ ====== ======================== =======================
-Commit  Level Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC              Cells  Area                     Record
-======= ===== ============ ========= ========= ========= ======== ================ ====== ======================== =======================
-a002712 slice placement    -2,005    -14,048   +13.7     not run  not run          86,781 19,396 um2, 63%          `slice_first_placement`
-a9c0cbc slice placement    -944      -6,424    +13.1     not run  not run          81,791 18,816 um2, 61%          `slice_rtl_timing`
-a9c0cbc top   placement    -226      -6.4      +15.0     not run  not run          25,271 258,391 um2, 67% of core `top_first_placement`
-1d5ac5a slice placement    -961      -3,766    +13.2     not run  not run          82,024 18,851 um2, 61%          `placement_1d5ac5a`
-1d5ac5a top   placement    -260      -9.5      +15.6     not run  not run          25,271 258,387 um2, 67% of core `placement_1d5ac5a`
-558ba24 top   placement    -219      -2.2      +15.6     not run  not run          26,985 258,694 um2, 67% of core `top_reset_gate`
-2a680ed slice placement    -973      -4,427    +13.2     not run  not run          88,330 19,902 um2, 65%          `placement_2a680ed`
-2a680ed top   placement    -633      -9.2      +15.6     not run  not run          26,792 258,638 um2, 67% of core `placement_2a680ed`
-ddb7368 slice clock tree   -1,152    -6,862    +9.5 (FF) not run  not run          81,791 20,054 um2, 65%          `slice_route_ddb7368`
-ddb7368 slice global route -1,240    -7,554    +9.8 (FF) 0        not run          81,791 20,105 um2, 65%          `slice_route_ddb7368`
-ddb7368 slice detail route -1,269    -7,393    -4.2 (FF) n/a      2                81,791 20,105 um2, 65%          `slice_route_ddb7368`
-======= ===== ============ ========= ========= ========= ======== ================ ====== ======================== =======================
+======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
+Commit  Level Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC              Cells   Area                     Record
+======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
+a002712 slice placement    -2,005    -14,048   +13.7     not run  not run          86,781  19,396 um2, 63%          `slice_first_placement`
+a9c0cbc slice placement    -944      -6,424    +13.1     not run  not run          81,791  18,816 um2, 61%          `slice_rtl_timing`
+a9c0cbc top   placement    -226      -6.4      +15.0     not run  not run          25,271  258,391 um2, 67% of core `top_first_placement`
+1d5ac5a slice placement    -961      -3,766    +13.2     not run  not run          82,024  18,851 um2, 61%          `placement_1d5ac5a`
+1d5ac5a top   placement    -260      -9.5      +15.6     not run  not run          25,271  258,387 um2, 67% of core `placement_1d5ac5a`
+558ba24 top   placement    -219      -2.2      +15.6     not run  not run          26,985  258,694 um2, 67% of core `top_reset_gate`
+2a680ed slice placement    -973      -4,427    +13.2     not run  not run          88,330  19,902 um2, 65%          `placement_2a680ed`
+2a680ed top   placement    -633      -9.2      +15.6     not run  not run          26,792  258,638 um2, 67% of core `placement_2a680ed`
+ddb7368 slice clock tree   -1,152    -6,862    +9.5 (FF) not run  not run          81,791  20,054 um2, 65%          `slice_route_ddb7368`
+ddb7368 slice global route -1,240    -7,554    +9.8 (FF) 0        not run          81,791  20,105 um2, 65%          `slice_route_ddb7368`
+ddb7368 slice detail route -1,269    -7,393    -4.2 (FF) n/a      2                81,791  20,105 um2, 65%          `slice_route_ddb7368`
+7ce87d9 slice placement    -1,494    -6,419    +13.2     not run  not run          104,355 21,358 um2, 69%          `placement_7ce87d9`
+======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
 
 Runs that decided something have a record:
 
 * `bank_count`: the slice synthesized at 3, 4 and 5 banks, and the choice of four.
-* `slice_first_placement`: the first placement of the slice and the diagnosis of its 2 ns miss.
+* `slice_first_placement`: the first placement of the slice and the diagnosis of its 2 ns  miss.
 * `slice_rtl_timing`: the slice RTL timing rounds judged at synthesis.
 * `top_first_placement`: the first placement of the top with the slice's views.
 * `placement_1d5ac5a`: both levels placed after the fourth slice timing round.
 * `enqueue_rate`: where the workload's enqueue rate is lost.
-* `top_reset_gate`: the top's outputs gated by a synchroniser at each pin edge, and the top's cross-die paths cut.
-* `request_rate`: where the workload's request cycles and first-request latency are lost, and the unpacker changes that followed.
-* `bench_f0ae724`: the bench after the head-link records, open second words and drained closes, with the closes and review runs still failing.
+* `top_reset_gate`: the top's outputs gated by a synchroniser at each pin edge, and the to p's cross-die paths cut.
+* `request_rate`: where the workload's request cycles and first-request latency are lost,  and the unpacker changes that followed.
+* `placement_7ce87d9`: the slice placed after the bench work, with its longer chase path a nd larger size.
+* `bench_f0ae724`: the bench after the head-link records, open second words and drained cl oses, with the closes and review runs still failing.
 * `placement_2a680ed`: both levels placed after the request rate work.
-* `slice_route_ddb7368`: the slice's scan chains, clock tree, global routing and detailed routing.
-* `aging_d60082c`: revision aging brought up to the unpacker of ``d60082c``, its bench against base, the two review cases on aging and the size of both revisions at synthesis.
+* `slice_route_ddb7368`: the slice's scan chains, clock tree, global routing and detailed  routing.
+* `aging_d60082c`: revision aging brought up to the unpacker of ``d60082c``, its bench aga inst base, the two review cases on aging and the size of both revisions at synthesis.
