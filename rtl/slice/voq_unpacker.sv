@@ -635,12 +635,15 @@ module voq_unpacker #(
                         && !(close_pressure && new_pair_port == PORT_OPEN);
         if (new_link_granted)
             port_used[new_pair_port] = 1'b1;
-        for (int k = 0; k < CONTEXTS; k++) begin
-            logic [2:0] index;
-            index = ring_add(ring_head, 3'(k));
-            pair_granted[index] = pair_want[index] && !port_used[context_pair_address[index][10:8]];
-            if (pair_granted[index])
-                port_used[context_pair_address[index][10:8]] = 1'b1;
+        // the oldest waiting second word of each bank, compared by age rather than chained, so that no
+        // loop forms
+        for (int i = 0; i < CONTEXTS; i++) begin
+            pair_granted[i] = pair_want[i] && !port_used[context_pair_address[i][10:8]];
+            for (int j = 0; j < CONTEXTS; j++) begin
+                if (j != i && pair_want[j] && context_pair_address[j][10:8] == context_pair_address[i][10:8]
+                    && ring_age(3'(j), ring_head) < ring_age(3'(i), ring_head))
+                    pair_granted[i] = 1'b0;
+            end
         end
     end
 
@@ -883,6 +886,8 @@ module voq_unpacker #(
             state_write_enable <= request_last;
     end
 
+    logic       target_found;
+
     // a burst that has sent the whole open word of its queue, with no later burst of the queue,
     // tells the packer, which can then close that word without reading it
     assign drain_valid   = request_last && !target_found && after_valid[0] && after_open[0]
@@ -1061,7 +1066,6 @@ module voq_unpacker #(
     logic       ending;
     logic [2:0] next_index;
     logic [2:0] new_index;
-    logic       target_found;
     logic       target_new;
     logic [2:0] target_index;
     logic       join_burst;
