@@ -1,6 +1,7 @@
-# usage: SLICE_DB=slice.odb TOP_DB=top.odb openroad -exit -no_init scripts/slvt_share.tcl
+# usage: SLICE_DB=slice.odb [TOP_DB=top.odb] openroad -exit -no_init scripts/slvt_share.tcl
 # exits 1 unless SLVT cells are at most 25% of the cells of the slice, of
-# the top and of the whole block
+# the top and of the whole block; without TOP_DB only the slice is judged,
+# and the last line says so
 
 set limit 25.0
 
@@ -39,22 +40,33 @@ proc judge {name slvt cells detail} {
 }
 
 if {[catch {
-    set slice [count_cells $::env(SLICE_DB)]
-    set top [count_cells $::env(TOP_DB)]
-    set copies 0
-    foreach name [dict get $top blocks] {
-        if {$name eq "voq_slice"} { incr copies }
+    foreach variable {SLICE_DB TOP_DB} {
+        if {[info exists ::env($variable)] && ![file isfile $::env($variable)]} { error "no database at $::env($variable)" }
     }
-    if {$copies != 8} { error "$::env(TOP_DB) holds $copies slices, 8 expected" }
+    set slice [count_cells $::env(SLICE_DB)]
+    set top {}
+    if {[info exists ::env(TOP_DB)]} {
+        set top [count_cells $::env(TOP_DB)]
+        set copies 0
+        foreach name [dict get $top blocks] {
+            if {$name eq "voq_slice"} { incr copies }
+        }
+        if {$copies != 8} { error "$::env(TOP_DB) holds $copies slices, 8 expected" }
+    }
 } message]} {
     puts "slvt share: FAIL, check did not run: $message"
     exit 1
 }
 
 foreach {name counts} [list voq_slice $slice norwood_voq $top] {
+    if {$counts eq ""} continue
     judge $name [dict get $counts slvt] [dict get $counts cells] \
         [format ", %d of %d taps, fill and decaps are SLVT, not counted" [dict get $counts physical_slvt] [dict get $counts physical]]
 }
-judge "whole block" [expr {8 * [dict get $slice slvt] + [dict get $top slvt]}] \
-    [expr {8 * [dict get $slice cells] + [dict get $top cells]}] ", eight slices and the top"
+if {$top eq ""} {
+    puts "slvt share: norwood_voq and the whole block not judged, no TOP_DB given"
+} else {
+    judge "whole block" [expr {8 * [dict get $slice slvt] + [dict get $top slvt]}] \
+        [expr {8 * [dict get $slice cells] + [dict get $top cells]}] ", eight slices and the top"
+}
 exit [expr {$failures > 0}]
