@@ -1,6 +1,6 @@
 # continuous integration: every part runs, and the last line counts them
 CI := $(BUILD)/ci
-CI_PARTS := ci-function-top ci-function-slice ci-layout
+CI_PARTS := ci-function-top ci-function-slice ci-layout ci-four-state ci-grant-latency ci-slvt-share
 
 .PHONY: test ci $(CI_PARTS)
 test: ci
@@ -16,7 +16,11 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# each part keeps its own log and exit status
+# each part keeps its own log and exit status; a part that reads another's
+# results waits for it
+$(CI)/ci-grant-latency.done: $(CI)/ci-function-top.done
+$(CI)/ci-slvt-share.done: $(CI)/ci-layout.done
+
 $(CI)/%.done:
 	@echo "ci $*: started"
 	@$(MAKE) --no-print-directory $* > $(CI)/$*.log 2>&1; echo $$? > $(CI)/$*.status; touch $@
@@ -31,3 +35,25 @@ ci-function-slice:
 # one make for both levels' flow, so that the slice is built once
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow early-top
+
+# an own check whose key stands in signoff/pending is open: its failure is
+# printed and passes, and once it passes the row must go
+own_check = status=0; $(2) || status=$$?; \
+	if grep -q '^$(1)[[:space:]]' signoff/pending; then \
+		if [ $$status -eq 0 ]; then echo "$(1): passes, so its row in signoff/pending must be removed"; exit 1; fi; \
+		echo "$(1): OPEN, failed with status $$status and listed in signoff/pending"; exit 0; \
+	fi; \
+	exit $$status
+
+ci-four-state:
+	$(call own_check,four_state,timeout 1800 scripts/four_state.sh $(CI)/four_state)
+
+# from the workload run of the top's bench in ci-function-top, whatever that
+# part's verdict
+ci-grant-latency:
+	$(call own_check,grant_latency,timeout 60 tclsh scripts/grant_latency.tcl $(CI)/signoff-top/bench/run.test=workload.log)
+
+# the slice alone, on the globally placed database of ci-layout
+ci-slvt-share:
+	$(call own_check,slvt_share,SLICE_DB=$(SLICE)/3_1_global.odb timeout 600 $(OPENROAD) -exit -no_init -threads 1 \
+		-log $(CI)/slvt_share.log scripts/slvt_share.tcl)
