@@ -137,6 +137,44 @@ $(SLICE_HANDOFF)/voq_slice.lef: $(SLICE)/final.odb $(call content,slice_handoff,
 slice-scan-shift: $(SLICE_HANDOFF)/voq_slice.lef
 	scripts/scan_shift.sh $(SLICE_HANDOFF)/voq_slice.v $(SLICE)/scan_shift
 
+# flat timing of the whole block: the top and each copy of the slice from
+# their own netlists and parasitics, one mode and corner a session; the
+# views must be built first, and a missing one fails the check
+FLAT_SLICE_NETLIST ?= $(SLICE_HANDOFF)/voq_slice.v
+FLAT_SLICE_SPEF ?= $(SLICE_HANDOFF)/voq_slice.spef
+FLAT_TOP_NETLIST ?= $(TOP)/handoff/norwood_voq.v
+FLAT_TOP_SPEF ?= $(TOP)/handoff/norwood_voq.spef
+FLAT_CLOCKS ?= propagated
+FLAT_REPORTS ?= $(BUILD)/flat/$(REV)
+FLAT_SESSIONS = func_SS func_FF shift_SS shift_FF
+
+.PHONY: flat-timing flat-timing-placed
+flat-timing:
+	mkdir -p $(FLAT_REPORTS)
+	@status=0; for session in $(FLAT_SESSIONS); do \
+		FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORTS=$(FLAT_REPORTS) \
+		TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+		SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+		timeout 5400 sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+			> $(FLAT_REPORTS)/$$session.log 2>&1 || status=1; \
+		grep '^flat timing:' $(FLAT_REPORTS)/$$session.log \
+			|| { echo "flat timing: FAIL, session $$session gave no result (log in $(FLAT_REPORTS)/$$session.log)"; status=1; }; \
+	done; exit $$status
+
+# the same before routing: placed netlists with the placement's wire
+# estimates and ideal clocks, which gives no sign-off figure
+FLAT_PLACED = $(BUILD)/flat/$(REV)/placed
+$(FLAT_PLACED)/voq_slice.spef: $(SLICE)/3_place.odb scripts/flat_placed.tcl
+	$(call STAGE,voq_slice,flat_placed,FLAT_VIEWS=$(FLAT_PLACED)) scripts/flat_placed.tcl
+
+$(FLAT_PLACED)/norwood_voq.spef: $(TOP)/3_place.odb scripts/flat_placed.tcl
+	$(call STAGE,norwood_voq,flat_placed,FLAT_VIEWS=$(FLAT_PLACED) $(SLICE_VIEWS)) scripts/flat_placed.tcl
+
+flat-timing-placed: $(FLAT_PLACED)/voq_slice.spef $(FLAT_PLACED)/norwood_voq.spef
+	$(MAKE) --no-print-directory flat-timing FLAT_CLOCKS=ideal FLAT_REPORTS=$(FLAT_PLACED) \
+		FLAT_SLICE_NETLIST=$(FLAT_PLACED)/voq_slice.v FLAT_SLICE_SPEF=$(FLAT_PLACED)/voq_slice.spef \
+		FLAT_TOP_NETLIST=$(FLAT_PLACED)/norwood_voq.v FLAT_TOP_SPEF=$(FLAT_PLACED)/norwood_voq.spef
+
 # abstract and timing views of the placed slice for the top
 $(SLICE)/views/voq_slice.lef: $(SLICE)/3_place.odb $(call content,slice_views,flow/views.tcl constraints/voq_slice.func.sdc)
 	$(call STAGE,voq_slice,views_ff,VIEW_CORNER=FF) flow/views.tcl
