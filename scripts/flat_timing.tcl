@@ -121,6 +121,18 @@ set setup_tns [figure {report_tns -max -digits 2} {^tns max (\S+)$}]
 set hold_wns [figure {report_worst_slack -min -digits 2} {^worst slack min (\S+)$}]
 set hold_tns [figure {report_tns -min -digits 2} {^tns min (\S+)$}]
 
+# worst paths across the slices' ports, which only flat timing sees whole
+set ports [get_pins u_slice_*/*]
+foreach delay {max min} {
+    set ends [find_timing_paths -through $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} { fail "no $delay path through the slices' ports" }
+    set slack [get_property [lindex $ends 0] slack]
+    if {![string is double -strict $slack]} { fail "unreadable slack '$slack' through the slices' ports" }
+    set boundary($delay) $slack
+}
+report_checks -through $ports -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded > $reports/$name.boundary_setup.rpt
+report_checks -through $ports -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded > $reports/$name.boundary_hold.rpt
+
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded > $reports/$name.setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded > $reports/$name.hold.rpt
 check_setup -verbose > $reports/$name.check_setup.rpt
@@ -136,7 +148,7 @@ foreach {check wns tns judged} [list setup $setup_wns $setup_tns [expr {$corner 
         set verdict FAIL
         incr failures
     }
-    puts [format "flat timing: %s %s %s %s WNS %.1f ps TNS %.3f ns (%s clocks)" \
-        $verdict $mode $corner $check $wns [expr {$tns / 1000.0}] $clocks]
+    puts [format "flat timing: %s %s %s %s WNS %.1f ps TNS %.3f ns, worst through the slices' ports %.1f ps (%s clocks)" \
+        $verdict $mode $corner $check $wns [expr {$tns / 1000.0}] $boundary([dict get {setup max hold min} $check]) $clocks]
 }
 exit [expr {$failures > 0}]
