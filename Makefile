@@ -146,6 +146,7 @@ FLAT_TOP_NETLIST ?= $(TOP)/handoff/norwood_voq.v
 FLAT_TOP_SPEF ?= $(TOP)/handoff/norwood_voq.spef
 FLAT_CLOCKS ?= propagated
 FLAT_REPORTS ?= $(BUILD)/flat/$(REV)
+FLAT_TIMEOUT ?= 5400
 FLAT_SESSIONS = func_SS func_FF shift_SS shift_FF
 
 .PHONY: flat-timing flat-timing-placed
@@ -155,7 +156,7 @@ flat-timing:
 		FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORTS=$(FLAT_REPORTS) \
 		TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 		SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
-		timeout 5400 sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+		timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
 			> $(FLAT_REPORTS)/$$session.log 2>&1 || status=1; \
 		grep '^flat timing:' $(FLAT_REPORTS)/$$session.log \
 			|| { echo "flat timing: FAIL, session $$session gave no result (log in $(FLAT_REPORTS)/$$session.log)"; status=1; }; \
