@@ -1,13 +1,13 @@
 # continuous integration: every part runs, and the last line counts them
 CI := $(BUILD)/ci
-CI_PARTS := ci-function-top ci-function-slice ci-layout ci-four-state ci-grant-latency ci-slvt-share
+CI_PARTS := ci-function-top ci-function-slice ci-layout ci-early-top ci-four-state ci-grant-latency ci-slvt-share
 
 .PHONY: test ci $(CI_PARTS)
 test: ci
 
 ci:
 	rm -rf $(CI) && mkdir -p $(CI)
-	-$(MAKE) --no-print-directory -k -j 4 $(addprefix $(CI)/,$(addsuffix .done,$(CI_PARTS)))
+	-$(MAKE) --no-print-directory -k -j 5 $(addprefix $(CI)/,$(addsuffix .done,$(CI_PARTS)))
 	@passed=0; failed=0; \
 	for part in $(CI_PARTS); do \
 		if [ "$$(cat $(CI)/$$part.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); echo "ci $$part: pass"; \
@@ -32,9 +32,12 @@ ci-function-top:
 ci-function-slice:
 	signoff run signoff/voq_slice.toml --only lock,design,bench -j 2 --out $(CI)/signoff-slice
 
-# one make for both levels' flow, so that the slice is built once
+# the slice's flow and the top's synthesis share no stage, so they run side by side
 ci-layout:
-	$(MAKE) --no-print-directory ci-flow early-top
+	$(MAKE) --no-print-directory ci-flow THREADS=8
+
+ci-early-top:
+	$(MAKE) --no-print-directory early-top
 
 # an own check whose key stands in signoff/pending is open: its failure is
 # printed and passes, and once it passes the row must go
