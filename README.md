@@ -2,47 +2,50 @@
 
 Norwood-VOQ is the virtual output queue descriptor buffer of a scheduled-fabric ingress core, in ASAP7 at 1.0625 GHz. It holds 1,024 queues in eight identical slices of 128 queues (`voq_slice`, hardened once and placed eight times) under a top of shared logic (`norwood_voq`). Descriptors arrive on eight 56-bit enqueue streams, are packed two to four to a 128-bit queue word in each slice's four 256x128 banks, and leave as 144-bit cell requests on eight lanes when the fabric grants a queue.
 
-![slice after placement](runs/pictures/slice_place_2a680ed.png)
+![slice after placement](runs/pictures/slice_place_7ce87d9.png)
 
-The documents are the [interface specification](doc/interface.rst), the [implementation plan](doc/plan.rst) with its floorplan, clocking and budgets, and the [design review](doc/design_review.rst). Run records and the table of runs are under [Runs](runs/index.rst).
+The documents are the [interface specification](doc/interface.rst), the [implementation plan](doc/plan.rst) with its floorplan, clocking and budgets, the [design review](doc/design_review.rst) and the [testbench](doc/testbench.rst). Run records and the table of runs are under [Runs](runs/index.rst).
 
 ## Status
 
-The design is not signed off. Both levels are placed on their designed floorplans, and the slice has been taken through scan stitching, clock tree, routing, fill and a GDS on an earlier netlist. The testbench delivers every descriptor in order and exactly once in all ten runs, and four runs pass outright (config, fill, empty, race). The sign-off checks lock, design and bench run in CI with their misses listed in `signoff/pending`. Timing, the throughput figures and the grant latency are not met yet.
+The design is not signed off. The testbench passes 10 of its 12 runs at both levels, and every run delivers every descriptor once and in order. The two that fail are the closes run (one round of 128 descriptors takes 136 cycles against 129) and the review run's rate case (97.3% and 89.5% of cycles take a descriptor against 99.9%). The slice is placed on its designed floorplan but misses the clock by 1.5 ns, and it is half as large again as planned. Timing closure needs the restructure of the unpacker's read arbitration that the design review plans, which has not been started.
 
-Placement figures come from commit `2a680ed`, built with `make slice top` in a clean worktree. The slice's figures after placement come from the netlist of `ddb7368` (the slice RTL of `1d5ac5a`), taken on by `make slice-route`. Bench figures come from `signoff run signoff/norwood_voq.toml --only lock,design,bench` at commit `e13d0e3`, whose RTL equals `2a680ed`.
+Bench figures come from `make test` (`signoff run ... --only lock,design,bench` at both levels) at commit `40518d7`, run in a clean clone. The slice's placement figures come from `make slice` at `7ce87d9`, whose slice RTL differs from `40518d7` only in three changes of the read arbitration that the bench record lists. Figures of the top and of the routed slice come from older netlists, named in each row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -973 ps (TNS -4,427 ns) | placement_2a680ed |
-| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -633 ps (TNS -9.2 ns) | placement_2a680ed |
-| grant to first request in a slice | at most 6 cycles (5 when idle) | 8 (`grant_latency_max`) | bench workload |
-| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.769% | bench workload |
-| requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 98.355% | bench workload |
-| bench runs | all pass | 4 of 10 pass (config, fill, empty, race) | bench |
-| slice utilization | 55% with revision aging (52% in base) | 65% on 206.0 x 153.1 um | placement_2a680ed |
+| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -1,494 ps (TNS -6,419 ns) | placement_7ce87d9 |
+| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -633 ps (TNS -9.2 ns) at `2a680ed` | placement_2a680ed |
+| grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) | bench workload, bench_f0ae724 |
+| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.737% | bench workload |
+| requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100.000% | bench workload |
+| one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 97.3% (equal headers), 89.5% (differing) | bench review |
+| closes every cycle | 99% of cycles | 128 to 136 cycles for 128 descriptors | bench closes |
+| bench runs | all pass | 10 of 12 at both levels | bench |
+| slice utilization | 55% with revision aging (52% in base) | 69% on 206.0 x 153.1 um | placement_7ce87d9 |
 | top outline | rectangle of about 2:1, channels at most 12 um | 884.3 x 442.0 um, 2.00:1, channels 11.88 to 12.00 um | placement_1d5ac5a |
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | placement_1d5ac5a |
 | pin sides | enqueue and configuration west, requests east, grants south | as specified | placement_1d5ac5a |
 | SRAMs | 56 | 56 (7 a slice) | bank_count |
-| cells | about 223,000 instances | 733,000 at synthesis (8 x 88,330 + 26,792), placement adds buffers and taps | placement_2a680ed |
-| SLVT share | at most 25% of cells | slice 10.2%, top 5.7% placed | placement_2a680ed |
-| scan | 8 chains, full scan | slice: eight chains of 1,501 to 1,502 flops stitched by location, shift simulation passes (netlist of `ddb7368`); top: not stitched | slice_route_ddb7368 |
+| cells | about 223,000 instances | slice 104,355 at synthesis, so 8 x 104,355 plus the top (26,792 at `2a680ed`) | placement_7ce87d9 |
+| SLVT share | at most 25% of cells | slice 9.1% after global placement (CI) | CI |
+| scan | 8 chains, full scan | slice: eight chains stitched by location and the shift simulation passes on the netlist of `ddb7368`; top: not stitched | slice_route_ddb7368 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | not run | |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (netlist of `ddb7368`): global routing with no overflow, detailed routing with 2 violations and no antenna violation, GDS streamed; on extracted parasitics setup -1,269 ps and hold +16.8 ps at SS, -4.2 ps at FF; hand-off views written; sign-off not run | slice_route_ddb7368 |
+| revision aging | about 2,000 cells more, 55% utilization | patch in `eco/`, 13 of 15 bench runs pass on the current base (closes and review fail as in base); 108,262 cells against 91,838 at `d60082c` | aging_d60082c |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (netlist of `ddb7368`): routed with 2 violations, GDS streamed, setup -1,269 ps at SS on extracted parasitics; sign-off not run | slice_route_ddb7368 |
 
-In place: the specification and plan, the design review in three rounds, the reference model and testbench, the RTL of both levels at full size, the constraints of both modes at both levels, the flow through placement with designed floorplans, macro and pin placement, scan flop swap and power grid at both levels, and the slice's stages for scan stitching, clock tree, routing, fill, GDS and hand-off views. CI (`make test`) passes with the misses below listed.
+In place: the specification and plan, the design review in four rounds, the reference model and testbench, the RTL of both levels at full size, revision aging as a patch with its own runs, the constraints of both modes at both levels, the flow through placement with designed floorplans at both levels, the slice's stages for scan stitching, clock tree, routing, ECO, fill, GDS and hand-off views, and the project's own checks. CI (`make test`) runs the function sign-off of both levels with its misses listed, the slice flow through global placement with the floorplan check, the SLVT share and early sign-off, the top's synthesis with early sign-off, the four-state run and the grant latency check.
 
 What is open, with causes in the run records and the list of misses in `signoff/pending`:
 
-- Grant latency and request rate. The remaining late first requests and idle cycles are bank conflicts: two bursts' reads that need one bank, or the open-word port, in the same cycle with no slack. The planned restructure of the unpacker (review findings R11 to R13) reads the queue state with the head's link from the slice's grant port register, so that a burst's first two words are read together in the cycle after acceptance with a cycle of slack each.
-- Enqueue rate. Appends wait behind a close that waits for the open-word read port, and the closes run's rounds take 131 to 138 cycles for 128 descriptors.
-- Slice timing. The unpacker's grant-context arbitration is about 40 cell levels deep, and the open-word view and allocator counts that depend on it follow (worst path from a bank's output to `u_packer.view_ends`). The same restructure keeps the contexts in fixed slots with registered ages and urgency, splits the read arbitration by bank, and registers each context's next read address.
-- Top timing. Lane 4's handshake between its column registers and the request skid at the east pins misses by 633 ps, and the grant column registers into the slices' `gnt_data` by about 200 ps (placement_2a680ed, top reset gate record).
-- Slice utilization and cell count: about 88,000 cells against a plan of 52,000, placed at 65%.
-- Bench weaknesses: a reviewer's random slice-level bench, outside the repository, found descriptors lost (review finding R20) that none of the ten runs had shown; the bench has no random run at the slice's own ports, each queue is fed by one stream, and grants behind stalled lanes are not checked for latency.
-- Revision aging is a patch in `eco/` (`make aging-src`, `aging-bench`, `aging-synth`) and is not yet built past synthesis. Its three aging runs pass, the base runs on it fail only with base's own latency and enqueue-rate misses, and it synthesizes to 108,262 cells against base's 91,838, where the requirements estimate 2,000 cells for aging (run record aging_d60082c).
-- The routed slice: hold at FF (-4.2 ps after extraction), two routing violations at the state macro's pins, the scan enable's slew at the tag clock gates (547 ps against 320 ps) and buffers of the tree and global routing stages joined to the supplies only at fill. Then the slice on the current netlist, everything after placement at the top, revision aging and the whole sign-off.
+- Slice timing. The worst path is the chase from a bank's output, through the arriving word's link, the grant context's chain, the class of the next address and the read arbitration, into the next bank's address (2,357 ps against 863 ps), and the same arbitration sets the write buffers' drains. The restructure planned by review findings R11 to R13 registers each context's next read address when its word arrives and splits the arbitration by bank, so that only the choice between a registered address and an arriving link stays in the cycle (placement_7ce87d9).
+- Size. 104,355 cells a slice against a plan of 52,000 and the size check's 78,000, placed at 69%. The bench work of this round added 16,000, mostly per-context close records, drained marks with their 128-way selects and the state's link records. Revision aging adds 16,424 more, against an estimate of 2,000.
+- The closes run: short packer stalls (a close queue full beside a burst's urgent read of an open word, or a full bank write buffer) drop `enq_ready`, and the enqueue path loses more cycles than the stall itself (bench record).
+- The review run's rate case (review finding R27): a close of a word that its bursts have not drained still needs the open-word read port. Drained closes go without a read; restarting a drained word in place lifted the rates to 100% and 96.1% but makes word packing depend on timing, which the reference model does not predict.
+- Top timing. Lane 4's handshake between its column registers and the request skid at the east pins missed by 633 ps on `2a680ed`; the request lanes now cross the die on credits, which brought lane 4 to +20 ps on a placement of the top built from the routed slice's views.
+- The flat timing of the whole block has only been run before routing, on the placed netlists of `d60082c` (`signoff/pending`).
+- Bench weaknesses: the bench has no random run at the slice's own ports beyond the random run's six queues of slice 0, each queue is fed by one stream, and grants behind stalled lanes are not checked for latency. Mutants and coverage wait for a bench that passes.
+- Not done: the slice on the current netlist past placement, the top past placement, the top's scan chains, static IR drop, LVS and the whole sign-off at both levels, and revision aging past synthesis.
 
 ## Using the repository
 
@@ -51,7 +54,9 @@ What is open, with causes in the run records and the list of misses in `signoff/
 | `make test` | the test command, which `.ci/run` calls: lock, design and bench sign-off at both levels, the slice flow through global placement with the floorplan check and early sign-off, and the top's synthesis with early sign-off |
 | `make slice` | synthesis, floorplan, scan flop swap, power grid and placement of the slice, and its views for the top |
 | `make top` | the same for the top, on the slice's views |
-| `make slice-gds`, `make slice-handoff`, `make slice-signoff` | the slice's scan chains, clock tree, routing, fill, GDS, hand-off views for each corner, the scan shift simulation and the full sign-off of the slice |
+| `make slice-gds`, `make slice-handoff`, `make slice-signoff` | the slice's scan chains, clock tree, routing, ECO, fill, GDS, hand-off views for each corner, the scan shift simulation and the full sign-off of the slice |
+| `make flat-timing` | flat timing of the whole block in OpenSTA from the routed netlists and parasitics of both levels, in both modes at SS and FF |
+| `make aging-src`, `make aging-bench`, `make aging-synth` | revision aging: the patch in `eco/` applied to a copy of the sources, its bench and its synthesis |
 
 The build folder `build/` is local and may be a link to a cache folder. A stage is redone when the content of its inputs changes, not their dates. Every result is rebuilt from the committed files.
 
