@@ -22,13 +22,14 @@ Bench figures come from `make test` (`signoff run ... --only lock,design,bench` 
 | one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 97.3% (equal headers), 89.5% (differing) | bench review |
 | closes every cycle | 99% of cycles | 128 to 136 cycles for 128 descriptors | bench closes |
 | bench runs | all pass | 10 of 12 at both levels | bench |
+| CI (`make test`) | under 180 minutes, aim 20 | 7 parts passed in 46.8 minutes in a clean clone, beside other flow runs | CI at `40518d7` |
 | slice utilization | 55% with revision aging (52% in base) | 69% on 206.0 x 153.1 um | placement_7ce87d9 |
 | top outline | rectangle of about 2:1, channels at most 12 um | 884.3 x 442.0 um, 2.00:1, channels 11.88 to 12.00 um | placement_1d5ac5a |
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | placement_1d5ac5a |
 | pin sides | enqueue and configuration west, requests east, grants south | as specified | placement_1d5ac5a |
 | SRAMs | 56 | 56 (7 a slice) | bank_count |
 | cells | about 223,000 instances | slice 104,355 at synthesis, so 8 x 104,355 plus the top (26,792 at `2a680ed`) | placement_7ce87d9 |
-| SLVT share | at most 25% of cells | slice 9.1% after global placement (CI) | CI |
+| SLVT share | at most 25% of cells | slice 8.74% after global placement (10,421 of 119,289 cells); top and whole block not judged | CI at `40518d7` |
 | scan | 8 chains, full scan | slice: eight chains stitched by location and the shift simulation passes on the netlist of `ddb7368`; top: not stitched | slice_route_ddb7368 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | not run | |
 | revision aging | about 2,000 cells more, 55% utilization | patch in `eco/`, 13 of 15 bench runs pass on the current base (closes and review fail as in base); 108,262 cells against 91,838 at `d60082c` | aging_d60082c |
