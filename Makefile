@@ -137,8 +137,9 @@ $(SLICE_HANDOFF)/voq_slice.lef: $(SLICE)/final.odb $(call content,slice_handoff,
 slice-scan-shift: $(SLICE_HANDOFF)/voq_slice.lef
 	scripts/scan_shift.sh $(SLICE_HANDOFF)/voq_slice.v $(SLICE)/scan_shift
 
-# abstract and timing views of the placed slice for the top
-$(SLICE)/views/voq_slice.lef: $(SLICE)/3_place.odb $(call content,slice_views,flow/views.tcl constraints/voq_slice.func.sdc)
+# abstract and timing views of the placed slice for the top, once its chains
+# are stitched, since the top's constraints time the slices' scan inputs
+$(SLICE)/views/voq_slice.lef: $(SLICE)/3_4_chains.odb $(call content,slice_views,flow/views.tcl constraints/voq_slice.func.sdc)
 	$(call STAGE,voq_slice,views_ff,VIEW_CORNER=FF) flow/views.tcl
 	$(call STAGE,voq_slice,views_tt,VIEW_CORNER=TT) flow/views.tcl
 	$(call STAGE,voq_slice,views_ss,VIEW_CORNER=SS) flow/views.tcl

@@ -4,7 +4,7 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 # clock-to-output
 set corner $::env(VIEW_CORNER)
 read_libraries $corner
-read_db $build/3_place.odb
+read_db $build/3_4_chains.odb
 read_constraints
 set_parasitics
 
