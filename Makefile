@@ -166,6 +166,67 @@ $(TOP)/3_1_global.odb: $(TOP)/2_2_power.odb $(call content,top_global,flow/globa
 $(TOP)/3_place.odb: $(TOP)/3_1_global.odb $(call content,top_place,flow/place.tcl)
 	$(call STAGE,norwood_voq,3_place,$(SLICE_VIEWS)) flow/place.tcl
 
+# the top's stages after placement take the slice's timing views from
+# TOP_SLICE_VIEWS, the placed slice's unless the routed slice's hand-off
+# views are given
+TOP_SLICE_VIEWS ?= $(SLICE)/views
+TOP_VIEWS = BLOCK_LEFS=$(TOP_SLICE_VIEWS)/voq_slice.lef BLOCK_LIBS_SS=$(TOP_SLICE_VIEWS)/voq_slice_ss.lib \
+	BLOCK_LIBS_FF=$(TOP_SLICE_VIEWS)/voq_slice_ff.lib
+
+# each top segment stitched by location ahead of chain k of slice 0
+$(TOP)/3_4_chains.odb: $(TOP)/3_place.odb $(call content,top_chains,flow/top/chains.tcl flow/supplies.tcl)
+	$(call STAGE,norwood_voq,3_4_chains,$(TOP_VIEWS)) flow/top/chains.tcl
+
+# register tree balanced against the slices' insertion delay
+$(TOP)/4_cts.odb: $(TOP)/3_4_chains.odb $(call content,top_cts,flow/top/cts.tcl flow/supplies.tcl flow/corners.tcl)
+	$(call STAGE,norwood_voq,4_cts,$(TOP_VIEWS)) flow/top/cts.tcl
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call content,top_grt,flow/global_route.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
+	$(call STAGE,norwood_voq,5_1_grt,$(TOP_VIEWS) ROUTE_SETTINGS=$(CURDIR)/flow/top/route.tcl) flow/global_route.tcl
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(call content,top_route,flow/route.tcl flow/supplies.tcl)
+	$(call STAGE,norwood_voq,5_2_route,$(TOP_VIEWS),$(ROUTE_LOCK)) flow/route.tcl
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call content,top_eco,flow/extract.tcl flow/eco.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
+	$(call STAGE,norwood_voq,5_3_extract,$(TOP_VIEWS) EXTRACT_STAGE=5_2_route) flow/extract.tcl
+	$(call STAGE,norwood_voq,5_3_eco,$(TOP_VIEWS) ROUTE_SETTINGS=$(CURDIR)/flow/top/route.tcl,$(ROUTE_LOCK)) flow/eco.tcl
+
+# fill on the ECO's database, or with TOP_FINAL_FROM=5_2_route on the routed one
+TOP_FINAL_FROM ?= 5_3_eco
+$(TOP)/final.odb: $(TOP)/$(TOP_FINAL_FROM).odb $(call content,top_final,flow/final.tcl flow/supplies.tcl)
+	$(call STAGE,norwood_voq,6_final,$(TOP_VIEWS) FINAL_FROM=$(TOP_FINAL_FROM)) flow/final.tcl
+
+# the slice's stream is merged where TOP_SLICE_GDS names one; without it the
+# slice's cell is let through empty, as the fake macros are
+TOP_SLICE_GDS ?=
+$(TOP)/final.gds: $(TOP)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(TOP)/klayout.lyt --reference-dir $(TOP) \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_SLICE_VIEWS)/voq_slice.lef
+	GDS_ALLOW_EMPTY='fake.*$(if $(TOP_SLICE_GDS),,|voq_slice)' klayout -zz -rd design_name=norwood_voq -rd in_def=$(TOP)/final.def \
+		-rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_GDS)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/6_gds.log 2>&1 || { tail $(TOP)/logs/6_gds.log; rm -f $@; exit 1; }
+
+$(TOP)/final.png: $(TOP)/final.gds $(call content,top_layout_picture,flow/layout_picture.py)
+	PICTURE_GDS=$< PICTURE=$@ $(PYTHON_EXE) flow/layout_picture.py
+
+# netlists of a stage's database for the shift simulation, without physical cells
+$(SLICE)/%.v: $(SLICE)/%.odb flow/netlist.tcl
+	$(call STAGE,voq_slice,netlist_$*,NETLIST_STAGE=$*) flow/netlist.tcl
+$(TOP)/%.v: $(TOP)/%.odb flow/netlist.tcl
+	$(call STAGE,norwood_voq,netlist_$*,$(TOP_VIEWS) NETLIST_STAGE=$*) flow/netlist.tcl
+
+# shift through every top chain, with the slices as their netlist once
+# their chains are stitched
+TOP_NETLIST ?= $(TOP)/final.v
+TOP_SLICE_NETLIST ?= $(SLICE)/3_4_chains.v
+.PHONY: top-scan-shift
+top-scan-shift: $(TOP_NETLIST) $(TOP_SLICE_NETLIST)
+	THREADS=$(THREADS) scripts/scan_shift_top.sh $(TOP_NETLIST) $(TOP_SLICE_NETLIST) $(TOP)/scan_shift
+
 # pictures for the run records
 PICTURE = PICTURE_DB=$(1) PICTURE_BOXES=$(2:.png=.boxes) $(OPENROAD) -exit -no_init -threads 1 \
 		-log $(dir $(2))logs/picture.log flow/picture.tcl && \
@@ -202,6 +263,7 @@ slice-signoff: $(SLICE)/final.gds $(SLICE_HANDOFF)/voq_slice.lef slice-scan-shif
 	signoff run signoff/voq_slice.toml -D rev=$(REV)
 
 .PHONY: top-synth top-floorplan top-scan top-power top-global top-place top-picture
+.PHONY: top-chains top-cts top-grt top-route top-eco top-final top-gds top-layout-picture top-signoff
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/2_1_scan.odb
@@ -209,6 +271,16 @@ top-power: $(TOP)/2_2_power.odb
 top-global: $(TOP)/3_1_global.odb
 top-place: $(TOP)/3_place.odb
 top-picture: $(TOP)/place.png
+top-chains: $(TOP)/3_4_chains.odb
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_eco.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top-layout-picture: $(TOP)/final.png
+top-signoff: $(TOP)/final.gds top-scan-shift
+	signoff run signoff/norwood_voq.toml -D rev=$(REV)
 
 # continuous integration of the flow: the slice through global placement, its
 # floorplan and scan targets, and the early sign-off of its constraints

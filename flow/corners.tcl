@@ -12,6 +12,9 @@ proc open_corners {database} {
         }
         read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
         read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+        foreach lib [split [string trim [expr {[info exists ::env(BLOCK_LIBS_$corner)] ? $::env(BLOCK_LIBS_$corner) : ""}]]] {
+            if {$lib ne ""} { read_liberty -corner $corner $lib }
+        }
     }
     read_db $database
     read_constraints

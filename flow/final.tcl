@@ -1,7 +1,9 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/supplies.tcl
 
-open_stage $build/5_3_eco.odb
+# the ECO's database, or the routed one where a level goes without the ECO
+set stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_3_eco"}]
+open_stage $build/$stage.odb
 
 # decaps first, then fillers for the gaps left, in every threshold flavour
 # since a gap takes the implant of its neighbours

@@ -1,16 +1,35 @@
-// shifts a pattern of its own through every chain of the slice in mode shift
-// and finds, for each scan output, the scan input and the depth that it
-// repeats; a chain inverts at every flop, since the scan flop has only QN
+// shifts a pattern of its own through every chain of the slice, or of the
+// top with TOP_LEVEL defined, in mode shift and finds, for each scan output,
+// the scan input and the depth that it repeats; a chain inverts at every
+// flop, since the scan flop has only QN
 module scan_shift_tb;
 
     localparam int CHAINS = 8;
-    localparam int CYCLES = 4096;
+    localparam int CYCLES = 32768;
     localparam int SETTLE = 64;
 
     logic clk = 1'b0;
     logic [CHAINS-1:0] scan_in = '0;
     wire [CHAINS-1:0] scan_out;
 
+`ifdef TOP_LEVEL
+    norwood_voq dut (
+        .clk       (clk),
+        .rst_n     (1'b1),
+        .enq_valid ('0),
+        .enq_ready (),
+        .enq_data  ('0),
+        .gnt_valid ('0),
+        .gnt_ready (),
+        .gnt_data  ('0),
+        .req_valid (),
+        .req_ready ('0),
+        .req_data  (),
+        .scan_en   (1'b1),
+        .scan_in   (scan_in),
+        .scan_out  (scan_out)
+    );
+`else
     voq_slice dut (
         .clk      (clk),
         .rst_n    (1'b1),
@@ -18,10 +37,13 @@ module scan_shift_tb;
         .scan_in  (scan_in),
         .scan_out (scan_out)
     );
+`endif
 
     logic [CYCLES-1:0] sent [CHAINS];
     logic [CYCLES-1:0] seen [CHAINS];
     int flops;
+    int block_flops;
+    int blocks;
     int cycles;
 
     always #5 clk = ~clk;
@@ -63,8 +85,16 @@ module scan_shift_tb;
             $display("scan shift: FAIL, no flop count given");
             $finish;
         end
-        shortest = flops / CHAINS;
-        longest = (flops + CHAINS - 1) / CHAINS;
+
+        // at the top, chain k also runs through chain k of every slice
+        if (!$value$plusargs("blocks=%d", blocks)) blocks = 0;
+        if (!$value$plusargs("block_flops=%d", block_flops)) block_flops = 0;
+        if (blocks > 0 && block_flops < CHAINS) begin
+            $display("scan shift: FAIL, no flop count given for the blocks");
+            $finish;
+        end
+        shortest = flops / CHAINS + blocks * (block_flops / CHAINS);
+        longest = (flops + CHAINS - 1) / CHAINS + blocks * ((block_flops + CHAINS - 1) / CHAINS);
         cycles = 2 * longest + SETTLE;
         if (cycles > CYCLES) begin
             $display("scan shift: FAIL, chains of %0d flops are longer than the bench allows", longest);
@@ -105,11 +135,11 @@ module scan_shift_tb;
             end
             total += depth;
         end
-        if (total != flops) begin
-            $display("chains hold %0d flops of %0d", total, flops);
+        if (total != flops + blocks * block_flops) begin
+            $display("chains hold %0d flops of %0d", total, flops + blocks * block_flops);
             failures++;
         end
-        if (failures == 0) $display("scan shift: PASS, %0d flops in %0d chains", flops, CHAINS);
+        if (failures == 0) $display("scan shift: PASS, %0d flops in %0d chains", total, CHAINS);
         else $display("scan shift: FAIL, %0d faults", failures);
         $finish;
     end
