@@ -155,6 +155,10 @@ Clocks and reset
 
 Each level has one clock tree. The top's tree balances its own registers against the insertion delay that the slice's timing views give. Clock gates are explicit instances of ``clock_gate`` on register groups with a common enable, with the test enable tied to ``scan_en``. The macros' clock pins hang on the register tree.
 
+The top's clock pin stands at the foot of the middle channel, and its registers lie in three regions: the south channel, the channel between the slice rows (with the lower row's column registers) and the band (with the upper row's channels). A trunk of buffers up the middle channel feeds a root for each region, and each region and each gated clock gets a tree of its own. Delay buffers at the region roots bring each region's mean arrival to within 12 ps of the latest one. A tree over the whole die put its branch buffers beside the slices, far from their leaves, which is why the regions are built apart.
+
+The slices' clock pins are fed by a branch of their own from the clock pin: a trunk up the middle channel and, for each row, a row buffer and one buffer for each pair of slices. A slice's registers are clocked at its pin arrival plus its view's insertion delay, taken midway between the view's earliest and latest clock tree path. Delay buffers at the root of the register trunk, while any slice is late, and then at the clock pin of each slice that is early, set every slice's registers within 8 ps after or 12 ps before the mean arrival at the top's registers at SS. The split at the clock pin leaves the slices' insertion delay and the register trunk outside the common clock path of every slice boundary path.
+
 ``rst_n`` is asserted asynchronously and released through a two-stage synchroniser in the top. The synchronised reset is then registered through a tree (a trunk register and one register per leaf) to the top logic and to each slice, where it acts synchronously. The logic behind the ports is therefore cleared at least two cycles after ``rst_n`` falls.
 
 The ready outputs and ``req_valid`` must be low while ``rst_n`` is low, ahead of that. Each of the three pin edges has a synchroniser of its own beside its pins, fed by the raw ``rst_n``: ``enq_ready`` on the west edge, ``gnt_ready`` on the south edge and ``req_valid`` on the east edge. Its output gates that edge's registered outputs with one AND gate, so the outputs fall as soon as ``rst_n`` reaches the synchroniser, and no gate input crosses the die. The edge synchronisers have four stages against the central one's two, so each gate stays closed two cycles longer than the tree takes to clear the registers behind it. A pulse of ``rst_n`` shorter than a cycle, or one that the two ends see up to a cycle apart, therefore never reopens a port over registers that the tree has not yet cleared. The four synchronisers may release in different cycles, which is harmless because the gated registers stay low for the 128 cycles of the slices' initialisation. ``rst_n`` is bounded to one cycle (941 ps) to every synchroniser, which covers the wire of about 880 um from the west pin to the east and south edges.
@@ -162,7 +166,7 @@ The ready outputs and ``req_valid`` must be low while ``rst_n`` is low, ahead of
 Scan
 ----
 
-Every flip-flop is on a chain except the stages of the four reset synchronisers, which have an asynchronous clear and no scan twin. No chain starts or ends at a synchroniser stage. ASAP7's scan flop has no asynchronous reset and only an inverted output, so all functional flops use a synchronous reset and the chains invert. A slice has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which are declared in its RTL. Top chain k runs through the top's own segment k and then through chain k of slices 0 to 7. Shift runs at 100 MHz with ``scan_en`` high.
+Every flip-flop is on a chain except the stages of the four reset synchronisers, which have an asynchronous clear and no scan twin. No chain starts or ends at a synchroniser stage. ASAP7's scan flop has no asynchronous reset and only an inverted output, so all functional flops use a synchronous reset and the chains invert. A slice has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which are declared in its RTL. Top chain k runs through the top's own segment k and then through chain k of slices 0 to 7. The top's flops are stitched after placement in eight strips of equal count from the west, each ordered as in the slice, and segment k runs from ``scan_in[k]`` into ``scan_in[k]`` of slice 0. Shift runs at 100 MHz with ``scan_en`` high.
 
 Power
 -----
