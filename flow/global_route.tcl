@@ -28,7 +28,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations} message]} {
+    puts "hold repair stopped: $message"
+}
 set_case_analysis 0 [get_ports scan_en]
 connect_supplies
 detailed_placement

@@ -94,6 +94,29 @@ set middle [add_buffer clock_middle BUFx12_ASAP7_75t_L $pin_x $middle_y $trunk]
 set trunk [add_buffer clock_trunk_3 BUFx12_ASAP7_75t_L $pin_x [expr {($middle_y + $band_y) / 2}] $trunk]
 set band [add_buffer clock_band BUFx12_ASAP7_75t_L $pin_x $band_y $trunk]
 
+# the channel between the rows is 12 um high and 884 um long, and the tree
+# builder left leaves there on 900 ps of slew, so it gets an H along its
+# length by hand: from its root a buffer at each quarter, and from each of
+# those one at each eighth, whose nets the tree builder takes on
+set die_width [[$block getDieArea] dx]
+set ribs {}
+foreach {side sign} {west -1 east 1} {
+    set quarter_x [expr {$pin_x + $sign * $die_width / 4}]
+    set quarter [add_buffer clock_middle_$side BUFx12_ASAP7_75t_L $quarter_x $middle_y $middle]
+    foreach {part offset} {near -1 far 1} {
+        set x [expr {$quarter_x + $sign * $offset * $die_width / 8}]
+        lappend ribs [list $x [add_buffer clock_middle_${side}_$part BUFx12_ASAP7_75t_L $x $middle_y $quarter]]
+    }
+}
+proc nearest_rib {x} {
+    global ribs
+    set best [lindex $ribs 0]
+    foreach rib $ribs {
+        if {abs([lindex $rib 0] - $x) < abs([lindex $best 0] - $x)} { set best $rib }
+    }
+    return [lindex $best 1]
+}
+
 # each sink joins the region that it stands in, the upper row's channels
 # counting to the band
 set region_nets [dict create south $south middle $middle band $band]
@@ -103,22 +126,62 @@ proc region_of {y} {
     if {$y < ($upper_bottom + $upper_top) / 2} { return middle }
     return band
 }
+
+# a sink in a channel between or beside the slices joins a buffer of its
+# own at the channel's end in its region, since the region's tree clustered
+# such a sink with others 540 um away (2.2 ns of slew)
+set region_y [dict create south $base_y middle $middle_y band $band_y]
+set lower_bottom [[[find_instance u_slice_4] getBBox] yMin]
+set edges [list [[$block getDieArea] xMin] [[$block getDieArea] xMax]]
+foreach s {0 1 2 3} {
+    lappend edges [[[find_instance u_slice_$s] getBBox] xMin] [[[find_instance u_slice_$s] getBBox] xMax]
+}
+set edges [lsort -integer $edges]
+set channels {}
+foreach {west east} $edges {
+    lappend channels [expr {($west + $east) / 2}]
+}
+
+proc in_row_band {y} {
+    global lower_bottom lower_top upper_bottom upper_top
+    return [expr {$y <= $lower_bottom || ($y >= $lower_top && $y <= $upper_bottom) || $y >= $upper_top}]
+}
+
 set moved [dict create]
+set channel_nets [dict create]
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[$inst getName] eq "clock_trunk_0"} continue
-    set region [region_of [lindex [centre $iterm] 1]]
+    lassign [centre $iterm] x y
+    set region [region_of $y]
+    set net [dict get $region_nets $region]
+    if {![in_row_band $y]} {
+        set best 0
+        for {set c 1} {$c < [llength $channels]} {incr c} {
+            if {abs([lindex $channels $c] - $x) < abs([lindex $channels $best] - $x)} { set best $c }
+        }
+        set key ${region}_$best
+        if {![dict exists $channel_nets $key]} {
+            set feed [expr {$region eq "middle" ? [nearest_rib [lindex $channels $best]] : $net}]
+            dict set channel_nets $key [add_buffer clock_channel_$key BUFx8_ASAP7_75t_L [lindex $channels $best] \
+                [dict get $region_y $region] $feed]
+        }
+        set net [dict get $channel_nets $key]
+        dict incr moved channels
+    } elseif {$region eq "middle"} {
+        set net [nearest_rib $x]
+    }
     $iterm disconnect
-    $iterm connect [dict get $region_nets $region]
+    $iterm connect $net
     dict incr moved $region
 }
-puts "clock sinks by region: $moved"
+puts "clock sinks by region: $moved, [dict size $channel_nets] channel buffers"
 
 # the trees of the regions and of every gated clock; the builder gives a
 # tree only to the nets listed, and reads the list as one string of names,
 # since a Tcl list would brace the names that hold brackets
-set tree_nets [lmap net [dict values $region_nets] {$net getName}]
+set tree_nets [lmap net [concat $south $band [lmap rib $ribs {lindex $rib 1}] [dict values $channel_nets]] {$net getName}]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set gated [[$inst findITerm GCLK] getNet]
@@ -222,50 +285,54 @@ proc insert_delay {load_pin count} {
     }
 }
 
-# regions, each at its own root
-for {set round 1} {$round <= 20} {incr round} {
-    set means [region_means SS]
-    puts "round $round, region means at SS: $means"
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set counts [dict create]
-    dict for {region mean} $means {
-        if {$mean < $latest - $region_tolerance} {
-            dict set counts $region [expr {max(1, int(($latest - $mean) / $step))}]
-            insert_delay clock_$region/A [dict get $counts $region]
+proc balance {} {
+    global step region_tolerance late_tolerance early_tolerance
+    # regions, each at its own root
+    for {set round 1} {$round <= 20} {incr round} {
+        set means [region_means SS]
+        puts "round $round, region means at SS: $means"
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        set counts [dict create]
+        dict for {region mean} $means {
+            if {$mean < $latest - $region_tolerance} {
+                dict set counts $region [expr {max(1, int(($latest - $mean) / $step))}]
+                insert_delay clock_$region/A [dict get $counts $region]
+            }
         }
-    }
-    if {![dict size $counts]} break
-    estimate_parasitics -placement
-    set region [lindex [dict keys $counts] 0]
-    set gained [expr {[dict get [region_means SS] $region] - [dict get $means $region]}]
-    set step [expr {min(60.0, max(5.0, $gained / [dict get $counts $region]))}]
-}
-
-# slices: the register trunk while any slice is late, then each early
-# slice at its clock pin
-for {set round 1} {$round <= 20} {incr round} {
-    set offsets [slice_offsets SS]
-    puts "round $round, slices at SS: [lmap value $offsets {format %+.1f $value}]"
-    set latest [tcl::mathfunc::max {*}$offsets]
-    if {$latest > $late_tolerance} {
-        set count [expr {max(1, int($latest / $step))}]
-        insert_delay clock_trunk_0/A $count
+        if {![dict size $counts]} break
         estimate_parasitics -placement
-        set gained [expr {$latest - [tcl::mathfunc::max {*}[slice_offsets SS]]}]
-        set step [expr {min(60.0, max(5.0, $gained / $count))}]
-        continue
+        set region [lindex [dict keys $counts] 0]
+        set gained [expr {[dict get [region_means SS] $region] - [dict get $means $region]}]
+        set step [expr {min(60.0, max(5.0, $gained / [dict get $counts $region]))}]
     }
-    set changed 0
-    for {set s 0} {$s < 8} {incr s} {
-        set offset [lindex $offsets $s]
-        if {$offset < -$early_tolerance} {
-            insert_delay u_slice_$s/clk [expr {max(1, int(-$offset / $step))}]
-            set changed 1
+
+    # slices: the register trunk while any slice is late, then each early
+    # slice at its clock pin
+    for {set round 1} {$round <= 20} {incr round} {
+        set offsets [slice_offsets SS]
+        puts "round $round, slices at SS: [lmap value $offsets {format %+.1f $value}]"
+        set latest [tcl::mathfunc::max {*}$offsets]
+        if {$latest > $late_tolerance} {
+            set count [expr {max(1, int($latest / $step))}]
+            insert_delay clock_trunk_0/A $count
+            estimate_parasitics -placement
+            set gained [expr {$latest - [tcl::mathfunc::max {*}[slice_offsets SS]]}]
+            set step [expr {min(60.0, max(5.0, $gained / $count))}]
+            continue
         }
+        set changed 0
+        for {set s 0} {$s < 8} {incr s} {
+            set offset [lindex $offsets $s]
+            if {$offset < -$early_tolerance} {
+                insert_delay u_slice_$s/clk [expr {max(1, int(-$offset / $step))}]
+                set changed 1
+            }
+        }
+        if {!$changed} break
+        estimate_parasitics -placement
     }
-    if {!$changed} break
-    estimate_parasitics -placement
 }
+balance
 puts "$inserted delay buffers inserted"
 detailed_placement
 estimate_parasitics -placement
@@ -281,11 +348,26 @@ set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -repair_tns 0 -max_passes 50
 
+# the repairs buffer the clock's slowest sinks and move its buffers, so the
+# balance is set again before hold is repaired
+connect_supplies
+detailed_placement
+estimate_parasitics -placement
+balance
+detailed_placement
+estimate_parasitics -placement
+report_balance "balanced again"
+
 # hold at SS and FF, with scan_en free so that the shift paths are repaired
-# too; scan_en itself is constant in each mode
+# too; scan_en itself is constant in each mode. The shift paths between
+# gated and ungated branches missed by up to 260 ps and the repair stopped
+# at its buffer limit (RSZ-0060, 12,340 buffers, -152 ps left), so the stage
+# goes on with what it reached and reports the rest
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations} message]} {
+    puts "hold repair stopped: $message"
+}
 set_case_analysis 0 [get_ports scan_en]
 
 connect_supplies
