@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing.
+Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The rows of ``82c6eb1`` come from a build with ``make -j2 THREADS=4 top`` and the top's stages after placement, on the RTL of ``d60082c``.
 
 ======= ===== ============ ========= ========= ========= ======== ================ ====== ======================== =======================
 Commit  Level Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC              Cells  Area                     Record
@@ -17,6 +17,9 @@ a9c0cbc top   placement    -226      -6.4      +15.0     not run  not run       
 ddb7368 slice clock tree   -1,152    -6,862    +9.5 (FF) not run  not run          81,791 20,054 um2, 65%          `slice_route_ddb7368`
 ddb7368 slice global route -1,240    -7,554    +9.8 (FF) 0        not run          81,791 20,105 um2, 65%          `slice_route_ddb7368`
 ddb7368 slice detail route -1,269    -7,393    -4.2 (FF) n/a      2                81,791 20,105 um2, 65%          `slice_route_ddb7368`
+82c6eb1 slice placement    -1,445    -5,696    +13.1     not run  not run          91,838 19,836 um2, 64%          `top_route_82c6eb1`
+82c6eb1 top   placement    -429      -11.4     +15.3     not run  not run          30,494 259,175 um2, 67% of core `top_route_82c6eb1`
+82c6eb1 top   clock tree   -545      -257.7    -151.5 FF not run  not run          30,494 260,948 um2, 67% of core `top_route_82c6eb1`
 ======= ===== ============ ========= ========= ========= ======== ================ ====== ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -33,3 +36,4 @@ Runs that decided something have a record:
 * `request_rate`: where the workload's request cycles and first-request latency are lost, and the unpacker changes that followed.
 * `placement_2a680ed`: both levels placed after the request rate work.
 * `slice_route_ddb7368`: the slice's scan chains, clock tree, global routing and detailed routing.
+* `top_route_82c6eb1`: the top's scan chains, its clock tree built from the floorplan and balanced against the slice's insertion delay, and the stages after it.
