@@ -50,6 +50,11 @@ The 9,476 top flops are cut into eight strips of equal count from the west, orde
     chain 4: 1184 top flops, 7725 um between flops, from u_req_retime_0.send_data\[17\]$_DFF_P_ to g_column\[3\].gnt_ready_to_pop$_DFF_P_, then u_slice_0 to u_slice_7
     chain 7: 1185 top flops, 854 um between flops, from u_req_retime_0.lane_entry\[174\]$_DFF_P_ to u_req_retime_0.lane_entry\[173\]$_DFF_P_, then u_slice_0 to u_slice_7
 
+The floorplan check (``scripts/check_floorplan.tcl``) on the clock tree's database passes every item, among them::
+
+    PASS scan_flops             9476 scan flops, 0 plain flops outside the reset synchroniser, 0 scan enables open
+    PASS scan_chains            9476 of 9476 scan inputs fed by another flop or a port
+
 No port was added, and the rewired ports are the scan ports that the ``[[inserted]]`` entry already lists. The shift simulation (``make top-scan-shift``, here with ``TOP_NETLIST`` set to the top's ``3_4_chains.v``) runs the top's netlist with the eight slices as the slice's stitched netlist in Verilator, shifts a different pseudo-random sequence into each chain and finds, for each scan output, the input and depth that it repeats::
 
     chain 0: 13000 flops
@@ -82,7 +87,23 @@ The tree is not good enough yet. The top's registers are clocked at about 1 ns a
 
 The hold repair with ``scan_en`` free found 4,909 endpoints, most of them scan inputs between gated and ungated branches, and stopped at its buffer limit (RSZ-0060) after 12,340 buffers with -152 ps left. The stage now goes on when the repair stops there. In mode func the worst hold paths are the inputs of lane 0's column skid (``u_req_retime_0.column_skid_data[131]``, -99.9 ps at SS and -151.5 ps at FF), whose gated clock comes late. The worst setup paths are the slices' ``gnt_data[3]`` inputs again (-545 ps), on the same slice budget as at placement.
 
+Global routing
+--------------
+
+The global routing stage (``make top-grt``, layers M2 to M7 with 25% of each held back, the tree's non-default rules taken off) did not converge in its first pass and was still in its extra iterations, at about 50 s each, when this record was written. A separate run on the same database with no extra iterations shows where the demand stands::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3758971        862943           22.96%            28 /  0 / 25525
+    M3             4735334        527202           11.13%             1 /  6 / 72051
+    M4             3621723        498554           13.77%            14 /  0 / 11559
+    M5             3488004        173652            4.98%             1 /  1 / 19815
+    M6             2226204        186059            8.36%             7 /  0 / 2967
+    M7             2242460          8792            0.39%             0 /  0 /  0
+    Total         20072696       2257202           11.25%            51 /  7 / 131917
+
+Of its 18,533 congested gcells, 14,136 have no capacity: they lie over the slices, whose abstract blocks M1 to M6, and the first pass routed nets straight across them. The worst such nets join the same pin of an upper and a lower slice in one column from a placement buffer in the channel between them (``net23375``: ``u_slice_0/cfg_addr[1]`` and ``u_slice_4/cfg_addr[1]`` from ``place23375`` at 220.6, 271.2 um, over 367 gcells). Those nets have a legal way down the side channel and along the channel between the rows, which the extra iterations may find. The gcells with real capacity that overflow stand at the east end of the band beside the request pins (x 850 to 877 um, 13 to 24 tracks against 21 to 28 asked), where the 1,168 request pins and their skids meet.
+
 Not run
 -------
 
-Global routing, detailed routing, antenna repair, fill, the stream and the sign-off of the top had not finished when this record was written, and the top's ECO stage was not run. The shift simulation of the routed top was not run, and its run on a netlist with two chains swapped was still building.
+Detailed routing, antenna repair, fill, the stream and the sign-off of the top had not run when this record was written, and the top's ECO stage was not run. The shift simulation of the routed top was not run.
