@@ -61,7 +61,11 @@ No port was added, and the rewired ports are the scan ports that the ``[[inserte
     chain 7: 13001 flops
     scan shift: PASS, 104004 flops in 8 chains
 
-Each chain holds its top segment and 8 x 1,477 slice flops. Verilator's conversion took 35 minutes of the 36-minute build, and the simulation 58 s.
+Each chain holds its top segment and 8 x 1,477 slice flops. Verilator's conversion took 35 minutes of the 36-minute build, and the simulation 58 s. The same netlist with ``u_slice_0/scan_in[2]`` and ``scan_in[5]`` exchanged fails, as it should, and the script exits with 1::
+
+    chain 2: FAIL, scan_out[2] repeats scan_in[5] after 13001 flops
+    chain 5: FAIL, scan_out[5] repeats scan_in[2] after 13000 flops
+    scan shift: FAIL, 2 faults
 
 Clock tree
 ----------
@@ -103,7 +107,19 @@ The global routing stage (``make top-grt``, layers M2 to M7 with 25% of each hel
 
 Of its 18,533 congested gcells, 14,136 have no capacity: they lie over the slices, whose abstract blocks M1 to M6, and the first pass routed nets straight across them. The worst such nets join the same pin of an upper and a lower slice in one column from a placement buffer in the channel between them (``net23375``: ``u_slice_0/cfg_addr[1]`` and ``u_slice_4/cfg_addr[1]`` from ``place23375`` at 220.6, 271.2 um, over 367 gcells). Those nets have a legal way down the side channel and along the channel between the rows, which the extra iterations may find. The gcells with real capacity that overflow stand at the east end of the band beside the request pins (x 850 to 877 um, 13 to 24 tracks against 21 to 28 asked), where the 1,168 request pins and their skids meet.
 
+Early sign-off
+--------------
+
+``signoff run signoff/norwood_voq.toml -D rev=base --early build/norwood_voq/base/4_cts.odb`` on the clock tree's database, with the chains stitched::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 27 s
+    PASS  exceptions   3 of 3 items passed, 71 s
+    PASS  constrained  19 of 19 items passed, 71 s
+    PASS  sdc          20 of 20 items passed, 72 s
+    SIGNOFF PARTIAL norwood_voq-base (not signed off): 5 passed
+
 Not run
 -------
 
-Detailed routing, antenna repair, fill, the stream and the sign-off of the top had not run when this record was written, and the top's ECO stage was not run. The shift simulation of the routed top was not run.
+Detailed routing, antenna repair, fill, the stream and the sign-off of the top had not run when this record was written, and the top's ECO stage was not run. The shift simulation of the routed top was not run, and the sign-off of the top was not run beyond the early run above, so signoff/pending has no new row from it.

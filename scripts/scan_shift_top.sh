@@ -33,10 +33,10 @@ if [ "$flops" -eq 0 ] || [ "$slice_flops" -eq 0 ] || [ "$slices" -ne 8 ]; then
     exit 1
 fi
 
-# Verilator, with the slice built once for its eight instances
+# one Verilator build, about 35 minutes with the eight slices
 rm -rf "$work/obj"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb -DTOP_LEVEL -j "$threads" \
-    -Mdir "$work/obj" "$root/scripts/scan_shift_top.vlt" "$root/scripts/scan_shift_tb.sv" "$root/scripts/scan_shift_icg.v" "$work/cells.v" \
+    -Mdir "$work/obj" "$root/scripts/scan_shift_tb.sv" "$root/scripts/scan_shift_icg.v" "$work/cells.v" \
     "$root/sim/fakeram_256x128.v" "$root/sim/fakeregfile_128x64.v" "$slice" "$top" \
     > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; echo "scan shift: FAIL, the simulation did not build"; exit 1; }
 "$work/obj/Vscan_shift_tb" +flops="$flops" +blocks="$slices" +block_flops="$slice_flops" | tee "$work/scan_shift.log"
