@@ -95,8 +95,10 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # setup repair of the worst paths only, since the RTL is still being
-# restructured for the clock
-repair_timing -setup -repair_tns 0 -max_passes 50
+# restructured for the clock; the last-gasp phase is skipped because it works
+# every failing endpoint in turn (8,700 at -1.7 ns), which had not ended after
+# 45 minutes
+repair_timing -setup -repair_tns 0 -max_passes 50 -skip_last_gasp
 
 # hold at SS and FF, with scan_en free so that the shift paths are repaired
 # too; scan_en itself is constant in each mode
