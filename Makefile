@@ -94,14 +94,16 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(call content,slice_grt,flow/global_ro
 ROUTE_LOCK ?=
 
 $(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb $(call content,slice_route,flow/route.tcl flow/supplies.tcl)
-	$(call STAGE,voq_slice,5_2_route,,$(ROUTE_LOCK)) flow/route.tcl
+	$(call STAGE,voq_slice,5_2_route,ROUTE_FROM=5_1_grt ROUTE_TO=5_2_route,$(ROUTE_LOCK)) flow/route.tcl
 
 # the ECO on the routed slice: parasitics extracted in a session of their
 # own, then slew, hold at SS and FF, and the nets of the routing violations,
-# with incremental global and detailed routing
-$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(call content,slice_eco,flow/extract.tcl flow/eco.tcl flow/supplies.tcl flow/corners.tcl flow/slice/route.tcl)
+# with incremental global routing, and the detailed routing in a third
+# session without the timing data
+$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(call content,slice_eco,flow/extract.tcl flow/eco.tcl flow/route.tcl flow/supplies.tcl flow/corners.tcl flow/slice/route.tcl)
 	$(call STAGE,voq_slice,5_3_extract,EXTRACT_STAGE=5_2_route) flow/extract.tcl
-	$(call STAGE,voq_slice,5_3_eco,ROUTE_SETTINGS=$(CURDIR)/flow/slice/route.tcl,$(ROUTE_LOCK)) flow/eco.tcl
+	$(call STAGE,voq_slice,5_3_eco_grt,ROUTE_SETTINGS=$(CURDIR)/flow/slice/route.tcl) flow/eco.tcl
+	$(call STAGE,voq_slice,5_3_eco,ROUTE_FROM=5_3_eco_grt ROUTE_TO=5_3_eco,$(ROUTE_LOCK)) flow/route.tcl
 
 # fill, and the stream from the final DEF; the kit's fake macros have no
 # layout, so their cells are let through empty

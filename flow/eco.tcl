@@ -151,13 +151,6 @@ foreach name $rerouted {
 puts "[llength $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $report.congestion.rpt
 
-set route_options [list -verbose 1]
-detailed_route -output_drc $report.drc.rpt {*}$route_options
-for {set round 1} {[check_antennas -report_file $report.antenna.rpt] > 0} {incr round} {
-    if {$round > 3} { error "antenna violations remain after three repairs" }
-    repair_antennas -iterations 5 -ratio_margin 20
-    detailed_route -output_drc $report.drc.rpt {*}$route_options
-}
-connect_supplies
-
-finish_stage 5_3_eco
+# the detailed routing follows in a session of its own (flow/route.tcl), since
+# this one also holds both corners' parasitics and the timing graph
+finish_stage 5_3_eco_grt

@@ -2,11 +2,11 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/supplies.tcl
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 
-open_corners $build/5_1_grt.odb
+open_corners $build/$::env(ROUTE_FROM).odb
 constrain_built_tree
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-set report $build/reports/5_2_route
+set report $build/reports/$::env(ROUTE_TO)
 set route_options [list -verbose 1]
 detailed_route -output_drc $report.drc.rpt {*}$route_options
 
@@ -18,4 +18,4 @@ for {set round 1} {[check_antennas -report_file $report.antenna.rpt] > 0} {incr 
 }
 connect_supplies
 
-finish_stage 5_2_route
+finish_stage $::env(ROUTE_TO)
