@@ -17,6 +17,9 @@ a9c0cbc top   placement    -226      -6.4      +15.0     not run  not run       
 ddb7368 slice clock tree   -1,152    -6,862    +9.5 (FF) not run  not run          81,791 20,054 um2, 65%          `slice_route_ddb7368`
 ddb7368 slice global route -1,240    -7,554    +9.8 (FF) 0        not run          81,791 20,105 um2, 65%          `slice_route_ddb7368`
 ddb7368 slice detail route -1,269    -7,393    -4.2 (FF) n/a      2                81,791 20,105 um2, 65%          `slice_route_ddb7368`
+d60082c slice placement    -1,445    -5,696    +13.1     not run  not run          91,838 19,836 um2, 64%          `slice_route_d60082c`
+d60082c slice clock tree   -1,549    -6,165    +8.4 (FF) not run  not run          91,838 21,197 um2, 69%          `slice_route_d60082c`
+d60082c slice global route -1,782    -7,176    -49 (FF)  0        not run          91,838 21,317 um2, 69%          `slice_route_d60082c`
 ======= ===== ============ ========= ========= ========= ======== ================ ====== ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -33,3 +36,4 @@ Runs that decided something have a record:
 * `request_rate`: where the workload's request cycles and first-request latency are lost, and the unpacker changes that followed.
 * `placement_2a680ed`: both levels placed after the request rate work.
 * `slice_route_ddb7368`: the slice's scan chains, clock tree, global routing and detailed routing.
+* `slice_route_d60082c`: the slice of ``d60082c`` from synthesis through routing, the ECO and its sign-off run.
