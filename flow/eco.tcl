@@ -40,9 +40,11 @@ proc net_pins {} {
 
 set pins_before [net_pins]
 set footprints_before [dict create]
+set places_before [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         dict set footprints_before [$inst getName] [footprint [[$inst getMaster] getName]]
+        dict set places_before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
     }
 }
 global_route -start_incremental
@@ -141,6 +143,39 @@ foreach {-> name} [regexp -all -inline {net:(\S+)} [read $violations]] {
     lappend rerouted $name
 }
 close $violations
+
+# the router stopped on a flop's pin without an access point (DRT-1231) when
+# only a new buffer beside it had changed and the flop's own nets kept their
+# wires, so the nets of every cell within a row of a new or moved cell are
+# routed again as well
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {round(0.3 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $places_before $name]
+        && [dict get $places_before $name] eq [list [$inst getLocation] [$inst getOrient]]
+        && [dict get $footprints_before $name] eq [footprint [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+        if {![dict exists $rows $y]} continue
+        foreach other [dict get $rows $y] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    lappend rerouted [$net getName]
+                }
+            }
+        }
+    }
+}
 set rerouted [lsort -unique $rerouted]
 foreach name $rerouted {
     set net [$block findNet $name]

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing.
+Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The slice of ``d60082c`` has been routed with no violation, and its timing there is from the parasitics that the ECO extracts.
 
 ======= ===== ============ ========= ========= ========= ======== ================ ====== ======================== =======================
 Commit  Level Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC              Cells  Area                     Record
@@ -20,6 +20,7 @@ ddb7368 slice detail route -1,269    -7,393    -4.2 (FF) n/a      2             
 d60082c slice placement    -1,445    -5,696    +13.1     not run  not run          91,838 19,836 um2, 64%          `slice_route_d60082c`
 d60082c slice clock tree   -1,549    -6,165    +8.4 (FF) not run  not run          91,838 21,197 um2, 69%          `slice_route_d60082c`
 d60082c slice global route -1,782    -7,176    -49 (FF)  0        not run          91,838 21,317 um2, 69%          `slice_route_d60082c`
+d60082c slice detail route -1,798    -7,156    -50 (FF)  n/a      0                91,838 21,317 um2, 69%          `slice_route_d60082c`
 ======= ===== ============ ========= ========= ========= ======== ================ ====== ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.

@@ -1,7 +1,7 @@
 Slice from synthesis to routing at commit d60082c
 =================================================
 
-The slice RTL of commit ``d60082c`` was built from a clean build folder with ``make THREADS=8 slice`` and then taken on through the scan chains, clock tree, global routing and detailed routing (``make THREADS=8 slice-chains slice-cts slice-grt slice-route``, detailed routing under the route lock). Timing is at SS for setup, with the 5% derates and 28 ps of setup uncertainty, and at SS and FF for hold once the tree is built, with port delays counted from the mean clock arrival.
+The slice RTL of commit ``d60082c`` was built from a clean build folder with ``make THREADS=8 slice`` and then taken on through the scan chains, clock tree, global routing and detailed routing (``make THREADS=8 slice-chains slice-cts slice-grt slice-route``, detailed routing under the route lock) and into the ECO (``slice-eco``), whose detailed routing needed two fixes. Timing is at SS for setup, with the 5% derates and 28 ps of setup uncertainty, and at SS and FF for hold once the tree is built, with port delays counted from the mean clock arrival.
 
 .. image:: pictures/slice_place_d60082c.png
    :width: 400
@@ -18,6 +18,7 @@ placement           -1,445     -5,696     +13.1 (SS)          not run    not run
 tree, before repair -1,723     -6,355     -74.1 SS, -69.2 FF  not run    not run        20,625 um2, 67%
 clock tree          -1,549     -6,165     +28.6 SS, +8.4 FF   not run    not run        21,197 um2, 69%
 global route        -1,782     -7,176     +30.3 SS, -49.0 FF  0          not run        21,317 um2, 69%
+routed (extracted)  -1,798     -7,156     +25.1 SS, -50.4 FF  n/a        0 (router)     21,317 um2, 69%
 =================== ========== ========== =================== ========== ============== ==================
 
 Against the earlier netlist of ``2a680ed`` (see the run table), synthesis now gives 91,838 cells against 88,330 and the placed worst slack is -1,445 ps against -973 ps, with 8,731 failing endpoints. The floorplan is unchanged, so the slice starts at 57% and is placed at 64% against the plan's 52%. SLVT cells are 8.7% of the placed cells.
@@ -70,3 +71,41 @@ Global routing converged after 13 extra iterations with no overflow::
     [INFO GRT-0018] Total wirelength: 973188 um
 
 Hold repair on the global routes' parasitics inserted 1,486 buffers and ended at +10.0 ps. After legalisation and the incremental routing of the new nets, the stage's own report gives -49.0 ps at FF, all of it on the write data pins of ``u_bank_0``, whose clock arrives through ``clkbuf_leaf_127_clk_regs`` at 72 ps of buffer delay against 35 ps in the clock tree stage. The ECO's hold repair on extracted parasitics is the step that must cover it.
+
+Detailed routing
+----------------
+
+Detailed routing started from the global routes kept in ``5_1_grt.odb``, on eight threads, and ended with no violation after 70 minutes, with a peak of 33.4 GB by the router's count (34.2 GB resident). The M4 blocks beside the macro pins were in place, and no end-of-line keep-out was left at the state macro. The violations after each iteration::
+
+    iteration 0   46,140
+    iteration 1    9,149
+    iteration 2    7,556
+    iteration 3      347
+    iteration 4       21
+    iteration 5        3
+    iteration 8        0
+
+    Total wire length = 775038 um.
+    Total number of vias = 1315006.
+
+As before, the antenna check found nothing to judge, since the kit's technology LEF carries no antenna rules.
+
+ECO
+---
+
+Timing on the parasitics extracted from the routed wires (``5_3_eco_before.summary.rpt``) gave -1,798 ps of setup slack, hold of +25.1 ps at SS and -50.4 ps at FF, and one slew miss, the scan enable of a tag clock gate (``u_packer.g_tag[62].u_gate_tail.u_icg/SE``, 399 ps against 320 ps). The ECO session repaired 21 slew violations with 8 buffers, moved 51 cells to a slower threshold for hold, inserted 139 hold buffers for the 57 endpoints left (all at the write data of ``u_bank_0``, from -46.5 ps to +5.0 ps), and took up the wires of 294 nets for incremental global routing. It peaked at about 5 GB.
+
+The earlier attempt at this ECO ran its detailed routing in the same session and ran out of memory. The routing stage alone has now been seen to peak at 34 GB of the machine's 47 GB, and the ECO session holds both corners' parasitics and the timing graph beside it. The ECO session therefore ends after incremental global routing and writes ``5_3_eco_grt.odb``, and the detailed routing runs in a session of its own with the routing stage's script (``ROUTE_FROM=5_3_eco_grt ROUTE_TO=5_3_eco``).
+
+The detailed routing of the ECO, in its own session, read the guides of every net and worked the whole slice again, as the routing stage does: pin access took 7 minutes, and 2.5 minutes into the first iteration it held 26 GB, with no violation left in the part routed so far. It then stopped::
+
+    [ERROR DRT-1231] Pin u_alloc.free_map\[0\]\[168\]$_DFFE_PP_/SI does not have access point
+
+Pin access itself had found points for every pin and printed no warning. The flop and every other pin of its scan net (``_001246_``) stand where they stood in ``5_2_route.odb``, and that net was not among the 294 whose wires were taken up. The only change within 3 um of the flop is a new hold buffer (``hold52756``, BUFx2) legalised into the row below, at that row's east end beside its end cap, under the flop's east end and 0.5 um east of the SI pin.
+
+A scratch session on ``5_3_eco_grt.odb`` that took up only the wires of that scan net routed past the point where the stage had stopped, with 408 violations at half of the first iteration and no error, and was then stopped. The flop's pin access changes with its new neighbour while the kept wire still ends where the old access point was. The ECO therefore also takes up the wires of every net with a pin on a cell that stands within one row and 0.3 um of a new, moved or resized cell, so that the router connects those pins afresh.
+
+Not run
+-------
+
+The ECO with that change, and after it fill, the stream, the stream's picture, the hand-off views and the sign-off run (``signoff run signoff/voq_slice.toml -D rev=base``), were still running when this record was written. Their figures and the sign-off's failures are not in this record, and the pending list holds no rows from that run yet. Timing up to global routing is from parasitics estimated on placement or on the global routes; the routed figures are from the parasitics that the ECO's extraction wrote from ``5_2_route.odb``.
