@@ -103,7 +103,7 @@ The detailed routing of the ECO, in its own session, read the guides of every ne
 
 Pin access itself had found points for every pin and printed no warning. The flop and every other pin of its scan net (``_001246_``) stand where they stood in ``5_2_route.odb``, and that net was not among the 294 whose wires were taken up. The only change within 3 um of the flop is a new hold buffer (``hold52756``, BUFx2) legalised into the row below, at that row's east end beside its end cap, under the flop's east end and 0.5 um east of the SI pin.
 
-A scratch session on ``5_3_eco_grt.odb`` that took up only the wires of that scan net routed past the point where the stage had stopped, with 408 violations at half of the first iteration and no error, and was then stopped. The flop's pin access changes with its new neighbour while the kept wire still ends where the old access point was. The ECO therefore also takes up the wires of every net with a pin on a cell that stands within one row and 0.3 um of a new, moved or resized cell, so that the router connects those pins afresh. With that change the ECO session made the same repairs and took up the wires of 1,698 nets against 294, with a peak of 4.7 GB.
+A scratch session on ``5_3_eco_grt.odb`` that took up only the wires of that scan net routed past the point where the stage had stopped, with 408 violations at half of the first iteration and no error, and was then stopped. The flop's pin access changes with its new neighbour while the kept wire still ends where the old access point was. The ECO therefore also takes up the wires of every net with a pin on a cell that stands within one row and 0.3 um of a new, moved or resized cell, so that the router connects those pins afresh. With that change the ECO session made the same repairs and took up the wires of 1,698 nets against 294, with a peak of 4.7 GB. Its detailed routing passed half of the first iteration at 32 GB with no error (2,082 violations there).
 
 Not run
 -------
