@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The rows of ``82c6eb1`` come from a build with ``make -j2 THREADS=4 top`` and the top's stages after placement, on the RTL of ``d60082c``.
+Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The rows of ``82c6eb1`` come from a build with ``make -j2 THREADS=4 top`` and the top's stages after placement, on the RTL of ``d60082c``. The slice of ``d60082c`` has been routed with no violation, and its timing there is from the parasitics that the ECO extracts.
 
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 Commit  Level Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC              Cells   Area                     Record
@@ -21,6 +21,10 @@ ddb7368 slice detail route -1,269    -7,393    -4.2 (FF) n/a      2             
 82c6eb1 slice placement    -1,445    -5,696    +13.1     not run  not run          91,838  19,836 um2, 64%          `top_route_82c6eb1`
 82c6eb1 top   placement    -429      -11.4     +15.3     not run  not run          30,494  259,175 um2, 67% of core `top_route_82c6eb1`
 82c6eb1 top   clock tree   -545      -257.7    -151.5 FF not run  not run          30,494  260,948 um2, 67% of core `top_route_82c6eb1`
+d60082c slice placement    -1,445    -5,696    +13.1     not run  not run          91,838  19,836 um2, 64%          `slice_route_d60082c`
+d60082c slice clock tree   -1,549    -6,165    +8.4 (FF) not run  not run          91,838  21,197 um2, 69%          `slice_route_d60082c`
+d60082c slice global route -1,782    -7,176    -49 (FF)  0        not run          91,838  21,317 um2, 69%          `slice_route_d60082c`
+d60082c slice detail route -1,798    -7,156    -50 (FF)  n/a      0                91,838  21,317 um2, 69%          `slice_route_d60082c`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -41,3 +45,5 @@ Runs that decided something have a record:
 * `slice_route_ddb7368`: the slice's scan chains, clock tree, global routing and detailed routing.
 * `top_route_82c6eb1`: the top's scan chains, its clock tree built from the floorplan and balanced against the slice's insertion delay, and the stages after it.
 * `aging_d60082c`: revision aging brought up to the unpacker of ``d60082c``, its bench against base, the two review cases on aging and the size of both revisions at synthesis.
+
+* `slice_route_d60082c`: the slice of ``d60082c`` from synthesis through routing, the ECO and its sign-off run.
