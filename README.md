@@ -10,12 +10,12 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 The design is not signed off. The testbench passes 10 of its 12 runs at both levels, and every run delivers every descriptor once and in order. The two that fail are the closes run (one round of 128 descriptors takes 136 cycles against 129) and the review run's rate case (97.3% and 89.5% of cycles take a descriptor against 99.9%). The slice is placed on its designed floorplan but misses the clock by 1.5 ns, and it is half as large again as planned. Timing closure needs the restructure of the unpacker's read arbitration that the design review plans, which has not been started.
 
-Bench figures come from `make test` (`signoff run ... --only lock,design,bench` at both levels) at commit `40518d7`, run in a clean clone. The slice's placement figures come from `make slice` at `7ce87d9`, whose slice RTL differs from `40518d7` only in three changes of the read arbitration that the bench record lists. Figures of the top and of the routed slice come from older netlists, named in each row.
+Bench figures come from `make test` (`signoff run ... --only lock,design,bench` at both levels) at commit `40518d7`, run in a clean clone. The slice's placement figures come from `make slice` at `7ce87d9`, whose slice RTL differs from `40518d7` only in three changes of the read arbitration that the bench record lists. Figures of the top and of the routed slice come from the RTL of `d60082c`, before the bench work of this round, as each row names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -1,494 ps (TNS -6,419 ns) | placement_7ce87d9 |
-| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -633 ps (TNS -9.2 ns) at `2a680ed` | placement_2a680ed |
+| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -429 ps (TNS -11.4 ns) on the RTL of `d60082c`, at the slices' `gnt_data` budgets; the top's own worst -154 ps; lane 4 +13.4 ps | top_route_82c6eb1 |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) | bench workload, bench_f0ae724 |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.737% | bench workload |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100.000% | bench workload |
@@ -30,10 +30,11 @@ Bench figures come from `make test` (`signoff run ... --only lock,design,bench` 
 | SRAMs | 56 | 56 (7 a slice) | bank_count |
 | cells | about 223,000 instances | slice 104,355 at synthesis, so 8 x 104,355 plus the top (26,792 at `2a680ed`) | placement_7ce87d9 |
 | SLVT share | at most 25% of cells | slice 8.74% after global placement (10,421 of 119,289 cells); top and whole block not judged | CI at `40518d7` |
-| scan | 8 chains, full scan | slice: eight chains stitched by location and the shift simulation passes on the netlist of `ddb7368`; top: not stitched | slice_route_ddb7368 |
+| scan | 8 chains, full scan | top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain (104,004 in all); the shift simulation passes on the top's stitched netlist and fails with two scan inputs exchanged | top_route_82c6eb1 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | not run | |
 | revision aging | about 2,000 cells more, 55% utilization | patch in `eco/`, 13 of 15 bench runs pass on the current base (closes and review fail as in base); 108,262 cells against 91,838 at `d60082c` | aging_d60082c |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (netlist of `ddb7368`): routed with 2 violations, GDS streamed, setup -1,269 ps at SS on extracted parasitics; sign-off not run | slice_route_ddb7368 |
+| clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees laid out from the floorplan, the slices' registers within -8 to +3 ps of the top's at SS (52 to 76 ps early at FF), hold repair stopped at its buffer limit with -152 ps at FF | slice_route_d60082c, top_route_82c6eb1 |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (RTL of `d60082c`): global routing with no overflow, detailed routing with no violation, setup -1,798 ps at SS and hold -50.4 ps at FF on extracted parasitics before the ECO, whose routing, fill, stream and sign-off did not finish; top: global routing left 131,917 overflow, mostly over the slices; sign-off not run at either level | slice_route_d60082c, top_route_82c6eb1 |
 
 In place: the specification and plan, the design review in four rounds, the reference model and testbench, the RTL of both levels at full size, revision aging as a patch with its own runs, the constraints of both modes at both levels, the flow through placement with designed floorplans at both levels, the slice's stages for scan stitching, clock tree, routing, ECO, fill, GDS and hand-off views, and the project's own checks. CI (`make test`) runs the function sign-off of both levels with its misses listed, the slice flow through global placement with the floorplan check, the SLVT share and early sign-off, the top's synthesis with early sign-off, the four-state run and the grant latency check.
 
@@ -43,10 +44,10 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Size. 104,355 cells a slice against a plan of 52,000 and the size check's 78,000, placed at 69%. The bench work of this round added 16,000, mostly per-context close records, drained marks with their 128-way selects and the state's link records. Revision aging adds 16,424 more, against an estimate of 2,000.
 - The closes run: short packer stalls (a close queue full beside a burst's urgent read of an open word, or a full bank write buffer) drop `enq_ready`, and the enqueue path loses more cycles than the stall itself (bench record).
 - The review run's rate case (review finding R27): a close of a word that its bursts have not drained still needs the open-word read port. Drained closes go without a read; restarting a drained word in place lifted the rates to 100% and 96.1% but makes word packing depend on timing, which the reference model does not predict.
-- Top timing. Lane 4's handshake between its column registers and the request skid at the east pins missed by 633 ps on `2a680ed`; the request lanes now cross the die on credits, which brought lane 4 to +20 ps on a placement of the top built from the routed slice's views.
+- Top timing and routing. With the request lanes on credits, lane 4 holds (+13.4 ps) and the top's own worst path is the grant pins into the grant decoder's ready (-154 ps); the rest of the -429 ps is the placed slice's budget at its `gnt_data` inputs. Global routing of the top left 131,917 overflow, 14,136 of its congested cells over the slices, where nets from placement buffers in the channel between the slice rows cross them. The top's clock tree still has a band leaf at 653 ps of slew and unbalanced gated branches (top_route_82c6eb1).
 - The flat timing of the whole block has only been run before routing, on the placed netlists of `d60082c` (`signoff/pending`).
 - Bench weaknesses: the bench has no random run at the slice's own ports beyond the random run's six queues of slice 0, each queue is fed by one stream, and grants behind stalled lanes are not checked for latency. Mutants and coverage wait for a bench that passes.
-- Not done: the slice on the current netlist past placement, the top past placement, the top's scan chains, static IR drop, LVS and the whole sign-off at both levels, and revision aging past synthesis.
+- Not done: the slice on the current netlist past placement, the slice's ECO routing, fill and stream on `d60082c`, the top past global routing, static IR drop, LVS and the whole sign-off at both levels, and revision aging past synthesis.
 
 ## Using the repository
 
