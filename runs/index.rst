@@ -45,4 +45,4 @@ Runs that decided something have a record:
 * `slice_route_ddb7368`: the slice's scan chains, clock tree, global routing and detailed routing.
 * `top_route_82c6eb1`: the top's scan chains, its clock tree built from the floorplan and balanced against the slice's insertion delay, and the stages after it.
 * `aging_d60082c`: revision aging brought up to the unpacker of ``d60082c``, its bench against base, the two review cases on aging and the size of both revisions at synthesis.
-* `slice_route_d60082c`: the slice of ``d60082c`` from synthesis through detailed routing and the ECO's repairs; the ECO's routing, fill, stream and sign-off were not finished.
+* `slice_route_d60082c`: the slice of ``d60082c`` from synthesis through detailed routing, the ECO, fill and the stream; the hand-off views and the sign-off were not finished.

@@ -105,7 +105,15 @@ Pin access itself had found points for every pin and printed no warning. The flo
 
 A scratch session on ``5_3_eco_grt.odb`` that took up only the wires of that scan net routed past the point where the stage had stopped, with 408 violations at half of the first iteration and no error, and was then stopped. The flop's pin access changes with its new neighbour while the kept wire still ends where the old access point was. The ECO therefore also takes up the wires of every net with a pin on a cell that stands within one row and 0.3 um of a new, moved or resized cell, so that the router connects those pins afresh. With that change the ECO session made the same repairs and took up the wires of 1,698 nets against 294, with a peak of 4.7 GB. Its detailed routing passed half of the first iteration at 32 GB with no error (2,082 violations there).
 
+ECO routing, fill and stream
+---------------------------
+
+The ECO's detailed routing, with the neighbours' nets taken up, was started again from ``5_3_eco_grt.odb`` in a session of its own and finished with no violation and no antenna violation, at about 32 GB. Fill then placed 106,260 filler instances, and the stream was written from the final DEF, with the kit's fake macros let through empty (``GDS_ALLOW_EMPTY``) and no orphan cell reported.
+
+.. image:: pictures/slice_stream_d60082c.png
+   :width: 400
+
 Not run
 -------
 
-The ECO with that change, and after it fill, the stream, the stream's picture, the hand-off views and the sign-off run (``signoff run signoff/voq_slice.toml -D rev=base``), were still running when this record was written. Their figures and the sign-off's failures are not in this record, and the pending list holds no rows from that run yet. Timing up to global routing is from parasitics estimated on placement or on the global routes; the routed figures are from the parasitics that the ECO's extraction wrote from ``5_2_route.odb``.
+Timing after the ECO's routing was not extracted, so the hold repair is judged only by the ECO's own figure before rerouting (+5.0 ps at FF). The hand-off views and the sign-off run (``signoff run signoff/voq_slice.toml -D rev=base``) were not finished, so the sign-off's failures are not in this record and ``signoff/pending`` has no rows from it.
