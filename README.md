@@ -10,7 +10,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 The design is not signed off. The testbench passes 10 of its 12 runs at both levels, and every run delivers every descriptor once and in order. The two that fail are the closes run (one round of 128 descriptors takes 136 cycles against 129) and the review run's rate case (97.3% and 89.5% of cycles take a descriptor against 99.9%). The slice is placed on its designed floorplan but misses the clock by 1.5 ns, and it is half as large again as planned. Timing closure needs the restructure of the unpacker's read arbitration that the design review plans, which has not been started.
 
-Bench figures come from `make test` (`signoff run ... --only lock,design,bench` at both levels) at commit `40518d7`, run in a clean clone. The slice's placement figures come from `make slice` at `7ce87d9`, whose slice RTL differs from `40518d7` only in three changes of the read arbitration that the bench record lists. Figures of the top and of the routed slice come from the RTL of `d60082c`, before the bench work of this round, as each row names.
+Bench figures come from `make test` (`signoff run ... --only lock,design,bench` at both levels) at commits `40518d7` and `47b5139`, each run in a clean clone with the same result. The slice's placement figures come from `make slice` at `7ce87d9`, whose slice RTL differs from `40518d7` only in three changes of the read arbitration that the bench record lists. Figures of the top and of the routed slice come from the RTL of `d60082c`, before the bench work of this round, as each row names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -22,7 +22,7 @@ Bench figures come from `make test` (`signoff run ... --only lock,design,bench` 
 | one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 97.3% (equal headers), 89.5% (differing) | bench review |
 | closes every cycle | 99% of cycles | 128 to 136 cycles for 128 descriptors | bench closes |
 | bench runs | all pass | 10 of 12 at both levels | bench |
-| CI (`make test`) | under 180 minutes, aim 20 | 7 parts passed in 46.8 minutes in a clean clone, beside other flow runs | CI at `40518d7` |
+| CI (`make test`) | under 180 minutes, aim 20 | 7 parts passed in 40.4 minutes in a clean clone, beside a detailed routing run; the slice's synthesis and timing-driven global placement take most of it | CI at `47b5139` |
 | slice utilization | 55% with revision aging (52% in base) | 69% on 206.0 x 153.1 um | placement_7ce87d9 |
 | top outline | rectangle of about 2:1, channels at most 12 um | 884.3 x 442.0 um, 2.00:1, channels 11.88 to 12.00 um | placement_1d5ac5a |
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | placement_1d5ac5a |
