@@ -25,6 +25,7 @@ d60082c slice placement    -1,445    -5,696    +13.1     not run  not run       
 d60082c slice clock tree   -1,549    -6,165    +8.4 (FF) not run  not run          91,838  21,197 um2, 69%          `slice_route_d60082c`
 d60082c slice global route -1,782    -7,176    -49 (FF)  0        not run          91,838  21,317 um2, 69%          `slice_route_d60082c`
 d60082c slice detail route -1,798    -7,156    -50 (FF)  n/a      0                91,838  21,317 um2, 69%          `slice_route_d60082c`
+d60082c slice final        -1,797    -7,166    +5.2 (FF) n/a      0                91,838  not measured             `slice_route_d60082c`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -45,4 +46,4 @@ Runs that decided something have a record:
 * `slice_route_ddb7368`: the slice's scan chains, clock tree, global routing and detailed routing.
 * `top_route_82c6eb1`: the top's scan chains, its clock tree built from the floorplan and balanced against the slice's insertion delay, and the stages after it.
 * `aging_d60082c`: revision aging brought up to the unpacker of ``d60082c``, its bench against base, the two review cases on aging and the size of both revisions at synthesis.
-* `slice_route_d60082c`: the slice of ``d60082c`` from synthesis through detailed routing, the ECO, fill and the stream; the hand-off views and the sign-off were not finished.
+* `slice_route_d60082c`: the slice of ``d60082c`` from synthesis through detailed routing, the ECO, fill, the stream and the hand-off views; the sign-off was not finished.

@@ -113,7 +113,22 @@ The ECO's detailed routing, with the neighbours' nets taken up, was started agai
 .. image:: pictures/slice_stream_d60082c.png
    :width: 400
 
+Hand-off views
+--------------
+
+``make slice-handoff`` wrote the LEF, the netlist, the SPEF, the SDC and Liberty at SS, TT and FF, each corner in a session of its own, from the final database. The sessions' reports (``handoff_ss.rpt`` and the others) give the timing of the finished slice on its extracted parasitics:
+
+====== ============== ============== ==========
+Corner Setup WNS (ps) Setup TNS (ns) Hold (ps)
+====== ============== ============== ==========
+SS     -1,797.0       -7,166         +27.9
+TT     -1,135.2       -3,483         +16.3
+FF     -772.2         -1,728         +5.2
+====== ============== ============== ==========
+
+Hold is met at every corner after the ECO, against -50.4 ps at FF before it. Setup is unchanged, since the miss lies in the RTL.
+
 Not run
 -------
 
-Timing after the ECO's routing was not extracted, so the hold repair is judged only by the ECO's own figure before rerouting (+5.0 ps at FF). The hand-off views and the sign-off run (``signoff run signoff/voq_slice.toml -D rev=base``) were not finished, so the sign-off's failures are not in this record and ``signoff/pending`` has no rows from it.
+The sign-off run (``signoff run signoff/voq_slice.toml -D rev=base``) was started on these results but had not finished when this record was written, so its failures are not in this record and ``signoff/pending`` has no rows from it.
