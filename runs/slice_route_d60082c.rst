@@ -128,7 +128,25 @@ FF     -772.2         -1,728         +5.2
 
 Hold is met at every corner after the ECO, against -50.4 ps at FF before it. Setup is unchanged, since the miss lies in the RTL.
 
-Not run
--------
+Sign-off run, partial
+---------------------
 
-The sign-off run (``signoff run signoff/voq_slice.toml -D rev=base``) was started on these results but had not finished when this record was written, so its failures are not in this record and ``signoff/pending`` has no rows from it.
+``signoff run signoff/voq_slice.toml -D rev=base -j 8`` on this build, in a worktree of ``d60082c`` with its own RTL, bench and pending rows, had judged these checks when this record was written; the rest were still running::
+
+    PASS  lock, placement, grid, crossings, design, lvs, equiv, parasitics, macros, corners,
+          exceptions, sdc, drc, routing
+    FAIL  size         82422 cells (at most 78000), buffers and ties aside; 52000 planned
+    FAIL  structure    2 combinational loops; 16 constant outputs (req_data[127..132] and more)
+    FAIL  electrical   slew: 95 pins over at SS, worst 0.361 ns (at most 0.32); 179 at FF,
+                       the scan enable of grant-context held words
+    FAIL  slack        setup/func/SS -1.797 ns, bank 0's read data to its write buffer's
+                       clock gate, 8938 of 24990 endpoints; output_setup to scan_out[0] -13.6 ps
+    FAIL  constrained  loops/func and loops/shift: 2 arcs cut without set_disable_timing
+    FAIL  clocks       port skew 143 ps at SS against 47 ps (1196 of 4357 port registers);
+                       clock slew 94 ps at TT against 60 ps at 21 flops
+    FAIL  gatesim      the synthesized and final netlists fail workload, closes, review and
+                       random with some of the seeded initial values and with all ones
+    FAIL  bench        the RTL of d60082c, as the bench record lists
+    N/A   frozen, rebuilt, antenna (the kit has no antenna rules)
+
+The loops are those of the second-word arbitration that the current RTL no longer has (bench record). The gate-level failures under seeded initial values, which the RTL bench does not show, point at registers whose value before their first load matters, and were not traced further. None of these failures stands in ``signoff/pending`` yet, since the run was on the older RTL and had not ended.
