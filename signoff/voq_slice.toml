@@ -36,6 +36,12 @@ output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# request fields that revision base never sets
+[[allow]]
+what = "constant_output"
+names = ["req_data[127]", "req_data[128]", "req_data[129]", "req_data[130]", "req_data[132]", "req_data[133]", "req_data[134]", "req_data[135]", "req_data[136]", "req_data[137]", "req_data[138]", "req_data[139]", "req_data[140]", "req_data[141]", "req_data[142]", "req_data[143]"]
+reason = "the drop flags (bits 130 to 127) are zero in revision base, the slice never sends a configuration response (bit 132), and bits 143 to 133 are spare and zero, as the interface specification's cell request format states"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
