@@ -20,7 +20,6 @@ module voq_enq_in (
     logic        accept;
     logic        push;
     logic [1:0]  count_next;
-    logic        gclk_in;
     logic [2:0]  gclk_entry;
     logic [2:0]  load_entry;
     logic [47:0] load_data [0:2];
@@ -28,16 +27,12 @@ module voq_enq_in (
     assign accept   = enq_valid && enq_ready;
     assign accepted = in_valid;
 
-    // input register
-    clock_gate u_gate_in (
-        .clk         (clk),
-        .enable      (accept),
-        .test_enable (scan_en),
-        .gated_clk   (gclk_in)
-    );
-
-    always_ff @(posedge gclk_in) begin
-        in_data <= {enq_data, epoch};
+    // input register, loaded through its own enable and not a clock gate,
+    // because a gate enabled from the port is clocked ahead of the port's
+    // other registers and shortens the port budget
+    always_ff @(posedge clk) begin
+        if (accept)
+            in_data <= {enq_data, epoch};
     end
 
     always_ff @(posedge clk) begin

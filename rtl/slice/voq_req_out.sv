@@ -1,7 +1,6 @@
 module voq_req_out (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         scan_en,
     input  logic         in_valid,
     input  logic [143:0] in_data,
     output logic         in_ready,
@@ -16,8 +15,6 @@ module voq_req_out (
     logic         out_free;
     logic         load_out;
     logic         load_skid;
-    logic         gclk_out;
-    logic         gclk_skid;
 
     // the source sees a registered ready, the skid takes the one request in flight
     assign in_ready  = !skid_valid;
@@ -27,26 +24,17 @@ module voq_req_out (
 
     assign sent_with_slots = req_valid && req_ready && (req_data[122:120] != 3'd0);
 
-    clock_gate u_gate_out (
-        .clk         (clk),
-        .enable      (load_out),
-        .test_enable (scan_en),
-        .gated_clk   (gclk_out)
-    );
-
-    clock_gate u_gate_skid (
-        .clk         (clk),
-        .enable      (load_skid),
-        .test_enable (scan_en),
-        .gated_clk   (gclk_skid)
-    );
-
-    always_ff @(posedge gclk_out) begin
-        req_data <= skid_valid ? skid_data : in_data;
+    // output and skid registers take their enables from req_ready, so they
+    // load through their own enables and not clock gates, which would be
+    // clocked ahead of the port's other registers
+    always_ff @(posedge clk) begin
+        if (load_out)
+            req_data <= skid_valid ? skid_data : in_data;
     end
 
-    always_ff @(posedge gclk_skid) begin
-        skid_data <= in_data;
+    always_ff @(posedge clk) begin
+        if (load_skid)
+            skid_data <= in_data;
     end
 
     always_ff @(posedge clk) begin

@@ -253,7 +253,6 @@ module voq_slice #(
     voq_req_out u_req_out (
         .clk             (clk),
         .rst_n           (rst_n),
-        .scan_en         (scan_en),
         .in_valid        (request_valid),
         .in_data         (request),
         .in_ready        (request_ready),
