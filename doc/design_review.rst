@@ -97,8 +97,8 @@ Two changes made after the first review were reviewed in the same way, by a revi
    * - R14
      - The slice's ``rst_n`` is not registered inside the slice and reaches thousands of synchronous resets and 128 clock-gate enables in what the port budget leaves of the cycle.
      - minor
-     - Register ``rst_n`` once at the slice port and replicate it locally. Release moves one cycle later, inside the 160-cycle bound.
-     - slice placement timing
+     - Done. ``rst_n`` is registered once at the slice port, and every unit takes its reset from that register, which placement buffers. Release moves one cycle later, inside the 160-cycle bound. On the slice's clock tree at commit ``9367b3b``, 4,919 of the 5,202 registers on port paths were on the reset's path, and 388 of them lay more than 47 ps from the port registers' mean clock arrival.
+     - slice placement timing and sign-off ``clocks`` (port skew)
    * - R15
      - The plan does not describe the context ring, its arbiter or the head table written a cycle after a burst's end.
      - minor

@@ -42,7 +42,7 @@ The slice is hardened once and placed eight times. Its ports are driven and samp
 Port             Width Direction Function
 ================ ===== ========= ===========================================================
 clk              1     in        clock
-rst_n            1     in        synchronous reset, active low, from the top's reset tree
+rst_n            1     in        synchronous reset, active low, from the top's reset tree, registered once
 enq_valid        1     in        descriptor valid
 enq_ready        1     out       descriptor ready
 enq_data         44    in        slice descriptor (see `Slice descriptor`_)

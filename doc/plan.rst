@@ -191,7 +191,7 @@ The top's clock pin stands at the foot of the middle channel, and its registers 
 
 The slices' clock pins are fed by a branch of their own from the clock pin: a trunk up the middle channel and, for each row, a row buffer and one buffer for each pair of slices. A slice's registers are clocked at its pin arrival plus its view's insertion delay, taken midway between the view's earliest and latest clock tree path. Delay buffers at the root of the register trunk, while any slice is late, and then at the clock pin of each slice that is early, set every slice's registers within 8 ps after or 12 ps before the mean arrival at the top's registers at SS. The split at the clock pin leaves the slices' insertion delay and the register trunk outside the common clock path of every slice boundary path.
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchroniser in the top. The synchronised reset is then registered through a tree (a trunk register and one register per leaf) to the top logic and to each slice, where it acts synchronously. The logic behind the ports is therefore cleared at least two cycles after ``rst_n`` falls.
+``rst_n`` is asserted asynchronously and released through a two-stage synchroniser in the top. The synchronised reset is then registered through a tree (a trunk register and one register per leaf) to the top logic and to each slice, where it acts synchronously. Each slice registers its ``rst_n`` once more at the port and drives every unit from that register, so that only one slice register lies on the reset's port path and its fan-out has a whole cycle. The logic behind the ports is therefore cleared at least two cycles after ``rst_n`` falls, and a slice's logic a cycle after its ``rst_n`` falls. Because the slices' ready outputs stay low through their 128-cycle initialisation, the extra cycle does not move the release seen at the pins.
 
 The ready outputs and ``req_valid`` must be low while ``rst_n`` is low, ahead of that. Each of the three pin edges has a synchroniser of its own beside its pins, fed by the raw ``rst_n``: ``enq_ready`` on the west edge, ``gnt_ready`` on the south edge and ``req_valid`` on the east edge. Its output gates that edge's registered outputs with one AND gate, so the outputs fall as soon as ``rst_n`` reaches the synchroniser, and no gate input crosses the die. The edge synchronisers have four stages against the central one's two, so each gate stays closed two cycles longer than the tree takes to clear the registers behind it. A pulse of ``rst_n`` shorter than a cycle, or one that the two ends see up to a cycle apart, therefore never reopens a port over registers that the tree has not yet cleared. The four synchronisers may release in different cycles, which is harmless because the gated registers stay low for the 128 cycles of the slices' initialisation. ``rst_n`` is bounded to one cycle (941 ps) to every synchroniser, which covers the wire of about 880 um from the west pin to the east and south edges.
 

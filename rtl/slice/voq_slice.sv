@@ -27,6 +27,7 @@ module voq_slice #(
     output logic [7:0]   scan_out
 );
 
+    logic                 reset_n;
     logic                 state_ready;
     logic                 enqueue_enable;
     logic                 grant_enable;
@@ -98,9 +99,14 @@ module voq_slice #(
 
     assign scan_out = 8'd0;
 
+    // port register of the reset, the only register that rst_n reaches
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     voq_enq_in u_enq_in (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (reset_n),
         .scan_en   (scan_en),
         .enable    (state_ready && enqueue_enable && above_reserve),
         .enq_valid (enq_valid),
@@ -115,7 +121,7 @@ module voq_slice #(
 
     voq_packer #(.BANKS(BANKS)) u_packer (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .scan_en         (scan_en),
         .in_valid        (descriptor_valid),
         .in_data         (descriptor),
@@ -154,7 +160,7 @@ module voq_slice #(
 
     voq_alloc #(.BANKS(BANKS)) u_alloc (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .take              (take),
         .avoid_current     (avoid_current),
         .avoid_read        (read_bank),
@@ -170,7 +176,7 @@ module voq_slice #(
 
     voq_bank_ctl #(.BANKS(BANKS)) u_bank_ctl (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .scan_en      (scan_en),
         .push         (push),
         .push_address (push_address),
@@ -184,7 +190,7 @@ module voq_slice #(
 
     voq_state #(.BANKS(BANKS)) u_state_ctl (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .ready        (state_ready),
         .read_enable  (state_read_enable),
         .read_queue   (state_read_queue),
@@ -199,7 +205,7 @@ module voq_slice #(
 
     voq_unpacker #(.BANKS(BANKS)) u_unpacker (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (reset_n),
         .scan_en            (scan_en),
         .enable             (state_ready && grant_enable),
         .gnt_valid          (gnt_valid),
@@ -252,7 +258,7 @@ module voq_slice #(
 
     voq_req_out u_req_out (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .in_valid        (request_valid),
         .in_data         (request),
         .in_ready        (request_ready),
@@ -264,7 +270,7 @@ module voq_slice #(
 
     voq_slice_regs u_regs (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (reset_n),
         .scan_en        (scan_en),
         .cfg_valid      (cfg_valid),
         .cfg_write      (cfg_write),
