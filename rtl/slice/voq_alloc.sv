@@ -17,14 +17,12 @@ module voq_alloc #(
 );
 
     logic [255:0]     free_map    [0:BANKS-1];
-    logic [8:0]       bank_free   [0:BANKS-1];
     logic [1:0]       spare_count [0:BANKS-1];
     logic [7:0]       spare_row   [0:BANKS-1][2];
     logic [BANKS-1:0] candidate;
     logic [BANKS-1:0] preferred;
     logic [BANKS-1:0] eligible;
     logic [BANKS-1:0] winner;
-    logic [BANKS-1:0] beats      [0:BANKS-1];
     logic [2:0]       chosen;
     logic             chosen_ok;
 
@@ -79,42 +77,39 @@ module voq_alloc #(
         freed_address[1] <= release_address_1;
     end
 
-    // bank order by free words
-    always_comb begin
-        for (int a = 0; a < BANKS; a++) begin
-            for (int b = 0; b < BANKS; b++) begin
-                if (a < b)
-                    beats[a][b] = bank_free[a] >= bank_free[b];
-                else if (a > b)
-                    beats[a][b] = bank_free[a] > bank_free[b];
-                else
-                    beats[a][b] = 1'b1;
-            end
-        end
-    end
+    // bank choice, away from the read bank and the queue's current bank if possible, in turn from
+    // the bank after the last one taken; a word is written when its queue closes again, which in a
+    // round of closes comes in the order of the takes, so a run of takes to one bank would become a
+    // run of writes that fills its write buffer while the bank is read
+    logic [2:0] turn;
 
-    // bank choice, away from the read bank and the queue's current bank if possible
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
             candidate[b] = spare_count[b] != 2'd0;
             preferred[b] = candidate[b] && (3'(b) != avoid_current) && (3'(b) != avoid_read);
         end
         eligible = (preferred != '0) ? preferred : candidate;
-        for (int b = 0; b < BANKS; b++) begin
-            winner[b] = eligible[b];
-            for (int a = 0; a < BANKS; a++) begin
-                if (a != b && eligible[a] && !beats[b][a])
-                    winner[b] = 1'b0;
-            end
-        end
     end
 
     always_comb begin
         chosen = 3'd0;
-        for (int b = 0; b < BANKS; b++) begin
-            if (winner[b])
-                chosen = 3'(b);
+        for (int k = BANKS - 1; k >= 0; k--) begin
+            logic [3:0] index;
+            index = {1'b0, turn} + 4'(k);
+            if (index >= 4'(BANKS))
+                index = index - 4'(BANKS);
+            if (eligible[index[2:0]])
+                chosen = index[2:0];
         end
+        for (int b = 0; b < BANKS; b++)
+            winner[b] = eligible[b] && chosen == 3'(b);
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            turn <= 3'd0;
+        else if (take && chosen_ok)
+            turn <= (chosen == 3'(BANKS - 1)) ? 3'd0 : chosen + 3'd1;
     end
 
     assign chosen_ok = candidate != '0;
@@ -135,8 +130,6 @@ module voq_alloc #(
         logic       claim;
         logic       freed_0;
         logic       freed_1;
-        logic [8:0] free_base;
-        logic [8:0] free_less;
 
         assign search  = first_free(free_map[b]);
         assign taken   = take && winner[b];
@@ -178,16 +171,6 @@ module voq_alloc #(
             end
             if (spare_count[b] == 2'd1)
                 spare_row[b][1] <= search[7:0];
-        end
-
-        assign free_base = bank_free[b] + 9'(freed_0) + 9'(freed_1);
-        assign free_less = free_base - 9'd1;
-
-        always_ff @(posedge clk) begin
-            if (!rst_n)
-                bank_free[b] <= 9'(256 - (128 / BANKS) - ((b < 128 % BANKS) ? 1 : 0));
-            else
-                bank_free[b] <= taken ? free_less : free_base;
         end
     end
 

@@ -370,6 +370,29 @@ module voq_unpacker #(
         end
     end
 
+    // the running burst needs no further word while its held slots give four to every request left,
+    // or while its held words end one request each for every request left, unless a later burst of
+    // its queue takes over the window; a closed word of fewer than four slots was closed by a
+    // descriptor of another header, so no request goes on past its end
+    logic [4:0] window_slots;
+    logic [2:0] window_ends;
+    logic       window_covered;
+
+    always_comb begin
+        window_slots = 5'd0;
+        window_ends  = 3'd0;
+        for (int k = 0; k < 4; k++) begin
+            if (window_valid[k]) begin
+                window_slots = window_slots + {2'd0, used_slots(window_word[k][116:113])};
+                if (!window_open[k] && !window_word[k][116] && !(k == 0 && offset >= used_slots(window_word[0][116:113])))
+                    window_ends = window_ends + 3'd1;
+            end
+        end
+    end
+
+    assign window_covered = !queue_followed && ({2'd0, window_slots} >= {4'd0, offset} + {1'b0, remaining, 2'b00}
+                                                || {1'b0, window_ends} >= remaining);
+
     // chain of each context: next read and its limit
     logic        want         [CONTEXTS];
     logic [10:0] want_address [CONTEXTS];
@@ -408,7 +431,9 @@ module voq_unpacker #(
                 chain_address = window_youngest_address;
                 held          = window_count;
                 // a read now serves the requests from two cycles on, or from the next one after a stall
-                if (queue_followed || remaining >= 4'd2)
+                if (window_covered)
+                    limit = 3'd0;
+                else if (queue_followed || remaining >= 4'd2)
                     limit = 3'd4;
                 else
                     limit = 3'd2;
