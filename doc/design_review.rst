@@ -139,7 +139,7 @@ A third round covered the changes that followed the bench's throughput runs: the
    * - R19
      - A close every cycle across all queues while bursts read words already closed. The closed words reach a bank in runs, the read goes first, and a bank's two-entry write buffer fills. The close queue then fills and ``enq_ready`` drops: 169 to 180 cycles for 128 descriptors in the closes run.
      - serious
-     - Done. Four entries a bank, shifted toward the oldest on each drain. Rounds take 131 to 138 cycles for 128, still short of 99%.
+     - Done. Four entries a bank, shifted toward the oldest on each drain, which left rounds of 128 to 136 cycles. The remaining stalls came from the allocator, which took the bank with the most free words for long runs of new words that were later written in the same order, and from a running burst that read its queue's open word as look-ahead where no request could reach it. The allocator now takes the banks in turn, and a burst whose held words cover its requests left reads no further word. Every round takes 128 cycles on every slice (run record bench_0432335).
      - bench run ``closes``
    * - R20
      - A waiting grant context that holds two words reads a third, which it keeps only if its burst starts in that cycle. A grant for the same queue in the next cycle refreshed the open word from that third word, the refresh returned a word the context no longer held, and the chain followed its link past it. Descriptors were lost and the bank word leaked (6 of 125 random slice runs).
@@ -211,7 +211,7 @@ A further reading of the plan and the requirements raised five cases, with nothi
    * - R27
      - One descriptor a cycle on one slice, rotating over its 128 queues, and a one-cell grant for each queue after its descriptor arrives, so that every burst reads its queue's open word. With equal headers every fourth descriptor also closes a word, and with differing headers every second. Both need the open-word read port, the burst's read goes first, the close queue fills and ``enq_ready`` drops. The slice took a descriptor in 68.3% and 57.5% of cycles.
      - serious
-     - Partly done. A burst that has sent every descriptor of the open word marks it drained in the packer, and the close of a drained word goes to its bank without a read, since nothing will be taken from its slots. The rates rose to 86.3% and 91.1% (commit ``ec11609``). What remains is a descriptor appended between the burst's read of the open word and its end, after which the word is not drained and its close needs the port again, with the enqueue stalls then delaying later descriptors past their grants. Restarting a drained word in place at slot 0 was built and dropped for now, because it makes the packing of words depend on timing, which the reference model does not predict.
+     - Partly done. A burst that has sent every descriptor of the open word marks it drained in the packer, and the close of a drained word goes to its bank without a read, since nothing will be taken from its slots. The rates rose to 86.3% and 91.1% (commit ``ec11609``). What remains is a descriptor appended between the burst's read of the open word and its end, after which the word is not drained and its close needs the port again, with the enqueue stalls then delaying later descriptors past their grants. Restarting a drained word in place at slot 0 was built and dropped for now, because it makes the packing of words depend on timing, which the reference model does not predict. The rates stand at 97.3% and 89.5% (run record bench_0432335). The grants fall behind the descriptors because queues 40 to 69 carry credit from the run's earlier cases, and admission counts their bursts in full, so a burst reads an open word just before the queue's next descriptor arrives. Bursts then use the open-word port in nearly every cycle, and with differing headers most closes that need a read find no recent read of their queue to copy. A copy of the last four open-word reads for a later close, and a first slot written to the low macro beside an append to the high one, let closes through sooner, but they put bursts' heads in the close queue, where a head and its pending successor take two cycles of the open-word arbitration, and first requests left up to 13 cycles after acceptance. Both wait for the unpacker's arbitration to serve a closing word and its pending successor in one cycle.
      - bench run ``review`` (rate case), still failing
    * - R28
      - A close at cycle t moves a queue's tail from word X to Y, and in t+1 a burst that got head X from the state reads bank address X while the closing word is still on its way to the bank's write buffer.

@@ -348,6 +348,38 @@
      input  logic                 enable,
      input  logic                 gnt_valid,
      output logic                 gnt_ready,
+@@ -371,27 +381,20 @@ module voq_unpacker #(
+     end
+ 
+     // the running burst needs no further word while its held slots give four to every request left,
+-    // or while its held words end one request each for every request left, unless a later burst of
+-    // its queue takes over the window; a closed word of fewer than four slots was closed by a
+-    // descriptor of another header, so no request goes on past its end
++    // unless a later burst of its queue takes over the window; a word closed by a generation's first
++    // descriptor can be followed by one of its own header, so the ends of held words are not counted
+     logic [4:0] window_slots;
+-    logic [2:0] window_ends;
+     logic       window_covered;
+ 
+     always_comb begin
+         window_slots = 5'd0;
+-        window_ends  = 3'd0;
+         for (int k = 0; k < 4; k++) begin
+-            if (window_valid[k]) begin
++            if (window_valid[k])
+                 window_slots = window_slots + {2'd0, used_slots(window_word[k][116:113])};
+-                if (!window_open[k] && !window_word[k][116] && !(k == 0 && offset >= used_slots(window_word[0][116:113])))
+-                    window_ends = window_ends + 3'd1;
+-            end
+         end
+     end
+ 
+-    assign window_covered = !queue_followed && ({2'd0, window_slots} >= {4'd0, offset} + {1'b0, remaining, 2'b00}
+-                                                || {1'b0, window_ends} >= remaining);
++    assign window_covered = !queue_followed && {2'd0, window_slots} >= {4'd0, offset} + {1'b0, remaining, 2'b00};
+ 
+     // chain of each context: next read and its limit
+     logic        want         [CONTEXTS];
 @@ -617,7 +627,11 @@ module voq_unpacker #(
      logic        slot_first [4];
      logic        slot_valid [4];

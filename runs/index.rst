@@ -42,6 +42,7 @@ Runs that decided something have a record:
 * `request_rate`: where the workload's request cycles and first-request latency are lost, and the unpacker changes that followed.
 * `placement_7ce87d9`: the slice placed after the bench work, with its longer chase path and larger size.
 * `bench_f0ae724`: the bench after the head-link records, open second words and drained closes, with the closes and review runs still failing.
+* `bench_0432335`: where the closes run lost its cycles, the allocator's bank turn and the covered burst that make it pass, and why the review run's rate case still fails.
 * `placement_2a680ed`: both levels placed after the request rate work.
 * `slice_route_ddb7368`: the slice's scan chains, clock tree, global routing and detailed routing.
 * `top_route_82c6eb1`: the top's scan chains, its clock tree built from the floorplan and balanced against the slice's insertion delay, and the stages after it.

@@ -8,20 +8,20 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The testbench passes 10 of its 12 runs at both levels, and every run delivers every descriptor once and in order. The two that fail are the closes run (one round of 128 descriptors takes 136 cycles against 129) and the review run's rate case (97.3% and 89.5% of cycles take a descriptor against 99.9%). The slice is placed on its designed floorplan but misses the clock by 1.5 ns, and it is half as large again as planned. Timing closure needs the restructure of the unpacker's read arbitration that the design review plans, which has not been started.
+The design is not signed off. The testbench passes 11 of its 12 runs at both levels, and every run delivers every descriptor once and in order. The one that fails is the review run's rate case (97.3% and 89.5% of cycles take a descriptor against 99.9%). The slice is placed on its designed floorplan but misses the clock by 1.5 ns, and it is half as large again as planned. Timing closure needs the restructure of the unpacker's read arbitration that the design review plans, which has not been started.
 
-Bench figures come from `make test` (`signoff run ... --only lock,design,bench` at both levels) at commits `40518d7` and `47b5139`, each run in a clean clone with the same result. The slice's placement figures come from `make slice` at `7ce87d9`, whose slice RTL differs from `40518d7` only in three changes of the read arbitration that the bench record lists. Figures of the top and of the routed slice come from the RTL of `d60082c`, before the bench work of this round, as each row names.
+Bench figures come from `signoff run ... --only lock,design,bench` at both levels at commit `0432335` (run record bench_0432335); the earlier figures came from `make test` at `40518d7` and `47b5139`, each run in a clean clone. The placement and routing figures below are from RTL before `0432335`. The slice's placement figures come from `make slice` at `7ce87d9`, whose slice RTL differs from `40518d7` only in three changes of the read arbitration that the bench record lists. Figures of the top and of the routed slice come from the RTL of `d60082c`, before the bench work of this round, as each row names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -1,494 ps (TNS -6,419 ns) | placement_7ce87d9 |
 | core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -429 ps (TNS -11.4 ns) on the RTL of `d60082c`, at the slices' `gnt_data` budgets; the top's own worst -154 ps; lane 4 +13.4 ps | top_route_82c6eb1 |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) | bench workload, bench_f0ae724 |
-| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.737% | bench workload |
-| requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100.000% | bench workload |
-| one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 97.3% (equal headers), 89.5% (differing) | bench review |
-| closes every cycle | 99% of cycles | 128 to 136 cycles for 128 descriptors | bench closes |
-| bench runs | all pass | 10 of 12 at both levels | bench |
+| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.795% | bench workload, bench_0432335 |
+| requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 99.997% | bench workload, bench_0432335 |
+| one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 97.3% (equal headers), 89.5% (differing) | bench review, bench_0432335 |
+| closes every cycle | 99% of cycles | 128 cycles for 128 descriptors in every round | bench closes, bench_0432335 |
+| bench runs | all pass | 11 of 12 at both levels | bench, bench_0432335 |
 | CI (`make test`) | under 180 minutes, aim 20 | 7 parts passed in 40.4 minutes in a clean clone, beside a detailed routing run; the slice's synthesis and timing-driven global placement take most of it | CI at `47b5139` |
 | slice utilization | 55% with revision aging (52% in base) | 69% on 206.0 x 153.1 um | placement_7ce87d9 |
 | top outline | rectangle of about 2:1, channels at most 12 um | 884.3 x 442.0 um, 2.00:1, channels 11.88 to 12.00 um | placement_1d5ac5a |
@@ -42,8 +42,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 
 - Slice timing. The worst path is the chase from a bank's output, through the arriving word's link, the grant context's chain, the class of the next address and the read arbitration, into the next bank's address (2,357 ps against 863 ps), and the same arbitration sets the write buffers' drains. The restructure planned by review findings R11 to R13 registers each context's next read address when its word arrives and splits the arbitration by bank, so that only the choice between a registered address and an arriving link stays in the cycle (placement_7ce87d9).
 - Size. 104,355 cells a slice against a plan of 52,000 and the size check's 78,000, placed at 69%. The bench work of this round added 16,000, mostly per-context close records, drained marks with their 128-way selects and the state's link records. Revision aging adds 16,424 more, against an estimate of 2,000.
-- The closes run: short packer stalls (a close queue full beside a burst's urgent read of an open word, or a full bank write buffer) drop `enq_ready`, and the enqueue path loses more cycles than the stall itself (bench record).
-- The review run's rate case (review finding R27): a close of a word that its bursts have not drained still needs the open-word read port. Drained closes go without a read; restarting a drained word in place lifted the rates to 100% and 96.1% but makes word packing depend on timing, which the reference model does not predict.
+- The review run's rate case (review finding R27): the grants fall behind the descriptors by more than a round, so closes of words that a burst read just before the queue's next descriptor still need the open-word read port while bursts use it in nearly every cycle. Changes that let those closes through sooner put bursts' heads in the close queue, where a head and its pending successor take two cycles of the open-word arbitration and first requests leave late, so they wait for the arbitration's restructure (bench_0432335).
 - Top timing and routing. With the request lanes on credits, lane 4 holds (+13.4 ps) and the top's own worst path is the grant pins into the grant decoder's ready (-154 ps); the rest of the -429 ps is the placed slice's budget at its `gnt_data` inputs. Global routing of the top left 131,917 overflow, 14,136 of its congested cells over the slices, where nets from placement buffers in the channel between the slice rows cross them. The top's clock tree still has a band leaf at 653 ps of slew and unbalanced gated branches (top_route_82c6eb1).
 - The flat timing of the whole block has only been run before routing, on the placed netlists of `d60082c` (`signoff/pending`).
 - Bench weaknesses: the bench has no random run at the slice's own ports beyond the random run's six queues of slice 0, each queue is fed by one stream, and grants behind stalled lanes are not checked for latency. Mutants and coverage wait for a bench that passes.
