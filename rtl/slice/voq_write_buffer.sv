@@ -26,23 +26,34 @@ module voq_write_buffer #(
     logic [127:0]          held_word  [DEPTH];
     logic [COUNT_BITS-1:0] count;
     logic                  drain;
+    logic                  written;
     logic [DEPTH-1:0]      load;
     logic [7:0]            load_row   [DEPTH];
     logic [127:0]          load_word  [DEPTH];
     logic [DEPTH-1:0]      gclk_held;
     logic [7:0]            last_row;
 
-    assign drain    = !read_enable && count != '0;
-    assign room_one = count < COUNT_BITS'(DEPTH);
-    assign room_two = count < COUNT_BITS'(DEPTH - 1);
+    // the read enable arrives late in the cycle, so it reaches only the macro pins and the written
+    // flag; an entry written to the macro leaves the buffer one cycle later, and the next drain
+    // meanwhile takes entry 1
+    assign drain    = !read_enable && count != COUNT_BITS'(written);
+    assign room_one = count < COUNT_BITS'(DEPTH) || written;
+    assign room_two = count < COUNT_BITS'(DEPTH - 1) || (written && count < COUNT_BITS'(DEPTH));
 
-    // oldest in entry 0; a drain moves every entry down by one
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            written <= 1'b0;
+        else
+            written <= drain;
+    end
+
+    // oldest in entry 0; a written entry moves every entry down by one
     always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
             load[i]      = 1'b0;
             load_row[i]  = push_row;
             load_word[i] = push_word;
-            if (drain) begin
+            if (written) begin
                 if (i + 1 < DEPTH && count > COUNT_BITS'(i + 1)) begin
                     load[i]      = 1'b1;
                     load_row[i]  = held_row[i + 1];
@@ -81,14 +92,14 @@ module voq_write_buffer #(
         if (!rst_n)
             count <= '0;
         else
-            count <= count - COUNT_BITS'(drain) + COUNT_BITS'(push);
+            count <= count - COUNT_BITS'(written) + COUNT_BITS'(push);
     end
 
     // the read wins the port, the buffer drains in idle cycles
     assign macro_enable     = read_enable || drain;
     assign macro_write      = !read_enable;
-    assign macro_address    = read_enable ? read_row : held_row[0];
-    assign macro_write_data = held_word[0];
+    assign macro_address    = read_enable ? read_row : (written ? held_row[1] : held_row[0]);
+    assign macro_write_data = written ? held_word[1] : held_word[0];
 
     always_ff @(posedge clk) begin
         if (read_enable)
