@@ -81,14 +81,6 @@ module voq_unpacker #(
         return sum[2:0];
     endfunction
 
-    function automatic logic [2:0] ring_age(input logic [2:0] index, input logic [2:0] head);
-        logic [3:0] difference;
-        difference = {1'b0, index} - {1'b0, head};
-        if (difference[3])
-            difference = difference + 4'(CONTEXTS);
-        return difference[2:0];
-    endfunction
-
     // open word, closing word in the close queue, new word waiting behind its close, or bank
     function automatic logic [2:0] classify(input logic [10:0] address, input logic [6:0] queue,
                                             input logic [10:0] tail, input logic [1:0] cq_valid,
@@ -233,6 +225,7 @@ module voq_unpacker #(
     logic [2:0]   ring_head;
     logic [2:0]   ring_count;
     logic         active;
+    logic [2:0]   context_age [CONTEXTS];
 
     // window of the running burst
     logic [3:0]   window_valid;
@@ -261,20 +254,22 @@ module voq_unpacker #(
     logic         is_active      [CONTEXTS];
     logic         arrive_pair    [CONTEXTS];
     logic [127:0] pair_word      [CONTEXTS];
+    logic [10:0]  arrive_link    [CONTEXTS];
+    logic [10:0]  pair_link      [CONTEXTS];
     logic         pair_open      [CONTEXTS];
 
     always_comb begin
         for (int i = 0; i < CONTEXTS; i++) begin
             arrive[i]         = context_valid[i] && context_flight[i];
-            arrive_word[i]    = open_word;
             arrive_open[i]    = context_flight_port[i] == PORT_OPEN && open_last;
             arrive_address[i] = context_flight_address[i];
             arrive_refresh[i] = context_flight_refresh[i];
+            arrive_word[i]    = open_word;
             for (int b = 0; b < BANKS; b++) begin
                 if (context_flight_port[i] == 3'(b))
                     arrive_word[i] = read_word[128*b +: 128];
             end
-            is_active[i] = active && ring_head == 3'(i);
+            is_active[i] = active && context_age[i] == 3'd0;
             // a head's second word read beside it arrives with it
             arrive_pair[i] = context_valid[i] && context_pair[i];
             pair_word[i]   = open_word;
@@ -282,6 +277,15 @@ module voq_unpacker #(
             for (int b = 0; b < BANKS; b++) begin
                 if (!context_pair_open[i] && context_pair_address[i][10:8] == 3'(b))
                     pair_word[i] = read_word[128*b +: 128];
+            end
+            // the links lead the chase late in the cycle, so they are taken apart by an AND-OR on
+            // registered selects
+            arrive_link[i] = {11{context_flight_port[i] == PORT_OPEN}} & open_word[127:117];
+            pair_link[i]   = {11{context_pair_open[i]}} & open_word[127:117];
+            for (int b = 0; b < BANKS; b++) begin
+                arrive_link[i] = arrive_link[i] | ({11{context_flight_port[i] == 3'(b)}} & read_word[128*b+117 +: 11]);
+                pair_link[i]   = pair_link[i] | ({11{!context_pair_open[i] && context_pair_address[i][10:8] == 3'(b)}}
+                                                 & read_word[128*b+117 +: 11]);
             end
         end
     end
@@ -344,7 +348,7 @@ module voq_unpacker #(
             followed[i] = grant_valid && grant_queue == context_queue[i];
             for (int j = 0; j < CONTEXTS; j++) begin
                 if (j != i && context_valid[j] && context_queue[j] == context_queue[i]
-                    && ring_age(3'(j), ring_head) > ring_age(3'(i), ring_head))
+                    && context_age[j] > context_age[i])
                     followed[i] = 1'b1;
             end
         end
@@ -353,19 +357,22 @@ module voq_unpacker #(
     // cycles until each waiting context forms its first request, from the requests owed ahead of it
     logic [3:0] lead [CONTEXTS];
 
+    // each sum is formed over the contexts ahead in the ring at once, rather than along the ring,
+    // and wraps at 32 as a running sum would
     always_comb begin
-        logic [4:0] sum;
-        sum = active ? {1'b0, remaining} : 5'd0;
-        for (int i = 0; i < CONTEXTS; i++)
+        for (int i = 0; i < CONTEXTS; i++) begin
+            logic [4:0] sum;
+            sum     = active ? {1'b0, remaining} : 5'd0;
             lead[i] = 4'd15;
-        for (int k = 0; k < CONTEXTS; k++) begin
-            logic [2:0] index;
-            index = ring_add(ring_head, 3'(k));
-            if (3'(k) < ring_count && !(active && k == 0)) begin
-                lead[index] = (sum > 5'd15) ? 4'd15 : sum[3:0];
-                if (lead[index] < {2'd0, context_wait[index]} + 4'd1)
-                    lead[index] = {2'd0, context_wait[index]} + 4'd1;
-                sum = sum + {2'd0, context_cells[index]} + {2'd0, context_credit[index]};
+            for (int j = 0; j < CONTEXTS; j++) begin
+                if (context_age[j] < context_age[i] && context_age[j] < ring_count
+                    && !(active && context_age[j] == 3'd0))
+                    sum = sum + {2'd0, context_cells[j]} + {2'd0, context_credit[j]};
+            end
+            if (context_age[i] < ring_count && !(active && context_age[i] == 3'd0)) begin
+                lead[i] = (sum > 5'd15) ? 4'd15 : sum[3:0];
+                if (lead[i] < {2'd0, context_wait[i]} + 4'd1)
+                    lead[i] = {2'd0, context_wait[i]} + 4'd1;
             end
         end
     end
@@ -394,7 +401,13 @@ module voq_unpacker #(
             logic         more;
             logic         kept;
             logic         hold_off;
-            age        = ring_age(3'(i), ring_head);
+            logic         link_arrives;
+            logic         link_paired;
+            logic         address_link;
+            logic [2:0]   registered_class;
+            logic [2:0]   arrive_class;
+            logic [2:0]   pair_class;
+            age        = context_age[i];
             // a running burst that holds the open word can end at any request
             launching[i] = (active && age == 3'd1 && (remaining <= 4'd1 || (window_open & window_valid) != 4'd0))
                         || (!active && age == 3'd0);
@@ -433,13 +446,16 @@ module voq_unpacker #(
             kept     = is_active[i] || (arrive_refresh[i] ? (held != 3'd0 && arrive_address[i] == chain_address)
                                                           : context_word_valid[i] != 2'b11);
             hold_off = arrive[i] && !kept && !arrive_refresh[i];
+            // the arriving links come late in the cycle, so only their selection and class follow them
+            link_arrives = 1'b0;
+            link_paired  = 1'b0;
             if (arrive[i] && kept) begin
                 chain_has = 1'b1;
                 if (!is_active[i] && !arrive_refresh[i] && context_word_valid[i] == 2'b10) begin
                     held = held + 3'd1;
                 end else begin
-                    chain_open = arrive_open[i];
-                    chain_link = arrive_word[i][127:117];
+                    chain_open   = arrive_open[i];
+                    link_arrives = 1'b1;
                     if (!arrive_refresh[i]) begin
                         chain_address = arrive_address[i];
                         held          = held + 3'd1;
@@ -447,7 +463,7 @@ module voq_unpacker #(
                 end
                 if (arrive_pair[i]) begin
                     chain_open    = pair_open[i];
-                    chain_link    = pair_word[i][127:117];
+                    link_paired   = 1'b1;
                     chain_address = context_pair_address[i];
                     held          = held + 3'd1;
                 end
@@ -466,20 +482,36 @@ module voq_unpacker #(
             want[i]         = 1'b0;
             want_address[i] = chain_link;
             want_refresh[i] = 1'b0;
+            address_link    = 1'b1;
             if (context_valid[i] && !context_follow[i] && !hold_off) begin
                 if (context_head_due[i]) begin
                     want[i]         = 1'b1;
                     want_address[i] = context_head[i];
+                    address_link    = 1'b0;
                 end else if (chain_has && !chain_open && held < limit) begin
                     want[i] = 1'b1;
                 end else if (chain_has && chain_open && (context_stale[i] || (marked[i] && is_active[i]))) begin
                     want[i]         = 1'b1;
                     want_address[i] = chain_address;
                     want_refresh[i] = 1'b1;
+                    address_link    = 1'b0;
                 end
             end
-            want_class[i] = classify(want_address[i], context_queue[i], context_tail[i],
-                                     close_valid, close_queue, close_address);
+            // each candidate is classed on its own and the class selected like the address
+            registered_class = classify(want_address[i], context_queue[i], context_tail[i],
+                                        close_valid, close_queue, close_address);
+            arrive_class     = classify(arrive_link[i], context_queue[i], context_tail[i],
+                                        close_valid, close_queue, close_address);
+            pair_class       = classify(pair_link[i], context_queue[i], context_tail[i],
+                                        close_valid, close_queue, close_address);
+            want_class[i] = registered_class;
+            if (address_link && link_paired) begin
+                want_address[i] = pair_link[i];
+                want_class[i]   = pair_class;
+            end else if (address_link && link_arrives) begin
+                want_address[i] = arrive_link[i];
+                want_class[i]   = arrive_class;
+            end
             want_port[i]  = (want_class[i][1:0] == KIND_BANK) ? want_address[i][10:8] : PORT_OPEN;
         end
     end
@@ -591,109 +623,132 @@ module voq_unpacker #(
         end
     end
 
+    // ports as one-hot vectors, so that each bank is arbitrated on its own and the row is an AND-OR
+    // of exclusive grants
+    logic [7:0] want_onehot [CONTEXTS];
+    logic [7:0] new_onehot;
+    logic [7:0] new_pair_onehot;
+    logic [7:0] pair_onehot [CONTEXTS];
+    logic       higher      [CONTEXTS][CONTEXTS];
+    logic       pair_older  [CONTEXTS][CONTEXTS];
+
+    always_comb begin
+        new_onehot      = 8'd1 << new_port;
+        new_pair_onehot = 8'd1 << new_pair_port;
+        for (int i = 0; i < CONTEXTS; i++) begin
+            want_onehot[i] = want[i] ? (8'd1 << want_port[i]) : 8'd0;
+            pair_onehot[i] = pair_want[i] ? (8'd1 << context_pair_address[i][10:8]) : 8'd0;
+        end
+        for (int i = 0; i < CONTEXTS; i++) begin
+            for (int j = 0; j < CONTEXTS; j++) begin
+                pair_older[j][i] = j != i && context_age[j] < context_age[i];
+                higher[j][i]     = j != i && ((want_urgent[j] && !want_urgent[i])
+                                              || (want_urgent[j] == want_urgent[i] && pair_older[j][i]));
+            end
+        end
+    end
+
     // urgent reads first, each class oldest first; the new grant's head and second-word reads are
     // urgent and youngest
+    logic [7:0] context_grant [CONTEXTS];
+    logic [7:0] urgent_ports;
+    logic [7:0] new_grant;
+
     always_comb begin
+        urgent_ports = 8'd0;
+        for (int i = 0; i < CONTEXTS; i++) begin
+            if (want_urgent[i])
+                urgent_ports = urgent_ports | want_onehot[i];
+        end
+        for (int i = 0; i < CONTEXTS; i++) begin
+            logic [7:0] blocked;
+            blocked = 8'd0;
+            if (!want_urgent[i]) begin
+                blocked = pair_ports;
+                if (new_want)
+                    blocked = blocked | new_onehot;
+                // closes go before look-ahead reads of the open word, so appends behind them are not held
+                if (close_pressure)
+                    blocked[PORT_OPEN] = 1'b1;
+            end
+            for (int j = 0; j < CONTEXTS; j++) begin
+                if (higher[j][i])
+                    blocked = blocked | want_onehot[j];
+            end
+            context_grant[i] = want_onehot[i] & ~blocked;
+            granted_read[i]  = context_grant[i] != 8'd0;
+        end
         // with the close queue full, a head read of the open word gives the port to the oldest close
         // for one cycle, which the head read's cycle of slack covers
-        new_granted = new_want && !(close_valid[1] && new_port == PORT_OPEN);
-        for (int i = 0; i < CONTEXTS; i++) begin
-            granted_read[i] = want[i];
-            if (!want_urgent[i] && pair_ports[want_port[i]])
-                granted_read[i] = 1'b0;
-            for (int j = 0; j < CONTEXTS; j++) begin
-                if (j != i && want[j] && want_port[j] == want_port[i]
-                    && ((want_urgent[j] && !want_urgent[i])
-                        || (want_urgent[j] == want_urgent[i]
-                            && ring_age(3'(j), ring_head) < ring_age(3'(i), ring_head))))
-                    granted_read[i] = 1'b0;
-            end
-            if (new_want && !want_urgent[i] && want_port[i] == new_port)
-                granted_read[i] = 1'b0;
-            // closes go before look-ahead reads of the open word, so appends behind them are not held
-            if (close_pressure && !want_urgent[i] && want_port[i] == PORT_OPEN)
-                granted_read[i] = 1'b0;
-            if (want[i] && want_urgent[i] && want_port[i] == new_port)
-                new_granted = 1'b0;
-        end
+        new_grant = new_want ? (new_onehot & ~urgent_ports) : 8'd0;
+        if (close_valid[1])
+            new_grant[PORT_OPEN] = 1'b0;
+        new_granted = new_grant != 8'd0;
     end
 
     // second words known from the queue state take a bank that no other read uses
-    logic new_link_granted;
-    logic pair_granted [CONTEXTS];
+    logic       new_link_granted;
+    logic       pair_granted [CONTEXTS];
+    logic [7:0] pair_grant   [CONTEXTS];
+    logic [7:0] new_link_grant;
 
+    // a port that a second word wants is closed to every read that is not urgent, and the oldest
+    // urgent read of a port always gets it, so on those ports the urgent reads and the new head
+    // read are the only ones used
     always_comb begin
         logic [7:0] port_used;
-        port_used = 8'd0;
-        for (int i = 0; i < CONTEXTS; i++) begin
-            if (granted_read[i])
-                port_used[want_port[i]] = 1'b1;
-        end
-        if (new_granted)
-            port_used[new_port] = 1'b1;
-        new_link_granted = new_want && new_pair && !port_used[new_pair_port]
-                        && !(close_pressure && new_pair_port == PORT_OPEN);
-        if (new_link_granted)
-            port_used[new_pair_port] = 1'b1;
+        port_used = urgent_ports | new_grant;
+        new_link_grant = (new_want && new_pair) ? (new_pair_onehot & ~port_used) : 8'd0;
+        if (close_pressure)
+            new_link_grant[PORT_OPEN] = 1'b0;
+        new_link_granted = new_link_grant != 8'd0;
+        port_used = port_used | new_link_grant;
         // the oldest waiting second word of each bank, compared by age rather than chained, so that no
         // loop forms
         for (int i = 0; i < CONTEXTS; i++) begin
-            pair_granted[i] = pair_want[i] && !port_used[context_pair_address[i][10:8]];
+            logic [7:0] blocked;
+            blocked = port_used;
             for (int j = 0; j < CONTEXTS; j++) begin
-                if (j != i && pair_want[j] && context_pair_address[j][10:8] == context_pair_address[i][10:8]
-                    && ring_age(3'(j), ring_head) < ring_age(3'(i), ring_head))
-                    pair_granted[i] = 1'b0;
+                if (pair_older[j][i])
+                    blocked = blocked | pair_onehot[j];
+            end
+            pair_grant[i]   = pair_onehot[i] & ~blocked;
+            pair_granted[i] = pair_grant[i] != 8'd0;
+        end
+    end
+
+    // the grants of one port are exclusive
+    always_comb begin
+        read_enable  = '0;
+        read_row     = '0;
+        for (int b = 0; b < BANKS; b++) begin
+            read_enable[b] = new_grant[b] || new_link_grant[b];
+            read_row[8*b +: 8] = ({8{new_grant[b]}} & new_head[7:0]) | ({8{new_link_grant[b]}} & new_link[7:0]);
+            for (int i = 0; i < CONTEXTS; i++) begin
+                read_enable[b]     = read_enable[b] || pair_grant[i][b] || context_grant[i][b];
+                read_row[8*b +: 8] = read_row[8*b +: 8] | ({8{pair_grant[i][b]}} & context_pair_address[i][7:0])
+                                                        | ({8{context_grant[i][b]}} & want_address[i][7:0]);
             end
         end
     end
 
     always_comb begin
-        read_enable  = '0;
-        read_row     = '0;
-        open_request = 1'b0;
-        open_kind    = KIND_OPEN;
+        logic context_open;
+        context_open = 1'b0;
+        open_kind    = 2'd0;
         open_entry   = 1'b0;
-        open_queue   = grant_queue;
-        for (int b = 0; b < BANKS; b++) begin
-            if (new_granted && new_port == 3'(b)) begin
-                read_enable[b]     = 1'b1;
-                read_row[8*b +: 8] = new_head[7:0];
-            end
-            if (new_link_granted && new_pair_port == 3'(b)) begin
-                read_enable[b]     = 1'b1;
-                read_row[8*b +: 8] = new_link[7:0];
-            end
-            for (int i = 0; i < CONTEXTS; i++) begin
-                if (pair_granted[i] && context_pair_address[i][10:8] == 3'(b)) begin
-                    read_enable[b]     = 1'b1;
-                    read_row[8*b +: 8] = context_pair_address[i][7:0];
-                end
-            end
-            for (int i = 0; i < CONTEXTS; i++) begin
-                if (granted_read[i] && want_port[i] == 3'(b)) begin
-                    read_enable[b]     = 1'b1;
-                    read_row[8*b +: 8] = want_address[i][7:0];
-                end
-            end
-        end
-        if (new_granted && new_port == PORT_OPEN) begin
-            open_request = 1'b1;
-            open_kind    = new_class[1:0];
-            open_entry   = new_class[2];
-        end
-        if (new_link_granted && new_pair_port == PORT_OPEN) begin
-            open_request = 1'b1;
-            open_kind    = new_link_class[1:0];
-            open_entry   = new_link_class[2];
-        end
+        open_queue   = 7'd0;
         for (int i = 0; i < CONTEXTS; i++) begin
-            if (granted_read[i] && want_port[i] == PORT_OPEN) begin
-                open_request = 1'b1;
-                open_kind    = want_class[i][1:0];
-                open_entry   = want_class[i][2];
-                open_queue   = context_queue[i];
-            end
+            context_open = context_open || context_grant[i][PORT_OPEN];
+            open_kind    = open_kind  | ({2{context_grant[i][PORT_OPEN]}} & want_class[i][1:0]);
+            open_entry   = open_entry | (context_grant[i][PORT_OPEN] & want_class[i][2]);
+            open_queue   = open_queue | ({7{context_grant[i][PORT_OPEN]}} & context_queue[i]);
         end
+        open_kind    = open_kind  | ({2{new_grant[PORT_OPEN]}} & new_class[1:0])
+                                  | ({2{new_link_grant[PORT_OPEN]}} & new_link_class[1:0]);
+        open_entry   = open_entry | (new_grant[PORT_OPEN] & new_class[2]) | (new_link_grant[PORT_OPEN] & new_link_class[2]);
+        open_queue   = open_queue | ({7{!context_open}} & grant_queue);
+        open_request = context_open || new_grant[PORT_OPEN] || new_link_grant[PORT_OPEN];
     end
 
     always_ff @(posedge clk) begin
@@ -1171,6 +1226,16 @@ module voq_unpacker #(
         end
     end
 
+    // position of each context in the ring, held beside ring_head so that no path decodes it
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < CONTEXTS; i++) begin
+            if (!rst_n)
+                context_age[i] <= 3'(i);
+            else if (ending)
+                context_age[i] <= (context_age[i] == 3'd0) ? 3'(CONTEXTS - 1) : context_age[i] - 3'd1;
+        end
+    end
+
     // context registers
     for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
         logic creating;
@@ -1191,7 +1256,7 @@ module voq_unpacker #(
             end else begin
                 if (creating)
                     context_valid[i] <= 1'b1;
-                else if (ending && ring_head == 3'(i))
+                else if (ending && context_age[i] == 3'd0)
                     context_valid[i] <= 1'b0;
             end
         end
@@ -1441,7 +1506,7 @@ module voq_unpacker #(
     always_comb begin
         taken_follow = grant_valid && grant_queue == gnt_data[8:2];
         for (int i = 0; i < CONTEXTS; i++) begin
-            if (context_valid[i] && context_queue[i] == gnt_data[8:2] && !(active && ring_head == 3'(i)))
+            if (context_valid[i] && context_queue[i] == gnt_data[8:2] && !(active && context_age[i] == 3'd0))
                 taken_follow = 1'b1;
         end
     end
