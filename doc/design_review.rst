@@ -68,7 +68,7 @@ Bench runs are named by their ``+test=`` plusarg in ``design.json``.
 Review of later changes
 -----------------------
 
-Two changes made after the first review were reviewed in the same way, by a reviewer who had no part in them: the slice's head address and credit held in flops with a ring of six grant contexts in the unpacker, and the top's ready and valid outputs gated by the reset synchroniser's output. The fixes of R15 to R18 are made. Those of R11 to R14 are planned for the restructure of the unpacker and are not yet made. Each serious finding names the run that shows it or will cover the fix.
+Two changes made after the first review were reviewed in the same way, by a reviewer who had no part in them: the slice's head address and credit held in flops with a ring of six grant contexts in the unpacker, and the top's ready and valid outputs gated by the reset synchroniser's output. The fixes of R15 to R18 are made. The restructure of the unpacker that R11 to R14 plan is partly made, as each row states. Each serious finding names the run that shows it or will cover the fix.
 
 .. list-table::
    :header-rows: 1
@@ -82,23 +82,23 @@ Two changes made after the first review were reviewed in the same way, by a revi
    * - R11
      - The head and credit table and the six contexts add about 4,000 flops, 128 clock gates and a 128-way read select, while the state macro stores 3 of its 64 bits. The slice synthesizes to 82,024 cells against the size check's 78,000 and places at 61% against 52%.
      - serious
-     - Hold head, credit and offset in the state macro, read with the address from the slice's grant port register, so that the state still appears in the cycle after acceptance. Hold one word a context, not two.
+     - Not made. Planned: hold head, credit and offset in the state macro, read with the address from the slice's grant port register, so that the state still appears in the cycle after acceptance, and hold one word a context, not two. The slice now synthesizes to the cell count of the timing run record, above the size check.
      - slice placement (utilization in the floorplan check) and sign-off ``size``
    * - R12
      - The contexts' age, lead, urgency and link-chase arbitration is about 40 cell levels deep from ``u_unpacker.ring_head`` to ``gnt_ready`` (-715 ps at synthesis, about 200 ps worse placed).
      - serious
-     - Contexts in fixed slots with registered age, lead and urgency, read arbitration split by bank, each context's next read address registered when its word arrives.
+     - Partly made, with the cycle-level behaviour unchanged (every bench log equal to the one before). The read arbitration is split by port: each read names one bank or the open-word port as a one-hot vector, and the reads of a port are exclusive, so the bank's row is an AND-OR of grants. Each context's ring position is a register of its own, the leads are summed over the contexts ahead at once, and the arriving links are selected and classed apart from the registered addresses, so that only their selection follows the bank output. The write buffer writes its entry in a cycle without a read and shifts it out one cycle later, so the late read enable reaches only the macro pins and one flag. Not made: registered lead and urgency, fixed slots, and a next read address registered at each arrival. The slice still misses the clock (timing run record).
      - slice placement timing
    * - R13
      - Admission projects a new grant's first request from the requests already owed, but not from the bank read that its head needs. A head read that loses its bank to another context's link chase takes the first request to 7 cycles.
      - serious
-     - Count the head bank's conflicts in the projection, or give a new context's head read priority over look-ahead reads that the window does not need in that cycle.
-     - bench runs ``bursts`` and ``workload`` (``grant_latency_max``)
+     - Not made. Planned: count the head bank's conflicts in the projection, or give a new context's head read priority over look-ahead reads that the window does not need in that cycle. The register of R14 shifts the random run's traffic by a cycle, and a grant of that run then sends its first request 7 cycles after it was due to be taken, which this finding may explain but which has not been traced.
+     - bench runs ``bursts``, ``workload`` and ``random`` (``grant_latency_max``)
    * - R14
      - The slice's ``rst_n`` is not registered inside the slice and reaches thousands of synchronous resets and 128 clock-gate enables in what the port budget leaves of the cycle.
      - minor
-     - Register ``rst_n`` once at the slice port and replicate it locally. Release moves one cycle later, inside the 160-cycle bound.
-     - slice placement timing
+     - Built and not kept. A register for each unit at the slice port, with release one cycle later, passed every bench run that passes without it except ``random``, whose traffic then changes and meets the latency failure named under R13. The reset stays unregistered until R13 is fixed.
+     - slice placement timing and bench run ``random``
    * - R15
      - The plan does not describe the context ring, its arbiter or the head table written a cycle after a burst's end.
      - minor

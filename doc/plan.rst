@@ -61,7 +61,7 @@ Enqueue
 
 A descriptor enters through the input register and the skid. The packer reads the queue's tag, compares the descriptor's header (page, flags and the stamped epoch) with the word's header, and decides between an append and a close in one cycle. An append is a masked write of one or two slots into the open-word macros in the next cycle. A close reads the old slots, adds the header, slot ends and link, and sends the full word to the bank controller, which writes it at the address that the allocator gave the queue when its previous word closed. The closing descriptor becomes slot 0 of the queue's new open word.
 
-The burst's reads of an open word take the open-word read port before a close. A close displaced in this way waits in a two-entry close queue. An append to a queue whose close waits is held behind it. A burst that ends having sent every descriptor of its queue's open word tells the packer, which marks the word drained if nothing was appended since. The close of a drained word pushes its link, ends and header to the bank without reading the open-word macros, because no descriptor will be taken from its slots, so a queue that is emptied by each grant closes its words without using the port. A bank's read goes before its write, so a closed word waits in the bank's write buffer while the bank is read. With closes every cycle the buffers take runs of closes to one bank, and two entries filled often enough to stall the enqueue port (see the design review, R19), so each bank has four.
+The burst's reads of an open word take the open-word read port before a close. A close displaced in this way waits in a two-entry close queue. An append to a queue whose close waits is held behind it. A burst that ends having sent every descriptor of its queue's open word tells the packer, which marks the word drained if nothing was appended since. The close of a drained word pushes its link, ends and header to the bank without reading the open-word macros, because no descriptor will be taken from its slots, so a queue that is emptied by each grant closes its words without using the port. A bank's read goes before its write, so a closed word waits in the bank's write buffer while the bank is read. With closes every cycle the buffers take runs of closes to one bank, and two entries filled often enough to stall the enqueue port (see the design review, R19), so each bank has four. A buffer writes its oldest word in a cycle in which the bank is not read and shifts it out one cycle later, so that the late read enable reaches only the macro's pins and one flag. The next write in the meantime takes the second entry, and the free room counts the written word as gone, so the buffer behaves at its ports as one that shifts at once.
 
 Dequeue
 ~~~~~~~
@@ -69,6 +69,8 @@ Dequeue
 A grant is accepted when its first request can leave within 6 cycles. The state read starts in the cycle after acceptance. The head word and its successor are read together, from a bank, from a bank's write buffer, or through the packer when the head is the open word. The words enter the window, and the offset loop forms one request a cycle. The loop runs from the registered slot offset through slot select, descriptor boundary decode, cell fit and count back to the offset, in one cycle. Slot lengths, descriptor starts, header equality between window words and per-slot flags are computed when a word enters the window, so that the stale flag of revision aging joins the loop without lengthening it.
 
 Up to six accepted grants are held in a ring of grant contexts. Each context follows its own chain of word links, and one read arbiter serves the four banks and the open-word port, reads that a burst needs soon before look-ahead reads, judged by when each waiting burst starts. A close waiting in the close queue, or a close in the cycle before, goes before a look-ahead read of an open word and before an open second word read beside its head. Admission projects the end of the requests already owed, at their full cell count and including a grant taken in the same cycle, and raises ``gnt_ready`` when a new grant's first request would still leave within 6 cycles. A grant for a queue whose burst is running or waiting takes no state from the table and continues in that burst's window when the burst ends. The state is written in the cycle after a burst's end, and that write is forwarded to a grant that read the macro in the cycle before. An idle slice answers a grant in 5 cycles. A grant's head word and, where the state gives its link, its second word are read in the cycle after acceptance. Each burst sends its first request five cycles after acceptance (four for a grant behind a burst of its own queue, which needs the time to refresh the open word that burst holds), and never sooner, so it runs exactly as admission projects it. Such a follower forms a request from the open word once a read of that word issued after its own acceptance has arrived. A later grant of the same queue does not make it wait again. Reading the first two words together leaves a cycle of slack for a read that loses its bank.
+
+The read arbitration is split by port. Each context's read names one bank or the open-word port as a one-hot vector, and a read loses its port to an older or more urgent read of that port, to a second word known from the queue state, to the new grant's head read and, for a look-ahead read of the open word, to a waiting close. The reads granted on one port are exclusive, so each bank's row is an AND-OR of the grants. A bank that a second word wants is closed to every read that is not urgent, so its use is known from the urgent reads and the new head read alone. Each context's ring position is a register beside the ring head, and a context's lead is the sum over the contexts ahead of it, formed at once. The links of arriving words are taken from the bank outputs by an AND-OR on registered selects and classed on their own (open word, closing word or bank), apart from the registered candidates, so that only the choice between them follows the bank output. The lead and urgency are still formed in the cycle from registered state.
 
 A word whose descriptors have all been sent is returned to the allocator. The running burst's state is kept in registers and written back once at its end. A grant for the running queue, or for a queue whose write-back is in flight, takes the forwarded state.
 
