@@ -21,6 +21,7 @@ ddb7368 slice detail route -1,269    -7,393    -4.2 (FF) n/a      2             
 82c6eb1 slice placement    -1,445    -5,696    +13.1     not run  not run          91,838  19,836 um2, 64%          `top_route_82c6eb1`
 82c6eb1 top   placement    -429      -11.4     +15.3     not run  not run          30,494  259,175 um2, 67% of core `top_route_82c6eb1`
 82c6eb1 top   clock tree   -545      -257.7    -151.5 FF not run  not run          30,494  260,948 um2, 67% of core `top_route_82c6eb1`
+109734e slice placement    -879      -3,405    +13.2     not run  not run          103,517 21,195 um2, 69%          `timing_109734e`
 d60082c slice placement    -1,445    -5,696    +13.1     not run  not run          91,838  19,836 um2, 64%          `slice_route_d60082c`
 d60082c slice clock tree   -1,549    -6,165    +8.4 (FF) not run  not run          91,838  21,197 um2, 69%          `slice_route_d60082c`
 d60082c slice global route -1,782    -7,176    -49 (FF)  0        not run          91,838  21,317 um2, 69%          `slice_route_d60082c`
@@ -46,4 +47,5 @@ Runs that decided something have a record:
 * `slice_route_ddb7368`: the slice's scan chains, clock tree, global routing and detailed routing.
 * `top_route_82c6eb1`: the top's scan chains, its clock tree built from the floorplan and balanced against the slice's insertion delay, and the stages after it.
 * `aging_d60082c`: revision aging brought up to the unpacker of ``d60082c``, its bench against base, the two review cases on aging and the size of both revisions at synthesis.
+* `timing_109734e`: the bank read arbitration split by port and the write buffers' drain a cycle ahead of their shift, with the bench unchanged, judged at synthesis and placed.
 * `slice_route_d60082c`: the slice of ``d60082c`` from synthesis through detailed routing, the ECO, fill, the stream and the hand-off views; the sign-off was not finished.
