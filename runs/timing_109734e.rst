@@ -7,16 +7,16 @@ The write buffer writes its oldest word to the bank in a cycle without a read an
 
 Both netlists were synthesized by ``make slice-synth THREADS=4`` and timed in OpenROAD at SS with the func constraints after ``repair_design`` with a fanout limit of 16 and no wires (a script in the build folder, not part of the repository). Without that repair, unbuffered nets of a fanout of 40 and more take over the report. These figures are estimates to compare the two netlists. Placement adds wire delay to them.
 
-================================== ================ ================
-Figure                             9367b3b          109734e
-================================== ================ ================
-synthesized cells                  105,498          103,517
-worst setup slack                  -1,575 ps        -1,186 ps
-total setup slack                  -6,847 ns        -2,212 ns
-bank output to next bank address   1,501 ps, 39 cells  1,246 ps, 30 cells
-worst group after the state write  -1,575 ps (context close records, from ``ring_head``)  -714 ps (``gnt_ready``)
-write buffer entries (bank 1)      1,495 ps arrival 446 ps arrival
-================================== ================ ================
+================================= ================================= =======================
+Figure                            9367b3b                           109734e
+================================= ================================= =======================
+synthesized cells                 105,498                           103,517
+worst setup slack                 -1,575 ps                         -1,186 ps
+total setup slack                 -6,847 ns                         -2,212 ns
+bank output to next bank address  1,501 ps, 39 cells                1,246 ps, 30 cells
+worst group after the state write -1,575 ps (context close records) -714 ps (``gnt_ready``)
+write buffer entries (bank 1)     1,495 ps arrival                  446 ps arrival
+================================= ================================= =======================
 
 The required time at a bank's address pins is 863 ps, so the chase path is still 383 ps long before wires. It starts at the registered control now (``context_age``) and runs through the lead and urgency of each context into the per-port grants, since these are still formed in the cycle. The next step is to register lead and urgency, formed for each outcome of the offset loop as admission is. The worst endpoints of both netlists (-1,186 and -1,195 ps) are the state macro's write data behind a NAND2x1 that drives 44 loads and that the repair without placement leaves alone. It was not among the worst paths of the placed slice of ``7ce87d9``.
 
@@ -31,16 +31,16 @@ The slice of ``109734e`` was then placed by ``make slice-global THREADS=4`` and 
 .. image:: pictures/slice_place_109734e.png
    :width: 400
 
-=========================================== ================== ==================
-Placed, SS                                  7ce87d9            109734e
-=========================================== ================== ==================
-synthesized cells                           104,355            103,517
-worst setup slack                           -1,494 ps          -879 ps
-total setup slack                           -6,419 ns          -3,405 ns
-bank output to next bank address            2,357 ps arrival   1,559 ps arrival (-696 ps)
-write buffer entries                        -1,470 to -1,484   +154 ps
-worst path                                  bank 3 output to bank 1 address  ``gnt_data`` to ``gnt_ready`` (admission)
-=========================================== ================== ==================
+================================ =============================== =========================================
+Placed, SS                       7ce87d9                         109734e
+================================ =============================== =========================================
+synthesized cells                104,355                         103,517
+worst setup slack                -1,494 ps                       -879 ps
+total setup slack                -6,419 ns                       -3,405 ns
+bank output to next bank address 2,357 ps arrival                1,559 ps arrival (-696 ps)
+write buffer entries             -1,470 to -1,484 ps             +154 ps
+worst path                       bank 3 output to bank 1 address ``gnt_data`` to ``gnt_ready`` (admission)
+================================ =============================== =========================================
 
 The worst endpoints after placement are now the admission's ``gnt_ready`` from the grant port (-879 ps), the packer's open-word view registers from ``query_queue`` (-843 ps) and the contexts' held words (-819 ps), ahead of the chase into the bank address (-696 ps, from the placement's wire estimates in a session of its own). The chase figure of ``7ce87d9`` is its arrival as its record gives it. Hold stays at +13.2 ps. Cells are 104,355 against 103,517 because the RTL of ``9367b3b`` had grown to 105,498 since ``7ce87d9``. The size check's 78,000 is still far off.
 
