@@ -1,6 +1,7 @@
 # continuous integration: every part runs, and the last line counts them
 CI := $(BUILD)/ci
-CI_PARTS := ci-function-top ci-function-slice ci-layout ci-early-top ci-four-state ci-grant-latency ci-slvt-share
+CI_PARTS := ci-function-top ci-function-slice ci-layout ci-early-top ci-four-state ci-grant-latency ci-slvt-share \
+	ci-coverage ci-mutants
 
 .PHONY: test ci $(CI_PARTS)
 test: ci
@@ -60,3 +61,13 @@ ci-grant-latency:
 ci-slvt-share:
 	$(call own_check,slvt_share,SLICE_DB=$(SLICE)/3_1_global.odb timeout 600 $(OPENROAD) -exit -no_init -threads 1 \
 		-log $(CI)/slvt_share.log scripts/slvt_share.tcl)
+
+# both levels run whatever the first one gives, each into a folder of its own
+bench_levels = (timeout $(2) signoff run signoff/voq_slice.toml --only $(1) -j 2 --out $(CI)/$(1)-slice; slice=$$?; \
+	timeout $(2) signoff run signoff/norwood_voq.toml --only $(1) -j 2 --out $(CI)/$(1)-top && exit $$slice)
+
+ci-coverage:
+	$(call own_check,bench_coverage,$(call bench_levels,coverage,1800))
+
+ci-mutants:
+	$(call own_check,bench_mutants,$(call bench_levels,mutants,5400))

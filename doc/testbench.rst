@@ -66,6 +66,38 @@ The ``random`` run exercises slice 0 on six queues fed on four streams, two queu
 
 The scoreboard learns of a write to ``EPOCH_PERIOD`` only from its response, which can leave lane 0 long after the write has taken effect. While such a write is outstanding, the epoch of a descriptor is bounded from below by its value when the write was accepted and from above by the faster of the two periods.
 
+Coverage and mutants
+--------------------
+
+Both checks need every run to pass with no mutant on, so neither gives a verdict while the closes and review runs fail. CI runs each at both levels (``ci-coverage`` and ``ci-mutants``) and prints them as open while their rows stand in ``signoff/pending``.
+
+Coverage was measured on a copy of the bench whose rate checks in the closes and review runs print instead of failing, which leaves every run's traffic unchanged. Both levels pass with 99.9% of lines and 99.5% of branches. Three points are not reached. The slice's default read arm cannot be reached from the top, whose decoder answers unmapped slice addresses itself. The unpacker's clamp of a lead above 15 cycles needs more than 15 requests owed ahead of a waiting grant, and the arrival into a full window in the unpacker's window update was not shown to be reachable. No exclusion is used.
+
+The mutants check reads the slice through Yosys and simulates Yosys's Verilog in Verilator. The packer's stores ``write_slots_next[24*position +: 24]`` come out of Yosys as part-selects with a negative base on a 24-bit wire, which Verilator evaluates wrongly, so every run fails with no mutant on and the check stops. With those stores written as constant part-selects in a loop, in a copy of the RTL, the slice's draw catches 24 of 30 mutants (85% required) and 14 of 20 in control logic (70% required). The survivors of the 30 are listed below. The top level has not been run.
+
+======== ============================================================= ===============================================================
+Mutant   Change                                                        What a test would need
+======== ============================================================= ===============================================================
+8        write clock of the open-word macro inverted                   nothing seen at the ports: the write lands half a cycle early,
+                                                                       and a read of that entry in the same cycle is merged from the
+                                                                       write registers either way
+13       slot 3 end of a context's word read as clear when counting    a burst whose window word has its fourth slot as its last end
+         used slots                                                    while the word is still in the context
+17       drained mark of queue 22 never set                            a rate figure on queue 22 alone, since a drained close then
+                                                                       reads the open word instead of skipping the read
+18       one free map's writes sent to the neighbouring bank           releases and takes interleaved near full occupancy, so that a
+                                                                       row freed in the wrong bank is taken again while in use
+19       drain mark allowed while the queue's close waits in entry 0   a burst that sends the last descriptor of its open word in the
+         of the close queue                                            cycle its close is queued
+29       closed-word push on every cycle with an open-word read        bank write buffers filled by the extra pushes, seen as lost
+                                                                       enqueue cycles
+======== ============================================================= ===============================================================
+
+Initial values
+--------------
+
+The gate-level check runs each run from three random starts and from all ones. Verilator's ``+verilator+rand+reset`` setting also changes the bench's ``$urandom`` streams, so those starts run different traffic from the bench check's run. The RTL bench, built as the bench check builds it, fails the random run from all ones and from random starts 1 and 3 in the same way as the synthesized netlist (lane 0, a first request 7 cycles after its grant was due, at cycle 416). The same RTL from all zeros fails the random run in the same way with ``+seed=3`` (lane 0, cycle 519). The miss therefore follows the traffic and not a register's value before its first load, and no such register has been found. The other nine runs that pass at RTL pass at gate level from every start.
+
 Revision aging
 --------------
 
