@@ -71,7 +71,7 @@ Coverage and mutants
 
 Both checks need every run to pass with no mutant on, so neither gives a verdict while the closes and review runs fail. CI runs each at both levels (``ci-coverage`` and ``ci-mutants``) and prints them as open while their rows stand in ``signoff/pending``.
 
-Coverage was measured on a copy of the bench whose rate checks in the closes and review runs print instead of failing, which leaves every run's traffic unchanged. Both levels pass with 99.9% of lines and 99.5% of branches. Three points are not reached. The slice's default read arm cannot be reached from the top, whose decoder answers unmapped slice addresses itself. The unpacker's clamp of a lead above 15 cycles needs more than 15 requests owed ahead of a waiting grant, and the arrival into a full window in the unpacker's window update was not shown to be reachable. No exclusion is used.
+Coverage was measured on a copy of the bench whose rate checks in the closes and review runs print instead of failing, which leaves every run's traffic unchanged. Both levels pass with 99.9% of lines, and with 99.5% (slice) and 99.6% (top) of branches. Three points are not reached. The slice's default read arm cannot be reached from the top, whose decoder answers unmapped slice addresses itself. The unpacker's clamp of a lead above 15 cycles needs more than 15 requests owed ahead of a waiting grant, and the arrival into a full window in the unpacker's window update was not shown to be reachable. No exclusion is used.
 
 The mutants check reads the slice through Yosys and simulates Yosys's Verilog in Verilator. The packer's stores ``write_slots_next[24*position +: 24]`` come out of Yosys as part-selects with a negative base on a 24-bit wire, which Verilator evaluates wrongly, so every run fails with no mutant on and the check stops. With those stores written as constant part-selects in a loop, in a copy of the RTL, the slice's draw catches 24 of 30 mutants (85% required) and 14 of 20 in control logic (70% required). The survivors of the 30 are listed below. The top level has not been run.
 
