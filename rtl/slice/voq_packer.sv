@@ -249,6 +249,8 @@ module voq_packer #(
     logic [95:0] write_slots_next;
     logic [3:0]  ends_next;
 
+    // the slots are stored through constant selects, because Verilator returns
+    // zeros for the variable part-selects that Yosys writes for this block
     always_comb begin
         logic [1:0] position;
         logic [1:0] following;
@@ -262,15 +264,24 @@ module voq_packer #(
             write_slots_next[23:0] = body;
             ends_next              = 4'b0001;
         end else if (need == 3'd1) begin
-            write_mask_next[position]          = 1'b1;
-            write_slots_next[24*position +: 24] = body;
-            ends_next[position]                = 1'b1;
+            write_mask_next[position] = 1'b1;
+            ends_next[position]       = 1'b1;
+            for (int i = 0; i < 4; i++) begin
+                if (position == 2'(i))
+                    write_slots_next[24*i +: 24] = body;
+            end
         end else begin
-            write_mask_next[position]            = 1'b1;
-            write_mask_next[following]           = 1'b1;
-            write_slots_next[24*position +: 24]  = {7'd0, header};
-            write_slots_next[24*following +: 24] = body;
-            ends_next[following]                 = 1'b1;
+            write_mask_next[position]  = 1'b1;
+            write_mask_next[following] = 1'b1;
+            ends_next[following]       = 1'b1;
+            for (int i = 0; i < 4; i++) begin
+                if (position == 2'(i))
+                    write_slots_next[24*i +: 24] = {7'd0, header};
+            end
+            for (int i = 0; i < 4; i++) begin
+                if (following == 2'(i))
+                    write_slots_next[24*i +: 24] = body;
+            end
         end
     end
 
