@@ -207,7 +207,7 @@
      logic                 request_ready;
 @@ -107,7 +124,10 @@ module voq_slice #(
          .clk             (clk),
-         .rst_n           (rst_n),
+         .rst_n           (reset_n),
          .scan_en         (scan_en),
 -        .in_valid        (descriptor_valid),
 +        .epoch_now       (epoch_now),
@@ -219,7 +219,7 @@
          .take            (take),
 @@ -181,6 +201,16 @@ module voq_slice #(
          .clk                (clk),
-         .rst_n              (rst_n),
+         .rst_n              (reset_n),
          .scan_en            (scan_en),
 +        .epoch_now          (epoch_now),
 +        .wrap               (wrap),
@@ -236,7 +236,7 @@
          .gnt_ready          (gnt_ready),
 @@ -237,6 +267,11 @@ module voq_slice #(
          .clk            (clk),
-         .rst_n          (rst_n),
+         .rst_n          (reset_n),
          .scan_en        (scan_en),
 +        .limits         (limits),
 +        .limit_write    (limit_write),
@@ -252,7 +252,7 @@
  
 +    voq_aging u_aging (
 +        .clk               (clk),
-+        .rst_n             (rst_n),
++        .rst_n             (reset_n),
 +        .scan_en           (scan_en),
 +        .epoch             (epoch),
 +        .epoch_now         (epoch_now),
