@@ -222,15 +222,19 @@ $(TOP)/3_4_chains.odb: $(TOP)/3_place.odb $(call content,top_chains,flow/top/cha
 $(TOP)/4_cts.odb: $(TOP)/3_4_chains.odb $(call content,top_cts,flow/top/cts.tcl flow/supplies.tcl flow/corners.tcl)
 	$(call STAGE,norwood_voq,4_cts,$(TOP_VIEWS)) flow/top/cts.tcl
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call content,top_grt,flow/global_route.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
-	$(call STAGE,norwood_voq,5_1_grt,$(TOP_VIEWS) ROUTE_SETTINGS=$(CURDIR)/flow/top/route.tcl) flow/global_route.tcl
+# global routing of the top, with the slices open to M7 for the global router
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call content,top_grt,flow/top/global_route.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
+	$(call STAGE,norwood_voq,5_1_grt,$(TOP_VIEWS) ROUTE_SETTINGS=$(CURDIR)/flow/top/route.tcl) flow/top/global_route.tcl
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(call content,top_route,flow/route.tcl flow/supplies.tcl)
-	$(call STAGE,norwood_voq,5_2_route,$(TOP_VIEWS),$(ROUTE_LOCK)) flow/route.tcl
+	$(call STAGE,norwood_voq,5_2_route,$(TOP_VIEWS) ROUTE_FROM=5_1_grt ROUTE_TO=5_2_route,$(ROUTE_LOCK)) flow/route.tcl
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call content,top_eco,flow/extract.tcl flow/eco.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
+# the ECO as in the slice, with the slices open to M7 for the global router,
+# and its detailed routing in a session of its own
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call content,top_eco,flow/extract.tcl flow/top/eco.tcl flow/route.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
 	$(call STAGE,norwood_voq,5_3_extract,$(TOP_VIEWS) EXTRACT_STAGE=5_2_route) flow/extract.tcl
-	$(call STAGE,norwood_voq,5_3_eco,$(TOP_VIEWS) ROUTE_SETTINGS=$(CURDIR)/flow/top/route.tcl,$(ROUTE_LOCK)) flow/eco.tcl
+	$(call STAGE,norwood_voq,5_3_eco_grt,$(TOP_VIEWS) ROUTE_SETTINGS=$(CURDIR)/flow/top/route.tcl) flow/top/eco.tcl
+	$(call STAGE,norwood_voq,5_3_eco,$(TOP_VIEWS) ROUTE_FROM=5_3_eco_grt ROUTE_TO=5_3_eco,$(ROUTE_LOCK)) flow/route.tcl
 
 # fill on the ECO's database, or with TOP_FINAL_FROM=5_2_route on the routed one
 TOP_FINAL_FROM ?= 5_3_eco

@@ -6,13 +6,21 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set block [ord::get_db_block]
 
-# scan flops with their centres
+# scan flops with their centres, and whether a clock gate drives their clock
+proc gated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     lappend flops [list $inst [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        [microns [expr {([$box yMin] + [$box yMax]) / 2}]] [gated $inst]]
 }
 
 # each top segment runs from its scan_in port into chain k of slice 0, whose
@@ -36,7 +44,11 @@ set slice_inputs [lsort -integer -index 0 $slice_inputs]
 # segment k takes the k-th strip of flops from the west, of equal counts;
 # within a strip it runs south through the west half in bands of four rows,
 # turning at each band's end, and north again through the east half, so that
-# it leaves the strip at the band, near the slices' scan pins
+# it leaves the strip at the band, near the slices' scan pins. It takes the
+# strip's gated flops first and its ungated ones after them: a clock gate
+# and its own tree clock a flop later than its region's tree does, so a
+# shift from an ungated flop into a gated one missed hold by up to 260 ps,
+# and the hold repair ran out of buffers on such steps
 proc order_band {flops band_height descending} {
     set bands {}
     foreach flop $flops {
@@ -63,10 +75,14 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set first [expr {$k * $total / $chain_count}]
     set last [expr {($k + 1) * $total / $chain_count - 1}]
     set strip [lrange $flops $first $last]
-    set half [expr {[llength $strip] / 2}]
-    set west [order_band [lrange $strip 0 [expr {$half - 1}]] $band_height 1]
-    set east [order_band [lrange $strip $half end] $band_height 0]
-    lappend chains [concat $west $east]
+    set chain {}
+    foreach clocking {1 0} {
+        set part [lsearch -all -inline -index 3 $strip $clocking]
+        set half [expr {[llength $part] / 2}]
+        lappend chain {*}[order_band [lrange $part 0 [expr {$half - 1}]] $band_height 1]
+        lappend chain {*}[order_band [lrange $part $half end] $band_height 0]
+    }
+    lappend chains $chain
 }
 
 # stitch: the first flop takes the net that fed the slice's scan input,

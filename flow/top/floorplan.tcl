@@ -44,6 +44,37 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
 }
 
+# no top cell in the channels beside the slices: no wire turns east or west
+# over a slice, so a cell there reaches its loads only along its channel, and
+# the placer had put buffers there whose nets ran straight across the
+# neighbouring slices; the middle channel keeps a window halfway up each row
+# for the buffers of the clock trunk
+set window 10.0
+foreach first {0 4} {
+    set row_box [[find_instance u_slice_$first] getBBox]
+    set row_y0 [microns [$row_box yMin]]
+    set row_y1 [microns [$row_box yMax]]
+    set row_middle [expr {($row_y0 + $row_y1) / 2}]
+    set edges [list 0.0]
+    foreach column {0 1 2 3} {
+        set box [[find_instance u_slice_[expr {$first + $column}]] getBBox]
+        lappend edges [microns [$box xMin]] [microns [$box xMax]]
+    }
+    lappend edges $width
+    set spans {}
+    foreach {west east} $edges column {0 1 2 3 4} {
+        if {$column == 2} {
+            lappend spans [list $west $row_y0 $east [expr {$row_middle - $window / 2}]]
+            lappend spans [list $west [expr {$row_middle + $window / 2}] $east $row_y1]
+        } else {
+            lappend spans [list $west $row_y0 $east $row_y1]
+        }
+    }
+    foreach span $spans {
+        odb::dbBlockage_create $block {*}[lmap value $span {expr {round($value * $units)}}]
+    }
+}
+
 # pin sites on the band's part of the east and west edges: every third track
 # of M4 and M6, from the north
 set band_bottom [expr {$height - $band}]

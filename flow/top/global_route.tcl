@@ -1,0 +1,41 @@
+source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/supplies.tcl
+source $::env(PROJECT_ROOT)/flow/corners.tcl
+
+open_corners $build/4_cts.odb
+constrain_built_tree
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+source $::env(ROUTE_SETTINGS)
+
+# the tree's non-default rule is taken off every clock net: the root nets of
+# the gated trees leave their clock gates side by side, and with double
+# spacing they asked for a hundred times the tracks of their gcells
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
+# the stage stops on overflow, after writing the congestion map
+set report $build/reports/5_1_grt
+route_over_slices -congestion_iterations 100 -congestion_report_file $report.congestion.rpt -verbose
+write_guides $report.guides
+
+# slew again and hold on the routed parasitics, at SS and FF, both with
+# scan_en free so that its own tree and the shift paths are repaired
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_false_path -from [get_ports scan_en]
+if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations} message]} {
+    puts "hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports scan_en]
+connect_supplies
+detailed_placement
+route_over_slices -end_incremental -congestion_report_file $report.congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+finish_stage 5_1_grt
