@@ -204,8 +204,9 @@ $(TOP)/3_1_global.odb: $(TOP)/2_2_power.odb $(call content,top_global,flow/globa
 	$(call STAGE,norwood_voq,3_1_global,$(SLICE_VIEWS) PLACE_DENSITY=0.60 WAIVED_ENDPOINTS='$(TOP_WAIVED)') \
 		flow/global_place.tcl
 
-$(TOP)/3_place.odb: $(TOP)/3_1_global.odb $(call content,top_place,flow/place.tcl)
-	$(call STAGE,norwood_voq,3_place,$(SLICE_VIEWS)) flow/place.tcl
+# the top's cells are legalised clear of the channels beside the slices
+$(TOP)/3_place.odb: $(TOP)/3_1_global.odb $(call content,top_place,flow/top/place.tcl flow/top/legalize.tcl)
+	$(call STAGE,norwood_voq,3_place,$(SLICE_VIEWS)) flow/top/place.tcl
 
 # the top's stages after placement take the slice's timing views from
 # TOP_SLICE_VIEWS, the placed slice's unless the routed slice's hand-off
@@ -215,15 +216,15 @@ TOP_VIEWS = BLOCK_LEFS=$(TOP_SLICE_VIEWS)/voq_slice.lef BLOCK_LIBS_SS=$(TOP_SLIC
 	BLOCK_LIBS_FF=$(TOP_SLICE_VIEWS)/voq_slice_ff.lib
 
 # each top segment stitched by location ahead of chain k of slice 0
-$(TOP)/3_4_chains.odb: $(TOP)/3_place.odb $(call content,top_chains,flow/top/chains.tcl flow/supplies.tcl)
+$(TOP)/3_4_chains.odb: $(TOP)/3_place.odb $(call content,top_chains,flow/top/chains.tcl flow/top/legalize.tcl flow/supplies.tcl)
 	$(call STAGE,norwood_voq,3_4_chains,$(TOP_VIEWS)) flow/top/chains.tcl
 
 # register tree balanced against the slices' insertion delay
-$(TOP)/4_cts.odb: $(TOP)/3_4_chains.odb $(call content,top_cts,flow/top/cts.tcl flow/supplies.tcl flow/corners.tcl)
+$(TOP)/4_cts.odb: $(TOP)/3_4_chains.odb $(call content,top_cts,flow/top/cts.tcl flow/top/legalize.tcl flow/supplies.tcl flow/corners.tcl)
 	$(call STAGE,norwood_voq,4_cts,$(TOP_VIEWS)) flow/top/cts.tcl
 
 # global routing of the top, with the slices open to M7 for the global router
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call content,top_grt,flow/top/global_route.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call content,top_grt,flow/top/global_route.tcl flow/top/legalize.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
 	$(call STAGE,norwood_voq,5_1_grt,$(TOP_VIEWS) ROUTE_SETTINGS=$(CURDIR)/flow/top/route.tcl) flow/top/global_route.tcl
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(call content,top_route,flow/route.tcl flow/supplies.tcl)
@@ -231,7 +232,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(call content,top_route,flow/route.tcl
 
 # the ECO as in the slice, with the slices open to M7 for the global router,
 # and its detailed routing in a session of its own
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call content,top_eco,flow/extract.tcl flow/top/eco.tcl flow/route.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call content,top_eco,flow/extract.tcl flow/top/eco.tcl flow/top/legalize.tcl flow/route.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
 	$(call STAGE,norwood_voq,5_3_extract,$(TOP_VIEWS) EXTRACT_STAGE=5_2_route) flow/extract.tcl
 	$(call STAGE,norwood_voq,5_3_eco_grt,$(TOP_VIEWS) ROUTE_SETTINGS=$(CURDIR)/flow/top/route.tcl) flow/top/eco.tcl
 	$(call STAGE,norwood_voq,5_3_eco,$(TOP_VIEWS) ROUTE_FROM=5_3_eco_grt ROUTE_TO=5_3_eco,$(ROUTE_LOCK)) flow/route.tcl

@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/top/legalize.tcl
 source $::env(PROJECT_ROOT)/flow/supplies.tcl
 
 open_stage $build/3_place.odb
@@ -126,7 +127,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 connect_supplies
-detailed_placement
+legalize
 check_placement -verbose
 
 finish_stage 3_4_chains

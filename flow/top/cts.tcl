@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/top/legalize.tcl
 source $::env(PROJECT_ROOT)/flow/supplies.tcl
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 
@@ -187,7 +188,7 @@ foreach inst [$block getInsts] {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} { lappend tree_nets [$gated getName] }
 }
-detailed_placement
+legalize
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -clk_nets [join $tree_nets " "]
 set_propagated_clock [all_clocks]
@@ -215,7 +216,7 @@ foreach {row first} {lower 4 upper 0} {
         foreach iterm $pins { $iterm connect $pair_net }
     }
 }
-detailed_placement
+legalize
 estimate_parasitics -placement
 constrain_built_tree
 
@@ -334,7 +335,7 @@ proc balance {} {
 }
 balance
 puts "$inserted delay buffers inserted"
-detailed_placement
+legalize
 estimate_parasitics -placement
 constrain_built_tree
 report_balance "balanced"
@@ -351,10 +352,10 @@ repair_timing -setup -repair_tns 0 -max_passes 50
 # the repairs buffer the clock's slowest sinks and move its buffers, so the
 # balance is set again before hold is repaired
 connect_supplies
-detailed_placement
+legalize
 estimate_parasitics -placement
 balance
-detailed_placement
+legalize
 estimate_parasitics -placement
 report_balance "balanced again"
 
@@ -371,7 +372,7 @@ if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations} message
 set_case_analysis 0 [get_ports scan_en]
 
 connect_supplies
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 report_balance "repaired"

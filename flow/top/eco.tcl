@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/top/legalize.tcl
 source $::env(PROJECT_ROOT)/flow/supplies.tcl
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 
@@ -121,7 +122,7 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-detailed_placement
+legalize
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }

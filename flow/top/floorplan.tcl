@@ -146,11 +146,19 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $unplaced]} { error "pins left unplaced: $unplaced" }
 
-# rows are cut around the keep-out here, since the tap insertion cuts them
-# only around instances
+# rows are cut around the keep-out and the blocked channels here, since the
+# tap insertion cuts them only around instances, and the placement check
+# fails on a tap left in a blocked row
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set blocked {}
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
+        if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax]} continue
+        lappend blocked [list [$area xMin] [$area xMax]]
+    }
+    if {![llength $blocked]} continue
     set site [$row getSite]
     set site_width [$site getWidth]
     set name [$row getName]
@@ -159,14 +167,17 @@ foreach row [$block getRows] {
     set row_y [$box yMin]
     set row_end [$box xMax]
     odb::dbRow_destroy $row
-    set west_sites [expr {($x0 - $row_x) / $site_width}]
-    if {$west_sites > 0} {
-        odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $site_width
-    }
-    set east_x [expr {$row_x + (($x1 - $row_x + $site_width - 1) / $site_width) * $site_width}]
-    set east_sites [expr {($row_end - $east_x) / $site_width}]
-    if {$east_sites > 0} {
-        odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $site_width
+    set start $row_x
+    set piece 0
+    foreach span [concat [lsort -integer -index 0 $blocked] [list [list $row_end $row_end]]] {
+        lassign $span west east
+        set sites [expr {($west - $start) / $site_width}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$piece $site $start $row_y $orientation HORIZONTAL $sites $site_width
+            incr piece
+        }
+        set next [expr {$row_x + (($east - $row_x + $site_width - 1) / $site_width) * $site_width}]
+        if {$next > $start} { set start $next }
     }
 }
 

@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/top/legalize.tcl
 source $::env(PROJECT_ROOT)/flow/supplies.tcl
 source $::env(PROJECT_ROOT)/flow/corners.tcl
 
@@ -33,7 +34,7 @@ if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations} message
 }
 set_case_analysis 0 [get_ports scan_en]
 connect_supplies
-detailed_placement
+legalize
 route_over_slices -end_incremental -congestion_report_file $report.congestion_repair.rpt
 
 estimate_parasitics -global_routing
