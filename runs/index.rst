@@ -26,6 +26,9 @@ d60082c slice clock tree   -1,549    -6,165    +8.4 (FF) not run  not run       
 d60082c slice global route -1,782    -7,176    -49 (FF)  0        not run          91,838  21,317 um2, 69%          `slice_route_d60082c`
 d60082c slice detail route -1,798    -7,156    -50 (FF)  n/a      0                91,838  21,317 um2, 69%          `slice_route_d60082c`
 d60082c slice final        -1,797    -7,166    +5.2 (FF) n/a      0                91,838  not measured             `slice_route_d60082c`
+6923ae9 top   placement    -412      -20.1     +15.3     not run  not run          30,494  258,968 um2, 67% of core `top_route_6923ae9`
+6923ae9 top   clock tree   -741      -361.8    -1,271 SS not run  not run          30,494  260,271 um2, 67% of core `top_route_6923ae9`
+6923ae9 top   global route not run   not run   not run   39,744   not run          30,494  not measured             `top_route_6923ae9`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -47,3 +50,4 @@ Runs that decided something have a record:
 * `top_route_82c6eb1`: the top's scan chains, its clock tree built from the floorplan and balanced against the slice's insertion delay, and the stages after it.
 * `aging_d60082c`: revision aging brought up to the unpacker of ``d60082c``, its bench against base, the two review cases on aging and the size of both revisions at synthesis.
 * `slice_route_d60082c`: the slice of ``d60082c`` from synthesis through detailed routing, the ECO, fill, the stream and the hand-off views; the sign-off was not finished.
+* `top_route_6923ae9`: the global router's loss of M7 over the slices, the slices opened to M7, the blocked channels and the chain order, with the first pass of global routing at 39,744 overflow, most of it at the request pins, and a clock tree spoiled by cloned clock gates.

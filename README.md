@@ -34,7 +34,7 @@ Bench figures come from `make test` (`signoff run ... --only lock,design,bench` 
 | static IR drop | 3% (0.5% slice, 2.5% top) | not run | |
 | revision aging | about 2,000 cells more, 55% utilization | patch in `eco/`, 13 of 15 bench runs pass on the current base (closes and review fail as in base); 108,262 cells against 91,838 at `d60082c` | aging_d60082c |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees laid out from the floorplan, the slices' registers within -8 to +3 ps of the top's at SS (52 to 76 ps early at FF), hold repair stopped at its buffer limit with -152 ps at FF | slice_route_d60082c, top_route_82c6eb1 |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (RTL of `d60082c`): global routing with no overflow, detailed routing with no violation, setup -1,798 ps at SS and hold -50.4 ps at FF on extracted parasitics before the ECO; after the ECO, routed with no violation and no antenna violation, filled and streamed to GDS, the hand-off views give setup -1,797 ps at SS and hold +27.9 ps at SS and +5.2 ps at FF; a partial sign-off run passes drc, lvs, routing, equiv and grid and fails size, structure, electrical, slack, constrained, clocks and gatesim; top: global routing left 131,917 overflow, mostly over the slices; sign-off not run at either level | slice_route_d60082c, top_route_82c6eb1 |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (RTL of `d60082c`): global routing with no overflow, detailed routing with no violation, setup -1,798 ps at SS and hold -50.4 ps at FF on extracted parasitics before the ECO; after the ECO, routed with no violation and no antenna violation, filled and streamed to GDS, the hand-off views give setup -1,797 ps at SS and hold +27.9 ps at SS and +5.2 ps at FF; a partial sign-off run passes drc, lvs, routing, equiv and grid and fails size, structure, electrical, slack, constrained, clocks and gatesim; top: global routing left 131,917 overflow, mostly over the slices, and with the slices open to M7 its first pass leaves 39,744, nearly all of it at the request pins and on the keep-out; sign-off not run at either level | slice_route_d60082c, top_route_82c6eb1, top_route_6923ae9 |
 
 In place: the specification and plan, the design review in four rounds, the reference model and testbench, the RTL of both levels at full size, revision aging as a patch with its own runs, the constraints of both modes at both levels, the flow through placement with designed floorplans at both levels, the slice's stages for scan stitching, clock tree, routing, ECO, fill, GDS and hand-off views, and the project's own checks. CI (`make test`) runs the function sign-off of both levels with its misses listed, the slice flow through global placement with the floorplan check, the SLVT share and early sign-off, the top's synthesis with early sign-off, the four-state run and the grant latency check.
 
@@ -44,7 +44,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Size. 104,355 cells a slice against a plan of 52,000 and the size check's 78,000, placed at 69%. The bench work of this round added 16,000, mostly per-context close records, drained marks with their 128-way selects and the state's link records. Revision aging adds 16,424 more, against an estimate of 2,000.
 - The closes run: short packer stalls (a close queue full beside a burst's urgent read of an open word, or a full bank write buffer) drop `enq_ready`, and the enqueue path loses more cycles than the stall itself (bench record).
 - The review run's rate case (review finding R27): a close of a word that its bursts have not drained still needs the open-word read port. Drained closes go without a read; restarting a drained word in place lifted the rates to 100% and 96.1% but makes word packing depend on timing, which the reference model does not predict.
-- Top timing and routing. With the request lanes on credits, lane 4 holds (+13.4 ps) and the top's own worst path is the grant pins into the grant decoder's ready (-154 ps); the rest of the -429 ps is the placed slice's budget at its `gnt_data` inputs. Global routing of the top left 131,917 overflow, 14,136 of its congested cells over the slices, where nets from placement buffers in the channel between the slice rows cross them. The top's clock tree still has a band leaf at 653 ps of slew and unbalanced gated branches (top_route_82c6eb1).
+- Top timing and routing. With the request lanes on credits, lane 4 holds (+13.4 ps) and the top's own worst path is the grant pins into the grant decoder's ready (-154 ps); the rest of the -429 ps is the placed slice's budget at its `gnt_data` inputs. Global routing of the top left 131,917 overflow over the slices because the global router took the slices' M1 to M6 obstructions onto M7 as well. With the slices taken as plain cells while it routes and the channels beside the slices blocked for placement, its first pass leaves 39,744, 43 congested edges of them over the slices, and the rest at the east end of the band beside the request pins' registers and on the keep-out. The top's own worst path there is the grant decoder at -281 ps, since the blocked middle channel no longer holds it, and cloned clock gates without a tree spoil the clock tree (top_route_6923ae9). The top's clock tree still has a band leaf at 653 ps of slew and unbalanced gated branches (top_route_82c6eb1).
 - The flat timing of the whole block has only been run before routing, on the placed netlists of `d60082c` (`signoff/pending`).
 - Bench weaknesses: the bench has no random run at the slice's own ports beyond the random run's six queues of slice 0, each queue is fed by one stream, and grants behind stalled lanes are not checked for latency. Mutants and coverage wait for a bench that passes.
 - Gate-level simulation of the routed slice of `d60082c` fails four runs under seeded initial register values that the RTL bench does not show, so some register's value before its first load matters; not traced yet (slice_route_d60082c).
