@@ -60,7 +60,7 @@ Of the 7,829 congested gcell edges, 43 lie over the slices (14,136 before), 17 i
 * The east end, x 840 to 884 um, holds about 32,800 of the overflow, all on edges with capacity, mostly horizontal on M2 and M4. The 1,168 request pins on M4 and M6 and the three registers that the power stage places beside each request pin (the output register and the two entries behind it) stand within the last 20 um of the band, and every lane's data arrives there from the west.
 * About 6,600 overflow lies on the keep-out's edges (x 275 to 315 um, y 342 to 382 um), which have no capacity on any layer: the first pass ran nets through it. The stage's extra iterations can move them above or below it.
 
-The stage itself (``make top-grt``) had not left its extra iterations after more than 20 minutes when this record was written, so neither its final overflow nor the repair after it is known.
+The stage itself (``make top-grt``, up to 100 extra iterations) was stopped in its 21st extra iteration, after 44 minutes at about two minutes an iteration, since the overflow at the request pins is short of capacity rather than of a better path. Neither its final overflow nor the repair after it is known, and no ``5_1_grt.odb`` was written.
 
 Timing
 ------
