@@ -44,6 +44,37 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
 }
 
+# no top cell in the channels beside the slices: no wire turns east or west
+# over a slice, so a cell there reaches its loads only along its channel, and
+# the placer had put buffers there whose nets ran straight across the
+# neighbouring slices; the middle channel keeps a window halfway up each row
+# for the buffers of the clock trunk
+set window 10.0
+foreach first {0 4} {
+    set row_box [[find_instance u_slice_$first] getBBox]
+    set row_y0 [microns [$row_box yMin]]
+    set row_y1 [microns [$row_box yMax]]
+    set row_middle [expr {($row_y0 + $row_y1) / 2}]
+    set edges [list 0.0]
+    foreach column {0 1 2 3} {
+        set box [[find_instance u_slice_[expr {$first + $column}]] getBBox]
+        lappend edges [microns [$box xMin]] [microns [$box xMax]]
+    }
+    lappend edges $width
+    set spans {}
+    foreach {west east} $edges column {0 1 2 3 4} {
+        if {$column == 2} {
+            lappend spans [list $west $row_y0 $east [expr {$row_middle - $window / 2}]]
+            lappend spans [list $west [expr {$row_middle + $window / 2}] $east $row_y1]
+        } else {
+            lappend spans [list $west $row_y0 $east $row_y1]
+        }
+    }
+    foreach span $spans {
+        odb::dbBlockage_create $block {*}[lmap value $span {expr {round($value * $units)}}]
+    }
+}
+
 # pin sites on the band's part of the east and west edges: every third track
 # of M4 and M6, from the north
 set band_bottom [expr {$height - $band}]
@@ -115,11 +146,19 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $unplaced]} { error "pins left unplaced: $unplaced" }
 
-# rows are cut around the keep-out here, since the tap insertion cuts them
-# only around instances
+# rows are cut around the keep-out and the blocked channels here, since the
+# tap insertion cuts them only around instances, and the placement check
+# fails on a tap left in a blocked row
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set blocked {}
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
+        if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax]} continue
+        lappend blocked [list [$area xMin] [$area xMax]]
+    }
+    if {![llength $blocked]} continue
     set site [$row getSite]
     set site_width [$site getWidth]
     set name [$row getName]
@@ -128,14 +167,17 @@ foreach row [$block getRows] {
     set row_y [$box yMin]
     set row_end [$box xMax]
     odb::dbRow_destroy $row
-    set west_sites [expr {($x0 - $row_x) / $site_width}]
-    if {$west_sites > 0} {
-        odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $site_width
-    }
-    set east_x [expr {$row_x + (($x1 - $row_x + $site_width - 1) / $site_width) * $site_width}]
-    set east_sites [expr {($row_end - $east_x) / $site_width}]
-    if {$east_sites > 0} {
-        odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $site_width
+    set start $row_x
+    set piece 0
+    foreach span [concat [lsort -integer -index 0 $blocked] [list [list $row_end $row_end]]] {
+        lassign $span west east
+        set sites [expr {($west - $start) / $site_width}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$piece $site $start $row_y $orientation HORIZONTAL $sites $site_width
+            incr piece
+        }
+        set next [expr {$row_x + (($east - $row_x + $site_width - 1) / $site_width) * $site_width}]
+        if {$next > $start} { set start $next }
     }
 }
 
