@@ -409,6 +409,7 @@ module voq_unpacker #(
     logic [2:0]  want_port    [CONTEXTS];
     logic [2:0]  want_class   [CONTEXTS];
     logic        launching    [CONTEXTS];
+    logic        follow_want  [CONTEXTS];
 
     always_comb begin
         for (int i = 0; i < CONTEXTS; i++) begin
@@ -522,6 +523,11 @@ module voq_unpacker #(
                     address_link    = 1'b0;
                 end
             end
+            // a refresh of the running burst's open word whose close is already recorded also reads the
+            // word after it, because the chase would otherwise wait for the refreshed link and leave the
+            // window a word short
+            follow_want[i] = is_active[i] && want[i] && want_refresh[i] && want_urgent[i] && held < limit
+                          && context_close_known[i] && context_close_word[i] == want_address[i];
             // each candidate is classed on its own and the class selected like the address
             registered_class = classify(want_address[i], context_queue[i], context_tail[i],
                                         close_valid, close_queue, close_address);
@@ -629,6 +635,25 @@ module voq_unpacker #(
     assign new_pair       = new_known && new_class[1:0] != KIND_OPEN && new_class[1:0] != KIND_PENDING
                          && new_pair_port != new_port;
 
+    // word after a refreshed open word of the running burst, from the close record
+    logic        follow_request;
+    logic [10:0] follow_address;
+    logic [2:0]  follow_class;
+    logic [2:0]  follow_port;
+
+    always_comb begin
+        follow_request = 1'b0;
+        follow_address = 11'd0;
+        follow_class   = 3'd0;
+        for (int i = 0; i < CONTEXTS; i++) begin
+            follow_request = follow_request | follow_want[i];
+            follow_address = follow_address | ({11{is_active[i]}} & context_close_link[i]);
+            follow_class   = follow_class | ({3{is_active[i]}} & classify(context_close_link[i], context_queue[i], context_tail[i],
+                                                                          close_valid, close_queue, close_address));
+        end
+        follow_port = (follow_class[1:0] == KIND_BANK) ? follow_address[10:8] : PORT_OPEN;
+    end
+
     // read arbitration, oldest context first on each bank and on the open-word port
     logic granted_read [CONTEXTS];
     logic new_granted;
@@ -641,6 +666,8 @@ module voq_unpacker #(
         pair_ports = 8'd0;
         if (new_want && new_pair)
             pair_ports[new_pair_port] = 1'b1;
+        if (follow_request)
+            pair_ports[follow_port] = 1'b1;
         for (int j = 0; j < CONTEXTS; j++) begin
             pair_want[j] = context_valid[j] && context_pair_due[j] && !arrive[j] && !context_word_valid[j][0];
             if (pair_want[j])
@@ -716,6 +743,8 @@ module voq_unpacker #(
     logic       pair_granted [CONTEXTS];
     logic [7:0] pair_grant   [CONTEXTS];
     logic [7:0] new_link_grant;
+    logic [7:0] follow_grant;
+    logic       follow_granted;
 
     // a port that a second word wants is closed to every read that is not urgent, and the oldest
     // urgent read of a port always gets it, so on those ports the urgent reads and the new head
@@ -728,6 +757,12 @@ module voq_unpacker #(
             new_link_grant[PORT_OPEN] = 1'b0;
         new_link_granted = new_link_grant != 8'd0;
         port_used = port_used | new_link_grant;
+        // the running burst's refresh is urgent and granted, so its second read needs only a free port
+        follow_grant = follow_request ? ((8'd1 << follow_port) & ~port_used) : 8'd0;
+        if (close_valid[1])
+            follow_grant[PORT_OPEN] = 1'b0;
+        follow_granted = follow_grant != 8'd0;
+        port_used = port_used | follow_grant;
         // the oldest waiting second word of each bank, compared by age rather than chained, so that no
         // loop forms
         for (int i = 0; i < CONTEXTS; i++) begin
@@ -747,8 +782,9 @@ module voq_unpacker #(
         read_enable  = '0;
         read_row     = '0;
         for (int b = 0; b < BANKS; b++) begin
-            read_enable[b] = new_grant[b] || new_link_grant[b];
-            read_row[8*b +: 8] = ({8{new_grant[b]}} & new_head[7:0]) | ({8{new_link_grant[b]}} & new_link[7:0]);
+            read_enable[b] = new_grant[b] || new_link_grant[b] || follow_grant[b];
+            read_row[8*b +: 8] = ({8{new_grant[b]}} & new_head[7:0]) | ({8{new_link_grant[b]}} & new_link[7:0])
+                               | ({8{follow_grant[b]}} & follow_address[7:0]);
             for (int i = 0; i < CONTEXTS; i++) begin
                 read_enable[b]     = read_enable[b] || pair_grant[i][b] || context_grant[i][b];
                 read_row[8*b +: 8] = read_row[8*b +: 8] | ({8{pair_grant[i][b]}} & context_pair_address[i][7:0])
@@ -770,8 +806,13 @@ module voq_unpacker #(
             open_queue   = open_queue | ({7{context_grant[i][PORT_OPEN]}} & context_queue[i]);
         end
         open_kind    = open_kind  | ({2{new_grant[PORT_OPEN]}} & new_class[1:0])
-                                  | ({2{new_link_grant[PORT_OPEN]}} & new_link_class[1:0]);
-        open_entry   = open_entry | (new_grant[PORT_OPEN] & new_class[2]) | (new_link_grant[PORT_OPEN] & new_link_class[2]);
+                                  | ({2{new_link_grant[PORT_OPEN]}} & new_link_class[1:0])
+                                  | ({2{follow_grant[PORT_OPEN]}} & follow_class[1:0]);
+        open_entry   = open_entry | (new_grant[PORT_OPEN] & new_class[2]) | (new_link_grant[PORT_OPEN] & new_link_class[2])
+                                  | (follow_grant[PORT_OPEN] & follow_class[2]);
+        context_open = context_open || follow_grant[PORT_OPEN];
+        for (int i = 0; i < CONTEXTS; i++)
+            open_queue = open_queue | ({7{follow_grant[PORT_OPEN] && is_active[i]}} & context_queue[i]);
         open_queue   = open_queue | ({7{!context_open}} & grant_queue);
         open_request = context_open || new_grant[PORT_OPEN] || new_link_grant[PORT_OPEN];
     end
@@ -1030,6 +1071,17 @@ module voq_unpacker #(
                         after_word[k] = arrive_word[ring_head];
                     end
                 end
+                if (arrive_pair[ring_head] && count < 3'd4) begin
+                    for (int k = 0; k < 4; k++) begin
+                        if (3'(k) == count) begin
+                            after_valid[k]   = 1'b1;
+                            after_open[k]    = pair_open[ring_head];
+                            after_address[k] = context_pair_address[ring_head];
+                            after_word[k]    = pair_word[ring_head];
+                            after_equal[k]   = pair_word[ring_head][112:96] == arrive_word[ring_head][112:96];
+                        end
+                    end
+                end
             end else if (count < 3'd4) begin
                 for (int k = 0; k < 4; k++) begin
                     if (3'(k) == count) begin
@@ -1117,7 +1169,8 @@ module voq_unpacker #(
 
     always_comb begin
         for (int i = 0; i < CONTEXTS; i++) begin
-            issue_open_read[i] = granted_read[i] && want_port[i] == PORT_OPEN && want_class[i][1:0] != KIND_CLOSING;
+            issue_open_read[i] = (granted_read[i] && want_port[i] == PORT_OPEN && want_class[i][1:0] != KIND_CLOSING)
+                              || (is_active[i] && follow_grant[PORT_OPEN] && follow_class[1:0] != KIND_CLOSING);
             stale_after[i]     = issue_open_read[i] ? 1'b0 : (context_stale[i] || marked[i]);
         end
     end
@@ -1376,11 +1429,14 @@ module voq_unpacker #(
             if (!rst_n) begin
                 context_pair[i]     <= 1'b0;
                 context_pair_due[i] <= 1'b0;
+            end else if (take_join) begin
+                context_pair[i]     <= follow_granted;
+                context_pair_due[i] <= 1'b0;
             end else if (creating) begin
                 context_pair[i]     <= new_link_granted;
                 context_pair_due[i] <= new_want && new_pair && !new_link_granted && new_pair_port != PORT_OPEN;
             end else begin
-                context_pair[i] <= pair_granted[i];
+                context_pair[i] <= pair_granted[i] || (is_active[i] && follow_granted && !take_forward);
                 if (pair_granted[i] || arrive[i])
                     context_pair_due[i] <= 1'b0;
             end
@@ -1388,7 +1444,10 @@ module voq_unpacker #(
 
         // an open second word is read only beside its head, since its class can change later
         always_ff @(posedge clk) begin
-            if (creating) begin
+            if (follow_granted && (take_join || is_active[i])) begin
+                context_pair_address[i] <= follow_address;
+                context_pair_open[i]    <= follow_port == PORT_OPEN;
+            end else if (creating) begin
                 context_pair_address[i] <= new_link;
                 context_pair_open[i]    <= new_pair_port == PORT_OPEN;
             end else if (pair_granted[i]) begin
