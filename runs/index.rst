@@ -48,5 +48,6 @@ Runs that decided something have a record:
 * `slice_route_ddb7368`: the slice's scan chains, clock tree, global routing and detailed routing.
 * `top_route_82c6eb1`: the top's scan chains, its clock tree built from the floorplan and balanced against the slice's insertion delay, and the stages after it.
 * `aging_d60082c`: revision aging brought up to the unpacker of ``d60082c``, its bench against base, the two review cases on aging and the size of both revisions at synthesis.
+* `random_3e73cf9`: the random run's first-request and idle-cycle failures traced to a refresh of a closed open word, and the linked word read beside that refresh.
 * `timing_109734e`: the bank read arbitration split by port and the write buffers' drain a cycle ahead of their shift, with the bench unchanged, judged at synthesis and placed.
 * `slice_route_d60082c`: the slice of ``d60082c`` from synthesis through detailed routing, the ECO, fill, the stream and the hand-off views; the sign-off was not finished.
