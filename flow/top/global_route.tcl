@@ -16,9 +16,15 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
-# the stage stops on overflow, after writing the congestion map
+# the stage stops on overflow after a few extra iterations, since each
+# takes about two minutes on the top and the overflow at the request pins
+# did not fall over twenty of them; the congestion map is written first
 set report $build/reports/5_1_grt
-route_over_slices -congestion_iterations 100 -congestion_report_file $report.congestion.rpt -verbose
+set extra_iterations 8
+if {[catch {route_over_slices -congestion_iterations $extra_iterations -congestion_report_file $report.congestion.rpt -verbose} message]} {
+    puts "global routing left overflow after $extra_iterations extra iterations, congestion map in $report.congestion.rpt"
+    error $message
+}
 write_guides $report.guides
 
 # slew again and hold on the routed parasitics, at SS and FF, both with
