@@ -55,3 +55,4 @@ Runs that decided something have a record:
 * `timing_109734e`: the bank read arbitration split by port and the write buffers' drain a cycle ahead of their shift, with the bench unchanged, judged at synthesis and placed.
 * `slice_route_d60082c`: the slice of ``d60082c`` from synthesis through detailed routing, the ECO, fill, the stream and the hand-off views; the sign-off was not finished.
 * `top_route_6923ae9`: the global router's loss of M7 over the slices, the slices opened to M7, the blocked channels and the chain order, with the first pass of global routing at 39,744 overflow, most of it at the request pins, and a clock tree spoiled by cloned clock gates.
+* `top_route_abad848`: the cloned clock gates of the top traced to the clock tree builder, with no fix run, and the global routing stage capped at 8 extra iterations.
