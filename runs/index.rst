@@ -30,6 +30,9 @@ d60082c slice final        -1,797    -7,166    +5.2 (FF) n/a      0             
 6923ae9 top   placement    -412      -20.1     +15.3     not run  not run          30,494  258,968 um2, 67% of core `top_route_6923ae9`
 6923ae9 top   clock tree   -741      -361.8    -1,271 SS not run  not run          30,494  260,271 um2, 67% of core `top_route_6923ae9`
 6923ae9 top   global route not run   not run   not run   39,744   not run          30,494  not measured             `top_route_6923ae9`
+9367b3b slice placement    -1,009    -5,406    +13.2     not run  not run          105,498 21,368 um2, 69%          `slice_route_9367b3b`
+9367b3b slice clock tree   -1,142    -6,220    +7.4      not run  not run          105,498 22,652 um2, 74%          `slice_route_9367b3b`
+9367b3b slice global route -1,258    -6,958    +3.4      0        not run          105,498 22,698 um2, 74%          `slice_route_9367b3b`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -56,3 +59,4 @@ Runs that decided something have a record:
 * `slice_route_d60082c`: the slice of ``d60082c`` from synthesis through detailed routing, the ECO, fill, the stream and the hand-off views; the sign-off was not finished.
 * `top_route_6923ae9`: the global router's loss of M7 over the slices, the slices opened to M7, the blocked channels and the chain order, with the first pass of global routing at 39,744 overflow, most of it at the request pins, and a clock tree spoiled by cloned clock gates.
 * `top_route_abad848`: the cloned clock gates of the top traced to the clock tree builder, with no fix run, and the global routing stage capped at 8 extra iterations.
+* `slice_route_9367b3b`: the slice of ``9367b3b`` through global routing with no overflow, its detailed routing killed for want of memory, and the registers on its port paths read from the clock tree database.
