@@ -22,7 +22,7 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 | one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 97.3% (equal headers), 89.5% (differing) | bench review, bench_0432335 |
 | closes every cycle | 99% of cycles | 128 cycles for 128 descriptors in every round | bench closes, bench_0432335 |
 | bench runs | all pass | 11 of 12 at both levels; the random run also fails with seed 7 of seeds 1 to 60 (one idle cycle in a burst) | bench, random_3e73cf9 |
-| CI (`make test`) | under 180 minutes, aim 20 | 7 parts passed in 40.4 minutes in a clean clone, beside a detailed routing run; the slice's synthesis and timing-driven global placement take most of it | CI at `47b5139` |
+| CI (`make test`) | under 180 minutes, aim 20 | 9 parts passed in 64 minutes in a clean clone at `3a9bd52` (later commits change only README and run records), beside other flow and bench runs; coverage and mutants print OPEN with their rows in `signoff/pending`; the slice's synthesis and timing-driven global placement take most of it | CI at `3a9bd52` |
 | slice utilization | 55% with revision aging (52% in base) | 69% on 206.0 x 153.1 um | placement_7ce87d9 |
 | top outline | rectangle of about 2:1, channels at most 12 um | 884.3 x 442.0 um, 2.00:1, channels 11.88 to 12.00 um | placement_1d5ac5a |
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | placement_1d5ac5a |
