@@ -62,10 +62,25 @@ foreach inst [$block getInsts] {
 }
 if {![llength $leaves]} { error "no leaf of the register tree found" }
 
+# each macro gets a leaf buffer of its own beside its clock pins, fed from
+# the net above the nearest register leaf, since a macro's clock pins hung
+# on a register leaf took that leaf's slew to 100 ps at SS
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_pins {}
 foreach iterm $macro_clocks {
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set count 0
+dict for {name pins} $macro_pins {
+    set pin_x 0
+    set pin_y 0
+    set outline [[[lindex $pins 0] getInst] getBBox]
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        incr pin_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $pins]}]
+        incr pin_y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
+    }
     set best {}
     set best_distance {}
     foreach leaf $leaves {
@@ -76,9 +91,27 @@ foreach iterm $macro_clocks {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$best getName] [microns $best_distance]]
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+
+    # the buffer stands just outside the macro edge that holds the pins
+    if {abs($pin_x - [$outline xMin]) < abs($pin_x - [$outline xMax])} {
+        set x [expr {[$outline xMin] - 2 * $dbu}]
+    } else {
+        set x [expr {[$outline xMax] + $dbu}]
+    }
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    puts [format "%s: %d clock pins on %s, fed from %s" $name [llength $pins] [$buffer getName] [$parent getName]]
+    incr count
 }
 detailed_placement
 
