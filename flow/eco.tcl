@@ -121,7 +121,7 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-detailed_placement
+detailed_placement -max_displacement {100 50}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }

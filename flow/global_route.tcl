@@ -33,7 +33,10 @@ if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations} message
 }
 set_case_analysis 0 [get_ports scan_en]
 connect_supplies
-detailed_placement
+
+# the hold buffers beside the banks' write buffers found no site within the
+# placer's default reach of about 27 um, so they may go further
+detailed_placement -max_displacement {100 50}
 global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
 
 estimate_parasitics -global_routing
