@@ -525,9 +525,10 @@ module voq_unpacker #(
             end
             // a refresh of the running burst's open word whose close is already recorded also reads the
             // word after it, because the chase would otherwise wait for the refreshed link and leave the
-            // window a word short
-            follow_want[i] = is_active[i] && want[i] && want_refresh[i] && want_urgent[i] && held < limit
-                          && context_close_known[i] && context_close_word[i] == want_address[i];
+            // window a word short; the burst about to start does the same while it holds only that word
+            follow_want[i] = want[i] && want_refresh[i] && want_urgent[i] && held < limit
+                          && context_close_known[i] && context_close_word[i] == want_address[i]
+                          && (is_active[i] || (launching[i] && context_word_valid[i] == 2'b01 && !arrive[i]));
             // each candidate is classed on its own and the class selected like the address
             registered_class = classify(want_address[i], context_queue[i], context_tail[i],
                                         close_valid, close_queue, close_address);
@@ -635,21 +636,28 @@ module voq_unpacker #(
     assign new_pair       = new_known && new_class[1:0] != KIND_OPEN && new_class[1:0] != KIND_PENDING
                          && new_pair_port != new_port;
 
-    // word after a refreshed open word of the running burst, from the close record
+    // word after a refreshed open word, from the close record, for the running burst before the next
     logic        follow_request;
+    logic        follow_active;
+    logic        follow_owner [CONTEXTS];
     logic [10:0] follow_address;
     logic [2:0]  follow_class;
     logic [2:0]  follow_port;
 
     always_comb begin
         follow_request = 1'b0;
+        follow_active  = 1'b0;
         follow_address = 11'd0;
         follow_class   = 3'd0;
         for (int i = 0; i < CONTEXTS; i++) begin
             follow_request = follow_request | follow_want[i];
-            follow_address = follow_address | ({11{is_active[i]}} & context_close_link[i]);
-            follow_class   = follow_class | ({3{is_active[i]}} & classify(context_close_link[i], context_queue[i], context_tail[i],
-                                                                          close_valid, close_queue, close_address));
+            follow_active  = follow_active | (follow_want[i] && is_active[i]);
+        end
+        for (int i = 0; i < CONTEXTS; i++) begin
+            follow_owner[i] = follow_want[i] && (is_active[i] || !follow_active);
+            follow_address  = follow_address | ({11{follow_owner[i]}} & context_close_link[i]);
+            follow_class    = follow_class | ({3{follow_owner[i]}} & classify(context_close_link[i], context_queue[i], context_tail[i],
+                                                                              close_valid, close_queue, close_address));
         end
         follow_port = (follow_class[1:0] == KIND_BANK) ? follow_address[10:8] : PORT_OPEN;
     end
@@ -745,6 +753,13 @@ module voq_unpacker #(
     logic [7:0] new_link_grant;
     logic [7:0] follow_grant;
     logic       follow_granted;
+    logic       follow_refresh_granted;
+
+    always_comb begin
+        follow_refresh_granted = 1'b0;
+        for (int i = 0; i < CONTEXTS; i++)
+            follow_refresh_granted = follow_refresh_granted | (follow_owner[i] && granted_read[i]);
+    end
 
     // a port that a second word wants is closed to every read that is not urgent, and the oldest
     // urgent read of a port always gets it, so on those ports the urgent reads and the new head
@@ -757,8 +772,11 @@ module voq_unpacker #(
             new_link_grant[PORT_OPEN] = 1'b0;
         new_link_granted = new_link_grant != 8'd0;
         port_used = port_used | new_link_grant;
-        // the running burst's refresh is urgent and granted, so its second read needs only a free port
-        follow_grant = follow_request ? ((8'd1 << follow_port) & ~port_used) : 8'd0;
+        // the running burst's refresh is urgent and granted, so its second read needs only a free port;
+        // the next burst's refresh can lose its port to the running burst, and then reads nothing more
+        follow_grant = 8'd0;
+        if (follow_request && (follow_active || follow_refresh_granted))
+            follow_grant = (8'd1 << follow_port) & ~port_used;
         if (close_valid[1])
             follow_grant[PORT_OPEN] = 1'b0;
         follow_granted = follow_grant != 8'd0;
@@ -812,7 +830,7 @@ module voq_unpacker #(
                                   | (follow_grant[PORT_OPEN] & follow_class[2]);
         context_open = context_open || follow_grant[PORT_OPEN];
         for (int i = 0; i < CONTEXTS; i++)
-            open_queue = open_queue | ({7{follow_grant[PORT_OPEN] && is_active[i]}} & context_queue[i]);
+            open_queue = open_queue | ({7{follow_grant[PORT_OPEN] && follow_owner[i]}} & context_queue[i]);
         open_queue   = open_queue | ({7{!context_open}} & grant_queue);
         open_request = context_open || new_grant[PORT_OPEN] || new_link_grant[PORT_OPEN];
     end
@@ -1126,6 +1144,13 @@ module voq_unpacker #(
                             update_word[i][k] = arrive_word[i];
                         end
                     end
+                    if (arrive_pair[i] && context_word_valid[i] == 2'b01) begin
+                        update_valid[i][1]   = 1'b1;
+                        update_open[i][1]    = pair_open[i];
+                        update_address[i][1] = context_pair_address[i];
+                        update_word[i][1]    = pair_word[i];
+                        update_equal[i]      = pair_word[i][112:96] == arrive_word[i][112:96];
+                    end
                 end else if (!context_word_valid[i][0]) begin
                     update_valid[i][0]   = 1'b1;
                     update_open[i][0]    = arrive_open[i];
@@ -1170,7 +1195,7 @@ module voq_unpacker #(
     always_comb begin
         for (int i = 0; i < CONTEXTS; i++) begin
             issue_open_read[i] = (granted_read[i] && want_port[i] == PORT_OPEN && want_class[i][1:0] != KIND_CLOSING)
-                              || (is_active[i] && follow_grant[PORT_OPEN] && follow_class[1:0] != KIND_CLOSING);
+                              || (follow_owner[i] && follow_grant[PORT_OPEN] && follow_class[1:0] != KIND_CLOSING);
             stale_after[i]     = issue_open_read[i] ? 1'b0 : (context_stale[i] || marked[i]);
         end
     end
@@ -1436,7 +1461,7 @@ module voq_unpacker #(
                 context_pair[i]     <= new_link_granted;
                 context_pair_due[i] <= new_want && new_pair && !new_link_granted && new_pair_port != PORT_OPEN;
             end else begin
-                context_pair[i] <= pair_granted[i] || (is_active[i] && follow_granted && !take_forward);
+                context_pair[i] <= pair_granted[i] || (follow_owner[i] && follow_granted && !take_forward);
                 if (pair_granted[i] || arrive[i])
                     context_pair_due[i] <= 1'b0;
             end
@@ -1444,7 +1469,7 @@ module voq_unpacker #(
 
         // an open second word is read only beside its head, since its class can change later
         always_ff @(posedge clk) begin
-            if (follow_granted && (take_join || is_active[i])) begin
+            if (follow_granted && (take_join || follow_owner[i])) begin
                 context_pair_address[i] <= follow_address;
                 context_pair_open[i]    <= follow_port == PORT_OPEN;
             end else if (creating) begin
