@@ -22,6 +22,7 @@ module voq_packer #(
     input  logic             open_entry,
     output logic [127:0]     open_word,
     output logic             open_last,
+    output logic [127:0]     pending_word,
     input  logic [6:0]       query_queue,
     input  logic             drain_valid,
     input  logic [6:0]       drain_queue,
@@ -56,6 +57,8 @@ module voq_packer #(
     logic [16:0] cq_header  [0:1];
     logic [3:0]  cq_ends    [0:1];
     logic [23:0] cq_body    [0:1];
+    logic        cq_unread  [0:1];
+    logic [16:0] cq_new_header [0:1];
 
     // descriptor fields
     logic [6:0]  queue;
@@ -156,25 +159,39 @@ module voq_packer #(
     logic       stall_free;
     logic       stall_taken;
 
+    // a waiting close issues beside the unpacker's read of its own closing word, whichever entry
+    // holds it, and a close whose word was drained while it waited issues without a read
+    logic       second_room;
+    logic       closing_read;
+    logic       issue_second;
+    logic       issue_first;
+    logic       busy_issue;
+
     assign unpacker_port    = open_request && open_kind != KIND_PENDING;
     assign old_room         = bank_room(current_tail[10:8], p1_valid, p1_address[10:8], room_one, room_two);
     assign head_room        = bank_room(cq_address[0][10:8], p1_valid, p1_address[10:8], room_one, room_two);
     assign queued_for_queue = (cq_valid[0] && cq_queue[0] == queue) || (cq_valid[1] && cq_queue[1] == queue);
     assign cq_full          = cq_valid[1];
+    assign second_room      = bank_room(cq_address[1][10:8], p1_valid, p1_address[10:8], room_one, room_two);
     assign free_issue       = cq_valid[0] && head_room && !hold_valid;
     assign free_direct      = !free_issue && old_room;
+    assign closing_read     = unpacker_port && open_kind == KIND_CLOSING;
+    assign issue_second     = closing_read && open_entry && cq_valid[1] && second_room && !hold_valid;
+    assign issue_first      = unpacker_port && free_issue && !issue_second
+                           && (cq_unread[0] || (closing_read && !open_entry));
+    assign busy_issue       = issue_second || issue_first;
     assign stall_base       = !in_valid || queued_for_queue || (closes && !take_ok);
     assign stall_free       = stall_base || (closes && !free_direct && cq_full && !free_issue);
     assign stall_taken      = stall_base || (closes && cq_full && !old_room);
-    assign shared_read      = unpacker_port && open_kind == KIND_OPEN && open_queue == queue && old_room;
-    assign cq_issue         = !unpacker_port && free_issue;
+    assign shared_read      = unpacker_port && open_kind == KIND_OPEN && open_queue == queue && old_room && !busy_issue;
+    assign cq_issue         = (!unpacker_port && free_issue) || busy_issue;
     assign direct_read      = !unpacker_port && free_direct;
     assign unread_close     = drained_now && old_room && !cq_issue;
 
     always_comb begin
         if (!unpacker_port)
             stall = stall_free;
-        else if (closes && cq_full && !(open_kind == KIND_OPEN && open_queue == queue) && !(drained_now && old_room))
+        else if (closes && cq_full && !busy_issue && !(open_kind == KIND_OPEN && open_queue == queue) && !(drained_now && old_room))
             stall = 1'b1;
         else
             stall = stall_taken;
@@ -185,7 +202,7 @@ module voq_packer #(
     assign close_now   = proceed && closes && (shared_read || direct_read || unread_close);
     assign close_defer = proceed && closes && !(shared_read || direct_read || unread_close);
     assign take        = proceed && closes;
-    assign close_read  = proceed && closes && !unread_close;
+    assign close_read  = proceed && closes && !unread_close && !drained_now;
 
     assign tail_update          = proceed && closes;
     assign tail_update_queue    = queue;
@@ -218,7 +235,7 @@ module voq_packer #(
     end
 
     assign drain_ok = drain_valid && drain_count != 3'd0 && drain_used == drain_count && drain_tail == drain_address
-                   && !(in_valid && queue == drain_queue)
+                   && !(proceed && queue == drain_queue)
                    && !(cq_valid[0] && cq_queue[0] == drain_queue) && !(cq_valid[1] && cq_queue[1] == drain_queue)
                    && !(hold_valid && hold_queue == drain_queue);
 
@@ -366,17 +383,40 @@ module voq_packer #(
 
     // close queue
     logic cq_push;
+    logic issue_head;
+    logic push_unread;
+    logic drain_hit [0:1];
 
-    assign cq_push = close_defer;
+    assign cq_push    = close_defer;
+    assign issue_head = cq_issue && !issue_second;
+
+    // a burst that has sent every descriptor of a waiting close's word lets it go without a read
+    always_comb begin
+        for (int k = 0; k < 2; k++) begin
+            logic [2:0] entry_used;
+            entry_used = 3'd0;
+            for (int i = 0; i < 4; i++) begin
+                if (cq_ends[k][i])
+                    entry_used = 3'(i + 1);
+            end
+            drain_hit[k] = drain_valid && cq_valid[k] && drain_queue == cq_queue[k] && drain_address == cq_address[k]
+                        && drain_count == entry_used;
+        end
+    end
+
+    assign push_unread = drained_now || (drain_valid && drain_queue == queue && drain_address == current_tail
+                                         && drain_count == used && drain_count != 3'd0);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             cq_valid[0] <= 1'b0;
             cq_valid[1] <= 1'b0;
         end else begin
-            if (cq_issue) begin
+            if (issue_head) begin
                 cq_valid[0] <= cq_valid[1] || cq_push;
                 cq_valid[1] <= cq_valid[1] && cq_push;
+            end else if (issue_second) begin
+                cq_valid[1] <= cq_push;
             end else if (cq_push) begin
                 if (cq_valid[0])
                     cq_valid[1] <= 1'b1;
@@ -387,7 +427,7 @@ module voq_packer #(
     end
 
     always_ff @(posedge clk) begin
-        if (cq_issue) begin
+        if (issue_head) begin
             if (cq_valid[1]) begin
                 cq_queue[0]   <= cq_queue[1];
                 cq_address[0] <= cq_address[1];
@@ -395,6 +435,8 @@ module voq_packer #(
                 cq_header[0]  <= cq_header[1];
                 cq_ends[0]    <= cq_ends[1];
                 cq_body[0]    <= cq_body[1];
+                cq_new_header[0] <= cq_new_header[1];
+                cq_unread[0]  <= cq_unread[1] || drain_hit[1];
             end else begin
                 cq_queue[0]   <= queue;
                 cq_address[0] <= current_tail;
@@ -402,6 +444,8 @@ module voq_packer #(
                 cq_header[0]  <= current_header;
                 cq_ends[0]    <= current_ends;
                 cq_body[0]    <= body;
+                cq_new_header[0] <= header;
+                cq_unread[0]  <= push_unread;
             end
         end else if (cq_push && !cq_valid[0]) begin
             cq_queue[0]   <= queue;
@@ -410,16 +454,39 @@ module voq_packer #(
             cq_header[0]  <= current_header;
             cq_ends[0]    <= current_ends;
             cq_body[0]    <= body;
+            cq_new_header[0] <= header;
+            cq_unread[0]  <= push_unread;
+        end else begin
+            cq_unread[0]  <= cq_unread[0] || drain_hit[0];
         end
-        if ((cq_push && cq_valid[0] && !cq_issue) || (cq_push && cq_issue && cq_valid[1])) begin
+        if (cq_push && (issue_second || (cq_valid[0] && !cq_issue) || (issue_head && cq_valid[1]))) begin
             cq_queue[1]   <= queue;
             cq_address[1] <= current_tail;
             cq_link[1]    <= take_address;
             cq_header[1]  <= current_header;
             cq_ends[1]    <= current_ends;
             cq_body[1]    <= body;
+            cq_new_header[1] <= header;
+            cq_unread[1]  <= push_unread;
+        end else begin
+            cq_unread[1]  <= cq_unread[1] || drain_hit[1];
         end
     end
+
+    // entry taken by this cycle's issue
+    logic [6:0]  issue_queue;
+    logic [10:0] issue_address;
+    logic [10:0] issue_link;
+    logic [16:0] issue_header;
+    logic [3:0]  issue_ends;
+    logic [23:0] issue_body;
+
+    assign issue_queue   = issue_second ? cq_queue[1] : cq_queue[0];
+    assign issue_address = issue_second ? cq_address[1] : cq_address[0];
+    assign issue_link    = issue_second ? cq_link[1] : cq_link[0];
+    assign issue_header  = issue_second ? cq_header[1] : cq_header[0];
+    assign issue_ends    = issue_second ? cq_ends[1] : cq_ends[0];
+    assign issue_body    = issue_second ? cq_body[1] : cq_body[0];
 
     assign close_valid   = {cq_valid[1], cq_valid[0]};
     assign close_queue   = {cq_queue[1], cq_queue[0]};
@@ -458,8 +525,8 @@ module voq_packer #(
 
     always_ff @(posedge clk) begin
         if (hold_load) begin
-            hold_queue <= cq_queue[0];
-            hold_body  <= cq_body[0];
+            hold_queue <= issue_queue;
+            hold_body  <= issue_body;
         end
     end
 
@@ -483,9 +550,9 @@ module voq_packer #(
             write_mask  <= 4'b0001;
             write_slots <= {72'd0, hold_body};
         end else begin
-            write_queue <= cq_queue[0];
+            write_queue <= issue_queue;
             write_mask  <= 4'b0001;
-            write_slots <= {72'd0, cq_body[0]};
+            write_slots <= {72'd0, issue_body};
         end
         previous_queue <= write_queue;
         previous_mask  <= write_mask;
@@ -560,10 +627,10 @@ module voq_packer #(
 
     always_ff @(posedge clk) begin
         if (cq_issue) begin
-            p1_address <= cq_address[0];
-            p1_link    <= cq_link[0];
-            p1_ends    <= cq_ends[0];
-            p1_header  <= cq_header[0];
+            p1_address <= issue_address;
+            p1_link    <= issue_link;
+            p1_ends    <= issue_ends;
+            p1_header  <= issue_header;
         end else begin
             p1_address <= current_tail;
             p1_link    <= take_address;
@@ -584,6 +651,7 @@ module voq_packer #(
     logic [23:0] view_body;
 
     logic        open_stage;
+    logic [16:0] pending_header;
 
     assign open_stage = stage_valid && stage_queue == open_queue;
     assign query_tail = (stage_valid && stage_closes && stage_queue == query_queue) ? stage_tail
@@ -604,10 +672,14 @@ module voq_packer #(
             view_link   <= 11'd0;
         end
         view_body <= cq_body[open_entry];
+        pending_header <= cq_new_header[open_entry];
     end
 
     assign open_last = view_kind != KIND_CLOSING;
     assign open_word = {view_link, view_ends, view_header,
                         (view_kind == KIND_PENDING) ? {72'd0, view_body} : read_slots};
+
+    // the new word behind a closing word, delivered beside it
+    assign pending_word = {11'd0, 4'b0001, pending_header, 72'd0, view_body};
 
 endmodule

@@ -67,6 +67,7 @@ module voq_slice #(
     logic                 open_entry;
     logic [127:0]         open_word;
     logic                 open_last;
+    logic [127:0]         pending_word;
     logic [6:0]           query_queue;
     logic [10:0]          query_tail;
     logic                 tail_update;
@@ -141,6 +142,7 @@ module voq_slice #(
         .open_entry      (open_entry),
         .open_word       (open_word),
         .open_last       (open_last),
+        .pending_word    (pending_word),
         .query_queue     (query_queue),
         .query_tail      (query_tail),
         .drain_valid     (drain_valid),
@@ -223,6 +225,7 @@ module voq_slice #(
         .open_entry         (open_entry),
         .open_word          (open_word),
         .open_last          (open_last),
+        .pending_word       (pending_word),
         .query_queue        (query_queue),
         .query_tail         (query_tail),
         .drain_valid        (drain_valid),

@@ -23,6 +23,7 @@ module voq_unpacker #(
     output logic                 open_entry,
     input  logic [127:0]         open_word,
     input  logic                 open_last,
+    input  logic [127:0]         pending_word,
     output logic [6:0]           query_queue,
     output logic                 drain_valid,
     output logic [6:0]           drain_queue,
@@ -272,12 +273,14 @@ module voq_unpacker #(
             is_active[i] = active && context_age[i] == 3'd0;
             // a head's second word read beside it arrives with it
             arrive_pair[i] = context_valid[i] && context_pair[i];
-            pair_word[i]   = open_word;
-            pair_open[i]   = context_pair_open[i] && open_last;
-            for (int b = 0; b < BANKS; b++) begin
-                if (!context_pair_open[i] && context_pair_address[i][10:8] == 3'(b))
-                    pair_word[i] = read_word[128*b +: 128];
-            end
+            // a pending word read beside its closing word comes on a port of its own; the sources are
+            // an AND-OR on registered selects
+            pair_word[i]   = ({128{context_pair_open[i] && context_flight_port[i] != PORT_OPEN}} & open_word)
+                           | ({128{context_pair_open[i] && context_flight_port[i] == PORT_OPEN}} & pending_word);
+            pair_open[i]   = context_pair_open[i] && (open_last || context_flight_port[i] == PORT_OPEN);
+            for (int b = 0; b < BANKS; b++)
+                pair_word[i] = pair_word[i] | ({128{!context_pair_open[i] && context_pair_address[i][10:8] == 3'(b)}}
+                                               & read_word[128*b +: 128]);
             // the links lead the chase late in the cycle, so they are taken apart by an AND-OR on
             // registered selects
             arrive_link[i] = {11{context_flight_port[i] == PORT_OPEN}} & open_word[127:117];
@@ -410,6 +413,7 @@ module voq_unpacker #(
     logic [2:0]  want_class   [CONTEXTS];
     logic        launching    [CONTEXTS];
     logic        follow_want  [CONTEXTS];
+    logic [2:0]  chain_held   [CONTEXTS];
 
     always_comb begin
         for (int i = 0; i < CONTEXTS; i++) begin
@@ -544,6 +548,7 @@ module voq_unpacker #(
                 want_class[i]   = arrive_class;
             end
             want_port[i]  = (want_class[i][1:0] == KIND_BANK) ? want_address[i][10:8] : PORT_OPEN;
+            chain_held[i] = held;
         end
     end
 
@@ -629,9 +634,12 @@ module voq_unpacker #(
     logic [2:0] new_link_class;
     logic [2:0] new_pair_port;
     logic       new_pair;
+    logic       new_pending;
 
     assign new_link_class = classify(new_link, grant_queue, query_tail, close_valid, close_queue, close_address);
     assign new_pair_port  = (new_link_class[1:0] == KIND_BANK) ? new_link[10:8] : PORT_OPEN;
+    assign new_pending    = new_known && new_class[1:0] == KIND_CLOSING && new_link_class[1:0] == KIND_PENDING
+                         && new_class[2] == new_link_class[2];
     assign new_pair       = new_known && new_class[1:0] != KIND_OPEN && new_class[1:0] != KIND_PENDING
                          && new_pair_port != new_port;
 
@@ -1321,12 +1329,19 @@ module voq_unpacker #(
         logic take_join;
         logic take_forward;
         logic word_load;
+        logic closing_pair;
 
         assign creating     = grant_valid && new_index == 3'(i);
         assign mark         = marked[i];
         assign take_join    = join_burst && target_index == 3'(i);
         assign take_forward = forward && target_index == 3'(i);
         assign word_load    = take_forward || creating || ((arrive[i] || arrive_pair[i]) && !is_active[i]);
+
+        // a closing word read into a waiting context that holds no word brings its pending successor,
+        // so that both take one cycle of the open-word port; such a context cannot start before the
+        // read arrives, so both words reach its held words or the window at its start
+        assign closing_pair = context_grant[i][PORT_OPEN] && want_class[i][1:0] == KIND_CLOSING && !want_refresh[i]
+                           && !is_active[i] && chain_held[i] == 3'd0 && !creating && !take_join && !take_forward;
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -1433,10 +1448,10 @@ module voq_unpacker #(
                 context_pair[i]     <= follow_granted;
                 context_pair_due[i] <= 1'b0;
             end else if (creating) begin
-                context_pair[i]     <= new_link_granted;
+                context_pair[i]     <= new_link_granted || (new_pending && new_grant[PORT_OPEN]);
                 context_pair_due[i] <= new_want && new_pair && !new_link_granted && new_pair_port != PORT_OPEN;
             end else begin
-                context_pair[i] <= pair_granted[i] || (is_active[i] && follow_granted && !take_forward);
+                context_pair[i] <= pair_granted[i] || (is_active[i] && follow_granted && !take_forward) || closing_pair;
                 if (pair_granted[i] || arrive[i])
                     context_pair_due[i] <= 1'b0;
             end
@@ -1450,6 +1465,9 @@ module voq_unpacker #(
             end else if (creating) begin
                 context_pair_address[i] <= new_link;
                 context_pair_open[i]    <= new_pair_port == PORT_OPEN;
+            end else if (closing_pair) begin
+                context_pair_address[i] <= context_tail[i];
+                context_pair_open[i]    <= 1'b1;
             end else if (pair_granted[i]) begin
                 context_pair_open[i]    <= 1'b0;
             end
