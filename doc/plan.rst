@@ -187,7 +187,7 @@ Clocks and reset
 
 ``core_clk`` (0.941 ns) and ``scan_clk`` (10 ns) reach the block on the one port ``clk``, because the core's clock controller selects between them upstream. The two clocks never exist in one mode, so no path is timed between them.
 
-Each level has one clock tree. The top's tree balances its own registers against the insertion delay that the slice's timing views give. Clock gates are explicit instances of ``clock_gate`` on register groups with a common enable, with the test enable tied to ``scan_en``. No clock gate takes its enable from a slice port. A gate is clocked ahead of the registers that it drives, so the slice's input register and its request output and skid registers load through their own enables, which keeps every register on a port path on the common tree. The macros' clock pins hang on the register tree.
+Each level has one clock tree. The top's tree balances its own registers against the insertion delay that the slice's timing views give. Clock gates are explicit instances of ``clock_gate`` on register groups with a common enable, with the test enable tied to ``scan_en``. No clock gate takes its enable from a slice port. A gate is clocked ahead of the registers that it drives, so every register whose load follows a port's handshake loads through its own enable, which keeps the registers on port paths on the common tree. In the slice these are the input register and the request output and skid registers. At the top they are the enqueue skids' output and skid registers (enabled from ``enq_valid``), the grant decoder's pin registers (from ``gnt_valid``), and each request lane's output register and the two entries behind it (from ``req_ready``). The macros' clock pins hang on the register tree.
 
 The top's clock pin stands at the foot of the middle channel, and its registers lie in three regions: the south channel, the channel between the slice rows (with the lower row's column registers) and the band (with the upper row's channels). A trunk of buffers up the middle channel feeds a root for each region. The channel between the rows, 12 um high and 884 um long, gets an H of buffers along its length, and a register in a channel beside the slices hangs on a buffer of its own at that channel's end in its region. Each of these nets and each gated clock then gets a tree of its own. Delay buffers at the region roots bring each region's mean arrival to within 12 ps of the latest one. A tree over the whole die put its branch buffers beside the slices, far from their leaves, which is why the regions are built apart.
 

@@ -5,7 +5,6 @@ module norwood_enq_skid #(
     input  logic             clk,
     input  logic             reset_n,
     input  logic             port_reset_n,
-    input  logic             scan_en,
     input  logic             started,
     input  logic             packet_done,
     input  logic             in_valid,
@@ -26,8 +25,6 @@ module norwood_enq_skid #(
     logic             packet_open;
     logic             packet_open_next;
     logic             ready;
-    logic             main_clk;
-    logic             skid_clk;
 
     assign push = in_valid & in_ready;
     assign main_load = (skid_valid | push) & (~out_valid | out_pop);
@@ -68,31 +65,23 @@ module norwood_enq_skid #(
 
     assign in_ready = ready & port_reset_n;
 
-    // data
-    clock_gate u_main_gate (
-        .clk         (clk),
-        .enable      (main_load),
-        .test_enable (scan_en),
-        .gated_clk   (main_clk)
-    );
-
-    clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (skid_load),
-        .test_enable (scan_en),
-        .gated_clk   (skid_clk)
-    );
-
-    always_ff @(posedge main_clk) begin
-        if (skid_valid) begin
-            out_data <= skid_data;
-        end else begin
-            out_data <= in_data;
+    // data, loaded through enables and not clock gates, because both loads
+    // follow enq_valid and a gate enabled from the pin is clocked ahead of
+    // the port's other registers
+    always_ff @(posedge clk) begin
+        if (main_load) begin
+            if (skid_valid) begin
+                out_data <= skid_data;
+            end else begin
+                out_data <= in_data;
+            end
         end
     end
 
-    always_ff @(posedge skid_clk) begin
-        skid_data <= in_data;
+    always_ff @(posedge clk) begin
+        if (skid_load) begin
+            skid_data <= in_data;
+        end
     end
 
 endmodule

@@ -62,24 +62,20 @@ module norwood_gnt_decode (
         end
     end
 
+    // the pin registers load through their enables, since a clock gate
+    // enabled from gnt_valid is clocked ahead of the port's other registers
     for (genvar g = 0; g < 2; g++) begin : g_pin
-        logic       data_clk;
         logic [7:0] slice_onehot;
         logic [8:0] grant;
 
         assign incoming_index[g] = gnt_data[12 * g + 9 +: 3];
         assign incoming_slice[g] = 8'd1 << incoming_index[g];
 
-        clock_gate u_gate (
-            .clk         (clk),
-            .enable      (accept[g]),
-            .test_enable (scan_en),
-            .gated_clk   (data_clk)
-        );
-
-        always_ff @(posedge data_clk) begin
-            slice_onehot <= incoming_slice[g];
-            grant <= gnt_data[12 * g +: 9];
+        always_ff @(posedge clk) begin
+            if (accept[g]) begin
+                slice_onehot <= incoming_slice[g];
+                grant <= gnt_data[12 * g +: 9];
+            end
         end
 
         assign pin_slice[g] = slice_onehot;

@@ -39,7 +39,6 @@ module norwood_req_retime #(
     logic [WIDTH-1:0] lane_main_data;
     logic             lane_pop;
     logic             lane_main_load;
-    logic             lane_main_clk;
     logic [1:0]       lane_count;
     logic [1:0]       lane_write_slot;
     logic [1:0]       lane_read_slot;
@@ -141,18 +140,14 @@ module norwood_req_retime #(
         end
     end
 
+    // the pin side loads through enables, since lane_write and lane_main_load
+    // follow req_ready and a clock gate enabled from the pin is clocked ahead
+    // of the port's other registers
     for (genvar i = 0; i < 2; i++) begin : g_entry
-        logic entry_clk;
-
-        clock_gate u_gate (
-            .clk         (clk),
-            .enable      (lane_write & lane_write_slot[i]),
-            .test_enable (scan_en),
-            .gated_clk   (entry_clk)
-        );
-
-        always_ff @(posedge entry_clk) begin
-            lane_entry[i] <= send_data;
+        always_ff @(posedge clk) begin
+            if (lane_write & lane_write_slot[i]) begin
+                lane_entry[i] <= send_data;
+            end
         end
     end
 
@@ -161,18 +156,13 @@ module norwood_req_retime #(
     // forced low from the moment rst_n falls, by the synchroniser beside the pins
     assign lane_valid = lane_main_valid & port_reset_n;
 
-    clock_gate u_lane_main_gate (
-        .clk         (clk),
-        .enable      (lane_main_load),
-        .test_enable (scan_en),
-        .gated_clk   (lane_main_clk)
-    );
-
-    always_ff @(posedge lane_main_clk) begin
-        if (lane_count != 2'd0) begin
-            lane_main_data <= lane_head;
-        end else begin
-            lane_main_data <= send_data;
+    always_ff @(posedge clk) begin
+        if (lane_main_load) begin
+            if (lane_count != 2'd0) begin
+                lane_main_data <= lane_head;
+            end else begin
+                lane_main_data <= send_data;
+            end
         end
     end
 
