@@ -11,6 +11,8 @@ kinds = {
     "macro": (5, "#5a9e5a"),
     "blockage": (6, "#c0392b"),
     "pin": (7, "#7b2d8b"),
+    "link": (8, "#111111"),
+    "congestion": (9, "#e5172f"),
 }
 
 layout = db.Layout()
@@ -21,7 +23,10 @@ with open(os.environ["PICTURE_BOXES"]) as boxes:
     for line in boxes:
         kind, *corners = line.split()
         x0, y0, x1, y1 = (round(float(value) * 1000) for value in corners)
-        top.shapes(indexes[kind]).insert(db.Box(x0, y0, x1, y1))
+        if kind == "link":
+            top.shapes(indexes[kind]).insert(db.Path([db.Point(x0, y0), db.Point(x1, y1)], 300))
+        else:
+            top.shapes(indexes[kind]).insert(db.Box(x0, y0, x1, y1))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

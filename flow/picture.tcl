@@ -32,4 +32,33 @@ foreach bterm [$block getBTerms] {
         foreach box [$bpin getBoxes] { puts $file [box_line pin $box] }
     }
 }
+
+# clock nets as lines from each driver to its sinks
+if {[info exists ::env(PICTURE_CLOCK)]} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver {}
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set point [list [expr {[$box xCenter] / $units}] [expr {[$box yCenter] / $units}]]
+            if {[$iterm isOutputSignal]} { set driver $point } else { lappend sinks $point }
+        }
+        if {$driver eq ""} continue
+        foreach sink $sinks {
+            puts $file [format "link %.3f %.3f %.3f %.3f" {*}$driver {*}$sink]
+        }
+    }
+}
+
+# gcells with overflow from the global router's congestion report
+if {[info exists ::env(PICTURE_CONGESTION)]} {
+    set report [open $::env(PICTURE_CONGESTION)]
+    foreach line [split [read $report] "\n"] {
+        if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+            puts $file "congestion $x0 $y0 $x1 $y1"
+        }
+    }
+    close $report
+}
 close $file

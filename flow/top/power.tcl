@@ -23,7 +23,7 @@ proc register {name} {
     return [dict get $registers $name]
 }
 
-proc place_beside {inst x y} {
+proc place_beside {inst x y {gap 0}} {
     global occupied rows
     set width [[$inst getMaster] getWidth]
     set nearest 0
@@ -45,7 +45,7 @@ proc place_beside {inst x y} {
                 if {$left < [$box xMin] || $right > [$box xMax]} continue
                 set free 1
                 foreach span $spans {
-                    if {$left < [lindex $span 1] && $right > [lindex $span 0]} { set free 0; break }
+                    if {$left < [lindex $span 1] + $gap && $right + $gap > [lindex $span 0]} { set free 0; break }
                 }
                 if {!$free} continue
                 $inst setOrient [$row getOrient]
@@ -63,12 +63,12 @@ proc place_beside {inst x y} {
 set core [$block getCoreArea]
 set inset [expr {3 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 
-proc place_at_port {inst port} {
+proc place_at_port {inst port {gap 0}} {
     global block core inset
     set box [[$block findBTerm $port] getBBox]
     set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, [$box xCenter]))}]
     set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, [$box yCenter]))}]
-    place_beside $inst $x $y
+    place_beside $inst $x $y $gap
 }
 
 for {set n 0} {$n < 8} {incr n} {
@@ -77,15 +77,17 @@ for {set n 0} {$n < 8} {incr n} {
     place_at_port [register $skid.ready] enq_ready\[$n\]
     place_at_port [register $lane.lane_main_valid] req_valid\[$n\]
     place_at_port [register $lane.credit_return] req_ready\[$n\]
-    # the output register and the two entries behind it; the drop flags of
-    # revision base are tied low and have no register
+    # the output registers stand a flop's width apart, so that their load
+    # muxes and the pins' wires find room between them; the two entries
+    # behind each are left to the placer, since with them beside the pins as
+    # well the last 20 um of the band held about 32,800 of the global
+    # router's overflow. The drop flags of revision base are tied low and
+    # have no register
     set width [expr {$n == 0 ? 133 : 132}]
     for {set bit 0} {$bit < $width} {incr bit} {
         if {$bit >= 127 && $bit <= 130} continue
-        set port req_data\[[expr {144 * $n + $bit}]\]
-        place_at_port [register $lane.lane_main_data\[$bit\]] $port
-        place_at_port [register $lane.lane_entry\[$bit\]] $port
-        place_at_port [register $lane.lane_entry\[[expr {$width + $bit}]\]] $port
+        set inst [register $lane.lane_main_data\[$bit\]]
+        place_at_port $inst req_data\[[expr {144 * $n + $bit}]\] [[$inst getMaster] getWidth]
     }
 }
 foreach g {0 1} {
