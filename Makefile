@@ -208,15 +208,17 @@ $(TOP)/3_1_global.odb: $(TOP)/2_2_power.odb $(call content,top_global,flow/globa
 $(TOP)/3_place.odb: $(TOP)/3_1_global.odb $(call content,top_place,flow/top/place.tcl flow/top/legalize.tcl)
 	$(call STAGE,norwood_voq,3_place,$(SLICE_VIEWS)) flow/top/place.tcl
 
-# the top's stages after placement take the slice's timing views from
-# TOP_SLICE_VIEWS, the placed slice's unless the routed slice's hand-off
-# views are given
-TOP_SLICE_VIEWS ?= $(SLICE)/views
+# the top is floorplanned and placed on the placed slice's views, and its
+# later stages take the routed slice's hand-off views, whose pins the
+# chains stage holds to those in the database; TOP_SLICE_VIEWS=$(SLICE)/views
+# runs them on the placed slice instead
+TOP_SLICE_VIEWS ?= $(SLICE_HANDOFF)
 TOP_VIEWS = BLOCK_LEFS=$(TOP_SLICE_VIEWS)/voq_slice.lef BLOCK_LIBS_SS=$(TOP_SLICE_VIEWS)/voq_slice_ss.lib \
 	BLOCK_LIBS_FF=$(TOP_SLICE_VIEWS)/voq_slice_ff.lib
 
 # each top segment stitched by location ahead of chain k of slice 0
-$(TOP)/3_4_chains.odb: $(TOP)/3_place.odb $(call content,top_chains,flow/top/chains.tcl flow/top/legalize.tcl flow/supplies.tcl)
+$(TOP)/3_4_chains.odb: $(TOP)/3_place.odb $(TOP_SLICE_VIEWS)/voq_slice.lef \
+		$(call content,top_chains,flow/top/chains.tcl flow/top/slice_pins.tcl flow/top/legalize.tcl flow/supplies.tcl)
 	$(call STAGE,norwood_voq,3_4_chains,$(TOP_VIEWS)) flow/top/chains.tcl
 
 # register tree balanced against the slices' insertion delay
@@ -242,10 +244,10 @@ TOP_FINAL_FROM ?= 5_3_eco
 $(TOP)/final.odb: $(TOP)/$(TOP_FINAL_FROM).odb $(call content,top_final,flow/final.tcl flow/supplies.tcl)
 	$(call STAGE,norwood_voq,6_final,$(TOP_VIEWS) FINAL_FROM=$(TOP_FINAL_FROM)) flow/final.tcl
 
-# the slice's stream is merged where TOP_SLICE_GDS names one; without it the
-# slice's cell is let through empty, as the fake macros are
-TOP_SLICE_GDS ?=
-$(TOP)/final.gds: $(TOP)/final.odb
+# the routed slice's stream is merged with its hand-off views; on the placed
+# slice's views the slice's cell is let through empty, as the fake macros are
+TOP_SLICE_GDS ?= $(if $(filter $(SLICE_HANDOFF),$(TOP_SLICE_VIEWS)),$(SLICE)/final.gds)
+$(TOP)/final.gds: $(TOP)/final.odb $(TOP_SLICE_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(TOP)/klayout.lyt --reference-dir $(TOP) \
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \

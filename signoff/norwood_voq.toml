@@ -71,9 +71,9 @@ model = ["sim/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "voq_slice"
-lef = "build/voq_slice/$rev/views/voq_slice.lef"
+lef = "build/voq_slice/$rev/handoff/voq_slice.lef"
 gds = "build/voq_slice/$rev/final.gds"
-lib = { slow = "build/voq_slice/$rev/views/voq_slice_ss.lib", typical = "build/voq_slice/$rev/views/voq_slice_tt.lib", fast = "build/voq_slice/$rev/views/voq_slice_ff.lib" }
+lib = { slow = "build/voq_slice/$rev/handoff/voq_slice_ss.lib", typical = "build/voq_slice/$rev/handoff/voq_slice_tt.lib", fast = "build/voq_slice/$rev/handoff/voq_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,8 +1,10 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/top/legalize.tcl
 source $::env(PROJECT_ROOT)/flow/supplies.tcl
+source $::env(PROJECT_ROOT)/flow/top/slice_pins.tcl
 
 open_stage $build/3_place.odb
+check_slice_pins $::env(BLOCK_LEFS)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set block [ord::get_db_block]
