@@ -221,9 +221,14 @@ $(TOP)/3_4_chains.odb: $(TOP)/3_place.odb $(TOP_SLICE_VIEWS)/voq_slice.lef \
 		$(call content,top_chains,flow/top/chains.tcl flow/top/slice_pins.tcl flow/top/legalize.tcl flow/supplies.tcl)
 	$(call STAGE,norwood_voq,3_4_chains,$(TOP_VIEWS)) flow/top/chains.tcl
 
-# register tree balanced against the slices' insertion delay
-$(TOP)/4_cts.odb: $(TOP)/3_4_chains.odb $(call content,top_cts,flow/top/cts.tcl flow/top/legalize.tcl flow/supplies.tcl flow/corners.tcl)
-	$(call STAGE,norwood_voq,4_cts,$(TOP_VIEWS)) flow/top/cts.tcl
+# register trees from the hand-built trunk, then in a session of its own the
+# trees of the gates that the tree builder cloned, the slices' branch, the
+# balance against the slices' insertion delay and the repairs
+$(TOP)/4_1_tree.odb: $(TOP)/3_4_chains.odb $(call content,top_tree,flow/top/cts.tcl flow/top/clock.tcl flow/top/legalize.tcl flow/corners.tcl)
+	$(call STAGE,norwood_voq,4_1_tree,$(TOP_VIEWS)) flow/top/cts.tcl
+
+$(TOP)/4_cts.odb: $(TOP)/4_1_tree.odb $(call content,top_cts,flow/top/cts_repair.tcl flow/top/clock.tcl flow/top/legalize.tcl flow/supplies.tcl flow/corners.tcl)
+	$(call STAGE,norwood_voq,4_cts,$(TOP_VIEWS)) flow/top/cts_repair.tcl
 
 # global routing of the top, with the slices open to M7 for the global router
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call content,top_grt,flow/top/global_route.tcl flow/top/legalize.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
@@ -311,7 +316,7 @@ slice-signoff: $(SLICE)/final.gds $(SLICE_HANDOFF)/voq_slice.lef slice-scan-shif
 	signoff run signoff/voq_slice.toml -D rev=$(REV)
 
 .PHONY: top-synth top-floorplan top-scan top-power top-global top-place top-picture
-.PHONY: top-chains top-cts top-grt top-route top-eco top-final top-gds top-layout-picture top-signoff
+.PHONY: top-chains top-tree top-cts top-grt top-route top-eco top-final top-gds top-layout-picture top-signoff
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/2_1_scan.odb
@@ -320,6 +325,7 @@ top-global: $(TOP)/3_1_global.odb
 top-place: $(TOP)/3_place.odb
 top-picture: $(TOP)/place.png
 top-chains: $(TOP)/3_4_chains.odb
+top-tree: $(TOP)/4_1_tree.odb
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
