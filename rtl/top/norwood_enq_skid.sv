@@ -16,7 +16,6 @@ module norwood_enq_skid #(
 );
 
     logic             push;
-    logic             main_load;
     logic             skid_load;
     logic             main_valid_next;
     logic             skid_valid;
@@ -27,7 +26,6 @@ module norwood_enq_skid #(
     logic             ready;
 
     assign push = in_valid & in_ready;
-    assign main_load = (skid_valid | push) & (~out_valid | out_pop);
     assign skid_load = push & out_valid & ~out_pop;
     assign main_valid_next = skid_valid | push | (out_valid & ~out_pop);
     assign skid_valid_next = skid_load | (skid_valid & ~out_pop);
@@ -65,11 +63,13 @@ module norwood_enq_skid #(
 
     assign in_ready = ready & port_reset_n;
 
-    // data, loaded through enables and not clock gates, because both loads
-    // follow enq_valid and a gate enabled from the pin is clocked ahead of
-    // the port's other registers
+    // data, loaded through enables formed from registers: a clock gate
+    // enabled from enq_valid is clocked ahead of the port's other registers,
+    // and enq_valid leaves too little of the cycle to fan out to the data.
+    // Each register loads whenever it is free, and what it takes without a
+    // push is never valid
     always_ff @(posedge clk) begin
-        if (main_load) begin
+        if (~out_valid | out_pop) begin
             if (skid_valid) begin
                 out_data <= skid_data;
             end else begin
@@ -79,7 +79,7 @@ module norwood_enq_skid #(
     end
 
     always_ff @(posedge clk) begin
-        if (skid_load) begin
+        if (~skid_valid) begin
             skid_data <= in_data;
         end
     end

@@ -62,8 +62,10 @@ module norwood_gnt_decode (
         end
     end
 
-    // the pin registers load through their enables, since a clock gate
-    // enabled from gnt_valid is clocked ahead of the port's other registers
+    // the pin registers load through an enable formed from registers: a
+    // clock gate enabled from gnt_valid is clocked ahead of the port's other
+    // registers. They load whenever they hold no grant, and what they take
+    // without an accept is never valid
     for (genvar g = 0; g < 2; g++) begin : g_pin
         logic [7:0] slice_onehot;
         logic [8:0] grant;
@@ -72,7 +74,7 @@ module norwood_gnt_decode (
         assign incoming_slice[g] = 8'd1 << incoming_index[g];
 
         always_ff @(posedge clk) begin
-            if (accept[g]) begin
+            if (~hold[g]) begin
                 slice_onehot <= incoming_slice[g];
                 grant <= gnt_data[12 * g +: 9];
             end

@@ -140,12 +140,15 @@ module norwood_req_retime #(
         end
     end
 
-    // the pin side loads through enables, since lane_write and lane_main_load
-    // follow req_ready and a clock gate enabled from the pin is clocked ahead
-    // of the port's other registers
+    // the pin side loads through enables formed from its own registers: a
+    // clock gate enabled from req_ready is clocked ahead of the port's other
+    // registers, and the send valid, which crosses the die, left no time to
+    // fan out to the data. An entry takes the send register whenever it is
+    // free, and the output register whenever it is free or popped; what they
+    // take without a request behind it is never valid
     for (genvar i = 0; i < 2; i++) begin : g_entry
         always_ff @(posedge clk) begin
-            if (lane_write & lane_write_slot[i]) begin
+            if (lane_write_slot[i] & (lane_count != 2'd2)) begin
                 lane_entry[i] <= send_data;
             end
         end
@@ -157,7 +160,7 @@ module norwood_req_retime #(
     assign lane_valid = lane_main_valid & port_reset_n;
 
     always_ff @(posedge clk) begin
-        if (lane_main_load) begin
+        if (~lane_main_valid | lane_pop) begin
             if (lane_count != 2'd0) begin
                 lane_main_data <= lane_head;
             end else begin
