@@ -126,6 +126,25 @@ for {set s 0} {$s < 8} {incr s} {
     }
 }
 
+# request column registers at their slice's request pins: left to the
+# placer, the column skid and send registers gathered at the east end beside
+# the pins' registers, and the registers of one clock gate lay up to 260 um
+# apart, so that the tree builder cloned the gate
+for {set s 0} {$s < 8} {incr s} {
+    set slice [find_instance u_slice_$s]
+    set top [[$slice getBBox] yMax]
+    set lane [expr {$s == 0 ? "u_req_retime_0" : "g_lane\[$s\].u_req_retime"}]
+    set width [expr {$s == 0 ? 133 : 132}]
+    for {set bit 0} {$bit < $width} {incr bit} {
+        if {$bit >= 127 && $bit <= 130} continue
+        set pin [[$slice findITerm req_data\[[expr {min($bit, 131)}]\]] getBBox]
+        foreach name [list $lane.column_skid_data\[$bit\] $lane.send_data\[$bit\]] {
+            set inst [register $name]
+            place_beside $inst [$pin xCenter] $top [[$inst getMaster] getWidth]
+        }
+    }
+}
+
 # supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
