@@ -208,20 +208,27 @@ $(TOP)/3_1_global.odb: $(TOP)/2_2_power.odb $(call content,top_global,flow/globa
 $(TOP)/3_place.odb: $(TOP)/3_1_global.odb $(call content,top_place,flow/top/place.tcl flow/top/legalize.tcl)
 	$(call STAGE,norwood_voq,3_place,$(SLICE_VIEWS)) flow/top/place.tcl
 
-# the top's stages after placement take the slice's timing views from
-# TOP_SLICE_VIEWS, the placed slice's unless the routed slice's hand-off
-# views are given
-TOP_SLICE_VIEWS ?= $(SLICE)/views
+# the top is floorplanned and placed on the placed slice's views, and its
+# later stages take the routed slice's hand-off views, whose pins the
+# chains stage holds to those in the database; TOP_SLICE_VIEWS=$(SLICE)/views
+# runs them on the placed slice instead
+TOP_SLICE_VIEWS ?= $(SLICE_HANDOFF)
 TOP_VIEWS = BLOCK_LEFS=$(TOP_SLICE_VIEWS)/voq_slice.lef BLOCK_LIBS_SS=$(TOP_SLICE_VIEWS)/voq_slice_ss.lib \
 	BLOCK_LIBS_FF=$(TOP_SLICE_VIEWS)/voq_slice_ff.lib
 
 # each top segment stitched by location ahead of chain k of slice 0
-$(TOP)/3_4_chains.odb: $(TOP)/3_place.odb $(call content,top_chains,flow/top/chains.tcl flow/top/legalize.tcl flow/supplies.tcl)
+$(TOP)/3_4_chains.odb: $(TOP)/3_place.odb $(TOP_SLICE_VIEWS)/voq_slice.lef \
+		$(call content,top_chains,flow/top/chains.tcl flow/top/slice_pins.tcl flow/top/legalize.tcl flow/supplies.tcl)
 	$(call STAGE,norwood_voq,3_4_chains,$(TOP_VIEWS)) flow/top/chains.tcl
 
-# register tree balanced against the slices' insertion delay
-$(TOP)/4_cts.odb: $(TOP)/3_4_chains.odb $(call content,top_cts,flow/top/cts.tcl flow/top/legalize.tcl flow/supplies.tcl flow/corners.tcl)
-	$(call STAGE,norwood_voq,4_cts,$(TOP_VIEWS)) flow/top/cts.tcl
+# register trees from the hand-built trunk, then in a session of its own the
+# trees of the gates that the tree builder cloned, the slices' branch, the
+# balance against the slices' insertion delay and the repairs
+$(TOP)/4_1_tree.odb: $(TOP)/3_4_chains.odb $(call content,top_tree,flow/top/cts.tcl flow/top/clock.tcl flow/top/legalize.tcl flow/corners.tcl)
+	$(call STAGE,norwood_voq,4_1_tree,$(TOP_VIEWS)) flow/top/cts.tcl
+
+$(TOP)/4_cts.odb: $(TOP)/4_1_tree.odb $(call content,top_cts,flow/top/cts_repair.tcl flow/top/clock.tcl flow/top/legalize.tcl flow/supplies.tcl flow/corners.tcl)
+	$(call STAGE,norwood_voq,4_cts,$(TOP_VIEWS)) flow/top/cts_repair.tcl
 
 # global routing of the top, with the slices open to M7 for the global router
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call content,top_grt,flow/top/global_route.tcl flow/top/legalize.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
@@ -242,10 +249,10 @@ TOP_FINAL_FROM ?= 5_3_eco
 $(TOP)/final.odb: $(TOP)/$(TOP_FINAL_FROM).odb $(call content,top_final,flow/final.tcl flow/supplies.tcl)
 	$(call STAGE,norwood_voq,6_final,$(TOP_VIEWS) FINAL_FROM=$(TOP_FINAL_FROM)) flow/final.tcl
 
-# the slice's stream is merged where TOP_SLICE_GDS names one; without it the
-# slice's cell is let through empty, as the fake macros are
-TOP_SLICE_GDS ?=
-$(TOP)/final.gds: $(TOP)/final.odb
+# the routed slice's stream is merged with its hand-off views; on the placed
+# slice's views the slice's cell is let through empty, as the fake macros are
+TOP_SLICE_GDS ?= $(if $(filter $(SLICE_HANDOFF),$(TOP_SLICE_VIEWS)),$(SLICE)/final.gds)
+$(TOP)/final.gds: $(TOP)/final.odb $(TOP_SLICE_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(TOP)/klayout.lyt --reference-dir $(TOP) \
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -309,7 +316,7 @@ slice-signoff: $(SLICE)/final.gds $(SLICE_HANDOFF)/voq_slice.lef slice-scan-shif
 	signoff run signoff/voq_slice.toml -D rev=$(REV)
 
 .PHONY: top-synth top-floorplan top-scan top-power top-global top-place top-picture
-.PHONY: top-chains top-cts top-grt top-route top-eco top-final top-gds top-layout-picture top-signoff
+.PHONY: top-chains top-tree top-cts top-grt top-route top-eco top-final top-gds top-layout-picture top-signoff
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/2_1_scan.odb
@@ -318,6 +325,7 @@ top-global: $(TOP)/3_1_global.odb
 top-place: $(TOP)/3_place.odb
 top-picture: $(TOP)/place.png
 top-chains: $(TOP)/3_4_chains.odb
+top-tree: $(TOP)/4_1_tree.odb
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
