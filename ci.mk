@@ -1,14 +1,23 @@
 # continuous integration: every part runs, and the last line counts them
 CI := $(BUILD)/ci
-CI_PARTS := ci-function-top ci-function-slice ci-layout ci-early-top ci-four-state ci-grant-latency ci-slvt-share \
-	ci-coverage ci-mutants
+CI_PARTS := ci-mutants ci-layout ci-function-top ci-function-slice ci-coverage ci-early-top ci-four-state \
+	ci-grant-latency ci-slvt-share
+
+# CI runs on CI_THREADS threads in all. The slice's synthesis is a single
+# thread, so the checks that need no layout run beside it, one thread each,
+# the longest first. Global placement then waits for them and takes every
+# thread, the flow's own THREADS, so that CI judges the database that make
+# slice builds.
+CI_THREADS ?= 6
+CI_BENCH = $(addprefix $(CI)/,$(addsuffix .done,ci-function-top ci-function-slice ci-early-top ci-four-state \
+	ci-grant-latency ci-coverage ci-mutants))
 
 .PHONY: test ci $(CI_PARTS)
 test: ci
 
 ci:
 	rm -rf $(CI) && mkdir -p $(CI)
-	-$(MAKE) --no-print-directory -k -j 5 $(addprefix $(CI)/,$(addsuffix .done,$(CI_PARTS)))
+	-$(MAKE) --no-print-directory -k -j $(CI_THREADS) $(addprefix $(CI)/,$(addsuffix .done,$(CI_PARTS)))
 	@passed=0; failed=0; \
 	for part in $(CI_PARTS); do \
 		if [ "$$(cat $(CI)/$$part.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); echo "ci $$part: pass"; \
@@ -21,21 +30,31 @@ ci:
 # results waits for it
 $(CI)/ci-grant-latency.done: $(CI)/ci-function-top.done
 $(CI)/ci-slvt-share.done: $(CI)/ci-layout.done
+$(CI)/ci-layout.done: $(CI)/slice-synth.level $(CI_BENCH)
+$(CI)/ci-coverage.done: $(CI)/coverage-slice.level $(CI)/coverage-top.level
+$(CI)/ci-mutants.done: $(CI)/mutants-slice.level $(CI)/mutants-top.level
 
 $(CI)/%.done:
-	@echo "ci $*: started"
+	@echo "ci $*: started at $$(date -u +%T)"
 	@$(MAKE) --no-print-directory $* > $(CI)/$*.log 2>&1; echo $$? > $(CI)/$*.status; touch $@
-	@echo "ci $*: finished with status $$(cat $(CI)/$*.status)"
+	@echo "ci $*: finished at $$(date -u +%T) with status $$(cat $(CI)/$*.status)"
 
 ci-function-top:
-	signoff run signoff/norwood_voq.toml --only lock,design,bench -j 2 --out $(CI)/signoff-top
+	signoff run signoff/norwood_voq.toml --only lock,design,bench -j 1 --out $(CI)/signoff-top
 
 ci-function-slice:
-	signoff run signoff/voq_slice.toml --only lock,design,bench -j 2 --out $(CI)/signoff-slice
+	signoff run signoff/voq_slice.toml --only lock,design,bench -j 1 --out $(CI)/signoff-slice
 
-# the slice's flow and the top's synthesis share no stage, so they run side by side
+# the slice's synthesis alone, so that it starts with the checks beside it
+$(CI)/slice-synth.level:
+	@echo "ci slice synthesis: started at $$(date -u +%T)"
+	@$(MAKE) --no-print-directory slice-synth THREADS=$(CI_THREADS) > $(CI)/slice-synth.log 2>&1; echo $$? > $@
+	@echo "ci slice synthesis: finished at $$(date -u +%T) with status $$(cat $@)"
+
 ci-layout:
-	$(MAKE) --no-print-directory ci-flow THREADS=8
+	cat $(CI)/slice-synth.log
+	[ "$$(cat $(CI)/slice-synth.level)" = 0 ]
+	$(MAKE) --no-print-directory ci-flow THREADS=$(CI_THREADS)
 
 ci-early-top:
 	$(MAKE) --no-print-directory early-top
@@ -62,12 +81,23 @@ ci-slvt-share:
 	$(call own_check,slvt_share,SLICE_DB=$(SLICE)/3_1_global.odb timeout 600 $(OPENROAD) -exit -no_init -threads 1 \
 		-log $(CI)/slvt_share.log scripts/slvt_share.tcl)
 
-# both levels run whatever the first one gives, each into a folder of its own
-bench_levels = (timeout $(2) signoff run signoff/voq_slice.toml --only $(1) -j 2 --out $(CI)/$(1)-slice; slice=$$?; \
-	timeout $(2) signoff run signoff/norwood_voq.toml --only $(1) -j 2 --out $(CI)/$(1)-top && exit $$slice)
+# coverage and mutants run at each level side by side, each into a folder of
+# its own, and the part judges both levels
+level_config = signoff/$(if $(filter %-top,$(1)),norwood_voq,voq_slice).toml
+level_check = $(firstword $(subst -, ,$(1)))
+level_timeout = $(if $(filter coverage-%,$(1)),1800,5400)
+
+$(CI)/%.level:
+	@echo "ci $*: started at $$(date -u +%T)"
+	@timeout $(call level_timeout,$*) signoff run $(call level_config,$*) --only $(call level_check,$*) -j 1 \
+		--out $(CI)/$* > $(CI)/$*.log 2>&1; echo $$? > $@
+	@echo "ci $*: finished at $$(date -u +%T) with status $$(cat $@)"
+
+both_levels = cat $(CI)/$(1)-slice.log $(CI)/$(1)-top.log; \
+	[ "$$(cat $(CI)/$(1)-slice.level)" = 0 ] && [ "$$(cat $(CI)/$(1)-top.level)" = 0 ]
 
 ci-coverage:
-	$(call own_check,bench_coverage,$(call bench_levels,coverage,1800))
+	$(call own_check,bench_coverage,$(call both_levels,coverage))
 
 ci-mutants:
-	$(call own_check,bench_mutants,$(call bench_levels,mutants,5400))
+	$(call own_check,bench_mutants,$(call both_levels,mutants))
