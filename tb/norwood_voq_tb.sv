@@ -1080,9 +1080,39 @@ module norwood_voq_tb;
       if (closed < BANK_WORDS - QUEUES - RESERVE_WORDS)
         fail($sformatf("fill: only %0d words stored", closed));
     end
+    fill_churn(queues);
     drain(0);
     closing_reads();
     final_checks();
+  endtask
+
+  // the full slice keeps taking descriptors while grants free words, so words are freed and taken
+  // again at the reserve; the words freed first are then the next to be taken
+  task automatic fill_churn(int queues[$]);
+    int index;
+    int held;
+    held = 0;
+    index = 0;
+    for (int i = 0; i < 400; i++) begin
+      if (enq_fifo[1].size() < 4) begin
+        int q;
+        q = queues[$urandom_range(queues.size() - 1)];
+        new_header(0, q);
+        push_descriptor(0, q, $urandom_range(120, 1));
+      end
+      if (i % 10 == 0) begin
+        grant(index % GRANT_STREAMS, 0, queues[index % queues.size()], 4);
+        index++;
+      end
+      wait_cycles(1);
+      if (!enq_ready[1])
+        held++;
+    end
+    enq_fifo[1].delete();
+    enq_fifo_exact[1].delete();
+    $display("NOTE fill: %0d grants beside the full slice, enq_ready of stream 1 low in %0d of 400 cycles", index, held);
+    if (held < 40)
+      fail($sformatf("bench error: fill: the slice was held at its reserve in only %0d cycles", held));
   endtask
 
   // a word closes while a burst reads it as its head (two cells) or through the link of a closed
@@ -1233,6 +1263,7 @@ module norwood_voq_tb;
     int stalled_run;
     config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
     wait_packets();
+    drained_closes();
 
     // two closed words and one open descriptor in every queue
     repeat (5)
@@ -1280,6 +1311,92 @@ module norwood_voq_tb;
     for (int s = 1; s < SLICES; s++)
       check_closes(s);
     final_checks();
+  endtask
+
+  // slice 0 closes open words that bursts have sent in full while other bursts hold its open-word
+  // read port: each even queue gets a two-slot descriptor that closes such a word of three slots and
+  // a one-slot descriptor behind it, in consecutive cycles on stream 1, while one-cell grants for
+  // the odd queues, whose heads are in their open words, arrive at the full rate; a close of a
+  // drained word reads nothing and does not wait, so the slice must take a descriptor every cycle
+  task automatic drained_closes();
+    int closing[$];
+    int reading[$];
+    logic [8:0] word_page[QUEUES];
+    logic [3:0] word_flags[QUEUES];
+    int reads;
+    int stalled;
+    longint span;
+    for (int q = 0; q < QUEUES; q += 2) begin
+      closing.push_back(q);
+      reading.push_back(q + 1);
+    end
+
+    // open words of three slots on the even queues and of two on the odd ones
+    foreach (closing[i]) begin
+      word_page[closing[i]] = queue_page[0][closing[i]];
+      word_flags[closing[i]] = queue_flags[0][closing[i]];
+      push_on(1, 0, closing[i], 60);
+      new_header(0, closing[i]);
+      push_on(1, 0, closing[i], 60);
+    end
+    foreach (reading[i])
+      repeat (2)
+        push_on(1, 0, reading[i], 200);
+    wait_sources();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+
+    // one request sends both descriptors of an even queue
+    foreach (closing[i])
+      grant(i % GRANT_STREAMS, 0, closing[i], 1);
+    wait_bursts();
+    wait_cycles(20);
+
+    // the enqueue path is filled while slice 0 holds enq_ready low, so that every cycle the slice
+    // loses shows at the pins
+    config_write(0, SLICE_CONTROL, 32'h0000_0002);
+    wait_packets();
+    foreach (closing[i]) begin
+      do
+        new_header(0, closing[i]);
+      while (queue_page[0][closing[i]] == word_page[closing[i]] && queue_flags[0][closing[i]] == word_flags[closing[i]]);
+      push_on(1, 0, closing[i], 60);
+      push_on(1, 0, closing[i], 60);
+    end
+    stalled = 0;
+    while (stalled < 8) begin
+      wait_cycles(1);
+      stalled = enq_valid[1] && !enq_ready[1] ? stalled + 1 : 0;
+    end
+
+    // each odd queue is granted twice, one descriptor a burst
+    rate_taken.delete();
+    rate_logging = 1;
+    sb.log_bursts = 1;
+    for (int round = 0; round < 2; round++)
+      foreach (reading[i])
+        grant((round + i) % GRANT_STREAMS, 0, reading[i], 1);
+    config_write(0, SLICE_CONTROL, 32'h0000_0003);
+    wait_bursts();
+    rate_logging = 0;
+    sb.log_bursts = 0;
+
+    span = rate_taken[rate_taken.size() - 1] - rate_taken[0] + 1;
+    reads = 0;
+    foreach (sb.burst_log[0][i])
+      if (sb.burst_log[0][i].open_read && sb.burst_log[0][i].first_lane >= rate_taken[0] &&
+          sb.burst_log[0][i].first_lane <= rate_taken[rate_taken.size() - 1] + 8)
+        reads++;
+    sb.burst_log[0].delete();
+    $display("NOTE closes: drained closes, slice 0 took %0d descriptors in %0d cycles with %0d bursts reading open words",
+             rate_taken.size(), span, reads);
+    if (rate_taken.size() < closing.size())
+      fail($sformatf("bench error: drained closes: only %0d descriptors measured", rate_taken.size()));
+    else if (span > longint'(rate_taken.size()))
+      fail($sformatf("drained closes: slice 0 took %0d descriptors in %0d cycles while bursts read open words",
+                     rate_taken.size(), span));
+    if (reads < closing.size())
+      fail($sformatf("bench error: drained closes: only %0d bursts read open words beside the closes", reads));
+    drain(0);
   endtask
 
   task automatic check_closes(int s);
