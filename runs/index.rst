@@ -60,3 +60,4 @@ Runs that decided something have a record:
 * `top_route_6923ae9`: the global router's loss of M7 over the slices, the slices opened to M7, the blocked channels and the chain order, with the first pass of global routing at 39,744 overflow, most of it at the request pins, and a clock tree spoiled by cloned clock gates.
 * `top_route_abad848`: the cloned clock gates of the top traced to the clock tree builder, with no fix run, and the global routing stage capped at 8 extra iterations.
 * `slice_route_9367b3b`: the slice of ``9367b3b`` through global routing with no overflow, its detailed routing killed for want of memory, and the registers on its port paths read from the clock tree database.
+* `bench_38d6a39`: the review run's rate case with a closing word and its pending word read together and closes issued beside that read or after a drain, at 98.8% and 88.8%, and why a close queue of two entries cannot reach 99.9% once the grants lag by more than a round.
