@@ -133,7 +133,7 @@ Wires between the west end of the band, the south pins, the east end and the far
 * Register read data is registered at each column before the configuration decoder's read select. A response leaves one cycle later than without it.
 * The slices' started flags are registered once more before the top combines them.
 
-The placer draws a register toward its far inputs, which leaves too little of the cycle on its output side. The power stage therefore places the registers of the ready, valid and request outputs beside their pins, the edge synchronisers beside the middle of their edge's gated pins, and the grant column registers beside their slice's grant pins, before global placement.
+The placer draws a register toward its far inputs, which leaves too little of the cycle on its output side. The power stage therefore places the registers of the ready, valid and request outputs beside their pins, the edge synchronisers beside the middle of their edge's gated pins, and the grant column registers beside their slice's grant pins, before global placement. The request output registers stand a flop's width apart, so that their load multiplexers and the pins' wires have room between them, and the two entries behind each are left to the placer. Each lane's column skid and send registers stand beside its slice's request pins, since the placer drew them to the east end as well. With the entries beside the pins, the last 20 um of the band had held most of the global router's overflow.
 
 Floorplan
 ---------
@@ -182,14 +182,16 @@ south      29     clk (centre), gnt_valid, gnt_ready, gnt_data
 
 The request pins use every third track of M4 (0.048 um pitch) and M6 (0.064 um pitch) on the band's 112 um of the east edge, about 1,360 sites for 1,168 pins. The enqueue pins use the same pattern on the west edge. The grant registers stand in the south channel, and M7 carries the grants north to the band.
 
+The top is floorplanned and placed on the abstract and timing views of the placed slice. Its stages from the scan chains on take the routed slice's hand-off views, and the chains stage stops if the hand-off abstract gives the slice another size or moves any of its pins.
+
 Clocks and reset
 ----------------
 
 ``core_clk`` (0.941 ns) and ``scan_clk`` (10 ns) reach the block on the one port ``clk``, because the core's clock controller selects between them upstream. The two clocks never exist in one mode, so no path is timed between them.
 
-Each level has one clock tree. The top's tree balances its own registers against the insertion delay that the slice's timing views give. Clock gates are explicit instances of ``clock_gate`` on register groups with a common enable, with the test enable tied to ``scan_en``. No clock gate takes its enable from a slice port. A gate is clocked ahead of the registers that it drives, so every register whose load follows a port's handshake loads through its own enable, which keeps the registers on port paths on the common tree. In the slice these are the input register and the request output and skid registers. At the top they are the enqueue skids' output and skid registers (enabled from ``enq_valid``), the grant decoder's pin registers (from ``gnt_valid``), and each request lane's output register and the two entries behind it (from ``req_ready``). The macros' clock pins hang on the register tree.
+Each level has one clock tree. The top's tree balances its own registers against the insertion delay that the slice's timing views give. Clock gates are explicit instances of ``clock_gate`` on register groups with a common enable, with the test enable tied to ``scan_en``. No clock gate takes its enable from a slice port. A gate is clocked ahead of the registers that it drives, so every register whose load follows a port's handshake loads through its own enable, which keeps the registers on port paths on the common tree. In the slice these are the input register and the request output and skid registers. At the top they are the enqueue skids, the grant decoder's pin registers, and each request lane's output register and the two entries behind it. Their enables are formed from registers alone, because a pin's valid or ready, and the lane's send valid, which crosses the die, leave too little of the cycle to fan out to the data. Each of them loads whenever it is free, and what it takes without a transfer is never marked valid. The macros' clock pins hang on the register tree.
 
-The top's clock pin stands at the foot of the middle channel, and its registers lie in three regions: the south channel, the channel between the slice rows (with the lower row's column registers) and the band (with the upper row's channels). A trunk of buffers up the middle channel feeds a root for each region. The channel between the rows, 12 um high and 884 um long, gets an H of buffers along its length, and a register in a channel beside the slices hangs on a buffer of its own at that channel's end in its region. Each of these nets and each gated clock then gets a tree of its own. Delay buffers at the region roots bring each region's mean arrival to within 12 ps of the latest one. A tree over the whole die put its branch buffers beside the slices, far from their leaves, which is why the regions are built apart.
+The top's clock pin stands at the foot of the middle channel, and its registers lie in three regions: the south channel, the channel between the slice rows (with the lower row's column registers) and the band (with the upper row's channels). A trunk of buffers up the middle channel feeds a root for each region. The channel between the rows, 12 um high and 884 um long, gets an H of buffers along its length, and a register in a channel beside the slices hangs on a buffer of its own at that channel's end in its region. Each of these nets and each gated clock then gets a tree of its own. The tree builder splits a clock gate whose registers lie far apart into clones after it has collected the nets that it is given, so the clones' nets are given their trees by a second run of the builder, in a session of its own. Delay buffers at the region roots bring each region's mean arrival to within 12 ps of the latest one. A tree over the whole die put its branch buffers beside the slices, far from their leaves, which is why the regions are built apart.
 
 The slices' clock pins are fed by a branch of their own from the clock pin: a trunk up the middle channel and, for each row, a row buffer and one buffer for each pair of slices. A slice's registers are clocked at its pin arrival plus its view's insertion delay, taken midway between the view's earliest and latest clock tree path. Delay buffers at the root of the register trunk, while any slice is late, and then at the clock pin of each slice that is early, set every slice's registers within 8 ps after or 12 ps before the mean arrival at the top's registers at SS. The split at the clock pin leaves the slices' insertion delay and the register trunk outside the common clock path of every slice boundary path.
 

@@ -25,12 +25,14 @@ backpressure random enqueues and grants with gaps, every lane stalled at       a
 config       reads and writes of every register of slices 0, 3 and 7 and of    every response, error bit and tag, ``DISCARDED``, enqueue and grant
              the top, unmapped addresses, read-only writes, marked words on    enables of slice 0
              streams 1 to 7
-fill         stream 1 alone fills slice 0 to the reserve, which is then        ``ENQ_COUNT`` and ``FREE_WORDS`` against the packing of the words
-             drained, then a word close meets a burst's read of that word      taken, the closing-word reads at every offset (see below)
+fill         stream 1 alone fills slice 0 to the reserve, keeps it there for   ``ENQ_COUNT`` and ``FREE_WORDS`` against the packing of the words
+             400 cycles while grants free words, then drains it, then a word   taken, the closing-word reads at every offset (see below)
+             close meets a burst's read of that word
 empty        grants to empty and nearly empty queues, then racing enqueues     credit from empty answers and its cap of 4
              and grants on 16 queues
-closes       a close with every descriptor on slices 1 to 7 while bursts read  99% of cycles taking a descriptor with bursts in closed words, and
-             closed words, then open words                                     at most one lost cycle for each burst that may read an open word
+closes       closes of drained open words on slice 0, then a close with every  no lost cycle for the drained closes, 99% of cycles taking a
+             descriptor on slices 1 to 7 while bursts read closed words, then  descriptor with bursts in closed words, and at most one lost cycle
+             open words                                                        for each burst that may read an open word
 bursts       back-to-back grants of mixed size on 8 queues of slice 0, often   request rate inside and between bursts
              to one queue on both grant streams in one cycle
 race         an enqueue, a close and a grant of one queue meeting at offsets
@@ -45,10 +47,20 @@ random       six queues of slice 0 on four streams with random rates and
              in some phases
 ============ ================================================================= ===================================================================
 
+Fill at the reserve
+-------------------
+
+Once ``FREE_WORDS`` has been read, the ``fill`` run holds slice 0 at its reserve for 400 cycles. Stream 1 keeps offering descriptors with a new header each, and a 4-cell grant for one of the filled queues follows every 10 cycles. Words are freed by the bursts and taken again by the closes, so the rows freed first are the next to be taken while nearly every other row is in use. The slice must hold ``enq_ready`` of stream 1 low in at least 40 of the 400 cycles, or the run reports a bench error.
+
 Word close and burst read
 -------------------------
 
 The ``fill`` run ends by closing a word while a burst reads it. The fill has first written words of other queues at nearly every bank address, so a read that reaches the bank before the closed word does returns another queue's descriptors. Each of 19 queues holds a sent closed word and an open word of two descriptors (head and tail at the open word), and a two-cell grant reads the open word as its head. Each of 19 more holds a closed word of two descriptors and an open word of two, and a four-cell grant reaches the open word through the closed word's link. A descriptor with a new header then closes the open word, and the grant is accepted at the top from 8 cycles before to 10 cycles after that descriptor, one offset for each queue. Every grant must send exactly its cells with the stored descriptors.
+
+Drained closes
+--------------
+
+The closes run begins on slice 0, with stream 1 alone. Each even queue gets an open word of three slots (a one-slot descriptor and a two-slot one), which a one-cell grant then sends in full. Each odd queue gets two descriptors of 200 bytes in its open word. The enqueue path is filled while slice 0 holds ``enq_ready`` low through its CONTROL register, with a two-slot descriptor that closes the drained word and a one-slot descriptor behind it for every even queue. Two one-cell grants for every odd queue are then queued and enqueue is enabled again, so that bursts read open words in nearly every cycle while the closes arrive. A close of an open word whose every descriptor has been sent reads nothing and does not wait, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when fewer than 64 bursts that may read an open word fall inside that window.
 
 Joined grants and open-word reads
 ---------------------------------
