@@ -87,6 +87,7 @@ module voq_packer #(
     logic [3:0]  stage_ends;
     logic [16:0] stage_header;
     logic [10:0] stage_tail;
+    logic [23:0] stage_body;
     logic        stage_hit;
 
     // an open word whose every descriptor has been sent is marked drained until the next append, and
@@ -114,6 +115,57 @@ module voq_packer #(
     assign same_header = current_header == header;
     assign need        = (empty || same_header) ? 3'd1 : 3'd2;
     assign closes      = !empty && (used + need > 3'd4);
+
+    // first slots of the last words started
+    // an unpacker read of a word that still holds only its first slot is answered from here, and
+    // the read port goes to a close in that cycle
+    localparam int FRESH = 8;
+
+    logic        fresh_valid [FRESH];
+    logic [6:0]  fresh_queue [FRESH];
+    logic [23:0] fresh_body  [FRESH];
+    logic [2:0]  fresh_next;
+    logic        fresh_hit;
+    logic [23:0] fresh_read;
+
+    always_comb begin
+        fresh_hit  = 1'b0;
+        fresh_read = 24'd0;
+        for (int i = 0; i < FRESH; i++) begin
+            if (fresh_valid[i] && fresh_queue[i] == open_queue) begin
+                fresh_hit  = 1'b1;
+                fresh_read = fresh_read | fresh_body[i];
+            end
+        end
+        if (stage_valid && stage_queue == open_queue)
+            fresh_hit = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fresh_next <= 3'd0;
+            for (int i = 0; i < FRESH; i++)
+                fresh_valid[i] <= 1'b0;
+        end else if (stage_valid) begin
+            for (int i = 0; i < FRESH; i++) begin
+                if (fresh_queue[i] == stage_queue)
+                    fresh_valid[i] <= 1'b0;
+                if (stage_starts && fresh_next == 3'(i))
+                    fresh_valid[i] <= 1'b1;
+            end
+            if (stage_starts)
+                fresh_next <= fresh_next + 3'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < FRESH; i++) begin
+            if (stage_valid && stage_starts && fresh_next == 3'(i)) begin
+                fresh_queue[i] <= stage_queue;
+                fresh_body[i]  <= stage_body;
+            end
+        end
+    end
 
     // open-word read port, the unpacker first, then the oldest waiting close, then a new close
     logic       unpacker_port;
@@ -167,7 +219,7 @@ module voq_packer #(
     logic       issue_first;
     logic       busy_issue;
 
-    assign unpacker_port    = open_request && open_kind != KIND_PENDING;
+    assign unpacker_port    = open_request && open_kind != KIND_PENDING && !(open_kind == KIND_OPEN && fresh_hit);
     assign old_room         = bank_room(current_tail[10:8], p1_valid, p1_address[10:8], room_one, room_two);
     assign head_room        = bank_room(cq_address[0][10:8], p1_valid, p1_address[10:8], room_one, room_two);
     assign queued_for_queue = (cq_valid[0] && cq_queue[0] == queue) || (cq_valid[1] && cq_queue[1] == queue);
@@ -323,6 +375,7 @@ module voq_packer #(
         stage_ends   <= ends_next;
         stage_header <= header;
         stage_tail   <= take_address;
+        stage_body   <= body;
     end
 
     for (genvar q = 0; q < 128; q++) begin : g_tag
@@ -645,6 +698,7 @@ module voq_packer #(
 
     // unpacker reads, the view of one word as it stands in the cycle of the read
     logic [1:0]  view_kind;
+    logic        view_fresh;
     logic [16:0] view_header;
     logic [3:0]  view_ends;
     logic [10:0] view_link;
@@ -671,13 +725,14 @@ module voq_packer #(
                 view_ends <= open_stage ? stage_ends : tag_ends[open_queue];
             view_link   <= 11'd0;
         end
-        view_body <= cq_body[open_entry];
+        view_fresh <= open_kind == KIND_OPEN && fresh_hit;
+        view_body  <= (open_kind == KIND_OPEN) ? fresh_read : cq_body[open_entry];
         pending_header <= cq_new_header[open_entry];
     end
 
     assign open_last = view_kind != KIND_CLOSING;
     assign open_word = {view_link, view_ends, view_header,
-                        (view_kind == KIND_PENDING) ? {72'd0, view_body} : read_slots};
+                        (view_kind == KIND_PENDING || view_fresh) ? {72'd0, view_body} : read_slots};
 
     // the new word behind a closing word, delivered beside it
     assign pending_word = {11'd0, 4'b0001, pending_header, 72'd0, view_body};
