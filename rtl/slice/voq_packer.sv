@@ -103,19 +103,6 @@ module voq_packer #(
     assign drained_now    = (drained_valid && drained_queue == queue) || (drained[queue] && !stage_hit);
     assign current_tail   = (stage_hit && stage_closes) ? stage_tail : tag_tail[queue];
 
-    always_comb begin
-        used = 3'd0;
-        for (int i = 0; i < 4; i++) begin
-            if (current_ends[i])
-                used = 3'(i + 1);
-        end
-    end
-
-    assign empty       = current_ends == 4'd0;
-    assign same_header = current_header == header;
-    assign need        = (empty || same_header) ? 3'd1 : 3'd2;
-    assign closes      = !empty && (used + need > 3'd4);
-
     // first slots of the last words started
     // an unpacker read of a word that still holds only its first slot is answered from here, and
     // the read port goes to a close in that cycle
@@ -166,6 +153,19 @@ module voq_packer #(
             end
         end
     end
+
+    always_comb begin
+        used = 3'd0;
+        for (int i = 0; i < 4; i++) begin
+            if (current_ends[i])
+                used = 3'(i + 1);
+        end
+    end
+
+    assign empty       = current_ends == 4'd0;
+    assign same_header = current_header == header;
+    assign need        = (empty || same_header) ? 3'd1 : 3'd2;
+    assign closes      = !empty && (used + need > 3'd4);
 
     // open-word read port, the unpacker first, then the oldest waiting close, then a new close
     logic       unpacker_port;
