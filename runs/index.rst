@@ -61,3 +61,4 @@ Runs that decided something have a record:
 * `top_route_abad848`: the cloned clock gates of the top traced to the clock tree builder, with no fix run, and the global routing stage capped at 8 extra iterations.
 * `slice_route_9367b3b`: the slice of ``9367b3b`` through global routing with no overflow, its detailed routing killed for want of memory, and the registers on its port paths read from the clock tree database.
 * `bench_38d6a39`: the review run's rate case with a closing word and its pending word read together and closes issued beside that read or after a drain, at 98.8% and 88.8%, and why a close queue of two entries cannot reach 99.9% once the grants lag by more than a round.
+* `bench_63ff288`: the first slots of the last eight words started answered from flops, which leaves the open-word port to closes, at 99.3% and 91.5%, and why the one read port with a close queue of two entries still falls short once the grants lag without bound.
