@@ -106,9 +106,11 @@ $(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(call content,slice_eco,flow/extra
 	$(call STAGE,voq_slice,5_3_eco,ROUTE_FROM=5_3_eco_grt ROUTE_TO=5_3_eco,$(ROUTE_LOCK)) flow/route.tcl
 
 # fill, and the stream from the final DEF; the kit's fake macros have no
-# layout, so their cells are let through empty
-$(SLICE)/final.odb: $(SLICE)/5_3_eco.odb $(call content,slice_final,flow/final.tcl flow/supplies.tcl)
-	$(call STAGE,voq_slice,6_final) flow/final.tcl
+# layout, so their cells are let through empty; SLICE_FINAL_FROM=5_2_route
+# fills the routed database without the ECO
+SLICE_FINAL_FROM ?= 5_3_eco
+$(SLICE)/final.odb: $(SLICE)/$(SLICE_FINAL_FROM).odb $(call content,slice_final,flow/final.tcl flow/supplies.tcl)
+	$(call STAGE,voq_slice,6_final,FINAL_FROM=$(SLICE_FINAL_FROM)) flow/final.tcl
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 $(SLICE)/final.gds: $(SLICE)/final.odb
