@@ -185,9 +185,12 @@ $(SLICE)/views/voq_slice.lef: $(SLICE)/3_4_chains.odb $(call content,slice_views
 	$(call STAGE,voq_slice,views_tt,VIEW_CORNER=TT) flow/views.tcl
 	$(call STAGE,voq_slice,views_ss,VIEW_CORNER=SS) flow/views.tcl
 
-SLICE_VIEWS = BLOCK_LEFS=$(SLICE)/views/voq_slice.lef BLOCK_LIBS_SS=$(SLICE)/views/voq_slice_ss.lib
+# the top's stages up to placement take the placed slice's views from
+# PLACED_SLICE_VIEWS, which may name a folder outside this build
+PLACED_SLICE_VIEWS ?= $(SLICE)/views
+SLICE_VIEWS = BLOCK_LEFS=$(PLACED_SLICE_VIEWS)/voq_slice.lef BLOCK_LIBS_SS=$(PLACED_SLICE_VIEWS)/voq_slice_ss.lib
 
-$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(SLICE)/views/voq_slice.lef $(call content,top_floorplan,flow/common.tcl flow/top/floorplan.tcl constraints/norwood_voq.func.sdc)
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(PLACED_SLICE_VIEWS)/voq_slice.lef $(call content,top_floorplan,flow/common.tcl flow/top/floorplan.tcl constraints/norwood_voq.func.sdc)
 	$(call STAGE,norwood_voq,2_floorplan,NETLIST=$< $(SLICE_VIEWS)) flow/top/floorplan.tcl
 
 $(TOP)/2_1_scan.odb: $(TOP)/2_floorplan.odb $(call content,top_scan,flow/scan.tcl)
