@@ -44,21 +44,30 @@ set band [add_buffer clock_band BUFx12_ASAP7_75t_L $pin_x $band_y $trunk]
 # the channel between the rows is 12 um high and 884 um long, and the tree
 # builder left leaves there on 900 ps of slew, so it gets an H along its
 # length by hand: from its root a buffer at each quarter, and from each of
-# those one at each eighth, whose nets the tree builder takes on
+# those one at each eighth, whose nets the tree builder takes on. The band
+# gets the same H in the channel below the keep-out, since its own tree hung
+# the request registers at the east end on a branch buffer 470 um west of
+# them (1.3 ns of slew at their leaf buffers)
 set die_width [[$block getDieArea] dx]
-set ribs {}
-foreach {side sign} {west -1 east 1} {
-    set quarter_x [expr {$pin_x + $sign * $die_width / 4}]
-    set quarter [add_buffer clock_middle_$side BUFx12_ASAP7_75t_L $quarter_x $middle_y $middle]
-    foreach {part offset} {near -1 far 1} {
-        set x [expr {$quarter_x + $sign * $offset * $die_width / 8}]
-        lappend ribs [list $x [add_buffer clock_middle_${side}_$part BUFx12_ASAP7_75t_L $x $middle_y $quarter]]
+proc add_ribs {region root y} {
+    global pin_x die_width
+    set ribs {}
+    foreach {side sign} {west -1 east 1} {
+        set quarter_x [expr {$pin_x + $sign * $die_width / 4}]
+        set quarter [add_buffer clock_${region}_$side BUFx12_ASAP7_75t_L $quarter_x $y $root]
+        foreach {part offset} {near -1 far 1} {
+            set x [expr {$quarter_x + $sign * $offset * $die_width / 8}]
+            lappend ribs [list $x [add_buffer clock_${region}_${side}_$part BUFx12_ASAP7_75t_L $x $y $quarter]]
+        }
     }
+    return $ribs
 }
-proc nearest_rib {x} {
+set ribs [dict create middle [add_ribs middle $middle $middle_y] band [add_ribs band $band $band_y]]
+
+proc nearest_rib {region x} {
     global ribs
-    set best [lindex $ribs 0]
-    foreach rib $ribs {
+    set best [lindex [dict get $ribs $region] 0]
+    foreach rib [dict get $ribs $region] {
         if {abs([lindex $rib 0] - $x) < abs([lindex $best 0] - $x)} { set best $rib }
     }
     return [lindex $best 1]
@@ -103,14 +112,14 @@ foreach iterm [$clock_net getITerms] {
         }
         set key ${region}_$best
         if {![dict exists $channel_nets $key]} {
-            set feed [expr {$region eq "middle" ? [nearest_rib [lindex $channels $best]] : $net}]
+            set feed [expr {$region eq "south" ? $net : [nearest_rib $region [lindex $channels $best]]}]
             dict set channel_nets $key [add_buffer clock_channel_$key BUFx8_ASAP7_75t_L [lindex $channels $best] \
                 [dict get $region_y $region] $feed]
         }
         set net [dict get $channel_nets $key]
         dict incr moved channels
-    } elseif {$region eq "middle"} {
-        set net [nearest_rib $x]
+    } elseif {$region ne "south"} {
+        set net [nearest_rib $region $x]
     }
     $iterm disconnect
     $iterm connect $net
@@ -121,7 +130,8 @@ puts "clock sinks by region: $moved, [dict size $channel_nets] channel buffers"
 # the trees of the regions and of every gated clock; the builder gives a
 # tree only to the nets listed, and reads the list as one string of names,
 # since a Tcl list would brace the names that hold brackets
-set tree_nets [lmap net [concat $south $band [lmap rib $ribs {lindex $rib 1}] [dict values $channel_nets]] {$net getName}]
+set rib_nets [lmap rib [concat {*}[dict values $ribs]] {lindex $rib 1}]
+set tree_nets [lmap net [concat $south $rib_nets [dict values $channel_nets]] {$net getName}]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set gated [[$inst findITerm GCLK] getNet]
