@@ -33,6 +33,9 @@ d60082c slice final        -1,797    -7,166    +5.2 (FF) n/a      0             
 9367b3b slice placement    -1,009    -5,406    +13.2     not run  not run          105,498 21,368 um2, 69%          `slice_route_9367b3b`
 9367b3b slice clock tree   -1,142    -6,220    +7.4      not run  not run          105,498 22,652 um2, 74%          `slice_route_9367b3b`
 9367b3b slice global route -1,258    -6,958    +3.4      0        not run          105,498 22,698 um2, 74%          `slice_route_9367b3b`
+2789bbf top   placement    -364      -59.5     +43.0     not run  not run          35,577  259,819 um2, 67% of core `top_route_79a3e67`
+2789bbf top   clock tree   -734      -455.8    -433.5 SS not run  not run          35,577  261,126 um2, 67% of core `top_route_79a3e67`
+79a3e67 top   clock tree   -591      -297.2    +2.3      not run  not run          35,577  261,061 um2, 67% of core `top_route_79a3e67`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -61,3 +64,4 @@ Runs that decided something have a record:
 * `top_route_abad848`: the cloned clock gates of the top traced to the clock tree builder, with no fix run, and the global routing stage capped at 8 extra iterations.
 * `slice_route_9367b3b`: the slice of ``9367b3b`` through global routing with no overflow, its detailed routing killed for want of memory, and the registers on its port paths read from the clock tree database.
 * `bench_38d6a39`: the review run's rate case with a closing word and its pending word read together and closes issued beside that read or after a drain, at 98.8% and 88.8%, and why a close queue of two entries cannot reach 99.9% once the grants lag by more than a round.
+* `top_route_79a3e67`: the top on the placed slice of the same RTL, whose global routing clears its overflow, all of it on the keep-out after the first pass, and the band's clock tree rebuilt as an H of ribs, which takes 1.3 ns of slew off the request registers and lets the hold repair finish.
