@@ -191,7 +191,7 @@ Clocks and reset
 
 Each level has one clock tree. The top's tree balances its own registers against the insertion delay that the slice's timing views give. Clock gates are explicit instances of ``clock_gate`` on register groups with a common enable, with the test enable tied to ``scan_en``. No clock gate takes its enable from a slice port. A gate is clocked ahead of the registers that it drives, so every register whose load follows a port's handshake loads through its own enable, which keeps the registers on port paths on the common tree. In the slice these are the input register and the request output and skid registers. At the top they are the enqueue skids, the grant decoder's pin registers, and each request lane's output register and the two entries behind it. Their enables are formed from registers alone, because a pin's valid or ready, and the lane's send valid, which crosses the die, leave too little of the cycle to fan out to the data. Each of them loads whenever it is free, and what it takes without a transfer is never marked valid. The macros' clock pins hang on the register tree.
 
-The top's clock pin stands at the foot of the middle channel, and its registers lie in three regions: the south channel, the channel between the slice rows (with the lower row's column registers) and the band (with the upper row's channels). A trunk of buffers up the middle channel feeds a root for each region. The channel between the rows, 12 um high and 884 um long, gets an H of buffers along its length, and a register in a channel beside the slices hangs on a buffer of its own at that channel's end in its region. Each of these nets and each gated clock then gets a tree of its own. The tree builder splits a clock gate whose registers lie far apart into clones after it has collected the nets that it is given, so the clones' nets are given their trees by a second run of the builder, in a session of its own. Delay buffers at the region roots bring each region's mean arrival to within 12 ps of the latest one. A tree over the whole die put its branch buffers beside the slices, far from their leaves, which is why the regions are built apart.
+The top's clock pin stands at the foot of the middle channel, and its registers lie in three regions: the south channel, the channel between the slice rows (with the lower row's column registers) and the band (with the upper row's channels). A trunk of buffers up the middle channel feeds a root for each region. The channel between the rows (12 um high and 884 um long) and the band each get an H of buffers along their length, the band's in the channel below the keep-out, and every register of those regions hangs on the nearest of its region's four ribs. A register in a channel beside the slices hangs on a buffer of its own at that channel's end in its region. Each of these nets and each gated clock then gets a tree of its own. The tree builder splits a clock gate whose registers lie far apart into clones after it has collected the nets that it is given, so the clones' nets are given their trees by a second run of the builder, in a session of its own. Delay buffers at the region roots bring each region's mean arrival to within 12 ps of the latest one. A tree over the whole die put its branch buffers beside the slices, far from their leaves, which is why the regions are built apart.
 
 The slices' clock pins are fed by a branch of their own from the clock pin: a trunk up the middle channel and, for each row, a row buffer and one buffer for each pair of slices. A slice's registers are clocked at its pin arrival plus its view's insertion delay, taken midway between the view's earliest and latest clock tree path. Delay buffers at the root of the register trunk, while any slice is late, and then at the clock pin of each slice that is early, set every slice's registers within 8 ps after or 12 ps before the mean arrival at the top's registers at SS. The split at the clock pin leaves the slices' insertion delay and the register trunk outside the common clock path of every slice boundary path.
 
