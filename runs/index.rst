@@ -36,6 +36,7 @@ d60082c slice final        -1,797    -7,166    +5.2 (FF) n/a      0             
 2789bbf top   placement    -364      -59.5     +43.0     not run  not run          35,577  259,819 um2, 67% of core `top_route_79a3e67`
 2789bbf top   clock tree   -734      -455.8    -433.5 SS not run  not run          35,577  261,126 um2, 67% of core `top_route_79a3e67`
 79a3e67 top   clock tree   -591      -297.2    +2.3      not run  not run          35,577  261,061 um2, 67% of core `top_route_79a3e67`
+79a3e67 top   global route -620      -398.4    +8.3 (FF) 0        not run          35,577  261,197 um2, 67% of core `top_route_79a3e67`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.

@@ -84,9 +84,10 @@ placement                       -364     -59.5     +43.0
 clock tree, band tree           -734     -455.8    -433.5     304 of 9,498            1,323 ps
 clock tree, band H              -591     -297.2    +2.3       189 of 9,498            915 ps
 global route, before repair     -620     -400.1    -63.4
+global route                    -620     -398.4    +8.3 (FF)  not measured            802 ps
 =============================== ======== ========= ========== ======================= ==============
 
-With the band H the hold repair finishes and every slice's registers stand within 7 ps of the top's at SS (16 to 41 ps early at FF). The worst setup paths after the tree are the slices' ``gnt_data`` inputs, with 661 ps of the view's setup behind a grant register launched 1,223 ps after the clock pin. In a session of its own on the clock tree database, 3,049 endpoints fail at SS, 2,295 of them the request lanes' output registers and entries and the enqueue skids. The mean arrival at the top's registers is 1,066 ps at SS.
+The global routing stage's repair adds 1,166 hold buffers, after which the incremental routing leaves no overflow and hold holds at both corners (+12.6 ps at SS, +8.3 ps at FF). With the band H the hold repair of the clock tree stage finishes and every slice's registers stand within 7 ps of the top's at SS (16 to 41 ps early at FF). The worst setup paths after the tree are the slices' ``gnt_data`` inputs, with 661 ps of the view's setup behind a grant register launched 1,223 ps after the clock pin. In a session of its own on the clock tree database, 3,049 endpoints fail at SS, 2,295 of them the request lanes' output registers and entries and the enqueue skids. The mean arrival at the top's registers is 1,066 ps at SS.
 
 The worst slew left is 915 ps at the input of ``clone_1_clock_middle_west_near``. The read data registers of columns 3, 4 and 7 lie up to 400 um apart (column 7's from x 319 to 707 um in the channel between the rows, column 4's both there and in the band), so the builder clones their clock gates and the rib buffers above them. This clone stands at x 692 um and is fed from ``clock_middle_west`` at x 221 um, and another stands in the band and is fed across the upper row.
 
