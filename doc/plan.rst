@@ -133,7 +133,7 @@ Wires between the west end of the band, the south pins, the east end and the far
 * Register read data is registered at each column before the configuration decoder's read select. A response leaves one cycle later than without it.
 * The slices' started flags are registered once more before the top combines them.
 
-The placer draws a register toward its far inputs, which leaves too little of the cycle on its output side. The power stage therefore places the registers of the ready, valid and request outputs beside their pins, the edge synchronisers beside the middle of their edge's gated pins, and the grant column registers beside their slice's grant pins, before global placement. The request output registers stand a flop's width apart, so that their load multiplexers and the pins' wires have room between them, and the two entries behind each stand 40 um west of them. Left to the placer, the entries of lane 7 were legalised into the channel between the rows, far from their output registers. Each lane's column skid and send registers stand beside its slice's request pins, since the placer drew them to the east end as well. With the entries beside the pins, the last 20 um of the band had held most of the global router's overflow.
+The placer draws a register toward its far inputs, which leaves too little of the cycle on its output side. The power stage therefore places the registers of the ready, valid and request outputs beside their pins, the edge synchronisers beside the middle of their edge's gated pins, and the grant column registers beside their slice's grant pins, before global placement. The request output registers stand a flop's width apart, so that their load multiplexers and the pins' wires have room between them, and the two entries behind each are left to the placer. Each lane's column skid and send registers stand beside its slice's request pins, since the placer drew them to the east end as well. With the entries beside the pins, the last 20 um of the band had held most of the global router's overflow.
 
 Floorplan
 ---------
