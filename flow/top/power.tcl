@@ -71,7 +71,6 @@ proc place_at_port {inst port {gap 0}} {
     place_beside $inst $x $y $gap
 }
 
-set entry_inset [expr {40 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 for {set n 0} {$n < 8} {incr n} {
     set lane [expr {$n == 0 ? "u_req_retime_0" : "g_lane\[$n\].u_req_retime"}]
     set skid [expr {$n == 0 ? "u_enq_skid_0" : "g_stream\[$n\].u_enq_skid"}]
@@ -79,28 +78,16 @@ for {set n 0} {$n < 8} {incr n} {
     place_at_port [register $lane.lane_main_valid] req_valid\[$n\]
     place_at_port [register $lane.credit_return] req_ready\[$n\]
     # the output registers stand a flop's width apart, so that their load
-    # muxes and the pins' wires find room between them. The drop flags of
-    # revision base are tied low and have no register
+    # muxes and the pins' wires find room between them; the two entries
+    # behind each are left to the placer, since with them beside the pins as
+    # well the last 20 um of the band held about 32,800 of the global
+    # router's overflow. The drop flags of revision base are tied low and
+    # have no register
     set width [expr {$n == 0 ? 133 : 132}]
     for {set bit 0} {$bit < $width} {incr bit} {
         if {$bit >= 127 && $bit <= 130} continue
         set inst [register $lane.lane_main_data\[$bit\]]
         place_at_port $inst req_data\[[expr {144 * $n + $bit}]\] [[$inst getMaster] getWidth]
-    }
-
-    # the two entries stand 40 um west of their output registers, where the
-    # placer put those of lanes 0 to 6: beside the pins as well, the last
-    # 20 um of the band held about 32,800 of the global router's overflow,
-    # and left to the placer, lane 7's were legalised into the channel
-    # between the rows, 170 um south of its pins, so that the load select
-    # from req_ready[7] crossed that distance twice
-    for {set bit 0} {$bit < $width} {incr bit} {
-        if {$bit >= 127 && $bit <= 130} continue
-        set pin [[$block findBTerm req_data\[[expr {144 * $n + $bit}]\]] getBBox]
-        foreach entry {0 1} {
-            set inst [register $lane.lane_entry\[[expr {$entry * $width + $bit}]\]]
-            place_beside $inst [expr {[$core xMax] - $entry_inset}] [$pin yCenter] [[$inst getMaster] getWidth]
-        }
     }
 }
 foreach g {0 1} {
