@@ -91,7 +91,30 @@ The global routing stage's repair adds 1,166 hold buffers, after which the incre
 
 The worst slew left is 915 ps at the input of ``clone_1_clock_middle_west_near``. The read data registers of columns 3, 4 and 7 lie up to 400 um apart (column 7's from x 319 to 707 um in the channel between the rows, column 4's both there and in the band), so the builder clones their clock gates and the rib buffers above them. This clone stands at x 692 um and is fed from ``clock_middle_west`` at x 221 um, and another stands in the band and is fed across the upper row.
 
+Entries beside the request pins
+-------------------------------
+
+Commit ``b4d51e2`` placed each request lane's two entries 40 um west of their output registers, where the placer had put those of lanes 0 to 6. Left to the placer, lane 7's entries were legalised into the channel between the rows (mean y 171 um, against 339 um for its output registers), so the load select from ``req_ready[7]`` ran 170 um south and back. Its stages were run by hand with the Makefile's settings in a folder of their own, from this run's scan database.
+
+.. image:: pictures/top_place_b4d51e2.png
+   :width: 600
+
+====================================== ===================== =====================
+Figure                                 ``79a3e67``           ``b4d51e2``
+====================================== ===================== =====================
+placed, failing endpoints of the top   528                   269
+placed, TNS                            -59.5 ns              -23.3 ns
+placed, the top's own worst            -293 ps               -278 ps
+placed, worst request lane path        -222 ps               -167 ps
+first pass, total overflow             8,706                 3,809
+first pass, east end of the band       0                     7
+clock tree stage                       -591 ps, hold +2.3    -566 ps, hold -126.5
+global routing, 8 extra iterations     0                     687
+====================================== ===================== =====================
+
+The 687 overflow lies in the channel between the rows and the clock trunk's window above it, at x 360 to 490 um, on nets of buffers that the placer put in the window and of slice 6's enqueue column registers. The global routing stage stops on overflow, so ``b4d51e2`` was reverted (``e48b42a``). Why the placement there changed was not traced.
+
 Not run
 -------
 
-Detailed routing, the ECO, fill, the stream and the sign-off of the top were not run, since setup misses by about 600 ps. The shift simulation was not run. The read data registers of the columns were not gathered, and the request lanes' output select was not moved beside its registers. Every figure comes from the placed slice's views, and the chains check against the hand-off abstract has not run.
+Detailed routing, the ECO, fill, the stream and the sign-off of the top were not run, since setup misses by about 600 ps. The shift simulation was not run. The read data registers of the columns were not gathered, and the request lanes' entries stand where the placer puts them. Every figure comes from the placed slice's views, and the chains check against the hand-off abstract has not run.
