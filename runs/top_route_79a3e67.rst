@@ -1,7 +1,7 @@
 Top global routing with no overflow at commit 79a3e67
 =====================================================
 
-The top of commit ``2789bbf`` (the RTL of ``7a89cc6``, with the request registers of ``b7cb503`` and ``bc79eaa`` and the register-only enables of ``5d9b5b4``) was built from its synthesis to global routing with ``THREADS=4``. Its clock tree was then built again at ``79a3e67``, which changes only the tree stage, and routed globally. The slice came from a build of the same commit outside this build, up to its stitched database (``3_4_chains.odb``). Its placed views were written from that database by ``flow/views.tcl`` (the ``views_ff``, ``views_tt`` and ``views_ss`` stages, one thread each) into a folder of their own and given to the top as ``PLACED_SLICE_VIEWS`` and ``TOP_SLICE_VIEWS``. Every figure here rests on those placed views. Setup is at SS and hold at SS and FF, with the derates and uncertainties of the top route record.
+The top of commit ``2789bbf`` (the RTL of ``7a89cc6``, with the request registers of ``b7cb503`` and ``bc79eaa`` and the register-only enables of ``5d9b5b4``) was built from its synthesis to global routing with ``THREADS=4``. Its clock tree was then built again at ``79a3e67``, which changes only the tree stage, and routed globally. The slice came from a build of the same commit outside this build, up to its stitched database (``3_4_chains.odb``). Its placed views were written from that database by ``flow/views.tcl`` (the ``views_ff``, ``views_tt`` and ``views_ss`` stages, one thread each) into a folder of their own and given to the top as ``PLACED_SLICE_VIEWS`` and ``TOP_SLICE_VIEWS``. Every figure here rests on those placed views. Setup is at SS and hold at SS and FF, with the derates and uncertainties of the record of ``6923ae9``.
 
 .. image:: pictures/top_place_2789bbf.png
    :width: 600
@@ -31,7 +31,7 @@ The request output registers are 273 of the 528 failing endpoints of the top's o
 Global routing
 --------------
 
-A first pass of the global router without extra iterations, run by hand on the placed database, left 8,706 overflow against 39,744 in the top route record (whose pass ran on the clock tree database)::
+A first pass of the global router without extra iterations, run by hand on the placed database, left 8,706 overflow against 39,744 in the record of ``6923ae9`` (whose pass ran on the clock tree database)::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     M2             3826806        793433           20.73%             4 /  0 / 5666
@@ -40,7 +40,7 @@ A first pass of the global router without extra iterations, run by hand on the p
     M6             2236491        126560            5.66%             3 /  0 / 384
     Total         24369286       1992377            8.18%            11 / 10 / 8706
 
-The congestion map holds no overflow at the east end of the band. With the request output registers a flop's width apart and their entries and column registers placed elsewhere, the request pins no longer crowd the last 20 um of the band. Of the 8,412 overflow in the map, 7,942 lie on 3,657 edges of the keep-out, which have no capacity on any layer, and about 420 on edges just west of it. The first pass lays nets straight through the keep-out, and only the extra iterations route around obstructions, so this overflow is left by the pass and not by a lack of tracks. The stage (``make top-grt``, 8 extra iterations) cleared all of it in 2 min 35 s on the first clock tree and in 2 min 40 s on the second::
+The congestion map holds no overflow at the east end of the band. With the request output registers a flop's width apart and their entries and column registers placed elsewhere, the request pins no longer crowd the last 20 um of the band. Of the 8,412 overflow in the map, 7,942 lie on 3,657 edges of the keep-out, which have no capacity on any layer, and about 420 on edges just west of it. The first pass lays nets straight through the keep-out, and only the extra iterations route around obstructions, so this overflow is left by the pass and not by a lack of tracks. The stage (``make top-grt``, 8 extra iterations) cleared all of it in 2 min 35 s on the first clock tree and in 2 min 40 s on the second. The stage on the first tree was stopped in its hold repair once the second tree was built::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     M2             3826535        839909           21.95%             0 /  0 /  0
@@ -49,7 +49,7 @@ The congestion map holds no overflow at the east end of the band. With the reque
     Total         24369015       2138794            8.78%             0 /  0 /  0
 
 =================================== ======================== ==========================
-Global routing                      top route record         this run
+Global routing                      ``6923ae9``              this run
 =================================== ======================== ==========================
 first pass, total                   39,744                   8,706 (placed database)
 first pass, east end of the band    about 32,800             0
@@ -87,7 +87,7 @@ global route, before repair     -620     -400.1    -63.4
 global route                    -620     -398.4    +8.3 (FF)  not measured            802 ps
 =============================== ======== ========= ========== ======================= ==============
 
-The global routing stage's repair adds 1,166 hold buffers, after which the incremental routing leaves no overflow and hold holds at both corners (+12.6 ps at SS, +8.3 ps at FF). With the band H the hold repair of the clock tree stage finishes and every slice's registers stand within 7 ps of the top's at SS (16 to 41 ps early at FF). The worst setup paths after the tree are the slices' ``gnt_data`` inputs, with 661 ps of the view's setup behind a grant register launched 1,223 ps after the clock pin. In a session of its own on the clock tree database, 3,049 endpoints fail at SS, 2,295 of them the request lanes' output registers and entries and the enqueue skids. The mean arrival at the top's registers is 1,066 ps at SS.
+The global routing stage's repair adds 1,166 hold buffers, after which the incremental routing leaves no overflow and hold is met at both corners (+12.6 ps at SS, +8.3 ps at FF). With the band H the hold repair of the clock tree stage finishes and every slice's registers stand within 7 ps of the top's at SS (16 to 41 ps early at FF). The worst setup paths after the tree are the slices' ``gnt_data`` inputs, with 661 ps of the view's setup behind a grant register launched 1,223 ps after the clock pin. In a session of its own on the clock tree database, 3,049 endpoints fail at SS, 2,295 of them the request lanes' output registers and entries and the enqueue skids. The mean arrival at the top's registers is 1,066 ps at SS.
 
 The worst slew left is 915 ps at the input of ``clone_1_clock_middle_west_near``. The read data registers of columns 3, 4 and 7 lie up to 400 um apart (column 7's from x 319 to 707 um in the channel between the rows, column 4's both there and in the band), so the builder clones their clock gates and the rib buffers above them. This clone stands at x 692 um and is fed from ``clock_middle_west`` at x 221 um, and another stands in the band and is fed across the upper row.
 
@@ -102,7 +102,7 @@ Commit ``b4d51e2`` placed each request lane's two entries 40 um west of their ou
 ====================================== ===================== =====================
 Figure                                 ``79a3e67``           ``b4d51e2``
 ====================================== ===================== =====================
-placed, failing endpoints of the top   528                   269
+placed, failing top endpoints          528                   269
 placed, TNS                            -59.5 ns              -23.3 ns
 placed, the top's own worst            -293 ps               -278 ps
 placed, worst request lane path        -222 ps               -167 ps
