@@ -24,6 +24,7 @@ global_route -congestion_iterations 100 -congestion_report_file $report.congesti
 # scan_en free so that its own tree and the shift paths are repaired
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_false_path -from [get_ports scan_en]
@@ -34,11 +35,9 @@ set_case_analysis 0 [get_ports scan_en]
 connect_supplies
 
 # the hold buffers beside the banks' write buffers found no site within the
-# placer's default reach of about 27 um, so they may go further; the nets are
-# then routed again in full, since the incremental router took over 100
-# minutes on one thread to reroute what the repair had touched
+# placer's default reach of about 27 um, so they may go further
 detailed_placement -max_displacement {100 50}
-global_route -congestion_iterations 100 -congestion_report_file $report.congestion_repair.rpt -verbose
+global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt
