@@ -37,6 +37,8 @@ d60082c slice final        -1,797    -7,166    +5.2 (FF) n/a      0             
 2789bbf top   clock tree   -734      -455.8    -433.5 SS not run  not run          35,577  261,126 um2, 67% of core `top_route_79a3e67`
 79a3e67 top   clock tree   -591      -297.2    +2.3      not run  not run          35,577  261,061 um2, 67% of core `top_route_79a3e67`
 79a3e67 top   global route -620      -398.4    +8.3 (FF) 0        not run          35,577  261,197 um2, 67% of core `top_route_79a3e67`
+7a89cc6 slice placement    -1,088    -3,691    +35.8     not run  not run          115,688 22,844 um2, 74%          `slice_route_7a89cc6`
+52ad4cb slice clock tree   -1,231    -4,020    +8.7      not run  not run          115,688 24,228 um2, 79%          `slice_route_7a89cc6`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -66,3 +68,4 @@ Runs that decided something have a record:
 * `slice_route_9367b3b`: the slice of ``9367b3b`` through global routing with no overflow, its detailed routing killed for want of memory, and the registers on its port paths read from the clock tree database.
 * `bench_38d6a39`: the review run's rate case with a closing word and its pending word read together and closes issued beside that read or after a drain, at 98.8% and 88.8%, and why a close queue of two entries cannot reach 99.9% once the grants lag by more than a round.
 * `top_route_79a3e67`: the top on the placed slice of the same RTL, whose global routing clears its overflow, all of it on the keep-out after the first pass, and the band's clock tree rebuilt as an H of ribs, which takes 1.3 ns of slew off the request registers and lets the hold repair finish.
+* `slice_route_7a89cc6`: the slice of ``7a89cc6`` through its clock tree, and a leaf buffer of a bank's write buffer placed across the bank from its registers, whose clock wire ran 150 um round the bank after global routing.

@@ -8,27 +8,27 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The testbench passes 11 of its 12 runs at both levels, and every run delivers every descriptor once and in order. The one that fails is the review run's rate case (97.3% and 89.5% of cycles take a descriptor against 99.9%). The slice is placed on its designed floorplan but misses the clock by 879 ps after the first step of the read arbitration's restructure, and it is twice as large as planned. Neither level is routed: the slice of `9367b3b` reached global routing with no overflow and its detailed routing was killed for want of memory, and the top's global routing still overflows.
+The design is not signed off. The testbench passes 14 of its 15 items at both levels, and every run delivers every descriptor once and in order. The one that fails is the review run's rate case (98.8% and 88.8% of cycles take a descriptor against 99.9%). The slice of `7a89cc6` is placed on its designed floorplan and misses the clock by 1,088 ps, and it is twice as large as planned. Its clock tree is built and its global routing and detailed routing were running when these figures were written (slice_route_7a89cc6). The top reaches global routing with no overflow on the placed slice's views and misses the clock by 620 ps there (top_route_79a3e67). Neither level has a routed database of the current RTL, and no whole sign-off run has been made at either level.
 
-Bench figures come from `signoff run ... --only lock,design,bench` at both levels at commit `3e73cf9` (run record random_3e73cf9), whose RTL equals that of this README's commit. The slice's placement figure comes from `make slice-place` at `109734e` (timing_109734e), before the closes, random and reset changes. The slice's stages through global routing come from `9367b3b` (slice_route_9367b3b), the top's from `6923ae9` on the slice views of `9367b3b` (top_route_6923ae9), and older rows name their own commits.
+Bench figures come from `signoff run ... --only lock,design,bench` at both levels at commit `7a89cc6`, whose RTL equals that of this README's commit. The slice's figures come from `make slice-gds slice-handoff` on the same RTL with the flow of `54305a7` (slice_route_7a89cc6), the top's from its build of `79a3e67` on the placed slice views of that RTL (top_route_79a3e67), and older rows name their own commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -879 ps (TNS -3,405 ns) at `109734e`, -1,009 ps at `9367b3b` | timing_109734e, slice_route_9367b3b |
-| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -429 ps (TNS -11.4 ns) on the RTL of `d60082c`, at the slices' `gnt_data` budgets; the top's own worst -154 ps; lane 4 +13.4 ps | top_route_82c6eb1 |
-| grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) | bench workload, random_3e73cf9 |
-| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.797% | bench workload, random_3e73cf9 |
-| requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 99.995% | bench workload, random_3e73cf9 |
-| one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 97.3% (equal headers), 89.5% (differing) | bench review, bench_0432335 |
+| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -1,088 ps (TNS -3,691 ns) placed, -1,231 ps after the clock tree, at `7a89cc6` | slice_route_7a89cc6 |
+| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -364 ps placed (TNS -59.5 ns), of which the 56 worst endpoints are the slices' `gnt_data` inputs with 661 ps of the placed slice view's setup; the top's own worst -293 ps; -591 ps after the clock tree and -620 ps after global routing | top_route_79a3e67 |
+| grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) | bench workload at `7a89cc6` |
+| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.797% | bench workload at `7a89cc6` |
+| requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 99.995% | bench workload at `7a89cc6` |
+| one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 98.8% (equal headers), 88.8% (differing) | bench review, bench_38d6a39 |
 | closes every cycle | 99% of cycles | 128 cycles for 128 descriptors in every round | bench closes, bench_0432335 |
-| bench runs | all pass | 11 of 12 at both levels; the random run also fails with seed 7 of seeds 1 to 60 (one idle cycle in a burst) | bench, random_3e73cf9 |
-| CI (`make test`) | under 180 minutes, aim 20 | 9 parts passed in 64 minutes in a clean clone at `3a9bd52` (later commits change only README and run records), beside other flow and bench runs; coverage and mutants print OPEN with their rows in `signoff/pending`; the slice's synthesis and timing-driven global placement take most of it | CI at `3a9bd52` |
-| slice utilization | 55% with revision aging (52% in base) | 69% on 206.0 x 153.1 um | placement_7ce87d9 |
+| bench runs | all pass | 14 of 15 items at both levels at `7a89cc6`; the random run also passes with seeds 1 to 60 (run with Verilator outside the sign-off) | bench at `7a89cc6` |
+| CI (`make test`) | under 180 minutes, aim 20 | 9 parts passed in 76 minutes in a clean clone at `7a89cc6`, beside the slice flow; the top's mutant check alone took 46 minutes and 36 GB in Yosys before it stopped at the failing review run; coverage and mutants print OPEN with their rows in `signoff/pending` | CI at `7a89cc6` |
+| slice utilization | 55% with revision aging (52% in base) | 74% placed and 79% after the clock tree on 206.0 x 153.1 um | slice_route_7a89cc6 |
 | top outline | rectangle of about 2:1, channels at most 12 um | 884.3 x 442.0 um, 2.00:1, channels 11.88 to 12.00 um | placement_1d5ac5a |
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | placement_1d5ac5a |
 | pin sides | enqueue and configuration west, requests east, grants south | as specified | placement_1d5ac5a |
 | SRAMs | 56 | 56 (7 a slice) | bank_count |
-| cells | about 223,000 instances | slice 105,498 at synthesis at `9367b3b` and 103,517 at `109734e`, so about 8 x 104,000 plus the top (26,792 at `2a680ed`) | slice_route_9367b3b, timing_109734e |
+| cells | about 223,000 instances | slice 115,688 at synthesis at `7a89cc6` (the size check counts 102,850 without buffers and ties, against at most 78,000), so about 8 x 116,000 plus the top (26,792 at `2a680ed`) | slice_route_7a89cc6 |
 | SLVT share | at most 25% of cells | slice 8.74% after global placement (10,421 of 119,289 cells); top and whole block not judged | CI at `40518d7` |
 | scan | 8 chains, full scan | top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain (104,004 in all); the shift simulation passes on the top's stitched netlist and fails with two scan inputs exchanged | top_route_82c6eb1 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | not run | |
@@ -40,15 +40,15 @@ In place: the specification and plan, the design review in four rounds, the refe
 
 What is open, with causes in the run records and the list of misses in `signoff/pending`:
 
-- Slice timing. The read arbitration is now split by port and the write buffers drain a cycle ahead of their shift, which took placed WNS from -1,494 to -879 ps. The worst paths are the admission check from `gnt_data` to `gnt_ready` (-879 ps), the packer's open-word view (-843 ps), the contexts' held words (-819 ps) and the chase into the bank address (-696 ps). Registered lead and urgency, fixed context slots and each context's next read address registered at its word's arrival (review finding R12) are still to come (timing_109734e).
-- Size. About 104,000 cells a slice against a plan of 52,000 and the size check's 78,000, placed at 69%. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16,424 more, against an estimate of 2,000.
-- The review run's rate case (review finding R27): the grants fall behind the descriptors by more than a round, so closes of words that a burst read just before the queue's next descriptor still need the open-word read port while bursts use it in nearly every cycle. Changes that let those closes through sooner put bursts' heads in the close queue, where a head and its pending successor take two cycles of the open-word arbitration and first requests leave late, so they wait for the arbitration's restructure (bench_0432335).
-- Top timing and routing. With the request lanes on credits, lane 4 holds (+13.4 ps) and the top's own worst path is the grant pins into the grant decoder's ready (-154 ps); the rest of the -429 ps is the placed slice's budget at its `gnt_data` inputs. Global routing of the top left 131,917 overflow over the slices because the global router took the slices' M1 to M6 obstructions onto M7 as well. With the slices taken as plain cells while it routes and the channels beside the slices blocked for placement, its first pass leaves 39,744, 43 congested edges of them over the slices, and the rest at the east end of the band beside the request pins' registers and on the keep-out. The top's own worst path there is the grant decoder at -281 ps, since the blocked middle channel no longer holds it, and cloned clock gates without a tree spoil the clock tree (top_route_6923ae9). The top's clock tree still has a band leaf at 653 ps of slew and unbalanced gated branches (top_route_82c6eb1).
+- Slice timing. The worst placed paths at `7a89cc6` start at a bank's read data and run about 40 levels through the chase of an arriving word's link and class into the allocator, the packer's open-word view and the grant contexts (-1,088 ps). Registered lead and urgency, fixed context slots and each context's next read address registered at its word's arrival (review finding R12) are still to come (slice_route_7a89cc6, timing_109734e).
+- Size. 115,688 cells a slice at synthesis against a plan of 52,000 and the size check's 78,000 (without buffers and ties, 102,850), placed at 74% and 79% after the clock tree. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16,424 more, against an estimate of 2,000.
+- The review run's rate case (review finding R27). A read of a closing word now returns its pending successor beside it and a waiting close issues in the cycle of that read, which raised the rate with equal headers from 97.3% to 98.8% and left it at 88.8% with differing headers. Once the grants lag by more than a round, most closes need a read and each burst needs the word behind the closed one as well, which the one open-word read port and a two-entry close queue cannot carry (bench_38d6a39).
+- Slice clock tree. A leaf net of bank 2's write buffer, in the strip between banks 2 and 3, is still routed round the strip after global routing (hold -187 ps before repair), since the clock nets are held to M4 and above and M4 there carries both banks' pins (slice_route_7a89cc6).
+- Top timing. The 56 worst placed endpoints are the slices' `gnt_data` inputs, where the placed slice view asks for 661 ps of setup. After the clock tree, 3,049 endpoints fail at SS, 2,295 of them the request lanes' output registers and entries and the enqueue skids, and one clock net of the columns' read data registers still has up to 915 ps of slew (top_route_79a3e67).
 - The flat timing of the whole block has only been run before routing, on the placed netlists of `d60082c` (`signoff/pending`).
-- The random run passes with its own seed, and with 59 of seeds 1 to 60. Seed 7 still leaves one idle cycle inside a burst, when the next burst to start holds a stale copy of an open word that has closed (random_3e73cf9).
 - Mutants and coverage run in CI at both levels and stop at the failing review run, so they give no figure; on a copy of the bench whose rate checks print instead, coverage passed at both levels and the slice's mutant draw caught 24 of 30 (80% against 85%), with six survivors that have no test yet (`signoff/pending`, testbench document).
-- Routing of the slice on the current RTL, with its ECO, GDS, hand-off views and the whole sign-off run of both levels, and with it the list of sign-off failures in `signoff/pending`. The slice of `9367b3b` was killed in detailed routing (slice_route_9367b3b). The RTL changes for sign-off's clock check (the reset registered at the slice port, port registers without clock gates) and the constant request fields listed under `[[allow]]` wait for that run. The top's port registers behind clock gates enabled from its pins are not changed yet.
-- Not done: static IR drop, LVS and the whole sign-off at both levels, revision aging past synthesis (its bench passed 12 of 15 on the RTL before the random run's fix: closes, review and random failed), and the RTL freeze.
+- Routing of the slice on the current RTL, its ECO, GDS and hand-off views, the top's detailed routing on them, and the whole sign-off run of both levels with the list of its failures in `signoff/pending`. The size check fails at the slice (`signoff/pending`).
+- Not done: static IR drop, LVS and the whole sign-off at both levels, revision aging past synthesis (its bench passed 12 of 15 on the RTL before the random run's fix: closes, review and random failed; not run on `7a89cc6`), and the RTL freeze.
 
 ## Using the repository
 
