@@ -27,75 +27,6 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
     -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
-# a clock buffer on the far side of a macro from the middle of what it drives
-# is moved there, since the tree builder's clusters ignore the macros and
-# left leaf buffers across a bank from their registers, whose wires then ran
-# 150 um round it
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
-}
-proc inside_macro {x y} {
-    foreach box $::macro_boxes {
-        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return 1 }
-    }
-    return 0
-}
-proc crosses_macro {x1 y1 x2 y2} {
-    foreach box $::macro_boxes {
-        if {max($x1, $x2) > [$box xMin] && min($x1, $x2) < [$box xMax] && max($y1, $y2) > [$box yMin] && min($y1, $y2) < [$box yMax]} { return 1 }
-    }
-    return 0
-}
-proc clock_buffer_level {inst} {
-    set level 0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        set sink [$iterm getInst]
-        if {$sink eq $inst || ![$iterm isInputSignal]} continue
-        if {![string match BUF* [[$sink getMaster] getName]]} continue
-        set next [[$sink findITerm Y] getNet]
-        if {$next ne "NULL" && [$next getSigType] eq "CLOCK"} {
-            set level [expr {max($level, [clock_buffer_level $sink] + 1)}]
-        }
-    }
-    return $level
-}
-set buffers {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-    lappend buffers [list [clock_buffer_level $inst] $inst]
-}
-set moved 0
-set far 0
-set total 0.0
-foreach entry [lsort -integer -index 0 $buffers] {
-    set inst [lindex $entry 1]
-    set sum_x 0
-    set sum_y 0
-    set sinks 0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        set box [$iterm getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr sinks
-    }
-    if {!$sinks} continue
-    set x [expr {$sum_x / $sinks}]
-    set y [expr {$sum_y / $sinks}]
-    lassign [$inst getLocation] old_x old_y
-    set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
-    if {$distance < 5.0 || [inside_macro $x $y] || ![crosses_macro $old_x $old_y $x $y]} continue
-    if {$distance > 50.0} { incr far }
-    set total [expr {$total + $distance}]
-    $inst setLocation $x $y
-    incr moved
-}
-puts [format "%d of %d clock buffers moved across a macro to the middle of their sinks, %d by more than 50 um, %.0f um in all" $moved [llength $buffers] $far $total]
-
 # each macro clock pin joins the leaf net of the ungated register tree
 # nearest to it, so that the macros are clocked with their flops
 proc ungated {net} {
@@ -135,6 +66,7 @@ if {![llength $leaves]} { error "no leaf of the register tree found" }
 # the net above the nearest register leaf, since a macro's clock pins hung
 # on a register leaf took that leaf's slew to 100 ps at SS
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set macro_pins {}
 foreach iterm $macro_clocks {
     dict lappend macro_pins [[$iterm getInst] getName] $iterm
