@@ -25,11 +25,29 @@ The clock tree stage inserted 7,959 hold buffers. Most of them sit on the scan p
 Clock wires round the banks
 ---------------------------
 
-The first run of this RTL, with the flow of ``0fb4106``, read hold -173 ps at FF after global routing, against +8.9 ps after the clock tree. The worst path ended on bank 2's write buffer, whose leaf net added 170 ps of wire delay at FF. That net drives 15 registers in the 25 um strip between bank 2 and bank 3, but the tree builder had placed its buffer at x = 143.5 um, on the other side of bank 2. The net's global route went 56 um up beside the bank, over it on M5 and M6 and down again, about 150 um in all. The hold repair then ran for over 100 minutes on one thread in the incremental router and was stopped.
+The first run, with the flow of ``0fb4106``, read hold -173 ps at FF after global routing, against +8.9 ps after the clock tree. The worst path ended on bank 2's write buffer, whose leaf net added 170 ps of wire delay at FF. That net drives 15 registers in the 25 um strip between bank 2 and bank 3, but the tree builder had placed its buffer at x = 143.5 um, on the other side of bank 2 (x = 146.5 to 163.3 um). The net's global route went 56 um up beside the bank, over it on M6 at y = 79 um and down again, about 150 um in all. The hold repair of the global routing stage then ran for over 100 minutes on one thread in the incremental router and was stopped.
 
-The clock tree stage now moves a clock buffer to the middle of its sinks when a macro lies between them, which moved 72 of 3,054 buffers (2,070 um in all). The global routing stage routes in full after its repair instead of incrementally. On the new tree, bank 2's write buffer still shows a long leaf net after global routing (hold -187 ps before repair, 132 ps through the leaf buffer and 114 ps of wire), so the strip between the banks is still routed round for the clock. The clock nets are held to M4 and above, and M4 in that strip carries the pins of both banks. The hold repair needed only 12 buffers.
+The banks obstruct M1 to M4, M5 runs vertically and the slice is routed up to M6, so a wire that crosses a bank from west to east has M6 alone above it. Banks 2 and 3 face each other across the strip, which holds both write buffers and both banks' pins, and every wire between the core and the strip crosses bank 2. The detour is read as M6 over bank 2 being taken by that traffic, which was not measured edge by edge.
+
+Three changes were tried on the same placed database. None is kept.
+
+============================================================== ================== ========================================
+Change                                                         Hold before repair Note
+============================================================== ================== ========================================
+flow of ``0fb4106``                                            -173 ps            bank 2 write buffer leaf, 170 ps of wire
+clock buffer moved to its sinks when a macro lies between      -187 ps            72 of 3,054 moved; the same leaf, now
+(``52ad4cb``)                                                                     with registers on both sides of bank 2
+clock nets allowed on M2 and M3 as well (global routing only)  -373 ps            the same leaf, 401 ps through buffer
+                                                                                  and wire
+clock nets split where their sinks lie across a macro          -292 ps            73 nets, 291 sinks; the new buffers'
+(not committed)                                                                   inputs cross the bank instead
+============================================================== ================== ========================================
+
+The registers of bank 2's write buffer are placed on both sides of the bank, since their data comes from the core and leaves at the bank's pins in the strip. A leaf of the gated tree then serves registers on both sides, and any buffer or clock gate among them has a wire across the bank. The fix planned is to hold each bank's write buffer, its clock gates and their leaves in the strip beside the bank's pins before global placement, as the top places its pin registers, and to read M6's use over bank 2 from the congestion map.
+
+With the flow of ``52ad4cb``, the hold repair of the global routing stage found 920 endpoints, inserted 12 hold buffers and stopped with RSZ-0064, and repair_design inserted 366 buffers on 209 nets for slew. A full second pass of global routing after the repair, in place of the incremental one, was still removing overflow in its 54th extra iteration after 29 minutes (the first pass needed 13) and was stopped (``54305a7`` restores the incremental pass). The incremental pass was stopped in turn once the cause above was found.
 
 Not done
 --------
 
-Global routing, detailed routing, the ECO, fill, GDS, hand-off views and the sign-off run of this slice were still running when this record was written.
+Global routing of this slice did not finish, so there is no routed database, ECO, fill, GDS, hand-off view or sign-off run of the current RTL. The size check was run on the synthesized netlist (``signoff run signoff/voq_slice.toml --only size``) and fails with 102,850 cells against 78,000.
