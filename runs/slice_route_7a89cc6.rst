@@ -43,7 +43,7 @@ clock nets split where their sinks lie across a macro          -292 ps          
 (not committed)                                                                   inputs cross the bank instead
 ============================================================== ================== ========================================
 
-The registers of bank 2's write buffer are placed on both sides of the bank, since their data comes from the core and leaves at the bank's pins in the strip. On the placed database, 85 of bank 2's 560 write buffer registers and clock gates lie west of the bank, away from its pins, and 96 of bank 1's lie west of or above it, while banks 0 and 3, at the die's edges, have all of theirs beside their pins. A leaf of the gated tree then serves registers on both sides, and any buffer or clock gate among them has a wire across the bank. The fix planned is to hold each bank's write buffer, its clock gates and their leaves in the strip beside the bank's pins before global placement, as the top places its pin registers, and to read M6's use over bank 2 from the congestion map.
+The registers of bank 2's write buffer are placed on both sides of the bank, since their data comes from the core and leaves at the bank's pins in the strip. On the placed database, 85 of bank 2's 560 write buffer registers and clock gates lie west of the bank, away from its pins, and 96 of bank 1's lie west of or above it, while banks 0 and 3, at the die's edges, have all of theirs beside their pins. A leaf of the gated tree then serves registers on both sides, and any buffer or clock gate among them has a wire across the bank. Bank 1's pins face the strip between banks 0 and 1, but 464 of its write buffer registers lie east of it in the core, so their data wires to the pins cross bank 1 on M6 as well. Moving every write buffer register and clock gate to its bank's pin side after global placement (a trial script outside the repository, 634 moved, 548 of them bank 1's) left placed timing as it was (-1,088 ps, TNS -3,708 ns), but the clock tree stage then stopped in legalisation (DPL-0036), because the strip between banks 0 and 1 had to take both banks' write buffers and their hold buffers. The fix is therefore still open. Holding bank 2's write buffer in the strip beside its pins, and bank 1's on the core side with its pins reached over M6, or turning bank 1 so that its pins face the core, are the next trials, judged at global routing with M6's use over banks 1 and 2 read from the congestion map.
 
 With the flow of ``52ad4cb``, the hold repair of the global routing stage found 920 endpoints, inserted 12 hold buffers and stopped with RSZ-0064, and repair_design inserted 366 buffers on 209 nets for slew. A full second pass of global routing after the repair, in place of the incremental one, was still removing overflow in its 54th extra iteration after 29 minutes (the first pass needed 13) and was stopped (``54305a7`` restores the incremental pass). The incremental pass was stopped in turn once the cause above was found.
 

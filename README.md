@@ -43,7 +43,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Slice timing. The worst placed paths at `7a89cc6` start at a bank's read data and run about 40 levels through the chase of an arriving word's link and class into the allocator, the packer's open-word view and the grant contexts (-1,088 ps). Registered lead and urgency, fixed context slots and each context's next read address registered at its word's arrival (review finding R12) are still to come (slice_route_7a89cc6, timing_109734e).
 - Size. 115,688 cells a slice at synthesis against a plan of 52,000 and the size check's 78,000 (without buffers and ties, 102,850), placed at 74% and 79% after the clock tree. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16,424 more, against an estimate of 2,000.
 - The review run's rate case (review finding R27). A read of a closing word now returns its pending successor beside it and a waiting close issues in the cycle of that read, which raised the rate with equal headers from 97.3% to 98.8% and left it at 88.8% with differing headers. Once the grants lag by more than a round, most closes need a read and each burst needs the word behind the closed one as well, which the one open-word read port and a two-entry close queue cannot carry (bench_38d6a39).
-- Slice clock tree and routing. The registers of bank 2's write buffer are placed on both sides of the bank, so leaves of its gated tree have wires across it. Only M6 crosses a bank from west to east, and after global routing those clock wires run about 150 um round the bank (hold -173 ps before repair). Moving the leaf buffers, splitting the leaves and opening M2 and M3 to the clock did not help. Holding each write buffer and its clock gates in the strip beside its bank's pins before placement is planned (slice_route_7a89cc6).
+- Slice clock tree and routing. The registers of bank 2's write buffer are placed on both sides of the bank, so leaves of its gated tree have wires across it. Only M6 crosses a bank from west to east, and after global routing those clock wires run about 150 um round the bank (hold -173 ps before repair). Moving the leaf buffers, splitting the leaves and opening M2 and M3 to the clock did not help, and moving every write buffer register to its bank's pin side overfilled the strip between banks 0 and 1. Holding bank 2's write buffer beside its pins, and bank 1's turned or kept on the core side, are the next trials (slice_route_7a89cc6).
 - Top timing. The 56 worst placed endpoints are the slices' `gnt_data` inputs, where the placed slice view asks for 661 ps of setup. After the clock tree, 3,049 endpoints fail at SS, 2,295 of them the request lanes' output registers and entries and the enqueue skids, and one clock net of the columns' read data registers still has up to 915 ps of slew (top_route_79a3e67).
 - The flat timing of the whole block has only been run before routing, on the placed netlists of `d60082c` (`signoff/pending`).
 - Mutants and coverage run in CI at both levels and stop at the failing review run, so they give no figure; on a copy of the bench whose rate checks print instead, coverage passed at both levels and the slice's mutant draw caught 24 of 30 (80% against 85%), with six survivors that have no test yet (`signoff/pending`, testbench document).
