@@ -1499,6 +1499,9 @@ module voq_unpacker #(
         end
 
         // latest close of the queue since the context was created, or as the queue state knew it
+        // a grant that joins the ending burst of its queue takes that burst's record, because the
+        // state it read is written back only in the next cycle, and its record can name a word that
+        // was released and allocated again to the queue
         logic close_here;
 
         assign close_here = tail_update && tail_update_queue == (creating ? grant_queue : context_queue[i]);
@@ -1512,6 +1515,11 @@ module voq_unpacker #(
                 context_close_known[i] <= 1'b1;
                 context_close_word[i]  <= tail_update_previous;
                 context_close_link[i]  <= tail_update_address;
+            end else if (creating && (take_join || take_forward)) begin
+                context_close_seen[i]  <= context_close_seen[ring_head];
+                context_close_known[i] <= context_close_known[ring_head];
+                context_close_word[i]  <= context_close_word[ring_head];
+                context_close_link[i]  <= context_close_link[ring_head];
             end else if (creating) begin
                 context_close_seen[i]  <= record_valid && record_queue == grant_queue;
                 context_close_known[i] <= (record_valid && record_queue == grant_queue) || state_now[25];
