@@ -61,14 +61,14 @@ Enqueue
 
 A descriptor enters through the input register and the skid. The packer reads the queue's tag, compares the descriptor's header (page, flags and the stamped epoch) with the word's header, and decides between an append and a close in one cycle. An append is a masked write of one or two slots into the open-word macros in the next cycle. A close reads the old slots, adds the header, slot ends and link, and sends the full word to the bank controller, which writes it at the address that the allocator gave the queue when its previous word closed. The closing descriptor becomes slot 0 of the queue's new open word.
 
-The burst's reads of an open word take the open-word read port before a close. A close displaced in this way waits in a two-entry close queue. An append to a queue whose close waits is held behind it. A burst that ends having sent every descriptor of its queue's open word tells the packer, which marks the word drained if nothing was appended since. The close of a drained word pushes its link, ends and header to the bank without reading the open-word macros, because no descriptor will be taken from its slots, so a queue that is emptied by each grant closes its words without using the port. A drain is also taken while the queue's next descriptor waits at the packer's input without being taken in that cycle, so that the close it brings in the next cycle needs no read. A drain whose word and descriptor count match a waiting close, or that comes in the cycle in which the close is queued, marks that close, which then issues without a read in any cycle, beside the unpacker's use of the port. A waiting close in either entry also issues in the cycle of the unpacker's read of its own closing word and takes the closed word from that read, so the burst and the close share one read. The entries are then not kept in order, which is harmless because each holds a different queue. The packer also keeps the first slot of each of the last eight words started, until that word takes a second slot. A burst's read of a word that still holds only its first slot is answered from these flops rather than the macros, and the port is then free in that cycle for a waiting close or a close at the input. A bank's read goes before its write, so a closed word waits in the bank's write buffer while the bank is read. With closes every cycle the buffers take runs of closes to one bank, and two entries filled often enough to stall the enqueue port (see the design review, R19), so each bank has four. The allocator gives a closing queue its next word in a bank other than the one being read and other than the queue's current word where it can, taking the banks in turn from the one after the bank it took last. A word is written when its queue closes again, and in a round of closes that comes in the order of the allocations, so a run of allocations to one bank (as choosing the bank with the most free words gave) became a run of writes that filled its buffer while it was read. A buffer writes its oldest word in a cycle in which the bank is not read and shifts it out one cycle later, so that the late read enable reaches only the macro's pins and one flag. The next write in the meantime takes the second entry, and the free room counts the written word as gone, so the buffer behaves at its ports as one that shifts at once.
+The burst's reads of an open word take the open-word read port before a close. A close displaced in this way waits in a two-entry close queue. An append to a queue whose close waits is held behind it, except in the cycle in which that close leaves the head of the queue without the unpacker. The close then reads the old slots in that cycle, a cycle ahead of the append's write, and the append writes the new word's first slot beside its own. A burst that ends having sent every descriptor of its queue's open word tells the packer, which marks the word drained if nothing was appended since. The close of a drained word pushes its link, ends and header to the bank without reading the open-word macros, because no descriptor will be taken from its slots, so a queue that is emptied by each grant closes its words without using the port. A drain is also taken while the queue's next descriptor waits at the packer's input without being taken in that cycle, so that the close it brings in the next cycle needs no read. A drain whose word and descriptor count match a waiting close, or that comes in the cycle in which the close is queued, marks that close, which then issues without a read in any cycle, beside the unpacker's use of the port. A waiting close in either entry also issues in the cycle of the unpacker's read of its own closing word and takes the closed word from that read, so the burst and the close share one read. The entries are then not kept in order, which is harmless because each holds a different queue. The packer also keeps the first slot of each of the last eight words started, until that word takes a second slot. A burst's read of a word that still holds only its first slot is answered from these flops rather than the macros, and the port is then free in that cycle for a waiting close or a close at the input. A bank's read goes before its write, so a closed word waits in the bank's write buffer while the bank is read. With closes every cycle the buffers take runs of closes to one bank, and two entries filled often enough to stall the enqueue port (see the design review, R19), so each bank has four. The allocator gives a closing queue its next word in a bank other than the one being read and other than the queue's current word where it can, taking the banks in turn from the one after the bank it took last. A word is written when its queue closes again, and in a round of closes that comes in the order of the allocations, so a run of allocations to one bank (as choosing the bank with the most free words gave) became a run of writes that filled its buffer while it was read. A buffer writes its oldest word in a cycle in which the bank is not read and shifts it out one cycle later, so that the late read enable reaches only the macro's pins and one flag. The next write in the meantime takes the second entry, and the free room counts the written word as gone, so the buffer behaves at its ports as one that shifts at once.
 
 Dequeue
 ~~~~~~~
 
 A grant is accepted when its first request can leave within 6 cycles. The state read starts in the cycle after acceptance. The head word and its successor are read together, from a bank, from a bank's write buffer, or through the packer when the head is the open word. The words enter the window, and the offset loop forms one request a cycle. The loop runs from the registered slot offset through slot select, descriptor boundary decode, cell fit and count back to the offset, in one cycle. Slot lengths, descriptor starts, header equality between window words and per-slot flags are computed when a word enters the window, so that the stale flag of revision aging joins the loop without lengthening it.
 
-Up to six accepted grants are held in a ring of grant contexts. Each context follows its own chain of word links, and one read arbiter serves the four banks and the open-word port, reads that a burst needs soon before look-ahead reads, judged by when each waiting burst starts. The running burst stops its chain once its held words cover the requests it has left: when their slots from the offset give four to each request left, or when its held closed words of fewer than four slots number at least the requests left. Such a word was closed by a descriptor of another header, so every request that reaches its end ends there and none needs the next word. A burst that another burst of its queue follows reads on, since the follower takes over its window. In revision aging a generation's first descriptor closes a word even when it fits, so only the slot count is used there. A close waiting in the close queue, or a close in the cycle before, goes before a look-ahead read of an open word and before an open second word read beside its head. A read of a closing word in the close queue also returns the queue's pending word behind it, whose only slot and header the close queue entry holds, so that a head in the close queue and its successor take one cycle of the open-word port. A new grant's head read takes this pair when the queue state knows the head's link, and so does a waiting context that holds no word. Such a context cannot start before the read arrives, so both words reach its held words or, if it starts in that cycle, the window. The running burst refreshes an open word that it holds when a later grant of its queue marks that copy stale. When the queue's close of that word is already recorded, the word that the close linked is read in the same cycle beside the refresh, so that the chase does not wait a cycle for the refreshed link and the window is not left a word short. The next burst to start does the same when it holds only a stale copy of its queue's open word and that word has closed, unless the running burst needs this read for itself. Its refresh can lose its bank to the running burst, and the linked word is then not read either. This read takes a port that no urgent read, new head read or new second word uses, is not held back by a waiting close, and closes its port to reads that are not urgent, as a second word does. Admission projects the end of the requests already owed, at their full cell count and including a grant taken in the same cycle, and raises ``gnt_ready`` when a new grant's first request would still leave within 6 cycles. A grant for a queue whose burst is running or waiting takes no state from the table and continues in that burst's window when the burst ends. The state is written in the cycle after a burst's end, and that write is forwarded to a grant that read the macro in the cycle before. An idle slice answers a grant in 5 cycles. A grant's head word and, where the state gives its link, its second word are read in the cycle after acceptance. Each burst sends its first request five cycles after acceptance (four for a grant behind a burst of its own queue, which needs the time to refresh the open word that burst holds), and never sooner, so it runs exactly as admission projects it. Such a follower forms a request from the open word once a read of that word issued after its own acceptance has arrived. A later grant of the same queue does not make it wait again. Reading the first two words together leaves a cycle of slack for a read that loses its bank.
+Up to six accepted grants are held in a ring of grant contexts. Each context follows its own chain of word links, and one read arbiter serves the four banks and the open-word port, reads that a burst needs soon before look-ahead reads, judged by when each waiting burst starts. The running burst stops its chain once its held words cover the requests it has left: when their slots from the offset give four to each request left, or when its held closed words of fewer than four slots number at least the requests left. Such a word was closed by a descriptor of another header, so every request that reaches its end ends there and none needs the next word. A burst that another burst of its queue follows reads on, since the follower takes over its window. In revision aging a generation's first descriptor closes a word even when it fits, so only the slot count is used there. A close waiting in the close queue, or a close in the cycle before, goes before a look-ahead read of an open word and before an open second word read beside its head. A read of a closing word in the close queue also returns the queue's pending word behind it, whose only slot and header the close queue entry holds, so that a head in the close queue and its successor take one cycle of the open-word port. A new grant's head read takes this pair when the queue state knows the head's link, and so does a waiting context that holds no word. Such a context cannot start before the read arrives, so both words reach its held words or, if it starts in that cycle, the window. The running burst refreshes an open word that it holds when a later grant of its queue marks that copy stale. When the queue's close of that word is already recorded, the word that the close linked is read in the same cycle beside the refresh, so that the chase does not wait a cycle for the refreshed link and the window is not left a word short. Each context keeps two such records. One is the queue's latest close, and the other is the close of the open word that the context holds as its youngest word, kept until another word arrives, which still gives the refresh its link after the queue has closed further words. A grant that joins the ending burst of its queue takes that burst's latest close rather than the one in the state it read, because the burst writes the state back only in the next cycle, and the old record can name a word that has since been released and allocated to the queue again. The next burst to start does the same when it holds only a stale copy of its queue's open word and that word has closed, unless the running burst needs this read for itself. Its refresh can lose its bank to the running burst, and the linked word is then not read either. This read takes a port that no urgent read, new head read or new second word uses, is not held back by a waiting close, and closes its port to reads that are not urgent, as a second word does. Admission projects the end of the requests already owed, at their full cell count and including a grant taken in the same cycle, and raises ``gnt_ready`` when a new grant's first request would still leave within 6 cycles. A grant for a queue whose burst is running or waiting takes no state from the table and continues in that burst's window when the burst ends. The state is written in the cycle after a burst's end, and that write is forwarded to a grant that read the macro in the cycle before. An idle slice answers a grant in 5 cycles. A grant's head word and, where the state gives its link, its second word are read in the cycle after acceptance. Each burst sends its first request five cycles after acceptance (four for a grant behind a burst of its own queue, which needs the time to refresh the open word that burst holds), and never sooner, so it runs exactly as admission projects it. Such a follower forms a request from the open word once a read of that word issued after its own acceptance has arrived. A later grant of the same queue does not make it wait again. Reading the first two words together leaves a cycle of slack for a read that loses its bank.
 
 The read arbitration is split by port. Each context's read names one bank or the open-word port as a one-hot vector, and a read loses its port to an older or more urgent read of that port, to a second word known from the queue state or read beside the running burst's refresh, to the new grant's head read and, for a look-ahead read of the open word, to a waiting close. The reads granted on one port are exclusive, so each bank's row is an AND-OR of the grants. A bank that a second word wants is closed to every read that is not urgent, so its use is known from the urgent reads and the new head read alone. Each context's ring position is a register beside the ring head, and a context's lead is the sum over the contexts ahead of it, formed at once. The links of arriving words are taken from the bank outputs by an AND-OR on registered selects and classed on their own (open word, closing word or bank), apart from the registered candidates, so that only the choice between them follows the bank output. The lead and urgency are still formed in the cycle from registered state.
 

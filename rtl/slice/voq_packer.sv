@@ -211,6 +211,11 @@ module voq_packer #(
     logic       stall_free;
     logic       stall_taken;
 
+    // an append may follow its queue's oldest close in the cycle in which that close issues without
+    // the unpacker, because the close reads the old slots a cycle ahead of the append's write, and
+    // the append carries the new word's first slot
+    logic       follow_append;
+
     // a waiting close issues beside the unpacker's read of its own closing word, whichever entry
     // holds it, and a close whose word was drained while it waited issues without a read
     logic       second_room;
@@ -232,9 +237,11 @@ module voq_packer #(
     assign issue_first      = unpacker_port && free_issue && !issue_second
                            && (cq_unread[0] || (closing_read && !open_entry));
     assign busy_issue       = issue_second || issue_first;
-    assign stall_base       = !in_valid || queued_for_queue || (closes && !take_ok);
-    assign stall_free       = stall_base || (closes && !free_direct && cq_full && !free_issue);
-    assign stall_taken      = stall_base || (closes && cq_full && !old_room);
+    assign follow_append    = free_issue && cq_queue[0] == queue && !(cq_valid[1] && cq_queue[1] == queue) && !closes;
+    assign stall_base       = !in_valid || (closes && !take_ok);
+    assign stall_free       = stall_base || (queued_for_queue && !follow_append)
+                           || (closes && !free_direct && cq_full && !free_issue);
+    assign stall_taken      = stall_base || queued_for_queue || (closes && cq_full && !old_room);
     assign shared_read      = unpacker_port && open_kind == KIND_OPEN && open_queue == queue && old_room && !busy_issue;
     assign cq_issue         = (!unpacker_port && free_issue) || busy_issue;
     assign direct_read      = !unpacker_port && free_direct;
@@ -564,7 +571,7 @@ module voq_packer #(
 
     assign in_write   = proceed && !close_defer;
     assign hold_merge = hold_valid && hold_queue == queue;
-    assign hold_load  = cq_issue && in_write;
+    assign hold_load  = cq_issue && in_write && !follow_append;
     assign hold_drain = hold_valid && (!in_write || hold_merge);
 
     always_ff @(posedge clk) begin
@@ -596,8 +603,13 @@ module voq_packer #(
     always_ff @(posedge clk) begin
         if (in_write) begin
             write_queue <= queue;
-            write_mask  <= write_mask_next | {3'b000, hold_merge};
-            write_slots <= hold_merge ? {write_slots_next[95:24], hold_body} : write_slots_next;
+            write_mask  <= write_mask_next | {3'b000, hold_merge || follow_append};
+            if (hold_merge)
+                write_slots <= {write_slots_next[95:24], hold_body};
+            else if (follow_append)
+                write_slots <= {write_slots_next[95:24], cq_body[0]};
+            else
+                write_slots <= write_slots_next;
         end else if (hold_valid) begin
             write_queue <= hold_queue;
             write_mask  <= 4'b0001;

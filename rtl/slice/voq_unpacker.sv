@@ -220,6 +220,9 @@ module voq_unpacker #(
     logic         context_close_known   [CONTEXTS];
     logic [10:0]  context_close_word    [CONTEXTS];
     logic [10:0]  context_close_link    [CONTEXTS];
+    logic         context_copy_known    [CONTEXTS];
+    logic [10:0]  context_copy_word     [CONTEXTS];
+    logic [10:0]  context_copy_link     [CONTEXTS];
     logic         context_pair_due      [CONTEXTS];
     logic [10:0]  context_pair_address  [CONTEXTS];
 
@@ -414,6 +417,9 @@ module voq_unpacker #(
     logic        launching    [CONTEXTS];
     logic        follow_want  [CONTEXTS];
     logic [2:0]  chain_held   [CONTEXTS];
+    logic        chain_copy   [CONTEXTS];
+    logic [10:0] chain_copy_address [CONTEXTS];
+    logic        follow_copy  [CONTEXTS];
 
     always_comb begin
         for (int i = 0; i < CONTEXTS; i++) begin
@@ -530,8 +536,10 @@ module voq_unpacker #(
             // a refresh of the running burst's open word whose close is already recorded also reads the
             // word after it, because the chase would otherwise wait for the refreshed link and leave the
             // window a word short; the burst about to start does the same while it holds only that word
+            follow_copy[i] = !(context_close_known[i] && context_close_word[i] == want_address[i]);
             follow_want[i] = want[i] && want_refresh[i] && want_urgent[i] && held < limit
-                          && context_close_known[i] && context_close_word[i] == want_address[i]
+                          && ((context_close_known[i] && context_close_word[i] == want_address[i])
+                              || (context_copy_known[i] && context_copy_word[i] == want_address[i]))
                           && (is_active[i] || (launching[i] && context_word_valid[i] == 2'b01 && !arrive[i]));
             // each candidate is classed on its own and the class selected like the address
             registered_class = classify(want_address[i], context_queue[i], context_tail[i],
@@ -550,6 +558,8 @@ module voq_unpacker #(
             end
             want_port[i]  = (want_class[i][1:0] == KIND_BANK) ? want_address[i][10:8] : PORT_OPEN;
             chain_held[i] = held;
+            chain_copy[i] = chain_has && chain_open;
+            chain_copy_address[i] = chain_address;
         end
     end
 
@@ -663,8 +673,9 @@ module voq_unpacker #(
         end
         for (int i = 0; i < CONTEXTS; i++) begin
             follow_owner[i] = follow_want[i] && (is_active[i] || !follow_active);
-            follow_address  = follow_address | ({11{follow_owner[i]}} & context_close_link[i]);
-            follow_class    = follow_class | ({3{follow_owner[i]}} & classify(context_close_link[i], context_queue[i], context_tail[i],
+            follow_address  = follow_address | ({11{follow_owner[i]}} & (follow_copy[i] ? context_copy_link[i] : context_close_link[i]));
+            follow_class    = follow_class | ({3{follow_owner[i]}} & classify(follow_copy[i] ? context_copy_link[i] : context_close_link[i],
+                                                                              context_queue[i], context_tail[i],
                                                                               close_valid, close_queue, close_address));
         end
         follow_port = (follow_class[1:0] == KIND_BANK) ? follow_address[10:8] : PORT_OPEN;
@@ -1530,6 +1541,18 @@ module voq_unpacker #(
                 context_close_known[i] <= context_close_known[ring_head];
                 context_close_word[i]  <= context_close_word[ring_head];
                 context_close_link[i]  <= context_close_link[ring_head];
+            end
+        end
+
+        // close of the open word that the context holds as its youngest word, kept until a word
+        // arrives, so that a refresh after later closes of the queue still reads the word behind it
+        always_ff @(posedge clk) begin
+            if (!rst_n || creating || take_join || take_forward || arrive[i]) begin
+                context_copy_known[i] <= 1'b0;
+            end else if (close_here && chain_copy[i] && tail_update_previous == chain_copy_address[i]) begin
+                context_copy_known[i] <= 1'b1;
+                context_copy_word[i]  <= tail_update_previous;
+                context_copy_link[i]  <= tail_update_address;
             end
         end
 
