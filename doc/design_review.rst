@@ -211,7 +211,7 @@ A further reading of the plan and the requirements raised five cases, with nothi
    * - R27
      - One descriptor a cycle on one slice, rotating over its 128 queues, and a one-cell grant for each queue after its descriptor arrives, so that every burst reads its queue's open word. With equal headers every fourth descriptor also closes a word, and with differing headers every second. Both need the open-word read port, the burst's read goes first, the close queue fills and ``enq_ready`` drops. The slice took a descriptor in 68.3% and 57.5% of cycles.
      - serious
-     - Partly done. A burst that has sent every descriptor of the open word marks it drained in the packer, and the close of a drained word goes to its bank without a read, since nothing will be taken from its slots. The rates rose to 86.3% and 91.1% (commit ``ec11609``). What remains is a descriptor appended between the burst's read of the open word and its end, after which the word is not drained and its close needs the port again, with the enqueue stalls then delaying later descriptors past their grants. Restarting a drained word in place at slot 0 was built and dropped for now, because it makes the packing of words depend on timing, which the reference model does not predict. The rates stand at 97.3% and 89.5% (run record bench_0432335). The grants fall behind the descriptors because queues 40 to 69 carry credit from the run's earlier cases, and admission counts their bursts in full, so a burst reads an open word just before the queue's next descriptor arrives. Bursts then use the open-word port in nearly every cycle, and with differing headers most closes that need a read find no recent read of their queue to copy. A copy of the last four open-word reads for a later close, and a first slot written to the low macro beside an append to the high one, let closes through sooner, but they put bursts' heads in the close queue, where a head and its pending successor take two cycles of the open-word arbitration, and first requests left up to 13 cycles after acceptance. A read of a closing word now returns its pending successor beside it, and a waiting close issues in the cycle of that read, in either entry, or without a read once a burst has drained its word. With these, first requests keep to 6 cycles and the rates are 98.8% and 88.8% (run record bench_38d6a39). The packer now also keeps the first slots of the last eight words started, and a burst's read of a word that holds only its first slot is answered from them, so that a close can take the port in that cycle. The rates are 99.3% and 91.5% (run record bench_63ff288). The grants fall behind the descriptors without bound, because bursts that find several descriptors leave the next grants of their queues empty, and the credit of those empty answers is counted in full by admission. Every remaining lost cycle is a close that finds the close queue full while a burst reads an open word. In the worst 128 cycles with differing headers, the bursts and the closes asked for 130 reads of the one port, so the closes would have to wait for about a round, in a close queue of tens of entries, each of which the unpacker's reads would have to class. A copy of the open-word macros as a second read port would take the slice past the 56 SRAMs of the requirements.
+     - Not fixed with the macros as planned. A burst that has sent every descriptor of the open word marks it drained, and the close of a drained word goes to its bank without a read (86.3% and 91.1% at ``ec11609``). Restarting a drained word in place at slot 0 was built and dropped, because it makes the packing of words depend on timing. A read of a closing word returns its pending successor beside it, and a waiting close issues in the cycle of that read, in either entry, or without a read once a burst has drained its word (98.8% and 88.8%, run record bench_38d6a39). The first slots of the last eight words started are kept in flops and answer a burst's read of a word that holds only that slot (99.3% and 91.5%, run record bench_63ff288). The rates stand at 99.3% and 91.2% (run record bench_605f9a1). The grants fall behind the descriptors without bound, because empty answers leave credit that admission counts in full, so most closes find unsent descriptors in their word and need a read while bursts read open words too. Every lost cycle is a close that finds the two-entry close queue full while a burst holds the port. With differing headers the closes that need a read come in alternate rounds, up to 93 of the 128 descriptors of a round, and in that round bursts read the port in 0.36 of the cycles, so about 139 reads are asked of the port in 128 cycles. Replaying the closes at one descriptor a cycle against the bursts' reads gives up to 35 closes waiting at once. A close queue of that depth would have each entry compared by the unpacker's 26 classifications of a read a cycle, on the paths from its read arbitration into the packer that set the slice's worst slack, and a copy of the open-word macros as a second read port would take the slice past the 56 SRAMs of the requirements. The rate in this pattern needs a decision on the specification or on the macros.
      - bench run ``review`` (rate case), still failing
    * - R28
      - A close at cycle t moves a queue's tail from word X to Y, and in t+1 a burst that got head X from the state reads bank address X while the closing word is still on its way to the bank's write buffer.

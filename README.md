@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The testbench passes 14 of its 15 items at both levels, and every run delivers every descriptor once and in order. The one that fails is the review run's rate case (98.8% and 88.8% of cycles take a descriptor against 99.9%). The slice of `7a89cc6` is placed on its designed floorplan and misses the clock by 1,088 ps, and it is twice as large as planned. Its clock tree is built, but its global routing was stopped: bank 2's write buffer registers lie on both sides of the bank, and their clock wires run 150 um round it (slice_route_7a89cc6). The top reaches global routing with no overflow on the placed slice's views and misses the clock by 620 ps there (top_route_79a3e67). Neither level has a routed database of the current RTL, and no whole sign-off run has been made at either level.
+The design is not signed off. The testbench passes 14 of its 15 items at both levels, and every run delivers every descriptor once and in order. The one that fails is the review run's rate case (99.3% and 91.2% of cycles take a descriptor against 99.9%). The slice of `7a89cc6` is placed on its designed floorplan and misses the clock by 1,088 ps, and it is twice as large as planned. Its clock tree is built, but its global routing was stopped: bank 2's write buffer registers lie on both sides of the bank, and their clock wires run 150 um round it (slice_route_7a89cc6). The top reaches global routing with no overflow on the placed slice's views and misses the clock by 620 ps there (top_route_79a3e67). Neither level has a routed database of the current RTL, and no whole sign-off run has been made at either level.
 
 Bench figures come from `signoff run ... --only lock,design,bench` at both levels at commit `7a89cc6`, whose RTL equals that of this README's commit. The slice's figures come from `make slice-gds slice-handoff` on the same RTL, stopped in global routing (slice_route_7a89cc6), the top's from its build of `79a3e67` on the placed slice views of that RTL (top_route_79a3e67), and older rows name their own commits.
 
@@ -16,12 +16,12 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 |---|---|---|---|
 | core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -1,088 ps (TNS -3,691 ns) placed, -1,231 ps after the clock tree, at `7a89cc6` | slice_route_7a89cc6 |
 | core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -364 ps placed (TNS -59.5 ns), of which the 56 worst endpoints are the slices' `gnt_data` inputs with 661 ps of the placed slice view's setup; the top's own worst -293 ps; -591 ps after the clock tree and -620 ps after global routing | top_route_79a3e67 |
-| grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) | bench workload at `7a89cc6` |
-| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.797% | bench workload at `7a89cc6` |
-| requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 99.995% | bench workload at `7a89cc6` |
-| one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 98.8% (equal headers), 88.8% (differing) | bench review, bench_38d6a39 |
+| grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) | bench workload at `605f9a1` |
+| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.996% | bench workload at `605f9a1` |
+| requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 99.997% | bench workload at `605f9a1` |
+| one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 99.3% (equal headers), 91.2% (differing) | bench review, bench_605f9a1 |
 | closes every cycle | 99% of cycles | 128 cycles for 128 descriptors in every round | bench closes, bench_0432335 |
-| bench runs | all pass | 14 of 15 items at both levels at `7a89cc6`; the random run also passes with seeds 1 to 60 (run with Verilator outside the sign-off) | bench at `7a89cc6` |
+| bench runs | all pass | 14 of 15 items at both levels at `605f9a1`; the random run also passes with seeds 1 to 60 (run with Verilator outside the sign-off) | bench_605f9a1 |
 | CI (`make test`) | under 180 minutes, aim 20 | 9 parts passed in 76 minutes in a clean clone at `7a89cc6`, beside the slice flow; the top's mutant check alone took 46 minutes and 36 GB in Yosys before it stopped at the failing review run; coverage and mutants print OPEN with their rows in `signoff/pending` | CI at `7a89cc6` |
 | slice utilization | 55% with revision aging (52% in base) | 74% placed and 79% after the clock tree on 206.0 x 153.1 um | slice_route_7a89cc6 |
 | top outline | rectangle of about 2:1, channels at most 12 um | 884.3 x 442.0 um, 2.00:1, channels 11.88 to 12.00 um | placement_1d5ac5a |
@@ -42,7 +42,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 
 - Slice timing. The worst placed paths at `7a89cc6` start at a bank's read data and run about 40 levels through the chase of an arriving word's link and class into the allocator, the packer's open-word view and the grant contexts (-1,088 ps). Registered lead and urgency, fixed context slots and each context's next read address registered at its word's arrival (review finding R12) are still to come (slice_route_7a89cc6, timing_109734e).
 - Size. 115,688 cells a slice at synthesis against a plan of 52,000 and the size check's 78,000 (without buffers and ties, 102,850), placed at 74% and 79% after the clock tree. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16,424 more, against an estimate of 2,000.
-- The review run's rate case (review finding R27). A read of a closing word now returns its pending successor beside it and a waiting close issues in the cycle of that read, which raised the rate with equal headers from 97.3% to 98.8% and left it at 88.8% with differing headers. Once the grants lag by more than a round, most closes need a read and each burst needs the word behind the closed one as well, which the one open-word read port and a two-entry close queue cannot carry (bench_38d6a39).
+- The review run's rate case (review finding R27). The grants fall behind the descriptors without bound, and with differing headers up to 93 of a round's 128 descriptors close a word that needs a read of the one open-word port while bursts read it too, about 139 reads in 128 cycles. A close queue deep enough to carry the excess would hold tens of entries, each compared by every classification of a read in the unpacker, and a second read port would add macros beyond the 56 of the requirements, so this needs a decision on the specification or on the macros (bench_605f9a1).
 - Slice clock tree and routing. The registers of bank 2's write buffer are placed on both sides of the bank, so leaves of its gated tree have wires across it. Only M6 crosses a bank from west to east, and after global routing those clock wires run about 150 um round the bank (hold -173 ps before repair). Moving the leaf buffers, splitting the leaves and opening M2 and M3 to the clock did not help, and moving every write buffer register to its bank's pin side overfilled the strip between banks 0 and 1. Holding bank 2's write buffer beside its pins, and bank 1's turned or kept on the core side, are the next trials (slice_route_7a89cc6).
 - Top timing. The 56 worst placed endpoints are the slices' `gnt_data` inputs, where the placed slice view asks for 661 ps of setup. After the clock tree, 3,049 endpoints fail at SS, 2,295 of them the request lanes' output registers and entries and the enqueue skids, and one clock net of the columns' read data registers still has up to 915 ps of slew (top_route_79a3e67).
 - The flat timing of the whole block has only been run before routing, on the placed netlists of `d60082c` (`signoff/pending`).
