@@ -90,6 +90,6 @@ unpacker copy record                         none          -789 ps
 
 Every path in the table starts in the unpacker's read arbitration or window, as before, and none of them became worse. The new term of the decision is formed in the branch where the unpacker does not take the port, so it is not on the path from the unpacker's late request, and the copy record's compare ends at its own flops or at the follow read's address beside the existing record's. The slice was not placed for this record.
 
-The aging patch in eco/ still applies to ``605f9a1`` without fuzz, and its bench (``make aging-bench THREADS=2``) passes 13 of its 15 runs, with ``enqueue_pct`` at 99.996. Its review run fails with the same rates as the base, and its closes run with rounds of 130 and 131 cycles on five slices, the two misses that bench_63ff288 gave at ``3771de3``.
+The aging patch in eco/ still applies to ``605f9a1`` without fuzz, and its bench (``make aging-bench THREADS=2``) passes 13 of its 15 runs, with ``enqueue_pct`` at 99.996. Its review run fails with the same rates as the base, and its closes run with five rounds of 130 and 131 cycles on four slices, the two runs that failed at ``3771de3`` (bench_63ff288).
 
 Not done: placement and timing of the slice after placement, and the bench's coverage and mutants, which stop at the failing review run.
