@@ -41,6 +41,8 @@ Seeds beyond 60 were run on the merge commit to see whether the change had only 
 
 Seeds 61 to 400 were then run on the main line (``b025c87``) and on ``605f9a1``. Each fails 15 of the 340, and none of those failures is a descriptor lost, altered or out of order. On the main line 7 seeds have an idle cycle inside a burst and 8 send a first request 7 cycles after the cycle in which the admission rule lets the slice take the grant. At ``605f9a1`` the counts are 3 and 12. Seeds 71 and 317 fail in the first way on both, and seeds 130, 253, 309, 314, 327, 332 and 346 in the second way on both. In seed 83 at ``605f9a1`` the burst before the late one was a grant behind a burst of its own queue, which waited one cycle for a read of the open word issued after its acceptance, so its empty answer left a cycle after its projection and the slice took the next grant a cycle after the bench's rule allowed. These misses are left open. The sign-off runs the random run with its default seed, and seeds 1 to 60 pass at ``605f9a1``.
 
+The workload run was also run with seeds 2 to 17 at ``605f9a1``, where ``enqueue_pct`` lies between 99.991 and 99.999, and with seeds 2 to 7 on the main line, where it lies between 99.792 and 99.818. Seed 2 fails at ``605f9a1`` with one first request on lane 7 seven cycles after the grant was due to be taken, and passes on the main line and at ``eedcdef``. There the burst ahead of that grant started a cycle late for want of its second word, because its head read had lost bank 0 to the running burst's urgent read in the cycle of its acceptance and its second word came a cycle after the head. This is the second kind of miss above, and it is left open with them.
+
 Why the rate case still fails
 -----------------------------
 
