@@ -71,7 +71,7 @@ $(SLICE)/2_2_power.odb: $(SLICE)/2_1_scan.odb $(call content,slice_power,flow/sl
 	$(call STAGE,voq_slice,2_2_power) flow/slice/power.tcl
 
 $(SLICE)/3_1_global.odb: $(SLICE)/2_2_power.odb $(call content,slice_global,flow/global_place.tcl)
-	$(call STAGE,voq_slice,3_1_global,PLACE_DENSITY=0.65) flow/global_place.tcl
+	$(call STAGE,voq_slice,3_1_global,PLACE_DENSITY=0.55) flow/global_place.tcl
 
 $(SLICE)/3_place.odb: $(SLICE)/3_1_global.odb $(call content,slice_place,flow/place.tcl)
 	$(call STAGE,voq_slice,3_place) flow/place.tcl

@@ -22,6 +22,39 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect
+
+# the registers and clock gates of each bank's write buffer go to the side
+# of the bank's pins: the placer left some of them across the bank, near
+# their data, where the gated trees' leaves then had wires round the bank,
+# since a wire across a bank has only M6; bank 0 and bank 1 share the
+# channel between them, so each takes the half next to its own pins
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set moved 0
+foreach bank [instances_of fakeram_256x128] {
+    set outline [$bank getBBox]
+    set pins_east [expr {[$bank getOrient] eq "MY"}]
+    regsub {u_macro\.u_macro$} [$bank getName] {u_buffer.} prefix
+    set column 0
+    foreach inst [$block getInsts] {
+        if {![string match "${prefix}*" [$inst getName]]} continue
+        if {![string match {SDFH*} [[$inst getMaster] getName]] && ![string match {ICG*} [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set offset [expr {(1 + 2 * ($column % 6)) * $dbu}]
+        if {$pins_east && $x < [$outline xMax]} {
+            set x [expr {[$outline xMax] + $offset}]
+        } elseif {!$pins_east && $x > [$outline xMin] - 2 * $dbu} {
+            set x [expr {[$outline xMin] - 2 * $dbu - $offset}]
+        } else {
+            continue
+        }
+        set y [expr {min(max($y, [$outline yMin]), [$outline yMax] - $dbu)}]
+        $inst setLocation $x $y
+        incr column
+        incr moved
+    }
+}
+puts "$moved write buffer registers and clock gates moved to their bank's pin side"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

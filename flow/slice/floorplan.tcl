@@ -6,12 +6,11 @@ read_verilog $::env(NETLIST)
 link_design voq_slice
 read_constraints
 
-# outline for 50% utilization at placement with 15,400 um2 of cells, taps and
-# macros, which keeps the aging revision and the growth of later stages under
-# 55%; 53 um wider than tall, so that the top comes out near 2:1; on whole
-# sites and M5 tracks across, whole rows up
-set width [expr {round(206.0 / 0.432) * 0.432}]
-set height [expr {round(153.1 / 0.27) * 0.27}]
+# outline for 55% utilization with revision aging after the routing
+# stages, as derived in the plan; 52.6 um wider than tall, so that the top
+# comes out at 2:1; on whole sites and M5 tracks across, whole rows up
+set width [expr {593 * 0.432}]
+set height [expr {754 * 0.27}]
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $width $height] \
@@ -26,7 +25,7 @@ set core_bottom [microns [$core yMin]]
 # its own channel
 set bank_master [[ord::get_db] findMaster fakeram_256x128]
 set bank_width [microns [$bank_master getWidth]]
-set bank_channel 25.0
+set bank_channel 30.0
 set bank_y $core_bottom
 set bank_x [list \
     $core_left \
