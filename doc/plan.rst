@@ -95,16 +95,16 @@ With its generation g, a descriptor's age A is exact. For g = 0, A = (E - S) mod
 
 ``voq_stale`` forms the flags of the four window words and of the arriving word every cycle, from the registered words and the aging epoch and ahead of the window's shift, and the shift selects them as it selects the words. Only the two words that the offset loop reads keep registered flags, as the slot ends of fresh descriptors and the slot ends of stale ones. The loop's length sum selects the first where base selects the slot ends, at the same depth, so aging adds no logic to the loop. Because the flags are formed again in every cycle, a word that waits in the window while ``req_ready`` is low never carries a flag from an earlier epoch. The words of a waiting burst hold no flags, and get them as the burst starts. The head generation's write is registered and forwarded to a grant that reads it in the next cycle, as the credit is, so that the loop does not reach the 128 enables.
 
-The slice was synthesized in both revisions from commit ``d60082c`` (``make slice-synth`` and ``make aging-synth``, see the run record Revision aging on the base of d60082c). Area is the synthesized area of cells and macros.
+The slice was synthesized in both revisions from the RTL of commit ``7a89cc6`` (``make slice-synth`` and ``make aging-synth``). Area is the synthesized area of cells and macros, and the cell area leaves out the macros' 6,329 um2 of Liberty area.
 
-========== ======== ========== =========== ============ ====================================
-Revision   Cells    Flip-flops Clock gates Area (um2)   Share of the outline at 55% (aging)
-========== ======== ========== =========== ============ ====================================
-base       91,838   11,816     544         17,410       49.0%
-aging      108,262  15,361     810         19,539       55.0%
-========== ======== ========== =========== ============ ====================================
+========== ======== ========== =========== ============ ================
+Revision   Cells    Flip-flops Clock gates Area (um2)   Cell area (um2)
+========== ======== ========== =========== ============ ================
+base       115,688  12,490     541         19,954       13,625
+aging      135,226  16,035     807         22,393       16,063
+========== ======== ========== =========== ============ ================
 
-Revision aging adds 16,424 cells and 3,545 flip-flops, where the requirements estimate about 2,000 cells. The two starts and the head generation of each queue in ``voq_aging`` are 3,072 of the flip-flops, and each of them is read through a 128-way select. Both revisions share one outline, so it must be sized from revision aging. At 55% for aging, base stands at about 49%, inside its limit of 52%. An outline sized from base at 52% would put aging at about 58%, because aging adds 12.2% to the area where the two limits leave room for 5.8%.
+Revision aging adds 19,538 cells, 3,545 flip-flops and 17.9% of cell area, where the requirements estimate about 2,000 cells. The two starts and the head generation of each queue in ``voq_aging`` are 3,072 of the flip-flops, and each of them is read through a 128-way select. Both revisions share one outline, so it is sized from revision aging, as derived under `Slice`_ below.
 
 Top
 ---
@@ -141,20 +141,25 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a rectangle. Its size follows from the cell area at the first placement and the utilization target. Utilization counts standard cells, taps and macros over the core area, and must be 55% with the revision aging RTL, which is larger than base by the amount given under `Revision aging`_. The base revision is therefore planned at about 49%. The outline below was sized for the first synthesis. The RTL has since grown to about 82,000 cells a slice, which places at 61%, so the outline is set again once the timing restructure of the RTL settles its size.
+The slice is a rectangle sized for 55% utilization with the revision aging RTL after the routing stages. Utilization counts standard cells, taps and macros over the core area. The placement and clock tree of the base RTL of ``7a89cc6`` on the earlier outline of 206.0 by 153.1 um (run record Slice of 7a89cc6 to detailed routing) used 24,317 um2 after the clock tree, of which 17,856 um2 were standard cells and taps, 1.31 times the synthesized cell area. The same factor on revision aging's cell area, with 3% for the repair of the routing stages, gives 21,684 um2, and with the macros 28,145 um2. At 55% that is a core of 51,170 um2.
 
-=================================== ======================
+The slice is 52.6 um wider than tall, so that the top, with four slices across and two rows under the band, comes out at 2:1. The core is 1.08 um inside the outline on each side, the width is a whole number of 0.432 um steps (eight sites and nine M5 tracks) and the height a whole number of rows.
+
+=================================== ==========================================
 Item                                Value
-=================================== ======================
-outline                             206.0 by 153.1 um
+=================================== ==========================================
+outline                             256.18 by 203.58 um (593 x 0.432, 754 rows)
+core                                254.02 by 201.42 um, 51,164 um2
 bank macro (fakeram_256x128)        16.72 by 84.0 um
 register file (fakeregfile_128x64)  8.36 by 33.6 um
 macro area                          6,461 um2
-=================================== ======================
+revision aging after routing        55.0% (estimate)
+revision base after the clock tree  about 48% (estimate, 24,700 um2)
+=================================== ==========================================
 
-The four banks stand along the south edge in two pairs. Each pair is mirrored (MY on the west bank, R0 on the east bank) so that the pins of both banks, which lie on one edge of the macro, face a channel of 25 um between them. The channel holds the read and write buffers of the bank pair and the hold buffers on the bank inputs. The open-word and state macros sit north-west of the banks near the packer, and the window and request logic sit north of the bank channels.
+The four banks stand along the south edge in two pairs. Each pair is mirrored (MY on the west bank, R0 on the east bank) so that the pins of both banks, which lie on one edge of the macro, face a channel of 30 um between them. The channel holds the write buffers of the bank pair, the hold buffers on the bank inputs and the first registers of the read data. After global placement every register and clock gate of a bank's write buffer is moved to the half of the channel beside that bank's pins. The placer had left some of them across the bank, near the logic that feeds them, and a gated clock leaf that served registers on both sides of a bank then ran about 150 um round it, because only M6 crosses a bank from west to east. The open-word and state macros sit north-west of the banks near the packer, and the window and request logic sit north of the bank channels.
 
-All slice pins are on the north edge on M5: reset, scan, configuration, epoch and enqueue in the west half, grants and the clock in the middle and requests in the east half. The edge has 301 signal pins, which need 301 of its 4,290 M5 tracks.
+All slice pins are on the north edge on M5: reset, scan, configuration, epoch and enqueue in the west half, grants and the clock in the middle and requests in the east half. The edge has 301 signal pins, which need 301 of its 5,337 M5 tracks.
 
 Top
 ~~~
@@ -164,8 +169,8 @@ The top is a rectangle of about 2:1. A band 112 um deep runs along the north edg
 ========================================= =================================================================
 Item                                      Value
 ========================================= =================================================================
-width                                     4 x 206.0 + 5 x 12 = 884.3 um
-height                                    112.05 + 2 x 153.1 + 2 x 11.88 = 442.0 um
+width                                     4 x 256.18 + 5 x 12 = 1,084.7 um
+height                                    112.05 + 2 x 203.58 + 2 x 11.88 = 543.0 um
 aspect                                    2.0
 keep-out                                  40 x 40 um, centred at one third of the width, north side 60 um below the north edge
 ========================================= =================================================================
