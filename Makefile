@@ -341,6 +341,33 @@ top-layout-picture: $(TOP)/final.png
 top-signoff: $(TOP)/final.gds top-scan-shift
 	signoff run signoff/norwood_voq.toml -D rev=$(REV)
 
+# the whole sign-off from this checkout: both levels to GDS, the top on the
+# slice's hand-off views, the command at each level, then the project's own
+# checks on the final databases; every part runs and the last line counts
+# the failures
+SIGNOFF_PARTS = slice-signoff top-signoff flat-timing ir-sum final-floorplan slvt-share
+.PHONY: signoff ir-sum final-floorplan slvt-share
+signoff:
+	@failed=0; for part in $(SIGNOFF_PARTS); do \
+		$(MAKE) --no-print-directory $$part TOP_SLICE_VIEWS=$(SLICE_HANDOFF) \
+			&& echo "signoff $$part: pass" || { echo "signoff $$part: FAIL"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "make signoff: $$failed of $(words $(SIGNOFF_PARTS)) parts failed"; \
+	[ $$failed -eq 0 ]
+
+ir-sum:
+	tclsh scripts/ir_sum.tcl $(BUILD)/signoff/voq_slice-$(REV)/report.json $(BUILD)/signoff/norwood_voq-$(REV)/report.json
+
+final-floorplan: $(SLICE)/final.odb $(TOP)/final.odb
+	LEVEL=voq_slice CHECK_DB=$(SLICE)/final.odb REV=$(REV) PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
+		-log $(SLICE)/logs/check_floorplan_final.log scripts/check_floorplan.tcl
+	LEVEL=norwood_voq CHECK_DB=$(TOP)/final.odb REV=$(REV) PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
+		-log $(TOP)/logs/check_floorplan_final.log scripts/check_floorplan.tcl
+
+slvt-share: $(SLICE)/final.odb $(TOP)/final.odb
+	SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb $(OPENROAD) -exit -no_init -threads 1 \
+		-log $(TOP)/logs/slvt_share.log scripts/slvt_share.tcl
+
 # continuous integration of the flow: the slice through global placement, its
 # floorplan and scan targets, and the early sign-off of its constraints
 ci-flow: $(SLICE)/3_1_global.odb
