@@ -23,28 +23,31 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 
-# the registers and clock gates of each bank's write buffer go to the side
-# of the bank's pins: the placer left some of them across the bank, near
-# their data, where the gated trees' leaves then had wires round the bank,
-# since a wire across a bank has only M6; bank 0 and bank 1 share the
-# channel between them, so each takes the half next to its own pins
+# the registers and clock gates of each bank's write buffer stand on one
+# side of the bank, since a gated clock leaf that served both sides ran about
+# 150 um round the bank (only M6 crosses one); a bank at the core's edge
+# keeps its buffer at its pins, and a bank inside keeps it behind the bank,
+# next to the logic that reads the held words, so that only the write port's
+# wires cross the bank
 set block [ord::get_db_block]
+set core [$block getCoreArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set moved 0
 foreach bank [instances_of fakeram_256x128] {
     set outline [$bank getBBox]
     set pins_east [expr {[$bank getOrient] eq "MY"}]
+    set outer [expr {[$outline xMin] <= [$core xMin] || [$outline xMax] >= [$core xMax]}]
+    set east [expr {$outer ? $pins_east : !$pins_east}]
     regsub {u_macro\.u_macro$} [$bank getName] {u_buffer.} prefix
     set column 0
     foreach inst [$block getInsts] {
         if {![string match "${prefix}*" [$inst getName]]} continue
         if {![string match {SDFH*} [[$inst getMaster] getName]] && ![string match {ICG*} [[$inst getMaster] getName]]} continue
         lassign [$inst getLocation] x y
-        set offset [expr {(1 + 2 * ($column % 6)) * $dbu}]
-        if {$pins_east && $x < [$outline xMax]} {
-            set x [expr {[$outline xMax] + $offset}]
-        } elseif {!$pins_east && $x > [$outline xMin] - 2 * $dbu} {
-            set x [expr {[$outline xMin] - 2 * $dbu - $offset}]
+        if {$east && $x < [$outline xMax]} {
+            set x [expr {[$outline xMax] + (1 + 2 * ($column % 6)) * $dbu}]
+        } elseif {!$east && $x > [$outline xMin] - 2 * $dbu} {
+            set x [expr {[$outline xMin] - (3 + 2 * ($column % 6)) * $dbu}]
         } else {
             continue
         }
@@ -54,7 +57,7 @@ foreach bank [instances_of fakeram_256x128] {
         incr moved
     }
 }
-puts "$moved write buffer registers and clock gates moved to their bank's pin side"
+puts "$moved write buffer registers and clock gates moved to their bank's side"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
