@@ -125,7 +125,7 @@ proc check_slice {block} {
     if {[llength $bank_edges] == 4} {
         set channel_a [expr {[lindex $bank_edges 1 0] - [lindex $bank_edges 0 1]}]
         set channel_b [expr {[lindex $bank_edges 3 0] - [lindex $bank_edges 2 1]}]
-        result [expr {abs($channel_a - 25) <= 3 && abs($channel_b - 25) <= 3}] bank_channels [format "%.2f and %.2f um (about 25)" $channel_a $channel_b]
+        result [expr {abs($channel_a - 30) <= 3 && abs($channel_b - 30) <= 3}] bank_channels [format "%.2f and %.2f um (about 30)" $channel_a $channel_b]
     }
 
     set ok 1
