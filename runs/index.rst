@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The rows of ``82c6eb1`` come from a build with ``make -j2 THREADS=4 top`` and the top's stages after placement, on the RTL of ``d60082c``. The slice of ``d60082c`` has been routed with no violation, and its timing there is from the parasitics that the ECO extracts.
+Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The rows of ``82c6eb1`` come from a build with ``make -j2 THREADS=4 top`` and the top's stages after placement, on the RTL of ``d60082c``. The slice of ``d60082c`` has been routed with no violation, and its timing there is from the parasitics that the ECO extracts. The slice rows of ``32b1cc7`` and ``5c846bc`` hold the RTL of ``7a89cc6``, and the overflow marked * is that of a global route without extra iterations on the placed database, since the stage itself was stopped.
 
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 Commit  Level Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC              Cells   Area                     Record
@@ -38,6 +38,12 @@ d60082c slice final        -1,797    -7,166    +5.2 (FF) n/a      0             
 79a3e67 top   clock tree   -591      -297.2    +2.3      not run  not run          35,577  261,061 um2, 67% of core `top_route_79a3e67`
 79a3e67 top   global route -620      -398.4    +8.3 (FF) 0        not run          35,577  261,197 um2, 67% of core `top_route_79a3e67`
 7a89cc6 slice placement    -1,088    -3,691    +35.8     not run  not run          115,688 22,844 um2, 74%          `slice_route_7a89cc6`
+32b1cc7 slice placement    -1,170    -3,525    +13.7     not run  not run          115,688 23,012 um2, 45%          `slice_route_5c846bc`
+32b1cc7 slice clock tree   -1,216    -3,824    +7.0      not run  not run          115,688 not measured             `slice_route_5c846bc`
+32b1cc7 slice global route stopped   stopped   stopped   59,008 * not run          115,688 not measured             `slice_route_5c846bc`
+5c846bc slice placement    -1,214    -3,565    +13.7     not run  not run          115,688 23,012 um2, 45%          `slice_route_5c846bc`
+5c846bc slice clock tree   -1,241    -3,871    +5.3      not run  not run          115,688 24,406 um2, 48%          `slice_route_5c846bc`
+5c846bc slice global route -2,143    -4,863    -148 (FF) 0        not run          115,688 24,913 um2, 49%          `slice_route_5c846bc`
 52ad4cb slice clock tree   -1,231    -4,020    +8.7      not run  not run          115,688 24,228 um2, 79%          `slice_route_7a89cc6`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
@@ -69,3 +75,4 @@ Runs that decided something have a record:
 * `bench_38d6a39`: the review run's rate case with a closing word and its pending word read together and closes issued beside that read or after a drain, at 98.8% and 88.8%, and why a close queue of two entries cannot reach 99.9% once the grants lag by more than a round.
 * `top_route_79a3e67`: the top on the placed slice of the same RTL, whose global routing clears its overflow, all of it on the keep-out after the first pass, and the band's clock tree rebuilt as an H of ribs, which takes 1.3 ns of slew off the request registers and lets the hold repair finish.
 * `slice_route_7a89cc6`: the slice of ``7a89cc6`` through its clock tree, with global routing stopped: bank 2's write buffer registers lie on both sides of the bank, their clock wires run 150 um round it after global routing (hold -173 ps before repair), and three changes to the tree and its routing layers did not help.
+* `slice_route_5c846bc`: the slice of ``7a89cc6`` on the outline derived from revision aging, the write buffers held on one side of each bank (in the channel for the outer banks, behind the bank for the inner ones, after holding them all in the channels overflowed over the inner banks), global routing with no overflow, and detailed routing.

@@ -1,0 +1,46 @@
+Slice of 7a89cc6 on the outline for revision aging
+===================================================
+
+The slice's outline was set from revision aging's synthesis at the RTL of ``7a89cc6`` (135,226 cells, 16,063 um2 of cells against base's 13,625), as the plan derives it: 256.18 by 203.58 um, for 55% after routing with revision aging. The bank channels were widened from 25 to 30 um and the placement density lowered from 0.65 to 0.55. ``make slice slice-gds slice-handoff SLICE_FINAL_FROM=5_2_route THREADS=8`` then ran on the RTL of ``7a89cc6`` with the flow of ``5c846bc``. Figures are at SS with OCV and uncertainty, from each stage's summary report, and hold is the worse of SS and FF.
+
+.. image:: pictures/slice_place_5c846bc.png
+   :width: 480
+
+Write buffers beside their banks
+--------------------------------
+
+The first run (flow of ``32b1cc7``) moved every register and clock gate of each bank's write buffer into the channel beside the bank's pins after global placement, so that no gated clock leaf would serve registers on both sides of a bank. Placement and the clock tree went through (-1,170 ps placed, -1,216 ps after the tree), but global routing was still removing overflow in its 44th extra iteration after an hour and was stopped. A global route without extra iterations on the placed database gave 59,008 overflow, 34,865 of it over bank 1 and 21,270 over bank 2, where only M6 crosses a bank and a gcell holds six wires. The wires were the held words of banks 1 and 2. The four entries of a write buffer are read by the unpacker, which sits in the core, so a buffer in the channel of an inner bank sends 512 wires across that bank, where the placer had put most of bank 1's buffer behind the bank for that reason.
+
+The flow of ``5c846bc`` keeps each buffer on one side of its bank, but chooses the side by the bank's place: the outer banks (0 and 3) keep theirs in the channel at their pins, and the inner banks (1 and 2) keep theirs behind the bank, next to the core. 358 registers and clock gates were moved, and the same probe gave 25,528 overflow.
+
+=============================================== =============== ========== =========== ==========
+Write buffer registers and clock gates          Bank 0          Bank 1     Bank 2      Bank 3
+=============================================== =============== ========== =========== ==========
+after global placement, on the pin side         557 of 560      71         287         527
+after the move of ``5c846bc``, on one side      557 (pins)      560 (core) 560 (core)  560 (pins)
+=============================================== =============== ========== =========== ==========
+
+Stages
+------
+
+=============== ========= =========== ========== =========== ========
+Stage           WNS (ps)  TNS (ns)    Hold (ps)  Utilization Overflow
+=============== ========= =========== ========== =========== ========
+placement       -1,214    -3,565      +13.7      45%         not run
+clock tree      -1,241    -3,871      +5.3       48%         not run
+global route    -2,143    -4,863      -147.7 FF  49%         0
+=============== ========= =========== ========== =========== ========
+
+The clock tree stage inserted 7,793 hold buffers, nearly all on the scan paths. Global routing removed its overflow in 12 minutes. On the routed parasitics, before repair, setup read -2,330 ps and hold -230 ps at FF. Repair inserted 2,007 buffers on 794 nets for slew and 36 hold buffers, and stopped with RSZ-0064. The incremental global routing after it took under five minutes, where on the 79% outline of ``7a89cc6`` it had not ended after 100.
+
+Two faults of this placement remain after global routing. Registers of one gated group still stand on both sides of an inner bank, now in the unpacker: 29 of the 256 held-word registers of grant context 3 stand in the channel of banks 2 and 3, beside bank 3's read data, and the rest in the core. The branch buffer of their gated tree stands west of bank 2 (x = 188.7 um) and its leaf buffer in the channel (x = 218.1 um), and that wire and buffer take 270 ps at FF. This sets the worst hold (a scan input from bank 3's write buffer, -148 ps after repair). And the paths from the inner banks' held words to the grant contexts' held words and the window run up to 300 um, with slews of 550 to 930 ps on single-drive cells (bank 2's held row to context 5, -2,143 ps)::
+
+    u_bank_ctl.u_bank_2.u_buffer.g_held[3].stored_row[7]$_DFF_P_/QN   44.20 fF  725.07 ps slew  282.64 ps
+    _170375_/Y (AO222x2_ASAP7_75t_R)                                   70.49 fF  548.94 ps slew  116.52 ps
+    hold72282/Y (BUFx2_ASAP7_75t_R)                                     1.33 fF   69.15 ps slew  743.50 ps
+    slack (VIOLATED)                                                                          -2142.79
+
+Not done
+--------
+
+Detailed routing and the later stages are recorded below once they end. The ECO stage was left out (``SLICE_FINAL_FROM=5_2_route``) to fit the time, so the routed database carries the hold and slew misses above.
