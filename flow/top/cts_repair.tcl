@@ -8,6 +8,23 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 source $::env(PROJECT_ROOT)/flow/top/clock.tcl
 
+# the tree builder can leave a clone's input open: the clone of the channel
+# buffer clock_channel_middle_2 took four grant pin registers with no clock,
+# so each open input of a clone is joined to its original's net
+foreach inst [$block getInsts] {
+    if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name]} continue
+    set original [$block findInst $original_name]
+    if {$original eq "NULL"} { error "no original of [$inst getName]" }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] ne "NULL"} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [[$original findITerm $pin] getNet]
+        if {$net eq "NULL"} { error "[$inst getName]/$pin and its original's pin are both open" }
+        $iterm connect $net
+        puts "joined [$inst getName]/$pin to [$net getName]"
+    }
+}
+
 # trees for the cloned clock gates: clock_tree_synthesis splits a gate whose
 # registers lie far apart (cts::TritonCTS::cloneClockGaters, which no option
 # turns off) after it has collected the nets that it is given, so the
