@@ -61,6 +61,21 @@ names = [
 ]
 reason = "in every lane the drop flags (bits 130 to 127 of the lane) are zero in revision base and bits 143 to 133 are spare and zero, and only lane 0 carries configuration responses (bit 132), as the interface specification's cell request format states"
 
+# spare bits of the enqueue word, which only stream 0 reads, for its
+# configuration packets
+[[allow]]
+what = "unread_input"
+names = [
+    "enq_data[56]", "enq_data[57]", "enq_data[58]", "enq_data[59]", "enq_data[60]", "enq_data[61]", "enq_data[62]", "enq_data[63]",
+    "enq_data[112]", "enq_data[113]", "enq_data[114]", "enq_data[115]", "enq_data[116]", "enq_data[117]", "enq_data[118]", "enq_data[119]",
+    "enq_data[168]", "enq_data[169]", "enq_data[170]", "enq_data[171]", "enq_data[172]", "enq_data[173]", "enq_data[174]", "enq_data[175]",
+    "enq_data[224]", "enq_data[225]", "enq_data[226]", "enq_data[227]", "enq_data[228]", "enq_data[229]", "enq_data[230]", "enq_data[231]",
+    "enq_data[280]", "enq_data[281]", "enq_data[282]", "enq_data[283]", "enq_data[284]", "enq_data[285]", "enq_data[286]", "enq_data[287]",
+    "enq_data[336]", "enq_data[337]", "enq_data[338]", "enq_data[339]", "enq_data[340]", "enq_data[341]", "enq_data[342]", "enq_data[343]",
+    "enq_data[392]", "enq_data[393]", "enq_data[394]", "enq_data[395]", "enq_data[396]", "enq_data[397]", "enq_data[398]", "enq_data[399]",
+]
+reason = "bits 7 to 0 of an enqueue word are spare and ignored on streams 1 to 7, as the interface specification's enqueue word format states; stream 0 reads them for configuration packets"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
