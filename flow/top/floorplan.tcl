@@ -8,15 +8,47 @@ read_constraints
 
 # outline from the slice: two rows of four slices under a 112 um band, with
 # channels of 12 um across and 11.88 um (44 rows) up between them and at the
-# edges, so that every slice stands on whole rows and on the M5 pin tracks
+# edges, so that every slice stands on whole rows and on the M5 pin tracks;
+# the south channel can be a few rows less
 set slice_master [[ord::get_db] findMaster voq_slice]
 set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 set channel_x 12.0
 set channel_y 11.88
 set band 112.05
+
+# the global router's gcells are 0.57 um squares from the die's corner; with
+# a slice's north edge on a gcell boundary, each pin's gcell lies wholly
+# inside the slice, and a pin beside an M7 strap there finds no track out, so
+# the south channel gives up rows until the north edges of both rows lie at
+# least a pin's depth into a gcell
+set gcell 0.57
+set pin_depth 0.0
+foreach mterm [$slice_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set pin_depth [expr {max($pin_depth, $slice_height - [microns [$box yMin]])}]
+        }
+    }
+}
+set south_channel $channel_y
+while 1 {
+    set lower_top [expr {$south_channel + $slice_height}]
+    set upper_top [expr {$lower_top + $channel_y + $slice_height}]
+    set clear 1
+    foreach edge [list $lower_top $upper_top] {
+        set into [expr {$edge - $gcell * floor($edge / $gcell + 1e-6)}]
+        if {$into < $pin_depth - 1e-6} { set clear 0 }
+    }
+    if {$clear} break
+    set south_channel [expr {$south_channel - 0.27}]
+    if {$south_channel < 10.0} { error "no south channel puts the slices' north edges inside a gcell" }
+}
+puts [format "south channel %.2f um, slice pins %.3f um deep" $south_channel $pin_depth]
+
 set width [expr {4 * $slice_width + 5 * $channel_x}]
-set height [expr {2 * $slice_height + 2 * $channel_y + $band}]
+set height [expr {2 * $slice_height + $south_channel + $channel_y + $band}]
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $width $height] \
@@ -29,7 +61,7 @@ foreach index {0 1 2 3 4 5 6 7} {
     set column [expr {$index % 4}]
     set row [expr {$index < 4 ? 1 : 0}]
     set x [expr {$channel_x + $column * ($slice_width + $channel_x)}]
-    set y [expr {$channel_y + $row * ($slice_height + $channel_y)}]
+    set y [expr {$south_channel + $row * ($slice_height + $channel_y)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
 }
 
