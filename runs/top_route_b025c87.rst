@@ -25,32 +25,32 @@ It left 1,228,041 um of wire (459,454 um on M2, 128,424 um on M7) and 604,095 vi
 Sign-off
 --------
 
-``signoff run signoff/norwood_voq.toml -D rev=base -j 4`` was run on this database with every check but drc, coverage and mutants. The top's mutant check needed 36 GB in an earlier run, and coverage and mutants stop at the failing review run. A first run on the globally routed database, filled and streamed the same way, gave the same results in the checks that do not read wires.
+``signoff run signoff/norwood_voq.toml -D rev=base -j 4`` was run on this database with every check but drc, coverage and mutants, and drc was run alone after it. The top's mutant check needed 36 GB in an earlier run, and coverage and mutants stop at the failing review run. A first run on the globally routed database, filled and streamed the same way, gave the same results in the checks that do not read wires.
 
 Nine checks passed: design, size, placement, macros, routing (no rule violation, open or short), corners, parasitics, sdc and exceptions. These failed:
 
-=============== ======= ===================================================================================
-Check           Result  Figure and cause
-=============== ======= ===================================================================================
-bench           OPEN    14 of 15, the review run's rate case (listed)
-structure       FAIL    ``clone_1_clock_channel_middle_2.A`` undriven; 56 unread inputs (fixed by ``7d22c72``)
-crossings       FAIL    four grant pin registers take no clock (the same clone)
-constrained     FAIL    the same four registers, and their nine inputs unconstrained
-equiv, rtl      FAIL    the same four registers' clocks; ``u_slice_0/scan_in[7:0]`` rewired by the chains
-gatesim         FAIL    10 of 24, every run on the final netlist (the same four registers) and two on the synthesized one
-slack           FAIL    setup -581 ps at SS (2,190 of 19,946 endpoints), hold -66 ps at TT and -53 ps at FF (213 endpoints)
-clocks          FAIL    port skew 95 ps at SS against 47 ps; clock pin slew 201 ps at TT against 60 ps
-electrical      FAIL    294 pins over the slew limit at SS, worst 729 ps at a cloned rib buffer's input
-grid            FAIL    VDD and VSS have no block pin and no ``power.sources``
-power, ir       ERROR   the workload fails on the final netlist (the same four registers)
-lvs, levels     ERROR   no stream of the slice (``build/voq_slice/base/final.gds``)
-goals           FAIL    ``bench_enqueue_pct`` 99.797 against 99.9
-record          ERROR   ``runs/signoff.csv`` has no row for the top
-=============== ======= ===================================================================================
+================ ======= ===================================================================================
+Check            Result  Figure and cause
+================ ======= ===================================================================================
+bench            OPEN    14 of 15, the review run's rate case (listed)
+structure        FAIL    ``clone_1_clock_channel_middle_2.A`` undriven
+crossings        FAIL    four grant pin registers take no clock (the same clone)
+constrained      FAIL    the same four registers, and their nine inputs unconstrained
+equiv, rtl       FAIL    the same four registers' clocks; ``u_slice_0/scan_in[7:0]`` rewired by the chains
+gatesim          FAIL    10 of 24, every run on the final netlist (the same four registers) and two on the synthesized one
+slack            FAIL    setup -581 ps at SS (2,190 of 19,946 endpoints), hold -66 ps at TT and -53 ps at FF (213 endpoints)
+clocks           FAIL    port skew 95 ps at SS against 47 ps; clock pin slew 201 ps at TT against 60 ps
+electrical       FAIL    294 pins over the slew limit at SS, worst 729 ps at a cloned rib buffer's input
+grid             FAIL    VDD and VSS have no block pin and no ``power.sources``
+power, ir        ERROR   the workload fails on the final netlist (the same four registers)
+drc, lvs, levels ERROR   no stream of the slice (``build/voq_slice/base/final.gds``)
+goals            FAIL    ``bench_enqueue_pct`` 99.797 against 99.9
+record           ERROR   ``runs/signoff.csv`` has no row for the top
+================ ======= ===================================================================================
 
 The tree builder's clone of the channel buffer ``clock_channel_middle_2`` was created in ``4_1_tree.odb`` with its input open, and four registers of the grant decoder's pin stage (``u_gnt_decode.g_pin[0].grant[3]`` and ``g_pin[1].grant[1]``, ``[4]`` and ``[8]``) hang on it. Their bits are queue numbers of the grants, so on the final netlist every bench run fails with a request for the wrong queue (``lane 6: request for queue 4 during the burst of queue 6``), which also stops power and ir. No stage of the flow reports an unclocked register after global placement. The clock tree repair stage now joins an open input of a clone to its original's net (``3045792``). The join was checked on ``4_1_tree.odb``, and no build has used it yet.
 
-The unread inputs are bits 7 to 0 of enqueue streams 1 to 7, which the interface specification leaves spare on those streams. They are now listed with that reason (``7d22c72``), and a structure check with the list passes them.
+The first run's structure check also failed on 56 unread inputs, bits 7 to 0 of enqueue streams 1 to 7, which the interface specification leaves spare on those streams. They are listed with that reason since ``7d22c72``, and the second run passed them.
 
 The setup misses at SS are the known ones: the slices' ``gnt_data`` inputs (-581 ps) and the request lanes' output registers and entries (1,336 of the 2,190 endpoints). Of the 213 hold misses at FF, 138 end at slice inputs, mostly ``enq_data`` of slices 0 and 4 from the column registers above them (-53 ps), where the placed slice view asks for hold that the global routing stage's estimate met (+8.3 ps at FF). The other 75 are scan inputs of top registers (-26 ps at worst). The ECO stage repairs hold on the extracted parasitics and was not run. The slew misses are at the cloned rib buffers (``clone_1_clock_middle_west_near``, ``clone_1_clock_band_east_far``), fed from the far side of the die, as in the record of ``79a3e67``.
 
