@@ -159,7 +159,7 @@ All slice pins are on the north edge on M5: reset, scan, configuration, epoch an
 Top
 ~~~
 
-The top is a rectangle of about 2:1. A band 112 um deep runs along the north edge and holds all top logic and the long wires. Its depth is the keep-out's 40 um, the 60 um between the keep-out and the north edge, and a 12 um channel below the keep-out. The slices stand below the band in two rows of four, all in orientation R0, with channels of 12 um between them and at the die edges. Vertical channels are 11.88 um (44 rows), so that every slice stands on whole rows and on the M5 pin tracks.
+The top is a rectangle of about 2:1. A band 112 um deep runs along the north edge and holds all top logic and the long wires. Its depth is the keep-out's 40 um, the 60 um between the keep-out and the north edge, and a 12 um channel below the keep-out. The slices stand below the band in two rows of four, all in orientation R0, with channels of 12 um between them and at the die edges. Vertical channels are 11.88 um (44 rows), so that every slice stands on whole rows and on the M5 pin tracks. The south channel gives up whole rows where needed, so that the north edge of each slice row lies at least a pin's depth (0.192 um) inside a gcell of the global router (0.57 um from the die's corner). Where that edge falls on a gcell boundary, each slice pin's gcell lies wholly inside the slice, and a pin beside an M7 strap has no track out. A slice 153.09 um high keeps 11.88 um, and one 203.58 um high gets 11.61 um (43 rows).
 
 ========================================= =================================================================
 Item                                      Value
