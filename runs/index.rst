@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The rows of ``82c6eb1`` come from a build with ``make -j2 THREADS=4 top`` and the top's stages after placement, on the RTL of ``d60082c``. The slice of ``d60082c`` has been routed with no violation, and its timing there is from the parasitics that the ECO extracts.
+Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The top's placement, clock tree and global routing rows of ``b025c87`` and ``e079fa2`` are on the views of the grown slice (256.2 x 203.6 um), and its detail route row on those of the 206.1 x 153.1 um slice. The rows of ``82c6eb1`` come from a build with ``make -j2 THREADS=4 top`` and the top's stages after placement, on the RTL of ``d60082c``. The slice of ``d60082c`` has been routed with no violation, and its timing there is from the parasitics that the ECO extracts.
 
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 Commit  Level Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC              Cells   Area                     Record
@@ -40,6 +40,12 @@ d60082c slice final        -1,797    -7,166    +5.2 (FF) n/a      0             
 7a89cc6 slice placement    -1,088    -3,691    +35.8     not run  not run          115,688 22,844 um2, 74%          `slice_route_7a89cc6`
 52ad4cb slice clock tree   -1,231    -4,020    +8.7      not run  not run          115,688 24,228 um2, 79%          `slice_route_7a89cc6`
 b025c87 top   detail route -581      -259.2    -54 (SS)  n/a      0                35,577  not measured             `top_route_b025c87`
+b025c87 top   placement    -754      -149.8    +41.5     not run  not run          35,577  425,117 um2, 73% of core `top_route_b025c87`
+b025c87 top   clock tree   -910      -624.1    -436 SS   not run  not run          35,577  not measured             `top_route_b025c87`
+b025c87 top   global route not run   not run   not run   217      not run          35,577  not measured             `top_route_b025c87`
+e079fa2 top   placement    -700      -152.6    +41.1     not run  not run          35,577  425,215 um2, 73% of core `top_route_b025c87`
+e079fa2 top   clock tree   -840      -567.3    -177 FF   not run  not run          35,577  426,930 um2, 73% of core `top_route_b025c87`
+e079fa2 top   global route not run   not run   not run   164      not run          35,577  not measured             `top_route_b025c87`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -70,4 +76,4 @@ Runs that decided something have a record:
 * `bench_38d6a39`: the review run's rate case with a closing word and its pending word read together and closes issued beside that read or after a drain, at 98.8% and 88.8%, and why a close queue of two entries cannot reach 99.9% once the grants lag by more than a round.
 * `top_route_79a3e67`: the top on the placed slice of the same RTL, whose global routing clears its overflow, all of it on the keep-out after the first pass, and the band's clock tree rebuilt as an H of ribs, which takes 1.3 ns of slew off the request registers and lets the hold repair finish.
 * `slice_route_7a89cc6`: the slice of ``7a89cc6`` through its clock tree, with global routing stopped: bank 2's write buffer registers lie on both sides of the bank, their clock wires run 150 um round it after global routing (hold -173 ps before repair), and three changes to the tree and its routing layers did not help.
-* `top_route_b025c87`: the top of ``79a3e67`` detail-routed with no violation in 2 h 40 min, filled, streamed and run through the sign-off without drc, whose failures trace to a clock buffer clone with an open input, the unlisted spare enqueue bits, the grid's missing sources and the known timing.
+* `top_route_b025c87`: the top of ``79a3e67`` detail-routed with no violation in 2 h 40 min, filled, streamed and run through the sign-off without drc, whose failures trace to a clock buffer clone with an open input, the unlisted spare enqueue bits, the grid's missing sources and the known timing; and the top rebuilt on the grown slice, whose global routing overflowed at the slice pins until the south channel lost a row.

@@ -59,3 +59,42 @@ On the synthesized netlist, gatesim fails workload from seeds 1 and 3 and all on
 The equiv and rtl checks compare ``u_slice_0/scan_in`` with scan_en at 0. In the RTL it is the top's ``scan_in`` port, and in the netlist the last register of the top's scan segment. ``[[inserted]]`` takes only port names, so this stands in ``signoff/pending``, with the top's shift simulation as the check of the chains. The rtl check also leaves ``u_xbar.discarded[1]`` undecided, beside those differences.
 
 The grid check needs the bump sites of the plan as ``power.sources``, which the configuration does not give yet, so the drop was not judged.
+
+The grown slice
+---------------
+
+The top was built again from its floorplan (``make top-grt top-picture``) on the placed views of the grown slice, whose abstract is 256.176 by 203.58 um, copied from the slice's build into a build folder of the top's own. The top's netlist is that of the record of ``79a3e67``.
+
+The first build kept the south channel at 11.88 um. The die was 1,084.7 by 543.0 um (2.00:1), and the floorplan check passed every item on the placed database but the chains, which are stitched later, with channels of 11.88 to 12.00 um and the keep-out and pin sides as specified. Global routing stopped with 217 overflow after its 8 extra iterations, all of it in the 44 gcells that hold slice pins::
+
+    violation type: Vertical congestion
+        srcs: net:g_lane\[6\].u_req_retime.slice_data\[22\]
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (699.3900, 214.8900) - (699.9600, 215.4600) on Layer -
+
+The slices' north edges stood at 215.46 and 430.92 um, both multiples of the global router's 0.57 um gcell, so the gcell of every slice pin lay wholly inside its slice. The overflowing gcells lie at or just east of the M7 straps (10.8 um pitch), where the pin's net finds no track out of the slice on M5 or M6. On the 153.09 um slice those edges lie 0.24 and 0.48 um into a gcell, and the pins routed there. ``global_route -grid_origin`` did not move the grid: with an origin of 0.285 um the first pass gave the same gcells and the same overflow. The floorplan now takes rows off the south channel until both edges lie at least a pin's depth (0.192 um) into a gcell (``e079fa2``), which gives 11.61 um (43 rows) here and leaves the 153.09 um slice's floorplan as it was.
+
+The second build has a die of 1,084.7 by 542.7 um, and the floorplan check passes every item, with channels of 11.61 to 12.00 um, and the chains on the stitched database (9,476 of 9,476 scan inputs). Its global routing has no overflow at the slice pins. The stage stopped with 164 overflow after its 8 extra iterations, all on the keep-out (70 gcells of the band's clock root net ``clock_band_net`` at y = 454 um) and in the channel below it (column enqueue nets). A session on the same clock tree database with more extra iterations reached no overflow after the 9th, so the stage now allows 12 (``baed4ec``). Its rerun was stopped in the hold repair, since the slice's detailed routing then held 37.5 GB and the machine had 5 GB free, so the grown top has no global routing database and no timing after global routing.
+
+.. image:: pictures/top_place_e079fa2.png
+   :width: 600
+
+=================== ================ ==================================
+Figure              south 11.88 um   south 11.61 um
+=================== ================ ==================================
+placed WNS          -754 ps          -700 ps
+placed TNS          -149.8 ns        -152.6 ns
+placed area         425,117 um2, 73% 425,215 um2, 73%
+clock tree WNS      -910 ps          -840 ps
+clock tree hold     -436 ps (SS)     -177 ps (FF)
+hold buffers        12,358, limit    12,423, limit
+worst clock slew    1,273 ps         1,234 ps
+global routing      217 overflow     164 overflow, none with 9 iterations
+=================== ================ ==================================
+
+The worst placed path runs from ``gnt_data`` on the south edge to the grant decoder's ``ready`` register beside ``gnt_ready``. The decoder's selection gates were placed in the band at y = 435 um, so the path climbs the middle channel and comes back (-293 ps on the 442 um die, -754 ps here). Those gates belong beside the pins, with ``one_free`` and ``two_free`` carried south. In both builds the hold repair of the clock tree stage stopped at its buffer limit. The worst hold paths end at column 7's read data registers behind a cloned clock gate, whose cloned rib buffer is fed from the far side of the die (461 ps through ``clone_1_clock_middle_west_near``), the cause named in the record of ``79a3e67``.
+
+Not run
+-------
+
+The ECO stage, the shift simulation, the top's drc, coverage and mutants, and the whole sign-off of a top built with ``3045792`` were not run. The routed database of the 206.1 by 153.1 um slice's top still holds the unclocked grant pin registers. The grown top was not routed, and no figure here rests on a routed slice or its hand-off views.
