@@ -18,9 +18,8 @@ foreach net [[ord::get_db_block] getNets] {
 
 # the stage stops on overflow after a few extra iterations, since each
 # takes about two minutes on the top and the overflow at the request pins
-# did not fall over twenty of them; the congestion map is written first.
-# On the grown slice's outline the first pass's overflow on the keep-out
-# needed 9 of them
+# did not fall over twenty of them; the congestion map is written first;
+# with the 203.58 um slice the overflow on the keep-out needed 9 of them
 set report $build/reports/5_1_grt
 set extra_iterations 12
 if {[catch {route_over_slices -congestion_iterations $extra_iterations -congestion_report_file $report.congestion.rpt -verbose} message]} {
