@@ -2,53 +2,52 @@
 
 Norwood-VOQ is the virtual output queue descriptor buffer of a scheduled-fabric ingress core, in ASAP7 at 1.0625 GHz. It holds 1,024 queues in eight identical slices of 128 queues (`voq_slice`, hardened once and placed eight times) under a top of shared logic (`norwood_voq`). Descriptors arrive on eight 56-bit enqueue streams, are packed two to four to a 128-bit queue word in each slice's four 256x128 banks, and leave as 144-bit cell requests on eight lanes when the fabric grants a queue.
 
-![slice after placement](runs/pictures/slice_place_7a89cc6.png)
+![slice after placement](runs/pictures/slice_place_5c846bc.png)
 
 The documents are the [interface specification](doc/interface.rst), the [implementation plan](doc/plan.rst) with its floorplan, clocking and budgets, the [design review](doc/design_review.rst) and the [testbench](doc/testbench.rst). Run records and the table of runs are under [Runs](runs/index.rst).
 
 ## Status
 
-The design is not signed off. The testbench passes 14 of its 15 items at both levels, and every run delivers every descriptor once and in order. The one that fails is the review run's rate case (99.3% and 91.2% of cycles take a descriptor against 99.9%). The slice of `7a89cc6` is placed on its designed floorplan and misses the clock by 1,088 ps, and it is twice as large as planned. Its clock tree is built, but its global routing was stopped: bank 2's write buffer registers lie on both sides of the bank, and their clock wires run 150 um round it (slice_route_7a89cc6). The top reaches global routing with no overflow on the placed slice's views and misses the clock by 620 ps there (top_route_79a3e67). Neither level has a routed database of the current RTL, and no whole sign-off run has been made at either level.
+The design is not signed off. The testbench passes 14 of its 15 items at both levels, and every run delivers every descriptor once and in order. The one that fails is the review run's rate case (99.3% and 91.2% of cycles take a descriptor against 99.9%), which one open-word read port cannot carry (see below). The slice now has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 543.0 um. The slice of `7a89cc6` was placed on it at 45%, its global routing ended with no overflow, and its detailed routing had not ended at this commit (slice_route_5c846bc). It misses the clock by 2.1 ns after global routing and by 1.2 ns placed. The top was detail-routed with no violation on the placed views of the earlier 206.0 by 153.1 um slice, filled, streamed and run through the sign-off without drc, and misses setup by 581 ps and hold by 54 ps there (top_route_b025c87). On the grown slice the top has reached its clock tree. No whole sign-off run of the current RTL has been made at either level.
 
-Bench figures come from `signoff run ... --only lock,design,bench` at both levels at commit `7a89cc6`, whose RTL equals that of this README's commit. The slice's figures come from `make slice-gds slice-handoff` on the same RTL, stopped in global routing (slice_route_7a89cc6), the top's from its build of `79a3e67` on the placed slice views of that RTL (top_route_79a3e67), and older rows name their own commits.
+Bench figures come from `signoff run ... --only lock,design,bench` at both levels on the RTL of `605f9a1`, which is this README's RTL. The slice's layout figures come from the RTL of `7a89cc6` (one commit of the packer and unpacker older) with the flow of `5c846bc` (slice_route_5c846bc), and the top's from its build at `b025c87` on the placed slice views of `7a89cc6` (top_route_b025c87). Older rows name their own commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -1,088 ps (TNS -3,691 ns) placed, -1,231 ps after the clock tree, at `7a89cc6` | slice_route_7a89cc6 |
-| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -364 ps placed (TNS -59.5 ns), of which the 56 worst endpoints are the slices' `gnt_data` inputs with 661 ps of the placed slice view's setup; the top's own worst -293 ps; -591 ps after the clock tree and -620 ps after global routing | top_route_79a3e67 |
+| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -1,214 ps (TNS -3,565 ns) placed, -1,241 ps after the clock tree and -2,143 ps after global routing, on the RTL of `7a89cc6` | slice_route_5c846bc |
+| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -364 ps placed (TNS -59.5 ns) on the earlier slice outline; -581 ps at SS and hold -54 ps after detailed routing, in the sign-off on extracted parasitics; -700 ps placed on the grown slice | top_route_79a3e67, top_route_b025c87 |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) | bench workload at `605f9a1` |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.996% | bench workload at `605f9a1` |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 99.997% | bench workload at `605f9a1` |
 | one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 99.3% (equal headers), 91.2% (differing) | bench review, bench_605f9a1 |
 | closes every cycle | 99% of cycles | 128 cycles for 128 descriptors in every round | bench closes, bench_0432335 |
-| bench runs | all pass | 14 of 15 items at both levels at `605f9a1`; the random run also passes with seeds 1 to 60 (run with Verilator outside the sign-off) | bench_605f9a1 |
+| bench runs | all pass | 14 of 15 items at both levels at `605f9a1`; the random run also passes with seeds 1 to 60 (Verilator, outside the sign-off); with seeds 61 to 400, 15 fail on each of `b025c87` and `605f9a1` by an idle cycle inside a burst or a first request 7 cycles late, and workload seed 2 fails at `605f9a1` by one late first request | bench_605f9a1 |
 | CI (`make test`) | under 180 minutes, aim 20 | 9 parts passed in 76 minutes in a clean clone at `7a89cc6`, beside the slice flow; the top's mutant check alone took 46 minutes and 36 GB in Yosys before it stopped at the failing review run; coverage and mutants print OPEN with their rows in `signoff/pending` | CI at `7a89cc6` |
-| slice utilization | 55% with revision aging (52% in base) | 74% placed and 79% after the clock tree on 206.0 x 153.1 um | slice_route_7a89cc6 |
-| top outline | rectangle of about 2:1, channels at most 12 um | 884.3 x 442.0 um, 2.00:1, channels 11.88 to 12.00 um | placement_1d5ac5a |
-| keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | placement_1d5ac5a |
-| pin sides | enqueue and configuration west, requests east, grants south | as specified | placement_1d5ac5a |
+| slice utilization | 55% with revision aging (52% in base) | base 45% placed and 49% after global routing on 256.18 x 203.58 um; revision aging about 55% after routing (estimate from its synthesis) | slice_route_5c846bc |
+| top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um, on the grown slice | top_route_b025c87 |
+| keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | top_route_b025c87 |
+| pin sides | enqueue and configuration west, requests east, grants south | as specified | top_route_b025c87 |
 | SRAMs | 56 | 56 (7 a slice) | bank_count |
-| cells | about 223,000 instances | slice 115,688 at synthesis at `7a89cc6` (the size check counts 102,850 without buffers and ties, against at most 78,000), so about 8 x 116,000 plus the top (26,792 at `2a680ed`) | slice_route_7a89cc6 |
+| cells | about 223,000 instances | slice 115,688 at synthesis at `7a89cc6` (the size check counts 102,850 without buffers and ties, against at most 78,000), so about 8 x 116,000 plus the top (35,577) | slice_route_5c846bc, top_route_b025c87 |
 | SLVT share | at most 25% of cells | slice 8.74% after global placement (10,421 of 119,289 cells); top and whole block not judged | CI at `40518d7` |
 | scan | 8 chains, full scan | top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain (104,004 in all); the shift simulation passes on the top's stitched netlist and fails with two scan inputs exchanged | top_route_82c6eb1 |
-| static IR drop | 3% (0.5% slice, 2.5% top) | not run | |
-| revision aging | about 2,000 cells more, 55% utilization | patch in `eco/`, 13 of 15 bench runs pass on the current base (closes and review fail as in base); 108,262 cells against 91,838 at `d60082c` | aging_d60082c |
-| clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees laid out from the floorplan, the slices' registers within -8 to +3 ps of the top's at SS (52 to 76 ps early at FF), hold repair stopped at its buffer limit with -152 ps at FF | slice_route_d60082c, top_route_82c6eb1 |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (RTL of `d60082c`): global routing with no overflow, detailed routing with no violation, setup -1,798 ps at SS and hold -50.4 ps at FF on extracted parasitics before the ECO; after the ECO, routed with no violation and no antenna violation, filled and streamed to GDS, the hand-off views give setup -1,797 ps at SS and hold +27.9 ps at SS and +5.2 ps at FF; a partial sign-off run passes drc, lvs, routing, equiv and grid and fails size, structure, electrical, slack, constrained, clocks and gatesim; top: global routing left 131,917 overflow, mostly over the slices, and with the slices open to M7 its first pass leaves 39,744, nearly all of it at the request pins and on the keep-out; sign-off not run at either level | slice_route_d60082c, top_route_82c6eb1, top_route_6923ae9 |
+| static IR drop | 3% (0.5% slice, 2.5% top) | not judged: the top's sign-off has no feed points yet, and the slice's sign-off was not run | top_route_b025c87 |
+| revision aging | about 2,000 cells more, 55% utilization | patch in `eco/`, applied to the RTL of `7a89cc6`: 135,226 cells at synthesis against 115,688 (17.9% more cell area), which sets the outline; its bench passes 13 of 15 at `605f9a1` (closes and review fail) | slice_route_5c846bc, bench_605f9a1 |
+| clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees laid out from the floorplan, a clone with an open input left four grant registers unclocked in the routed top (joined in the flow since `3045792`) | slice_route_5c846bc, top_route_b025c87 |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (RTL of `7a89cc6`, new outline): global routing with no overflow, hold -148 ps at FF after repair, detailed routing not ended at this commit; top (earlier outline, placed slice views): detailed routing with no violation, filled and streamed, sign-off without drc passes design, size, placement, macros, routing, corners, parasitics, sdc and exceptions and fails the rest, each listed in `signoff/pending` | slice_route_5c846bc, top_route_b025c87 |
 
-In place: the specification and plan, the design review in four rounds, the reference model and testbench, the RTL of both levels at full size, revision aging as a patch with its own runs, the constraints of both modes at both levels, the flow through placement with designed floorplans at both levels, the slice's stages for scan stitching, clock tree, routing, ECO, fill, GDS and hand-off views, and the project's own checks. CI (`make test`) runs the function sign-off of both levels with its misses listed, the slice flow through global placement with the floorplan check, the SLVT share and early sign-off, the top's synthesis with early sign-off, the four-state run and the grant latency check.
+In place: the specification and plan, the design review in four rounds, the reference model and testbench, the RTL of both levels at full size, revision aging as a patch with its own runs, the constraints of both modes at both levels, the flow of both levels from synthesis to GDS with designed floorplans, scan stitching, clock trees, routing, ECO, fill and hand-off views, and the project's own checks. CI (`make test`) runs the function sign-off of both levels with its misses listed, the slice flow through global placement with the floorplan check, the SLVT share and early sign-off, the top's synthesis with early sign-off, the four-state run and the grant latency check.
 
 What is open, with causes in the run records and the list of misses in `signoff/pending`:
 
-- Slice timing. The worst placed paths at `7a89cc6` start at a bank's read data and run about 40 levels through the chase of an arriving word's link and class into the allocator, the packer's open-word view and the grant contexts (-1,088 ps). Registered lead and urgency, fixed context slots and each context's next read address registered at its word's arrival (review finding R12) are still to come (slice_route_7a89cc6, timing_109734e).
-- Size. 115,688 cells a slice at synthesis against a plan of 52,000 and the size check's 78,000 (without buffers and ties, 102,850), placed at 74% and 79% after the clock tree. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16,424 more, against an estimate of 2,000.
+- Slice timing. The worst placed paths start at a bank's read data and run about 40 levels through the chase of an arriving word's link and class into the allocator, the packer's open-word view and the grant contexts (-1,214 ps on the new outline). After global routing the worst paths run from the inner banks' write buffers to the grant contexts and the window, up to 300 um with slews of 550 to 930 ps (-2,143 ps). Registered lead and urgency, fixed context slots and each context's next read address registered at its word's arrival (review finding R12) are still to come (slice_route_5c846bc, timing_109734e).
+- Slice placement. Registers of one gated group still stand on both sides of an inner bank: 29 of grant context 3's 256 held-word registers sit in the channel of banks 2 and 3, and their clock wire across bank 2 takes 270 ps at FF (hold -148 ps after repair, slice_route_5c846bc).
+- Size. 115,688 cells a slice at synthesis against a plan of 52,000 and the size check's 78,000 (without buffers and ties, 102,850). Holding head and credit in the state macro (R11) is not started. Revision aging adds 19,538 more, against an estimate of 2,000.
 - The review run's rate case (review finding R27). The grants fall behind the descriptors without bound, and with differing headers up to 93 of a round's 128 descriptors close a word that needs a read of the one open-word port while bursts read it too, about 139 reads in 128 cycles. A close queue deep enough to carry the excess would hold tens of entries, each compared by every classification of a read in the unpacker, and a second read port would add macros beyond the 56 of the requirements, so this needs a decision on the specification or on the macros (bench_605f9a1).
-- Slice clock tree and routing. The registers of bank 2's write buffer are placed on both sides of the bank, so leaves of its gated tree have wires across it. Only M6 crosses a bank from west to east, and after global routing those clock wires run about 150 um round the bank (hold -173 ps before repair). Moving the leaf buffers, splitting the leaves and opening M2 and M3 to the clock did not help, and moving every write buffer register to its bank's pin side overfilled the strip between banks 0 and 1. Holding bank 2's write buffer beside its pins, and bank 1's turned or kept on the core side, are the next trials (slice_route_7a89cc6).
-- Top timing. The 56 worst placed endpoints are the slices' `gnt_data` inputs, where the placed slice view asks for 661 ps of setup. After the clock tree, 3,049 endpoints fail at SS, 2,295 of them the request lanes' output registers and entries and the enqueue skids, and one clock net of the columns' read data registers still has up to 915 ps of slew (top_route_79a3e67).
+- Top. The routed top's clock tree left four grant registers unclocked through a clone with an open input, which fails structure, crossings, constrained, equiv, rtl, gatesim, power and ir (fixed in the flow, not rebuilt). Setup misses at the slices' `gnt_data` inputs and the request lanes (-581 ps), hold at slice inputs (-54 ps, no ECO run), port skew 95 ps, and the grid has no feed points yet. On the grown slice, global routing stopped with 164 overflow on the keep-out after 8 extra iterations, now allowed 12 (top_route_b025c87).
 - The flat timing of the whole block has only been run before routing, on the placed netlists of `d60082c` (`signoff/pending`).
 - Mutants and coverage run in CI at both levels and stop at the failing review run, so they give no figure; on a copy of the bench whose rate checks print instead, coverage passed at both levels and the slice's mutant draw caught 24 of 30 (80% against 85%), with six survivors that have no test yet (`signoff/pending`, testbench document).
-- Routing of the slice on the current RTL, its ECO, GDS and hand-off views, the top's detailed routing on them, and the whole sign-off run of both levels with the list of its failures in `signoff/pending`. The size check fails at the slice (`signoff/pending`).
-- Not done: static IR drop, LVS and the whole sign-off at both levels, revision aging past synthesis (its bench passed 12 of 15 on the RTL before the random run's fix: closes, review and random failed; not run on `7a89cc6`), and the RTL freeze.
+- Not done: the slice's ECO on the new outline, the top's routing on the grown slice's hand-off views, the whole sign-off at both levels with `make signoff`, static IR drop, LVS, revision aging past synthesis, and the RTL freeze.
 
 ## Using the repository
 
@@ -58,6 +57,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 | `make slice` | synthesis, floorplan, scan flop swap, power grid and placement of the slice, and its views for the top |
 | `make top` | the same for the top, on the slice's views |
 | `make slice-gds`, `make slice-handoff`, `make slice-signoff` | the slice's scan chains, clock tree, routing, ECO, fill, GDS, hand-off views for each corner, the scan shift simulation and the full sign-off of the slice |
+| `make signoff` | both levels to GDS, the sign-off of each level with the top on the slice's hand-off views, and the project's own checks on the final databases (flat timing, summed IR drop, floorplan and SLVT share), with every part run and the failures counted |
 | `make flat-timing` | flat timing of the whole block in OpenSTA from the routed netlists and parasitics of both levels, in both modes at SS and FF |
 | `make aging-src`, `make aging-bench`, `make aging-synth` | revision aging: the patch in `eco/` applied to a copy of the sources, its bench and its synthesis |
 
