@@ -233,6 +233,7 @@ module voq_unpacker #(
     logic [3:0]   window_open;
     logic [10:0]  window_address [4];
     logic [127:0] window_word    [4];
+    logic [2:0]   window_used    [4];
     logic [3:0]   window_equal;
     logic [2:0]   offset;
     logic [3:0]   burst_cells;
@@ -244,6 +245,7 @@ module voq_unpacker #(
     logic [3:0]   after_open;
     logic [10:0]  after_address [4];
     logic [127:0] after_word    [4];
+    logic [2:0]   after_used    [4];
     logic [3:0]   after_equal;
 
     // arrivals of last cycle's reads
@@ -258,6 +260,8 @@ module voq_unpacker #(
     logic [10:0]  arrive_link    [CONTEXTS];
     logic [10:0]  pair_link      [CONTEXTS];
     logic         pair_open      [CONTEXTS];
+    logic [2:0]   arrive_used    [CONTEXTS];
+    logic [2:0]   pair_used      [CONTEXTS];
 
     always_comb begin
         for (int i = 0; i < CONTEXTS; i++) begin
@@ -290,6 +294,15 @@ module voq_unpacker #(
                 pair_link[i]   = pair_link[i] | ({11{!context_pair_open[i] && context_pair_address[i][10:8] == 3'(b)}}
                                                  & read_word[128*b+117 +: 11]);
             end
+        end
+    end
+
+    // slots used in each word, formed as it arrives and kept beside it in the window, so that the offset
+    // loop starts from registers
+    always_comb begin
+        for (int i = 0; i < CONTEXTS; i++) begin
+            arrive_used[i] = used_slots(arrive_word[i][116:113]);
+            pair_used[i]   = used_slots(pair_word[i][116:113]);
         end
     end
 
@@ -393,8 +406,8 @@ module voq_unpacker #(
         window_ends  = 3'd0;
         for (int k = 0; k < 4; k++) begin
             if (window_valid[k]) begin
-                window_slots = window_slots + {2'd0, used_slots(window_word[k][116:113])};
-                if (!window_open[k] && !window_word[k][116] && !(k == 0 && offset >= used_slots(window_word[0][116:113])))
+                window_slots = window_slots + {2'd0, window_used[k]};
+                if (!window_open[k] && !window_word[k][116] && !(k == 0 && offset >= window_used[0]))
                     window_ends = window_ends + 3'd1;
             end
         end
@@ -615,7 +628,13 @@ module voq_unpacker #(
     logic        new_want;
     logic [10:0] new_tail;
 
-    assign query_queue = grant_queue;
+    // a copy of the grant's queue drives the packer's tag read, so that it can be placed beside the tags;
+    // it also loads during reset, which keeps synthesis from merging it with grant_queue
+    always_ff @(posedge clk) begin
+        if (granted || !rst_n)
+            query_queue <= gnt_data[8:2];
+    end
+
     assign new_head    = state_now[13:3];
     assign new_credit  = (table_write && table_queue == grant_queue) ? table_credit : credit_table[grant_queue];
     assign new_class   = classify(new_head, grant_queue, query_tail, close_valid, close_queue, close_address);
@@ -861,8 +880,8 @@ module voq_unpacker #(
     logic [2:0]  taken;
     logic        need_word;
 
-    assign used_0       = used_slots(window_word[0][116:113]);
-    assign used_1       = used_slots(window_word[1][116:113]);
+    assign used_0       = window_used[0];
+    assign used_1       = window_used[1];
     assign start_second = offset >= used_0;
 
     always_comb begin
@@ -1038,7 +1057,7 @@ module voq_unpacker #(
     // a burst that has sent the whole open word of its queue, with no later burst of the queue,
     // tells the packer, which can then close that word without reading it
     assign drain_valid   = request_last && !target_found && after_valid[0] && after_open[0]
-                        && offset_next == used_slots(after_word[0][116:113]);
+                        && offset_next == after_used[0];
     assign drain_queue   = context_queue[ring_head];
     assign drain_address = after_head;
     assign drain_count   = offset_next;
@@ -1078,12 +1097,14 @@ module voq_unpacker #(
                 after_open[k]    = window_open[k + 32'(shift)];
                 after_address[k] = window_address[k + 32'(shift)];
                 after_word[k]    = window_word[k + 32'(shift)];
+                after_used[k]    = window_used[k + 32'(shift)];
                 after_equal[k]   = window_equal[k + 32'(shift)];
             end else begin
                 after_valid[k]   = 1'b0;
                 after_open[k]    = 1'b0;
                 after_address[k] = 11'd0;
                 after_word[k]    = 128'd0;
+                after_used[k]    = 3'd0;
                 after_equal[k]   = 1'b0;
             end
         end
@@ -1095,6 +1116,7 @@ module voq_unpacker #(
                     if (after_valid[k] && after_address[k] == arrive_address[ring_head]) begin
                         after_open[k] = arrive_open[ring_head];
                         after_word[k] = arrive_word[ring_head];
+                        after_used[k] = arrive_used[ring_head];
                     end
                 end
                 if (arrive_pair[ring_head] && count < 3'd4) begin
@@ -1104,6 +1126,7 @@ module voq_unpacker #(
                             after_open[k]    = pair_open[ring_head];
                             after_address[k] = context_pair_address[ring_head];
                             after_word[k]    = pair_word[ring_head];
+                            after_used[k]    = pair_used[ring_head];
                             after_equal[k]   = pair_word[ring_head][112:96] == arrive_word[ring_head][112:96];
                         end
                     end
@@ -1115,6 +1138,7 @@ module voq_unpacker #(
                         after_open[k]    = arrive_open[ring_head];
                         after_address[k] = arrive_address[ring_head];
                         after_word[k]    = arrive_word[ring_head];
+                        after_used[k]    = arrive_used[ring_head];
                         after_equal[k]   = arrive_word[ring_head][112:96] == previous_header;
                     end
                 end
@@ -1127,6 +1151,7 @@ module voq_unpacker #(
     logic [1:0]   update_open    [CONTEXTS];
     logic [10:0]  update_address [CONTEXTS][2];
     logic [127:0] update_word    [CONTEXTS][2];
+    logic [2:0]   update_used    [CONTEXTS][2];
     logic         update_equal   [CONTEXTS];
     logic         extra_valid    [CONTEXTS];
     logic         extra_open     [CONTEXTS];
@@ -1140,6 +1165,8 @@ module voq_unpacker #(
             update_address[i][1] = context_word_address[i][1];
             update_word[i][0]    = context_word[i][0];
             update_word[i][1]    = context_word[i][1];
+            update_used[i][0]    = used_slots(context_word[i][0][116:113]);
+            update_used[i][1]    = used_slots(context_word[i][1][116:113]);
             update_equal[i]      = context_word_equal[i];
             extra_valid[i]       = 1'b0;
             extra_open[i]        = arrive_open[i];
@@ -1150,6 +1177,7 @@ module voq_unpacker #(
                         if (context_word_valid[i][k] && context_word_address[i][k] == arrive_address[i]) begin
                             update_open[i][k] = arrive_open[i];
                             update_word[i][k] = arrive_word[i];
+                            update_used[i][k] = arrive_used[i];
                         end
                     end
                     if (arrive_pair[i] && context_word_valid[i] == 2'b01) begin
@@ -1157,6 +1185,7 @@ module voq_unpacker #(
                         update_open[i][1]    = pair_open[i];
                         update_address[i][1] = context_pair_address[i];
                         update_word[i][1]    = pair_word[i];
+                        update_used[i][1]    = pair_used[i];
                         update_equal[i]      = pair_word[i][112:96] == arrive_word[i][112:96];
                     end
                 end else if (!context_word_valid[i][0]) begin
@@ -1164,6 +1193,7 @@ module voq_unpacker #(
                     update_open[i][0]    = arrive_open[i];
                     update_address[i][0] = arrive_address[i];
                     update_word[i][0]    = arrive_word[i];
+                    update_used[i][0]    = arrive_used[i];
                     if (context_word_valid[i][1])
                         update_equal[i] = context_word[i][1][112:96] == arrive_word[i][112:96];
                     if (arrive_pair[i]) begin
@@ -1171,6 +1201,7 @@ module voq_unpacker #(
                         update_open[i][1]    = pair_open[i];
                         update_address[i][1] = context_pair_address[i];
                         update_word[i][1]    = pair_word[i];
+                        update_used[i][1]    = pair_used[i];
                         update_equal[i]      = pair_word[i][112:96] == arrive_word[i][112:96];
                     end
                 end else if (!context_word_valid[i][1]) begin
@@ -1178,6 +1209,7 @@ module voq_unpacker #(
                     update_open[i][1]    = arrive_open[i];
                     update_address[i][1] = arrive_address[i];
                     update_word[i][1]    = arrive_word[i];
+                    update_used[i][1]    = arrive_used[i];
                     update_equal[i]      = arrive_word[i][112:96] == context_word[i][0][112:96];
                 end else begin
                     extra_valid[i] = 1'b1;
@@ -1187,6 +1219,7 @@ module voq_unpacker #(
                 update_open[i][1]    = pair_open[i];
                 update_address[i][1] = context_pair_address[i];
                 update_word[i][1]    = pair_word[i];
+                update_used[i][1]    = pair_used[i];
             end
         end
     end
@@ -1288,6 +1321,9 @@ module voq_unpacker #(
             window_word[0]    <= update_word[start_index][0];
             window_word[1]    <= update_word[start_index][1];
             window_word[2]    <= arrive_word[start_index];
+            window_used[0]    <= update_used[start_index][0];
+            window_used[1]    <= update_used[start_index][1];
+            window_used[2]    <= arrive_used[start_index];
         end else if (ending && !join_burst) begin
             window_valid <= 4'd0;
         end else if (active) begin
@@ -1297,6 +1333,7 @@ module voq_unpacker #(
             for (int k = 0; k < 4; k++) begin
                 window_address[k] <= after_address[k];
                 window_word[k]    <= after_word[k];
+                window_used[k]    <= after_used[k];
             end
         end
     end
@@ -1641,7 +1678,15 @@ module voq_unpacker #(
     assign taken_head_same = active && context_queue[ring_head] == gnt_data[8:2];
     assign taken_credit    = (table_write && table_queue == gnt_data[8:2]) ? table_credit : credit_table[gnt_data[8:2]];
 
-    // outcomes: no request, a request that goes on, a last request with slots, an empty last request
+    // outcomes: no request, a request that goes on, a last request with slots, an empty last request;
+    // the grant taken at this edge arrives late in the cycle, so every bound is formed from registers for
+    // each cell count and credit it can carry, and the port only selects among them
+    logic [3:0] fit_follow [4];
+    logic [3:0] fit_head   [4];
+    logic [7:0] fit_credit [4][4];
+    logic       idle_case  [4];
+    logic       room_case  [4][2];
+
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             logic       sent;
@@ -1649,8 +1694,9 @@ module voq_unpacker #(
             logic [3:0] unsent_case;
             logic [3:0] credit_case;
             logic [3:0] burst_case;
-            logic       follow_case;
-            logic [3:0] taken_case;
+            logic [3:0] head_credit;
+            logic [4:0] start_follow;
+            logic [4:0] start_other;
             sent        = k != 0;
             last        = k >= 2;
             credit_case = (k == 2) ? end_credit_full : ((k == 3) ? end_credit_empty : 4'd0);
@@ -1659,19 +1705,36 @@ module voq_unpacker #(
             unsent_case = last ? end_unsent + ((target_found && !target_new) ? 4'd1 - credit_case : 4'd0) : 4'd0;
             burst_case  = (last && target_new) ? {1'b0, grant_cells} + credit_case : new_burst;
             {owed_case[k], horizon_case[k]} = account(owed, horizon, sent, unsent_case, grant_valid, new_follow, burst_case);
+            head_credit  = (k == 2) ? ((end_unfilled_full > 4'd4) ? 4'd4 : end_unfilled_full)
+                                    : ((end_unfilled_empty > 4'd4) ? 4'd4 : end_unfilled_empty);
+            start_follow = (horizon_case[k] < 5'd2) ? 5'd2 : horizon_case[k];
+            start_other  = (horizon_case[k] < 5'd3) ? 5'd3 : horizon_case[k];
+            for (int c = 0; c < 4; c++) begin
+                fit_follow[k][c] = start_follow + 5'(c) + 5'd2 <= 5'd5;
+                fit_head[k][c]   = start_other + 5'(c) + 5'd1 + {1'b0, head_credit} <= 5'd5;
+                for (int r = 0; r < 8; r++)
+                    fit_credit[k][c][r] = start_other + 5'(c) + 5'd1 + 5'(r) <= 5'd5;
+            end
+            idle_case[k]    = horizon_case[k] <= 5'd5;
+            room_case[k][0] = (ring_count + 3'(grant_valid) - 3'(last)) < 3'(CONTEXTS);
+            room_case[k][1] = (ring_count + 3'(grant_valid) + 3'd1 - 3'(last)) < 3'(CONTEXTS);
+        end
+    end
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            logic last;
+            logic follow_case;
+            logic fit;
+            last        = k >= 2;
             follow_case = taken_follow || (taken_head_same && !last);
             if (follow_case)
-                taken_case = {2'd0, gnt_data[1:0]} + 4'd2;
+                fit = fit_follow[k][gnt_data[1:0]];
             else if (taken_head_same)
-                taken_case = {2'd0, gnt_data[1:0]} + 4'd1 + ((k == 2) ? ((end_unfilled_full > 4'd4) ? 4'd4 : end_unfilled_full)
-                                                                   : ((end_unfilled_empty > 4'd4) ? 4'd4 : end_unfilled_empty));
+                fit = fit_head[k][gnt_data[1:0]];
             else
-                taken_case = {2'd0, gnt_data[1:0]} + 4'd1 + {1'b0, taken_credit};
-            ready_case[k] = enable
-                         && (granted ? (((horizon_case[k] < 5'd3 && !follow_case) ? 5'd3
-                                       : ((horizon_case[k] < 5'd2) ? 5'd2 : horizon_case[k])) + {1'b0, taken_case} <= 5'd5)
-                                     : horizon_case[k] <= 5'd5)
-                         && (ring_count + 3'(grant_valid) + 3'(granted) - 3'(last)) < 3'(CONTEXTS);
+                fit = fit_credit[k][gnt_data[1:0]][taken_credit];
+            ready_case[k] = enable && (granted ? (fit && room_case[k][1]) : (idle_case[k] && room_case[k][0]));
         end
     end
 
