@@ -874,16 +874,14 @@ module voq_unpacker #(
     logic [2:0]  used_1;
     logic        start_second;
     logic        slot_first [4];
-    logic        slot_valid [4];
     logic        slot_end   [4];
     logic [23:0] slot_data  [4];
-    logic [2:0]  taken;
-    logic        need_word;
 
     assign used_0       = window_used[0];
     assign used_1       = window_used[1];
     assign start_second = offset >= used_0;
 
+    // slots of the request word
     always_comb begin
         for (int j = 0; j < 4; j++) begin
             logic [3:0] index;
@@ -891,7 +889,6 @@ module voq_unpacker #(
             index         = {1'b0, offset} + 4'(j);
             second_index  = index - {1'b0, used_0};
             slot_first[j] = index < {1'b0, used_0};
-            slot_valid[j] = slot_first[j] || (window_valid[1] && second_index < {1'b0, used_1});
             slot_end[j]   = slot_first[j] ? window_word[0][7'd113 + 7'(index[1:0])]
                                           : window_word[1][7'd113 + 7'(second_index[1:0])];
             slot_data[j]  = slot_first[j] ? window_word[0][24*index[1:0] +: 24]
@@ -899,100 +896,129 @@ module voq_unpacker #(
         end
     end
 
-    // slot fit, cell fit and header rule; a closed word of three slots is followed by another header
-    logic [8:0]  end_length [4];
-    logic [10:0] sum_to     [4];
-    logic        end_before [4];
-    logic        start_here [4];
-    logic        slot_pass  [4];
+    // the loop is formed from the window registers for each offset that a word allows (0 to 4), and
+    // the registered offset selects among the results, so that its fanout is off the loop
+    logic        fresh;
+    logic        can_form;
+    logic [2:0]  taken_at       [5];
+    logic        need_at        [5];
+    logic        form_at        [5];
+    logic        last_at        [5];
+    logic [1:0]  shift_at       [5];
+    logic [2:0]  offset_next_at [5];
+
+    assign fresh    = !context_fresh[ring_head] || (!context_read_due[ring_head] && !context_read_landing[ring_head]);
+    assign can_form = active && window_valid[0] && out_ready && context_wait[ring_head] == 2'd0;
 
     always_comb begin
-        for (int j = 0; j < 4; j++)
-            end_length[j] = slot_end[j] ? slot_data[j][23:15] : 9'd0;
-        sum_to[0] = {2'd0, end_length[0]};
-        sum_to[1] = {2'd0, end_length[0]} + {2'd0, end_length[1]};
-        sum_to[2] = sum_to[1] + {2'd0, end_length[2]};
-        sum_to[3] = sum_to[1] + ({2'd0, end_length[2]} + {2'd0, end_length[3]});
-        end_before[0] = 1'b0;
-        start_here[0] = 1'b1;
-        for (int j = 1; j < 4; j++) begin
-            end_before[j] = end_before[j - 1] || slot_end[j - 1];
-            start_here[j] = slot_end[j - 1];
-        end
-        for (int j = 0; j < 4; j++) begin
-            logic header_break;
-            header_break = start_here[j] && !slot_first[j] && !start_second && !window_equal[1];
-            slot_pass[j] = slot_valid[j]
-                        && (!slot_end[j] || !end_before[j] || (sum_to[j] <= 11'd256 && !header_break));
-        end
-    end
+        for (int o = 0; o < 5; o++) begin
+            logic        first      [4];
+            logic        valid      [4];
+            logic        ends       [4];
+            logic [8:0]  length     [4];
+            logic [10:0] sum_to     [4];
+            logic        end_before [4];
+            logic        start_here [4];
+            logic        pass       [4];
+            logic        second;
+            logic        run;
+            logic [3:0]  position;
+            logic [3:0]  into_second;
+            logic        open_end;
+            second = 3'(o) >= used_0;
+            for (int j = 0; j < 4; j++) begin
+                logic [3:0] second_index;
+                second_index = 4'(o + j) - {1'b0, used_0};
+                first[j]  = 4'(o + j) < {1'b0, used_0};
+                valid[j]  = first[j] || (window_valid[1] && second_index < {1'b0, used_1});
+                ends[j]   = first[j] ? window_word[0][113 + (o + j) % 4] : window_word[1][7'd113 + 7'(second_index[1:0])];
+                length[j] = !ends[j] ? 9'd0 : (first[j] ? window_word[0][24*((o + j) % 4) + 15 +: 9]
+                                                        : window_word[1][24*second_index[1:0] + 15 +: 9]);
+            end
+            sum_to[0] = {2'd0, length[0]};
+            sum_to[1] = {2'd0, length[0]} + {2'd0, length[1]};
+            sum_to[2] = sum_to[1] + {2'd0, length[2]};
+            sum_to[3] = sum_to[1] + ({2'd0, length[2]} + {2'd0, length[3]});
+            end_before[0] = 1'b0;
+            start_here[0] = 1'b1;
+            for (int j = 1; j < 4; j++) begin
+                end_before[j] = end_before[j - 1] || ends[j - 1];
+                start_here[j] = ends[j - 1];
+            end
+            // a closed word of three slots is followed by another header
+            for (int j = 0; j < 4; j++) begin
+                logic header_break;
+                header_break = start_here[j] && !first[j] && !second && !window_equal[1];
+                pass[j] = valid[j] && (!ends[j] || !end_before[j] || (sum_to[j] <= 11'd256 && !header_break));
+            end
+            run         = 1'b1;
+            taken_at[o] = 3'd0;
+            need_at[o]  = 1'b0;
+            for (int j = 0; j < 4; j++) begin
+                if (run) begin
+                    if (!valid[j]) begin
+                        run = 1'b0;
+                        if (!window_valid[1] && !window_open[0] && (!end_before[j] || used_0 == 3'd4))
+                            need_at[o] = 1'b1;
+                    end else if (!pass[j]) begin
+                        run = 1'b0;
+                    end else if (ends[j]) begin
+                        taken_at[o] = 3'(j + 1);
+                    end
+                end
+            end
 
-    always_comb begin
-        logic run;
-        run       = 1'b1;
-        taken     = 3'd0;
-        need_word = 1'b0;
-        for (int j = 0; j < 4; j++) begin
-            if (run) begin
-                if (!slot_valid[j]) begin
-                    run = 1'b0;
-                    if (!window_valid[1] && !window_open[0] && (!end_before[j] || used_0 == 3'd4))
-                        need_word = 1'b1;
-                end else if (!slot_pass[j]) begin
-                    run = 1'b0;
-                end else if (slot_end[j]) begin
-                    taken = 3'(j + 1);
+            // position after the request
+            position    = 4'(o) + {1'b0, taken_at[o]};
+            into_second = position - {1'b0, used_0};
+            open_end    = window_valid[1] ? (window_open[1] && into_second == {1'b0, used_1})
+                                          : (window_open[0] && position == {1'b0, used_0});
+            form_at[o]  = can_form && !need_at[o] && !(open_end && !fresh) && !(taken_at[o] == 3'd0 && burst_sent != 4'd0);
+            last_at[o]  = form_at[o] && (open_end || burst_sent + 4'd1 == burst_cells);
+
+            shift_at[o]       = 2'd0;
+            offset_next_at[o] = 3'(o);
+            if (form_at[o]) begin
+                if (position < {1'b0, used_0} || window_open[0]) begin
+                    offset_next_at[o] = position[2:0];
+                end else if (window_valid[1] && into_second == {1'b0, used_1} && !window_open[1]) begin
+                    shift_at[o]       = 2'd2;
+                    offset_next_at[o] = 3'd0;
+                end else begin
+                    shift_at[o]       = 2'd1;
+                    offset_next_at[o] = into_second[2:0];
+                end
+                // the last word is kept exhausted when nothing follows it yet, because its link leads the chase
+                if (shift_at[o] != 2'd0 && window_count == 3'(shift_at[o]) && !(arrive[ring_head] && !arrive_refresh[ring_head])) begin
+                    shift_at[o]       = shift_at[o] - 2'd1;
+                    offset_next_at[o] = (shift_at[o] == 2'd1) ? used_1 : used_0;
                 end
             end
         end
     end
 
-    // position after the request
-    logic [3:0]  position;
-    logic [3:0]  into_second;
-    logic        open_end;
-    logic        fresh;
-    logic        can_form;
+    // the offset never passes four, the slots of one word
+    logic [2:0]  taken;
+    logic        need_word;
     logic        form;
     logic        request_last;
     logic [1:0]  shift;
     logic [2:0]  offset_next;
+    logic [2:0]  offset_pick;
 
-    assign position    = {1'b0, offset} + {1'b0, taken};
-    assign into_second = position - {1'b0, used_0};
-    assign open_end    = window_valid[1] ? (window_open[1] && into_second == {1'b0, used_1})
-                                         : (window_open[0] && position == {1'b0, used_0});
-    assign fresh       = !context_fresh[ring_head] || (!context_read_due[ring_head] && !context_read_landing[ring_head]);
-    assign can_form    = active && window_valid[0] && out_ready && context_wait[ring_head] == 2'd0;
-    assign form        = can_form && !need_word && !(open_end && !fresh) && !(taken == 3'd0 && burst_sent != 4'd0);
-    assign request_last = form && (open_end || burst_sent + 4'd1 == burst_cells);
+    assign offset_pick  = (offset > 3'd4) ? 3'd4 : offset;
+    assign taken        = taken_at[offset_pick];
+    assign need_word    = need_at[offset_pick];
+    assign form         = form_at[offset_pick];
+    assign request_last = last_at[offset_pick];
+    assign shift        = shift_at[offset_pick];
+    assign offset_next  = offset_next_at[offset_pick];
 
     always_ff @(posedge clk) begin
         if (!rst_n)
             word_stall <= 1'b0;
         else
             word_stall <= can_form && need_word;
-    end
-
-    always_comb begin
-        shift       = 2'd0;
-        offset_next = offset;
-        if (form) begin
-            if (position < {1'b0, used_0} || window_open[0]) begin
-                offset_next = position[2:0];
-            end else if (window_valid[1] && into_second == {1'b0, used_1} && !window_open[1]) begin
-                shift       = 2'd2;
-                offset_next = 3'd0;
-            end else begin
-                shift       = 2'd1;
-                offset_next = into_second[2:0];
-            end
-            // the last word is kept exhausted when nothing follows it yet, because its link leads the chase
-            if (shift != 2'd0 && window_count == 3'(shift) && !(arrive[ring_head] && !arrive_refresh[ring_head])) begin
-                shift       = shift - 2'd1;
-                offset_next = (shift == 2'd1) ? used_1 : used_0;
-            end
-        end
     end
 
     // request word
