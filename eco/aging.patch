@@ -1,6 +1,6 @@
 --- a/model/voq_model_pkg.sv
 +++ b/model/voq_model_pkg.sv
-@@ -66,6 +66,7 @@ package voq_model_pkg;
+@@ -66,6 +66,7 @@
      header_t header;
      int slots;
      int word;
@@ -8,7 +8,7 @@
    } pack_state_t;
  
    function automatic pack_state_t pack_reset();
-@@ -74,15 +75,18 @@ package voq_model_pkg;
+@@ -74,15 +75,18 @@
      state.header = '0;
      state.slots = 0;
      state.word = 0;
@@ -30,7 +30,7 @@
        state.slots += need;
        size = need;
      end else begin
-@@ -91,6 +95,7 @@ package voq_model_pkg;
+@@ -91,6 +95,7 @@
        state.started = 1;
        state.header = header;
        state.slots = 1;
@@ -38,7 +38,7 @@
        size = 1;
      end
      word_header = state.header;
-@@ -108,6 +113,14 @@ package voq_model_pkg;
+@@ -108,6 +113,14 @@
      return size == 2 || header == request_header;
    endfunction
  
@@ -53,7 +53,7 @@
    function automatic int credit_after(int burst_cells, int slot_requests);
      int left;
      left = burst_cells - slot_requests;
-@@ -136,6 +149,7 @@ package voq_model_pkg;
+@@ -136,6 +149,7 @@
  
    localparam int SELECT_TOP = 8;
    localparam logic [31:0] VERSION_BASE = 32'h0001_0000;
@@ -61,7 +61,7 @@
  
    localparam int SLICE_VERSION = 8'h00;
    localparam int SLICE_CONTROL = 8'h01;
-@@ -145,6 +159,9 @@ package voq_model_pkg;
+@@ -145,6 +159,9 @@
    localparam int SLICE_GNT_COUNT = 8'h05;
    localparam int SLICE_EMPTY_COUNT = 8'h06;
    localparam int SLICE_SCRATCH = 8'h07;
@@ -71,7 +71,7 @@
  
    localparam int TOP_VERSION = 8'h00;
    localparam int TOP_EPOCH_PERIOD = 8'h01;
-@@ -157,7 +174,7 @@ package voq_model_pkg;
+@@ -157,7 +174,7 @@
  
    function automatic bit register_exists(int select, int address);
      if (select < SLICES)
@@ -80,7 +80,7 @@
      if (select == SELECT_TOP)
        return address <= TOP_SCRATCH;
      return 0;
-@@ -165,7 +182,7 @@ package voq_model_pkg;
+@@ -165,7 +182,7 @@
  
    function automatic bit register_writable(int select, int address);
      if (select < SLICES)
@@ -89,7 +89,7 @@
      if (select == SELECT_TOP)
        return address == TOP_EPOCH_PERIOD || address == TOP_SCRATCH;
      return 0;
-@@ -183,6 +200,7 @@ package voq_model_pkg;
+@@ -183,6 +200,7 @@
    class voq_register_model;
      logic [31:0] control[SLICES];
      logic [31:0] slice_scratch[SLICES];
@@ -97,7 +97,7 @@
      logic [31:0] epoch_period;
      logic [31:0] top_scratch;
  
-@@ -194,6 +212,7 @@ package voq_model_pkg;
+@@ -194,6 +212,7 @@
        for (int s = 0; s < SLICES; s++) begin
          control[s] = CONTROL_RESET;
          slice_scratch[s] = '0;
@@ -105,7 +105,7 @@
        end
        epoch_period = EPOCH_PERIOD_RESET;
        top_scratch = '0;
-@@ -206,6 +225,8 @@ package voq_model_pkg;
+@@ -206,6 +225,8 @@
        value = data & register_write_mask(select, address);
        if (select < SLICES && address == SLICE_CONTROL)
          control[select] = value;
@@ -114,7 +114,7 @@
        else if (select < SLICES)
          slice_scratch[select] = value;
        else if (address == TOP_EPOCH_PERIOD)
-@@ -221,15 +242,16 @@ package voq_model_pkg;
+@@ -221,15 +242,16 @@
          return 1;
        if (select < SLICES) begin
          case (address)
@@ -133,7 +133,7 @@
          TOP_EPOCH_PERIOD: value = epoch_period;
          TOP_SCRATCH: value = top_scratch;
          default: return 0;
-@@ -378,7 +400,7 @@ package voq_model_pkg;
+@@ -378,7 +400,7 @@
          header_t word_header;
          int word;
          d = items[packed_count];
@@ -144,7 +144,7 @@
            layout = 0;
 --- a/rtl/slice/voq_packer.sv
 +++ b/rtl/slice/voq_packer.sv
-@@ -4,8 +4,14 @@ module voq_packer #(
+@@ -4,8 +4,14 @@
      input  logic             clk,
      input  logic             rst_n,
      input  logic             scan_en,
@@ -159,7 +159,7 @@
      output logic             in_pop,
      output logic             take,
      output logic [2:0]       avoid_current,
-@@ -56,7 +62,8 @@ module voq_packer #(
+@@ -66,7 +72,8 @@
      logic [23:0] body;
  
      assign queue  = in_data[47:41];
@@ -169,7 +169,7 @@
      assign body   = in_data[27:4];
  
      // decision
-@@ -95,7 +102,8 @@ module voq_packer #(
+@@ -113,7 +120,8 @@
      assign empty       = current_ends == 4'd0;
      assign same_header = current_header == header;
      assign need        = (empty || same_header) ? 3'd1 : 3'd2;
@@ -181,7 +181,7 @@
      logic       unpacker_port;
 --- a/rtl/slice/voq_slice.sv
 +++ b/rtl/slice/voq_slice.sv
-@@ -82,6 +82,23 @@ module voq_slice #(
+@@ -94,6 +94,23 @@
      logic [6:0]           state_write_queue;
      logic [63:0]          state_write_data;
  
@@ -205,7 +205,7 @@
      logic                 request_valid;
      logic [143:0]         request;
      logic                 request_ready;
-@@ -107,7 +124,10 @@ module voq_slice #(
+@@ -124,7 +141,10 @@
          .clk             (clk),
          .rst_n           (reset_n),
          .scan_en         (scan_en),
@@ -217,7 +217,7 @@
          .in_data         (descriptor),
          .in_pop          (descriptor_pop),
          .take            (take),
-@@ -181,6 +201,16 @@ module voq_slice #(
+@@ -209,6 +229,16 @@
          .clk                (clk),
          .rst_n              (reset_n),
          .scan_en            (scan_en),
@@ -234,7 +234,7 @@
          .enable             (state_ready && grant_enable),
          .gnt_valid          (gnt_valid),
          .gnt_ready          (gnt_ready),
-@@ -237,6 +267,11 @@ module voq_slice #(
+@@ -275,6 +305,11 @@
          .clk            (clk),
          .rst_n          (reset_n),
          .scan_en        (scan_en),
@@ -246,7 +246,7 @@
          .cfg_valid      (cfg_valid),
          .cfg_write      (cfg_write),
          .cfg_addr       (cfg_addr),
-@@ -252,4 +287,38 @@ module voq_slice #(
+@@ -290,4 +325,38 @@
          .empty_event    (empty_event)
      );
  
@@ -287,7 +287,7 @@
  endmodule
 --- a/rtl/slice/voq_slice_regs.sv
 +++ b/rtl/slice/voq_slice_regs.sv
-@@ -2,6 +2,11 @@ module voq_slice_regs (
+@@ -2,6 +2,11 @@
      input  logic        clk,
      input  logic        rst_n,
      input  logic        scan_en,
@@ -299,7 +299,7 @@
      input  logic        cfg_valid,
      input  logic        cfg_write,
      input  logic [7:0]  cfg_addr,
-@@ -17,7 +22,7 @@ module voq_slice_regs (
+@@ -17,7 +22,7 @@
      input  logic        empty_event
  );
  
@@ -308,7 +308,7 @@
  
      logic        access_valid;
      logic        access_write;
-@@ -58,6 +63,10 @@ module voq_slice_regs (
+@@ -58,6 +63,10 @@
          end
      end
  
@@ -319,7 +319,7 @@
      assign enqueue_enable = control[0];
      assign grant_enable   = control[1];
  
-@@ -111,6 +120,9 @@ module voq_slice_regs (
+@@ -111,6 +120,9 @@
                      8'h05:   cfg_rdata <= counter[2];
                      8'h06:   cfg_rdata <= counter[3];
                      8'h07:   cfg_rdata <= scratch;
@@ -331,7 +331,7 @@
              end
 --- a/rtl/slice/voq_unpacker.sv
 +++ b/rtl/slice/voq_unpacker.sv
-@@ -4,6 +4,16 @@ module voq_unpacker #(
+@@ -4,6 +4,16 @@
      input  logic                 clk,
      input  logic                 rst_n,
      input  logic                 scan_en,
@@ -348,8 +348,8 @@
      input  logic                 enable,
      input  logic                 gnt_valid,
      output logic                 gnt_ready,
-@@ -371,27 +381,20 @@ module voq_unpacker #(
-     end
+@@ -375,27 +385,20 @@
+     logic [3:0] lead [CONTEXTS];
  
      // the running burst needs no further word while its held slots give four to every request left,
 -    // or while its held words end one request each for every request left, unless a later burst of
@@ -367,8 +367,8 @@
          for (int k = 0; k < 4; k++) begin
 -            if (window_valid[k]) begin
 +            if (window_valid[k])
-                 window_slots = window_slots + {2'd0, used_slots(window_word[k][116:113])};
--                if (!window_open[k] && !window_word[k][116] && !(k == 0 && offset >= used_slots(window_word[0][116:113])))
+                 window_slots = window_slots + {2'd0, window_used[k]};
+-                if (!window_open[k] && !window_word[k][116] && !(k == 0 && offset >= window_used[0]))
 -                    window_ends = window_ends + 3'd1;
 -            end
          end
@@ -380,37 +380,44 @@
  
      // chain of each context: next read and its limit
      logic        want         [CONTEXTS];
-@@ -617,7 +627,11 @@ module voq_unpacker #(
+@@ -856,7 +859,10 @@
+     logic        start_second;
      logic        slot_first [4];
-     logic        slot_valid [4];
      logic        slot_end   [4];
-+    logic        slot_count [4];
 +    logic        slot_drop  [4];
      logic [23:0] slot_data  [4];
 +    logic [3:0]  counted    [2];
 +    logic [3:0]  dropped    [2];
-     logic [2:0]  taken;
-     logic        need_word;
  
-@@ -637,6 +651,8 @@ module voq_unpacker #(
+     assign used_0       = window_used[0];
+     assign used_1       = window_used[1];
+@@ -874,6 +880,7 @@
                                            : window_word[1][7'd113 + 7'(second_index[1:0])];
              slot_data[j]  = slot_first[j] ? window_word[0][24*index[1:0] +: 24]
                                            : window_word[1][24*second_index[1:0] +: 24];
-+            slot_count[j] = slot_first[j] ? counted[0][index[1:0]] : counted[1][second_index[1:0]];
 +            slot_drop[j]  = slot_first[j] ? dropped[0][index[1:0]] : dropped[1][second_index[1:0]];
          end
      end
  
-@@ -649,7 +665,7 @@ module voq_unpacker #(
- 
-     always_comb begin
-         for (int j = 0; j < 4; j++)
--            end_length[j] = slot_end[j] ? slot_data[j][23:15] : 9'd0;
-+            end_length[j] = slot_count[j] ? slot_data[j][23:15] : 9'd0;
-         sum_to[0] = {2'd0, end_length[0]};
-         sum_to[1] = {2'd0, end_length[0]} + {2'd0, end_length[1]};
-         sum_to[2] = sum_to[1] + {2'd0, end_length[2]};
-@@ -740,12 +756,15 @@ module voq_unpacker #(
+@@ -896,6 +903,7 @@
+             logic        first      [4];
+             logic        valid      [4];
+             logic        ends       [4];
++            logic        count      [4];
+             logic [8:0]  length     [4];
+             logic [10:0] sum_to     [4];
+             logic        end_before [4];
+@@ -913,7 +921,8 @@
+                 first[j]  = 4'(o + j) < {1'b0, used_0};
+                 valid[j]  = first[j] || (window_valid[1] && second_index < {1'b0, used_1});
+                 ends[j]   = first[j] ? window_word[0][113 + (o + j) % 4] : window_word[1][7'd113 + 7'(second_index[1:0])];
+-                length[j] = !ends[j] ? 9'd0 : (first[j] ? window_word[0][24*((o + j) % 4) + 15 +: 9]
++                count[j]  = first[j] ? counted[0][(o + j) % 4] : counted[1][second_index[1:0]];
++                length[j] = !count[j] ? 9'd0 : (first[j] ? window_word[0][24*((o + j) % 4) + 15 +: 9]
+                                                         : window_word[1][24*second_index[1:0] + 15 +: 9]);
+             end
+             sum_to[0] = {2'd0, length[0]};
+@@ -1005,12 +1014,15 @@
      // request word
      always_comb begin
          logic [3:0] slot_ends;
@@ -426,7 +433,7 @@
              end
          end
          if (taken != 3'd0)
-@@ -753,6 +772,7 @@ module voq_unpacker #(
+@@ -1018,6 +1030,7 @@
          out_data[119:113] = context_queue[ring_head];
          out_data[122:120] = taken;
          out_data[126:123] = slot_ends;
@@ -434,7 +441,7 @@
          out_data[131]     = request_last;
      end
  
-@@ -1320,4 +1340,47 @@ module voq_unpacker #(
+@@ -1834,4 +1847,47 @@
          end
      end
  
@@ -484,7 +491,7 @@
  endmodule
 --- a/rtl/top/norwood_cfg.sv
 +++ b/rtl/top/norwood_cfg.sv
-@@ -23,7 +23,7 @@ module norwood_cfg (
+@@ -23,7 +23,7 @@
      input  logic             response_sent
  );
  
@@ -493,7 +500,7 @@
      localparam logic [7:0] TOP_REGISTERS = 8'd5;
  
      localparam logic [7:0] TOP_VERSION = 8'h00;
-@@ -32,7 +32,7 @@ module norwood_cfg (
+@@ -32,7 +32,7 @@
      localparam logic [7:0] TOP_DISCARDED = 8'h03;
      localparam logic [7:0] TOP_SCRATCH = 8'h04;
  
@@ -504,7 +511,7 @@
      logic        access;
 --- a/rtl/top/norwood_voq.sv
 +++ b/rtl/top/norwood_voq.sv
-@@ -79,7 +79,7 @@ module norwood_voq (
+@@ -79,7 +79,7 @@
      logic [7:0]        slice_req_valid;
      logic [7:0]        slice_req_ready;
      logic [7:0][143:0] slice_req_data;
@@ -513,7 +520,7 @@
      logic [7:1][7:0]   enq_spare_unused;
      logic [8:0][7:0]   chain;
  
-@@ -475,7 +475,7 @@ module norwood_voq (
+@@ -473,7 +473,7 @@
          .scan_en        (scan_en),
          .slice_valid    (slice_req_valid[0]),
          .slice_ready    (slice_req_ready[0]),
@@ -522,7 +529,7 @@
          .response_valid (response_valid),
          .response_next  (response_next),
          .response_data  (response_data),
-@@ -486,8 +486,7 @@ module norwood_voq (
+@@ -484,8 +484,7 @@
          .lane_data      (req_data[143:0])
      );
  
@@ -532,7 +539,7 @@
  
      for (genvar n = 1; n < 8; n++) begin : g_lane
          norwood_req_retime #(
-@@ -500,7 +499,7 @@ module norwood_voq (
+@@ -498,7 +497,7 @@
              .scan_en        (scan_en),
              .slice_valid    (slice_req_valid[n]),
              .slice_ready    (slice_req_ready[n]),
@@ -541,7 +548,7 @@
              .response_valid (1'b0),
              .response_next  (1'b0),
              .response_data  (44'd0),
-@@ -511,7 +510,7 @@ module norwood_voq (
+@@ -509,7 +508,7 @@
              .lane_data      (req_data[144 * n +: 144])
          );
  
@@ -552,7 +559,7 @@
      // slices
 --- a/tb/norwood_voq_tb.sv
 +++ b/tb/norwood_voq_tb.sv
-@@ -106,6 +106,7 @@ module norwood_voq_tb;
+@@ -106,6 +106,7 @@
    int lane_hold[SLICES];
    bit lane_high[SLICES];
    bit lane_forbidden[SLICES];
@@ -560,7 +567,7 @@
    bit enqueue_held;
    bit progress_checked;
    int enq_waiting[STREAMS];
-@@ -262,6 +263,7 @@ module norwood_voq_tb;
+@@ -262,6 +263,7 @@
          fail($sformatf("lane %0d dropped or changed a stalled request", n));
        if (!req_ready[n])
          sb.lane_dirty[n] = cycle;
@@ -568,7 +575,7 @@
        if (req_valid[n] && req_ready[n]) begin
          if (word[132]) begin
            sb.lane_dirty[n] = cycle;
-@@ -347,7 +349,7 @@ module norwood_voq_tb;
+@@ -347,7 +349,7 @@
          lane_hold[n]--;
          req_ready[n] = lane_high[n];
        end else begin
@@ -577,7 +584,7 @@
        end
      end
    endtask
-@@ -1730,6 +1732,9 @@ module norwood_voq_tb;
+@@ -1847,6 +1849,9 @@
                       differing ? "differing" : "equal", request_pct));
    endtask
  
@@ -587,7 +594,7 @@
    initial begin
      enq_valid = '0;
      enq_data = '0;
-@@ -1769,6 +1774,7 @@ module norwood_voq_tb;
+@@ -1886,6 +1891,7 @@
      lane_high = '{default: 1};
      lane_hold = '{default: 0};
      lane_forbidden = '{default: 0};
@@ -595,7 +602,7 @@
      for (int s = 0; s < SLICES; s++)
        for (int q = 0; q < QUEUES; q++) begin
          sequence_number[s][q] = 0;
-@@ -1803,6 +1809,9 @@ module norwood_voq_tb;
+@@ -1920,6 +1926,9 @@
        "layouts": run_layouts();
        "review": run_review();
        "random": run_random();
@@ -607,7 +614,7 @@
      finish_run();
 --- a/tb/voq_scoreboard_pkg.sv
 +++ b/tb/voq_scoreboard_pkg.sv
-@@ -9,6 +9,10 @@ package voq_scoreboard_pkg;
+@@ -9,6 +9,10 @@
  
    localparam int HISTORY_DEPTH = 32;
  
@@ -618,7 +625,7 @@
    longint now;
    int errors;
    int print_limit = 40;
-@@ -71,6 +75,12 @@ package voq_scoreboard_pkg;
+@@ -71,6 +75,12 @@
      voq_register_model registers;
      voq_epoch_model epochs;
  
@@ -631,7 +638,7 @@
      int enq_count[SLICES];
      int req_count[SLICES];
      int gnt_count[SLICES];
-@@ -121,6 +131,9 @@ package voq_scoreboard_pkg;
+@@ -121,6 +131,9 @@
        credit_cap_seen = 0;
        credit_burst_seen = 0;
        log_bursts = 0;
@@ -641,7 +648,7 @@
        clear();
      endfunction
  
-@@ -137,6 +150,9 @@ package voq_scoreboard_pkg;
+@@ -137,6 +150,9 @@
          req_count[s] = 0;
          gnt_count[s] = 0;
          empty_count[s] = 0;
@@ -651,7 +658,7 @@
          lane_dirty[s] = now;
          covered_until[s] = -1;
        end
-@@ -395,10 +411,53 @@ package voq_scoreboard_pkg;
+@@ -395,10 +411,53 @@
          SLICE_REQ_COUNT: return 32'(req_count[select]);
          SLICE_GNT_COUNT: return 32'(gnt_count[select]);
          SLICE_EMPTY_COUNT: return 32'(empty_count[select]);
@@ -706,7 +713,7 @@
      function bit epoch_in_range(int value, longint low, longint high);
        if (high - low >= 15)
          return 1;
-@@ -418,6 +477,9 @@ package voq_scoreboard_pkg;
+@@ -418,6 +477,9 @@
        int bytes;
        int taken;
        int layout;
@@ -716,7 +723,7 @@
        if (word[132]) begin
          if (lane != 0)
            fail($sformatf("response bit set on lane %0d", lane));
-@@ -448,8 +510,10 @@ package voq_scoreboard_pkg;
+@@ -448,8 +510,10 @@
        request_header = word[112:96];
        if (int'(word[119:113]) != g.queue)
          fail($sformatf("lane %0d: request for queue %0d during the burst of queue %0d", lane, word[119:113], g.queue));
@@ -729,7 +736,7 @@
        if (count > SLOTS) begin
          fail($sformatf("lane %0d: slot count %0d", lane, count));
          count = SLOTS;
-@@ -462,6 +526,9 @@ package voq_scoreboard_pkg;
+@@ -462,6 +526,9 @@
        bytes = 0;
        taken = 0;
        layout = 0;
@@ -739,7 +746,7 @@
        if (count == 0) begin
          if (g.requests != 1)
            fail($sformatf("lane %0d: request without slots inside the burst of queue %0d", lane, g.queue));
-@@ -524,19 +591,44 @@ package voq_scoreboard_pkg;
+@@ -524,19 +591,44 @@
              if (d.word == 0 || m.items.size() == 0)
                word_layout_note(m, d);
            end
@@ -788,7 +795,7 @@
        end
  
        if (!last && g.requests >= g.burst) begin
-@@ -573,13 +665,17 @@ package voq_scoreboard_pkg;
+@@ -573,13 +665,17 @@
  
      // the request must end at a rule, or before a descriptor that the burst may not yet see
      function void check_maximal(int lane, voq_grant g, voq_queue_model m, int slots, int bytes,

@@ -370,28 +370,9 @@ module voq_unpacker #(
         end
     end
 
-    // cycles until each waiting context forms its first request, from the requests owed ahead of it
+    // cycles until each waiting context forms its first request, from the requests owed ahead of it,
+    // registered below
     logic [3:0] lead [CONTEXTS];
-
-    // each sum is formed over the contexts ahead in the ring at once, rather than along the ring,
-    // and wraps at 32 as a running sum would
-    always_comb begin
-        for (int i = 0; i < CONTEXTS; i++) begin
-            logic [4:0] sum;
-            sum     = active ? {1'b0, remaining} : 5'd0;
-            lead[i] = 4'd15;
-            for (int j = 0; j < CONTEXTS; j++) begin
-                if (context_age[j] < context_age[i] && context_age[j] < ring_count
-                    && !(active && context_age[j] == 3'd0))
-                    sum = sum + {2'd0, context_cells[j]} + {2'd0, context_credit[j]};
-            end
-            if (context_age[i] < ring_count && !(active && context_age[i] == 3'd0)) begin
-                lead[i] = (sum > 5'd15) ? 4'd15 : sum[3:0];
-                if (lead[i] < {2'd0, context_wait[i]} + 4'd1)
-                    lead[i] = {2'd0, context_wait[i]} + 4'd1;
-            end
-        end
-    end
 
     // the running burst needs no further word while its held slots give four to every request left,
     // or while its held words end one request each for every request left, unless a later burst of
@@ -1765,6 +1746,81 @@ module voq_unpacker #(
     end
 
     assign outcome = !form ? 2'd0 : (!request_last ? 2'd1 : ((taken != 3'd0) ? 2'd2 : 2'd3));
+
+    // lead of each context in the cycle after this one, formed for each outcome of the offset loop from
+    // the state that the outcome leaves, and registered
+    logic [3:0] lead_case [4][CONTEXTS];
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            logic       ending_case;
+            logic [3:0] unfilled_case;
+            logic [2:0] credit_case;
+            logic       join_case;
+            logic       start_case;
+            logic       active_case;
+            logic [3:0] remaining_case;
+            logic [2:0] count_case;
+            logic [2:0] age_case    [CONTEXTS];
+            logic       waiting     [CONTEXTS];
+            logic [4:0] weight_case [CONTEXTS];
+            logic [1:0] wait_case   [CONTEXTS];
+            ending_case   = k >= 2;
+            unfilled_case = burst_cells - burst_filled - 4'(k == 2);
+            credit_case   = (unfilled_case > 4'd4) ? 3'd4 : unfilled_case[2:0];
+            join_case     = ending_case && target_found && target_index == next_index;
+            start_case    = (!active || (ending_case && !join_case)) && start_ready;
+            active_case   = join_case || start_case || (active && !ending_case);
+            if (start_case)
+                remaining_case = {1'b0, context_cells[start_index]} + {1'b0, context_credit[start_index]};
+            else if (join_case)
+                remaining_case = {1'b0, target_new ? grant_cells : context_cells[target_index]} + {1'b0, credit_case};
+            else
+                remaining_case = burst_cells - burst_sent - 4'(k != 0);
+            count_case = ring_count + 3'(grant_valid) - 3'(ending_case);
+            for (int j = 0; j < CONTEXTS; j++) begin
+                logic creating_case;
+                logic taking_case;
+                creating_case = grant_valid && new_index == 3'(j);
+                taking_case   = ending_case && target_found && target_index == 3'(j);
+                if (ending_case)
+                    age_case[j] = (context_age[j] == 3'd0) ? 3'(CONTEXTS - 1) : context_age[j] - 3'd1;
+                else
+                    age_case[j] = context_age[j];
+                waiting[j]     = age_case[j] < count_case && !(active_case && age_case[j] == 3'd0);
+                weight_case[j] = {2'd0, creating_case ? grant_cells : context_cells[j]}
+                               + {2'd0, taking_case ? credit_case : (creating_case ? (new_follow ? 3'd0 : new_credit) : context_credit[j])};
+                if (creating_case)
+                    wait_case[j] = new_follow ? 2'd1 : 2'd2;
+                else
+                    wait_case[j] = (context_wait[j] != 2'd0) ? context_wait[j] - 2'd1 : 2'd0;
+            end
+            // each sum wraps at 32 as a running sum would
+            for (int i = 0; i < CONTEXTS; i++) begin
+                logic [4:0] sum;
+                sum = active_case ? {1'b0, remaining_case} : 5'd0;
+                for (int j = 0; j < CONTEXTS; j++) begin
+                    if (age_case[j] < age_case[i] && waiting[j])
+                        sum = sum + weight_case[j];
+                end
+                lead_case[k][i] = 4'd15;
+                if (waiting[i]) begin
+                    lead_case[k][i] = (sum > 5'd15) ? 4'd15 : sum[3:0];
+                    if (lead_case[k][i] < {2'd0, wait_case[i]} + 4'd1)
+                        lead_case[k][i] = {2'd0, wait_case[i]} + 4'd1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < CONTEXTS; i++) begin
+            if (!rst_n)
+                lead[i] <= 4'd15;
+            else
+                lead[i] <= lead_case[outcome][i];
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
