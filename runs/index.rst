@@ -33,6 +33,9 @@ d60082c slice final        -1,797    -7,166    +5.2 (FF) n/a      0             
 9367b3b slice placement    -1,009    -5,406    +13.2     not run  not run          105,498 21,368 um2, 69%          `slice_route_9367b3b`
 9367b3b slice clock tree   -1,142    -6,220    +7.4      not run  not run          105,498 22,652 um2, 74%          `slice_route_9367b3b`
 9367b3b slice global route -1,258    -6,958    +3.4      0        not run          105,498 22,698 um2, 74%          `slice_route_9367b3b`
+4d6064d slice placement    -1,121    -3,789    +13.6     not run  not run          n/a     23,034 um2, 75%          `timing_4d6064d`
+e9b4829 slice placement    -1,070    -3,640    +15.3     not run  not run          n/a     23,149 um2, 75%          `timing_e9b4829`
+f836400 slice placement    -1,490    -3,474    +27.2     not run  not run          119,060 23,626 um2, 77%          `timing_f836400`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -61,3 +64,6 @@ Runs that decided something have a record:
 * `top_route_abad848`: the cloned clock gates of the top traced to the clock tree builder, with no fix run, and the global routing stage capped at 8 extra iterations.
 * `slice_route_9367b3b`: the slice of ``9367b3b`` through global routing with no overflow, its detailed routing killed for want of memory, and the registers on its port paths read from the clock tree database.
 * `bench_38d6a39`: the review run's rate case with a closing word and its pending word read together and closes issued beside that read or after a drain, at 98.8% and 88.8%, and why a close queue of two entries cannot reach 99.9% once the grants lag by more than a round.
+* `timing_4d6064d`: used-slot counts beside the words, a tag-read copy of the grant queue and admission bounds from registers, with no gain at placement, and the 200 worst endpoints traced to ``ring_count``.
+* `timing_e9b4829`: the offset loop formed for each offset and selected by the registered offset.
+* `timing_f836400`: each context's lead registered for each outcome of the offset loop, checked against the former sum in every cycle, the aging patch renewed, and the worst slack lost in the outcome's select of the leads.
