@@ -417,7 +417,7 @@
                                                          : window_word[1][24*second_index[1:0] + 15 +: 9]);
              end
              sum_to[0] = {2'd0, length[0]};
-@@ -1005,12 +1014,15 @@
+@@ -1016,12 +1025,15 @@
      // request word
      always_comb begin
          logic [3:0] slot_ends;
@@ -433,7 +433,7 @@
              end
          end
          if (taken != 3'd0)
-@@ -1018,6 +1030,7 @@
+@@ -1029,6 +1041,7 @@
          out_data[119:113] = context_queue[ring_head];
          out_data[122:120] = taken;
          out_data[126:123] = slot_ends;
@@ -441,7 +441,7 @@
          out_data[131]     = request_last;
      end
  
-@@ -1834,4 +1847,47 @@
+@@ -1893,4 +1906,47 @@
          end
      end
  

@@ -978,22 +978,33 @@ module voq_unpacker #(
         end
     end
 
-    // the offset never passes four, the slots of one word
+    // the offset never passes four, the slots of one word; the results are taken by an AND-OR on the
+    // decoded offset, because synthesis shares the per-offset adders behind a multiplexer select
     logic [2:0]  taken;
     logic        need_word;
     logic        form;
     logic        request_last;
     logic [1:0]  shift;
     logic [2:0]  offset_next;
-    logic [2:0]  offset_pick;
+    logic [4:0]  offset_hot;
 
-    assign offset_pick  = (offset > 3'd4) ? 3'd4 : offset;
-    assign taken        = taken_at[offset_pick];
-    assign need_word    = need_at[offset_pick];
-    assign form         = form_at[offset_pick];
-    assign request_last = last_at[offset_pick];
-    assign shift        = shift_at[offset_pick];
-    assign offset_next  = offset_next_at[offset_pick];
+    always_comb begin
+        taken        = 3'd0;
+        need_word    = 1'b0;
+        form         = 1'b0;
+        request_last = 1'b0;
+        shift        = 2'd0;
+        offset_next  = 3'd0;
+        for (int o = 0; o < 5; o++) begin
+            offset_hot[o] = (o == 4) ? offset >= 3'd4 : offset == 3'(o);
+            taken         = taken | ({3{offset_hot[o]}} & taken_at[o]);
+            need_word     = need_word | (offset_hot[o] & need_at[o]);
+            form          = form | (offset_hot[o] & form_at[o]);
+            request_last  = request_last | (offset_hot[o] & last_at[o]);
+            shift         = shift | ({2{offset_hot[o]}} & shift_at[o]);
+            offset_next   = offset_next | ({3{offset_hot[o]}} & offset_next_at[o]);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n)
@@ -1093,62 +1104,92 @@ module voq_unpacker #(
         end
     end
 
-    // window after this cycle, if the burst goes on
+    // window after this cycle, if the burst goes on; formed for every shift and selected by the shift
+    // at the end, so that the arrival's address compares and its placement do not follow the loop
+    logic [3:0]   valid_at   [4];
+    logic [3:0]   open_at    [4];
+    logic [10:0]  address_at [4][4];
+    logic [127:0] word_at    [4][4];
+    logic [2:0]   used_at    [4][4];
+    logic [3:0]   equal_at   [4];
 
     always_comb begin
-        logic [2:0]  count;
-        logic [16:0] previous_header;
-        for (int k = 0; k < 4; k++) begin
-            if (k + 32'(shift) < 4) begin
-                after_valid[k]   = window_valid[k + 32'(shift)];
-                after_open[k]    = window_open[k + 32'(shift)];
-                after_address[k] = window_address[k + 32'(shift)];
-                after_word[k]    = window_word[k + 32'(shift)];
-                after_used[k]    = window_used[k + 32'(shift)];
-                after_equal[k]   = window_equal[k + 32'(shift)];
-            end else begin
-                after_valid[k]   = 1'b0;
-                after_open[k]    = 1'b0;
-                after_address[k] = 11'd0;
-                after_word[k]    = 128'd0;
-                after_used[k]    = 3'd0;
-                after_equal[k]   = 1'b0;
-            end
-        end
-        count           = window_count - 3'(shift);
-        previous_header = window_youngest_header;
-        if (active && arrive[ring_head]) begin
-            if (arrive_refresh[ring_head]) begin
-                for (int k = 0; k < 4; k++) begin
-                    if (after_valid[k] && after_address[k] == arrive_address[ring_head]) begin
-                        after_open[k] = arrive_open[ring_head];
-                        after_word[k] = arrive_word[ring_head];
-                        after_used[k] = arrive_used[ring_head];
-                    end
+        for (int s = 0; s < 4; s++) begin
+            logic [2:0]  count;
+            for (int k = 0; k < 4; k++) begin
+                if (k + s < 4) begin
+                    valid_at[s][k]   = window_valid[k + s];
+                    open_at[s][k]    = window_open[k + s];
+                    address_at[s][k] = window_address[k + s];
+                    word_at[s][k]    = window_word[k + s];
+                    used_at[s][k]    = window_used[k + s];
+                    equal_at[s][k]   = window_equal[k + s];
+                end else begin
+                    valid_at[s][k]   = 1'b0;
+                    open_at[s][k]    = 1'b0;
+                    address_at[s][k] = 11'd0;
+                    word_at[s][k]    = 128'd0;
+                    used_at[s][k]    = 3'd0;
+                    equal_at[s][k]   = 1'b0;
                 end
-                if (arrive_pair[ring_head] && count < 3'd4) begin
+            end
+            count = window_count - 3'(s);
+            if (active && arrive[ring_head]) begin
+                if (arrive_refresh[ring_head]) begin
+                    for (int k = 0; k < 4; k++) begin
+                        if (valid_at[s][k] && address_at[s][k] == arrive_address[ring_head]) begin
+                            open_at[s][k] = arrive_open[ring_head];
+                            word_at[s][k] = arrive_word[ring_head];
+                            used_at[s][k] = arrive_used[ring_head];
+                        end
+                    end
+                    if (arrive_pair[ring_head] && count < 3'd4) begin
+                        for (int k = 0; k < 4; k++) begin
+                            if (3'(k) == count) begin
+                                valid_at[s][k]   = 1'b1;
+                                open_at[s][k]    = pair_open[ring_head];
+                                address_at[s][k] = context_pair_address[ring_head];
+                                word_at[s][k]    = pair_word[ring_head];
+                                used_at[s][k]    = pair_used[ring_head];
+                                equal_at[s][k]   = pair_word[ring_head][112:96] == arrive_word[ring_head][112:96];
+                            end
+                        end
+                    end
+                end else if (count < 3'd4) begin
                     for (int k = 0; k < 4; k++) begin
                         if (3'(k) == count) begin
-                            after_valid[k]   = 1'b1;
-                            after_open[k]    = pair_open[ring_head];
-                            after_address[k] = context_pair_address[ring_head];
-                            after_word[k]    = pair_word[ring_head];
-                            after_used[k]    = pair_used[ring_head];
-                            after_equal[k]   = pair_word[ring_head][112:96] == arrive_word[ring_head][112:96];
+                            valid_at[s][k]   = 1'b1;
+                            open_at[s][k]    = arrive_open[ring_head];
+                            address_at[s][k] = arrive_address[ring_head];
+                            word_at[s][k]    = arrive_word[ring_head];
+                            used_at[s][k]    = arrive_used[ring_head];
+                            equal_at[s][k]   = arrive_word[ring_head][112:96] == window_youngest_header;
                         end
                     end
                 end
-            end else if (count < 3'd4) begin
-                for (int k = 0; k < 4; k++) begin
-                    if (3'(k) == count) begin
-                        after_valid[k]   = 1'b1;
-                        after_open[k]    = arrive_open[ring_head];
-                        after_address[k] = arrive_address[ring_head];
-                        after_word[k]    = arrive_word[ring_head];
-                        after_used[k]    = arrive_used[ring_head];
-                        after_equal[k]   = arrive_word[ring_head][112:96] == previous_header;
-                    end
-                end
+            end
+        end
+    end
+
+    always_comb begin
+        after_valid = 4'd0;
+        after_open  = 4'd0;
+        after_equal = 4'd0;
+        for (int k = 0; k < 4; k++) begin
+            after_address[k] = 11'd0;
+            after_word[k]    = 128'd0;
+            after_used[k]    = 3'd0;
+        end
+        for (int s = 0; s < 4; s++) begin
+            logic hot;
+            hot         = shift == 2'(s);
+            after_valid = after_valid | ({4{hot}} & valid_at[s]);
+            after_open  = after_open | ({4{hot}} & open_at[s]);
+            after_equal = after_equal | ({4{hot}} & equal_at[s]);
+            for (int k = 0; k < 4; k++) begin
+                after_address[k] = after_address[k] | ({11{hot}} & address_at[s][k]);
+                after_word[k]    = after_word[k] | ({128{hot}} & word_at[s][k]);
+                after_used[k]    = after_used[k] | ({3{hot}} & used_at[s][k]);
             end
         end
     end
@@ -1747,8 +1788,25 @@ module voq_unpacker #(
 
     assign outcome = !form ? 2'd0 : (!request_last ? 2'd1 : ((taken != 3'd0) ? 2'd2 : 2'd3));
 
+    // the outcome selects by an AND-OR, so that synthesis does not share the accounts behind it
+    logic [4:0] owed_select;
+    logic [4:0] horizon_select;
+    logic       ready_select;
+
+    always_comb begin
+        owed_select    = 5'd0;
+        horizon_select = 5'd0;
+        ready_select   = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+            owed_select    = owed_select | ({5{outcome == 2'(k)}} & owed_case[k]);
+            horizon_select = horizon_select | ({5{outcome == 2'(k)}} & horizon_case[k]);
+            ready_select   = ready_select | (outcome == 2'(k) && ready_case[k]);
+        end
+    end
+
     // lead of each context in the cycle after this one, formed for each outcome of the offset loop from
-    // the state that the outcome leaves, and registered
+    // the state that the outcome leaves, and registered; the outcome selects by an AND-OR, so that
+    // synthesis does not share the sums behind it
     logic [3:0] lead_case [4][CONTEXTS];
 
     always_comb begin
@@ -1795,14 +1853,14 @@ module voq_unpacker #(
                 else
                     wait_case[j] = (context_wait[j] != 2'd0) ? context_wait[j] - 2'd1 : 2'd0;
             end
-            // each sum wraps at 32 as a running sum would
+            // each sum is a balanced tree and wraps at 32 as a running sum would
             for (int i = 0; i < CONTEXTS; i++) begin
+                logic [4:0] term [CONTEXTS];
                 logic [4:0] sum;
-                sum = active_case ? {1'b0, remaining_case} : 5'd0;
-                for (int j = 0; j < CONTEXTS; j++) begin
-                    if (age_case[j] < age_case[i] && waiting[j])
-                        sum = sum + weight_case[j];
-                end
+                for (int j = 0; j < CONTEXTS; j++)
+                    term[j] = (age_case[j] < age_case[i] && waiting[j]) ? weight_case[j] : 5'd0;
+                sum = ((active_case ? {1'b0, remaining_case} : 5'd0) + (term[0] + term[1]))
+                    + ((term[2] + term[3]) + (term[4] + term[5]));
                 lead_case[k][i] = 4'd15;
                 if (waiting[i]) begin
                     lead_case[k][i] = (sum > 5'd15) ? 4'd15 : sum[3:0];
@@ -1818,7 +1876,8 @@ module voq_unpacker #(
             if (!rst_n)
                 lead[i] <= 4'd15;
             else
-                lead[i] <= lead_case[outcome][i];
+                lead[i] <= ({4{outcome == 2'd0}} & lead_case[0][i]) | ({4{outcome == 2'd1}} & lead_case[1][i])
+                         | ({4{outcome == 2'd2}} & lead_case[2][i]) | ({4{outcome == 2'd3}} & lead_case[3][i]);
         end
     end
 
@@ -1828,9 +1887,9 @@ module voq_unpacker #(
             horizon   <= 5'd0;
             gnt_ready <= 1'b0;
         end else begin
-            owed      <= owed_case[outcome];
-            horizon   <= horizon_case[outcome];
-            gnt_ready <= ready_case[outcome];
+            owed      <= owed_select;
+            horizon   <= horizon_select;
+            gnt_ready <= ready_select;
         end
     end
 
