@@ -407,7 +407,7 @@
              logic [8:0]  length     [4];
              logic [10:0] sum_to     [4];
              logic        end_before [4];
-@@ -913,7 +921,8 @@
+@@ -918,7 +926,8 @@
                  first[j]  = 4'(o + j) < {1'b0, used_0};
                  valid[j]  = first[j] || (window_valid[1] && second_index < {1'b0, used_1});
                  ends[j]   = first[j] ? window_word[0][113 + (o + j) % 4] : window_word[1][7'd113 + 7'(second_index[1:0])];
@@ -417,7 +417,7 @@
                                                          : window_word[1][24*second_index[1:0] + 15 +: 9]);
              end
              sum_to[0] = {2'd0, length[0]};
-@@ -1016,12 +1025,15 @@
+@@ -1026,12 +1035,15 @@
      // request word
      always_comb begin
          logic [3:0] slot_ends;
@@ -433,7 +433,7 @@
              end
          end
          if (taken != 3'd0)
-@@ -1029,6 +1041,7 @@
+@@ -1039,6 +1051,7 @@
          out_data[119:113] = context_queue[ring_head];
          out_data[122:120] = taken;
          out_data[126:123] = slot_ends;
@@ -441,7 +441,7 @@
          out_data[131]     = request_last;
      end
  
-@@ -1893,4 +1906,47 @@
+@@ -1903,4 +1916,47 @@
          end
      end
  

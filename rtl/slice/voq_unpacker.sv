@@ -906,6 +906,11 @@ module voq_unpacker #(
             logic [3:0]  position;
             logic [3:0]  into_second;
             logic        open_end;
+            logic [4:0]  first_end;
+            logic [4:0]  second_end;
+            logic        in_first;
+            logic        at_first;
+            logic        at_second;
             second = 3'(o) >= used_0;
             for (int j = 0; j < 4; j++) begin
                 logic [3:0] second_index;
@@ -949,20 +954,25 @@ module voq_unpacker #(
                 end
             end
 
-            // position after the request
+            // position after the request; the ends of the two words are compared with the slots taken
+            // as counts from this offset, formed from registers, so that no adder follows the count
             position    = 4'(o) + {1'b0, taken_at[o]};
             into_second = position - {1'b0, used_0};
-            open_end    = window_valid[1] ? (window_open[1] && into_second == {1'b0, used_1})
-                                          : (window_open[0] && position == {1'b0, used_0});
+            first_end   = {2'd0, used_0} - 5'(o);
+            second_end  = {2'd0, used_0} + {2'd0, used_1} - 5'(o);
+            in_first    = !first_end[4] && {2'd0, taken_at[o]} < first_end;
+            at_first    = {2'd0, taken_at[o]} == first_end;
+            at_second   = {2'd0, taken_at[o]} == second_end;
+            open_end    = window_valid[1] ? (window_open[1] && at_second) : (window_open[0] && at_first);
             form_at[o]  = can_form && !need_at[o] && !(open_end && !fresh) && !(taken_at[o] == 3'd0 && burst_sent != 4'd0);
             last_at[o]  = form_at[o] && (open_end || burst_sent + 4'd1 == burst_cells);
 
             shift_at[o]       = 2'd0;
             offset_next_at[o] = 3'(o);
             if (form_at[o]) begin
-                if (position < {1'b0, used_0} || window_open[0]) begin
+                if (in_first || window_open[0]) begin
                     offset_next_at[o] = position[2:0];
-                end else if (window_valid[1] && into_second == {1'b0, used_1} && !window_open[1]) begin
+                end else if (window_valid[1] && at_second && !window_open[1]) begin
                     shift_at[o]       = 2'd2;
                     offset_next_at[o] = 3'd0;
                 end else begin
@@ -979,7 +989,7 @@ module voq_unpacker #(
     end
 
     // the offset never passes four, the slots of one word; the results are taken by an AND-OR on the
-    // decoded offset, because synthesis shares the per-offset adders behind a multiplexer select
+    // decoded offset, so that synthesis does not share the per-offset adders behind one multiplexer
     logic [2:0]  taken;
     logic        need_word;
     logic        form;
