@@ -66,7 +66,7 @@ The burst's reads of an open word take the open-word read port before a close. A
 Dequeue
 ~~~~~~~
 
-A grant is accepted when its first request can leave within 6 cycles. The state read starts in the cycle after acceptance. The head word and its successor are read together, from a bank, from a bank's write buffer, or through the packer when the head is the open word. The words enter the window, and the offset loop forms one request a cycle. The loop runs from the registered slot offset through slot select, descriptor boundary decode, cell fit and count back to the offset, in one cycle. The loop is formed from the window registers for each offset from 0 to 4, the slots of one word, with the slot positions fixed, and the registered offset selects the slots taken, the shift and the next offset at the end, so that the offset's fanout is not on the loop. The window after each cycle is formed for every shift, with the arrival placed and the refreshed word replaced, and the shift selects it. These selects, and the outcome's selects of the leads and of admission, are AND-OR trees on decoded selects, so that synthesis does not share the adders of the separate cases behind one multiplexer. Slot lengths, descriptor starts, header equality between window words and per-slot flags are computed when a word enters the window, so that the stale flag of revision aging joins the loop without lengthening it.
+A grant is accepted when its first request can leave within 6 cycles. The state read starts in the cycle after acceptance. The head word and its successor are read together, from a bank, from a bank's write buffer, or through the packer when the head is the open word. The words enter the window, and the offset loop forms one request a cycle. The loop runs from the registered slot offset through slot select, descriptor boundary decode, cell fit and count back to the offset, in one cycle. The loop is formed from the window registers for each offset from 0 to 4, the slots of one word, with the slot positions fixed, and the registered offset selects the slots taken, the shift and the next offset at the end, so that the offset's fanout is not on the loop. The window after each cycle is formed for every shift, with the arrival placed and the refreshed word replaced, and the shift selects it. These selects, and the outcome's selects of the leads and of admission, are AND-OR trees on decoded selects, so that synthesis does not share the adders of the separate cases behind one multiplexer. The counts of the starting context and of the context that joins the burst are read by AND-OR trees on their indices as well, because synthesis otherwise shares one read between the two and its address select then follows the loop's end of burst. Slot lengths, descriptor starts, header equality between window words and per-slot flags are computed when a word enters the window, so that the stale flag of revision aging joins the loop without lengthening it.
 
 Up to six accepted grants are held in a ring of grant contexts. Each context follows its own chain of word links, and one read arbiter serves the four banks and the open-word port, reads that a burst needs soon before look-ahead reads, judged by when each waiting burst starts. The running burst stops its chain once its held words cover the requests it has left: when their slots from the offset give four to each request left, or when its held closed words of fewer than four slots number at least the requests left. Such a word was closed by a descriptor of another header, so every request that reaches its end ends there and none needs the next word. A burst that another burst of its queue follows reads on, since the follower takes over its window. In revision aging a generation's first descriptor closes a word even when it fits, so only the slot count is used there. A close waiting in the close queue, or a close in the cycle before, goes before a look-ahead read of an open word and before an open second word read beside its head. A read of a closing word in the close queue also returns the queue's pending word behind it, whose only slot and header the close queue entry holds, so that a head in the close queue and its successor take one cycle of the open-word port. A new grant's head read takes this pair when the queue state knows the head's link, and so does a waiting context that holds no word. Such a context cannot start before the read arrives, so both words reach its held words or, if it starts in that cycle, the window. The running burst refreshes an open word that it holds when a later grant of its queue marks that copy stale. When the queue's close of that word is already recorded, the word that the close linked is read in the same cycle beside the refresh, so that the chase does not wait a cycle for the refreshed link and the window is not left a word short. The next burst to start does the same when it holds only a stale copy of its queue's open word and that word has closed, unless the running burst needs this read for itself. Its refresh can lose its bank to the running burst, and the linked word is then not read either. This read takes a port that no urgent read, new head read or new second word uses, is not held back by a waiting close, and closes its port to reads that are not urgent, as a second word does. Admission projects the end of the requests already owed, at their full cell count and including a grant taken in the same cycle, and raises ``gnt_ready`` when a new grant's first request would still leave within 6 cycles. A grant for a queue whose burst is running or waiting takes no state from the table and continues in that burst's window when the burst ends. The state is written in the cycle after a burst's end, and that write is forwarded to a grant that read the macro in the cycle before. An idle slice answers a grant in 5 cycles. A grant's head word and, where the state gives its link, its second word are read in the cycle after acceptance. Each burst sends its first request five cycles after acceptance (four for a grant behind a burst of its own queue, which needs the time to refresh the open word that burst holds), and never sooner, so it runs exactly as admission projects it. Such a follower forms a request from the open word once a read of that word issued after its own acceptance has arrived. A later grant of the same queue does not make it wait again. Reading the first two words together leaves a cycle of slack for a read that loses its bank.
 

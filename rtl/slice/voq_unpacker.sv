@@ -1365,6 +1365,20 @@ module voq_unpacker #(
                       && (update_valid[start_index][0] || extra_valid[start_index]);
     assign start       = (!active || (ending && !join_burst)) && start_ready;
 
+    // counts of the starting and the target context, read by AND-OR on the index, because
+    // synthesis otherwise shares one read between them and puts its address select behind start
+    logic [2:0] start_cells;
+    logic [2:0] target_cells;
+
+    always_comb begin
+        start_cells  = 3'd0;
+        target_cells = 3'd0;
+        for (int j = 0; j < CONTEXTS; j++) begin
+            start_cells  = start_cells | ({3{start_index == 3'(j)}} & context_cells[j]);
+            target_cells = target_cells | ({3{target_index == 3'(j)}} & context_cells[j]);
+        end
+    end
+
     // window load and update
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -1399,12 +1413,12 @@ module voq_unpacker #(
     // burst registers
     always_ff @(posedge clk) begin
         if (start) begin
-            burst_cells  <= {1'b0, context_cells[start_index]} + {1'b0, context_credit[start_index]};
+            burst_cells  <= {1'b0, start_cells} + {1'b0, context_credit[start_index]};
             burst_sent   <= 4'd0;
             burst_filled <= 4'd0;
             offset       <= context_offset[start_index];
         end else if (join_burst) begin
-            burst_cells  <= {1'b0, target_new ? grant_cells : context_cells[target_index]} + {1'b0, credit_end};
+            burst_cells  <= {1'b0, target_new ? grant_cells : target_cells} + {1'b0, credit_end};
             burst_sent   <= 4'd0;
             burst_filled <= 4'd0;
             offset       <= offset_next;
@@ -1840,9 +1854,9 @@ module voq_unpacker #(
             start_case    = (!active || (ending_case && !join_case)) && start_ready;
             active_case   = join_case || start_case || (active && !ending_case);
             if (start_case)
-                remaining_case = {1'b0, context_cells[start_index]} + {1'b0, context_credit[start_index]};
+                remaining_case = {1'b0, start_cells} + {1'b0, context_credit[start_index]};
             else if (join_case)
-                remaining_case = {1'b0, target_new ? grant_cells : context_cells[target_index]} + {1'b0, credit_case};
+                remaining_case = {1'b0, target_new ? grant_cells : target_cells} + {1'b0, credit_case};
             else
                 remaining_case = burst_cells - burst_sent - 4'(k != 0);
             count_case = ring_count + 3'(grant_valid) - 3'(ending_case);
