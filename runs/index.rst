@@ -44,6 +44,7 @@ e9b4829 slice placement    -1,070    -3,640    +15.3     not run  not run       
 f836400 slice placement    -1,490    -3,474    +27.2     not run  not run          119,060 23,626 um2, 77%          `timing_f836400`
 7bfd6cc slice placement    -1,174    -3,352    +38.8     not run  not run          122,572 23,678 um2, 77%          `timing_7bfd6cc`
 3b26caf slice placement    -1,230    -3,036    +14.4     not run  not run          122,664 23,736 um2, 77%          `timing_3b26caf`
+e12dfa9 slice placement    -954      -3,020    +18.0     not run  not run          121,911 23,742 um2, 77%          `timing_e12dfa9`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -79,3 +80,4 @@ Runs that decided something have a record:
 * `timing_f836400`: each context's lead registered for each outcome of the offset loop, checked against the former sum in every cycle, the aging patch renewed, and the worst slack lost in the outcome's select of the leads.
 * `timing_7bfd6cc`: the window formed for every shift, the loop's, leads' and admission's selects as AND-OR trees and balanced lead sums, with the leads still behind an adder after the offset loop.
 * `timing_3b26caf`: the open-word end found by comparing the slots taken with each word's end counted from the offset, with total slack at its best and the leads still worst.
+* `timing_e12dfa9`: the leads' sums behind one read of the context counts that synthesis had shared between the burst's start and its join, the fix, and the bank-to-packer chase left as the worst group, with a variant that defers open-word reads failing the bench.
