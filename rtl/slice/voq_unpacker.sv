@@ -82,15 +82,16 @@ module voq_unpacker #(
         return sum[2:0];
     endfunction
 
-    // open word, closing word in the close queue, new word waiting behind its close, or bank
-    function automatic logic [2:0] classify(input logic [10:0] address, input logic [6:0] queue,
-                                            input logic [10:0] tail, input logic [1:0] cq_valid,
-                                            input logic [13:0] cq_queue, input logic [21:0] cq_address);
+    // open word, closing word in the close queue, new word waiting behind its close, or bank, from the
+    // address compares with the tail and with the close queue's words
+    function automatic logic [2:0] class_of(input logic tail_hit, input logic [1:0] close_hit,
+                                            input logic [6:0] queue, input logic [1:0] cq_valid,
+                                            input logic [13:0] cq_queue);
         logic [1:0] kind;
         logic       entry;
         kind  = KIND_BANK;
         entry = 1'b0;
-        if (address == tail) begin
+        if (tail_hit) begin
             kind = KIND_OPEN;
             for (int k = 0; k < 2; k++) begin
                 if (cq_valid[k] && cq_queue[7*k +: 7] == queue) begin
@@ -100,13 +101,20 @@ module voq_unpacker #(
             end
         end else begin
             for (int k = 0; k < 2; k++) begin
-                if (cq_valid[k] && cq_address[11*k +: 11] == address) begin
+                if (cq_valid[k] && close_hit[k]) begin
                     kind  = KIND_CLOSING;
                     entry = 1'(k);
                 end
             end
         end
         return {entry, kind};
+    endfunction
+
+    function automatic logic [2:0] classify(input logic [10:0] address, input logic [6:0] queue,
+                                            input logic [10:0] tail, input logic [1:0] cq_valid,
+                                            input logic [13:0] cq_queue, input logic [21:0] cq_address);
+        return class_of(address == tail, {cq_address[21:11] == address, cq_address[10:0] == address},
+                        queue, cq_valid, cq_queue);
     endfunction
 
     // per-queue credit, written a cycle after the burst end and forwarded
@@ -262,6 +270,11 @@ module voq_unpacker #(
     logic         pair_open      [CONTEXTS];
     logic [2:0]   arrive_used    [CONTEXTS];
     logic [2:0]   pair_used      [CONTEXTS];
+    logic         arrive_tail    [CONTEXTS];
+    logic [1:0]   arrive_close   [CONTEXTS];
+    logic         pair_tail      [CONTEXTS];
+    logic [1:0]   pair_close     [CONTEXTS];
+    logic         arrive_reaches [CONTEXTS];
 
     always_comb begin
         for (int i = 0; i < CONTEXTS; i++) begin
@@ -293,6 +306,55 @@ module voq_unpacker #(
                 arrive_link[i] = arrive_link[i] | ({11{context_flight_port[i] == 3'(b)}} & read_word[128*b+117 +: 11]);
                 pair_link[i]   = pair_link[i] | ({11{!context_pair_open[i] && context_pair_address[i][10:8] == 3'(b)}}
                                                  & read_word[128*b+117 +: 11]);
+            end
+        end
+    end
+
+    // the arriving links are compared with the tails and the close queue's words at each source, and
+    // a head's slot ends with its offset, and the results are selected like the words, so that these
+    // compares start at the bank outputs
+    always_comb begin
+        logic [10:0] source_link    [BANKS + 1];
+        logic [3:0]  source_ends    [BANKS + 1];
+        logic        source_tail    [BANKS + 1][CONTEXTS];
+        logic [1:0]  source_close   [BANKS + 1];
+        logic        source_reaches [BANKS + 1][CONTEXTS];
+        for (int b = 0; b < BANKS; b++) begin
+            source_link[b] = read_word[128*b+117 +: 11];
+            source_ends[b] = read_word[128*b+113 +: 4];
+        end
+        source_link[BANKS] = open_word[127:117];
+        source_ends[BANKS] = open_word[116:113];
+        for (int s = 0; s <= BANKS; s++) begin
+            source_close[s] = {close_address[21:11] == source_link[s], close_address[10:0] == source_link[s]};
+            for (int i = 0; i < CONTEXTS; i++) begin
+                source_tail[s][i]    = source_link[s] == context_tail[i];
+                source_reaches[s][i] = (source_ends[s][3] && context_offset[i] != 3'd0)
+                                    || context_offset[i] >= used_slots(source_ends[s]);
+            end
+        end
+        for (int i = 0; i < CONTEXTS; i++) begin
+            logic arrive_none;
+            logic pair_none;
+            arrive_none     = context_flight_port[i] != PORT_OPEN && context_flight_port[i] >= 3'(BANKS);
+            pair_none       = !context_pair_open[i] && context_pair_address[i][10:8] >= 3'(BANKS);
+            arrive_tail[i]  = (arrive_none && context_tail[i] == 11'd0)
+                           || (context_flight_port[i] == PORT_OPEN && source_tail[BANKS][i]);
+            arrive_close[i] = {2{arrive_none}} & {close_address[21:11] == 11'd0, close_address[10:0] == 11'd0}
+                            | {2{context_flight_port[i] == PORT_OPEN}} & source_close[BANKS];
+            pair_tail[i]    = (pair_none && context_tail[i] == 11'd0) || (context_pair_open[i] && source_tail[BANKS][i]);
+            pair_close[i]   = {2{pair_none}} & {close_address[21:11] == 11'd0, close_address[10:0] == 11'd0}
+                            | {2{context_pair_open[i]}} & source_close[BANKS];
+            // a word from no bank is the open word, as in arrive_word
+            arrive_reaches[i] = context_flight_port[i] >= 3'(BANKS) && source_reaches[BANKS][i];
+            for (int b = 0; b < BANKS; b++) begin
+                arrive_reaches[i] = arrive_reaches[i] || (context_flight_port[i] == 3'(b) && source_reaches[b][i]);
+                arrive_tail[i]  = arrive_tail[i] || (context_flight_port[i] == 3'(b) && source_tail[b][i]);
+                arrive_close[i] = arrive_close[i] | ({2{context_flight_port[i] == 3'(b)}} & source_close[b]);
+                pair_tail[i]    = pair_tail[i] || (!context_pair_open[i] && context_pair_address[i][10:8] == 3'(b)
+                                                   && source_tail[b][i]);
+                pair_close[i]   = pair_close[i] | ({2{!context_pair_open[i] && context_pair_address[i][10:8] == 3'(b)}}
+                                                   & source_close[b]);
             end
         end
     end
@@ -420,6 +482,7 @@ module voq_unpacker #(
             logic [2:0]   age;
             logic [2:0]   head_offset;
             logic [3:0]   head_ends;
+            logic         head_reaches;
             logic         more;
             logic         kept;
             logic         hold_off;
@@ -434,7 +497,9 @@ module voq_unpacker #(
             launching[i] = (active && age == 3'd1 && (remaining <= 4'd1 || (window_open & window_valid) != 4'd0))
                         || (!active && age == 3'd0);
             head_offset  = context_offset[i];
-            head_ends    = context_word_valid[i][0] ? context_word[i][0][116:113] : arrive_word[i][116:113];
+            head_ends    = context_word[i][0][116:113];
+            head_reaches = context_word_valid[i][0] ? (head_ends[3] && head_offset != 3'd0) || head_offset >= used_slots(head_ends)
+                                                   : arrive_reaches[i];
             more         = followed[i] || context_cells[i] != 3'd1 || context_credit[i] != 3'd0;
             if (is_active[i]) begin
                 chain_has     = window_count != 3'd0;
@@ -459,7 +524,7 @@ module voq_unpacker #(
                 // the first request reaches the second word only from a full word partly sent or an exhausted one
                 if (more)
                     limit = launching[i] ? 3'd3 : 3'd2;
-                else if ((head_ends[3] && head_offset != 3'd0) || head_offset >= used_slots(head_ends))
+                else if (head_reaches)
                     limit = 3'd2;
                 else
                     limit = 3'd1;
@@ -530,10 +595,8 @@ module voq_unpacker #(
             // each candidate is classed on its own and the class selected like the address
             registered_class = classify(want_address[i], context_queue[i], context_tail[i],
                                         close_valid, close_queue, close_address);
-            arrive_class     = classify(arrive_link[i], context_queue[i], context_tail[i],
-                                        close_valid, close_queue, close_address);
-            pair_class       = classify(pair_link[i], context_queue[i], context_tail[i],
-                                        close_valid, close_queue, close_address);
+            arrive_class     = class_of(arrive_tail[i], arrive_close[i], context_queue[i], close_valid, close_queue);
+            pair_class       = class_of(pair_tail[i], pair_close[i], context_queue[i], close_valid, close_queue);
             want_class[i] = registered_class;
             if (address_link && link_paired) begin
                 want_address[i] = pair_link[i];
