@@ -20,6 +20,7 @@ module voq_packer #(
     input  logic [1:0]       open_kind,
     input  logic [6:0]       open_queue,
     input  logic             open_entry,
+    input  logic             open_same,
     output logic [127:0]     open_word,
     output logic             open_last,
     output logic [127:0]     pending_word,
@@ -183,7 +184,7 @@ module voq_packer #(
     assign stall_base       = !in_valid || queued_for_queue || (closes && !take_ok);
     assign stall_free       = stall_base || (closes && !free_direct && cq_full && !free_issue);
     assign stall_taken      = stall_base || (closes && cq_full && !old_room);
-    assign shared_read      = unpacker_port && open_kind == KIND_OPEN && open_queue == queue && old_room && !busy_issue;
+    assign shared_read      = unpacker_port && open_kind == KIND_OPEN && open_same && old_room && !busy_issue;
     assign cq_issue         = (!unpacker_port && free_issue) || busy_issue;
     assign direct_read      = !unpacker_port && free_direct;
     assign unread_close     = drained_now && old_room && !cq_issue;
@@ -191,7 +192,7 @@ module voq_packer #(
     always_comb begin
         if (!unpacker_port)
             stall = stall_free;
-        else if (closes && cq_full && !busy_issue && !(open_kind == KIND_OPEN && open_queue == queue) && !(drained_now && old_room))
+        else if (closes && cq_full && !busy_issue && !(open_kind == KIND_OPEN && open_same) && !(drained_now && old_room))
             stall = 1'b1;
         else
             stall = stall_taken;
@@ -645,38 +646,37 @@ module voq_packer #(
 
     // unpacker reads, the view of one word as it stands in the cycle of the read
     logic [1:0]  view_kind;
+    logic [6:0]  view_queue;
     logic [16:0] view_header;
     logic [3:0]  view_ends;
     logic [10:0] view_link;
     logic [23:0] view_body;
+    logic [16:0] open_header;
+    logic [3:0]  open_ends;
 
-    logic        open_stage;
     logic [16:0] pending_header;
 
-    assign open_stage = stage_valid && stage_queue == open_queue;
     assign query_tail = (stage_valid && stage_closes && stage_queue == query_queue) ? stage_tail
                                                                                     : tag_tail[query_queue];
 
     always_ff @(posedge clk) begin
-        view_kind <= open_kind;
-        if (open_kind == KIND_CLOSING) begin
-            view_header <= cq_header[open_entry];
-            view_ends   <= cq_ends[open_entry];
-            view_link   <= cq_link[open_entry];
-        end else begin
-            view_header <= (open_stage && stage_starts) ? stage_header : tag_header[open_queue];
-            if (open_kind == KIND_PENDING)
-                view_ends <= 4'b0001;
-            else
-                view_ends <= open_stage ? stage_ends : tag_ends[open_queue];
-            view_link   <= 11'd0;
-        end
-        view_body <= cq_body[open_entry];
+        view_kind      <= open_kind;
+        view_queue     <= open_queue;
+        view_header    <= cq_header[open_entry];
+        view_ends      <= cq_ends[open_entry];
+        view_link      <= (open_kind == KIND_CLOSING) ? cq_link[open_entry] : 11'd0;
+        view_body      <= cq_body[open_entry];
         pending_header <= cq_new_header[open_entry];
     end
 
+    // the tags of an open or pending word are read in the cycle after the request, because the
+    // request comes late, and they then hold what that cycle saw with the stage's write
+    assign open_header = (view_kind == KIND_CLOSING) ? view_header : tag_header[view_queue];
+    assign open_ends   = (view_kind == KIND_CLOSING) ? view_ends
+                       : ((view_kind == KIND_PENDING) ? 4'b0001 : tag_ends[view_queue]);
+
     assign open_last = view_kind != KIND_CLOSING;
-    assign open_word = {view_link, view_ends, view_header,
+    assign open_word = {view_link, open_ends, open_header,
                         (view_kind == KIND_PENDING) ? {72'd0, view_body} : read_slots};
 
     // the new word behind a closing word, delivered beside it

@@ -64,6 +64,7 @@ module voq_slice #(
     logic                 open_request;
     logic [1:0]           open_kind;
     logic [6:0]           open_queue;
+    logic                 open_same;
     logic                 open_entry;
     logic [127:0]         open_word;
     logic                 open_last;
@@ -140,6 +141,7 @@ module voq_slice #(
         .open_kind       (open_kind),
         .open_queue      (open_queue),
         .open_entry      (open_entry),
+        .open_same       (open_same),
         .open_word       (open_word),
         .open_last       (open_last),
         .pending_word    (pending_word),
@@ -223,6 +225,8 @@ module voq_slice #(
         .open_kind          (open_kind),
         .open_queue         (open_queue),
         .open_entry         (open_entry),
+        .open_same          (open_same),
+        .append_queue       (descriptor[47:41]),
         .open_word          (open_word),
         .open_last          (open_last),
         .pending_word       (pending_word),

@@ -21,6 +21,8 @@ module voq_unpacker #(
     output logic [1:0]           open_kind,
     output logic [6:0]           open_queue,
     output logic                 open_entry,
+    output logic                 open_same,
+    input  logic [6:0]           append_queue,
     input  logic [127:0]         open_word,
     input  logic                 open_last,
     input  logic [127:0]         pending_word,
@@ -904,6 +906,22 @@ module voq_unpacker #(
             open_queue = open_queue | ({7{follow_grant[PORT_OPEN] && follow_owner[i]}} & context_queue[i]);
         open_queue   = open_queue | ({7{!context_open}} & grant_queue);
         open_request = context_open || new_grant[PORT_OPEN] || new_link_grant[PORT_OPEN];
+    end
+
+    // whether the read names the queue that the packer appends to, compared for each candidate from
+    // registers and selected like open_queue, so that the packer's close decision needs no compare
+    always_comb begin
+        logic context_open;
+        context_open = 1'b0;
+        open_same    = 1'b0;
+        for (int i = 0; i < CONTEXTS; i++) begin
+            context_open = context_open || context_grant[i][PORT_OPEN];
+            open_same    = open_same || (context_grant[i][PORT_OPEN] && context_queue[i] == append_queue);
+        end
+        context_open = context_open || follow_grant[PORT_OPEN];
+        for (int i = 0; i < CONTEXTS; i++)
+            open_same = open_same || (follow_grant[PORT_OPEN] && follow_owner[i] && context_queue[i] == append_queue);
+        open_same = open_same || (!context_open && grant_queue == append_queue);
     end
 
     always_ff @(posedge clk) begin
