@@ -87,7 +87,7 @@ Two changes made after the first review were reviewed in the same way, by a revi
    * - R12
      - The contexts' age, lead, urgency and link-chase arbitration is about 40 cell levels deep from ``u_unpacker.ring_head`` to ``gnt_ready`` (-715 ps at synthesis, about 200 ps worse placed).
      - serious
-     - Partly made, with the cycle-level behaviour unchanged (every bench log equal to the one before). The read arbitration is split by port: each read names one bank or the open-word port as a one-hot vector, and the reads of a port are exclusive, so the bank's row is an AND-OR of grants. Each context's ring position is a register of its own, the leads are summed over the contexts ahead at once, and the arriving links are selected and classed apart from the registered addresses, so that only their selection follows the bank output. The write buffer writes its entry in a cycle without a read and shifts it out one cycle later, so the late read enable reaches only the macro pins and one flag. Each context's lead is now a register, formed for each outcome of the offset loop from the state that outcome leaves and equal to the former sum in every cycle of the bench. The offset loop and the window's shift are formed for each offset and each shift and selected at the end, and the context counts that the leads read are AND-OR trees on their indices, so that synthesis does not share one read behind the end of burst. The arriving links are classed, and an arriving head's slot ends checked, at every bank output before the select. Not made: registered urgency, fixed slots, and a next read address registered at each arrival. An arriving link that reads the open-word port only in the next cycle makes an idle slice answer in 6 cycles, so the bench fails. The slice still misses the clock by 941 ps at placement, from a bank's read data through the contexts' next reads to the packer's view of the requested queue and its close decision (timing run records timing_e12dfa9 and timing_1f23e5a).
+     - Partly made, with the cycle-level behaviour unchanged (every bench log equal to the one before). The read arbitration is split by port: each read names one bank or the open-word port as a one-hot vector, and the reads of a port are exclusive, so the bank's row is an AND-OR of grants. Each context's ring position is a register of its own, the leads are summed over the contexts ahead at once, and the arriving links are selected and classed apart from the registered addresses, so that only their selection follows the bank output. The write buffer writes its entry in a cycle without a read and shifts it out one cycle later, so the late read enable reaches only the macro pins and one flag. Each context's lead is now a register, formed for each outcome of the offset loop from the state that outcome leaves and equal to the former sum in every cycle of the bench. The offset loop and the window's shift are formed for each offset and each shift and selected at the end, and the context counts that the leads read are AND-OR trees on their indices, so that synthesis does not share one read behind the end of burst. The arriving links are classed, and an arriving head's slot ends checked, at every bank output before the select. Not made: registered urgency, fixed slots, and a next read address registered at each arrival. An arriving link that reads the open-word port only in the next cycle makes an idle slice answer in 6 cycles, so the bench fails. The packer reads an open word's header and slot ends from its tags a cycle after the request, and the unpacker compares each candidate's queue with the appended one. The slice still misses the clock by 909 ps at placement, from a bank's read data through the contexts' next reads to the bank address pins and to the packer's close decision (timing run records timing_e12dfa9, timing_1f23e5a and timing_03de480).
      - slice placement timing
    * - R13
      - Admission projects a new grant's first request from the requests already owed, but not from the bank read that its head needs. A head read that loses its bank to another context's link chase takes the first request to 7 cycles.

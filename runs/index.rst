@@ -46,6 +46,7 @@ f836400 slice placement    -1,490    -3,474    +27.2     not run  not run       
 3b26caf slice placement    -1,230    -3,036    +14.4     not run  not run          122,664 23,736 um2, 77%          `timing_3b26caf`
 e12dfa9 slice placement    -954      -3,020    +18.0     not run  not run          121,911 23,742 um2, 77%          `timing_e12dfa9`
 1f23e5a slice placement    -941      -2,994    +36.4     not run  not run          123,044 23,857 um2, 78%          `timing_1f23e5a`
+03de480 slice placement    -909      -2,759    +13.5     not run  not run          124,947 24,094 um2, 78%          `timing_03de480`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -83,3 +84,4 @@ Runs that decided something have a record:
 * `timing_3b26caf`: the open-word end found by comparing the slots taken with each word's end counted from the offset, with total slack at its best and the leads still worst.
 * `timing_e12dfa9`: the leads' sums behind one read of the context counts that synthesis had shared between the burst's start and its join, the fix, and the bank-to-packer chase left as the worst group, with a variant that defers open-word reads failing the bench.
 * `timing_1f23e5a`: the arriving links classed and the arriving heads' slot ends checked at every bank output before the select, with 13 ps gained and the packer's view of the requested queue now worst.
+* `timing_03de480`: the packer's view of an open word read from the tags a cycle after the request and the appended queue's compare made per candidate in the unpacker, with the close decision's groups 62 to 120 ps better and the bank address pins now worst.
