@@ -52,6 +52,14 @@ b025c87 top   global route not run   not run   not run   217      not run       
 e079fa2 top   placement    -700      -152.6    +41.1     not run  not run          35,577  425,215 um2, 73% of core `top_route_b025c87`
 e079fa2 top   clock tree   -840      -567.3    -177 FF   not run  not run          35,577  426,930 um2, 73% of core `top_route_b025c87`
 e079fa2 top   global route not run   not run   not run   164      not run          35,577  not measured             `top_route_b025c87`
+4d6064d slice placement    -1,121    -3,789    +13.6     not run  not run          n/a     23,034 um2, 75%          `timing_4d6064d`
+e9b4829 slice placement    -1,070    -3,640    +15.3     not run  not run          n/a     23,149 um2, 75%          `timing_e9b4829`
+f836400 slice placement    -1,490    -3,474    +27.2     not run  not run          119,060 23,626 um2, 77%          `timing_f836400`
+7bfd6cc slice placement    -1,174    -3,352    +38.8     not run  not run          122,572 23,678 um2, 77%          `timing_7bfd6cc`
+3b26caf slice placement    -1,230    -3,036    +14.4     not run  not run          122,664 23,736 um2, 77%          `timing_3b26caf`
+e12dfa9 slice placement    -954      -3,020    +18.0     not run  not run          121,911 23,742 um2, 77%          `timing_e12dfa9`
+1f23e5a slice placement    -941      -2,994    +36.4     not run  not run          123,044 23,857 um2, 78%          `timing_1f23e5a`
+03de480 slice placement    -909      -2,759    +13.5     not run  not run          124,947 24,094 um2, 78%          `timing_03de480`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -86,3 +94,11 @@ Runs that decided something have a record:
 * `slice_route_7a89cc6`: the slice of ``7a89cc6`` through its clock tree, with global routing stopped: bank 2's write buffer registers lie on both sides of the bank, their clock wires run 150 um round it after global routing (hold -173 ps before repair), and three changes to the tree and its routing layers did not help.
 * `slice_route_5c846bc`: the slice of ``7a89cc6`` on the outline derived from revision aging, the write buffers held on one side of each bank (in the channel for the outer banks, behind the bank for the inner ones, after holding them all in the channels overflowed over the inner banks), global routing with no overflow, and detailed routing.
 * `top_route_b025c87`: the top of ``79a3e67`` detail-routed with no violation in 2 h 40 min, filled, streamed and run through the sign-off without drc, whose failures trace to a clock buffer clone with an open input, the unlisted spare enqueue bits, the grid's missing sources and the known timing; and the top rebuilt on the grown slice, whose global routing overflowed at the slice pins until the south channel lost a row.
+* `timing_4d6064d`: used-slot counts beside the words, a tag-read copy of the grant queue and admission bounds from registers, with no gain at placement, and the 200 worst endpoints traced to ``ring_count``.
+* `timing_e9b4829`: the offset loop formed for each offset and selected by the registered offset.
+* `timing_f836400`: each context's lead registered for each outcome of the offset loop, checked against the former sum in every cycle, the aging patch renewed, and the worst slack lost in the outcome's select of the leads.
+* `timing_7bfd6cc`: the window formed for every shift, the loop's, leads' and admission's selects as AND-OR trees and balanced lead sums, with the leads still behind an adder after the offset loop.
+* `timing_3b26caf`: the open-word end found by comparing the slots taken with each word's end counted from the offset, with total slack at its best and the leads still worst.
+* `timing_e12dfa9`: the leads' sums behind one read of the context counts that synthesis had shared between the burst's start and its join, the fix, and the bank-to-packer chase left as the worst group, with a variant that defers open-word reads failing the bench.
+* `timing_1f23e5a`: the arriving links classed and the arriving heads' slot ends checked at every bank output before the select, with 13 ps gained and the packer's view of the requested queue now worst.
+* `timing_03de480`: the packer's view of an open word read from the tags a cycle after the request and the appended queue's compare made per candidate in the unpacker, with the close decision's groups 62 to 120 ps better and the bank address pins now worst.

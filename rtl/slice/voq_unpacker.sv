@@ -21,6 +21,8 @@ module voq_unpacker #(
     output logic [1:0]           open_kind,
     output logic [6:0]           open_queue,
     output logic                 open_entry,
+    output logic                 open_same,
+    input  logic [6:0]           append_queue,
     input  logic [127:0]         open_word,
     input  logic                 open_last,
     input  logic [127:0]         pending_word,
@@ -82,15 +84,16 @@ module voq_unpacker #(
         return sum[2:0];
     endfunction
 
-    // open word, closing word in the close queue, new word waiting behind its close, or bank
-    function automatic logic [2:0] classify(input logic [10:0] address, input logic [6:0] queue,
-                                            input logic [10:0] tail, input logic [1:0] cq_valid,
-                                            input logic [13:0] cq_queue, input logic [21:0] cq_address);
+    // open word, closing word in the close queue, new word waiting behind its close, or bank, from the
+    // address compares with the tail and with the close queue's words
+    function automatic logic [2:0] class_of(input logic tail_hit, input logic [1:0] close_hit,
+                                            input logic [6:0] queue, input logic [1:0] cq_valid,
+                                            input logic [13:0] cq_queue);
         logic [1:0] kind;
         logic       entry;
         kind  = KIND_BANK;
         entry = 1'b0;
-        if (address == tail) begin
+        if (tail_hit) begin
             kind = KIND_OPEN;
             for (int k = 0; k < 2; k++) begin
                 if (cq_valid[k] && cq_queue[7*k +: 7] == queue) begin
@@ -100,13 +103,20 @@ module voq_unpacker #(
             end
         end else begin
             for (int k = 0; k < 2; k++) begin
-                if (cq_valid[k] && cq_address[11*k +: 11] == address) begin
+                if (cq_valid[k] && close_hit[k]) begin
                     kind  = KIND_CLOSING;
                     entry = 1'(k);
                 end
             end
         end
         return {entry, kind};
+    endfunction
+
+    function automatic logic [2:0] classify(input logic [10:0] address, input logic [6:0] queue,
+                                            input logic [10:0] tail, input logic [1:0] cq_valid,
+                                            input logic [13:0] cq_queue, input logic [21:0] cq_address);
+        return class_of(address == tail, {cq_address[21:11] == address, cq_address[10:0] == address},
+                        queue, cq_valid, cq_queue);
     endfunction
 
     // per-queue credit, written a cycle after the burst end and forwarded
@@ -236,6 +246,7 @@ module voq_unpacker #(
     logic [3:0]   window_open;
     logic [10:0]  window_address [4];
     logic [127:0] window_word    [4];
+    logic [2:0]   window_used    [4];
     logic [3:0]   window_equal;
     logic [2:0]   offset;
     logic [3:0]   burst_cells;
@@ -247,6 +258,7 @@ module voq_unpacker #(
     logic [3:0]   after_open;
     logic [10:0]  after_address [4];
     logic [127:0] after_word    [4];
+    logic [2:0]   after_used    [4];
     logic [3:0]   after_equal;
 
     // arrivals of last cycle's reads
@@ -261,6 +273,13 @@ module voq_unpacker #(
     logic [10:0]  arrive_link    [CONTEXTS];
     logic [10:0]  pair_link      [CONTEXTS];
     logic         pair_open      [CONTEXTS];
+    logic [2:0]   arrive_used    [CONTEXTS];
+    logic [2:0]   pair_used      [CONTEXTS];
+    logic         arrive_tail    [CONTEXTS];
+    logic [1:0]   arrive_close   [CONTEXTS];
+    logic         pair_tail      [CONTEXTS];
+    logic [1:0]   pair_close     [CONTEXTS];
+    logic         arrive_reaches [CONTEXTS];
 
     always_comb begin
         for (int i = 0; i < CONTEXTS; i++) begin
@@ -293,6 +312,64 @@ module voq_unpacker #(
                 pair_link[i]   = pair_link[i] | ({11{!context_pair_open[i] && context_pair_address[i][10:8] == 3'(b)}}
                                                  & read_word[128*b+117 +: 11]);
             end
+        end
+    end
+
+    // the arriving links are compared with the tails and the close queue's words at each source, and
+    // a head's slot ends with its offset, and the results are selected like the words, so that these
+    // compares start at the bank outputs
+    always_comb begin
+        logic [10:0] source_link    [BANKS + 1];
+        logic [3:0]  source_ends    [BANKS + 1];
+        logic        source_tail    [BANKS + 1][CONTEXTS];
+        logic [1:0]  source_close   [BANKS + 1];
+        logic        source_reaches [BANKS + 1][CONTEXTS];
+        for (int b = 0; b < BANKS; b++) begin
+            source_link[b] = read_word[128*b+117 +: 11];
+            source_ends[b] = read_word[128*b+113 +: 4];
+        end
+        source_link[BANKS] = open_word[127:117];
+        source_ends[BANKS] = open_word[116:113];
+        for (int s = 0; s <= BANKS; s++) begin
+            source_close[s] = {close_address[21:11] == source_link[s], close_address[10:0] == source_link[s]};
+            for (int i = 0; i < CONTEXTS; i++) begin
+                source_tail[s][i]    = source_link[s] == context_tail[i];
+                source_reaches[s][i] = (source_ends[s][3] && context_offset[i] != 3'd0)
+                                    || context_offset[i] >= used_slots(source_ends[s]);
+            end
+        end
+        for (int i = 0; i < CONTEXTS; i++) begin
+            logic arrive_none;
+            logic pair_none;
+            arrive_none     = context_flight_port[i] != PORT_OPEN && context_flight_port[i] >= 3'(BANKS);
+            pair_none       = !context_pair_open[i] && context_pair_address[i][10:8] >= 3'(BANKS);
+            arrive_tail[i]  = (arrive_none && context_tail[i] == 11'd0)
+                           || (context_flight_port[i] == PORT_OPEN && source_tail[BANKS][i]);
+            arrive_close[i] = {2{arrive_none}} & {close_address[21:11] == 11'd0, close_address[10:0] == 11'd0}
+                            | {2{context_flight_port[i] == PORT_OPEN}} & source_close[BANKS];
+            pair_tail[i]    = (pair_none && context_tail[i] == 11'd0) || (context_pair_open[i] && source_tail[BANKS][i]);
+            pair_close[i]   = {2{pair_none}} & {close_address[21:11] == 11'd0, close_address[10:0] == 11'd0}
+                            | {2{context_pair_open[i]}} & source_close[BANKS];
+            // a word from no bank is the open word, as in arrive_word
+            arrive_reaches[i] = context_flight_port[i] >= 3'(BANKS) && source_reaches[BANKS][i];
+            for (int b = 0; b < BANKS; b++) begin
+                arrive_reaches[i] = arrive_reaches[i] || (context_flight_port[i] == 3'(b) && source_reaches[b][i]);
+                arrive_tail[i]  = arrive_tail[i] || (context_flight_port[i] == 3'(b) && source_tail[b][i]);
+                arrive_close[i] = arrive_close[i] | ({2{context_flight_port[i] == 3'(b)}} & source_close[b]);
+                pair_tail[i]    = pair_tail[i] || (!context_pair_open[i] && context_pair_address[i][10:8] == 3'(b)
+                                                   && source_tail[b][i]);
+                pair_close[i]   = pair_close[i] | ({2{!context_pair_open[i] && context_pair_address[i][10:8] == 3'(b)}}
+                                                   & source_close[b]);
+            end
+        end
+    end
+
+    // slots used in each word, formed as it arrives and kept beside it in the window, so that the offset
+    // loop starts from registers
+    always_comb begin
+        for (int i = 0; i < CONTEXTS; i++) begin
+            arrive_used[i] = used_slots(arrive_word[i][116:113]);
+            pair_used[i]   = used_slots(pair_word[i][116:113]);
         end
     end
 
@@ -360,28 +437,9 @@ module voq_unpacker #(
         end
     end
 
-    // cycles until each waiting context forms its first request, from the requests owed ahead of it
+    // cycles until each waiting context forms its first request, from the requests owed ahead of it,
+    // registered below
     logic [3:0] lead [CONTEXTS];
-
-    // each sum is formed over the contexts ahead in the ring at once, rather than along the ring,
-    // and wraps at 32 as a running sum would
-    always_comb begin
-        for (int i = 0; i < CONTEXTS; i++) begin
-            logic [4:0] sum;
-            sum     = active ? {1'b0, remaining} : 5'd0;
-            lead[i] = 4'd15;
-            for (int j = 0; j < CONTEXTS; j++) begin
-                if (context_age[j] < context_age[i] && context_age[j] < ring_count
-                    && !(active && context_age[j] == 3'd0))
-                    sum = sum + {2'd0, context_cells[j]} + {2'd0, context_credit[j]};
-            end
-            if (context_age[i] < ring_count && !(active && context_age[i] == 3'd0)) begin
-                lead[i] = (sum > 5'd15) ? 4'd15 : sum[3:0];
-                if (lead[i] < {2'd0, context_wait[i]} + 4'd1)
-                    lead[i] = {2'd0, context_wait[i]} + 4'd1;
-            end
-        end
-    end
 
     // the running burst needs no further word while its held slots give four to every request left,
     // or while its held words end one request each for every request left, unless a later burst of
@@ -396,8 +454,8 @@ module voq_unpacker #(
         window_ends  = 3'd0;
         for (int k = 0; k < 4; k++) begin
             if (window_valid[k]) begin
-                window_slots = window_slots + {2'd0, used_slots(window_word[k][116:113])};
-                if (!window_open[k] && !window_word[k][116] && !(k == 0 && offset >= used_slots(window_word[0][116:113])))
+                window_slots = window_slots + {2'd0, window_used[k]};
+                if (!window_open[k] && !window_word[k][116] && !(k == 0 && offset >= window_used[0]))
                     window_ends = window_ends + 3'd1;
             end
         end
@@ -432,6 +490,7 @@ module voq_unpacker #(
             logic [2:0]   age;
             logic [2:0]   head_offset;
             logic [3:0]   head_ends;
+            logic         head_reaches;
             logic         more;
             logic         kept;
             logic         hold_off;
@@ -446,7 +505,9 @@ module voq_unpacker #(
             launching[i] = (active && age == 3'd1 && (remaining <= 4'd1 || (window_open & window_valid) != 4'd0))
                         || (!active && age == 3'd0);
             head_offset  = context_offset[i];
-            head_ends    = context_word_valid[i][0] ? context_word[i][0][116:113] : arrive_word[i][116:113];
+            head_ends    = context_word[i][0][116:113];
+            head_reaches = context_word_valid[i][0] ? (head_ends[3] && head_offset != 3'd0) || head_offset >= used_slots(head_ends)
+                                                   : arrive_reaches[i];
             more         = followed[i] || context_cells[i] != 3'd1 || context_credit[i] != 3'd0;
             if (is_active[i]) begin
                 chain_has     = window_count != 3'd0;
@@ -471,7 +532,7 @@ module voq_unpacker #(
                 // the first request reaches the second word only from a full word partly sent or an exhausted one
                 if (more)
                     limit = launching[i] ? 3'd3 : 3'd2;
-                else if ((head_ends[3] && head_offset != 3'd0) || head_offset >= used_slots(head_ends))
+                else if (head_reaches)
                     limit = 3'd2;
                 else
                     limit = 3'd1;
@@ -544,10 +605,8 @@ module voq_unpacker #(
             // each candidate is classed on its own and the class selected like the address
             registered_class = classify(want_address[i], context_queue[i], context_tail[i],
                                         close_valid, close_queue, close_address);
-            arrive_class     = classify(arrive_link[i], context_queue[i], context_tail[i],
-                                        close_valid, close_queue, close_address);
-            pair_class       = classify(pair_link[i], context_queue[i], context_tail[i],
-                                        close_valid, close_queue, close_address);
+            arrive_class     = class_of(arrive_tail[i], arrive_close[i], context_queue[i], close_valid, close_queue);
+            pair_class       = class_of(pair_tail[i], pair_close[i], context_queue[i], close_valid, close_queue);
             want_class[i] = registered_class;
             if (address_link && link_paired) begin
                 want_address[i] = pair_link[i];
@@ -625,7 +684,13 @@ module voq_unpacker #(
     logic        new_want;
     logic [10:0] new_tail;
 
-    assign query_queue = grant_queue;
+    // a copy of the grant's queue drives the packer's tag read, so that it can be placed beside the tags;
+    // it also loads during reset, which keeps synthesis from merging it with grant_queue
+    always_ff @(posedge clk) begin
+        if (granted || !rst_n)
+            query_queue <= gnt_data[8:2];
+    end
+
     assign new_head    = state_now[13:3];
     assign new_credit  = (table_write && table_queue == grant_queue) ? table_credit : credit_table[grant_queue];
     assign new_class   = classify(new_head, grant_queue, query_tail, close_valid, close_queue, close_address);
@@ -854,6 +919,22 @@ module voq_unpacker #(
         open_request = context_open || new_grant[PORT_OPEN] || new_link_grant[PORT_OPEN];
     end
 
+    // whether the read names the queue that the packer appends to, compared for each candidate from
+    // registers and selected like open_queue, so that the packer's close decision needs no compare
+    always_comb begin
+        logic context_open;
+        context_open = 1'b0;
+        open_same    = 1'b0;
+        for (int i = 0; i < CONTEXTS; i++) begin
+            context_open = context_open || context_grant[i][PORT_OPEN];
+            open_same    = open_same || (context_grant[i][PORT_OPEN] && context_queue[i] == append_queue);
+        end
+        context_open = context_open || follow_grant[PORT_OPEN];
+        for (int i = 0; i < CONTEXTS; i++)
+            open_same = open_same || (follow_grant[PORT_OPEN] && follow_owner[i] && context_queue[i] == append_queue);
+        open_same = open_same || (!context_open && grant_queue == append_queue);
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n)
             read_bank <= 3'd0;
@@ -866,16 +947,14 @@ module voq_unpacker #(
     logic [2:0]  used_1;
     logic        start_second;
     logic        slot_first [4];
-    logic        slot_valid [4];
     logic        slot_end   [4];
     logic [23:0] slot_data  [4];
-    logic [2:0]  taken;
-    logic        need_word;
 
-    assign used_0       = used_slots(window_word[0][116:113]);
-    assign used_1       = used_slots(window_word[1][116:113]);
+    assign used_0       = window_used[0];
+    assign used_1       = window_used[1];
     assign start_second = offset >= used_0;
 
+    // slots of the request word
     always_comb begin
         for (int j = 0; j < 4; j++) begin
             logic [3:0] index;
@@ -883,7 +962,6 @@ module voq_unpacker #(
             index         = {1'b0, offset} + 4'(j);
             second_index  = index - {1'b0, used_0};
             slot_first[j] = index < {1'b0, used_0};
-            slot_valid[j] = slot_first[j] || (window_valid[1] && second_index < {1'b0, used_1});
             slot_end[j]   = slot_first[j] ? window_word[0][7'd113 + 7'(index[1:0])]
                                           : window_word[1][7'd113 + 7'(second_index[1:0])];
             slot_data[j]  = slot_first[j] ? window_word[0][24*index[1:0] +: 24]
@@ -891,100 +969,150 @@ module voq_unpacker #(
         end
     end
 
-    // slot fit, cell fit and header rule; a closed word of three slots is followed by another header
-    logic [8:0]  end_length [4];
-    logic [10:0] sum_to     [4];
-    logic        end_before [4];
-    logic        start_here [4];
-    logic        slot_pass  [4];
+    // the loop is formed from the window registers for each offset that a word allows (0 to 4), and
+    // the registered offset selects among the results, so that its fanout is off the loop
+    logic        fresh;
+    logic        can_form;
+    logic [2:0]  taken_at       [5];
+    logic        need_at        [5];
+    logic        form_at        [5];
+    logic        last_at        [5];
+    logic [1:0]  shift_at       [5];
+    logic [2:0]  offset_next_at [5];
+
+    assign fresh    = !context_fresh[ring_head] || (!context_read_due[ring_head] && !context_read_landing[ring_head]);
+    assign can_form = active && window_valid[0] && out_ready && context_wait[ring_head] == 2'd0;
 
     always_comb begin
-        for (int j = 0; j < 4; j++)
-            end_length[j] = slot_end[j] ? slot_data[j][23:15] : 9'd0;
-        sum_to[0] = {2'd0, end_length[0]};
-        sum_to[1] = {2'd0, end_length[0]} + {2'd0, end_length[1]};
-        sum_to[2] = sum_to[1] + {2'd0, end_length[2]};
-        sum_to[3] = sum_to[1] + ({2'd0, end_length[2]} + {2'd0, end_length[3]});
-        end_before[0] = 1'b0;
-        start_here[0] = 1'b1;
-        for (int j = 1; j < 4; j++) begin
-            end_before[j] = end_before[j - 1] || slot_end[j - 1];
-            start_here[j] = slot_end[j - 1];
-        end
-        for (int j = 0; j < 4; j++) begin
-            logic header_break;
-            header_break = start_here[j] && !slot_first[j] && !start_second && !window_equal[1];
-            slot_pass[j] = slot_valid[j]
-                        && (!slot_end[j] || !end_before[j] || (sum_to[j] <= 11'd256 && !header_break));
-        end
-    end
+        for (int o = 0; o < 5; o++) begin
+            logic        first      [4];
+            logic        valid      [4];
+            logic        ends       [4];
+            logic [8:0]  length     [4];
+            logic [10:0] sum_to     [4];
+            logic        end_before [4];
+            logic        start_here [4];
+            logic        pass       [4];
+            logic        second;
+            logic        run;
+            logic [3:0]  position;
+            logic [3:0]  into_second;
+            logic        open_end;
+            logic [4:0]  first_end;
+            logic [4:0]  second_end;
+            logic        in_first;
+            logic        at_first;
+            logic        at_second;
+            second = 3'(o) >= used_0;
+            for (int j = 0; j < 4; j++) begin
+                logic [3:0] second_index;
+                second_index = 4'(o + j) - {1'b0, used_0};
+                first[j]  = 4'(o + j) < {1'b0, used_0};
+                valid[j]  = first[j] || (window_valid[1] && second_index < {1'b0, used_1});
+                ends[j]   = first[j] ? window_word[0][113 + (o + j) % 4] : window_word[1][7'd113 + 7'(second_index[1:0])];
+                length[j] = !ends[j] ? 9'd0 : (first[j] ? window_word[0][24*((o + j) % 4) + 15 +: 9]
+                                                        : window_word[1][24*second_index[1:0] + 15 +: 9]);
+            end
+            sum_to[0] = {2'd0, length[0]};
+            sum_to[1] = {2'd0, length[0]} + {2'd0, length[1]};
+            sum_to[2] = sum_to[1] + {2'd0, length[2]};
+            sum_to[3] = sum_to[1] + ({2'd0, length[2]} + {2'd0, length[3]});
+            end_before[0] = 1'b0;
+            start_here[0] = 1'b1;
+            for (int j = 1; j < 4; j++) begin
+                end_before[j] = end_before[j - 1] || ends[j - 1];
+                start_here[j] = ends[j - 1];
+            end
+            // a closed word of three slots is followed by another header
+            for (int j = 0; j < 4; j++) begin
+                logic header_break;
+                header_break = start_here[j] && !first[j] && !second && !window_equal[1];
+                pass[j] = valid[j] && (!ends[j] || !end_before[j] || (sum_to[j] <= 11'd256 && !header_break));
+            end
+            run         = 1'b1;
+            taken_at[o] = 3'd0;
+            need_at[o]  = 1'b0;
+            for (int j = 0; j < 4; j++) begin
+                if (run) begin
+                    if (!valid[j]) begin
+                        run = 1'b0;
+                        if (!window_valid[1] && !window_open[0] && (!end_before[j] || used_0 == 3'd4))
+                            need_at[o] = 1'b1;
+                    end else if (!pass[j]) begin
+                        run = 1'b0;
+                    end else if (ends[j]) begin
+                        taken_at[o] = 3'(j + 1);
+                    end
+                end
+            end
 
-    always_comb begin
-        logic run;
-        run       = 1'b1;
-        taken     = 3'd0;
-        need_word = 1'b0;
-        for (int j = 0; j < 4; j++) begin
-            if (run) begin
-                if (!slot_valid[j]) begin
-                    run = 1'b0;
-                    if (!window_valid[1] && !window_open[0] && (!end_before[j] || used_0 == 3'd4))
-                        need_word = 1'b1;
-                end else if (!slot_pass[j]) begin
-                    run = 1'b0;
-                end else if (slot_end[j]) begin
-                    taken = 3'(j + 1);
+            // position after the request; the ends of the two words are compared with the slots taken
+            // as counts from this offset, formed from registers, so that no adder follows the count
+            position    = 4'(o) + {1'b0, taken_at[o]};
+            into_second = position - {1'b0, used_0};
+            first_end   = {2'd0, used_0} - 5'(o);
+            second_end  = {2'd0, used_0} + {2'd0, used_1} - 5'(o);
+            in_first    = !first_end[4] && {2'd0, taken_at[o]} < first_end;
+            at_first    = {2'd0, taken_at[o]} == first_end;
+            at_second   = {2'd0, taken_at[o]} == second_end;
+            open_end    = window_valid[1] ? (window_open[1] && at_second) : (window_open[0] && at_first);
+            form_at[o]  = can_form && !need_at[o] && !(open_end && !fresh) && !(taken_at[o] == 3'd0 && burst_sent != 4'd0);
+            last_at[o]  = form_at[o] && (open_end || burst_sent + 4'd1 == burst_cells);
+
+            shift_at[o]       = 2'd0;
+            offset_next_at[o] = 3'(o);
+            if (form_at[o]) begin
+                if (in_first || window_open[0]) begin
+                    offset_next_at[o] = position[2:0];
+                end else if (window_valid[1] && at_second && !window_open[1]) begin
+                    shift_at[o]       = 2'd2;
+                    offset_next_at[o] = 3'd0;
+                end else begin
+                    shift_at[o]       = 2'd1;
+                    offset_next_at[o] = into_second[2:0];
+                end
+                // the last word is kept exhausted when nothing follows it yet, because its link leads the chase
+                if (shift_at[o] != 2'd0 && window_count == 3'(shift_at[o]) && !(arrive[ring_head] && !arrive_refresh[ring_head])) begin
+                    shift_at[o]       = shift_at[o] - 2'd1;
+                    offset_next_at[o] = (shift_at[o] == 2'd1) ? used_1 : used_0;
                 end
             end
         end
     end
 
-    // position after the request
-    logic [3:0]  position;
-    logic [3:0]  into_second;
-    logic        open_end;
-    logic        fresh;
-    logic        can_form;
+    // the offset never passes four, the slots of one word; the results are taken by an AND-OR on the
+    // decoded offset, so that synthesis does not share the per-offset adders behind one multiplexer
+    logic [2:0]  taken;
+    logic        need_word;
     logic        form;
     logic        request_last;
     logic [1:0]  shift;
     logic [2:0]  offset_next;
+    logic [4:0]  offset_hot;
 
-    assign position    = {1'b0, offset} + {1'b0, taken};
-    assign into_second = position - {1'b0, used_0};
-    assign open_end    = window_valid[1] ? (window_open[1] && into_second == {1'b0, used_1})
-                                         : (window_open[0] && position == {1'b0, used_0});
-    assign fresh       = !context_fresh[ring_head] || (!context_read_due[ring_head] && !context_read_landing[ring_head]);
-    assign can_form    = active && window_valid[0] && out_ready && context_wait[ring_head] == 2'd0;
-    assign form        = can_form && !need_word && !(open_end && !fresh) && !(taken == 3'd0 && burst_sent != 4'd0);
-    assign request_last = form && (open_end || burst_sent + 4'd1 == burst_cells);
+    always_comb begin
+        taken        = 3'd0;
+        need_word    = 1'b0;
+        form         = 1'b0;
+        request_last = 1'b0;
+        shift        = 2'd0;
+        offset_next  = 3'd0;
+        for (int o = 0; o < 5; o++) begin
+            offset_hot[o] = (o == 4) ? offset >= 3'd4 : offset == 3'(o);
+            taken         = taken | ({3{offset_hot[o]}} & taken_at[o]);
+            need_word     = need_word | (offset_hot[o] & need_at[o]);
+            form          = form | (offset_hot[o] & form_at[o]);
+            request_last  = request_last | (offset_hot[o] & last_at[o]);
+            shift         = shift | ({2{offset_hot[o]}} & shift_at[o]);
+            offset_next   = offset_next | ({3{offset_hot[o]}} & offset_next_at[o]);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n)
             word_stall <= 1'b0;
         else
             word_stall <= can_form && need_word;
-    end
-
-    always_comb begin
-        shift       = 2'd0;
-        offset_next = offset;
-        if (form) begin
-            if (position < {1'b0, used_0} || window_open[0]) begin
-                offset_next = position[2:0];
-            end else if (window_valid[1] && into_second == {1'b0, used_1} && !window_open[1]) begin
-                shift       = 2'd2;
-                offset_next = 3'd0;
-            end else begin
-                shift       = 2'd1;
-                offset_next = into_second[2:0];
-            end
-            // the last word is kept exhausted when nothing follows it yet, because its link leads the chase
-            if (shift != 2'd0 && window_count == 3'(shift) && !(arrive[ring_head] && !arrive_refresh[ring_head])) begin
-                shift       = shift - 2'd1;
-                offset_next = (shift == 2'd1) ? used_1 : used_0;
-            end
-        end
     end
 
     // request word
@@ -1049,7 +1177,7 @@ module voq_unpacker #(
     // a burst that has sent the whole open word of its queue, with no later burst of the queue,
     // tells the packer, which can then close that word without reading it
     assign drain_valid   = request_last && !target_found && after_valid[0] && after_open[0]
-                        && offset_next == used_slots(after_word[0][116:113]);
+                        && offset_next == after_used[0];
     assign drain_queue   = context_queue[ring_head];
     assign drain_address = after_head;
     assign drain_count   = offset_next;
@@ -1078,57 +1206,92 @@ module voq_unpacker #(
         end
     end
 
-    // window after this cycle, if the burst goes on
+    // window after this cycle, if the burst goes on; formed for every shift and selected by the shift
+    // at the end, so that the arrival's address compares and its placement do not follow the loop
+    logic [3:0]   valid_at   [4];
+    logic [3:0]   open_at    [4];
+    logic [10:0]  address_at [4][4];
+    logic [127:0] word_at    [4][4];
+    logic [2:0]   used_at    [4][4];
+    logic [3:0]   equal_at   [4];
 
     always_comb begin
-        logic [2:0]  count;
-        logic [16:0] previous_header;
-        for (int k = 0; k < 4; k++) begin
-            if (k + 32'(shift) < 4) begin
-                after_valid[k]   = window_valid[k + 32'(shift)];
-                after_open[k]    = window_open[k + 32'(shift)];
-                after_address[k] = window_address[k + 32'(shift)];
-                after_word[k]    = window_word[k + 32'(shift)];
-                after_equal[k]   = window_equal[k + 32'(shift)];
-            end else begin
-                after_valid[k]   = 1'b0;
-                after_open[k]    = 1'b0;
-                after_address[k] = 11'd0;
-                after_word[k]    = 128'd0;
-                after_equal[k]   = 1'b0;
-            end
-        end
-        count           = window_count - 3'(shift);
-        previous_header = window_youngest_header;
-        if (active && arrive[ring_head]) begin
-            if (arrive_refresh[ring_head]) begin
-                for (int k = 0; k < 4; k++) begin
-                    if (after_valid[k] && after_address[k] == arrive_address[ring_head]) begin
-                        after_open[k] = arrive_open[ring_head];
-                        after_word[k] = arrive_word[ring_head];
-                    end
+        for (int s = 0; s < 4; s++) begin
+            logic [2:0]  count;
+            for (int k = 0; k < 4; k++) begin
+                if (k + s < 4) begin
+                    valid_at[s][k]   = window_valid[k + s];
+                    open_at[s][k]    = window_open[k + s];
+                    address_at[s][k] = window_address[k + s];
+                    word_at[s][k]    = window_word[k + s];
+                    used_at[s][k]    = window_used[k + s];
+                    equal_at[s][k]   = window_equal[k + s];
+                end else begin
+                    valid_at[s][k]   = 1'b0;
+                    open_at[s][k]    = 1'b0;
+                    address_at[s][k] = 11'd0;
+                    word_at[s][k]    = 128'd0;
+                    used_at[s][k]    = 3'd0;
+                    equal_at[s][k]   = 1'b0;
                 end
-                if (arrive_pair[ring_head] && count < 3'd4) begin
+            end
+            count = window_count - 3'(s);
+            if (active && arrive[ring_head]) begin
+                if (arrive_refresh[ring_head]) begin
+                    for (int k = 0; k < 4; k++) begin
+                        if (valid_at[s][k] && address_at[s][k] == arrive_address[ring_head]) begin
+                            open_at[s][k] = arrive_open[ring_head];
+                            word_at[s][k] = arrive_word[ring_head];
+                            used_at[s][k] = arrive_used[ring_head];
+                        end
+                    end
+                    if (arrive_pair[ring_head] && count < 3'd4) begin
+                        for (int k = 0; k < 4; k++) begin
+                            if (3'(k) == count) begin
+                                valid_at[s][k]   = 1'b1;
+                                open_at[s][k]    = pair_open[ring_head];
+                                address_at[s][k] = context_pair_address[ring_head];
+                                word_at[s][k]    = pair_word[ring_head];
+                                used_at[s][k]    = pair_used[ring_head];
+                                equal_at[s][k]   = pair_word[ring_head][112:96] == arrive_word[ring_head][112:96];
+                            end
+                        end
+                    end
+                end else if (count < 3'd4) begin
                     for (int k = 0; k < 4; k++) begin
                         if (3'(k) == count) begin
-                            after_valid[k]   = 1'b1;
-                            after_open[k]    = pair_open[ring_head];
-                            after_address[k] = context_pair_address[ring_head];
-                            after_word[k]    = pair_word[ring_head];
-                            after_equal[k]   = pair_word[ring_head][112:96] == arrive_word[ring_head][112:96];
+                            valid_at[s][k]   = 1'b1;
+                            open_at[s][k]    = arrive_open[ring_head];
+                            address_at[s][k] = arrive_address[ring_head];
+                            word_at[s][k]    = arrive_word[ring_head];
+                            used_at[s][k]    = arrive_used[ring_head];
+                            equal_at[s][k]   = arrive_word[ring_head][112:96] == window_youngest_header;
                         end
                     end
                 end
-            end else if (count < 3'd4) begin
-                for (int k = 0; k < 4; k++) begin
-                    if (3'(k) == count) begin
-                        after_valid[k]   = 1'b1;
-                        after_open[k]    = arrive_open[ring_head];
-                        after_address[k] = arrive_address[ring_head];
-                        after_word[k]    = arrive_word[ring_head];
-                        after_equal[k]   = arrive_word[ring_head][112:96] == previous_header;
-                    end
-                end
+            end
+        end
+    end
+
+    always_comb begin
+        after_valid = 4'd0;
+        after_open  = 4'd0;
+        after_equal = 4'd0;
+        for (int k = 0; k < 4; k++) begin
+            after_address[k] = 11'd0;
+            after_word[k]    = 128'd0;
+            after_used[k]    = 3'd0;
+        end
+        for (int s = 0; s < 4; s++) begin
+            logic hot;
+            hot         = shift == 2'(s);
+            after_valid = after_valid | ({4{hot}} & valid_at[s]);
+            after_open  = after_open | ({4{hot}} & open_at[s]);
+            after_equal = after_equal | ({4{hot}} & equal_at[s]);
+            for (int k = 0; k < 4; k++) begin
+                after_address[k] = after_address[k] | ({11{hot}} & address_at[s][k]);
+                after_word[k]    = after_word[k] | ({128{hot}} & word_at[s][k]);
+                after_used[k]    = after_used[k] | ({3{hot}} & used_at[s][k]);
             end
         end
     end
@@ -1138,6 +1301,7 @@ module voq_unpacker #(
     logic [1:0]   update_open    [CONTEXTS];
     logic [10:0]  update_address [CONTEXTS][2];
     logic [127:0] update_word    [CONTEXTS][2];
+    logic [2:0]   update_used    [CONTEXTS][2];
     logic         update_equal   [CONTEXTS];
     logic         extra_valid    [CONTEXTS];
     logic         extra_open     [CONTEXTS];
@@ -1151,6 +1315,8 @@ module voq_unpacker #(
             update_address[i][1] = context_word_address[i][1];
             update_word[i][0]    = context_word[i][0];
             update_word[i][1]    = context_word[i][1];
+            update_used[i][0]    = used_slots(context_word[i][0][116:113]);
+            update_used[i][1]    = used_slots(context_word[i][1][116:113]);
             update_equal[i]      = context_word_equal[i];
             extra_valid[i]       = 1'b0;
             extra_open[i]        = arrive_open[i];
@@ -1161,6 +1327,7 @@ module voq_unpacker #(
                         if (context_word_valid[i][k] && context_word_address[i][k] == arrive_address[i]) begin
                             update_open[i][k] = arrive_open[i];
                             update_word[i][k] = arrive_word[i];
+                            update_used[i][k] = arrive_used[i];
                         end
                     end
                     if (arrive_pair[i] && context_word_valid[i] == 2'b01) begin
@@ -1168,6 +1335,7 @@ module voq_unpacker #(
                         update_open[i][1]    = pair_open[i];
                         update_address[i][1] = context_pair_address[i];
                         update_word[i][1]    = pair_word[i];
+                        update_used[i][1]    = pair_used[i];
                         update_equal[i]      = pair_word[i][112:96] == arrive_word[i][112:96];
                     end
                 end else if (!context_word_valid[i][0]) begin
@@ -1175,6 +1343,7 @@ module voq_unpacker #(
                     update_open[i][0]    = arrive_open[i];
                     update_address[i][0] = arrive_address[i];
                     update_word[i][0]    = arrive_word[i];
+                    update_used[i][0]    = arrive_used[i];
                     if (context_word_valid[i][1])
                         update_equal[i] = context_word[i][1][112:96] == arrive_word[i][112:96];
                     if (arrive_pair[i]) begin
@@ -1182,6 +1351,7 @@ module voq_unpacker #(
                         update_open[i][1]    = pair_open[i];
                         update_address[i][1] = context_pair_address[i];
                         update_word[i][1]    = pair_word[i];
+                        update_used[i][1]    = pair_used[i];
                         update_equal[i]      = pair_word[i][112:96] == arrive_word[i][112:96];
                     end
                 end else if (!context_word_valid[i][1]) begin
@@ -1189,6 +1359,7 @@ module voq_unpacker #(
                     update_open[i][1]    = arrive_open[i];
                     update_address[i][1] = arrive_address[i];
                     update_word[i][1]    = arrive_word[i];
+                    update_used[i][1]    = arrive_used[i];
                     update_equal[i]      = arrive_word[i][112:96] == context_word[i][0][112:96];
                 end else begin
                     extra_valid[i] = 1'b1;
@@ -1198,6 +1369,7 @@ module voq_unpacker #(
                 update_open[i][1]    = pair_open[i];
                 update_address[i][1] = context_pair_address[i];
                 update_word[i][1]    = pair_word[i];
+                update_used[i][1]    = pair_used[i];
             end
         end
     end
@@ -1285,6 +1457,20 @@ module voq_unpacker #(
                       && (update_valid[start_index][0] || extra_valid[start_index]);
     assign start       = (!active || (ending && !join_burst)) && start_ready;
 
+    // counts of the starting and the target context, read by AND-OR on the index, because
+    // synthesis otherwise shares one read between them and puts its address select behind start
+    logic [2:0] start_cells;
+    logic [2:0] target_cells;
+
+    always_comb begin
+        start_cells  = 3'd0;
+        target_cells = 3'd0;
+        for (int j = 0; j < CONTEXTS; j++) begin
+            start_cells  = start_cells | ({3{start_index == 3'(j)}} & context_cells[j]);
+            target_cells = target_cells | ({3{target_index == 3'(j)}} & context_cells[j]);
+        end
+    end
+
     // window load and update
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -1299,6 +1485,9 @@ module voq_unpacker #(
             window_word[0]    <= update_word[start_index][0];
             window_word[1]    <= update_word[start_index][1];
             window_word[2]    <= arrive_word[start_index];
+            window_used[0]    <= update_used[start_index][0];
+            window_used[1]    <= update_used[start_index][1];
+            window_used[2]    <= arrive_used[start_index];
         end else if (ending && !join_burst) begin
             window_valid <= 4'd0;
         end else if (active) begin
@@ -1308,6 +1497,7 @@ module voq_unpacker #(
             for (int k = 0; k < 4; k++) begin
                 window_address[k] <= after_address[k];
                 window_word[k]    <= after_word[k];
+                window_used[k]    <= after_used[k];
             end
         end
     end
@@ -1315,12 +1505,12 @@ module voq_unpacker #(
     // burst registers
     always_ff @(posedge clk) begin
         if (start) begin
-            burst_cells  <= {1'b0, context_cells[start_index]} + {1'b0, context_credit[start_index]};
+            burst_cells  <= {1'b0, start_cells} + {1'b0, context_credit[start_index]};
             burst_sent   <= 4'd0;
             burst_filled <= 4'd0;
             offset       <= context_offset[start_index];
         end else if (join_burst) begin
-            burst_cells  <= {1'b0, target_new ? grant_cells : context_cells[target_index]} + {1'b0, credit_end};
+            burst_cells  <= {1'b0, target_new ? grant_cells : target_cells} + {1'b0, credit_end};
             burst_sent   <= 4'd0;
             burst_filled <= 4'd0;
             offset       <= offset_next;
@@ -1672,7 +1862,15 @@ module voq_unpacker #(
     assign taken_head_same = active && context_queue[ring_head] == gnt_data[8:2];
     assign taken_credit    = (table_write && table_queue == gnt_data[8:2]) ? table_credit : credit_table[gnt_data[8:2]];
 
-    // outcomes: no request, a request that goes on, a last request with slots, an empty last request
+    // outcomes: no request, a request that goes on, a last request with slots, an empty last request;
+    // the grant taken at this edge arrives late in the cycle, so every bound is formed from registers for
+    // each cell count and credit it can carry, and the port only selects among them
+    logic [3:0] fit_follow [4];
+    logic [3:0] fit_head   [4];
+    logic [7:0] fit_credit [4][4];
+    logic       idle_case  [4];
+    logic       room_case  [4][2];
+
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             logic       sent;
@@ -1680,8 +1878,9 @@ module voq_unpacker #(
             logic [3:0] unsent_case;
             logic [3:0] credit_case;
             logic [3:0] burst_case;
-            logic       follow_case;
-            logic [3:0] taken_case;
+            logic [3:0] head_credit;
+            logic [4:0] start_follow;
+            logic [4:0] start_other;
             sent        = k != 0;
             last        = k >= 2;
             credit_case = (k == 2) ? end_credit_full : ((k == 3) ? end_credit_empty : 4'd0);
@@ -1690,23 +1889,133 @@ module voq_unpacker #(
             unsent_case = last ? end_unsent + ((target_found && !target_new) ? 4'd1 - credit_case : 4'd0) : 4'd0;
             burst_case  = (last && target_new) ? {1'b0, grant_cells} + credit_case : new_burst;
             {owed_case[k], horizon_case[k]} = account(owed, horizon, sent, unsent_case, grant_valid, new_follow, burst_case);
+            head_credit  = (k == 2) ? ((end_unfilled_full > 4'd4) ? 4'd4 : end_unfilled_full)
+                                    : ((end_unfilled_empty > 4'd4) ? 4'd4 : end_unfilled_empty);
+            start_follow = (horizon_case[k] < 5'd2) ? 5'd2 : horizon_case[k];
+            start_other  = (horizon_case[k] < 5'd3) ? 5'd3 : horizon_case[k];
+            for (int c = 0; c < 4; c++) begin
+                fit_follow[k][c] = start_follow + 5'(c) + 5'd2 <= 5'd5;
+                fit_head[k][c]   = start_other + 5'(c) + 5'd1 + {1'b0, head_credit} <= 5'd5;
+                for (int r = 0; r < 8; r++)
+                    fit_credit[k][c][r] = start_other + 5'(c) + 5'd1 + 5'(r) <= 5'd5;
+            end
+            idle_case[k]    = horizon_case[k] <= 5'd5;
+            room_case[k][0] = (ring_count + 3'(grant_valid) - 3'(last)) < 3'(CONTEXTS);
+            room_case[k][1] = (ring_count + 3'(grant_valid) + 3'd1 - 3'(last)) < 3'(CONTEXTS);
+        end
+    end
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            logic last;
+            logic follow_case;
+            logic fit;
+            last        = k >= 2;
             follow_case = taken_follow || (taken_head_same && !last);
             if (follow_case)
-                taken_case = {2'd0, gnt_data[1:0]} + 4'd2;
+                fit = fit_follow[k][gnt_data[1:0]];
             else if (taken_head_same)
-                taken_case = {2'd0, gnt_data[1:0]} + 4'd1 + ((k == 2) ? ((end_unfilled_full > 4'd4) ? 4'd4 : end_unfilled_full)
-                                                                   : ((end_unfilled_empty > 4'd4) ? 4'd4 : end_unfilled_empty));
+                fit = fit_head[k][gnt_data[1:0]];
             else
-                taken_case = {2'd0, gnt_data[1:0]} + 4'd1 + {1'b0, taken_credit};
-            ready_case[k] = enable
-                         && (granted ? (((horizon_case[k] < 5'd3 && !follow_case) ? 5'd3
-                                       : ((horizon_case[k] < 5'd2) ? 5'd2 : horizon_case[k])) + {1'b0, taken_case} <= 5'd5)
-                                     : horizon_case[k] <= 5'd5)
-                         && (ring_count + 3'(grant_valid) + 3'(granted) - 3'(last)) < 3'(CONTEXTS);
+                fit = fit_credit[k][gnt_data[1:0]][taken_credit];
+            ready_case[k] = enable && (granted ? (fit && room_case[k][1]) : (idle_case[k] && room_case[k][0]));
         end
     end
 
     assign outcome = !form ? 2'd0 : (!request_last ? 2'd1 : ((taken != 3'd0) ? 2'd2 : 2'd3));
+
+    // the outcome selects by an AND-OR, so that synthesis does not share the accounts behind it
+    logic [4:0] owed_select;
+    logic [4:0] horizon_select;
+    logic       ready_select;
+
+    always_comb begin
+        owed_select    = 5'd0;
+        horizon_select = 5'd0;
+        ready_select   = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+            owed_select    = owed_select | ({5{outcome == 2'(k)}} & owed_case[k]);
+            horizon_select = horizon_select | ({5{outcome == 2'(k)}} & horizon_case[k]);
+            ready_select   = ready_select | (outcome == 2'(k) && ready_case[k]);
+        end
+    end
+
+    // lead of each context in the cycle after this one, formed for each outcome of the offset loop from
+    // the state that the outcome leaves, and registered; the outcome selects by an AND-OR, so that
+    // synthesis does not share the sums behind it
+    logic [3:0] lead_case [4][CONTEXTS];
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            logic       ending_case;
+            logic [3:0] unfilled_case;
+            logic [2:0] credit_case;
+            logic       join_case;
+            logic       start_case;
+            logic       active_case;
+            logic [3:0] remaining_case;
+            logic [2:0] count_case;
+            logic [2:0] age_case    [CONTEXTS];
+            logic       waiting     [CONTEXTS];
+            logic [4:0] weight_case [CONTEXTS];
+            logic [1:0] wait_case   [CONTEXTS];
+            ending_case   = k >= 2;
+            unfilled_case = burst_cells - burst_filled - 4'(k == 2);
+            credit_case   = (unfilled_case > 4'd4) ? 3'd4 : unfilled_case[2:0];
+            join_case     = ending_case && target_found && target_index == next_index;
+            start_case    = (!active || (ending_case && !join_case)) && start_ready;
+            active_case   = join_case || start_case || (active && !ending_case);
+            if (start_case)
+                remaining_case = {1'b0, start_cells} + {1'b0, context_credit[start_index]};
+            else if (join_case)
+                remaining_case = {1'b0, target_new ? grant_cells : target_cells} + {1'b0, credit_case};
+            else
+                remaining_case = burst_cells - burst_sent - 4'(k != 0);
+            count_case = ring_count + 3'(grant_valid) - 3'(ending_case);
+            for (int j = 0; j < CONTEXTS; j++) begin
+                logic creating_case;
+                logic taking_case;
+                creating_case = grant_valid && new_index == 3'(j);
+                taking_case   = ending_case && target_found && target_index == 3'(j);
+                if (ending_case)
+                    age_case[j] = (context_age[j] == 3'd0) ? 3'(CONTEXTS - 1) : context_age[j] - 3'd1;
+                else
+                    age_case[j] = context_age[j];
+                waiting[j]     = age_case[j] < count_case && !(active_case && age_case[j] == 3'd0);
+                weight_case[j] = {2'd0, creating_case ? grant_cells : context_cells[j]}
+                               + {2'd0, taking_case ? credit_case : (creating_case ? (new_follow ? 3'd0 : new_credit) : context_credit[j])};
+                if (creating_case)
+                    wait_case[j] = new_follow ? 2'd1 : 2'd2;
+                else
+                    wait_case[j] = (context_wait[j] != 2'd0) ? context_wait[j] - 2'd1 : 2'd0;
+            end
+            // each sum is a balanced tree and wraps at 32 as a running sum would
+            for (int i = 0; i < CONTEXTS; i++) begin
+                logic [4:0] term [CONTEXTS];
+                logic [4:0] sum;
+                for (int j = 0; j < CONTEXTS; j++)
+                    term[j] = (age_case[j] < age_case[i] && waiting[j]) ? weight_case[j] : 5'd0;
+                sum = ((active_case ? {1'b0, remaining_case} : 5'd0) + (term[0] + term[1]))
+                    + ((term[2] + term[3]) + (term[4] + term[5]));
+                lead_case[k][i] = 4'd15;
+                if (waiting[i]) begin
+                    lead_case[k][i] = (sum > 5'd15) ? 4'd15 : sum[3:0];
+                    if (lead_case[k][i] < {2'd0, wait_case[i]} + 4'd1)
+                        lead_case[k][i] = {2'd0, wait_case[i]} + 4'd1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < CONTEXTS; i++) begin
+            if (!rst_n)
+                lead[i] <= 4'd15;
+            else
+                lead[i] <= ({4{outcome == 2'd0}} & lead_case[0][i]) | ({4{outcome == 2'd1}} & lead_case[1][i])
+                         | ({4{outcome == 2'd2}} & lead_case[2][i]) | ({4{outcome == 2'd3}} & lead_case[3][i]);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -1714,9 +2023,9 @@ module voq_unpacker #(
             horizon   <= 5'd0;
             gnt_ready <= 1'b0;
         end else begin
-            owed      <= owed_case[outcome];
-            horizon   <= horizon_case[outcome];
-            gnt_ready <= ready_case[outcome];
+            owed      <= owed_select;
+            horizon   <= horizon_select;
+            gnt_ready <= ready_select;
         end
     end
 
