@@ -44,6 +44,7 @@ d60082c slice final        -1,797    -7,166    +5.2 (FF) n/a      0             
 5c846bc slice placement    -1,214    -3,565    +13.7     not run  not run          115,688 23,012 um2, 45%          `slice_route_5c846bc`
 5c846bc slice clock tree   -1,241    -3,871    +5.3      not run  not run          115,688 24,406 um2, 48%          `slice_route_5c846bc`
 5c846bc slice global route -2,143    -4,863    -148 (FF) 0        not run          115,688 24,913 um2, 49%          `slice_route_5c846bc`
+5c846bc slice detail route stopped   stopped   stopped   n/a      67,174 (iter 0)  115,688 24,913 um2, 49%          `slice_route_5c846bc`
 52ad4cb slice clock tree   -1,231    -4,020    +8.7      not run  not run          115,688 24,228 um2, 79%          `slice_route_7a89cc6`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
@@ -75,4 +76,4 @@ Runs that decided something have a record:
 * `bench_38d6a39`: the review run's rate case with a closing word and its pending word read together and closes issued beside that read or after a drain, at 98.8% and 88.8%, and why a close queue of two entries cannot reach 99.9% once the grants lag by more than a round.
 * `top_route_79a3e67`: the top on the placed slice of the same RTL, whose global routing clears its overflow, all of it on the keep-out after the first pass, and the band's clock tree rebuilt as an H of ribs, which takes 1.3 ns of slew off the request registers and lets the hold repair finish.
 * `slice_route_7a89cc6`: the slice of ``7a89cc6`` through its clock tree, with global routing stopped: bank 2's write buffer registers lie on both sides of the bank, their clock wires run 150 um round it after global routing (hold -173 ps before repair), and three changes to the tree and its routing layers did not help.
-* `slice_route_5c846bc`: the slice of ``7a89cc6`` on the outline derived from revision aging, the write buffers held on one side of each bank (in the channel for the outer banks, behind the bank for the inner ones, after holding them all in the channels overflowed over the inner banks), global routing with no overflow, and detailed routing.
+* `slice_route_5c846bc`: the slice of ``7a89cc6`` on the outline derived from revision aging, the write buffers held on one side of each bank (in the channel for the outer banks, behind the bank for the inner ones, after holding them all in the channels overflowed over the inner banks), global routing with no overflow, and detailed routing stopped in its second iteration with 67,174 violations after the first, for want of memory.

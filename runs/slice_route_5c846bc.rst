@@ -40,7 +40,19 @@ Two faults of this placement remain after global routing. Registers of one gated
     hold72282/Y (BUFx2_ASAP7_75t_R)                                     1.33 fF   69.15 ps slew  743.50 ps
     slack (VIOLATED)                                                                          -2142.79
 
+Detailed routing
+----------------
+
+Detailed routing ran on eight threads under the route lock and was stopped in its second iteration, after 41 minutes, when the session's memory ran out (48.5 GB resident against 47 GB). The first iteration ended with 67,174 violations, against 18,854 at the top and none left after the fifth iteration of the slice of ``d60082c`` at 69%::
+
+    Completing 80% with 43137 violations.     elapsed time = 00:19:19, memory = 42541.46 (MB).
+    Completing 100% with 55892 violations.    elapsed time = 00:27:37, memory = 44276.21 (MB).
+    [INFO DRT-0199]   Number of violations = 67174.
+    Completing 30% with 52965 violations.     elapsed time = 00:08:29, memory = 46489.71 (MB).
+
+The router writes its violation report only at the end, so where the violations lie was not read. The global route's usage was 36% with no overflow, so the count points at local causes: the inner banks' M6 crossings, now about 900 wires a bank under the M6 straps, and the tracks beside the bank pins, which the M4 guards of the routing settings narrow. The placement also leaves the north-east quarter of the outline empty, since the density of 0.55 packs the logic round the banks' channels.
+
 Not done
 --------
 
-Detailed routing and the later stages are recorded below once they end. The ECO stage was left out (``SLICE_FINAL_FROM=5_2_route``) to fit the time, so the routed database carries the hold and slew misses above.
+The routed database, the ECO, fill, the stream, the hand-off views and the sign-off of this slice. The next run should read the router's violation report on a short detailed route of one bank's channel and crossing, and hold the inner banks' crossings down further, for example by keeping the outer banks' held-word readers north of the channels.
