@@ -31,7 +31,7 @@ clock tree      -1,241    -3,871      +5.3       48%         not run
 global route    -2,143    -4,863      -147.7 FF  49%         0
 =============== ========= =========== ========== =========== ========
 
-The clock tree stage inserted 7,793 hold buffers, nearly all on the scan paths. Global routing removed its overflow in 12 minutes. On the routed parasitics, before repair, setup read -2,330 ps and hold -230 ps at FF. Repair inserted 2,007 buffers on 794 nets for slew and 36 hold buffers, and stopped with RSZ-0064. The incremental global routing after it took under five minutes, where on the 79% outline of ``7a89cc6`` it had not ended after 100.
+The clock tree stage inserted 7,793 hold buffers, nearly all on the scan paths. Global routing removed its overflow in 20 extra iterations and 12 minutes. On the routed parasitics, before repair, setup read -2,330 ps and hold -230 ps at FF. Repair inserted 2,007 buffers on 794 nets for slew and 36 hold buffers, and stopped with RSZ-0064. The incremental global routing after it took under five minutes, where on the 79% outline of ``7a89cc6`` it had not ended after 100.
 
 Two faults of this placement remain after global routing. Registers of one gated group still stand on both sides of an inner bank, now in the unpacker: 29 of the 256 held-word registers of grant context 3 stand in the channel of banks 2 and 3, beside bank 3's read data, and the rest in the core. The branch buffer of their gated tree stands west of bank 2 (x = 188.7 um) and its leaf buffer in the channel (x = 218.1 um), and that wire and buffer take 270 ps at FF. This sets the worst hold (a scan input from bank 3's write buffer, -148 ps after repair). And the paths from the inner banks' held words to the grant contexts' held words and the window run up to 300 um, with slews of 550 to 930 ps on single-drive cells (bank 2's held row to context 5, -2,143 ps)::
 
@@ -43,14 +43,14 @@ Two faults of this placement remain after global routing. Registers of one gated
 Detailed routing
 ----------------
 
-Detailed routing ran on eight threads under the route lock and was stopped in its second iteration, after 41 minutes, when the session's memory ran out (48.5 GB resident against 47 GB). The first iteration ended with 67,174 violations, against 18,854 at the top and none left after the fifth iteration of the slice of ``d60082c`` at 69%::
+Detailed routing ran on eight threads under the route lock and was stopped by hand in its second iteration, after 41 minutes, with 48.5 GB resident on a machine of 47 GB and the violations not falling. The first iteration ended with 67,174 violations, against 18,854 at the top and none left after the fifth iteration of the slice of ``d60082c`` at 69%::
 
     Completing 80% with 43137 violations.     elapsed time = 00:19:19, memory = 42541.46 (MB).
     Completing 100% with 55892 violations.    elapsed time = 00:27:37, memory = 44276.21 (MB).
     [INFO DRT-0199]   Number of violations = 67174.
     Completing 30% with 52965 violations.     elapsed time = 00:08:29, memory = 46489.71 (MB).
 
-The router writes its violation report only at the end, so where the violations lie was not read. The global route's usage was 36% with no overflow, so the count points at local causes: the inner banks' M6 crossings, now about 900 wires a bank under the M6 straps, and the tracks beside the bank pins, which the M4 guards of the routing settings narrow. The placement also leaves the north-east quarter of the outline empty, since the density of 0.55 packs the logic round the banks' channels.
+The router writes its violation report only at the end, so where the violations lie was not read. The global route's usage was 36% with no overflow, so the count points at local causes. The likely ones are the wires across the inner banks, where only M6 runs east and west and the global route needed 20 extra iterations to fit them, and the tracks beside the bank pins, which the M4 guards of the routing settings narrow. Neither was measured. The placement also leaves the north-east quarter of the outline empty, since the density of 0.55 packs the logic round the banks' channels.
 
 Not done
 --------
