@@ -44,6 +44,7 @@ d60082c slice final        -1,797    -7,166    +5.2 (FF) n/a      0             
 5c846bc slice placement    -1,214    -3,565    +13.7     not run  not run          115,688 23,012 um2, 45%          `slice_route_5c846bc`
 5c846bc slice clock tree   -1,241    -3,871    +5.3      not run  not run          115,688 24,406 um2, 48%          `slice_route_5c846bc`
 5c846bc slice global route -2,143    -4,863    -148 (FF) 0        not run          115,688 24,913 um2, 49%          `slice_route_5c846bc`
+5c846bc slice detail route stopped   stopped   stopped   n/a      67,174 (iter 0)  115,688 24,913 um2, 49%          `slice_route_5c846bc`
 52ad4cb slice clock tree   -1,231    -4,020    +8.7      not run  not run          115,688 24,228 um2, 79%          `slice_route_7a89cc6`
 b025c87 top   detail route -581      -259.2    -54 (SS)  n/a      0                35,577  not measured             `top_route_b025c87`
 b025c87 top   placement    -754      -149.8    +41.5     not run  not run          35,577  425,117 um2, 73% of core `top_route_b025c87`
@@ -92,7 +93,7 @@ Runs that decided something have a record:
 * `bench_605f9a1`: the workload's lost enqueue cycles traced to appends held behind their queue's issuing close, which now go in that cycle (99.819% to 99.996%), two faults of the unpacker found with the random run on the way, and the review rate case at 99.3% and 91.2% with the port demand of its rounds of closes.
 * `top_route_79a3e67`: the top on the placed slice of the same RTL, whose global routing clears its overflow, all of it on the keep-out after the first pass, and the band's clock tree rebuilt as an H of ribs, which takes 1.3 ns of slew off the request registers and lets the hold repair finish.
 * `slice_route_7a89cc6`: the slice of ``7a89cc6`` through its clock tree, with global routing stopped: bank 2's write buffer registers lie on both sides of the bank, their clock wires run 150 um round it after global routing (hold -173 ps before repair), and three changes to the tree and its routing layers did not help.
-* `slice_route_5c846bc`: the slice of ``7a89cc6`` on the outline derived from revision aging, the write buffers held on one side of each bank (in the channel for the outer banks, behind the bank for the inner ones, after holding them all in the channels overflowed over the inner banks), global routing with no overflow, and detailed routing.
+* `slice_route_5c846bc`: the slice of ``7a89cc6`` on the outline derived from revision aging, the write buffers held on one side of each bank (in the channel for the outer banks, behind the bank for the inner ones, after holding them all in the channels overflowed over the inner banks), global routing with no overflow, and detailed routing stopped in its second iteration with 67,174 violations after the first, for want of memory.
 * `top_route_b025c87`: the top of ``79a3e67`` detail-routed with no violation in 2 h 40 min, filled, streamed and run through the sign-off without drc, whose failures trace to a clock buffer clone with an open input, the unlisted spare enqueue bits, the grid's missing sources and the known timing; and the top rebuilt on the grown slice, whose global routing overflowed at the slice pins until the south channel lost a row.
 * `timing_4d6064d`: used-slot counts beside the words, a tag-read copy of the grant queue and admission bounds from registers, with no gain at placement, and the 200 worst endpoints traced to ``ring_count``.
 * `timing_e9b4829`: the offset loop formed for each offset and selected by the registered offset.
