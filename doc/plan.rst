@@ -170,7 +170,7 @@ The top is a rectangle of about 2:1. A band 112 um deep runs along the north edg
 Item                                      Value
 ========================================= =================================================================
 width                                     4 x 256.18 + 5 x 12 = 1,084.7 um
-height                                    112.05 + 2 x 203.58 + 2 x 11.88 = 543.0 um
+height                                    112.05 + 2 x 203.58 + 11.88 + 11.61 = 542.7 um
 aspect                                    2.0
 keep-out                                  40 x 40 um, centred at one third of the width, north side 60 um below the north edge
 ========================================= =================================================================

@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The testbench passes 14 of its 15 items at both levels, and every run delivers every descriptor once and in order. The one that fails is the review run's rate case (99.3% and 91.2% of cycles take a descriptor against 99.9%), which one open-word read port cannot carry (see below). The slice now has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 543.0 um. The slice of `7a89cc6` was placed on it at 45%, its global routing ended with no overflow, and its detailed routing was stopped in its second iteration with 67,174 violations after the first and 48.5 GB in use (slice_route_5c846bc). It misses the clock by 2.1 ns after global routing and by 1.2 ns placed. The restructure of the unpacker and packer since then places at -909 ps on the earlier outline (timing_03de480). The top was detail-routed with no violation on the placed views of the earlier 206.0 by 153.1 um slice, filled, streamed and run through the sign-off without drc, and misses setup by 581 ps and hold by 54 ps there (top_route_b025c87). On the grown slice the top has reached its clock tree. No whole sign-off run of the current RTL has been made at either level.
+The design is not signed off. The testbench passes 14 of its 15 items at both levels, and every run delivers every descriptor once and in order. The one that fails is the review run's rate case (99.3% and 91.2% of cycles take a descriptor against 99.9%), which one open-word read port cannot carry (see below). The slice now has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. The slice of `7a89cc6` was placed on it at 45%, its global routing ended with no overflow, and its detailed routing was stopped in its second iteration with 67,174 violations after the first and 48.5 GB in use (slice_route_5c846bc). It misses the clock by 2.1 ns after global routing and by 1.2 ns placed. The restructure of the unpacker and packer since then places at -909 ps on the earlier outline (timing_03de480). The top was detail-routed with no violation on the placed views of the earlier 206.0 by 153.1 um slice, filled, streamed and run through the sign-off without drc, and misses setup by 581 ps and hold by 54 ps there (top_route_b025c87). On the grown slice the top has reached its clock tree. No whole sign-off run of the current RTL has been made at either level.
 
 Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `d561595`, whose RTL is this README's (the enqueue changes of `605f9a1` and the timing restructure of `03de480` merged). The slice's layout figures come from the RTL of `7a89cc6`, which lacks the packer and unpacker changes of bench_63ff288, bench_605f9a1 and timing_e12dfa9 to timing_03de480, with the flow of `5c846bc` (slice_route_5c846bc), and the top's from its build at `b025c87` on the placed slice views of `7a89cc6` (top_route_b025c87). Older rows name their own commits.
 
