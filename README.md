@@ -28,8 +28,8 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | top_route_b025c87 |
 | pin sides | enqueue and configuration west, requests east, grants south | as specified | top_route_b025c87 |
 | SRAMs | 56 | 56 (7 a slice) | bank_count |
-| cells | about 223,000 instances | slice 115,688 at synthesis at `7a89cc6` (the size check counts 102,850 without buffers and ties, against at most 78,000), so about 8 x 116,000 plus the top (35,577) | slice_route_5c846bc, top_route_b025c87 |
-| SLVT share | at most 25% of cells | slice 8.74% after global placement (10,421 of 119,289 cells); top and whole block not judged | CI at `40518d7` |
+| cells | about 223,000 instances | slice 115,688 at synthesis at `7a89cc6` (the size check counts 102,850 without buffers and ties, against at most 78,000) and 149,404 after global routing; the whole block 1,253,422 as placed (eight slices after global routing and the top's final database), taps, fill and decaps aside | slice_route_5c846bc, top_route_b025c87 |
+| SLVT share | at most 25% of cells | slice 8.33% after global routing (12,441 of 149,404 cells), top 5.41% on its final database (3,150 of 58,190), whole block 8.19% (102,678 of 1,253,422), taps, fill and decaps not counted (`scripts/slvt_share.tcl`) | slice_route_5c846bc, top_route_b025c87 |
 | scan | 8 chains, full scan | top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain (104,004 in all); the shift simulation passes on the top's stitched netlist and fails with two scan inputs exchanged | top_route_82c6eb1 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | not judged: the top's sign-off has no feed points yet, and the slice's sign-off was not run | top_route_b025c87 |
 | revision aging | about 2,000 cells more, 55% utilization | patch in `eco/`, applied to the RTL of `7a89cc6`: 135,226 cells at synthesis against 115,688 (17.9% more cell area), which sets the outline; its bench passes 13 of 15 at `605f9a1` (closes and review fail) | slice_route_5c846bc, bench_605f9a1 |
