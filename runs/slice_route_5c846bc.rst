@@ -50,7 +50,7 @@ Detailed routing ran on eight threads under the route lock and was stopped by ha
     [INFO DRT-0199]   Number of violations = 67174.
     Completing 30% with 52965 violations.     elapsed time = 00:08:29, memory = 46489.71 (MB).
 
-The router writes its violation report only at the end, so where the violations lie was not read. The global route's usage was 36% with no overflow, so the count points at local causes. The likely ones are the wires across the inner banks, where only M6 runs east and west and the global route needed 20 extra iterations to fit them, and the tracks beside the bank pins, which the M4 guards of the routing settings narrow. Neither was measured. The placement also leaves the north-east quarter of the outline empty, since the density of 0.55 packs the logic round the banks' channels.
+A second detailed route of the same database on four threads, to write the violation report after two iterations, gave the same 67,174 violations after the first iteration and was stopped in the second at 43.8 GB, when the machine had under 3 GB left, so its report was not written either. The router writes its violation report only at the end, so where the violations lie was not read. The global route's usage was 36% with no overflow, so the count points at local causes. The likely ones are the wires across the inner banks, where only M6 runs east and west and the global route needed 20 extra iterations to fit them, and the tracks beside the bank pins, which the M4 guards of the routing settings narrow. Neither was measured. The placement also leaves the north-east quarter of the outline empty, since the density of 0.55 packs the logic round the banks' channels.
 
 Not done
 --------
