@@ -65,6 +65,9 @@ module norwood_voq_tb;
   localparam int CLOSING_OFFSET_LOW = -8;
   localparam int CLOSING_OFFSET_HIGH = 10;
 
+  localparam int BANK_QUEUES = 16;
+  localparam int BANK_CLOSES = 3;
+
   localparam int CLOSES_ROUNDS = 8;
   localparam int CLOSES_PHASE_B = 5 * QUEUES;
 
@@ -139,6 +142,7 @@ module norwood_voq_tb;
   longint enq_accepted_at[STREAMS];
   longint gnt_accepted_at[GRANT_STREAMS];
   bit rate_logging;
+  int rate_stream;
   longint rate_taken[$];
   bit random_offsets;
   bit scan_noise;
@@ -226,7 +230,7 @@ module norwood_voq_tb;
           closes_taken[n].push_back(cycle);
         if (n == 1 && !word[55] && word[54:52] == 0)
           fill_log.push_back(word);
-        if (rate_logging && n == 1 && !word[55])
+        if (rate_logging && n == rate_stream && !word[55])
           rate_taken.push_back(cycle);
         enq_accepted_at[n] = cycle;
         sb.on_enqueue(n, word, enq_exact[n]);
@@ -1483,6 +1487,9 @@ module norwood_voq_tb;
 
   // back-to-back bursts of mixed size, often to one queue, with both grant streams on slice 0
   task automatic run_bursts();
+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
+    wait_packets();
+    bank_read_closes();
     for (int i = 0; i < 64; i++)
       for (int q = 0; q < 8; q++) begin
         if ($urandom_range(99) < 30)
@@ -1502,6 +1509,87 @@ module norwood_voq_tb;
     if (sb.outstanding_cycles[0] < 200)
       fail("bench error: too few back-to-back bursts");
     final_checks();
+  endtask
+
+  // slices 1 to 7, each fed by its own stream, append to the open words of sixteen queues and close
+  // three of them while one-cell bursts read closed head words back to back, and no burst reads an
+  // open word, so the slice must take a descriptor every cycle; the readers are the queues 8r and the
+  // writers the queues 8r + 4, whose first words the slice places in one bank after reset, and each
+  // slice closes after another number of appends
+  task automatic bank_read_closes();
+    int met;
+    for (int s = 1; s < SLICES; s++)
+      for (int r = 0; r < BANK_QUEUES; r++) begin
+        repeat (9)
+          push_on(s, s, 8 * r, 60);
+        repeat (3)
+          push_on(s, s, 8 * r + 4, 60);
+      end
+    wait_sources();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+
+    met = 0;
+    for (int s = 1; s < SLICES; s++) begin
+      int stalled;
+      longint span;
+      longint reads_from;
+      longint reads_to;
+      longint closes_at;
+      config_write(s, SLICE_CONTROL, 32'h0000_0002);
+      wait_packets();
+      for (int w = 0; w < BANK_QUEUES; w++) begin
+        push_on(s, s, 8 * w + 4, 60);
+        if (w == BANK_CLOSES + s - 1)
+          for (int c = 0; c < BANK_CLOSES; c++)
+            push_on(s, s, 8 * c + 4, 60);
+      end
+      for (int w = 0; w < BANK_QUEUES; w++)
+        push_on(s, s, 8 * w + 2, 60);
+      stalled = 0;
+      while (stalled < 8) begin
+        wait_cycles(1);
+        stalled = enq_valid[s] && !enq_ready[s] ? stalled + 1 : 0;
+      end
+      rate_taken.delete();
+      rate_stream = s;
+      rate_logging = 1;
+      sb.log_bursts = 1;
+      for (int r = 0; r < BANK_QUEUES; r++)
+        grant(r % GRANT_STREAMS, s, 8 * r, 1);
+      config_write(s, SLICE_CONTROL, 32'h0000_0003);
+      wait_bursts();
+      rate_logging = 0;
+      sb.log_bursts = 0;
+      rate_stream = 1;
+
+      // a head word is read two cycles after the slice takes its grant, and a descriptor reaches the
+      // slice three cycles after the pins take it
+      reads_from = -1;
+      reads_to = -1;
+      foreach (sb.burst_log[s][i]) begin
+        longint read;
+        read = sb.burst_log[s][i].first_lane - REQUEST_STAGES - SLICE_LATENCY_IDLE + 2;
+        if (reads_from < 0 || read < reads_from)
+          reads_from = read;
+        if (read > reads_to)
+          reads_to = read;
+      end
+      sb.burst_log[s].delete();
+      span = rate_taken[rate_taken.size() - 1] - rate_taken[0] + 1;
+      // with no cycle lost, the last close reaches the slice one cycle ahead of each descriptor after it
+      closes_at = rate_taken[rate_taken.size() - 1] + ENQUEUE_STAGES - (2 * BANK_QUEUES - BANK_CLOSES - s);
+      $display("NOTE bursts: slice %0d took %0d descriptors in %0d cycles at its pins, the closes at the slice from %0d, head reads from %0d to %0d",
+               s, rate_taken.size(), span, closes_at - BANK_CLOSES + 1, reads_from, reads_to);
+      if (rate_taken.size() < BANK_QUEUES)
+        fail($sformatf("bench error: closes beside bank reads: only %0d descriptors of slice %0d measured", rate_taken.size(), s));
+      else if (span > longint'(rate_taken.size()))
+        fail($sformatf("closes beside bank reads: slice %0d took %0d descriptors in %0d cycles", s, rate_taken.size(), span));
+      if (closes_at - BANK_CLOSES + 1 >= reads_from && closes_at <= reads_to)
+        met++;
+    end
+    if (met == 0)
+      fail("bench error: closes beside bank reads: no slice closed a word while its bursts read");
+    drain(0);
   endtask
 
   // enqueue, close and grant of one queue meeting at the slice, at every offset
@@ -1877,6 +1965,7 @@ module norwood_voq_tb;
     closes_logging = 0;
     closes_closed_only = 0;
     rate_logging = 0;
+    rate_stream = 1;
     random_offsets = 0;
     scan_noise = 0;
     enq_accepted_at = '{default: 0};
