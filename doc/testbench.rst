@@ -33,8 +33,9 @@ empty        grants to empty and nearly empty queues, then racing enqueues     c
 closes       closes of drained open words on slice 0, then a close with every  no lost cycle for the drained closes, 99% of cycles taking a
              descriptor on slices 1 to 7 while bursts read closed words, then  descriptor with bursts in closed words, and at most one lost cycle
              open words                                                        for each burst that may read an open word
-bursts       back-to-back grants of mixed size on 8 queues of slice 0, often   request rate inside and between bursts
-             to one queue on both grant streams in one cycle
+bursts       closes on slices 1 to 7 while their bursts read one bank (see     a descriptor taken every cycle by slices 1 to 7, request rate inside
+             below), then back-to-back grants of mixed size on 8 queues of     and between the bursts of slice 0
+             slice 0, often to one queue on both grant streams in one cycle
 race         an enqueue, a close and a grant of one queue meeting at offsets
              of -6 to 10 cycles
 layouts      alternating headers on 16 queues                                  every closed-word layout and every request layout formed
@@ -62,6 +63,13 @@ Drained closes
 
 The closes run begins on slice 0, with stream 1 alone. Each even queue gets an open word of three slots (a one-slot descriptor and a two-slot one), which a one-cell grant then sends in full. Each odd queue gets two descriptors of 200 bytes in its open word. The enqueue path is filled while slice 0 holds ``enq_ready`` low through its CONTROL register, with a two-slot descriptor that closes the drained word and a one-slot descriptor behind it for every even queue. Two one-cell grants for every odd queue are then queued and enqueue is enabled again, so that bursts read open words in nearly every cycle while the closes arrive. A close of an open word whose every descriptor has been sent reads nothing and does not wait, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when fewer than 64 bursts that may read an open word fall inside that window.
 
+Closes beside bank reads
+------------------------
+
+The ``bursts`` run begins on slices 1 to 7, each fed by its own stream, so that the specification's rate of one descriptor a cycle applies. In each slice, sixteen reader queues (8r) hold two closed words of four one-slot descriptors and an open word, and sixteen writer queues (8r + 4) hold open words of three slots. While the slice holds ``enq_ready`` low through its CONTROL register, the enqueue path is filled with an append to each writer, three closes of writers placed after 3 + s of the appends on slice s, and one descriptor for each of sixteen empty queues. A one-cell grant for each reader is then queued and enqueue is enabled again, so that bursts read closed head words back to back while the appends and closes arrive. No burst reads an open word, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when the closes of no slice fall among its bursts' head reads, which are estimated from the first requests.
+
+After reset the slice places the first words of queues 8r and 8r + 4 in one bank, so the closes write the bank that the bursts read. The specification does not say where words are placed, so the case keeps its purpose only while the RTL places them in this way.
+
 Joined grants and open-word reads
 ---------------------------------
 
@@ -81,29 +89,45 @@ The scoreboard learns of a write to ``EPOCH_PERIOD`` only from its response, whi
 Coverage and mutants
 --------------------
 
-Both checks need every run to pass with no mutant on, so neither gives a verdict while the closes and review runs fail. CI runs each at both levels (``ci-coverage`` and ``ci-mutants``) and prints them as open while their rows stand in ``signoff/pending``.
+Both checks need every run to pass with no mutant on, so neither gives a verdict while the review run fails its rate case. CI runs each at both levels (``ci-coverage`` and ``ci-mutants``) and prints them as open while their rows stand in ``signoff/pending``.
 
 Coverage was measured on a copy of the bench whose rate checks in the closes and review runs print instead of failing, which leaves every run's traffic unchanged. Both levels pass with 99.9% of lines, and with 99.5% (slice) and 99.6% (top) of branches. Three points are not reached. The slice's default read arm cannot be reached from the top, whose decoder answers unmapped slice addresses itself. The unpacker's clamp of a lead above 15 cycles needs more than 15 requests owed ahead of a waiting grant, and the arrival into a full window in the unpacker's window update was not shown to be reachable. No exclusion is used.
 
-The mutants check reads the slice through Yosys and simulates Yosys's Verilog in Verilator. The packer's stores ``write_slots_next[24*position +: 24]`` come out of Yosys as part-selects with a negative base on a 24-bit wire, which Verilator evaluates wrongly, so every run fails with no mutant on and the check stops. With those stores written as constant part-selects in a loop, in a copy of the RTL, the slice's draw catches 24 of 30 mutants (85% required) and 14 of 20 in control logic (70% required). The survivors of the 30 are listed below. The top level has not been run.
+The mutants check reads the slice through Yosys and simulates Yosys's Verilog in Verilator. The packer's stores ``write_slots_next[24*position +: 24]`` come out of Yosys as part-selects with a negative base on a 24-bit wire, which Verilator evaluates wrongly, so every run fails with no mutant on and the check stops. With those stores written as constant part-selects in a loop, in a copy of the RTL of 9367b3b, the slice's draw caught 24 of 30 mutants (85% required) and 14 of 20 in control logic (70% required). The top level has not been run.
+
+The RTL has changed since that draw, so each of its six survivors was made again by hand in a copy of the RTL of 8ff43cb, at the place where its change now stands. The bench, built as the bench check builds it, ran all twelve runs on one copy of each mutant, and some runs, among them those named in the table, on the further copies of mutants 13 and 18. Review fails its rate case with no mutant on, so a mutant counts as caught when another run fails or review fails in another way. The table names the runs that failed.
 
 ======== ============================================================= ===============================================================
-Mutant   Change                                                        What a test would need
+Mutant   Change, as made again                                         Outcome
 ======== ============================================================= ===============================================================
-8        write clock of the open-word macro inverted                   nothing seen at the ports: the write lands half a cycle early,
-                                                                       and a read of that entry in the same cycle is merged from the
-                                                                       write registers either way
-13       slot 3 end of a context's word read as clear when counting    a burst whose window word has its fourth slot as its last end
-         used slots                                                    while the word is still in the context
-17       drained mark of queue 22 never set                            a rate figure on queue 22 alone, since a drained close then
-                                                                       reads the open word instead of skipping the read
-18       one free map's writes sent to the neighbouring bank           releases and takes interleaved near full occupancy, so that a
-                                                                       row freed in the wrong bank is taken again while in use
-19       drain mark allowed while the queue's close waits in entry 0   a burst that sends the last descriptor of its open word in the
-         of the close queue                                            cycle its close is queued
-29       closed-word push on every cycle with an open-word read        bank write buffers filled by the extra pushes, seen as lost
-                                                                       enqueue cycles
+8        write clock of ``voq_regfile_128x64`` inverted, in the        survives, no difference at the ports (see below)
+         open-word and the state macros alike
+13       slot 3 end of a waiting context's head word read as clear     survives, no difference at the ports (see below)
+         when counting its used slots, in the check whether its
+         first request reaches the next word (the place of the draw)
+13       the same in the used slots that a waiting context's held      caught by bursts and layouts, for every context at once and for
+         words take into the window as its burst starts                each of four alone (context 0 in either held word, 3 in the
+                                                                       first, 5 in the second)
+17       drained mark of queue 22 never set                            caught by closes, whose drained closes take 121 descriptors in
+                                                                       222 cycles
+18       a free map written by the releases of the neighbouring        caught by fill and random, for bank 0 on either release port and
+         bank in place of its own                                      for bank 2 on the first (on the first port of bank 0 also by
+                                                                       workload, reset, backpressure, config, closes and review)
+19       drain mark allowed while the queue's close waits in entry 0   survives, no difference at the ports (see below)
+         of the close queue
+29       closed-word push on every cycle that takes a descriptor       caught by bursts, which loses 1 to 7 cycles on each of slices 1
+         with an open-word read, whether it closes or not              to 7 in its closes beside bank reads
 ======== ============================================================= ===============================================================
+
+The new case for mutant 29 was also run through the bench check on a copy of the repository with the mutant, at both levels, which gave 13 of 15 items with bursts and review failing. The same bench on the RTL of 8ff43cb (commit 5ac7b1a) gives 14 of 15 at both levels with the figures of before, enqueue_pct 99.996, request_pct 99.997 and grant_latency_max 6. Mutants 17 and 18 are caught by the drained closes and the fill at the reserve, which were added after the draw. The mutants check itself has not been run on these results, because the review run still fails with no mutant on.
+
+Three survivors cannot be caught at the ports.
+
+Mutant 8 stores a write on the falling edge. The write inputs of the three macros are formed from registers, so they change only at the rising edge, and the write stores the same data half a cycle earlier. The only read that could see the difference is one of the same entry at the next rising edge, and the macro model returns unknown data in the written bits for that read on either edge. The packer merges the previous cycle's write over such a read, and the state unit forwards a write to a read in its cycle, so both deliver the written data in either case.
+
+Mutant 13, in the place of the draw, leaves the check unchanged for every word that the packer can form. When slot 3 ends a descriptor, the check passes for every offset above 0 through its own test of that bit. At offset 0 it fails with either count, because the first descriptor of a word ends in slot 0 or 1, so the count without slot 3 is still above 0.
+
+Mutant 19 marks a word drained only when the mark is true. While a queue's close waits in the close queue, its new open word holds only the closing descriptor, and no descriptor of that queue is appended until the close leaves. A drain in that time can only name this one-slot word once its descriptor has been sent. The mark is read only by a close, and the word cannot close before an append, because any descriptor fits beside one slot. The append clears the mark. This holds in revision base, on which the check runs. Revision aging closes a word at a wrap of the epoch as well, and its patched RTL was not looked at for this mutant.
 
 Initial values
 --------------
