@@ -558,7 +558,7 @@ module voq_unpacker #(
                         held          = held + 3'd1;
                     end
                 end
-                if (arrive_pair[i]) begin
+                if (arrive_pair[i] && (is_active[i] || !arrive_refresh[i] || context_word_valid[i] != 2'b11)) begin
                     chain_open    = pair_open[i];
                     link_paired   = 1'b1;
                     chain_address = context_pair_address[i];
@@ -587,7 +587,9 @@ module voq_unpacker #(
                     address_link    = 1'b0;
                 end else if (chain_has && !chain_open && held < limit) begin
                     want[i] = 1'b1;
-                end else if (chain_has && chain_open && (context_stale[i] || (marked[i] && is_active[i]))) begin
+                // the burst about to start refreshes in the cycle of the mark as well, so that a follower
+                // taken now can start four cycles after its acceptance
+                end else if (chain_has && chain_open && (context_stale[i] || (marked[i] && (is_active[i] || (launching[i] && !arrive[i]))))) begin
                     want[i]         = 1'b1;
                     want_address[i] = chain_address;
                     want_refresh[i] = 1'b1;
@@ -596,12 +598,13 @@ module voq_unpacker #(
             end
             // a refresh of the running burst's open word whose close is already recorded also reads the
             // word after it, because the chase would otherwise wait for the refreshed link and leave the
-            // window a word short; the burst about to start does the same while it holds only that word
+            // window a word short; the burst about to start does the same, and the word after keeps its
+            // place beside a second held word only if that burst has started when it arrives
             follow_copy[i] = !(context_close_known[i] && context_close_word[i] == want_address[i]);
             follow_want[i] = want[i] && want_refresh[i] && want_urgent[i] && held < limit
                           && ((context_close_known[i] && context_close_word[i] == want_address[i])
                               || (context_copy_known[i] && context_copy_word[i] == want_address[i]))
-                          && (is_active[i] || (launching[i] && context_word_valid[i] == 2'b01 && !arrive[i]));
+                          && (is_active[i] || (launching[i] && context_word_valid[i][0] && !arrive[i]));
             // each candidate is classed on its own and the class selected like the address
             registered_class = classify(want_address[i], context_queue[i], context_tail[i],
                                         close_valid, close_queue, close_address);
@@ -797,6 +800,18 @@ module voq_unpacker #(
     logic [7:0] context_grant [CONTEXTS];
     logic [7:0] urgent_ports;
     logic [7:0] new_grant;
+    logic [7:0] follow_claim;
+    logic [7:0] active_want;
+
+    // the word after the running burst's refresh goes before the reads of every later burst
+    always_comb begin
+        follow_claim = (follow_request && follow_active) ? (8'd1 << follow_port) : 8'd0;
+        if (close_valid[1])
+            follow_claim[PORT_OPEN] = 1'b0;
+        active_want = 8'd0;
+        for (int i = 0; i < CONTEXTS; i++)
+            active_want = active_want | ({8{is_active[i]}} & want_onehot[i]);
+    end
 
     always_comb begin
         urgent_ports = 8'd0;
@@ -815,6 +830,8 @@ module voq_unpacker #(
                 if (close_pressure)
                     blocked[PORT_OPEN] = 1'b1;
             end
+            if (!is_active[i])
+                blocked = blocked | follow_claim;
             for (int j = 0; j < CONTEXTS; j++) begin
                 if (higher[j][i])
                     blocked = blocked | want_onehot[j];
@@ -824,7 +841,7 @@ module voq_unpacker #(
         end
         // with the close queue full, a head read of the open word gives the port to the oldest close
         // for one cycle, which the head read's cycle of slack covers
-        new_grant = new_want ? (new_onehot & ~urgent_ports) : 8'd0;
+        new_grant = new_want ? (new_onehot & ~urgent_ports & ~follow_claim) : 8'd0;
         if (close_valid[1])
             new_grant[PORT_OPEN] = 1'b0;
         new_granted = new_grant != 8'd0;
@@ -845,25 +862,40 @@ module voq_unpacker #(
             follow_refresh_granted = follow_refresh_granted | (follow_owner[i] && granted_read[i]);
     end
 
+    // a refresh that finds its word closing brings the pending word behind that close on the same
+    // read, so a word after the refresh that is this pending word needs no port of its own
+    logic follow_pending;
+
+    always_comb begin
+        follow_pending = 1'b0;
+        for (int i = 0; i < CONTEXTS; i++)
+            follow_pending = follow_pending | (follow_owner[i] && granted_read[i] && want_class[i][1:0] == KIND_CLOSING
+                                               && want_class[i][2] == follow_class[2]);
+        follow_pending = follow_pending && follow_class[1:0] == KIND_PENDING;
+    end
+
     // a port that a second word wants is closed to every read that is not urgent, and the oldest
     // urgent read of a port always gets it, so on those ports the urgent reads and the new head
     // read are the only ones used
     always_comb begin
         logic [7:0] port_used;
-        port_used = urgent_ports | new_grant;
+        port_used = urgent_ports | new_grant | follow_claim;
         new_link_grant = (new_want && new_pair) ? (new_pair_onehot & ~port_used) : 8'd0;
         if (close_pressure)
             new_link_grant[PORT_OPEN] = 1'b0;
         new_link_granted = new_link_grant != 8'd0;
         port_used = port_used | new_link_grant;
-        // the running burst's refresh is urgent and granted, so its second read needs only a free port;
-        // the next burst's refresh can lose its port to the running burst, and then reads nothing more
+        // the running burst's refresh is urgent and granted, so its second read needs only a port other
+        // than the refresh's; the next burst's refresh can lose its port to the running burst, and then
+        // reads nothing more
         follow_grant = 8'd0;
-        if (follow_request && (follow_active || follow_refresh_granted))
+        if (follow_request && follow_active)
+            follow_grant = follow_claim & ~active_want;
+        else if (follow_request && follow_refresh_granted)
             follow_grant = (8'd1 << follow_port) & ~port_used;
         if (close_valid[1])
             follow_grant[PORT_OPEN] = 1'b0;
-        follow_granted = follow_grant != 8'd0;
+        follow_granted = follow_grant != 8'd0 || follow_pending;
         port_used = port_used | follow_grant;
         // the oldest waiting second word of each bank, compared by age rather than chained, so that no
         // loop forms
