@@ -881,7 +881,9 @@ module voq_unpacker #(
         logic [7:0] port_used;
         port_used = urgent_ports | new_grant | follow_claim;
         new_link_grant = (new_want && new_pair) ? (new_pair_onehot & ~port_used) : 8'd0;
-        if (close_pressure)
+        // an open second word yields to waiting closes only while its head read goes ahead, because a
+        // head that has lost its bank may hold no slot left, and the first request then needs both words
+        if (new_granted ? close_pressure : close_valid[1])
             new_link_grant[PORT_OPEN] = 1'b0;
         new_link_granted = new_link_grant != 8'd0;
         port_used = port_used | new_link_grant;
@@ -1418,7 +1420,9 @@ module voq_unpacker #(
     always_comb begin
         for (int i = 0; i < CONTEXTS; i++) begin
             issue_open_read[i] = (granted_read[i] && want_port[i] == PORT_OPEN && want_class[i][1:0] != KIND_CLOSING)
-                              || (follow_owner[i] && follow_grant[PORT_OPEN] && follow_class[1:0] != KIND_CLOSING);
+                              || (follow_owner[i] && follow_grant[PORT_OPEN] && follow_class[1:0] != KIND_CLOSING)
+                              // the pending word beside a closing refresh is the open word as that cycle holds it
+                              || (follow_owner[i] && follow_pending);
             stale_after[i]     = issue_open_read[i] ? 1'b0 : (context_stale[i] || marked[i]);
         end
     end
