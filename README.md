@@ -21,7 +21,7 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 99.997% | bench workload at `d561595` |
 | one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 99.3% (equal headers), 91.2% (differing) | bench review, bench_605f9a1 |
 | closes every cycle | 99% of cycles | 128 cycles for 128 descriptors in every round | bench closes, bench_0432335 |
-| bench runs | all pass | 14 of 15 items at both levels at `d561595`; the random run also passes with seeds 1 to 60 (Verilator, outside the sign-off); with seeds 61 to 400, 15 fail on each of `b025c87` and `605f9a1` by an idle cycle inside a burst or a first request 7 cycles late, and workload seed 2 fails at `605f9a1` by one late first request | bench_605f9a1 |
+| bench runs | all pass | 14 of 15 items at both levels at `7d72406` (review); the random run passes with seeds 1 to 400 at `7d72406` (Verilator, outside the sign-off), where 15 failed at `8ff43cb` by an idle cycle inside a burst or a first request 7 cycles late; workload seed 2 fails at `605f9a1` by one late first request | random_7d72406, bench_605f9a1 |
 | CI (`make test`) | under 180 minutes, aim 20 | 9 parts passed in 76 minutes in a clean clone at `0c0472f`; the top's mutant check alone took 46 minutes and 36 GB in Yosys before it stopped at the failing review run; coverage and mutants print OPEN with their rows in `signoff/pending` | CI at `0c0472f` |
 | slice utilization | 55% with revision aging (52% in base) | base 45% placed and 49% after global routing on 256.18 x 203.58 um; revision aging about 55% after routing (estimate from its synthesis) | slice_route_5c846bc |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um, on the grown slice | top_route_b025c87 |
