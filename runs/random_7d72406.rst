@@ -50,12 +50,20 @@ sign-off bench, slice level            14 of 15 (review)                        
 sign-off bench, top level              14 of 15 (review)                        14 of 15 (review)
 enqueue_pct, request_pct               99.996, 99.997                           99.996, 99.997
 grant_latency_max                      6                                        6
-aging bench (``make aging-bench``)     not run                                  AGING_AFTER
+aging bench (``make aging-bench``)     closes and review fail, rest not run     13 of 15 (closes, review)
 ====================================== ======================================== ========================================
 
-The sign-off runs were ``signoff run signoff/voq_slice.toml -D rev=base --only lock,design,bench -j 4`` and the same with ``signoff/norwood_voq.toml``. At both commits the review run fails at its listed rate case (99.333% and 91.200%), and every other run's log is the same line for line at both commits apart from wall-clock times.
+The sign-off runs were ``signoff run signoff/voq_slice.toml -D rev=base --only lock,design,bench`` and the same with ``signoff/norwood_voq.toml``. At both commits the review run fails at its listed rate case (99.333% and 91.200%), and the log of every run, the review run's included, is the same line for line at both commits and both levels apart from wall-clock times.
+
+The aging patch applies to ``7d72406`` with no fuzz and no change. ``make aging-bench`` then passes 13 of its 15 runs. The review run fails at the same rate case as base, and the closes run at its rate check with bursts in closed words only::
+
+    BENCH FAIL cycle 2869: closes: slice 2 took 128 descriptors of round 3 in 131 cycles, with bursts in closed words only
+
+The same patch applied to ``8ff43cb`` and built in the same way fails both runs with the same lines, the closes run a cycle later (cycle 2870, with the same five counts). Its other runs were not run there.
+
+The random run also passes at ``7d72406`` from all ones (``+verilator+rand+reset+1``) and from random starts 1 and 3. From all ones it passes at ``8ff43cb`` as well, so the first-request failure that the testbench document names under initial values was not reproduced here, and that section is left as it stands.
 
 Not checked
 -----------
 
-The gate-level runs, coverage, mutants and timing were not run. The new terms were not timed, so their effect on the placed slack of the chase is not measured. Seeds above 400, other runs with other seeds, and revision aging's bench with other seeds were not run.
+The gate-level runs, coverage, mutants and timing were not run. The new terms were not timed, so their effect on the placed slack of the chase is not measured. Seeds above 400, other runs with other seeds, and revision aging's bench with other seeds were not run. A head read that loses its bank while its head has no slot left and its successor lies in a bank that is also taken would still send its first request a cycle late (design review finding R13). No seed showed it, and no directed case for it was written.
