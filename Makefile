@@ -201,6 +201,13 @@ $(TOP)/2_1_scan.odb: $(TOP)/2_floorplan.odb $(call content,top_scan,flow/scan.tc
 $(TOP)/2_2_power.odb: $(TOP)/2_1_scan.odb $(call content,top_power,flow/top/power.tcl)
 	$(call STAGE,norwood_voq,2_2_power,$(SLICE_VIEWS)) flow/top/power.tcl
 
+# the sign-off's feed points at the bump sites on the top's M9 straps, written
+# into the [power] table of its configuration
+.PHONY: top-bump-sources
+top-bump-sources: $(TOP)/2_2_power.odb
+	TOP_DB=$< CONFIG=signoff/norwood_voq.toml $(OPENROAD) -exit -no_init -threads 1 \
+		-log $(TOP)/logs/bump_sources.log scripts/bump_sources.tcl
+
 # endpoints left unconstrained by the slice's scan outputs, which are tied
 # until the chains are stitched
 TOP_WAIVED = scan_out*
