@@ -61,6 +61,9 @@ f836400 slice placement    -1,490    -3,474    +27.2     not run  not run       
 e12dfa9 slice placement    -954      -3,020    +18.0     not run  not run          121,911 23,742 um2, 77%          `timing_e12dfa9`
 1f23e5a slice placement    -941      -2,994    +36.4     not run  not run          123,044 23,857 um2, 78%          `timing_1f23e5a`
 03de480 slice placement    -909      -2,759    +13.5     not run  not run          124,947 24,094 um2, 78%          `timing_03de480`
+8ff43cb slice placement    -1,130    -3,809    +13.6     not run  not run          123,477 24,187 um2, 47%          `slice_route_8ff43cb`
+8ff43cb slice clock tree   -1,193    -4,029    +6.6 (FF) not run  not run          123,477 25,626 um2, 50%          `slice_route_8ff43cb`
+8ff43cb slice global route -1,480    -4,868    -128 (FF) 0        not run          123,477 26,230 um2, 51%          `slice_route_8ff43cb`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -95,6 +98,7 @@ Runs that decided something have a record:
 * `top_route_79a3e67`: the top on the placed slice of the same RTL, whose global routing clears its overflow, all of it on the keep-out after the first pass, and the band's clock tree rebuilt as an H of ribs, which takes 1.3 ns of slew off the request registers and lets the hold repair finish.
 * `slice_route_7a89cc6`: the slice of ``7a89cc6`` through its clock tree, with global routing stopped: bank 2's write buffer registers lie on both sides of the bank, their clock wires run 150 um round it after global routing (hold -173 ps before repair), and three changes to the tree and its routing layers did not help.
 * `slice_route_5c846bc`: the slice of ``7a89cc6`` on the outline derived from revision aging, the write buffers held on one side of each bank (in the channel for the outer banks, behind the bank for the inner ones, after holding them all in the channels overflowed over the inner banks), global routing with no overflow, and detailed routing stopped in its second iteration with 67,174 violations after the first, for want of memory.
+* `slice_route_8ff43cb`: the merged RTL of ``d561595`` rebuilt on the grown outline from an empty build, placed at -1,130 ps, and a hold repair after global routing that took 70 minutes for 203 buffers.
 * `top_route_b025c87`: the top of ``79a3e67`` detail-routed with no violation in 2 h 40 min, filled, streamed and run through the sign-off without drc, whose failures trace to a clock buffer clone with an open input, the unlisted spare enqueue bits, the grid's missing sources and the known timing; and the top rebuilt on the grown slice, whose global routing overflowed at the slice pins until the south channel lost a row.
 * `timing_4d6064d`: used-slot counts beside the words, a tag-read copy of the grant queue and admission bounds from registers, with no gain at placement, and the 200 worst endpoints traced to ``ring_count``.
 * `timing_e9b4829`: the offset loop formed for each offset and selected by the registered offset.
