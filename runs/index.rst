@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The top's placement, clock tree and global routing rows of ``b025c87`` and ``e079fa2`` are on the views of the grown slice (256.2 x 203.6 um), and its detail route row on those of the 206.1 x 153.1 um slice. The rows of ``82c6eb1`` come from a build with ``make -j2 THREADS=4 top`` and the top's stages after placement, on the RTL of ``d60082c``. The slice of ``d60082c`` has been routed with no violation, and its timing there is from the parasitics that the ECO extracts. The slice rows of ``32b1cc7`` and ``5c846bc`` hold the RTL of ``7a89cc6``, and the overflow marked * is that of a global route without extra iterations on the placed database, since the stage itself was stopped.
+Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The top's placement, clock tree and global routing rows of ``b025c87`` and ``e079fa2`` are on the views of the grown slice (256.2 x 203.6 um), and its detail route row on those of the 206.1 x 153.1 um slice. The rows of ``82c6eb1`` come from a build with ``make -j2 THREADS=4 top`` and the top's stages after placement, on the RTL of ``d60082c``. The slice of ``d60082c`` has been routed with no violation, and its timing there is from the parasitics that the ECO extracts. The slice rows of ``32b1cc7`` and ``5c846bc`` hold the RTL of ``7a89cc6``, and the overflow marked * is that of a global route without extra iterations on the placed database, since the stage itself was stopped. The top rows of ``8ff43cb`` are on the placed views of the grown slice, and its global route timing marked * is from before the stage's hold repair, which was stopped.
 
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 Commit  Level Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC              Cells   Area                     Record
@@ -53,6 +53,9 @@ b025c87 top   global route not run   not run   not run   217      not run       
 e079fa2 top   placement    -700      -152.6    +41.1     not run  not run          35,577  425,215 um2, 73% of core `top_route_b025c87`
 e079fa2 top   clock tree   -840      -567.3    -177 FF   not run  not run          35,577  426,930 um2, 73% of core `top_route_b025c87`
 e079fa2 top   global route not run   not run   not run   164      not run          35,577  not measured             `top_route_b025c87`
+8ff43cb top   placement    -736      -137.8    +42.0     not run  not run          35,577  425,201 um2, 73% of core `top_8ff43cb`
+8ff43cb top   clock tree   -767      -498.0    -153 FF   not run  not run          35,577  426,853 um2, 73% of core `top_8ff43cb`
+8ff43cb top   global route -880 *    -557.5 *  -331 SS * 0        not run          35,577  426,853 um2, 73% of core `top_8ff43cb`
 4d6064d slice placement    -1,121    -3,789    +13.6     not run  not run          n/a     23,034 um2, 75%          `timing_4d6064d`
 e9b4829 slice placement    -1,070    -3,640    +15.3     not run  not run          n/a     23,149 um2, 75%          `timing_e9b4829`
 f836400 slice placement    -1,490    -3,474    +27.2     not run  not run          119,060 23,626 um2, 77%          `timing_f836400`
@@ -95,6 +98,7 @@ Runs that decided something have a record:
 * `slice_route_7a89cc6`: the slice of ``7a89cc6`` through its clock tree, with global routing stopped: bank 2's write buffer registers lie on both sides of the bank, their clock wires run 150 um round it after global routing (hold -173 ps before repair), and three changes to the tree and its routing layers did not help.
 * `slice_route_5c846bc`: the slice of ``7a89cc6`` on the outline derived from revision aging, the write buffers held on one side of each bank (in the channel for the outer banks, behind the bank for the inner ones, after holding them all in the channels overflowed over the inner banks), global routing with no overflow, and detailed routing stopped in its second iteration with 67,174 violations after the first, for want of memory.
 * `top_route_b025c87`: the top of ``79a3e67`` detail-routed with no violation in 2 h 40 min, filled, streamed and run through the sign-off without drc, whose failures trace to a clock buffer clone with an open input, the unlisted spare enqueue bits, the grid's missing sources and the known timing; and the top rebuilt on the grown slice, whose global routing overflowed at the slice pins until the south channel lost a row.
+* `top_8ff43cb`: the top on the grown slice's placed views through global routing, with no open clock pin after the tree, the keep-out overflow traced to the full channel below it and the band's clock root placed there, the bump sites as power sources, and the rewired slice scan inputs still not declarable.
 * `timing_4d6064d`: used-slot counts beside the words, a tag-read copy of the grant queue and admission bounds from registers, with no gain at placement, and the 200 worst endpoints traced to ``ring_count``.
 * `timing_e9b4829`: the offset loop formed for each offset and selected by the registered offset.
 * `timing_f836400`: each context's lead registered for each outcome of the offset loop, checked against the former sum in every cycle, the aging patch renewed, and the worst slack lost in the outcome's select of the leads.

@@ -1,0 +1,65 @@
+Top on the grown slice at commit 8ff43cb
+========================================
+
+The top of ``8ff43cb`` was built from synthesis through its clock tree and global routing on the placed views of the grown slice (256.18 x 203.58 um), copied from that slice's build once its views were written. Every stage ran with ``THREADS=4``. The floorplan again gives a die of 1,084.7 by 542.7 um with a south channel of 11.61 um, and 9,476 flops took scan.
+
+.. image:: pictures/top_place_8ff43cb.png
+   :width: 600
+
+Global placement took 1 h 39 min, of which about 90 minutes went to 29 routability iterations. Their weighted congestion fell from 1.129 to about 1.05 and then stayed there.
+
+Clock tree
+----------
+
+The clock tree repair stage printed no join of an open clone input, so the tree builder left none this time. A read of ``4_cts.odb`` found 9,602 clock pins (9,476 scan flops, 14 reset synchroniser flops, 104 clock gates and the eight slices), none of them open or on an undriven net. The tree builder again cloned three column clock gates and the middle channel's rib buffers, and the worst slew is at the input of one such clone (``clone_1_clock_middle_west_far/A``, 824 ps against 320). The hold repair stopped at its buffer limit (12,377 buffers, RSZ-0060) with -153 ps left at FF.
+
+Keep-out overflow
+-----------------
+
+Global routing (``make top-grt``) ended with no overflow after 10 of its 12 extra iterations, in 9 min 42 s. To find what the extra iterations clear, the clock tree database was routed again in a session of its own with the stage's 8 iterations and its layer adjustment. It ended with 277 overflow, 174 on M6 and 93 on M4. Seventy gcells of the band's clock root run straight through the keep-out, where no layer has capacity::
+
+    violation type: Horizontal congestion
+        srcs: net:clock_band_net
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (349.9800, 454.2900) - (350.5500, 454.8600) on Layer -
+
+The three pins of ``clock_band_net`` lie in the channel below the keep-out, at y = 436.73 um (x = 271.6, 543.2 and 813.9 um), where the hand-built tree places the band's root and ribs. That channel is full. Most of the other overflow lies in it, on gcells that carry the column enqueue nets::
+
+    srcs: ... net:g_column\[1\].enq_register\[32\] net:g_column\[2\].enq_register\[17\] ...
+    comment: capacity:25 usage:26 overflow:1
+    bbox = (357.3900, 432.0600) - (357.9600, 432.6300) on Layer -
+
+On the placed database, 340 nets in the band span the keep-out's width, and 255 of them have every pin below its south side. The column registers sit at the slices' north edges, so these nets take the 12 um channel rather than the 60 um of band above the keep-out. The router then appears to move the root, a long net with a long detour, into the keep-out, and clears it only after more iterations. The cause is therefore the demand in the channel below the keep-out, and the root of the band's clock placed in that channel.
+
+A capacity cut of half on M2, M4 and M6 over that channel, 10 um wider than the keep-out on each side, was tried in the same session. The overflow after 8 iterations fell to 113, with 3 on the keep-out and 13 in the channel, but new overflow appeared on M7 over slice 1 below the keep-out (y = 400 um). It was not taken into the flow. The flow keeps its 12 extra iterations, so the stage ends with no overflow, but the cause is not yet removed. Two fixes remain to be tried: the band's root and ribs placed north of the keep-out, or the column enqueue registers of columns 2 and 3 drawn into the band so that their nets pass above it.
+
+Figures
+-------
+
+=================== ================ ================
+Figure              e079fa2          this run
+=================== ================ ================
+placed WNS          -700 ps          -736 ps
+placed TNS          -152.6 ns        -137.8 ns
+placed hold         +41.1 ps         +42.0 ps
+clock tree WNS      -840 ps          -767 ps
+clock tree TNS      -567.3 ns        -498.0 ns
+clock tree hold     -177 ps (FF)     -153 ps (FF)
+hold buffers        12,423, limit    12,377, limit
+global routing      164 overflow     0 overflow
+                    after 8          after 10
+=================== ================ ================
+
+Before its hold repair, the global routing stage read -880 ps WNS, -557.5 ns TNS and -331 ps of hold at SS (-317 ps at FF). The repair was stopped by hand after 32 minutes, once the slice's detailed routing had started and the machine had 9 GB available. No ``5_1_grt.odb`` was written, so there is no timing after the repair.
+
+Sign-off configuration
+----------------------
+
+The core's bump sites are now ``power.sources`` of the top. ``scripts/bump_sources.tcl`` (``make top-bump-sources``) reads the M9 straps of the power grid and writes 210 VDD and 220 VSS bumps, each as five points along its strap within its 16 um pad. The two rails' rows lie half a pitch apart. ``-D top_stage`` and ``-D slice_views`` name an earlier database and the placed slice's views. With them, the grid check passed all seven of its items on ``2_2_power.odb``, and its pending row was removed.
+
+With signoff 1.6d, ``[[inserted]]`` ports still take only ports of the final netlist. ``u_slice_0/scan_in*``, ``u_slice_0/scan_in[0]`` and ``voq_slice/scan_in*`` each stop equiv with "matches no port of the final netlist", so the two tool rows for the rewired slice scan inputs remain.
+
+Not run
+-------
+
+The hold repair and incremental routing of global routing, detailed routing, the ECO, the shift simulation, and every sign-off check but grid and the name checks of equiv were not run. The top has not been built on the routed slice's hand-off views.
