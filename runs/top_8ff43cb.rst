@@ -16,7 +16,7 @@ The clock tree repair stage printed no join of an open clone input, so the tree 
 Keep-out overflow
 -----------------
 
-Global routing (``make top-grt``) ended with no overflow after 10 of its 12 extra iterations, in 9 min 42 s. To find what the extra iterations clear, the clock tree database was routed again in a session of its own with the stage's 8 iterations and its layer adjustment. It ended with 277 overflow, 174 on M6 and 93 on M4. Seventy gcells of the band's clock root run straight through the keep-out, where no layer has capacity::
+Global routing (``make top-grt``) ended with no overflow after 10 of its 12 extra iterations, in 9 min 42 s. To find what the extra iterations clear, the clock tree database was routed again in a session of its own with the stage's 8 iterations and its layer adjustment. That session read no constraints, so it found no clock nets and let them use M2, where the stage keeps them on M4 to M7. It ended with 277 overflow, 174 on M6 and 93 on M4. Seventy gcells of the band's clock root run straight through the keep-out, where no layer has capacity::
 
     violation type: Horizontal congestion
         srcs: net:clock_band_net
