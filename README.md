@@ -15,7 +15,7 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -1,130 ps (TNS -3,809 ns) placed, -1,193 ps after the clock tree and -1,480 ps (hold -128 ps at FF) after global routing, on the RTL of `8ff43cb` and the new outline; -909 ps (TNS -2,759 ns) placed at `03de480` on the earlier outline | slice_route_8ff43cb, timing_03de480 |
-| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -364 ps placed (TNS -59.5 ns) on the earlier slice outline; -581 ps at SS and hold -54 ps after detailed routing, in the sign-off on extracted parasitics; -700 ps placed on the grown slice | top_route_79a3e67, top_route_b025c87 |
+| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -364 ps placed (TNS -59.5 ns) on the earlier slice outline; -581 ps at SS and hold -54 ps after detailed routing, in the sign-off on extracted parasitics; on the grown slice's placed views at `8ff43cb`, -736 ps placed, -767 ps after the clock tree and -880 ps after global routing before its repair | top_route_79a3e67, top_route_b025c87, top_8ff43cb |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) | bench workload at `7d72406` |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.996% | bench workload at `7d72406` |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 99.997% | bench workload at `7d72406` |
@@ -31,7 +31,7 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 | cells | about 223,000 instances | slice 115,688 at synthesis at `7a89cc6` (the size check counts 102,850 without buffers and ties, against at most 78,000) and 149,404 after global routing; the whole block 1,253,422 as placed (eight slices after global routing and the top's final database), taps, fill and decaps aside | slice_route_5c846bc, top_route_b025c87 |
 | SLVT share | at most 25% of cells | slice 8.33% after global routing (12,441 of 149,404 cells), top 5.41% on its final database (3,150 of 58,190), whole block 8.19% (102,678 of 1,253,422), taps, fill and decaps not counted (`scripts/slvt_share.tcl`) | slice_route_5c846bc, top_route_b025c87 |
 | scan | 8 chains, full scan | top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain (104,004 in all); the shift simulation passes on the top's stitched netlist and fails with two scan inputs exchanged | top_route_82c6eb1 |
-| static IR drop | 3% (0.5% slice, 2.5% top) | not judged: the top's sign-off has no feed points yet, and the slice's sign-off was not run | top_route_b025c87 |
+| static IR drop | 3% (0.5% slice, 2.5% top) | not judged: the top's bump sites are now its sign-off's power sources (210 VDD and 220 VSS bumps, five points over each pad, `scripts/bump_sources.tcl`) and the grid check passes on its power grid database, but the drop needs the workload on a final netlist; the slice's sign-off was not run | top_route_b025c87, top_8ff43cb |
 | revision aging | about 2,000 cells more, 55% utilization | patch in `eco/`, applied to the RTL of `7a89cc6`: 135,226 cells at synthesis against 115,688 (17.9% more cell area), which sets the outline; its bench passes 13 of 15 at `605f9a1` (closes and review fail) | slice_route_5c846bc, bench_605f9a1 |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees laid out from the floorplan, a clone with an open input left four grant registers unclocked in the routed top (joined in the flow since `3045792`) | slice_route_5c846bc, top_route_b025c87 |
 | routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (RTL of `7a89cc6`, new outline): global routing with no overflow, hold -148 ps at FF after repair, detailed routing stopped with 67,174 violations after its first iteration; top (earlier outline, placed slice views): detailed routing with no violation, filled and streamed, sign-off without drc passes design, size, placement, macros, routing, corners, parasitics, sdc and exceptions and fails the rest, each listed in `signoff/pending` | slice_route_5c846bc, top_route_b025c87 |
@@ -44,7 +44,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Slice placement. Registers of one gated group still stand on both sides of an inner bank: 29 of grant context 3's 256 held-word registers sit in the channel of banks 2 and 3, and their clock wire across bank 2 takes 270 ps at FF (hold -148 ps after repair, slice_route_5c846bc).
 - Size. 123,477 cells a slice at synthesis at `8ff43cb` (115,688 at `7a89cc6`) against a plan of 52,000 and the size check's 78,000 (without buffers and ties, 102,850). Holding head and credit in the state macro (R11) is not started. Revision aging adds 19,538 more, against an estimate of 2,000.
 - The review run's rate case (review finding R27). The grants fall behind the descriptors without bound, and with differing headers up to 93 of a round's 128 descriptors close a word that needs a read of the one open-word port while bursts read it too, about 139 reads in 128 cycles. A close queue deep enough to carry the excess would hold tens of entries, each compared by every classification of a read in the unpacker, and a second read port would add macros beyond the 56 of the requirements, so this needs a decision on the specification or on the macros (bench_605f9a1).
-- Top. The routed top's clock tree left four grant registers unclocked through a clone with an open input, which fails structure, crossings, constrained, equiv, rtl, gatesim, power and ir (fixed in the flow, not rebuilt). Setup misses at the slices' `gnt_data` inputs and the request lanes (-581 ps), hold at slice inputs (-54 ps, no ECO run), port skew 95 ps, and the grid has no feed points yet. On the grown slice, global routing stopped with 164 overflow on the keep-out after 8 extra iterations, now allowed 12 (top_route_b025c87).
+- Top. The routed top's clock tree left four grant registers unclocked through a clone with an open input, which fails structure, crossings, constrained, equiv, rtl, gatesim, power and ir (fixed in the flow, not rebuilt). Setup misses at the slices' `gnt_data` inputs and the request lanes (-581 ps), hold at slice inputs (-54 ps, no ECO run), port skew 95 ps (top_route_b025c87). On the grown slice's placed views at `8ff43cb` no clock pin is left open after the tree, and global routing ends with no overflow after 10 of its 12 extra iterations. After 8 the overflow lies in the channel below the keep-out, which the band's clock root and 255 nets whose pins all lie below the keep-out cross, and that is not yet fixed in the floorplan. The tree's hold repair ran out of buffers (-153 ps at FF) and the cloned rib buffers still give slews up to 824 ps (top_8ff43cb).
 - The flat timing of the whole block has only been run before routing, on the placed netlists of `d60082c` (`signoff/pending`).
 - Mutants and coverage run in CI at both levels and stop at the failing review run, so they give no figure; on a copy of the bench whose rate checks print instead, coverage passed at both levels and the slice's mutant draw caught 24 of 30 (80% against 85%), and of its six survivors, made again by hand on the RTL of `8ff43cb`, four are now caught by the bench and three changes are invisible at the ports (`signoff/pending`, testbench document). The bench's twelve runs took 45 to 47 s at a level on a loaded machine, against an aim of 40 s.
 - Slice routing. Detailed routing of the new outline was stopped with 67,174 violations after its first iteration and 48.5 GB resident, more than the machine's 47 GB, and where the violations lie was not read (slice_route_5c846bc). The slice's detailed routing needs about 50 GB, so a machine of 48 GB needs a swap file for it. On `8ff43cb` the hold repair after global routing took 70 minutes for 203 buffers, because the global router reroutes after each one, and left -128 ps at FF (slice_route_8ff43cb).
