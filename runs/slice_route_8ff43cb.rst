@@ -45,4 +45,4 @@ Detailed routing of the slice of ``5c846bc`` peaked at 48.5 GB, more than the ma
 Not done
 --------
 
-Detailed routing was started at the end of the stage and had not ended at the time of this record, so its violations are not given here. Fill, the stream, the hand-off views and the slice's sign-off have not been run on this RTL. The RTL of ``7d72406`` (the random run's fixes in the unpacker) is newer than this build and has not been synthesized or placed.
+Detailed routing was started at the end of the stage, paused for 47 minutes while a clean-clone CI run held up to 36 GB, and stopped by hand after about 30 minutes of running, a tenth of the way through its first iteration with no violation counted yet and 15 GB in use, since it could not end within the time left. Fill, the stream, the hand-off views and the slice's sign-off have not been run on this RTL. The RTL of ``7d72406`` (the random run's fixes in the unpacker) is newer than this build and has not been synthesized or placed.
