@@ -67,6 +67,7 @@ e12dfa9 slice placement    -954      -3,020    +18.0     not run  not run       
 8ff43cb slice placement    -1,130    -3,809    +13.6     not run  not run          123,477 24,187 um2, 47%          `slice_route_8ff43cb`
 8ff43cb slice clock tree   -1,193    -4,029    +6.6 (FF) not run  not run          123,477 25,626 um2, 50%          `slice_route_8ff43cb`
 8ff43cb slice global route -1,480    -4,868    -128 (FF) 0        not run          123,477 26,230 um2, 51%          `slice_route_8ff43cb`
+8ff43cb slice detail route stopped   stopped   stopped   n/a      stopped          123,477 26,230 um2, 51%          `slice_route_8ff43cb`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
