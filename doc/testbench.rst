@@ -5,7 +5,7 @@ The testbench ``norwood_voq_tb`` drives the ports of the top level and checks ev
 
 The scoreboard checks, for every request, the order and exactly-once delivery of each queue's descriptors, the slot layout, header and length limit of the request, the burst length from the granted cells and the carried credit, the ``last`` mark, empty answers, the visibility rule, and the admission and latency rule through the projected end P(t). Register responses are checked against the register model. Every run ends by granting each queue until nothing is left and reading ``FREE_WORDS`` of every slice, so a lost descriptor or a word that is never freed fails the run.
 
-The specification bounds the enqueue path only from below, so a descriptor counts as certainly at its slice once every enqueue stream has been ready for 21 cycles after its three top stages. Rules that depend on visibility are enforced only for descriptors known in this way, and first-request latency only where no lane was stalled near the grant.
+The specification bounds the enqueue path only from below, so a descriptor counts as certainly at its slice once every enqueue stream has been ready for 21 cycles after its three top stages. Rules that depend on visibility are enforced only for descriptors known in this way, and first-request latency only where no lane was stalled near the grant. The bench cannot see the cycle in which a slice takes a grant, so it takes it to be the cycle that the projection gives. A slice that takes a grant earlier than the rule allows and sends its first request 7 cycles after taking it is therefore not caught. A copy of the RTL with a monitor inside the slice found such grants in 12 of the random run's seeds 1 to 100 (run record bench_fbc38ac).
 
 Runs
 ----

@@ -65,6 +65,15 @@ Within the specification and the limits on macros, the link chase, the offset lo
 Weakness found
 --------------
 
-The 56 early acceptances depart from the specification's rule that ``gnt_ready`` is low when P(t) is above t+6. The bench does not see them, because it takes a grant's acceptance to be the cycle of its projection and fails only a first request at or before that cycle. A slice that takes a grant three cycles early and sends its first request 7 cycles after it would therefore read as a latency of 4. The first requests in this run left within 6 cycles of the slice's own acceptance. The cause in the admission accounts was not traced.
+The 56 early acceptances depart from the specification's rule that ``gnt_ready`` is low when P(t) is above t+6. The same copy ran the random run with seeds 1 to 100. Of the grants whose latency the bench judges, 285 were taken a cycle before their projection and 16 two cycles before. In 12 seeds (9, 25, 26, 28, 38, 45, 56, 57, 68, 82, 86 and 99) 16 grants taken a cycle early sent their first request 7 cycles after the slice took them, with ``req_ready`` high throughout, which breaks the limit of 6. In seed 25 the slice took a two-cell grant of queue 8 in cycle 288, behind a five-cell burst of queue 3 taken in cycle 285 that could not start before cycle 290, while the follower of queue 9 ahead of it ended a cell short in cycle 288. In the monitor's lines, ACC is a grant taken by slice 0 with its cells and its queue's credit, and REQ a request at the slice port with its slots and its last and first marks::
+
+    ACC 285 q3 c2 cr3
+    REQ 288 q9 tk1 last1 first1
+    ACC 288 q8 c2 cr2
+    REQ 290 q3 tk3 last0 first1
+    REQ 294 q3 tk3 last1 first0
+    REQ 295 q8 tk2 last1 first1
+
+The projection of the specification gives cycle 289 for that grant (P(287) = 294), The monitor showed the slice's owed count and horizon at 7 in cycle 287, and the accounts took the follower's unsent cell off both, as if queue 3's burst could start a cycle earlier. The bench does not see such a case, because it takes a grant's acceptance at the slice to be the cycle of its projection, reads this one as a latency of 6, and fails only a first request that comes at or before that cycle. The accounts were not changed for this record, since an exact projection must keep the earliest start of each waiting burst beside the horizon, and that reaches the admission paths whose timing was not measured here.
 
 Not done: no RTL change, so no synthesis, timing, revision aging bench or aging patch check. The bench's coverage and mutants still stop at the failing review run.
