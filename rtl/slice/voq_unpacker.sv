@@ -1854,7 +1854,7 @@ module voq_unpacker #(
     function automatic logic [9:0] account(input logic [4:0] owed_now, input logic [4:0] horizon_now,
                                            input logic sent, input logic [3:0] unsent_now,
                                            input logic grant_now, input logic follow_now,
-                                           input logic [3:0] burst_now);
+                                           input logic [3:0] burst_now, input logic [4:0] bound_now);
         logic       expected_now;
         logic [4:0] owed_after;
         logic [5:0] base;
@@ -1868,6 +1868,8 @@ module voq_unpacker #(
         base  = (base > {2'd0, unsent_now}) ? base - {2'd0, unsent_now} : 6'd0;
         floor = {1'b0, owed_now} - 6'(sent) - {2'd0, unsent_now};
         pass  = (base < floor) ? floor[4:0] : base[4:0];
+        if (pass < bound_now)
+            pass = bound_now;
         horizon_after = pass;
         if (grant_now)
             horizon_after = ((pass < 5'd2 && !follow_now) ? 5'd2 : ((pass < 5'd1) ? 5'd1 : pass)) + {1'b0, burst_now};
@@ -1877,6 +1879,17 @@ module voq_unpacker #(
     // a grant behind a burst of its own queue starts right after it and inherits its unsent cells as
     // credit, which is at most one more than that burst's projection leaves, after an empty answer
     assign new_burst          = {1'b0, grant_cells} + (new_follow ? 4'd1 : {1'b0, new_credit});
+
+    // a burst taken two cycles ago, other than a follower, cannot start before its fifth cycle, so its
+    // count bounds the horizon from below when a burst ahead of it ends short
+    logic [4:0] start_bound;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            start_bound <= 5'd0;
+        else
+            start_bound <= (grant_valid && !new_follow) ? {1'b0, new_burst} + 5'd1 : 5'd0;
+    end
     assign end_unsent         = burst_cells - burst_sent - 4'd1;
     assign end_unfilled_full  = burst_cells - burst_filled - 4'd1;
     assign end_unfilled_empty = burst_cells - burst_filled;
@@ -1924,7 +1937,7 @@ module voq_unpacker #(
             // a follower granted in this cycle takes the credit at once
             unsent_case = last ? end_unsent + ((target_found && !target_new) ? 4'd1 - credit_case : 4'd0) : 4'd0;
             burst_case  = (last && target_new) ? {1'b0, grant_cells} + credit_case : new_burst;
-            {owed_case[k], horizon_case[k]} = account(owed, horizon, sent, unsent_case, grant_valid, new_follow, burst_case);
+            {owed_case[k], horizon_case[k]} = account(owed, horizon, sent, unsent_case, grant_valid, new_follow, burst_case, start_bound);
             head_credit  = (k == 2) ? ((end_unfilled_full > 4'd4) ? 4'd4 : end_unfilled_full)
                                     : ((end_unfilled_empty > 4'd4) ? 4'd4 : end_unfilled_empty);
             start_follow = (horizon_case[k] < 5'd2) ? 5'd2 : horizon_case[k];
