@@ -211,7 +211,7 @@ A further reading of the plan and the requirements raised five cases, with nothi
    * - R27
      - One descriptor a cycle on one slice, rotating over its 128 queues, and a one-cell grant for each queue after its descriptor arrives, so that every burst reads its queue's open word. With equal headers every fourth descriptor also closes a word, and with differing headers every second. Both need the open-word read port, the burst's read goes first, the close queue fills and ``enq_ready`` drops. The slice took a descriptor in 68.3% and 57.5% of cycles.
      - serious
-     - Not fixed with the macros as planned. A burst that has sent every descriptor of the open word marks it drained, and the close of a drained word goes to its bank without a read (86.3% and 91.1% at ``ec11609``). Restarting a drained word in place at slot 0 was built and dropped, because it makes the packing of words depend on timing. A read of a closing word returns its pending successor beside it, and a waiting close issues in the cycle of that read, in either entry, or without a read once a burst has drained its word (98.8% and 88.8%, run record bench_38d6a39). The first slots of the last eight words started are kept in flops and answer a burst's read of a word that holds only that slot (99.3% and 91.5%, run record bench_63ff288). The rates stand at 99.3% and 91.2% at ``fbc38ac`` (run record bench_fbc38ac). The run's earlier cases leave credit of 2 to 4 cells on 13 queues, and the specification's admission rule counts each of their one-cell grants with its full c + credit until its one request has left, so 22 cycles of admission are lost in every round of 128 grants. Each such burst sends one descriptor and keeps its credit, so the grants fall further behind the descriptors in every round. Once the lag passes a round, bursts send two descriptors in one request, the later grants are answered empty and the credit spreads to every queue. Closes then find unsent descriptors in their word and need the open-word read port while bursts read open words too, and every lost cycle is a close that finds the two-entry close queue full while a burst holds the port (run record bench_605f9a1). The slice takes no grant later than the rule allows, and a copy of the run without the earlier cases reaches 100% at both header settings. A close queue deep enough for the lag would have each entry compared by the unpacker's 26 classifications of a read a cycle, on the paths that set the slice's worst slack, and a copy of the open-word macros as a second read port would take the slice past the 56 SRAMs of the requirements. The rate in this pattern needs a decision on the specification's admission rule, on the credit with which the rate case begins, or on the macros.
+     - Not fixed with the macros as planned. A burst that has sent every descriptor of the open word marks it drained, and the close of a drained word goes to its bank without a read (86.3% and 91.1% at ``ec11609``). Restarting a drained word in place at slot 0 was built and dropped, because it makes the packing of words depend on timing. A read of a closing word returns its pending successor beside it, and a waiting close issues in the cycle of that read, in either entry, or without a read once a burst has drained its word (98.8% and 88.8%, run record bench_38d6a39). The first slots of the last eight words started are kept in flops and answer a burst's read of a word that holds only that slot (99.3% and 91.5%, run record bench_63ff288). The rates stand at 99.3% and 91.6% at ``b57b45b`` (run record bench_b57b45b). The run's earlier cases leave credit of 2 to 4 cells on 13 queues, and the specification's admission rule counts each of their one-cell grants with its full c + credit until its one request has left, so 22 cycles of admission are lost in every round of 128 grants. Each such burst sends one descriptor and keeps its credit, so the grants fall further behind the descriptors in every round. Once the lag passes a round, bursts send two descriptors in one request, the later grants are answered empty and the credit spreads to every queue. Closes then find unsent descriptors in their word and need the open-word read port while bursts read open words too, and every lost cycle is a close that finds the two-entry close queue full while a burst holds the port (run record bench_605f9a1). The slice takes every grant in the cycle that the rule gives since ``b57b45b``, which ended grants taken a cycle or more early after a burst ahead had ended short, and a copy of the run without the earlier cases reaches 100% at both header settings. A close queue deep enough for the lag would have each entry compared by the unpacker's 26 classifications of a read a cycle, on the paths that set the slice's worst slack, and a copy of the open-word macros as a second read port would take the slice past the 56 SRAMs of the requirements. The rate in this pattern needs a decision on the specification's admission rule, on the credit with which the rate case begins, or on the macros.
      - bench run ``review`` (rate case), still failing
    * - R28
      - A close at cycle t moves a queue's tail from word X to Y, and in t+1 a burst that got head X from the state reads bank address X while the closing word is still on its way to the bank's write buffer.

@@ -5,7 +5,7 @@ The testbench ``norwood_voq_tb`` drives the ports of the top level and checks ev
 
 The scoreboard checks, for every request, the order and exactly-once delivery of each queue's descriptors, the slot layout, header and length limit of the request, the burst length from the granted cells and the carried credit, the ``last`` mark, empty answers, the visibility rule, and the admission and latency rule through the projected end P(t). Register responses are checked against the register model. Every run ends by granting each queue until nothing is left and reading ``FREE_WORDS`` of every slice, so a lost descriptor or a word that is never freed fails the run.
 
-The specification bounds the enqueue path only from below, so a descriptor counts as certainly at its slice once every enqueue stream has been ready for 21 cycles after its three top stages. Rules that depend on visibility are enforced only for descriptors known in this way, and first-request latency only where no lane was stalled near the grant. The bench cannot see the cycle in which a slice takes a grant, so it takes it to be the cycle that the projection gives. A slice that takes a grant earlier than the rule allows and sends its first request 7 cycles after taking it is therefore not caught. A copy of the RTL with a monitor inside the slice found such grants in 12 of the random run's seeds 1 to 100 (run record bench_fbc38ac).
+The specification bounds the enqueue path only from below, so a descriptor counts as certainly at its slice once every enqueue stream has been ready for 21 cycles after its three top stages. Rules that depend on visibility are enforced only for descriptors known in this way, and first-request latency only where no lane was stalled near the grant. The bench cannot see the cycle in which a slice takes a grant, so it takes it to be the cycle that the projection gives. A slice that takes a grant earlier than the rule allows and sends its first request 7 cycles after taking it is therefore not caught. A copy of the RTL with a monitor inside the slice found such grants at ``fbc38ac`` in 12 of the random run's seeds 1 to 100, and none after the admission change of ``b57b45b`` (run record bench_b57b45b).
 
 Runs
 ----
@@ -77,7 +77,7 @@ The ``review`` run sends slice 0's descriptors on stream 1 alone, so that the sp
 
 Two cases build a burst of c + credit = 8. In the first, a queue gets 4 cells of credit through an empty answer and then 4 descriptors, and two 4-cell grants are offered 4 cycles apart while 12 more descriptors arrive at offsets of -10 to 2 cycles from the first. A first burst that ends after its 4 descriptors leaves 4 cells of credit, and the second burst is then 8 cells with more descriptors waiting. Which burst sees the later descriptors is free, so the run requires only that some offset gives a second burst of 8 cells that sends more than four requests, and the scoreboard stops every burst at its count. In the second case, a 4-cell grant for an empty queue is followed by another while its empty answer is due, with 12 descriptors at offsets of -6 to 4 cycles. Admission forms a follower on 4 cells of credit only in this way, behind an empty answer, and the descriptors that such a follower is certain to see are ones that the empty answer was free to ignore, so the number of requests it sends is free up to its 8.
 
-The rate case offers one descriptor a cycle to slice 0, rotating over its 128 queues, and a 1-cell grant for each queue 40 cycles after its descriptor was taken, so that every burst reads an open word. With equal headers every fourth descriptor closes a word, with differing ones every second. Over a window of 1,500 cycles the slice must take a descriptor in 99.9% of cycles and send a request in 99.9% of the cycles in which granted cells are due. The rate case runs after the joined cases and the drain of the same run, so it begins with the credit that they leave, 2 to 4 cells on 13 queues at ``fbc38ac`` (run record bench_fbc38ac).
+The rate case offers one descriptor a cycle to slice 0, rotating over its 128 queues, and a 1-cell grant for each queue 40 cycles after its descriptor was taken, so that every burst reads an open word. With equal headers every fourth descriptor closes a word, with differing ones every second. Over a window of 1,500 cycles the slice must take a descriptor in 99.9% of cycles and send a request in 99.9% of the cycles in which granted cells are due. The rate case runs after the joined cases and the drain of the same run, so it begins with the credit that they leave, 2 to 4 cells on 13 queues at ``fbc38ac`` (run record bench_b57b45b).
 
 Random run
 ----------

@@ -99,7 +99,7 @@ Runs that decided something have a record:
 * `bench_38d6a39`: the review run's rate case with a closing word and its pending word read together and closes issued beside that read or after a drain, at 98.8% and 88.8%, and why a close queue of two entries cannot reach 99.9% once the grants lag by more than a round.
 * `bench_63ff288`: the first slots of the last eight words started answered from flops, which leaves the open-word port to closes, at 99.3% and 91.5%, and why the one read port with a close queue of two entries still falls short once the grants lag without bound.
 * `bench_605f9a1`: the workload's lost enqueue cycles traced to appends held behind their queue's issuing close, which now go in that cycle (99.819% to 99.996%), two faults of the unpacker found with the random run on the way, and the review rate case at 99.3% and 91.2% with the port demand of its rounds of closes.
-* `bench_fbc38ac`: the review rate case traced to the credit that the run's earlier cases leave, which the specification's admission rule counts in full, so that the grants fall 22 cycles behind in every round of 128. The slice takes no grant later than the rule allows, 56 grants up to three cycles before it, and both rates reach 100% in a copy of the run without that credit. Such early grants in 12 of the random run's seeds 1 to 100 send their first request 7 cycles after the slice takes them, which the bench does not see.
+* `bench_b57b45b`: the review rate case traced to the credit that the run's earlier cases leave, which the specification's admission rule counts in full, so that the grants fall 22 cycles behind in every round of 128, with both rates at 100% in a copy of the run without that credit. The record also covers grants that the slice took before the rule allowed, 16 of which sent their first request 7 cycles after the slice took them in 12 random seeds without the bench seeing it, and the exact admission of ``b57b45b``.
 * `top_route_79a3e67`: the top on the placed slice of the same RTL, whose global routing clears its overflow, all of it on the keep-out after the first pass, and the band's clock tree rebuilt as an H of ribs, which takes 1.3 ns of slew off the request registers and lets the hold repair finish.
 * `slice_route_7a89cc6`: the slice of ``7a89cc6`` through its clock tree, with global routing stopped: bank 2's write buffer registers lie on both sides of the bank, their clock wires run 150 um round it after global routing (hold -173 ps before repair), and three changes to the tree and its routing layers did not help.
 * `slice_route_5c846bc`: the slice of ``7a89cc6`` on the outline derived from revision aging, the write buffers held on one side of each bank (in the channel for the outer banks, behind the bank for the inner ones, after holding them all in the channels overflowed over the inner banks), global routing with no overflow, and detailed routing stopped in its second iteration with 67,174 violations after the first, for want of memory.
