@@ -15,10 +15,13 @@ review rate case, differing headers              91.200% (1,368 of 1,500)    91.
 review requests while cells due                  99.922% and 100.000%        99.922% and 100.000%        100.000% and 100.000%
 review grants taken before their projection      56 of 3,359                 0 of 3,365                  0 of 3,404
 random seeds 1 to 100                            all pass                    all pass                    not run
-random grants taken before their projection      301 of 10,433               0 of 11,021                 not run
-random first requests 7 cycles after acceptance  16 (12 seeds)               0                           not run
+random seeds 101 to 400                          all pass                    297 pass                    not run
+random 1 to 100, grants taken early              301 of 10,433               0 of 11,021                 not run
+random 1 to 400, first requests 7 cycles late    52 in 44 seeds              1 (seed 264)                not run
 revision aging bench                             not run                     13 of 15 (closes, review)   not run
 ================================================ =========================== =========================== ===============================
+
+Grants taken early are those that the slice took before the cycle of their projection, and a first request 7 cycles late is counted from the slice's own acceptance, both for the grants of slice 0 whose latency the bench judges, as a monitor in a copy of the RTL found them (see below).
 
 From the review log of ``b57b45b``::
 
@@ -67,6 +70,13 @@ At ``fbc38ac`` no grant was taken later than the cycle that the specification's 
 The projection gives cycle 289 for that grant (P(287) = 294). In cycle 287 the accounts took the follower's unsent cell off the horizon as if queue 3's burst could start in cycle 289, although it can start no earlier than its fifth cycle. The bench does not see such a case, because it cannot see the cycle in which the slice takes a grant. It takes that to be the cycle of the projection, read this grant's latency as 6, and fails only a first request that comes at or before that cycle.
 
 The accounts already place a grant taken in the cycle before at its earliest start. Apart from it, only the burst taken two cycles before is still bound by its own start when the next horizon is formed, since a burst taken earlier than that may start in the next cycle and its count is already in the owed requests. In ``b57b45b`` that burst, unless it is a follower, bounds the next horizon by its count and the one cycle left before its earliest start. The bound is a register formed a cycle ahead and joins the accounts that are formed for each outcome of the offset loop, before the outcome selects them. A follower's count can still change when its leader ends, and a follower taken two cycles before may already start in the next cycle, so none is needed for followers. With the change every grant of slice 0 whose latency the bench judges, in every run and in the random run's seeds 1 to 100, was taken in the cycle of its projection, and every first request left within 6 cycles of the slice's acceptance. The slice now refuses the review run's early grants as the rule requires, and the differing-header rate moved from 91.200% to 91.600% with the changed traffic.
+
+Seeds 101 to 400 were then run on both commits with the same monitor. At ``fbc38ac`` every seed passes the bench, while 792 grants were taken before their projection and 36 in 32 seeds sent their first request 7 cycles after the slice took them. At ``b57b45b`` no grant is taken early, and three seeds fail the bench:
+
+* seed 264: a follower of queue 1, taken in cycle 176 in the cycle of its projection, sends its first request in cycle 183, a cycle after the burst before it ended. At ``fbc38ac`` the slice took it in cycle 175 and the same wait ended within the bench's reading of 6.
+* seeds 123 and 168: an idle cycle inside a burst (queue 0 in cycle 3184, queue 8 in cycle 807), where the traffic has moved away from that of ``fbc38ac``.
+
+These are the kinds of miss that run records ``random_7d72406`` and ``bench_605f9a1`` trace to the unpacker's reads, a follower waiting for its open word and a burst waiting for a word, and they were not traced further here. In four grants at ``fbc38ac`` and three at ``b57b45b`` (seeds 135 and 234) the slice took a grant a cycle after its projection. In seed 234 the burst of queue 3 ahead of it had started a cycle after its projected start, which the specification's projection does not follow and the slice's accounts do. Taking such a grant at the projection would let it start 7 cycles after acceptance, so this was left as it is.
 
 Decision needed
 ---------------

@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The testbench passes 14 of its 15 items at both levels, every run delivers every descriptor once and in order, and the random run passes with seeds 1 to 400 since the unpacker changes of `7d72406`. The one that fails is the review run's rate case (99.3% and 91.2% of cycles take a descriptor against 99.9%), which one open-word read port cannot carry (see below). The slice now has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. The merged RTL of `8ff43cb` was placed on it at 47% and misses the clock by 1,130 ps placed and by 1,480 ps after global routing, which ended with no overflow (slice_route_8ff43cb). The slice of `7a89cc6` on the same outline had its detailed routing stopped in its second iteration with 67,174 violations after the first and 48.5 GB in use (slice_route_5c846bc). The top was detail-routed with no violation on the placed views of the earlier 206.0 by 153.1 um slice, filled, streamed and run through the sign-off without drc, and misses setup by 581 ps and hold by 54 ps there (top_route_b025c87). On the grown slice the top has reached its clock tree. No whole sign-off run of the current RTL has been made at either level.
+The design is not signed off. The testbench passes 14 of its 15 items at both levels, every run delivers every descriptor once and in order, and the random run passes with seeds 1 to 100 at `b57b45b`, whose exact admission leaves 3 of seeds 101 to 400 failing (bench_b57b45b). The one that fails is the review run's rate case (99.3% and 91.6% of cycles take a descriptor against 99.9%), whose grants fall behind the descriptors on the credit that the run's earlier cases leave (see below). The slice now has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. The merged RTL of `8ff43cb` was placed on it at 47% and misses the clock by 1,130 ps placed and by 1,480 ps after global routing, which ended with no overflow (slice_route_8ff43cb). The slice of `7a89cc6` on the same outline had its detailed routing stopped in its second iteration with 67,174 violations after the first and 48.5 GB in use (slice_route_5c846bc). The top was detail-routed with no violation on the placed views of the earlier 206.0 by 153.1 um slice, filled, streamed and run through the sign-off without drc, and misses setup by 581 ps and hold by 54 ps there (top_route_b025c87). On the grown slice the top has reached its clock tree. No whole sign-off run of the current RTL has been made at either level.
 
 Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `7d72406`, whose RTL is this README's. The slice's layout figures come from the RTL and flow of `8ff43cb` (slice_route_8ff43cb), which lack only the unpacker changes of random_7d72406, and the top's from its build at `b025c87` on the placed slice views of `7a89cc6` (top_route_b025c87). Older rows name their own commits.
 
@@ -19,9 +19,9 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) | bench workload at `7d72406` |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.996% | bench workload at `7d72406` |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 99.997% | bench workload at `7d72406` |
-| one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 99.3% (equal headers), 91.2% (differing) | bench review, bench_605f9a1 |
+| one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 99.3% (equal headers), 91.6% (differing) | bench review, bench_b57b45b |
 | closes every cycle | 99% of cycles | 128 cycles for 128 descriptors in every round | bench closes, bench_0432335 |
-| bench runs | all pass | 14 of 15 items at both levels at `7d72406` (review); the random run passes with seeds 1 to 400 at `7d72406` (Verilator, outside the sign-off), where 15 failed at `8ff43cb` by an idle cycle inside a burst or a first request 7 cycles late; workload seed 2 fails at `605f9a1` by one late first request | random_7d72406, bench_605f9a1 |
+| bench runs | all pass | 14 of 15 items at both levels at `b57b45b` (review); the random run (Verilator, outside the sign-off) passes with seeds 1 to 100 at `b57b45b` and fails 3 of seeds 101 to 400 there (123 and 168 by an idle cycle inside a burst, 264 by a first request 7 cycles late); all 400 passed at `fbc38ac`, where 52 first requests in 44 seeds left 7 cycles after the slice took their grant, which the bench cannot see; workload seed 2 fails at `605f9a1` by one late first request | random_7d72406, bench_605f9a1, bench_b57b45b |
 | CI (`make test`) | under 180 minutes, aim 20 | 9 parts passed in 144 minutes in a clean clone at `2a3424f`, on a machine that also ran a detailed routing for 30 of them, against 76 minutes at `0c0472f`; the top's mutant check took 64 minutes and up to 36 GB in Yosys before it stopped at the failing review run; coverage and mutants print OPEN with their rows in `signoff/pending` | CI at `2a3424f` |
 | slice utilization | 55% with revision aging (52% in base) | base 45% placed and 49% after global routing on 256.18 x 203.58 um; revision aging about 55% after routing (estimate from its synthesis) | slice_route_5c846bc |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um, on the grown slice | top_route_b025c87 |
@@ -43,7 +43,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Slice timing. The worst placed paths start at a bank's read data and run through the chase of an arriving word's link and class into the allocator, the packer's open-word view and the grant contexts (-1,130 ps on the new outline at `8ff43cb`, 44 cells from bank 2's read data to bank 0's address). The lead counts read past Yosys's share, the arriving words classed at every bank output and the packer's view taken from its tags a cycle later bring the placed slice to -909 ps at `03de480` on the earlier outline, with the 200 worst endpoints still starting at a bank output (timing_03de480). After global routing the worst paths run from the inner banks' write buffers to the grant contexts and the window, up to 300 um with slews of 550 to 930 ps (-2,143 ps). Registered lead and urgency, fixed context slots and each context's next read address registered at its word's arrival (review finding R12) are still to come (slice_route_5c846bc, timing_109734e).
 - Slice placement. Registers of one gated group still stand on both sides of an inner bank: 29 of grant context 3's 256 held-word registers sit in the channel of banks 2 and 3, and their clock wire across bank 2 takes 270 ps at FF (hold -148 ps after repair, slice_route_5c846bc).
 - Size. 123,477 cells a slice at synthesis at `8ff43cb` (115,688 at `7a89cc6`, and 125,627 with the unpacker changes of `7d72406` in the CI run at `2a3424f`) against a plan of 52,000 and the size check's 78,000 (without buffers and ties, 102,850). Holding head and credit in the state macro (R11) is not started. Revision aging adds 19,538 more, against an estimate of 2,000.
-- The review run's rate case (review finding R27). The grants fall behind the descriptors without bound, and with differing headers up to 93 of a round's 128 descriptors close a word that needs a read of the one open-word port while bursts read it too, about 139 reads in 128 cycles. A close queue deep enough to carry the excess would hold tens of entries, each compared by every classification of a read in the unpacker, and a second read port would add macros beyond the 56 of the requirements, so this needs a decision on the specification or on the macros (bench_605f9a1).
+- The review run's rate case (review finding R27). The run's earlier cases leave 2 to 4 cells of credit on 13 queues, and the specification's admission rule counts each of their one-cell grants at its full count, so the grants fall 22 cycles further behind the descriptors in every round of 128 (bench_b57b45b). Once the lag passes a round, closes need reads of the one open-word port while bursts read it too, about 139 reads in 128 cycles with differing headers (bench_605f9a1). Without that credit both rates reach 100%. A close queue deep enough to carry the excess would hold tens of entries, each compared by every classification of a read in the unpacker, and a second read port would add macros beyond the 56 of the requirements, so this needs a decision on the admission rule, on the rate case's starting credit or on the macros.
 - Top. The routed top's clock tree left four grant registers unclocked through a clone with an open input, which fails structure, crossings, constrained, equiv, rtl, gatesim, power and ir (fixed in the flow, not rebuilt). Setup misses at the slices' `gnt_data` inputs and the request lanes (-581 ps), hold at slice inputs (-54 ps, no ECO run), port skew 95 ps (top_route_b025c87). On the grown slice's placed views at `8ff43cb` no clock pin is left open after the tree, and global routing ends with no overflow after 10 of its 12 extra iterations. After 8 the overflow lies in the channel below the keep-out, which the band's clock root and 255 nets whose pins all lie below the keep-out cross, and that is not yet fixed in the floorplan. The tree's hold repair ran out of buffers (-153 ps at FF) and the cloned rib buffers still give slews up to 824 ps (top_8ff43cb).
 - The flat timing of the whole block has only been run before routing, on the placed netlists of `d60082c` (`signoff/pending`).
 - Mutants and coverage run in CI at both levels and stop at the failing review run, so they give no figure; on a copy of the bench whose rate checks print instead, coverage passed at both levels and the slice's mutant draw caught 24 of 30 (80% against 85%), and of its six survivors, made again by hand on the RTL of `8ff43cb`, four are now caught by the bench and three changes are invisible at the ports (`signoff/pending`, testbench document). The bench's twelve runs took 45 to 47 s at a level on a loaded machine, against an aim of 40 s.
