@@ -76,7 +76,7 @@ Seeds 101 to 400 were then run on both commits with the same monitor. At ``fbc38
 * seed 264: a follower of queue 1, taken in cycle 176 in the cycle of its projection, sends its first request in cycle 183, a cycle after the burst before it ended. At ``fbc38ac`` the slice took it in cycle 175 and the same wait ended within the bench's reading of 6.
 * seeds 123 and 168: an idle cycle inside a burst (queue 0 in cycle 3184, queue 8 in cycle 807), where the traffic has moved away from that of ``fbc38ac``.
 
-These are the kinds of miss that run records ``random_7d72406`` and ``bench_605f9a1`` trace to the unpacker's reads, a follower waiting for its open word and a burst waiting for a word, and they were not traced further here. In four grants at ``fbc38ac`` and three at ``b57b45b`` (seeds 135 and 234) the slice took a grant a cycle after its projection. In seed 234 the burst of queue 3 ahead of it had started a cycle after its projected start, which the specification's projection does not follow and the slice's accounts do. Taking such a grant at the projection would let it start 7 cycles after acceptance, so this was left as it is.
+These are the kinds of miss that run records ``random_7d72406`` and ``bench_605f9a1`` trace to the unpacker's reads, a follower waiting for its open word and a burst waiting for a word, and they were not traced further here. In four grants at ``fbc38ac`` and three at ``b57b45b`` (seeds 135 and 234) the slice took a grant a cycle after its projection. In seed 234 the burst of queue 3 ahead of it had started a cycle after its projected start, which the specification's projection does not follow and the slice's accounts do. A grant taken at a tight projection behind such a burst could send its first request 7 cycles after acceptance, so the accounts were left to follow the late start.
 
 Decision needed
 ---------------
