@@ -1890,6 +1890,7 @@ module voq_unpacker #(
         else
             start_bound <= (grant_valid && !new_follow) ? {1'b0, new_burst} + 5'd1 : 5'd0;
     end
+
     assign end_unsent         = burst_cells - burst_sent - 4'd1;
     assign end_unfilled_full  = burst_cells - burst_filled - 4'd1;
     assign end_unfilled_empty = burst_cells - burst_filled;
