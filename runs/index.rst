@@ -67,7 +67,10 @@ e12dfa9 slice placement    -954      -3,020    +18.0     not run  not run       
 8ff43cb slice placement    -1,130    -3,809    +13.6     not run  not run          123,477 24,187 um2, 47%          `slice_route_8ff43cb`
 8ff43cb slice clock tree   -1,193    -4,029    +6.6 (FF) not run  not run          123,477 25,626 um2, 50%          `slice_route_8ff43cb`
 8ff43cb slice global route -1,480    -4,868    -128 (FF) 0        not run          123,477 26,230 um2, 51%          `slice_route_8ff43cb`
-8ff43cb slice detail route stopped   stopped   stopped   n/a      stopped          123,477 26,230 um2, 51%          `slice_route_8ff43cb`
+8ff43cb slice detail route not read  not read  not read  n/a      0                123,477 26,230 um2, 51%          `slice_detail_8ff43cb`
+7d72406 slice placement    -1,103    -3,820    +39.9     not run  not run          125,627 24,364 um2, 48%          `slice_detail_8ff43cb`
+7d72406 slice clock tree   -1,141    -3,980    +9.1 (FF) not run  not run          125,627 25,616 um2, 50%          `slice_detail_8ff43cb`
+b57b45b slice placement    -1,134    -4,091    +39.7     not run  not run          126,178 24,522 um2, 48%          `slice_detail_8ff43cb`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -105,6 +108,7 @@ Runs that decided something have a record:
 * `slice_route_5c846bc`: the slice of ``7a89cc6`` on the outline derived from revision aging, the write buffers held on one side of each bank (in the channel for the outer banks, behind the bank for the inner ones, after holding them all in the channels overflowed over the inner banks), global routing with no overflow, and detailed routing stopped in its second iteration with 67,174 violations after the first, for want of memory.
 * `slice_route_8ff43cb`: the merged RTL of ``d561595`` rebuilt on the grown outline from an empty build, placed at -1,130 ps, and a hold repair after global routing that took 70 minutes for 203 buffers.
 * `top_route_b025c87`: the top of ``79a3e67`` detail-routed with no violation in 2 h 40 min, filled, streamed and run through the sign-off without drc, whose failures trace to a clock buffer clone with an open input, the unlisted spare enqueue bits, the grid's missing sources and the known timing; and the top rebuilt on the grown slice, whose global routing overflowed at the slice pins until the south channel lost a row.
+* `slice_detail_8ff43cb`: the slice of ``8ff43cb`` detail-routed with no violation in 3 h 19 min at a peak of 47 GB, filled and streamed, the allocator limit that made pin access about eight times slower, and the RTL of ``7d72406`` and ``b57b45b`` placed on the same outline at -1,103 and -1,134 ps.
 * `top_8ff43cb`: the top on the grown slice's placed views through global routing, with no open clock pin after the tree, the keep-out overflow traced to the full channel below it and the band's clock root placed there, the bump sites as power sources, and the rewired slice scan inputs still not declarable.
 * `timing_4d6064d`: used-slot counts beside the words, a tag-read copy of the grant queue and admission bounds from registers, with no gain at placement, and the 200 worst endpoints traced to ``ring_count``.
 * `timing_e9b4829`: the offset loop formed for each offset and selected by the registered offset.

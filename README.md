@@ -2,19 +2,19 @@
 
 Norwood-VOQ is the virtual output queue descriptor buffer of a scheduled-fabric ingress core, in ASAP7 at 1.0625 GHz. It holds 1,024 queues in eight identical slices of 128 queues (`voq_slice`, hardened once and placed eight times) under a top of shared logic (`norwood_voq`). Descriptors arrive on eight 56-bit enqueue streams, are packed two to four to a 128-bit queue word in each slice's four 256x128 banks, and leave as 144-bit cell requests on eight lanes when the fabric grants a queue.
 
-![slice after placement](runs/pictures/slice_place_5c846bc.png)
+![slice after detailed routing and fill](runs/pictures/slice_final_8ff43cb.png)
 
 The documents are the [interface specification](doc/interface.rst), the [implementation plan](doc/plan.rst) with its floorplan, clocking and budgets, the [design review](doc/design_review.rst) and the [testbench](doc/testbench.rst). Run records and the table of runs are under [Runs](runs/index.rst).
 
 ## Status
 
-The design is not signed off. The testbench passes 14 of its 15 items at both levels, every run delivers every descriptor once and in order, and the random run passes with seeds 1 to 100 at `b57b45b`, whose exact admission leaves 3 of seeds 101 to 400 failing (bench_b57b45b). The one that fails is the review run's rate case (99.3% and 91.6% of cycles take a descriptor against 99.9%), whose grants fall behind the descriptors on the credit that the run's earlier cases leave (see below). The slice now has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. The merged RTL of `8ff43cb` was placed on it at 47% and misses the clock by 1,130 ps placed and by 1,480 ps after global routing, which ended with no overflow (slice_route_8ff43cb). The slice of `7a89cc6` on the same outline had its detailed routing stopped in its second iteration with 67,174 violations after the first and 48.5 GB in use (slice_route_5c846bc). The top was detail-routed with no violation on the placed views of the earlier 206.0 by 153.1 um slice, filled, streamed and run through the sign-off without drc, and misses setup by 581 ps and hold by 54 ps there (top_route_b025c87). On the grown slice the top has reached its clock tree. No whole sign-off run of the current RTL has been made at either level.
+The design is not signed off. The testbench passes 14 of its 15 items at both levels, every run delivers every descriptor once and in order, and the random run passes with seeds 1 to 100 at `b57b45b`, whose exact admission leaves 3 of seeds 101 to 400 failing (bench_b57b45b). The one that fails is the review run's rate case (99.3% and 91.6% of cycles take a descriptor against 99.9%), whose grants fall behind the descriptors on the credit that the run's earlier cases leave (see below). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. On that outline the slice of `8ff43cb` is now detail-routed with no violation and no antenna violation, filled and streamed to GDS (slice_detail_8ff43cb). It misses the clock by 1,130 ps placed and by 1,480 ps after global routing, with -128 ps of hold at FF that no ECO has yet repaired (slice_route_8ff43cb). The RTL of `7d72406` and `b57b45b` places within 30 ps of it (-1,103 and -1,134 ps). The top was detail-routed with no violation on the placed views of the earlier 206.0 by 153.1 um slice, filled, streamed and run through the sign-off without drc, and misses setup by 581 ps and hold by 54 ps there (top_route_b025c87). On the grown slice the top has reached global routing on the placed slice's views (top_8ff43cb), and has not yet been built on the routed slice's hand-off views.
 
-Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `7d72406`, whose RTL is this README's. The slice's layout figures come from the RTL and flow of `8ff43cb` (slice_route_8ff43cb), which lack only the unpacker changes of random_7d72406, and the top's from its build at `b025c87` on the placed slice views of `7a89cc6` (top_route_b025c87). Older rows name their own commits.
+Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `b57b45b`, whose RTL is this README's (bench_b57b45b). The slice's layout figures come from the RTL and flow of `8ff43cb` (slice_route_8ff43cb, slice_detail_8ff43cb), which lack the unpacker changes of random_7d72406 and bench_b57b45b, and the top's from its build at `b025c87` on the placed slice views of `7a89cc6` (top_route_b025c87). Older rows name their own commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -1,130 ps (TNS -3,809 ns) placed, -1,193 ps after the clock tree and -1,480 ps (hold -128 ps at FF) after global routing, on the RTL of `8ff43cb` and the new outline; -909 ps (TNS -2,759 ns) placed at `03de480` on the earlier outline | slice_route_8ff43cb, timing_03de480 |
+| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -1,130 ps (TNS -3,809 ns) placed, -1,193 ps after the clock tree and -1,480 ps (hold -128 ps at FF) after global routing, on the RTL of `8ff43cb` and the new outline; -1,103 ps at `7d72406` and -1,134 ps at `b57b45b` placed; -909 ps (TNS -2,759 ns) placed at `03de480` on the earlier outline | slice_route_8ff43cb, slice_detail_8ff43cb, timing_03de480 |
 | core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -364 ps placed (TNS -59.5 ns) on the earlier slice outline; -581 ps at SS and hold -54 ps after detailed routing, in the sign-off on extracted parasitics; on the grown slice's placed views at `8ff43cb`, -736 ps placed, -767 ps after the clock tree and -880 ps after global routing before its repair | top_route_79a3e67, top_route_b025c87, top_8ff43cb |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) | bench workload at `7d72406` |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.996% | bench workload at `7d72406` |
@@ -34,7 +34,7 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 | static IR drop | 3% (0.5% slice, 2.5% top) | not judged: the top's bump sites are now its sign-off's power sources (210 VDD and 220 VSS bumps, five points over each pad, `scripts/bump_sources.tcl`) and the grid check passes on its power grid database, but the drop needs the workload on a final netlist; the slice's sign-off was not run | top_route_b025c87, top_8ff43cb |
 | revision aging | about 2,000 cells more, 55% utilization | patch in `eco/`, applied to the RTL of `7a89cc6`: 135,226 cells at synthesis against 115,688 (17.9% more cell area), which sets the outline; its bench passes 13 of 15 at `605f9a1` (closes and review fail) | slice_route_5c846bc, bench_605f9a1 |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees laid out from the floorplan, a clone with an open input left four grant registers unclocked in the routed top (joined in the flow since `3045792`) | slice_route_5c846bc, top_route_b025c87 |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (RTL of `7a89cc6`, new outline): global routing with no overflow, hold -148 ps at FF after repair, detailed routing stopped with 67,174 violations after its first iteration; top (earlier outline, placed slice views): detailed routing with no violation, filled and streamed, sign-off without drc passes design, size, placement, macros, routing, corners, parasitics, sdc and exceptions and fails the rest, each listed in `signoff/pending` | slice_route_5c846bc, top_route_b025c87 |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (RTL of `8ff43cb`, new outline): global routing with no overflow, detailed routing with no violation and no antenna violation in 3 h 19 min at a peak of 47 GB, fill and GDS, without the ECO (hold -128 ps at FF after global routing); top (earlier outline, placed slice views): detailed routing with no violation, filled and streamed, sign-off without drc passes design, size, placement, macros, routing, corners, parasitics, sdc and exceptions and fails the rest, each listed in `signoff/pending` | slice_detail_8ff43cb, top_route_b025c87 |
 
 In place: the specification and plan, the design review in four rounds, the reference model and testbench, the RTL of both levels at full size, revision aging as a patch with its own runs, the constraints of both modes at both levels, the flow of both levels from synthesis to GDS with designed floorplans, scan stitching, clock trees, routing, ECO, fill and hand-off views, and the project's own checks. CI (`make test`) runs the function sign-off of both levels with its misses listed, the slice flow through global placement with the floorplan check, the SLVT share and early sign-off, the top's synthesis with early sign-off, the four-state run and the grant latency check.
 
@@ -47,8 +47,8 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Top. The routed top's clock tree left four grant registers unclocked through a clone with an open input, which fails structure, crossings, constrained, equiv, rtl, gatesim, power and ir (fixed in the flow, not rebuilt). Setup misses at the slices' `gnt_data` inputs and the request lanes (-581 ps), hold at slice inputs (-54 ps, no ECO run), port skew 95 ps (top_route_b025c87). On the grown slice's placed views at `8ff43cb` no clock pin is left open after the tree, and global routing ends with no overflow after 10 of its 12 extra iterations. After 8 the overflow lies in the channel below the keep-out, which the band's clock root and 255 nets whose pins all lie below the keep-out cross, and that is not yet fixed in the floorplan. The tree's hold repair ran out of buffers (-153 ps at FF) and the cloned rib buffers still give slews up to 824 ps (top_8ff43cb).
 - The flat timing of the whole block has only been run before routing, on the placed netlists of `d60082c` (`signoff/pending`).
 - Mutants and coverage run in CI at both levels and stop at the failing review run, so they give no figure; on a copy of the bench whose rate checks print instead, coverage passed at both levels and the slice's mutant draw caught 24 of 30 (80% against 85%), and of its six survivors, made again by hand on the RTL of `8ff43cb`, four are now caught by the bench and three changes are invisible at the ports (`signoff/pending`, testbench document). The bench's twelve runs took 45 to 47 s at a level on a loaded machine, against an aim of 40 s.
-- Slice routing. Detailed routing of the new outline was stopped with 67,174 violations after its first iteration and 48.5 GB resident, more than the machine's 47 GB, and where the violations lie was not read (slice_route_5c846bc). The slice's detailed routing needs about 50 GB, so a machine of 48 GB needs a swap file for it. On `8ff43cb` the hold repair after global routing took 70 minutes for 203 buffers, because the global router reroutes after each one, and left -128 ps at FF (slice_route_8ff43cb).
-- Not done: the slice's routed database, ECO, GDS and hand-off views on the new outline, the top's routing on the grown slice's hand-off views, the whole sign-off at both levels with `make signoff`, static IR drop, LVS, revision aging past synthesis, and the RTL freeze.
+- Slice routing. The slice of `8ff43cb` routes with no violation after 9 iterations (73,775 after the first, 18,441 after the second), in 3 h 19 min on eight threads, and needs up to 47 GB, so a machine of 48 GB needs a swap file for it (slice_detail_8ff43cb). The ECO, which repairs hold on extracted parasitics and routes again, has not been run on it. On `8ff43cb` the hold repair after global routing took 70 minutes for 203 buffers, because the resizer reroutes globally after each one, and left -128 ps at FF (slice_route_8ff43cb).
+- Not done: the slice's ECO and its routing on the current RTL, the top's routing on the routed slice's hand-off views, the whole sign-off of the top on the grown slice, `make signoff` from a clean checkout, static IR drop, LVS of the top, revision aging past synthesis, and the RTL freeze.
 
 ## Using the repository
 
