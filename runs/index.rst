@@ -67,10 +67,11 @@ e12dfa9 slice placement    -954      -3,020    +18.0     not run  not run       
 8ff43cb slice placement    -1,130    -3,809    +13.6     not run  not run          123,477 24,187 um2, 47%          `slice_route_8ff43cb`
 8ff43cb slice clock tree   -1,193    -4,029    +6.6 (FF) not run  not run          123,477 25,626 um2, 50%          `slice_route_8ff43cb`
 8ff43cb slice global route -1,480    -4,868    -128 (FF) 0        not run          123,477 26,230 um2, 51%          `slice_route_8ff43cb`
-8ff43cb slice detail route not read  not read  not read  n/a      0                123,477 26,230 um2, 51%          `slice_detail_8ff43cb`
+8ff43cb slice detail route -1,523    -4,943    -122 (FF) n/a      0                123,477 26,230 um2, 51%          `slice_detail_8ff43cb`
 7d72406 slice placement    -1,103    -3,820    +39.9     not run  not run          125,627 24,364 um2, 48%          `slice_detail_8ff43cb`
 7d72406 slice clock tree   -1,141    -3,980    +9.1 (FF) not run  not run          125,627 25,616 um2, 50%          `slice_detail_8ff43cb`
 b57b45b slice placement    -1,134    -4,091    +39.7     not run  not run          126,178 24,522 um2, 48%          `slice_detail_8ff43cb`
+b57b45b slice clock tree   -1,184    -4,286    +9.8 (FF) not run  not run          126,178 25,855 um2, 51%          `slice_detail_8ff43cb`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.

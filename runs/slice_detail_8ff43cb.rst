@@ -37,10 +37,26 @@ Fill then placed 198,632 filler instances, and the stream was written from the f
 .. image:: pictures/slice_final_8ff43cb.png
    :width: 480
 
+Hand-off views
+--------------
+
+The hand-off views were written from the final database, each corner in its own session (``make slice-handoff``). The SS session extracted 1,721,728 wires, and its timing on those parasitics reads::
+
+    worst slack max -1522.71
+    tns max -4943282.00
+    worst slack min -76.57
+     336.66 setup skew
+
+The FF session gives -122.47 ps of hold. Setup is 43 ps worse than after global routing (-1,480 ps), and hold at FF is 6 ps better than there (-128 ps).
+
+Sign-off
+--------
+
+The whole sign-off of the slice (``signoff run signoff/voq_slice.toml -D rev=base -j 4``) was started on the final database and stream in the checkout of ``8ff43cb``, which has no lock folder beside it, so lock was not compared. SIGNOFF_RESULTS
 RTL of 7d72406 and b57b45b
 --------------------------
 
-The RTL of ``7d72406`` (the unpacker changes of random_7d72406) was synthesized and placed on the same outline with ``make slice slice-grt THREADS=6`` and stopped at the start of global routing, once ``b57b45b`` had changed the unpacker's admission (bench_b57b45b). The RTL of ``b57b45b`` was then built with ``make slice slice-cts THREADS=6``. Neither change moves the worst slack by more than 30 ps from that of ``8ff43cb`` (-1,130 ps placed):
+The RTL of ``7d72406`` (the unpacker changes of random_7d72406) was synthesized and placed on the same outline with ``make slice slice-grt THREADS=6`` and stopped at the start of global routing, once ``b57b45b`` had changed the unpacker's admission (bench_b57b45b). The RTL of ``b57b45b`` was then built with ``make slice slice-cts THREADS=6``, and its clock tree database is kept for global routing. Neither change moves the placed worst slack by more than 30 ps from that of ``8ff43cb`` (-1,130 ps):
 
 ======= ============= ========= ========= ========= ===========
 RTL     Stage         WNS (ps)  TNS (ns)  Hold (ps) Utilization
@@ -48,6 +64,7 @@ RTL     Stage         WNS (ps)  TNS (ns)  Hold (ps) Utilization
 7d72406 placement     -1,103    -3,820    +39.9     48%
 7d72406 clock tree    -1,141    -3,980    +9.1 FF   50%
 b57b45b placement     -1,134    -4,091    +39.7     48%
+b57b45b clock tree    -1,184    -4,286    +9.8 FF   51%
 ======= ============= ========= ========= ========= ===========
 
 Synthesis gave 125,627 cells at ``7d72406`` and 126,178 at ``b57b45b``. At ``7d72406`` the clock tree's setup skew is 300 ps, between a window register (505 ps) and the clock gate of grant context 2's word (233 ps).
@@ -55,4 +72,4 @@ Synthesis gave 125,627 cells at ``7d72406`` and 126,178 at ``b57b45b``. At ``7d7
 Not done
 --------
 
-The ECO stage (hold and slew on extracted parasitics, and the detailed routing of the touched nets) was not run, so hold stays as global routing left it. The hand-off views and the slice's whole sign-off were started on this database after the stream; their results are in the section below where they ended before this record was written. The top has not been built on these views. The databases belong to ``8ff43cb``, whose unpacker differs from that of ``b57b45b``, so none of this is the layout of the current RTL.
+The ECO stage (hold and slew on extracted parasitics, and the detailed routing of the touched nets) was not run, so hold stays as global routing left it. The top has not been built on these views past its clock tree. The databases belong to ``8ff43cb``, whose unpacker differs from that of ``b57b45b``, so none of this is the layout of the current RTL.
