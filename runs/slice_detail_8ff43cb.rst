@@ -52,7 +52,24 @@ The FF session gives -122.47 ps of hold. Setup is 43 ps worse than after global 
 Sign-off
 --------
 
-The whole sign-off of the slice (``signoff run signoff/voq_slice.toml -D rev=base -j 4``) was started on the final database and stream in the checkout of ``8ff43cb``, which has no lock folder beside it, so lock was not compared. SIGNOFF_RESULTS
+The whole sign-off of the slice (``signoff run signoff/voq_slice.toml -D rev=base -j 4``) was started on the final database and stream in the checkout of ``8ff43cb``, which has no lock folder beside it, so lock was not compared. These checks had ended when this record was written:
+
+=========== ====== =============================================================
+Check       Result Items
+=========== ====== =============================================================
+design      PASS   14 of 14
+structure   PASS   7 of 7
+placement   PASS   4 of 4
+crossings   PASS   2 of 2
+grid        PASS   7 of 7
+equiv       PASS   6 of 6, compared with scan_en = 0
+lvs         PASS   7 of 7, metal and vias traced to the cells' pins, no deck
+size        OPEN   109,910 cells, buffers and ties aside, against 78,000 (listed)
+bench       OPEN   14 of 15, the review run's rate case (listed); runs took 49 s
+coverage    ERROR  stops at the failing review run (listed)
+=========== ====== =============================================================
+
+Timing, electrical, clocks, gatesim, mutants, power, ir and drc were still running when the session ended, so they give no result here, and no verdict line was written. The project's shift simulation passes on the hand-off netlist (``make slice-scan-shift``): 12,962 flops in 8 chains of 1,620 or 1,621.
 RTL of 7d72406 and b57b45b
 --------------------------
 
