@@ -69,7 +69,7 @@ bench       OPEN   14 of 15, the review run's rate case (listed); runs took 49 s
 coverage    ERROR  stops at the failing review run (listed)
 =========== ====== =============================================================
 
-Timing, electrical, clocks, gatesim, mutants, power, ir and drc were still running when the session ended, so they give no result here, and no verdict line was written. The project's shift simulation passes on the hand-off netlist (``make slice-scan-shift``): 12,962 flops in 8 chains of 1,620 or 1,621.
+Timing, electrical, clocks, gatesim, mutants, power, ir and drc were still running when this record was written, and the run was then stopped, so they give no result here, and no verdict line was written. The project's shift simulation passes on the hand-off netlist (``make slice-scan-shift``): 12,962 flops in 8 chains of 1,620 or 1,621.
 RTL of 7d72406 and b57b45b
 --------------------------
 

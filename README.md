@@ -34,7 +34,7 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 | static IR drop | 3% (0.5% slice, 2.5% top) | not judged: the top's bump sites are now its sign-off's power sources (210 VDD and 220 VSS bumps, five points over each pad, `scripts/bump_sources.tcl`) and the grid check passes on its power grid database, but the drop needs the workload on a final netlist; the slice's sign-off was not run | top_route_b025c87, top_8ff43cb |
 | revision aging | about 2,000 cells more, 55% utilization | patch in `eco/`, applied to the RTL of `7a89cc6`: 135,226 cells at synthesis against 115,688 (17.9% more cell area), which sets the outline; its bench passes 13 of 15 at `605f9a1` (closes and review fail) | slice_route_5c846bc, bench_605f9a1 |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees laid out from the floorplan, a clone with an open input left four grant registers unclocked in the routed top (joined in the flow since `3045792`) | slice_route_5c846bc, top_route_b025c87 |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (RTL of `8ff43cb`, new outline): global routing with no overflow, detailed routing with no violation and no antenna violation in 3 h 19 min at a peak of 47 GB, fill and GDS, without the ECO (-1,523 ps and hold -122 ps at FF on extracted parasitics); its whole sign-off passed design, structure, placement, crossings, grid, equiv and lvs, left size, bench and coverage open as listed, and had not ended timing, gatesim, mutants, power, ir and drc when the session ended; top (earlier outline, placed slice views): detailed routing with no violation, filled and streamed, sign-off without drc passes design, size, placement, macros, routing, corners, parasitics, sdc and exceptions and fails the rest, each listed in `signoff/pending` | slice_detail_8ff43cb, top_route_b025c87 |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (RTL of `8ff43cb`, new outline): global routing with no overflow, detailed routing with no violation and no antenna violation in 3 h 19 min at a peak of 47 GB, fill and GDS, without the ECO (-1,523 ps and hold -122 ps at FF on extracted parasitics); its whole sign-off passed design, structure, placement, crossings, grid, equiv and lvs, left size, bench and coverage open as listed, and was stopped before timing, gatesim, mutants, power, ir and drc had ended; top (earlier outline, placed slice views): detailed routing with no violation, filled and streamed, sign-off without drc passes design, size, placement, macros, routing, corners, parasitics, sdc and exceptions and fails the rest, each listed in `signoff/pending` | slice_detail_8ff43cb, top_route_b025c87 |
 
 In place: the specification and plan, the design review in four rounds, the reference model and testbench, the RTL of both levels at full size, revision aging as a patch with its own runs, the constraints of both modes at both levels, the flow of both levels from synthesis to GDS with designed floorplans, scan stitching, clock trees, routing, ECO, fill and hand-off views, and the project's own checks. CI (`make test`) runs the function sign-off of both levels with its misses listed, the slice flow through global placement with the floorplan check, the SLVT share and early sign-off, the top's synthesis with early sign-off, the four-state run and the grant latency check.
 
