@@ -157,7 +157,7 @@ A request that fails one of these ends before that descriptor, which is then the
 
 A request can take slots from two consecutive words of a queue. No request takes slots from three words.
 
-The burst ends with the request that has ``last`` set. That is the B-th request, or an earlier request after which the queue holds no visible descriptor. A grant that finds its queue holding no visible descriptor is answered by a single request with no slots (slot count 0) and ``last`` set. Such an empty answer carries the granted queue, and its header, slots, slot ends and drop flags are zero. When the burst ends, the queue's credit becomes the smaller of 4 and the number of the burst's cells that carried no descriptor (B less the requests with slots).
+The burst ends with the request that has ``last`` set. That is the B-th request, or an earlier request after which the queue holds no visible descriptor. A grant that finds its queue holding no visible descriptor is answered by a single request with no slots (slot count 0) and ``last`` set. Such an empty answer carries the granted queue, and its header, slots, slot ends and drop flags are zero. When an empty answer ends the burst, the queue's credit becomes the smaller of 4 and B. Every other burst leaves the queue with no credit. The cells of a burst that sent descriptors and then found its queue empty are not carried, because admission counts a queue's credit in full at its next grant, whether or not descriptors arrive to fill it.
 
 Bursts of one slice are sent in the order in which the slice accepted their grants, one after another, and never interleave. A grant for a queue whose earlier burst is still running or waiting starts after that burst ends, with the head and credit that it leaves.
 
