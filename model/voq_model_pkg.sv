@@ -108,10 +108,11 @@ package voq_model_pkg;
     return size == 2 || header == request_header;
   endfunction
 
+  // only an empty answer carries its cells
   function automatic int credit_after(int burst_cells, int slot_requests);
-    int left;
-    left = burst_cells - slot_requests;
-    return left > MAX_CREDIT ? MAX_CREDIT : left;
+    if (slot_requests > 0)
+      return 0;
+    return burst_cells > MAX_CREDIT ? MAX_CREDIT : burst_cells;
   endfunction
 
   // request fields
