@@ -31,7 +31,9 @@ top: $(TOP)/3_place.odb $(TOP)/place.png
 
 # synthesis in ORFS
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# one job: the platform's Makefile gives the netlist and its SDC two recipes
+# of one synthesis, which a parallel make runs twice side by side
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	PROJECT_ROOT=$(CURDIR) FLOW_VARIANT=$(REV) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
