@@ -1,6 +1,9 @@
 include = "signoff/voq_slice.limits.toml"
 name = "voq_slice-$rev"
 design = "designs/voq_slice.json"
+# the activity bench of a routed slice netlist took Verilator over an hour
+# to build, past the check's own time-out
+patience = 3
 
 [vars]
 rev = "base"
