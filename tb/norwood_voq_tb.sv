@@ -1212,7 +1212,7 @@ module norwood_voq_tb;
     grant(0, 0, 3, 1);
     wait_bursts();
 
-    // nearly empty queues
+    // short bursts on nearly empty queues
     push_descriptor(0, 4, 30);
     push_descriptor(1, 4, 30);
     wait_sources();
@@ -1712,12 +1712,22 @@ module norwood_voq_tb;
   // slice 0 traffic of the review run comes on stream 1 alone, so that its enqueue port can take
   // one descriptor a cycle whatever the queue
   task automatic run_review();
+    int credited;
+    int cells;
     config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
     wait_packets();
     joined_grants();
     joined_credit();
     joined_follower();
     drain(0);
+    credited = 0;
+    cells = 0;
+    for (int q = 0; q < QUEUES; q++)
+      if (sb.queues[0][q].credit > 0) begin
+        credited++;
+        cells += sb.queues[0][q].credit;
+      end
+    $display("NOTE review: the rate case begins with %0d cells of credit on %0d queues of slice 0", cells, credited);
     open_read_rate(0);
     open_read_rate(1);
     final_checks();
@@ -1766,62 +1776,125 @@ module norwood_voq_tb;
     end
   endtask
 
-  // an empty answer leaves 4 cells of credit, the first grant (4 cells, so 8) finds 4 descriptors,
-  // and 12 more arrive around it; when it ends after those 4 its credit is 4 and the second burst is
-  // c + credit = 8, which the specification cannot make certain from the ports, so the sweep of
-  // arrival offsets must show it at least once, and it must stop at 8 with more descriptors waiting
+  function automatic voq_grant burst_of(int queue, int back);
+    for (int k = sb.history[0].size() - 1; k >= 0; k--)
+      if (sb.history[0][k].queue == queue) begin
+        if (back == 0)
+          return sb.history[0][k];
+        back--;
+      end
+    return null;
+  endfunction
+
+  // every queue first gets 4 cells of credit from an empty answer, so its next 4-cell grant is a
+  // burst of 8; with 12 descriptors held it must send exactly 8, and with fewer it sends them all
+  // and ends short, which leaves no credit, so a second 4-cell grant with 5 descriptors waiting
+  // must send exactly 4
   task automatic joined_credit();
-    int queues[$];
-    int offsets[$];
+    int queues[4] = '{52, 53, 54, 55};
+    int held[4] = '{12, 1, 4, 6};
+    int refill[4] = '{1, 5, 5, 5};
+    int joined[3] = '{56, 57, 58};
+    int offsets[3] = '{-6, -4, -2};
     int shown;
-    for (int e = -10; e <= 2; e += 2) begin
-      queues.push_back(52 + queues.size());
-      offsets.push_back(e);
-    end
+
+    // credit from empty answers
+    foreach (queues[i])
+      grant(i % GRANT_STREAMS, 0, queues[i], 4);
+    foreach (joined[i])
+      grant(i % GRANT_STREAMS, 0, joined[i], 4);
+    wait_bursts();
+    foreach (queues[i])
+      repeat (held[i])
+        push_on(1, 0, queues[i], 200);
+    foreach (joined[i])
+      repeat (4)
+        push_on(1, 0, joined[i], 200);
+    wait_sources();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+
+    // bursts of 8 that send 8 or end short
     foreach (queues[i])
       grant(i % GRANT_STREAMS, 0, queues[i], 4);
     wait_bursts();
+    foreach (queues[i]) begin
+      voq_grant first;
+      int expected;
+      expected = held[i] < 8 ? held[i] : 8;
+      first = burst_of(queues[i], 0);
+      if (first == null) begin
+        fail($sformatf("joined credit: burst of queue %0d missing", queues[i]));
+        continue;
+      end
+      $display("NOTE review: queue %0d, %0d descriptors held after an empty answer of 4: burst of %0d cells sent %0d requests (%0d with slots)",
+               queues[i], held[i], first.burst, first.requests, first.slot_requests);
+      if (first.burst != 8 || first.requests != expected || first.slot_requests != expected)
+        fail($sformatf("joined credit: queue %0d, burst of %0d cells after an empty answer of 4 sent %0d requests (%0d with slots) with %0d descriptors held",
+                       queues[i], first.burst, first.requests, first.slot_requests, held[i]));
+    end
+
+    // the next burst is its own 4 cells
     foreach (queues[i])
-      repeat (4)
+      repeat (refill[i])
         push_on(1, 0, queues[i], 200);
     wait_sources();
     wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
-    shown = 0;
+    foreach (queues[i])
+      grant(i % GRANT_STREAMS, 0, queues[i], 4);
+    wait_bursts();
     foreach (queues[i]) begin
+      voq_grant second;
+      second = burst_of(queues[i], 0);
+      if (second == null) begin
+        fail($sformatf("joined credit: second burst of queue %0d missing", queues[i]));
+        continue;
+      end
+      $display("NOTE review: queue %0d, 5 descriptors waiting: second burst of %0d cells sent %0d requests (%0d with slots)",
+               queues[i], second.burst, second.requests, second.slot_requests);
+      if (second.burst != 4 || second.requests != 4 || second.slot_requests != 4)
+        fail($sformatf("joined credit: queue %0d, 4-cell grant after a burst that sent descriptors is a burst of %0d cells and sent %0d requests (%0d with slots) with 5 descriptors waiting",
+                       queues[i], second.burst, second.requests, second.slot_requests));
+    end
+
+    // two 4-cell grants 4 cycles apart while 12 descriptors arrive; which burst sees them is free,
+    // so some offset must show a first burst ending short and a second one of exactly its 4 cells
+    shown = 0;
+    foreach (joined[i]) begin
       voq_grant first;
       voq_grant second;
       int low;
-      int high;
       low = offsets[i] < 0 ? offsets[i] : 0;
-      high = offsets[i] > 4 ? offsets[i] : 4;
-      for (int c = low; c <= high; c++) begin
+      for (int c = low; c <= 4; c++) begin
         at_negedge();
         if (c == 0)
-          grant(0, 0, queues[i], 4);
+          grant(0, 0, joined[i], 4);
         if (c == 4)
-          grant(1, 0, queues[i], 4);
+          grant(1, 0, joined[i], 4);
         if (c == offsets[i])
           repeat (12)
-            push_on(1, 0, queues[i], 200);
+            push_on(1, 0, joined[i], 200);
       end
       wait_bursts();
-      first = burst_back(1);
-      second = burst_back(0);
-      if (first == null || first.queue != queues[i] || second.queue != queues[i]) begin
-        fail($sformatf("joined credit: bursts of queue %0d missing", queues[i]));
+      first = burst_of(joined[i], 1);
+      second = burst_of(joined[i], 0);
+      if (first == null || second == null) begin
+        fail($sformatf("joined credit: bursts of queue %0d missing", joined[i]));
         continue;
       end
-      $display("NOTE review: queue %0d, descriptors from offset %0d: first burst of %0d cells sent %0d requests, second burst of %0d cells %s sent %0d",
-               queues[i], offsets[i], first.burst, first.requests, second.burst,
-               second.follower ? "as a follower" : "after it", second.requests);
-      if (first.burst != 8)
-        fail($sformatf("joined credit: queue %0d, first burst of %0d cells after an empty answer of 4", queues[i], first.burst));
-      if (second.burst == 8 && second.slot_requests > 4)
+      $display("NOTE review: queue %0d, descriptors from offset %0d: first burst of %0d cells sent %0d requests, second burst of %0d cells %s sent %0d (%0d with slots)",
+               joined[i], offsets[i], first.burst, first.slot_requests, second.burst,
+               second.follower ? "as a follower" : "after it", second.requests, second.slot_requests);
+      if (first.burst != 8 || first.slot_requests < 4)
+        fail($sformatf("joined credit: queue %0d, first burst of %0d cells sent %0d requests with slots with 4 descriptors held",
+                       joined[i], first.burst, first.slot_requests));
+      if (second.burst != 4)
+        fail($sformatf("joined credit: queue %0d, second burst of %0d cells after a burst that sent descriptors", joined[i], second.burst));
+      if (first.slot_requests < 8 && second.slot_requests == 4)
         shown++;
       wait_cycles(8);
     end
     if (shown == 0)
-      fail("joined credit: no second burst went past 4 cells on the credit that the first left");
+      fail("bench error: joined credit: no offset gave a short first burst and a second burst of its own 4 cells");
   endtask
 
   // a 4-cell grant for an empty queue, and a second one behind it while the empty answer is due, so
