@@ -251,7 +251,6 @@ module voq_unpacker #(
     logic [2:0]   offset;
     logic [3:0]   burst_cells;
     logic [3:0]   burst_sent;
-    logic [3:0]   burst_filled;
 
     // window after this cycle, if the burst goes on
     logic [3:0]   after_valid;
@@ -1177,15 +1176,13 @@ module voq_unpacker #(
     assign release_1         = shift == 2'd2;
     assign release_address_1 = window_address[1];
 
-    // burst end
-    logic [3:0]  filled_next;
-    logic [3:0]  unfilled;
+    // burst end, with credit carried only from an empty answer
+    logic [2:0]  empty_credit;
     logic [2:0]  credit_end;
     logic [10:0] after_head;
 
-    assign filled_next = burst_filled + 4'(form && taken != 3'd0);
-    assign unfilled    = burst_cells - filled_next;
-    assign credit_end  = (unfilled > 4'd4) ? 3'd4 : unfilled[2:0];
+    assign empty_credit = (burst_cells > 4'd4) ? 3'd4 : burst_cells[2:0];
+    assign credit_end   = (taken == 3'd0) ? empty_credit : 3'd0;
 
     always_comb begin
         case (shift)
@@ -1543,16 +1540,13 @@ module voq_unpacker #(
         if (start) begin
             burst_cells  <= {1'b0, start_cells} + {1'b0, context_credit[start_index]};
             burst_sent   <= 4'd0;
-            burst_filled <= 4'd0;
             offset       <= context_offset[start_index];
         end else if (join_burst) begin
             burst_cells  <= {1'b0, target_new ? grant_cells : target_cells} + {1'b0, credit_end};
             burst_sent   <= 4'd0;
-            burst_filled <= 4'd0;
             offset       <= offset_next;
         end else begin
             burst_sent   <= burst_sent + 4'(form);
-            burst_filled <= filled_next;
             offset       <= offset_next;
         end
     end
@@ -1842,9 +1836,6 @@ module voq_unpacker #(
     logic       taken_follow;
     logic [2:0] taken_credit;
     logic [3:0] end_unsent;
-    logic [3:0] end_unfilled_full;
-    logic [3:0] end_unfilled_empty;
-    logic [3:0] end_credit_full;
     logic [3:0] end_credit_empty;
     logic [4:0] owed_case    [4];
     logic [4:0] horizon_case [4];
@@ -1876,8 +1867,8 @@ module voq_unpacker #(
         return {owed_after, horizon_after};
     endfunction
 
-    // a grant behind a burst of its own queue starts right after it and inherits its unsent cells as
-    // credit, which is at most one more than that burst's projection leaves, after an empty answer
+    // a grant behind a burst of its own queue starts right after it, and only an empty answer hands it
+    // credit, at most one cell more than the answer leaves unsent
     assign new_burst          = {1'b0, grant_cells} + (new_follow ? 4'd1 : {1'b0, new_credit});
 
     // a burst taken two cycles ago, other than a follower, cannot start before its fifth cycle, so its
@@ -1891,11 +1882,8 @@ module voq_unpacker #(
             start_bound <= (grant_valid && !new_follow) ? {1'b0, new_burst} + 5'd1 : 5'd0;
     end
 
-    assign end_unsent         = burst_cells - burst_sent - 4'd1;
-    assign end_unfilled_full  = burst_cells - burst_filled - 4'd1;
-    assign end_unfilled_empty = burst_cells - burst_filled;
-    assign end_credit_full    = !target_found ? 4'd0 : ((end_unfilled_full > 4'd4) ? 4'd4 : end_unfilled_full);
-    assign end_credit_empty   = !target_found ? 4'd0 : ((end_unfilled_empty > 4'd4) ? 4'd4 : end_unfilled_empty);
+    assign end_unsent       = burst_cells - burst_sent - 4'd1;
+    assign end_credit_empty = target_found ? {1'b0, empty_credit} : 4'd0;
 
     // burst of a grant taken at this edge, at its full cell count; the running burst of its queue
     // makes it a follower only if that burst goes on past this cycle
@@ -1933,14 +1921,13 @@ module voq_unpacker #(
             logic [4:0] start_other;
             sent        = k != 0;
             last        = k >= 2;
-            credit_case = (k == 2) ? end_credit_full : ((k == 3) ? end_credit_empty : 4'd0);
+            credit_case = (k == 3) ? end_credit_empty : 4'd0;
             // a waiting follower was projected with one cell of credit and takes the credit it gets;
             // a follower granted in this cycle takes the credit at once
             unsent_case = last ? end_unsent + ((target_found && !target_new) ? 4'd1 - credit_case : 4'd0) : 4'd0;
             burst_case  = (last && target_new) ? {1'b0, grant_cells} + credit_case : new_burst;
             {owed_case[k], horizon_case[k]} = account(owed, horizon, sent, unsent_case, grant_valid, new_follow, burst_case, start_bound);
-            head_credit  = (k == 2) ? ((end_unfilled_full > 4'd4) ? 4'd4 : end_unfilled_full)
-                                    : ((end_unfilled_empty > 4'd4) ? 4'd4 : end_unfilled_empty);
+            head_credit  = (k == 3) ? {1'b0, empty_credit} : 4'd0;
             start_follow = (horizon_case[k] < 5'd2) ? 5'd2 : horizon_case[k];
             start_other  = (horizon_case[k] < 5'd3) ? 5'd3 : horizon_case[k];
             for (int c = 0; c < 4; c++) begin
@@ -1998,7 +1985,6 @@ module voq_unpacker #(
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             logic       ending_case;
-            logic [3:0] unfilled_case;
             logic [2:0] credit_case;
             logic       join_case;
             logic       start_case;
@@ -2010,8 +1996,7 @@ module voq_unpacker #(
             logic [4:0] weight_case [CONTEXTS];
             logic [1:0] wait_case   [CONTEXTS];
             ending_case   = k >= 2;
-            unfilled_case = burst_cells - burst_filled - 4'(k == 2);
-            credit_case   = (unfilled_case > 4'd4) ? 3'd4 : unfilled_case[2:0];
+            credit_case   = (k == 3) ? empty_credit : 3'd0;
             join_case     = ending_case && target_found && target_index == next_index;
             start_case    = (!active || (ending_case && !join_case)) && start_ready;
             active_case   = join_case || start_case || (active && !ending_case);
