@@ -50,9 +50,9 @@
 +    return limit != 0 && epoch - stamp >= longint'(limit);
 +  endfunction
 +
+   // only an empty answer carries its cells
    function automatic int credit_after(int burst_cells, int slot_requests);
-     int left;
-     left = burst_cells - slot_requests;
+     if (slot_requests > 0)
 @@ -136,6 +149,7 @@
  
    localparam int SELECT_TOP = 8;
