@@ -92,7 +92,7 @@ Two changes made after the first review were reviewed in the same way, by a revi
    * - R13
      - Admission projects a new grant's first request from the requests already owed, but not from the bank read that its head needs. A head read that loses its bank to another context's link chase takes the first request to 7 cycles.
      - serious
-     - Made in part, and not as planned, because the failure it was first thought to explain has another cause. The 7-cycle first request of the ``random`` run (seed 1) was traced to a follower whose first request waited a cycle: the running burst refreshed its open word, which had closed, and the chase read the linked word only after the refresh, so the slice took the next grant a cycle after the specification's projection. No head read lost its bank in that case. The running burst now reads the linked word beside such a refresh when the close is on record (run record ``random_3e73cf9``). Seeds 1 to 60 of ``random`` then fail only for seed 7, an idle cycle inside a burst from the same sequence in the next burst to start. With seeds 1 to 400 on the merged RTL the conflict itself appeared (seeds 281 and 332, run record ``random_7d72406``). A new grant's head read lost its bank to the running burst's chase, the head word had no slot left, and its successor, the open word, was held back by a waiting close, so the first request left a cycle after the projection and admission took later grants a cycle late until one reached 7 cycles. An open second word now yields to a waiting close only while its head read goes ahead. The head read's own priority is unchanged, so a head with no slot left whose successor lies in a bank that is also taken would still be late. That case did not occur in seeds 1 to 400.
+     - Made in part, and not as planned, because the failure it was first thought to explain has another cause. The 7-cycle first request of the ``random`` run (seed 1) was traced to a follower whose first request waited a cycle: the running burst refreshed its open word, which had closed, and the chase read the linked word only after the refresh, so the slice took the next grant a cycle after the specification's projection. No head read lost its bank in that case. The running burst now reads the linked word beside such a refresh when the close is on record (run record ``random_3e73cf9``). Seeds 1 to 60 of ``random`` then fail only for seed 7, an idle cycle inside a burst from the same sequence in the next burst to start. With seeds 1 to 400 on the merged RTL the conflict itself appeared (seeds 281 and 332, run record ``random_7d72406``). A new grant's head read lost its bank to the running burst's chase, the head word had no slot left, and its successor, the open word, was held back by a waiting close, so the first request left a cycle after the projection and admission took later grants a cycle late until one reached 7 cycles. An open second word now yields to a waiting close only while its head read goes ahead. The head read's own priority is unchanged, so a head with no slot left whose successor lies in a bank that is also taken would still be late. That case did not occur in seeds 1 to 400. With the credit rule of ``54adf7c`` it fails the ``reset`` run, where the head word has every slot sent and no known link and its read loses its bank, and late starts for want of a word fail 13 of the random seeds 1 to 100 (run record bench_54adf7c).
      - bench runs ``bursts``, ``workload`` and ``random`` (``grant_latency_max``)
    * - R14
      - The slice's ``rst_n`` is not registered inside the slice and reaches thousands of synchronous resets and 128 clock-gate enables in what the port budget leaves of the cycle.
@@ -211,8 +211,8 @@ A further reading of the plan and the requirements raised five cases, with nothi
    * - R27
      - One descriptor a cycle on one slice, rotating over its 128 queues, and a one-cell grant for each queue after its descriptor arrives, so that every burst reads its queue's open word. With equal headers every fourth descriptor also closes a word, and with differing headers every second. Both need the open-word read port, the burst's read goes first, the close queue fills and ``enq_ready`` drops. The slice took a descriptor in 68.3% and 57.5% of cycles.
      - serious
-     - Not fixed with the macros as planned. A burst that has sent every descriptor of the open word marks it drained, and the close of a drained word goes to its bank without a read (86.3% and 91.1% at ``ec11609``). Restarting a drained word in place at slot 0 was built and dropped, because it makes the packing of words depend on timing. A read of a closing word returns its pending successor beside it, and a waiting close issues in the cycle of that read, in either entry, or without a read once a burst has drained its word (98.8% and 88.8%, run record bench_38d6a39). The first slots of the last eight words started are kept in flops and answer a burst's read of a word that holds only that slot (99.3% and 91.5%, run record bench_63ff288). The rates stand at 99.3% and 91.6% at ``b57b45b`` (run record bench_b57b45b). The run's earlier cases leave credit of 2 to 4 cells on 13 queues, and the specification's admission rule counts each of their one-cell grants with its full c + credit until its one request has left, so 22 cycles of admission are lost in every round of 128 grants. Each such burst sends one descriptor and keeps its credit, so the grants fall further behind the descriptors in every round. Once the lag passes a round, bursts send two descriptors in one request, the later grants are answered empty and the credit spreads to every queue. Closes then find unsent descriptors in their word and need the open-word read port while bursts read open words too, and every lost cycle is a close that finds the two-entry close queue full while a burst holds the port (run record bench_605f9a1). The slice takes every grant in the cycle that the rule gives since ``b57b45b``, which ended grants taken a cycle or more early after a burst ahead had ended short, and a copy of the run without the earlier cases reaches 100% at both header settings. A close queue deep enough for the lag would have each entry compared by the unpacker's 26 classifications of a read a cycle, on the paths that set the slice's worst slack, and a copy of the open-word macros as a second read port would take the slice past the 56 SRAMs of the requirements. The rate in this pattern needs a decision on the specification's admission rule, on the credit with which the rate case begins, or on the macros.
-     - bench run ``review`` (rate case), still failing
+     - Not fixed with the macros as planned. A burst that has sent every descriptor of the open word marks it drained, and the close of a drained word goes to its bank without a read (86.3% and 91.1% at ``ec11609``). Restarting a drained word in place at slot 0 was built and dropped, because it makes the packing of words depend on timing. A read of a closing word returns its pending successor beside it, and a waiting close issues in the cycle of that read, in either entry, or without a read once a burst has drained its word (98.8% and 88.8%, run record bench_38d6a39). The first slots of the last eight words started are kept in flops and answer a burst's read of a word that holds only that slot (99.3% and 91.5%, run record bench_63ff288). The rates stand at 99.3% and 91.6% at ``b57b45b`` (run record bench_b57b45b). The run's earlier cases leave credit of 2 to 4 cells on 13 queues, and the specification's admission rule counts each of their one-cell grants with its full c + credit until its one request has left, so 22 cycles of admission are lost in every round of 128 grants. Each such burst sends one descriptor and keeps its credit, so the grants fall further behind the descriptors in every round. Once the lag passes a round, bursts send two descriptors in one request, the later grants are answered empty and the credit spreads to every queue. Closes then find unsent descriptors in their word and need the open-word read port while bursts read open words too, and every lost cycle is a close that finds the two-entry close queue full while a burst holds the port (run record bench_605f9a1). The slice takes every grant in the cycle that the rule gives since ``b57b45b``, which ended grants taken a cycle or more early after a burst ahead had ended short, and a copy of the run without the earlier cases reaches 100% at both header settings. A close queue deep enough for the lag would have each entry compared by the unpacker's 26 classifications of a read a cycle, on the paths that set the slice's worst slack, and a copy of the open-word macros as a second read port would take the slice past the 56 SRAMs of the requirements. The specification was changed instead, so that only an empty answer carries credit, the smaller of 4 and B, and every other burst leaves its queue with none (interface specification, Request formation). The slice follows the new rule since ``54adf7c``, the rate case begins with no credit, and both rates are 100% at slice and top (run record bench_54adf7c).
+     - bench run ``review`` (rate case), passing at both levels at ``47ead9e``
    * - R28
      - A close at cycle t moves a queue's tail from word X to Y, and in t+1 a burst that got head X from the state reads bank address X while the closing word is still on its way to the bank's write buffer.
      - serious
