@@ -28,8 +28,8 @@ config       reads and writes of every register of slices 0, 3 and 7 and of    e
 fill         stream 1 alone fills slice 0 to the reserve, keeps it there for   ``ENQ_COUNT`` and ``FREE_WORDS`` against the packing of the words
              400 cycles while grants free words, then drains it, then a word   taken, the closing-word reads at every offset (see below)
              close meets a burst's read of that word
-empty        grants to empty and nearly empty queues, then racing enqueues     credit from empty answers and its cap of 4
-             and grants on 16 queues
+empty        grants to empty and nearly empty queues, then racing enqueues     credit from empty answers and its cap of 4, no credit after a short
+             and grants on 16 queues                                           burst
 closes       closes of drained open words on slice 0, then a close with every  no lost cycle for the drained closes, 99% of cycles taking a
              descriptor on slices 1 to 7 while bursts read closed words, then  descriptor with bursts in closed words, and at most one lost cycle
              open words                                                        for each burst that may read an open word
@@ -39,9 +39,10 @@ bursts       closes on slices 1 to 7 while their bursts read one bank (see     a
 race         an enqueue, a close and a grant of one queue meeting at offsets
              of -6 to 10 cycles
 layouts      alternating headers on 16 queues                                  every closed-word layout and every request layout formed
-review       two 4-cell grants for one deep queue, bursts on the credit left   each grant's own count and ``last``, a burst of c + credit = 8 that
-             by the burst before, then one descriptor and one 1-cell grant a   goes past 4 requests, enqueue and request rates of at least 99.9%
-             cycle on slice 0 with every head in the open word                 with equal and with differing headers
+review       two 4-cell grants for one deep queue, bursts on the credit of an  each grant's own count and ``last``, a burst of c + credit = 8 after
+             empty answer and the grants after them, then one descriptor and   an empty answer, no credit after a burst that sent descriptors,
+             one 1-cell grant a cycle on slice 0 with every head in the open   enqueue and request rates of at least 99.9% with equal and with
+             word                                                              differing headers
 random       six queues of slice 0 on four streams with random rates and
              header changes, grants of 1 to 4 cells to them and to other
              slices, lane 0 stalled in alternate phases, a short epoch period
@@ -75,9 +76,25 @@ Joined grants and open-word reads
 
 The ``review`` run sends slice 0's descriptors on stream 1 alone, so that the specification's rate of one descriptor a cycle applies. Two 4-cell grants for one queue holding ten descriptors are offered 0 to 8 cycles apart, and each burst must send exactly four requests with its own ``last``. Offered up to 6 cycles apart, the second grant is a follower of the first.
 
-Two cases build a burst of c + credit = 8. In the first, a queue gets 4 cells of credit through an empty answer and then 4 descriptors, and two 4-cell grants are offered 4 cycles apart while 12 more descriptors arrive at offsets of -10 to 2 cycles from the first. A first burst that ends after its 4 descriptors leaves 4 cells of credit, and the second burst is then 8 cells with more descriptors waiting. Which burst sees the later descriptors is free, so the run requires only that some offset gives a second burst of 8 cells that sends more than four requests, and the scoreboard stops every burst at its count. In the second case, a 4-cell grant for an empty queue is followed by another while its empty answer is due, with 12 descriptors at offsets of -6 to 4 cycles. Admission forms a follower on 4 cells of credit only in this way, behind an empty answer, and the descriptors that such a follower is certain to see are ones that the empty answer was free to ignore, so the number of requests it sends is free up to its 8.
+Three cases concern credit. In the first, seven queues each get 4 cells of credit through an empty answer, and four of them then hold 12, 1, 4 and 6 descriptors. A 4-cell grant for each of the four is a burst of c + credit = 8. The queue of 12 must send exactly 8 requests, and the others must send every descriptor and end short. Each of the four is then given 5 descriptors, and a second 4-cell grant must send exactly 4 requests with slots, because a burst that sent descriptors leaves no credit, whether it ended at its count or short. A slice that kept the cells that carried no descriptor would give the three queues that ended short a second burst of 8, 8 and 6 cells, and they would send their fifth descriptor.
 
-The rate case offers one descriptor a cycle to slice 0, rotating over its 128 queues, and a 1-cell grant for each queue 40 cycles after its descriptor was taken, so that every burst reads an open word. With equal headers every fourth descriptor closes a word, with differing ones every second. Over a window of 1,500 cycles the slice must take a descriptor in 99.9% of cycles and send a request in 99.9% of the cycles in which granted cells are due. The rate case runs after the joined cases and the drain of the same run, so it begins with the credit that they leave, 2 to 4 cells on 13 queues at ``fbc38ac`` (run record bench_b57b45b).
+In the second case, each of the other three queues holds 4 descriptors on its credit of 4, and two 4-cell grants are offered 4 cycles apart while 12 more descriptors arrive from 6, 4 or 2 cycles before the first grant. The first burst must send at least its 4 descriptors, and the second is a burst of its own 4 cells. Which burst sees the later descriptors is free, so the run requires only that some offset gives a first burst that ends short and a second burst that sends exactly 4 requests with slots. The scoreboard stops every burst at its count.
+
+In the third case, a 4-cell grant for an empty queue is followed by another while its empty answer is due, with 12 descriptors at offsets of -6 to 4 cycles. Admission forms a follower on 4 cells of credit only in this way, behind an empty answer, and the descriptors that such a follower is certain to see are ones that the empty answer was free to ignore, so the number of requests it sends is free up to its 8.
+
+The first two cases were run on the RTL before and after the credit rule took its present form, with the bench of ``4285a31``. On the later RTL the review run ends at cycle 5,117, against 5,148 with the earlier credit case, which fails there because it expects credit after a burst that ended short.
+
+=========================== ====================================================================================
+RTL                         Review run
+=========================== ====================================================================================
+``2bb4103``, earlier rule   fails at cycle 720, where queue 53, whose burst of 8 sent its one descriptor, sends a
+                            fifth request in its second burst (``request 4 of a burst of 4 is not last``)
+``54adf7c``, present rule   passes (merge ``47ead9e``), the first bursts sending 8, 1, 4 and 6 requests and the
+                            second ones 4 each, and at offset -4 a first burst of 6 requests followed by a
+                            follower that sends its 4
+=========================== ====================================================================================
+
+The rate case offers one descriptor a cycle to slice 0, rotating over its 128 queues, and a 1-cell grant for each queue 40 cycles after its descriptor was taken, so that every burst reads an open word. With equal headers every fourth descriptor closes a word, with differing ones every second. Over a window of 1,500 cycles the slice must take a descriptor in 99.9% of cycles and send a request in 99.9% of the cycles in which granted cells are due. The rate case runs after the joined cases and the drain of the same run, so it begins with the credit that they leave, which the run prints. Only an empty answer leaves credit, and at ``47ead9e`` no queue holds any when the rate case begins, which then takes a descriptor and sends a request in all 1,500 cycles with either header setting. Before the credit rule took its present form the earlier cases left 2 to 4 cells on 13 queues, which held the rates at 99.3% and 91.6% (run record bench_b57b45b).
 
 Random run
 ----------
@@ -89,7 +106,7 @@ The scoreboard learns of a write to ``EPOCH_PERIOD`` only from its response, whi
 Coverage and mutants
 --------------------
 
-Both checks need every run to pass with no mutant on, so neither gives a verdict while the review run fails its rate case. CI runs each at both levels (``ci-coverage`` and ``ci-mutants``) and prints them as open while their rows stand in ``signoff/pending``.
+Both checks need every run to pass with no mutant on, so neither gives a verdict while a run fails. CI runs each at both levels (``ci-coverage`` and ``ci-mutants``) and prints them as open while their rows stand in ``signoff/pending``.
 
 Coverage was measured on a copy of the bench whose rate checks in the closes and review runs print instead of failing, which leaves every run's traffic unchanged. Both levels pass with 99.9% of lines, and with 99.5% (slice) and 99.6% (top) of branches. Three points are not reached. The slice's default read arm cannot be reached from the top, whose decoder answers unmapped slice addresses itself. The unpacker's clamp of a lead above 15 cycles needs more than 15 requests owed ahead of a waiting grant, and the arrival into a full window in the unpacker's window update was not shown to be reachable. No exclusion is used.
 
