@@ -478,6 +478,7 @@ module voq_unpacker #(
     logic        chain_copy   [CONTEXTS];
     logic [10:0] chain_copy_address [CONTEXTS];
     logic        follow_copy  [CONTEXTS];
+    logic        copy_close   [CONTEXTS];
 
     always_comb begin
         for (int i = 0; i < CONTEXTS; i++) begin
@@ -1771,11 +1772,20 @@ module voq_unpacker #(
         end
 
         // close of the open word that the context holds as its youngest word, kept until a word
-        // arrives, so that a refresh after later closes of the queue still reads the word behind it
+        // arrives, so that a refresh after later closes of the queue still reads the word behind it;
+        // a burst that joins or takes over the words of the ending burst takes its record with them
+        assign copy_close[i] = close_here && chain_copy[i] && tail_update_previous == chain_copy_address[i];
+
         always_ff @(posedge clk) begin
-            if (!rst_n || creating || take_join || take_forward || arrive[i]) begin
+            if (!rst_n) begin
                 context_copy_known[i] <= 1'b0;
-            end else if (close_here && chain_copy[i] && tail_update_previous == chain_copy_address[i]) begin
+            end else if (take_join || take_forward) begin
+                context_copy_known[i] <= !arrive[ring_head] && (copy_close[ring_head] || context_copy_known[ring_head]);
+                context_copy_word[i]  <= copy_close[ring_head] ? tail_update_previous : context_copy_word[ring_head];
+                context_copy_link[i]  <= copy_close[ring_head] ? tail_update_address : context_copy_link[ring_head];
+            end else if (creating || arrive[i]) begin
+                context_copy_known[i] <= 1'b0;
+            end else if (copy_close[i]) begin
                 context_copy_known[i] <= 1'b1;
                 context_copy_word[i]  <= tail_update_previous;
                 context_copy_link[i]  <= tail_update_address;
