@@ -441,6 +441,19 @@ module voq_unpacker #(
     // registered below
     logic [3:0] lead [CONTEXTS];
 
+    // a later burst of the running queue starts within three cycles and needs the refresh that the
+    // running burst makes for it
+    logic follow_soon;
+
+    always_comb begin
+        follow_soon = 1'b0;
+        for (int j = 0; j < CONTEXTS; j++) begin
+            if (active && context_valid[j] && context_follow[j] && context_queue[j] == context_queue[ring_head]
+                && lead[j] <= 4'd3)
+                follow_soon = 1'b1;
+        end
+    end
+
     // the running burst needs no further word while its held slots give four to every request left,
     // or while its held words end one request each for every request left, unless a later burst of
     // its queue takes over the window; a closed word of fewer than four slots was closed by a
@@ -827,8 +840,9 @@ module voq_unpacker #(
                 blocked = pair_ports;
                 if (new_want)
                     blocked = blocked | new_onehot;
-                // closes go before look-ahead reads of the open word, so appends behind them are not held
-                if (close_pressure)
+                // closes go before look-ahead reads of the open word, so appends behind them are not held,
+                // but not before a refresh that a follower starting soon needs
+                if (close_pressure && !(is_active[i] && want_refresh[i] && follow_soon))
                     blocked[PORT_OPEN] = 1'b1;
             end
             if (!is_active[i])
