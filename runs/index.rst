@@ -95,6 +95,7 @@ Runs that decided something have a record:
 * `aging_d60082c`: revision aging brought up to the unpacker of ``d60082c``, its bench against base, the two review cases on aging and the size of both revisions at synthesis.
 * `random_3e73cf9`: the random run's first-request and idle-cycle failures traced to a refresh of a closed open word, and the linked word read beside that refresh.
 * `random_7d72406`: the random run's 15 failures among seeds 1 to 400 on the merged RTL, traced to the open-word refresh that a follower needs and to a head read that lost its bank, and the unpacker changes after which all 400 seeds pass.
+* `random_cb84196`: the random run's three failures among seeds 1 to 400 at ``b57b45b``, traced to a join that dropped the record of the youngest open word's close and to a follower's refresh held behind a waiting close, and the two unpacker changes after which all 400 seeds pass.
 * `timing_109734e`: the bank read arbitration split by port and the write buffers' drain a cycle ahead of their shift, with the bench unchanged, judged at synthesis and placed.
 * `slice_route_d60082c`: the slice of ``d60082c`` from synthesis through detailed routing, the ECO, fill, the stream and the hand-off views; the sign-off was not finished.
 * `top_route_6923ae9`: the global router's loss of M7 over the slices, the slices opened to M7, the blocked channels and the chain order, with the first pass of global routing at 39,744 overflow, most of it at the request pins, and a clock tree spoiled by cloned clock gates.
