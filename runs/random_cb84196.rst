@@ -55,9 +55,11 @@ The sign-off runs were ``signoff run signoff/voq_slice.toml -D rev=base --only l
     FIGURE grant_latency_max 6
     NOTE workload: enqueue 12000 cycles in 8 shifts, slices from 99.942% to 100.000%
 
+The top level's bench check at ``cb84196`` (``signoff/norwood_voq.toml``, same options) also passes 14 of 15 items, with the review run failing at its listed rate case and the same three figures. It noted that the runs took 51 s in all, against 40 s. The slice-level runs of ``cb84196`` took 29 s against 27 s at ``ee72015``, and the top's review run, whose traffic is unchanged, took 6.9 s against 4.3 s in the top-level run of record bench_b57b45b, so the excess follows the load of the shared machine rather than the change. It was not measured on an idle machine.
+
 Not checked
 -----------
 
-The top level's bench check, the gate-level runs, coverage, mutants and revision aging's bench were not run. The aging patch applies to ``cb84196`` with no fuzz. Seeds above 400 and the other runs with other seeds were not run. The slice was not synthesized, placed or timed with the changes, so their effect on the slack of the arbitration is not measured.
+The gate-level runs, coverage, mutants and revision aging's bench were not run. The aging patch applies to ``cb84196`` with no fuzz. Seeds above 400 and the other runs with other seeds were not run. The slice was not synthesized, placed or timed with the changes, so their effect on the slack of the arbitration is not measured.
 
 A follower taken in the cycle in which its leader ends, behind a one-cell burst of another queue, would have its refresh made only by itself in the next cycle and could still send its first request a cycle late, since no lead is known for it in the cycle of the mark. No seed showed it, and no directed case for it was written. The head-read conflict of design review finding R13, which run record random_7d72406 lists, is also still open.
