@@ -440,6 +440,19 @@ module voq_unpacker #(
     // registered below
     logic [3:0] lead [CONTEXTS];
 
+    // a later burst of the running queue starts within three cycles and needs the refresh that the
+    // running burst makes for it
+    logic follow_soon;
+
+    always_comb begin
+        follow_soon = 1'b0;
+        for (int j = 0; j < CONTEXTS; j++) begin
+            if (active && context_valid[j] && context_follow[j] && context_queue[j] == context_queue[ring_head]
+                && lead[j] <= 4'd3)
+                follow_soon = 1'b1;
+        end
+    end
+
     // the running burst needs no further word while its held slots give four to every request left,
     // or while its held words end one request each for every request left, unless a later burst of
     // its queue takes over the window; a closed word of fewer than four slots was closed by a
@@ -477,6 +490,7 @@ module voq_unpacker #(
     logic        chain_copy   [CONTEXTS];
     logic [10:0] chain_copy_address [CONTEXTS];
     logic        follow_copy  [CONTEXTS];
+    logic        copy_close   [CONTEXTS];
 
     always_comb begin
         for (int i = 0; i < CONTEXTS; i++) begin
@@ -825,8 +839,9 @@ module voq_unpacker #(
                 blocked = pair_ports;
                 if (new_want)
                     blocked = blocked | new_onehot;
-                // closes go before look-ahead reads of the open word, so appends behind them are not held
-                if (close_pressure)
+                // closes go before look-ahead reads of the open word, so appends behind them are not held,
+                // but not before a refresh that a follower starting soon needs
+                if (close_pressure && !(is_active[i] && want_refresh[i] && follow_soon))
                     blocked[PORT_OPEN] = 1'b1;
             end
             if (!is_active[i])
@@ -1765,11 +1780,20 @@ module voq_unpacker #(
         end
 
         // close of the open word that the context holds as its youngest word, kept until a word
-        // arrives, so that a refresh after later closes of the queue still reads the word behind it
+        // arrives, so that a refresh after later closes of the queue still reads the word behind it;
+        // a burst that joins or takes over the words of the ending burst takes its record with them
+        assign copy_close[i] = close_here && chain_copy[i] && tail_update_previous == chain_copy_address[i];
+
         always_ff @(posedge clk) begin
-            if (!rst_n || creating || take_join || take_forward || arrive[i]) begin
+            if (!rst_n) begin
                 context_copy_known[i] <= 1'b0;
-            end else if (close_here && chain_copy[i] && tail_update_previous == chain_copy_address[i]) begin
+            end else if (take_join || take_forward) begin
+                context_copy_known[i] <= !arrive[ring_head] && (copy_close[ring_head] || context_copy_known[ring_head]);
+                context_copy_word[i]  <= copy_close[ring_head] ? tail_update_previous : context_copy_word[ring_head];
+                context_copy_link[i]  <= copy_close[ring_head] ? tail_update_address : context_copy_link[ring_head];
+            end else if (creating || arrive[i]) begin
+                context_copy_known[i] <= 1'b0;
+            end else if (copy_close[i]) begin
                 context_copy_known[i] <= 1'b1;
                 context_copy_word[i]  <= tail_update_previous;
                 context_copy_link[i]  <= tail_update_address;
