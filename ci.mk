@@ -3,14 +3,16 @@ CI := $(BUILD)/ci
 CI_PARTS := ci-mutants ci-layout ci-function-top ci-function-slice ci-coverage ci-early-top ci-four-state \
 	ci-grant-latency ci-slvt-share
 
-# CI runs on CI_THREADS threads in all. The slice's synthesis is a single
+# CI runs CI_THREADS parts side by side. The slice's synthesis is a single
 # thread, so the checks that need no layout run beside it, one thread each,
-# the longest first. Global placement then waits for them and takes every
-# thread, the flow's own THREADS, so that CI judges the database that make
-# slice builds.
+# the longest first. Global placement then waits for them and takes
+# CI_THREADS threads, the flow's own THREADS, so that CI judges the database
+# that make slice builds. The mutant checks take MUTANT_JOBS jobs at each
+# level and run on beside the placement, since the top's takes over an hour.
 CI_THREADS ?= 6
+MUTANT_JOBS ?= 3
 CI_BENCH = $(addprefix $(CI)/,$(addsuffix .done,ci-function-top ci-function-slice ci-early-top ci-four-state \
-	ci-grant-latency ci-coverage ci-mutants))
+	ci-grant-latency ci-coverage))
 
 .PHONY: test ci $(CI_PARTS)
 test: ci
@@ -89,7 +91,8 @@ level_timeout = $(if $(filter coverage-%,$(1)),1800,5400)
 
 $(CI)/%.level:
 	@echo "ci $*: started at $$(date -u +%T)"
-	@timeout $(call level_timeout,$*) signoff run $(call level_config,$*) --only $(call level_check,$*) -j 1 \
+	@timeout $(call level_timeout,$*) signoff run $(call level_config,$*) --only $(call level_check,$*) \
+		-j $(if $(filter mutants-%,$*),$(MUTANT_JOBS),1) \
 		--out $(CI)/$* > $(CI)/$*.log 2>&1; echo $$? > $@
 	@echo "ci $*: finished at $$(date -u +%T) with status $$(cat $@)"
 
