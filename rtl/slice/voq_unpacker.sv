@@ -441,8 +441,9 @@ module voq_unpacker #(
     logic [3:0] lead [CONTEXTS];
 
     // a later burst of the running queue starts within three cycles and needs the refresh that the
-    // running burst makes for it
+    // running burst makes for it; a grant taken in the last cycle is judged by the projected end
     logic follow_soon;
+    logic refresh_soon;
 
     always_comb begin
         follow_soon = 1'b0;
@@ -472,6 +473,14 @@ module voq_unpacker #(
             end
         end
     end
+
+    // a word after the one that the offset points into, and a window with no slot left before a closed
+    // word's link, for the urgency of the running burst's reads
+    logic window_next;
+    logic window_starved;
+
+    assign window_next    = (offset >= window_used[0]) ? window_valid[2] : window_valid[1];
+    assign window_starved = window_valid[0] && !window_valid[1] && !window_open[0] && offset >= window_used[0];
 
     assign window_covered = !queue_followed && ({2'd0, window_slots} >= {4'd0, offset} + {1'b0, remaining, 2'b00}
                                                 || {1'b0, window_ends} >= remaining);
@@ -583,8 +592,8 @@ module voq_unpacker #(
                 // a request can use up two words, so a read now is needed two requests on
                 // a read now serves the requests from two cycles on, or from the next one when no request
                 // can leave in this cycle
-                want_urgent[i] = word_stall || (held < 3'd4 && (followed_next || remaining >= 4'd3
-                                                                 || (remaining == 4'd2 && (!window_valid[1] || !out_ready
+                want_urgent[i] = word_stall || window_starved || (held < 3'd4 && (followed_next || remaining >= 4'd3
+                                                                 || (remaining == 4'd2 && (!window_next || !out_ready
                                                                                            || context_wait[i] != 2'd0))));
             else
                 // the next burst to start may start in the next cycle when the running one holds the open word
@@ -609,6 +618,11 @@ module voq_unpacker #(
                     address_link    = 1'b0;
                 end
             end
+            // the first read of the open word after a burst's acceptance holds every descriptor visible to
+            // it, so a refresh of the running burst is urgent only while the running burst is a follower
+            // still owed that read, or while the later burst that it serves starts soon
+            if (is_active[i] && want_refresh[i])
+                want_urgent[i] = context_read_due[i] || (want_urgent[i] && refresh_soon);
             // a refresh of the running burst's open word whose close is already recorded also reads the
             // word after it, because the chase would otherwise wait for the refreshed link and leave the
             // window a word short; the burst about to start does the same, and the word after keeps its
@@ -638,19 +652,6 @@ module voq_unpacker #(
         end
     end
 
-    // queue state, read at acceptance and forwarded from a write-back in flight
-    logic [63:0] state_now;
-    logic [2:0]  new_offset;
-    logic [10:0] new_link;
-    logic        new_known;
-
-    assign state_read_enable = granted;
-    assign state_read_queue  = gnt_data[8:2];
-    assign state_now  = (state_write_enable && state_write_queue == grant_queue) ? state_write_data : state_read_data;
-    assign new_offset = state_now[2:0];
-    assign new_link   = state_now[24:14];
-    assign new_known  = state_now[25] && state_now[36:26] == state_now[13:3];
-
     // a close records its word's link for a queue whose state holds no known link, which is
     // what a queue drained to its open word needs once that word has closed; the record names
     // the closed word, so it only counts while that word is the head
@@ -675,10 +676,46 @@ module voq_unpacker #(
         end
     end
 
+    // a record that meets a state write-back is held and written in a later free cycle, since a lost
+    // link leaves the queue's next grant to read its head and the word after it one after the other
+    logic        delayed_valid;
+    logic [6:0]  delayed_queue;
+    logic [10:0] delayed_word;
+    logic [10:0] delayed_link;
+    logic        record_wanted;
+    logic        delayed_wanted;
+    logic        delayed_write;
+    logic        record_write;
+    logic        record_hold;
+
+    assign record_wanted  = record_valid && link_wanted[record_queue];
+    assign delayed_wanted = delayed_valid && link_wanted[delayed_queue];
+    assign delayed_write  = delayed_wanted && !state_write_enable;
+    assign record_write   = record_wanted && !state_write_enable && !delayed_write;
+    assign record_hold    = record_wanted && !record_write && (!delayed_wanted || delayed_write)
+                         && !(state_write_enable && state_write_queue == record_queue);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            delayed_valid <= 1'b0;
+        else if (record_hold)
+            delayed_valid <= 1'b1;
+        else if (delayed_write || (state_write_enable && state_write_queue == delayed_queue))
+            delayed_valid <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (record_hold) begin
+            delayed_queue <= record_queue;
+            delayed_word  <= record_word;
+            delayed_link  <= record_link;
+        end
+    end
+
     // the macro is not written where it is read in the same cycle
-    assign link_write_enable = record_valid && link_wanted[record_queue] && !state_write_enable;
-    assign link_write_queue  = record_queue;
-    assign link_write_data   = {record_word, 1'b1, record_link};
+    assign link_write_enable = delayed_write || record_write;
+    assign link_write_queue  = delayed_write ? delayed_queue : record_queue;
+    assign link_write_data   = delayed_write ? {delayed_word, 1'b1, delayed_link} : {record_word, 1'b1, record_link};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -687,9 +724,27 @@ module voq_unpacker #(
             if (state_write_enable)
                 link_wanted[state_write_queue] <= !state_write_data[25];
             if (link_write_enable)
-                link_wanted[record_queue] <= 1'b0;
+                link_wanted[link_write_queue] <= 1'b0;
         end
     end
+
+    // queue state, read at acceptance and forwarded from a write-back in flight; the link of a close
+    // recorded but not yet in the macro is taken from its record
+    logic [63:0] state_now;
+    logic [2:0]  new_offset;
+    logic [10:0] new_link;
+    logic        new_known;
+    logic        record_head;
+    logic        delayed_head;
+
+    assign state_read_enable = granted;
+    assign state_read_queue  = gnt_data[8:2];
+    assign state_now    = (state_write_enable && state_write_queue == grant_queue) ? state_write_data : state_read_data;
+    assign new_offset   = state_now[2:0];
+    assign record_head  = record_valid && record_queue == grant_queue && record_word == state_now[13:3];
+    assign delayed_head = delayed_valid && delayed_queue == grant_queue && delayed_word == state_now[13:3];
+    assign new_link     = record_head ? record_link : (delayed_head ? delayed_link : state_now[24:14]);
+    assign new_known    = record_head || delayed_head || (state_now[25] && state_now[36:26] == state_now[13:3]);
 
     // head read of a new grant, lowest priority, and its second word beside it on a free bank
     logic        new_follow;
@@ -728,7 +783,10 @@ module voq_unpacker #(
     logic       new_pair;
     logic       new_pending;
 
-    assign new_link_class = classify(new_link, grant_queue, query_tail, close_valid, close_queue, close_address);
+    // each source of the link is classed on its own, so that the record's compares do not follow the macro
+    assign new_link_class = record_head ? classify(record_link, grant_queue, query_tail, close_valid, close_queue, close_address)
+                          : (delayed_head ? classify(delayed_link, grant_queue, query_tail, close_valid, close_queue, close_address)
+                                       : classify(state_now[24:14], grant_queue, query_tail, close_valid, close_queue, close_address));
     assign new_pair_port  = (new_link_class[1:0] == KIND_BANK) ? new_link[10:8] : PORT_OPEN;
     assign new_pending    = new_known && new_class[1:0] == KIND_CLOSING && new_link_class[1:0] == KIND_PENDING
                          && new_class[2] == new_link_class[2];
@@ -840,8 +898,8 @@ module voq_unpacker #(
                 if (new_want)
                     blocked = blocked | new_onehot;
                 // closes go before look-ahead reads of the open word, so appends behind them are not held,
-                // but not before a refresh that a follower starting soon needs
-                if (close_pressure && !(is_active[i] && want_refresh[i] && follow_soon))
+                // but not before a read of the running burst that a follower starting soon needs
+                if (close_pressure && !(is_active[i] && refresh_soon))
                     blocked[PORT_OPEN] = 1'b1;
             end
             if (!is_active[i])
@@ -1768,9 +1826,18 @@ module voq_unpacker #(
                 context_close_link[i]  <= context_close_link[ring_head];
             end else if (creating) begin
                 context_close_seen[i]  <= record_valid && record_queue == grant_queue;
-                context_close_known[i] <= (record_valid && record_queue == grant_queue) || state_now[25];
-                context_close_word[i]  <= (record_valid && record_queue == grant_queue) ? record_word : state_now[36:26];
-                context_close_link[i]  <= (record_valid && record_queue == grant_queue) ? record_link : state_now[24:14];
+                context_close_known[i] <= (record_valid && record_queue == grant_queue) || (delayed_valid && delayed_queue == grant_queue)
+                                       || state_now[25];
+                if (record_valid && record_queue == grant_queue) begin
+                    context_close_word[i] <= record_word;
+                    context_close_link[i] <= record_link;
+                end else if (delayed_valid && delayed_queue == grant_queue) begin
+                    context_close_word[i] <= delayed_word;
+                    context_close_link[i] <= delayed_link;
+                end else begin
+                    context_close_word[i] <= state_now[36:26];
+                    context_close_link[i] <= state_now[24:14];
+                end
             end else if ((take_join || take_forward) && !context_close_seen[i]) begin
                 context_close_seen[i]  <= context_close_seen[ring_head];
                 context_close_known[i] <= context_close_known[ring_head];
@@ -1905,6 +1972,9 @@ module voq_unpacker #(
         else
             start_bound <= (grant_valid && !new_follow) ? {1'b0, new_burst} + 5'd1 : 5'd0;
     end
+
+    assign refresh_soon = followed_next || follow_soon
+                       || (grant_valid && active && grant_queue == context_queue[ring_head] && horizon <= 5'd3);
 
     assign end_unsent       = burst_cells - burst_sent - 4'd1;
     assign end_credit_empty = target_found ? {1'b0, empty_credit} : 4'd0;
