@@ -348,8 +348,8 @@
      input  logic                 enable,
      input  logic                 gnt_valid,
      output logic                 gnt_ready,
-@@ -375,27 +385,20 @@
-     logic [3:0] lead [CONTEXTS];
+@@ -454,27 +464,20 @@
+     end
  
      // the running burst needs no further word while its held slots give four to every request left,
 -    // or while its held words end one request each for every request left, unless a later burst of
@@ -380,7 +380,7 @@
  
      // chain of each context: next read and its limit
      logic        want         [CONTEXTS];
-@@ -856,7 +859,10 @@
+@@ -1040,7 +1043,10 @@
      logic        start_second;
      logic        slot_first [4];
      logic        slot_end   [4];
@@ -391,7 +391,7 @@
  
      assign used_0       = window_used[0];
      assign used_1       = window_used[1];
-@@ -874,6 +880,7 @@
+@@ -1058,6 +1064,7 @@
                                            : window_word[1][7'd113 + 7'(second_index[1:0])];
              slot_data[j]  = slot_first[j] ? window_word[0][24*index[1:0] +: 24]
                                            : window_word[1][24*second_index[1:0] +: 24];
@@ -399,7 +399,7 @@
          end
      end
  
-@@ -896,6 +903,7 @@
+@@ -1080,6 +1087,7 @@
              logic        first      [4];
              logic        valid      [4];
              logic        ends       [4];
@@ -407,7 +407,7 @@
              logic [8:0]  length     [4];
              logic [10:0] sum_to     [4];
              logic        end_before [4];
-@@ -918,7 +926,8 @@
+@@ -1102,7 +1110,8 @@
                  first[j]  = 4'(o + j) < {1'b0, used_0};
                  valid[j]  = first[j] || (window_valid[1] && second_index < {1'b0, used_1});
                  ends[j]   = first[j] ? window_word[0][113 + (o + j) % 4] : window_word[1][7'd113 + 7'(second_index[1:0])];
@@ -417,7 +417,7 @@
                                                          : window_word[1][24*second_index[1:0] + 15 +: 9]);
              end
              sum_to[0] = {2'd0, length[0]};
-@@ -1026,12 +1035,15 @@
+@@ -1210,12 +1219,15 @@
      // request word
      always_comb begin
          logic [3:0] slot_ends;
@@ -433,7 +433,7 @@
              end
          end
          if (taken != 3'd0)
-@@ -1039,6 +1051,7 @@
+@@ -1223,6 +1235,7 @@
          out_data[119:113] = context_queue[ring_head];
          out_data[122:120] = taken;
          out_data[126:123] = slot_ends;
@@ -441,7 +441,7 @@
          out_data[131]     = request_last;
      end
  
-@@ -1903,4 +1916,47 @@
+@@ -2141,4 +2154,47 @@
          end
      end
  

@@ -441,9 +441,8 @@ module voq_unpacker #(
     logic [3:0] lead [CONTEXTS];
 
     // a later burst of the running queue starts within three cycles and needs the refresh that the
-    // running burst makes for it; a grant taken in the last cycle is judged by the projected end
+    // running burst makes for it
     logic follow_soon;
-    logic refresh_soon;
 
     always_comb begin
         follow_soon = 1'b0;
@@ -473,14 +472,6 @@ module voq_unpacker #(
             end
         end
     end
-
-    // a word after the one that the offset points into, and a window with no slot left before a closed
-    // word's link, for the urgency of the running burst's reads
-    logic window_next;
-    logic window_starved;
-
-    assign window_next    = (offset >= window_used[0]) ? window_valid[2] : window_valid[1];
-    assign window_starved = window_valid[0] && !window_valid[1] && !window_open[0] && offset >= window_used[0];
 
     assign window_covered = !queue_followed && ({2'd0, window_slots} >= {4'd0, offset} + {1'b0, remaining, 2'b00}
                                                 || {1'b0, window_ends} >= remaining);
@@ -592,8 +583,8 @@ module voq_unpacker #(
                 // a request can use up two words, so a read now is needed two requests on
                 // a read now serves the requests from two cycles on, or from the next one when no request
                 // can leave in this cycle
-                want_urgent[i] = word_stall || window_starved || (held < 3'd4 && (followed_next || remaining >= 4'd3
-                                                                 || (remaining == 4'd2 && (!window_next || !out_ready
+                want_urgent[i] = word_stall || (held < 3'd4 && (followed_next || remaining >= 4'd3
+                                                                 || (remaining == 4'd2 && (!window_valid[1] || !out_ready
                                                                                            || context_wait[i] != 2'd0))));
             else
                 // the next burst to start may start in the next cycle when the running one holds the open word
@@ -618,11 +609,6 @@ module voq_unpacker #(
                     address_link    = 1'b0;
                 end
             end
-            // the first read of the open word after a burst's acceptance holds every descriptor visible to
-            // it, so a refresh of the running burst is urgent only while the running burst is a follower
-            // still owed that read, or while the later burst that it serves starts soon
-            if (is_active[i] && want_refresh[i])
-                want_urgent[i] = context_read_due[i] || (want_urgent[i] && refresh_soon);
             // a refresh of the running burst's open word whose close is already recorded also reads the
             // word after it, because the chase would otherwise wait for the refreshed link and leave the
             // window a word short; the burst about to start does the same, and the word after keeps its
@@ -898,8 +884,8 @@ module voq_unpacker #(
                 if (new_want)
                     blocked = blocked | new_onehot;
                 // closes go before look-ahead reads of the open word, so appends behind them are not held,
-                // but not before a read of the running burst that a follower starting soon needs
-                if (close_pressure && !(is_active[i] && refresh_soon))
+                // but not before a refresh that a follower starting soon needs
+                if (close_pressure && !(is_active[i] && want_refresh[i] && follow_soon))
                     blocked[PORT_OPEN] = 1'b1;
             end
             if (!is_active[i])
@@ -1972,9 +1958,6 @@ module voq_unpacker #(
         else
             start_bound <= (grant_valid && !new_follow) ? {1'b0, new_burst} + 5'd1 : 5'd0;
     end
-
-    assign refresh_soon = followed_next || follow_soon
-                       || (grant_valid && active && grant_queue == context_queue[ring_head] && horizon <= 5'd3);
 
     assign end_unsent       = burst_cells - burst_sent - 4'd1;
     assign end_credit_empty = target_found ? {1'b0, empty_credit} : 4'd0;
