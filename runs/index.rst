@@ -121,3 +121,4 @@ Runs that decided something have a record:
 * `timing_1f23e5a`: the arriving links classed and the arriving heads' slot ends checked at every bank output before the select, with 13 ps gained and the packer's view of the requested queue now worst.
 * `timing_03de480`: the packer's view of an open word read from the tags a cycle after the request and the appended queue's compare made per candidate in the unpacker, with the close decision's groups 62 to 120 ps better and the bank address pins now worst.
 * `bench_54adf7c`: the slice's credit on the specification's new rule, carried only from an empty answer, with which the review rate case begins with no credit and reaches 100% at both header settings and both levels, and the late starts of the ``reset`` run and 13 random seeds that the new traffic meets in the unpacker's reads.
+* `bench_e20a22a`: the late starts of the merged credit rule, a close's link record dropped when it met a state write-back (the ``reset`` run) and now kept for a free cycle, read priorities by the follower's start tried and withdrawn after they failed the ``workload`` run, and the random seeds that still fail.
