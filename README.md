@@ -8,21 +8,21 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The testbench passes 14 of its 15 items at both levels, every run delivers every descriptor once and in order, and the random run passes with seeds 1 to 100 at `b57b45b`, whose exact admission leaves 3 of seeds 101 to 400 failing (bench_b57b45b). The one that fails is the review run's rate case (99.3% and 91.6% of cycles take a descriptor against 99.9%), whose grants fall behind the descriptors on the credit that the run's earlier cases leave (see below). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. On that outline the slice of `8ff43cb` is now detail-routed with no violation and no antenna violation, filled and streamed to GDS (slice_detail_8ff43cb). It misses the clock by 1,130 ps placed and by 1,480 ps after global routing, with -128 ps of hold at FF that no ECO has yet repaired (slice_route_8ff43cb). The RTL of `7d72406` and `b57b45b` places within 30 ps of it (-1,103 and -1,134 ps). The top was detail-routed with no violation on the placed views of the earlier 206.0 by 153.1 um slice, filled, streamed and run through the sign-off without drc, and misses setup by 581 ps and hold by 54 ps there (top_route_b025c87). On the grown slice the top has reached global routing on the placed slice's views (top_8ff43cb), and has not yet been built on the routed slice's hand-off views.
+The design is not signed off. The testbench passes all 15 of its items at both levels at `e20a22a`, with every run delivering every descriptor once and in order (bench_e20a22a). The review run's rate case now reaches 100% of cycles with equal and with differing headers, after the specification's credit rule was changed so that only an empty answer carries credit (bench_54adf7c). The random run outside the sign-off still fails 35 of seeds 1 to 400, by a first request 7 or 8 cycles after its grant or an idle cycle inside a burst, each a burst that waits for a word whose read lost its port (bench_e20a22a). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. On that outline the slice of `8ff43cb` is detail-routed with no violation, filled and streamed, and its whole sign-off has run: design, structure, placement, crossings, grid, equiv, lvs, routing, drc, macros, corners, parasitics, sdc, constrained, exceptions and power pass, and the rest fail with their causes listed (slice_signoff_8ff43cb). Setup misses by 1,523 ps on extracted parasitics, and hold by 122 ps at FF, since the ECO has not been run. The RTL of main places at -1,092 ps (`7df8a1a`). The top is being built on the routed slice's hand-off views (top_8ff43cb); it reached global routing with no overflow at -953 ps and -329 ps of hold, and detailed routing had not ended when these figures were written.
 
-Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `b57b45b`, whose RTL is this README's (bench_b57b45b). The slice's layout figures come from the RTL and flow of `8ff43cb` (slice_route_8ff43cb, slice_detail_8ff43cb), which lack the unpacker changes of random_7d72406 and bench_b57b45b, and the top's from its build at `b025c87` on the placed slice views of `7a89cc6` (top_route_b025c87). Older rows name their own commits.
+Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `e20a22a`, whose RTL is this README's (bench_e20a22a), and coverage from `signoff run ... --only coverage` at `749cfb0`. The slice's layout figures come from the RTL and flow of `8ff43cb` (slice_route_8ff43cb, slice_detail_8ff43cb, slice_signoff_8ff43cb), and the top's from its build on the routed views of that slice (top_8ff43cb) and at `b025c87` on the placed slice views of `7a89cc6` (top_route_b025c87). Older rows name their own commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -1,130 ps (TNS -3,809 ns) placed, -1,193 ps after the clock tree and -1,480 ps (hold -128 ps at FF) after global routing, on the RTL of `8ff43cb` and the new outline; -1,103 ps at `7d72406` and -1,134 ps at `b57b45b` placed; -909 ps (TNS -2,759 ns) placed at `03de480` on the earlier outline | slice_route_8ff43cb, slice_detail_8ff43cb, timing_03de480 |
-| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | -364 ps placed (TNS -59.5 ns) on the earlier slice outline; -581 ps at SS and hold -54 ps after detailed routing, in the sign-off on extracted parasitics; on the grown slice's placed views at `8ff43cb`, -736 ps placed, -767 ps after the clock tree and -880 ps after global routing before its repair | top_route_79a3e67, top_route_b025c87, top_8ff43cb |
-| grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) | bench workload at `7d72406` |
-| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.996% | bench workload at `7d72406` |
-| requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 99.997% | bench workload at `7d72406` |
-| one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 99.3% (equal headers), 91.6% (differing) | bench review, bench_b57b45b |
+| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -1,092 ps (TNS -3,813 ns) placed at `7df8a1a`; -1,130 ps placed, -1,480 ps after global routing and -1,523 ps (hold -122 ps at FF, no ECO) on extracted parasitics in the sign-off of the routed slice of `8ff43cb` on the new outline; -909 ps (TNS -2,759 ns) placed at `03de480` on the earlier outline | slice_signoff_8ff43cb, slice_route_8ff43cb, timing_03de480, runs table |
+| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | on the routed slice's hand-off views at `8ff43cb`: -752 ps after the clock tree (hold +9.7 ps at FF) and -953 ps after global routing (hold -329 ps at SS, left for the ECO); -736 ps placed on the placed views; -581 ps and hold -54 ps after detailed routing on the earlier slice outline | top_8ff43cb, top_route_b025c87 |
+| grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) in the workload run; 7 or 8 in 24 of random seeds 1 to 400, outside the sign-off | bench_e20a22a |
+| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.989% (slices 99.942% to 100%) | bench_e20a22a |
+| requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100.000% | bench_e20a22a |
+| one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 100.000% with equal and with differing headers (99.3% and 91.6% under the former credit rule) | bench review, bench_54adf7c, bench_e20a22a |
 | closes every cycle | 99% of cycles | 128 cycles for 128 descriptors in every round | bench closes, bench_0432335 |
-| bench runs | all pass | 14 of 15 items at both levels at `b57b45b` (review); the random run (Verilator, outside the sign-off) passes with seeds 1 to 100 at `b57b45b` and fails 3 of seeds 101 to 400 there (123 and 168 by an idle cycle inside a burst, 264 by a first request 7 cycles late); all 400 passed at `fbc38ac`, where 52 first requests in 44 seeds left 7 cycles after the slice took their grant, which the bench cannot see; workload seed 2 fails at `605f9a1` by one late first request | random_7d72406, bench_605f9a1, bench_b57b45b |
-| CI (`make test`) | under 180 minutes, aim 20 | 9 parts passed in 144 minutes in a clean clone at `2a3424f`, on a machine that also ran a detailed routing for 30 of them, against 76 minutes at `0c0472f`; the top's mutant check took 64 minutes and up to 36 GB in Yosys before it stopped at the failing review run; coverage and mutants print OPEN with their rows in `signoff/pending` | CI at `2a3424f` |
+| bench runs | all pass | 15 of 15 items at both levels at `e20a22a`; coverage at the slice 99.4% of lines and 98.6% of branches; the random run (Verilator, outside the sign-off) fails 35 of seeds 1 to 400 there, 24 by a first request 7 or 8 cycles after its grant and 11 by an idle cycle inside a burst | bench_e20a22a |
+| CI (`make test`) | under 180 minutes, aim 20 | 9 parts passed in 133 minutes at `961b25e`, where the slice's synthesis ran twice side by side and its placement waited for the top's mutant check (64 minutes in a clean clone at `2a3424f`); since `c2e00d6` synthesis runs once and the mutant checks run beside the placement with 3 jobs each under a 90-minute time-out, which has not been timed in a clean clone | CI at `961b25e`, `2a3424f` |
 | slice utilization | 55% with revision aging (52% in base) | base 45% placed and 49% after global routing on 256.18 x 203.58 um; revision aging about 55% after routing (estimate from its synthesis) | slice_route_5c846bc |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um, on the grown slice | top_route_b025c87 |
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | top_route_b025c87 |
@@ -42,13 +42,13 @@ What is open, with causes in the run records and the list of misses in `signoff/
 
 - Slice timing. The worst placed paths start at a bank's read data and run through the chase of an arriving word's link and class into the allocator, the packer's open-word view and the grant contexts (-1,130 ps on the new outline at `8ff43cb`, 44 cells from bank 2's read data to bank 0's address). The lead counts read past Yosys's share, the arriving words classed at every bank output and the packer's view taken from its tags a cycle later bring the placed slice to -909 ps at `03de480` on the earlier outline, with the 200 worst endpoints still starting at a bank output (timing_03de480). After global routing the worst paths run from the inner banks' write buffers to the grant contexts and the window, up to 300 um with slews of 550 to 930 ps (-2,143 ps). Registered lead and urgency, fixed context slots and each context's next read address registered at its word's arrival (review finding R12) are still to come (slice_route_5c846bc, timing_109734e).
 - Slice placement. Registers of one gated group still stand on both sides of an inner bank: 29 of grant context 3's 256 held-word registers sit in the channel of banks 2 and 3, and their clock wire across bank 2 takes 270 ps at FF (hold -148 ps after repair, slice_route_5c846bc).
-- Size. 123,477 cells a slice at synthesis at `8ff43cb` (115,688 at `7a89cc6`, and 125,627 with the unpacker changes of `7d72406` in the CI run at `2a3424f`) against a plan of 52,000 and the size check's 78,000 (without buffers and ties, 102,850). Holding head and credit in the state macro (R11) is not started. Revision aging adds 19,538 more, against an estimate of 2,000.
-- The review run's rate case (review finding R27). The run's earlier cases leave 2 to 4 cells of credit on 13 queues, and the specification's admission rule counts each of their one-cell grants at its full count, so the grants fall 22 cycles further behind the descriptors in every round of 128 (bench_b57b45b). Once the lag passes a round, closes need reads of the one open-word port while bursts read it too, about 139 reads in 128 cycles with differing headers (bench_605f9a1). Without that credit both rates reach 100%. A close queue deep enough to carry the excess would hold tens of entries, each compared by every classification of a read in the unpacker, and a second read port would add macros beyond the 56 of the requirements, so this needs a decision on the admission rule, on the rate case's starting credit or on the macros.
-- Top. The routed top's clock tree left four grant registers unclocked through a clone with an open input, which fails structure, crossings, constrained, equiv, rtl, gatesim, power and ir (fixed in the flow, not rebuilt). Setup misses at the slices' `gnt_data` inputs and the request lanes (-581 ps), hold at slice inputs (-54 ps, no ECO run), port skew 95 ps (top_route_b025c87). On the grown slice's placed views at `8ff43cb` no clock pin is left open after the tree, and global routing ends with no overflow after 10 of its 12 extra iterations. After 8 the overflow lies in the channel below the keep-out, which the band's clock root and 255 nets whose pins all lie below the keep-out cross, and that is not yet fixed in the floorplan. The tree's hold repair ran out of buffers (-153 ps at FF) and the cloned rib buffers still give slews up to 824 ps (top_8ff43cb).
+- Size. 127,382 cells a slice at synthesis at `7df8a1a` (123,477 at `8ff43cb`) against a plan of 52,000 and the size check's 78,000 (109,910 without buffers and ties in the sign-off of `8ff43cb`). Holding head and credit in the state macro (R11) is not started. Revision aging adds 19,538 more, against an estimate of 2,000.
+- Late first requests in the random run. With the new credit rule more bursts end at their granted count, and reads that the unpacker makes for a burst about to start (a head read, the second word beside it) lose their bank or the open-word port to the running burst more often (review finding R13). At `e20a22a` a close's link record is no longer lost at a state write-back, which passes the reset run, but 35 of seeds 1 to 400 still fail (bench_e20a22a). Priorities that favour the starting burst were tried and withdrawn, since they moved the failure into the workload run.
+- Top. On the routed slice's hand-off views the clock tree stage ends at -752 ps with hold +9.7 ps at FF after 10,654 hold buffers, and global routing at -953 ps with no overflow. The worst path runs from `gnt_data` on the south edge to the grant decoder's `ready` register in the band, whose selection gates belong beside the pins. After global routing, hold reads -329 ps at SS on 4,077 endpoints, mostly scan inputs of the columns' read data registers, because the band's rib wires then take 196 to 251 ps a stage, and a cloned rib buffer feeds column 5 from the far side of the die (slew 824 ps). Its repair there had not ended after 85 minutes, so the stage now leaves hold to the ECO on extracted parasitics (top_8ff43cb). The clock tree of the band needs these wires rebuilt and the clones removed. The earlier top, routed on the placed views of the 206.0 by 153.1 um slice, failed structure, crossings, constrained, equiv, rtl, gatesim, power and ir through four grant registers that a clone with an open input left unclocked, which the flow has joined since (top_route_b025c87).
 - The flat timing of the whole block has only been run before routing, on the placed netlists of `d60082c` (`signoff/pending`).
-- Mutants and coverage run in CI at both levels and stop at the failing review run, so they give no figure; on a copy of the bench whose rate checks print instead, coverage passed at both levels and the slice's mutant draw caught 24 of 30 (80% against 85%), and of its six survivors, made again by hand on the RTL of `8ff43cb`, four are now caught by the bench and three changes are invisible at the ports (`signoff/pending`, testbench document). The bench's twelve runs took 45 to 47 s at a level on a loaded machine, against an aim of 40 s.
-- Slice routing. The slice of `8ff43cb` routes with no violation after 9 iterations (73,775 after the first, 18,441 after the second), in 3 h 19 min on eight threads, and needs up to 47 GB, so a machine of 48 GB needs a swap file for it (slice_detail_8ff43cb). The ECO, which repairs hold on extracted parasitics and routes again, has not been run on it. On `8ff43cb` the hold repair after global routing took 70 minutes for 203 buffers, because the resizer reroutes globally after each one, and left -128 ps at FF (slice_route_8ff43cb).
-- Not done: the slice's ECO and its routing on the current RTL, the top's routing on the routed slice's hand-off views, the whole sign-off of the top on the grown slice, `make signoff` from a clean checkout, static IR drop, LVS of the top, revision aging past synthesis, and the RTL freeze.
+- Mutants and coverage. With the bench passing, coverage passes at the slice (99.4% of lines, 98.6% of branches at `749cfb0`), and the mutant checks draw their mutants for the first time in CI; their figures at this commit are in `signoff/pending`. The top's mutant check needs over an hour before its first mutant, so CI runs it beside the slice's placement under a 90-minute time-out.
+- Slice routing and ECO. The slice of `8ff43cb` routes with no violation after 9 iterations in 3 h 19 min on eight threads and needs up to 47 GB, so a machine of 48 GB needs a swap file for it (slice_detail_8ff43cb). Its sign-off fails slack, clocks, electrical and rtl, and the ECO, which repairs hold and slew on extracted parasitics and routes again, has not been run on it (slice_signoff_8ff43cb). The rtl check pairs only part of the registers, since the elements of unpacked arrays are named differently in the RTL and in the netlists.
+- Not done: the slice's ECO and its routing on the current RTL, the top's detailed routing, ECO, stream and sign-off on the routed slice's views, `make signoff` from a clean checkout, flat timing on routed views, static IR drop summed over both levels, LVS of the top, revision aging past synthesis, and the RTL freeze.
 
 ## Using the repository
 
