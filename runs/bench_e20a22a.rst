@@ -66,7 +66,9 @@ These are the read conflicts of design review finding R13. The target of every s
 Revision aging
 --------------
 
-The aging patch did not apply to the merge, because its unpacker hunk took the burst-cover block as it stood before ``cb84196`` added the follower's refresh above it. Its unpacker section was made again on ``e20a22a`` and the patch applies with no fuzz. Its bench, ``make aging-bench THREADS=3``, had not finished when this record was written.
+The aging patch did not apply to the merge, because its unpacker hunk took the burst-cover block as it stood before ``cb84196`` added the follower's refresh above it. Its unpacker section was made again on ``e20a22a`` and the patch applies with no fuzz. Its bench, ``make aging-bench THREADS=3``, passes 14 of its 15 runs. The ``reset`` and ``review`` runs pass, and ``closes`` fails at its rate check as in run record bench_605f9a1::
+
+    BENCH FAIL cycle 2869: closes: slice 2 took 128 descriptors of round 3 in 131 cycles, with bursts in closed words only
 
 Not checked
 -----------
