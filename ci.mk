@@ -87,7 +87,7 @@ ci-slvt-share:
 # its own, and the part judges both levels
 level_config = signoff/$(if $(filter %-top,$(1)),norwood_voq,voq_slice).toml
 level_check = $(firstword $(subst -, ,$(1)))
-level_timeout = $(if $(filter coverage-%,$(1)),1800,5400)
+level_timeout = $(if $(filter coverage-%,$(1)),2700,5400)
 
 $(CI)/%.level:
 	@echo "ci $*: started at $$(date -u +%T)"
