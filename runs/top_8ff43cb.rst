@@ -59,7 +59,39 @@ The core's bump sites are now ``power.sources`` of the top. ``scripts/bump_sourc
 
 With signoff 1.6d, ``[[inserted]]`` ports still take only ports of the final netlist. ``u_slice_0/scan_in*``, ``u_slice_0/scan_in[0]`` and ``voq_slice/scan_in*`` each stop equiv with "matches no port of the final netlist", so the two tool rows for the rewired slice scan inputs remain.
 
+On the routed slice's hand-off views
+-----------------------------------
+
+The top was then built again from its chains on the hand-off views of the routed slice of ``8ff43cb`` (slice_detail_8ff43cb), with ``make top-route TOP_SLICE_VIEWS=<the routed slice's handoff folder> THREADS=8``, the placed database and placement being those above. The chains and the tree were rebuilt for the new views. The tree's hold repair finished this time, with 10,654 hold buffers, and the stage ends at -752 ps (TNS -503.6 ns) with hold +15.0 ps at SS and +9.7 ps at FF. The cloned rib buffer ``clone_1_clock_middle_west_far`` still has 824 ps at its input. The worst path enters at ``gnt_data[21]`` on the south edge and ends at the grant decoder's ``ready[1]`` register, 540 um north in the band::
+
+    500.00 1693.29 v input external delay
+    148.54 1919.16 v place53416/Y (BUFx6f_ASAP7_75t_SL)
+    169.68 2658.05 v place42542/Y (BUFx12f_ASAP7_75t_SL)
+     29.39 2687.44 v u_gnt_decode.ready[1]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_R)
+                   -751.91   slack (VIOLATED)
+
+Global routing ended with no overflow after its extra iterations. Before its repair the stage read -915 ps and -329 ps of hold at SS (-290 ps at FF) on 4,077 endpoints. The worst hold path runs between the scan inputs of two columns' read data registers, with the launch clock through the cloned rib buffer of column 5 (``clone_1_clock_middle_west_near``, 197 ps) and the capture clock through ``clock_band_west`` and ``clock_band_west_near`` (197 and 252 ps), so the band's rib wires, which the tree built on its own wire estimate, are slow on the global routes::
+
+    196.59  678.26 ^ clone_1_clock_middle_west_near/Y (BUFx12_ASAP7_75t_L)
+      1.35  725.19 ^ g_column[5].rdata_register[17]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    251.68  830.03 ^ clock_band_west_near/Y (BUFx12_ASAP7_75t_L)
+      2.36 1074.80 ^ g_column[1].rdata_register[29]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                   -289.74   slack (VIOLATED)
+
+The stage's hold repair within incremental routing had not ended after 85 minutes and was stopped. Run outside incremental routing, with the die to be routed again after it (``76418a8``), it had not ended after 45 minutes either and was stopped. The stage now repairs slew only and leaves hold to the ECO stage on extracted parasitics (``bfe92c0``). The build ran in a checkout of ``b783897``, whose RTL is that of ``8ff43cb``, with this stage's script taken from ``bfe92c0``, and the table of runs names the two commits so. It then ends at -953 ps (TNS -673.9 ns) with no overflow and the hold as above. Detailed routing was started on that database with eight threads. Its first iteration took about 95 minutes, against 66 on four threads for the earlier top, and it had not ended when this section was written.
+
+================== ================= ==================
+Stage              Placed views      Routed views
+================== ================= ==================
+clock tree WNS     -767 ps           -752 ps
+clock tree hold    -153 ps (FF)      +9.7 ps (FF)
+global routing     -880 ps, -331 ps  -953 ps, -329 ps
+(WNS, hold at SS)  hold, no repair   hold, slew repair
+================== ================= ==================
+
+The right fix of the hold after global routing is in the band's clock tree, whose rib wires and cloned rib buffers set the skew. It was not made.
+
 Not run
 -------
 
-The hold repair and incremental routing of global routing, detailed routing, the ECO, the shift simulation, and every sign-off check but grid and the name checks of equiv were not run. The top has not been built on the routed slice's hand-off views.
+The hold repair and incremental routing of global routing, detailed routing, the ECO, the shift simulation, and every sign-off check but grid and the name checks of equiv were not run. The top on the routed slice's views has no detailed routing, ECO, stream or sign-off yet.
