@@ -52,6 +52,11 @@ The rtl check proves every output equal to the RTL, but pairs only part of the r
 
 power and ir did not run in the second run, because the check's Verilator build of the activity bench on the final netlist had not ended after 60 minutes on a machine that was also routing. The configurations now set patience to 3.
 
+Placement of the merged RTL
+---------------------------
+
+The RTL of ``7df8a1a``, which holds the new credit rule and the unpacker fixes of run record random_cb84196 but not the link record of bench_e20a22a, was synthesized and placed on the same outline with ``make slice THREADS=4``. It has 127,382 cells at synthesis and places at -1,092 ps (TNS -3,813 ns) with hold +30.6 ps and 48% utilization, against -1,134 ps at ``b57b45b``. The credit rule took adders out of the admission accounts, and the placed worst slack moved by 42 ps, within the spread of earlier placements of the same outline.
+
 Not done
 --------
 
