@@ -114,7 +114,7 @@ Runs that decided something have a record:
 * `slice_route_8ff43cb`: the merged RTL of ``d561595`` rebuilt on the grown outline from an empty build, placed at -1,130 ps, and a hold repair after global routing that took 70 minutes for 203 buffers.
 * `top_route_b025c87`: the top of ``79a3e67`` detail-routed with no violation in 2 h 40 min, filled, streamed and run through the sign-off without drc, whose failures trace to a clock buffer clone with an open input, the unlisted spare enqueue bits, the grid's missing sources and the known timing; and the top rebuilt on the grown slice, whose global routing overflowed at the slice pins until the south channel lost a row.
 * `slice_detail_8ff43cb`: the slice of ``8ff43cb`` detail-routed with no violation in 3 h 19 min at a peak of 47 GB, filled and streamed, the allocator limit that made pin access about eight times slower, and the RTL of ``7d72406`` and ``b57b45b`` placed on the same outline at -1,103 and -1,134 ps.
-* `slice_signoff_8ff43cb`: the whole sign-off of the routed slice of ``8ff43cb``, with routing, drc and lvs passing, setup, hold, slew and clock pin misses left for the ECO, the rtl check's unpaired registers of unpacked arrays, and power and ir stopped by the time-out of the activity bench's build.
+* `slice_signoff_8ff43cb`: the whole sign-off of the routed slice of ``8ff43cb``, with routing, drc and lvs passing, setup, hold, slew and clock pin misses left for the ECO, the rtl check's unpaired registers of unpacked arrays, power at 80.1 mW, and a static drop of 0.93% against the slice's 0.5%.
 * `top_8ff43cb`: the top on the grown slice's placed views through global routing, with no open clock pin after the tree, the keep-out overflow traced to the full channel below it and the band's clock root placed there, the bump sites as power sources, and the rewired slice scan inputs still not declarable.
 * `timing_4d6064d`: used-slot counts beside the words, a tag-read copy of the grant queue and admission bounds from registers, with no gain at placement, and the 200 worst endpoints traced to ``ring_count``.
 * `timing_e9b4829`: the offset loop formed for each offset and selected by the registered offset.

@@ -33,8 +33,8 @@ slack       FAIL   23 of 36: setup -1,523 ps at SS (6,019 of 27,335 endpoints), 
 clocks      FAIL   6 of 10: port skew 66 ps at SS against 47 ps (1 of 412 port registers), clock pin slew 749 ps at TT against 60 ps (4 pins)
 electrical  FAIL   7 of 13: 849 pins over the 320 ps slew limit at SS, worst 986 ps
 rtl         FAIL   4 of 6: 180 of 180 outputs proved, 4,334 of 12,052 registers' next states and 142 of 994 macro inputs not matched
-power       ERROR  the activity bench was not built within the check's time-out (see below)
-ir          ERROR  as power
+power       PASS   3 of 3, 80.1 mW at TT on the workload run (an estimate, since the macros have typical views only)
+ir          FAIL   0 of 2, static drop 0.93% on VDD and 0.89% on VSS against the slice's 0.5%, worst at the state macro
 record      ERROR  runs/signoff.csv has no row for the slice
 levels      N/A    no hardened block inside the slice
 =========== ====== ===========================================================================================
@@ -50,7 +50,14 @@ The pulse width, the clock slew and most of the slew misses have one cause: a fe
 
 The rtl check proves every output equal to the RTL, but pairs only part of the registers. 998 registers of the RTL and 971 of the final netlist have no partner, and the cones that read them are not proved. The unpaired registers are elements of unpacked arrays, whose names differ between the two netlists (``u_alloc.freed_valid[0]`` in the RTL and ``u_alloc.freed_valid[0][0]`` in the final netlist, ``u_packer.cq_address[1][9]`` against registers named ``_229323_`` and so on). The names were read from the check's list of points, and the naming was not traced further into synthesis. equiv, which compares the final netlist with the synthesized one, passes.
 
-power and ir did not run in the second run, because the check's Verilator build of the activity bench on the final netlist had not ended after 60 minutes on a machine that was also routing. The configurations now set patience to 3.
+power and ir did not run in the second run, because the check's Verilator build of the activity bench on the final netlist had not ended after 60 minutes on a machine that was also routing. The configurations now set patience to 3, and a third run (``--only power,ir``) built it in 89 minutes (5,331 s, one thread)::
+
+    PASS  power        3 of 3 items passed, 8404 s
+    FAIL  ir           0 of 2 items passed, 9389 s
+            fail drop/VDD: 0.92886 % (at most 0.5), 6.5 mV at u_state_ctl.u_state.u_macro (38.3, 106.368)
+            fail drop/VSS: 0.88814 % (at most 0.5), 6.22 mV at u_state_ctl.u_state.u_macro (38.3, 105.984)
+
+The workload draws 80.1 mW at TT (46.1 mW internal, 12.8 mW switching, 10.0 mW in the clock network, 1.1 mW leakage), nearly three times the 28 mW a slice on which review finding R10 shared the drop out between the levels. The worst drop lies at the state macro in the slice's north-west corner, 2 mW by the specification's figure for a 128x64. Both follow the slice's size, which is 2.4 times the plan's estimate of cells. A grid denser over the north-west macros or a power estimate of a smaller slice would be needed to meet 0.5%, and neither was tried. The summed drop over both levels needs the top's ir as well, which has not run.
 
 Placement of the merged RTL
 ---------------------------
