@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The testbench passes all 15 of its items at both levels at `e20a22a`, with every run delivering every descriptor once and in order (bench_e20a22a). The review run's rate case now reaches 100% of cycles with equal and with differing headers, after the specification's credit rule was changed so that only an empty answer carries credit (bench_54adf7c). The random run outside the sign-off still fails 35 of seeds 1 to 400, by a first request 7 or 8 cycles after its grant or an idle cycle inside a burst, each a burst that waits for a word whose read lost its port (bench_e20a22a). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. On that outline the slice of `8ff43cb` is detail-routed with no violation, filled and streamed, and its whole sign-off has run: design, structure, placement, crossings, grid, equiv, lvs, routing, drc, macros, corners, parasitics, sdc, constrained, exceptions and power pass, and the rest fail with their causes listed (slice_signoff_8ff43cb). Setup misses by 1,523 ps on extracted parasitics, and hold by 122 ps at FF, since the ECO has not been run. The RTL of main places at -1,092 ps (`7df8a1a`). The top is being built on the routed slice's hand-off views (top_8ff43cb); it reached global routing with no overflow at -953 ps and -329 ps of hold, and detailed routing had not ended when these figures were written.
+The design is not signed off. The testbench passes all 15 of its items at both levels at `e20a22a`, with every run delivering every descriptor once and in order (bench_e20a22a). The review run's rate case now reaches 100% of cycles with equal and with differing headers, after the specification's credit rule was changed so that only an empty answer carries credit (bench_54adf7c). The random run outside the sign-off still fails 35 of seeds 1 to 400, by a first request 7 or 8 cycles after its grant or an idle cycle inside a burst, each a burst that waits for a word whose read lost its port (bench_e20a22a). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. On that outline the slice of `8ff43cb` is detail-routed with no violation, filled and streamed, and its whole sign-off has run: design, structure, placement, crossings, grid, equiv, lvs, routing, drc, macros, corners, parasitics, sdc, constrained, exceptions and power pass, and the rest fail with their causes listed, among them a static drop of 0.93% against the slice's 0.5% at 80.1 mW (slice_signoff_8ff43cb). Setup misses by 1,523 ps on extracted parasitics, and hold by 122 ps at FF, since the ECO has not been run. The RTL of main places at -1,092 ps (`7df8a1a`). The top is being built on the routed slice's hand-off views (top_8ff43cb); it reached global routing with no overflow at -953 ps and -329 ps of hold, and detailed routing had not ended when these figures were written.
 
 Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `e20a22a`, whose RTL is this README's (bench_e20a22a), and coverage from `signoff run ... --only coverage` at `749cfb0`. The slice's layout figures come from the RTL and flow of `8ff43cb` (slice_route_8ff43cb, slice_detail_8ff43cb, slice_signoff_8ff43cb), and the top's from its build on the routed views of that slice (top_8ff43cb) and at `b025c87` on the placed slice views of `7a89cc6` (top_route_b025c87). Older rows name their own commits.
 
@@ -31,7 +31,7 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 | cells | about 223,000 instances | slice 115,688 at synthesis at `7a89cc6` (the size check counts 102,850 without buffers and ties, against at most 78,000) and 149,404 after global routing; the whole block 1,253,422 as placed (eight slices after global routing and the top's final database), taps, fill and decaps aside | slice_route_5c846bc, top_route_b025c87 |
 | SLVT share | at most 25% of cells | slice 8.33% after global routing (12,441 of 149,404 cells), top 5.41% on its final database (3,150 of 58,190), whole block 8.19% (102,678 of 1,253,422), taps, fill and decaps not counted (`scripts/slvt_share.tcl`) | slice_route_5c846bc, top_route_b025c87 |
 | scan | 8 chains, full scan | top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain (104,004 in all); the shift simulation passes on the top's stitched netlist and fails with two scan inputs exchanged | top_route_82c6eb1 |
-| static IR drop | 3% (0.5% slice, 2.5% top) | not judged: the top's bump sites are now its sign-off's power sources (210 VDD and 220 VSS bumps, five points over each pad, `scripts/bump_sources.tcl`) and the grid check passes on its power grid database, but the drop needs the workload on a final netlist; the slice's sign-off was not run | top_route_b025c87, top_8ff43cb |
+| static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.93% on VDD and 0.89% on VSS at the workload's 80.1 mW (estimate, typical-only macro views), worst at the state macro, on the routed slice of `8ff43cb`; the top not judged, so no sum over the levels | slice_signoff_8ff43cb |
 | revision aging | about 2,000 cells more, 55% utilization | patch in `eco/`, applied to the RTL of `7a89cc6`: 135,226 cells at synthesis against 115,688 (17.9% more cell area), which sets the outline; its bench passes 13 of 15 at `605f9a1` (closes and review fail) | slice_route_5c846bc, bench_605f9a1 |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees laid out from the floorplan, a clone with an open input left four grant registers unclocked in the routed top (joined in the flow since `3045792`) | slice_route_5c846bc, top_route_b025c87 |
 | routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (RTL of `8ff43cb`, new outline): global routing with no overflow, detailed routing with no violation and no antenna violation in 3 h 19 min at a peak of 47 GB, fill and GDS, without the ECO (-1,523 ps and hold -122 ps at FF on extracted parasitics); its whole sign-off passed design, structure, placement, crossings, grid, equiv and lvs, left size, bench and coverage open as listed, and was stopped before timing, gatesim, mutants, power, ir and drc had ended; top (earlier outline, placed slice views): detailed routing with no violation, filled and streamed, sign-off without drc passes design, size, placement, macros, routing, corners, parasitics, sdc and exceptions and fails the rest, each listed in `signoff/pending` | slice_detail_8ff43cb, top_route_b025c87 |
