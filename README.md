@@ -46,7 +46,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Late first requests in the random run. With the new credit rule more bursts end at their granted count, and reads that the unpacker makes for a burst about to start (a head read, the second word beside it) lose their bank or the open-word port to the running burst more often (review finding R13). At `e20a22a` a close's link record is no longer lost at a state write-back, which passes the reset run, but 35 of seeds 1 to 400 still fail (bench_e20a22a). Priorities that favour the starting burst were tried and withdrawn, since they moved the failure into the workload run.
 - Top. On the routed slice's hand-off views the clock tree stage ends at -752 ps with hold +9.7 ps at FF after 10,654 hold buffers, and global routing at -953 ps with no overflow. The worst path runs from `gnt_data` on the south edge to the grant decoder's `ready` register in the band, whose selection gates belong beside the pins. After global routing, hold reads -329 ps at SS on 4,077 endpoints, mostly scan inputs of the columns' read data registers, because the band's rib wires then take 196 to 251 ps a stage, and a cloned rib buffer feeds column 5 from the far side of the die (slew 824 ps). Its repair there had not ended after 85 minutes, so the stage now leaves hold to the ECO on extracted parasitics (top_8ff43cb). The clock tree of the band needs these wires rebuilt and the clones removed. The earlier top, routed on the placed views of the 206.0 by 153.1 um slice, failed structure, crossings, constrained, equiv, rtl, gatesim, power and ir through four grant registers that a clone with an open input left unclocked, which the flow has joined since (top_route_b025c87).
 - The flat timing of the whole block has only been run before routing, on the placed netlists of `d60082c` (`signoff/pending`).
-- Mutants and coverage. With the bench passing, coverage passes at both levels (slice 99.4% of lines and 98.6% of branches, top 99.5% and 98.8%, at `749cfb0`), and the mutant checks draw their mutants for the first time in CI; their figures at this commit are in `signoff/pending`. The top's mutant check needs over an hour before its first mutant, so CI runs it beside the slice's placement under a 90-minute time-out.
+- Mutants and coverage. With the bench passing, coverage passes at both levels (slice 99.4% of lines and 98.6% of branches, top 99.5% and 98.8%, at `749cfb0`), and the mutant checks draw their mutants for the first time. The slice's catches 21 of 30 (70% against 85%) and 13 of 20 in control logic (65% against 70%), and its 16 survivors have not yet had better tests (`signoff/pending`); the top's has no figure. The top's mutant check needs over an hour before its first mutant, so CI runs it beside the slice's placement under a 90-minute time-out.
 - Slice routing and ECO. The slice of `8ff43cb` routes with no violation after 9 iterations in 3 h 19 min on eight threads and needs up to 47 GB, so a machine of 48 GB needs a swap file for it (slice_detail_8ff43cb). Its sign-off fails slack, clocks, electrical and rtl, and the ECO, which repairs hold and slew on extracted parasitics and routes again, has not been run on it (slice_signoff_8ff43cb). The rtl check pairs only part of the registers, since the elements of unpacked arrays are named differently in the RTL and in the netlists.
 - Not done: the slice's ECO and its routing on the current RTL, the top's detailed routing, ECO, stream and sign-off on the routed slice's views, `make signoff` from a clean checkout, flat timing on routed views, static IR drop summed over both levels, LVS of the top, revision aging past synthesis, and the RTL freeze.
 
