@@ -78,7 +78,7 @@ Global routing ended with no overflow after its extra iterations. Before its rep
       2.36 1074.80 ^ g_column[1].rdata_register[29]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
                    -289.74   slack (VIOLATED)
 
-The stage's hold repair within incremental routing had not ended after 85 minutes and was stopped. Run outside incremental routing, with the die to be routed again after it (``76418a8``), it had not ended after 45 minutes either and was stopped. The stage now repairs slew only and leaves hold to the ECO stage on extracted parasitics (``bfe92c0``). The build ran in a checkout of ``b783897``, whose RTL is that of ``8ff43cb``, with this stage's script taken from ``bfe92c0``, and the table of runs names the two commits so. It then ends at -953 ps (TNS -673.9 ns) with no overflow and the hold as above. Detailed routing was started on that database with eight threads. Its first iteration took about 95 minutes, against 66 on four threads for the earlier top, and it had not ended when this section was written.
+The stage's hold repair within incremental routing had not ended after 85 minutes and was stopped. Run outside incremental routing, with the die to be routed again after it (``76418a8``), it had not ended after 45 minutes either and was stopped. The stage now repairs slew only and leaves hold to the ECO stage on extracted parasitics (``bfe92c0``). The build ran in a checkout of ``b783897``, whose RTL is that of ``8ff43cb``, with this stage's script taken from ``bfe92c0``, and the table of runs names the two commits so. It then ends at -953 ps (TNS -673.9 ns) with no overflow and the hold as above. Detailed routing was started on that database with eight threads. Its first iteration took 1 h 44 min at 13.3 GB and left 19,268 violations, against 66 minutes on four threads for the earlier top. The second iteration had reached 20% with 16,364 after 24 minutes, which put the end of routing past the session, so the run was stopped, and no routed database of this top exists.
 
 ================== ================= ==================
 Stage              Placed views      Routed views
@@ -94,4 +94,4 @@ The right fix of the hold after global routing is in the band's clock tree, whos
 Not run
 -------
 
-The hold repair and incremental routing of global routing, detailed routing, the ECO, the shift simulation, and every sign-off check but grid and the name checks of equiv were not run. The top on the routed slice's views has no detailed routing, ECO, stream or sign-off yet.
+The hold repair and incremental routing of global routing, detailed routing, the ECO, the shift simulation, and every sign-off check but grid and the name checks of equiv were not run. The top on the routed slice's views has no detailed routing (stopped in its second iteration), ECO, stream or sign-off yet.

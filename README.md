@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The testbench passes all 15 of its items at both levels at `e20a22a`, with every run delivering every descriptor once and in order (bench_e20a22a). The review run's rate case now reaches 100% of cycles with equal and with differing headers, after the specification's credit rule was changed so that only an empty answer carries credit (bench_54adf7c). The random run outside the sign-off still fails 35 of seeds 1 to 400, by a first request 7 or 8 cycles after its grant or an idle cycle inside a burst, each a burst that waits for a word whose read lost its port (bench_e20a22a). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. On that outline the slice of `8ff43cb` is detail-routed with no violation, filled and streamed, and its whole sign-off has run: design, structure, placement, crossings, grid, equiv, lvs, routing, drc, macros, corners, parasitics, sdc, constrained, exceptions and power pass, and the rest fail with their causes listed, among them a static drop of 0.93% against the slice's 0.5% at 80.1 mW (slice_signoff_8ff43cb). Setup misses by 1,523 ps on extracted parasitics, and hold by 122 ps at FF, since the ECO has not been run. The RTL of main places at -1,092 ps (`7df8a1a`). The top is being built on the routed slice's hand-off views (top_8ff43cb); it reached global routing with no overflow at -953 ps and -329 ps of hold, and detailed routing had not ended when these figures were written.
+The design is not signed off. The testbench passes all 15 of its items at both levels at `e20a22a`, with every run delivering every descriptor once and in order (bench_e20a22a). The review run's rate case now reaches 100% of cycles with equal and with differing headers, after the specification's credit rule was changed so that only an empty answer carries credit (bench_54adf7c). The random run outside the sign-off still fails 35 of seeds 1 to 400, by a first request 7 or 8 cycles after its grant or an idle cycle inside a burst, each a burst that waits for a word whose read lost its port (bench_e20a22a). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. On that outline the slice of `8ff43cb` is detail-routed with no violation, filled and streamed, and its whole sign-off has run: design, structure, placement, crossings, grid, equiv, lvs, routing, drc, macros, corners, parasitics, sdc, constrained, exceptions and power pass, and the rest fail with their causes listed, among them a static drop of 0.93% against the slice's 0.5% at 80.1 mW (slice_signoff_8ff43cb). Setup misses by 1,523 ps on extracted parasitics, and hold by 122 ps at FF, since the ECO has not been run. The RTL of main places at -1,092 ps (`7df8a1a`). The top is being built on the routed slice's hand-off views (top_8ff43cb); it reached global routing with no overflow at -953 ps and -329 ps of hold, and its detailed routing left 19,268 violations after a first iteration of 1 h 44 min on eight threads and was stopped in the second.
 
 Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `e20a22a`, whose RTL is this README's (bench_e20a22a), and coverage from `signoff run ... --only coverage` at `749cfb0`. The slice's layout figures come from the RTL and flow of `8ff43cb` (slice_route_8ff43cb, slice_detail_8ff43cb, slice_signoff_8ff43cb), and the top's from its build on the routed views of that slice (top_8ff43cb) and at `b025c87` on the placed slice views of `7a89cc6` (top_route_b025c87). Older rows name their own commits.
 
