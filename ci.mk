@@ -7,8 +7,9 @@ CI_PARTS := ci-mutants ci-layout ci-function-top ci-function-slice ci-coverage c
 # thread, so the checks that need no layout run beside it, one thread each,
 # the longest first. Global placement then waits for them and takes
 # CI_THREADS threads, the flow's own THREADS, so that CI judges the database
-# that make slice builds. The mutant checks take MUTANT_JOBS jobs at each
-# level and run on beside the placement, since the top's takes over an hour.
+# that make slice builds. The mutant checks run on beside the placement,
+# since the top's takes over an hour. The slice's takes MUTANT_JOBS jobs; the
+# top's takes one, because each of its proofs holds about 23 GB in Yosys.
 CI_THREADS ?= 6
 MUTANT_JOBS ?= 3
 CI_BENCH = $(addprefix $(CI)/,$(addsuffix .done,ci-function-top ci-function-slice ci-early-top ci-four-state \
@@ -92,7 +93,7 @@ level_timeout = $(if $(filter coverage-%,$(1)),2700,5400)
 $(CI)/%.level:
 	@echo "ci $*: started at $$(date -u +%T)"
 	@timeout $(call level_timeout,$*) signoff run $(call level_config,$*) --only $(call level_check,$*) \
-		-j $(if $(filter mutants-%,$*),$(MUTANT_JOBS),1) \
+		-j $(if $(filter mutants-slice,$*),$(MUTANT_JOBS),1) \
 		--out $(CI)/$* > $(CI)/$*.log 2>&1; echo $$? > $@
 	@echo "ci $*: finished at $$(date -u +%T) with status $$(cat $@)"
 
