@@ -63,6 +63,11 @@ At ``e20a22a`` 35 of the seeds 1 to 400 fail, 24 by a first request 7 or 8 cycle
 
 These are the read conflicts of design review finding R13. The target of every seed of 1 to 400 passing is not met.
 
+Bench time
+----------
+
+The bench check reports the simulation time of its runs as the figure ``rtl_simulation_s``. On a loaded machine the runs at ``e20a22a`` took 42 s at the slice and 41 s at the top. The same checks at ``22106d5``, whose RTL and bench are those of ``e20a22a``, were run one after the other on an idle machine (``-j 2``, nothing else running) and took 31.0 s at the slice and 28.9 s at the top, against 40 s, with 15 of 15 items and the same three figures at both levels.
+
 Revision aging
 --------------
 

@@ -21,7 +21,7 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100.000% | bench_e20a22a |
 | one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 100.000% with equal and with differing headers (99.3% and 91.6% under the former credit rule) | bench review, bench_54adf7c, bench_e20a22a |
 | closes every cycle | 99% of cycles | 128 cycles for 128 descriptors in every round | bench closes, bench_0432335 |
-| bench runs | all pass, under 40 s together | 15 of 15 items at both levels at `d0eec3e`'s RTL (`e20a22a`), the runs taking 42 s at the slice and 41 s at the top on a loaded machine; coverage 99.4% of lines and 98.6% of branches at the slice, 99.5% and 98.8% at the top; the random run (Verilator, outside the sign-off) fails 35 of seeds 1 to 400 there, 24 by a first request 7 or 8 cycles after its grant and 11 by an idle cycle inside a burst | bench_e20a22a |
+| bench runs | all pass, under 40 s together | 15 of 15 items at both levels at `d0eec3e`'s RTL (`e20a22a`), the runs taking 31.0 s at the slice and 28.9 s at the top on an idle machine at `22106d5` (42 s and 41 s on a loaded one); coverage 99.4% of lines and 98.6% of branches at the slice, 99.5% and 98.8% at the top; the random run (Verilator, outside the sign-off) fails 35 of seeds 1 to 400 there, 24 by a first request 7 or 8 cycles after its grant and 11 by an idle cycle inside a burst | bench_e20a22a |
 | CI (`make test`) | under 180 minutes, aim 20 | 9 parts passed in 133 minutes at `961b25e`, where the slice's synthesis ran twice side by side and its placement waited for the top's mutant check (64 minutes in a clean clone at `2a3424f`); since `c2e00d6` synthesis runs once and the mutant checks run beside the placement under a 90-minute time-out, the slice's with 3 jobs and the top's with one, since with three its proofs held two Yosys sessions of 23 GB at once. A clean-clone run at `c54d3e3` passed its other 8 parts in 91 minutes (synthesis 29 minutes, layout 61), with the top's mutant part stopped by hand for that reason; the top's check with one job then ran beside the layout at up to 39.5 GB | CI at `961b25e`, `2a3424f` |
 | slice utilization | 55% with revision aging (52% in base) | base 45% placed and 49% after global routing on 256.18 x 203.58 um; revision aging about 55% after routing (estimate from its synthesis) | slice_route_5c846bc |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um, on the grown slice | top_route_b025c87 |
