@@ -29,10 +29,12 @@ if {[catch {route_over_slices -congestion_iterations $extra_iterations -congesti
 write_guides $report.guides
 
 # slew again and hold on the routed parasitics, at SS and FF, both with
-# scan_en free so that its own tree and the shift paths are repaired
+# scan_en free so that its own tree and the shift paths are repaired; the
+# repair runs outside incremental routing and the die is routed again after
+# it, since in incremental mode each hold buffer rerouted its nets and 4,077
+# hold misses were not repaired in 85 minutes
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_false_path -from [get_ports scan_en]
@@ -42,7 +44,12 @@ if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations} message
 set_case_analysis 0 [get_ports scan_en]
 connect_supplies
 legalize
-route_over_slices -end_incremental -congestion_report_file $report.congestion_repair.rpt
+grt::clear_route_guides
+if {[catch {route_over_slices -congestion_iterations $extra_iterations -congestion_report_file $report.congestion_repair.rpt -verbose} message]} {
+    puts "global routing after the repair left overflow after $extra_iterations extra iterations"
+    error $message
+}
+write_guides $report.guides
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt
