@@ -28,28 +28,20 @@ if {[catch {route_over_slices -congestion_iterations $extra_iterations -congesti
 }
 write_guides $report.guides
 
-# slew again and hold on the routed parasitics, at SS and FF, both with
-# scan_en free so that its own tree and the shift paths are repaired; the
-# repair runs outside incremental routing and the die is routed again after
-# it, since in incremental mode each hold buffer rerouted its nets and 4,077
-# hold misses were not repaired in 85 minutes
+# slew again on the routed parasitics, with scan_en free so that its own
+# tree is repaired; hold is left to the ECO stage on extracted parasitics,
+# since on the routed slice's views 4,077 hold misses (-329 ps at SS) came
+# from the skew of the band's rib wires, and their repair here had not ended
+# after 85 minutes in incremental routing nor after 45 outside it
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
-set_false_path -from [get_ports scan_en]
-if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations} message]} {
-    puts "hold repair stopped: $message"
-}
 set_case_analysis 0 [get_ports scan_en]
 connect_supplies
 legalize
-grt::clear_route_guides
-if {[catch {route_over_slices -congestion_iterations $extra_iterations -congestion_report_file $report.congestion_repair.rpt -verbose} message]} {
-    puts "global routing after the repair left overflow after $extra_iterations extra iterations"
-    error $message
-}
-write_guides $report.guides
+route_over_slices -end_incremental -congestion_report_file $report.congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt
