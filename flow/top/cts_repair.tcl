@@ -25,6 +25,67 @@ foreach inst [$block getInsts] {
     }
 }
 
+# cloned rib buffers: a column's read data gate whose registers stand both
+# in the middle channel and in the band was cloned together with the rib
+# buffer that drives it, and the clone, fed from the other region's rib,
+# took 200 to 300 ps more than its neighbours after global routing. Each
+# load of such a clone moves to the leaf net of the nearest register of its
+# own region's tree, and the clone is removed
+proc ungated {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return [expr {[llength [$net getBTerms]] > 0}] }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match BUF* $master]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
+proc leaf_nets_by_region {} {
+    set leaves [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {![ungated $net]} continue
+        lassign [centre [$inst findITerm CLK]] x y
+        dict lappend leaves [region_of $y] [list $x $y $net]
+    }
+    return $leaves
+}
+
+set leaves [leaf_nets_by_region]
+foreach inst [$block getInsts] {
+    if {![regexp {^clone_[0-9]+_clock_(south|middle|band)_} [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [centre $iterm] x y
+        set best ""
+        set best_distance 0
+        foreach leaf [dict get $leaves [region_of $y]] {
+            lassign $leaf leaf_x leaf_y net
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} { error "no leaf net near [[$iterm getInst] getName]" }
+        $iterm disconnect
+        $iterm connect $best
+        puts [format "moved %s/%s from %s to %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+            [$inst getName] [$best getName] [expr {$best_distance / double($units)}]]
+    }
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 # trees for the cloned clock gates: clock_tree_synthesis splits a gate whose
 # registers lie far apart (cts::TritonCTS::cloneClockGaters, which no option
 # turns off) after it has collected the nets that it is given, so the
