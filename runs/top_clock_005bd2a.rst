@@ -49,4 +49,4 @@ The next worst, near -80 ps at SS, run from column 2's read data registers to th
 Not done
 --------
 
-The count of hold endpoints after global routing was not read. The hold repair of global routing was not run, as the stage leaves it to the ECO. The database was not routed in detail: the top's detailed routing of this session runs on the global routing of ``bfe92c0``. Repeaters on the long rib wires, and a gate clone hung at the depth of the region's leaves less its own tree, were not tried.
+The stage's hold repair within incremental routing was then tried again on this database, in a copy of the stage that was not committed. It found 2,093 endpoints with hold violations, against 4,077 before, but had not ended after 41 minutes and was stopped, so the stage still leaves hold to the ECO. The database was not routed in detail: the top's detailed routing of this session runs on the global routing of ``bfe92c0``. Repeaters on the long rib wires, and a gate clone hung at the depth of the region's leaves less its own tree, were not tried.
