@@ -490,6 +490,8 @@ module voq_unpacker #(
     logic        chain_copy   [CONTEXTS];
     logic [10:0] chain_copy_address [CONTEXTS];
     logic        follow_copy  [CONTEXTS];
+    logic        refresh_follow [CONTEXTS];
+    logic        retry_follow [CONTEXTS];
     logic        copy_close   [CONTEXTS];
 
     always_comb begin
@@ -613,11 +615,16 @@ module voq_unpacker #(
             // word after it, because the chase would otherwise wait for the refreshed link and leave the
             // window a word short; the burst about to start does the same, and the word after keeps its
             // place beside a second held word only if that burst has started when it arrives
-            follow_copy[i] = !(context_close_known[i] && context_close_word[i] == want_address[i]);
-            follow_want[i] = want[i] && want_refresh[i] && want_urgent[i] && held < limit
-                          && ((context_close_known[i] && context_close_word[i] == want_address[i])
-                              || (context_copy_known[i] && context_copy_word[i] == want_address[i]))
-                          && (is_active[i] || (launching[i] && context_word_valid[i][0] && !arrive[i]));
+            follow_copy[i]    = !(context_close_known[i] && context_close_word[i] == want_address[i]);
+            refresh_follow[i] = want[i] && want_refresh[i] && want_urgent[i] && held < limit
+                             && ((context_close_known[i] && context_close_word[i] == want_address[i])
+                                 || (context_copy_known[i] && context_copy_word[i] == want_address[i]))
+                             && (is_active[i] || (launching[i] && context_word_valid[i][0] && !arrive[i]));
+            // a head read made again after losing its bank reads the word after it as well when the
+            // queue's close of the head is recorded, as the grant's own head read does
+            retry_follow[i]   = want[i] && context_head_due[i] && want_urgent[i]
+                             && context_close_known[i] && context_close_word[i] == context_head[i]
+                             && context_word_valid[i] == 2'b00 && !context_pair_due[i] && !arrive_pair[i];
             // each candidate is classed on its own and the class selected like the address
             registered_class = classify(want_address[i], context_queue[i], context_tail[i],
                                         close_valid, close_queue, close_address);
@@ -779,6 +786,24 @@ module voq_unpacker #(
     assign new_pair       = new_known && new_class[1:0] != KIND_OPEN && new_class[1:0] != KIND_PENDING
                          && new_pair_port != new_port;
 
+    // one second read a cycle beside a refresh or a head read made again; the oldest retry takes it
+    // when no refresh wants it
+    always_comb begin
+        logic refresh_any;
+        refresh_any = 1'b0;
+        for (int i = 0; i < CONTEXTS; i++)
+            refresh_any = refresh_any | refresh_follow[i];
+        for (int i = 0; i < CONTEXTS; i++) begin
+            logic retry_older;
+            retry_older = 1'b0;
+            for (int j = 0; j < CONTEXTS; j++) begin
+                if (j != i && retry_follow[j] && context_age[j] < context_age[i])
+                    retry_older = 1'b1;
+            end
+            follow_want[i] = refresh_follow[i] || (retry_follow[i] && !refresh_any && !retry_older);
+        end
+    end
+
     // word after a refreshed open word, from the close record, for the running burst before the next
     logic        follow_request;
     logic        follow_active;
@@ -939,9 +964,10 @@ module voq_unpacker #(
         logic [7:0] port_used;
         port_used = urgent_ports | new_grant | follow_claim;
         new_link_grant = (new_want && new_pair) ? (new_pair_onehot & ~port_used) : 8'd0;
-        // an open second word yields to waiting closes only while its head read goes ahead, because a
-        // head that has lost its bank may hold no slot left, and the first request then needs both words
-        if (new_granted ? close_pressure : close_valid[1])
+        // an open second word yields to waiting closes only while its head read goes ahead from slot
+        // zero, because a head that has lost its bank, or one read at a later offset, may hold no slot
+        // left, and the first request then needs both words
+        if (new_granted ? (close_pressure && new_offset == 3'd0) : close_valid[1])
             new_link_grant[PORT_OPEN] = 1'b0;
         new_link_granted = new_link_grant != 8'd0;
         port_used = port_used | new_link_grant;
