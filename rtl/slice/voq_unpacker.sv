@@ -604,7 +604,7 @@ module voq_unpacker #(
                     want[i] = 1'b1;
                 // the burst about to start refreshes in the cycle of the mark as well, so that a follower
                 // taken now can start four cycles after its acceptance
-                end else if (chain_has && chain_open && (context_stale[i] || (marked[i] && (is_active[i] || (launching[i] && !arrive[i]))))) begin
+                end else if (chain_has && chain_open && (context_stale[i] || (marked[i] && (is_active[i] || launching[i])))) begin
                     want[i]         = 1'b1;
                     want_address[i] = chain_address;
                     want_refresh[i] = 1'b1;
@@ -619,7 +619,7 @@ module voq_unpacker #(
             refresh_follow[i] = want[i] && want_refresh[i] && want_urgent[i] && held < limit
                              && ((context_close_known[i] && context_close_word[i] == want_address[i])
                                  || (context_copy_known[i] && context_copy_word[i] == want_address[i]))
-                             && (is_active[i] || (launching[i] && context_word_valid[i][0] && !arrive[i]));
+                             && (is_active[i] || (launching[i] && (context_word_valid[i][0] || arrive[i])));
             // a head read made again after losing its bank reads the word after it as well when the
             // queue's close of the head is recorded, as the grant's own head read does
             retry_follow[i]   = want[i] && context_head_due[i] && want_urgent[i]
@@ -1786,7 +1786,7 @@ module voq_unpacker #(
                 context_pair[i]     <= 1'b0;
                 context_pair_due[i] <= 1'b0;
             end else if (take_join) begin
-                context_pair[i]     <= follow_granted;
+                context_pair[i]     <= follow_granted && follow_active;
                 context_pair_due[i] <= 1'b0;
             end else if (creating) begin
                 context_pair[i]     <= new_link_granted || (new_pending && new_grant[PORT_OPEN]);
@@ -1800,7 +1800,7 @@ module voq_unpacker #(
 
         // an open second word is read only beside its head, since its class can change later
         always_ff @(posedge clk) begin
-            if (follow_granted && (take_join || follow_owner[i])) begin
+            if (follow_granted && ((take_join && follow_active) || follow_owner[i])) begin
                 context_pair_address[i] <= follow_address;
                 context_pair_open[i]    <= follow_port == PORT_OPEN;
             end else if (creating) begin
