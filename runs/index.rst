@@ -126,3 +126,4 @@ Runs that decided something have a record:
 * `timing_03de480`: the packer's view of an open word read from the tags a cycle after the request and the appended queue's compare made per candidate in the unpacker, with the close decision's groups 62 to 120 ps better and the bank address pins now worst.
 * `bench_54adf7c`: the slice's credit on the specification's new rule, carried only from an empty answer, with which the review rate case begins with no credit and reaches 100% at both header settings and both levels, and the late starts of the ``reset`` run and 13 random seeds that the new traffic meets in the unpacker's reads.
 * `bench_e20a22a`: the late starts of the merged credit rule, a close's link record dropped when it met a state write-back (the ``reset`` run) and now kept for a free cycle, read priorities by the follower's start tried and withdrawn after they failed the ``workload`` run, and the random seeds that still fail.
+* `random_aa1a21e`: the random run's late starts traced to an open second word held back behind a close at a later slot offset, to a head read made again without its second word and to a refresh put off by an arriving word, the unpacker changes that take the failing seeds 1 to 400 from 35 to 20, and the ten new failures.
