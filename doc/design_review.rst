@@ -92,7 +92,7 @@ Two changes made after the first review were reviewed in the same way, by a revi
    * - R13
      - Admission projects a new grant's first request from the requests already owed, but not from the bank read that its head needs. A head read that loses its bank to another context's link chase takes the first request to 7 cycles.
      - serious
-     - Made in part, and not as planned, because the failure it was first thought to explain has another cause. The 7-cycle first request of the ``random`` run (seed 1) was traced to a follower whose first request waited a cycle: the running burst refreshed its open word, which had closed, and the chase read the linked word only after the refresh, so the slice took the next grant a cycle after the specification's projection. No head read lost its bank in that case. The running burst now reads the linked word beside such a refresh when the close is on record (run record ``random_3e73cf9``). Seeds 1 to 60 of ``random`` then fail only for seed 7, an idle cycle inside a burst from the same sequence in the next burst to start. With seeds 1 to 400 on the merged RTL the conflict itself appeared (seeds 281 and 332, run record ``random_7d72406``). A new grant's head read lost its bank to the running burst's chase, the head word had no slot left, and its successor, the open word, was held back by a waiting close, so the first request left a cycle after the projection and admission took later grants a cycle late until one reached 7 cycles. An open second word now yields to a waiting close only while its head read goes ahead. The head read's own priority is unchanged, so a head with no slot left whose successor lies in a bank that is also taken would still be late. That case did not occur in seeds 1 to 400. With the credit rule of ``54adf7c`` it fails the ``reset`` run, where the head word has every slot sent and no known link and its read loses its bank, and late starts for want of a word fail 13 of the random seeds 1 to 100 (run record bench_54adf7c). The link was unknown there because the close's record of it met a burst's write-back of the state and was dropped. Since ``e20a22a`` such a record waits for a free cycle of the state macro's write port, and a new grant takes its head's link from a record that the macro does not hold yet, so the head and its second word are read together. The ``reset`` and ``workload`` runs pass at both levels. Priorities that put the running burst's refresh for a later follower behind reads due sooner were tried and withdrawn, because they failed the ``workload`` run. At ``e20a22a`` 35 of the seeds 1 to 400 of ``random`` failed, each traced case by a burst that waits for a word (run record bench_e20a22a). Since ``aa1a21e`` an open second word yields to a waiting close only while its head is read from slot offset 0, a head read made again also reads the word after it when the close of the head is recorded, and the burst about to start refreshes in the cycle of the mark while its word arrives. 20 of the seeds fail, ten of them new, and 25 of the 35 pass. The failures traced among them are refreshes of the running burst for a later follower, one urgent ahead of a sooner burst's head read and one not urgent and so without its linked word (run record random_aa1a21e).
+     - Made in part, and not as planned, because the failure it was first thought to explain has another cause. The 7-cycle first request of the ``random`` run (seed 1) was traced to a follower whose first request waited a cycle: the running burst refreshed its open word, which had closed, and the chase read the linked word only after the refresh, so the slice took the next grant a cycle after the specification's projection. No head read lost its bank in that case. The running burst now reads the linked word beside such a refresh when the close is on record (run record ``random_3e73cf9``). Seeds 1 to 60 of ``random`` then fail only for seed 7, an idle cycle inside a burst from the same sequence in the next burst to start. With seeds 1 to 400 on the merged RTL the conflict itself appeared (seeds 281 and 332, run record ``random_7d72406``). A new grant's head read lost its bank to the running burst's chase, the head word had no slot left, and its successor, the open word, was held back by a waiting close, so the first request left a cycle after the projection and admission took later grants a cycle late until one reached 7 cycles. An open second word now yields to a waiting close only while its head read goes ahead. The head read's own priority is unchanged, so a head with no slot left whose successor lies in a bank that is also taken would still be late. That case did not occur in seeds 1 to 400. With the credit rule of ``54adf7c`` it fails the ``reset`` run, where the head word has every slot sent and no known link and its read loses its bank, and late starts for want of a word fail 13 of the random seeds 1 to 100 (run record bench_54adf7c). The link was unknown there because the close's record of it met a burst's write-back of the state and was dropped. Since ``e20a22a`` such a record waits for a free cycle of the state macro's write port, and a new grant takes its head's link from a record that the macro does not hold yet, so the head and its second word are read together. The ``reset`` and ``workload`` runs pass at both levels. Priorities that put the running burst's refresh for a later follower behind reads due sooner were tried and withdrawn, because they failed the ``workload`` run. At ``e20a22a`` 35 of the seeds 1 to 400 of ``random`` failed, each traced case by a burst that waits for a word (run record bench_e20a22a). Since ``aa1a21e`` an open second word yields to a waiting close only while its head is read from slot offset 0, a head read made again also reads the word after it when the close of the head is recorded, and the burst about to start refreshes in the cycle of the mark while its word arrives. 20 of the seeds fail, ten of them new, and 25 of the 35 pass. Each failure traced among them (seeds 6, 21, 61 and 82) is a read that the running burst makes for a follower of its queue behind another burst, either taking the port from that burst's read or, not being urgent, made without the linked word that the follower needs (run record random_aa1a21e).
      - bench runs ``bursts``, ``workload``, ``reset`` and ``random`` (``grant_latency_max``)
    * - R14
      - The slice's ``rst_n`` is not registered inside the slice and reaches thousands of synchronous resets and 128 clock-gate enables in what the port budget leaves of the cycle.

@@ -68,9 +68,16 @@ Remaining failures
 
 At ``aa1a21e`` 20 of the seeds 1 to 400 fail, 8 by a first request 7 cycles after the grant was due (6, 61, 107, 153, 257, 264, 304 and 345) and 12 by idle cycles inside a burst (21, 82, 129, 137, 173, 198, 206, 328, 339, 348, 393 and 398). Ten of them failed at ``e20a22a`` too (6, 153, 173, 257, 264, 304, 339, 345, 348 and 393), and 21, 61, 82, 107, 129, 137, 198, 206, 328 and 398 are new. Of the 35, 25 pass.
 
-In seed 6, traced at ``e20a22a``, the grant of queue 2 taken in cycle 276 lost its head read of the open word 0x321 twice, first to the chase of the burst about to start and then to the refresh that the running burst of queue 0 made for a follower behind queue 2. That refresh is urgent because the running burst has three cells left, although its follower starts later than the head read's burst. This is the third kind of read conflict of run record bench_e20a22a. Seed 61 is the refresh that is not urgent, traced above. Design review finding R13 stays open.
+Every failure traced among them is a read that the running burst makes for a follower of its queue which starts after another burst, and which takes the port from that other burst or is not made in time for the follower. This is the third kind of read conflict of run record bench_e20a22a:
+
+* Seed 6, traced at ``e20a22a``. The grant of queue 2 taken in cycle 276 lost its head read of the open word 0x321 twice, first to the chase of the burst about to start and then to the refresh that the running burst of queue 0 made for a follower behind queue 2. That refresh is urgent because the running burst has three cells left, although its follower starts after the head read's burst.
+* Seed 21. The burst of queue 2 taken in cycle 3223 needed the open word 0x222 after two words. Its read lost the open-word port in cycle 3226 to the refresh of the running burst of queue 9 for a follower behind queue 2, went out in cycle 3227, when the burst had started and no longer counted as urgent, and the request of cycle 3228 waited for it.
+* Seed 82. The burst of queue 9 taken in cycle 1710 needed the open word 0x220 after two words. Its read lost the port in cycle 1713 to the word linked beside the refresh of the running burst of queue 1, made for a follower behind queue 9, and in cycles 1714 and 1715 to the refresh of the burst after it, made in the cycle of a mark. Running with one or two cells left, the burst did not count as urgent until its request had waited a cycle, so the read went out in cycle 1716 and three cycles had no request.
+* Seed 61, traced above at ``433c4e1`` and running the same cycles at ``aa1a21e``, where the refresh for such a follower is not urgent and so reads no linked word.
+
+A running burst whose window holds no slot left for its next request does not count as urgent until that request has waited a cycle, which turned one lost cycle into three in seed 82. Neither this nor the order between the running burst's reads for a later follower and the reads of the burst before that follower was changed, since earlier changes of these priorities failed the ``workload`` run and no change could be run through seeds 1 to 400 and both bench checks in the time left. Design review finding R13 stays open.
 
 Not checked
 -----------
 
-The slice was not synthesized, placed or timed with the changes, so their effect on the slack of the arbitration and of the state macro's path to the open-word port is not measured. The gate-level runs, coverage, mutants and revision aging's bench were not run, and the aging patch was not applied to ``aa1a21e``. Seeds above 400 and the other runs with other seeds were not run. Of the remaining failures, only those named above were traced, and none of the new idle-cycle failures was traced.
+The slice was not synthesized, placed or timed with the changes, so their effect on the slack of the arbitration and of the state macro's path to the open-word port is not measured. The gate-level runs, coverage, mutants and revision aging's bench were not run, and the aging patch was not applied to ``aa1a21e``. Seeds above 400 and the other runs with other seeds were not run. Of the remaining failures, only seeds 6, 21, 61 and 82 were traced.
