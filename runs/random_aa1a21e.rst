@@ -77,7 +77,14 @@ Every failure traced among them is a read that the running burst makes for a fol
 
 A running burst whose window holds no slot left for its next request does not count as urgent until that request has waited a cycle, which turned one lost cycle into three in seed 82. Neither this nor the order between the running burst's reads for a later follower and the reads of the burst before that follower was changed, since earlier changes of these priorities failed the ``workload`` run and no change could be run through seeds 1 to 400 and both bench checks in the time left. Design review finding R13 stays open.
 
+Revision aging
+--------------
+
+The aging patch applies to ``aa1a21e`` with no fuzz. Its bench, ``make aging-bench THREADS=1`` with the build in a folder of its own, passes 14 of its 15 runs, with ``closes`` failing at its rate check in the same cycle and with the same line as at ``e20a22a`` (run record bench_e20a22a)::
+
+    BENCH FAIL cycle 2869: closes: slice 2 took 128 descriptors of round 3 in 131 cycles, with bursts in closed words only
+
 Not checked
 -----------
 
-The slice was not synthesized, placed or timed with the changes, so their effect on the slack of the arbitration and of the state macro's path to the open-word port is not measured. The gate-level runs, coverage, mutants and revision aging's bench were not run, and the aging patch was not applied to ``aa1a21e``. Seeds above 400 and the other runs with other seeds were not run. Of the remaining failures, only seeds 6, 21, 61 and 82 were traced.
+The slice was not synthesized, placed or timed with the changes, so their effect on the slack of the arbitration and of the state macro's path to the open-word port is not measured. The gate-level runs, coverage and mutants were not run, and revision aging's bench ran only its default seeds. Seeds above 400 and the other runs with other seeds were not run. Of the remaining failures, only seeds 6, 21, 61 and 82 were traced.
