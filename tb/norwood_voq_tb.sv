@@ -109,6 +109,7 @@ module norwood_voq_tb;
   int lane_hold[SLICES];
   bit lane_high[SLICES];
   bit lane_forbidden[SLICES];
+  bit lane_held[SLICES];
   bit enqueue_held;
   bit progress_checked;
   int enq_waiting[STREAMS];
@@ -351,7 +352,7 @@ module norwood_voq_tb;
         lane_hold[n]--;
         req_ready[n] = lane_high[n];
       end else begin
-        req_ready[n] = 1'b1;
+        req_ready[n] = !lane_held[n];
       end
     end
   endtask
@@ -1006,7 +1007,45 @@ module norwood_voq_tb;
     lane_forbidden[0] = 0;
     config_write(0, SLICE_CONTROL, 32'h0000_0003);
     wait_packets();
+    grants_held_in_bursts();
     final_checks();
+  endtask
+
+  // grants are disabled on slice 2 while bursts that it took before still wait behind its stalled
+  // lane, the last of them empty answers, and a grant for the slice waits at the top; the slice
+  // must take no grant while those bursts end
+  task automatic grants_held_in_bursts();
+    int taken;
+    lane_held[2] = 1;
+    for (int i = 0; i < 8; i++) begin
+      push_descriptor(2, 2, 64);
+      push_descriptor(2, 3, 64);
+    end
+    wait_sources();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+    grant(0, 2, 2, 4);
+    grant(1, 2, 3, 4);
+    for (int k = 1; k <= 3; k++)
+      grant(k % GRANT_STREAMS, 2, 8 * k + 2, 1);
+    wait_cycles(40);
+    config_write(2, SLICE_CONTROL, 32'h0000_0001);
+    wait_packets();
+    responses.delete();
+    config_access(0, 2, SLICE_GNT_COUNT, 0, 0);
+    wait_packets();
+    taken = responses.size() > 0 ? int'(responses[0][31:0]) : -1;
+    if (taken != sb.gnt_count[2])
+      fail($sformatf("bench error: slice 2 took %0d grants before they were disabled, %0d offered", taken, sb.gnt_count[2]));
+    grant(0, 2, 34, 1);
+    wait_cycles(20);
+    lane_held[2] = 0;
+    wait_cycles(60);
+    responses.delete();
+    config_access(0, 2, SLICE_GNT_COUNT, 0, 0);
+    wait_packets();
+    check_count("GNT_COUNT of slice 2 with grants disabled while its bursts end", 0, taken);
+    config_write(2, SLICE_CONTROL, 32'h0000_0003);
+    wait_packets();
   endtask
 
   task automatic check_count(string name, int index, int expected);
