@@ -1357,10 +1357,11 @@ module norwood_voq_tb;
   endtask
 
   // slice 0 closes open words that bursts have sent in full while other bursts hold its open-word
-  // read port: each even queue gets a two-slot descriptor that closes such a word of three slots and
-  // a one-slot descriptor behind it, in consecutive cycles on stream 1, while one-cell grants for
-  // the odd queues, whose heads are in their open words, arrive at the full rate; a close of a
-  // drained word reads nothing and does not wait, so the slice must take a descriptor every cycle
+  // read port: each closing queue (even below 64, odd above) gets a two-slot descriptor that closes
+  // such a word of three slots and a one-slot descriptor behind it, in consecutive cycles on stream
+  // 1, while one-cell grants for the other queues, whose heads are in their open words, arrive at the
+  // full rate; a close of a drained word reads nothing and does not wait, so the slice must take a
+  // descriptor every cycle
   task automatic drained_closes();
     int closing[$];
     int reading[$];
@@ -1370,8 +1371,8 @@ module norwood_voq_tb;
     int stalled;
     longint span;
     for (int q = 0; q < QUEUES; q += 2) begin
-      closing.push_back(q);
-      reading.push_back(q + 1);
+      closing.push_back(q < QUEUES / 2 ? q : q + 1);
+      reading.push_back(q < QUEUES / 2 ? q + 1 : q);
     end
 
     // open words of three slots on the even queues and of two on the odd ones
