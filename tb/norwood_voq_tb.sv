@@ -1124,6 +1124,7 @@ module norwood_voq_tb;
         fail($sformatf("fill: only %0d words stored", closed));
     end
     fill_churn(queues);
+    refill_half(queues);
     drain(0);
     closing_reads();
     final_checks();
@@ -1156,6 +1157,56 @@ module norwood_voq_tb;
     $display("NOTE fill: %0d grants beside the full slice, enq_ready of stream 1 low in %0d of 400 cycles", index, held);
     if (held < 40)
       fail($sformatf("bench error: fill: the slice was held at its reserve in only %0d cycles", held));
+  endtask
+
+  // every other queue of the fill is drained and the slice is filled again, so that the words that
+  // those queues leave all over the banks are taken again while the other queues still hold theirs
+  task automatic refill_half(int queues[$]);
+    int emptied[$];
+    int low_run;
+    int index;
+    foreach (queues[i])
+      if (i % 4 == 0)
+        emptied.push_back(queues[i]);
+    for (int round = 0; round < 100; round++) begin
+      int left;
+      int issued;
+      wait_grants();
+      wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+      left = 0;
+      issued = 0;
+      foreach (emptied[i])
+        if (sb.queues[0][emptied[i]].waiting() > 0) begin
+          left += sb.queues[0][emptied[i]].waiting();
+          repeat (sb.queues[0][emptied[i]].waiting() / 8 + 1) begin
+            grant(issued % GRANT_STREAMS, 0, emptied[i], 4);
+            issued++;
+          end
+        end
+      if (left == 0)
+        break;
+    end
+
+    low_run = 0;
+    index = 0;
+    while (low_run < 64) begin
+      if (enq_fifo[1].size() < 4) begin
+        int q;
+        q = queues[index % queues.size()];
+        new_header(0, q);
+        push_descriptor(0, q, $urandom_range(120, 1));
+        index++;
+      end
+      wait_cycles(1);
+      low_run = enq_ready[1] ? 0 : low_run + 1;
+      if (index > 4000) begin
+        fail("fill: slice 0 never filled again");
+        break;
+      end
+    end
+    enq_fifo[1].delete();
+    enq_fifo_exact[1].delete();
+    $display("NOTE fill: %0d queues drained and the slice filled again with %0d descriptors", emptied.size(), index);
   endtask
 
   // a word closes while a burst reads it as its head (two cells) or through the link of a closed
