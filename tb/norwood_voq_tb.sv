@@ -1603,18 +1603,18 @@ module norwood_voq_tb;
   endtask
 
   // slices 1 to 7, each fed by its own stream, append to the open words of sixteen queues and close
-  // three of them while one-cell bursts read closed head words back to back, and no burst reads an
-  // open word, so the slice must take a descriptor every cycle; the readers are the queues 8r and the
-  // writers the queues 8r + 4, whose first words the slice places in one bank after reset, and each
-  // slice closes after another number of appends
+  // three or four of them while one-cell bursts read closed head words back to back, and no burst
+  // reads an open word, so the slice must take a descriptor every cycle; the readers are the queues
+  // 8r + b and the writers the queues 8r + b + 4, whose first words the slice places in bank b after
+  // reset, and each slice closes after another number of appends
   task automatic bank_read_closes();
     int met;
     for (int s = 1; s < SLICES; s++)
       for (int r = 0; r < BANK_QUEUES; r++) begin
         repeat (9)
-          push_on(s, s, 8 * r, 60);
+          push_on(s, s, 8 * r + read_bank(s), 60);
         repeat (3)
-          push_on(s, s, 8 * r + 4, 60);
+          push_on(s, s, 8 * r + read_bank(s) + 4, 60);
       end
     wait_sources();
     wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
@@ -1626,16 +1626,20 @@ module norwood_voq_tb;
       longint reads_from;
       longint reads_to;
       longint closes_at;
+      int closes;
+      int bank;
+      closes = s < 4 ? BANK_CLOSES : BANK_CLOSES + 1;
+      bank = read_bank(s);
       config_write(s, SLICE_CONTROL, 32'h0000_0002);
       wait_packets();
       for (int w = 0; w < BANK_QUEUES; w++) begin
-        push_on(s, s, 8 * w + 4, 60);
-        if (w == BANK_CLOSES + s - 1)
-          for (int c = 0; c < BANK_CLOSES; c++)
-            push_on(s, s, 8 * c + 4, 60);
+        push_on(s, s, 8 * w + bank + 4, 60);
+        if (w == closes + s - 1)
+          for (int c = 0; c < closes; c++)
+            push_on(s, s, 8 * c + bank + 4, 60);
       end
       for (int w = 0; w < BANK_QUEUES; w++)
-        push_on(s, s, 8 * w + 2, 60);
+        push_on(s, s, 8 * w + 1, 60);
       stalled = 0;
       while (stalled < 8) begin
         wait_cycles(1);
@@ -1646,7 +1650,7 @@ module norwood_voq_tb;
       rate_logging = 1;
       sb.log_bursts = 1;
       for (int r = 0; r < BANK_QUEUES; r++)
-        grant(r % GRANT_STREAMS, s, 8 * r, 1);
+        grant(r % GRANT_STREAMS, s, 8 * r + bank, 1);
       config_write(s, SLICE_CONTROL, 32'h0000_0003);
       wait_bursts();
       rate_logging = 0;
@@ -1668,20 +1672,25 @@ module norwood_voq_tb;
       sb.burst_log[s].delete();
       span = rate_taken[rate_taken.size() - 1] - rate_taken[0] + 1;
       // with no cycle lost, the last close reaches the slice one cycle ahead of each descriptor after it
-      closes_at = rate_taken[rate_taken.size() - 1] + ENQUEUE_STAGES - (2 * BANK_QUEUES - BANK_CLOSES - s);
-      $display("NOTE bursts: slice %0d took %0d descriptors in %0d cycles at its pins, the closes at the slice from %0d, head reads from %0d to %0d",
-               s, rate_taken.size(), span, closes_at - BANK_CLOSES + 1, reads_from, reads_to);
+      closes_at = rate_taken[rate_taken.size() - 1] + ENQUEUE_STAGES - (2 * BANK_QUEUES - closes - s);
+      $display("NOTE bursts: slice %0d took %0d descriptors in %0d cycles at its pins, %0d closes in bank %0d at the slice from %0d, head reads from %0d to %0d",
+               s, rate_taken.size(), span, closes, bank, closes_at - closes + 1, reads_from, reads_to);
       if (rate_taken.size() < BANK_QUEUES)
         fail($sformatf("bench error: closes beside bank reads: only %0d descriptors of slice %0d measured", rate_taken.size(), s));
       else if (span > longint'(rate_taken.size()))
         fail($sformatf("closes beside bank reads: slice %0d took %0d descriptors in %0d cycles", s, rate_taken.size(), span));
-      if (closes_at - BANK_CLOSES + 1 >= reads_from && closes_at <= reads_to)
+      if (closes_at - closes + 1 >= reads_from && closes_at <= reads_to)
         met++;
     end
     if (met == 0)
       fail("bench error: closes beside bank reads: no slice closed a word while its bursts read");
     drain(0);
   endtask
+
+  // slices 1 to 3 read bank 0 and slices 4 to 7 bank 2, where four closes fill the write buffer
+  function automatic int read_bank(int s);
+    return s < 4 ? 0 : 2;
+  endfunction
 
   // enqueue, close and grant of one queue meeting at the slice, at every offset
   task automatic run_race();
