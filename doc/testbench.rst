@@ -23,11 +23,13 @@ reset        a reset of 12 cycles and one shorter than a cycle, each in        o
 backpressure random enqueues and grants with gaps, every lane stalled at       a stalled request held unchanged
              random
 config       reads and writes of every register of slices 0, 3 and 7 and of    every response, error bit and tag, ``DISCARDED``, enqueue and grant
-             the top, unmapped addresses, read-only writes, marked words on    enables of slice 0
-             streams 1 to 7
+             the top, unmapped addresses, read-only writes, marked words on    enables of slice 0, ``GNT_COUNT`` of slice 2 while bursts that it
+             streams 1 to 7, grants of slice 2 disabled while its lane is      took before its grants were disabled end (see below)
+             stalled
 fill         stream 1 alone fills slice 0 to the reserve, keeps it there for   ``ENQ_COUNT`` and ``FREE_WORDS`` against the packing of the words
-             400 cycles while grants free words, then drains it, then a word   taken, the closing-word reads at every offset (see below)
-             close meets a burst's read of that word
+             400 cycles while grants free words, drains a quarter of its       taken, the closing-word reads at every offset (see below)
+             queues and fills it again, then drains it, then a word close
+             meets a burst's read of that word
 empty        grants to empty and nearly empty queues, then racing enqueues     credit from empty answers and its cap of 4, no credit after a short
              and grants on 16 queues                                           burst
 closes       closes of drained open words on slice 0, then a close with every  no lost cycle for the drained closes, 99% of cycles taking a
@@ -54,6 +56,8 @@ Fill at the reserve
 
 Once ``FREE_WORDS`` has been read, the ``fill`` run holds slice 0 at its reserve for 400 cycles. Stream 1 keeps offering descriptors with a new header each, and a 4-cell grant for one of the filled queues follows every 10 cycles. Words are freed by the bursts and taken again by the closes, so the rows freed first are the next to be taken while nearly every other row is in use. The slice must hold ``enq_ready`` of stream 1 low in at least 40 of the 400 cycles, or the run reports a bench error.
 
+Every fourth of the filled queues is then granted until it is empty, and stream 1 fills the slice to its reserve again over all 16 queues. The queues emptied in this way held words at rows spread over every bank, so the refill takes each of those rows again while the other twelve queues still hold theirs. A free map that marks a row free while its word is still queued lets the refill write another queue's word into that row, and the final drain then finds the first queue's descriptors altered. Which rows the emptied queues hold depends on where the RTL places words, which the specification leaves free.
+
 Word close and burst read
 -------------------------
 
@@ -62,14 +66,19 @@ The ``fill`` run ends by closing a word while a burst reads it. The fill has fir
 Drained closes
 --------------
 
-The closes run begins on slice 0, with stream 1 alone. Each even queue gets an open word of three slots (a one-slot descriptor and a two-slot one), which a one-cell grant then sends in full. Each odd queue gets two descriptors of 200 bytes in its open word. The enqueue path is filled while slice 0 holds ``enq_ready`` low through its CONTROL register, with a two-slot descriptor that closes the drained word and a one-slot descriptor behind it for every even queue. Two one-cell grants for every odd queue are then queued and enqueue is enabled again, so that bursts read open words in nearly every cycle while the closes arrive. A close of an open word whose every descriptor has been sent reads nothing and does not wait, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when fewer than 64 bursts that may read an open word fall inside that window.
+The closes run begins on slice 0, with stream 1 alone. The closing queues are the even queues below 64 and the odd queues from 64 on, and the other 64 queues are the reading queues. Each closing queue gets an open word of three slots (a one-slot descriptor and a two-slot one), which a one-cell grant then sends in full. Each reading queue gets two descriptors of 200 bytes in its open word. The enqueue path is filled while slice 0 holds ``enq_ready`` low through its CONTROL register, with a two-slot descriptor that closes the drained word and a one-slot descriptor behind it for every closing queue. Two one-cell grants for every reading queue are then queued and enqueue is enabled again, so that bursts read open words in nearly every cycle while the closes arrive. A close of an open word whose every descriptor has been sent reads nothing and does not wait, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when fewer than 64 bursts that may read an open word fall inside that window.
 
 Closes beside bank reads
 ------------------------
 
-The ``bursts`` run begins on slices 1 to 7, each fed by its own stream, so that the specification's rate of one descriptor a cycle applies. In each slice, sixteen reader queues (8r) hold two closed words of four one-slot descriptors and an open word, and sixteen writer queues (8r + 4) hold open words of three slots. While the slice holds ``enq_ready`` low through its CONTROL register, the enqueue path is filled with an append to each writer, three closes of writers placed after 3 + s of the appends on slice s, and one descriptor for each of sixteen empty queues. A one-cell grant for each reader is then queued and enqueue is enabled again, so that bursts read closed head words back to back while the appends and closes arrive. No burst reads an open word, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when the closes of no slice fall among its bursts' head reads, which are estimated from the first requests.
+The ``bursts`` run begins on slices 1 to 7, each fed by its own stream, so that the specification's rate of one descriptor a cycle applies. Slices 1 to 3 use bank b = 0 and slices 4 to 7 bank b = 2. In each slice, sixteen reader queues (8r + b) hold two closed words of four one-slot descriptors and an open word, and sixteen writer queues (8r + b + 4) hold open words of three slots. While the slice holds ``enq_ready`` low through its CONTROL register, the enqueue path is filled with an append to each writer, c closes of writers placed after c + s of the appends on slice s, and one descriptor for each of sixteen empty queues (8r + 1). The number of closes c is three on slices 1 to 3 and four on slices 4 to 7. A one-cell grant for each reader is then queued and enqueue is enabled again, so that bursts read closed head words back to back while the appends and closes arrive. No burst reads an open word, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when the closes of no slice fall among its bursts' head reads, which are estimated from the first requests.
 
-After reset the slice places the first words of queues 8r and 8r + 4 in one bank, so the closes write the bank that the bursts read. The specification does not say where words are placed, so the case keeps its purpose only while the RTL places them in this way.
+After reset the slice places the first words of queues 8r + b and 8r + b + 4 in bank b, so the closes write the bank that the bursts read. The four closes of slices 4 to 7 fill the write buffer of bank 2, whose entries then move down by one at each write to the macro. The specification does not say where words are placed, so the case keeps its purpose only while the RTL places them in this way.
+
+Grant enable during bursts
+--------------------------
+
+The ``config`` run ends with slice 2, whose lane the bench holds stalled. Two queues hold eight descriptors each, and slice 2 takes a 4-cell grant for each and 1-cell grants for three empty queues, whose empty answers queue behind the eight requests. Its CONTROL register then disables grants, a read of ``GNT_COUNT`` must return every grant offered so far, and one more grant for slice 2 waits at the top. The lane is released, so the bursts that slice 2 took before end, and ``GNT_COUNT`` must still read the same value 60 cycles later, because the specification keeps ``gnt_ready`` low while grants are disabled and lets only the bursts already taken finish.
 
 Joined grants and open-word reads
 ---------------------------------
@@ -110,41 +119,53 @@ Both checks need every run to pass with no mutant on, so neither gives a verdict
 
 Coverage was measured on a copy of the bench whose rate checks in the closes and review runs print instead of failing, which leaves every run's traffic unchanged. Both levels pass with 99.9% of lines, and with 99.5% (slice) and 99.6% (top) of branches. Three points are not reached. The slice's default read arm cannot be reached from the top, whose decoder answers unmapped slice addresses itself. The unpacker's clamp of a lead above 15 cycles needs more than 15 requests owed ahead of a waiting grant, and the arrival into a full window in the unpacker's window update was not shown to be reachable. No exclusion is used.
 
-The mutants check reads the slice through Yosys and simulates Yosys's Verilog in Verilator. The packer's stores ``write_slots_next[24*position +: 24]`` come out of Yosys as part-selects with a negative base on a 24-bit wire, which Verilator evaluates wrongly, so every run fails with no mutant on and the check stops. With those stores written as constant part-selects in a loop, in a copy of the RTL of 9367b3b, the slice's draw caught 24 of 30 mutants (85% required) and 14 of 20 in control logic (70% required). The top level has not been run.
+The mutants check reads the slice through Yosys, puts the mutant in every slice of the top and simulates Yosys's Verilog in Verilator, with every register and memory starting at all ones. The packer stores its slots through constant selects, because Verilator evaluates wrongly the part-selects with a negative base that Yosys writes for variable ones, and with them the runs pass with no mutant on.
 
-The RTL has changed since that draw, so each of its six survivors was made again by hand in a copy of the RTL of 8ff43cb, at the place where its change now stands. The bench, built as the bench check builds it, ran all twelve runs on one copy of each mutant, and some runs, among them those named in the table, on the further copies of mutants 13 and 18. Review fails its rate case with no mutant on, so a mutant counts as caught when another run fails or review fails in another way. The table names the runs that failed.
+The slice's check at 749cfb0, whose RTL is the RTL of this bench, caught 21 of the 30 mutants drawn over all modules (85% required) and 13 of the 20 in control logic (70% required), with four more proved equivalent. Each of its sixteen survivors except 25 and 102 was made again by hand in a copy of that RTL outside the repository, at the place that the check's mutated netlist gives, with a plusarg selecting it. Yosys numbers the bits of an ascending range and the elements of an unpacked array from the other end, so mutant 17 is the drained mark of queue 105 and mutants 90, 96 and 104 concern grant contexts 1, 2 and 5. The bench of 22106d5, built as the bench check builds it and started as the mutants check starts it, passed all twelve runs on every one of these mutants. The cases added since then catch five of them, each in the run named below, and pass with no mutant on.
 
 ======== ============================================================= ===============================================================
 Mutant   Change, as made again                                         Outcome
 ======== ============================================================= ===============================================================
-8        write clock of ``voq_regfile_128x64`` inverted, in the        survives, no difference at the ports (see below)
-         open-word and the state macros alike
-13       slot 3 end of a waiting context's head word read as clear     survives, no difference at the ports (see below)
-         when counting its used slots, in the check whether its
-         first request reaches the next word (the place of the draw)
-13       the same in the used slots that a waiting context's held      caught by bursts and layouts, for every context at once and for
-         words take into the window as its burst starts                each of four alone (context 0 in either held word, 3 in the
-                                                                       first, 5 in the second)
-17       drained mark of queue 22 never set                            caught by closes, whose drained closes take 121 descriptors in
-                                                                       222 cycles
-18       a free map written by the releases of the neighbouring        caught by fill and random, for bank 0 on either release port and
-         bank in place of its own                                      for bank 2 on the first (on the first port of bank 0 also by
-                                                                       workload, reset, backpressure, config, closes and review)
-19       drain mark allowed while the queue's close waits in entry 0   survives, no difference at the ports (see below)
+3        row of write buffer entry 3 of bank 2 moved to entry 2 with   caught by bursts, whose four closes into bank 2 fill its buffer
+         bit 6 inverted
+8        write clock of the low open-word macro inverted               survives, no difference at the ports (see below)
+14       close queue entry 0 dropped from the class of grant context   survives, not reached (see below)
+         2's second word from bank 0 or 1
+15       close queue dropped from the class of context 5's second      survives, not reached
+         word from bank 3
+17       drained mark of queue 105 never set                           caught by closes, whose drained closes now use queue 105
+19       release of row 132 of bank 0 sets row 132 of bank 1 free      caught by fill, through the refill after a quarter of its
+         instead                                                       queues are drained
+20       drain mark allowed while the queue's close waits in entry 0   survives, no difference at the ports (see below)
          of the close queue
-29       closed-word push on every cycle that takes a descriptor       caught by bursts, which loses 1 to 7 cycles on each of slices 1
-         with an open-word read, whether it closes or not              to 7 in its closes beside bank reads
+25       bit 3 of a waiting context's weight inverted in another's     survives, not made again by hand
+         lead
+27       entry 7 of the packer's first-slot table valid after reset    survives, no difference that the specification bounds (see below)
+90       context 1's close queue entry reaches the open-word read in   survives, not reached
+         every cycle, granted or not
+94       grant enable ignored in the cycle of an empty answer          caught by config, which disables grants while empty answers wait
+96       context 2's second-word read kept due after its grant         survives, not reached
+102      copy record of context 2 at a join or takeover                survives, not made again by hand
+103      every release of bank 0 on the first port also frees row 191  caught by fill, as mutant 19
+         of bank 0
+104      context 5's refresh taken to bring the pending word without   survives, not reached
+         its own read
+107      every claim in bank 2 also marks row 58 taken                 survives, no difference at the ports (see below)
 ======== ============================================================= ===============================================================
 
-The new case for mutant 29 was also run through the bench check on a copy of the repository with the mutant, at both levels, which gave 13 of 15 items with bursts and review failing. The same bench on the RTL of 8ff43cb (commit 5ac7b1a) gives 14 of 15 at both levels with the figures of before, enqueue_pct 99.996, request_pct 99.997 and grant_latency_max 6. Mutants 17 and 18 are caught by the drained closes and the fill at the reserve, which were added after the draw. The mutants check itself has not been run on these results, because the review run still fails with no mutant on.
+Four survivors cannot be caught at the ports.
 
-Three survivors cannot be caught at the ports.
+Mutant 8 stores a write into the low half of the open-word macros on the falling edge. The write inputs are formed from registers, so they hold through the cycle and the write stores the same data half a cycle earlier. Only a read of the same entry at the next rising edge could see the difference, and the macro model returns unknown data in the written bits for that read on either edge. The packer merges the previous cycle's write over such a read, so the unpacker receives the written data in both cases.
 
-Mutant 8 stores a write on the falling edge. The write inputs of the three macros are formed from registers, so they change only at the rising edge, and the write stores the same data half a cycle earlier. The only read that could see the difference is one of the same entry at the next rising edge, and the macro model returns unknown data in the written bits for that read on either edge. The packer merges the previous cycle's write over such a read, and the state unit forwards a write to a read in its cycle, so both deliver the written data in either case.
+Mutant 20 lets a burst mark a queue's open word drained while that queue's close waits in entry 0 of the close queue. In that time the open word is the new word that the close started, which holds the closing descriptor alone in one slot, and no descriptor of the queue is appended until the close issues. The mark is read only when that word closes, and a word of one slot cannot close, because any descriptor fits beside it. The first append clears the mark, and a mark set while the close waits is always older than that append, so it is gone before the word can close. This holds in revision base, on which the check runs. Revision aging closes a word at a wrap of the epoch as well, and its patched RTL was not looked at for this mutant.
 
-Mutant 13, in the place of the draw, leaves the check unchanged for every word that the packer can form. When slot 3 ends a descriptor, the check passes for every offset above 0 through its own test of that bit. At offset 0 it fails with either count, because the first descriptor of a word ends in slot 0 or 1, so the count without slot 3 is still above 0.
+Mutant 27 leaves entry 7 of the packer's table of first slots valid after reset, naming the queue that the entry held before (queue 127 from the check's start). That queue holds no descriptor, and its first append clears every entry that names it before any of its slots exists. Until then a read of its open word finds no slot either way, because the slot ends come from the queue's tag. The only difference is that such a read leaves the open-word read port to a close in its cycle, which can let a waiting close go a cycle sooner. The specification bounds the enqueue rate only from below, so no check derived from it can fail on that.
 
-Mutant 19 marks a word drained only when the mark is true. While a queue's close waits in the close queue, its new open word holds only the closing descriptor, and no descriptor of that queue is appended until the close leaves. A drain in that time can only name this one-slot word once its descriptor has been sent. The mark is read only by a close, and the word cannot close before an append, because any descriptor fits beside one slot. The append clears the mark. This holds in revision base, on which the check runs. Revision aging closes a word at a wrap of the epoch as well, and its patched RTL was not looked at for this mutant.
+Mutant 107 marks row 58 of bank 2 taken at every claim of a row in that bank. The row is free after reset, so the first claim in bank 2 retires it, and the slice works on with one word fewer than ``FREE_WORDS`` counts. A take fails only when no bank holds a prefetched row. The reserve stops enqueue at 8 free words, and the fill run, which fills the slice as far as it goes, reads 5 free words there, so with the lost row at least 4 rows remain and no take fails. What is left is that bank 2 runs out of rows one row sooner, which moves later words to other banks, and the specification leaves placement free.
+
+Mutants 14 and 15 drop a close queue match from the class of the second word that a new burst reads beside its head word. They matter only when that second word links to a word whose close waits in the close queue as the second word arrives, and the context wants the next word at once, which it does only while its burst runs or is about to start. A case that put eight queues of three words each behind one-cell bursts reading open words, with the closing descriptor at nine offsets, was tried with a monitor in a copy of the RTL. It met a waiting close at the arrival of a second word in 12 of 336 arrivals and in none of them while the context wanted the next word, so it was not kept. Mutants 90, 96 and 104 act only when two closes wait at once beside a read of one of them, when a second-word read of context 2 is granted before its head word arrives, and when context 5's refresh of a closing word loses its port, and no run reaches these. Mutants 25 and 102 were not made again by hand, because their places could not be read from the mutated netlist in the time given.
+
+The mutants check has not yet been run on this bench. The draw is made from the RTL alone, so by the table the check would catch 24 of the 30 mutants over all modules, short of the 26 required, and 15 of the 20 in control logic, above the 14 required.
 
 Initial values
 --------------
