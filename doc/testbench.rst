@@ -164,7 +164,7 @@ Mutant 27 leaves entry 7 of the packer's table of first slots valid after reset,
 
 Mutant 107 marks row 58 of bank 2 taken at every claim of a row in that bank. The row is free after reset, so the first claim in bank 2 retires it, and the slice works on with one word fewer than ``FREE_WORDS`` counts. A take fails only when no bank holds a prefetched row. The reserve stops enqueue at 8 free words, and the fill run, which fills the slice as far as it goes, reads 5 free words there, so with the lost row at least 4 rows remain and no take fails. What is left is that bank 2 runs out of rows one row sooner, which moves later words to other banks, and the specification leaves placement free.
 
-Mutants 14 and 15 drop a close queue match from the class of the second word that a new burst reads beside its head word. They matter only when that second word links to a word whose close waits in the close queue as the second word arrives, and the context wants the next word at once, which it does only while its burst runs or is about to start. A case that put eight queues of three words each behind one-cell bursts reading open words, with the closing descriptor at nine offsets, was tried with a monitor in a copy of the RTL. It met a waiting close at the arrival of a second word in 12 of 336 arrivals and in none of them while the context wanted the next word, so it was not kept. Mutants 90, 96 and 104 act only when two closes wait at once beside a read of one of them, when a second-word read of context 2 is granted before its head word arrives, and when context 5's refresh of a closing word loses its port, and no run reaches these. Mutant 25 adds 8 cycles to the lead of context 2 for one cycle after an empty answer while context 4 waits ahead of it, which matters only if context 2 then competes for a port. Mutant 102 leaves context 2's record of a close nearly always set, which matters only when a refresh of context 2 reads the word that a stale record names.
+Mutants 14 and 15 drop a close queue match from the class of the second word that a new burst reads beside its head word. They matter only when that second word links to a word whose close waits in the close queue as the second word arrives, and the context wants the next word at once, which it does only while its burst runs or is about to start. A case that put eight queues of three words each behind one-cell bursts reading open words, with the closing descriptor at nine offsets, was tried with a monitor in a copy of the RTL. It met a waiting close at the arrival of a second word in 12 of 336 arrivals and in none of them while the context wanted the next word. A second arrangement, with each 4-cell burst starting on an idle slice and one-cell grants for open words taken behind it, did not catch mutants 14 and 15 either, so neither was kept. Mutants 90, 96 and 104 act only when two closes wait at once beside a read of one of them, when a second-word read of context 2 is granted before its head word arrives, and when context 5's refresh of a closing word loses its port, and no run reaches these. Mutant 25 adds 8 cycles to the lead of context 2 for one cycle after an empty answer while context 4 waits ahead of it, which matters only if context 2 then competes for a port. Mutant 102 leaves context 2's record of a close nearly always set, which matters only when a refresh of context 2 reads the word that a stale record names.
 
 The mutants check has not yet been run on this bench. The draw is made from the RTL alone, so by the table the check would catch 24 of the 30 mutants over all modules, short of the 26 required, and 15 of the 20 in control logic, above the 14 required.
 
