@@ -121,7 +121,7 @@ Coverage was measured on a copy of the bench whose rate checks in the closes and
 
 The mutants check reads the slice through Yosys, puts the mutant in every slice of the top and simulates Yosys's Verilog in Verilator, with every register and memory starting at all ones. The packer stores its slots through constant selects, because Verilator evaluates wrongly the part-selects with a negative base that Yosys writes for variable ones, and with them the runs pass with no mutant on.
 
-The slice's check at 749cfb0, whose RTL is the RTL of this bench, caught 21 of the 30 mutants drawn over all modules (85% required) and 13 of the 20 in control logic (70% required), with four more proved equivalent. Each of its sixteen survivors was made again by hand in a copy of that RTL outside the repository, at the place that the check's mutated netlist gives, with a plusarg selecting it. Yosys numbers the bits of an ascending range and the elements of an unpacked array from the other end, so mutant 17 is the drained mark of queue 105 and mutants 90, 96 and 104 concern grant contexts 1, 2 and 5. The bench of 22106d5, built as the bench check builds it and started as the mutants check starts it, passed all twelve runs on every one of these mutants. The cases added since then catch five of them, each in the run named below, and pass with no mutant on.
+The slice's check at 749cfb0, whose RTL is the RTL of this bench, caught 21 of the 30 mutants drawn over all modules (85% required) and 13 of the 20 in control logic (70% required), with four more proved equivalent. Each of its sixteen survivors was made again by hand in a copy of that RTL outside the repository, at the place that the check's mutated netlist gives, with a plusarg selecting it. Yosys numbers the bits of an ascending range and the elements of an unpacked array from the other end, so mutant 17 is the drained mark of queue 105 and mutants 90, 96 and 104 concern grant contexts 1, 2 and 5. The bench of 22106d5, built as the bench check builds it and started as the mutants check starts it, passed all twelve runs on every one of these mutants. The cases added since then catch four of them, each in the run named below, and pass with no mutant on. Mutant 19 was first made again as a release of that row written to bank 1, which the fill run catches, but the mutated netlist gives the write as the reset's, and the check confirms that this one survives.
 
 ======== ============================================================= ===============================================================
 Mutant   Change, as made again                                         Outcome
@@ -134,8 +134,7 @@ Mutant   Change, as made again                                         Outcome
 15       close queue dropped from the class of context 5's second      survives, not reached
          word from bank 3
 17       drained mark of queue 105 never set                           caught by closes, whose drained closes now use queue 105
-19       release of row 132 of bank 0 sets row 132 of bank 1 free      caught by fill, through the refill after a quarter of its
-         instead                                                       queues are drained
+19       reset of row 132 of bank 0 written to row 132 of bank 1       survives, no difference at the ports (see below)
 20       drain mark allowed while the queue's close waits in entry 0   survives, no difference at the ports (see below)
          of the close queue
 25       bit 3 of context 4's weight inverted in the lead of context   survives, not reached
@@ -147,14 +146,14 @@ Mutant   Change, as made again                                         Outcome
 96       context 2's second-word read kept due after its grant         survives, not reached
 102      copy record of context 2 set in every cycle without a close   survives, not reached
          of its word, and held at such a close
-103      every release of bank 0 on the first port also frees row 191  caught by fill, as mutant 19
-         of bank 0
+103      every release of bank 0 on the first port also frees row 191  caught by fill, through the refill after a quarter of its
+         of bank 0                                                     queues are drained
 104      context 5's refresh taken to bring the pending word without   survives, not reached
          its own read
 107      every claim in bank 2 also marks row 58 taken                 survives, no difference at the ports (see below)
 ======== ============================================================= ===============================================================
 
-Four survivors cannot be caught at the ports.
+Five survivors cannot be caught at the ports.
 
 Mutant 8 stores a write into the low half of the open-word macros on the falling edge. The write inputs are formed from registers, so they hold through the cycle and the write stores the same data half a cycle earlier. Only a read of the same entry at the next rising edge could see the difference, and the macro model returns unknown data in the written bits for that read on either edge. The packer merges the previous cycle's write over such a read, so the unpacker receives the written data in both cases.
 
@@ -164,9 +163,11 @@ Mutant 27 leaves entry 7 of the packer's table of first slots valid after reset,
 
 Mutant 107 marks row 58 of bank 2 taken at every claim of a row in that bank. The row is free after reset, so the first claim in bank 2 retires it, and the slice works on with one word fewer than ``FREE_WORDS`` counts. A take fails only when no bank holds a prefetched row. The reserve stops enqueue at 8 free words, and the fill run, which fills the slice as far as it goes, reads 5 free words there, so with the lost row at least 4 rows remain and no take fails. What is left is that bank 2 runs out of rows one row sooner, which moves later words to other banks, and the specification leaves placement free.
 
+Mutant 19 writes the reset value of row 132 of bank 0 into row 132 of bank 1, where the reset writes the same value. From the check's all-ones start the row is free either way. After a reset in traffic, or from a start of zeros, the row stays taken, which loses one word as mutant 107 does, and the same argument applies.
+
 Mutants 14 and 15 drop a close queue match from the class of the second word that a new burst reads beside its head word. They matter only when that second word links to a word whose close waits in the close queue as the second word arrives, and the context wants the next word at once, which it does only while its burst runs or is about to start. A case that put eight queues of three words each behind one-cell bursts reading open words, with the closing descriptor at nine offsets, was tried with a monitor in a copy of the RTL. It met a waiting close at the arrival of a second word in 12 of 336 arrivals and in none of them while the context wanted the next word. A second arrangement, with each 4-cell burst starting on an idle slice and one-cell grants for open words taken behind it, did not catch mutants 14 and 15 either, so neither was kept. Mutants 90, 96 and 104 act only when two closes wait at once beside a read of one of them, when a second-word read of context 2 is granted before its head word arrives, and when context 5's refresh of a closing word loses its port, and no run reaches these. Mutant 25 adds 8 cycles to the lead of context 2 for one cycle after an empty answer while context 4 waits ahead of it, which matters only if context 2 then competes for a port. Mutant 102 leaves context 2's record of a close nearly always set, which matters only when a refresh of context 2 reads the word that a stale record names.
 
-The mutants check has not yet been run on this bench. The draw is made from the RTL alone, so by the table the check would catch 24 of the 30 mutants over all modules, short of the 26 required, and 15 of the 20 in control logic, above the 14 required.
+The mutants check on this bench (commit 20d96d4, slice level, three jobs, 33 minutes) caught 23 of the 30 mutants over all modules (76.7%, 85% required) and 15 of the 20 in control logic (75%, 70% required), with one and three more proved equivalent. It catches 3, 17, 94 and 103 as the table gives, and its survivors are 8, 14, 15, 19, 20, 25 and 27 over all modules and 90, 96, 102, 104 and 107 in control logic. The control logic passes its bar and the check over all modules does not. Of the seven survivors over all modules, four cannot be caught at the ports, so at most 26 of 30 can be reached, and only by catching 14, 15 and 25.
 
 Initial values
 --------------
