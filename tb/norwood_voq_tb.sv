@@ -109,6 +109,7 @@ module norwood_voq_tb;
   int lane_hold[SLICES];
   bit lane_high[SLICES];
   bit lane_forbidden[SLICES];
+  bit lane_held[SLICES];
   bit enqueue_held;
   bit progress_checked;
   int enq_waiting[STREAMS];
@@ -351,7 +352,7 @@ module norwood_voq_tb;
         lane_hold[n]--;
         req_ready[n] = lane_high[n];
       end else begin
-        req_ready[n] = 1'b1;
+        req_ready[n] = !lane_held[n];
       end
     end
   endtask
@@ -1006,7 +1007,45 @@ module norwood_voq_tb;
     lane_forbidden[0] = 0;
     config_write(0, SLICE_CONTROL, 32'h0000_0003);
     wait_packets();
+    grants_held_in_bursts();
     final_checks();
+  endtask
+
+  // grants are disabled on slice 2 while bursts that it took before still wait behind its stalled
+  // lane, the last of them empty answers, and a grant for the slice waits at the top; the slice
+  // must take no grant while those bursts end
+  task automatic grants_held_in_bursts();
+    int taken;
+    lane_held[2] = 1;
+    for (int i = 0; i < 8; i++) begin
+      push_descriptor(2, 2, 64);
+      push_descriptor(2, 3, 64);
+    end
+    wait_sources();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+    grant(0, 2, 2, 4);
+    grant(1, 2, 3, 4);
+    for (int k = 1; k <= 3; k++)
+      grant(k % GRANT_STREAMS, 2, 8 * k + 2, 1);
+    wait_cycles(40);
+    config_write(2, SLICE_CONTROL, 32'h0000_0001);
+    wait_packets();
+    responses.delete();
+    config_access(0, 2, SLICE_GNT_COUNT, 0, 0);
+    wait_packets();
+    taken = responses.size() > 0 ? int'(responses[0][31:0]) : -1;
+    if (taken != sb.gnt_count[2])
+      fail($sformatf("bench error: slice 2 took %0d grants before they were disabled, %0d offered", taken, sb.gnt_count[2]));
+    grant(0, 2, 34, 1);
+    wait_cycles(20);
+    lane_held[2] = 0;
+    wait_cycles(60);
+    responses.delete();
+    config_access(0, 2, SLICE_GNT_COUNT, 0, 0);
+    wait_packets();
+    check_count("GNT_COUNT of slice 2 with grants disabled while its bursts end", 0, taken);
+    config_write(2, SLICE_CONTROL, 32'h0000_0003);
+    wait_packets();
   endtask
 
   task automatic check_count(string name, int index, int expected);
@@ -1085,6 +1124,7 @@ module norwood_voq_tb;
         fail($sformatf("fill: only %0d words stored", closed));
     end
     fill_churn(queues);
+    refill_half(queues);
     drain(0);
     closing_reads();
     final_checks();
@@ -1117,6 +1157,56 @@ module norwood_voq_tb;
     $display("NOTE fill: %0d grants beside the full slice, enq_ready of stream 1 low in %0d of 400 cycles", index, held);
     if (held < 40)
       fail($sformatf("bench error: fill: the slice was held at its reserve in only %0d cycles", held));
+  endtask
+
+  // every other queue of the fill is drained and the slice is filled again, so that the words that
+  // those queues leave all over the banks are taken again while the other queues still hold theirs
+  task automatic refill_half(int queues[$]);
+    int emptied[$];
+    int low_run;
+    int index;
+    foreach (queues[i])
+      if (i % 4 == 0)
+        emptied.push_back(queues[i]);
+    for (int round = 0; round < 100; round++) begin
+      int left;
+      int issued;
+      wait_grants();
+      wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+      left = 0;
+      issued = 0;
+      foreach (emptied[i])
+        if (sb.queues[0][emptied[i]].waiting() > 0) begin
+          left += sb.queues[0][emptied[i]].waiting();
+          repeat (sb.queues[0][emptied[i]].waiting() / 8 + 1) begin
+            grant(issued % GRANT_STREAMS, 0, emptied[i], 4);
+            issued++;
+          end
+        end
+      if (left == 0)
+        break;
+    end
+
+    low_run = 0;
+    index = 0;
+    while (low_run < 64) begin
+      if (enq_fifo[1].size() < 4) begin
+        int q;
+        q = queues[index % queues.size()];
+        new_header(0, q);
+        push_descriptor(0, q, $urandom_range(120, 1));
+        index++;
+      end
+      wait_cycles(1);
+      low_run = enq_ready[1] ? 0 : low_run + 1;
+      if (index > 4000) begin
+        fail("fill: slice 0 never filled again");
+        break;
+      end
+    end
+    enq_fifo[1].delete();
+    enq_fifo_exact[1].delete();
+    $display("NOTE fill: %0d queues drained and the slice filled again with %0d descriptors", emptied.size(), index);
   endtask
 
   // a word closes while a burst reads it as its head (two cells) or through the link of a closed
@@ -1318,10 +1408,11 @@ module norwood_voq_tb;
   endtask
 
   // slice 0 closes open words that bursts have sent in full while other bursts hold its open-word
-  // read port: each even queue gets a two-slot descriptor that closes such a word of three slots and
-  // a one-slot descriptor behind it, in consecutive cycles on stream 1, while one-cell grants for
-  // the odd queues, whose heads are in their open words, arrive at the full rate; a close of a
-  // drained word reads nothing and does not wait, so the slice must take a descriptor every cycle
+  // read port: each closing queue (even below 64, odd above) gets a two-slot descriptor that closes
+  // such a word of three slots and a one-slot descriptor behind it, in consecutive cycles on stream
+  // 1, while one-cell grants for the other queues, whose heads are in their open words, arrive at the
+  // full rate; a close of a drained word reads nothing and does not wait, so the slice must take a
+  // descriptor every cycle
   task automatic drained_closes();
     int closing[$];
     int reading[$];
@@ -1331,8 +1422,8 @@ module norwood_voq_tb;
     int stalled;
     longint span;
     for (int q = 0; q < QUEUES; q += 2) begin
-      closing.push_back(q);
-      reading.push_back(q + 1);
+      closing.push_back(q < QUEUES / 2 ? q : q + 1);
+      reading.push_back(q < QUEUES / 2 ? q + 1 : q);
     end
 
     // open words of three slots on the even queues and of two on the odd ones
@@ -1512,18 +1603,18 @@ module norwood_voq_tb;
   endtask
 
   // slices 1 to 7, each fed by its own stream, append to the open words of sixteen queues and close
-  // three of them while one-cell bursts read closed head words back to back, and no burst reads an
-  // open word, so the slice must take a descriptor every cycle; the readers are the queues 8r and the
-  // writers the queues 8r + 4, whose first words the slice places in one bank after reset, and each
-  // slice closes after another number of appends
+  // three or four of them while one-cell bursts read closed head words back to back, and no burst
+  // reads an open word, so the slice must take a descriptor every cycle; the readers are the queues
+  // 8r + b and the writers the queues 8r + b + 4, whose first words the slice places in bank b after
+  // reset, and each slice closes after another number of appends
   task automatic bank_read_closes();
     int met;
     for (int s = 1; s < SLICES; s++)
       for (int r = 0; r < BANK_QUEUES; r++) begin
         repeat (9)
-          push_on(s, s, 8 * r, 60);
+          push_on(s, s, 8 * r + read_bank(s), 60);
         repeat (3)
-          push_on(s, s, 8 * r + 4, 60);
+          push_on(s, s, 8 * r + read_bank(s) + 4, 60);
       end
     wait_sources();
     wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
@@ -1535,16 +1626,20 @@ module norwood_voq_tb;
       longint reads_from;
       longint reads_to;
       longint closes_at;
+      int closes;
+      int bank;
+      closes = s < 4 ? BANK_CLOSES : BANK_CLOSES + 1;
+      bank = read_bank(s);
       config_write(s, SLICE_CONTROL, 32'h0000_0002);
       wait_packets();
       for (int w = 0; w < BANK_QUEUES; w++) begin
-        push_on(s, s, 8 * w + 4, 60);
-        if (w == BANK_CLOSES + s - 1)
-          for (int c = 0; c < BANK_CLOSES; c++)
-            push_on(s, s, 8 * c + 4, 60);
+        push_on(s, s, 8 * w + bank + 4, 60);
+        if (w == closes + s - 1)
+          for (int c = 0; c < closes; c++)
+            push_on(s, s, 8 * c + bank + 4, 60);
       end
       for (int w = 0; w < BANK_QUEUES; w++)
-        push_on(s, s, 8 * w + 2, 60);
+        push_on(s, s, 8 * w + 1, 60);
       stalled = 0;
       while (stalled < 8) begin
         wait_cycles(1);
@@ -1555,7 +1650,7 @@ module norwood_voq_tb;
       rate_logging = 1;
       sb.log_bursts = 1;
       for (int r = 0; r < BANK_QUEUES; r++)
-        grant(r % GRANT_STREAMS, s, 8 * r, 1);
+        grant(r % GRANT_STREAMS, s, 8 * r + bank, 1);
       config_write(s, SLICE_CONTROL, 32'h0000_0003);
       wait_bursts();
       rate_logging = 0;
@@ -1577,20 +1672,25 @@ module norwood_voq_tb;
       sb.burst_log[s].delete();
       span = rate_taken[rate_taken.size() - 1] - rate_taken[0] + 1;
       // with no cycle lost, the last close reaches the slice one cycle ahead of each descriptor after it
-      closes_at = rate_taken[rate_taken.size() - 1] + ENQUEUE_STAGES - (2 * BANK_QUEUES - BANK_CLOSES - s);
-      $display("NOTE bursts: slice %0d took %0d descriptors in %0d cycles at its pins, the closes at the slice from %0d, head reads from %0d to %0d",
-               s, rate_taken.size(), span, closes_at - BANK_CLOSES + 1, reads_from, reads_to);
+      closes_at = rate_taken[rate_taken.size() - 1] + ENQUEUE_STAGES - (2 * BANK_QUEUES - closes - s);
+      $display("NOTE bursts: slice %0d took %0d descriptors in %0d cycles at its pins, %0d closes in bank %0d at the slice from %0d, head reads from %0d to %0d",
+               s, rate_taken.size(), span, closes, bank, closes_at - closes + 1, reads_from, reads_to);
       if (rate_taken.size() < BANK_QUEUES)
         fail($sformatf("bench error: closes beside bank reads: only %0d descriptors of slice %0d measured", rate_taken.size(), s));
       else if (span > longint'(rate_taken.size()))
         fail($sformatf("closes beside bank reads: slice %0d took %0d descriptors in %0d cycles", s, rate_taken.size(), span));
-      if (closes_at - BANK_CLOSES + 1 >= reads_from && closes_at <= reads_to)
+      if (closes_at - closes + 1 >= reads_from && closes_at <= reads_to)
         met++;
     end
     if (met == 0)
       fail("bench error: closes beside bank reads: no slice closed a word while its bursts read");
     drain(0);
   endtask
+
+  // slices 1 to 3 read bank 0 and slices 4 to 7 bank 2, where four closes fill the write buffer
+  function automatic int read_bank(int s);
+    return s < 4 ? 0 : 2;
+  endfunction
 
   // enqueue, close and grant of one queue meeting at the slice, at every offset
   task automatic run_race();
