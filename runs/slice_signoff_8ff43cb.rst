@@ -64,7 +64,19 @@ Placement of the merged RTL
 
 The RTL of ``7df8a1a``, which holds the new credit rule and the unpacker fixes of run record random_cb84196 but not the link record of bench_e20a22a, was synthesized and placed on the same outline with ``make slice THREADS=4``. It has 127,382 cells at synthesis and places at -1,092 ps (TNS -3,813 ns) with hold +30.6 ps and 48% utilization, against -1,134 ps at ``b57b45b``. The credit rule took adders out of the admission accounts, and the placed worst slack moved by 42 ps, within the spread of earlier placements of the same outline.
 
+ECO on the routed slice
+-----------------------
+
+The ECO stage (``make slice-eco THREADS=4``) was later started on this database. Its extraction and its global routing session ran to the end. On the extracted parasitics it found 218 slew misses, which 40 buffers and 4 resized cells repaired, and hold misses on 351 endpoints (-122 ps at FF before the ECO). It moved 44 cells on short paths to a slower threshold of the same footprint and inserted 1,149 hold buffers, and marked 10,917 nets to be routed again::
+
+    round 1: 414 paths under 5 ps, 44 cells moved to a slower threshold
+    [INFO RSZ-0046] Found 351 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1149 hold buffers.
+    10917 nets routed again
+
+Its detailed routing session reads the whole slice, and it held 34 GB after 16 minutes, at a fifth of its first pass, with no violation so far. With the top's detailed routing beside it the machine had no memory left, so the session was first held and then stopped, and the ECO has no routed result.
+
 Not done
 --------
 
-The ECO stage was not run, so the hold, slew and clock pin misses above stand. The record check needs a committed row in runs/signoff.csv, which was not written for a database of an earlier RTL. The RTL of this database lacks the unpacker changes since ``8ff43cb`` and the credit rule of run record bench_54adf7c, so bench, coverage, mutants and gatesim judge an RTL that main no longer has.
+The ECO's detailed routing did not end, so the hold, slew and clock pin misses above stand. The record check needs a committed row in runs/signoff.csv, which was not written for a database of an earlier RTL. The RTL of this database lacks the unpacker changes since ``8ff43cb`` and the credit rule of run record bench_54adf7c, so bench, coverage, mutants and gatesim judge an RTL that main no longer has.

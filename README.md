@@ -8,20 +8,20 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The testbench passes all 15 of its items at both levels at `e20a22a`, with every run delivering every descriptor once and in order (bench_e20a22a). The review run's rate case now reaches 100% of cycles with equal and with differing headers, after the specification's credit rule was changed so that only an empty answer carries credit (bench_54adf7c). The random run outside the sign-off still fails 35 of seeds 1 to 400, by a first request 7 or 8 cycles after its grant or an idle cycle inside a burst, each a burst that waits for a word whose read lost its port (bench_e20a22a). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. On that outline the slice of `8ff43cb` is detail-routed with no violation, filled and streamed, and its whole sign-off has run: design, structure, placement, crossings, grid, equiv, lvs, routing, drc, macros, corners, parasitics, sdc, constrained, exceptions and power pass, and the rest fail with their causes listed, among them a static drop of 0.93% against the slice's 0.5% at 80.1 mW (slice_signoff_8ff43cb). Setup misses by 1,523 ps on extracted parasitics, and hold by 122 ps at FF, since the ECO has not been run. The RTL of main places at -1,092 ps (`7df8a1a`). The top is being built on the routed slice's hand-off views (top_8ff43cb); it reached global routing with no overflow at -953 ps and -329 ps of hold, and its detailed routing left 19,268 violations after a first iteration of 1 h 44 min on eight threads and was stopped in the second.
+The design is not signed off. The testbench passes all 15 of its items at both levels at `950ce40`, with every run delivering every descriptor once and in order, and its coverage is 99.2% of lines and 98.4% of branches at the slice and 99.3% and 98.7% at the top. The unpacker's read fixes of `aa1a21e` bring the random run outside the sign-off to 20 failing seeds of 1 to 400, against 35 (random_aa1a21e). The slice's mutant check catches 23 of 30 mutants and 13 of 20 in control logic, against 85% and 70%; new cases in four runs catch five former survivors, and five survivors cannot change any port's behaviour (testbench document). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. On that outline the slice of `8ff43cb` is detail-routed with no violation, filled and streamed, and its whole sign-off has run, with a static drop of 0.93% against the slice's 0.5% (slice_signoff_8ff43cb). Setup misses by 1,523 ps on extracted parasitics, and hold by 122 ps at FF, since the ECO's detailed routing has not been run. The top is now detail-routed with no violation on that slice's hand-off views, filled and streamed with the slices merged, and its sign-off has run in full but for coverage and mutants (top_route_aa2090e). It passes size, design, structure, crossings, constrained, placement, grid, macros, routing, corners, parasitics, sdc, exceptions, power (30.5 mW), ir (2.21%) and lvs, and misses setup by 886 ps and hold by 226 ps, from the grant decoder's ready register in the band and the cloned rib buffers of its clock tree. Removing those clones (`005bd2a`) halves the hold misses after global routing (top_clock_005bd2a), and has not been routed yet. The two levels' static drops add to 3.14% on VDD against 3%.
 
-Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `e20a22a`, whose RTL is this README's (bench_e20a22a), and coverage from `signoff run ... --only coverage` at `749cfb0`. The slice's layout figures come from the RTL and flow of `8ff43cb` (slice_route_8ff43cb, slice_detail_8ff43cb, slice_signoff_8ff43cb), and the top's from its build on the routed views of that slice (top_8ff43cb) and at `b025c87` on the placed slice views of `7a89cc6` (top_route_b025c87). Older rows name their own commits.
+Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `950ce40`, and coverage from `signoff run ... --only coverage` at the same commit; the slice's mutant figures are from `950ce40` too. The slice's layout figures come from the RTL and flow of `8ff43cb` (slice_route_8ff43cb, slice_detail_8ff43cb, slice_signoff_8ff43cb), and the top's from its build on the routed views of that slice at `aa2090e` (top_8ff43cb, top_route_aa2090e, top_clock_005bd2a). Older rows name their own commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -1,092 ps (TNS -3,813 ns) placed at `7df8a1a`; -1,130 ps placed, -1,480 ps after global routing and -1,523 ps (hold -122 ps at FF, no ECO) on extracted parasitics in the sign-off of the routed slice of `8ff43cb` on the new outline; -909 ps (TNS -2,759 ns) placed at `03de480` on the earlier outline | slice_signoff_8ff43cb, slice_route_8ff43cb, timing_03de480, runs table |
-| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | on the routed slice's hand-off views at `8ff43cb`: -752 ps after the clock tree (hold +9.7 ps at FF) and -953 ps after global routing (hold -329 ps at SS, left for the ECO); -736 ps placed on the placed views; -581 ps and hold -54 ps after detailed routing on the earlier slice outline | top_8ff43cb, top_route_b025c87 |
-| grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) in the workload run; 7 or 8 in 24 of random seeds 1 to 400, outside the sign-off | bench_e20a22a |
+| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | routed top on the routed slice's hand-off views at `aa2090e`, without the ECO: -886 ps setup and -226 ps hold at SS on extracted parasitics (3,173 and 1,538 endpoints); -752 ps after the clock tree and -953 ps after global routing there; with the cloned rib buffers removed (`005bd2a`), -765 ps after the tree and -826 ps and hold -156 ps after global routing; -736 ps placed on the placed views | top_route_aa2090e, top_clock_005bd2a, top_8ff43cb |
+| grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) in the workload run; 7 in 8 of random seeds 1 to 400 (12 more fail by an idle cycle inside a burst), outside the sign-off | random_aa1a21e, bench check at `950ce40` |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.989% (slices 99.942% to 100%) | bench_e20a22a |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100.000% | bench_e20a22a |
 | one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 100.000% with equal and with differing headers (99.3% and 91.6% under the former credit rule) | bench review, bench_54adf7c, bench_e20a22a |
 | closes every cycle | 99% of cycles | 128 cycles for 128 descriptors in every round | bench closes, bench_0432335 |
-| bench runs | all pass, under 40 s together | 15 of 15 items at both levels at `d0eec3e`'s RTL (`e20a22a`), the runs taking 31.0 s at the slice and 28.9 s at the top on an idle machine at `22106d5` (42 s and 41 s on a loaded one); coverage 99.4% of lines and 98.6% of branches at the slice, 99.5% and 98.8% at the top; the random run (Verilator, outside the sign-off) fails 35 of seeds 1 to 400 there, 24 by a first request 7 or 8 cycles after its grant and 11 by an idle cycle inside a burst | bench_e20a22a |
+| bench runs | all pass, under 40 s together | 15 of 15 items at both levels at `950ce40`, enqueue_pct 99.990, request_pct 100.000, grant_latency_max 6, the runs taking 31.0 s at the slice and 29.7 s at the top beside other work (31.0 s and 28.9 s on an idle machine at `22106d5`); coverage 99.2% of lines and 98.4% of branches at the slice, 99.3% and 98.7% at the top; slice mutants 23 of 30 (85% required) and 13 of 20 in control logic (70% required), the top's without a figure; the random run (Verilator, outside the sign-off) fails 20 of seeds 1 to 400 | random_aa1a21e, bench_e20a22a, testbench document |
 | CI (`make test`) | under 180 minutes, aim 20 | 9 parts passed in 133 minutes at `961b25e`, where the slice's synthesis ran twice side by side and its placement waited for the top's mutant check (64 minutes in a clean clone at `2a3424f`); since `c2e00d6` synthesis runs once and the mutant checks run beside the placement under a 90-minute time-out, the slice's with 3 jobs and the top's with one, since with three its proofs held two Yosys sessions of 23 GB at once. A clean-clone run at `c54d3e3` passed its other 8 parts in 91 minutes (synthesis 29 minutes, layout 61), with the top's mutant part stopped by hand for that reason; the top's check with one job then ran beside the layout at up to 39.5 GB | CI at `961b25e`, `2a3424f` |
 | slice utilization | 55% with revision aging (52% in base) | base 45% placed and 49% after global routing on 256.18 x 203.58 um; revision aging about 55% after routing (estimate from its synthesis) | slice_route_5c846bc |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um, on the grown slice | top_route_b025c87 |
@@ -31,10 +31,10 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 | cells | about 223,000 instances | slice 115,688 at synthesis at `7a89cc6` (the size check counts 102,850 without buffers and ties, against at most 78,000) and 149,404 after global routing; the whole block 1,253,422 as placed (eight slices after global routing and the top's final database), taps, fill and decaps aside | slice_route_5c846bc, top_route_b025c87 |
 | SLVT share | at most 25% of cells | slice 8.33% after global routing (12,441 of 149,404 cells), top 5.41% on its final database (3,150 of 58,190), whole block 8.19% (102,678 of 1,253,422), taps, fill and decaps not counted (`scripts/slvt_share.tcl`) | slice_route_5c846bc, top_route_b025c87 |
 | scan | 8 chains, full scan | top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain (104,004 in all); the shift simulation passes on the top's stitched netlist and fails with two scan inputs exchanged | top_route_82c6eb1 |
-| static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.93% on VDD and 0.89% on VSS at the workload's 80.1 mW (estimate, typical-only macro views), worst at the state macro, on the routed slice of `8ff43cb`; the top not judged, so no sum over the levels | slice_signoff_8ff43cb |
+| static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.93% on VDD and 0.89% on VSS at the workload's 80.1 mW (estimate, typical-only macro views), worst at the state macro, on the routed slice of `8ff43cb`; top 2.21% on VDD and 1.01% on VSS at 30.5 mW on the bump sites, worst at the band's north-east corner; summed 3.14% on VDD and 1.90% on VSS (`make ir-sum`'s script on the two reports) | slice_signoff_8ff43cb, top_route_aa2090e |
 | revision aging | about 2,000 cells more, 55% utilization | patch in `eco/`, applied to the RTL of `7a89cc6`: 135,226 cells at synthesis against 115,688 (17.9% more cell area), which sets the outline; its bench passes 13 of 15 at `605f9a1` (closes and review fail) | slice_route_5c846bc, bench_605f9a1 |
-| clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees laid out from the floorplan, a clone with an open input left four grant registers unclocked in the routed top (joined in the flow since `3045792`) | slice_route_5c846bc, top_route_b025c87 |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (RTL of `8ff43cb`, new outline): global routing with no overflow, detailed routing with no violation and no antenna violation in 3 h 19 min at a peak of 47 GB, fill and GDS, without the ECO (-1,523 ps and hold -122 ps at FF on extracted parasitics); its whole sign-off passed design, structure, placement, crossings, grid, equiv and lvs, left size, bench and coverage open as listed, and was stopped before timing, gatesim, mutants, power, ir and drc had ended; top (earlier outline, placed slice views): detailed routing with no violation, filled and streamed, sign-off without drc passes design, size, placement, macros, routing, corners, parasitics, sdc and exceptions and fails the rest, each listed in `signoff/pending` | slice_detail_8ff43cb, top_route_b025c87 |
+| clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees laid out from the floorplan, clones with open inputs joined (`3045792`), and since `005bd2a` the tree builder's cloned rib buffers removed, whose loads move to a leaf of their own region's tree; port skew 265 ps and clock pin slew 188 ps on the routed top without that change | slice_route_5c846bc, top_route_aa2090e, top_clock_005bd2a |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (RTL of `8ff43cb`, new outline): detailed routing with no violation in 3 h 19 min at a peak of 47 GB, fill and GDS, without the ECO; its whole sign-off passes design, structure, placement, crossings, grid, equiv, lvs, routing, drc, macros, corners, parasitics, sdc, constrained, exceptions and power and fails slack, clocks, electrical, rtl, gatesim, ir and record. Top on that slice's hand-off views (`aa2090e`): detailed routing with no violation in 3 h 12 min on eight threads at 14.5 GB, fill and a GDS with the slices merged; its sign-off passes size, design, structure, crossings, constrained, placement, grid, macros, routing, corners, parasitics, sdc, exceptions, power, ir and lvs, and leaves bench, gatesim, equiv and rtl (the slices' rewired scan inputs), slack, clocks, electrical, levels and record open; drc as in the run record | slice_signoff_8ff43cb, top_route_aa2090e |
 
 In place: the specification and plan, the design review in four rounds, the reference model and testbench, the RTL of both levels at full size, revision aging as a patch with its own runs, the constraints of both modes at both levels, the flow of both levels from synthesis to GDS with designed floorplans, scan stitching, clock trees, routing, ECO, fill and hand-off views, and the project's own checks. CI (`make test`) runs the function sign-off of both levels with its misses listed, the slice flow through global placement with the floorplan check, the SLVT share and early sign-off, the top's synthesis with early sign-off, the four-state run and the grant latency check.
 
@@ -43,12 +43,12 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Slice timing. The worst placed paths start at a bank's read data and run through the chase of an arriving word's link and class into the allocator, the packer's open-word view and the grant contexts (-1,130 ps on the new outline at `8ff43cb`, 44 cells from bank 2's read data to bank 0's address). The lead counts read past Yosys's share, the arriving words classed at every bank output and the packer's view taken from its tags a cycle later bring the placed slice to -909 ps at `03de480` on the earlier outline, with the 200 worst endpoints still starting at a bank output (timing_03de480). After global routing the worst paths run from the inner banks' write buffers to the grant contexts and the window, up to 300 um with slews of 550 to 930 ps (-2,143 ps). Registered lead and urgency, fixed context slots and each context's next read address registered at its word's arrival (review finding R12) are still to come (slice_route_5c846bc, timing_109734e).
 - Slice placement. Registers of one gated group still stand on both sides of an inner bank: 29 of grant context 3's 256 held-word registers sit in the channel of banks 2 and 3, and their clock wire across bank 2 takes 270 ps at FF (hold -148 ps after repair, slice_route_5c846bc).
 - Size. 127,382 cells a slice at synthesis at `7df8a1a` (123,477 at `8ff43cb`) against a plan of 52,000 and the size check's 78,000 (109,910 without buffers and ties in the sign-off of `8ff43cb`). Holding head and credit in the state macro (R11) is not started. Revision aging adds 19,538 more, against an estimate of 2,000.
-- Late first requests in the random run. With the new credit rule more bursts end at their granted count, and reads that the unpacker makes for a burst about to start (a head read, the second word beside it) lose their bank or the open-word port to the running burst more often (review finding R13). At `e20a22a` a close's link record is no longer lost at a state write-back, which passes the reset run, but 35 of seeds 1 to 400 still fail (bench_e20a22a). Priorities that favour the starting burst were tried and withdrawn, since they moved the failure into the workload run.
-- Top. On the routed slice's hand-off views the clock tree stage ends at -752 ps with hold +9.7 ps at FF after 10,654 hold buffers, and global routing at -953 ps with no overflow. The worst path runs from `gnt_data` on the south edge to the grant decoder's `ready` register in the band, whose selection gates belong beside the pins. After global routing, hold reads -329 ps at SS on 4,077 endpoints, mostly scan inputs of the columns' read data registers, because the band's rib wires then take 196 to 251 ps a stage, and a cloned rib buffer feeds column 5 from the far side of the die (slew 824 ps). Its repair there had not ended after 85 minutes, so the stage now leaves hold to the ECO on extracted parasitics (top_8ff43cb). The clock tree of the band needs these wires rebuilt and the clones removed. The earlier top, routed on the placed views of the 206.0 by 153.1 um slice, failed structure, crossings, constrained, equiv, rtl, gatesim, power and ir through four grant registers that a clone with an open input left unclocked, which the flow has joined since (top_route_b025c87).
-- The flat timing of the whole block has only been run before routing, on the placed netlists of `d60082c` (`signoff/pending`).
-- Mutants and coverage. With the bench passing, coverage passes at both levels (slice 99.4% of lines and 98.6% of branches, top 99.5% and 98.8%, at `749cfb0`), and the mutant checks draw their mutants for the first time. The slice's catches 21 of 30 (70% against 85%) and 13 of 20 in control logic (65% against 70%), and its 16 survivors have not yet had better tests (`signoff/pending`); the top's has no figure. The top's mutant check needs over an hour before its first mutant, so CI runs it beside the slice's placement under a 90-minute time-out.
-- Slice routing and ECO. The slice of `8ff43cb` routes with no violation after 9 iterations in 3 h 19 min on eight threads and needs up to 47 GB, so a machine of 48 GB needs a swap file for it (slice_detail_8ff43cb). Its sign-off fails slack, clocks, electrical and rtl, and the ECO, which repairs hold and slew on extracted parasitics and routes again, has not been run on it (slice_signoff_8ff43cb). The rtl check pairs only part of the registers, since the elements of unpacked arrays are named differently in the RTL and in the netlists.
-- Not done: the slice's ECO and its routing on the current RTL, the top's detailed routing, ECO, stream and sign-off on the routed slice's views, `make signoff` from a clean checkout, flat timing on routed views, static IR drop summed over both levels, LVS of the top, revision aging past synthesis, and the RTL freeze.
+- Late first requests in the random run. With the credit rule of `54adf7c` more bursts end at their granted count, and reads that the unpacker makes for a burst about to start lose their bank or the open-word port to the running burst more often (review finding R13). Since `aa1a21e` an open second word read beside a head at a later offset no longer yields to a close, a head read made again reads the recorded word after it, and the burst about to start refreshes in the cycle of the mark. 20 of seeds 1 to 400 still fail, 10 of them seeds that passed before, each traced case a read of the running burst for a later burst of its own queue against the burst before it (random_aa1a21e). The changes were not synthesized or timed.
+- Top. The routed top of `aa2090e` misses setup by 886 ps, from `gnt_data` on the south edge to the grant decoder's `ready` register in the band, whose selection gates belong beside the pins, and hold by 226 ps at SS on 1,538 endpoints, mostly scan inputs of the columns' read data registers, whose gates the tree builder cloned together with the rib buffers that drive them, feeding the clones from the other region's rib. Since `005bd2a` the clock tree repair stage removes such clones, and after global routing hold reads -121 ps at SS and -156 ps at FF (TNS -34.3 ns, 2,093 endpoints) against -329 ps (4,077); the worst remaining misses end behind a moved gate's own tree, 100 ps after the band's ungated registers. The stage's hold repair still did not end in 41 minutes, so hold is left to the ECO, which has not been run on the top. Port skew is 265 ps against 47 ps, since the balance sets regions' means and not the port registers' (top_route_aa2090e, top_clock_005bd2a).
+- Flat timing of the whole block on the routed netlists and parasitics of both levels is in run record top_route_aa2090e where it has run; before that it had run only on the placed netlists of `d60082c` (`signoff/pending`).
+- Mutants. The slice's check catches 23 of 30 over all modules and 13 of 20 in control logic at `950ce40`. Cases added to the config, closes, fill and bursts runs catch five survivors of the earlier draw, and at `20d96d4` the control draw caught 15 of 20, but the unpacker's read fixes brought two new control survivors (the second read beside a refresh, and a write buffer's room). Of the rest, five cannot change any port's behaviour and seven have no catching test yet (`signoff/pending`, testbench document). The top's check was stopped after 20 minutes, its proof session in Yosys then holding 34.7 GB beside the top's routing, and has no figure.
+- Slice routing and ECO. The slice of `8ff43cb` routes with no violation in 3 h 19 min on eight threads and needs up to 47 GB, so a machine of 48 GB needs a swap file for it (slice_detail_8ff43cb). Its ECO on extracted parasitics moved 44 cells to a slower threshold and added 1,149 hold buffers for 351 hold endpoints and 40 buffers for 218 slew misses, and marked 10,917 nets to route again; the ECO's detailed routing held 34 GB at a fifth of its first pass beside the top's routing and was stopped, so the ECO has no result (slice_signoff_8ff43cb). The rtl check pairs only part of the registers, since the elements of unpacked arrays are named differently in the RTL and in the netlists.
+- Not done: the slice's ECO routing and its routing on the current RTL, the top's ECO and its routing with the clone removal, `make signoff` from a clean checkout, LVS of the slices' interiors at the top (traced to their pins only, as the kit has no LVS deck), revision aging past synthesis, and the RTL freeze.
 
 ## Using the repository
 
