@@ -60,6 +60,7 @@ b783897 top   clock tree   -752      -503.6    +9.7 (FF) not run  not run       
 bfe92c0 top   global route -953      -673.9    -329 SS   0        not run          35,577  426,785 um2, 73% of core `top_8ff43cb`
 005bd2a top   clock tree   -765      -553.9    +9.9 (FF) not run  not run          35,577  426,839 um2, 73% of core `top_clock_005bd2a`
 005bd2a top   global route -826      -620.6    -156 FF   0        not run          35,577  426,839 um2, 73% of core `top_clock_005bd2a`
+aa2090e top   detail route -886      -796.9    -226 SS   n/a      0                35,569  426,445 um2, 73% of core `top_route_aa2090e`
 4d6064d slice placement    -1,121    -3,789    +13.6     not run  not run          n/a     23,034 um2, 75%          `timing_4d6064d`
 e9b4829 slice placement    -1,070    -3,640    +15.3     not run  not run          n/a     23,149 um2, 75%          `timing_e9b4829`
 f836400 slice placement    -1,490    -3,474    +27.2     not run  not run          119,060 23,626 um2, 77%          `timing_f836400`
