@@ -78,6 +78,7 @@ e12dfa9 slice placement    -954      -3,020    +18.0     not run  not run       
 b57b45b slice placement    -1,134    -4,091    +39.7     not run  not run          126,178 24,522 um2, 48%          `slice_detail_8ff43cb`
 b57b45b slice clock tree   -1,184    -4,286    +9.8 (FF) not run  not run          126,178 25,855 um2, 51%          `slice_detail_8ff43cb`
 7df8a1a slice placement    -1,092    -3,813    +30.6     not run  not run          127,382 24,579 um2, 48%          `slice_signoff_8ff43cb`
+950ce40 slice placement    -1,130    -3,947    +39.8     not run  not run          127,418 24,657 um2, 48%          `random_aa1a21e`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.

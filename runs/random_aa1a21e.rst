@@ -84,7 +84,15 @@ The aging patch applies to ``aa1a21e`` with no fuzz. Its bench, ``make aging-ben
 
     BENCH FAIL cycle 2869: closes: slice 2 took 128 descriptors of round 3 in 131 cycles, with bursts in closed words only
 
+Placement of the merged RTL
+---------------------------
+
+Merge ``7cfd2ba`` brings these changes to main, whose RTL at ``950ce40`` is that of ``aa1a21e``. It was synthesized and placed on the slice's outline with ``make slice-place slice-picture THREADS=6``. It has 127,418 cells at synthesis and places at -1,130 ps (TNS -3,947 ns) with hold +39.8 ps and 48% utilization, against -1,092 ps (TNS -3,813 ns) at ``7df8a1a``. The worst path is again the link chase from a bank's read data to another bank's address pins (bank 0 to bank 3, 44 cells), and the next ones run from the packer's open-word view to the contexts' ``held_equal`` registers, as before the change. No path through the new second read or the retry order appears among the ten worst.
+
+.. image:: pictures/slice_place_950ce40.png
+   :width: 500
+
 Not checked
 -----------
 
-The slice was not synthesized, placed or timed with the changes, so their effect on the slack of the arbitration and of the state macro's path to the open-word port is not measured. The gate-level runs, coverage and mutants were not run, and revision aging's bench ran only its default seeds. Seeds above 400 and the other runs with other seeds were not run. Of the remaining failures, only seeds 6, 21, 61 and 82 were traced.
+The placement above gives the slack of the merged RTL with ideal clocks only, and the slice was not routed with the changes. Coverage and the mutant check ran on ``950ce40`` (testbench document, Coverage and mutants), and the gate-level runs were not run, and revision aging's bench ran only its default seeds. Seeds above 400 and the other runs with other seeds were not run. Of the remaining failures, only seeds 6, 21, 61 and 82 were traced.
