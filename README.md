@@ -14,7 +14,7 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -1,130 ps (TNS -3,947 ns) placed at `950ce40`; -1,092 ps (TNS -3,813 ns) placed at `7df8a1a`; -1,130 ps placed, -1,480 ps after global routing and -1,523 ps (hold -122 ps at FF, no ECO) on extracted parasitics in the sign-off of the routed slice of `8ff43cb` on the new outline; -909 ps (TNS -2,759 ns) placed at `03de480` on the earlier outline | slice_signoff_8ff43cb, slice_route_8ff43cb, timing_03de480, runs table |
+| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | -1,130 ps (TNS -3,947 ns) placed at `950ce40`; -1,092 ps (TNS -3,813 ns) placed at `7df8a1a`; -1,130 ps placed, -1,480 ps after global routing and -1,523 ps (hold -122 ps at FF, no ECO) on extracted parasitics in the sign-off of the routed slice of `8ff43cb` on the new outline; -909 ps (TNS -2,759 ns) placed at `03de480` on the earlier outline | random_aa1a21e, slice_signoff_8ff43cb, slice_route_8ff43cb, timing_03de480, runs table |
 | core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | routed top on the routed slice's hand-off views at `aa2090e`, without the ECO: -886 ps setup and -226 ps hold at SS on extracted parasitics (3,173 and 1,538 endpoints); -752 ps after the clock tree and -953 ps after global routing there; with the cloned rib buffers removed (`005bd2a`), -765 ps after the tree and -826 ps and hold -156 ps after global routing; -736 ps placed on the placed views | top_route_aa2090e, top_clock_005bd2a, top_8ff43cb |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) in the workload run; 7 in 8 of random seeds 1 to 400 (12 more fail by an idle cycle inside a burst), outside the sign-off | random_aa1a21e, bench check at `950ce40` |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.989% (slices 99.942% to 100%) | bench_e20a22a |
