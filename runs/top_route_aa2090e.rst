@@ -68,3 +68,13 @@ The project's sum over both levels (``scripts/ir_sum.tcl`` on the slice's power 
 The top's worst VDD drop lies at the die's north-east corner, beyond the last row of bumps, and the slice's at its state macro.
 
 lvs passes. The kit has no LVS deck, so the check traced the stream's metal and vias to the cells' pins, and traced the slices to their pins without checking inside them. The ``levels`` check stays open, since no run of the slice's own has judged the stream that was merged, and ``record`` since runs/signoff.csv has no row for the top.
+
+Flat timing
+-----------
+
+``make flat-timing`` read the top's final netlist and parasitics as the sign-off wrote them, and the routed slice's hand-off netlist and parasitics for each of the eight copies (``read_spef -path``), with propagated clocks, one mode and corner a session, each on four threads. The session of func at SS took about 50 minutes at 25 GB::
+
+    flat timing: FAIL func SS setup WNS -1537.4 ps TNS -40294.300 ns, worst through the slices' ports -798.5 ps (propagated clocks)
+    flat timing: FAIL func SS hold WNS -335.7 ps TNS -207.825 ns, worst through the slices' ports -133.9 ps (propagated clocks)
+
+The worst setup path lies inside slice 1, from bank 2's read data to the enqueue entries' clock gate, as in the slice's own sign-off (-1,523 ps). Through the ports the worst runs from a column's grant register to the slice's ``gnt_ready`` register. The worst hold path enters at ``scan_in[3]`` and ends at a column entry register, and through the ports the request registers of slice 0 reach the request lane's retiming registers 134 ps early, where the top's tree clocks those registers later than the slice's clock pin plus its insertion delay.
