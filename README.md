@@ -45,7 +45,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Size. 127,382 cells a slice at synthesis at `7df8a1a` (123,477 at `8ff43cb`) against a plan of 52,000 and the size check's 78,000 (109,910 without buffers and ties in the sign-off of `8ff43cb`). Holding head and credit in the state macro (R11) is not started. Revision aging adds 19,538 more, against an estimate of 2,000.
 - Late first requests in the random run. With the credit rule of `54adf7c` more bursts end at their granted count, and reads that the unpacker makes for a burst about to start lose their bank or the open-word port to the running burst more often (review finding R13). Since `aa1a21e` an open second word read beside a head at a later offset no longer yields to a close, a head read made again reads the recorded word after it, and the burst about to start refreshes in the cycle of the mark. 20 of seeds 1 to 400 still fail, 10 of them seeds that passed before, each traced case a read of the running burst for a later burst of its own queue against the burst before it (random_aa1a21e). The changes were not synthesized or timed.
 - Top. The routed top of `aa2090e` misses setup by 886 ps, from `gnt_data` on the south edge to the grant decoder's `ready` register in the band, whose selection gates belong beside the pins, and hold by 226 ps at SS on 1,538 endpoints, mostly scan inputs of the columns' read data registers, whose gates the tree builder cloned together with the rib buffers that drive them, feeding the clones from the other region's rib. Since `005bd2a` the clock tree repair stage removes such clones, and after global routing hold reads -121 ps at SS and -156 ps at FF (TNS -34.3 ns, 2,093 endpoints) against -329 ps (4,077); the worst remaining misses end behind a moved gate's own tree, 100 ps after the band's ungated registers. The stage's hold repair still did not end in 41 minutes, so hold is left to the ECO, which has not been run on the top. Port skew is 265 ps against 47 ps, since the balance sets regions' means and not the port registers' (top_route_aa2090e, top_clock_005bd2a).
-- Flat timing of the whole block on the routed netlists and parasitics of both levels is in run record top_route_aa2090e where it has run; before that it had run only on the placed netlists of `d60082c` (`signoff/pending`).
+- Flat timing of the whole block on the routed netlists and parasitics of the top of `aa2090e` and the slice of `8ff43cb`, func at SS, misses setup by 1,537 ps inside a slice and by 799 ps through the slices' ports, and hold by 336 ps, 134 ps through the ports (top_route_aa2090e). The other sessions had not ended.
 - Mutants. The slice's check catches 23 of 30 over all modules and 13 of 20 in control logic at `950ce40`. Cases added to the config, closes, fill and bursts runs catch five survivors of the earlier draw, and at `20d96d4` the control draw caught 15 of 20, but the unpacker's read fixes brought two new control survivors (the second read beside a refresh, and a write buffer's room). Of the rest, five cannot change any port's behaviour and seven have no catching test yet (`signoff/pending`, testbench document). The top's check was stopped after 20 minutes, its proof session in Yosys then holding 34.7 GB beside the top's routing, and has no figure.
 - Slice routing and ECO. The slice of `8ff43cb` routes with no violation in 3 h 19 min on eight threads and needs up to 47 GB, so a machine of 48 GB needs a swap file for it (slice_detail_8ff43cb). Its ECO on extracted parasitics moved 44 cells to a slower threshold and added 1,149 hold buffers for 351 hold endpoints and 40 buffers for 218 slew misses, and marked 10,917 nets to route again; the ECO's detailed routing held 34 GB at a fifth of its first pass beside the top's routing and was stopped, so the ECO has no result (slice_signoff_8ff43cb). The rtl check pairs only part of the registers, since the elements of unpacked arrays are named differently in the RTL and in the netlists.
 - Not done: the slice's ECO routing and its routing on the current RTL, the top's ECO and its routing with the clone removal, `make signoff` from a clean checkout, LVS of the slices' interiors at the top (traced to their pins only, as the kit has no LVS deck), revision aging past synthesis, and the RTL freeze.
