@@ -56,6 +56,8 @@ module norwood_voq_tb;
 
   localparam int RANDOM_PHASES = 8;
   localparam int RANDOM_PHASE_CYCLES = 400;
+  localparam int RANDOM_LEAD_SEED = 24;
+  localparam int RANDOM_LEAD_PHASES = 4;
 
   localparam int RATE_WARMUP = 200;
   localparam int RATE_WINDOW = 1500;
@@ -74,6 +76,7 @@ module norwood_voq_tb;
   voq_scoreboard sb;
   string test;
   int seed;
+  bit seed_given;
   real period_ns;
   longint cycle;
   longint rise_cycle;
@@ -1768,7 +1771,17 @@ module norwood_voq_tb;
     int queues[6] = '{0, 1, 2, 3, 8, 9};
     random_offsets = 1;
     scan_noise = 1;
-    for (int phase = 0; phase < RANDOM_PHASES; phase++) begin
+    if (!seed_given) begin
+      random_phases(RANDOM_LEAD_PHASES, queues);
+      void'($urandom(seed));
+    end
+    random_phases(RANDOM_PHASES, queues);
+    stall_lanes = 0;
+    final_checks();
+  endtask
+
+  task automatic random_phases(int phases, int queues[6]);
+    for (int phase = 0; phase < phases; phase++) begin
       int enqueue_pct;
       int header_pct;
       int grant_pct;
@@ -1805,8 +1818,6 @@ module norwood_voq_tb;
         wait_cycles(1);
       end
     end
-    stall_lanes = 0;
-    final_checks();
   endtask
 
   // slice 0 traffic of the review run comes on stream 1 alone, so that its enqueue port can take
@@ -2157,11 +2168,12 @@ module norwood_voq_tb;
       end
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    if (!$value$plusargs("seed=%d", seed))
+    seed_given = $value$plusargs("seed=%d", seed);
+    if (!seed_given)
       seed = 1;
     if (!$value$plusargs("fail_limit=%d", print_limit))
       print_limit = 40;
-    void'($urandom(seed));
+    void'($urandom(test == "random" && !seed_given ? RANDOM_LEAD_SEED : seed));
     sb = new();
 
     wait_cycles(6);
