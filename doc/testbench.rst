@@ -108,7 +108,7 @@ The rate case offers one descriptor a cycle to slice 0, rotating over its 128 qu
 Random run
 ----------
 
-The ``random`` run exercises slice 0 on six queues fed on four streams, two queues to each of streams 0 and 1, in eight phases of 400 cycles. Each phase draws its enqueue rate, the share of descriptors with a new header (90% in every third phase), the grant rate and the rate of grants for other slices. Lane 0 is stalled at random in alternate phases, and the epoch advances every 151 cycles in the third to fifth phases. Buffer offsets take random values over all 15 bits, and ``scan_in`` changes every cycle, which must change nothing while ``scan_en`` is low. The scoreboard judges every request, and the final drain and ``FREE_WORDS`` reads find lost descriptors and words never freed.
+The ``random`` run exercises slice 0 on six queues fed on four streams, two queues to each of streams 0 and 1, in eight phases of 400 cycles. Without a ``+seed`` plusarg it first plays four phases drawn from seed 24, which reach a head read made again beside its second word (see Coverage and mutants), and then the eight phases drawn from seed 1. Each phase draws its enqueue rate, the share of descriptors with a new header (90% in every third phase), the grant rate and the rate of grants for other slices. Lane 0 is stalled at random in alternate phases, and the epoch advances every 151 cycles in the third to fifth phases. Buffer offsets take random values over all 15 bits, and ``scan_in`` changes every cycle, which must change nothing while ``scan_en`` is low. The scoreboard judges every request, and the final drain and ``FREE_WORDS`` reads find lost descriptors and words never freed.
 
 The scoreboard learns of a write to ``EPOCH_PERIOD`` only from its response, which can leave lane 0 long after the write has taken effect. While such a write is outstanding, the epoch of a descriptor is bounded from below by its value when the write was accepted and from above by the faster of the two periods.
 
@@ -168,6 +168,21 @@ Mutant 19 writes the reset value of row 132 of bank 0 into row 132 of bank 1, wh
 Mutants 14 and 15 drop a close queue match from the class of the second word that a new burst reads beside its head word. They matter only when that second word links to a word whose close waits in the close queue as the second word arrives, and the context wants the next word at once, which it does only while its burst runs or is about to start. A case that put eight queues of three words each behind one-cell bursts reading open words, with the closing descriptor at nine offsets, was tried with a monitor in a copy of the RTL. It met a waiting close at the arrival of a second word in 12 of 336 arrivals and in none of them while the context wanted the next word. A second arrangement, with each 4-cell burst starting on an idle slice and one-cell grants for open words taken behind it, did not catch mutants 14 and 15 either, so neither was kept. Mutants 90, 96 and 104 act only when two closes wait at once beside a read of one of them, when a second-word read of context 2 is granted before its head word arrives, and when context 5's refresh of a closing word loses its port, and no run reaches these. Mutant 25 adds 8 cycles to the lead of context 2 for one cycle after an empty answer while context 4 waits ahead of it, which matters only if context 2 then competes for a port. Mutant 102 leaves context 2's record of a close nearly always set, which matters only when a refresh of context 2 reads the word that a stale record names.
 
 The mutants check on this bench (commit 20d96d4, slice level, three jobs, 33 minutes) caught 23 of the 30 mutants over all modules (76.7%, 85% required) and 15 of the 20 in control logic (75%, 70% required), with one and three more proved equivalent. It catches 3, 17, 94 and 103 as the table gives, and its survivors are 8, 14, 15, 19, 20, 25 and 27 over all modules and 90, 96, 102, 104 and 107 in control logic. The control logic passes its bar and the check over all modules does not. Of the seven survivors over all modules, four cannot be caught at the ports, so at most 26 of 30 can be reached, and only by catching 14, 15 and 25.
+
+The check at ``950ce40``, whose RTL holds the unpacker's read fixes of run record random_aa1a21e and whose bench is that of ``20d96d4`` (slice level, three jobs, 32 minutes), caught 23 of the 30 mutants over all modules (76.7%, 85% required) and 13 of the 20 in control logic (65%, 70% required). Its survivors over all modules are 8, 14, 16, 20, 21, 26 and 28, whose descriptions name the same changes as 8, 14, 15, 19, 20, 25 and 27 of the draw above. In control logic 90, 96, 102, 104 and 107 survive as before, and 98 and 109 are new with this RTL. Both were made again by hand in a copy of the RTL outside the repository, and the bench of ``950ce40``, started as the mutants check starts it, passed all twelve runs on each.
+
+======== ============================================================= ===============================================================
+Mutant   Change, as made again                                         Outcome
+======== ============================================================= ===============================================================
+98       room for a second write in bank 1's write buffer only in a    survives, not reached (see below)
+         cycle in which the buffer writes its macro
+109      no second read beside a refresh or a head read made again     caught by random, in its four lead phases from seed 24
+         for grant context 1
+======== ============================================================= ===============================================================
+
+Mutant 109 is ``follow_want[4]``, which is grant context 1 in Yosys's numbering. The copy made by hand and the bench that the check built for its mutated netlist fail the random run of ``+seed=24`` from all ones in the same cycle, with an idle cycle inside a burst of queue 8 at cycle 1239, and both pass with no mutant on. Of the random run's seeds 1 to 40 from all ones, only 23 and 24 fail with this mutant and pass without it. Seed 1's traffic did not reach the case, and neither did four or eight further phases drawn from seeds 5, 7, 9, 11, 23 or 24 after seed 1's, because the driver's gaps and stalls then differ from those of the seed's own run. Seed 24 alone would lose mutant 10, which the random run of seed 1 catches, so the run without a ``+seed`` plusarg now plays four phases of seed 24 from reset and then the eight phases drawn from seed 1. The check is the specification's request rate of one request a cycle while a burst has cells left. With these lead phases the bench check at ``b1648d9`` passes 15 of 15 at both levels, with ``enqueue_pct`` 99.990, ``request_pct`` 100.000 and ``grant_latency_max`` 6 as at ``950ce40``, and the random run passes from all ones as well.
+
+Mutant 98 withholds the room for a second write from bank 1's write buffer while the packer's write stage holds a write to that bank, unless the buffer writes its macro in that cycle. A close that finds no room goes to the close queue, which holds two closes and issues each in the next cycle with room. Slices 2 and 3 of the bursts run were moved to bank 1 with three and four closes beside their bank reads in a copy of the bench, and the mutant was not caught. Beside back-to-back bank reads the buffer does not drain, so it takes at most four writes, and as read from the packer's RTL the close queue then has room for every close that the mutant defers. A case that keeps the close queue full while bank 1's buffer drains was not found in the time given, and this survivor stays open.
 
 Initial values
 --------------
