@@ -1631,18 +1631,20 @@ module norwood_voq_tb;
       longint closes_at;
       int closes;
       int bank;
+      int after;
       closes = s < 4 ? BANK_CLOSES : BANK_CLOSES + 1;
       bank = read_bank(s);
+      after = bank == 1 ? 1 : 0;
       config_write(s, SLICE_CONTROL, 32'h0000_0002);
       wait_packets();
       for (int w = 0; w < BANK_QUEUES; w++) begin
         push_on(s, s, 8 * w + bank + 4, 60);
         if (w == closes + s - 1)
-          for (int c = 0; c < closes; c++)
-            push_on(s, s, 8 * c + bank + 4, 60);
+          for (int c = 0; c < closes + after; c++)
+            push_on(s, s, 8 * (c < closes ? c : closes - 1) + bank + 4, 60);
       end
       for (int w = 0; w < BANK_QUEUES; w++)
-        push_on(s, s, 8 * w + 1, 60);
+        push_on(s, s, 8 * w + (bank == 1 ? 3 : 1), 60);
       stalled = 0;
       while (stalled < 8) begin
         wait_cycles(1);
@@ -1675,7 +1677,7 @@ module norwood_voq_tb;
       sb.burst_log[s].delete();
       span = rate_taken[rate_taken.size() - 1] - rate_taken[0] + 1;
       // with no cycle lost, the last close reaches the slice one cycle ahead of each descriptor after it
-      closes_at = rate_taken[rate_taken.size() - 1] + ENQUEUE_STAGES - (2 * BANK_QUEUES - closes - s);
+      closes_at = rate_taken[rate_taken.size() - 1] + ENQUEUE_STAGES - (2 * BANK_QUEUES - closes - s + after);
       $display("NOTE bursts: slice %0d took %0d descriptors in %0d cycles at its pins, %0d closes in bank %0d at the slice from %0d, head reads from %0d to %0d",
                s, rate_taken.size(), span, closes, bank, closes_at - closes + 1, reads_from, reads_to);
       if (rate_taken.size() < BANK_QUEUES)
@@ -1690,9 +1692,10 @@ module norwood_voq_tb;
     drain(0);
   endtask
 
-  // slices 1 to 3 read bank 0 and slices 4 to 7 bank 2, where four closes fill the write buffer
+  // slice 1 reads bank 0, slices 2 and 3 bank 1, where the last closed queue takes an append right
+  // after its close, and slices 4 to 7 bank 2, where four closes fill the write buffer
   function automatic int read_bank(int s);
-    return s < 4 ? 0 : 2;
+    return s < 2 ? 0 : (s < 4 ? 1 : 2);
   endfunction
 
   // enqueue, close and grant of one queue meeting at the slice, at every offset
