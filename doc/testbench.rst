@@ -71,9 +71,9 @@ The closes run begins on slice 0, with stream 1 alone. The closing queues are th
 Closes beside bank reads
 ------------------------
 
-The ``bursts`` run begins on slices 1 to 7, each fed by its own stream, so that the specification's rate of one descriptor a cycle applies. Slices 1 to 3 use bank b = 0 and slices 4 to 7 bank b = 2. In each slice, sixteen reader queues (8r + b) hold two closed words of four one-slot descriptors and an open word, and sixteen writer queues (8r + b + 4) hold open words of three slots. While the slice holds ``enq_ready`` low through its CONTROL register, the enqueue path is filled with an append to each writer, c closes of writers placed after c + s of the appends on slice s, and one descriptor for each of sixteen empty queues (8r + 1). The number of closes c is three on slices 1 to 3 and four on slices 4 to 7. A one-cell grant for each reader is then queued and enqueue is enabled again, so that bursts read closed head words back to back while the appends and closes arrive. No burst reads an open word, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when the closes of no slice fall among its bursts' head reads, which are estimated from the first requests.
+The ``bursts`` run begins on slices 1 to 7, each fed by its own stream, so that the specification's rate of one descriptor a cycle applies. Slice 1 uses bank b = 0, slices 2 and 3 bank b = 1 and slices 4 to 7 bank b = 2. In each slice, sixteen reader queues (8r + b) hold two closed words of four one-slot descriptors and an open word, and sixteen writer queues (8r + b + 4) hold open words of three slots. While the slice holds ``enq_ready`` low through its CONTROL register, the enqueue path is filled with an append to each writer, c closes of writers placed after c + s of the appends on slice s, and one descriptor for each of sixteen empty queues (8r + 1, or 8r + 3 on bank 1). The number of closes c is three on slices 1 to 3 and four on slices 4 to 7. On slices 2 and 3 the last writer closed takes one more append right after its close. A one-cell grant for each reader is then queued and enqueue is enabled again, so that bursts read closed head words back to back while the appends and closes arrive. No burst reads an open word, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when the closes of no slice fall among its bursts' head reads, which are estimated from the first requests.
 
-After reset the slice places the first words of queues 8r + b and 8r + b + 4 in bank b, so the closes write the bank that the bursts read. The four closes of slices 4 to 7 fill the write buffer of bank 2, whose entries then move down by one at each write to the macro. The specification does not say where words are placed, so the case keeps its purpose only while the RTL places them in this way.
+After reset the slice places the first words of queues 8r + b and 8r + b + 4 in bank b, so the closes write the bank that the bursts read. The four closes of slices 4 to 7 fill the write buffer of bank 2, whose entries then move down by one at each write to the macro. On bank 1 the three closes come while the buffer does not drain, so each close after the first needs the buffer's room for a second write, and the append after the last close must not wait for it. The specification does not say where words are placed, so the case keeps its purpose only while the RTL places them in this way.
 
 Grant enable during bursts
 --------------------------
@@ -174,15 +174,17 @@ The check at ``950ce40``, whose RTL holds the unpacker's read fixes of run recor
 ======== ============================================================= ===============================================================
 Mutant   Change, as made again                                         Outcome
 ======== ============================================================= ===============================================================
-98       room for a second write in bank 1's write buffer only in a    survives, not reached (see below)
-         cycle in which the buffer writes its macro
+98       room for a second write in bank 1's write buffer only in a    caught by bursts, whose slices 2 and 3 close three words in bank
+         cycle in which the buffer writes its macro                    1 and append to the last of them at once
 109      no second read beside a refresh or a head read made again     caught by random, in its four lead phases from seed 24
          for grant context 1
 ======== ============================================================= ===============================================================
 
 Mutant 109 is ``follow_want[4]``, which is grant context 1 in Yosys's numbering. The copy made by hand and the bench that the check built for its mutated netlist fail the random run of ``+seed=24`` from all ones in the same cycle, with an idle cycle inside a burst of queue 8 at cycle 1239, and both pass with no mutant on. Of the random run's seeds 1 to 40 from all ones, only 23 and 24 fail with this mutant and pass without it. Seed 1's traffic did not reach the case, and neither did four or eight further phases drawn from seeds 5, 7, 9, 11, 23 or 24 after seed 1's, because the driver's gaps and stalls then differ from those of the seed's own run. Seed 24 alone would lose mutant 10, which the random run of seed 1 catches, so the run without a ``+seed`` plusarg now plays four phases of seed 24 from reset and then the eight phases drawn from seed 1. The check is the specification's request rate of one request a cycle while a burst has cells left. With these lead phases the bench check at ``b1648d9`` passes 15 of 15 at both levels, with ``enqueue_pct`` 99.990, ``request_pct`` 100.000 and ``grant_latency_max`` 6 as at ``950ce40``, and the random run passes from all ones as well.
 
-Mutant 98 withholds the room for a second write from bank 1's write buffer while the packer's write stage holds a write to that bank, unless the buffer writes its macro in that cycle. A close that finds no room goes to the close queue, which holds two closes and issues each in the next cycle with room. Slices 2 and 3 of the bursts run were moved to bank 1 with three and four closes beside their bank reads in a copy of the bench, and the mutant was not caught. Beside back-to-back bank reads the buffer does not drain, so it takes at most four writes, and as read from the packer's RTL the close queue then has room for every close that the mutant defers. A case that keeps the close queue full while bank 1's buffer drains was not found in the time given, and this survivor stays open.
+Mutant 98 withholds the room for a second write from bank 1's write buffer while the packer's write stage holds a write to that bank, unless the buffer writes its macro in that cycle. A close that finds no room waits in the close queue and issues in a later cycle with room. Moving slices 2 and 3 of the bursts run to bank 1 with three or four closes beside their bank reads did not catch it, since the close queue took every close that the mutant deferred and the descriptors after the closes went to other queues. Slices 2 and 3 now read bank 1, and the last queue that they close there takes an append in the cycle after its close. With the mutant that append meets its queue's close still waiting and the slice loses a cycle, which the run's rate check of one descriptor a cycle fails (slice 2, 29 descriptors in 30 cycles). Slice 1 still reads bank 0, and slices 4 to 7 bank 2 as before.
+
+The bench check at ``7c2a181``, with both cases, passes 15 of 15 at both levels with the figures above. The runs that caught other mutants of the draw at ``950ce40`` were not run again on those mutants, except mutant 10 on the random run.
 
 Initial values
 --------------
