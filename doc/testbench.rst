@@ -71,9 +71,9 @@ The closes run begins on slice 0, with stream 1 alone. The closing queues are th
 Closes beside bank reads
 ------------------------
 
-The ``bursts`` run begins on slices 1 to 7, each fed by its own stream, so that the specification's rate of one descriptor a cycle applies. Slices 1 to 3 use bank b = 0 and slices 4 to 7 bank b = 2. In each slice, sixteen reader queues (8r + b) hold two closed words of four one-slot descriptors and an open word, and sixteen writer queues (8r + b + 4) hold open words of three slots. While the slice holds ``enq_ready`` low through its CONTROL register, the enqueue path is filled with an append to each writer, c closes of writers placed after c + s of the appends on slice s, and one descriptor for each of sixteen empty queues (8r + 1). The number of closes c is three on slices 1 to 3 and four on slices 4 to 7. A one-cell grant for each reader is then queued and enqueue is enabled again, so that bursts read closed head words back to back while the appends and closes arrive. No burst reads an open word, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when the closes of no slice fall among its bursts' head reads, which are estimated from the first requests.
+The ``bursts`` run begins on slices 1 to 7, each fed by its own stream, so that the specification's rate of one descriptor a cycle applies. Slice 1 uses bank b = 0, slices 2 and 3 bank b = 1 and slices 4 to 7 bank b = 2. In each slice, sixteen reader queues (8r + b) hold two closed words of four one-slot descriptors and an open word, and sixteen writer queues (8r + b + 4) hold open words of three slots. While the slice holds ``enq_ready`` low through its CONTROL register, the enqueue path is filled with an append to each writer, c closes of writers placed after c + s of the appends on slice s, and one descriptor for each of sixteen empty queues (8r + 1, or 8r + 3 on bank 1). The number of closes c is three on slices 1 to 3 and four on slices 4 to 7. On slices 2 and 3 the last writer closed takes one more append right after its close. A one-cell grant for each reader is then queued and enqueue is enabled again, so that bursts read closed head words back to back while the appends and closes arrive. No burst reads an open word, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when the closes of no slice fall among its bursts' head reads, which are estimated from the first requests.
 
-After reset the slice places the first words of queues 8r + b and 8r + b + 4 in bank b, so the closes write the bank that the bursts read. The four closes of slices 4 to 7 fill the write buffer of bank 2, whose entries then move down by one at each write to the macro. The specification does not say where words are placed, so the case keeps its purpose only while the RTL places them in this way.
+After reset the slice places the first words of queues 8r + b and 8r + b + 4 in bank b, so the closes write the bank that the bursts read. The four closes of slices 4 to 7 fill the write buffer of bank 2, whose entries then move down by one at each write to the macro. On bank 1 the three closes come while the buffer does not drain, so each close after the first needs the buffer's room for a second write, and the append after the last close must not wait for it. The specification does not say where words are placed, so the case keeps its purpose only while the RTL places them in this way.
 
 Grant enable during bursts
 --------------------------
@@ -108,7 +108,7 @@ The rate case offers one descriptor a cycle to slice 0, rotating over its 128 qu
 Random run
 ----------
 
-The ``random`` run exercises slice 0 on six queues fed on four streams, two queues to each of streams 0 and 1, in eight phases of 400 cycles. Each phase draws its enqueue rate, the share of descriptors with a new header (90% in every third phase), the grant rate and the rate of grants for other slices. Lane 0 is stalled at random in alternate phases, and the epoch advances every 151 cycles in the third to fifth phases. Buffer offsets take random values over all 15 bits, and ``scan_in`` changes every cycle, which must change nothing while ``scan_en`` is low. The scoreboard judges every request, and the final drain and ``FREE_WORDS`` reads find lost descriptors and words never freed.
+The ``random`` run exercises slice 0 on six queues fed on four streams, two queues to each of streams 0 and 1, in eight phases of 400 cycles. Without a ``+seed`` plusarg it first plays four phases drawn from seed 24, which reach a head read made again beside its second word (see Coverage and mutants), and then the eight phases drawn from seed 1. Each phase draws its enqueue rate, the share of descriptors with a new header (90% in every third phase), the grant rate and the rate of grants for other slices. Lane 0 is stalled at random in alternate phases, and the epoch advances every 151 cycles in the third to fifth phases. Buffer offsets take random values over all 15 bits, and ``scan_in`` changes every cycle, which must change nothing while ``scan_en`` is low. The scoreboard judges every request, and the final drain and ``FREE_WORDS`` reads find lost descriptors and words never freed.
 
 The scoreboard learns of a write to ``EPOCH_PERIOD`` only from its response, which can leave lane 0 long after the write has taken effect. While such a write is outstanding, the epoch of a descriptor is bounded from below by its value when the write was accepted and from above by the faster of the two periods.
 
@@ -168,6 +168,23 @@ Mutant 19 writes the reset value of row 132 of bank 0 into row 132 of bank 1, wh
 Mutants 14 and 15 drop a close queue match from the class of the second word that a new burst reads beside its head word. They matter only when that second word links to a word whose close waits in the close queue as the second word arrives, and the context wants the next word at once, which it does only while its burst runs or is about to start. A case that put eight queues of three words each behind one-cell bursts reading open words, with the closing descriptor at nine offsets, was tried with a monitor in a copy of the RTL. It met a waiting close at the arrival of a second word in 12 of 336 arrivals and in none of them while the context wanted the next word. A second arrangement, with each 4-cell burst starting on an idle slice and one-cell grants for open words taken behind it, did not catch mutants 14 and 15 either, so neither was kept. Mutants 90, 96 and 104 act only when two closes wait at once beside a read of one of them, when a second-word read of context 2 is granted before its head word arrives, and when context 5's refresh of a closing word loses its port, and no run reaches these. Mutant 25 adds 8 cycles to the lead of context 2 for one cycle after an empty answer while context 4 waits ahead of it, which matters only if context 2 then competes for a port. Mutant 102 leaves context 2's record of a close nearly always set, which matters only when a refresh of context 2 reads the word that a stale record names.
 
 The mutants check on this bench (commit 20d96d4, slice level, three jobs, 33 minutes) caught 23 of the 30 mutants over all modules (76.7%, 85% required) and 15 of the 20 in control logic (75%, 70% required), with one and three more proved equivalent. It catches 3, 17, 94 and 103 as the table gives, and its survivors are 8, 14, 15, 19, 20, 25 and 27 over all modules and 90, 96, 102, 104 and 107 in control logic. The control logic passes its bar and the check over all modules does not. Of the seven survivors over all modules, four cannot be caught at the ports, so at most 26 of 30 can be reached, and only by catching 14, 15 and 25.
+
+The check at ``950ce40``, whose RTL holds the unpacker's read fixes of run record random_aa1a21e and whose bench is that of ``20d96d4`` (slice level, three jobs, 32 minutes), caught 23 of the 30 mutants over all modules (76.7%, 85% required) and 13 of the 20 in control logic (65%, 70% required). Its survivors over all modules are 8, 14, 16, 20, 21, 26 and 28, whose descriptions name the same changes as 8, 14, 15, 19, 20, 25 and 27 of the draw above. In control logic 90, 96, 102, 104 and 107 survive as before, and 98 and 109 are new with this RTL. Both were made again by hand in a copy of the RTL outside the repository, and the bench of ``950ce40``, started as the mutants check starts it, passed all twelve runs on each.
+
+======== ============================================================= ===============================================================
+Mutant   Change, as made again                                         Outcome
+======== ============================================================= ===============================================================
+98       room for a second write in bank 1's write buffer only in a    caught by bursts, whose slices 2 and 3 close three words in bank
+         cycle in which the buffer writes its macro                    1 and append to the last of them at once
+109      no second read beside a refresh or a head read made again     caught by random, in its four lead phases from seed 24
+         for grant context 1
+======== ============================================================= ===============================================================
+
+Mutant 109 is ``follow_want[4]``, which is grant context 1 in Yosys's numbering. The copy made by hand and the bench that the check built for its mutated netlist fail the random run of ``+seed=24`` from all ones in the same cycle, with an idle cycle inside a burst of queue 8 at cycle 1239, and both pass with no mutant on. Of the random run's seeds 1 to 40 from all ones, only 23 and 24 fail with this mutant and pass without it. Seed 1's traffic did not reach the case, and neither did four or eight further phases drawn from seeds 5, 7, 9, 11, 23 or 24 after seed 1's, because the driver's gaps and stalls then differ from those of the seed's own run. Seed 24 alone would lose mutant 10, which the random run of seed 1 catches, so the run without a ``+seed`` plusarg now plays four phases of seed 24 from reset and then the eight phases drawn from seed 1. The check is the specification's request rate of one request a cycle while a burst has cells left. With these lead phases the bench check at ``b1648d9`` passes 15 of 15 at both levels, with ``enqueue_pct`` 99.990, ``request_pct`` 100.000 and ``grant_latency_max`` 6 as at ``950ce40``, and the random run passes from all ones as well.
+
+Mutant 98 withholds the room for a second write from bank 1's write buffer while the packer's write stage holds a write to that bank, unless the buffer writes its macro in that cycle. A close that finds no room waits in the close queue and issues in a later cycle with room. Moving slices 2 and 3 of the bursts run to bank 1 with three or four closes beside their bank reads did not catch it, since the close queue took every close that the mutant deferred and the descriptors after the closes went to other queues. Slices 2 and 3 now read bank 1, and the last queue that they close there takes an append in the cycle after its close. With the mutant that append meets its queue's close still waiting and the slice loses a cycle, which the run's rate check of one descriptor a cycle fails (slice 2, 29 descriptors in 30 cycles). Slice 1 still reads bank 0, and slices 4 to 7 bank 2 as before.
+
+The bench check at ``7c2a181``, with both cases, passes 15 of 15 at both levels with the figures above. The runs that caught other mutants of the draw at ``950ce40`` were not run again on those mutants, except mutant 10 on the random run.
 
 Initial values
 --------------

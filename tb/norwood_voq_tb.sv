@@ -56,6 +56,8 @@ module norwood_voq_tb;
 
   localparam int RANDOM_PHASES = 8;
   localparam int RANDOM_PHASE_CYCLES = 400;
+  localparam int RANDOM_LEAD_SEED = 24;
+  localparam int RANDOM_LEAD_PHASES = 4;
 
   localparam int RATE_WARMUP = 200;
   localparam int RATE_WINDOW = 1500;
@@ -74,6 +76,7 @@ module norwood_voq_tb;
   voq_scoreboard sb;
   string test;
   int seed;
+  bit seed_given;
   real period_ns;
   longint cycle;
   longint rise_cycle;
@@ -1628,18 +1631,20 @@ module norwood_voq_tb;
       longint closes_at;
       int closes;
       int bank;
+      int after;
       closes = s < 4 ? BANK_CLOSES : BANK_CLOSES + 1;
       bank = read_bank(s);
+      after = bank == 1 ? 1 : 0;
       config_write(s, SLICE_CONTROL, 32'h0000_0002);
       wait_packets();
       for (int w = 0; w < BANK_QUEUES; w++) begin
         push_on(s, s, 8 * w + bank + 4, 60);
         if (w == closes + s - 1)
-          for (int c = 0; c < closes; c++)
-            push_on(s, s, 8 * c + bank + 4, 60);
+          for (int c = 0; c < closes + after; c++)
+            push_on(s, s, 8 * (c < closes ? c : closes - 1) + bank + 4, 60);
       end
       for (int w = 0; w < BANK_QUEUES; w++)
-        push_on(s, s, 8 * w + 1, 60);
+        push_on(s, s, 8 * w + (bank == 1 ? 3 : 1), 60);
       stalled = 0;
       while (stalled < 8) begin
         wait_cycles(1);
@@ -1672,7 +1677,7 @@ module norwood_voq_tb;
       sb.burst_log[s].delete();
       span = rate_taken[rate_taken.size() - 1] - rate_taken[0] + 1;
       // with no cycle lost, the last close reaches the slice one cycle ahead of each descriptor after it
-      closes_at = rate_taken[rate_taken.size() - 1] + ENQUEUE_STAGES - (2 * BANK_QUEUES - closes - s);
+      closes_at = rate_taken[rate_taken.size() - 1] + ENQUEUE_STAGES - (2 * BANK_QUEUES - closes - s + after);
       $display("NOTE bursts: slice %0d took %0d descriptors in %0d cycles at its pins, %0d closes in bank %0d at the slice from %0d, head reads from %0d to %0d",
                s, rate_taken.size(), span, closes, bank, closes_at - closes + 1, reads_from, reads_to);
       if (rate_taken.size() < BANK_QUEUES)
@@ -1687,9 +1692,10 @@ module norwood_voq_tb;
     drain(0);
   endtask
 
-  // slices 1 to 3 read bank 0 and slices 4 to 7 bank 2, where four closes fill the write buffer
+  // slice 1 reads bank 0, slices 2 and 3 bank 1, where the last closed queue takes an append right
+  // after its close, and slices 4 to 7 bank 2, where four closes fill the write buffer
   function automatic int read_bank(int s);
-    return s < 4 ? 0 : 2;
+    return s < 2 ? 0 : (s < 4 ? 1 : 2);
   endfunction
 
   // enqueue, close and grant of one queue meeting at the slice, at every offset
@@ -1768,7 +1774,17 @@ module norwood_voq_tb;
     int queues[6] = '{0, 1, 2, 3, 8, 9};
     random_offsets = 1;
     scan_noise = 1;
-    for (int phase = 0; phase < RANDOM_PHASES; phase++) begin
+    if (!seed_given) begin
+      random_phases(RANDOM_LEAD_PHASES, queues);
+      void'($urandom(seed));
+    end
+    random_phases(RANDOM_PHASES, queues);
+    stall_lanes = 0;
+    final_checks();
+  endtask
+
+  task automatic random_phases(int phases, int queues[6]);
+    for (int phase = 0; phase < phases; phase++) begin
       int enqueue_pct;
       int header_pct;
       int grant_pct;
@@ -1805,8 +1821,6 @@ module norwood_voq_tb;
         wait_cycles(1);
       end
     end
-    stall_lanes = 0;
-    final_checks();
   endtask
 
   // slice 0 traffic of the review run comes on stream 1 alone, so that its enqueue port can take
@@ -2157,11 +2171,12 @@ module norwood_voq_tb;
       end
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    if (!$value$plusargs("seed=%d", seed))
+    seed_given = $value$plusargs("seed=%d", seed);
+    if (!seed_given)
       seed = 1;
     if (!$value$plusargs("fail_limit=%d", print_limit))
       print_limit = 40;
-    void'($urandom(seed));
+    void'($urandom(test == "random" && !seed_given ? RANDOM_LEAD_SEED : seed));
     sb = new();
 
     wait_cycles(6);
