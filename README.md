@@ -8,9 +8,9 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The testbench passes all 15 of its items at both levels at `2664dec`, with every run delivering every descriptor once and in order, and its coverage is 99.2% of lines and 98.4% of branches at the slice and 99.3% and 98.7% at the top. The unpacker's read fixes of `aa1a21e` bring the random run outside the sign-off to 20 failing seeds of 1 to 400, against 35 (random_aa1a21e). The slice's mutant check catches 23 of 30 mutants and 13 of 20 in control logic, against 85% and 70%; new cases in four runs catch five former survivors, and five survivors cannot change any port's behaviour (testbench document). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. On that outline the slice of `8ff43cb` is detail-routed with no violation, filled and streamed, and its whole sign-off has run, with a static drop of 0.93% against the slice's 0.5% (slice_signoff_8ff43cb). Setup misses by 1,523 ps on extracted parasitics, and hold by 122 ps at FF, since the ECO's detailed routing has not been run. The top is now detail-routed with no violation on that slice's hand-off views, filled and streamed with the slices merged, and its sign-off has run in full but for coverage and mutants (top_route_aa2090e). It passes size, design, structure, crossings, constrained, placement, grid, macros, routing, corners, parasitics, sdc, exceptions, power (30.5 mW), ir (2.21%) and lvs, and misses setup by 886 ps and hold by 226 ps, from the grant decoder's ready register in the band and the cloned rib buffers of its clock tree. Removing those clones (`005bd2a`) halves the hold misses after global routing (top_clock_005bd2a), and has not been routed yet. The two levels' static drops add to 3.14% on VDD against 3%.
+The design is not signed off. The testbench passes all 15 of its items at both levels at `2664dec`, with every run delivering every descriptor once and in order, and its coverage at `950ce40` is 99.2% of lines and 98.4% of branches at the slice and 99.3% and 98.7% at the top. The unpacker's read fixes of `aa1a21e` bring the random run outside the sign-off to 20 failing seeds of 1 to 400, against 35 (random_aa1a21e). The slice's mutant check catches 23 of 30 mutants and 13 of 20 in control logic, against 85% and 70%; new cases in four runs catch five former survivors, and five survivors cannot change any port's behaviour (testbench document). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. On that outline the slice of `8ff43cb` is detail-routed with no violation, filled and streamed, and its whole sign-off has run, with a static drop of 0.93% against the slice's 0.5% (slice_signoff_8ff43cb). Setup misses by 1,523 ps on extracted parasitics, and hold by 122 ps at FF, since the ECO's detailed routing has not been run. The top is now detail-routed with no violation on that slice's hand-off views, filled and streamed with the slices merged, and its sign-off has run in full but for coverage and mutants (top_route_aa2090e). It passes size, design, structure, crossings, constrained, placement, grid, macros, routing, corners, parasitics, sdc, exceptions, power (30.5 mW), ir (2.21%) and lvs, and misses setup by 886 ps and hold by 226 ps, from the grant decoder's ready register in the band and the cloned rib buffers of its clock tree. Removing those clones (`005bd2a`) halves the hold misses after global routing (top_clock_005bd2a), and has not been routed yet. The two levels' static drops add to 3.14% on VDD against 3%.
 
-Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `950ce40`, and coverage from `signoff run ... --only coverage` at the same commit; the slice's mutant figures are from `950ce40` too. The slice's layout figures come from the RTL and flow of `8ff43cb` (slice_route_8ff43cb, slice_detail_8ff43cb, slice_signoff_8ff43cb), and the top's from its build on the routed views of that slice at `aa2090e` (top_8ff43cb, top_route_aa2090e, top_clock_005bd2a). Older rows name their own commits.
+Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `2664dec`, and coverage and the slice's mutant figures from `signoff run ... --only coverage` and `--only mutants` at `950ce40`, whose RTL is the same and whose bench lacks the two cases of `2664dec`. The slice's layout figures come from the RTL and flow of `8ff43cb` (slice_route_8ff43cb, slice_detail_8ff43cb, slice_signoff_8ff43cb), and the top's from its build on the routed views of that slice at `aa2090e` (top_8ff43cb, top_route_aa2090e, top_clock_005bd2a). Older rows name their own commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
