@@ -78,3 +78,8 @@ Flat timing
     flat timing: FAIL func SS hold WNS -335.7 ps TNS -207.825 ns, worst through the slices' ports -133.9 ps (propagated clocks)
 
 The worst setup path lies inside slice 1, from bank 2's read data to the enqueue entries' clock gate, as in the slice's own sign-off (-1,523 ps). Through the ports the worst runs from a column's grant register to the slice's ``gnt_ready`` register. The worst hold path enters at ``scan_in[3]`` and ends at a column entry register, and through the ports the request registers of slice 0 reach the request lane's retiming registers 134 ps early, where the top's tree clocks those registers later than the slice's clock pin plus its insertion delay.
+
+Not done
+--------
+
+The drc check of the top's stream, run on its own with lvs, had not ended after more than two hours, when this record was written, so the top has no drc figure. The flat timing sessions of func at FF and of shift had not ended either. The ECO, coverage and mutants were not run on this checkout, and neither was the shift simulation of the routed top's chains. The routed slice is that of ``8ff43cb``, whose RTL main no longer has, so every figure here is of that RTL.
