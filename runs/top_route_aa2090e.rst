@@ -82,4 +82,4 @@ The worst setup path lies inside slice 1, from bank 2's read data to the enqueue
 Not done
 --------
 
-The drc check of the top's stream, run on its own with lvs, had not ended after more than two hours, when this record was written, so the top has no drc figure. The flat timing sessions of func at FF and of shift had not ended either. The ECO, coverage and mutants were not run on this checkout, and neither was the shift simulation of the routed top's chains. The routed slice is that of ``8ff43cb``, whose RTL main no longer has, so every figure here is of that RTL.
+The drc check of the top's stream, run on its own with lvs, cut the die into 1,199 windows and had checked 222 of them in about two hours, so it was stopped, and the top has no drc figure. At that rate the whole check needs about nine hours on three jobs. The flat timing sessions of func at FF and of shift had not ended either. The ECO, coverage and mutants were not run on this checkout, and neither was the shift simulation of the routed top's chains. The routed slice is that of ``8ff43cb``, whose RTL main no longer has, so every figure here is of that RTL.
