@@ -34,7 +34,7 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 | static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.93% on VDD and 0.89% on VSS at the workload's 80.1 mW (estimate, typical-only macro views), worst at the state macro, on the routed slice of `8ff43cb`; top 2.21% on VDD and 1.01% on VSS at 30.5 mW on the bump sites, worst at the band's north-east corner; summed 3.14% on VDD and 1.90% on VSS (`make ir-sum`'s script on the two reports) | slice_signoff_8ff43cb, top_route_aa2090e |
 | revision aging | about 2,000 cells more, 55% utilization | patch in `eco/`, applied to the RTL of `7a89cc6`: 135,226 cells at synthesis against 115,688 (17.9% more cell area), which sets the outline; its bench passes 13 of 15 at `605f9a1` (closes and review fail) | slice_route_5c846bc, bench_605f9a1 |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees laid out from the floorplan, clones with open inputs joined (`3045792`), and since `005bd2a` the tree builder's cloned rib buffers removed, whose loads move to a leaf of their own region's tree; port skew 265 ps and clock pin slew 188 ps on the routed top without that change | slice_route_5c846bc, top_route_aa2090e, top_clock_005bd2a |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (RTL of `8ff43cb`, new outline): detailed routing with no violation in 3 h 19 min at a peak of 47 GB, fill and GDS, without the ECO; its whole sign-off passes design, structure, placement, crossings, grid, equiv, lvs, routing, drc, macros, corners, parasitics, sdc, constrained, exceptions and power and fails slack, clocks, electrical, rtl, gatesim, ir and record. Top on that slice's hand-off views (`aa2090e`): detailed routing with no violation in 3 h 12 min on eight threads at 14.5 GB, fill and a GDS with the slices merged; its sign-off passes size, design, structure, crossings, constrained, placement, grid, macros, routing, corners, parasitics, sdc, exceptions, power, ir and lvs, and leaves bench, gatesim, equiv and rtl (the slices' rewired scan inputs), slack, clocks, electrical, levels and record open; drc as in the run record | slice_signoff_8ff43cb, top_route_aa2090e |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | slice (RTL of `8ff43cb`, new outline): detailed routing with no violation in 3 h 19 min at a peak of 47 GB, fill and GDS, without the ECO; its whole sign-off passes design, structure, placement, crossings, grid, equiv, lvs, routing, drc, macros, corners, parasitics, sdc, constrained, exceptions and power and fails slack, clocks, electrical, rtl, gatesim, ir and record. Top on that slice's hand-off views (`aa2090e`): detailed routing with no violation in 3 h 12 min on eight threads at 14.5 GB, fill and a GDS with the slices merged; its sign-off passes size, design, structure, crossings, constrained, placement, grid, macros, routing, corners, parasitics, sdc, exceptions, power, ir and lvs, and leaves bench, gatesim, equiv and rtl (the slices' rewired scan inputs), slack, clocks, electrical, levels and record open; its drc was stopped at 222 of 1,199 windows after two hours, about nine hours' work in all | slice_signoff_8ff43cb, top_route_aa2090e |
 
 In place: the specification and plan, the design review in four rounds, the reference model and testbench, the RTL of both levels at full size, revision aging as a patch with its own runs, the constraints of both modes at both levels, the flow of both levels from synthesis to GDS with designed floorplans, scan stitching, clock trees, routing, ECO, fill and hand-off views, and the project's own checks. CI (`make test`) runs the function sign-off of both levels with its misses listed, the slice flow through global placement with the floorplan check, the SLVT share and early sign-off, the top's synthesis with early sign-off, the four-state run and the grant latency check.
 
