@@ -184,7 +184,7 @@ Mutant 109 is ``follow_want[4]``, which is grant context 1 in Yosys's numbering.
 
 Mutant 98 withholds the room for a second write from bank 1's write buffer while the packer's write stage holds a write to that bank, unless the buffer writes its macro in that cycle. A close that finds no room waits in the close queue and issues in a later cycle with room. Moving slices 2 and 3 of the bursts run to bank 1 with three or four closes beside their bank reads did not catch it, since the close queue took every close that the mutant deferred and the descriptors after the closes went to other queues. Slices 2 and 3 now read bank 1, and the last queue that they close there takes an append in the cycle after its close. With the mutant that append meets its queue's close still waiting and the slice loses a cycle, which the run's rate check of one descriptor a cycle fails (slice 2, 29 descriptors in 30 cycles). Slice 1 still reads bank 0, and slices 4 to 7 bank 2 as before.
 
-The bench check at ``7c2a181``, with both cases, passes 15 of 15 at both levels with the figures above. The runs that caught other mutants of the draw at ``950ce40`` were not run again on those mutants, except mutant 10 on the random run.
+The bench check at ``7c2a181``, with both cases, passes 15 of 15 at both levels with the figures above. The runs that caught other mutants of the draw at ``950ce40`` were not run again on those mutants, except mutant 10 on the random run. The mutants check was then run again at ``2664dec``, the merge of both cases, in 31 minutes with three jobs. It caught 23 of 30 over all modules (76.7%, against 85%) and 15 of 20 in control logic (75%, against 70%), with 98 and 109 now caught. The all-modules survivors are 8, 14, 16, 20, 21, 26 and 28, and the control survivors are 90, 96, 102, 104 and 107.
 
 Initial values
 --------------

@@ -77,9 +77,14 @@ Flat timing
     flat timing: FAIL func SS setup WNS -1537.4 ps TNS -40294.300 ns, worst through the slices' ports -798.5 ps (propagated clocks)
     flat timing: FAIL func SS hold WNS -335.7 ps TNS -207.825 ns, worst through the slices' ports -133.9 ps (propagated clocks)
 
+The session of func at FF followed::
+
+    flat timing: INFO func FF setup WNS -691.8 ps TNS -8803.180 ns, worst through the slices' ports -295.5 ps (propagated clocks)
+    flat timing: FAIL func FF hold WNS -285.0 ps TNS -352.539 ns, worst through the slices' ports -170.7 ps (propagated clocks)
+
 The worst setup path lies inside slice 1, from bank 2's read data to the enqueue entries' clock gate, as in the slice's own sign-off (-1,523 ps). Through the ports the worst runs from a column's grant register to the slice's ``gnt_ready`` register. The worst hold path enters at ``scan_in[3]`` and ends at a column entry register, and through the ports the request registers of slice 0 reach the request lane's retiming registers 134 ps early, where the top's tree clocks those registers later than the slice's clock pin plus its insertion delay.
 
 Not done
 --------
 
-The drc check of the top's stream, run on its own with lvs, cut the die into 1,199 windows and had checked 222 of them in about two hours, so it was stopped, and the top has no drc figure. At that rate the whole check needs about nine hours on three jobs. The flat timing sessions of func at FF and of shift had not ended either. The ECO, coverage and mutants were not run on this checkout, and neither was the shift simulation of the routed top's chains. The routed slice is that of ``8ff43cb``, whose RTL main no longer has, so every figure here is of that RTL.
+The drc check of the top's stream, run on its own with lvs, cut the die into 1,199 windows and had checked 222 of them in about two hours, so it was stopped, and the top has no drc figure. At that rate the whole check needs about nine hours on three jobs. The flat timing sessions of shift had not ended either. The ECO, coverage and mutants were not run on this checkout, and neither was the shift simulation of the routed top's chains. The routed slice is that of ``8ff43cb``, whose RTL main no longer has, so every figure here is of that RTL.
