@@ -50,6 +50,17 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Slice routing and ECO. The slice of `8ff43cb` routes with no violation in 3 h 19 min on eight threads and needs up to 47 GB, so a machine of 48 GB needs a swap file for it (slice_detail_8ff43cb). Its ECO on extracted parasitics moved 44 cells to a slower threshold and added 1,149 hold buffers for 351 hold endpoints and 40 buffers for 218 slew misses, and marked 10,917 nets to route again; the ECO's detailed routing held 34 GB at a fifth of its first pass beside the top's routing and was stopped, so the ECO has no result (slice_signoff_8ff43cb). The rtl check pairs only part of the registers, since the elements of unpacked arrays are named differently in the RTL and in the netlists.
 - Not done: the slice's ECO routing and its routing on the current RTL, the top's ECO and its routing with the clone removal, `make signoff` from a clean checkout, LVS of the slices' interiors at the top (traced to their pins only, as the kit has no LVS deck), revision aging past synthesis, and the RTL freeze.
 
+## RTL freeze
+
+The base RTL is frozen at `aa1a21e`, and `rtl/` is the same in every later commit up to `bb392eb`. From here on a change to `rtl/` needs a reason from a report, a review or a failing test, stated in its commit. Revision aging is built from this RTL with the patch in `eco/`, inside the outlines and pins below, which both revisions share.
+
+| Level | Outline | Pins |
+|---|---|---|
+| slice | 256.18 by 203.58 um (core 254.02 by 201.42 um) | 301 signal pins on the north edge on M5, placed by `flow/slice/floorplan.tcl` |
+| top | 1,084.7 by 542.7 um, 2.00:1, channels 11.61 to 12.00 um | 482 on the west edge, 1,168 on the east edge and 29 on the south edge, placed by `flow/top/floorplan.tcl` |
+
+The RTL carries three known misses into the freeze, each listed under Status: the slice's link chase (review finding R12, placed WNS -1,130 ps, nine timing run records), late first requests in 20 of 400 random seeds (R13, four random run records) and the slice's size (R11, not attempted). The build from this RTL goes on to GDS and sign-off with them, and the design is not signed off.
+
 ## Using the repository
 
 | Command | What it does |
