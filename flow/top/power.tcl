@@ -94,6 +94,34 @@ foreach g {0 1} {
     place_at_port [register u_gnt_decode.ready\[$g\]] gnt_ready\[$g\]
 }
 
+# the grant decoder's pin side beside the grant pins' middle, a flop's width
+# apart: gnt_valid and gnt_data have 441 ps to reach these registers, and
+# the counts feed the fit that selects on gnt_data; left to the placer, they
+# followed the queues' loads into the band, so that a grant path ran 540 um
+# north and back to ready
+set names {}
+foreach g {0 1} {
+    lappend names u_gnt_decode.push\[$g\] u_gnt_decode.pin_valid\[$g\]
+}
+lappend names u_gnt_decode.stream_1_older
+for {set s 0} {$s < 8} {incr s} {
+    for {set bit 0} {$bit < 3} {incr bit} { lappend names u_gnt_decode.g_slice\[$s\].count\[$bit\] }
+}
+foreach g {0 1} {
+    for {set bit 0} {$bit < 9} {incr bit} { lappend names u_gnt_decode.g_pin\[$g\].grant\[$bit\] }
+    for {set bit 0} {$bit < 8} {incr bit} { lappend names u_gnt_decode.g_pin\[$g\].slice_onehot\[$bit\] }
+}
+set xs {}
+foreach bterm [$block getBTerms] {
+    if {[string match {gnt_*} [$bterm getName]]} { lappend xs [[$bterm getBBox] xCenter] }
+}
+set grant_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+set grant_y [expr {[$core yMin] + $inset}]
+foreach name $names {
+    set inst [register $name]
+    place_beside $inst $grant_x $grant_y [[$inst getMaster] getWidth]
+}
+
 # the synchronisers that gate each edge's ready or valid outputs, beside
 # the middle of those outputs' pins
 foreach {edge ports} {west enq_ready south gnt_ready east req_valid} {
