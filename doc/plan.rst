@@ -135,6 +135,8 @@ Wires between the west end of the band, the south pins, the east end and the far
 
 The placer draws a register toward its far inputs, which leaves too little of the cycle on its output side. The power stage therefore places the registers of the ready, valid and request outputs beside their pins, the edge synchronisers beside the middle of their edge's gated pins, and the grant column registers beside their slice's grant pins, before global placement. The request output registers stand a flop's width apart, so that their load multiplexers and the pins' wires have room between them, and the two entries behind each are left to the placer. Each lane's column skid and send registers stand beside its slice's request pins, since the placer drew them to the east end as well. With the entries beside the pins, the last 20 um of the band had held most of the global router's overflow.
 
+The grant decoder's pin side stands beside the middle of the grant pins in the south channel, a flop's width apart: the pin registers, their valid and order bits, the push registers and each slice's count register. A grant reaches these registers within the 441 ps that its budget leaves, and the counts form the outcomes that the incoming grant selects among. Left to the placer, they followed the queues' loads into the band, so that the path from the grant pins to ``ready`` ran north to the band and back. The queues themselves, which feed the columns, are left to the placer. A grant that finds its queue empty passes it in the same cycle, so the path from these registers to the column's grant register and clock gate crosses the die with the queue's bypass and the column's load logic on it.
+
 Floorplan
 ---------
 

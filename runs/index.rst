@@ -79,6 +79,7 @@ b57b45b slice placement    -1,134    -4,091    +39.7     not run  not run       
 b57b45b slice clock tree   -1,184    -4,286    +9.8 (FF) not run  not run          126,178 25,855 um2, 51%          `slice_detail_8ff43cb`
 7df8a1a slice placement    -1,092    -3,813    +30.6     not run  not run          127,382 24,579 um2, 48%          `slice_signoff_8ff43cb`
 950ce40 slice placement    -1,130    -3,947    +39.8     not run  not run          127,418 24,657 um2, 48%          `random_aa1a21e`
+3e363c0 top   placement    -519      -188.0    +41.8     not run  not run          35,577  425,314 um2, 73% of core `top_grant_3e363c0`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -131,3 +132,4 @@ Runs that decided something have a record:
 * `bench_54adf7c`: the slice's credit on the specification's new rule, carried only from an empty answer, with which the review rate case begins with no credit and reaches 100% at both header settings and both levels, and the late starts of the ``reset`` run and 13 random seeds that the new traffic meets in the unpacker's reads.
 * `bench_e20a22a`: the late starts of the merged credit rule, a close's link record dropped when it met a state write-back (the ``reset`` run) and now kept for a free cycle, read priorities by the follower's start tried and withdrawn after they failed the ``workload`` run, and the random seeds that still fail.
 * `random_aa1a21e`: the random run's late starts traced to an open second word held back behind a close at a later slot offset, to a head read made again without its second word and to a refresh put off by an arriving word, the unpacker changes that take the failing seeds 1 to 400 from 35 to 20, and the ten new failures.
+* `top_grant_3e363c0`: the grant decoder's pin side placed beside the south grant pins before global placement, after which every path from the grant pins meets timing, the crossing of the die falls on the paths from the pin side through the empty queue's bypass to the columns and through gates shared with the queues back to ``ready``, and lane 4's request data is the top's worst.
