@@ -132,4 +132,4 @@ Runs that decided something have a record:
 * `bench_54adf7c`: the slice's credit on the specification's new rule, carried only from an empty answer, with which the review rate case begins with no credit and reaches 100% at both header settings and both levels, and the late starts of the ``reset`` run and 13 random seeds that the new traffic meets in the unpacker's reads.
 * `bench_e20a22a`: the late starts of the merged credit rule, a close's link record dropped when it met a state write-back (the ``reset`` run) and now kept for a free cycle, read priorities by the follower's start tried and withdrawn after they failed the ``workload`` run, and the random seeds that still fail.
 * `random_aa1a21e`: the random run's late starts traced to an open second word held back behind a close at a later slot offset, to a head read made again without its second word and to a refresh put off by an arriving word, the unpacker changes that take the failing seeds 1 to 400 from 35 to 20, and the ten new failures.
-* `top_grant_3e363c0`: the grant decoder's pin side placed beside the south grant pins before global placement, after which every path from the grant pins meets timing, the crossing of the die falls on the paths from the pin side through the empty queue's bypass to the columns and through gates shared with the queues back to ``ready``, and lane 4's request data is the top's worst.
+* `top_grant_3e363c0`: the grant decoder's pin side placed beside the south grant pins before global placement, after which every path from the grant pins meets timing, the paths from the pin side through the empty queue's bypass to the columns still cross the die, as they did before, ``push`` reaches ``ready`` through gates shared with the queues, a placement region for the decoder's fan-in stops the placer, and lane 4's request data is the top's worst.

@@ -73,7 +73,7 @@ queue entries and ``entries``       193       -142 ps
 
 The queue misses come from the column side. The queue of slice 0, whose column stands at the upper row's north edge (y = 430 um), now lies in the channel between the rows, so the pop from ``g_column[0].gnt_ready_to_pop`` crosses the upper row to it (-112 ps at ``g_slice[0].entry[3]``). The column resets cross in the same way (-142 ps from ``u_reset_tree.g_leaf[12]`` to ``g_slice[4].entries[1]``). Six of the eight ``returned`` registers were drawn into the south channel by the counts and two into the middle channel at y = 108 and 118 um, so that the column's reset and ``slice_take`` cross to them, and ``returned`` of slice 4 misses by 271 ps, while the worst path from a ``returned`` register on to its count has 99 ps to spare. Held beside its column, a queue would take these misses off the column side.
 
-The larger cost of the change lies on the paths from the pin side to the columns. A grant that finds its queue empty passes it in the same cycle (``head_valid`` takes ``first_valid`` and ``head_data`` takes ``first_data``), so the pin registers, ``push`` and ``stream_1_older`` reach the column's grant register, skid and clock gate enable through the queue's bypass and the column's load logic, across the die in one cycle. Of the column endpoints, 154 fail on such paths, the worst by 385 ps::
+The paths from the pin side to the columns are the decoder's hardest. A grant that finds its queue empty passes it in the same cycle (``head_valid`` takes ``first_valid`` and ``head_data`` takes ``first_data``), so the pin registers, ``push`` and ``stream_1_older`` reach the column's grant register, skid and clock gate enable through the queue's bypass and the column's load logic, across the die in one cycle. Of the column endpoints, 154 fail on such paths, the worst by 385 ps::
 
      96.47   96.47 v u_gnt_decode.push[0]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_R)
     348.16 1128.95 v _35815_/Y (AO21x2_ASAP7_75t_R)
@@ -81,11 +81,39 @@ The larger cost of the change lies on the paths from the pin side to the columns
       0.01 1239.11 ^ g_column[0].u_gnt_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
                    -385.01   slack (VIOLATED)
 
-With the pin side in the band, these paths ran along the band only, and the grant pins' paths crossed from the south edge instead. This run gives no figure for them before the change. ``push`` shows why placement alone cannot settle both: its input is formed from the grant pins in the same cycle (12 ps to spare here), and its output reaches the column's clock gate enable in the next, so one of its two cycles must hold the crossing together with logic at both ends. A register between the queue's bypass and the column would give the crossing a cycle of its own, which changes the RTL and the grant path's stage count, and was not tried.
+These paths crossed the die before the change as well, from the queues in the band down to the lower row's columns (see the diagnostic placements below). ``push`` shows why placement alone cannot settle both: its input is formed from the grant pins in the same cycle (12 ps to spare here), and its output reaches the column's clock gate enable in the next, so one of its two cycles must hold the crossing together with logic at both ends. A register between the queue's bypass and the column would give the crossing a cycle of its own, which changes the RTL and the grant path's stage count, and was not tried.
 
 The worst path of the top is now lane 4's request data, from the send register at slice 4's request pins to the output register at the east pins (-519 ps, with 705 of the failing endpoints in the request lanes). The change does not touch that path. Run record top_8ff43cb gives no placed figure for it, so whether it moved is not known. The other failing groups are the grant column registers' paths into the slices' ``gnt_data`` pins (-254 ps), which the slice view's input check and the ideal clock at placement set, and ``rst_n`` to the south and east edge synchronisers (-256 and -245 ps).
+
+Diagnostic placements
+---------------------
+
+The placement without routability was repeated on the power stage's database of this commit, with the same settings, so that the two diagnostics compare with each other (but not with the flow's runs, since they have neither the routability mode nor the place stage's repair):
+
+========================================= ================ ================
+Figure at SS, global placement only       bb392eb          3e363c0
+========================================= ================ ================
+WNS                                       -967 ps          -867 ps
+worst path from the grant pins            -550 ps          +44 ps
+worst path from the pin side to a column  -832 ps          -546 ps
+worst path into a queue                   -452 ps          -146 ps
+========================================= ================ ================
+
+Before the change, the worst path of the diagnostic ended at column 4 at the lower row's north edge (``g_column[4].gnt_ready_to_pop``, -967 ps), and the worst from the decoder's registers reached the same register from the band (-832 ps), so the crossing from the decoder to the columns is not new. After it, the worst column path runs from ``g_pin[0].grant[5]`` in the south channel to ``g_column[0].gnt_register[5]`` at the upper row::
+
+    326.17  326.17 ^ u_gnt_decode.g_pin[0].grant[5]$_DFFE_PN_/QN (SDFHx1_ASAP7_75t_R)
+    148.94 1023.31 v place42983/Y (BUFx6f_ASAP7_75t_L)
+    322.98 1413.27 v _46138_/Y (OA21x2_ASAP7_75t_R)
+                   -545.80   slack (VIOLATED)
+
+A placement region was also tried in these diagnostics. The fan-in of the decoder's placed registers, traced back to registers and ports, holds 676 cells (66.6 um2). Put in an exclusive region over the south channel, 60 um wide around the grant pins, they made global placement stop at its first iteration (GPL-0304). A region 200 um wide with an initial density penalty of 1e-5, and one 200 um wide that reached 60 um north over the lower row, stopped the same way::
+
+    [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan. Re-run with a smaller init_density_penalty value.
+
+The placer gave those two regions 64 and 8 bins. The region was not taken into the flow.
 
 Not run
 -------
 
-The project's floorplan check (``scripts/check_floorplan.tcl``) passed all its items on the placed database. No stage after placement was run, nor the sign-off. There was no second global placement, neither with the shared gates of the decoder held at the pins (for example by a placement region around the fan-in of ``ready``, ``push`` and ``count``), nor with the queues and ``returned`` held beside their columns. The placement without routability that located the cause was a diagnostic and is not a flow stage. Its figures do not compare with those of a flow run.
+The project's floorplan check (``scripts/check_floorplan.tcl``) passed all its items on the placed database. No stage after placement was run, nor the sign-off. There was no second flow placement, neither with the shared gates of the decoder held at the pins by some means other than a region, nor with the queues and ``returned`` held beside their columns. The placements without routability were diagnostics, run outside the flow.
