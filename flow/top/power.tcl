@@ -94,11 +94,11 @@ foreach g {0 1} {
     place_at_port [register u_gnt_decode.ready\[$g\]] gnt_ready\[$g\]
 }
 
-# the grant decoder's pin side beside the grant pins' middle, a flop's width
-# apart: gnt_valid and gnt_data have 441 ps to reach these registers, and
-# the counts feed the fit that selects on gnt_data; left to the placer, they
-# followed the queues' loads into the band, so that a grant path ran 540 um
-# north and back to ready
+# the grant decoder's pin side beside the middle of the grant pins, a
+# flop's width apart. A grant has 441 ps to reach these registers, and the
+# fit that it selects among is formed from the counts. Left to the placer,
+# they followed the queues into the band, and the path from the grant pins
+# to ready ran there and back
 set names {}
 foreach g {0 1} {
     lappend names u_gnt_decode.push\[$g\] u_gnt_decode.pin_valid\[$g\]
