@@ -20,22 +20,17 @@ foreach net [[ord::get_db_block] getNets] {
 set report $build/reports/5_1_grt
 global_route -congestion_iterations 100 -congestion_report_file $report.congestion.rpt -verbose
 
-# slew again and hold on the routed parasitics, at SS and FF, both with
-# scan_en free so that its own tree and the shift paths are repaired
+# slew again on the routed parasitics, with scan_en free so that its own
+# tree is repaired; hold is left to the ECO stage on extracted parasitics,
+# because inside the incremental router every hold buffer reroutes its
+# gcells, and the repair took 70 minutes for 203 buffers
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
-set_false_path -from [get_ports scan_en]
-if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations} message]} {
-    puts "hold repair stopped: $message"
-}
 set_case_analysis 0 [get_ports scan_en]
 connect_supplies
-
-# the hold buffers beside the banks' write buffers found no site within the
-# placer's default reach of about 27 um, so they may go further
 detailed_placement -max_displacement {100 50}
 global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
 
