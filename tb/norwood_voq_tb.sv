@@ -58,6 +58,8 @@ module norwood_voq_tb;
   localparam int RANDOM_PHASE_CYCLES = 400;
   localparam int RANDOM_LEAD_SEED = 24;
   localparam int RANDOM_LEAD_PHASES = 4;
+  localparam int CLOSING_SEEDS[2] = '{27, 17};
+  localparam int CLOSING_PHASES[2] = '{2, 1};
 
   localparam int RATE_WARMUP = 200;
   localparam int RATE_WINDOW = 1500;
@@ -1779,8 +1781,53 @@ module norwood_voq_tb;
       void'($urandom(seed));
     end
     random_phases(RANDOM_PHASES, queues);
+    if (!seed_given)
+      foreach (CLOSING_SEEDS[k]) begin
+        stall_lanes = 0;
+        drain(0);
+        void'($urandom(CLOSING_SEEDS[k]));
+        closing_word_phases(CLOSING_PHASES[k]);
+      end
     stall_lanes = 0;
     final_checks();
+  endtask
+
+  // queues 4 to 7 of slice 0 from empty, at most one descriptor a cycle, with new headers that close
+  // words often, grants of up to 4 cells on both grant streams and a few grants for empty queues
+  task automatic closing_word_phases(int phases);
+    for (int phase = 0; phase < phases; phase++) begin
+      int enqueue_pct;
+      int header_pct;
+      int grant_pct;
+      int empty_pct;
+      int cells;
+      enqueue_pct = $urandom_range(90, 30);
+      header_pct = $urandom_range(60);
+      grant_pct = $urandom_range(70, 17);
+      empty_pct = $urandom_range(5);
+      cells = $urandom_range(4, 1);
+      stall_lanes = phase % 2;
+      $display("NOTE random: closing-word phase %0d, enqueue %0d%%, new header %0d%%, grants %0d%% of up to %0d cells, empty queues %0d%%",
+               phase, enqueue_pct, header_pct, grant_pct, cells, empty_pct);
+      repeat (RANDOM_PHASE_CYCLES) begin
+        if ($urandom_range(99) < enqueue_pct) begin
+          int q;
+          q = 4 + $urandom_range(3);
+          if (enq_fifo[stream_of(q)].size() < 4) begin
+            if ($urandom_range(99) < header_pct)
+              new_header(0, q);
+            push_descriptor(0, q, pick_length(1));
+          end
+        end
+        for (int g = 0; g < GRANT_STREAMS; g++) begin
+          if ($urandom_range(99) < grant_pct && gnt_fifo[g].size() < 3)
+            grant(g, 0, 4 + $urandom_range(3), $urandom_range(cells, 1));
+          if ($urandom_range(99) < empty_pct && gnt_fifo[g].size() < 3)
+            grant(g, 0, 100 + $urandom_range(27), $urandom_range(4, 1));
+        end
+        wait_cycles(1);
+      end
+    end
   endtask
 
   task automatic random_phases(int phases, int queues[6]);
