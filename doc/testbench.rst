@@ -48,7 +48,7 @@ review       two 4-cell grants for one deep queue, bursts on the credit of an  e
 random       six queues of slice 0 on four streams with random rates and
              header changes, grants of 1 to 4 cells to them and to other
              slices, lane 0 stalled in alternate phases, a short epoch period
-             in some phases
+             in some phases, then closing-word phases on queues 4 to 7
 ============ ================================================================= ===================================================================
 
 Fill at the reserve
@@ -109,6 +109,8 @@ Random run
 ----------
 
 The ``random`` run exercises slice 0 on six queues fed on four streams, two queues to each of streams 0 and 1, in eight phases of 400 cycles. Without a ``+seed`` plusarg it first plays four phases drawn from seed 24, which reach a head read made again beside its second word (see Coverage and mutants), and then the eight phases drawn from seed 1. Each phase draws its enqueue rate, the share of descriptors with a new header (90% in every third phase), the grant rate and the rate of grants for other slices. Lane 0 is stalled at random in alternate phases, and the epoch advances every 151 cycles in the third to fifth phases. Buffer offsets take random values over all 15 bits, and ``scan_in`` changes every cycle, which must change nothing while ``scan_en`` is low. The scoreboard judges every request, and the final drain and ``FREE_WORDS`` reads find lost descriptors and words never freed.
+
+Without a ``+seed`` plusarg the run then drains slice 0 and plays closing-word phases on queues 4 to 7, which are empty at that point: two phases drawn from seed 27 and, after another drain, one drawn from seed 17. Each phase offers a descriptor for one of the four queues in 30% to 90% of cycles, each on its own stream, so that the slice can take one a cycle. Up to 60% of them carry a new header, so that words close often while grants read them. Grants for the four queues are offered on both grant streams in 17% to 70% of cycles, each of 1 to c cells with c drawn from 1 to 4 for the phase, and up to 5% of cycles add a grant for an empty queue (100 to 127). Lane 0 is stalled at random in the second phase from seed 27.
 
 The scoreboard learns of a write to ``EPOCH_PERIOD`` only from its response, which can leave lane 0 long after the write has taken effect. While such a write is outstanding, the epoch of a descriptor is bounded from below by its value when the write was accepted and from above by the faster of the two periods.
 
@@ -185,6 +187,36 @@ Mutant 109 is ``follow_want[4]``, which is grant context 1 in Yosys's numbering.
 Mutant 98 withholds the room for a second write from bank 1's write buffer while the packer's write stage holds a write to that bank, unless the buffer writes its macro in that cycle. A close that finds no room waits in the close queue and issues in a later cycle with room. Moving slices 2 and 3 of the bursts run to bank 1 with three or four closes beside their bank reads did not catch it, since the close queue took every close that the mutant deferred and the descriptors after the closes went to other queues. Slices 2 and 3 now read bank 1, and the last queue that they close there takes an append in the cycle after its close. With the mutant that append meets its queue's close still waiting and the slice loses a cycle, which the run's rate check of one descriptor a cycle fails (slice 2, 29 descriptors in 30 cycles). Slice 1 still reads bank 0, and slices 4 to 7 bank 2 as before.
 
 The bench check at ``7c2a181``, with both cases, passes 15 of 15 at both levels with the figures above. The runs that caught other mutants of the draw at ``950ce40`` were not run again on those mutants, except mutant 10 on the random run. The mutants check was then run again at ``2664dec``, the merge of both cases, in 31 minutes with three jobs. It caught 23 of 30 over all modules (76.7%, against 85%) and 15 of 20 in control logic (75%, against 70%), with 98 and 109 now caught. The all-modules survivors are 8, 14, 16, 20, 21, 26 and 28, and the control survivors are 90, 96, 102, 104 and 107.
+
+The seven survivors of ``2664dec`` other than the five that cannot be caught at the ports were made again by hand in a copy of the RTL outside the repository, at the places that the check's mutated netlist gives. The netlist names the elements of an unpacked array of registers by their own index, as the RTL does, while a flattened vector such as ``context_grant`` or ``pair_granted`` counts its elements from the other end. Mutants 14 and 102 therefore concern grant context 2, mutant 16 context 5 and mutant 26 the weight of context 4 in the lead of context 2, while ``context_grant[39]`` of mutant 90 is context 1, and ``pair_granted[3]`` and ``granted_read[0]`` of mutants 96 and 104 are contexts 2 and 5. The twelve runs of the bench of ``bb392eb``, built as the bench check builds it and started as the mutants check starts them, passed on each copy. The closing-word phases of the random run (see Random run) catch two of them, and the bench built with the check's own mutated netlist fails in the same cycles.
+
+======== ============================================================= ===============================================================
+Mutant   Change, as made again                                         Outcome
+======== ============================================================= ===============================================================
+14       close queue entry 0 dropped from the class of context 2's     caught by random in the phases from seed 27, where the word after
+         second word when that word comes from bank 0 or 1 or from     the second one is read as a bank word while its close still
+         the open-word port                                            waits (queue 5, descriptor 59 altered at cycle 5,403)
+16       close queue dropped from the class of context 5's second      survives, not reached
+         word from bank 3
+26       bit 3 of context 4's weight inverted in the lead of context   survives, not reached
+         2 formed for an empty answer
+90       context 1's close queue entry reaches the open-word read in   survives, not reached
+         every cycle, granted or not
+96       context 2's second-word read kept due after its grant         survives, not reached
+102      copy record of context 2 set in every cycle without a close   caught by random in the phase from seed 17, where a refresh reads
+         of its word, and held at such a close                         a word after it from a stale record (queue 4, descriptor 174
+                                                                       altered at cycle 6,279)
+104      context 5's refresh taken to bring the pending word without   survives, not reached
+         its own read
+======== ============================================================= ===============================================================
+
+The seeds were chosen by drawing such phases in a copy of the bench built with the check's mutated netlist, and a draw was kept only when it failed on its mutant and passed with no mutant on. The kept phases, and 40 draws of six phases from reset on queues 0 to 3 fed on stream 1 alone, caught none of 16, 26, 90, 96 and 104. These draws also meet the known misses of the random run. Nine of the 40 draws from reset fail with no mutant on, with a first request 7 cycles after its grant was due or an idle cycle inside a burst, as random seeds beyond 60 do (run record bench_605f9a1).
+
+Mutant 90 needs a read of the open-word port by another context for the closing word in entry 0 of the close queue, while both entries are full and context 1 is classed to entry 1. Mutant 104 needs context 5, next behind the running burst, to lose a refresh or a repeated head read of its closing word to an older urgent read of the same port while the close is recorded. A directed case on slice 1 of the race run was tried in a copy of the bench. One-cell bursts read bank 2 back to back while the closes of up to eight queues waited for room in that bank's write buffer, and grants for two of the closing queues followed. Both entries filled, but the older grant always read its closing word in the cycle after it was taken, before the younger grant was taken, so neither cycle arose. A 4-cell grant for an empty queue ahead of the two, whose early end makes both urgent at once, did not give one either, and the case was not kept. Mutant 16 needs context 5 to receive a second word from bank 3 whose successor still waits in the close queue, and to want that successor in the cycle of the arrival.
+
+Mutant 26 changes the lead of context 2 by 8 cycles for one cycle, and only when the ring holds every context at once, context 3 ends with an empty answer and context 4 waits ahead of context 2 without starting. The lead only ranks context 2's reads as urgent or not in that cycle. Mutant 96 repeats context 2's read of its second word in every cycle until its head word arrives. Each read returns the same closed word, so the held copy does not change, but each takes a cycle of that bank, which can put off a read of another context that is not urgent, or a write into the bank. No run was found in which either of the two changes what the ports show, and neither is shown to be unobservable, so both stay listed as survivors.
+
+The bench check at ``0a049f9``, with the closing-word phases, passes 15 of 15 at both levels with ``enqueue_pct`` 99.990, ``request_pct`` 100.000 and ``grant_latency_max`` 6. Its runs took 27.6 s at the slice level and 29.0 s at the top (``rtl_simulation_s``), of which the random run took 3.3 s and 3.4 s.
 
 Initial values
 --------------
