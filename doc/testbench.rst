@@ -188,7 +188,7 @@ Mutant 98 withholds the room for a second write from bank 1's write buffer while
 
 The bench check at ``7c2a181``, with both cases, passes 15 of 15 at both levels with the figures above. The runs that caught other mutants of the draw at ``950ce40`` were not run again on those mutants, except mutant 10 on the random run. The mutants check was then run again at ``2664dec``, the merge of both cases, in 31 minutes with three jobs. It caught 23 of 30 over all modules (76.7%, against 85%) and 15 of 20 in control logic (75%, against 70%), with 98 and 109 now caught. The all-modules survivors are 8, 14, 16, 20, 21, 26 and 28, and the control survivors are 90, 96, 102, 104 and 107.
 
-The seven survivors of ``2664dec`` other than the five that cannot be caught at the ports were made again by hand in a copy of the RTL outside the repository, at the places that the check's mutated netlist gives. The netlist names the elements of an unpacked array of registers by their own index, as the RTL does, while a flattened vector such as ``context_grant`` or ``pair_granted`` counts its elements from the other end. Mutants 14 and 102 therefore concern grant context 2, mutant 16 context 5 and mutant 26 the weight of context 4 in the lead of context 2, while ``context_grant[39]`` of mutant 90 is context 1, and ``pair_granted[3]`` and ``granted_read[0]`` of mutants 96 and 104 are contexts 2 and 5. The twelve runs of the bench of ``bb392eb``, built as the bench check builds it and started as the mutants check starts them, passed on each copy. The closing-word phases of the random run (see Random run) catch two of them, and the bench built with the check's own mutated netlist fails in the same cycles.
+The seven survivors of ``2664dec`` other than the five that cannot be caught at the ports were made again by hand in a copy of the RTL outside the repository, at the places that the check's mutated netlist gives. The netlist names the elements of an unpacked array of registers by their own index, as the RTL does, while a flattened vector such as ``context_grant`` or ``pair_granted`` counts its elements from the other end. Mutants 14 and 102 therefore concern grant context 2, mutant 16 context 5 and mutant 26 the weight of context 4 in the lead of context 2, while ``context_grant[39]`` of mutant 90 is context 1, and ``pair_granted[3]`` and ``granted_read[0]`` of mutants 96 and 104 are contexts 2 and 5. The twelve runs of the bench of ``bb392eb``, built as the bench check builds it and started as the mutants check starts them, passed on each copy. The first copy of mutant 102 cleared the record at the context's creation and at each arrival, where the mutated netlist sets it. The corrected copy passes the eleven runs that are unchanged since ``bb392eb`` and the random run up to its closing-word phases. The closing-word phases of the random run (see Random run) catch mutants 14 and 102, and the hand-made copies and the bench built with the check's own mutated netlist fail in the same cycles.
 
 ======== ============================================================= ===============================================================
 Mutant   Change, as made again                                         Outcome
@@ -203,9 +203,9 @@ Mutant   Change, as made again                                         Outcome
 90       context 1's close queue entry reaches the open-word read in   survives, not reached
          every cycle, granted or not
 96       context 2's second-word read kept due after its grant         survives, not reached
-102      copy record of context 2 set in every cycle without a close   caught by random in the phase from seed 17, where a refresh reads
-         of its word, and held at such a close                         a word after it from a stale record (queue 4, descriptor 174
-                                                                       altered at cycle 6,279)
+102      copy record of context 2 set in every cycle in which it       caught by random in the phase from seed 17, where a refresh reads
+         takes over no burst's words and records no close, its         a word after it from a stale record (queue 4, descriptor 174
+         creation and arrivals included, and held at such a close      altered at cycle 6,279)
 104      context 5's refresh taken to bring the pending word without   survives, not reached
          its own read
 ======== ============================================================= ===============================================================
@@ -217,6 +217,8 @@ Mutant 90 needs a read of the open-word port by another context for the closing 
 Mutant 26 changes the lead of context 2 by 8 cycles for one cycle, and only when the ring holds every context at once, context 3 ends with an empty answer and context 4 waits ahead of context 2 without starting. The lead only ranks context 2's reads as urgent or not in that cycle. Mutant 96 repeats context 2's read of its second word in every cycle until its head word arrives. Each read returns the same closed word, so the held copy does not change, but each takes a cycle of that bank, which can put off a read of another context that is not urgent, or a write into the bank. No run was found in which either of the two changes what the ports show, and neither is shown to be unobservable, so both stay listed as survivors.
 
 The bench check at ``0a049f9``, with the closing-word phases, passes 15 of 15 at both levels with ``enqueue_pct`` 99.990, ``request_pct`` 100.000 and ``grant_latency_max`` 6. Its runs took 27.6 s at the slice level and 29.0 s at the top (``rtl_simulation_s``), of which the random run took 3.3 s and 3.4 s.
+
+The slice's mutants check at ``708337f``, whose bench is that of ``0a049f9`` (three jobs, 27 minutes), caught 24 of the 30 mutants over all modules (80%, against 85%) and 16 of the 20 in control logic (80%, against 70%), with 3 more proved equivalent. Mutants 14 and 102 are caught by the random run. The survivors over all modules are 8, 16, 20, 21, 26 and 28, and those in control logic 90, 96, 104 and 107. Of the six over all modules, 8, 20, 21 and 28 cannot be caught at the ports, so the bar of 85% needs both of 16 and 26.
 
 Initial values
 --------------
