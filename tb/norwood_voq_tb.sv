@@ -66,6 +66,9 @@ module norwood_voq_tb;
   localparam int RATE_LAG = 40;
   localparam real RATE_PCT_MIN = 99.9;
 
+  localparam int LINKED_CASES = 4;
+  localparam int LINKED_CONTEXT = 5;
+
   localparam int CLOSING_OFFSET_LOW = -8;
   localparam int CLOSING_OFFSET_HIGH = 10;
 
@@ -110,6 +113,7 @@ module norwood_voq_tb;
   bit planner_exact;
   longint planned_last[GRANT_STREAMS];
   int loose_grants;
+  int grants_taken[SLICES];
   int stall_lanes;
   int lane_hold[SLICES];
   bit lane_high[SLICES];
@@ -253,6 +257,7 @@ module norwood_voq_tb;
         s = int'(grant[11:9]);
         q = int'(grant[8:2]);
         sb.on_grant(g, grant);
+        grants_taken[s]++;
         gnt_last[g] = grant;
         gnt_accepted_at[g] = cycle;
         if (offered_stream[s][q] == g)
@@ -1736,7 +1741,53 @@ module norwood_voq_tb;
         q++;
         repeat (4) at_negedge();
       end
+    wait_bursts();
+    waiting_close_links(1);
     final_checks();
+  endtask
+
+  // the word after a burst's second word is still closing, behind another close, when the head and
+  // second word arrive, and the burst is next to start and wants that word at once. Slice 1 is idle
+  // from reset in this run, so counting its grants places each linked grant in one context.
+  task automatic waiting_close_links(int s);
+    int linked[$];
+    int closing[$];
+    int reading[$];
+    for (int r = 0; r < LINKED_CASES; r++) begin
+      linked.push_back(12 * r + 6);
+      closing.push_back(12 * r + 7);
+      reading.push_back(12 * r + 8);
+    end
+
+    // queue words
+    foreach (linked[r])
+      repeat (11)
+        push_on(1, s, linked[r], 60);
+    foreach (closing[r])
+      repeat (3)
+        push_on(1, s, closing[r], 60);
+    foreach (reading[r])
+      repeat (2)
+        push_on(1, s, reading[r], 200);
+    wait_sources();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+
+    // two closes, then the grants 1 to 4 cycles later
+    foreach (linked[r]) begin
+      while ((grants_taken[s] + 1) % 6 != LINKED_CONTEXT) begin
+        grant(0, s, 120 + grants_taken[s] % 8, 1);
+        wait_bursts();
+      end
+      at_negedge();
+      new_header(s, closing[r]);
+      push_on(1, s, closing[r], 60);
+      new_header(s, linked[r]);
+      push_on(1, s, linked[r], 60);
+      repeat (r + 1) at_negedge();
+      grant(0, s, reading[r], 1);
+      grant(0, s, linked[r], 4);
+      wait_bursts();
+    end
   endtask
 
   // every slot layout of a word and of a request
