@@ -39,7 +39,8 @@ bursts       closes on slices 1 to 7 while their bursts read one bank (see     a
              below), then back-to-back grants of mixed size on 8 queues of     and between the bursts of slice 0
              slice 0, often to one queue on both grant streams in one cycle
 race         an enqueue, a close and a grant of one queue meeting at offsets
-             of -6 to 10 cycles
+             of -6 to 10 cycles, then closes that wait while a burst's
+             second word arrives on slice 1 (see below)
 layouts      alternating headers on 16 queues                                  every closed-word layout and every request layout formed
 review       two 4-cell grants for one deep queue, bursts on the credit of an  each grant's own count and ``last``, a burst of c + credit = 8 after
              empty answer and the grants after them, then one descriptor and   an empty answer, no credit after a burst that sent descriptors,
@@ -74,6 +75,13 @@ Closes beside bank reads
 The ``bursts`` run begins on slices 1 to 7, each fed by its own stream, so that the specification's rate of one descriptor a cycle applies. Slice 1 uses bank b = 0, slices 2 and 3 bank b = 1 and slices 4 to 7 bank b = 2. In each slice, sixteen reader queues (8r + b) hold two closed words of four one-slot descriptors and an open word, and sixteen writer queues (8r + b + 4) hold open words of three slots. While the slice holds ``enq_ready`` low through its CONTROL register, the enqueue path is filled with an append to each writer, c closes of writers placed after c + s of the appends on slice s, and one descriptor for each of sixteen empty queues (8r + 1, or 8r + 3 on bank 1). The number of closes c is three on slices 1 to 3 and four on slices 4 to 7. On slices 2 and 3 the last writer closed takes one more append right after its close. A one-cell grant for each reader is then queued and enqueue is enabled again, so that bursts read closed head words back to back while the appends and closes arrive. No burst reads an open word, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when the closes of no slice fall among its bursts' head reads, which are estimated from the first requests.
 
 After reset the slice places the first words of queues 8r + b and 8r + b + 4 in bank b, so the closes write the bank that the bursts read. The four closes of slices 4 to 7 fill the write buffer of bank 2, whose entries then move down by one at each write to the macro. On bank 1 the three closes come while the buffer does not drain, so each close after the first needs the buffer's room for a second write, and the append after the last close must not wait for it. The specification does not say where words are placed, so the case keeps its purpose only while the RTL places them in this way.
+
+Closes behind a second word
+---------------------------
+
+The ``race`` run ends on slice 1, which it has not used before. Each of four linked queues (12r + 6) gets eleven one-slot descriptors, which fill a head word and a second word and leave three slots in its open word. A closing queue (12r + 7) gets three slots in its open word, and a reading queue (12r + 8) two descriptors of 200 bytes. For each linked queue in turn, a descriptor with a new header closes the open word of the closing queue, and the next one closes the open word of the linked queue. A 1-cell grant for the reading queue and a 4-cell grant for the linked queue follow r + 1 cycles later. The reading burst takes the open-word read port for its head, so the first close waits in the close queue and the second waits behind it. The linked grant reads its head and second word together, and as they arrive its burst is next to start and wants the word after them. That word must be read through the close queue, because its bank row has not been written yet.
+
+Before each case, 1-cell grants for the empty queues 120 to 127 bring the number of grants that slice 1 has accepted to the value that places the linked grant in grant context 5, since the slice takes its contexts in turn. With the RTL of this bench the second words of queues 18, 30 and 42 are in bank 3, and in the case of queue 18 the arrival meets the waiting close (see Coverage and mutants). The specification leaves the placement of words and the use of contexts free, so the case keeps its purpose only while the RTL places words and grants in this way.
 
 Grant enable during bursts
 --------------------------
@@ -219,6 +227,20 @@ Mutant 26 changes the lead of context 2 by 8 cycles for one cycle, and only when
 The bench check at ``0a049f9``, with the closing-word phases, passes 15 of 15 at both levels with ``enqueue_pct`` 99.990, ``request_pct`` 100.000 and ``grant_latency_max`` 6. Its runs took 27.6 s at the slice level and 29.0 s at the top (``rtl_simulation_s``), of which the random run took 3.3 s and 3.4 s.
 
 The slice's mutants check at ``708337f``, whose bench is that of ``0a049f9`` (three jobs, 27 minutes), caught 24 of the 30 mutants over all modules (80%, against 85%) and 16 of the 20 in control logic (80%, against 70%), with 3 more proved equivalent. Mutants 14 and 102 are caught by the random run. The survivors over all modules are 8, 16, 20, 21, 26 and 28, and those in control logic 90, 96, 104 and 107. Of the six over all modules, 8, 20, 21 and 28 cannot be caught at the ports, so the bar of 85% needs both of 16 and 26.
+
+Mutant 16 was made again by hand, as above, in a copy of the RTL with a monitor that reports each arrival of a second word while the close of the word after it waits. The case of Closes behind a second word now ends the race run. On the copy with mutant 16, the second word of queue 18 arrives from bank 3 in context 5 while the close of the next word waits in entry 0 of the close queue, and the burst wants that word at once. The mutant classes it as a bank word, so the burst reads its bank row, which has not been written since the start, and the run fails at cycle 1,200 with descriptor 8 of queue 18 altered. The bench built with the check's mutated netlist, started as the mutants check starts it, fails in the same cycle, and both pass with no mutant on. Mutants 2, 12 and 23, which the race run caught before, still fail it on that bench.
+
+======== ============================================================= ===============================================================
+Mutant   Change, as made again                                         Outcome
+======== ============================================================= ===============================================================
+16       close queue dropped from the class of context 5's second      caught by race in the case of queue 18, where the word after the
+         word from bank 3                                              second one is read from its bank row while its close still waits
+                                                                       (descriptor 8 altered at cycle 1,200)
+26       bit 3 of context 4's weight inverted in the lead of context   survives, not reached (see below)
+         2 formed for an empty answer
+======== ============================================================= ===============================================================
+
+Mutant 26 changes the lead of context 2 for one cycle, after context 3 ends its burst with an empty answer while context 4 waits ahead of context 2 without starting. The slice takes its contexts in turn, so contexts 4, 5, 0 and 1 are then held and context 2 is held or being created. Six grants were therefore accepted in six different cycles, the last of them no later than the cycle before the answer, and the answer, which is the first request of context 3, leaves the slice at least 7 cycles after its grant was accepted. The specification allows that only when ``req_ready`` was low in some of those cycles. Context 4 must also lack its head word, although its grant was accepted at least five cycles before the answer, so the reads of other contexts, new grants or waiting closes must have taken its port in each of those cycles. Where all of this holds, the mutated lead differs by 8, and it changes the order of reads only in two cases. In the first, context 2 holds no word and its correct lead is 4, with contexts 4, 5, 0 and 1 owing one cell each. Context 2 was accepted no later than the cycle before the answer and then forms its first request at least five cycles after it, so that request, too, leaves within 6 cycles only if ``req_ready`` is low in some of them. In the second, context 4 owes 8 cells (4 cells and 4 of credit), and every context behind it is then at least 8 cycles from its first request. A monitor in the hand-made copy found the mutated lead in none of the twelve runs and in none of the random run's seeds 1 to 30. An empty answer that ended while the next context did not start was seen three times, twice in the random run without a seed and once with seed 1, each time with three contexts held. No case was found that reaches the mutant, and it is not shown to be unreachable, so it stays listed as a survivor.
 
 Initial values
 --------------
