@@ -1747,8 +1747,7 @@ module norwood_voq_tb;
   endtask
 
   // the word after a burst's second word is still closing, behind another close, when the head and
-  // second word arrive, and the burst is next to start and wants that word at once. Slice 1 is idle
-  // from reset in this run, so counting its grants places each linked grant in one context.
+  // second word arrive, and the burst is next to start and wants that word at once
   task automatic waiting_close_links(int s);
     int linked[$];
     int closing[$];
@@ -1774,6 +1773,7 @@ module norwood_voq_tb;
 
     // two closes, then the grants 1 to 4 cycles later
     foreach (linked[r]) begin
+      // slice 1 has taken no grant before this task, and it takes its contexts in turn
       while ((grants_taken[s] + 1) % 6 != LINKED_CONTEXT) begin
         grant(0, s, 120 + grants_taken[s] % 8, 1);
         wait_bursts();
