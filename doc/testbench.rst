@@ -242,6 +242,8 @@ Mutant   Change, as made again                                         Outcome
 
 Mutant 26 changes the lead of context 2 for one cycle, after context 3 ends its burst with an empty answer while context 4 waits ahead of context 2 without starting. The slice takes its contexts in turn, so contexts 4, 5, 0 and 1 are then held and context 2 is held or being created. Six grants were therefore accepted in six different cycles, the last of them no later than the cycle before the answer, and the answer, which is the first request of context 3, leaves the slice at least 7 cycles after its grant was accepted. The specification allows that only when ``req_ready`` was low in some of those cycles. Context 4 must also lack its head word, although its grant was accepted at least five cycles before the answer, so the reads of other contexts, new grants or waiting closes must have taken its port in each of those cycles. Where all of this holds, the mutated lead differs by 8, and it can change the order of reads only in two cases. In the first, context 2 holds no word and its correct lead is 4, with contexts 4, 5, 0 and 1 owing one cell each. Context 2 was accepted no later than the cycle before the answer and then forms its first request at least five cycles after it, so that request, too, leaves within 6 cycles only if ``req_ready`` is low in some of them. In the second, context 4 owes 8 cells (4 cells and 4 of credit). Admission then takes no later grant before context 4 has started, because that grant's first request would be projected at least 9 cycles away, so contexts 5, 0, 1 and 2 cannot be held and this case does not arise. Read from the RTL, one way to hold context 4's head read off for that long is to take its port with refreshes by context 3, which grants of context 3's queue accepted as contexts 5, 0 and 1 mark stale. The nearest of them then takes the credit of context 3's empty answer, at least 1 cell, so the correct lead is at least 5 and context 2's reads are not urgent with or without the mutant. A monitor in the hand-made copy found the mutated lead in none of the twelve runs and in none of the random run's seeds 1 to 30. An empty answer that ended while the next context did not start was seen three times, twice in the random run without a seed and once with seed 1, each time with three contexts held. No case was found that reaches the mutant, and it is not shown to be unreachable, so it stays listed as a survivor.
 
+Mutants 90, 96 and 104 were not caught in this round. For mutant 90, a copy of the bench placed grants for reading queues, the closing queue and the linked queue of Closes behind a second word around their two closes in fourteen orders, at offsets from -6 to 8 cycles, with the linked grant in context 1. While both entries of the close queue are full, only urgent reads of contexts can take the open-word port, and a monitor in the hand-made copy found none that read the closing word in entry 0 while context 1 was classed to entry 1. Where a grant for the closing queue had already sent every descriptor of the closing word, that close was marked drained and did not wait at all.
+
 The bench check at ``c233254``, with the case of Closes behind a second word, passes 15 of 15 at both levels with ``enqueue_pct`` 99.990, ``request_pct`` 100.000 and ``grant_latency_max`` 6. Its runs took 29.5 s at the slice level and 29.6 s at the top (``rtl_simulation_s``), of which the race run took 1.0 s and 0.9 s, against 0.7 s at ``0a049f9``. An earlier slice-level check of the same commit, while other simulations shared the machine, took 43.0 s. The other runs are unchanged, and the race run still fails on mutants 2, 12 and 23, so with mutant 16 the draw at ``708337f`` should give 25 of 30 over all modules (83.3%, against 85%), and the bar still needs mutant 26. The mutants check itself was not run again on this bench.
 
 Initial values
