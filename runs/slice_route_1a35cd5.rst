@@ -55,7 +55,17 @@ Detailed routing started at once from the new ``5_1_grt.odb`` on eight threads, 
     Short                0      2   7207    295   1856     43    984     24    211     19    134
     eolKeepOut           0      0  27009      0   3975      0   2096      0    132      0      0
 
-The router held 43 to 45 GB, and the machine's swap file took about 2.5 GB while the top's placement ran beside it.
+The passes so far, against those of ``8ff43cb``:
+
+========= ========================= ========== ============ ======================
+Iteration Violations (``8ff43cb``)  Violations Run time     Memory (GB)
+========= ========================= ========== ============ ======================
+0         73,775                    70,889     50 min       43.3 (45.2 peak)
+1         18,441                    17,430     56 min       42.8 (47.6 peak)
+2         15,591                    14,841     43 min       39.9
+========= ========================= ========== ============ ======================
+
+The router reached 47.6 GB in its second pass, and the machine's swap file held up to 6 GB while the top's placement and the bench ran beside it. The third pass was running when this record was written.
 
 Top placed on this slice
 ------------------------
