@@ -55,7 +55,7 @@ Detailed routing started at once from the new ``5_1_grt.odb`` on eight threads, 
     Short                0      2   7207    295   1856     43    984     24    211     19    134
     eolKeepOut           0      0  27009      0   3975      0   2096      0    132      0      0
 
-The passes so far, against those of ``8ff43cb``:
+Detailed routing ended with no violation and no antenna violation after 2 h 58 min on eight threads (21 h 52 min of processor time), with 1,381,465 um of wire and 1,958,939 vias. Its passes, against those of ``8ff43cb``:
 
 ========= ========================= ========== ============ ======================
 Iteration Violations (``8ff43cb``)  Violations Run time     Memory (GB)
@@ -63,9 +63,16 @@ Iteration Violations (``8ff43cb``)  Violations Run time     Memory (GB)
 0         73,775                    70,889     50 min       43.3 (45.2 peak)
 1         18,441                    17,430     56 min       42.8 (47.6 peak)
 2         15,591                    14,841     43 min       39.9
+3         794                       706        23 min       38.7
+4         59                        31         4 min        38.1
+5 to 8    10, 2, 2, 0               14, 10,    3 min        38.1
+                                    10, 0
 ========= ========================= ========== ============ ======================
 
-The router reached 47.6 GB in its second pass, and the machine's swap file held up to 6 GB while the top's placement and the bench ran beside it. The third pass was running when this record was written.
+The router reached 47.6 GB in its second pass, and the machine's swap file held up to 6 GB while the top's placement and the bench ran beside it. Timing was not read on the routed database, since the ECO stage extracts its parasitics first.
+
+.. image:: pictures/slice_route_1a35cd5.png
+   :width: 480
 
 Top placed on this slice
 ------------------------
@@ -86,4 +93,4 @@ Lane 4's request data from its send register to the output register follows. ``r
 Not run
 -------
 
-The ECO, fill, the stream, the hand-off views and the sign-off of this slice have not been run. The top's stages after placement need the hand-off views, so they have not been run on this slice either.
+The ECO, fill, the stream, the hand-off views and the sign-off of this slice have not been run, and neither has a timing read of its routed database. The top's stages after placement need the hand-off views, so they have not been run on this slice either.

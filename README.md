@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL is frozen at `aa1a21e` (RTL freeze, below). The testbench passes all 15 of its items at both levels at `ce2efcd`, with every run delivering every descriptor once and in order, and its coverage at `950ce40`, whose RTL is the same, is 99.2% of lines and 98.4% of branches at the slice and 99.3% and 98.7% at the top. The random run outside the sign-off fails 20 of seeds 1 to 400 (random_aa1a21e). The slice's mutant check catches 24 of 30 mutants and 16 of 20 in control logic at `708337f`, against 85% and 70%; four survivors cannot change any port's behaviour and five have no catching test (testbench document). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. The frozen RTL's slice is built from its placement (-1,130 ps) through the clock tree (-1,172 ps) and global routing with no overflow (-1,631 ps, hold -277 ps left to the ECO), and its detailed routing was running when these figures were written (slice_route_1a35cd5). The top of `058b382`, with the grant decoder's pin side beside the south pins (top_grant_3e363c0), is placed on that slice's views at -636 ps. The slice of `8ff43cb` on the same outline is detail-routed with no violation, filled and streamed, and its whole sign-off has run, with setup -1,523 ps, hold -122 ps at FF without the ECO, and a static drop of 0.93% against the slice's 0.5% (slice_signoff_8ff43cb). The top of `aa2090e` on that slice's hand-off views is detail-routed, filled and streamed with the slices merged, and its sign-off has run in full but for coverage and mutants (top_route_aa2090e). It passes size, design, structure, crossings, constrained, placement, grid, macros, routing, corners, parasitics, sdc, exceptions, power (30.5 mW), ir (2.21%) and lvs, and misses setup by 886 ps and hold by 226 ps. The two levels' static drops add to 3.14% on VDD against 3%.
+The design is not signed off. The base RTL is frozen at `aa1a21e` (RTL freeze, below). The testbench passes all 15 of its items at both levels at `ce2efcd`, with every run delivering every descriptor once and in order, and its coverage at `950ce40`, whose RTL is the same, is 99.2% of lines and 98.4% of branches at the slice and 99.3% and 98.7% at the top. The random run outside the sign-off fails 20 of seeds 1 to 400 (random_aa1a21e). The slice's mutant check catches 24 of 30 mutants and 16 of 20 in control logic at `708337f`, against 85% and 70%; four survivors cannot change any port's behaviour and five have no catching test (testbench document). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. The frozen RTL's slice is built from its placement (-1,130 ps) through the clock tree (-1,172 ps) and global routing with no overflow (-1,631 ps, hold -277 ps left to the ECO), and detailed routing with no violation and no antenna violation in 2 h 58 min on eight threads at a peak of 47.6 GB (slice_route_1a35cd5). Its ECO, fill, stream, hand-off views and sign-off have not been run. The top of `058b382`, with the grant decoder's pin side beside the south pins (top_grant_3e363c0), is placed on that slice's views at -636 ps. The slice of `8ff43cb` on the same outline is detail-routed with no violation, filled and streamed, and its whole sign-off has run, with setup -1,523 ps, hold -122 ps at FF without the ECO, and a static drop of 0.93% against the slice's 0.5% (slice_signoff_8ff43cb). The top of `aa2090e` on that slice's hand-off views is detail-routed, filled and streamed with the slices merged, and its sign-off has run in full but for coverage and mutants (top_route_aa2090e). It passes size, design, structure, crossings, constrained, placement, grid, macros, routing, corners, parasitics, sdc, exceptions, power (30.5 mW), ir (2.21%) and lvs, and misses setup by 886 ps and hold by 226 ps. The two levels' static drops add to 3.14% on VDD against 3%.
 
 Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `ce2efcd`, coverage from `signoff run ... --only coverage` at `950ce40`, whose RTL is the same and whose bench lacks the cases added since, and the slice's mutant figures from `--only mutants` at `708337f`. The frozen RTL's layout figures come from the build of `1a35cd5` and `058b382` (slice_route_1a35cd5). The routed slice's figures come from the RTL and flow of `8ff43cb` (slice_route_8ff43cb, slice_detail_8ff43cb, slice_signoff_8ff43cb), and the routed top's from its build on the routed views of that slice at `aa2090e` (top_8ff43cb, top_route_aa2090e, top_clock_005bd2a). Older rows name their own commits.
 
@@ -47,7 +47,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Top. The grant decoder's pin side now stands beside the south grant pins (`3e363c0`). Every path from the grant pins then meets timing at placement, and the top places at -519 ps against -736 ps on the same views, but the pin side's `push` reaches the columns through an empty queue's bypass across the die in one cycle (-636 ps on the frozen RTL's views at `058b382`), which a register between queue and column would cut, an RTL change (top_grant_3e363c0, slice_route_1a35cd5). The routed top of `aa2090e` misses setup by 886 ps, from `gnt_data` on the south edge to the grant decoder's `ready` register in the band, whose selection gates belong beside the pins, and hold by 226 ps at SS on 1,538 endpoints, mostly scan inputs of the columns' read data registers, whose gates the tree builder cloned together with the rib buffers that drive them, feeding the clones from the other region's rib. Since `005bd2a` the clock tree repair stage removes such clones, and after global routing hold reads -121 ps at SS and -156 ps at FF (TNS -34.3 ns, 2,093 endpoints) against -329 ps (4,077); the worst remaining misses end behind a moved gate's own tree, 100 ps after the band's ungated registers. The stage's hold repair still did not end in 41 minutes, so hold is left to the ECO, which has not been run on the top. Port skew is 265 ps against 47 ps, since the balance sets regions' means and not the port registers' (top_route_aa2090e, top_clock_005bd2a).
 - Flat timing of the whole block on the routed netlists and parasitics of the top of `aa2090e` and the slice of `8ff43cb`, func at SS, misses setup by 1,537 ps inside a slice and by 799 ps through the slices' ports, and hold by 336 ps, 134 ps through the ports (top_route_aa2090e). At FF hold misses by 285 ps (171 ps through the ports). The shift sessions had not ended.
 - Mutants. The slice's check catches 24 of 30 over all modules and 16 of 20 in control logic at `708337f`, so the control bar is met and the all-modules bar is not. Cases in the random run catch 14, 98, 102 and 109, each resting on fixed draws replayed in a fixed order. A directed case in the race run catches 16 since `c233254` (the pair close from bank 3), which gives 25 of 30 if the check is run again; it has not been. Of the other survivors, five cannot change any port's behaviour and four have no catching test (lead weights, open-word class, pair due and follower read), and the all-modules bar needs the lead weights, which the testbench document argues no run reaches (`signoff/pending`, testbench document). The top's check was stopped after 20 minutes, its proof session in Yosys then holding 34.7 GB beside the top's routing, and has no figure.
-- Slice routing and ECO. The frozen RTL's first global route stopped with 79 overflow over bank 2 and at the banks' north corners; with M5 and M6 held back 15% rather than 25% it ends with none, and its hold is left to the ECO stage (`1a35cd5`, slice_route_1a35cd5). The slice of `8ff43cb` routes with no violation in 3 h 19 min on eight threads and needs up to 47 GB, so a machine of 48 GB needs a swap file for it (slice_detail_8ff43cb). Its ECO on extracted parasitics moved 44 cells to a slower threshold and added 1,149 hold buffers for 351 hold endpoints and 40 buffers for 218 slew misses, and marked 10,917 nets to route again; the ECO's detailed routing held 34 GB at a fifth of its first pass beside the top's routing and was stopped, so the ECO has no result (slice_signoff_8ff43cb). The rtl check pairs only part of the registers, since the elements of unpacked arrays are named differently in the RTL and in the netlists.
+- Slice routing and ECO. The frozen RTL's first global route stopped with 79 overflow over bank 2 and at the banks' north corners; with M5 and M6 held back 15% rather than 25% it ends with none, its hold is left to the ECO stage, and detailed routing then ends with no violation (`1a35cd5`, slice_route_1a35cd5). The slice of `8ff43cb` routes with no violation in 3 h 19 min on eight threads and needs up to 47 GB, so a machine of 48 GB needs a swap file for it (slice_detail_8ff43cb). Its ECO on extracted parasitics moved 44 cells to a slower threshold and added 1,149 hold buffers for 351 hold endpoints and 40 buffers for 218 slew misses, and marked 10,917 nets to route again; the ECO's detailed routing held 34 GB at a fifth of its first pass beside the top's routing and was stopped, so the ECO has no result (slice_signoff_8ff43cb). The rtl check pairs only part of the registers, since the elements of unpacked arrays are named differently in the RTL and in the netlists.
 - Not done: the ECO, fill, stream, hand-off views and sign-off of the frozen RTL's slice, the top's stages after placement on those views and its ECO, `make signoff` from a clean checkout, LVS of the slices' interiors at the top (traced to their pins only, as the kit has no LVS deck) and revision aging past synthesis.
 
 ## RTL freeze
