@@ -244,7 +244,7 @@ Mutant 26 changes the lead of context 2 for one cycle, after context 3 ends its 
 
 Mutants 90, 96 and 104 were not caught in this round. For mutant 90, a copy of the bench placed grants for reading queues, the closing queue and the linked queue of Closes behind a second word around their two closes in fourteen orders, at offsets from -6 to 8 cycles, with the linked grant in context 1. While both entries of the close queue are full, only urgent reads of contexts can take the open-word port, and a monitor in the hand-made copy found none that read the closing word in entry 0 while context 1 was classed to entry 1. Where a grant for the closing queue had already sent every descriptor of the closing word, that close was marked drained and did not wait at all.
 
-The bench check at ``c233254``, with the case of Closes behind a second word, passes 15 of 15 at both levels with ``enqueue_pct`` 99.990, ``request_pct`` 100.000 and ``grant_latency_max`` 6. Its runs took 29.5 s at the slice level and 29.6 s at the top (``rtl_simulation_s``), of which the race run took 1.0 s and 0.9 s, against 0.7 s at ``0a049f9``. An earlier slice-level check of the same commit, while other simulations shared the machine, took 43.0 s. The other runs are unchanged, and the race run still fails on mutants 2, 12 and 23, so with mutant 16 the draw at ``708337f`` should give 25 of 30 over all modules (83.3%, against 85%), and the bar still needs mutant 26. The mutants check itself was not run again on this bench.
+The bench check at ``c233254``, with the case of Closes behind a second word, passes 15 of 15 at both levels with ``enqueue_pct`` 99.990, ``request_pct`` 100.000 and ``grant_latency_max`` 6. Its runs took 29.5 s at the slice level and 29.6 s at the top (``rtl_simulation_s``), of which the race run took 1.0 s and 0.9 s, against 0.7 s at ``0a049f9``. An earlier slice-level check of the same commit, while other simulations shared the machine, took 43.0 s. The other runs are unchanged, and the race run still fails on mutants 2, 12 and 23, so with mutant 16 the draw at ``708337f`` should give 25 of 30 over all modules. The mutants check at ``7cc6cfb``, whose bench is that of ``c233254`` with comments changed, gave 25 of 30 over all modules (83.3%, against 85%) and 16 of 20 in control logic (80%, against 70%), so the bar still needs mutant 26.
 
 Initial values
 --------------
