@@ -46,7 +46,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Late first requests in the random run. With the credit rule of `54adf7c` more bursts end at their granted count, and reads that the unpacker makes for a burst about to start lose their bank or the open-word port to the running burst more often (review finding R13). Since `aa1a21e` an open second word read beside a head at a later offset no longer yields to a close, a head read made again reads the recorded word after it, and the burst about to start refreshes in the cycle of the mark. 20 of seeds 1 to 400 still fail, 10 of them seeds that passed before, each traced case a read of the running burst for a later burst of its own queue against the burst before it (random_aa1a21e). The changes were not synthesized or timed.
 - Top. The grant decoder's pin side now stands beside the south grant pins (`3e363c0`). Every path from the grant pins then meets timing at placement, and the top places at -519 ps against -736 ps on the same views, but the pin side's `push` reaches the columns through an empty queue's bypass across the die in one cycle (-636 ps on the frozen RTL's views at `058b382`), which a register between queue and column would cut, an RTL change (top_grant_3e363c0, slice_route_1a35cd5). The routed top of `aa2090e` misses setup by 886 ps, from `gnt_data` on the south edge to the grant decoder's `ready` register in the band, whose selection gates belong beside the pins, and hold by 226 ps at SS on 1,538 endpoints, mostly scan inputs of the columns' read data registers, whose gates the tree builder cloned together with the rib buffers that drive them, feeding the clones from the other region's rib. Since `005bd2a` the clock tree repair stage removes such clones, and after global routing hold reads -121 ps at SS and -156 ps at FF (TNS -34.3 ns, 2,093 endpoints) against -329 ps (4,077); the worst remaining misses end behind a moved gate's own tree, 100 ps after the band's ungated registers. The stage's hold repair still did not end in 41 minutes, so hold is left to the ECO, which has not been run on the top. Port skew is 265 ps against 47 ps, since the balance sets regions' means and not the port registers' (top_route_aa2090e, top_clock_005bd2a).
 - Flat timing of the whole block on the routed netlists and parasitics of the top of `aa2090e` and the slice of `8ff43cb`, func at SS, misses setup by 1,537 ps inside a slice and by 799 ps through the slices' ports, and hold by 336 ps, 134 ps through the ports (top_route_aa2090e). At FF hold misses by 285 ps (171 ps through the ports). The shift sessions had not ended.
-- Mutants. The slice's check catches 25 of 30 over all modules and 16 of 20 in control logic at `7cc6cfb`, so the control bar is met and the all-modules bar is not. Cases in the random run catch 14, 98, 102 and 109, each resting on fixed draws replayed in a fixed order. A directed case in the race run catches 16 since `c233254` (the pair close from bank 3). Of the other survivors, five cannot change any port's behaviour and four have no catching test (lead weights, open-word class, pair due and follower read), and the all-modules bar needs the lead weights, which the testbench document argues no run reaches (`signoff/pending`, testbench document). The top's check was stopped after 20 minutes, its proof session in Yosys then holding 34.7 GB beside the top's routing, and has no figure.
+- Mutants. The slice's check catches 25 of 30 over all modules and 16 of 20 in control logic at `7cc6cfb`, so the control bar is met and the all-modules bar is not. Cases in the random run catch 14, 98, 102 and 109, each resting on fixed draws replayed in a fixed order. A directed case in the race run catches 16 since `c233254` (the pair close from bank 3). Of the other survivors, five cannot change any port's behaviour and four have no catching test (lead weights, open-word class, pair due and follower read), and the all-modules bar needs the lead weights, which the testbench document argues no run reaches (`signoff/pending`, testbench document). The top's check still has no figure: at `7cc6cfb` its Yosys session that prepares the proof netlist peaked at 41.7 GB in 31 minutes, and its bench runs of the mutants had not ended 90 minutes after its start.
 - Slice routing and ECO. The frozen RTL's first global route stopped with 79 overflow over bank 2 and at the banks' north corners; with M5 and M6 held back 15% rather than 25% it ends with none, its hold is left to the ECO stage, and detailed routing then ends with no violation (`1a35cd5`, slice_route_1a35cd5). The slice of `8ff43cb` routes with no violation in 3 h 19 min on eight threads and needs up to 47 GB, so a machine of 48 GB needs a swap file for it (slice_detail_8ff43cb). Its ECO on extracted parasitics moved 44 cells to a slower threshold and added 1,149 hold buffers for 351 hold endpoints and 40 buffers for 218 slew misses, and marked 10,917 nets to route again; the ECO's detailed routing held 34 GB at a fifth of its first pass beside the top's routing and was stopped, so the ECO has no result (slice_signoff_8ff43cb). The rtl check pairs only part of the registers, since the elements of unpacked arrays are named differently in the RTL and in the netlists.
 - Not done: the ECO, fill, stream, hand-off views and sign-off of the frozen RTL's slice, the top's stages after placement on those views and its ECO, `make signoff` from a clean checkout, LVS of the slices' interiors at the top (traced to their pins only, as the kit has no LVS deck) and revision aging past synthesis.
 
