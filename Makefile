@@ -138,6 +138,14 @@ $(SLICE_HANDOFF)/voq_slice.lef: $(SLICE)/final.odb $(call content,slice_handoff,
 	$(call STAGE,voq_slice,handoff_tt,VIEW_CORNER=TT) flow/handoff.tcl
 	$(call STAGE,voq_slice,handoff_ff,VIEW_CORNER=FF) flow/handoff.tcl
 
+# early views of the routed slice before its ECO, on which the top's stages
+# can run up to detailed routing: TOP_SLICE_VIEWS=$(SLICE)/handoff_route
+.PHONY: slice-handoff-route
+slice-handoff-route: $(SLICE)/handoff_route/voq_slice.lef
+$(SLICE)/handoff_route/voq_slice.lef: $(SLICE)/5_2_route.odb $(call content,slice_handoff,flow/handoff.tcl constraints/voq_slice.func.sdc)
+	$(foreach corner,SS TT FF,$(call STAGE,voq_slice,handoff_route_$(corner),VIEW_CORNER=$(corner) HANDOFF_FROM=5_2_route \
+		HANDOFF_DIR=$(SLICE)/handoff_route) flow/handoff.tcl && ) true
+
 # shift through every chain of the hand-off netlist
 .PHONY: slice-scan-shift
 slice-scan-shift: $(SLICE_HANDOFF)/voq_slice.lef

@@ -4,11 +4,14 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 # clock-to-output
 set corner $::env(VIEW_CORNER)
 read_libraries $corner
-read_db $build/final.odb
+# HANDOFF_FROM=5_2_route writes early views of the routed slice before its
+# ECO, for the top's stages up to detailed routing
+set source [expr {[info exists ::env(HANDOFF_FROM)] ? $::env(HANDOFF_FROM) : "final"}]
+set views [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build/handoff"}]
+read_db $build/$source.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set views $build/handoff
 file mkdir $views
 
 # parasitics extracted once, in the slow session, and read by the others
@@ -19,7 +22,8 @@ if {$corner eq "SS"} {
 read_spef $views/voq_slice.spef
 
 # timing on the extracted parasitics, with the constraints as handed off
-utl::teeFileBegin $build/reports/handoff_[string tolower $corner].rpt
+set prefix [expr {$source eq "final" ? "handoff" : "handoff_$source"}]
+utl::teeFileBegin $build/reports/${prefix}_[string tolower $corner].rpt
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -21,7 +21,7 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100.000% | bench_e20a22a |
 | one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 100.000% with equal and with differing headers (99.3% and 91.6% under the former credit rule) | bench review, bench_54adf7c, bench_e20a22a |
 | closes every cycle | 99% of cycles | 128 cycles for 128 descriptors in every round | bench closes, bench_0432335 |
-| bench runs | all pass, under 40 s together | 15 of 15 items at both levels at `ce2efcd`, enqueue_pct 99.990, request_pct 100.000, grant_latency_max 6, the runs taking 37.2 s at the slice and 35.6 s at the top with one job on a machine that was swapping beside the slice's routing (29.5 s and 29.6 s at `c233254` beside less work) (31.0 s and 28.9 s on an idle machine at `22106d5`); coverage 99.2% of lines and 98.4% of branches at the slice, 99.3% and 98.7% at the top; slice mutants 25 of 30 (85% required) and 16 of 20 in control logic (70% required) at `7cc6cfb`, the top's without a figure; the random run (Verilator, outside the sign-off) fails 20 of seeds 1 to 400 | random_aa1a21e, bench_e20a22a, testbench document |
+| bench runs | all pass, under 40 s together | 15 of 15 items at both levels at `ce2efcd`, enqueue_pct 99.990, request_pct 100.000, grant_latency_max 6, the runs taking 37.2 s at the slice and 35.6 s at the top with one job on a machine that was swapping beside the slice's routing (29.5 s and 29.6 s at `c233254` beside less work) (31.0 s and 28.9 s on an idle machine at `22106d5`); coverage 99.2% of lines and 98.4% of branches at the slice, 99.3% and 98.7% at the top at `950ce40`, no figure at `55dc82d`, where the random run fails in the coverage build (below); slice mutants 25 of 30 (85% required) and 16 of 20 in control logic (70% required) at `7cc6cfb`, the top's without a figure; the random run (Verilator, outside the sign-off) fails 20 of seeds 1 to 400 | random_aa1a21e, bench_e20a22a, testbench document |
 | CI (`make test`) | under 180 minutes, aim 20 | passed in 97 minutes at `bb392eb`; 9 parts passed in 133 minutes at `961b25e`, where the slice's synthesis ran twice side by side and its placement waited for the top's mutant check (64 minutes in a clean clone at `2a3424f`); since `c2e00d6` synthesis runs once and the mutant checks run beside the placement under a 90-minute time-out, the slice's with 3 jobs and the top's with one, since with three its proofs held two Yosys sessions of 23 GB at once. A clean-clone run at `c54d3e3` passed its other 8 parts in 91 minutes (synthesis 29 minutes, layout 61), with the top's mutant part stopped by hand for that reason; the top's check with one job then ran beside the layout at up to 39.5 GB | CI at `961b25e`, `2a3424f` |
 | slice utilization | 55% with revision aging (52% in base) | base 45% placed and 49% after global routing on 256.18 x 203.58 um; revision aging about 55% after routing (estimate from its synthesis) | slice_route_5c846bc |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um, on the grown slice | top_route_b025c87 |
@@ -47,6 +47,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Top. The grant decoder's pin side now stands beside the south grant pins (`3e363c0`). Every path from the grant pins then meets timing at placement, and the top places at -519 ps against -736 ps on the same views, but the pin side's `push` reaches the columns through an empty queue's bypass across the die in one cycle (-636 ps on the frozen RTL's views at `058b382`), which a register between queue and column would cut, an RTL change (top_grant_3e363c0, slice_route_1a35cd5). The routed top of `aa2090e` misses setup by 886 ps, from `gnt_data` on the south edge to the grant decoder's `ready` register in the band, whose selection gates belong beside the pins, and hold by 226 ps at SS on 1,538 endpoints, mostly scan inputs of the columns' read data registers, whose gates the tree builder cloned together with the rib buffers that drive them, feeding the clones from the other region's rib. Since `005bd2a` the clock tree repair stage removes such clones, and after global routing hold reads -121 ps at SS and -156 ps at FF (TNS -34.3 ns, 2,093 endpoints) against -329 ps (4,077); the worst remaining misses end behind a moved gate's own tree, 100 ps after the band's ungated registers. The stage's hold repair still did not end in 41 minutes, so hold is left to the ECO, which has not been run on the top. Port skew is 265 ps against 47 ps, since the balance sets regions' means and not the port registers' (top_route_aa2090e, top_clock_005bd2a).
 - Flat timing of the whole block on the routed netlists and parasitics of the top of `aa2090e` and the slice of `8ff43cb`, func at SS, misses setup by 1,537 ps inside a slice and by 799 ps through the slices' ports, and hold by 336 ps, 134 ps through the ports (top_route_aa2090e). At FF hold misses by 285 ps (171 ps through the ports). The shift sessions had not ended.
 - Mutants. The slice's check catches 25 of 30 over all modules and 16 of 20 in control logic at `7cc6cfb`, so the control bar is met and the all-modules bar is not. Cases in the random run catch 14, 98, 102 and 109, each resting on fixed draws replayed in a fixed order. A directed case in the race run catches 16 since `c233254` (the pair close from bank 3). Of the other survivors, five cannot change any port's behaviour and four have no catching test (lead weights, open-word class, pair due and follower read), and the all-modules bar needs the lead weights, which the testbench document argues no run reaches (`signoff/pending`, testbench document). The top's check still has no figure: at `7cc6cfb` its Yosys session that prepares the proof netlist peaked at 41.7 GB in 31 minutes, and its bench runs of the mutants had not ended 90 minutes after its start.
+- Coverage. At `55dc82d` the coverage check gives no figure at either level, since the random run fails in its build at cycle 5143 with a first request 7 cycles after the grant was due (R13), while the same run passes in the bench check's build. The bench draws from one generator in several processes, and the coverage build runs them in another order within a time step, so the two builds' draws part from the random run's second phase on (`signoff run ... --only coverage` at both levels, `signoff/pending`).
 - Slice routing and ECO. The frozen RTL's first global route stopped with 79 overflow over bank 2 and at the banks' north corners; with M5 and M6 held back 15% rather than 25% it ends with none, its hold is left to the ECO stage, and detailed routing then ends with no violation (`1a35cd5`, slice_route_1a35cd5). The slice of `8ff43cb` routes with no violation in 3 h 19 min on eight threads and needs up to 47 GB, so a machine of 48 GB needs a swap file for it (slice_detail_8ff43cb). Its ECO on extracted parasitics moved 44 cells to a slower threshold and added 1,149 hold buffers for 351 hold endpoints and 40 buffers for 218 slew misses, and marked 10,917 nets to route again; the ECO's detailed routing held 34 GB at a fifth of its first pass beside the top's routing and was stopped, so the ECO has no result (slice_signoff_8ff43cb). The rtl check pairs only part of the registers, since the elements of unpacked arrays are named differently in the RTL and in the netlists.
 - Not done: the ECO, fill, stream, hand-off views and sign-off of the frozen RTL's slice, the top's stages after placement on those views and its ECO, `make signoff` from a clean checkout, LVS of the slices' interiors at the top (traced to their pins only, as the kit has no LVS deck) and revision aging past synthesis.
 
