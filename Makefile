@@ -95,6 +95,17 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(call content,slice_grt,flow/global_ro
 # sessions can wait for one another: ROUTE_LOCK="flock FILE"
 ROUTE_LOCK ?=
 
+# an ECO's detailed routing of level $(1) from stage $(2) to stage $(3); where
+# it stops on a pin without an access point (DRT-1231), the wires around that
+# pin are taken up (flow/unblock.tcl) and it runs again, three times at most
+ECO_ROUTE = for attempt in 1 2 3 4; do \
+		$(call STAGE,$(1),$(3),$(4) ROUTE_FROM=$(2) ROUTE_TO=$(3),$(ROUTE_LOCK)) flow/route.tcl && break; \
+		cp $(BUILD)/$(1)/$(REV)/logs/$(3).log $(BUILD)/$(1)/$(REV)/logs/$(3)_attempt_$$attempt.log; \
+		grep -q 'DRT-1231' $(BUILD)/$(1)/$(REV)/logs/$(3).log && [ $$attempt -lt 4 ] || exit 1; \
+		$(call STAGE,$(1),unblock_$$attempt,$(4) UNBLOCK_STAGE=$(2) \
+			UNBLOCK_LOG=$(BUILD)/$(1)/$(REV)/logs/$(3)_attempt_$$attempt.log) flow/unblock.tcl || exit 1; \
+	done
+
 $(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb $(call content,slice_route,flow/route.tcl flow/supplies.tcl)
 	$(call STAGE,voq_slice,5_2_route,ROUTE_FROM=5_1_grt ROUTE_TO=5_2_route,$(ROUTE_LOCK)) flow/route.tcl
 
@@ -102,10 +113,10 @@ $(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb $(call content,slice_route,flow/rou
 # own, then slew, hold at SS and FF, and the nets of the routing violations,
 # with incremental global routing, and the detailed routing in a third
 # session without the timing data
-$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(call content,slice_eco,flow/extract.tcl flow/eco.tcl flow/route.tcl flow/supplies.tcl flow/corners.tcl flow/slice/route.tcl)
+$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(call content,slice_eco,flow/extract.tcl flow/eco.tcl flow/route.tcl flow/unblock.tcl flow/supplies.tcl flow/corners.tcl flow/slice/route.tcl)
 	$(call STAGE,voq_slice,5_3_extract,EXTRACT_STAGE=5_2_route) flow/extract.tcl
 	$(call STAGE,voq_slice,5_3_eco_grt,ROUTE_SETTINGS=$(CURDIR)/flow/slice/route.tcl) flow/eco.tcl
-	$(call STAGE,voq_slice,5_3_eco,ROUTE_FROM=5_3_eco_grt ROUTE_TO=5_3_eco,$(ROUTE_LOCK)) flow/route.tcl
+	$(call ECO_ROUTE,voq_slice,5_3_eco_grt,5_3_eco)
 
 # fill, and the stream from the final DEF; the kit's fake macros have no
 # layout, so their cells are let through empty; SLICE_FINAL_FROM=5_2_route
@@ -261,10 +272,10 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(call content,top_route,flow/route.tcl
 
 # the ECO as in the slice, with the slices open to M7 for the global router,
 # and its detailed routing in a session of its own
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call content,top_eco,flow/extract.tcl flow/top/eco.tcl flow/top/legalize.tcl flow/route.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call content,top_eco,flow/extract.tcl flow/top/eco.tcl flow/top/legalize.tcl flow/route.tcl flow/unblock.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
 	$(call STAGE,norwood_voq,5_3_extract,$(TOP_VIEWS) EXTRACT_STAGE=5_2_route) flow/extract.tcl
 	$(call STAGE,norwood_voq,5_3_eco_grt,$(TOP_VIEWS) ROUTE_SETTINGS=$(CURDIR)/flow/top/route.tcl) flow/top/eco.tcl
-	$(call STAGE,norwood_voq,5_3_eco,$(TOP_VIEWS) ROUTE_FROM=5_3_eco_grt ROUTE_TO=5_3_eco,$(ROUTE_LOCK)) flow/route.tcl
+	$(call ECO_ROUTE,norwood_voq,5_3_eco_grt,5_3_eco,$(TOP_VIEWS))
 
 # fill on the ECO's database, or with TOP_FINAL_FROM=5_2_route on the routed one
 TOP_FINAL_FROM ?= 5_3_eco
