@@ -177,6 +177,24 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# the router also stopped on a flop that stayed in place, with the net of
+# one pin routed again and the wires of its other pins kept beside it (as
+# in the slice's ECO), so every register and clock gate on a net that is
+# routed again has all its nets but the clock routed again as well
+foreach name [lsort -unique $rerouted] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+        foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"} {
+                lappend rerouted [$other_net getName]
+            }
+        }
+    }
+}
 set rerouted [lsort -unique $rerouted]
 foreach name $rerouted {
     set net [$block findNet $name]
