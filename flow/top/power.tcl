@@ -154,6 +154,24 @@ for {set s 0} {$s < 8} {incr s} {
     }
 }
 
+# each slice's grant queue beside its column's grant registers: left to
+# the placer, the eight queues gathered where the middle channels cross,
+# between the pin side and the columns, and the global router found no
+# room there for the wires and repeaters that met them
+for {set s 0} {$s < 8} {incr s} {
+    set slice [find_instance u_slice_$s]
+    set top [[$slice getBBox] yMax]
+    set pin [[$slice findITerm gnt_valid] getBBox]
+    set queue u_gnt_decode.g_slice\[$s\]
+    set names [list $queue.u_gate.u_icg $queue.returned]
+    foreach name [lsort -dictionary [dict keys $registers]] {
+        if {[string first "$queue.entr" $name] == 0} { lappend names $name }
+    }
+    foreach name $names {
+        place_beside [register $name] [$pin xCenter] $top
+    }
+}
+
 # request column registers at their slice's request pins: left to the
 # placer, the column skid and send registers gathered at the east end beside
 # the pins' registers, and the registers of one clock gate lay up to 260 um
