@@ -16,12 +16,13 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
-# the stage stops on overflow after a few extra iterations, since each
-# takes about two minutes on the top and the overflow at the request pins
-# did not fall over twenty of them; the congestion map is written first;
-# with the 203.58 um slice the overflow on the keep-out needed 9 of them
+# the stage stops on overflow after its extra iterations, about a minute
+# each on the top; the congestion map is written first. With the 203.58 um
+# slice the overflow on the keep-out needed 9 of them, and on the frozen
+# RTL's views the crossing of the middle channels took 30 from 5,848 to 164
+# before the grant queues moved beside their columns
 set report $build/reports/5_1_grt
-set extra_iterations 12
+set extra_iterations 30
 if {[catch {route_over_slices -congestion_iterations $extra_iterations -congestion_report_file $report.congestion.rpt -verbose} message]} {
     puts "global routing left overflow after $extra_iterations extra iterations, congestion map in $report.congestion.rpt"
     error $message

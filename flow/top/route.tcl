@@ -1,5 +1,9 @@
-# capacity held back on each layer for the detailed router
-set_global_routing_layer_adjustment M2-M7 0.25
+# capacity held back on each layer for the detailed router; above M2 a
+# tenth, since with a quarter the top on the frozen RTL's slice views kept
+# 5,848 overflow after 12 extra iterations, where the grant queues met the
+# crossing of the middle channels, and with a tenth 164 after 30
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-M7 0.10
 
 # the global router takes a hardened block's obstructions onto the layer
 # above them as well, and wholly where that layer is the top routing layer,
