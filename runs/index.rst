@@ -84,6 +84,7 @@ bb392eb slice clock tree   -1,172    -4,132    +9.5 (FF) not run  not run       
 bb392eb slice global route not run   not run   not run   79       not run          127,418 25,921 um2, 51%          `slice_route_1a35cd5`
 1a35cd5 slice global route -1,631    -4,870    -277 (SS) 0        not run          127,418 26,091 um2, 51%          `slice_route_1a35cd5`
 1a35cd5 slice detail route not read  not read  not read  n/a      0                127,418 26,091 um2, 51%          `slice_route_1a35cd5`
+014049c slice final        -1,798    -5,151    -106 (FF) n/a      0                127,418 not measured             `slice_eco_014049c`
 058b382 top   placement    -636      -228.3    +42.4     not run  not run          35,577  425,327 um2, 73% of core `slice_route_1a35cd5`
 058b382 top   clock tree   -574      -668.5    +9.8      not run  not run          35,577  not measured             `top_route_ffa8c36`
 058b382 top   global route not run   not run   not run   5,848    not run          35,577  not measured             `top_route_ffa8c36`
@@ -144,4 +145,5 @@ Runs that decided something have a record:
 * `random_aa1a21e`: the random run's late starts traced to an open second word held back behind a close at a later slot offset, to a head read made again without its second word and to a refresh put off by an arriving word, the unpacker changes that take the failing seeds 1 to 400 from 35 to 20, and the ten new failures.
 * `top_grant_3e363c0`: the grant decoder's pin side placed beside the south grant pins before global placement, after which every path from the grant pins meets timing, the paths from the pin side through the empty queue's bypass to the columns still cross the die, as they did before, ``push`` reaches ``ready`` through gates shared with the queues, a placement region for the decoder's fan-in stops the placer, and lane 4's request data is the top's worst.
 * `slice_route_1a35cd5`: the frozen RTL of ``aa1a21e`` from placement to detailed routing with no violation in 2 h 58 min, the first global route stopped by overflow over bank 2 and at the banks' north corners, M5 and M6 held back 15% as M4 is, hold left to the ECO stage, and the top placed on this slice's views at -636 ps.
+* `slice_eco_014049c`: the frozen RTL's slice through the ECO, fill, stream and hand-off views, its ECO routing stopped twice on a flop's pin without an access point until every net of a register on a rerouted net was routed again, hold at -61 ps (SS) and -106 ps (FF) after the ECO against -240 and -218 ps before.
 * `top_route_ffa8c36`: the top on the routed slice's early views, whose global route left 5,848 overflow where the middle channels cross and the placer had drawn the eight grant queues, and none once each queue stands beside its column and a tenth of the capacity above M2 is held back.
