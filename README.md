@@ -8,21 +8,21 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL is frozen at `aa1a21e` (RTL freeze, below). The testbench passes all 15 of its items at both levels at `ce2efcd`, with every run delivering every descriptor once and in order, and its coverage at `950ce40`, whose RTL is the same, is 99.2% of lines and 98.4% of branches at the slice and 99.3% and 98.7% at the top. The random run outside the sign-off fails 20 of seeds 1 to 400 (random_aa1a21e). The slice's mutant check catches 25 of 30 mutants and 16 of 20 in control logic at `7cc6cfb`, against 85% and 70%; five survivors cannot change any port's behaviour and four have no catching test (testbench document). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. The frozen RTL's slice is built from its placement (-1,130 ps) through the clock tree (-1,172 ps) and global routing with no overflow (-1,631 ps, hold -277 ps left to the ECO), and detailed routing with no violation and no antenna violation in 2 h 58 min on eight threads at a peak of 47.6 GB (slice_route_1a35cd5). Its ECO, fill, stream, hand-off views and sign-off have not been run. The top of `058b382`, with the grant decoder's pin side beside the south pins (top_grant_3e363c0), is placed on that slice's views at -636 ps. The slice of `8ff43cb` on the same outline is detail-routed with no violation, filled and streamed, and its whole sign-off has run, with setup -1,523 ps, hold -122 ps at FF without the ECO, and a static drop of 0.93% against the slice's 0.5% (slice_signoff_8ff43cb). The top of `aa2090e` on that slice's hand-off views is detail-routed, filled and streamed with the slices merged, and its sign-off has run in full but for coverage and mutants (top_route_aa2090e). It passes size, design, structure, crossings, constrained, placement, grid, macros, routing, corners, parasitics, sdc, exceptions, power (30.5 mW), ir (2.21%) and lvs, and misses setup by 886 ps and hold by 226 ps. The two levels' static drops add to 3.14% on VDD against 3%.
+The design is not signed off. The base RTL is frozen at `aa1a21e` (RTL freeze, below). The testbench passes all 15 of its items at both levels at `ce2efcd`, with every run delivering every descriptor once and in order, and its coverage at `950ce40`, whose RTL is the same, is 99.2% of lines and 98.4% of branches at the slice and 99.3% and 98.7% at the top. The random run outside the sign-off fails 20 of seeds 1 to 400 (random_aa1a21e). The slice's mutant check catches 25 of 30 mutants and 16 of 20 in control logic at `7cc6cfb`, against 85% and 70%; five survivors cannot change any port's behaviour and four have no catching test (testbench document). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. The frozen RTL's slice is built from its placement (-1,130 ps) through the clock tree (-1,172 ps) and global routing with no overflow (-1,631 ps, hold -277 ps left to the ECO), and detailed routing with no violation and no antenna violation in 2 h 58 min on eight threads at a peak of 47.6 GB (slice_route_1a35cd5). Its ECO then added 2,555 hold buffers and 366 threshold swaps and routed about 27,000 nets again with no violation in 2 h 6 min, and fill, stream and hand-off views followed, with setup -1,798 ps and hold -61 ps at SS and -106 ps at FF on extracted parasitics against -240 and -218 ps before the ECO (slice_eco_014049c). The top, with each slice's grant queue beside its column since `76a76f7`, places at -679 ps and routes globally on the routed slice's views with no overflow, at -731 ps with hold left to its ECO (top_route_ffa8c36); on the earlier flow its global route left 5,848 overflow where the middle channels cross. The slice of `8ff43cb` on the same outline is detail-routed with no violation, filled and streamed, and its whole sign-off has run, with setup -1,523 ps, hold -122 ps at FF without the ECO, and a static drop of 0.93% against the slice's 0.5% (slice_signoff_8ff43cb). The top of `aa2090e` on that slice's hand-off views is detail-routed, filled and streamed with the slices merged, and its sign-off has run in full but for coverage and mutants (top_route_aa2090e). It passes size, design, structure, crossings, constrained, placement, grid, macros, routing, corners, parasitics, sdc, exceptions, power (30.5 mW), ir (2.21%) and lvs, and misses setup by 886 ps and hold by 226 ps. The two levels' static drops add to 3.14% on VDD against 3%.
 
-Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `ce2efcd`, coverage from `signoff run ... --only coverage` at `950ce40`, whose RTL is the same and whose bench lacks the cases added since, and the slice's mutant figures from `--only mutants` at `7cc6cfb`. The frozen RTL's layout figures come from the build of `1a35cd5` and `058b382` (slice_route_1a35cd5). The routed slice's figures come from the RTL and flow of `8ff43cb` (slice_route_8ff43cb, slice_detail_8ff43cb, slice_signoff_8ff43cb), and the routed top's from its build on the routed views of that slice at `aa2090e` (top_8ff43cb, top_route_aa2090e, top_clock_005bd2a). Older rows name their own commits.
+Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `ce2efcd`, coverage from `signoff run ... --only coverage` at `950ce40`, whose RTL is the same and whose bench lacks the cases added since, and the slice's mutant figures from `--only mutants` at `7cc6cfb`. The frozen RTL's layout figures come from the build of `1a35cd5` and `058b382` (slice_route_1a35cd5), the slice's ECO and hand-off views from `014049c` (slice_eco_014049c) and the top's from `ffa8c36` (top_route_ffa8c36). The routed slice's figures come from the RTL and flow of `8ff43cb` (slice_route_8ff43cb, slice_detail_8ff43cb, slice_signoff_8ff43cb), and the routed top's from its build on the routed views of that slice at `aa2090e` (top_8ff43cb, top_route_aa2090e, top_clock_005bd2a). Older rows name their own commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | frozen RTL: -1,130 ps (TNS -3,947 ns) placed at `950ce40`, -1,172 ps after the clock tree and -1,631 ps (hold -277 ps at SS, left to the ECO) after global routing at `1a35cd5`; -1,092 ps (TNS -3,813 ns) placed at `7df8a1a`; -1,130 ps placed, -1,480 ps after global routing and -1,523 ps (hold -122 ps at FF, no ECO) on extracted parasitics in the sign-off of the routed slice of `8ff43cb` on the new outline; -909 ps (TNS -2,759 ns) placed at `03de480` on the earlier outline | slice_route_1a35cd5, random_aa1a21e, slice_signoff_8ff43cb, slice_route_8ff43cb, timing_03de480, runs table |
-| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | frozen RTL: -636 ps placed at `058b382` on the slice's placed views, -519 ps at `3e363c0` on those of `8ff43cb` with the grant decoder's pin side beside the south pins; routed top on the routed slice's hand-off views at `aa2090e`, without the ECO: -886 ps setup and -226 ps hold at SS on extracted parasitics (3,173 and 1,538 endpoints); -752 ps after the clock tree and -953 ps after global routing there; with the cloned rib buffers removed (`005bd2a`), -765 ps after the tree and -826 ps and hold -156 ps after global routing; -736 ps placed on the placed views | slice_route_1a35cd5, top_grant_3e363c0, top_route_aa2090e, top_clock_005bd2a, top_8ff43cb |
+| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | frozen RTL: -1,130 ps (TNS -3,947 ns) placed at `950ce40`, -1,172 ps after the clock tree and -1,631 ps (hold -277 ps at SS, left to the ECO) after global routing at `1a35cd5`, -1,722 ps and hold -240 ps at SS on the routed database's extracted parasitics, and -1,798 ps with hold -61 ps at SS and -106 ps at FF after the ECO at `014049c`; -1,092 ps (TNS -3,813 ns) placed at `7df8a1a`; -1,130 ps placed, -1,480 ps after global routing and -1,523 ps (hold -122 ps at FF, no ECO) on extracted parasitics in the sign-off of the routed slice of `8ff43cb` on the new outline; -909 ps (TNS -2,759 ns) placed at `03de480` on the earlier outline | slice_eco_014049c, slice_route_1a35cd5, random_aa1a21e, slice_signoff_8ff43cb, slice_route_8ff43cb, timing_03de480, runs table |
+| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | frozen RTL: -679 ps placed, -588 ps after the clock tree and -731 ps after global routing with no overflow (hold -147 ps at FF, left to the ECO) at `ffa8c36`, with the grant queues beside their columns, on the routed slice's views; -636 ps placed at `058b382` on the slice's placed views, -519 ps at `3e363c0` on those of `8ff43cb` with the grant decoder's pin side beside the south pins; routed top on the routed slice's hand-off views at `aa2090e`, without the ECO: -886 ps setup and -226 ps hold at SS on extracted parasitics (3,173 and 1,538 endpoints); -752 ps after the clock tree and -953 ps after global routing there; with the cloned rib buffers removed (`005bd2a`), -765 ps after the tree and -826 ps and hold -156 ps after global routing; -736 ps placed on the placed views | top_route_ffa8c36, slice_route_1a35cd5, top_grant_3e363c0, top_route_aa2090e, top_clock_005bd2a, top_8ff43cb |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 (`grant_latency_max`) in the workload run; 7 in 8 of random seeds 1 to 400 (12 more fail by an idle cycle inside a burst), outside the sign-off | random_aa1a21e, bench check at `950ce40` |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.989% (slices 99.942% to 100%) | bench_e20a22a |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100.000% | bench_e20a22a |
 | one descriptor and one request a cycle, every burst reading its open word | 99.9% of cycles | 100.000% with equal and with differing headers (99.3% and 91.6% under the former credit rule) | bench review, bench_54adf7c, bench_e20a22a |
 | closes every cycle | 99% of cycles | 128 cycles for 128 descriptors in every round | bench closes, bench_0432335 |
 | bench runs | all pass, under 40 s together | 15 of 15 items at both levels at `ce2efcd`, enqueue_pct 99.990, request_pct 100.000, grant_latency_max 6, the runs taking 37.2 s at the slice and 35.6 s at the top with one job on a machine that was swapping beside the slice's routing (29.5 s and 29.6 s at `c233254` beside less work) (31.0 s and 28.9 s on an idle machine at `22106d5`); coverage 99.2% of lines and 98.4% of branches at the slice, 99.3% and 98.7% at the top at `950ce40`, no figure at `55dc82d`, where the random run fails in the coverage build (below); slice mutants 25 of 30 (85% required) and 16 of 20 in control logic (70% required) at `7cc6cfb`, the top's without a figure; the random run (Verilator, outside the sign-off) fails 20 of seeds 1 to 400 | random_aa1a21e, bench_e20a22a, testbench document |
-| CI (`make test`) | under 180 minutes, aim 20 | passed in 97 minutes at `bb392eb`; 9 parts passed in 133 minutes at `961b25e`, where the slice's synthesis ran twice side by side and its placement waited for the top's mutant check (64 minutes in a clean clone at `2a3424f`); since `c2e00d6` synthesis runs once and the mutant checks run beside the placement under a 90-minute time-out, the slice's with 3 jobs and the top's with one, since with three its proofs held two Yosys sessions of 23 GB at once. A clean-clone run at `c54d3e3` passed its other 8 parts in 91 minutes (synthesis 29 minutes, layout 61), with the top's mutant part stopped by hand for that reason; the top's check with one job then ran beside the layout at up to 39.5 GB | CI at `961b25e`, `2a3424f` |
+| CI (`make test`) | under 180 minutes, aim 20 | failed at `55dc82d` after 92 minutes on coverage alone, whose random run fails in the coverage build (Status, Coverage), which since `1aeabd6` stands as an open row at each level; passed in 97 minutes at `bb392eb`; 9 parts passed in 133 minutes at `961b25e`, where the slice's synthesis ran twice side by side and its placement waited for the top's mutant check (64 minutes in a clean clone at `2a3424f`); since `c2e00d6` synthesis runs once and the mutant checks run beside the placement under a 90-minute time-out, the slice's with 3 jobs and the top's with one, since with three its proofs held two Yosys sessions of 23 GB at once. A clean-clone run at `c54d3e3` passed its other 8 parts in 91 minutes (synthesis 29 minutes, layout 61), with the top's mutant part stopped by hand for that reason; the top's check with one job then ran beside the layout at up to 39.5 GB | CI at `961b25e`, `2a3424f` |
 | slice utilization | 55% with revision aging (52% in base) | base 45% placed and 49% after global routing on 256.18 x 203.58 um; revision aging about 55% after routing (estimate from its synthesis) | slice_route_5c846bc |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um, on the grown slice | top_route_b025c87 |
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | top_route_b025c87 |
@@ -44,12 +44,12 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Slice placement. Registers of one gated group still stand on both sides of an inner bank: 29 of grant context 3's 256 held-word registers sit in the channel of banks 2 and 3, and their clock wire across bank 2 takes 270 ps at FF (hold -148 ps after repair, slice_route_5c846bc).
 - Size. 127,382 cells a slice at synthesis at `7df8a1a` (123,477 at `8ff43cb`) against a plan of 52,000 and the size check's 78,000 (109,910 without buffers and ties in the sign-off of `8ff43cb`). Holding head and credit in the state macro (R11) is not started. Revision aging adds 19,538 more, against an estimate of 2,000.
 - Late first requests in the random run. With the credit rule of `54adf7c` more bursts end at their granted count, and reads that the unpacker makes for a burst about to start lose their bank or the open-word port to the running burst more often (review finding R13). Since `aa1a21e` an open second word read beside a head at a later offset no longer yields to a close, a head read made again reads the recorded word after it, and the burst about to start refreshes in the cycle of the mark. 20 of seeds 1 to 400 still fail, 10 of them seeds that passed before, each traced case a read of the running burst for a later burst of its own queue against the burst before it (random_aa1a21e). The changes were not synthesized or timed.
-- Top. The grant decoder's pin side now stands beside the south grant pins (`3e363c0`). Every path from the grant pins then meets timing at placement, and the top places at -519 ps against -736 ps on the same views, but the pin side's `push` reaches the columns through an empty queue's bypass across the die in one cycle (-636 ps on the frozen RTL's views at `058b382`), which a register between queue and column would cut, an RTL change (top_grant_3e363c0, slice_route_1a35cd5). The routed top of `aa2090e` misses setup by 886 ps, from `gnt_data` on the south edge to the grant decoder's `ready` register in the band, whose selection gates belong beside the pins, and hold by 226 ps at SS on 1,538 endpoints, mostly scan inputs of the columns' read data registers, whose gates the tree builder cloned together with the rib buffers that drive them, feeding the clones from the other region's rib. Since `005bd2a` the clock tree repair stage removes such clones, and after global routing hold reads -121 ps at SS and -156 ps at FF (TNS -34.3 ns, 2,093 endpoints) against -329 ps (4,077); the worst remaining misses end behind a moved gate's own tree, 100 ps after the band's ungated registers. The stage's hold repair still did not end in 41 minutes, so hold is left to the ECO, which has not been run on the top. Port skew is 265 ps against 47 ps, since the balance sets regions' means and not the port registers' (top_route_aa2090e, top_clock_005bd2a).
+- Top. On the frozen RTL's routed slice views the top's global route left 5,848 overflow where the middle channels cross, since the placer had drawn the eight grant queues there between the pin side and the columns. Since `76a76f7` each queue stands beside its column's grant registers, and since `ffa8c36` a tenth of the capacity above M2 is held back with up to 30 extra iterations; global routing then ends with no overflow after 3 of them, at -731 ps (top_route_ffa8c36). The worst placed path now runs from column 0's pop to its queue through the pop and arrival gates, which stand far to the south beside the pin side (-679 ps). The grant decoder's pin side now stands beside the south grant pins (`3e363c0`). Every path from the grant pins then meets timing at placement, and the top places at -519 ps against -736 ps on the same views, but the pin side's `push` reaches the columns through an empty queue's bypass across the die in one cycle (-636 ps on the frozen RTL's views at `058b382`), which a register between queue and column would cut, an RTL change (top_grant_3e363c0, slice_route_1a35cd5). The routed top of `aa2090e` misses setup by 886 ps, from `gnt_data` on the south edge to the grant decoder's `ready` register in the band, whose selection gates belong beside the pins, and hold by 226 ps at SS on 1,538 endpoints, mostly scan inputs of the columns' read data registers, whose gates the tree builder cloned together with the rib buffers that drive them, feeding the clones from the other region's rib. Since `005bd2a` the clock tree repair stage removes such clones, and after global routing hold reads -121 ps at SS and -156 ps at FF (TNS -34.3 ns, 2,093 endpoints) against -329 ps (4,077); the worst remaining misses end behind a moved gate's own tree, 100 ps after the band's ungated registers. The stage's hold repair still did not end in 41 minutes, so hold is left to the ECO, which has not been run on the top. Port skew is 265 ps against 47 ps, since the balance sets regions' means and not the port registers' (top_route_aa2090e, top_clock_005bd2a).
 - Flat timing of the whole block on the routed netlists and parasitics of the top of `aa2090e` and the slice of `8ff43cb`, func at SS, misses setup by 1,537 ps inside a slice and by 799 ps through the slices' ports, and hold by 336 ps, 134 ps through the ports (top_route_aa2090e). At FF hold misses by 285 ps (171 ps through the ports). The shift sessions had not ended.
 - Mutants. The slice's check catches 25 of 30 over all modules and 16 of 20 in control logic at `7cc6cfb`, so the control bar is met and the all-modules bar is not. Cases in the random run catch 14, 98, 102 and 109, each resting on fixed draws replayed in a fixed order. A directed case in the race run catches 16 since `c233254` (the pair close from bank 3). Of the other survivors, five cannot change any port's behaviour and four have no catching test (lead weights, open-word class, pair due and follower read), and the all-modules bar needs the lead weights, which the testbench document argues no run reaches (`signoff/pending`, testbench document). The top's check still has no figure: at `7cc6cfb` its Yosys session that prepares the proof netlist peaked at 41.7 GB in 31 minutes, and its bench runs of the mutants had not ended 90 minutes after its start.
 - Coverage. At `55dc82d` the coverage check gives no figure at either level, since the random run fails in its build at cycle 5143 with a first request 7 cycles after the grant was due (R13), while the same run passes in the bench check's build. The bench draws from one generator in several processes, and the coverage build runs them in another order within a time step, so the two builds' draws part from the random run's second phase on (`signoff run ... --only coverage` at both levels, `signoff/pending`).
-- Slice routing and ECO. The frozen RTL's first global route stopped with 79 overflow over bank 2 and at the banks' north corners; with M5 and M6 held back 15% rather than 25% it ends with none, its hold is left to the ECO stage, and detailed routing then ends with no violation (`1a35cd5`, slice_route_1a35cd5). The slice of `8ff43cb` routes with no violation in 3 h 19 min on eight threads and needs up to 47 GB, so a machine of 48 GB needs a swap file for it (slice_detail_8ff43cb). Its ECO on extracted parasitics moved 44 cells to a slower threshold and added 1,149 hold buffers for 351 hold endpoints and 40 buffers for 218 slew misses, and marked 10,917 nets to route again; the ECO's detailed routing held 34 GB at a fifth of its first pass beside the top's routing and was stopped, so the ECO has no result (slice_signoff_8ff43cb). The rtl check pairs only part of the registers, since the elements of unpacked arrays are named differently in the RTL and in the netlists.
-- Not done: the ECO, fill, stream, hand-off views and sign-off of the frozen RTL's slice, the top's stages after placement on those views and its ECO, `make signoff` from a clean checkout, LVS of the slices' interiors at the top (traced to their pins only, as the kit has no LVS deck) and revision aging past synthesis.
+- Slice routing and ECO. The frozen RTL's first global route stopped with 79 overflow over bank 2 and at the banks' north corners; with M5 and M6 held back 15% rather than 25% it ends with none, and detailed routing then ends with no violation (`1a35cd5`, slice_route_1a35cd5). The ECO's detailed routing stopped twice on a flop's pin without an access point, where one net of a flop that stayed in place was routed again beside the kept wires of its other pins. Since `2972197` and `014049c` the flow takes up the wires around such a pin and routes again, and routes every net of a register on a rerouted net again, after which the ECO routes with no violation in 2 h 6 min at a peak of 47.7 GB. Hold is -61 ps at SS and -106 ps at FF after the ECO, since its hold buffers were sized on wire load models before their nets were routed; a second round on the final parasitics was not run (slice_eco_014049c). The rtl check pairs only part of the registers, since the elements of unpacked arrays are named differently in the RTL and in the netlists.
+- Not done: the slice's second ECO round, the top's detailed routing (running when these figures were written), its ECO on the slice's final views, fill, stream and sign-off, the flat timing and summed drop of the new pair, `make signoff` from a clean checkout, LVS of the slices' interiors at the top (traced to their pins only, as the kit has no LVS deck) and revision aging past synthesis.
 
 ## RTL freeze
 
