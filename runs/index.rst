@@ -146,4 +146,5 @@ Runs that decided something have a record:
 * `top_grant_3e363c0`: the grant decoder's pin side placed beside the south grant pins before global placement, after which every path from the grant pins meets timing, the paths from the pin side through the empty queue's bypass to the columns still cross the die, as they did before, ``push`` reaches ``ready`` through gates shared with the queues, a placement region for the decoder's fan-in stops the placer, and lane 4's request data is the top's worst.
 * `slice_route_1a35cd5`: the frozen RTL of ``aa1a21e`` from placement to detailed routing with no violation in 2 h 58 min, the first global route stopped by overflow over bank 2 and at the banks' north corners, M5 and M6 held back 15% as M4 is, hold left to the ECO stage, and the top placed on this slice's views at -636 ps.
 * `slice_eco_014049c`: the frozen RTL's slice through the ECO, fill, stream and hand-off views, its ECO routing stopped twice on a flop's pin without an access point until every net of a register on a rerouted net was routed again, hold at -61 ps (SS) and -106 ps (FF) after the ECO against -240 and -218 ps before.
+* `slice_signoff_014049c`: the whole sign-off of the frozen RTL's final slice after its ECO, with setup -1,798 ps, hold -106 ps at FF, 796 slew misses and 59 clock pins over the slew limit, and every other check that had ended passing or listed.
 * `top_route_ffa8c36`: the top on the routed slice's early views, whose global route left 5,848 overflow where the middle channels cross and the placer had drawn the eight grant queues, and none once each queue stands beside its column and a tenth of the capacity above M2 is held back.
