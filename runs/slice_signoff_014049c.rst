@@ -55,7 +55,7 @@ Causes
 
 Setup is the link chase of review finding R12, now from bank 3's write buffer count into grant context 0's held words. The ECO's threshold swaps and hold buffers cost it 76 ps. The hold misses are scan inputs between the grant contexts' held words, which the ECO's buffers did not close because they were sized on wire load models before their nets were routed (run record slice_eco_014049c). Compared with the slice of ``8ff43cb`` without an ECO, hold at FF went from -122 ps on 251 endpoints to -106 ps on 168, and port skew now passes.
 
-The pulse width and clock slew misses share a cause: six registers of bank 3's write buffer and 59 clock pins in all sit at the end of long clock wires, with 720 ps of slew at TT at the worst. The worst data slew is at a BUFx2 of the placement's repair, ``place40997``, that drives six gates up to 33 um away (1,347 ps at SS). The ECO's slew repair buffered 177 nets on the routed parasitics, before about 27,000 nets were routed again.
+The worst pulse width and the worst clock slew are at the same clock pin of bank 3's write buffer, ``g_held[1].stored_word[1]`` (720 ps of slew at TT, 59 clock pins over the limit in all); the clock nets behind them were not traced for this record. The worst data slew is at a BUFx2 of the placement's repair, ``place40997``, that drives six gates up to 33 um away (1,347 ps at SS). The ECO's slew repair buffered 177 nets on the routed parasitics, before about 27,000 nets were routed again.
 
 Not in this record
 ------------------
