@@ -47,7 +47,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Top. On the frozen RTL's routed slice views the top's global route left 5,848 overflow where the middle channels cross, since the placer had drawn the eight grant queues there between the pin side and the columns. Since `76a76f7` each queue stands beside its column's grant registers, and since `ffa8c36` a tenth of the capacity above M2 is held back with up to 30 extra iterations; global routing then ends with no overflow after 3 of them, at -731 ps (top_route_ffa8c36). The worst placed path now runs from column 0's pop to its queue through the pop and arrival gates, which stand far to the south beside the pin side (-679 ps). The grant decoder's pin side now stands beside the south grant pins (`3e363c0`). Every path from the grant pins then meets timing at placement, and the top places at -519 ps against -736 ps on the same views, but the pin side's `push` reaches the columns through an empty queue's bypass across the die in one cycle (-636 ps on the frozen RTL's views at `058b382`), which a register between queue and column would cut, an RTL change (top_grant_3e363c0, slice_route_1a35cd5). The routed top of `aa2090e` misses setup by 886 ps, from `gnt_data` on the south edge to the grant decoder's `ready` register in the band, whose selection gates belong beside the pins, and hold by 226 ps at SS on 1,538 endpoints, mostly scan inputs of the columns' read data registers, whose gates the tree builder cloned together with the rib buffers that drive them, feeding the clones from the other region's rib. Since `005bd2a` the clock tree repair stage removes such clones, and after global routing hold reads -121 ps at SS and -156 ps at FF (TNS -34.3 ns, 2,093 endpoints) against -329 ps (4,077); the worst remaining misses end behind a moved gate's own tree, 100 ps after the band's ungated registers. The stage's hold repair still did not end in 41 minutes, so hold is left to the ECO, which has not been run on the top. Port skew is 265 ps against 47 ps, since the balance sets regions' means and not the port registers' (top_route_aa2090e, top_clock_005bd2a).
 - Flat timing of the whole block on the routed netlists and parasitics of the top of `aa2090e` and the slice of `8ff43cb`, func at SS, misses setup by 1,537 ps inside a slice and by 799 ps through the slices' ports, and hold by 336 ps, 134 ps through the ports (top_route_aa2090e). At FF hold misses by 285 ps (171 ps through the ports). The shift sessions had not ended.
 - Mutants. The slice's check catches 25 of 30 over all modules and 16 of 20 in control logic at `7cc6cfb`, so the control bar is met and the all-modules bar is not. Cases in the random run catch 14, 98, 102 and 109, each resting on fixed draws replayed in a fixed order. A directed case in the race run catches 16 since `c233254` (the pair close from bank 3). Of the other survivors, five cannot change any port's behaviour and four have no catching test (lead weights, open-word class, pair due and follower read), and the all-modules bar needs the lead weights, which the testbench document argues no run reaches (`signoff/pending`, testbench document). The top's check still has no figure: at `7cc6cfb` its Yosys session that prepares the proof netlist peaked at 41.7 GB in 31 minutes, and its bench runs of the mutants had not ended 90 minutes after its start.
-- Coverage. At `55dc82d` the coverage check gives no figure at either level, since the random run fails in its build at cycle 5143 with a first request 7 cycles after the grant was due (R13), while the same run passes in the bench check's build. The bench draws from one generator in several processes, and the coverage build runs them in another order within a time step, so the two builds' draws part from the random run's second phase on (`signoff run ... --only coverage` at both levels, `signoff/pending`). A bench that gives each stimulus stream a generator of its own, so that every run agrees in every build, makes the fill run fail in every build with the same late start (R13's bank conflict), after which neither coverage nor mutants has a figure; it is not in the repository while the RTL is frozen.
+- Coverage. At `55dc82d` the coverage check gives no figure at either level, since the random run fails in its build at cycle 5143 with a first request 7 cycles after the grant was due (R13), while the same run passes in the bench check's build. The bench draws from one generator in several processes, and the coverage build runs them in another order within a time step, so the two builds' draws part from the random run's second phase on (`signoff run ... --only coverage` at both levels, `signoff/pending`). A bench that gives each stimulus stream a generator of its own, so that every run agrees in every build, makes the fill run fail in every build with the same late start (R13's bank conflict), after which neither coverage nor mutants has a figure; it is not taken into the bench while the RTL is frozen.
 - Slice routing and ECO. The frozen RTL's first global route stopped with 79 overflow over bank 2 and at the banks' north corners; with M5 and M6 held back 15% rather than 25% it ends with none, and detailed routing then ends with no violation (`1a35cd5`, slice_route_1a35cd5). The ECO's detailed routing stopped twice on a flop's pin without an access point, where one net of a flop that stayed in place was routed again beside the kept wires of its other pins. Since `2972197` and `014049c` the flow takes up the wires around such a pin and routes again, and routes every net of a register on a rerouted net again, after which the ECO routes with no violation in 2 h 6 min at a peak of 47.7 GB. Hold is -61 ps at SS and -106 ps at FF after the ECO, since its hold buffers were sized on wire load models before their nets were routed; a second round on the final parasitics was not run (slice_eco_014049c). The rtl check pairs only part of the registers, since the elements of unpacked arrays are named differently in the RTL and in the netlists.
 - Not done: the slice's second ECO round, the top's detailed routing (running when these figures were written), its ECO on the slice's final views, fill, stream and sign-off, the flat timing and summed drop of the new pair, `make signoff` from a clean checkout, LVS of the slices' interiors at the top (traced to their pins only, as the kit has no LVS deck) and revision aging past synthesis.
 
