@@ -14,7 +14,7 @@ The shift simulation of the hand-off netlist passes, with every flop on a chain:
 Results
 -------
 
-The checks that had ended when this record was written:
+The checks that had ended when this record was written, the last of them after 2 h:
 
 =========== ====== ===========================================================================================
 Check       Result Items and figures
@@ -40,6 +40,10 @@ electrical  OPEN   796 pins over the 320 ps slew limit at SS, worst 1,347 ps
 slack       OPEN   13 of 36 items fail: setup -1,798 ps at SS, hold -61 ps (SS), -90 ps (TT), -106 ps (FF),
                    output setup -30 ps at ``scan_out[0]``, pulse width -274 ps at 6 clock pins
 clocks      OPEN   clock pin slew 720 ps at TT against 60 ps at 59 pins; port skew passes
+drc         PASS   3 of 3, 110 of the die's 546 windows, 49,339 markers in 14 rules that stock blocks break too
+routing     PASS   5 of 5
+gatesim     OPEN   23 of 24: the random run fails on the final netlist from every start (R13's late start)
+mutants     OPEN   25 of 30 over all modules (85% required), survivors 8, 20, 21, 26, 28, 90, 96, 104, 107
 =========== ====== ===========================================================================================
 
 Setup, hold and pulse width::
@@ -60,4 +64,4 @@ The worst pulse width and the worst clock slew are at the same clock pin of bank
 Not in this record
 ------------------
 
-rtl, mutants, gatesim, power, ir, drc, routing, record and levels were still running when this record was written, so the run has no verdict line here. runs/signoff.csv has no row for the slice yet.
+rtl, power, ir, record and levels were still running when this record was written, so the run has no verdict line here. The gatesim runs of the final netlist that fail are the random run's, from cycle 5081 or 5143, with the late start that the coverage build also shows; on the synthesized netlist every run passes. runs/signoff.csv has no row for the slice yet.
