@@ -44,6 +44,7 @@ drc         PASS   3 of 3, 110 of the die's 546 windows, 49,339 markers in 14 ru
 routing     PASS   5 of 5
 gatesim     OPEN   23 of 24: the random run fails on the final netlist from every start (R13's late start)
 mutants     OPEN   25 of 30 over all modules (85% required), survivors 8, 20, 21, 26, 28, 90, 96, 104, 107
+rtl         OPEN   4 of 6: 4,346 of 12,045 registers and 142 of 994 macro inputs not proved, unpaired array elements
 =========== ====== ===========================================================================================
 
 Setup, hold and pulse width::
@@ -64,4 +65,4 @@ The worst pulse width and the worst clock slew are at the same clock pin of bank
 Not in this record
 ------------------
 
-rtl, power, ir, record and levels were still running when this record was written, so the run has no verdict line here. The gatesim runs of the final netlist that fail are the random run's, from cycle 5081 or 5143, with the late start that the coverage build also shows; on the synthesized netlist every run passes. runs/signoff.csv has no row for the slice yet.
+power, ir, record and levels were still running when this record was written, so the run has no verdict line here. The gatesim runs of the final netlist that fail are the random run's, from cycle 5081 or 5143, with the late start that the coverage build also shows; on the synthesized netlist every run passes. runs/signoff.csv has no row for the slice yet.
