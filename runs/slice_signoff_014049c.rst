@@ -14,7 +14,12 @@ The shift simulation of the hand-off netlist passes, with every flop on a chain:
 Results
 -------
 
-The checks that had ended when this record was written, the last of them after 2 h:
+The run ended after 2 h 50 min with its verdict::
+
+    SIGNOFF OPEN voq_slice-base (not signed off): 18 passed; open: coverage, mutants, gatesim, size, rtl, ir,
+        slack, clocks, electrical, record
+
+Every check that fails stands in signoff/pending. By check:
 
 =========== ====== ===========================================================================================
 Check       Result Items and figures
@@ -45,6 +50,10 @@ routing     PASS   5 of 5
 gatesim     OPEN   23 of 24: the random run fails on the final netlist from every start (R13's late start)
 mutants     OPEN   25 of 30 over all modules (85% required), survivors 8, 20, 21, 26, 28, 90, 96, 104, 107
 rtl         OPEN   4 of 6: 4,346 of 12,045 registers and 142 of 994 macro inputs not proved, unpaired array elements
+power       PASS   3 of 3, 79.7 mW at TT on the workload run (an estimate, the macros having typical views only)
+ir          OPEN   static drop 0.93% on VDD and 0.89% on VSS against 0.5%, worst at the state macro
+record      OPEN   runs/signoff.csv has no row for the slice; the run was made without --record
+levels      N/A    no hardened block inside the slice
 =========== ====== ===========================================================================================
 
 Setup, hold and pulse width::
@@ -65,4 +74,4 @@ The worst pulse width and the worst clock slew are at the same clock pin of bank
 Not in this record
 ------------------
 
-power, ir, record and levels were still running when this record was written, so the run has no verdict line here. The gatesim runs of the final netlist that fail are the random run's, from cycle 5081 or 5143, with the late start that the coverage build also shows; on the synthesized netlist every run passes. runs/signoff.csv has no row for the slice yet.
+The gatesim runs of the final netlist that fail are the random run's, from cycle 5081 or 5143, with the late start that the coverage build also shows; on the synthesized netlist every run passes. runs/signoff.csv has no row for the slice yet, since the run was made without ``--record``. The static drop is unchanged from the slice of ``8ff43cb``, at the same power.

@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL is frozen at `aa1a21e` (RTL freeze, below). The testbench passes all 15 of its items at both levels at `ce2efcd`, with every run delivering every descriptor once and in order, and its coverage at `950ce40`, whose RTL is the same, is 99.2% of lines and 98.4% of branches at the slice and 99.3% and 98.7% at the top. The random run outside the sign-off fails 20 of seeds 1 to 400 (random_aa1a21e). The slice's mutant check catches 25 of 30 mutants and 16 of 20 in control logic at `7cc6cfb`, against 85% and 70%; five survivors cannot change any port's behaviour and four have no catching test (testbench document). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. The frozen RTL's slice is built from its placement (-1,130 ps) through the clock tree (-1,172 ps) and global routing with no overflow (-1,631 ps, hold -277 ps left to the ECO), and detailed routing with no violation and no antenna violation in 2 h 58 min on eight threads at a peak of 47.6 GB (slice_route_1a35cd5). Its ECO then added 2,555 hold buffers and 366 threshold swaps and routed about 27,000 nets again with no violation in 2 h 6 min, and fill, stream and hand-off views followed, with setup -1,798 ps and hold -61 ps at SS and -106 ps at FF on extracted parasitics against -240 and -218 ps before the ECO (slice_eco_014049c). Its whole sign-off then ran on that database; the shift simulation passes with 12,993 flops in 8 chains, and design, structure, placement, grid, equiv, crossings, bench, lvs, macros, parasitics, corners, exceptions, constrained, sdc, drc and routing pass, while size, coverage, slack, electrical, clocks, gatesim (the random run on the final netlist), mutants (25 of 30) and rtl (unpaired array elements) stay open (slice_signoff_014049c). power, ir and record had not ended when these figures were written. The top, with each slice's grant queue beside its column since `76a76f7`, places at -679 ps and routes globally on the routed slice's views with no overflow, at -731 ps with hold left to its ECO (top_route_ffa8c36); on the earlier flow its global route left 5,848 overflow where the middle channels cross. The slice of `8ff43cb` on the same outline is detail-routed with no violation, filled and streamed, and its whole sign-off has run, with setup -1,523 ps, hold -122 ps at FF without the ECO, and a static drop of 0.93% against the slice's 0.5% (slice_signoff_8ff43cb). The top of `aa2090e` on that slice's hand-off views is detail-routed, filled and streamed with the slices merged, and its sign-off has run in full but for coverage and mutants (top_route_aa2090e). It passes size, design, structure, crossings, constrained, placement, grid, macros, routing, corners, parasitics, sdc, exceptions, power (30.5 mW), ir (2.21%) and lvs, and misses setup by 886 ps and hold by 226 ps. The two levels' static drops add to 3.14% on VDD against 3%.
+The design is not signed off. The base RTL is frozen at `aa1a21e` (RTL freeze, below). The testbench passes all 15 of its items at both levels at `ce2efcd`, with every run delivering every descriptor once and in order, and its coverage at `950ce40`, whose RTL is the same, is 99.2% of lines and 98.4% of branches at the slice and 99.3% and 98.7% at the top. The random run outside the sign-off fails 20 of seeds 1 to 400 (random_aa1a21e). The slice's mutant check catches 25 of 30 mutants and 16 of 20 in control logic at `7cc6cfb`, against 85% and 70%; five survivors cannot change any port's behaviour and four have no catching test (testbench document). The slice has the outline derived from revision aging, 256.18 by 203.58 um for 55% with the final RTL, and the top grows with it to 1,084.7 by 542.7 um. The frozen RTL's slice is built from its placement (-1,130 ps) through the clock tree (-1,172 ps) and global routing with no overflow (-1,631 ps, hold -277 ps left to the ECO), and detailed routing with no violation and no antenna violation in 2 h 58 min on eight threads at a peak of 47.6 GB (slice_route_1a35cd5). Its ECO then added 2,555 hold buffers and 366 threshold swaps and routed about 27,000 nets again with no violation in 2 h 6 min, and fill, stream and hand-off views followed, with setup -1,798 ps and hold -61 ps at SS and -106 ps at FF on extracted parasitics against -240 and -218 ps before the ECO (slice_eco_014049c). Its whole sign-off then ran on that database; the shift simulation passes with 12,993 flops in 8 chains, and design, structure, placement, grid, equiv, crossings, bench, lvs, macros, parasitics, corners, exceptions, constrained, sdc, drc and routing pass, while size, coverage, slack, electrical, clocks, gatesim (the random run on the final netlist), mutants (25 of 30), rtl (unpaired array elements), ir (0.93% against 0.5% at 79.7 mW) and record stay open, each listed, so the run ends SIGNOFF OPEN with 18 checks passed (slice_signoff_014049c). The top, with each slice's grant queue beside its column since `76a76f7`, places at -679 ps and routes globally on the routed slice's views with no overflow, at -731 ps with hold left to its ECO (top_route_ffa8c36); on the earlier flow its global route left 5,848 overflow where the middle channels cross. The slice of `8ff43cb` on the same outline is detail-routed with no violation, filled and streamed, and its whole sign-off has run, with setup -1,523 ps, hold -122 ps at FF without the ECO, and a static drop of 0.93% against the slice's 0.5% (slice_signoff_8ff43cb). The top of `aa2090e` on that slice's hand-off views is detail-routed, filled and streamed with the slices merged, and its sign-off has run in full but for coverage and mutants (top_route_aa2090e). It passes size, design, structure, crossings, constrained, placement, grid, macros, routing, corners, parasitics, sdc, exceptions, power (30.5 mW), ir (2.21%) and lvs, and misses setup by 886 ps and hold by 226 ps. The two levels' static drops add to 3.14% on VDD against 3%.
 
 Bench figures come from `signoff run ... --only lock,design,bench` at both levels at `ce2efcd`, coverage from `signoff run ... --only coverage` at `950ce40`, whose RTL is the same and whose bench lacks the cases added since, and the slice's mutant figures from `--only mutants` at `7cc6cfb`. The frozen RTL's layout figures come from the build of `1a35cd5` and `058b382` (slice_route_1a35cd5), the slice's ECO and hand-off views from `014049c` (slice_eco_014049c) and the top's from `ffa8c36` (top_route_ffa8c36). The routed slice's figures come from the RTL and flow of `8ff43cb` (slice_route_8ff43cb, slice_detail_8ff43cb, slice_signoff_8ff43cb), and the routed top's from its build on the routed views of that slice at `aa2090e` (top_8ff43cb, top_route_aa2090e, top_clock_005bd2a). Older rows name their own commits.
 
