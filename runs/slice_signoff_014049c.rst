@@ -1,7 +1,7 @@
 Whole sign-off of the frozen RTL's slice, commit 014049c
 ========================================================
 
-The final database, stream and hand-off views of run record slice_eco_014049c were signed off in the main checkout with ``signoff run signoff/voq_slice.toml -D rev=base -j 7``, beside the top's detailed routing. The project's shift simulation ran first (``make slice-scan-shift``).
+The final database, stream and hand-off views of run record slice_eco_014049c were signed off in the main checkout with ``signoff run signoff/voq_slice.toml -D rev=base -j 7``, beside the top's detailed routing. The project's shift simulation (``make slice-scan-shift``) ran beside it.
 
 Shift simulation
 ----------------
@@ -71,7 +71,7 @@ Setup is the link chase of review finding R12, now from bank 3's write buffer co
 
 The worst pulse width and the worst clock slew are at the same clock pin of bank 3's write buffer, ``g_held[1].stored_word[1]`` (720 ps of slew at TT, 59 clock pins over the limit in all); the clock nets behind them were not traced for this record. The worst data slew is at a BUFx2 of the placement's repair, ``place40997``, that drives six gates up to 33 um away (1,347 ps at SS). The ECO's slew repair buffered 177 nets on the routed parasitics, before about 27,000 nets were routed again.
 
-Not in this record
-------------------
+Gate-level runs and record
+--------------------------
 
 The gatesim runs of the final netlist that fail are the random run's, from cycle 5081 or 5143, with the late start that the coverage build also shows; on the synthesized netlist every run passes. runs/signoff.csv has no row for the slice yet, since the run was made without ``--record``. The static drop is unchanged from the slice of ``8ff43cb``, at the same power.
