@@ -43,6 +43,20 @@ global routing hold, SS and FF     not reached                -92.6 and -147.2 p
 
 Global routing now ends with no overflow on any layer, after 3 extra iterations, and the crossing no longer holds the queues. Setup did not improve. The worst placed path runs from column 0's ``gnt_ready_to_pop`` to its queue's ``entry[0]``, which now stand together at the upper row's north edge, but the pop and arrival gates between them, which also take ``push`` from the pin side, stand far to the south, and the path runs there and back through 14 repeaters (-679 ps). After global routing the worst path is a scan input of lane 3's column skid from ``scan_in[7]`` (-731 ps), over a chain of BUFx16f wire repeaters. Hold is left to the ECO stage, as before.
 
+Detailed routing
+----------------
+
+``make top-route THREADS=8`` on the same views started at 13:15, beside the slice's ECO fill, hand-off views and whole sign-off, which held up to 21 GB and kept the machine's cores busy. Its passes left::
+
+    iteration 0   20,916
+    iteration 1    3,942
+    iteration 2    2,854
+    iteration 3      117
+    iteration 4       10
+    iterations 5 on    5, then 1
+
+At 16:53 it was in its 51st pass with one violation left, and no routed database had been written, so the top's routing, ECO, fill, stream and sign-off have no result in this record.
+
 Not done
 --------
 
