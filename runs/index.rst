@@ -91,6 +91,7 @@ bb392eb slice global route not run   not run   not run   79       not run       
 ffa8c36 top   placement    -679      -253.6    +42.9     not run  not run          35,577  425,422 um2, 73% of core `top_route_ffa8c36`
 ffa8c36 top   clock tree   -588      -640.8    -2.1      not run  not run          35,577  not measured             `top_route_ffa8c36`
 ffa8c36 top   global route -731      -536.3    -147 (FF) 0        not run          35,577  427,206 um2, 73% of core `top_route_ffa8c36`
+ffa8c36 top   detail route not read  not read  not read  n/a      1                35,577  not measured             `top_route_ffa8c36`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.

@@ -53,9 +53,15 @@ Detailed routing
     iteration 2    2,854
     iteration 3      117
     iteration 4       10
-    iterations 5 on    5, then 1
+    iterations 5 on    5, then 1 to the end
 
-At 16:53 it was in its 51st pass with one violation left, and no routed database had been written, so the top's routing, ECO, fill, stream and sign-off have no result in this record.
+It ended at 17:02 after 3 h 37 min at a peak of 13.8 GB, with no antenna violation and one violation left, a short on M6 between ``net54635`` and slice 1's obstruction at (536.31, 316.80) um, at the slice's edge beside the middle channel::
+
+    violation type: Short
+        srcs: inst:u_slice_1 net:net54635
+        bbox = (536.3090, 316.8000) - (536.3520, 316.8320) on Layer M6
+
+The routed database (5_2_route.odb) is the first of the top on the frozen RTL. Its ECO on the slice's final views, which would also route that net again, fill, the stream and the sign-off were not run.
 
 Not done
 --------

@@ -34,7 +34,7 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 | static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.93% on VDD and 0.89% on VSS at 79.7 mW on the final slice of `014049c` (slice_signoff_014049c); slice 0.93% on VDD and 0.89% on VSS at the workload's 80.1 mW (estimate, typical-only macro views), worst at the state macro, on the routed slice of `8ff43cb`; top 2.21% on VDD and 1.01% on VSS at 30.5 mW on the bump sites, worst at the band's north-east corner; summed 3.14% on VDD and 1.90% on VSS (`make ir-sum`'s script on the two reports) | slice_signoff_8ff43cb, top_route_aa2090e |
 | revision aging | about 2,000 cells more, 55% utilization | patch in `eco/`, applied to the RTL of `7a89cc6`: 135,226 cells at synthesis against 115,688 (17.9% more cell area), which sets the outline; its bench passes 13 of 15 at `605f9a1` (closes and review fail) | slice_route_5c846bc, bench_605f9a1 |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees laid out from the floorplan, clones with open inputs joined (`3045792`), and since `005bd2a` the tree builder's cloned rib buffers removed, whose loads move to a leaf of their own region's tree; port skew 265 ps and clock pin slew 188 ps on the routed top without that change | slice_route_5c846bc, top_route_aa2090e, top_clock_005bd2a |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | frozen RTL's slice at `014049c` after its ECO: whole sign-off SIGNOFF OPEN, 18 checks passed (drc, lvs, routing, equiv, bench, power among them), coverage, mutants, gatesim, size, rtl, ir, slack, clocks, electrical and record open and listed (slice_signoff_014049c); the top of `ffa8c36` on that slice's early views is globally routed with no overflow and its detailed routing had not ended. Earlier, slice (RTL of `8ff43cb`, new outline): detailed routing with no violation in 3 h 19 min at a peak of 47 GB, fill and GDS, without the ECO; its whole sign-off passes design, structure, placement, crossings, grid, equiv, lvs, routing, drc, macros, corners, parasitics, sdc, constrained, exceptions and power and fails slack, clocks, electrical, rtl, gatesim, ir and record. Top on that slice's hand-off views (`aa2090e`): detailed routing with no violation in 3 h 12 min on eight threads at 14.5 GB, fill and a GDS with the slices merged; its sign-off passes size, design, structure, crossings, constrained, placement, grid, macros, routing, corners, parasitics, sdc, exceptions, power, ir and lvs, and leaves bench, gatesim, equiv and rtl (the slices' rewired scan inputs), slack, clocks, electrical, levels and record open; its drc was stopped at 222 of 1,199 windows after two hours, about nine hours' work in all | slice_signoff_014049c, top_route_ffa8c36, slice_signoff_8ff43cb, top_route_aa2090e |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | frozen RTL's slice at `014049c` after its ECO: whole sign-off SIGNOFF OPEN, 18 checks passed (drc, lvs, routing, equiv, bench, power among them), coverage, mutants, gatesim, size, rtl, ir, slack, clocks, electrical and record open and listed (slice_signoff_014049c); the top of `ffa8c36` on that slice's early views routes globally with no overflow and in detail in 3 h 37 min at 13.8 GB with one short left on M6 at slice 1's edge, without its ECO. Earlier, slice (RTL of `8ff43cb`, new outline): detailed routing with no violation in 3 h 19 min at a peak of 47 GB, fill and GDS, without the ECO; its whole sign-off passes design, structure, placement, crossings, grid, equiv, lvs, routing, drc, macros, corners, parasitics, sdc, constrained, exceptions and power and fails slack, clocks, electrical, rtl, gatesim, ir and record. Top on that slice's hand-off views (`aa2090e`): detailed routing with no violation in 3 h 12 min on eight threads at 14.5 GB, fill and a GDS with the slices merged; its sign-off passes size, design, structure, crossings, constrained, placement, grid, macros, routing, corners, parasitics, sdc, exceptions, power, ir and lvs, and leaves bench, gatesim, equiv and rtl (the slices' rewired scan inputs), slack, clocks, electrical, levels and record open; its drc was stopped at 222 of 1,199 windows after two hours, about nine hours' work in all | slice_signoff_014049c, top_route_ffa8c36, slice_signoff_8ff43cb, top_route_aa2090e |
 
 In place: the specification and plan, the design review in four rounds, the reference model and testbench, the RTL of both levels at full size, revision aging as a patch with its own runs, the constraints of both modes at both levels, the flow of both levels from synthesis to GDS with designed floorplans, scan stitching, clock trees, routing, ECO, fill and hand-off views, and the project's own checks. CI (`make test`) runs the function sign-off of both levels with its misses listed, the slice flow through global placement with the floorplan check, the SLVT share and early sign-off, the top's synthesis with early sign-off, the four-state run and the grant latency check.
 
@@ -49,7 +49,7 @@ What is open, with causes in the run records and the list of misses in `signoff/
 - Mutants. The slice's check catches 25 of 30 over all modules and 16 of 20 in control logic at `7cc6cfb`, so the control bar is met and the all-modules bar is not. Cases in the random run catch 14, 98, 102 and 109, each resting on fixed draws replayed in a fixed order. A directed case in the race run catches 16 since `c233254` (the pair close from bank 3). Of the other survivors, five cannot change any port's behaviour and four have no catching test (lead weights, open-word class, pair due and follower read), and the all-modules bar needs the lead weights, which the testbench document argues no run reaches (`signoff/pending`, testbench document). The top's check still has no figure: at `7cc6cfb` its Yosys session that prepares the proof netlist peaked at 41.7 GB in 31 minutes, and its bench runs of the mutants had not ended 90 minutes after its start.
 - Coverage. At `55dc82d` the coverage check gives no figure at either level, since the random run fails in its build at cycle 5143 with a first request 7 cycles after the grant was due (R13), while the same run passes in the bench check's build. The bench draws from one generator in several processes, and the coverage build runs them in another order within a time step, so the two builds' draws part from the random run's second phase on (`signoff run ... --only coverage` at both levels, `signoff/pending`). A bench that gives each stimulus stream a generator of its own, so that every run agrees in every build, makes the fill run fail in every build with the same late start (R13's bank conflict), after which neither coverage nor mutants has a figure; it is not taken into the bench while the RTL is frozen.
 - Slice routing and ECO. The frozen RTL's first global route stopped with 79 overflow over bank 2 and at the banks' north corners; with M5 and M6 held back 15% rather than 25% it ends with none, and detailed routing then ends with no violation (`1a35cd5`, slice_route_1a35cd5). The ECO's detailed routing stopped twice on a flop's pin without an access point, where one net of a flop that stayed in place was routed again beside the kept wires of its other pins. Since `2972197` and `014049c` the flow takes up the wires around such a pin and routes again, and routes every net of a register on a rerouted net again, after which the ECO routes with no violation in 2 h 6 min at a peak of 47.7 GB. Hold is -61 ps at SS and -106 ps at FF after the ECO, since its hold buffers were sized on wire load models before their nets were routed; a second round on the final parasitics was not run (slice_eco_014049c). The rtl check pairs only part of the registers, since the elements of unpacked arrays are named differently in the RTL and in the netlists.
-- Not done: the slice's second ECO round, the top's detailed routing (running when these figures were written), its ECO on the slice's final views, fill, stream and sign-off, the flat timing and summed drop of the new pair, `make signoff` from a clean checkout, LVS of the slices' interiors at the top (traced to their pins only, as the kit has no LVS deck) and revision aging past synthesis.
+- Not done: the slice's second ECO round, the top's ECO on the slice's final views (its detailed routing left one short on M6), fill, stream and sign-off, the flat timing and summed drop of the new pair, `make signoff` from a clean checkout, LVS of the slices' interiors at the top (traced to their pins only, as the kit has no LVS deck) and revision aging past synthesis.
 
 ## RTL freeze
 
