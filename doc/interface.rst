@@ -84,7 +84,7 @@ Bits     Field   Meaning
 7:0      spare   ignored
 ======== ======= ====================================================================
 
-A marked word on stream 0 is a configuration packet (see `Configuration packets`_). A marked word on streams 1 to 7 is accepted and discarded, and counts in the top register ``DISCARDED``.
+A marked word on stream 0 is a configuration packet (see `Configuration packets`_). A marked word on streams 1 to 7 is accepted and discarded, and counts in the top register ``DISCARDED``. It leaves its stream in the cycle in which it is the stream's oldest word, as a descriptor that waits for nothing does.
 
 Slice descriptor
 ~~~~~~~~~~~~~~~~
@@ -108,7 +108,7 @@ Bits       Field      Meaning
 95:0       slots      slot i at bits 24i+23 to 24i
 ========== ========== ==============================================================
 
-The first descriptor put into a word sets the word's header. A later descriptor whose header equals the word's header takes one slot, which holds its body. Any other descriptor takes two slots: the first holds its header (bits 16:0, upper bits zero) and the second its body. A descriptor is appended to the queue's open word if its slots fit in the four. Otherwise the open word is closed, and a new open word is started with that descriptor as its first.
+The first descriptor put into a word sets the word's header and takes one slot, which holds its body. A later descriptor whose header equals the word's header takes one slot, which holds its body. Any other descriptor takes two slots: the first holds its header (bits 16:0, upper bits zero) and the second its body. A descriptor is appended to the queue's open word if its slots fit in the four. Otherwise the open word is closed, and a new open word is started with that descriptor as its first.
 
 Slot 0 always starts a descriptor, a slot starts one when the slot before it ends one, and slots after the last end are empty. A descriptor is one slot long when its first slot has its end bit set, else two. The word's descriptor count is the number of end bits set. Packing depends only on the order of a queue's descriptors and their headers, never on timing.
 
@@ -205,9 +205,9 @@ grant pins to slice               2 (pin register, column register)
 slice to request pins             2 (column register, output skid)
 ================================= ============================================================
 
-A descriptor accepted on enqueue stream s in cycle t reaches its slice at cycle t+3 at the earliest. A grant accepted on grant stream g reaches its slice at t+2 at the earliest. A request that leaves a slice in cycle t is valid on its lane at t+2 at the earliest. A slice's enqueue port takes one descriptor per cycle. The crossbar sees only the oldest descriptor of each stream. When the oldest descriptors of several streams are for one slice, the crossbar passes one of them per cycle in round-robin order over the streams, so while all eight streams wait for one slice each of them gets one of every eight descriptors that the slice takes. A stream whose oldest descriptor waits holds back its later descriptors, whatever their slices, and a slice can then go without a descriptor in a cycle in which descriptors for it wait behind others. One descriptor per cycle at every slice is therefore promised only while each slice is the target of the oldest descriptor of at most one stream, as when every stream sends to a slice of its own. Descriptors of one stream for one queue keep their order. The order of descriptors of one queue from different streams follows the crossbar's arbitration and is otherwise free.
+A descriptor accepted on enqueue stream s in cycle t reaches its slice in cycle t+3, a grant accepted on grant stream g in cycle t reaches its slice in cycle t+2, and a request that leaves a slice in cycle t is valid on its lane in cycle t+2. These counts are exact for a transfer that waits for nothing. A descriptor can wait for descriptors of other streams and for its slice's enqueue port, a grant for the grants queued ahead of it for its slice, and a request for a stalled lane. A slice's enqueue port takes one descriptor per cycle. The crossbar sees only the oldest descriptor of each stream. When the oldest descriptors of several streams are for one slice, the crossbar passes one of them per cycle in round-robin order over the streams, so while all eight streams wait for one slice each of them gets one of every eight descriptors that the slice takes. A stream's oldest descriptor therefore waits for at most seven descriptors of other streams for its slice. The wait in cycles is bounded only by this rule and by the slice's enqueue port. A stream whose oldest descriptor waits holds back its later descriptors, whatever their slices, and a slice can then go without a descriptor in a cycle in which descriptors for it wait behind others. One descriptor per cycle at every slice is therefore promised only while each slice is the target of the oldest descriptor of at most one stream, as when every stream sends to a slice of its own. Descriptors of one stream for one queue keep their order. The order of descriptors of one queue from different streams follows the crossbar's arbitration and is otherwise free.
 
-Grants of both streams are queued for each slice at the top, in a queue of 4 entries behind the slice's column register, so that up to 5 grants wait for one slice between the pin registers and the slice. A grant stream stalls when the queue of the grant's slice is full, and for at most 2 further cycles while the queue's count catches up with grants that the slice has taken. Grants for one slice accepted in the same cycle on both streams are queued stream 0 first.
+Grants of both streams are queued for each slice at the top, in a queue of 4 entries behind the slice's column register, so that up to 5 grants wait for one slice between the pin registers and the slice. A grant stream stalls when the queue of the grant's slice is full, so a stream accepts up to 6 grants for a slice that takes none, 5 waiting behind its pin register and 1 in it. When the slice takes a grant at its port in cycle t, the queue's count catches up in 2 cycles, and the stalled stream is ready again in cycle t+2 unless the other stream holds an older grant for that slice. Grants for one slice accepted in the same cycle on both streams are queued stream 0 first.
 
 Configuration packets
 ---------------------
@@ -225,7 +225,7 @@ Bits     Field     Meaning
 31:0     data      write data, ignored for a read
 ======== ========= ===========================================================
 
-Packets are executed one at a time in the order of arrival. Every packet is answered by one response on request lane 0, whether it is a read or a write. Stream 0 is not ready for a further word while a packet waits for its response to leave. A write followed by a read of the same register returns the written value.
+Packets are executed one at a time in the order of arrival. Every packet is answered by one response on request lane 0, whether it is a read or a write. A read returns the value that the register held in one cycle between the packet's transfer and its response's transfer. Stream 0 is not ready for a further word while a packet waits for its response to leave. A write followed by a read of the same register returns the written value.
 
 Responses
 ~~~~~~~~~
@@ -245,7 +245,7 @@ Bits     Field     Meaning
 
 A read of an address that names no register returns zero with ``error`` set. A write to it changes nothing and is answered with ``error`` set. A write to a read-only register changes nothing and is answered without error.
 
-When a response and a request of slice 0 are ready for lane 0 in the same cycle, the response goes first and slice 0's request waits. Any other order between them is free.
+With lane 0 ready, the response to a packet transferred in cycle t is valid on the lane in cycle t+8 for a slice register and in cycle t+5 for a top register or a select that names no register set. Requests of slice 0 that are already between the slice port and the pins leave first, at most four of them, so they delay the response by up to four cycles while lane 0 is ready. When a response and a request of slice 0 are ready for lane 0 in the same cycle, the response goes first and slice 0's request waits. Any other order between them is free.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -278,6 +278,8 @@ Address Name           Access Reset          Function
 0x04    SCRATCH        RW     0              no function
 ======= ============== ====== ============== ===============================================================
 
+Unused bits read zero.
+
 Epoch
 -----
 
@@ -291,14 +293,14 @@ Revision aging flags descriptors that waited too long in their queue. Everything
 Stamp and generation
 ~~~~~~~~~~~~~~~~~~~~
 
-The slice registers its ``epoch`` input twice. The result is the aging epoch, so the aging epoch of cycle t is the ``epoch`` input of cycle t-2. A descriptor is stamped with the aging epoch of the cycle in which the slice stores it in its queue, which is at least one cycle after its acceptance at the slice port. A generation is the 16 epochs from one wrap of the aging epoch to the next. The slice stores no descriptor in the last cycle of aging epoch 15, so that a descriptor is stored in the generation of its stamp.
+The slice registers its ``epoch`` input twice. The result is the aging epoch, so the aging epoch of cycle t is the ``epoch`` input of cycle t-2. A descriptor is stamped with the aging epoch of the cycle in which the slice stores it in its queue, which is at least one cycle after its acceptance at the slice port and is otherwise free. In revision aging the epoch of a descriptor's header is its stamp. A generation is the 16 epochs from one wrap of the aging epoch to the next. The slice stores no descriptor in the last cycle of aging epoch 15, so that a descriptor is stored in the generation of its stamp. The enqueue port therefore loses one cycle at each wrap, one cycle in 16 at EPOCH_PERIOD 0.
 
 The first descriptor of a queue stored after each wrap starts a new word, even when it would fit in the open word. Packing therefore depends on the wraps as well as on the order and headers of the descriptors.
 
 Age and drop flags
 ~~~~~~~~~~~~~~~~~~
 
-The age of a descriptor is E - S epochs, with S its stamp and E the aging epoch of the cycle before the slice forms the request that carries it, both counted since reset without wrapping. A request is formed at least one cycle before it is valid at the slice port. While ``req_ready`` is low it can be formed earlier, because the slice holds up to two formed requests.
+The age of a descriptor is E - S epochs, with S its stamp and E the aging epoch of the cycle before the slice forms the request that carries it, both counted since reset without wrapping. A request is formed at least one cycle before it is valid at the slice port. While ``req_ready`` is low it can be formed earlier, because the slice holds up to two formed requests and the top holds up to four more of the lane between the slice port and the pins, one in the column's skid and three in its send register, the pins' output register and the two entries behind it.
 
 A descriptor of class c is stale when the limit L of class c (AGE_LIMITS bits 4c+3 to 4c) is not zero and the age is L or more. The rule holds for every epoch period and however long the queue waits. In particular, no later enqueue to a queue makes an older descriptor of it fresh. A limit of zero turns aging off for its class.
 
