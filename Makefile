@@ -439,18 +439,21 @@ $(AGING)/bench/Vnorwood_voq_tb: $(AGING)/src/applied sim/fakeram_256x128.v sim/f
 		rtl/lib/*.sv rtl/slice/*.sv rtl/top/*.sv model/voq_model_pkg.sv tb/voq_scoreboard_pkg.sv tb/norwood_voq_tb.sv \
 		> $(AGING)/bench_build.log 2>&1 || { tail -20 $(AGING)/bench_build.log; exit 1; }
 
-# each run keeps its log; the summary counts runs whose log ends in a pass
+# each run keeps its log; the summary counts runs whose log ends in a pass,
+# and the target fails unless every run passes
 .PHONY: aging-src aging-bench aging-synth
 aging-src: $(AGING)/src/applied
 
 aging-bench: $(AGING)/bench/Vnorwood_voq_tb
+	rm -rf $(AGING)/runs
 	mkdir -p $(AGING)/runs
 	for test in $(AGING_TESTS); do \
 		timeout 1800 $< +test=$$test > $(AGING)/runs/$$test.log 2>&1; \
 		echo "aging $$test: $$(grep -E '^BENCH (PASS|FAIL)' $(AGING)/runs/$$test.log | tail -1 | grep . || echo 'BENCH FAIL no result')"; \
 	done | tee $(AGING)/runs/summary.txt
 	@passed=$$(grep -c 'BENCH PASS' $(AGING)/runs/summary.txt); failed=$$(grep -vc 'BENCH PASS' $(AGING)/runs/summary.txt); \
-	echo "aging bench: $$passed passed, $$failed failed"
+	echo "aging bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(AGING_TESTS)) ]
 
 # synthesis of the aging slice, the same ORFS synthesis as the base slice
 aging-synth: $(AGING)/src/applied

@@ -1,7 +1,7 @@
 # continuous integration: every part runs, and the last line counts them
 CI := $(BUILD)/ci
-CI_PARTS := ci-mutants ci-layout ci-function-top ci-function-slice ci-coverage ci-early-top ci-four-state \
-	ci-grant-latency ci-slvt-share
+CI_PARTS := ci-mutants ci-layout ci-function-top ci-function-slice ci-aging-bench ci-coverage ci-early-top \
+	ci-four-state ci-grant-latency ci-slvt-share
 
 # CI runs CI_THREADS parts side by side. The slice's synthesis is a single
 # thread, so the checks that need no layout run beside it, one thread each,
@@ -12,8 +12,8 @@ CI_PARTS := ci-mutants ci-layout ci-function-top ci-function-slice ci-coverage c
 # top's takes one, because each of its proofs holds about 23 GB in Yosys.
 CI_THREADS ?= 6
 MUTANT_JOBS ?= 3
-CI_BENCH = $(addprefix $(CI)/,$(addsuffix .done,ci-function-top ci-function-slice ci-early-top ci-four-state \
-	ci-grant-latency ci-coverage))
+CI_BENCH = $(addprefix $(CI)/,$(addsuffix .done,ci-function-top ci-function-slice ci-aging-bench ci-early-top \
+	ci-four-state ci-grant-latency ci-coverage))
 
 .PHONY: test ci $(CI_PARTS)
 test: ci
@@ -70,6 +70,12 @@ own_check = status=0; $(2) || status=$$?; \
 		echo "$(1): OPEN, failed with status $$status and listed in signoff/pending"; exit 0; \
 	fi; \
 	exit $$status
+
+# revision aging from the patch in eco/: the part fails when the patch does
+# not apply, the bench does not build or a run fails; the bench of the whole
+# top took 23 minutes to build on one thread and its runs 2 more
+ci-aging-bench:
+	$(call own_check,aging_bench,timeout 3600 $(MAKE) --no-print-directory aging-bench THREADS=1)
 
 ci-four-state:
 	$(call own_check,four_state,timeout 1800 scripts/four_state.sh $(CI)/four_state)

@@ -66,14 +66,14 @@ The RTL carries three known misses into the freeze, each listed under Status: th
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, which `.ci/run` calls: lock, design and bench sign-off at both levels, the slice flow through global placement with the floorplan check and early sign-off, and the top's synthesis with early sign-off |
+| `make test` | the test command, which `.ci/run` calls: lock, design and bench sign-off at both levels, the bench of revision aging, the slice flow through global placement with the floorplan check and early sign-off, and the top's synthesis with early sign-off |
 | `make slice` | synthesis, floorplan, scan flop swap, power grid and placement of the slice, and its views for the top |
 | `make top` | the same for the top, on the slice's views |
 | `make slice-gds`, `make slice-handoff`, `make slice-signoff` | the slice's scan chains, clock tree, routing, ECO, fill, GDS, hand-off views for each corner, the scan shift simulation and the full sign-off of the slice |
 | `make slice-handoff-route` | early hand-off views of the routed slice before its ECO, on which the top's stages can run up to detailed routing with `TOP_SLICE_VIEWS=build/voq_slice/base/handoff_route` |
 | `make signoff` | both levels to GDS, the sign-off of each level with the top on the slice's hand-off views, and the project's own checks on the final databases (flat timing, summed IR drop, floorplan and SLVT share), with every part run and the failures counted |
 | `make flat-timing` | flat timing of the whole block in OpenSTA from the routed netlists and parasitics of both levels, in both modes at SS and FF |
-| `make aging-src`, `make aging-bench`, `make aging-synth` | revision aging: the patch in `eco/` applied to a copy of the sources, its bench and its synthesis |
+| `make aging-src`, `make aging-bench`, `make aging-synth` | revision aging: the patch in `eco/` applied to a copy of the sources, its bench, which fails unless every run passes, and its synthesis |
 
 The build folder `build/` is local and may be a link to a cache folder. A stage is redone when the content of its inputs changes, not their dates. Every result is rebuilt from the committed files.
 
