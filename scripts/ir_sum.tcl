@@ -5,12 +5,16 @@ package require json
 
 set limit 3.0
 
-# drop in percent for each rail, from the items drop/NET of the ir check
-proc rail_drops {path} {
+proc read_report {path} {
     if {![file exists $path]} { error "no sign-off report at $path" }
     set file [open $path]
     set report [json::json2dict [read $file]]
     close $file
+    return $report
+}
+
+# drop in percent for each rail, from the items drop/NET of the ir check
+proc rail_drops {path report} {
     if {![dict exists $report checks ir items]} { error "$path has no items of the ir check" }
     set drops {}
     foreach item [dict get $report checks ir items] {
@@ -23,17 +27,42 @@ proc rail_drops {path} {
         dict set drops [string range $name 5 end] $percent
     }
     if {![dict size $drops]} { error "the ir check in $path gives no drop for any rail" }
-    return [list [dict get $report name] $drops]
+    return $drops
+}
+
+# The power check notes a slice's power where it comes from the slice's own
+# run, and the ir check of the same run draws that load. Without the note the
+# slices drew nothing there, so the top's drop is not added.
+proc slice_load {slice_path slice top_path top} {
+    set name [dict get $slice top]
+    if {![dict exists $slice figures power_mw]} { error "$slice_path has no power figure" }
+    set power [dict get $slice figures power_mw]
+    if {![dict exists $top checks power notes]} {
+        error "$top_path has no power check, so the load of the slices under its drop is not known"
+    }
+    foreach note [dict get $top checks power notes] {
+        if {![regexp "^each $name counts with the (\[0-9.eE+-\]+) mW of its own run" $note -> counted]} continue
+        if {abs($counted - $power) > 1e-3 * $power} {
+            error "the top's drop in $top_path counts each $name at $counted mW, and $slice_path gives $power mW"
+        }
+        return $counted
+    }
+    error "the top's drop in $top_path counts no power of $name's own run, so the slices drew nothing"
 }
 
 if {[catch {
     lassign $argv slice_path top_path
     if {$top_path eq ""} { error "two reports are needed, the slice's and the top's" }
-    lassign [rail_drops $slice_path] slice_name slice_drops
-    lassign [rail_drops $top_path] top_name top_drops
+    set slice [read_report $slice_path]
+    set top [read_report $top_path]
+    set slice_name [dict get $slice name]
+    set top_name [dict get $top name]
+    set slice_drops [rail_drops $slice_path $slice]
+    set top_drops [rail_drops $top_path $top]
     if {[lsort [dict keys $slice_drops]] ne [lsort [dict keys $top_drops]]} {
         error "the rails differ: [dict keys $slice_drops] in $slice_name, [dict keys $top_drops] in $top_name"
     }
+    set load [slice_load $slice_path $slice $top_path $top]
 } message]} {
     puts "ir sum: FAIL, check did not run: $message"
     exit 1
@@ -41,12 +70,12 @@ if {[catch {
 
 set failures 0
 foreach rail [lsort [dict keys $slice_drops]] {
-    set slice [dict get $slice_drops $rail]
-    set top [dict get $top_drops $rail]
-    set sum [expr {$slice + $top}]
+    set slice_drop [dict get $slice_drops $rail]
+    set top_drop [dict get $top_drops $rail]
+    set sum [expr {$slice_drop + $top_drop}]
     set verdict [expr {$sum <= $limit ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} { incr failures }
-    puts [format "ir sum: %s %s %.4g%% (%s %.4g%% and %s %.4g%%, limit %.1f%%)" \
-        $verdict $rail $sum $slice_name $slice $top_name $top $limit]
+    puts [format "ir sum: %s %s %.4g%% (%s %.4g%% and %s %.4g%% with each slice at %s mW, limit %.1f%%)" \
+        $verdict $rail $sum $slice_name $slice_drop $top_name $top_drop $load $limit]
 }
 exit [expr {$failures > 0}]

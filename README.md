@@ -31,7 +31,7 @@ Bench figures come from `signoff run ... --only lock,design,bench` at both level
 | cells | about 223,000 instances | slice 115,688 at synthesis at `7a89cc6` (the size check counts 102,850 without buffers and ties, against at most 78,000) and 149,404 after global routing; the whole block 1,253,422 as placed (eight slices after global routing and the top's final database), taps, fill and decaps aside | slice_route_5c846bc, top_route_b025c87 |
 | SLVT share | at most 25% of cells | slice 8.33% after global routing (12,441 of 149,404 cells), top 5.41% on its final database (3,150 of 58,190), whole block 8.19% (102,678 of 1,253,422), taps, fill and decaps not counted (`scripts/slvt_share.tcl`) | slice_route_5c846bc, top_route_b025c87 |
 | scan | 8 chains, full scan | top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain (104,004 in all); the shift simulation passes on the top's stitched netlist and fails with two scan inputs exchanged | top_route_82c6eb1 |
-| static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.93% on VDD and 0.89% on VSS at 79.7 mW on the final slice of `014049c` (slice_signoff_014049c); slice 0.93% on VDD and 0.89% on VSS at the workload's 80.1 mW (estimate, typical-only macro views), worst at the state macro, on the routed slice of `8ff43cb`; top 2.21% on VDD and 1.01% on VSS at 30.5 mW on the bump sites, worst at the band's north-east corner; summed 3.14% on VDD and 1.90% on VSS (`make ir-sum`'s script on the two reports) | slice_signoff_8ff43cb, top_route_aa2090e |
+| static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.93% on VDD and 0.89% on VSS at 79.7 mW on the final slice of `014049c` (slice_signoff_014049c); slice 0.93% on VDD and 0.89% on VSS at the workload's 80.1 mW (estimate, typical-only macro views), worst at the state macro, on the routed slice of `8ff43cb`; top 2.21% on VDD and 1.01% on VSS at the top's own 30.5 mW on the bump sites, worst at the band's north-east corner, with the slices drawing nothing, since that run did not find the slice's own run; summed 3.14% on VDD and 1.90% on VSS (`make ir-sum`'s script on the two reports), which understates the top's share. The top's configuration now names the slice's own run, whose power each of the eight slices then draws in the top's power and ir checks, and `make ir-sum` refuses a top's report without that load. The top has not been judged so yet | slice_signoff_8ff43cb, top_route_aa2090e |
 | revision aging | about 2,000 cells more, 55% utilization | patch in `eco/`, applied to the RTL of `7a89cc6`: 135,226 cells at synthesis against 115,688 (17.9% more cell area), which sets the outline; its bench passes 13 of 15 at `605f9a1` (closes and review fail) | slice_route_5c846bc, bench_605f9a1 |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees laid out from the floorplan, clones with open inputs joined (`3045792`), and since `005bd2a` the tree builder's cloned rib buffers removed, whose loads move to a leaf of their own region's tree; port skew 265 ps and clock pin slew 188 ps on the routed top without that change | slice_route_5c846bc, top_route_aa2090e, top_clock_005bd2a |
 | routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | frozen RTL's slice at `014049c` after its ECO: whole sign-off SIGNOFF OPEN, 18 checks passed (drc, lvs, routing, equiv, bench, power among them), coverage, mutants, gatesim, size, rtl, ir, slack, clocks, electrical and record open and listed (slice_signoff_014049c); the top of `ffa8c36` on that slice's early views routes globally with no overflow and in detail in 3 h 37 min at 13.8 GB with one short left on M6 at slice 1's edge, without its ECO. Earlier, slice (RTL of `8ff43cb`, new outline): detailed routing with no violation in 3 h 19 min at a peak of 47 GB, fill and GDS, without the ECO; its whole sign-off passes design, structure, placement, crossings, grid, equiv, lvs, routing, drc, macros, corners, parasitics, sdc, constrained, exceptions and power and fails slack, clocks, electrical, rtl, gatesim, ir and record. Top on that slice's hand-off views (`aa2090e`): detailed routing with no violation in 3 h 12 min on eight threads at 14.5 GB, fill and a GDS with the slices merged; its sign-off passes size, design, structure, crossings, constrained, placement, grid, macros, routing, corners, parasitics, sdc, exceptions, power, ir and lvs, and leaves bench, gatesim, equiv and rtl (the slices' rewired scan inputs), slack, clocks, electrical, levels and record open; its drc was stopped at 222 of 1,199 windows after two hours, about nine hours' work in all | slice_signoff_014049c, top_route_ffa8c36, slice_signoff_8ff43cb, top_route_aa2090e |
