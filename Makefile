@@ -373,7 +373,7 @@ top-signoff: $(TOP)/final.gds top-scan-shift
 # slice's hand-off views, the command at each level, then the project's own
 # checks on the final databases; every part runs and the last line counts
 # the failures
-SIGNOFF_PARTS = slice-signoff top-signoff flat-timing ir-sum final-floorplan slvt-share
+SIGNOFF_PARTS = slice-signoff top-signoff compare-def flat-timing ir-sum final-floorplan slvt-share
 .PHONY: signoff ir-sum final-floorplan slvt-share
 signoff:
 	@failed=0; for part in $(SIGNOFF_PARTS); do \
@@ -458,6 +458,40 @@ aging-bench: $(AGING)/bench/Vnorwood_voq_tb
 # synthesis of the aging slice, the same ORFS synthesis as the base slice
 aging-synth: $(AGING)/src/applied
 	$(MAKE) --no-print-directory slice-synth REV=aging SLICE_SOURCES="$(AGING_SLICE_SOURCES)"
+
+# outlines and pins of both revisions at both levels, compared on the DEF of
+# each floorplan; revision aging's top is floorplanned on the base slice's
+# placed views, as its outline follows the slice's, which the slice's own
+# comparison holds equal in both revisions
+AGING_TOP_SOURCES = $(wildcard $(AGING)/src/rtl/lib/*.sv) $(wildcard $(AGING)/src/rtl/top/*.sv) \
+	$(wildcard $(AGING)/src/rtl/slice/*.sv)
+BASE_SLICE_VIEWS = $(BUILD)/voq_slice/base/views
+
+$(SLICE)/2_floorplan.def: $(SLICE)/2_floorplan.odb scripts/floorplan_def.tcl
+	$(call STAGE,voq_slice,floorplan_def) scripts/floorplan_def.tcl
+
+$(TOP)/2_floorplan.def: $(TOP)/2_floorplan.odb scripts/floorplan_def.tcl
+	$(call STAGE,norwood_voq,floorplan_def) scripts/floorplan_def.tcl
+
+.PHONY: slice-floorplan-def top-floorplan-def aging-slice-def aging-top-def compare-def
+slice-floorplan-def: $(SLICE)/2_floorplan.def
+top-floorplan-def: $(TOP)/2_floorplan.def
+
+aging-slice-def: $(AGING)/src/applied
+	$(MAKE) --no-print-directory slice-floorplan-def REV=aging SLICE_SOURCES="$(AGING_SLICE_SOURCES)"
+
+aging-top-def: $(AGING)/src/applied
+	$(MAKE) --no-print-directory $(BASE_SLICE_VIEWS)/voq_slice.lef REV=base
+	$(MAKE) --no-print-directory top-floorplan-def REV=aging TOP_SOURCES="$(AGING_TOP_SOURCES)" \
+		PLACED_SLICE_VIEWS=$(BASE_SLICE_VIEWS)
+
+compare-def:
+	@status=0; for pair in slice:voq_slice top:norwood_voq; do \
+		level=$${pair#*:}; \
+		{ $(MAKE) --no-print-directory $${pair%:*}-floorplan-def REV=base && $(MAKE) --no-print-directory aging-$${pair%:*}-def; } \
+			|| { echo "outline and pins: FAIL, the floorplan DEFs of $$level were not both built"; status=1; continue; }; \
+		tclsh scripts/compare_def.tcl $(BUILD)/$$level/base/2_floorplan.def $(BUILD)/$$level/aging/2_floorplan.def || status=1; \
+	done; exit $$status
 
 
 include ci.mk
