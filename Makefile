@@ -373,7 +373,7 @@ top-signoff: $(TOP)/final.gds top-scan-shift
 # slice's hand-off views, the command at each level, then the project's own
 # checks on the final databases; every part runs and the last line counts
 # the failures
-SIGNOFF_PARTS = slice-signoff top-signoff flat-timing ir-sum final-floorplan slvt-share
+SIGNOFF_PARTS = slice-signoff top-signoff compare-def flat-timing ir-sum final-floorplan slvt-share
 .PHONY: signoff ir-sum final-floorplan slvt-share
 signoff:
 	@failed=0; for part in $(SIGNOFF_PARTS); do \
@@ -439,22 +439,59 @@ $(AGING)/bench/Vnorwood_voq_tb: $(AGING)/src/applied sim/fakeram_256x128.v sim/f
 		rtl/lib/*.sv rtl/slice/*.sv rtl/top/*.sv model/voq_model_pkg.sv tb/voq_scoreboard_pkg.sv tb/norwood_voq_tb.sv \
 		> $(AGING)/bench_build.log 2>&1 || { tail -20 $(AGING)/bench_build.log; exit 1; }
 
-# each run keeps its log; the summary counts runs whose log ends in a pass
+# each run keeps its log; the summary counts runs whose log ends in a pass,
+# and the target fails unless every run passes
 .PHONY: aging-src aging-bench aging-synth
 aging-src: $(AGING)/src/applied
 
 aging-bench: $(AGING)/bench/Vnorwood_voq_tb
+	rm -rf $(AGING)/runs
 	mkdir -p $(AGING)/runs
 	for test in $(AGING_TESTS); do \
 		timeout 1800 $< +test=$$test > $(AGING)/runs/$$test.log 2>&1; \
 		echo "aging $$test: $$(grep -E '^BENCH (PASS|FAIL)' $(AGING)/runs/$$test.log | tail -1 | grep . || echo 'BENCH FAIL no result')"; \
 	done | tee $(AGING)/runs/summary.txt
 	@passed=$$(grep -c 'BENCH PASS' $(AGING)/runs/summary.txt); failed=$$(grep -vc 'BENCH PASS' $(AGING)/runs/summary.txt); \
-	echo "aging bench: $$passed passed, $$failed failed"
+	echo "aging bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(AGING_TESTS)) ]
 
 # synthesis of the aging slice, the same ORFS synthesis as the base slice
 aging-synth: $(AGING)/src/applied
 	$(MAKE) --no-print-directory slice-synth REV=aging SLICE_SOURCES="$(AGING_SLICE_SOURCES)"
+
+# outlines and pins of both revisions at both levels, compared on the DEF of
+# each floorplan; revision aging's top is floorplanned on the base slice's
+# placed views, as its outline follows the slice's, which the slice's own
+# comparison holds equal in both revisions
+AGING_TOP_SOURCES = $(wildcard $(AGING)/src/rtl/lib/*.sv) $(wildcard $(AGING)/src/rtl/top/*.sv) \
+	$(wildcard $(AGING)/src/rtl/slice/*.sv)
+BASE_SLICE_VIEWS = $(BUILD)/voq_slice/base/views
+
+$(SLICE)/2_floorplan.def: $(SLICE)/2_floorplan.odb scripts/floorplan_def.tcl
+	$(call STAGE,voq_slice,floorplan_def) scripts/floorplan_def.tcl
+
+$(TOP)/2_floorplan.def: $(TOP)/2_floorplan.odb scripts/floorplan_def.tcl
+	$(call STAGE,norwood_voq,floorplan_def) scripts/floorplan_def.tcl
+
+.PHONY: slice-floorplan-def top-floorplan-def aging-slice-def aging-top-def compare-def
+slice-floorplan-def: $(SLICE)/2_floorplan.def
+top-floorplan-def: $(TOP)/2_floorplan.def
+
+aging-slice-def: $(AGING)/src/applied
+	$(MAKE) --no-print-directory slice-floorplan-def REV=aging SLICE_SOURCES="$(AGING_SLICE_SOURCES)"
+
+aging-top-def: $(AGING)/src/applied
+	$(MAKE) --no-print-directory $(BASE_SLICE_VIEWS)/voq_slice.lef REV=base
+	$(MAKE) --no-print-directory top-floorplan-def REV=aging TOP_SOURCES="$(AGING_TOP_SOURCES)" \
+		PLACED_SLICE_VIEWS=$(BASE_SLICE_VIEWS)
+
+compare-def:
+	@status=0; for pair in slice:voq_slice top:norwood_voq; do \
+		level=$${pair#*:}; \
+		{ $(MAKE) --no-print-directory $${pair%:*}-floorplan-def REV=base && $(MAKE) --no-print-directory aging-$${pair%:*}-def; } \
+			|| { echo "outline and pins: FAIL, the floorplan DEFs of $$level were not both built"; status=1; continue; }; \
+		tclsh scripts/compare_def.tcl $(BUILD)/$$level/base/2_floorplan.def $(BUILD)/$$level/aging/2_floorplan.def || status=1; \
+	done; exit $$status
 
 
 include ci.mk
