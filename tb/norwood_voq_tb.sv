@@ -78,6 +78,13 @@ module norwood_voq_tb;
   localparam int CLOSES_ROUNDS = 8;
   localparam int CLOSES_PHASE_B = 5 * QUEUES;
 
+  localparam int EMPTY_CLOSING = 10;
+  localparam int EMPTY_STARTING = 24;
+  localparam int EMPTY_SECOND_AT = 128;
+  localparam int EMPTY_FIRST_GRANTED = 64;
+  localparam int EMPTY_GRANT_CYCLES = 42;
+  localparam int EMPTY_ENABLE_AT = 20;
+
   voq_scoreboard sb;
   string test;
   int seed;
@@ -1415,6 +1422,103 @@ module norwood_voq_tb;
     for (int s = 1; s < SLICES; s++)
       check_closes(s);
     final_checks();
+    empty_reads_beside_closes();
+    final_checks();
+  endtask
+
+  // slice 0, fed by stream 1 alone from reset: queues 0 to 9 get open words of three slots, and while
+  // 4-cell grants for queues that never held a descriptor are read, descriptors with a third header
+  // close those ten words one a cycle and start words on further queues; a read of a word that holds
+  // no slot needs no read port, so the slice must take a descriptor every cycle
+  task automatic empty_reads_beside_closes();
+    int gaps[GRANT_STREAMS][5];
+    logic [8:0] first_page[EMPTY_CLOSING];
+    logic [3:0] first_flags[EMPTY_CLOSING];
+    longint grant_at[GRANT_STREAMS];
+    int gap_index[GRANT_STREAMS];
+    int next_empty;
+    int stalled;
+    int reads;
+    longint span;
+    gaps = '{'{2, 5, 3, 6, 4}, '{3, 6, 2, 4, 5}};
+
+    at_negedge();
+    apply_reset(12);
+    wait_ready();
+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
+    wait_packets();
+
+    // one header, then a second one that takes two slots
+    for (int q = 0; q < EMPTY_CLOSING; q++) begin
+      first_page[q] = queue_page[0][q];
+      first_flags[q] = queue_flags[0][q];
+      push_on(1, 0, q, 60);
+    end
+    wait_cycles(EMPTY_SECOND_AT);
+    for (int q = 0; q < EMPTY_CLOSING; q++) begin
+      new_header(0, q);
+      push_on(1, 0, q, 60);
+    end
+    wait_sources_enqueue();
+
+    // the enqueue path is filled while slice 0 holds enq_ready low, so that every cycle the slice
+    // loses shows at the pins; a third header closes each word, then words start on other queues
+    config_write(0, SLICE_CONTROL, 32'h0000_0002);
+    wait_packets();
+    for (int q = 0; q < EMPTY_CLOSING; q++) begin
+      do
+        new_header(0, q);
+      while (queue_page[0][q] == first_page[q] && queue_flags[0][q] == first_flags[q]);
+      push_on(1, 0, q, 60);
+    end
+    for (int q = EMPTY_CLOSING; q < EMPTY_CLOSING + EMPTY_STARTING; q++)
+      push_on(1, 0, q, 60);
+    stalled = 0;
+    while (stalled < 8) begin
+      wait_cycles(1);
+      stalled = enq_valid[1] && !enq_ready[1] ? stalled + 1 : 0;
+    end
+
+    // grants for queues that never held a descriptor, on both streams, and the enable among them
+    rate_taken.delete();
+    rate_logging = 1;
+    sb.log_bursts = 1;
+    grant_at = '{0, 1};
+    gap_index = '{0, 0};
+    next_empty = EMPTY_FIRST_GRANTED;
+    at_negedge();
+    for (int t = 0; t < EMPTY_GRANT_CYCLES; t++) begin
+      for (int g = 0; g < GRANT_STREAMS; g++)
+        if (t == grant_at[g]) begin
+          grant(g, 0, next_empty, 4);
+          next_empty++;
+          grant_at[g] += gaps[g][gap_index[g]];
+          gap_index[g] = (gap_index[g] + 1) % 5;
+        end
+      if (t == EMPTY_ENABLE_AT)
+        config_write(0, SLICE_CONTROL, 32'h0000_0003);
+      at_negedge();
+    end
+    wait_sources_enqueue();
+    rate_logging = 0;
+    wait_bursts();
+    sb.log_bursts = 0;
+
+    span = rate_taken[rate_taken.size() - 1] - rate_taken[0] + 1;
+    reads = 0;
+    foreach (sb.burst_log[0][i])
+      if (sb.burst_log[0][i].first_lane >= rate_taken[0] && sb.burst_log[0][i].first_lane <= rate_taken[rate_taken.size() - 1] + 8)
+        reads++;
+    sb.burst_log[0].delete();
+    $display("NOTE closes: reads of empty queues, slice 0 took %0d descriptors in %0d cycles with %0d empty queues read",
+             rate_taken.size(), span, reads);
+    if (rate_taken.size() < EMPTY_CLOSING)
+      fail($sformatf("bench error: reads of empty queues: only %0d descriptors measured", rate_taken.size()));
+    else if (span > longint'(rate_taken.size()))
+      fail($sformatf("reads of empty queues: slice 0 took %0d descriptors in %0d cycles while its words closed",
+                     rate_taken.size(), span));
+    if (reads < 4)
+      fail($sformatf("bench error: reads of empty queues: only %0d grants read beside the closes", reads));
   endtask
 
   // slice 0 closes open words that bursts have sent in full while other bursts hold its open-word
