@@ -115,6 +115,13 @@ module voq_packer #(
     logic [2:0]  fresh_next;
     logic        fresh_hit;
     logic [23:0] fresh_read;
+    logic        query_idle;
+
+    // a read of the latest grant's open word needs no slot either when that word holds none or has
+    // been drained, and its tags are selected by the registered grant queue, so that the late read
+    // request meets only one more compare
+    assign query_idle = tag_ends[query_queue] == 4'd0 || drained[query_queue]
+                     || (drained_valid && drained_queue == query_queue);
 
     always_comb begin
         fresh_hit  = 1'b0;
@@ -125,6 +132,8 @@ module voq_packer #(
                 fresh_read = fresh_read | fresh_body[i];
             end
         end
+        if (query_idle && query_queue == open_queue)
+            fresh_hit = 1'b1;
         if (stage_valid && stage_queue == open_queue)
             fresh_hit = 1'b0;
     end
