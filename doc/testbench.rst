@@ -67,12 +67,12 @@ The ``fill`` run ends by closing a word while a burst reads it. The fill has fir
 Drained closes
 --------------
 
-The closes run begins on slice 0, with stream 1 alone. The closing queues are the even queues below 64 and the odd queues from 64 on, and the other 64 queues are the reading queues. Each closing queue gets an open word of three slots (a one-slot descriptor and a two-slot one), which a one-cell grant then sends in full. Each reading queue gets two descriptors of 200 bytes in its open word. The enqueue path is filled while slice 0 holds ``enq_ready`` low through its CONTROL register, with a two-slot descriptor that closes the drained word and a one-slot descriptor behind it for every closing queue. Two one-cell grants for every reading queue are then queued and enqueue is enabled again, so that bursts read open words in nearly every cycle while the closes arrive. A close of an open word whose every descriptor has been sent reads nothing and does not wait, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when fewer than 64 bursts that may read an open word fall inside that window.
+The closes run begins on slice 0, with stream 1 alone. The closing queues are the even queues below 64 and the odd queues from 64 on, and the other 64 queues are the reading queues. Each closing queue gets an open word of three slots (a one-slot descriptor and a two-slot one), which a one-cell grant then sends in full. Each reading queue gets two descriptors of 200 bytes in its open word. Two one-cell grants for every reading queue are then queued, and stream 1 follows two cycles later with a two-slot descriptor that closes the drained word and a one-slot descriptor behind it for every closing queue, one a cycle, so that bursts read open words in nearly every cycle while the closes arrive. A close of an open word whose every descriptor has been sent reads nothing and does not wait, so the slice must take a descriptor in every cycle from the first one that the pins take to the last. The crossbar's credits for a slice cover exactly the cycles of their return, so a cycle that the slice loses while a stream offers a descriptor every cycle is lost at the pins as well. The run reports a bench error when fewer than 64 bursts that may read an open word fall inside that window.
 
 Closes beside bank reads
 ------------------------
 
-The ``bursts`` run begins on slices 1 to 7, each fed by its own stream, so that the specification's rate of one descriptor a cycle applies. Slice 1 uses bank b = 0, slices 2 and 3 bank b = 1 and slices 4 to 7 bank b = 2. In each slice, sixteen reader queues (8r + b) hold two closed words of four one-slot descriptors and an open word, and sixteen writer queues (8r + b + 4) hold open words of three slots. While the slice holds ``enq_ready`` low through its CONTROL register, the enqueue path is filled with an append to each writer, c closes of writers placed after c + s of the appends on slice s, and one descriptor for each of sixteen empty queues (8r + 1, or 8r + 3 on bank 1). The number of closes c is three on slices 1 to 3 and four on slices 4 to 7. On slices 2 and 3 the last writer closed takes one more append right after its close. A one-cell grant for each reader is then queued and enqueue is enabled again, so that bursts read closed head words back to back while the appends and closes arrive. No burst reads an open word, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when the closes of no slice fall among its bursts' head reads, which are estimated from the first requests.
+The ``bursts`` run begins on slices 1 to 7, each fed by its own stream, so that the specification's rate of one descriptor a cycle applies. Slice 1 uses bank b = 0, slices 2 and 3 bank b = 1 and slices 4 to 7 bank b = 2. In each slice, sixteen reader queues (8r + b) hold two closed words of four one-slot descriptors and an open word, and sixteen writer queues (8r + b + 4) hold open words of three slots. A one-cell grant for each reader is queued, and the slice's stream follows two cycles later, one descriptor a cycle, with an append to each writer, c closes of writers placed after c + s of the appends on slice s, and one descriptor for each of sixteen empty queues (8r + 1, or 8r + 3 on bank 1). The number of closes c is three on slices 1 to 3 and four on slices 4 to 7. On slices 2 and 3 the last writer closed takes one more append right after its close. Bursts then read closed head words back to back while the appends and closes arrive. No burst reads an open word, so the slice must take a descriptor in every cycle from the first one that the pins take to the last. The run reports a bench error when the closes of no slice fall among its bursts' head reads, which are estimated from the first requests.
 
 After reset the slice places the first words of queues 8r + b and 8r + b + 4 in bank b, so the closes write the bank that the bursts read. The four closes of slices 4 to 7 fill the write buffer of bank 2, whose entries then move down by one at each write to the macro. On bank 1 the three closes come while the buffer does not drain, so each close after the first needs the buffer's room for a second write, and the append after the last close must not wait for it. The specification does not say where words are placed, so the case keeps its purpose only while the RTL places them in this way.
 

@@ -75,6 +75,8 @@ module norwood_voq_tb;
   localparam int BANK_QUEUES = 16;
   localparam int BANK_CLOSES = 3;
 
+  localparam int TRAIN_DELAY = 2;
+
   localparam int CLOSES_ROUNDS = 8;
   localparam int CLOSES_PHASE_B = 5 * QUEUES;
 
@@ -1360,11 +1362,10 @@ module norwood_voq_tb;
       end
   endtask
 
-  // after the hold, odd rounds close a word with every descriptor: rounds 1 to 4 form phase a, with
+  // after round 0, odd rounds close a word with every descriptor: rounds 1 to 4 form phase a, with
   // bursts in closed words only, and rounds 5 to 7 phase b, with bursts that also reach open words;
-  // slice 0 is left out because stream 0 carries the register writes that hold the other slices
+  // slices 1 to 7 take part, each fed by its own stream
   task automatic run_closes();
-    int stalled_run;
     config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
     wait_packets();
     drained_closes();
@@ -1375,35 +1376,15 @@ module norwood_voq_tb;
     wait_sources_enqueue();
     wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
 
-    // the enqueue path is filled while the slices hold enq_ready low, so that from then on the
-    // pins take a descriptor a fixed number of cycles after the slice takes one
-    for (int s = 1; s < SLICES; s++)
-      config_write(s, SLICE_CONTROL, 32'h0000_0002);
-    wait_packets();
-    closes_logging = 1;
-    repeat (CLOSES_ROUNDS)
-      push_closes_round(QUEUES);
-    push_closes_round(32);
-    stalled_run = 0;
-    for (int i = 0; stalled_run < 8; i++) begin
-      bit all;
-      wait_cycles(1);
-      all = 1;
-      for (int s = 1; s < SLICES; s++)
-        if (!enq_valid[s] || enq_ready[s])
-          all = 0;
-      stalled_run = all ? stalled_run + 1 : 0;
-      if (i > 200) begin
-        fail("closes: the enqueue path never filled while the slices held enq_ready low");
-        finish_run();
-      end
-    end
     sb.log_bursts = 1;
     closes_closed_only = 1;
     planner_exact = 1;
     start_planner(SLICES, QUEUES);
-    for (int s = 1; s < SLICES; s++)
-      config_write(s, SLICE_CONTROL, 32'h0000_0003);
+    wait_cycles(TRAIN_DELAY);
+    closes_logging = 1;
+    repeat (CLOSES_ROUNDS)
+      push_closes_round(QUEUES);
+    push_closes_round(32);
     while (closes_taken[1].size() < CLOSES_PHASE_B)
       wait_cycles(1);
     planner_exact = 0;
@@ -1428,8 +1409,8 @@ module norwood_voq_tb;
     int reading[$];
     logic [8:0] word_page[QUEUES];
     logic [3:0] word_flags[QUEUES];
+    enqueue_word_t train[$];
     int reads;
-    int stalled;
     longint span;
     for (int q = 0; q < QUEUES; q += 2) begin
       closing.push_back(q < QUEUES / 2 ? q : q + 1);
@@ -1456,31 +1437,22 @@ module norwood_voq_tb;
     wait_bursts();
     wait_cycles(20);
 
-    // the enqueue path is filled while slice 0 holds enq_ready low, so that every cycle the slice
-    // loses shows at the pins
-    config_write(0, SLICE_CONTROL, 32'h0000_0002);
-    wait_packets();
     foreach (closing[i]) begin
       do
         new_header(0, closing[i]);
       while (queue_page[0][closing[i]] == word_page[closing[i]] && queue_flags[0][closing[i]] == word_flags[closing[i]]);
-      push_on(1, 0, closing[i], 60);
-      push_on(1, 0, closing[i], 60);
-    end
-    stalled = 0;
-    while (stalled < 8) begin
-      wait_cycles(1);
-      stalled = enq_valid[1] && !enq_ready[1] ? stalled + 1 : 0;
+      train.push_back(make_descriptor(0, closing[i], 60));
+      train.push_back(make_descriptor(0, closing[i], 60));
     end
 
-    // each odd queue is granted twice, one descriptor a burst
+    // each odd queue is granted twice, one descriptor a burst, and the closes follow at the full rate
     rate_taken.delete();
     rate_logging = 1;
     sb.log_bursts = 1;
     for (int round = 0; round < 2; round++)
       foreach (reading[i])
         grant((round + i) % GRANT_STREAMS, 0, reading[i], 1);
-    config_write(0, SLICE_CONTROL, 32'h0000_0003);
+    offer_train(1, train);
     wait_bursts();
     rate_logging = 0;
     sb.log_bursts = 0;
@@ -1567,6 +1539,16 @@ module norwood_voq_tb;
       fail($sformatf("bench error: closes: only %0d bursts of slice %0d reach an open word in phase b", open_reads, s));
   endtask
 
+  // descriptors offered one a cycle on stream n, which reach the slice from the third cycle after
+  // the first of the grants queued just before them
+  task automatic offer_train(int n, enqueue_word_t words[$]);
+    wait_cycles(TRAIN_DELAY);
+    foreach (words[i]) begin
+      enq_fifo[n].push_back(words[i]);
+      enq_fifo_exact[n].push_back(1'b1);
+    end
+  endtask
+
   task automatic wait_sources_enqueue();
     int limit;
     limit = 0;
@@ -1618,6 +1600,7 @@ module norwood_voq_tb;
   // 8r + b and the writers the queues 8r + b + 4, whose first words the slice places in bank b after
   // reset, and each slice closes after another number of appends
   task automatic bank_read_closes();
+    enqueue_word_t train[$];
     int met;
     for (int s = 1; s < SLICES; s++)
       for (int r = 0; r < BANK_QUEUES; r++) begin
@@ -1631,7 +1614,6 @@ module norwood_voq_tb;
 
     met = 0;
     for (int s = 1; s < SLICES; s++) begin
-      int stalled;
       longint span;
       longint reads_from;
       longint reads_to;
@@ -1642,28 +1624,22 @@ module norwood_voq_tb;
       closes = s < 4 ? BANK_CLOSES : BANK_CLOSES + 1;
       bank = read_bank(s);
       after = bank == 1 ? 1 : 0;
-      config_write(s, SLICE_CONTROL, 32'h0000_0002);
-      wait_packets();
+      train.delete();
       for (int w = 0; w < BANK_QUEUES; w++) begin
-        push_on(s, s, 8 * w + bank + 4, 60);
+        train.push_back(make_descriptor(s, 8 * w + bank + 4, 60));
         if (w == closes + s - 1)
           for (int c = 0; c < closes + after; c++)
-            push_on(s, s, 8 * (c < closes ? c : closes - 1) + bank + 4, 60);
+            train.push_back(make_descriptor(s, 8 * (c < closes ? c : closes - 1) + bank + 4, 60));
       end
       for (int w = 0; w < BANK_QUEUES; w++)
-        push_on(s, s, 8 * w + (bank == 1 ? 3 : 1), 60);
-      stalled = 0;
-      while (stalled < 8) begin
-        wait_cycles(1);
-        stalled = enq_valid[s] && !enq_ready[s] ? stalled + 1 : 0;
-      end
+        train.push_back(make_descriptor(s, 8 * w + (bank == 1 ? 3 : 1), 60));
       rate_taken.delete();
       rate_stream = s;
       rate_logging = 1;
       sb.log_bursts = 1;
       for (int r = 0; r < BANK_QUEUES; r++)
         grant(r % GRANT_STREAMS, s, 8 * r + bank, 1);
-      config_write(s, SLICE_CONTROL, 32'h0000_0003);
+      offer_train(s, train);
       wait_bursts();
       rate_logging = 0;
       sb.log_bursts = 0;
