@@ -188,7 +188,7 @@ Capacity
 
 Each slice has four banks of 256 words, 1,024 words in all. Every queue always owns one word, its open word, so 128 words are held by open words. A word leaves the bank when its last descriptor has been sent and is free again from then on.
 
-The slice deasserts ``enq_ready`` when 8 or fewer words are free (the reserve), so that the descriptors already in its pipeline can always close their words. The register ``FREE_WORDS`` gives the number of free words.
+While its enqueue is enabled, the slice deasserts ``enq_ready`` when 8 or fewer words are free (the reserve), so that the descriptors already in its pipeline can always close their words. The register ``FREE_WORDS`` gives the number of free words.
 
 Stored descriptors are never lost. A descriptor is gone from the slice only once it has been sent in a request.
 
@@ -227,6 +227,8 @@ Bits     Field     Meaning
 
 Packets are executed one at a time in the order of arrival. Every packet is answered by one response on request lane 0, whether it is a read or a write. Stream 0 is not ready for a further word while a packet waits for its response to leave. A write followed by a read of the same register returns the written value.
 
+The decoder takes a packet from stream 0's skid at the earliest in the cycle after the pins take it and after the word ahead of it has left the skid, and a slice register access reaches the slice in the next cycle, w. A write of CONTROL sets the enqueue enable for the descriptors that the slice accepts from cycle w+3 on (see `Slice registers`_), which is before the response leaves lane 0, so the written value governs every descriptor behind the packet on stream 0. A descriptor ahead of the packet on stream 0 is in the crossbar output register no later than cycle w-1 and, unless descriptors that the slice has not yet taken wait in its column, is offered to the slice by cycle w. The earlier value governs it if the slice accepts it by cycle w+2. Only a slice that holds ``enq_ready`` low leaves descriptors waiting in its column, and the written value governs one that it accepts in cycle w+3 or later. The order of a write of CONTROL against the descriptors ahead of it on stream 0 is therefore free only for descriptors that wait for a stalled slice until cycle w+3 or later. A slice with its enqueue disabled stalls only during its initialisation, so every descriptor for it that stream 0 carries between a write that clears bit 0 and the next write that sets it is discarded.
+
 Responses
 ~~~~~~~~~
 
@@ -256,14 +258,14 @@ Address Name          Access Reset          Function
 0x00    VERSION       RO     0x0001_0000    revision base
 0x01    CONTROL       RW     0x0000_0003    bit 0 enqueue enable, bit 1 grant enable
 0x02    FREE_WORDS    RO     896            free words in the banks, open words and reserve not counted out
-0x03    ENQ_COUNT     RO     0              descriptors accepted, wraps at 2^32
+0x03    ENQ_COUNT     RO     0              descriptors stored, wraps at 2^32
 0x04    REQ_COUNT     RO     0              requests sent with at least one slot, wraps at 2^32
 0x05    GNT_COUNT     RO     0              grants accepted, wraps at 2^32
 0x06    EMPTY_COUNT   RO     0              grants answered by a request with no slots, wraps at 2^32
 0x07    SCRATCH       RW     0              no function
 ======= ============= ====== ============== ===============================================================
 
-Clearing CONTROL bit 0 holds the slice's ``enq_ready`` low, and clearing bit 1 holds its ``gnt_ready`` low. Bursts already accepted finish. Unused bits read zero. FREE_WORDS reads 896 after reset because every queue's open word is allocated.
+A write of CONTROL whose access reaches the slice in cycle w (``cfg_valid`` high) sets the enqueue enable (bit 0) for the descriptors that the slice accepts from cycle w+3 on. With the enable clear, the slice keeps ``enq_ready`` high from cycle w+3, except during its initialisation, and discards every descriptor that it accepts. A discarded descriptor is neither stored nor counted in ENQ_COUNT. Clearing bit 1 holds the slice's ``gnt_ready`` low. Bursts already accepted finish. Unused bits read zero. FREE_WORDS reads 896 after reset because every queue's open word is allocated.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -343,6 +345,7 @@ two grants for one slice in one cycle at the top                    stream 0's f
 two enqueue streams for one slice in one cycle                      round-robin, one a cycle
 a grant for the queue of a running burst                            served after that burst, from the state it leaves
 a register write and a read of the same register                    in packet order
+a write of CONTROL and descriptors for its slice on stream 0        the written value governs the descriptors behind the packet and the earlier one those ahead of it, except one that a stalled slice accepts from the third cycle after the write reaches it (see `Configuration packets`_)
 a reset in mid-traffic                                              everything is discarded (see `Reset`_)
 =================================================================== =============================================================================================
 

@@ -3,7 +3,7 @@ Testbench
 
 The testbench ``norwood_voq_tb`` drives the ports of the top level and checks every response and cell request against the reference model in ``voq_model_pkg`` through the scoreboard in ``voq_scoreboard_pkg``. It is written from the interface specification. The slice level runs the same bench with the instance ``u_slice_0`` as its design.
 
-The scoreboard checks, for every request, the order and exactly-once delivery of each queue's descriptors, the slot layout, header and length limit of the request, the burst length from the granted cells and the carried credit, the ``last`` mark, empty answers, the visibility rule, and the admission and latency rule through the projected end P(t). Register responses are checked against the register model. Every run ends by granting each queue until nothing is left and reading ``FREE_WORDS`` of every slice, so a lost descriptor or a word that is never freed fails the run.
+The scoreboard checks, for every request, the order and exactly-once delivery of each queue's descriptors, the slot layout, header and length limit of the request, the burst length from the granted cells and the carried credit, the ``last`` mark, empty answers, the visibility rule, and the admission and latency rule through the projected end P(t). Register responses are checked against the register model. A descriptor offered while its slice's enqueue is disabled must never be sent, and a queue that took only such descriptors must answer a grant at the end of the run with no slots. The bench offers no descriptor whose side of a write of CONTROL the specification leaves free, and reports one as a bench error. Every run ends by granting each queue until nothing is left and reading ``FREE_WORDS`` of every slice, so a lost descriptor or a word that is never freed fails the run.
 
 The specification bounds the enqueue path only from below, so a descriptor counts as certainly at its slice once every enqueue stream has been ready for 21 cycles after its three top stages. Rules that depend on visibility are enforced only for descriptors known in this way, and first-request latency only where no lane was stalled near the grant. The bench cannot see the cycle in which a slice takes a grant, so it takes it to be the cycle that the projection gives. A slice that takes a grant earlier than the rule allows and sends its first request 7 cycles after taking it is therefore not caught. A copy of the RTL with a monitor inside the slice found such grants at ``fbc38ac`` in 12 of the random run's seeds 1 to 100, and none after the admission change of ``b57b45b`` (run record bench_b57b45b).
 
@@ -23,9 +23,10 @@ reset        a reset of 12 cycles and one shorter than a cycle, each in        o
 backpressure random enqueues and grants with gaps, every lane stalled at       a stalled request held unchanged
              random
 config       reads and writes of every register of slices 0, 3 and 7 and of    every response, error bit and tag, ``DISCARDED``, enqueue and grant
-             the top, unmapped addresses, read-only writes, marked words on    enables of slice 0, ``GNT_COUNT`` of slice 2 while bursts that it
-             streams 1 to 7, grants of slice 2 disabled while its lane is      took before its grants were disabled end (see below)
-             stalled
+             the top, unmapped addresses, read-only writes, marked words on    enables of slice 0, with its descriptors on streams 1 to 7 taken
+             streams 1 to 7, grants of slice 2 disabled while its lane is      and discarded, ``GNT_COUNT`` of slice 2 while bursts that it took
+             stalled, then descriptors for slice 2 with its enqueue disabled   before its grants were disabled end, the answer to the write behind
+             ahead of the write that enables it again on stream 0              slice 2's descriptors (see below)
 fill         stream 1 alone fills slice 0 to the reserve, keeps it there for   ``ENQ_COUNT`` and ``FREE_WORDS`` against the packing of the words
              400 cycles while grants free words, drains a quarter of its       taken, the closing-word reads at every offset (see below)
              queues and fills it again, then drains it, then a word close
@@ -86,7 +87,12 @@ Before each case, 1-cell grants for the empty queues 120 to 127 bring the number
 Grant enable during bursts
 --------------------------
 
-The ``config`` run ends with slice 2, whose lane the bench holds stalled. Two queues hold eight descriptors each, and slice 2 takes a 4-cell grant for each and 1-cell grants for three empty queues, whose empty answers queue behind the eight requests. Its CONTROL register then disables grants, a read of ``GNT_COUNT`` must return every grant offered so far, and one more grant for slice 2 waits at the top. The lane is released, so the bursts that slice 2 took before end, and ``GNT_COUNT`` must still read the same value 60 cycles later, because the specification keeps ``gnt_ready`` low while grants are disabled and lets only the bursts already taken finish.
+The ``config`` run then turns to slice 2, whose lane the bench holds stalled. Two queues hold eight descriptors each, and slice 2 takes a 4-cell grant for each and 1-cell grants for three empty queues, whose empty answers queue behind the eight requests. Its CONTROL register then disables grants, a read of ``GNT_COUNT`` must return every grant offered so far, and one more grant for slice 2 waits at the top. The lane is released, so the bursts that slice 2 took before end, and ``GNT_COUNT`` must still read the same value 60 cycles later, because the specification keeps ``gnt_ready`` low while grants are disabled and lets only the bursts already taken finish.
+
+Enqueue disabled ahead of a packet
+----------------------------------
+
+The ``config`` run ends by disabling slice 2's enqueue and offering ten descriptors for its queue 9 on stream 0, followed on stream 0 by the write that enables it again. The slice must take and discard the ten, so the write must be answered within 100 cycles of being queued, after which slice 2 must read CONTROL 3 with ``ENQ_COUNT`` and ``FREE_WORDS`` unchanged, and queue 9 must then send only the descriptor offered after the write.
 
 Joined grants and open-word reads
 ---------------------------------

@@ -15,6 +15,7 @@ package voq_model_pkg;
   localparam int VISIBLE_AFTER = 8;
   localparam int ENQUEUE_STAGES = 3;
   localparam int GRANT_STAGES = 2;
+  localparam int ENABLE_STAGES = 5;
   localparam int REQUEST_STAGES = 2;
   localparam int SLICE_LATENCY_IDLE = 5;
   localparam int SLICE_LATENCY_MAX = 6;

@@ -77,6 +77,9 @@ module norwood_voq_tb;
 
   localparam int TRAIN_DELAY = 2;
 
+  localparam int DISABLED_AHEAD = 10;
+  localparam int DISABLED_ANSWER_CYCLES = 100;
+
   localparam int CLOSES_ROUNDS = 8;
   localparam int CLOSES_PHASE_B = 5 * QUEUES;
 
@@ -121,7 +124,6 @@ module norwood_voq_tb;
   bit lane_high[SLICES];
   bit lane_forbidden[SLICES];
   bit lane_held[SLICES];
-  bit enqueue_held;
   bit progress_checked;
   int enq_waiting[STREAMS];
   int enq_wait_longest;
@@ -307,7 +309,7 @@ module norwood_voq_tb;
     for (int n = 0; n < STREAMS; n++)
       if (!enq_ready[n] && !(n == 0 && sb.packets.size() > 0))
         stalled = 1;
-    sb.record_stall(stalled || !ready_seen || enqueue_held);
+    sb.record_stall(stalled || !ready_seen);
   endtask
 
   // sources
@@ -686,6 +688,7 @@ module norwood_voq_tb;
     enq_gap_pct = 0;
     gnt_gap_pct = 0;
     drain(0);
+    check_discarded();
     for (int s = 0; s < SLICES; s++)
       config_read(s, SLICE_FREE_WORDS, 1);
     config_read(0, SLICE_ENQ_COUNT, 1);
@@ -701,11 +704,35 @@ module norwood_voq_tb;
       fail($sformatf("requests still valid at the end: %b", req_valid));
   endtask
 
+  // a queue whose descriptors were all discarded answers a grant without slots, and its slice's
+  // ENQ_COUNT leaves them out
+  task automatic check_discarded();
+    int issued;
+    bit counted[SLICES];
+    issued = 0;
+    counted = '{default: 0};
+    for (int s = 0; s < SLICES; s++)
+      for (int q = 0; q < QUEUES; q++)
+        if (sb.discards[s][q].size() > 0) begin
+          counted[s] = 1;
+          if (sb.queues[s][q].waiting() == 0) begin
+            grant(issued % GRANT_STREAMS, s, q, 1);
+            issued++;
+          end
+        end
+    for (int s = 0; s < SLICES; s++)
+      if (counted[s])
+        config_read(s, SLICE_ENQ_COUNT, 1);
+    wait_grants();
+  endtask
+
   task automatic finish_run();
     $display("NOTE run %s: %0d cycles, %0d descriptors accepted, %0d delivered, %0d empty answers, %0d short bursts, %0d grants without certain backlog",
              test, cycle, sb.accepted_descriptors, sb.delivered, sb.empty_answers, sb.early_ends, loose_grants);
     $display("NOTE run %s: grant latency checked for %0d grants, not for %0d that a stalled lane or a response made uncertain",
              test, sb.latency_checked, sb.latency_unchecked);
+    if (sb.discarded_descriptors > 0)
+      $display("NOTE run %s: %0d descriptors discarded by slices with enqueue disabled", test, sb.discarded_descriptors);
     if (enq_wait_longest > 0)
       $display("NOTE run %s: longest wait of an enqueue stream under contention %0d cycles", test, enq_wait_longest);
     if (errors == 0)
@@ -985,21 +1012,25 @@ module norwood_voq_tb;
     config_read(SELECT_TOP, TOP_DISCARDED, 1);
     wait_packets();
 
-    // enqueue and grant enables of slice 0, with no slice 0 descriptor on stream 0
+    // enqueue and grant enables of slice 0, whose descriptors on streams 1 to 7 are discarded
     planner_loose = 0;
     drain(0);
-    enqueue_held = 1;
     config_write(0, SLICE_CONTROL, 32'h0000_0000);
     wait_packets();
     lane_forbidden[0] = 1;
     enq_before = sb.enq_count[0];
     gnt_before = sb.gnt_count[0];
     for (int q = 1; q < 8; q++)
-      push_descriptor(0, q * 9, 64);
+      repeat (2) begin
+        push_descriptor(0, q * 9, 64);
+        push_descriptor(0, q * 9 + 64, 64);
+      end
     grant(0, 0, 9, 2);
     grant(1, 0, 18, 1);
     config_read(0, SLICE_CONTROL, 1);
     wait_cycles(150);
+    if (!enqueue_idle())
+      fail("streams wait with descriptors for slice 0, whose enqueue is disabled");
     responses.delete();
     config_access(0, 0, SLICE_ENQ_COUNT, 0, 0);
     config_access(0, 0, SLICE_GNT_COUNT, 0, 0);
@@ -1013,14 +1044,40 @@ module norwood_voq_tb;
     config_access(0, 0, SLICE_ENQ_COUNT, 0, 0);
     config_access(0, 0, SLICE_GNT_COUNT, 0, 0);
     wait_packets();
-    check_count("ENQ_COUNT with enqueue enabled", 0, enq_before + 7);
+    check_count("ENQ_COUNT with enqueue enabled again", 0, enq_before);
     check_count("GNT_COUNT with grants disabled", 1, gnt_before);
-    enqueue_held = 0;
     lane_forbidden[0] = 0;
     config_write(0, SLICE_CONTROL, 32'h0000_0003);
     wait_packets();
     grants_held_in_bursts();
+    packet_behind_disabled();
     final_checks();
+  endtask
+
+  // descriptors for slice 2, whose enqueue is disabled, fill stream 0 ahead of the write that
+  // enables it again; the slice discards them, so the write is answered, and the slice holds none
+  // of them afterwards
+  task automatic packet_behind_disabled();
+    longint offered;
+    config_write(2, SLICE_CONTROL, 32'h0000_0002);
+    wait_packets();
+    for (int i = 0; i < DISABLED_AHEAD; i++)
+      push_on(0, 2, 9, 64);
+    config_write(2, SLICE_CONTROL, 32'h0000_0003);
+    offered = cycle;
+    while (enq_fifo[0].size() > 0 || enq_busy[0] || sb.packets.size() > 0) begin
+      wait_cycles(1);
+      if (cycle - offered > DISABLED_ANSWER_CYCLES) begin
+        fail($sformatf("the write of slice 2's CONTROL behind %0d descriptors for the slice, whose enqueue is disabled, is not answered in %0d cycles; enq_ready %b",
+                       DISABLED_AHEAD, DISABLED_ANSWER_CYCLES, enq_ready));
+        finish_run();
+      end
+    end
+    config_read(2, SLICE_CONTROL, 1);
+    config_read(2, SLICE_ENQ_COUNT, 1);
+    config_read(2, SLICE_FREE_WORDS, 1);
+    push_descriptor(2, 9, 64);
+    wait_packets();
   endtask
 
   // grants are disabled on slice 2 while bursts that it took before still wait behind its stalled
@@ -2218,7 +2275,6 @@ module norwood_voq_tb;
     gnt_last = '{default: '0};
     planner_loose = 0;
     planner_exact = 0;
-    enqueue_held = 0;
     progress_checked = 0;
     enq_waiting = '{default: 0};
     enq_wait_longest = 0;

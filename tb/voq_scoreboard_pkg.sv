@@ -59,6 +59,8 @@ package voq_scoreboard_pkg;
     logic [31:0] data;
     longint accepted;
     bit exact;
+    bit enabled_before;
+    bit enable_change;
   endclass
 
   class voq_scoreboard;
@@ -70,6 +72,10 @@ package voq_scoreboard_pkg;
     voq_packet packets[$];
     voq_register_model registers;
     voq_epoch_model epochs;
+
+    // descriptors that a slice with enqueue disabled took and discarded
+    voq_descriptor discards[SLICES][QUEUES][$];
+    int discarded_descriptors;
 
     int enq_count[SLICES];
     int req_count[SLICES];
@@ -121,14 +127,17 @@ package voq_scoreboard_pkg;
       credit_cap_seen = 0;
       credit_burst_seen = 0;
       log_bursts = 0;
+      discarded_descriptors = 0;
       clear();
     endfunction
 
     // reset discards every descriptor, grant, response and credit
     function void clear();
       for (int s = 0; s < SLICES; s++) begin
-        for (int q = 0; q < QUEUES; q++)
+        for (int q = 0; q < QUEUES; q++) begin
           queues[s][q] = new();
+          discards[s][q].delete();
+        end
         grants[s].delete();
         previous[s] = null;
         history[s].delete();
@@ -246,6 +255,10 @@ package voq_scoreboard_pkg;
           p.data = word[31:0];
           p.accepted = now;
           p.exact = exact;
+          if (p.write && p.select < SLICES && p.address == SLICE_CONTROL) begin
+            p.enabled_before = enabled_after_packets(p.select);
+            p.enable_change = p.data[0] != p.enabled_before;
+          end
           if (packets.size() == 0)
             packet_open_since = now;
           packets.push_back(p);
@@ -265,6 +278,14 @@ package voq_scoreboard_pkg;
         d.flags = word[35:32];
         d.body = word[31:8];
         d.accepted = now;
+        if (enabled_after_packets(d.slice) != registers.control[d.slice][0])
+          fail($sformatf("bench error: descriptor for queue %0d.%0d offered while a write of its slice's enqueue enable waits",
+                         d.slice, d.queue));
+        if (!registers.control[d.slice][0]) begin
+          discards[d.slice][d.queue].push_back(d);
+          discarded_descriptors++;
+          return;
+        end
         m = queues[d.slice][d.queue];
         if (m.size() > 0 && m.items[m.size() - 1].stream != stream)
           fail($sformatf("bench error: queue %0d.%0d fed from two streams", d.slice, d.queue));
@@ -272,6 +293,54 @@ package voq_scoreboard_pkg;
         enq_count[d.slice]++;
         accepted_descriptors++;
       end
+    endfunction
+
+    // enqueue enable of the slice once the packets already accepted have been executed
+    function bit enabled_after_packets(int slice);
+      bit enabled;
+      enabled = registers.control[slice][0];
+      foreach (packets[i])
+        if (packets[i].write && packets[i].select == slice && packets[i].address == SLICE_CONTROL)
+          enabled = packets[i].data[0];
+      return enabled;
+    endfunction
+
+    // a write of CONTROL accepted at the pins in cycle a governs what the slice accepts from a +
+    // ENABLE_STAGES on, and governs a descriptor ahead of it on stream 0 otherwise only if a slice
+    // holding enq_ready low kept that descriptor in the top; descriptors whose side of the write the
+    // specification leaves free are not judged, so traffic must not offer them
+    function void check_enable_order(voq_packet p);
+      int s;
+      s = p.select;
+      for (int q = 0; q < QUEUES; q++) begin
+        voq_queue_model m;
+        m = queues[s][q];
+        for (int i = m.size() - 1; i >= 0; i--) begin
+          longint t;
+          t = arrival(m.items[i]);
+          if (t >= 0 && t < p.accepted + ENABLE_STAGES)
+            break;
+          fail($sformatf("bench error: descriptor %0d of queue %0d.%0d may have reached the slice after the write of CONTROL accepted at %0d",
+                         i, s, q, p.accepted));
+        end
+        for (int i = discards[s][q].size() - 1; i >= 0; i--) begin
+          voq_descriptor d;
+          longint t;
+          d = discards[s][q][i];
+          t = arrival(d);
+          if (d.stream == 0 || (t >= 0 && t < p.accepted + ENABLE_STAGES))
+            continue;
+          fail($sformatf("bench error: descriptor of queue %0d.%0d discarded at %0d may have reached the slice after the write of CONTROL accepted at %0d",
+                         s, q, d.accepted, p.accepted));
+        end
+      end
+    endfunction
+
+    function bit was_discarded(int slice, int queue, logic [23:0] body);
+      foreach (discards[slice][queue][i])
+        if (discards[slice][queue][i].body == body)
+          return 1;
+      return 0;
     endfunction
 
     function void on_grant(int stream, logic [11:0] data);
@@ -348,6 +417,8 @@ package voq_scoreboard_pkg;
       known = 1;
       value = '0;
       if (p.write) begin
+        if (p.enable_change)
+          check_enable_order(p);
         if (!error)
           registers.write(p.select, p.address, p.data);
         if (!error && p.select == SELECT_TOP && p.address == TOP_EPOCH_PERIOD) begin
@@ -497,6 +568,9 @@ package voq_scoreboard_pkg;
               fail($sformatf("lane %0d: two-slot descriptor at slot %0d has no end: %h", lane, slots, word));
           end
           layout = layout * 3 + size;
+          if (was_discarded(lane, g.queue, body))
+            fail($sformatf("lane %0d: queue %0d sends a descriptor that its slice took with enqueue disabled: body %h",
+                           lane, g.queue, body));
           if (m.head >= m.size()) begin
             fail($sformatf("lane %0d: queue %0d sends a descriptor that was never enqueued or was sent earlier: body %h",
                            lane, g.queue, body));
