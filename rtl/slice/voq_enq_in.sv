@@ -3,6 +3,8 @@ module voq_enq_in (
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        enable,
+    input  logic        store,
+    input  logic        room,
     input  logic        enq_valid,
     output logic        enq_ready,
     input  logic [43:0] enq_data,
@@ -13,6 +15,7 @@ module voq_enq_in (
     output logic        accepted
 );
 
+    logic        storing;
     logic        in_valid;
     logic [47:0] in_data;
     logic [1:0]  count;
@@ -39,7 +42,7 @@ module voq_enq_in (
         if (!rst_n)
             in_valid <= 1'b0;
         else
-            in_valid <= accept;
+            in_valid <= accept && storing;
     end
 
     // skid of three behind the input register, and the head register alone drives the packer
@@ -99,12 +102,17 @@ module voq_enq_in (
             count <= count_next;
     end
 
-    // ready assumes a transfer in this cycle, so that it never depends on enq_valid
+    // ready assumes a transfer in this cycle, so that it never depends on enq_valid; with enqueue
+    // disabled the slice takes every descriptor and drops it, so that descriptors for it never hold
+    // up a stream, and storing keeps the setting that ready was formed with
     always_ff @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             enq_ready <= 1'b0;
-        else
-            enq_ready <= enable && ({1'b0, count_next} + {2'b00, enq_ready}) <= 3'd2;
+            storing <= 1'b1;
+        end else begin
+            enq_ready <= enable && (!store || (room && ({1'b0, count_next} + {2'b00, enq_ready}) <= 3'd2));
+            storing <= store;
+        end
     end
 
 endmodule
