@@ -1073,6 +1073,8 @@ module norwood_voq_tb;
         finish_run();
       end
     end
+    $display("NOTE config: the write behind %0d descriptors for slice 2 answered %0d cycles after it was queued",
+             DISABLED_AHEAD, cycle - offered);
     config_read(2, SLICE_CONTROL, 1);
     config_read(2, SLICE_ENQ_COUNT, 1);
     config_read(2, SLICE_FREE_WORDS, 1);

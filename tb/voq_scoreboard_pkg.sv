@@ -73,10 +73,6 @@ package voq_scoreboard_pkg;
     voq_register_model registers;
     voq_epoch_model epochs;
 
-    // descriptors that a slice with enqueue disabled took and discarded
-    voq_descriptor discards[SLICES][QUEUES][$];
-    int discarded_descriptors;
-
     int enq_count[SLICES];
     int req_count[SLICES];
     int gnt_count[SLICES];
@@ -84,6 +80,10 @@ package voq_scoreboard_pkg;
     int discarded;
     int delivered;
     int accepted_descriptors;
+
+    // descriptors that a slice with enqueue disabled took and discarded
+    voq_descriptor discards[SLICES][QUEUES][$];
+    int discarded_descriptors;
 
     int quiet_run[$];
     longint lane_dirty[SLICES];
@@ -124,10 +124,10 @@ package voq_scoreboard_pkg;
       latency_unchecked = 0;
       early_ends = 0;
       empty_answers = 0;
+      discarded_descriptors = 0;
       credit_cap_seen = 0;
       credit_burst_seen = 0;
       log_bursts = 0;
-      discarded_descriptors = 0;
       clear();
     endfunction
 
