@@ -72,6 +72,9 @@ module norwood_voq_tb;
   localparam int CLOSING_OFFSET_LOW = -8;
   localparam int CLOSING_OFFSET_HIGH = 10;
 
+  localparam int SENT_OFFSET_LOW = -6;
+  localparam int SENT_OFFSET_HIGH = 6;
+
   localparam int BANK_QUEUES = 16;
   localparam int BANK_CLOSES = 3;
 
@@ -1137,6 +1140,7 @@ module norwood_voq_tb;
     refill_half(queues);
     drain(0);
     closing_reads();
+    sent_words_freed();
     final_checks();
   endtask
 
@@ -1292,6 +1296,78 @@ module norwood_voq_tb;
                variant == 1 ? "through a link" : "as the head", text);
       if (realized[variant].size() < CLOSING_OFFSET_HIGH - CLOSING_OFFSET_LOW - 1)
         fail($sformatf("bench error: closing reads met only %0d offsets", realized[variant].size()));
+    end
+  endtask
+
+  // eight descriptors of one header fill a closed word and a full open word, and a ninth closes the
+  // open word around a grant that sends both words; once the slice is quiet neither word may still
+  // be counted, whichever side of the burst's end the close falls on
+  task automatic sent_words_freed();
+    int queues[$];
+    int cells[$];
+    int offsets[$];
+    int realized[2][int];
+    int q;
+    drain(0);
+    q = 0;
+    for (int variant = 0; variant < 2; variant++)
+      for (int offset = SENT_OFFSET_LOW; offset <= SENT_OFFSET_HIGH; offset++) begin
+        while (q % STREAMS == 1)
+          q++;
+        queues.push_back(q);
+        cells.push_back(2 + variant);
+        offsets.push_back(offset);
+        q++;
+      end
+    foreach (queues[i]) begin
+      queue_page[0][queues[i]] = 9'd0;
+      queue_flags[0][queues[i]] = 4'd3;
+      repeat (8)
+        push_descriptor(0, queues[i], 20);
+    end
+    wait_sources();
+    wait_cycles(30);
+
+    // the grant at the given offset from the ninth descriptor, both counted at the top
+    foreach (queues[i]) begin
+      int stream;
+      int offset;
+      int expected;
+      stream = stream_of(queues[i]);
+      at_negedge();
+      if (offsets[i] >= 0) begin
+        push_descriptor(0, queues[i], 20);
+        repeat (offsets[i]) at_negedge();
+        grant(0, 0, queues[i], cells[i]);
+      end else begin
+        grant(0, 0, queues[i], cells[i]);
+        repeat (-offsets[i]) at_negedge();
+        push_descriptor(0, queues[i], 20);
+      end
+      wait_bursts();
+      wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+      offset = int'(gnt_accepted_at[0] - enq_accepted_at[stream]);
+      realized[cells[i] - 2][offset] = 1;
+      responses.delete();
+      config_access(0, 0, SLICE_FREE_WORDS, 0, 0);
+      wait_packets();
+      expected = sb.free_words(0);
+      if (expected < 0)
+        fail($sformatf("bench error: sent words: FREE_WORDS of slice 0 not known after queue %0d", queues[i]));
+      else if (responses.size() != 1)
+        fail("sent words: missing response");
+      else if (int'(responses[0][31:0]) != expected)
+        fail($sformatf("sent words: FREE_WORDS %0d after a %0d-cell grant of queue %0d at grant minus descriptor offset %0d, expected %0d",
+                       responses[0][31:0], cells[i], queues[i], offset, expected));
+    end
+    for (int variant = 0; variant < 2; variant++) begin
+      string text;
+      text = "";
+      foreach (realized[variant][offset])
+        text = {text, $sformatf(" %0d", offset)};
+      $display("NOTE fill: sent words freed after %0d-cell grants at grant minus descriptor offsets%s", variant + 2, text);
+      if (realized[variant].size() < SENT_OFFSET_HIGH - SENT_OFFSET_LOW - 1)
+        fail($sformatf("bench error: sent words met only %0d offsets", realized[variant].size()));
     end
   endtask
 
