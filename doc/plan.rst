@@ -35,7 +35,7 @@ u_state                   fakeregfile_128x64  head address, slot offset and head
 u_bank_0 to u_bank_3      fakeram_256x128     closed queue words, 1,024 words with four banks
 ========================= =================== =================================================================
 
-The state macro holds each queue's head address, its slot offset and, when it is known, the link of a word (bits 2:0 offset, 13:3 head, 24:14 link, 25 link known, 36:26 the word that the link belongs to). It is read with the queue of the grant at the slice's grant port in the cycle of acceptance, so that the head and its link are both at hand in the next cycle and a burst's first two words are read side by side, the second from a bank or from the open-word macros. The link counts only while the word it belongs to is the head. A burst that ends writes the state back with the link of the new head word when it holds that word closed, or when it saw the close of that word while it ran. A close of a queue whose state has no link records the closed word and its link in bits 36:14, in a cycle in which no burst writes the state back, which covers a queue that was drained to its open word before that word closed. The credit of each queue (3 bits) stays in flops, because admission needs it in the cycle of acceptance.
+The state macro holds each queue's head address, its slot offset and, when it is known, the link of a word (bits 2:0 offset, 13:3 head, 24:14 link, 25 link known, 36:26 the word that the link belongs to). It is read with the queue of the grant at the slice's grant port in the cycle of acceptance, so that the head and its link are both at hand in the next cycle and a burst's first two words are read side by side, the second from a bank or from the open-word macros. The link counts only while the word it belongs to is the head. A burst that ends writes the state back with the link of the new head word when it holds that word closed, or when it saw the close of that word while it ran. A burst that ends on a head word whose every descriptor it has sent and that has closed releases that word and writes the word after it as the head, at offset 0 and with no link. The burst knows the word closed from its held copy, or from the first close of its queue after its last read of the open-word port, which is the close of the word that read returned. A close of a queue whose state has no link records the closed word and its link in bits 36:14, in a cycle in which no burst writes the state back, which covers a queue that was drained to its open word before that word closed. The credit of each queue (3 bits) stays in flops, because admission needs it in the cycle of acceptance.
 
 The macros are reached only through the wrappers ``voq_regfile_128x64`` and ``voq_sram_256x128``. Their contents are unknown at power-up. The state macro is written by a 128-cycle sweep after reset, and everything that must be valid before the first enqueue of a queue (the open word's header and slot ends, its tail address) is held in flops. A read and a write of one macro address in one cycle are never relied on, because the project's macro models return unknown data there.
 
@@ -61,7 +61,7 @@ Enqueue
 
 A descriptor enters through the input register and the skid. The packer reads the queue's tag, compares the descriptor's header (page, flags and the stamped epoch) with the word's header, and decides between an append and a close in one cycle. An append is a masked write of one or two slots into the open-word macros in the next cycle. A close reads the old slots, adds the header, slot ends and link, and sends the full word to the bank controller, which writes it at the address that the allocator gave the queue when its previous word closed. The closing descriptor becomes slot 0 of the queue's new open word.
 
-The burst's reads of an open word take the open-word read port before a close. A close displaced in this way waits in a two-entry close queue. An append to a queue whose close waits is held behind it, except in the cycle in which that close leaves the head of the queue without the unpacker. The close then reads the old slots in that cycle, a cycle ahead of the append's write, and the append writes the new word's first slot beside its own. A burst that ends having sent every descriptor of its queue's open word tells the packer, which marks the word drained if nothing was appended since. The close of a drained word pushes its link, ends and header to the bank without reading the open-word macros, because no descriptor will be taken from its slots, so a queue that is emptied by each grant closes its words without using the port. A drain is also taken while the queue's next descriptor waits at the packer's input without being taken in that cycle, so that the close it brings in the next cycle needs no read. A drain whose word and descriptor count match a waiting close, or that comes in the cycle in which the close is queued, marks that close, which then issues without a read in any cycle, beside the unpacker's use of the port. A waiting close in either entry also issues in the cycle of the unpacker's read of its own closing word and takes the closed word from that read, so the burst and the close share one read. The entries are then not kept in order, which is harmless because each holds a different queue. The packer also keeps the first slot of each of the last eight words started, until that word takes a second slot. A burst's read of a word that still holds only its first slot is answered from these flops rather than the macros, and the port is then free in that cycle for a waiting close or a close at the input. A bank's read goes before its write, so a closed word waits in the bank's write buffer while the bank is read. With closes every cycle the buffers take runs of closes to one bank, and two entries filled often enough to stall the enqueue port (see the design review, R19), so each bank has four. The allocator gives a closing queue its next word in a bank other than the one being read and other than the queue's current word where it can, taking the banks in turn from the one after the bank it took last. A word is written when its queue closes again, and in a round of closes that comes in the order of the allocations, so a run of allocations to one bank (as choosing the bank with the most free words gave) became a run of writes that filled its buffer while it was read. A buffer writes its oldest word in a cycle in which the bank is not read and shifts it out one cycle later, so that the late read enable reaches only the macro's pins and one flag. The next write in the meantime takes the second entry, and the free room counts the written word as gone, so the buffer behaves at its ports as one that shifts at once.
+The burst's reads of an open word take the open-word read port before a close. A close displaced in this way waits in a two-entry close queue. An append to a queue whose close waits is held behind it, except in the cycle in which that close leaves the head of the queue without the unpacker. The close then reads the old slots in that cycle, a cycle ahead of the append's write, and the append writes the new word's first slot beside its own. A burst that ends having sent every descriptor of its queue's open word tells the packer, which marks the word drained if nothing was appended since. When no burst of the queue is held or being taken, the close of a drained word restarts that word in place. The closing descriptor takes its slot 0 at the same address, no word is taken or pushed, and the queue's next grant reads the head at offset 0. The packing is the same as after any other close, because the descriptor does not fit in the drained word. Otherwise the close of a drained word pushes its link, ends and header to the bank without reading the open-word macros, because no descriptor will be taken from its slots, and the held burst releases the word. Either way a queue that is emptied by each grant closes its words without using the port. A drain is also taken while the queue's next descriptor waits at the packer's input without being taken in that cycle, so that the close it brings in the next cycle needs no read. A drain whose word and descriptor count match a waiting close, or that comes in the cycle in which the close is queued, marks that close, which then issues without a read in any cycle, beside the unpacker's use of the port. A waiting close in either entry also issues in the cycle of the unpacker's read of its own closing word and takes the closed word from that read, so the burst and the close share one read. The entries are then not kept in order, which is harmless because each holds a different queue. The packer also keeps the first slot of each of the last eight words started, until that word takes a second slot. A burst's read of a word that still holds only its first slot is answered from these flops rather than the macros, and the port is then free in that cycle for a waiting close or a close at the input. A bank's read goes before its write, so a closed word waits in the bank's write buffer while the bank is read. With closes every cycle the buffers take runs of closes to one bank, and two entries filled often enough to stall the enqueue port (see the design review, R19), so each bank has four. The allocator gives a closing queue its next word in a bank other than the one being read and other than the queue's current word where it can, taking the banks in turn from the one after the bank it took last. A word is written when its queue closes again, and in a round of closes that comes in the order of the allocations, so a run of allocations to one bank (as choosing the bank with the most free words gave) became a run of writes that filled its buffer while it was read. A buffer writes its oldest word in a cycle in which the bank is not read and shifts it out one cycle later, so that the late read enable reaches only the macro's pins and one flag. The next write in the meantime takes the second entry, and the free room counts the written word as gone, so the buffer behaves at its ports as one that shifts at once.
 
 Dequeue
 ~~~~~~~

@@ -27,9 +27,10 @@ config       reads and writes of every register of slices 0, 3 and 7 and of    e
              streams 1 to 7, grants of slice 2 disabled while its lane is      took before its grants were disabled end (see below)
              stalled
 fill         stream 1 alone fills slice 0 to the reserve, keeps it there for   ``ENQ_COUNT`` and ``FREE_WORDS`` against the packing of the words
-             400 cycles while grants free words, drains a quarter of its       taken, the closing-word reads at every offset (see below)
-             queues and fills it again, then drains it, then a word close
-             meets a burst's read of that word
+             400 cycles while grants free words, drains a quarter of its       taken, the closing-word reads at every offset, ``FREE_WORDS`` after
+             queues and fills it again, then drains it, then a word close      each grant that sends a closing word (see below)
+             meets a burst's read of that word, then a grant sends a word
+             that closes around it
 empty        grants to empty and nearly empty queues, then racing enqueues     credit from empty answers and its cap of 4, no credit after a short
              and grants on 16 queues                                           burst
 closes       closes of drained open words on slice 0, then a close with every  no lost cycle for the drained closes, 99% of cycles taking a
@@ -62,7 +63,9 @@ Every fourth of the filled queues is then granted until it is empty, and stream 
 Word close and burst read
 -------------------------
 
-The ``fill`` run ends by closing a word while a burst reads it. The fill has first written words of other queues at nearly every bank address, so a read that reaches the bank before the closed word does returns another queue's descriptors. Each of 19 queues holds a sent closed word and an open word of two descriptors (head and tail at the open word), and a two-cell grant reads the open word as its head. Each of 19 more holds a closed word of two descriptors and an open word of two, and a four-cell grant reaches the open word through the closed word's link. A descriptor with a new header then closes the open word, and the grant is accepted at the top from 8 cycles before to 10 cycles after that descriptor, one offset for each queue. Every grant must send exactly its cells with the stored descriptors.
+The ``fill`` run then closes a word while a burst reads it. The fill has first written words of other queues at nearly every bank address, so a read that reaches the bank before the closed word does returns another queue's descriptors. Each of 19 queues holds a sent closed word and an open word of two descriptors (head and tail at the open word), and a two-cell grant reads the open word as its head. Each of 19 more holds a closed word of two descriptors and an open word of two, and a four-cell grant reaches the open word through the closed word's link. A descriptor with a new header then closes the open word, and the grant is accepted at the top from 8 cycles before to 10 cycles after that descriptor, one offset for each queue. Every grant must send exactly its cells with the stored descriptors.
+
+The run then gives each of 26 empty queues eight descriptors of one header, which fill a closed word and a full open word. A ninth descriptor closes the open word, and a grant of 2 or 3 cells that sends both words is accepted at the top from 6 cycles before to 6 cycles after it, so ``FREE_WORDS`` must count both words as free once the slice is quiet. The final read of a run does not see a word that stays allocated until its queue's next burst, because the final grants free it.
 
 Drained closes
 --------------

@@ -30,12 +30,15 @@ module voq_packer #(
     input  logic [10:0]      drain_address,
     input  logic [2:0]       drain_count,
     output logic             drain_ok,
+    input  logic             append_held,
+    output logic             restart,
     output logic             close_read,
     output logic [10:0]      query_tail,
     output logic             tail_update,
     output logic [6:0]       tail_update_queue,
     output logic [10:0]      tail_update_address,
     output logic [10:0]      tail_update_previous,
+    output logic [2:0]       tail_update_used,
     output logic [1:0]       close_valid,
     output logic [13:0]      close_queue,
     output logic [21:0]      close_address
@@ -103,6 +106,12 @@ module voq_packer #(
     assign current_ends   = stage_hit ? stage_ends : tag_ends[queue];
     assign drained_now    = (drained_valid && drained_queue == queue) || (drained[queue] && !stage_hit);
     assign current_tail   = (stage_hit && stage_closes) ? stage_tail : tag_tail[queue];
+
+    // a drained word that no burst holds or is taking restarts in place at slot 0 with the closing
+    // descriptor, so no word is taken or pushed, and the unpacker reads the queue's head at offset zero
+    logic restarts;
+
+    assign restarts = drained_now && !append_held;
 
     // first slots of the last words started
     // an unpacker read of a word that still holds only its first slot is answered from here, and
@@ -259,15 +268,17 @@ module voq_packer #(
 
     assign proceed     = !stall;
     assign in_pop      = proceed;
-    assign close_now   = proceed && closes && (shared_read || direct_read || unread_close);
-    assign close_defer = proceed && closes && !(shared_read || direct_read || unread_close);
-    assign take        = proceed && closes;
+    assign close_now   = proceed && closes && !restarts && (shared_read || direct_read || unread_close);
+    assign close_defer = proceed && closes && !restarts && !(shared_read || direct_read || unread_close);
+    assign take        = proceed && closes && !restarts;
+    assign restart     = proceed && closes && restarts;
     assign close_read  = proceed && closes && !unread_close && !drained_now;
 
-    assign tail_update          = proceed && closes;
+    assign tail_update          = proceed && closes && !restarts;
     assign tail_update_queue    = queue;
     assign tail_update_address  = take_address;
     assign tail_update_previous = current_tail;
+    assign tail_update_used     = used;
     assign avoid_current = current_tail[10:8];
 
     // a read that nobody takes is harmless, so the enable does not wait for the decision
@@ -379,7 +390,7 @@ module voq_packer #(
     always_ff @(posedge clk) begin
         stage_queue  <= queue;
         stage_starts <= starts;
-        stage_closes <= closes;
+        stage_closes <= closes && !restarts;
         stage_ends   <= ends_next;
         stage_header <= header;
         stage_tail   <= take_address;

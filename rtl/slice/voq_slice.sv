@@ -75,11 +75,14 @@ module voq_slice #(
     logic [6:0]           tail_update_queue;
     logic [10:0]          tail_update_address;
     logic [10:0]          tail_update_previous;
+    logic [2:0]           tail_update_used;
     logic                 drain_valid;
     logic [6:0]           drain_queue;
     logic [10:0]          drain_address;
     logic [2:0]           drain_count;
     logic                 drain_ok;
+    logic                 append_held;
+    logic                 restart;
     logic                 close_read;
     logic                 link_write_enable;
     logic [6:0]           link_write_queue;
@@ -152,11 +155,14 @@ module voq_slice #(
         .drain_address   (drain_address),
         .drain_count     (drain_count),
         .drain_ok        (drain_ok),
+        .append_held     (append_held),
+        .restart         (restart),
         .close_read      (close_read),
         .tail_update         (tail_update),
         .tail_update_queue   (tail_update_queue),
         .tail_update_address (tail_update_address),
         .tail_update_previous (tail_update_previous),
+        .tail_update_used     (tail_update_used),
         .close_valid     (close_valid),
         .close_queue     (close_queue),
         .close_address   (close_address)
@@ -237,11 +243,14 @@ module voq_slice #(
         .drain_address      (drain_address),
         .drain_count        (drain_count),
         .drain_ok           (drain_ok),
+        .append_held        (append_held),
+        .restart            (restart),
         .close_read         (close_read),
         .tail_update         (tail_update),
         .tail_update_queue   (tail_update_queue),
         .tail_update_address (tail_update_address),
         .tail_update_previous (tail_update_previous),
+        .tail_update_used     (tail_update_used),
         .link_write_enable  (link_write_enable),
         .link_write_queue   (link_write_queue),
         .link_write_data    (link_write_data),

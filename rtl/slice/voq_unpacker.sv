@@ -32,12 +32,15 @@ module voq_unpacker #(
     output logic [10:0]          drain_address,
     output logic [2:0]           drain_count,
     input  logic                 drain_ok,
+    output logic                 append_held,
+    input  logic                 restart,
     input  logic                 close_read,
     input  logic [10:0]          query_tail,
     input  logic                 tail_update,
     input  logic [6:0]           tail_update_queue,
     input  logic [10:0]          tail_update_address,
     input  logic [10:0]          tail_update_previous,
+    input  logic [2:0]           tail_update_used,
     output logic                 link_write_enable,
     output logic [6:0]           link_write_queue,
     output logic [22:0]          link_write_data,
@@ -235,6 +238,10 @@ module voq_unpacker #(
     logic [10:0]  context_copy_link     [CONTEXTS];
     logic         context_pair_due      [CONTEXTS];
     logic [10:0]  context_pair_address  [CONTEXTS];
+    logic         context_first_close   [CONTEXTS];
+    logic [10:0]  context_first_word    [CONTEXTS];
+    logic [10:0]  context_first_link    [CONTEXTS];
+    logic [2:0]   context_first_used    [CONTEXTS];
 
     logic [2:0]   ring_head;
     logic [2:0]   ring_count;
@@ -729,11 +736,12 @@ module voq_unpacker #(
     logic        new_known;
     logic        record_head;
     logic        delayed_head;
+    logic [0:127] restarted;
 
     assign state_read_enable = granted;
     assign state_read_queue  = gnt_data[8:2];
     assign state_now    = (state_write_enable && state_write_queue == grant_queue) ? state_write_data : state_read_data;
-    assign new_offset   = state_now[2:0];
+    assign new_offset   = restarted[grant_queue] ? 3'd0 : state_now[2:0];
     assign record_head  = record_valid && record_queue == grant_queue && record_word == state_now[13:3];
     assign delayed_head = delayed_valid && delayed_queue == grant_queue && delayed_word == state_now[13:3];
     assign new_link     = record_head ? record_link : (delayed_head ? delayed_link : state_now[24:14]);
@@ -770,6 +778,27 @@ module voq_unpacker #(
     end
 
     assign new_want          = grant_valid && !new_follow;
+
+    // the packer restarts a drained word in place only for a queue that no burst holds or is taking,
+    // and the queue's next grant then reads its head at offset zero
+    always_comb begin
+        append_held = grant_valid && grant_queue == append_queue;
+        for (int i = 0; i < CONTEXTS; i++) begin
+            if (context_valid[i] && context_queue[i] == append_queue)
+                append_held = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            restarted <= '0;
+        end else begin
+            if (grant_valid && !new_follow)
+                restarted[grant_queue] <= 1'b0;
+            if (restart)
+                restarted[tail_update_queue] <= 1'b1;
+        end
+    end
 
     logic [2:0] new_link_class;
     logic [2:0] new_pair_port;
@@ -1255,11 +1284,14 @@ module voq_unpacker #(
     assign out_valid      = form;
     assign empty_answered = form && taken == 3'd0;
 
-    // word release
+    // word release; a burst that ends on a word it has sent in full has shifted by at most one word,
+    // so the second port is free to release that word once it has closed
+    logic end_past;
+
     assign release_0         = shift != 2'd0;
     assign release_address_0 = window_address[0];
-    assign release_1         = shift == 2'd2;
-    assign release_address_1 = window_address[1];
+    assign release_1         = shift == 2'd2 || end_past;
+    assign release_address_1 = (shift == 2'd2) ? window_address[1] : after_address[0];
 
     // burst end, with credit carried only from an empty answer
     logic [2:0]  empty_credit;
@@ -1314,11 +1346,28 @@ module voq_unpacker #(
         end
     end
 
+    // a head word whose descriptors have all been sent and that has closed, as its held copy shows or
+    // as the first close since the burst's last read of the open word records, is released, and the
+    // head moves to the word after it at offset zero
+    logic        past_now;
+    logic        past_record;
+    logic [10:0] past_link;
+
+    assign past_now    = close_now && tail_update_used == offset_next;
+    assign past_record = context_first_close[ring_head] && context_first_word[ring_head] == after_head
+                      && context_first_used[ring_head] == offset_next;
+    assign end_past    = request_last && !target_found && after_valid[0] && offset_next == after_used[0]
+                      && (!after_open[0] || past_now || past_record);
+    assign past_link   = !after_open[0] ? after_word[0][127:117] : (past_now ? tail_update_address : context_first_link[ring_head]);
+
     always_ff @(posedge clk) begin
         if (request_last) begin
             state_write_queue <= context_queue[ring_head];
             // the new head's link is kept when its word is already held, so the next grant reads both at once
-            state_write_data  <= {27'd0, after_head, head_known, head_link, after_head, offset_next};
+            if (end_past)
+                state_write_data <= {27'd0, past_link, 1'b0, head_link, past_link, 3'd0};
+            else
+                state_write_data <= {27'd0, after_head, head_known, head_link, after_head, offset_next};
         end
     end
 
@@ -1664,6 +1713,9 @@ module voq_unpacker #(
     end
 
     // context registers
+    logic first_next [CONTEXTS];
+    logic first_take [CONTEXTS];
+
     for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
         logic creating;
         logic mark;
@@ -1821,6 +1873,34 @@ module voq_unpacker #(
         logic close_here;
 
         assign close_here = tail_update && tail_update_queue == (creating ? grant_queue : context_queue[i]);
+
+        // first close of the queue since the context's last read of the open-word port, which is the
+        // close of the word that read returned as open; a burst that joins or takes over the words of
+        // the ending burst takes its record with them
+        logic first_reset;
+
+        assign first_reset   = creating || context_grant[i][PORT_OPEN] || (follow_owner[i] && follow_grant[PORT_OPEN]);
+        assign first_next[i] = first_reset ? close_here : (context_first_close[i] || close_here);
+        assign first_take[i] = close_here && (first_reset || !context_first_close[i]);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n)
+                context_first_close[i] <= 1'b0;
+            else
+                context_first_close[i] <= (take_join || take_forward) ? first_next[ring_head] : first_next[i];
+        end
+
+        always_ff @(posedge clk) begin
+            if ((take_join || take_forward) ? first_take[ring_head] : first_take[i]) begin
+                context_first_word[i] <= tail_update_previous;
+                context_first_link[i] <= tail_update_address;
+                context_first_used[i] <= tail_update_used;
+            end else if (take_join || take_forward) begin
+                context_first_word[i] <= context_first_word[ring_head];
+                context_first_link[i] <= context_first_link[ring_head];
+                context_first_used[i] <= context_first_used[ring_head];
+            end
+        end
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
