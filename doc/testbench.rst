@@ -3,7 +3,7 @@ Testbench
 
 The testbench ``norwood_voq_tb`` drives the ports of the top level and checks every response and cell request against the reference model in ``voq_model_pkg`` through the scoreboard in ``voq_scoreboard_pkg``. It is written from the interface specification. The slice level runs the same bench with the instance ``u_slice_0`` as its design.
 
-The scoreboard checks, for every request, the order and exactly-once delivery of each queue's descriptors, the slot layout, header and length limit of the request, the burst length from the granted cells and the carried credit, the ``last`` mark, empty answers, the visibility rule, and the admission and latency rule through the projected end P(t). Register responses are checked against the register model. Every run ends by granting each queue until nothing is left and reading ``FREE_WORDS`` of every slice, so a lost descriptor or a word that is never freed fails the run.
+The scoreboard checks, for every request, the order and exactly-once delivery of each queue's descriptors, the slot layout, header and length limit of the request, the burst length from the granted cells and the carried credit, the ``last`` mark, empty answers, the visibility rule, and the admission and latency rule through the projected end P(t). Register responses are checked against the register model. A descriptor offered while its slice's enqueue is disabled must never be sent, and a queue that took only such descriptors must answer a grant at the end of the run with no slots. The bench offers no descriptor whose side of a write of CONTROL the specification leaves free, and reports one as a bench error. Every run ends by granting each queue until nothing is left and reading ``FREE_WORDS`` of every slice, so a lost descriptor or a word that is never freed fails the run.
 
 The specification bounds the enqueue path only from below, so a descriptor counts as certainly at its slice once every enqueue stream has been ready for 21 cycles after its three top stages. Rules that depend on visibility are enforced only for descriptors known in this way, and first-request latency only where no lane was stalled near the grant. The bench cannot see the cycle in which a slice takes a grant, so it takes it to be the cycle that the projection gives. A slice that takes a grant earlier than the rule allows and sends its first request 7 cycles after taking it is therefore not caught. A copy of the RTL with a monitor inside the slice found such grants at ``fbc38ac`` in 12 of the random run's seeds 1 to 100, and none after the admission change of ``b57b45b`` (run record bench_b57b45b).
 
@@ -23,13 +23,15 @@ reset        a reset of 12 cycles and one shorter than a cycle, each in        o
 backpressure random enqueues and grants with gaps, every lane stalled at       a stalled request held unchanged
              random
 config       reads and writes of every register of slices 0, 3 and 7 and of    every response, error bit and tag, ``DISCARDED``, enqueue and grant
-             the top, unmapped addresses, read-only writes, marked words on    enables of slice 0, ``GNT_COUNT`` of slice 2 while bursts that it
-             streams 1 to 7, grants of slice 2 disabled while its lane is      took before its grants were disabled end (see below)
-             stalled
+             the top, unmapped addresses, read-only writes, marked words on    enables of slice 0, with its descriptors on streams 1 to 7 taken
+             streams 1 to 7, grants of slice 2 disabled while its lane is      and discarded, ``GNT_COUNT`` of slice 2 while bursts that it took
+             stalled, then descriptors for slice 2 with its enqueue disabled   before its grants were disabled end, the answer to the write behind
+             ahead of the write that enables it again on stream 0              slice 2's descriptors (see below)
 fill         stream 1 alone fills slice 0 to the reserve, keeps it there for   ``ENQ_COUNT`` and ``FREE_WORDS`` against the packing of the words
-             400 cycles while grants free words, drains a quarter of its       taken, the closing-word reads at every offset (see below)
-             queues and fills it again, then drains it, then a word close
-             meets a burst's read of that word
+             400 cycles while grants free words, drains a quarter of its       taken, the closing-word reads at every offset, ``FREE_WORDS`` after
+             queues and fills it again, then drains it, then a word close      each grant that sends a closing word (see below)
+             meets a burst's read of that word, then a grant sends a word
+             that closes around it
 empty        grants to empty and nearly empty queues, then racing enqueues     credit from empty answers and its cap of 4, no credit after a short
              and grants on 16 queues                                           burst
 closes       closes of drained open words on slice 0, then a close with every  no lost cycle for the drained closes, 99% of cycles taking a
@@ -62,17 +64,19 @@ Every fourth of the filled queues is then granted until it is empty, and stream 
 Word close and burst read
 -------------------------
 
-The ``fill`` run ends by closing a word while a burst reads it. The fill has first written words of other queues at nearly every bank address, so a read that reaches the bank before the closed word does returns another queue's descriptors. Each of 19 queues holds a sent closed word and an open word of two descriptors (head and tail at the open word), and a two-cell grant reads the open word as its head. Each of 19 more holds a closed word of two descriptors and an open word of two, and a four-cell grant reaches the open word through the closed word's link. A descriptor with a new header then closes the open word, and the grant is accepted at the top from 8 cycles before to 10 cycles after that descriptor, one offset for each queue. Every grant must send exactly its cells with the stored descriptors.
+The ``fill`` run then closes a word while a burst reads it. The fill has first written words of other queues at nearly every bank address, so a read that reaches the bank before the closed word does returns another queue's descriptors. Each of 19 queues holds a sent closed word and an open word of two descriptors (head and tail at the open word), and a two-cell grant reads the open word as its head. Each of 19 more holds a closed word of two descriptors and an open word of two, and a four-cell grant reaches the open word through the closed word's link. A descriptor with a new header then closes the open word, and the grant is accepted at the top from 8 cycles before to 10 cycles after that descriptor, one offset for each queue. Every grant must send exactly its cells with the stored descriptors.
+
+The run then gives each of 26 empty queues eight descriptors of one header, which fill a closed word and a full open word. A ninth descriptor closes the open word, and a grant of 2 or 3 cells that sends both words is accepted at the top from 6 cycles before to 6 cycles after it, so ``FREE_WORDS`` must count both words as free once the slice is quiet. The final read of a run does not see a word that stays allocated until its queue's next burst, because the final grants free it.
 
 Drained closes
 --------------
 
-The closes run begins on slice 0, with stream 1 alone. The closing queues are the even queues below 64 and the odd queues from 64 on, and the other 64 queues are the reading queues. Each closing queue gets an open word of three slots (a one-slot descriptor and a two-slot one), which a one-cell grant then sends in full. Each reading queue gets two descriptors of 200 bytes in its open word. The enqueue path is filled while slice 0 holds ``enq_ready`` low through its CONTROL register, with a two-slot descriptor that closes the drained word and a one-slot descriptor behind it for every closing queue. Two one-cell grants for every reading queue are then queued and enqueue is enabled again, so that bursts read open words in nearly every cycle while the closes arrive. A close of an open word whose every descriptor has been sent reads nothing and does not wait, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when fewer than 64 bursts that may read an open word fall inside that window.
+The closes run begins on slice 0, with stream 1 alone. The closing queues are the even queues below 64 and the odd queues from 64 on, and the other 64 queues are the reading queues. Each closing queue gets an open word of three slots (a one-slot descriptor and a two-slot one), which a one-cell grant then sends in full. Each reading queue gets two descriptors of 200 bytes in its open word. Two one-cell grants for every reading queue are then queued, and stream 1 follows two cycles later with a two-slot descriptor that closes the drained word and a one-slot descriptor behind it for every closing queue, one a cycle, so that bursts read open words in nearly every cycle while the closes arrive. A close of an open word whose every descriptor has been sent reads nothing and does not wait, so the slice must take a descriptor in every cycle from the first one that the pins take to the last. The crossbar's credits for a slice cover exactly the cycles of their return, so a cycle that the slice loses while a stream offers a descriptor every cycle is lost at the pins as well. The run reports a bench error when fewer than 64 bursts that may read an open word fall inside that window.
 
 Closes beside bank reads
 ------------------------
 
-The ``bursts`` run begins on slices 1 to 7, each fed by its own stream, so that the specification's rate of one descriptor a cycle applies. Slice 1 uses bank b = 0, slices 2 and 3 bank b = 1 and slices 4 to 7 bank b = 2. In each slice, sixteen reader queues (8r + b) hold two closed words of four one-slot descriptors and an open word, and sixteen writer queues (8r + b + 4) hold open words of three slots. While the slice holds ``enq_ready`` low through its CONTROL register, the enqueue path is filled with an append to each writer, c closes of writers placed after c + s of the appends on slice s, and one descriptor for each of sixteen empty queues (8r + 1, or 8r + 3 on bank 1). The number of closes c is three on slices 1 to 3 and four on slices 4 to 7. On slices 2 and 3 the last writer closed takes one more append right after its close. A one-cell grant for each reader is then queued and enqueue is enabled again, so that bursts read closed head words back to back while the appends and closes arrive. No burst reads an open word, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when the closes of no slice fall among its bursts' head reads, which are estimated from the first requests.
+The ``bursts`` run begins on slices 1 to 7, each fed by its own stream, so that the specification's rate of one descriptor a cycle applies. Slice 1 uses bank b = 0, slices 2 and 3 bank b = 1 and slices 4 to 7 bank b = 2. In each slice, sixteen reader queues (8r + b) hold two closed words of four one-slot descriptors and an open word, and sixteen writer queues (8r + b + 4) hold open words of three slots. A one-cell grant for each reader is queued, and the slice's stream follows two cycles later, one descriptor a cycle, with an append to each writer, c closes of writers placed after c + s of the appends on slice s, and one descriptor for each of sixteen empty queues (8r + 1, or 8r + 3 on bank 1). The number of closes c is three on slices 1 to 3 and four on slices 4 to 7. On slices 2 and 3 the last writer closed takes one more append right after its close. Bursts then read closed head words back to back while the appends and closes arrive. No burst reads an open word, so the slice must take a descriptor in every cycle from the first one that the pins take to the last. The run reports a bench error when the closes of no slice fall among its bursts' head reads, which are estimated from the first requests.
 
 After reset the slice places the first words of queues 8r + b and 8r + b + 4 in bank b, so the closes write the bank that the bursts read. The four closes of slices 4 to 7 fill the write buffer of bank 2, whose entries then move down by one at each write to the macro. On bank 1 the three closes come while the buffer does not drain, so each close after the first needs the buffer's room for a second write, and the append after the last close must not wait for it. The specification does not say where words are placed, so the case keeps its purpose only while the RTL places them in this way.
 
@@ -86,7 +90,12 @@ Before each case, 1-cell grants for the empty queues 120 to 127 bring the number
 Grant enable during bursts
 --------------------------
 
-The ``config`` run ends with slice 2, whose lane the bench holds stalled. Two queues hold eight descriptors each, and slice 2 takes a 4-cell grant for each and 1-cell grants for three empty queues, whose empty answers queue behind the eight requests. Its CONTROL register then disables grants, a read of ``GNT_COUNT`` must return every grant offered so far, and one more grant for slice 2 waits at the top. The lane is released, so the bursts that slice 2 took before end, and ``GNT_COUNT`` must still read the same value 60 cycles later, because the specification keeps ``gnt_ready`` low while grants are disabled and lets only the bursts already taken finish.
+The ``config`` run then turns to slice 2, whose lane the bench holds stalled. Two queues hold eight descriptors each, and slice 2 takes a 4-cell grant for each and 1-cell grants for three empty queues, whose empty answers queue behind the eight requests. Its CONTROL register then disables grants, a read of ``GNT_COUNT`` must return every grant offered so far, and one more grant for slice 2 waits at the top. The lane is released, so the bursts that slice 2 took before end, and ``GNT_COUNT`` must still read the same value 60 cycles later, because the specification keeps ``gnt_ready`` low while grants are disabled and lets only the bursts already taken finish.
+
+Enqueue disabled ahead of a packet
+----------------------------------
+
+The ``config`` run ends by disabling slice 2's enqueue and offering ten descriptors for its queue 9 on stream 0, followed on stream 0 by the write that enables it again. The slice must take and discard the ten, so the write must be answered within 100 cycles of being queued, after which slice 2 must read CONTROL 3 with ``ENQ_COUNT`` and ``FREE_WORDS`` unchanged, and queue 9 must then send only the descriptor offered after the write.
 
 Joined grants and open-word reads
 ---------------------------------

@@ -72,11 +72,26 @@ module norwood_voq_tb;
   localparam int CLOSING_OFFSET_LOW = -8;
   localparam int CLOSING_OFFSET_HIGH = 10;
 
+  localparam int SENT_OFFSET_LOW = -6;
+  localparam int SENT_OFFSET_HIGH = 6;
+
   localparam int BANK_QUEUES = 16;
   localparam int BANK_CLOSES = 3;
 
+  localparam int TRAIN_DELAY = 2;
+
+  localparam int DISABLED_AHEAD = 10;
+  localparam int DISABLED_ANSWER_CYCLES = 100;
+
   localparam int CLOSES_ROUNDS = 8;
   localparam int CLOSES_PHASE_B = 5 * QUEUES;
+
+  localparam int EMPTY_CLOSING = 10;
+  localparam int EMPTY_STARTING = 24;
+  localparam int EMPTY_SECOND_AT = 128;
+  localparam int EMPTY_FIRST_GRANTED = 64;
+  localparam int EMPTY_GRANT_CYCLES = 42;
+  localparam int EMPTY_ENABLE_AT = 20;
 
   voq_scoreboard sb;
   string test;
@@ -119,7 +134,6 @@ module norwood_voq_tb;
   bit lane_high[SLICES];
   bit lane_forbidden[SLICES];
   bit lane_held[SLICES];
-  bit enqueue_held;
   bit progress_checked;
   int enq_waiting[STREAMS];
   int enq_wait_longest;
@@ -305,7 +319,7 @@ module norwood_voq_tb;
     for (int n = 0; n < STREAMS; n++)
       if (!enq_ready[n] && !(n == 0 && sb.packets.size() > 0))
         stalled = 1;
-    sb.record_stall(stalled || !ready_seen || enqueue_held);
+    sb.record_stall(stalled || !ready_seen);
   endtask
 
   // sources
@@ -684,6 +698,7 @@ module norwood_voq_tb;
     enq_gap_pct = 0;
     gnt_gap_pct = 0;
     drain(0);
+    check_discarded();
     for (int s = 0; s < SLICES; s++)
       config_read(s, SLICE_FREE_WORDS, 1);
     config_read(0, SLICE_ENQ_COUNT, 1);
@@ -699,11 +714,35 @@ module norwood_voq_tb;
       fail($sformatf("requests still valid at the end: %b", req_valid));
   endtask
 
+  // a queue whose descriptors were all discarded answers a grant without slots, and its slice's
+  // ENQ_COUNT leaves them out
+  task automatic check_discarded();
+    int issued;
+    bit counted[SLICES];
+    issued = 0;
+    counted = '{default: 0};
+    for (int s = 0; s < SLICES; s++)
+      for (int q = 0; q < QUEUES; q++)
+        if (sb.discards[s][q].size() > 0) begin
+          counted[s] = 1;
+          if (sb.queues[s][q].waiting() == 0) begin
+            grant(issued % GRANT_STREAMS, s, q, 1);
+            issued++;
+          end
+        end
+    for (int s = 0; s < SLICES; s++)
+      if (counted[s])
+        config_read(s, SLICE_ENQ_COUNT, 1);
+    wait_grants();
+  endtask
+
   task automatic finish_run();
     $display("NOTE run %s: %0d cycles, %0d descriptors accepted, %0d delivered, %0d empty answers, %0d short bursts, %0d grants without certain backlog",
              test, cycle, sb.accepted_descriptors, sb.delivered, sb.empty_answers, sb.early_ends, loose_grants);
     $display("NOTE run %s: grant latency checked for %0d grants, not for %0d that a stalled lane or a response made uncertain",
              test, sb.latency_checked, sb.latency_unchecked);
+    if (sb.discarded_descriptors > 0)
+      $display("NOTE run %s: %0d descriptors discarded by slices with enqueue disabled", test, sb.discarded_descriptors);
     if (enq_wait_longest > 0)
       $display("NOTE run %s: longest wait of an enqueue stream under contention %0d cycles", test, enq_wait_longest);
     if (errors == 0)
@@ -983,21 +1022,25 @@ module norwood_voq_tb;
     config_read(SELECT_TOP, TOP_DISCARDED, 1);
     wait_packets();
 
-    // enqueue and grant enables of slice 0, with no slice 0 descriptor on stream 0
+    // enqueue and grant enables of slice 0, whose descriptors on streams 1 to 7 are discarded
     planner_loose = 0;
     drain(0);
-    enqueue_held = 1;
     config_write(0, SLICE_CONTROL, 32'h0000_0000);
     wait_packets();
     lane_forbidden[0] = 1;
     enq_before = sb.enq_count[0];
     gnt_before = sb.gnt_count[0];
     for (int q = 1; q < 8; q++)
-      push_descriptor(0, q * 9, 64);
+      repeat (2) begin
+        push_descriptor(0, q * 9, 64);
+        push_descriptor(0, q * 9 + 64, 64);
+      end
     grant(0, 0, 9, 2);
     grant(1, 0, 18, 1);
     config_read(0, SLICE_CONTROL, 1);
     wait_cycles(150);
+    if (!enqueue_idle())
+      fail("streams wait with descriptors for slice 0, whose enqueue is disabled");
     responses.delete();
     config_access(0, 0, SLICE_ENQ_COUNT, 0, 0);
     config_access(0, 0, SLICE_GNT_COUNT, 0, 0);
@@ -1011,14 +1054,42 @@ module norwood_voq_tb;
     config_access(0, 0, SLICE_ENQ_COUNT, 0, 0);
     config_access(0, 0, SLICE_GNT_COUNT, 0, 0);
     wait_packets();
-    check_count("ENQ_COUNT with enqueue enabled", 0, enq_before + 7);
+    check_count("ENQ_COUNT with enqueue enabled again", 0, enq_before);
     check_count("GNT_COUNT with grants disabled", 1, gnt_before);
-    enqueue_held = 0;
     lane_forbidden[0] = 0;
     config_write(0, SLICE_CONTROL, 32'h0000_0003);
     wait_packets();
     grants_held_in_bursts();
+    packet_behind_disabled();
     final_checks();
+  endtask
+
+  // descriptors for slice 2, whose enqueue is disabled, fill stream 0 ahead of the write that
+  // enables it again; the slice discards them, so the write is answered, and the slice holds none
+  // of them afterwards
+  task automatic packet_behind_disabled();
+    longint offered;
+    config_write(2, SLICE_CONTROL, 32'h0000_0002);
+    wait_packets();
+    for (int i = 0; i < DISABLED_AHEAD; i++)
+      push_on(0, 2, 9, 64);
+    config_write(2, SLICE_CONTROL, 32'h0000_0003);
+    offered = cycle;
+    while (enq_fifo[0].size() > 0 || enq_busy[0] || sb.packets.size() > 0) begin
+      wait_cycles(1);
+      if (cycle - offered > DISABLED_ANSWER_CYCLES) begin
+        fail($sformatf("the write of slice 2's CONTROL behind %0d descriptors for the slice, whose enqueue is disabled, is not answered in %0d cycles; enq_ready %b",
+                       DISABLED_AHEAD, DISABLED_ANSWER_CYCLES, enq_ready));
+        finish_run();
+      end
+    end
+    $display("NOTE config: the write behind %0d descriptors for slice 2 answered %0d cycles after it was queued",
+             DISABLED_AHEAD, cycle - offered);
+    config_read(2, SLICE_CONTROL, 1);
+    config_read(2, SLICE_ENQ_COUNT, 1);
+    config_read(2, SLICE_FREE_WORDS, 1);
+    push_descriptor(2, 9, 64);
+    wait_packets();
   endtask
 
   // grants are disabled on slice 2 while bursts that it took before still wait behind its stalled
@@ -1137,6 +1208,7 @@ module norwood_voq_tb;
     refill_half(queues);
     drain(0);
     closing_reads();
+    sent_words_freed();
     final_checks();
   endtask
 
@@ -1295,6 +1367,78 @@ module norwood_voq_tb;
     end
   endtask
 
+  // eight descriptors of one header fill a closed word and a full open word, and a ninth closes the
+  // open word around a grant that sends both words; once the slice is quiet neither word may still
+  // be counted, whichever side of the burst's end the close falls on
+  task automatic sent_words_freed();
+    int queues[$];
+    int cells[$];
+    int offsets[$];
+    int realized[2][int];
+    int q;
+    drain(0);
+    q = 0;
+    for (int variant = 0; variant < 2; variant++)
+      for (int offset = SENT_OFFSET_LOW; offset <= SENT_OFFSET_HIGH; offset++) begin
+        while (q % STREAMS == 1)
+          q++;
+        queues.push_back(q);
+        cells.push_back(2 + variant);
+        offsets.push_back(offset);
+        q++;
+      end
+    foreach (queues[i]) begin
+      queue_page[0][queues[i]] = 9'd0;
+      queue_flags[0][queues[i]] = 4'd3;
+      repeat (8)
+        push_descriptor(0, queues[i], 20);
+    end
+    wait_sources();
+    wait_cycles(30);
+
+    // the grant at the given offset from the ninth descriptor, both counted at the top
+    foreach (queues[i]) begin
+      int stream;
+      int offset;
+      int expected;
+      stream = stream_of(queues[i]);
+      at_negedge();
+      if (offsets[i] >= 0) begin
+        push_descriptor(0, queues[i], 20);
+        repeat (offsets[i]) at_negedge();
+        grant(0, 0, queues[i], cells[i]);
+      end else begin
+        grant(0, 0, queues[i], cells[i]);
+        repeat (-offsets[i]) at_negedge();
+        push_descriptor(0, queues[i], 20);
+      end
+      wait_bursts();
+      wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+      offset = int'(gnt_accepted_at[0] - enq_accepted_at[stream]);
+      realized[cells[i] - 2][offset] = 1;
+      responses.delete();
+      config_access(0, 0, SLICE_FREE_WORDS, 0, 0);
+      wait_packets();
+      expected = sb.free_words(0);
+      if (expected < 0)
+        fail($sformatf("bench error: sent words: FREE_WORDS of slice 0 not known after queue %0d", queues[i]));
+      else if (responses.size() != 1)
+        fail("sent words: missing response");
+      else if (int'(responses[0][31:0]) != expected)
+        fail($sformatf("sent words: FREE_WORDS %0d after a %0d-cell grant of queue %0d at grant minus descriptor offset %0d, expected %0d",
+                       responses[0][31:0], cells[i], queues[i], offset, expected));
+    end
+    for (int variant = 0; variant < 2; variant++) begin
+      string text;
+      text = "";
+      foreach (realized[variant][offset])
+        text = {text, $sformatf(" %0d", offset)};
+      $display("NOTE fill: sent words freed after %0d-cell grants at grant minus descriptor offsets%s", variant + 2, text);
+      if (realized[variant].size() < SENT_OFFSET_HIGH - SENT_OFFSET_LOW - 1)
+        fail($sformatf("bench error: sent words met only %0d offsets", realized[variant].size()));
+    end
+  endtask
+
   task automatic run_empty();
     // credit from empty answers, capped at four
     grant(0, 0, 3, 4);
@@ -1360,11 +1504,10 @@ module norwood_voq_tb;
       end
   endtask
 
-  // after the hold, odd rounds close a word with every descriptor: rounds 1 to 4 form phase a, with
+  // after round 0, odd rounds close a word with every descriptor: rounds 1 to 4 form phase a, with
   // bursts in closed words only, and rounds 5 to 7 phase b, with bursts that also reach open words;
-  // slice 0 is left out because stream 0 carries the register writes that hold the other slices
+  // slices 1 to 7 take part, each fed by its own stream
   task automatic run_closes();
-    int stalled_run;
     config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
     wait_packets();
     drained_closes();
@@ -1375,35 +1518,15 @@ module norwood_voq_tb;
     wait_sources_enqueue();
     wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
 
-    // the enqueue path is filled while the slices hold enq_ready low, so that from then on the
-    // pins take a descriptor a fixed number of cycles after the slice takes one
-    for (int s = 1; s < SLICES; s++)
-      config_write(s, SLICE_CONTROL, 32'h0000_0002);
-    wait_packets();
-    closes_logging = 1;
-    repeat (CLOSES_ROUNDS)
-      push_closes_round(QUEUES);
-    push_closes_round(32);
-    stalled_run = 0;
-    for (int i = 0; stalled_run < 8; i++) begin
-      bit all;
-      wait_cycles(1);
-      all = 1;
-      for (int s = 1; s < SLICES; s++)
-        if (!enq_valid[s] || enq_ready[s])
-          all = 0;
-      stalled_run = all ? stalled_run + 1 : 0;
-      if (i > 200) begin
-        fail("closes: the enqueue path never filled while the slices held enq_ready low");
-        finish_run();
-      end
-    end
     sb.log_bursts = 1;
     closes_closed_only = 1;
     planner_exact = 1;
     start_planner(SLICES, QUEUES);
-    for (int s = 1; s < SLICES; s++)
-      config_write(s, SLICE_CONTROL, 32'h0000_0003);
+    wait_cycles(TRAIN_DELAY);
+    closes_logging = 1;
+    repeat (CLOSES_ROUNDS)
+      push_closes_round(QUEUES);
+    push_closes_round(32);
     while (closes_taken[1].size() < CLOSES_PHASE_B)
       wait_cycles(1);
     planner_exact = 0;
@@ -1415,6 +1538,103 @@ module norwood_voq_tb;
     for (int s = 1; s < SLICES; s++)
       check_closes(s);
     final_checks();
+    empty_reads_beside_closes();
+    final_checks();
+  endtask
+
+  // slice 0, fed by stream 1 alone from reset: queues 0 to 9 get open words of three slots, and while
+  // 4-cell grants for queues that never held a descriptor are read, descriptors with a third header
+  // close those ten words one a cycle and start words on further queues; a read of a word that holds
+  // no slot needs no read port, so the slice must take a descriptor every cycle
+  task automatic empty_reads_beside_closes();
+    int gaps[GRANT_STREAMS][5];
+    logic [8:0] first_page[EMPTY_CLOSING];
+    logic [3:0] first_flags[EMPTY_CLOSING];
+    longint grant_at[GRANT_STREAMS];
+    int gap_index[GRANT_STREAMS];
+    int next_empty;
+    int stalled;
+    int reads;
+    longint span;
+    gaps = '{'{2, 5, 3, 6, 4}, '{3, 6, 2, 4, 5}};
+
+    at_negedge();
+    apply_reset(12);
+    wait_ready();
+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
+    wait_packets();
+
+    // one header, then a second one that takes two slots
+    for (int q = 0; q < EMPTY_CLOSING; q++) begin
+      first_page[q] = queue_page[0][q];
+      first_flags[q] = queue_flags[0][q];
+      push_on(1, 0, q, 60);
+    end
+    wait_cycles(EMPTY_SECOND_AT);
+    for (int q = 0; q < EMPTY_CLOSING; q++) begin
+      new_header(0, q);
+      push_on(1, 0, q, 60);
+    end
+    wait_sources_enqueue();
+
+    // the enqueue path is filled while slice 0 holds enq_ready low, so that every cycle the slice
+    // loses shows at the pins; a third header closes each word, then words start on other queues
+    config_write(0, SLICE_CONTROL, 32'h0000_0002);
+    wait_packets();
+    for (int q = 0; q < EMPTY_CLOSING; q++) begin
+      do
+        new_header(0, q);
+      while (queue_page[0][q] == first_page[q] && queue_flags[0][q] == first_flags[q]);
+      push_on(1, 0, q, 60);
+    end
+    for (int q = EMPTY_CLOSING; q < EMPTY_CLOSING + EMPTY_STARTING; q++)
+      push_on(1, 0, q, 60);
+    stalled = 0;
+    while (stalled < 8) begin
+      wait_cycles(1);
+      stalled = enq_valid[1] && !enq_ready[1] ? stalled + 1 : 0;
+    end
+
+    // grants for queues that never held a descriptor, on both streams, and the enable among them
+    rate_taken.delete();
+    rate_logging = 1;
+    sb.log_bursts = 1;
+    grant_at = '{0, 1};
+    gap_index = '{0, 0};
+    next_empty = EMPTY_FIRST_GRANTED;
+    at_negedge();
+    for (int t = 0; t < EMPTY_GRANT_CYCLES; t++) begin
+      for (int g = 0; g < GRANT_STREAMS; g++)
+        if (t == grant_at[g]) begin
+          grant(g, 0, next_empty, 4);
+          next_empty++;
+          grant_at[g] += gaps[g][gap_index[g]];
+          gap_index[g] = (gap_index[g] + 1) % 5;
+        end
+      if (t == EMPTY_ENABLE_AT)
+        config_write(0, SLICE_CONTROL, 32'h0000_0003);
+      at_negedge();
+    end
+    wait_sources_enqueue();
+    rate_logging = 0;
+    wait_bursts();
+    sb.log_bursts = 0;
+
+    span = rate_taken[rate_taken.size() - 1] - rate_taken[0] + 1;
+    reads = 0;
+    foreach (sb.burst_log[0][i])
+      if (sb.burst_log[0][i].first_lane >= rate_taken[0] && sb.burst_log[0][i].first_lane <= rate_taken[rate_taken.size() - 1] + 8)
+        reads++;
+    sb.burst_log[0].delete();
+    $display("NOTE closes: reads of empty queues, slice 0 took %0d descriptors in %0d cycles with %0d empty queues read",
+             rate_taken.size(), span, reads);
+    if (rate_taken.size() < EMPTY_CLOSING)
+      fail($sformatf("bench error: reads of empty queues: only %0d descriptors measured", rate_taken.size()));
+    else if (span > longint'(rate_taken.size()))
+      fail($sformatf("reads of empty queues: slice 0 took %0d descriptors in %0d cycles while its words closed",
+                     rate_taken.size(), span));
+    if (reads < 4)
+      fail($sformatf("bench error: reads of empty queues: only %0d grants read beside the closes", reads));
   endtask
 
   // slice 0 closes open words that bursts have sent in full while other bursts hold its open-word
@@ -1428,8 +1648,8 @@ module norwood_voq_tb;
     int reading[$];
     logic [8:0] word_page[QUEUES];
     logic [3:0] word_flags[QUEUES];
+    enqueue_word_t train[$];
     int reads;
-    int stalled;
     longint span;
     for (int q = 0; q < QUEUES; q += 2) begin
       closing.push_back(q < QUEUES / 2 ? q : q + 1);
@@ -1456,31 +1676,22 @@ module norwood_voq_tb;
     wait_bursts();
     wait_cycles(20);
 
-    // the enqueue path is filled while slice 0 holds enq_ready low, so that every cycle the slice
-    // loses shows at the pins
-    config_write(0, SLICE_CONTROL, 32'h0000_0002);
-    wait_packets();
     foreach (closing[i]) begin
       do
         new_header(0, closing[i]);
       while (queue_page[0][closing[i]] == word_page[closing[i]] && queue_flags[0][closing[i]] == word_flags[closing[i]]);
-      push_on(1, 0, closing[i], 60);
-      push_on(1, 0, closing[i], 60);
-    end
-    stalled = 0;
-    while (stalled < 8) begin
-      wait_cycles(1);
-      stalled = enq_valid[1] && !enq_ready[1] ? stalled + 1 : 0;
+      train.push_back(make_descriptor(0, closing[i], 60));
+      train.push_back(make_descriptor(0, closing[i], 60));
     end
 
-    // each odd queue is granted twice, one descriptor a burst
+    // each odd queue is granted twice, one descriptor a burst, and the closes follow at the full rate
     rate_taken.delete();
     rate_logging = 1;
     sb.log_bursts = 1;
     for (int round = 0; round < 2; round++)
       foreach (reading[i])
         grant((round + i) % GRANT_STREAMS, 0, reading[i], 1);
-    config_write(0, SLICE_CONTROL, 32'h0000_0003);
+    offer_train(1, train);
     wait_bursts();
     rate_logging = 0;
     sb.log_bursts = 0;
@@ -1567,6 +1778,16 @@ module norwood_voq_tb;
       fail($sformatf("bench error: closes: only %0d bursts of slice %0d reach an open word in phase b", open_reads, s));
   endtask
 
+  // descriptors offered one a cycle on stream n, which reach the slice from the third cycle after
+  // the first of the grants queued just before them
+  task automatic offer_train(int n, enqueue_word_t words[$]);
+    wait_cycles(TRAIN_DELAY);
+    foreach (words[i]) begin
+      enq_fifo[n].push_back(words[i]);
+      enq_fifo_exact[n].push_back(1'b1);
+    end
+  endtask
+
   task automatic wait_sources_enqueue();
     int limit;
     limit = 0;
@@ -1618,6 +1839,7 @@ module norwood_voq_tb;
   // 8r + b and the writers the queues 8r + b + 4, whose first words the slice places in bank b after
   // reset, and each slice closes after another number of appends
   task automatic bank_read_closes();
+    enqueue_word_t train[$];
     int met;
     for (int s = 1; s < SLICES; s++)
       for (int r = 0; r < BANK_QUEUES; r++) begin
@@ -1631,7 +1853,6 @@ module norwood_voq_tb;
 
     met = 0;
     for (int s = 1; s < SLICES; s++) begin
-      int stalled;
       longint span;
       longint reads_from;
       longint reads_to;
@@ -1642,28 +1863,22 @@ module norwood_voq_tb;
       closes = s < 4 ? BANK_CLOSES : BANK_CLOSES + 1;
       bank = read_bank(s);
       after = bank == 1 ? 1 : 0;
-      config_write(s, SLICE_CONTROL, 32'h0000_0002);
-      wait_packets();
+      train.delete();
       for (int w = 0; w < BANK_QUEUES; w++) begin
-        push_on(s, s, 8 * w + bank + 4, 60);
+        train.push_back(make_descriptor(s, 8 * w + bank + 4, 60));
         if (w == closes + s - 1)
           for (int c = 0; c < closes + after; c++)
-            push_on(s, s, 8 * (c < closes ? c : closes - 1) + bank + 4, 60);
+            train.push_back(make_descriptor(s, 8 * (c < closes ? c : closes - 1) + bank + 4, 60));
       end
       for (int w = 0; w < BANK_QUEUES; w++)
-        push_on(s, s, 8 * w + (bank == 1 ? 3 : 1), 60);
-      stalled = 0;
-      while (stalled < 8) begin
-        wait_cycles(1);
-        stalled = enq_valid[s] && !enq_ready[s] ? stalled + 1 : 0;
-      end
+        train.push_back(make_descriptor(s, 8 * w + (bank == 1 ? 3 : 1), 60));
       rate_taken.delete();
       rate_stream = s;
       rate_logging = 1;
       sb.log_bursts = 1;
       for (int r = 0; r < BANK_QUEUES; r++)
         grant(r % GRANT_STREAMS, s, 8 * r + bank, 1);
-      config_write(s, SLICE_CONTROL, 32'h0000_0003);
+      offer_train(s, train);
       wait_bursts();
       rate_logging = 0;
       sb.log_bursts = 0;
@@ -2242,7 +2457,6 @@ module norwood_voq_tb;
     gnt_last = '{default: '0};
     planner_loose = 0;
     planner_exact = 0;
-    enqueue_held = 0;
     progress_checked = 0;
     enq_waiting = '{default: 0};
     enq_wait_longest = 0;
