@@ -33,8 +33,9 @@ fill         stream 1 alone fills slice 0 to the reserve, keeps it there for   `
 empty        grants to empty and nearly empty queues, then racing enqueues     credit from empty answers and its cap of 4, no credit after a short
              and grants on 16 queues                                           burst
 closes       closes of drained open words on slice 0, then a close with every  no lost cycle for the drained closes, 99% of cycles taking a
-             descriptor on slices 1 to 7 while bursts read closed words, then  descriptor with bursts in closed words, and at most one lost cycle
-             open words                                                        for each burst that may read an open word
+             descriptor on slices 1 to 7 while bursts read closed words, then  descriptor with bursts in closed words, at most one lost cycle for
+             open words, then after a reset closes on slice 0 beside reads of  each burst that may read an open word, and no lost cycle beside the
+             empty queues                                                      reads of empty queues
 bursts       closes on slices 1 to 7 while their bursts read one bank (see     a descriptor taken every cycle by slices 1 to 7, request rate inside
              below), then back-to-back grants of mixed size on 8 queues of     and between the bursts of slice 0
              slice 0, often to one queue on both grant streams in one cycle
@@ -68,6 +69,11 @@ Drained closes
 --------------
 
 The closes run begins on slice 0, with stream 1 alone. The closing queues are the even queues below 64 and the odd queues from 64 on, and the other 64 queues are the reading queues. Each closing queue gets an open word of three slots (a one-slot descriptor and a two-slot one), which a one-cell grant then sends in full. Each reading queue gets two descriptors of 200 bytes in its open word. The enqueue path is filled while slice 0 holds ``enq_ready`` low through its CONTROL register, with a two-slot descriptor that closes the drained word and a one-slot descriptor behind it for every closing queue. Two one-cell grants for every reading queue are then queued and enqueue is enabled again, so that bursts read open words in nearly every cycle while the closes arrive. A close of an open word whose every descriptor has been sent reads nothing and does not wait, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last. The run reports a bench error when fewer than 64 bursts that may read an open word fall inside that window.
+
+Closes beside reads of empty queues
+-----------------------------------
+
+The closes run ends with a reset and a case on slice 0, again fed by stream 1 alone. Queues 0 to 9 get open words of three slots, and with the enqueue path filled while the slice holds ``enq_ready`` low, 4-cell grants for queues that have never held a descriptor arrive on both grant streams every 2 to 6 cycles. The slice is enabled among them, and descriptors with a third header close the ten words one a cycle before starting words on 24 more queues. The bursts' reads of the latest grant's empty open word take no port, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last, and the run reports a bench error when fewer than four of these bursts send their empty answer on the lane from that first descriptor to 8 cycles after the last.
 
 Closes beside bank reads
 ------------------------
