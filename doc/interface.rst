@@ -175,13 +175,15 @@ Latency and throughput
 Figure                                                     Value
 ========================================================== =========================
 slice grant accepted to first request at the slice port    at most 6 cycles with req_ready high, 5 when the slice is idle
-descriptors accepted per slice                             one per cycle
+descriptors accepted per slice                             one per cycle while no word close waits
 requests issued per slice                                  one per cycle while a burst has cells left
 ========================================================== =========================
 
 The slice accepts a grant only when its first request can leave within 6 cycles, counted while ``req_ready`` is high, given the bursts already accepted. Admission follows the projected end of those bursts. In cycle t, take every burst that the slice has accepted up to and including cycle t. A burst that has sent its last request at the slice port by cycle t+1 counts with that request. Every other burst is assumed to send its full count of B requests, one a cycle, the first in the later of the cycle five after its acceptance and the cycle after the previous burst's last request. A burst accepted in cycle a while an earlier burst of its own queue has its last request at the slice port after cycle a+1 is the exception: its credit is known only when that burst ends, so until then it counts with its granted cells and one cell of credit, and its first request is in the later of the cycle four after its acceptance and the cycle after the previous burst's last request. Once the earlier burst has ended, it counts with its actual B. The projected end P(t) is the slice-port cycle of the last of these requests, or t if there is none. Cycles in which ``req_ready`` is low are not counted. Once its initialisation is done, the slice drives ``gnt_ready`` high in cycle t+1 when P(t) is at most t+6, and low otherwise. The slice never sends a burst's first request before the cycle that this projection gives it, so a burst that could start sooner waits for that cycle.
 
 A grant accepted in cycle a sends its first request at the slice port no later than cycle a+6, counted while ``req_ready`` is high. When the slice is idle in cycle a, which means that every burst accepted before a has sent its last request at the slice port by cycle a, the first request leaves no later than a+5. When the grant was accepted at least five cycles before the previous burst's last request, its first request follows that request without an idle cycle. Because P only moves earlier when a burst ends early, a grant waiting at the port is taken in the first cycle that the admission rule allows.
+
+Above the reserve (see `Capacity`_), a slice takes one descriptor in every cycle while no word close waits in its close queue. A close reads the slots of its queue's open word through the read port that also serves the bursts' reads of open words, and a burst's read goes first. A close that finds the port taken, or the write buffer of its bank full, waits in the close queue, which holds two closes. A descriptor for a queue whose close waits is taken no earlier than the cycle in which that close leaves the queue. A close that must wait while both entries are full, and neither leaves in that cycle, is not taken in that cycle. The port serves one read a cycle, so while a word closes in every cycle the close queue does not empty, and once both entries are full each burst's read of an open word costs one cycle, unless it reads the word that closes in that cycle. A burst's read takes no port, which then serves a close, when the word holds only its first slot and is one of the last eight words started, or when it is the open word of the queue of the grant that the slice accepted last and holds no descriptor, or only descriptors already sent with none appended since.
 
 Capacity
 ~~~~~~~~
@@ -205,7 +207,7 @@ grant pins to slice               2 (pin register, column register)
 slice to request pins             2 (column register, output skid)
 ================================= ============================================================
 
-A descriptor accepted on enqueue stream s in cycle t reaches its slice at cycle t+3 at the earliest. A grant accepted on grant stream g reaches its slice at t+2 at the earliest. A request that leaves a slice in cycle t is valid on its lane at t+2 at the earliest. A slice's enqueue port takes one descriptor per cycle. The crossbar sees only the oldest descriptor of each stream. When the oldest descriptors of several streams are for one slice, the crossbar passes one of them per cycle in round-robin order over the streams, so while all eight streams wait for one slice each of them gets one of every eight descriptors that the slice takes. A stream whose oldest descriptor waits holds back its later descriptors, whatever their slices, and a slice can then go without a descriptor in a cycle in which descriptors for it wait behind others. One descriptor per cycle at every slice is therefore promised only while each slice is the target of the oldest descriptor of at most one stream, as when every stream sends to a slice of its own. Descriptors of one stream for one queue keep their order. The order of descriptors of one queue from different streams follows the crossbar's arbitration and is otherwise free.
+A descriptor accepted on enqueue stream s in cycle t reaches its slice at cycle t+3 at the earliest. A grant accepted on grant stream g reaches its slice at t+2 at the earliest. A request that leaves a slice in cycle t is valid on its lane at t+2 at the earliest. A slice's enqueue port takes one descriptor per cycle at most, and in every cycle under the conditions of `Latency and throughput`_. The crossbar sees only the oldest descriptor of each stream. When the oldest descriptors of several streams are for one slice, the crossbar passes one of them per cycle in round-robin order over the streams, so while all eight streams wait for one slice each of them gets one of every eight descriptors that the slice takes. A stream whose oldest descriptor waits holds back its later descriptors, whatever their slices, and a slice can then go without a descriptor in a cycle in which descriptors for it wait behind others. One descriptor per cycle at every slice is therefore promised only while each slice is the target of the oldest descriptor of at most one stream, as when every stream sends to a slice of its own. Descriptors of one stream for one queue keep their order. The order of descriptors of one queue from different streams follows the crossbar's arbitration and is otherwise free.
 
 Grants of both streams are queued for each slice at the top, in a queue of 4 entries behind the slice's column register, so that up to 5 grants wait for one slice between the pin registers and the slice. A grant stream stalls when the queue of the grant's slice is full, and for at most 2 further cycles while the queue's count catches up with grants that the slice has taken. Grants for one slice accepted in the same cycle on both streams are queued stream 0 first.
 
@@ -336,7 +338,7 @@ Meeting requests
 Requests that meet                                                  Outcome
 =================================================================== =============================================================================================
 enqueue and grant for one queue in one cycle at the slice           the descriptor is visible to a later grant per `Visibility`_; this grant may or may not send it
-a word close and an open-word read by the burst                     the burst's read goes first; the close waits in the close queue and the descriptor order holds; the close of an open word whose every descriptor has been sent, with none appended since, reads nothing and does not wait
+a word close and an open-word read by the burst                     the burst's read goes first; the close waits in the close queue and the descriptor order holds; a read that needs no port (see `Latency and throughput`_) leaves it to the close; the close of an open word whose every descriptor has been sent, with none appended since, reads nothing and does not wait
 a bank read and a bank write to one bank in one cycle               the read goes first; the write waits in the bank's write buffer, and reads of it are served from there
 a configuration response and slice 0's request on lane 0            the response goes first
 two grants for one slice in one cycle at the top                    stream 0's first

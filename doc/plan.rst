@@ -61,7 +61,7 @@ Enqueue
 
 A descriptor enters through the input register and the skid. The packer reads the queue's tag, compares the descriptor's header (page, flags and the stamped epoch) with the word's header, and decides between an append and a close in one cycle. An append is a masked write of one or two slots into the open-word macros in the next cycle. A close reads the old slots, adds the header, slot ends and link, and sends the full word to the bank controller, which writes it at the address that the allocator gave the queue when its previous word closed. The closing descriptor becomes slot 0 of the queue's new open word.
 
-The burst's reads of an open word take the open-word read port before a close. A close displaced in this way waits in a two-entry close queue. An append to a queue whose close waits is held behind it, except in the cycle in which that close leaves the head of the queue without the unpacker. The close then reads the old slots in that cycle, a cycle ahead of the append's write, and the append writes the new word's first slot beside its own. A burst that ends having sent every descriptor of its queue's open word tells the packer, which marks the word drained if nothing was appended since. The close of a drained word pushes its link, ends and header to the bank without reading the open-word macros, because no descriptor will be taken from its slots, so a queue that is emptied by each grant closes its words without using the port. A drain is also taken while the queue's next descriptor waits at the packer's input without being taken in that cycle, so that the close it brings in the next cycle needs no read. A drain whose word and descriptor count match a waiting close, or that comes in the cycle in which the close is queued, marks that close, which then issues without a read in any cycle, beside the unpacker's use of the port. A waiting close in either entry also issues in the cycle of the unpacker's read of its own closing word and takes the closed word from that read, so the burst and the close share one read. The entries are then not kept in order, which is harmless because each holds a different queue. The packer also keeps the first slot of each of the last eight words started, until that word takes a second slot. A burst's read of a word that still holds only its first slot is answered from these flops rather than the macros, and the port is then free in that cycle for a waiting close or a close at the input. A bank's read goes before its write, so a closed word waits in the bank's write buffer while the bank is read. With closes every cycle the buffers take runs of closes to one bank, and two entries filled often enough to stall the enqueue port (see the design review, R19), so each bank has four. The allocator gives a closing queue its next word in a bank other than the one being read and other than the queue's current word where it can, taking the banks in turn from the one after the bank it took last. A word is written when its queue closes again, and in a round of closes that comes in the order of the allocations, so a run of allocations to one bank (as choosing the bank with the most free words gave) became a run of writes that filled its buffer while it was read. A buffer writes its oldest word in a cycle in which the bank is not read and shifts it out one cycle later, so that the late read enable reaches only the macro's pins and one flag. The next write in the meantime takes the second entry, and the free room counts the written word as gone, so the buffer behaves at its ports as one that shifts at once.
+The burst's reads of an open word take the open-word read port before a close. A close displaced in this way waits in a two-entry close queue. An append to a queue whose close waits is held behind it, except in the cycle in which that close leaves the head of the queue without the unpacker. The close then reads the old slots in that cycle, a cycle ahead of the append's write, and the append writes the new word's first slot beside its own. A burst that ends having sent every descriptor of its queue's open word tells the packer, which marks the word drained if nothing was appended since. The close of a drained word pushes its link, ends and header to the bank without reading the open-word macros, because no descriptor will be taken from its slots, so a queue that is emptied by each grant closes its words without using the port. A drain is also taken while the queue's next descriptor waits at the packer's input without being taken in that cycle, so that the close it brings in the next cycle needs no read. A drain whose word and descriptor count match a waiting close, or that comes in the cycle in which the close is queued, marks that close, which then issues without a read in any cycle, beside the unpacker's use of the port. A waiting close in either entry also issues in the cycle of the unpacker's read of its own closing word and takes the closed word from that read, so the burst and the close share one read. The entries are then not kept in order, which is harmless because each holds a different queue. The packer also keeps the first slot of each of the last eight words started, until that word takes a second slot. A burst's read of a word that still holds only its first slot is answered from these flops rather than the macros, and the port is then free in that cycle for a waiting close or a close at the input. A read of the open word of the latest grant's queue is answered in the same way, with no slot, when that word holds none or is marked drained. Its tag and mark are selected by the grant's registered queue, so that the late read request adds only one compare. A bank's read goes before its write, so a closed word waits in the bank's write buffer while the bank is read. With closes every cycle the buffers take runs of closes to one bank, and two entries filled often enough to stall the enqueue port (see the design review, R19), so each bank has four. The allocator gives a closing queue its next word in a bank other than the one being read and other than the queue's current word where it can, taking the banks in turn from the one after the bank it took last. A word is written when its queue closes again, and in a round of closes that comes in the order of the allocations, so a run of allocations to one bank (as choosing the bank with the most free words gave) became a run of writes that filled its buffer while it was read. A buffer writes its oldest word in a cycle in which the bank is not read and shifts it out one cycle later, so that the late read enable reaches only the macro's pins and one flag. The next write in the meantime takes the second entry, and the free room counts the written word as gone, so the buffer behaves at its ports as one that shifts at once.
 
 Dequeue
 ~~~~~~~
