@@ -59,7 +59,6 @@ package voq_scoreboard_pkg;
     logic [31:0] data;
     longint accepted;
     bit exact;
-    bit enabled_before;
     bit enable_change;
   endclass
 
@@ -255,10 +254,8 @@ package voq_scoreboard_pkg;
           p.data = word[31:0];
           p.accepted = now;
           p.exact = exact;
-          if (p.write && p.select < SLICES && p.address == SLICE_CONTROL) begin
-            p.enabled_before = enabled_after_packets(p.select);
-            p.enable_change = p.data[0] != p.enabled_before;
-          end
+          if (p.write && p.select < SLICES && p.address == SLICE_CONTROL)
+            p.enable_change = p.data[0] != enabled_after_packets(p.select);
           if (packets.size() == 0)
             packet_open_since = now;
           packets.push_back(p);
@@ -305,10 +302,10 @@ package voq_scoreboard_pkg;
       return enabled;
     endfunction
 
-    // a write of CONTROL accepted at the pins in cycle a governs what the slice accepts from a +
-    // ENABLE_STAGES on, and governs a descriptor ahead of it on stream 0 otherwise only if a slice
-    // holding enq_ready low kept that descriptor in the top; descriptors whose side of the write the
-    // specification leaves free are not judged, so traffic must not offer them
+    // a write of CONTROL taken at the pins in cycle a governs what the slice accepts from
+    // a + ENABLE_STAGES on, and a slice with enqueue disabled discards every descriptor for it ahead of
+    // the write on stream 0; any other descriptor of the slice must be certainly at the slice by
+    // then, since the specification leaves its side of the write free
     function void check_enable_order(voq_packet p);
       int s;
       s = p.select;
