@@ -267,7 +267,7 @@ Address Name          Access Reset          Function
 0x07    SCRATCH       RW     0              no function
 ======= ============= ====== ============== ===============================================================
 
-A write of CONTROL whose access reaches the slice in cycle w (``cfg_valid`` high) sets the enqueue enable (bit 0) for the descriptors that the slice accepts from cycle w+3 on. With the enable clear, the slice keeps ``enq_ready`` high from cycle w+3, except during its initialisation, and discards every descriptor that it accepts. A discarded descriptor is neither stored nor counted in ENQ_COUNT. Clearing bit 1 holds the slice's ``gnt_ready`` low. Bursts already accepted finish. Unused bits read zero. FREE_WORDS reads 896 after reset because every queue's open word is allocated.
+A write of CONTROL whose access reaches the slice in cycle w (``cfg_valid`` high) sets the enqueue enable (bit 0) for the descriptors that the slice accepts from cycle w+3 on. With the enable clear, the slice keeps ``enq_ready`` high from cycle w+3, except during its initialisation, and discards every descriptor that it accepts. A discarded descriptor is neither stored nor counted in ENQ_COUNT. Clearing bit 1 holds the slice's ``gnt_ready`` low. Bursts already accepted finish. A slice with grants disabled frees no word, so once its free words fall to the reserve it holds ``enq_ready`` low, the descriptors for it hold back their streams, and a packet behind them on stream 0 is never taken. Grants of a slice must therefore not be disabled while descriptors for it can still arrive, unless its enqueue is disabled too. Unused bits read zero. FREE_WORDS reads 896 after reset because every queue's open word is allocated.
 
 Top registers
 ~~~~~~~~~~~~~
