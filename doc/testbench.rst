@@ -43,7 +43,8 @@ bursts       closes on slices 1 to 7 while their bursts read one bank (see     a
              slice 0, often to one queue on both grant streams in one cycle
 race         an enqueue, a close and a grant of one queue meeting at offsets
              of -6 to 10 cycles, then closes that wait while a burst's
-             second word arrives on slice 1 (see below)
+             second word arrives on slice 1, then rows freed and taken
+             again while a close of them waits on slices 2 to 7 (see below)
 layouts      alternating headers on 16 queues                                  every closed-word layout and every request layout formed
 review       two 4-cell grants for one deep queue, bursts on the credit of an  each grant's own count and ``last``, a burst of c + credit = 8 after
              empty answer and the grants after them, then one descriptor and   an empty answer, no credit after a burst that sent descriptors,
@@ -92,6 +93,13 @@ Closes behind a second word
 The ``race`` run ends on slice 1, which it has not used before. Each of four linked queues (12r + 6) gets eleven one-slot descriptors, which fill a head word and a second word and leave three slots in its open word. A closing queue (12r + 7) gets three slots in its open word, and a reading queue (12r + 8) two descriptors of 200 bytes. For each linked queue in turn, a descriptor with a new header closes the open word of the closing queue, and the next one closes the open word of the linked queue. A 1-cell grant for the reading queue and a 4-cell grant for the linked queue follow r + 1 cycles later. The reading burst takes the open-word read port for its head, so the first close waits in the close queue and the second waits behind it. The linked grant reads its head and second word together, and as they arrive its burst is next to start and wants the word after them. That word must be read through the close queue, because its bank row has not been written yet.
 
 Before each case, 1-cell grants for the empty queues 120 to 127 bring the number of grants that slice 1 has accepted to the value that places the linked grant in grant context 5, since the slice takes its contexts in turn. With the RTL of this bench the second words of queues 18, 30 and 42 are in bank 3, and in the case of queue 18 the arrival meets the waiting close (see Coverage and mutants). The specification leaves the placement of words and the use of contexts free, so the case keeps its purpose only while the RTL places words and grants in this way.
+
+Closes behind a held slot
+-------------------------
+
+The ``race`` run then turns to slices 2 to 7, each fed by its own stream. In each slice the reading queues 0 to 7 hold two descriptors of 200 bytes in their open words, and queues 8 and 9 and the starting queues 16 to 27 hold three slots each. Eight 1-cell grants for the reading queues and one for queue 9 are queued, and the slice's stream follows two cycles later, one descriptor a cycle. On slice s it offers s - 2 appends to the fresh queues 32 to 47, closes of queues 8 and 9, fourteen more appends, and three descriptors with a new header for each starting queue, which close its open word and then the word that this close started. The reading bursts take the open-word read port for their heads, so both closes wait in the close queue. The first issues beside an append, and its new word's first slot waits in the holder, which keeps the second close waiting as long as a descriptor arrives every cycle. The burst of queue 9 reads the waiting close's word, sends it and frees its row, and the starting queues' closes take that row again and write it before the waiting close does. The final drain reads the newer word, which the late write of the waiting close must not have replaced.
+
+With the RTL of this bench the closes meet the reading bursts on slices 2 to 4. There queue 27 takes row 2 of bank 1, the first word of queue 9, and sends queue 9's descriptors in place of its own, so the run fails. The specification leaves the placement of words free, so the case keeps its purpose only while the RTL places words and issues closes in this way.
 
 Grant enable during bursts
 --------------------------

@@ -1958,6 +1958,7 @@ module norwood_voq_tb;
       end
     wait_bursts();
     waiting_close_links(1);
+    held_close_reuse();
     final_checks();
   endtask
 
@@ -2002,6 +2003,64 @@ module norwood_voq_tb;
       grant(0, s, reading[r], 1);
       grant(0, s, linked[r], 4);
       wait_bursts();
+    end
+  endtask
+
+  // Two closes wait while reading bursts hold the open-word port, and the first issues beside an
+  // append, so the second waits behind the first one's held slot while a descriptor arrives every
+  // cycle. A burst then sends the second word and frees its row, and closes of other queues take the
+  // row again and close it before the waiting close writes it.
+  task automatic held_close_reuse();
+    for (int s = 2; s < SLICES; s++) begin
+      int readers[$];
+      int starters[$];
+      int waiting;
+      int closing;
+      int filled;
+      enqueue_word_t train[$];
+      waiting = 8;
+      closing = 9;
+      filled = 0;
+      for (int r = 0; r < 8; r++)
+        readers.push_back(r);
+      for (int p = 0; p < 12; p++)
+        starters.push_back(16 + p);
+
+      // queue words
+      foreach (readers[r])
+        repeat (2)
+          push_on(s, s, readers[r], 200);
+      repeat (3)
+        push_on(s, s, waiting, 60);
+      repeat (3)
+        push_on(s, s, closing, 60);
+      foreach (starters[p])
+        repeat (3)
+          push_on(s, s, starters[p], 60);
+      wait_sources();
+      wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+
+      // appends to fresh queues fill every cycle that carries no close
+      repeat (s - 2)
+        train.push_back(make_descriptor(s, 32 + filled++ % 16, 20));
+      new_header(s, waiting);
+      train.push_back(make_descriptor(s, waiting, 60));
+      new_header(s, closing);
+      train.push_back(make_descriptor(s, closing, 60));
+      repeat (14)
+        train.push_back(make_descriptor(s, 32 + filled++ % 16, 20));
+      for (int round = 0; round < 3; round++)
+        foreach (starters[p]) begin
+          new_header(s, starters[p]);
+          train.push_back(make_descriptor(s, starters[p], 60));
+        end
+      foreach (readers[r])
+        grant(r % GRANT_STREAMS, s, readers[r], 1);
+      grant(0, s, closing, 1);
+      offer_train(s, train);
+      wait_bursts();
+      $display("NOTE race: slice %0d, closes of queues %0d and %0d after %0d appends, row reused by the closes of queues %0d to %0d",
+               s, waiting, closing, s - 2, starters[0], starters[starters.size() - 1]);
     end
   endtask
 
