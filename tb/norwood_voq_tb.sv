@@ -2059,7 +2059,7 @@ module norwood_voq_tb;
       grant(0, s, closing, 1);
       offer_train(s, train);
       wait_bursts();
-      $display("NOTE race: slice %0d, closes of queues %0d and %0d after %0d appends, row reused by the closes of queues %0d to %0d",
+      $display("NOTE race: slice %0d, closes of queues %0d and %0d after %0d appends, then closes of queues %0d to %0d",
                s, waiting, closing, s - 2, starters[0], starters[starters.size() - 1]);
     end
   endtask
