@@ -182,6 +182,8 @@ module voq_slice #(
         .release_address_0 (release_address_0),
         .release_1         (release_1),
         .release_address_1 (release_address_1),
+        .close_valid       (close_valid),
+        .close_address     (close_address),
         .free_words        (free_words),
         .above_reserve     (above_reserve)
     );
