@@ -77,7 +77,7 @@ The closes run begins on slice 0, with stream 1 alone. The closing queues are th
 Closes beside reads of empty queues
 -----------------------------------
 
-The closes run ends with a reset and a case on slice 0, again fed by stream 1 alone. Queues 0 to 9 get open words of three slots, and with the enqueue path filled while the slice holds ``enq_ready`` low, 4-cell grants for queues that have never held a descriptor arrive on both grant streams every 2 to 6 cycles. The slice is enabled among them, and descriptors with a third header close the ten words one a cycle before starting words on 24 more queues. The bursts' reads of the latest grant's empty open word take no port, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last, and the run reports a bench error when fewer than four of these bursts send their empty answer on the lane from that first descriptor to 8 cycles after the last.
+The closes run ends with a reset and a case on slice 0, again fed by stream 1 alone. Queues 0 to 9 get open words of three slots. 4-cell grants for queues that have never held a descriptor then arrive on both grant streams every 2 to 6 cycles, and 22 cycles after the first of them stream 1 offers 34 descriptors one a cycle. The first ten have a third header and close the ten words, and the other 24 start words on queues 10 to 33. The bursts' reads of the latest grant's empty open word take no port, so the slice must take a descriptor in every cycle from the first one that the pins take to the last. As in the drained closes, a cycle that the slice loses while the stream still offers descriptors is lost at the pins as well. The run reports a bench error when fewer than four of these bursts send their empty answer on the lane from the first descriptor to 8 cycles after the last.
 
 Closes beside bank reads
 ------------------------

@@ -91,7 +91,7 @@ module norwood_voq_tb;
   localparam int EMPTY_SECOND_AT = 128;
   localparam int EMPTY_FIRST_GRANTED = 64;
   localparam int EMPTY_GRANT_CYCLES = 42;
-  localparam int EMPTY_ENABLE_AT = 20;
+  localparam int EMPTY_TRAIN_AT = 22;
 
   voq_scoreboard sb;
   string test;
@@ -1550,10 +1550,10 @@ module norwood_voq_tb;
     int gaps[GRANT_STREAMS][5];
     logic [8:0] first_page[EMPTY_CLOSING];
     logic [3:0] first_flags[EMPTY_CLOSING];
+    enqueue_word_t train[$];
     longint grant_at[GRANT_STREAMS];
     int gap_index[GRANT_STREAMS];
     int next_empty;
-    int stalled;
     int reads;
     longint span;
     gaps = '{'{2, 5, 3, 6, 4}, '{3, 6, 2, 4, 5}};
@@ -1576,26 +1576,20 @@ module norwood_voq_tb;
       push_on(1, 0, q, 60);
     end
     wait_sources_enqueue();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
 
-    // the enqueue path is filled while slice 0 holds enq_ready low, so that every cycle the slice
-    // loses shows at the pins; a third header closes each word, then words start on other queues
-    config_write(0, SLICE_CONTROL, 32'h0000_0002);
-    wait_packets();
+    // a third header closes each word, then words start on other queues
     for (int q = 0; q < EMPTY_CLOSING; q++) begin
       do
         new_header(0, q);
       while (queue_page[0][q] == first_page[q] && queue_flags[0][q] == first_flags[q]);
-      push_on(1, 0, q, 60);
+      train.push_back(make_descriptor(0, q, 60));
     end
     for (int q = EMPTY_CLOSING; q < EMPTY_CLOSING + EMPTY_STARTING; q++)
-      push_on(1, 0, q, 60);
-    stalled = 0;
-    while (stalled < 8) begin
-      wait_cycles(1);
-      stalled = enq_valid[1] && !enq_ready[1] ? stalled + 1 : 0;
-    end
+      train.push_back(make_descriptor(0, q, 60));
 
-    // grants for queues that never held a descriptor, on both streams, and the enable among them
+    // grants for queues that never held a descriptor, on both streams, and the train among them at
+    // one descriptor a cycle on stream 1, whose lost cycles at the slice show at the pins
     rate_taken.delete();
     rate_logging = 1;
     sb.log_bursts = 1;
@@ -1611,8 +1605,11 @@ module norwood_voq_tb;
           grant_at[g] += gaps[g][gap_index[g]];
           gap_index[g] = (gap_index[g] + 1) % 5;
         end
-      if (t == EMPTY_ENABLE_AT)
-        config_write(0, SLICE_CONTROL, 32'h0000_0003);
+      if (t == EMPTY_TRAIN_AT)
+        foreach (train[i]) begin
+          enq_fifo[1].push_back(train[i]);
+          enq_fifo_exact[1].push_back(1'b1);
+        end
       at_negedge();
     end
     wait_sources_enqueue();
@@ -1628,7 +1625,7 @@ module norwood_voq_tb;
     sb.burst_log[0].delete();
     $display("NOTE closes: reads of empty queues, slice 0 took %0d descriptors in %0d cycles with %0d empty queues read",
              rate_taken.size(), span, reads);
-    if (rate_taken.size() < EMPTY_CLOSING)
+    if (rate_taken.size() < EMPTY_CLOSING + EMPTY_STARTING)
       fail($sformatf("bench error: reads of empty queues: only %0d descriptors measured", rate_taken.size()));
     else if (span > longint'(rate_taken.size()))
       fail($sformatf("reads of empty queues: slice 0 took %0d descriptors in %0d cycles while its words closed",
