@@ -455,6 +455,25 @@ aging-bench: $(AGING)/bench/Vnorwood_voq_tb
 	echo "aging bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(AGING_TESTS)) ]
 
+# the enqueue rate beside open-word reads, which the sign-off's runs leave out: the base bench
+# built as the aging bench is, run with +test=open_reads_rate; it fails only on the bench's own
+# checks, and its figure is printed without a bound
+OPEN_READS := $(BUILD)/open_reads_rate
+
+$(OPEN_READS)/Vnorwood_voq_tb: $(wildcard $(CURDIR)/rtl/*/*.sv $(CURDIR)/model/*.sv $(CURDIR)/tb/*.sv) \
+		sim/fakeram_256x128.v sim/fakeregfile_128x64.v scripts/scan_shift_icg.v
+	mkdir -p $(OPEN_READS)
+	verilator --binary --timing -Wno-fatal --top-module norwood_voq_tb -j $(THREADS) -Itb \
+		-Mdir $(OPEN_READS) scripts/scan_shift_icg.v sim/*.v \
+		rtl/lib/*.sv rtl/slice/*.sv rtl/top/*.sv model/voq_model_pkg.sv tb/voq_scoreboard_pkg.sv tb/norwood_voq_tb.sv \
+		> $(OPEN_READS)/build.log 2>&1 || { tail -20 $(OPEN_READS)/build.log; exit 1; }
+
+.PHONY: bench-open-reads-rate
+bench-open-reads-rate: $(OPEN_READS)/Vnorwood_voq_tb
+	timeout 1800 $< +test=open_reads_rate > $(OPEN_READS)/run.log 2>&1; \
+	grep -E '^(FIGURE|BENCH (PASS|FAIL))' $(OPEN_READS)/run.log; \
+	grep -q '^BENCH PASS' $(OPEN_READS)/run.log
+
 # synthesis of the aging slice, the same ORFS synthesis as the base slice
 aging-synth: $(AGING)/src/applied
 	$(MAKE) --no-print-directory slice-synth REV=aging SLICE_SOURCES="$(AGING_SLICE_SOURCES)"

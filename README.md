@@ -75,6 +75,7 @@ The RTL carries three known misses into the freeze, each listed under Status: th
 | `make compare-def` | the floorplan DEF of both revisions at both levels, with revision aging built from the patched sources and its top on the base slice's placed views, and `scripts/compare_def.tcl` on each level's pair |
 | `make flat-timing` | flat timing of the whole block in OpenSTA from the routed netlists and parasitics of both levels, in both modes at SS and FF |
 | `make aging-src`, `make aging-bench`, `make aging-synth` | revision aging: the patch in `eco/` applied to a copy of the sources, its bench, which fails unless every run passes, and its synthesis |
+| `make bench-open-reads-rate` | the bench's test of the enqueue rate beside open-word reads, which is not one of the sign-off's runs; it prints `open_reads_enqueue_pct` and fails only on the bench's own checks |
 
 The build folder `build/` is local and may be a link to a cache folder. A stage is redone when the content of its inputs changes, not their dates. Every result is rebuilt from the committed files.
 
