@@ -133,7 +133,7 @@ Random run
 
 The ``random`` run exercises slice 0 on six queues fed on four streams, two queues to each of streams 0 and 1, in eight phases of 400 cycles. Without a ``+seed`` plusarg it first plays four phases drawn from seed 24, which reach a head read made again beside its second word (see Coverage and mutants), and then the eight phases drawn from seed 1. Each phase draws its enqueue rate, the share of descriptors with a new header (90% in every third phase), the grant rate and the rate of grants for other slices. Lane 0 is stalled at random in alternate phases, and the epoch advances every 151 cycles in the third to fifth phases. Buffer offsets take random values over all 15 bits, and ``scan_in`` changes every cycle, which must change nothing while ``scan_en`` is low. The scoreboard judges every request, and the final drain and ``FREE_WORDS`` reads find lost descriptors and words never freed.
 
-Without a ``+seed`` plusarg the run then drains slice 0 and plays closing-word phases on queues 4 to 7, which are empty at that point: two phases drawn from seed 27 and, after another drain, one drawn from seed 17. Each phase offers a descriptor for one of the four queues in 30% to 90% of cycles, each on its own stream, so that the slice can take one a cycle. Up to 60% of them carry a new header, so that words close often while grants read them. Grants for the four queues are offered on both grant streams in 17% to 70% of cycles, each of 1 to c cells with c drawn from 1 to 4 for the phase, and up to 5% of cycles add a grant for an empty queue (100 to 127). Lane 0 is stalled at random in the second phase from seed 27.
+Without a ``+seed`` plusarg the run then drains slice 0 and plays closing-word phases on queues 4 to 7, which are empty at that point: two phases drawn from seed 27 and, after another drain, one drawn from seed 17. Each phase offers a descriptor for one of the four queues in 30% to 90% of cycles, each on its own stream, so that the slice can take one a cycle. Up to 60% of them carry a new header, so that words close often while grants read them. Grants for the four queues are offered on both grant streams in 17% to 70% of cycles, each of 1 to c cells with c drawn from 1 to 4 for the phase, and up to 5% of cycles add a grant for an empty queue (100 to 127). Lane 0 is stalled at random in the second phase from seed 27. With the RTL of ``9814faa`` the run fails in the first phase from seed 27, at cycle 5315, with a first request 7 cycles after its grant was due, the late start of design review finding R13, and the failure is listed (run record random_9814faa).
 
 The scoreboard learns of a write to ``EPOCH_PERIOD`` only from its response, which can leave lane 0 long after the write has taken effect. While such a write is outstanding, the epoch of a descriptor is bounded from below by its value when the write was accepted and from above by the faster of the two periods.
 

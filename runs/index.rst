@@ -144,6 +144,7 @@ Runs that decided something have a record:
 * `bench_54adf7c`: the slice's credit on the specification's new rule, carried only from an empty answer, with which the review rate case begins with no credit and reaches 100% at both header settings and both levels, and the late starts of the ``reset`` run and 13 random seeds that the new traffic meets in the unpacker's reads.
 * `bench_e20a22a`: the late starts of the merged credit rule, a close's link record dropped when it met a state write-back (the ``reset`` run) and now kept for a free cycle, read priorities by the follower's start tried and withdrawn after they failed the ``workload`` run, and the random seeds that still fail.
 * `random_aa1a21e`: the random run's late starts traced to an open second word held back behind a close at a later slot offset, to a head read made again without its second word and to a refresh put off by an arriving word, the unpacker changes that take the failing seeds 1 to 400 from 35 to 20, and the ten new failures.
+* `random_9814faa`: the random run's failure on the merge of the three mends, a late start of R13 in its first closing-word phase, traced with each mend's RTL change reverted in turn, and reached because the close-queue mend lets the slice take a descriptor a cycle sooner.
 * `top_grant_3e363c0`: the grant decoder's pin side placed beside the south grant pins before global placement, after which every path from the grant pins meets timing, the paths from the pin side through the empty queue's bypass to the columns still cross the die, as they did before, ``push`` reaches ``ready`` through gates shared with the queues, a placement region for the decoder's fan-in stops the placer, and lane 4's request data is the top's worst.
 * `slice_route_1a35cd5`: the frozen RTL of ``aa1a21e`` from placement to detailed routing with no violation in 2 h 58 min, the first global route stopped by overflow over bank 2 and at the banks' north corners, M5 and M6 held back 15% as M4 is, hold left to the ECO stage, and the top placed on this slice's views at -636 ps.
 * `slice_eco_014049c`: the frozen RTL's slice through the ECO, fill, stream and hand-off views, its ECO routing stopped twice on a flop's pin without an access point until every net of a register on a rerouted net was routed again, hold at -61 ps (SS) and -106 ps (FF) after the ECO against -240 and -218 ps before.
