@@ -2146,6 +2146,82 @@ module norwood_voq_tb;
     end
   endtask
 
+  // streams 0 to 3 each feed a slice of their own, one descriptor a cycle over its 128 queues in
+  // turn with three headers in turn, so that every other round closes a word with each descriptor,
+  // while 4-cell grants of queues holding three or more descriptors come on both grant streams; the
+  // single open-word read port serves the closes and the bursts' reads of open words, so the slices
+  // lose cycles, and the figure is printed without a bound while delivery is checked as in every run
+  task automatic run_open_reads_rate();
+    int next_descriptor[OPEN_RATE_SLICES];
+    int next_queue[OPEN_RATE_SLICES];
+    int grant_slice;
+    longint from;
+    longint to;
+    real low;
+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
+    wait_packets();
+    next_descriptor = '{default: 0};
+    next_queue = '{default: 0};
+    grant_slice = 0;
+    open_offered = '{default: 0};
+    open_taken = '{default: 0};
+    from = cycle + OPEN_RATE_WARMUP;
+    to = from + OPEN_RATE_CYCLES;
+    while (cycle < to) begin
+      at_negedge();
+      open_counting = cycle >= from && cycle < to;
+
+      // one descriptor a cycle on each stream, its header the round's
+      for (int n = 0; n < OPEN_RATE_SLICES; n++)
+        while (enq_fifo[n].size() < 4) begin
+          int q;
+          q = next_descriptor[n] % QUEUES;
+          queue_page[n][q] = 9'((next_descriptor[n] / QUEUES) % OPEN_RATE_HEADERS);
+          push_on(n, n, q, 64);
+          next_descriptor[n]++;
+        end
+
+      // a 4-cell grant for the next queue that holds three or more descriptors and has no grant
+      for (int g = 0; g < GRANT_STREAMS; g++) begin
+        bit found;
+        if (gnt_fifo[g].size() > 0)
+          continue;
+        found = 0;
+        for (int i = 0; i < OPEN_RATE_SLICES && !found; i++) begin
+          int s;
+          s = (grant_slice + i) % OPEN_RATE_SLICES;
+          for (int j = 0; j < QUEUES && !found; j++) begin
+            int q;
+            q = (next_queue[s] + j) % QUEUES;
+            if (sb.queues[s][q].waiting() >= OPEN_RATE_DEPTH && sb.queues[s][q].pending_grants == 0 && offered_stream[s][q] < 0) begin
+              grant(g, s, q, 4);
+              offered_stream[s][q] = g;
+              next_queue[s] = (q + 1) % QUEUES;
+              grant_slice = (s + 1) % OPEN_RATE_SLICES;
+              found = 1;
+            end
+          end
+        end
+      end
+    end
+    open_counting = 0;
+    stop_sources();
+
+    low = 100.0;
+    for (int n = 0; n < OPEN_RATE_SLICES; n++) begin
+      real pct;
+      pct = 100.0 * real'(open_taken[n]) / real'(open_offered[n] > 0 ? open_offered[n] : 1);
+      if (pct < low)
+        low = pct;
+      $display("NOTE open_reads_rate: stream %0d to slice %0d took %0d descriptors in %0d offered cycles", n, n, open_taken[n], open_offered[n]);
+      $display("FIGURE open_reads_enqueue_pct_%0d %0.3f", n, pct);
+      if (open_offered[n] < OPEN_RATE_CYCLES)
+        fail($sformatf("bench error: open_reads_rate: stream %0d offered descriptors in only %0d of %0d cycles", n, open_offered[n], OPEN_RATE_CYCLES));
+    end
+    $display("FIGURE open_reads_enqueue_pct %0.3f", low);
+    final_checks();
+  endtask
+
   // slice 0 traffic of the review run comes on stream 1 alone, so that its enqueue port can take
   // one descriptor a cycle whatever the queue
   task automatic run_review();
@@ -2445,82 +2521,6 @@ module norwood_voq_tb;
                      differing ? "differing" : "equal", request_pct));
   endtask
 
-  // streams 0 to 3 each feed a slice of their own, one descriptor a cycle over its 128 queues in
-  // turn with three headers in turn, so that every other round closes a word with each descriptor,
-  // while 4-cell grants of queues holding three or more descriptors come on both grant streams; the
-  // single open-word read port serves the closes and the bursts' reads of open words, so the slices
-  // lose cycles, and the figure is printed without a bound while delivery is checked as in every run
-  task automatic run_open_reads_rate();
-    int next_descriptor[OPEN_RATE_SLICES];
-    int next_queue[OPEN_RATE_SLICES];
-    int grant_slice;
-    longint from;
-    longint to;
-    real low;
-    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
-    wait_packets();
-    next_descriptor = '{default: 0};
-    next_queue = '{default: 0};
-    grant_slice = 0;
-    open_offered = '{default: 0};
-    open_taken = '{default: 0};
-    from = cycle + OPEN_RATE_WARMUP;
-    to = from + OPEN_RATE_CYCLES;
-    while (cycle < to) begin
-      at_negedge();
-      open_counting = cycle >= from && cycle < to;
-
-      // one descriptor a cycle on each stream, its header the round's
-      for (int n = 0; n < OPEN_RATE_SLICES; n++)
-        while (enq_fifo[n].size() < 4) begin
-          int q;
-          q = next_descriptor[n] % QUEUES;
-          queue_page[n][q] = 9'((next_descriptor[n] / QUEUES) % OPEN_RATE_HEADERS);
-          push_on(n, n, q, 64);
-          next_descriptor[n]++;
-        end
-
-      // a 4-cell grant for the next queue that holds three or more descriptors and has no grant
-      for (int g = 0; g < GRANT_STREAMS; g++) begin
-        bit found;
-        if (gnt_fifo[g].size() > 0)
-          continue;
-        found = 0;
-        for (int i = 0; i < OPEN_RATE_SLICES && !found; i++) begin
-          int s;
-          s = (grant_slice + i) % OPEN_RATE_SLICES;
-          for (int j = 0; j < QUEUES && !found; j++) begin
-            int q;
-            q = (next_queue[s] + j) % QUEUES;
-            if (sb.queues[s][q].waiting() >= OPEN_RATE_DEPTH && sb.queues[s][q].pending_grants == 0 && offered_stream[s][q] < 0) begin
-              grant(g, s, q, 4);
-              offered_stream[s][q] = g;
-              next_queue[s] = (q + 1) % QUEUES;
-              grant_slice = (s + 1) % OPEN_RATE_SLICES;
-              found = 1;
-            end
-          end
-        end
-      end
-    end
-    open_counting = 0;
-    stop_sources();
-
-    low = 100.0;
-    for (int n = 0; n < OPEN_RATE_SLICES; n++) begin
-      real pct;
-      pct = 100.0 * real'(open_taken[n]) / real'(open_offered[n] > 0 ? open_offered[n] : 1);
-      if (pct < low)
-        low = pct;
-      $display("NOTE open_reads_rate: stream %0d to slice %0d took %0d descriptors in %0d offered cycles", n, n, open_taken[n], open_offered[n]);
-      $display("FIGURE open_reads_enqueue_pct_%0d %0.3f", n, pct);
-      if (open_offered[n] < OPEN_RATE_CYCLES)
-        fail($sformatf("bench error: open_reads_rate: stream %0d offered descriptors in only %0d of %0d cycles", n, open_offered[n], OPEN_RATE_CYCLES));
-    end
-    $display("FIGURE open_reads_enqueue_pct %0.3f", low);
-    final_checks();
-  endtask
-
   initial begin
     enq_valid = '0;
     enq_data = '0;
@@ -2592,11 +2592,11 @@ module norwood_voq_tb;
       "empty": run_empty();
       "closes": run_closes();
       "bursts": run_bursts();
+      "open_reads_rate": run_open_reads_rate();
       "race": run_race();
       "layouts": run_layouts();
       "review": run_review();
       "random": run_random();
-      "open_reads_rate": run_open_reads_rate();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
