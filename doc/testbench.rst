@@ -78,7 +78,7 @@ The closes run begins on slice 0, with stream 1 alone. The closing queues are th
 Closes beside reads of empty queues
 -----------------------------------
 
-The closes run ends with a reset and a case on slice 0, again fed by stream 1 alone. Queues 0 to 9 get open words of three slots, and with the enqueue path filled while the slice holds ``enq_ready`` low, 4-cell grants for queues that have never held a descriptor arrive on both grant streams every 2 to 6 cycles. The slice is enabled among them, and descriptors with a third header close the ten words one a cycle before starting words on 24 more queues. The bursts' reads of the latest grant's empty open word take no port, so the slice must take a descriptor in every cycle from the first one that the pins take after the enable to the last, and the run reports a bench error when fewer than four of these bursts send their empty answer on the lane from that first descriptor to 8 cycles after the last.
+The closes run ends with a reset and a case on slice 0, again fed by stream 1 alone. Queues 0 to 9 get open words of three slots. 4-cell grants for queues that have never held a descriptor then arrive on both grant streams every 2 to 6 cycles, and 22 cycles after the first of them stream 1 offers 34 descriptors one a cycle. The first ten have a third header and close the ten words, and the other 24 start words on queues 10 to 33. The bursts' reads of the latest grant's empty open word take no port, so the slice must take a descriptor in every cycle from the first one that the pins take to the last. As in the drained closes, a cycle that the slice loses while the stream still offers descriptors is lost at the pins as well. The run reports a bench error when fewer than four of these bursts send their empty answer on the lane from the first descriptor to 8 cycles after the last.
 
 Closes beside bank reads
 ------------------------
@@ -141,9 +141,16 @@ Random run
 
 The ``random`` run exercises slice 0 on six queues fed on four streams, two queues to each of streams 0 and 1, in eight phases of 400 cycles. Without a ``+seed`` plusarg it first plays four phases drawn from seed 24, which reach a head read made again beside its second word (see Coverage and mutants), and then the eight phases drawn from seed 1. Each phase draws its enqueue rate, the share of descriptors with a new header (90% in every third phase), the grant rate and the rate of grants for other slices. Lane 0 is stalled at random in alternate phases, and the epoch advances every 151 cycles in the third to fifth phases. Buffer offsets take random values over all 15 bits, and ``scan_in`` changes every cycle, which must change nothing while ``scan_en`` is low. The scoreboard judges every request, and the final drain and ``FREE_WORDS`` reads find lost descriptors and words never freed.
 
-Without a ``+seed`` plusarg the run then drains slice 0 and plays closing-word phases on queues 4 to 7, which are empty at that point: two phases drawn from seed 27 and, after another drain, one drawn from seed 17. Each phase offers a descriptor for one of the four queues in 30% to 90% of cycles, each on its own stream, so that the slice can take one a cycle. Up to 60% of them carry a new header, so that words close often while grants read them. Grants for the four queues are offered on both grant streams in 17% to 70% of cycles, each of 1 to c cells with c drawn from 1 to 4 for the phase, and up to 5% of cycles add a grant for an empty queue (100 to 127). Lane 0 is stalled at random in the second phase from seed 27.
+Without a ``+seed`` plusarg the run then drains slice 0 and plays closing-word phases on queues 4 to 7, which are empty at that point: two phases drawn from seed 27 and, after another drain, one drawn from seed 17. Each phase offers a descriptor for one of the four queues in 30% to 90% of cycles, each on its own stream, so that the slice can take one a cycle. Up to 60% of them carry a new header, so that words close often while grants read them. Grants for the four queues are offered on both grant streams in 17% to 70% of cycles, each of 1 to c cells with c drawn from 1 to 4 for the phase, and up to 5% of cycles add a grant for an empty queue (100 to 127). Lane 0 is stalled at random in the second phase from seed 27. With the RTL of ``9814faa`` the run fails in the first phase from seed 27, at cycle 5315, with a first request 7 cycles after its grant was due, the late start of design review finding R13, and the failure is listed (run record random_9814faa).
 
 The scoreboard learns of a write to ``EPOCH_PERIOD`` only from its response, which can leave lane 0 long after the write has taken effect. While such a write is outstanding, the epoch of a descriptor is bounded from below by its value when the write was accepted and from above by the faster of the two periods.
+
+Enqueue rate beside open-word reads
+-----------------------------------
+
+The test ``open_reads_rate`` is selected by ``+test=open_reads_rate`` but is not one of the runs of ``design.json``, and ``make bench-open-reads-rate`` builds the bench and runs it. Streams 0 to 3 each feed a slice of their own with one descriptor a cycle, rotating over the slice's 128 queues. A queue's descriptors take three headers in turn, so each word holds two descriptors and every other round closes a word with each descriptor. 4-cell grants for queues that hold three or more descriptors are offered on both grant streams, so the bursts read open words while the words close. The one open-word read port serves the closes and these reads, so the close queue fills and each further read costs the slice an enqueue cycle, as the interface specification states under Latency and throughput. The rate is therefore a known miss of one descriptor a cycle.
+
+After four rounds the test counts, over 6,000 cycles, the cycles in which each stream offers a descriptor and the descriptors that it transfers. It prints ``FIGURE open_reads_enqueue_pct_n`` for stream and slice n and ``FIGURE open_reads_enqueue_pct`` for the lowest of the four, with no bound. It fails on the scoreboard's checks, the final drain and the ``FREE_WORDS`` reads, as every run does, and reports a bench error when a stream did not offer a descriptor in every counted cycle. With the RTL of ``9814faa`` the four slices take 88.18% to 88.20% of the offered cycles (stream 0 takes 5,292 descriptors in 6,000 cycles).
 
 Coverage and mutants
 --------------------
