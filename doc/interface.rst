@@ -188,7 +188,7 @@ Above the reserve (see `Capacity`_), a slice takes one descriptor in every cycle
 Capacity
 ~~~~~~~~
 
-Each slice has four banks of 256 words, 1,024 words in all. Every queue always owns one word, its open word, so 128 words are held by open words. A word leaves the bank when its last descriptor has been sent and is free again from then on.
+Each slice has four banks of 256 words, 1,024 words in all. Every queue always owns one word, its open word, so 128 words are held by open words. A word leaves the bank when its last descriptor has been sent and is free again from then on. A word can be sent before the slice has begun to write it to its bank, and it is then free only once that write has begun, so ``FREE_WORDS`` may count it some cycles after its last request.
 
 While its enqueue is enabled, the slice deasserts ``enq_ready`` when 8 or fewer words are free (the reserve), so that the descriptors already in its pipeline can always close their words. The register ``FREE_WORDS`` gives the number of free words.
 

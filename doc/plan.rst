@@ -72,7 +72,7 @@ Up to six accepted grants are held in a ring of grant contexts. Each context fol
 
 The read arbitration is split by port. Each context's read names one bank or the open-word port as a one-hot vector, and a read loses its port to an older or more urgent read of that port, to a second word known from the queue state or read beside the running burst's refresh, to the new grant's head read and, for a look-ahead read of the open word, to a waiting close. The reads granted on one port are exclusive, so each bank's row is an AND-OR of the grants. A bank that a second word wants is closed to every read that is not urgent, so its use is known from the urgent reads and the new head read alone. Each context's ring position is a register beside the ring head, and a context's lead is the sum over the contexts ahead of it, formed at once. The links of arriving words are taken from the bank outputs by an AND-OR on registered selects and classed on their own (open word, closing word or bank), apart from the registered candidates, so that only the choice between them follows the bank output. The compares that class an arriving link (with the context's tail and the close queue's words) and the check whether an arriving head's first request reaches its second word are made on each bank's output and on the open word, and their results are selected like the words, so that the compares do not wait for the select. The packer takes the header and slot ends of an open or pending word from its tags in the cycle after the unpacker's request, when they hold what the request's cycle saw together with that cycle's append, so that the late request selects no tag in its own cycle. The unpacker also tells the packer whether its request names the queue of the descriptor being appended, compared for each candidate from registers, so that the packer's close decision compares no queue after the request. Each context's lead is a register. It is formed in the cycle before for each outcome of the offset loop, from the ring, burst and context state that the outcome leaves, and the outcome selects it, as for admission. Urgency is still formed in the cycle from the lead, the held words and the arrivals.
 
-A word whose descriptors have all been sent is returned to the allocator. The running burst's state is kept in registers and written back once at its end. A grant for the running queue, or for a queue whose write-back is in flight, takes the forwarded state.
+A word whose descriptors have all been sent is returned to the allocator. A burst can send a word from the open-word macros while its close still waits in the close queue, and the word reaches its bank only when that close issues. The allocator therefore keeps a returned word out of its free maps and out of ``FREE_WORDS`` while a waiting close holds its address, and frees it once that close has issued. A word freed earlier could be taken by another queue and written by that queue's close before the waiting close, whose write would then replace it. Each such word is the address of one of the two close queue entries, so two registers hold them, and since one entry issues a cycle at most, the allocator frees one of them a cycle beside the unpacker's two releases. An issued close's write keeps its order in the bank's write buffer, and a read of a buffered row takes the youngest entry. The running burst's state is kept in registers and written back once at its end. A grant for the running queue, or for a queue whose write-back is in flight, takes the forwarded state.
 
 Revision aging
 ~~~~~~~~~~~~~~

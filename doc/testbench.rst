@@ -99,7 +99,7 @@ Closes behind a held slot
 
 The ``race`` run then turns to slices 2 to 7, each fed by its own stream. In each slice the reading queues 0 to 7 hold two descriptors of 200 bytes in their open words, and queues 8 and 9 and the starting queues 16 to 27 hold three slots each. Eight 1-cell grants for the reading queues and one for queue 9 are queued, and the slice's stream follows two cycles later, one descriptor a cycle. On slice s it offers s - 2 appends to the fresh queues 32 to 47, closes of queues 8 and 9, fourteen more appends, and three descriptors with a new header for each starting queue, which close its open word and then the word that this close started. The reading bursts take the open-word read port for their heads, so both closes wait in the close queue. The first issues beside an append, and its new word's first slot waits in the holder, which keeps the second close waiting as long as a descriptor arrives every cycle. The burst of queue 9 reads the waiting close's word, sends it and frees its row, and the starting queues' closes take that row again and write it before the waiting close does. The final drain reads the newer word, which the late write of the waiting close must not have replaced.
 
-With the RTL of this bench the closes meet the reading bursts on slices 2 to 4. There queue 27 takes row 2 of bank 1, the first word of queue 9, and sends queue 9's descriptors in place of its own, so the run fails. The specification leaves the placement of words free, so the case keeps its purpose only while the RTL places words and issues closes in this way.
+With the RTL of this bench the closes meet the reading bursts on slices 2 to 4, where queue 9's burst frees row 2 of bank 1, queue 9's first word, while that word's close waits. An allocator that makes the row free at once gives it to queue 27, which then sends queue 9's descriptors in place of its own, so the run fails. The specification leaves the placement of words free, so the case keeps its purpose only while the RTL places words and issues closes in this way.
 
 Grant enable during bursts
 --------------------------
