@@ -214,8 +214,7 @@ proc report_balance {label} {
 }
 report_balance "trees as built"
 
-# the regions' registers are set within the tolerance of the latest
-# region's mean by delay buffers at their own roots
+# mean arrival at the registers of each region
 proc region_means {corner} {
     set sums [dict create]
     set counts [dict create]
@@ -228,84 +227,227 @@ proc region_means {corner} {
     return [dict map {region sum} $sums { expr {$sum / [dict get $counts $region]} }]
 }
 
-# delay buffers set each region, and then each slice, within a tolerance
-# of the top's registers at SS; a buffer adds about 20 ps, so the first
-# rounds insert as many as the gap holds and the tolerances exceed half a
-# buffer, which keeps the sides from taking turns
-set region_tolerance 24
-set late_tolerance 12
+# the plan's figures at SS: each region's mean within 12 ps of the latest
+# region's, and each slice's registers from 12 ps before to 8 ps after the
+# mean of the top's registers
+set region_tolerance 12
+set late_tolerance 8
 set early_tolerance 12
-set delay_cell BUFx2_ASAP7_75t_R
+
+# a point is left alone only when it lies this far inside its tolerance,
+# since legalization and the repairs that follow move the arrivals a little
+set guard 2.0
+
+# delay cells, each with its delay at SS from the Liberty, taken with a
+# 60 ps slew at its input ahead of a BUFx12 and counting the change in the
+# BUFx12's delay. One BUFx2 in RVT adds about 32 ps, more than the regions
+# may spread, so a point takes BUFx2 cells for the bulk and ends on the
+# cell of this list nearest the rest; the steps lie 1.4 to 6.6 ps apart
+set ladder {
+    BUFx6f_ASAP7_75t_SL 10.4
+    BUFx4f_ASAP7_75t_SL 11.8
+    BUFx2_ASAP7_75t_SL 14.7
+    BUFx3_ASAP7_75t_L 18.1
+    BUFx2_ASAP7_75t_L 20.7
+    BUFx4_ASAP7_75t_SL 23.5
+    BUFx3_ASAP7_75t_R 28.4
+    BUFx2_ASAP7_75t_R 31.9
+    BUFx5_ASAP7_75t_R 37.2
+    BUFx4_ASAP7_75t_R 43.8
+}
+set coarse_cell BUFx2_ASAP7_75t_R
 set inserted 0
-set step 20.0
+
+# at each point (a region's root, the register trunk, a slice's clock pin)
+# its delay cells from the driver to the load, their delay by the list, and
+# the delay that the timer gave per ps of the list at the point's last change
+set cells [dict create]
+set planned [dict create]
+set scale [dict create]
 
 proc pin_location {name} {
     set box [[[ord::get_db_block] findITerm $name] getBBox]
     return [list [microns [$box xCenter]] [microns [$box yCenter]]]
 }
 
-proc insert_delay {load_pin count} {
-    global delay_cell inserted
-    for {set n 0} {$n < $count} {incr n} {
-        insert_buffer -load_pins [get_pins $load_pin] -buffer_cell $delay_cell -location [pin_location $load_pin] \
+proc set_delay {load_pin delay} {
+    global ladder coarse_cell cells planned inserted
+    set have [expr {[dict exists $cells $load_pin] ? [dict get $cells $load_pin] : {}}]
+    set smallest [lindex $ladder 1]
+    set coarse [dict get $ladder $coarse_cell]
+    set wanted {}
+    if {$delay >= $smallest / 2} {
+        set count [expr {max(0, int(floor(($delay - $smallest) / $coarse)))}]
+        set rest [expr {$delay - $count * $coarse}]
+        set nearest ""
+        dict for {master value} $ladder {
+            if {$nearest eq "" || abs($value - $rest) < abs([dict get $ladder $nearest] - $rest)} { set nearest $master }
+        }
+        set wanted [concat [lrepeat $count $coarse_cell] $nearest]
+    }
+
+    # cells nearest the load are taken out, the others given the wanted
+    # masters, and new ones inserted at the load
+    while {[llength $have] > [llength $wanted]} {
+        set inst [lindex $have end]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set have [lrange $have 0 end-1]
+    }
+    foreach inst $have master [lrange $wanted 0 [expr {[llength $have] - 1}]] {
+        if {[[$inst getMaster] getName] ne $master} { $inst swapMaster [[ord::get_db] findMaster $master] }
+    }
+    foreach master [lrange $wanted [llength $have] end] {
+        insert_buffer -load_pins [get_pins $load_pin] -buffer_cell $master -location [pin_location $load_pin] \
             -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
+        lappend have [[[[[ord::get_db_block] findITerm $load_pin] getNet] getFirstOutput] getInst]
         incr inserted
     }
+    dict set cells $load_pin $have
+    dict set planned $load_pin [tcl::mathfunc::double [::tcl::mathop::+ 0 {*}[lmap master $wanted {dict get $ladder $master}]]]
+}
+
+# move a point later by error ps, or earlier where it is negative; the
+# point's delay by the list before and after, if it changed
+proc adjust {load_pin error} {
+    global planned scale
+    set delay [expr {[dict exists $planned $load_pin] ? [dict get $planned $load_pin] : 0.0}]
+    set factor [expr {[dict exists $scale $load_pin] ? [dict get $scale $load_pin] : 1.0}]
+    set_delay $load_pin [expr {max(0.0, $delay + $error / $factor)}]
+    if {[dict get $planned $load_pin] == $delay} { return {} }
+    return [list $delay [dict get $planned $load_pin]]
+}
+
+proc has_delay {load_pin} {
+    global planned
+    return [expr {[dict exists $planned $load_pin] && [dict get $planned $load_pin] > 0}]
+}
+
+# the timer's delay per ps of the list, from a point's arrival before and
+# after its change
+proc learn {load_pin change before after} {
+    global scale
+    lassign $change old new
+    if {abs($new - $old) < 3.0} return
+    dict set scale $load_pin [expr {min(2.0, max(0.3, ($after - $before) / ($new - $old)))}]
+}
+
+# every region, the latest too, is brought near a common target half the
+# tolerance after the latest region's mean, at its own root; the smallest
+# cell adds about as much as the regions may spread, so a region can be
+# trimmed to the target only once it holds a cell
+proc balance_regions {} {
+    global region_tolerance guard
+    set means [region_means SS]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    if {$latest - $earliest <= $region_tolerance - 2 * $guard} return
+    set target [expr {$latest + $region_tolerance / 2.0}]
+    set reach [expr {$region_tolerance / 2.0 - $guard}]
+    set changes [dict create]
+    for {set round 1} {$round <= 20} {incr round} {
+        dict for {region change} $changes {
+            learn clock_$region/A $change [dict get $before $region] [dict get $means $region]
+        }
+        puts "round $round, region means at SS: $means"
+        set changes [dict create]
+        dict for {region mean} $means {
+            if {abs($mean - $target) <= $reach} continue
+            set change [adjust clock_$region/A [expr {$target - $mean}]]
+            if {[llength $change]} { dict set changes $region $change }
+        }
+        if {![dict size $changes]} break
+        estimate_parasitics -placement
+        set before $means
+        set means [region_means SS]
+    }
+}
+
+# absolute arrival at each slice's registers and at the top's, at SS
+proc slice_arrivals {} {
+    global insertion
+    set arrivals {}
+    for {set s 0} {$s < 8} {incr s} {
+        lappend arrivals [expr {[arrival u_slice_$s/clk SS] + [dict get $insertion SS]}]
+    }
+    return [list [mean_clock_arrival core_clk SS] $arrivals]
+}
+
+# the register trunk moves the top's registers later while a slice without
+# delay cells of its own is late; then each slice outside its tolerance is
+# brought to the middle of it at its clock pin
+proc balance_slices {} {
+    global late_tolerance early_tolerance guard
+    set middle [expr {($late_tolerance - $early_tolerance) / 2.0}]
+    lassign [slice_arrivals] mean arrivals
+    set changes [dict create]
+    for {set round 1} {$round <= 20} {incr round} {
+        dict for {point change} $changes {
+            if {$point eq "clock_trunk_0/A"} {
+                learn $point $change $mean_before $mean
+            } else {
+                regexp {^u_slice_([0-7])/} $point -> s
+                learn $point $change [lindex $arrivals_before $s] [lindex $arrivals $s]
+            }
+        }
+        set offsets [lmap value $arrivals {expr {$value - $mean}}]
+        puts "round $round, slices at SS: [lmap value $offsets {format %+.1f $value}]"
+        set changes [dict create]
+        set late {}
+        for {set s 0} {$s < 8} {incr s} {
+            set offset [lindex $offsets $s]
+            if {$offset > $late_tolerance - $guard && ![has_delay u_slice_$s/clk]} { lappend late $offset }
+        }
+        if {[llength $late]} {
+            set change [adjust clock_trunk_0/A [expr {[tcl::mathfunc::max {*}$late] - $middle}]]
+            if {[llength $change]} { dict set changes clock_trunk_0/A $change }
+        } else {
+            for {set s 0} {$s < 8} {incr s} {
+                set offset [lindex $offsets $s]
+                if {$offset >= -$early_tolerance + $guard && $offset <= $late_tolerance - $guard} continue
+                set change [adjust u_slice_$s/clk [expr {$middle - $offset}]]
+                if {[llength $change]} { dict set changes u_slice_$s/clk $change }
+            }
+        }
+        if {![dict size $changes]} break
+        estimate_parasitics -placement
+        set mean_before $mean
+        set arrivals_before $arrivals
+        lassign [slice_arrivals] mean arrivals
+    }
+}
+
+# whether the plan's figures are met, at SS
+proc report_tolerances {label} {
+    global region_tolerance late_tolerance early_tolerance
+    set means [dict values [region_means SS]]
+    set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+    set offsets [slice_offsets SS]
+    set earliest [tcl::mathfunc::min {*}$offsets]
+    set latest [tcl::mathfunc::max {*}$offsets]
+    set met [expr {$spread <= $region_tolerance && $earliest >= -$early_tolerance && $latest <= $late_tolerance}]
+    puts [format "%s at SS: region means within %.1f ps of the latest (%d allowed), slices %+.1f to %+.1f ps from the top's registers (%+d to %+d allowed)%s" \
+        $label $spread $region_tolerance $earliest $latest -$early_tolerance $late_tolerance [expr {$met ? "" : ", MISSED"}]]
 }
 
 proc balance {} {
-    global step region_tolerance late_tolerance early_tolerance
-    # regions, each at its own root
-    for {set round 1} {$round <= 20} {incr round} {
-        set means [region_means SS]
-        puts "round $round, region means at SS: $means"
-        set latest [tcl::mathfunc::max {*}[dict values $means]]
-        set counts [dict create]
-        dict for {region mean} $means {
-            if {$mean < $latest - $region_tolerance} {
-                dict set counts $region [expr {max(1, int(($latest - $mean) / $step))}]
-                insert_delay clock_$region/A [dict get $counts $region]
-            }
-        }
-        if {![dict size $counts]} break
-        estimate_parasitics -placement
-        set region [lindex [dict keys $counts] 0]
-        set gained [expr {[dict get [region_means SS] $region] - [dict get $means $region]}]
-        set step [expr {min(60.0, max(5.0, $gained / [dict get $counts $region]))}]
-    }
-
-    # slices: the register trunk while any slice is late, then each early
-    # slice at its clock pin
-    for {set round 1} {$round <= 20} {incr round} {
-        set offsets [slice_offsets SS]
-        puts "round $round, slices at SS: [lmap value $offsets {format %+.1f $value}]"
-        set latest [tcl::mathfunc::max {*}$offsets]
-        if {$latest > $late_tolerance} {
-            set count [expr {max(1, int($latest / $step))}]
-            insert_delay clock_trunk_0/A $count
-            estimate_parasitics -placement
-            set gained [expr {$latest - [tcl::mathfunc::max {*}[slice_offsets SS]]}]
-            set step [expr {min(60.0, max(5.0, $gained / $count))}]
-            continue
-        }
-        set changed 0
-        for {set s 0} {$s < 8} {incr s} {
-            set offset [lindex $offsets $s]
-            if {$offset < -$early_tolerance} {
-                insert_delay u_slice_$s/clk [expr {max(1, int(-$offset / $step))}]
-                set changed 1
-            }
-        }
-        if {!$changed} break
-        estimate_parasitics -placement
-    }
+    balance_regions
+    balance_slices
 }
 balance
-puts "$inserted delay buffers inserted"
+puts "$inserted delay cells inserted"
 legalize
 estimate_parasitics -placement
 constrain_built_tree
 report_balance "balanced"
+report_tolerances "balanced"
 report_stage 4_2_balanced
 
 # slew and capacitance with scan_en free, since the repair passes over a
@@ -325,6 +467,7 @@ balance
 legalize
 estimate_parasitics -placement
 report_balance "balanced again"
+report_tolerances "balanced again"
 
 # hold at SS and FF, with scan_en free so that the shift paths are repaired
 # too; scan_en itself is constant in each mode. The shift paths between
