@@ -270,8 +270,12 @@ proc pin_location {name} {
     return [list [microns [$box xCenter]] [microns [$box yCenter]]]
 }
 
+# insert_buffer stops with EST-0104 after a cell has been removed or
+# swapped by odb until the parasitics are estimated again
+set edited 0
+
 proc set_delay {load_pin delay} {
-    global ladder coarse_cell cells planned inserted
+    global ladder coarse_cell cells planned inserted edited
     set have [expr {[dict exists $cells $load_pin] ? [dict get $cells $load_pin] : {}}]
     set smallest [lindex $ladder 1]
     set coarse [dict get $ladder $coarse_cell]
@@ -300,11 +304,18 @@ proc set_delay {load_pin delay} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output
         set have [lrange $have 0 end-1]
+        set edited 1
     }
     foreach inst $have master [lrange $wanted 0 [expr {[llength $have] - 1}]] {
-        if {[[$inst getMaster] getName] ne $master} { $inst swapMaster [[ord::get_db] findMaster $master] }
+        if {[[$inst getMaster] getName] eq $master} continue
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set edited 1
     }
     foreach master [lrange $wanted [llength $have] end] {
+        if {$edited} {
+            estimate_parasitics -placement
+            set edited 0
+        }
         insert_buffer -load_pins [get_pins $load_pin] -buffer_cell $master -location [pin_location $load_pin] \
             -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
         lappend have [[[[[ord::get_db_block] findITerm $load_pin] getNet] getFirstOutput] getInst]
