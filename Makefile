@@ -387,9 +387,9 @@ ir-sum:
 	tclsh scripts/ir_sum.tcl $(BUILD)/signoff/voq_slice-$(REV)/report.json $(BUILD)/signoff/norwood_voq-$(REV)/report.json
 
 final-floorplan: $(SLICE)/final.odb $(TOP)/final.odb
-	LEVEL=voq_slice CHECK_DB=$(SLICE)/final.odb REV=$(REV) PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
+	LEVEL=voq_slice CHECK_DB=$(SLICE)/final.odb CHECK_STAGE=final REV=$(REV) PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
 		-log $(SLICE)/logs/check_floorplan_final.log scripts/check_floorplan.tcl
-	LEVEL=norwood_voq CHECK_DB=$(TOP)/final.odb REV=$(REV) PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
+	LEVEL=norwood_voq CHECK_DB=$(TOP)/final.odb CHECK_STAGE=final REV=$(REV) PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
 		-log $(TOP)/logs/check_floorplan_final.log scripts/check_floorplan.tcl
 
 slvt-share: $(SLICE)/final.odb $(TOP)/final.odb
@@ -399,7 +399,7 @@ slvt-share: $(SLICE)/final.odb $(TOP)/final.odb
 # continuous integration of the flow: the slice through global placement, its
 # floorplan and scan targets, and the early sign-off of its constraints
 ci-flow: $(SLICE)/3_1_global.odb
-	LEVEL=voq_slice CHECK_DB=$< PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
+	LEVEL=voq_slice CHECK_DB=$< CHECK_STAGE=3_1_global PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
 		-log $(SLICE)/logs/check_floorplan.log scripts/check_floorplan.tcl
 	signoff run signoff/voq_slice.toml --early $<
 

@@ -1,29 +1,25 @@
-# usage: LEVEL=voq_slice|norwood_voq CHECK_DB=placed.odb [REV=base|aging] openroad -exit -no_init scripts/check_floorplan.tcl
+# usage: LEVEL=voq_slice|norwood_voq CHECK_DB=placed.odb CHECK_STAGE=3_1_global [REV=base|aging]
+#        openroad -exit -no_init scripts/check_floorplan.tcl
 # exits 1 when a check fails or cannot run
 
-# a miss listed in signoff/pending as floorplan_NAME stays open and is
-# printed as such, without failing the run
 set failures 0
-set listed {}
-if {[file exists $::env(PROJECT_ROOT)/signoff/pending]} {
-    set file [open $::env(PROJECT_ROOT)/signoff/pending]
-    foreach line [split [read $file] "\n"] {
-        if {[regexp {^(floorplan_[a-z_]+)\s} $line -> key]} { lappend listed $key }
-    }
-    close $file
-}
+set unjudged {}
 
 proc result {ok name detail} {
-    global failures listed
+    global failures
     if {$ok} {
         set verdict PASS
-    } elseif {"floorplan_$name" in $listed} {
-        set verdict OPEN
     } else {
         set verdict FAIL
         incr failures
     }
     puts [format "%-4s %-22s %s" $verdict $name $detail]
+}
+
+proc not_judged {name reason} {
+    global unjudged
+    lappend unjudged $name
+    puts [format "%-4s %-22s %s" N/A $name $reason]
 }
 
 proc um {value} {
@@ -310,25 +306,105 @@ proc check_top {block} {
     result [expr {$in_order && [llength $lanes] == 1168}] request_order "[llength $lanes] request pins, lane 0 northmost, on every third track"
 }
 
-# the flop or port behind a scan input, through buffers and inverters; a flop
-# whose scan input takes its own output is not on a chain yet
-proc scan_source {inst} {
-    set net [[$inst findITerm SI] getNet]
-    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
-        set driver {}
+# what drives a net of a chain, through buffers and inverters: a scan flop,
+# a slice's pin, an input port, or what stops the trace
+proc chain_driver {net} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        if {$net eq "NULL"} { return {nothing {}} }
+        set drivers {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
+            if {[$iterm isOutputSignal]} { lappend drivers $iterm }
         }
-        if {$driver eq ""} { return port }
-        set source [$driver getInst]
+        if {![llength $drivers]} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+            }
+            return [list undriven [$net getName]]
+        }
+        if {[llength $drivers] > 1} { return [list "several drivers on" [$net getName]] }
+        set inst [[lindex $drivers 0] getInst]
+        set master [$inst getMaster]
+        if {[string match SDF* [$master getName]]} { return [list flop $inst] }
+        if {[$master isBlock]} { return [list block [lindex $drivers 0]] }
         set inputs {}
-        foreach iterm [$source getITerms] {
+        foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} { lappend inputs $iterm }
         }
-        if {[string match SDFH* [[$source getMaster] getName]] || [llength $inputs] != 1} { return $source }
+        if {[llength $inputs] != 1 || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+            return [list "the cell" "[$inst getName] ([$master getName])"]
+        }
         set net [[lindex $inputs 0] getNet]
     }
-    return unknown
+    return [list "a loop at" [$net getName]]
+}
+
+# each chain traced back from scan_out[k] to scan_in[k]; in the top, top
+# chain k runs through the top's segment k and then chain k of slices 0 to 7
+proc check_chains {block level scan_flops} {
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^scan_in\[[0-9]+\]$} [$bterm getName]]} { incr count }
+    }
+    set on_chain [dict create]
+    set lengths {}
+    set problems {}
+    for {set k 0} {$k < 8} {incr k} {
+        set port [$block findBTerm "scan_out\[$k\]"]
+        if {$port eq "NULL" || [$block findBTerm "scan_in\[$k\]"] eq "NULL"} {
+            lappend problems "no port scan_in\[$k\] or scan_out\[$k\]"
+            continue
+        }
+        set net [$port getNet]
+        set at "scan_out\[$k\]"
+        set flops 0
+        set slices {}
+        while 1 {
+            lassign [chain_driver $net] kind object
+            if {$kind eq "flop"} {
+                if {[dict exists $on_chain $object]} {
+                    lappend problems "chain $k meets [$object getName] again at $at"
+                    break
+                }
+                dict set on_chain $object $k
+                incr flops
+                set at "[$object getName]/SI"
+                set net [[$object findITerm SI] getNet]
+            } elseif {$kind eq "block" && [[$object getMTerm] getName] eq "scan_out\[$k\]"} {
+                set inst [$object getInst]
+                lappend slices [$inst getName]
+                set at "[$inst getName]/scan_in\[$k\]"
+                set net [[$inst findITerm "scan_in\[$k\]"] getNet]
+            } elseif {$kind eq "port" && $object eq "scan_in\[$k\]"} {
+                break
+            } else {
+                if {$kind eq "block"} { set object "[[$object getInst] getName]/[[$object getMTerm] getName]" }
+                if {$kind eq "flop"} { set object [$object getName] }
+                lappend problems "chain $k broken at $at, driven by [string trim "$kind $object"]"
+                break
+            }
+        }
+        set expected [expr {$level eq "norwood_voq" ? {u_slice_7 u_slice_6 u_slice_5 u_slice_4 u_slice_3 u_slice_2 u_slice_1 u_slice_0} : {}}]
+        if {$slices ne $expected && ![string match "chain $k *" [lindex $problems end]]} {
+            lappend problems "chain $k passes the slices [lreverse $slices]"
+        }
+        lappend lengths $flops
+    }
+    set off 0
+    foreach inst $scan_flops {
+        if {![dict exists $on_chain $inst]} {
+            if {!$off} { set first [$inst getName] }
+            incr off
+        }
+    }
+    if {$off} { lappend problems "$off of [llength $scan_flops] scan flops on no chain, $first among them" }
+    if {$count != 8} { lappend problems "$count scan inputs rather than 8" }
+    set through [expr {$level eq "norwood_voq" ? " and slices 0 to 7" : ""}]
+    if {[llength $problems]} {
+        result 0 scan_chains "[llength $problems] faults: [join [lrange $problems 0 4] {; }]"
+    } else {
+        result 1 scan_chains [format "8 chains from scan_in\[k\] through %s to %s flops%s to scan_out\[k\], all %d scan flops on a chain" \
+            [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $through [llength $scan_flops]]
+    }
 }
 
 # both levels
@@ -407,36 +483,43 @@ proc check_common {block level} {
     }
     result [expr {$top_layer eq $limit && ![llength $above]}] routing_layers "flow routes to $top_layer, limit $limit, [llength $above] signal objects above it"
 
-    # scan: every flop a scan flop except the reset synchroniser, its enable
-    # reaching the scan_en port
+    # scan: every flop a scan flop except the reset synchronisers' stages,
+    # its enable reaching the scan_en port
     set plain {}
-    set scan 0
+    set scan_flops {}
     set enable_off 0
-    set stitched 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
-            incr scan
-            set se [[$inst findITerm SE] getNet]
-            if {$se eq "NULL"} { incr enable_off }
-            if {[scan_source $inst] ne $inst} { incr stitched }
-        } elseif {[string match DFF* $master] && ![string match *reset_sync* [$inst getName]]} {
+        if {[string match SDF* $master]} {
+            lappend scan_flops $inst
+            if {[[$inst findITerm SE] getNet] eq "NULL"} { incr enable_off }
+        } elseif {[string match *DFF* $master] && ![string match *reset_sync* [$inst getName]]} {
             lappend plain [$inst getName]
         }
     }
-    result [expr {![llength $plain] && !$enable_off}] scan_flops "$scan scan flops, [llength $plain] plain flops outside the reset synchroniser, $enable_off scan enables open"
-    if {$stitched == 0} {
-        result 0 scan_chains "no chain stitched yet: 0 of $scan scan inputs fed by another flop or a port"
+    result [expr {![llength $plain] && !$enable_off}] scan_flops "[llength $scan_flops] scan flops, [llength $plain] plain flops outside the reset synchronisers, $enable_off scan enables open"
+
+    # the chains are stitched by location after placement, so a database of
+    # an earlier stage holds none yet
+    global stage stages
+    if {[lsearch -exact $stages $stage] < [lsearch -exact $stages 3_4_chains]} {
+        not_judged scan_chains "not judged at stage $stage: the chains are stitched by location at stage 3_4_chains, after placement"
     } else {
-        result [expr {$stitched == $scan}] scan_chains "$stitched of $scan scan inputs fed by another flop or a port"
+        check_chains $block $level $scan_flops
     }
 }
 
+set stages {2_floorplan 2_1_scan 2_2_power 3_1_global 3_place 3_4_chains 4_1_tree 4_cts 5_1_grt 5_2_route 5_3_eco_grt 5_3_eco final}
+
 if {[catch {
     set level $::env(LEVEL)
+    if {![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) ni $stages} {
+        error "CHECK_STAGE names no stage of the flow ([join $stages {, }])"
+    }
+    set stage $::env(CHECK_STAGE)
     read_db $::env(CHECK_DB)
     set block [ord::get_db_block]
-    puts "floorplan check of $level in $::env(CHECK_DB)"
+    puts "floorplan check of $level at stage $stage in $::env(CHECK_DB)"
     switch $level {
         voq_slice { check_slice $block }
         norwood_voq { check_top $block }
@@ -451,5 +534,9 @@ if {$failures} {
     puts "$failures checks failed"
     exit 1
 }
-puts "all checks passed"
+if {[llength $unjudged]} {
+    puts "all judged checks passed, [join $unjudged {, }] not judged at stage $stage"
+} else {
+    puts "all checks passed"
+}
 exit 0
