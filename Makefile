@@ -204,9 +204,9 @@ flat-timing-placed: $(FLAT_PLACED)/voq_slice.spef $(FLAT_PLACED)/norwood_voq.spe
 # abstract and timing views of the placed slice for the top, once its chains
 # are stitched, since the top's constraints time the slices' scan inputs
 $(SLICE)/views/voq_slice.lef: $(SLICE)/3_4_chains.odb $(call content,slice_views,flow/views.tcl constraints/voq_slice.func.sdc)
-	$(call STAGE,voq_slice,views_ff,VIEW_CORNER=FF) flow/views.tcl
-	$(call STAGE,voq_slice,views_tt,VIEW_CORNER=TT) flow/views.tcl
 	$(call STAGE,voq_slice,views_ss,VIEW_CORNER=SS) flow/views.tcl
+	$(call STAGE,voq_slice,views_tt,VIEW_CORNER=TT) flow/views.tcl
+	$(call STAGE,voq_slice,views_ff,VIEW_CORNER=FF) flow/views.tcl
 
 # the top's stages up to placement take the placed slice's views from
 # PLACED_SLICE_VIEWS, which may name a folder outside this build

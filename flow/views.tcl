@@ -4,16 +4,25 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 # clock-to-output
 set corner $::env(VIEW_CORNER)
 read_libraries $corner
-read_db $build/3_4_chains.odb
-read_constraints
-set_parasitics
 
 # the placed slice has no clock tree yet, and its unbuffered clock net would
-# put nanoseconds of insertion delay into the model, so a tree is built in
-# this session only; the database keeps none
-set_dont_use $::env(DONT_USE)
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -root_buf BUFx12_ASAP7_75t_R -sink_clustering_enable
+# put nanoseconds of insertion delay into the model, so the slow session
+# builds a tree into a database of the views' own, which the others read;
+# a tree built in each session took 713 buffers at SS, 690 at TT and 669
+# at FF, so each view described another slice
+if {$corner eq "SS"} {
+    read_db $build/3_4_chains.odb
+    read_constraints
+    set_parasitics
+    set_dont_use $::env(DONT_USE)
+    clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+        -root_buf BUFx12_ASAP7_75t_R -sink_clustering_enable
+    write_db $build/views_tree.odb
+} else {
+    read_db $build/views_tree.odb
+    read_constraints
+    set_parasitics
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
