@@ -247,7 +247,7 @@ $(TOP)/3_place.odb: $(TOP)/3_1_global.odb $(call content,top_place,flow/top/plac
 # runs them on the placed slice instead
 TOP_SLICE_VIEWS ?= $(SLICE_HANDOFF)
 TOP_VIEWS = BLOCK_LEFS=$(TOP_SLICE_VIEWS)/voq_slice.lef BLOCK_LIBS_SS=$(TOP_SLICE_VIEWS)/voq_slice_ss.lib \
-	BLOCK_LIBS_FF=$(TOP_SLICE_VIEWS)/voq_slice_ff.lib
+	BLOCK_LIBS_TT=$(TOP_SLICE_VIEWS)/voq_slice_tt.lib BLOCK_LIBS_FF=$(TOP_SLICE_VIEWS)/voq_slice_ff.lib
 
 # each top segment stitched by location ahead of chain k of slice 0
 $(TOP)/3_4_chains.odb: $(TOP)/3_place.odb $(TOP_SLICE_VIEWS)/voq_slice.lef \
@@ -299,6 +299,15 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TOP_SLICE_GDS)
 $(TOP)/final.png: $(TOP)/final.gds $(call content,top_layout_picture,flow/layout_picture.py)
 	PICTURE_GDS=$< PICTURE=$@ $(PYTHON_EXE) flow/layout_picture.py
 
+# hand-off views of the routed top on the slice's views, written as the
+# slice's are; flat timing reads its netlist and parasitics from here
+TOP_HANDOFF = $(TOP)/handoff
+$(TOP_HANDOFF)/norwood_voq.lef: $(TOP)/final.odb $(TOP_SLICE_VIEWS)/voq_slice.lef \
+		$(call content,top_handoff,flow/handoff.tcl constraints/norwood_voq.func.sdc)
+	$(call STAGE,norwood_voq,handoff_ss,$(TOP_VIEWS) VIEW_CORNER=SS) flow/handoff.tcl
+	$(call STAGE,norwood_voq,handoff_tt,$(TOP_VIEWS) VIEW_CORNER=TT) flow/handoff.tcl
+	$(call STAGE,norwood_voq,handoff_ff,$(TOP_VIEWS) VIEW_CORNER=FF) flow/handoff.tcl
+
 # netlists of a stage's database for the shift simulation, without physical cells
 $(SLICE)/%.v: $(SLICE)/%.odb flow/netlist.tcl
 	$(call STAGE,voq_slice,netlist_$*,NETLIST_STAGE=$*) flow/netlist.tcl
@@ -349,7 +358,7 @@ slice-signoff: $(SLICE)/final.gds $(SLICE_HANDOFF)/voq_slice.lef slice-scan-shif
 	signoff run signoff/voq_slice.toml -D rev=$(REV)
 
 .PHONY: top-synth top-floorplan top-scan top-power top-global top-place top-picture
-.PHONY: top-chains top-tree top-cts top-grt top-route top-eco top-final top-gds top-layout-picture top-signoff
+.PHONY: top-chains top-tree top-cts top-grt top-route top-eco top-final top-gds top-layout-picture top-handoff top-signoff
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/2_1_scan.odb
@@ -366,6 +375,7 @@ top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-layout-picture: $(TOP)/final.png
+top-handoff: $(TOP_HANDOFF)/norwood_voq.lef
 top-signoff: $(TOP)/final.gds top-scan-shift
 	signoff run signoff/norwood_voq.toml -D rev=$(REV)
 
@@ -373,7 +383,7 @@ top-signoff: $(TOP)/final.gds top-scan-shift
 # slice's hand-off views, the command at each level, then the project's own
 # checks on the final databases; every part runs and the last line counts
 # the failures
-SIGNOFF_PARTS = slice-signoff top-signoff flat-timing ir-sum final-floorplan slvt-share
+SIGNOFF_PARTS = slice-signoff top-signoff top-handoff flat-timing ir-sum final-floorplan slvt-share
 .PHONY: signoff ir-sum final-floorplan slvt-share
 signoff:
 	@failed=0; for part in $(SIGNOFF_PARTS); do \

@@ -17,9 +17,9 @@ file mkdir $views
 # parasitics extracted once, in the slow session, and read by the others
 if {$corner eq "SS"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/voq_slice.spef
+    write_spef $views/$level.spef
 }
-read_spef $views/voq_slice.spef
+read_spef $views/$level.spef
 
 # timing on the extracted parasitics, with the constraints as handed off
 set prefix [expr {$source eq "final" ? "handoff" : "handoff_$source"}]
@@ -32,14 +32,14 @@ report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout
 utl::teeFileEnd
 if {$corner eq "SS"} {
-    write_sdc -no_timestamp $views/voq_slice.sdc
+    write_sdc -no_timestamp $views/$level.sdc
 }
 
-# the top drives these ports with its own cells, and a driving cell left on
-# clk would be counted into every arc of the model
+# the level above drives these ports with its own cells, and a driving cell
+# left on clk would be counted into every arc of the model
 set_drive 0 [all_inputs]
-write_timing_model -library_name voq_slice_[string tolower $corner] -cell_name voq_slice \
-    $views/voq_slice_[string tolower $corner].lib
+write_timing_model -library_name ${level}_[string tolower $corner] -cell_name $level \
+    $views/${level}_[string tolower $corner].lib
 
 if {$corner eq "SS"} {
     set physical {TAPCELL_ASAP7_75t_R}
@@ -48,15 +48,16 @@ if {$corner eq "SS"} {
             lappend physical ${cell}_ASAP7_75t_$vt
         }
     }
-    write_verilog -remove_cells $physical $views/voq_slice.v
+    write_verilog -remove_cells $physical $views/$level.v
 
-    # the abstract blocks every layer up to M6 over the whole slice, since
-    # the top routes only M7 and above over it
+    # the abstract blocks the level's routing layers (up to M6 in the slice
+    # and M7 in the top) over the whole die, since the level above routes
+    # only on the layers over them
     set block [ord::get_db_block]
     set die [$block getDieArea]
-    foreach name {M1 M2 M3 M4 M5 M6} {
-        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+    for {set number 1} {$number <= [string range $top_layer 1 end]} {incr number} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M$number] \
             [$die xMin] [$die yMin] [$die xMax] [$die yMax]
     }
-    write_abstract_lef -bloat_occupied_layers $views/voq_slice.lef
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
