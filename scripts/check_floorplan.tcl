@@ -400,7 +400,8 @@ proc check_chains {block level scan_flops} {
     if {$count != 8} { lappend problems "$count scan inputs rather than 8" }
     set through [expr {$level eq "norwood_voq" ? " and slices 0 to 7" : ""}]
     if {[llength $problems]} {
-        result 0 scan_chains "[llength $problems] faults: [join [lrange $problems 0 4] {; }]"
+        set count [llength $problems]
+        result 0 scan_chains "$count [expr {$count == 1 ? {fault} : {faults}}]: [join [lrange $problems 0 4] {; }]"
     } else {
         result 1 scan_chains [format "8 chains from scan_in\[k\] through %s to %s flops%s to scan_out\[k\], all %d scan flops on a chain" \
             [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $through [llength $scan_flops]]
