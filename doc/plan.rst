@@ -200,7 +200,7 @@ Each level has one clock tree. The top's tree balances its own registers against
 
 The top's clock pin stands at the foot of the middle channel, and its registers lie in three regions: the south channel, the channel between the slice rows (with the lower row's column registers) and the band (with the upper row's channels). A trunk of buffers up the middle channel feeds a root for each region. The channel between the rows (12 um high and 884 um long) and the band each get an H of buffers along their length, the band's in the channel below the keep-out, and every register of those regions hangs on the nearest of its region's four ribs. A register in a channel beside the slices hangs on a buffer of its own at that channel's end in its region. Each of these nets and each gated clock then gets a tree of its own. The tree builder splits a clock gate whose registers lie far apart into clones after it has collected the nets that it is given, so the clones' nets are given their trees by a second run of the builder, in a session of its own. Delay cells at the region roots bring each region's mean arrival to within 12 ps of the latest one. One BUFx2 adds about 32 ps at SS, more than that tolerance, so each root ends on a cell chosen among buffers of several drives and thresholds, whose delays lie 1.4 to 6.6 ps apart. Every region holds at least one such cell, the latest too, so that each can be trimmed in either direction. A tree over the whole die put its branch buffers beside the slices, far from their leaves, which is why the regions are built apart.
 
-The slices' clock pins are fed by a branch of their own from the clock pin: a trunk up the middle channel and, for each row, a row buffer and one buffer for each pair of slices. A slice's registers are clocked at its pin arrival plus its view's insertion delay, taken midway between the view's earliest and latest clock tree path. Delay cells of the same kinds, at the root of the register trunk while a slice without cells of its own is late and then at the clock pin of each slice outside the range, set every slice's registers within 8 ps after or 12 ps before the mean arrival at the top's registers at SS. The split at the clock pin leaves the slices' insertion delay and the register trunk outside the common clock path of every slice boundary path.
+The slices' clock pins are fed by a branch of their own from the clock pin: a trunk up the middle channel and, for each row, a row buffer, one buffer for each pair of slices and one buffer at each slice's clock pin, which presents 18 fF in the placed slice's view. A slice's registers are clocked at its pin arrival plus its view's insertion delay, taken midway between the view's earliest and latest clock tree path. Delay cells of the same kinds, at the root of the register trunk while a slice without cells of its own is late and then ahead of the pin buffer of each slice outside the range, set every slice's registers within 8 ps after or 12 ps before the mean arrival at the top's registers at SS. The split at the clock pin leaves the slices' insertion delay and the register trunk outside the common clock path of every slice boundary path.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage synchroniser in the top. The synchronised reset is then registered through a tree (a trunk register and one register per leaf) to the top logic and to each slice, where it acts synchronously. Each slice registers its ``rst_n`` once more at the port and drives every unit from that register, so that only one slice register lies on the reset's port path and its fan-out has a whole cycle. The logic behind the ports is therefore cleared at least two cycles after ``rst_n`` falls, and a slice's logic a cycle after its ``rst_n`` falls. Because the slices' ready outputs stay low through their 128-cycle initialisation, the extra cycle does not move the release seen at the pins.
 

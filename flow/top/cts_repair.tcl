@@ -162,7 +162,10 @@ foreach corner {SS FF} {
 
 # slices' branch: a root buffer beside the clock pin, a trunk up the middle
 # channel, a buffer for each row there and one for each pair of slices
-# midway between their clock pins, so that each row is an H of its own
+# midway between their clock pins, so that each row is an H of its own, and
+# a buffer at each slice's clock pin; the pin presents 18 fF in the placed
+# slice's view, so delay cells driving it directly would take two to three
+# times their delay into a BUFx12 and would change the pair buffer's load
 set slice_pins [dict create]
 foreach iterm $slice_clocks {
     dict set slice_pins [[$iterm getInst] getName] $iterm
@@ -180,7 +183,9 @@ foreach {row first} {lower 4 upper 0} {
         set pins [lmap s $pair {dict get $slice_pins u_slice_$s}]
         set x [expr {([lindex [centre [lindex $pins 0]] 0] + [lindex [centre [lindex $pins 1]] 0]) / 2}]
         set pair_net [add_buffer slice_clock_${row}_$half BUFx8_ASAP7_75t_L $x $row_y $row_net]
-        foreach iterm $pins { $iterm connect $pair_net }
+        foreach s $pair iterm $pins {
+            $iterm connect [add_buffer slice_clock_$s BUFx12_ASAP7_75t_L [lindex [centre $iterm] 0] $row_y $pair_net]
+        }
     }
 }
 legalize
@@ -235,7 +240,10 @@ set late_tolerance 8
 set early_tolerance 12
 
 # a point is left alone only when it lies this far inside its tolerance,
-# since legalization and the repairs that follow move the arrivals a little
+# since the repairs that follow move the arrivals a little; each round is
+# measured legalized, since cells inserted in a blocked channel or over a
+# slice move when legalized, which took the regions from 7 to 65 ps apart
+# after a loop that measured before legalizing
 set guard 2.0
 
 # delay cells, each with its delay at SS from the Liberty, taken with a
@@ -258,7 +266,7 @@ set ladder {
 set coarse_cell BUFx2_ASAP7_75t_R
 set inserted 0
 
-# at each point (a region's root, the register trunk, a slice's clock pin)
+# at each point (a region's root, the register trunk, a slice's buffer)
 # its delay cells from the driver to the load, their delay by the list, and
 # the delay that the timer gave per ps of the list at the point's last change
 set cells [dict create]
@@ -375,25 +383,28 @@ proc balance_regions {} {
             if {[llength $change]} { dict set changes $region $change }
         }
         if {![dict size $changes]} break
+        legalize
         estimate_parasitics -placement
         set before $means
         set means [region_means SS]
     }
 }
 
-# absolute arrival at each slice's registers and at the top's, at SS
+# absolute arrival at the top's registers and at each slice's, at SS; the
+# mean comes first, since it brings the timer up to date for the arrivals
 proc slice_arrivals {} {
     global insertion
+    set mean [mean_clock_arrival core_clk SS]
     set arrivals {}
     for {set s 0} {$s < 8} {incr s} {
         lappend arrivals [expr {[arrival u_slice_$s/clk SS] + [dict get $insertion SS]}]
     }
-    return [list [mean_clock_arrival core_clk SS] $arrivals]
+    return [list $mean $arrivals]
 }
 
 # the register trunk moves the top's registers later while a slice without
 # delay cells of its own is late; then each slice outside its tolerance is
-# brought to the middle of it at its clock pin
+# brought to the middle of it ahead of its clock pin's buffer
 proc balance_slices {} {
     global late_tolerance early_tolerance guard
     set middle [expr {($late_tolerance - $early_tolerance) / 2.0}]
@@ -404,7 +415,7 @@ proc balance_slices {} {
             if {$point eq "clock_trunk_0/A"} {
                 learn $point $change $mean_before $mean
             } else {
-                regexp {^u_slice_([0-7])/} $point -> s
+                regexp {^slice_clock_([0-7])/} $point -> s
                 learn $point $change [lindex $arrivals_before $s] [lindex $arrivals $s]
             }
         }
@@ -414,7 +425,7 @@ proc balance_slices {} {
         set late {}
         for {set s 0} {$s < 8} {incr s} {
             set offset [lindex $offsets $s]
-            if {$offset > $late_tolerance - $guard && ![has_delay u_slice_$s/clk]} { lappend late $offset }
+            if {$offset > $late_tolerance - $guard && ![has_delay slice_clock_$s/A]} { lappend late $offset }
         }
         if {[llength $late]} {
             set change [adjust clock_trunk_0/A [expr {[tcl::mathfunc::max {*}$late] - $middle}]]
@@ -423,11 +434,12 @@ proc balance_slices {} {
             for {set s 0} {$s < 8} {incr s} {
                 set offset [lindex $offsets $s]
                 if {$offset >= -$early_tolerance + $guard && $offset <= $late_tolerance - $guard} continue
-                set change [adjust u_slice_$s/clk [expr {$middle - $offset}]]
-                if {[llength $change]} { dict set changes u_slice_$s/clk $change }
+                set change [adjust slice_clock_$s/A [expr {$middle - $offset}]]
+                if {[llength $change]} { dict set changes slice_clock_$s/A $change }
             }
         }
         if {![dict size $changes]} break
+        legalize
         estimate_parasitics -placement
         set mean_before $mean
         set arrivals_before $arrivals
