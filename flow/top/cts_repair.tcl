@@ -460,9 +460,21 @@ proc report_tolerances {label} {
         $label $spread $region_tolerance $earliest $latest -$early_tolerance $late_tolerance [expr {$met ? "" : ", MISSED"}]]
 }
 
+# the delay cells are held in place between balances: the trunk's chain of
+# 18 cells, legalized again beside the hold buffers, took 16 ps more and
+# left the slices 15 to 21 ps early
+proc hold_cells {status} {
+    global cells
+    foreach chain [dict values $cells] {
+        foreach inst $chain { $inst setPlacementStatus $status }
+    }
+}
+
 proc balance {} {
+    hold_cells PLACED
     balance_regions
     balance_slices
+    hold_cells FIRM
 }
 balance
 puts "$inserted delay cells inserted"
