@@ -204,9 +204,9 @@ flat-timing-placed: $(FLAT_PLACED)/voq_slice.spef $(FLAT_PLACED)/norwood_voq.spe
 # abstract and timing views of the placed slice for the top, once its chains
 # are stitched, since the top's constraints time the slices' scan inputs
 $(SLICE)/views/voq_slice.lef: $(SLICE)/3_4_chains.odb $(call content,slice_views,flow/views.tcl constraints/voq_slice.func.sdc)
-	$(call STAGE,voq_slice,views_ff,VIEW_CORNER=FF) flow/views.tcl
-	$(call STAGE,voq_slice,views_tt,VIEW_CORNER=TT) flow/views.tcl
 	$(call STAGE,voq_slice,views_ss,VIEW_CORNER=SS) flow/views.tcl
+	$(call STAGE,voq_slice,views_tt,VIEW_CORNER=TT) flow/views.tcl
+	$(call STAGE,voq_slice,views_ff,VIEW_CORNER=FF) flow/views.tcl
 
 # the top's stages up to placement take the placed slice's views from
 # PLACED_SLICE_VIEWS, which may name a folder outside this build
@@ -247,7 +247,7 @@ $(TOP)/3_place.odb: $(TOP)/3_1_global.odb $(call content,top_place,flow/top/plac
 # runs them on the placed slice instead
 TOP_SLICE_VIEWS ?= $(SLICE_HANDOFF)
 TOP_VIEWS = BLOCK_LEFS=$(TOP_SLICE_VIEWS)/voq_slice.lef BLOCK_LIBS_SS=$(TOP_SLICE_VIEWS)/voq_slice_ss.lib \
-	BLOCK_LIBS_FF=$(TOP_SLICE_VIEWS)/voq_slice_ff.lib
+	BLOCK_LIBS_TT=$(TOP_SLICE_VIEWS)/voq_slice_tt.lib BLOCK_LIBS_FF=$(TOP_SLICE_VIEWS)/voq_slice_ff.lib
 
 # each top segment stitched by location ahead of chain k of slice 0
 $(TOP)/3_4_chains.odb: $(TOP)/3_place.odb $(TOP_SLICE_VIEWS)/voq_slice.lef \
@@ -299,6 +299,15 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TOP_SLICE_GDS)
 $(TOP)/final.png: $(TOP)/final.gds $(call content,top_layout_picture,flow/layout_picture.py)
 	PICTURE_GDS=$< PICTURE=$@ $(PYTHON_EXE) flow/layout_picture.py
 
+# hand-off views of the routed top on the slice's views, written as the
+# slice's are; flat timing reads its netlist and parasitics from here
+TOP_HANDOFF = $(TOP)/handoff
+$(TOP_HANDOFF)/norwood_voq.lef: $(TOP)/final.odb $(TOP_SLICE_VIEWS)/voq_slice.lef \
+		$(call content,top_handoff,flow/handoff.tcl constraints/norwood_voq.func.sdc)
+	$(call STAGE,norwood_voq,handoff_ss,$(TOP_VIEWS) VIEW_CORNER=SS) flow/handoff.tcl
+	$(call STAGE,norwood_voq,handoff_tt,$(TOP_VIEWS) VIEW_CORNER=TT) flow/handoff.tcl
+	$(call STAGE,norwood_voq,handoff_ff,$(TOP_VIEWS) VIEW_CORNER=FF) flow/handoff.tcl
+
 # netlists of a stage's database for the shift simulation, without physical cells
 $(SLICE)/%.v: $(SLICE)/%.odb flow/netlist.tcl
 	$(call STAGE,voq_slice,netlist_$*,NETLIST_STAGE=$*) flow/netlist.tcl
@@ -349,7 +358,7 @@ slice-signoff: $(SLICE)/final.gds $(SLICE_HANDOFF)/voq_slice.lef slice-scan-shif
 	signoff run signoff/voq_slice.toml -D rev=$(REV)
 
 .PHONY: top-synth top-floorplan top-scan top-power top-global top-place top-picture
-.PHONY: top-chains top-tree top-cts top-grt top-route top-eco top-final top-gds top-layout-picture top-signoff
+.PHONY: top-chains top-tree top-cts top-grt top-route top-eco top-final top-gds top-layout-picture top-handoff top-signoff
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/2_1_scan.odb
@@ -366,6 +375,7 @@ top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-layout-picture: $(TOP)/final.png
+top-handoff: $(TOP_HANDOFF)/norwood_voq.lef
 top-signoff: $(TOP)/final.gds top-scan-shift
 	signoff run signoff/norwood_voq.toml -D rev=$(REV)
 
@@ -373,7 +383,7 @@ top-signoff: $(TOP)/final.gds top-scan-shift
 # slice's hand-off views, the command at each level, then the project's own
 # checks on the final databases; every part runs and the last line counts
 # the failures
-SIGNOFF_PARTS = slice-signoff top-signoff compare-def flat-timing ir-sum final-floorplan slvt-share
+SIGNOFF_PARTS = slice-signoff top-signoff compare-def top-handoff flat-timing ir-sum final-floorplan slvt-share
 .PHONY: signoff ir-sum final-floorplan slvt-share
 signoff:
 	@failed=0; for part in $(SIGNOFF_PARTS); do \
@@ -387,9 +397,9 @@ ir-sum:
 	tclsh scripts/ir_sum.tcl $(BUILD)/signoff/voq_slice-$(REV)/report.json $(BUILD)/signoff/norwood_voq-$(REV)/report.json
 
 final-floorplan: $(SLICE)/final.odb $(TOP)/final.odb
-	LEVEL=voq_slice CHECK_DB=$(SLICE)/final.odb REV=$(REV) PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
+	LEVEL=voq_slice CHECK_DB=$(SLICE)/final.odb CHECK_STAGE=final REV=$(REV) PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
 		-log $(SLICE)/logs/check_floorplan_final.log scripts/check_floorplan.tcl
-	LEVEL=norwood_voq CHECK_DB=$(TOP)/final.odb REV=$(REV) PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
+	LEVEL=norwood_voq CHECK_DB=$(TOP)/final.odb CHECK_STAGE=final REV=$(REV) PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
 		-log $(TOP)/logs/check_floorplan_final.log scripts/check_floorplan.tcl
 
 slvt-share: $(SLICE)/final.odb $(TOP)/final.odb
@@ -399,7 +409,7 @@ slvt-share: $(SLICE)/final.odb $(TOP)/final.odb
 # continuous integration of the flow: the slice through global placement, its
 # floorplan and scan targets, and the early sign-off of its constraints
 ci-flow: $(SLICE)/3_1_global.odb
-	LEVEL=voq_slice CHECK_DB=$< PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
+	LEVEL=voq_slice CHECK_DB=$< CHECK_STAGE=3_1_global PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \
 		-log $(SLICE)/logs/check_floorplan.log scripts/check_floorplan.tcl
 	signoff run signoff/voq_slice.toml --early $<
 
