@@ -143,7 +143,7 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a rectangle sized for 55% utilization with the revision aging RTL after the routing stages. Utilization counts standard cells, taps and macros over the core area. The placement and clock tree of the base RTL of ``7a89cc6`` on the earlier outline of 206.0 by 153.1 um (run record Slice of 7a89cc6 to detailed routing) used 24,317 um2 after the clock tree, of which 17,856 um2 were standard cells and taps, 1.31 times the synthesized cell area. The same factor on revision aging's cell area, with 3% for the repair of the routing stages, gives 21,684 um2, and with the macros 28,145 um2. At 55% that is a core of 51,170 um2.
+The slice is a rectangle sized for 55% utilization with the revision aging RTL after the routing stages. Utilization counts standard cells, taps and macros over the core area. The placement and clock tree of the base RTL of ``7a89cc6`` on the earlier outline of 206.0 by 153.1 um (run record Slice of 7a89cc6 to detailed routing) used 24,317 um2 after the clock tree, of which 17,856 um2 were standard cells and taps, 1.31 times the synthesized cell area. The same factor on revision aging's cell area, with 3% for the repair of the routing stages, gives 21,684 um2, and with the macros 28,145 um2. At 55% that is a core of 51,170 um2. The frozen base RTL, larger than that of ``7a89cc6``, measures 48% placed and 51% after the clock tree and global routing in this outline (run record Slice of the frozen RTL to detailed routing). Revision aging's 17.9% more cell area on its standard cells and taps then gives about 58%, over the 55% target. The outline and pins stay frozen, and the miss is listed.
 
 The slice is 52.6 um wider than tall, so that the top, with four slices across and two rows under the band, comes out at 2:1. The core is 1.08 um inside the outline on each side, the width is a whole number of 0.432 um steps (eight sites and nine M5 tracks) and the height a whole number of rows.
 
@@ -155,8 +155,9 @@ core                                254.02 by 201.42 um, 51,164 um2
 bank macro (fakeram_256x128)        16.72 by 84.0 um
 register file (fakeregfile_128x64)  8.36 by 33.6 um
 macro area                          6,461 um2
-revision aging after routing        55.0% (estimate)
-revision base after the clock tree  about 48% (estimate, 24,700 um2)
+base, frozen RTL, placed            48% (measured)
+base, frozen RTL, clock tree        51% (measured)
+revision aging after the clock tree about 58% (estimate)
 =================================== ==========================================
 
 The four banks stand along the south edge in two pairs. Each pair is mirrored (MY on the west bank, R0 on the east bank) so that the pins of both banks, which lie on one edge of the macro, face a channel of 30 um between them. The channel holds the outer bank's write buffer (560 registers and clock gates), the hold buffers on both banks' inputs and the first registers of the read data. After global placement every register and clock gate of a bank's write buffer is moved to one side of its bank: the outer banks' into the channel beside their pins, and the inner banks' behind the bank, next to the logic that reads the held words. The placer had left some of them on each side, and a gated clock leaf that served registers on both sides of a bank then ran about 150 um round it, because only M6 crosses a bank from west to east. Holding every buffer in its channel instead sent the inner banks' held words, which the unpacker reads from the core, across the banks, and global routing overflowed there. The open-word and state macros sit north-west of the banks near the packer, and the window and request logic sit north of the bank channels.
