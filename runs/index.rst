@@ -92,6 +92,9 @@ ffa8c36 top   placement    -679      -253.6    +42.9     not run  not run       
 ffa8c36 top   clock tree   -588      -640.8    -2.1      not run  not run          35,577  not measured             `top_route_ffa8c36`
 ffa8c36 top   global route -731      -536.3    -147 (FF) 0        not run          35,577  427,206 um2, 73% of core `top_route_ffa8c36`
 ffa8c36 top   detail route not read  not read  not read  n/a      1                35,577  not measured             `top_route_ffa8c36`
+edc7589 slice placement    -1,260    -4,550    +13.5     not run  not run          125,121 24,576 um2, 48%          `layout_22c4d6e`
+22c4d6e slice placement    -1,179    -4,470    +39.8     not run  not run          128,194 25,094 um2, 49%          `layout_22c4d6e`
+22c4d6e top   placement    -655      -241.8    +41.5     not run  not run          35,577  425,411 um2, 73% of core `layout_22c4d6e`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -150,3 +153,5 @@ Runs that decided something have a record:
 * `slice_eco_014049c`: the frozen RTL's slice through the ECO, fill, stream and hand-off views, its ECO routing stopped twice on a flop's pin without an access point until every net of a register on a rerouted net was routed again, hold at -61 ps (SS) and -106 ps (FF) after the ECO against -240 and -218 ps before.
 * `slice_signoff_014049c`: the whole sign-off of the frozen RTL's final slice after its ECO, with setup -1,798 ps, hold -106 ps at FF, 796 slew misses and 59 clock pins over the slew limit, and every other check that had ended passing or listed.
 * `top_route_ffa8c36`: the top on the routed slice's early views, whose global route left 5,848 overflow where the middle channels cross and the placer had drawn the eight grant queues, and none once each queue stands beside its column and a tenth of the capacity above M2 is held back.
+* `layout_22c4d6e`: the slice and top of the mended RTL placed, the slice's worst path from the packer's view of the grant's queue into a grant context's record of its queue's close (-1,179 ps), and the top on the placed views of the slice of ``edc7589``.
+* `top_clock_7d7ead5`: the top's clock tree balanced to the plan's figures, regions within 2.4 ps and the slices' clock pins 0.5 to 7.0 ps early.
