@@ -93,9 +93,9 @@ task automatic run_aging_wait();
   grant(0, 0, 12, 4);
   while (sb.grants[0].size() == 0 || sb.grants[0][0].requests == 0)
     wait_cycles(1);
-  lane_stopped[0] = 1;
+  lane_held[0] = 1;
   wait_epoch(6, 20);
-  lane_stopped[0] = 0;
+  lane_held[0] = 0;
   wait_bursts();
   aging_counts();
   aging_report(8, 2);
