@@ -72,6 +72,12 @@ task automatic run_aging_refill();
       grant(0, 0, 26, 2);
   end
   wait_bursts();
+  linked_word_lengths();
+  linked_word_header_bytes();
+  linked_word_header_flag();
+  linked_word_drop_count();
+  linked_word_generation();
+  linked_word_ages();
   aging_counts();
   aging_report(20, 5);
   final_checks();
@@ -97,6 +103,7 @@ task automatic run_aging_wait();
   wait_epoch(6, 20);
   lane_held[0] = 0;
   wait_bursts();
+  sent_word_ahead();
   aging_counts();
   aging_report(8, 2);
   final_checks();
@@ -128,4 +135,270 @@ task automatic run_aging_limits();
   aging_counts();
   aging_report(16, 1);
   final_checks();
+endtask
+
+// directed cases of the words that enter the window, each logging the requests of its queue
+
+typedef struct {
+  int lane;
+  request_word_t word;
+} aging_request_t;
+
+aging_request_t aging_log[$];
+bit aging_logging;
+
+always @(posedge clk)
+  if (aging_logging)
+    for (int n = 0; n < SLICES; n++)
+      if (req_valid[n] && req_ready[n] && !req_data[144 * n + 132])
+        aging_log.push_back('{n, req_data[144 * n +: 144]});
+
+// one descriptor with the given header fields; the body it carries is returned
+function automatic logic [23:0] push_case(int n, int s, int q, logic [8:0] page, logic [3:0] flags, int length);
+  queue_page[s][q] = page;
+  queue_flags[s][q] = flags;
+  push_on(n, s, q, length);
+  return {9'(length), 15'(sequence_number[s][q] - 1)};
+endfunction
+
+// request of the lane and queue that carries the body, its slot and drop flag, or -1
+function automatic int request_with(int lane, int q, logic [23:0] body, output int slot, output bit dropped);
+  foreach (aging_log[r]) begin
+    request_word_t word;
+    word = aging_log[r].word;
+    if (aging_log[r].lane != lane || int'(word[119:113]) != q)
+      continue;
+    for (int i = 0; i < int'(word[122:120]) && i < SLOTS; i++)
+      if (word[123 + i] && request_slot(word, i) == body) begin
+        slot = i;
+        dropped = word[127 + i];
+        return r;
+      end
+  end
+  slot = -1;
+  dropped = 0;
+  return -1;
+endfunction
+
+task automatic expect_sent(string name, int lane, int q, logic [23:0] body, int expected_drop, output int request);
+  int slot;
+  bit dropped;
+  request = request_with(lane, q, body, slot, dropped);
+  if (request < 0)
+    fail($sformatf("%s: descriptor %h of queue %0d.%0d not seen on its lane", name, body, lane, q));
+  else if (expected_drop >= 0 && dropped != 1'(expected_drop))
+    fail($sformatf("%s: descriptor %h of queue %0d.%0d has drop flag %0d, expected %0d: %h",
+                   name, body, lane, q, dropped, expected_drop, aging_log[request].word));
+endtask
+
+task automatic expect_apart(string name, int lane, int q, logic [23:0] first, logic [23:0] second, bit apart);
+  int r0;
+  int r1;
+  string got;
+  expect_sent(name, lane, q, first, -1, r0);
+  expect_sent(name, lane, q, second, -1, r1);
+  got = r0 == r1 ? "in one request" : "in two requests";
+  if (r0 >= 0 && r1 >= 0 && (r0 != r1) != apart)
+    fail($sformatf("%s: descriptors %h and %h leave %s: %h", name, first, second, got, aging_log[r1].word));
+endtask
+
+// drop count of one class of a slice, read through the configuration port
+task automatic read_drop_count(int s, int c, output int count);
+  wait_packets();
+  responses.delete();
+  config_access(0, s, SLICE_DROP_COUNT + c, 0, 1);
+  wait_packets();
+  count = responses.size() > 0 ? int'(responses[0][31:0]) : -1;
+endtask
+
+typedef struct {
+  logic [8:0] page;
+  logic [3:0] flags;
+  int length;
+} aging_descriptor_t;
+
+// the word linked by a close arrives beside the refresh of the closed word: the closed descriptors
+// go in consecutive cycles, the linking ones the given cycles later from cycle t on, one a cycle, and the
+// queue gets one cell at t + g on grant stream 1, two at t + g + 1 on stream 0 and two at t + g + 2
+// on stream 1
+task automatic linked_words(int n, int s, int q, aging_descriptor_t closed[$], int gap, aging_descriptor_t linking[$],
+                           int g, output logic [23:0] closed_body[$], output logic [23:0] linking_body[$]);
+  closed_body.delete();
+  linking_body.delete();
+  aging_log.delete();
+  aging_logging = 1;
+  foreach (closed[i]) begin
+    wait_cycles(1);
+    closed_body.push_back(push_case(n, s, q, closed[i].page, closed[i].flags, closed[i].length));
+  end
+  wait_cycles(gap);
+  for (int t = 0; t < g + 3 || t < linking.size(); t++) begin
+    if (t < linking.size())
+      linking_body.push_back(push_case(n, s, q, linking[t].page, linking[t].flags, linking[t].length));
+    if (t >= g && t <= g + 2)
+      grant((t - g + 1) % 2, s, q, t == g ? 1 : 2);
+    wait_cycles(1);
+  end
+  wait_bursts();
+  foreach (aging_log[r])
+    if (aging_log[r].lane == s && int'(aging_log[r].word[119:113]) == q)
+      $display("NOTE %s: queue %0d.%0d request %h", test, s, q, aging_log[r].word);
+  aging_logging = 0;
+endtask
+
+// two descriptors of slice 3's queue 32 fill three slots, a third closes their word and a fourth
+// joins it, 280 bytes with the third; aging is off, so the last two leave apart
+task automatic linked_word_lengths();
+  logic [23:0] closed[$];
+  logic [23:0] linking[$];
+  config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
+  wait_packets();
+  linked_words(3, 3, 32, '{'{9'h1FF, 4'd3, 222}, '{9'h1FF, 4'd7, 179}}, 40,
+               '{'{9'h1FF, 4'd11, 152}, '{9'h1FF, 4'd11, 128}}, 1, closed, linking);
+  expect_apart("linked word lengths", 3, 32, linking[0], linking[1], 1);
+endtask
+
+// from the first cycle that is certainly in an epoch of the given value
+task automatic wait_epoch_value(int value, int into);
+  longint low;
+  longint high;
+  forever begin
+    sb.epochs.bounds(cycle, low, high);
+    if (low == high && low % 16 == value)
+      break;
+    wait_cycles(1);
+  end
+  wait_cycles(into);
+endtask
+
+// epochs of one cycle: the second of two descriptors of slice 5's queue 127, stored a few epochs
+// before the grants, leaves fresh under a limit of 14 epochs, while the first, about 28 epochs old,
+// is stale; the epoch is uncertain to the bench from here on, so this case comes last
+task automatic linked_word_ages();
+  logic [23:0] first;
+  logic [23:0] second;
+  int request;
+  config_write(5, SLICE_AGE_LIMITS, 32'hECA8_6420);
+  config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h0000_0000);
+  wait_packets();
+  aging_log.delete();
+  aging_logging = 1;
+  wait_cycles(1);
+  first = push_case(7, 5, 127, 9'h002, 4'd10, 43);
+  wait_cycles(21);
+  second = push_case(7, 5, 127, 9'h002, 4'd10, 3);
+  wait_cycles(2);
+  grant(0, 5, 127, 4);
+  grant(1, 5, 127, 3);
+  wait_bursts();
+  foreach (aging_log[r])
+    if (aging_log[r].lane == 5)
+      $display("NOTE %s: queue 5.127 request %h", test, aging_log[r].word);
+  aging_logging = 0;
+  expect_sent("linked word ages", 5, 127, first, 1, request);
+  expect_sent("linked word ages", 5, 127, second, 0, request);
+endtask
+
+// two one-slot descriptors and a two-slot one of slice 6's queue 127, two epochs of a hundred cycles
+// old under a limit of one, closed by a one-slot and a two-slot descriptor stored in the epoch in which
+// they leave: only the first three are flagged, and the request of the later two has no drop bit, on
+// the header slot least of all
+task automatic linked_word_header_flag();
+  logic [23:0] closed[$];
+  logic [23:0] linking[$];
+  int request;
+  config_write(6, SLICE_AGE_LIMITS, 32'h1100_0000);
+  config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h0000_0063);
+  wait_packets();
+  wait_epoch_value(3, 20);
+  linked_words(7, 6, 127, '{'{9'h0F0, 4'd9, 30}, '{9'h0F0, 4'd9, 30}, '{9'h0F1, 4'd9, 30}}, 200,
+               '{'{9'h100, 4'd9, 51}, '{9'h002, 4'd9, 55}}, 1, closed, linking);
+  foreach (closed[i])
+    expect_sent("linked word header flag", 6, 127, closed[i], 1, request);
+  foreach (linking[i]) begin
+    expect_sent("linked word header flag", 6, 127, linking[i], 0, request);
+    if (request >= 0 && aging_log[request].word[130:127] != 0)
+      fail($sformatf("linked word header flag: drop bits %b in the request of descriptor %h: %h",
+                     aging_log[request].word[130:127], linking[i], aging_log[request].word));
+  end
+endtask
+
+// as above on queue 126, with one one-slot and one two-slot descriptor behind the close: DROP_COUNT
+// of class 6 must grow by one for each of the three stale descriptors
+task automatic linked_word_drop_count();
+  logic [23:0] closed[$];
+  logic [23:0] linking[$];
+  int count_before;
+  int count_after;
+  int request;
+  read_drop_count(6, 6, count_before);
+  wait_epoch_value(6, 20);
+  linked_words(6, 6, 126, '{'{9'h0F0, 4'd9, 30}, '{9'h0F0, 4'd9, 30}, '{9'h0F0, 4'd9, 30}}, 200,
+               '{'{9'h101, 4'd9, 51}, '{9'h003, 4'd9, 55}}, 1, closed, linking);
+  foreach (linking[i])
+    expect_sent("linked word drop count", 6, 126, linking[i], 0, request);
+  read_drop_count(6, 6, count_after);
+  if (count_after - count_before != closed.size())
+    fail($sformatf("linked word drop count: DROP_COUNT_6 of slice 6 grew by %0d for %0d stale descriptors",
+                   count_after - count_before, closed.size()));
+endtask
+
+// two stale descriptors of slice 7's queue 122 (limit 2) stored late in a generation, and two
+// stored just after the next wrap, whose first starts a new word: the later two are at most one
+// epoch of sixteen cycles old when they leave, so they are fresh
+task automatic linked_word_generation();
+  logic [23:0] closed[$];
+  logic [23:0] linking[$];
+  int request;
+  config_write(7, SLICE_AGE_LIMITS, 32'h0000_0200);
+  config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h0000_000F);
+  wait_packets();
+  wait_epoch_value(14, 1);
+  linked_words(2, 7, 122, '{'{9'h044, 4'd5, 60}, '{9'h044, 4'd5, 60}}, 40,
+               '{'{9'h044, 4'd5, 60}, '{9'h044, 4'd5, 60}}, 1, closed, linking);
+  foreach (closed[i])
+    expect_sent("linked word generation", 7, 122, closed[i], 1, request);
+  foreach (linking[i])
+    expect_sent("linked word generation", 7, 122, linking[i], 0, request);
+endtask
+
+// a one-slot descriptor of 85 bytes and a two-slot one of 171 bytes with page 0x1FF behind the
+// close of three one-slot descriptors, on slice 3's queue 40 with aging off: 256 bytes in all,
+// so they leave together
+task automatic linked_word_header_bytes();
+  logic [23:0] closed[$];
+  logic [23:0] linking[$];
+  config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
+  wait_packets();
+  linked_words(1, 3, 40, '{'{9'h050, 4'd1, 20}, '{9'h050, 4'd1, 20}, '{9'h050, 4'd1, 20}}, 40,
+               '{'{9'h060, 4'd2, 85}, '{9'h1FF, 4'd2, 171}}, 1, closed, linking);
+  expect_apart("linked word header bytes", 3, 40, linking[0], linking[1], 0);
+endtask
+
+// the word of an exhausted head is no longer in the window when the words after it arrive: D is
+// sent, X comes a generation later and Y one more generation later with X's header, each starting
+// a word, and one four-cell grant sends X and Y in one request from the two words after D's
+task automatic sent_word_ahead();
+  logic [23:0] x;
+  logic [23:0] y;
+  config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h0000_000F);
+  wait_packets();
+  wait_epoch_value(0, 4);
+  aging_log.delete();
+  aging_logging = 1;
+  void'(push_case(4, 4, 11, 9'h003, 4'd3, 10));
+  wait_cycles(30);
+  grant(0, 4, 11, 4);
+  wait_cycles(270);
+  x = push_case(4, 4, 11, 9'h003, 4'd3, 10);
+  wait_cycles(255);
+  y = push_case(4, 4, 11, 9'h003, 4'd3, 10);
+  wait_cycles(40);
+  grant(0, 4, 11, 4);
+  wait_bursts();
+  foreach (aging_log[r])
+    if (aging_log[r].lane == 4)
+      $display("NOTE %s: queue 4.11 request %h", test, aging_log[r].word);
+  aging_logging = 0;
+  expect_apart("sent word ahead", 4, 11, x, y, 0);
 endtask
