@@ -93,7 +93,7 @@ A word's generation, counted back from the current one, is 0, 1 or 2, where 2 st
 
 With its generation g, a descriptor's age A is exact. For g = 0, A = (E - S) mod 16. For g = 1, A = 16 + E - S, so the descriptor is stale at any limit when S is at most E, and otherwise when (E - S) mod 16 reaches the limit. For g = 2, A is at least 17, above every limit. No descriptor older than its limit therefore leaves unflagged, whatever its queue receives later, and the epoch period needs no bound. Descriptors are stamped with the aging epoch at the packer's decision, and the packer takes no descriptor in the last cycle before a wrap, so that a stamp and its word's generation never disagree.
 
-``voq_stale`` forms the flags of the four window words and of the arriving word every cycle, from the registered words and the aging epoch and ahead of the window's shift, and the shift selects them as it selects the words. Only the two words that the offset loop reads keep registered flags, as the slot ends of fresh descriptors and the slot ends of stale ones. The loop's length sum selects the first where base selects the slot ends, at the same depth, so aging adds no logic to the loop. Because the flags are formed again in every cycle, a word that waits in the window while ``req_ready`` is low never carries a flag from an earlier epoch. The words of a waiting burst hold no flags, and get them as the burst starts. The head generation's write is registered and forwarded to a grant that reads it in the next cycle, as the credit is, so that the loop does not reach the 128 enables.
+``voq_stale`` forms the flags of the four window words and of the arriving word every cycle, from the registered words and the aging epoch and ahead of the window's shift, and the shift selects them as it selects the words. The word that a close linked, read beside the refresh of the closed word, arrives in the same cycle and enters the window behind it. It gets flags of its own, from its own slot ends and a generation taken from the refreshed word's along the chain, since the refreshed word's flags would mark another word's slots. Only the two words that the offset loop reads keep registered flags, as the slot ends of fresh descriptors and the slot ends of stale ones. The loop's length sum selects the first where base selects the slot ends, at the same depth, so aging adds no logic to the loop. Because the flags are formed again in every cycle, a word that waits in the window while ``req_ready`` is low never carries a flag from an earlier epoch. The words of a waiting burst hold no flags, and get them as the burst starts. The head generation's write is registered and forwarded to a grant that reads it in the next cycle, as the credit is, so that the loop does not reach the 128 enables.
 
 The slice was synthesized in both revisions from the RTL of commit ``7a89cc6`` (``make slice-synth`` and ``make aging-synth``). Area is the synthesized area of cells and macros, and the cell area leaves out the macros' 6,329 um2 of Liberty area.
 

@@ -31,6 +31,9 @@ module voq_window_aging #(
     input  logic         arrive_refresh,
     input  logic [10:0]  arrive_address,
     input  logic [127:0] arrive_word,
+    input  logic         arrive_pair,
+    input  logic [10:0]  pair_address,
+    input  logic [127:0] pair_word,
     output logic [3:0]   counted [2],
     output logic [3:0]   dropped [2],
     output logic [1:0]   end_generation
@@ -93,12 +96,16 @@ module voq_window_aging #(
     assign limit_active = limits[4*context_queue[ring_head][2:0] +: 4];
     assign limit_start  = limits[4*context_queue[start_index][2:0] +: 4];
 
-    // stale flags of the held words and of the arrival at this epoch, ahead of the window's shift so
-    // that the flags take the words' own select and add nothing to the offset loop
+    // stale flags of the held words, of the arrival and of the word linked beside a refresh at this
+    // epoch, ahead of the window's shift so that the flags take the words' own select and add nothing
+    // to the offset loop
     logic [3:0] stale_held [4];
     logic [3:0] stale_arrival;
+    logic [3:0] stale_pair;
     logic [1:0] arrival_generation;
+    logic [1:0] pair_generation;
     logic       refresh_hit [4];
+    logic       pair_lands;
 
     always_comb begin
         arrival_generation = context_generation[ring_head];
@@ -108,9 +115,14 @@ module voq_window_aging #(
         end
         arrival_generation = generation_of(arrival_generation, arrive_address,
                                            context_previous[ring_head], context_current[ring_head]);
+        pair_generation    = generation_of(arrival_generation, pair_address,
+                                           context_previous[ring_head], context_current[ring_head]);
         for (int k = 0; k < 4; k++)
             refresh_hit[k] = arrive && arrive_refresh && window_valid[k] && window_address[k] == arrive_address;
     end
+
+    // the linked word takes the first free position, where a word that is not a refresh would go
+    assign pair_lands = arrive && arrive_refresh && arrive_pair;
 
     for (genvar k = 0; k < 4; k++) begin : g_held
         voq_stale u_stale (
@@ -130,6 +142,14 @@ module voq_window_aging #(
         .stale      (stale_arrival)
     );
 
+    voq_stale u_stale_pair (
+        .word       (pair_word),
+        .generation (pair_generation),
+        .epoch      (epoch_now),
+        .limit      (limit_active),
+        .stale      (stale_pair)
+    );
+
     // the window's shift, applied to generations and flags
     logic [3:0] counted_after [2];
     logic [3:0] dropped_after [2];
@@ -138,11 +158,15 @@ module voq_window_aging #(
         for (int k = 0; k < 4; k++) begin
             logic kept;
             kept = k + 32'(shift) < 4 && window_valid[k + 32'(shift)];
-            after_generation[k] = kept ? window_generation[k + 32'(shift)] : arrival_generation;
+            after_generation[k] = kept ? window_generation[k + 32'(shift)]
+                                : (pair_lands ? pair_generation : arrival_generation);
             if (k < 2) begin
                 if (kept && !refresh_hit[k + 32'(shift)]) begin
                     counted_after[k] = window_word[k + 32'(shift)][116:113] & ~stale_held[k + 32'(shift)];
                     dropped_after[k] = window_word[k + 32'(shift)][116:113] & stale_held[k + 32'(shift)];
+                end else if (!kept && pair_lands) begin
+                    counted_after[k] = pair_word[116:113] & ~stale_pair;
+                    dropped_after[k] = pair_word[116:113] & stale_pair;
                 end else begin
                     counted_after[k] = arrive_word[116:113] & ~stale_arrival;
                     dropped_after[k] = arrive_word[116:113] & stale_arrival;
