@@ -274,3 +274,28 @@ aging_limits  epochs of 50 cycles, limits 1 (class 0) and 15 (class 7). Descript
 The first queue of ``aging_refill`` is the case of a later enqueue that would make an expired descriptor look fresh. Its first descriptor is 17 epochs old when its request is formed, while its 4-bit stamp reads an age of (17 - 0) mod 16 = 1 and a count of the epochs since the queue's last enqueue reads 0. It must leave flagged and be counted in DROP_COUNT_3. Queue 19 is the case that an idle count leaves open, a queue fed in every epoch and not served for 16.
 
 ``aging_wait`` holds words in the window and in waiting bursts while the epoch moves from 2 to 6. The descriptors are fresh when their words are read, in epoch 2, and stale from epoch 3 on, so a flag formed once as a word enters the window and then kept is wrong in every request after the stall.
+
+Both runs end with directed cases, each on a queue of its own outside slice 0, whose requests are logged and checked beyond the scoreboard. The cases of ``aging_refill`` read the word that the close of an open word links beside the refresh of that open word. Descriptors fill three slots of a word, 40 cycles later (200 in the cases under a limit of one) a descriptor of another header closes it and one more joins the new word, and the queue gets a 1-cell grant on grant stream 1 in the next cycle, a 2-cell grant on stream 0 in the cycle after and a 2-cell grant on stream 1 after that.
+
+======================== ================================================================ ================================================
+Case                     Queue and traffic                                                Checked
+======================== ================================================================ ================================================
+linked word lengths      slice 3 queue 32, aging off: 222 and 179 bytes, then 152 and 128 the last two, 280 bytes, leave in two requests
+                         bytes
+linked word header bytes slice 3 queue 40, aging off: three of 20 bytes, then 85 bytes    the last two, 256 bytes with a header slot
+                         and a two-slot descriptor of 171 bytes with page 0x1FF           between them, leave in one request
+linked word header flag  slice 6 queue 127, limit 1, epochs of 100 cycles: two one-slot   the first three flagged, the last two not, and
+                         descriptors and a two-slot one, two epochs later a one-slot and  no drop bit in their request
+                         a two-slot one
+linked word drop count   slice 6 queue 126, as above with three one-slot descriptors      DROP_COUNT_6 grows by 3
+                         first
+linked word generation   slice 7 queue 122, limit 2, epochs of 16 cycles: two descriptors the first two flagged, the last two not
+                         in epoch 14, two just after the next wrap
+linked word ages         slice 5 queue 127, limit 14, epochs of one cycle: 43 bytes, then the first flagged, the second not
+                         3 bytes 21 cycles later, and 4-cell and 3-cell grants 2 cycles
+                         after that
+======================== ================================================================ ================================================
+
+The cases of ``aging_wait`` run on slice 4 with epochs of 16 cycles. A queue's only descriptor D is sent by a grant 30 cycles after it, X comes 300 cycles after D, and Y 255 cycles after X, so that a wrap between them gives Y the header of X, epoch included, and starts a word with it. The word of D, with every slot sent, is the queue's head. A 4-cell grant 40 cycles after Y must send X and Y in one request. The grant comes alone (queue 11), one cycle behind a 4-cell grant of a queue whose two descriptors of 200 bytes are in its open word (queue 19), so that the burst waits a cycle before its first request, and behind one whose three such descriptors are in its open word (queue 35), so that the burst starts as the word of Y arrives and sends at once.
+
+The bench's epoch model cannot place the epoch once it has run at one cycle an epoch, so drop flags under a limit after ``linked word ages`` go unjudged, and that case comes last. A queue whose head word has every slot sent and whose burst starts right behind a 4-cell burst that sends its open word, as in the cases of ``aging_wait`` but with four descriptors in that open word, still sends X and Y apart, because the word of Y is read only as the burst starts and the request ends at the end of the word of X. No run checks it.

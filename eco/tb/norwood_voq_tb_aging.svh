@@ -104,6 +104,8 @@ task automatic run_aging_wait();
   lane_held[0] = 0;
   wait_bursts();
   sent_word_ahead();
+  sent_word_ahead_behind(19, 27, 2);
+  sent_word_ahead_behind(35, 43, 3);
   aging_counts();
   aging_report(8, 2);
   final_checks();
@@ -401,4 +403,35 @@ task automatic sent_word_ahead();
       $display("NOTE %s: queue 4.11 request %h", test, aging_log[r].word);
   aging_logging = 0;
   expect_apart("sent word ahead", 4, 11, x, y, 0);
+endtask
+
+// as above, with the queue's burst starting behind a burst of another queue that sends the
+// descriptors of its open word, one a request, and ends: behind two the burst waits a cycle before
+// its first request, and behind three it starts as the word after X's arrives and sends at once
+task automatic sent_word_ahead_behind(int q, int other, int sent);
+  logic [23:0] x;
+  logic [23:0] y;
+  wait_epoch_value(0, 4);
+  aging_log.delete();
+  aging_logging = 1;
+  void'(push_case(5, 4, q, 9'h005, 4'd6, 20));
+  wait_cycles(30);
+  grant(0, 4, q, 4);
+  wait_cycles(270);
+  x = push_case(5, 4, q, 9'h005, 4'd6, 20);
+  wait_cycles(255);
+  y = push_case(5, 4, q, 9'h005, 4'd6, 20);
+  wait_cycles(20);
+  repeat (sent)
+    push_on(6, 4, other, 200);
+  wait_cycles(20);
+  grant(0, 4, other, 4);
+  wait_cycles(1);
+  grant(1, 4, q, 4);
+  wait_bursts();
+  foreach (aging_log[r])
+    if (aging_log[r].lane == 4)
+      $display("NOTE %s: queue 4.%0d request %h", test, aging_log[r].word[119:113], aging_log[r].word);
+  aging_logging = 0;
+  expect_apart("sent word ahead behind a burst", 4, q, x, y, 0);
 endtask
