@@ -77,7 +77,7 @@ A word whose descriptors have all been sent is returned to the allocator. The ru
 Revision aging
 ~~~~~~~~~~~~~~
 
-Revision aging is built from the base sources with the patch in ``eco/``, which adds three units and small hooks in the packer, the unpacker, the slice registers and the top. ``make aging-src`` applies it to a copy, and ``make aging-bench`` and ``make aging-synth`` run the bench and the synthesis on that copy. The flow beyond synthesis builds revision base only.
+Revision aging is built from the base sources with the patch in ``eco/``, which adds four units and small hooks in the packer, the unpacker, the slice registers and the top. ``make aging-src`` applies it to a copy, and ``make aging-bench`` and ``make aging-synth`` run the bench and the synthesis on that copy. The flow beyond synthesis builds revision base only.
 
 ================= ==========================================================================================
 Unit              Function
@@ -85,6 +85,7 @@ Unit              Function
 voq_aging         aging epoch, AGE_LIMITS, each queue's generation starts and head generation, drop counters
 voq_stale         stale flags of the four slots of one word
 voq_window_aging  generations of the contexts' head words and of the window's words, registered flags beside the offset loop
+voq_window_drop   a sent word's exit from the window once a word follows it, and the release of a burst's sent head word
 ================= ==========================================================================================
 
 A 4-bit stamp gives no age once a descriptor has waited past a wrap of the epoch, and a count of the epochs since a queue's last enqueue is reset by any later enqueue, which would make the older descriptors of that queue look fresh. The slice therefore counts generations, the 16 epochs from one wrap of the aging epoch to the next. The packer starts a new word with the first descriptor of each queue after a wrap, so that every word holds one generation, and ``voq_aging`` records that word's address as the queue's current start. At a wrap every current start becomes the previous start and the current start is cleared. An address with both upper bank bits set is no word and marks a queue with no start.
@@ -94,6 +95,8 @@ A word's generation, counted back from the current one, is 0, 1 or 2, where 2 st
 With its generation g, a descriptor's age A is exact. For g = 0, A = (E - S) mod 16. For g = 1, A = 16 + E - S, so the descriptor is stale at any limit when S is at most E, and otherwise when (E - S) mod 16 reaches the limit. For g = 2, A is at least 17, above every limit. No descriptor older than its limit therefore leaves unflagged, whatever its queue receives later, and the epoch period needs no bound. Descriptors are stamped with the aging epoch at the packer's decision, and the packer takes no descriptor in the last cycle before a wrap, so that a stamp and its word's generation never disagree.
 
 ``voq_stale`` forms the flags of the four window words and of the arriving word every cycle, from the registered words and the aging epoch and ahead of the window's shift, and the shift selects them as it selects the words. The word that a close linked, read beside the refresh of the closed word, arrives in the same cycle and enters the window behind it. It gets flags of its own, from its own slot ends and a generation taken from the refreshed word's along the chain, since the refreshed word's flags would mark another word's slots. Only the two words that the offset loop reads keep registered flags, as the slot ends of fresh descriptors and the slot ends of stale ones. The loop's length sum selects the first where base selects the slot ends, at the same depth, so aging adds no logic to the loop. Because the flags are formed again in every cycle, a word that waits in the window while ``req_ready`` is low never carries a flag from an earlier epoch. The words of a waiting burst hold no flags, and get them as the burst starts. The head generation's write is registered and forwarded to a grant that reads it in the next cycle, as the credit is, so that the loop does not reach the 128 enables.
+
+The offset loop reads the first two window words, so a request that starts in the second word cannot reach the third. In revision base it never needs to, because a closed word of fewer than four slots is always followed by a word of another header. A generation's first descriptor breaks that rule, since it starts a word even when it has the header of the word before. A closed word whose slots have all been sent therefore leaves the window as soon as a word follows it. In a cycle without a request the window shifts it out and releases it on the first release port. A burst that starts on such a head word with its second word held loads the window from the second word at slot offset 0, and the head word is released in the next cycle on the second release port. In that cycle a request that uses up both window words keeps the second one, as the last word is kept when nothing follows it, so no cycle releases more than two words. The shift and next offset of a cycle without a request, and the condition that keeps a word, are formed from registers, so the loop's path is not lengthened. A request can still end at a word closed by a generation's first descriptor when the word after it has not yet been read, because the loop asks for a further word only after a full word or inside a descriptor.
 
 The slice was synthesized in both revisions from the RTL of commit ``7a89cc6`` (``make slice-synth`` and ``make aging-synth``). Area is the synthesized area of cells and macros, and the cell area leaves out the macros' 6,329 um2 of Liberty area.
 

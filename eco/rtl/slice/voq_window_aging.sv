@@ -20,6 +20,7 @@ module voq_window_aging #(
     input  logic [2:0]   ring_head,
     input  logic         active,
     input  logic         start,
+    input  logic         start_drop,
     input  logic [2:0]   start_index,
     input  logic [10:0]  start_address [3],
     input  logic [127:0] start_word [3],
@@ -175,9 +176,12 @@ module voq_window_aging #(
         end
     end
 
-    // generations and flags of the words that a burst starts with
-    logic [1:0] start_generation [3];
-    logic [3:0] stale_start      [2];
+    // generations and flags of the words that a burst starts with, from the second word when the
+    // first is dropped; the chain still starts at the first, whose address sets the second's generation
+    logic [1:0]   start_generation [3];
+    logic [1:0]   load_generation  [2];
+    logic [127:0] load_word        [2];
+    logic [3:0]   stale_start      [2];
 
     always_comb begin
         logic [1:0] earlier;
@@ -187,12 +191,16 @@ module voq_window_aging #(
                                                 context_previous[start_index], context_current[start_index]);
             earlier = start_generation[k];
         end
+        for (int k = 0; k < 2; k++) begin
+            load_generation[k] = start_drop ? start_generation[k + 1] : start_generation[k];
+            load_word[k]       = start_drop ? start_word[k + 1] : start_word[k];
+        end
     end
 
     for (genvar k = 0; k < 2; k++) begin : g_start
         voq_stale u_stale (
-            .word       (start_word[k]),
-            .generation (start_generation[k]),
+            .word       (load_word[k]),
+            .generation (load_generation[k]),
             .epoch      (epoch_now),
             .limit      (limit_start),
             .stale      (stale_start[k])
@@ -202,12 +210,12 @@ module voq_window_aging #(
     // flags are formed again every cycle from the words and the epoch, so none is older than a cycle
     always_ff @(posedge clk) begin
         if (start) begin
-            for (int k = 0; k < 3; k++)
-                window_generation[k] <= generation_step(start_generation[k], wrap);
             for (int k = 0; k < 2; k++) begin
-                counted[k] <= start_word[k][116:113] & ~stale_start[k];
-                dropped[k] <= start_word[k][116:113] & stale_start[k];
+                window_generation[k] <= generation_step(load_generation[k], wrap);
+                counted[k]           <= load_word[k][116:113] & ~stale_start[k];
+                dropped[k]           <= load_word[k][116:113] & stale_start[k];
             end
+            window_generation[2] <= generation_step(start_generation[2], wrap);
         end else if (active) begin
             for (int k = 0; k < 4; k++)
                 window_generation[k] <= generation_step(after_generation[k], wrap);
