@@ -11,10 +11,13 @@ module voq_window_drop (
     input  logic        active,
     input  logic [1:0]  window_valid,
     input  logic        window_open,
+    input  logic [2:0]  window_count,
     input  logic        arrive,
     input  logic        arrive_refresh,
     output logic        start_drop,
     output logic        window_drop,
+    output logic        keep_one,
+    output logic        keep_two,
     output logic        spent_valid,
     output logic [10:0] spent_address
 );
@@ -36,6 +39,11 @@ module voq_window_drop (
 
     // in a cycle without a request the window shifts it out, on the release port that no request uses
     assign window_drop = active && window_valid[0] && !window_open && (window_valid[1] || (arrive && !arrive_refresh));
+
+    // a request that uses up the last held word keeps it, exhausted, when nothing arrives, because its
+    // link leads the chase; formed for each shift from registers, so that the loop only selects them
+    assign keep_one = window_count == 3'd1 && !(arrive && !arrive_refresh);
+    assign keep_two = (window_count == 3'd2 && !(arrive && !arrive_refresh)) || spent_valid;
 
     // the dropped head is released in the next cycle on the second release port, which that cycle's
     // request leaves free by keeping a second exhausted word
