@@ -254,7 +254,7 @@ The gate-level check runs each run from three random starts and from all ones. V
 Revision aging
 --------------
 
-``make aging-bench`` builds the bench of revision aging from the patched copy and runs the three aging runs below and every base run on it. These runs are not in ``design.json``, because the design there is revision base. In revision aging the scoreboard also checks every drop flag. For each descriptor sent it takes the range of aging epochs in which the request may have been formed, from the grant's acceptance, the lane's stalls and the requests that the slice and the top can hold in front of a stalled lane, and requires the flag to be set when the descriptor was stale over the whole range and clear when it was fresh over the whole range. A descriptor whose state changes inside the range is not judged, and neither is the rule that its request takes the longest run. Flags of header slots and of empty answers must be zero, stale descriptors count no bytes toward the 256-byte limit, and the eight DROP_COUNT registers of slice 0 must equal the flags seen.
+``make aging-bench`` builds the bench of revision aging from the patched copy and runs the three aging runs below and every base run on it. These runs are not in ``design.json``, because the design there is revision base. The closes run fails in revision aging. In its rounds with bursts in closed words only, slices 2, 3, 4 and 6 take 128 descriptors in 130 or 131 cycles, where the run allows 129. Revision aging's running burst reads on until its held slots cover four for every request left, without base's count of held words of fewer than four slots (implementation plan, Dequeue), and with base's count restored in a build made for the purpose every round takes 128 cycles and the run passes. In revision aging the scoreboard also checks every drop flag. For each descriptor sent it takes the range of aging epochs in which the request may have been formed, from the grant's acceptance, the lane's stalls and the requests that the slice and the top can hold in front of a stalled lane, and requires the flag to be set when the descriptor was stale over the whole range and clear when it was fresh over the whole range. A descriptor whose state changes inside the range is not judged, and neither is the rule that its request takes the longest run. Flags of header slots and of empty answers must be zero, stale descriptors count no bytes toward the 256-byte limit, and the eight DROP_COUNT registers of slice 0 must equal the flags seen.
 
 ============= ======================================================================= =====================================================================
 Run           Traffic                                                                 Checked beyond the scoreboard
