@@ -20,6 +20,7 @@ module voq_window_aging #(
     input  logic [2:0]   ring_head,
     input  logic         active,
     input  logic         start,
+    input  logic         start_drop,
     input  logic [2:0]   start_index,
     input  logic [10:0]  start_address [3],
     input  logic [127:0] start_word [3],
@@ -31,6 +32,9 @@ module voq_window_aging #(
     input  logic         arrive_refresh,
     input  logic [10:0]  arrive_address,
     input  logic [127:0] arrive_word,
+    input  logic         arrive_pair,
+    input  logic [10:0]  pair_address,
+    input  logic [127:0] pair_word,
     output logic [3:0]   counted [2],
     output logic [3:0]   dropped [2],
     output logic [1:0]   end_generation
@@ -93,12 +97,16 @@ module voq_window_aging #(
     assign limit_active = limits[4*context_queue[ring_head][2:0] +: 4];
     assign limit_start  = limits[4*context_queue[start_index][2:0] +: 4];
 
-    // stale flags of the held words and of the arrival at this epoch, ahead of the window's shift so
-    // that the flags take the words' own select and add nothing to the offset loop
+    // stale flags of the held words, of the arrival and of the word linked beside a refresh at this
+    // epoch, ahead of the window's shift so that the flags take the words' own select and add nothing
+    // to the offset loop
     logic [3:0] stale_held [4];
     logic [3:0] stale_arrival;
+    logic [3:0] stale_pair;
     logic [1:0] arrival_generation;
+    logic [1:0] pair_generation;
     logic       refresh_hit [4];
+    logic       pair_lands;
 
     always_comb begin
         arrival_generation = context_generation[ring_head];
@@ -108,9 +116,14 @@ module voq_window_aging #(
         end
         arrival_generation = generation_of(arrival_generation, arrive_address,
                                            context_previous[ring_head], context_current[ring_head]);
+        pair_generation    = generation_of(arrival_generation, pair_address,
+                                           context_previous[ring_head], context_current[ring_head]);
         for (int k = 0; k < 4; k++)
             refresh_hit[k] = arrive && arrive_refresh && window_valid[k] && window_address[k] == arrive_address;
     end
+
+    // the linked word takes the first free position, where a word that is not a refresh would go
+    assign pair_lands = arrive && arrive_refresh && arrive_pair;
 
     for (genvar k = 0; k < 4; k++) begin : g_held
         voq_stale u_stale (
@@ -130,6 +143,14 @@ module voq_window_aging #(
         .stale      (stale_arrival)
     );
 
+    voq_stale u_stale_pair (
+        .word       (pair_word),
+        .generation (pair_generation),
+        .epoch      (epoch_now),
+        .limit      (limit_active),
+        .stale      (stale_pair)
+    );
+
     // the window's shift, applied to generations and flags
     logic [3:0] counted_after [2];
     logic [3:0] dropped_after [2];
@@ -138,11 +159,15 @@ module voq_window_aging #(
         for (int k = 0; k < 4; k++) begin
             logic kept;
             kept = k + 32'(shift) < 4 && window_valid[k + 32'(shift)];
-            after_generation[k] = kept ? window_generation[k + 32'(shift)] : arrival_generation;
+            after_generation[k] = kept ? window_generation[k + 32'(shift)]
+                                : (pair_lands ? pair_generation : arrival_generation);
             if (k < 2) begin
                 if (kept && !refresh_hit[k + 32'(shift)]) begin
                     counted_after[k] = window_word[k + 32'(shift)][116:113] & ~stale_held[k + 32'(shift)];
                     dropped_after[k] = window_word[k + 32'(shift)][116:113] & stale_held[k + 32'(shift)];
+                end else if (!kept && pair_lands) begin
+                    counted_after[k] = pair_word[116:113] & ~stale_pair;
+                    dropped_after[k] = pair_word[116:113] & stale_pair;
                 end else begin
                     counted_after[k] = arrive_word[116:113] & ~stale_arrival;
                     dropped_after[k] = arrive_word[116:113] & stale_arrival;
@@ -151,9 +176,12 @@ module voq_window_aging #(
         end
     end
 
-    // generations and flags of the words that a burst starts with
-    logic [1:0] start_generation [3];
-    logic [3:0] stale_start      [2];
+    // generations and flags of the words that a burst starts with, from the second word when the
+    // first is dropped; the chain still starts at the first, whose address sets the second's generation
+    logic [1:0]   start_generation [3];
+    logic [1:0]   load_generation  [2];
+    logic [127:0] load_word        [2];
+    logic [3:0]   stale_start      [2];
 
     always_comb begin
         logic [1:0] earlier;
@@ -163,12 +191,16 @@ module voq_window_aging #(
                                                 context_previous[start_index], context_current[start_index]);
             earlier = start_generation[k];
         end
+        for (int k = 0; k < 2; k++) begin
+            load_generation[k] = start_drop ? start_generation[k + 1] : start_generation[k];
+            load_word[k]       = start_drop ? start_word[k + 1] : start_word[k];
+        end
     end
 
     for (genvar k = 0; k < 2; k++) begin : g_start
         voq_stale u_stale (
-            .word       (start_word[k]),
-            .generation (start_generation[k]),
+            .word       (load_word[k]),
+            .generation (load_generation[k]),
             .epoch      (epoch_now),
             .limit      (limit_start),
             .stale      (stale_start[k])
@@ -178,12 +210,12 @@ module voq_window_aging #(
     // flags are formed again every cycle from the words and the epoch, so none is older than a cycle
     always_ff @(posedge clk) begin
         if (start) begin
-            for (int k = 0; k < 3; k++)
-                window_generation[k] <= generation_step(start_generation[k], wrap);
             for (int k = 0; k < 2; k++) begin
-                counted[k] <= start_word[k][116:113] & ~stale_start[k];
-                dropped[k] <= start_word[k][116:113] & stale_start[k];
+                window_generation[k] <= generation_step(load_generation[k], wrap);
+                counted[k]           <= load_word[k][116:113] & ~stale_start[k];
+                dropped[k]           <= load_word[k][116:113] & stale_start[k];
             end
+            window_generation[2] <= generation_step(start_generation[2], wrap);
         end else if (active) begin
             for (int k = 0; k < 4; k++)
                 window_generation[k] <= generation_step(after_generation[k], wrap);
