@@ -35,6 +35,8 @@ module voq_window_aging #(
     input  logic         arrive_pair,
     input  logic [10:0]  pair_address,
     input  logic [127:0] pair_word,
+    input  logic         end_past,
+    input  logic [10:0]  past_link,
     output logic [3:0]   counted [2],
     output logic [3:0]   dropped [2],
     output logic [1:0]   end_generation
@@ -226,17 +228,27 @@ module voq_window_aging #(
         end
     end
 
-    // generation of the queue's head word after the burst, beside the head address
+    // generation of the queue's head word after the burst, beside the head address; a head that the
+    // burst has sent in full and that has closed is passed for the word after it, whose close can be
+    // the one in this cycle, so a mark in this cycle counts as the queue's current first word
+    logic [1:0]  after_head_generation;
+    logic [10:0] end_current;
+
+    assign end_current = (mark_valid && mark_queue == context_queue[ring_head]) ? mark_address
+                                                                                : context_current[ring_head];
+
     always_comb begin
         case (shift)
-            2'd0:    end_generation = window_generation[0];
-            2'd1:    end_generation = window_valid[1] ? window_generation[1]
-                                    : generation_of(window_generation[0], window_word[0][127:117],
-                                                    context_previous[ring_head], context_current[ring_head]);
-            default: end_generation = window_valid[2] ? window_generation[2]
-                                    : generation_of(window_generation[1], window_word[1][127:117],
-                                                    context_previous[ring_head], context_current[ring_head]);
+            2'd0:    after_head_generation = window_generation[0];
+            2'd1:    after_head_generation = window_valid[1] ? window_generation[1]
+                                           : generation_of(window_generation[0], window_word[0][127:117],
+                                                           context_previous[ring_head], context_current[ring_head]);
+            default: after_head_generation = window_valid[2] ? window_generation[2]
+                                           : generation_of(window_generation[1], window_word[1][127:117],
+                                                           context_previous[ring_head], context_current[ring_head]);
         endcase
+        end_generation = end_past ? generation_of(after_head_generation, past_link, context_previous[ring_head], end_current)
+                                  : after_head_generation;
     end
 
 endmodule
