@@ -284,7 +284,7 @@ The gate-level check runs each run from three random starts and from all ones. V
 Revision aging
 --------------
 
-``make aging-bench`` builds the bench of revision aging from the patched copy and runs the three aging runs below and every base run on it. These runs are not in ``design.json``, because the design there is revision base. The closes run fails in revision aging. In its rounds with bursts in closed words only, slices 2, 3, 4 and 6 take 128 descriptors in 130 or 131 cycles, where the run allows 129. Revision aging's running burst reads on until its held slots cover four for every request left, without base's count of held words of fewer than four slots (implementation plan, Dequeue), and with base's count restored in a build made for the purpose every round takes 128 cycles and the run passes. In revision aging the scoreboard also checks every drop flag. For each descriptor sent it takes the range of aging epochs in which the request may have been formed, from the grant's acceptance, the lane's stalls and the requests that the slice and the top can hold in front of a stalled lane, and requires the flag to be set when the descriptor was stale over the whole range and clear when it was fresh over the whole range. A descriptor whose state changes inside the range is not judged, and neither is the rule that its request takes the longest run. Flags of header slots and of empty answers must be zero, stale descriptors count no bytes toward the 256-byte limit, and the eight DROP_COUNT registers of slice 0 must equal the flags seen.
+``make aging-bench`` builds the bench of revision aging from the patched copy and runs the three aging runs below and every base run on it. These runs are not in ``design.json``, because the design there is revision base. The closes run fails in revision aging. In the third of its rounds with bursts in closed words only, slices 2, 3, 5, 6 and 7 take 128 descriptors in 131 to 134 cycles, where the run allows 129. Revision aging's running burst reads on until its held slots cover four for every request left, without base's count of held words of fewer than four slots (implementation plan, Dequeue). On an earlier base, before the free of a fully sent word at its close, a build with base's count restored took every round in 128 cycles and passed the run; that build has not been made on the present base. The random run fails in revision aging as in revision base, on lane 0 queue 5 with its first request 7 cycles after the grant was due, the late start of review finding R13, nine cycles earlier than in revision base; it was not traced further. In revision aging the scoreboard also checks every drop flag. For each descriptor sent it takes the range of aging epochs in which the request may have been formed, from the grant's acceptance, the lane's stalls and the requests that the slice and the top can hold in front of a stalled lane, and requires the flag to be set when the descriptor was stale over the whole range and clear when it was fresh over the whole range. A descriptor whose state changes inside the range is not judged, and neither is the rule that its request takes the longest run. Flags of header slots and of empty answers must be zero, stale descriptors count no bytes toward the 256-byte limit, and the eight DROP_COUNT registers of slice 0 must equal the flags seen.
 
 ============= ======================================================================= =====================================================================
 Run           Traffic                                                                 Checked beyond the scoreboard
@@ -326,6 +326,6 @@ linked word ages         slice 5 queue 127, limit 14, epochs of one cycle: 43 by
                          after that
 ======================== ================================================================ ================================================
 
-The cases of ``aging_wait`` run on slice 4 with epochs of 16 cycles. A queue's only descriptor D is sent by a grant 30 cycles after it, X comes 300 cycles after D, and Y 255 cycles after X, so that a wrap between them gives Y the header of X, epoch included, and starts a word with it. The word of D, with every slot sent, is the queue's head. A 4-cell grant 40 cycles after Y must send X and Y in one request. The grant comes alone (queue 11), one cycle behind a 4-cell grant of a queue whose two descriptors of 200 bytes are in its open word (queue 19), so that the burst waits a cycle before its first request, and behind one whose three such descriptors are in its open word (queue 35), so that the burst starts as the word of Y arrives and sends at once.
+The cases of ``aging_wait`` run on slice 4 with epochs of 16 cycles. A queue's only descriptor D is sent by a grant 30 cycles after it, X comes 300 cycles after D, and Y 255 cycles after X, so that a wrap between them gives Y the header of X, epoch included, and starts a word with it. The word of D, drained and with no burst of its queue, is restarted in place by X, which takes its slot 0, so the burst reads the word of X at offset zero and none of the cases starts a burst on a head word with every slot sent. A 4-cell grant 40 cycles after Y must send X and Y in one request. The grant comes alone (queue 11), one cycle behind a 4-cell grant of a queue whose two descriptors of 200 bytes are in its open word (queue 19), so that the burst waits a cycle before its first request, and behind one whose three such descriptors are in its open word (queue 35), so that the burst starts as the word of Y arrives and sends at once.
 
 The bench's epoch model cannot place the epoch once it has run at one cycle an epoch, so drop flags under a limit after ``linked word ages`` go unjudged, and that case comes last. A queue whose head word has every slot sent and whose burst starts right behind a 4-cell burst that sends its open word, as in the cases of ``aging_wait`` but with four descriptors in that open word, still sends X and Y apart, because the word of Y is read only as the burst starts and the request ends at the end of the word of X. No run checks it.
