@@ -19,7 +19,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100% | bench check |
 | closes every cycle | 99% of cycles | 128 descriptors in 128 cycles in every round of the closes run, and 34 in 34 beside reads of empty queues; 88.2% with bursts reading open words beside a close every cycle (`make bench-open-reads-rate`, listed as `open_reads_enqueue_pct`) | bench check, testbench document |
 | CI (`make test`) | under 180 minutes, aim 20 | passed in 102 minutes at `4b278c7`; since then it also builds and runs revision aging's bench beside the slice's synthesis, and this tree has not been through a whole CI run | CI at `4b278c7` |
-| bench runs | all pass, under 40 s together | 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), 31 s at each level on a quiet machine | random_9814faa |
+| bench runs | all pass, under 40 s together | 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), the runs taking 28 s at the top and 30 s at the slice | random_9814faa |
 | coverage, mutants | coverage figure; mutants 85% of all, 70% of control | no figure at either level: the random run fails with no mutant on and in the coverage build (listed); the last figures, 25 of 30 mutants at the slice (`7cc6cfb`) and 99.2% of lines (`950ce40`), are of the frozen RTL's earlier bench | `signoff/pending` |
 | slice utilization | 55% with revision aging | present RTL (base) 49% placed; frozen RTL 48% placed and 51% after the clock tree and global routing; revision aging 58% estimated from its synthesis (17.9% more cell area), not yet placed, over the target and listed | layout_22c4d6e, slice_route_1a35cd5 |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um | top_route_b025c87 |
