@@ -94,6 +94,7 @@ ffa8c36 top   global route -731      -536.3    -147 (FF) 0        not run       
 ffa8c36 top   detail route not read  not read  not read  n/a      1                35,577  not measured             `top_route_ffa8c36`
 edc7589 slice placement    -1,260    -4,550    +13.5     not run  not run          125,121 24,576 um2, 48%          `layout_22c4d6e`
 22c4d6e slice placement    -1,179    -4,470    +39.8     not run  not run          128,194 25,094 um2, 49%          `layout_22c4d6e`
+22c4d6e slice clock tree   -1,191    -4,657    +9.6 (FF) not run  not run          128,194 26,396 um2, 52%          `layout_22c4d6e`
 22c4d6e top   placement    -655      -241.8    +41.5     not run  not run          35,577  425,411 um2, 73% of core `layout_22c4d6e`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 

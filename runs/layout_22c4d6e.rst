@@ -16,6 +16,7 @@ frozen    slice placement (``950ce40``)      60 min   -1,130    -3,947    +39.8 
 edc7589   slice placement                    60 min   -1,260    -4,550    +13.5     125,121     48%
 22c4d6e   slice synthesis                    21 min   n/a       n/a       n/a       128,194     n/a
 22c4d6e   slice placement                    36 min   -1,179    -4,470    +39.8     128,194     49%
+22c4d6e   slice clock tree                   15 min   -1,191    -4,657    +9.6 (FF) 128,194     52%
 frozen    top   placement (``ffa8c36``)      n/a      -679      -253.6    +42.9     35,577      73%
 22c4d6e   top   placement                    47 min   -655      -241.8    +41.5     35,577      73%
 ========= ===== ============================ ======== ========= ========= ========= =========== ========
@@ -31,7 +32,7 @@ The worst placed path of ``22c4d6e`` runs from the packer's registered view of t
     Endpoint: u_unpacker.context_close_word[1][4]$_DFFE_PP_
                                    -1179.06   slack (VIOLATED)
 
-The next endpoints are the same record of context 1 and the window's header compare, within 15 ps. On the merge of ``edc7589`` the worst path was the link chase from bank 3's read data into bank 2's write buffer (-1,260 ps), the path of review finding R12, as on the frozen RTL. The spread between the two builds is within what placement alone moves, so neither mend is shown to have lengthened the slice's worst path, and none of them has been timed with a clock tree or routing.
+The next endpoints are the same record of context 1 and the window's header compare, within 15 ps. On the merge of ``edc7589`` the worst path was the link chase from bank 3's read data into bank 2's write buffer (-1,260 ps), the path of review finding R12, as on the frozen RTL. The spread between the two builds is within what placement alone moves, so neither mend is shown to have lengthened the slice's worst path. After the clock tree (``make THREADS=6 slice-grt``, which builds the chains, views and tree first) setup is -1,191 ps and hold +13.0 ps at SS and +9.6 ps at FF. Its global routing was still in its extra iterations for overflow when this record was written.
 
 Top
 ---
@@ -46,4 +47,4 @@ Its worst placed paths end at the grant queues' entries of slices 7 and 0 (-655 
 Not run
 -------
 
-The clock trees, routing, ECO, fill, GDS, hand-off views and sign-off of either level, the top on the views of the slice of ``22c4d6e``, and revision aging's layout.
+The top's clock tree, the slice's global routing to its end, detailed routing, ECO, fill, GDS, hand-off views and sign-off of either level, the top on the views of the slice of ``22c4d6e``, and revision aging's layout.

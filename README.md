@@ -8,11 +8,11 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, each with a bench case that fails before it (RTL freeze, below). The present RTL is synthesized and placed at both levels and has not been routed (layout_22c4d6e). Figures of routing, ECO and sign-off come from the frozen RTL before the mends and say so, and bench figures from the present RTL.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, each with a bench case that fails before it (RTL freeze, below). The present RTL is synthesized and placed at both levels, the slice has its clock tree, and neither has been routed (layout_22c4d6e). Figures of routing, ECO and sign-off come from the frozen RTL before the mends and say so, and bench figures from the present RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -1,179 ps placed; frozen RTL: -1,130 ps placed, -1,631 ps after global routing, -1,798 ps with hold -61 ps at SS and -106 ps at FF on extracted parasitics after its ECO | layout_22c4d6e, slice_route_1a35cd5, slice_eco_014049c |
+| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -1,179 ps placed and -1,191 ps after the clock tree (hold +9.6 ps at FF); frozen RTL: -1,130 ps placed, -1,631 ps after global routing, -1,798 ps with hold -61 ps at SS and -106 ps at FF on extracted parasitics after its ECO | layout_22c4d6e, slice_route_1a35cd5, slice_eco_014049c |
 | core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -655 ps placed, on the placed views of the slice of `edc7589`; frozen RTL: -679 ps placed and -731 ps after global routing with no overflow | layout_22c4d6e, top_route_ffa8c36 |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 in the workload run; 7 in the random run (below) | bench check |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.99% | bench check |
@@ -21,7 +21,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | CI (`make test`) | under 180 minutes, aim 20 | passed in 102 minutes at `4b278c7`; since then it also builds and runs revision aging's bench beside the slice's synthesis, and this tree has not been through a whole CI run | CI at `4b278c7` |
 | bench runs | all pass, under 40 s together | 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), the runs taking 28 s at the top and 30 s at the slice | random_9814faa |
 | coverage, mutants | coverage figure; mutants 85% of all, 70% of control | no figure at either level: the random run fails with no mutant on and in the coverage build (listed); the last figures, 25 of 30 mutants at the slice (`7cc6cfb`) and 99.2% of lines (`950ce40`), are of the frozen RTL's earlier bench | `signoff/pending` |
-| slice utilization | 55% with revision aging | present RTL (base) 49% placed; frozen RTL 48% placed and 51% after the clock tree and global routing; revision aging 58% estimated from its synthesis (17.9% more cell area), not yet placed, over the target and listed | layout_22c4d6e, slice_route_1a35cd5 |
+| slice utilization | 55% with revision aging | present RTL (base) 49% placed and 52% after the clock tree; frozen RTL 48% placed and 51% after the clock tree and global routing; revision aging 58% estimated from its synthesis (17.9% more cell area), not yet placed, over the target and listed | layout_22c4d6e, slice_route_1a35cd5 |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um | top_route_b025c87 |
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | top_route_b025c87 |
 | pin sides | enqueue and configuration west, requests east, grants south | as specified | top_route_b025c87 |
@@ -47,7 +47,7 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start.
 - Configuration behind a full slice. A slice whose grants are disabled frees no word, so once it reaches its reserve the descriptors for it hold their streams and a packet behind them on stream 0 is never taken. The specification forbids disabling a slice's grants while descriptors for it can still arrive, unless its enqueue is disabled too.
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share, and the top has not been judged at its real load.
-- Not run on the present RTL: clock trees, routing, ECO, fill, GDS, hand-off views, sign-off at either level, flat timing, the summed drop, the comparison of both revisions' outlines and pins, and `make signoff` from a clean checkout.
+- Not run on the present RTL: the top's clock tree, routing, ECO, fill, GDS, hand-off views, sign-off at either level, flat timing, the summed drop, the comparison of both revisions' outlines and pins, and `make signoff` from a clean checkout.
 
 ## RTL freeze
 
