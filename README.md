@@ -21,7 +21,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | CI (`make test`) | under 180 minutes, aim 20 | passed in 102 minutes at `4b278c7`; since then it also builds and runs revision aging's bench beside the slice's synthesis, and this tree has not been through a whole CI run | CI at `4b278c7` |
 | bench runs | all pass, under 40 s together | 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), the runs taking 28 s at the top and 30 s at the slice | random_9814faa |
 | coverage, mutants | coverage figure; mutants 85% of all, 70% of control | no figure at either level: the random run fails with no mutant on and in the coverage build (listed); the last figures, 25 of 30 mutants at the slice (`7cc6cfb`) and 99.2% of lines (`950ce40`), are of the frozen RTL's earlier bench | `signoff/pending` |
-| slice utilization | 55% with revision aging | present RTL (base) 49% placed and 52% after the clock tree; frozen RTL 48% placed and 51% after the clock tree and global routing; revision aging 58% estimated from its synthesis (17.9% more cell area), not yet placed, over the target and listed | layout_22c4d6e, slice_route_1a35cd5 |
+| slice utilization | 55% with revision aging | present RTL (base) 49% placed and 52% after the clock tree; frozen RTL 48% placed and 51% after the clock tree and global routing; revision aging 58% estimated from its synthesis (17.5% more cell area at `c655fb2`), not yet placed, over the target and listed | layout_22c4d6e, slice_route_1a35cd5 |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um | top_route_b025c87 |
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | top_route_b025c87 |
 | pin sides | enqueue and configuration west, requests east, grants south | as specified | top_route_b025c87 |
@@ -30,7 +30,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | SLVT share | at most 25% of cells | frozen RTL: slice 8.33%, top 5.41%, whole block 8.19% | slice_route_5c846bc, top_route_b025c87 |
 | scan | 8 chains, full scan | frozen RTL: top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain; the slice's shift simulation passes with 12,993 flops in 8 chains | top_route_82c6eb1, slice_signoff_014049c |
 | static IR drop | 3% (0.5% slice, 2.5% top) | frozen RTL's slice 0.93% on VDD and 0.89% on VSS at 79.7 mW (listed); the top has no figure at its real load, since its last run (2.21% on VDD) counted the slices as drawing nothing | slice_signoff_014049c |
-| revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 13 of 15 (the closes run takes 131 to 134 cycles for a round of 128 descriptors, and the random run fails by R13's late first request, both listed under `aging_bench`); not synthesized on the present RTL (at `7a89cc6` it had 17.9% more cell area than base); outlines and pins not yet compared (`make compare-def`) | testbench document |
+| revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 13 of 15 (the closes run takes 131 to 134 cycles for a round of 128 descriptors, and the random run fails by R13's late first request, both listed under `aging_bench`); synthesized on the frozen RTL with its window mends at `c655fb2`, 147,838 cells against base's 127,418 and 17.5% more cell area, and not on the present RTL; outlines and pins not yet compared (`make compare-def`) | testbench document |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees from the floorplan, balanced to the plan's 12 ps between regions and 8 ps late to 12 ps early for the slices' clock pins (met at SS on the frozen RTL's top, regions within 2.4 ps and slices 0.5 to 7.0 ps early, but 29 to 53 ps early at FF) | slice_route_5c846bc, top_clock_7d7ead5 |
 | routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | present RTL: not routed. Frozen RTL: the slice routed with no violation, its ECO, fill, GDS and whole sign-off SIGNOFF OPEN with 18 checks passed (drc, lvs, routing, equiv and power among them) and every failure listed; the top routed in detail on that slice's early views with one short left and no ECO | slice_signoff_014049c, top_route_ffa8c36 |
 
@@ -40,7 +40,7 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 
 - Slice timing. The worst placed path of the present RTL runs from the packer's view of the grant's queue into a grant context's record of its queue's first close (-1,179 ps). On the merge of the first three mends the worst was the chase of an arriving word's link from a bank's read data into the allocator and a bank's write buffer (-1,260 ps), the path of review finding R12.
 - Top timing. The worst placed paths end at the grant queues' entries, fed from the grant pins' side through an empty queue's bypass (-655 ps), and the reset synchronisers' clear inputs miss their bound by 229 ps at placement.
-- Size. The slice has 128,194 cells at synthesis against the plan's 52,000, and the size check counts 113,460 without buffers and ties on the frozen RTL's final slice against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds about 17.9% of cell area, where the requirements estimate 2,000 cells, and its utilization in the frozen outline is estimated at 58% against 55%.
+- Size. The slice has 128,194 cells at synthesis against the plan's 52,000, and the size check counts 113,460 without buffers and ties on the frozen RTL's final slice against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds about 17.5% of cell area, where the requirements estimate 2,000 cells, and its utilization in the frozen outline is estimated at 58% against 55%.
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
 - Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 88.2% of the offered cycles, because one read port serves both.
 - Coverage and mutants have no figure while the random run fails.
