@@ -44,7 +44,7 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
 - Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 88.2% of the offered cycles, because one read port serves both.
 - Coverage and mutants have no figure while the random run fails.
-- Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start.
+- Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start. A request of revision aging can still end at a word that a wrap closed before the next word is read, which no run checks (`aging_request_early_end`).
 - Configuration behind a full slice. A slice whose grants are disabled frees no word, so once it reaches its reserve the descriptors for it hold their streams and a packet behind them on stream 0 is never taken. The specification forbids disabling a slice's grants while descriptors for it can still arrive, unless its enqueue is disabled too.
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share, and the top has not been judged at its real load.
 - Not run on the present RTL: the top's clock tree, routing, ECO, fill, GDS, hand-off views, sign-off at either level, flat timing, the summed drop, the comparison of both revisions' outlines and pins, and `make signoff` from a clean checkout.
