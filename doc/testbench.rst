@@ -155,9 +155,9 @@ After four rounds the test counts, over 6,000 cycles, the cycles in which each s
 Coverage and mutants
 --------------------
 
-Both checks need every run to pass with no mutant on, so neither gives a verdict while a run fails. CI runs each at both levels (``ci-coverage`` and ``ci-mutants``) and prints them as open while their rows stand in ``signoff/pending``.
+Both checks need every run to pass with no mutant on in their own builds. CI runs each at both levels (``ci-coverage`` and ``ci-mutants``), and prints a check as open while its rows stand in ``signoff/pending``. The mutants check has no verdict, because its random run fails by R13's late first request. The coverage build draws the random run's traffic differently, and there every run passes.
 
-Coverage was measured on a copy of the bench whose rate checks in the closes and review runs print instead of failing, which leaves every run's traffic unchanged. Both levels pass with 99.9% of lines, and with 99.5% (slice) and 99.6% (top) of branches. Three points are not reached. The slice's default read arm cannot be reached from the top, whose decoder answers unmapped slice addresses itself. The unpacker's clamp of a lead above 15 cycles needs more than 15 requests owed ahead of a waiting grant, and the arrival into a full window in the unpacker's window update was not shown to be reachable. No exclusion is used.
+The coverage check at ``5780766`` passes at both levels with no exclusion: 99.77% of lines and 99.73% of branches at the slice, and 99.81% and 99.77% at the top. Two points are not reached. The slice's default read arm cannot be reached from the top, whose decoder answers unmapped slice addresses itself, and no slice run reads an unmapped address either. No run defers two rows in one cycle in the allocator, which needs two rows freed while their closes wait in the close queue, so the second deferred row is not exercised.
 
 The mutants check reads the slice through Yosys, puts the mutant in every slice of the top and simulates Yosys's Verilog in Verilator, with every register and memory starting at all ones. The packer stores its slots through constant selects, because Verilator evaluates wrongly the part-selects with a negative base that Yosys writes for variable ones, and with them the runs pass with no mutant on.
 

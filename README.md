@@ -20,7 +20,8 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | closes every cycle | 99% of cycles | 128 descriptors in 128 cycles in every round of the closes run, and 34 in 34 beside reads of empty queues; 88.2% with bursts reading open words beside a close every cycle (`make bench-open-reads-rate`, listed as `open_reads_enqueue_pct`) | bench check, testbench document |
 | CI (`make test`) | under 180 minutes, aim 20 | passed in 102 minutes at `4b278c7`; since then it also builds and runs revision aging's bench beside the slice's synthesis, and this tree has not been through a whole CI run | CI at `4b278c7` |
 | bench runs | all pass, under 40 s together | 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), the runs taking 28 s at the top and 30 s at the slice | random_9814faa |
-| coverage, mutants | coverage figure; mutants 85% of all, 70% of control | no figure at either level: the random run fails with no mutant on and in the coverage build (listed); the last figures, 25 of 30 mutants at the slice (`7cc6cfb`) and 99.2% of lines (`950ce40`), are of the frozen RTL's earlier bench | `signoff/pending` |
+| coverage | coverage figure | slice 99.77% of lines and 99.73% of branches, top 99.81% and 99.77%, with no exclusion; the random run passes in the coverage build, whose draws differ from the bench check's | coverage check at `5780766` |
+| mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed); the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | `signoff/pending` |
 | slice utilization | 55% with revision aging | present RTL (base) 49% placed and 52% after the clock tree; frozen RTL 48% placed and 51% after the clock tree and global routing; revision aging 58% estimated from its synthesis (17.5% more cell area at `c655fb2`), not yet placed, over the target and listed | layout_22c4d6e, slice_route_1a35cd5 |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um | top_route_b025c87 |
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | top_route_b025c87 |
@@ -43,7 +44,7 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Size. The slice has 128,194 cells at synthesis against the plan's 52,000, and the size check counts 113,460 without buffers and ties on the frozen RTL's final slice against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds about 17.5% of cell area, where the requirements estimate 2,000 cells, and its utilization in the frozen outline is estimated at 58% against 55%.
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
 - Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 88.2% of the offered cycles, because one read port serves both.
-- Coverage and mutants have no figure while the random run fails.
+- Mutants have no figure while the random run fails. Coverage misses the allocator's second row deferred in one cycle, which no run reaches.
 - Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start. A request of revision aging can still end at a word that a wrap closed before the next word is read, which no run checks (`aging_request_early_end`).
 - Configuration behind a full slice. A slice whose grants are disabled frees no word, so once it reaches its reserve the descriptors for it hold their streams and a packet behind them on stream 0 is never taken. The specification forbids disabling a slice's grants while descriptors for it can still arrive, unless its enqueue is disabled too.
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share, and the top has not been judged at its real load.
