@@ -26,6 +26,7 @@ global_route -congestion_iterations 100 -congestion_report_file $report.congesti
 # gcells, and the repair took 70 minutes for 203 buffers
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
+write_db $build/5_1_grt_before_repair.odb
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
