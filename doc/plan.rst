@@ -98,16 +98,16 @@ With its generation g, a descriptor's age A is exact. For g = 0, A = (E - S) mod
 
 The offset loop reads the first two window words, so a request that starts in the second word cannot reach the third. In revision base it never needs to, because a closed word of fewer than four slots is always followed by a word of another header. A generation's first descriptor breaks that rule, since it starts a word even when it has the header of the word before. A closed word whose slots have all been sent therefore leaves the window as soon as a word follows it. In a cycle without a request the window shifts it out and releases it on the first release port. A burst that starts on such a head word with its second word held loads the window from the second word at slot offset 0, and the head word is released in the next cycle on the second release port. In that cycle a request that uses up both window words keeps the second one, as the last word is kept when nothing follows it, so no cycle releases more than two words. The shift and next offset of a cycle without a request, and the condition that keeps a word, are formed from registers, so the loop's path is not lengthened. A request can still end at a word closed by a generation's first descriptor when the word after it has not yet been read, because the loop asks for a further word only after a full word or inside a descriptor.
 
-The slice was synthesized in both revisions from the frozen base RTL with the patch of commit ``c655fb2`` (``make slice-synth`` and ``make aging-synth``). Area is the synthesized area of cells and macros, and the cell area leaves out the macros' 6,329 um2 of Liberty area.
+The slice was synthesized in both revisions from the RTL of ``22c4d6e`` with the patch in ``eco/`` (``make slice-synth`` and ``make aging-synth``). Area is the synthesized area of cells and macros, and the cell area leaves out the macros' 6,329 um2 of Liberty area.
 
 ========== ======== ========== =========== ============ ================
 Revision   Cells    Flip-flops Clock gates Area (um2)   Cell area (um2)
 ========== ======== ========== =========== ============ ================
-base       127,418  12,993     541         21,249       14,920
-aging      147,838  16,550     807         23,860       17,531
+base       128,194  13,302     541         21,517       15,188
+aging      149,357  16,859     807         23,997       17,668
 ========== ======== ========== =========== ============ ================
 
-Revision aging adds 20,420 cells, 3,557 flip-flops and 17.5% of cell area, where the requirements estimate about 2,000 cells. The cell count moves by about 2,400 between sources of the same logic, since the patch of ``5d843f2``, which differs only in the module that forms two signals, gave 145,447 cells, and the patch before the window's linked-word flags and sent-word exit gave 146,169 cells and 16,538 flip-flops. The two starts and the head generation of each queue in ``voq_aging`` are 3,072 of the flip-flops, and each of them is read through a 128-way select. Both revisions share one outline, so it is sized from revision aging, as derived under `Slice`_ below.
+Revision aging adds 21,163 cells, 3,557 flip-flops and 16.3% of cell area, where the requirements estimate about 2,000 cells. The cell count moves by about 2,400 between sources of the same logic, since on the frozen RTL the patch of ``5d843f2``, which differs only in the module that forms two signals, gave 145,447 cells against 147,838 at ``c655fb2``. The two starts and the head generation of each queue in ``voq_aging`` are 3,072 of the flip-flops, and each of them is read through a 128-way select. Both revisions share one outline, so it is sized from revision aging, as derived under `Slice`_ below.
 
 Top
 ---
@@ -146,7 +146,7 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a rectangle sized for 55% utilization with the revision aging RTL after the routing stages. Utilization counts standard cells, taps and macros over the core area. The placement and clock tree of the base RTL of ``7a89cc6`` on the earlier outline of 206.0 by 153.1 um (run record Slice of 7a89cc6 to detailed routing) used 24,317 um2 after the clock tree, of which 17,856 um2 were standard cells and taps, 1.31 times the synthesized cell area. The same factor on revision aging's cell area, with 3% for the repair of the routing stages, gives 21,684 um2, and with the macros 28,145 um2. At 55% that is a core of 51,170 um2. The frozen base RTL, larger than that of ``7a89cc6``, measures 48% placed and 51% after the clock tree and global routing in this outline (run record Slice of the frozen RTL to detailed routing). Revision aging's 17.5% more cell area (Revisions, above) on the standard cells and taps then gives about 58%, over the 55% target. The outline and pins stay frozen, and the miss is listed.
+The slice is a rectangle sized for 55% utilization with the revision aging RTL after the routing stages. Utilization counts standard cells, taps and macros over the core area. The placement and clock tree of the base RTL of ``7a89cc6`` on the earlier outline of 206.0 by 153.1 um (run record Slice of 7a89cc6 to detailed routing) used 24,317 um2 after the clock tree, of which 17,856 um2 were standard cells and taps, 1.31 times the synthesized cell area. The same factor on revision aging's cell area, with 3% for the repair of the routing stages, gives 21,684 um2, and with the macros 28,145 um2. At 55% that is a core of 51,170 um2. The frozen base RTL, larger than that of ``7a89cc6``, measures 48% placed and 51% after the clock tree and global routing in this outline (run record Slice of the frozen RTL to detailed routing). The base RTL of ``22c4d6e`` measures 49% placed and 52% after the clock tree (run record Slice and top of the mended RTL to placement). Revision aging's 16.3% more cell area (Revisions, above) on its standard cells and taps then gives about 58%, over the 55% target. The outline and pins stay frozen, and the miss is listed.
 
 The slice is 52.6 um wider than tall, so that the top, with four slices across and two rows under the band, comes out at 2:1. The core is 1.08 um inside the outline on each side, the width is a whole number of 0.432 um steps (eight sites and nine M5 tracks) and the height a whole number of rows.
 

@@ -156,3 +156,4 @@ Runs that decided something have a record:
 * `top_route_ffa8c36`: the top on the routed slice's early views, whose global route left 5,848 overflow where the middle channels cross and the placer had drawn the eight grant queues, and none once each queue stands beside its column and a tenth of the capacity above M2 is held back.
 * `layout_22c4d6e`: the slice and top of the mended RTL placed, the slice's worst path from the packer's view of the grant's queue into a grant context's record of its queue's close (-1,179 ps), and the top on the placed views of the slice of ``edc7589``.
 * `top_clock_7d7ead5`: the top's clock tree balanced to the plan's figures, regions within 2.4 ps and the slices' clock pins 0.5 to 7.0 ps early.
+* `aging_22c4d6e`: revision aging synthesized on the mended RTL (149,357 cells, 16.3% more cell area than base) and both revisions' floorplan outlines and pins equal at both levels.

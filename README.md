@@ -31,7 +31,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | SLVT share | at most 25% of cells | frozen RTL: slice 8.33%, top 5.41%, whole block 8.19% | slice_route_5c846bc, top_route_b025c87 |
 | scan | 8 chains, full scan | frozen RTL: top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain; the slice's shift simulation passes with 12,993 flops in 8 chains | top_route_82c6eb1, slice_signoff_014049c |
 | static IR drop | 3% (0.5% slice, 2.5% top) | frozen RTL's slice 0.93% on VDD and 0.89% on VSS at 79.7 mW (listed); the top has no figure at its real load, since its last run (2.21% on VDD) counted the slices as drawing nothing | slice_signoff_014049c |
-| revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 13 of 15 (the closes run takes 131 to 134 cycles for a round of 128 descriptors, and the random run fails by R13's late first request, both listed under `aging_bench`); synthesized on the frozen RTL with its window mends at `c655fb2`, 147,838 cells against base's 127,418 and 17.5% more cell area, and not on the present RTL; outlines and pins not yet compared (`make compare-def`) | testbench document |
+| revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 13 of 15 (the closes run takes 131 to 134 cycles for a round of 128 descriptors, and the random run fails by R13's late first request, both listed under `aging_bench`); synthesized on the present RTL, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, aging_22c4d6e |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees from the floorplan, balanced to the plan's 12 ps between regions and 8 ps late to 12 ps early for the slices' clock pins (met at SS on the frozen RTL's top, regions within 2.4 ps and slices 0.5 to 7.0 ps early, but 29 to 53 ps early at FF) | slice_route_5c846bc, top_clock_7d7ead5 |
 | routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | present RTL: not routed. Frozen RTL: the slice routed with no violation, its ECO, fill, GDS and whole sign-off SIGNOFF OPEN with 18 checks passed (drc, lvs, routing, equiv and power among them) and every failure listed; the top routed in detail on that slice's early views with one short left and no ECO | slice_signoff_014049c, top_route_ffa8c36 |
 
@@ -48,7 +48,7 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start. A request of revision aging can still end at a word that a wrap closed before the next word is read, which no run checks (`aging_request_early_end`).
 - Configuration behind a full slice. A slice whose grants are disabled frees no word, so once it reaches its reserve the descriptors for it hold their streams and a packet behind them on stream 0 is never taken. The specification forbids disabling a slice's grants while descriptors for it can still arrive, unless its enqueue is disabled too.
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share, and the top has not been judged at its real load.
-- Not run on the present RTL: the top's clock tree, routing, ECO, fill, GDS, hand-off views, sign-off at either level, flat timing, the summed drop, the comparison of both revisions' outlines and pins, and `make signoff` from a clean checkout.
+- Not run on the present RTL: the top's clock tree, routing, ECO, fill, GDS, hand-off views, sign-off at either level, flat timing, the summed drop, and `make signoff` from a clean checkout.
 
 ## RTL freeze
 
