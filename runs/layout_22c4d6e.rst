@@ -17,8 +17,11 @@ edc7589   slice placement                    60 min   -1,260    -4,550    +13.5 
 22c4d6e   slice synthesis                    21 min   n/a       n/a       n/a       128,194     n/a
 22c4d6e   slice placement                    36 min   -1,179    -4,470    +39.8     128,194     49%
 22c4d6e   slice clock tree                   15 min   -1,191    -4,657    +9.6 (FF) 128,194     52%
+22c4d6e   slice global route, before repair  18 min   -2,328    -6,275    -433 (SS) 128,194     52%
+22c4d6e   slice global route                 17 min   -1,663    -5,734    -433 (SS) 128,194     52%
 frozen    top   placement (``ffa8c36``)      n/a      -679      -253.6    +42.9     35,577      73%
 22c4d6e   top   placement                    47 min   -655      -241.8    +41.5     35,577      73%
+22c4d6e   top   placement, own views         n/a      -764      -286.3    +42.0     35,577      73%
 ========= ===== ============================ ======== ========= ========= ========= =========== ========
 
 Cells are those of synthesis. Utilization counts standard cells, taps and macros over the core. The allocator's deferral of rows whose close waits adds about 3,000 cells at synthesis (125,121 at ``edc7589`` against 128,194).
@@ -32,7 +35,26 @@ The worst placed path of ``22c4d6e`` runs from the packer's registered view of t
     Endpoint: u_unpacker.context_close_word[1][4]$_DFFE_PP_
                                    -1179.06   slack (VIOLATED)
 
-The next endpoints are the same record of context 1 and the window's header compare, within 15 ps. On the merge of ``edc7589`` the worst path was the link chase from bank 3's read data into bank 2's write buffer (-1,260 ps), the path of review finding R12, as on the frozen RTL. The spread between the two builds is within what placement alone moves, so neither mend is shown to have lengthened the slice's worst path. After the clock tree (``make THREADS=6 slice-grt``, which builds the chains, views and tree first) setup is -1,191 ps and hold +13.0 ps at SS and +9.6 ps at FF. Its global routing was still in its extra iterations for overflow when this record was written.
+The next endpoints are the same record of context 1 and the window's header compare, within 15 ps. On the merge of ``edc7589`` the worst path was the link chase from bank 3's read data into bank 2's write buffer (-1,260 ps), the path of review finding R12, as on the frozen RTL. The spread between the two builds is within what placement alone moves, so neither mend is shown to have lengthened the slice's worst path. After the clock tree (``make THREADS=6 slice-grt``, which builds the chains, views and tree first) setup is -1,191 ps and hold +13.0 ps at SS and +9.6 ps at FF. 
+Global routing
+~~~~~~~~~~~~~~
+
+The global route was run again with ``make THREADS=8 slice-grt`` at ``9074443``, which also writes the database before the stage's slew repair. It ended with no overflow after 24 extra iterations, in 18 minutes, with usage at 41.4%::
+
+    M2             1178426        627156           53.22%             0 /  0 /  0
+    M3             1577264        833622           52.85%             0 /  0 /  0
+    Total          6454394       2674675           41.44%             0 /  0 /  0
+
+Setup fell from -1,191 ps after the clock tree to -2,328 ps on the global routes, and hold from +13.0 ps to -433 ps at SS. The slew repair inserted 1,612 buffers on 843 nets and brought setup to -1,663 ps, and left hold as it was, since hold is repaired in the ECO stage.
+
+The extra iterations removed the overflow by detours. On the routed database, 1,727 nets have guides whose extent exceeds their pins' by more than 20 um, up to 174 um for a net of two pins 27 um apart. All but one of them have a pin below y = 100 um, among the bank pairs, which hold the banks' write buffers and the contexts' held words, and 1,017 of them lie at the east pair. 36 are clock nets. The leaf of the clock of bank 3's write buffer entry 1 spans 55 um of sinks and its guides 127 by 99 um, which puts 397 ps of wire between its buffer and a flop's clock pin and 1,190 ps of slew there. That late clock makes the hold miss: the scan path from entry 2 into entry 1 arrives 433 ps before the late clock's hold edge::
+
+    Startpoint: u_bank_ctl.u_bank_3.u_buffer.g_held[2].stored_word[11]$_DFF_P_
+    Endpoint: u_bank_ctl.u_bank_3.u_buffer.g_held[1].stored_word[11]$_DFF_P_
+     396.56  868.71 ^ u_bank_ctl.u_bank_3.u_buffer.g_held[1].stored_word[11]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                   -433.45   slack (VIOLATED)
+
+The worst setup path after the repair runs from bank 0's write buffer row to a grant context's held word (-1,663 ps). A session that reconnected one pin of each of the 36 clock nets inside an incremental global route, with every layer's adjustment at zero, left all 36 on the same guides and the slack unchanged, so the incremental router does not route a net again for that. The cause is the crowding among the bank pairs, which only a new placement can relieve: keeping the write buffers and held words in the channels at a lower density, or the clock leaves of each write buffer entry near their flops. Neither was tried, since a placement and clock tree cost an hour before the three hours of detailed routing. Detailed routing was started on this database.
 
 Top
 ---
@@ -47,4 +69,4 @@ Its worst placed paths end at the grant queues' entries of slices 7 and 0 (-655 
 Not run
 -------
 
-The top's clock tree, the slice's global routing to its end, detailed routing, ECO, fill, GDS, hand-off views and sign-off of either level, the top on the views of the slice of ``22c4d6e``, and revision aging's layout.
+Detailed routing, ECO, fill, GDS, hand-off views and sign-off of either level, and revision aging's layout.

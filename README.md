@@ -12,7 +12,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -1,179 ps placed and -1,191 ps after the clock tree (hold +9.6 ps at FF); frozen RTL: -1,130 ps placed, -1,631 ps after global routing, -1,798 ps with hold -61 ps at SS and -106 ps at FF on extracted parasitics after its ECO | layout_22c4d6e, slice_route_1a35cd5, slice_eco_014049c |
+| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -1,179 ps placed, -1,191 ps after the clock tree (hold +9.6 ps at FF) and -1,663 ps after global routing, with hold -433 ps at SS from a clock leaf detoured among the banks; frozen RTL: -1,130 ps placed, -1,631 ps after global routing, -1,798 ps with hold -61 ps at SS and -106 ps at FF on extracted parasitics after its ECO | layout_22c4d6e, slice_route_1a35cd5, slice_eco_014049c |
 | core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -655 ps placed, on the placed views of the slice of `edc7589`; frozen RTL: -679 ps placed and -731 ps after global routing with no overflow | layout_22c4d6e, top_route_ffa8c36 |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 in the workload run; 7 in the random run (below) | bench check |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.99% | bench check |
