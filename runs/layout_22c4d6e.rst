@@ -19,6 +19,7 @@ edc7589   slice placement                    60 min   -1,260    -4,550    +13.5 
 22c4d6e   slice clock tree                   15 min   -1,191    -4,657    +9.6 (FF) 128,194     52%
 22c4d6e   slice global route, before repair  18 min   -2,328    -6,275    -433 (SS) 128,194     52%
 22c4d6e   slice global route                 17 min   -1,663    -5,734    -433 (SS) 128,194     52%
+22c4d6e   slice detailed route               2 h      not read  not read  not read  128,194     52%
 frozen    top   placement (``ffa8c36``)      n/a      -679      -253.6    +42.9     35,577      73%
 22c4d6e   top   placement                    47 min   -655      -241.8    +41.5     35,577      73%
 22c4d6e   top   placement, own views         n/a      -764      -286.3    +42.0     35,577      73%
@@ -55,6 +56,31 @@ The extra iterations removed the overflow by detours. On the routed database, 1,
                                    -433.45   slack (VIOLATED)
 
 The worst setup path after the repair runs from bank 0's write buffer row to a grant context's held word (-1,663 ps). A session that reconnected one pin of each of the 36 clock nets inside an incremental global route, with every layer's adjustment at zero, left all 36 on the same guides and the slack unchanged, so the incremental router does not route a net again for that. The cause is the crowding among the bank pairs, which only a new placement can relieve: keeping the write buffers and held words in the channels at a lower density, or the clock leaves of each write buffer entry near their flops. Neither was tried, since a placement and clock tree cost an hour before the three hours of detailed routing. Detailed routing was started on this database.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+``make THREADS=8 slice-route`` ended with no violation and no antenna violation after 2 h 0 min, 1 h 53 min of it in the router's passes (13 h 21 min of processor time), with 1,555,872 um of wire and 2,077,563 vias. The router's peak was 46.6 GB, so the machine's swap file held up to 5.6 GB of it while the top's global placement and revision aging's synthesis ran beside the first pass. The top's global routing was paused for the first two passes, after which the router ran on all eight threads. The passes, against those of the frozen RTL (slice_route_1a35cd5):
+
+========= ===================== ========== ========= ===========
+Iteration Violations (frozen)   Violations Run time  Memory (GB)
+========= ===================== ========== ========= ===========
+0         70,889                80,205     28 min    45.1 (46.0)
+1         17,430                21,837     34 min    43.0 (46.6)
+2         14,841                19,181     28 min    39.8
+3         706                   1,380      14 min    38.8
+4         31                    230        5 min     38.7
+5 and on  14, 10, 10, 0         44, 2, 1,  5 min     38.7
+                                1, 0
+========= ===================== ========== ========= ===========
+
+The first pass's violations were end-of-line keep-outs and shorts on M2, as on the frozen RTL::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Short                0      1   8155    348   2159     49   1231     36    367     26    181
+    eolKeepOut           0      0  30126      0   4679      0   2727      0    225      0      3
+
+Timing is read after the ECO stage's extraction.
 
 Top
 ---
