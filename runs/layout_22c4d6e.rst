@@ -22,7 +22,9 @@ edc7589   slice placement                    60 min   -1,260    -4,550    +13.5 
 22c4d6e   slice detailed route               2 h      not read  not read  not read  128,194     52%
 frozen    top   placement (``ffa8c36``)      n/a      -679      -253.6    +42.9     35,577      73%
 22c4d6e   top   placement                    47 min   -655      -241.8    +41.5     35,577      73%
-22c4d6e   top   placement, own views         n/a      -764      -286.3    +42.0     35,577      73%
+22c4d6e   top   placement, own views         35 min   -764      -286.3    +42.0     35,577      73%
+22c4d6e   top   clock tree, own views        14 min   -597      -706.9    +9.2 (SS) 35,577      73%
+22c4d6e   top   global route, own views      n/a      -857      -796.3    -67 (FF)  35,577      73%
 ========= ===== ============================ ======== ========= ========= ========= =========== ========
 
 Cells are those of synthesis. Utilization counts standard cells, taps and macros over the core. The allocator's deferral of rows whose close waits adds about 3,000 cells at synthesis (125,121 at ``edc7589`` against 128,194).
@@ -91,6 +93,13 @@ The top's placement:
    :width: 480
 
 Its worst placed paths end at the grant queues' entries of slices 7 and 0 (-655 ps), as on the frozen RTL (-679 ps). The reset synchronisers beside the east and south pins miss the bound on their clear inputs by 229 and 181 ps at placement.
+
+The top was then placed again at ``c49a2e3`` on the placed views of the slice of ``22c4d6e``, whose clock tree the views now build once in the slow session, and taken on those views through its chains, clock tree and global routing with ``make THREADS=4 top-grt TOP_SLICE_VIEWS=build/voq_slice/base/views``. On those views placement read -764 ps at the same grant queue entries. The clock tree met the plan's balance at SS in four rounds, with the regions' mean latencies within 1.7 ps (1,069.7 to 1,071.3 ps) and the slices' clock pins from 7.1 ps early to 4.5 ps late::
+
+    round 4, region means at SS: band 1071.303482792146 middle 1069.6508412203557 south 1070.798046045467
+    round 4, slices at SS: -3.3 -2.8 -6.6 -7.1 -4.2 -1.0 +4.4 +4.5
+
+Global routing ended with no overflow at 6.9% usage, and its slew repair inserted 177 buffers. The worst setup path of the stage's report is the shift path from ``scan_in[6]`` to lane 3's column skid (-857 ps), which the flow times with ``scan_en`` free and which sign-off times in the shift mode at 10 ns. The worst path of the functional mode was not separated from it. Hold is -67 ps at FF between the columns' read data registers and is left to the ECO stage. The global routing stage's run time is not known, because it was paused for about 80 minutes while the slice's router needed the memory.
 
 Not run
 -------
