@@ -96,6 +96,11 @@ edc7589 slice placement    -1,260    -4,550    +13.5     not run  not run       
 22c4d6e slice placement    -1,179    -4,470    +39.8     not run  not run          128,194 25,094 um2, 49%          `layout_22c4d6e`
 22c4d6e slice clock tree   -1,191    -4,657    +9.6 (FF) not run  not run          128,194 26,396 um2, 52%          `layout_22c4d6e`
 22c4d6e top   placement    -655      -241.8    +41.5     not run  not run          35,577  425,411 um2, 73% of core `layout_22c4d6e`
+22c4d6e slice global route -1,663    -5,734    -433 (SS) 0        not run          128,194 26,809 um2, 52%          `layout_22c4d6e`
+22c4d6e slice detail route not read  not read  not read  n/a      0                128,194 26,809 um2, 52%          `layout_22c4d6e`
+c49a2e3 top   placement    -764      -286.3    +42.0     not run  not run          35,577  425,414 um2, 73% of core `layout_22c4d6e`
+c49a2e3 top   clock tree   -597      -706.9    +9.2      not run  not run          35,577  426,911 um2, 73% of core `layout_22c4d6e`
+c49a2e3 top   global route -857      -796.3    -67 (FF)  0        not run          35,577  426,963 um2, 73% of core `layout_22c4d6e`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
