@@ -84,6 +84,29 @@ The first pass's violations were end-of-line keep-outs and shorts on M2, as on t
 
 Timing is read after the ECO stage's extraction.
 
+ECO
+~~~
+
+``make THREADS=8 slice-eco`` extracted the routed database in 2 minutes. On those parasitics setup is -1,743 ps at SS and hold -319 ps at SS and -279 ps at FF, and the worst slew is 1,056 ps against 320 ps. The ECO's global routing session then made these edits::
+
+    [INFO RSZ-0038] Inserted 47 buffers in 258 nets.            (slew, scan_en free)
+    round 1: 1824 paths under 5 ps, 316 cells moved to a slower threshold
+    round 5: 1730 paths under 5 ps, 0 cells moved to a slower threshold
+    494 threshold swaps for hold
+    final |       0 |    5616 |            0 |    +1.5% |   5.003 |   0.000 | u_bank_ctl.u_bank_1.u_macro.u_macro/wd_in[100]
+
+The hold repair needed 5,616 buffers, against 2,555 on the frozen RTL, most of them on the shift paths behind the late clock leaves among the banks. The incremental global routing of the nets that those edits touched then ran on one thread for 100 minutes without ending, in the router's maze routing (``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::endIncremental``, read with gdb), and was stopped, because the ECO's detailed routing after it takes about two hours and the session could not hold both. The ECO was not finished, so the final slice below is the routed database without it.
+
+Fill, stream and hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make THREADS=8 slice-final slice-gds slice-layout-picture slice-handoff SLICE_FINAL_FROM=5_2_route`` filled the routed database with 202,010 filler and decap cells and wrote the stream, its picture and the hand-off views (LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF, each corner in a session of its own) in 12 minutes. On the extracted parasitics of the final database setup is -1,743 ps at SS and hold -319 ps, with the clock of bank 3's write buffer entry 1 arriving 789 ps after the source against 376 ps at the grant contexts' held words.
+
+.. image:: pictures/slice_route_22c4d6e.png
+   :width: 480
+
+The picture shows M3 (blue) and M4 (orange) of the stream.
+
 Top
 ---
 
