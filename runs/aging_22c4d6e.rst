@@ -29,7 +29,23 @@ Both comparisons pass::
 
 The comparison is of floorplans. Pins are placed only in the floorplan stage of each level, whose script places both revisions' pins from the same port list, and no later stage moves a pin. The routed databases of revision aging have not been compared, since none exists.
 
+Placement and clock tree
+------------------------
+
+The slice of revision aging was then placed in the frozen outline and given its chains and clock tree with ``make THREADS=4 slice-cts REV=aging`` and revision aging's sources, beside the base slice's ECO. Its synthesis and floorplan were those above. From each stage's summary report, against the base slice of ``22c4d6e`` (layout_22c4d6e):
+
+=============== ======== ======== ========= ========== ============= ============
+Stage           Revision WNS (ps) TNS (ns)  Hold (ps)  Area (um2)    Utilization
+=============== ======== ======== ========= ========== ============= ============
+placement       base     -1,179   -4,470    +39.8      25,094        49%
+placement       aging    -1,221   -6,555    +39.9      27,819        54%
+clock tree      base     -1,191   -4,657    +9.6 (FF)  26,396        52%
+clock tree      aging    -1,349   -7,104    +6.4 (FF)  29,746        58%
+=============== ======== ======== ========= ========== ============= ============
+
+Revision aging fills 58% of the core after the clock tree, against the requirement of 55% with the final RTL, and is listed as ``aging_utilization``. Its worst placed path runs from the unpacker's active flag into the packer's slot write data, and its worst path after the clock tree from bank 1's write buffer row into the clock gate enable of queue 24's current start in the aging unit.
+
 Not run
 -------
 
-Revision aging's placement, clock tree and routing at either level, and so its utilization in the frozen outline, which is estimated at 58% in the plan.
+Revision aging's routing at either level, and the top of revision aging beyond its floorplan.

@@ -101,6 +101,8 @@ edc7589 slice placement    -1,260    -4,550    +13.5     not run  not run       
 c49a2e3 top   placement    -764      -286.3    +42.0     not run  not run          35,577  425,414 um2, 73% of core `layout_22c4d6e`
 c49a2e3 top   clock tree   -597      -706.9    +9.2      not run  not run          35,577  426,911 um2, 73% of core `layout_22c4d6e`
 c49a2e3 top   global route -857      -796.3    -67 (FF)  0        not run          35,577  426,963 um2, 73% of core `layout_22c4d6e`
+a16503b slice aging placed -1,221    -6,555    +39.9     not run  not run          149,357 27,819 um2, 54%          `aging_22c4d6e`
+a16503b slice aging tree   -1,349    -7,104    +6.4 (FF) not run  not run          149,357 29,746 um2, 58%          `aging_22c4d6e`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -161,4 +163,4 @@ Runs that decided something have a record:
 * `top_route_ffa8c36`: the top on the routed slice's early views, whose global route left 5,848 overflow where the middle channels cross and the placer had drawn the eight grant queues, and none once each queue stands beside its column and a tenth of the capacity above M2 is held back.
 * `layout_22c4d6e`: the slice and top of the mended RTL placed, the slice's worst path from the packer's view of the grant's queue into a grant context's record of its queue's close (-1,179 ps), and the top on the placed views of the slice of ``edc7589``.
 * `top_clock_7d7ead5`: the top's clock tree balanced to the plan's figures, regions within 2.4 ps and the slices' clock pins 0.5 to 7.0 ps early.
-* `aging_22c4d6e`: revision aging synthesized on the mended RTL (149,357 cells, 16.3% more cell area than base) and both revisions' floorplan outlines and pins equal at both levels.
+* `aging_22c4d6e`: revision aging synthesized on the mended RTL (149,357 cells, 16.3% more cell area than base), both revisions' floorplan outlines and pins equal at both levels, and revision aging's slice placed at 54% and at 58% after its clock tree in the frozen outline.

@@ -22,7 +22,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | bench runs | all pass, under 40 s together | 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), the runs taking 28 s at the top and 30 s at the slice | random_9814faa |
 | coverage | coverage figure | slice 99.77% of lines and 99.73% of branches, top 99.81% and 99.77%, with no exclusion; the random run passes in the coverage build, whose draws differ from the bench check's | coverage check at `5780766` |
 | mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed); the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | `signoff/pending` |
-| slice utilization | 55% with revision aging | present RTL (base) 49% placed and 52% after the clock tree; frozen RTL 48% placed and 51% after the clock tree and global routing; revision aging 58% estimated from its synthesis (17.5% more cell area at `c655fb2`), not yet placed, over the target and listed | layout_22c4d6e, slice_route_1a35cd5 |
+| slice utilization | 55% with revision aging | revision aging on the present RTL 54% placed and 58% after the clock tree in the frozen outline, over the target and listed; present RTL (base) 49% placed and 52% after the clock tree and global routing | aging_22c4d6e, layout_22c4d6e |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um | top_route_b025c87 |
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | top_route_b025c87 |
 | pin sides | enqueue and configuration west, requests east, grants south | as specified | top_route_b025c87 |
@@ -41,7 +41,7 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 
 - Slice timing. After global routing the slice misses setup by 1,663 ps and hold by 433 ps at SS. The routes detour among the bank pairs, where the write buffers and held words crowd the channels, and a detoured clock leaf of bank 3's write buffer causes the hold miss, as it caused the worst clock slew on the frozen RTL. The worst placed path of the present RTL runs from the packer's view of the grant's queue into a grant context's record of its queue's first close (-1,179 ps). On the merge of the first three mends the worst was the chase of an arriving word's link from a bank's read data into the allocator and a bank's write buffer (-1,260 ps), the path of review finding R12.
 - Top timing. The worst placed paths end at the grant queues' entries, fed from the grant pins' side through an empty queue's bypass (-655 ps, and -764 ps on the present slice's views), and the reset synchronisers' clear inputs miss their bound by 229 ps at placement.
-- Size. The slice has 128,194 cells at synthesis against the plan's 52,000, and the size check counts 113,460 without buffers and ties on the frozen RTL's final slice against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16.3% of cell area and 21,163 cells, where the requirements estimate 2,000 cells, and its utilization in the frozen outline is estimated at 58% against 55%.
+- Size. The slice has 128,194 cells at synthesis against the plan's 52,000, and the size check counts 113,460 without buffers and ties on the frozen RTL's final slice against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16.3% of cell area and 21,163 cells, where the requirements estimate 2,000 cells, and its utilization in the frozen outline measures 58% after the clock tree against 55%.
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
 - Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 88.2% of the offered cycles, because one read port serves both.
 - Mutants have no figure while the random run fails. Coverage misses the allocator's second row deferred in one cycle, which no run reaches.
