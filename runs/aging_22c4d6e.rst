@@ -32,7 +32,7 @@ The comparison is of floorplans. Pins are placed only in the floorplan stage of 
 Placement and clock tree
 ------------------------
 
-The slice of revision aging was then placed in the frozen outline and given its chains and clock tree with ``make THREADS=4 slice-cts REV=aging`` and revision aging's sources, beside the base slice's ECO. Its synthesis and floorplan were those above. From each stage's summary report, against the base slice of ``22c4d6e`` (layout_22c4d6e):
+The slice of revision aging was then placed in the frozen outline at ``7d389c4`` and given its chains and clock tree at ``6b42534`` with ``make THREADS=4 slice-cts REV=aging`` and revision aging's sources, beside the base slice's ECO. The commits between them change only documents. Its synthesis and floorplan were those above. From each stage's summary report, against the base slice of ``22c4d6e`` (layout_22c4d6e):
 
 =============== ======== ======== ========= ========== ============= ============
 Stage           Revision WNS (ps) TNS (ns)  Hold (ps)  Area (um2)    Utilization

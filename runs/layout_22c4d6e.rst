@@ -107,6 +107,44 @@ Fill, stream and hand-off views
 
 The picture shows M3 (blue) and M4 (orange) of the stream.
 
+Sign-off of the routed slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off of this slice was run in two parts at ``6b42534``, each with ``--only``, so neither is a sign-off: ``signoff run signoff/voq_slice.toml -D rev=base --only routing,antenna,lvs,placement,grid,macros,parasitics,corners,slack,clocks,electrical,power,ir,size,structure,sdc,constrained,exceptions,crossings -j 6`` in 37 minutes, and ``--only drc -j 6`` beside it in 15 minutes. The bench, coverage and mutant checks are those of CI, and equiv, rtl and gatesim were not run. The scan shift simulation of the hand-off netlist (``scripts/scan_shift.sh`` on it, as ``make slice-scan-shift`` runs it) passes with 13,302 flops in 8 chains of 1,662 or 1,663::
+
+    SIGNOFF PARTIAL voq_slice-base (not signed off): 13 passed; open: size, ir, slack, clocks, electrical; not applicable: antenna
+    PASS  drc          3 of 3 items passed, 890 s
+    scan shift: PASS, 13302 flops in 8 chains
+
+=========== ====== ===========================================================================================
+Check       Result Items and figures
+=========== ====== ===========================================================================================
+placement   PASS   4 of 4
+structure   PASS   7 of 7
+grid        PASS   7 of 7
+crossings   PASS   2 of 2
+macros      PASS   11 of 11
+lvs         PASS   7 of 7, metal and vias traced to the cells' pins (the kit has no LVS deck)
+parasitics  PASS   3 of 3
+corners     PASS   11 of 11
+exceptions  PASS   3 of 3
+constrained PASS   19 of 19
+sdc         PASS   20 of 20
+power       PASS   3 of 3, 81.2 mW at TT on the workload run
+routing     PASS   5 of 5
+drc         PASS   3 of 3, 110 of the die's 546 windows, 50,778 markers in 15 rules that stock blocks break too
+antenna     N/A    the kit has no antenna rules
+size        OPEN   114,460 cells, buffers and ties aside, against 78,000
+slack       OPEN   13 of 36 items fail: setup -1,743 ps at SS (-1,071 ps at TT, -695 ps at FF), hold -319 ps at
+                   SS (-298 ps at TT, -279 ps at FF) in both modes, output setup -20 ps at ``scan_out[1]``, pulse
+                   width -470 ps at 45 clock pins of bank 3's write buffer entry 1
+clocks      OPEN   clock pin slew 913 ps at TT against 60 ps at 181 pins, worst on that entry's clock leaf
+electrical  OPEN   886 pins over the 320 ps slew limit at SS, worst 1,056 ps
+ir          OPEN   0.93% on VDD and 0.89% on VSS against 0.5%, worst at the state macro
+=========== ====== ===========================================================================================
+
+Every open check stands in ``signoff/pending`` with these figures. Against the frozen RTL's slice after its ECO (slice_signoff_014049c), setup is 55 ps better, and hold is 213 ps worse at FF because no ECO repaired it. The hold misses, the pulse width misses and the worst clock slews all lie on the clock leaves among the bank pairs that global routing detoured, and the same leaf of bank 3's write buffer held the worst clock slew on the frozen RTL too.
+
 Top
 ---
 
@@ -127,4 +165,4 @@ Global routing ended with no overflow at 6.9% usage, and its slew repair inserte
 Not run
 -------
 
-Detailed routing, ECO, fill, GDS, hand-off views and sign-off of either level, and revision aging's layout.
+The slice's ECO to its end, and the whole sign-off of the slice in one run. The top's detailed routing and every stage after it. Revision aging's layout beyond the slice's clock tree (aging_22c4d6e).
