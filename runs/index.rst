@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The top's placement, clock tree and global routing rows of ``b025c87`` and ``e079fa2`` are on the views of the grown slice (256.2 x 203.6 um), and its detail route row on those of the 206.1 x 153.1 um slice. The rows of ``82c6eb1`` come from a build with ``make -j2 THREADS=4 top`` and the top's stages after placement, on the RTL of ``d60082c``. The slice of ``d60082c`` has been routed with no violation, and its timing there is from the parasitics that the ECO extracts. The slice rows of ``32b1cc7`` and ``5c846bc`` hold the RTL of ``7a89cc6``, and the overflow marked * is that of a global route without extra iterations on the placed database, since the stage itself was stopped. The top rows of ``8ff43cb`` are on the placed views of the grown slice, and its global route timing marked * is from before the stage's hold repair, which was stopped. The slice's final row of ``6b42534`` is the routed database of ``22c4d6e`` filled without its ECO, with the timing of its partial sign-off. The top rows of ``c49a2e3`` are on the placed views of the slice of ``22c4d6e``, and the top's global route of ``c49a2e3`` leaves hold to the ECO stage.
+Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The top's placement, clock tree and global routing rows of ``b025c87`` and ``e079fa2`` are on the views of the grown slice (256.2 x 203.6 um), and its detail route row on those of the 206.1 x 153.1 um slice. The rows of ``82c6eb1`` come from a build with ``make -j2 THREADS=4 top`` and the top's stages after placement, on the RTL of ``d60082c``. The slice of ``d60082c`` has been routed with no violation, and its timing there is from the parasitics that the ECO extracts. The slice rows of ``32b1cc7`` and ``5c846bc`` hold the RTL of ``7a89cc6``, and the overflow marked * is that of a global route without extra iterations on the placed database, since the stage itself was stopped. The top rows of ``8ff43cb`` are on the placed views of the grown slice, and its global route timing marked * is from before the stage's hold repair, which was stopped. The slice's final row of ``6b42534`` is the routed database of ``22c4d6e`` filled without its ECO, with the timing of its partial sign-off. The top rows of ``c49a2e3`` are on the placed views of the slice of ``22c4d6e``, and the top's global route of ``c49a2e3`` leaves hold to the ECO stage. The top rows of ``d835ce6`` are on the hand-off views of that routed slice without its ECO.
 
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 Commit  Level Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC              Cells   Area                     Record
@@ -102,6 +102,8 @@ edc7589 slice placement    -1,260    -4,550    +13.5     not run  not run       
 c49a2e3 top   placement    -764      -286.3    +42.0     not run  not run          35,577  425,414 um2, 73% of core `layout_22c4d6e`
 c49a2e3 top   clock tree   -597      -706.9    +9.2      not run  not run          35,577  426,911 um2, 73% of core `layout_22c4d6e`
 c49a2e3 top   global route -857      -796.3    -67 (FF)  0        not run          35,577  426,963 um2, 73% of core `layout_22c4d6e`
+d835ce6 top   clock tree   -640      -709.1    -56 (FF)  not run  not run          35,577  not measured             `layout_22c4d6e`
+d835ce6 top   global route -788      -682.3    -157 (FF) 0        not run          35,577  427,305 um2, 73% of core `layout_22c4d6e`
 7d389c4 slice aging placed -1,221    -6,555    +39.9     not run  not run          149,357 27,819 um2, 54%          `aging_22c4d6e`
 6b42534 slice aging tree   -1,349    -7,104    +6.4 (FF) not run  not run          149,357 29,746 um2, 58%          `aging_22c4d6e`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================

@@ -162,7 +162,16 @@ The top was then placed again at ``c49a2e3`` on the placed views of the slice of
 
 Global routing ended with no overflow at 6.9% usage, and its slew repair inserted 177 buffers. The worst setup path of the stage's report is the shift path from ``scan_in[6]`` to lane 3's column skid (-857 ps), which the flow times with ``scan_en`` free and which sign-off times in the shift mode at 10 ns. The worst path of the functional mode was not separated from it. Hold is -67 ps at FF between the columns' read data registers and is left to the ECO stage. The global routing stage's run time is not known, because it was paused for about 80 minutes while the slice's router needed the memory.
 
+Once the slice's hand-off views existed, the top's chains, clock tree and global routing were run again on them at ``d835ce6`` with ``make THREADS=4 top-grt SLICE_FINAL_FROM=5_2_route``, from the same placement, in 25 minutes. The clock tree again met the plan's balance at SS, with the regions within 1.7 ps (1,041.4 to 1,043.0 ps) and the slices' clock pins from 4.7 ps early to 5.6 ps late, and setup is -640 ps. Hold at FF is -56 ps after the tree and -157 ps after global routing, from the slices' register read data into the columns' read data registers::
+
+    Startpoint: u_slice_6 (rising edge-triggered flip-flop clocked by core_clk)
+    Endpoint: g_column[6].rdata_register[16]$_DFF_P_
+     331.90  722.47 v u_slice_6/cfg_rdata[16] (voq_slice)
+                                   -156.93   slack (VIOLATED)
+
+Global routing ended with no overflow at 6.9% usage, and its slew repair inserted 184 buffers. Hold is repaired in the top's ECO stage, which was not run.
+
 Not run
 -------
 
-The slice's ECO to its end, and the whole sign-off of the slice in one run. The top's detailed routing and every stage after it. Revision aging's layout beyond the slice's clock tree (aging_22c4d6e).
+The slice's ECO to its end, and the whole sign-off of the slice in one run. The top's detailed routing and every stage after it, on either views. Revision aging's layout beyond the slice's clock tree (aging_22c4d6e).
