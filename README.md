@@ -8,12 +8,12 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, each with a bench case that fails before it (RTL freeze, below). On the present RTL the slice is routed in detail with no violation, and the top is taken through global routing on the slice's placed views (layout_22c4d6e). Figures of the ECO and sign-off come from the frozen RTL before the mends and say so, and bench figures from the present RTL. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, each with a bench case that fails before it (RTL freeze, below). On the present RTL the slice is routed in detail with no violation, and the top is taken through global routing on the routed slice's hand-off views (layout_22c4d6e). Figures of the ECO and sign-off come from the frozen RTL before the mends and say so, and bench figures from the present RTL. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -1,179 ps placed, -1,191 ps after the clock tree (hold +9.6 ps at FF) -1,663 ps after global routing, and -1,743 ps with hold -319 ps at SS on the extracted parasitics of the routed slice without its ECO, the hold miss behind a clock leaf detoured among the banks; frozen RTL: -1,130 ps placed, -1,631 ps after global routing, -1,798 ps with hold -61 ps at SS and -106 ps at FF on extracted parasitics after its ECO | layout_22c4d6e, slice_route_1a35cd5, slice_eco_014049c |
-| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -655 ps placed, on the placed views of the slice of `edc7589`; frozen RTL: -679 ps placed and -731 ps after global routing with no overflow | layout_22c4d6e, top_route_ffa8c36 |
+| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -764 ps placed on the present slice's placed views, and on the routed slice's hand-off views -640 ps after the clock tree and -788 ps after global routing (a shift path that the flow times with `scan_en` free), with hold -157 ps at FF left to the ECO; frozen RTL: -679 ps placed and -731 ps after global routing with no overflow | layout_22c4d6e, top_route_ffa8c36 |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 in the workload run; 7 in the random run (below) | bench check |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.99% | bench check |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100% | bench check |
@@ -33,7 +33,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | static IR drop | 3% (0.5% slice, 2.5% top) | present RTL's routed slice 0.93% on VDD and 0.89% on VSS at 81.2 mW, as on the frozen RTL's at 79.7 mW (listed); the top has no figure at its real load, since its last run (2.21% on VDD) counted the slices as drawing nothing | layout_22c4d6e, slice_signoff_014049c |
 | revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 13 of 15 (the closes run takes 131 to 134 cycles for a round of 128 descriptors, and the random run fails by R13's late first request, both listed under `aging_bench`); synthesized on the present RTL, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, aging_22c4d6e |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees from the floorplan, balanced to the plan's 12 ps between regions and 8 ps late to 12 ps early for the slices' clock pins (met at SS on the frozen RTL's top, regions within 2.4 ps and slices 0.5 to 7.0 ps early, but 29 to 53 ps early at FF) | slice_route_5c846bc, top_clock_7d7ead5 |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | present RTL: the slice routed in detail with no violation and no antenna violation, and its ECO stopped in its incremental global routing; the routed slice without the ECO, filled and streamed, passes routing, drc, lvs, placement, grid, macros, power and eight more checks in a partial sign-off, with size, slack, clocks, electrical and ir open and listed; the top through global routing with no overflow on the slice's placed views. Frozen RTL: the slice's whole sign-off SIGNOFF OPEN with 18 checks passed, and the top routed in detail on that slice's early views with one short left and no ECO | layout_22c4d6e, slice_signoff_014049c, top_route_ffa8c36 |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | present RTL: the slice routed in detail with no violation and no antenna violation, and its ECO stopped in its incremental global routing; the routed slice without the ECO, filled and streamed, passes routing, drc, lvs, placement, grid, macros, power and eight more checks in a partial sign-off, with size, slack, clocks, electrical and ir open and listed; the top through global routing with no overflow on the routed slice's hand-off views. Frozen RTL: the slice's whole sign-off SIGNOFF OPEN with 18 checks passed, and the top routed in detail on that slice's early views with one short left and no ECO | layout_22c4d6e, slice_signoff_014049c, top_route_ffa8c36 |
 
 Bench figures come from `signoff run signoff/NAME.toml --only lock,design,bench -j 2` at both levels. The bench's run time exceeds 40 s when the machine is loaded (50 s beside four other jobs).
 
