@@ -8,11 +8,11 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, each with a bench case that fails before it (RTL freeze, below). On the present RTL the slice is routed in detail with no violation, and the top is taken through global routing on the routed slice's hand-off views (layout_22c4d6e). Figures of the ECO and sign-off come from the frozen RTL before the mends and say so, and bench figures from the present RTL. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, each with a bench case that fails before it (RTL freeze, below). On the present RTL the slice is routed in detail with no violation, and the top is taken through global routing on the routed slice's hand-off views (layout_22c4d6e). Figures of a finished ECO, of a whole sign-off in one run and of the top's detailed routing come from the frozen RTL before the mends and say so, and bench figures from the present RTL. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -1,179 ps placed, -1,191 ps after the clock tree (hold +9.6 ps at FF) -1,663 ps after global routing, and -1,743 ps with hold -319 ps at SS on the extracted parasitics of the routed slice without its ECO, the hold miss behind a clock leaf detoured among the banks; frozen RTL: -1,130 ps placed, -1,631 ps after global routing, -1,798 ps with hold -61 ps at SS and -106 ps at FF on extracted parasitics after its ECO | layout_22c4d6e, slice_route_1a35cd5, slice_eco_014049c |
+| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -1,179 ps placed, -1,191 ps after the clock tree (hold +9.6 ps at FF), -1,663 ps after global routing, and -1,743 ps with hold -319 ps at SS on the extracted parasitics of the routed slice without its ECO, the hold miss behind a clock leaf detoured among the banks; frozen RTL: -1,130 ps placed, -1,631 ps after global routing, -1,798 ps with hold -61 ps at SS and -106 ps at FF on extracted parasitics after its ECO | layout_22c4d6e, slice_route_1a35cd5, slice_eco_014049c |
 | core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -764 ps placed on the present slice's placed views, and on the routed slice's hand-off views -640 ps after the clock tree and -788 ps after global routing (a shift path that the flow times with `scan_en` free), with hold -157 ps at FF left to the ECO; frozen RTL: -679 ps placed and -731 ps after global routing with no overflow | layout_22c4d6e, top_route_ffa8c36 |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 in the workload run; 7 in the random run (below) | bench check |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.99% | bench check |
@@ -27,12 +27,12 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | top_route_b025c87 |
 | pin sides | enqueue and configuration west, requests east, grants south | as specified | top_route_b025c87 |
 | SRAMs | 56 | 56 (7 a slice) | bank_count |
-| cells | about 223,000 instances | slice 128,194 cells at synthesis (the size check counts 113,460 without buffers and ties on the frozen RTL's final slice, against at most 78,000, listed) | layout_22c4d6e, slice_signoff_014049c |
+| cells | about 223,000 instances | slice 128,194 cells at synthesis (the size check counts 114,460 without buffers and ties on the present RTL's routed slice, against at most 78,000, listed) | layout_22c4d6e |
 | SLVT share | at most 25% of cells | frozen RTL: slice 8.33%, top 5.41%, whole block 8.19% | slice_route_5c846bc, top_route_b025c87 |
 | scan | 8 chains, full scan | present RTL's slice: the shift simulation of its hand-off netlist passes with 13,302 flops in 8 chains of 1,662 or 1,663; frozen RTL: top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain | layout_22c4d6e, top_route_82c6eb1 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | present RTL's routed slice 0.93% on VDD and 0.89% on VSS at 81.2 mW, as on the frozen RTL's at 79.7 mW (listed); the top has no figure at its real load, since its last run (2.21% on VDD) counted the slices as drawing nothing | layout_22c4d6e, slice_signoff_014049c |
 | revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 13 of 15 (the closes run takes 131 to 134 cycles for a round of 128 descriptors, and the random run fails by R13's late first request, both listed under `aging_bench`); synthesized on the present RTL, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, aging_22c4d6e |
-| clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees from the floorplan, balanced to the plan's 12 ps between regions and 8 ps late to 12 ps early for the slices' clock pins (met at SS on the frozen RTL's top, regions within 2.4 ps and slices 0.5 to 7.0 ps early, but 29 to 53 ps early at FF) | slice_route_5c846bc, top_clock_7d7ead5 |
+| clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees from the floorplan, balanced to the plan's 12 ps between regions and 8 ps late to 12 ps early for the slices' clock pins (met at SS on the present top with the routed slice's views, regions within 1.7 ps and slices 4.7 ps early to 5.6 ps late, FF not read; on the frozen RTL's top the slices were 29 to 53 ps early at FF) | slice_route_5c846bc, layout_22c4d6e, top_clock_7d7ead5 |
 | routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | present RTL: the slice routed in detail with no violation and no antenna violation, and its ECO stopped in its incremental global routing; the routed slice without the ECO, filled and streamed, passes routing, drc, lvs, placement, grid, macros, power and eight more checks in a partial sign-off, with size, slack, clocks, electrical and ir open and listed; the top through global routing with no overflow on the routed slice's hand-off views. Frozen RTL: the slice's whole sign-off SIGNOFF OPEN with 18 checks passed, and the top routed in detail on that slice's early views with one short left and no ECO | layout_22c4d6e, slice_signoff_014049c, top_route_ffa8c36 |
 
 Bench figures come from `signoff run signoff/NAME.toml --only lock,design,bench -j 2` at both levels. The bench's run time exceeds 40 s when the machine is loaded (50 s beside four other jobs).
@@ -41,14 +41,14 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 
 - Slice timing. Routed and extracted without its ECO, the slice misses setup by 1,743 ps and hold by 319 ps at SS. The routes detour among the bank pairs, where the write buffers and held words crowd the channels, and a detoured clock leaf of bank 3's write buffer causes the hold miss, as it caused the worst clock slew on the frozen RTL. The worst placed path of the present RTL runs from the packer's view of the grant's queue into a grant context's record of its queue's first close (-1,179 ps). On the merge of the first three mends the worst was the chase of an arriving word's link from a bank's read data into the allocator and a bank's write buffer (-1,260 ps), the path of review finding R12.
 - Top timing. The worst placed paths end at the grant queues' entries, fed from the grant pins' side through an empty queue's bypass (-655 ps, and -764 ps on the present slice's views), and the reset synchronisers' clear inputs miss their bound by 229 ps at placement.
-- Size. The slice has 128,194 cells at synthesis against the plan's 52,000, and the size check counts 113,460 without buffers and ties on the frozen RTL's final slice against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16.3% of cell area and 21,163 cells, where the requirements estimate 2,000 cells, and its utilization in the frozen outline measures 58% after the clock tree against 55%.
+- Size. The slice has 128,194 cells at synthesis against the plan's 52,000, and the size check counts 114,460 without buffers and ties on the present RTL's routed slice against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16.3% of cell area and 21,163 cells, where the requirements estimate 2,000 cells, and its utilization in the frozen outline measures 58% after the clock tree against 55%.
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
 - Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 88.2% of the offered cycles, because one read port serves both.
 - Mutants have no figure while the random run fails. Coverage misses the allocator's second row deferred in one cycle, which no run reaches.
 - Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start. A request of revision aging can still end at a word that a wrap closed before the next word is read, which no run checks (`aging_request_early_end`).
 - Configuration behind a full slice. A slice whose grants are disabled frees no word, so once it reaches its reserve the descriptors for it hold their streams and a packet behind them on stream 0 is never taken. The specification forbids disabling a slice's grants while descriptors for it can still arrive, unless its enqueue is disabled too.
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.2 mW, and the top has not been judged at its real load.
-- Not run on the present RTL: the slice's ECO to its end and its whole sign-off in one run, the top's detailed routing and every stage after it, fill, GDS, hand-off views and sign-off at either level, flat timing, the summed drop, and `make signoff` from a clean checkout.
+- Not run on the present RTL: the slice's ECO to its end and its whole sign-off in one run, the slice's equiv, rtl and gatesim checks, the top's detailed routing and every stage after it (ECO, fill, GDS, hand-off views and sign-off), flat timing, the summed drop, and `make signoff` from a clean checkout.
 
 ## RTL freeze
 
