@@ -76,6 +76,7 @@ Revision aging is built from this RTL with the patch in `eco/`, inside the outli
 | `make slice` | synthesis, floorplan, scan flop swap, power grid and placement of the slice, and its views for the top |
 | `make top` | the same for the top, on the slice's views |
 | `make slice-gds`, `make slice-handoff`, `make slice-signoff` | the slice's scan chains, clock tree, routing, ECO, fill, GDS, hand-off views for each corner, the scan shift simulation and the full sign-off of the slice |
+| `SLICE_FINAL_FROM=5_2_route` | given to every target that reads the slice's final database or hand-off views, fills the routed slice without its ECO; the later targets rebuild the ECO unless it is given again |
 | `make slice-handoff-route` | early hand-off views of the routed slice before its ECO, on which the top's stages can run up to detailed routing with `TOP_SLICE_VIEWS=build/voq_slice/base/handoff_route` |
 | `make top-handoff` | the routed top's hand-off views: LEF, Liberty for each corner, netlist, SPEF and SDC |
 | `make signoff` | both levels to GDS, the sign-off of each level with the top on the slice's hand-off views, the comparison of both revisions' outlines and pins, the top's hand-off views, and the project's own checks on the final databases (flat timing, summed IR drop, floorplan and SLVT share), with every part run and the failures counted |
