@@ -86,10 +86,12 @@ $(SLICE)/3_4_chains.odb: $(SLICE)/3_place.odb $(call content,slice_chains,flow/c
 $(SLICE)/4_cts.odb: $(SLICE)/3_4_chains.odb $(call content,slice_cts,flow/cts.tcl flow/supplies.tcl flow/corners.tcl)
 	$(call STAGE,voq_slice,4_cts) flow/cts.tcl
 
-# global routing with hold repair on its parasitics, then detailed routing
-# and antennas; global routing stops on overflow
-$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(call content,slice_grt,flow/global_route.tcl flow/supplies.tcl flow/corners.tcl flow/slice/route.tcl)
-	$(call STAGE,voq_slice,5_1_grt,ROUTE_SETTINGS=$(CURDIR)/flow/slice/route.tcl) flow/global_route.tcl
+# global routing with hold repair on its parasitics, and every net routed
+# again after the repair in a session of its own, then detailed routing and
+# antennas; global routing stops on overflow
+$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(call content,slice_grt,flow/global_route.tcl flow/hold.tcl flow/supplies.tcl flow/corners.tcl flow/slice/route.tcl)
+	$(call STAGE,voq_slice,5_1_grt_hold,ROUTE_SETTINGS=$(CURDIR)/flow/slice/route.tcl GRT_STEP=hold) flow/global_route.tcl
+	$(call STAGE,voq_slice,5_1_grt,ROUTE_SETTINGS=$(CURDIR)/flow/slice/route.tcl GRT_STEP=route) flow/global_route.tcl
 
 # detailed routing of the slice peaks at 30 GB, so on a shared machine its
 # sessions can wait for one another: ROUTE_LOCK="flock FILE"
@@ -113,7 +115,7 @@ $(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb $(call content,slice_route,flow/rou
 # own, then slew, hold at SS and FF, and the nets of the routing violations,
 # with incremental global routing, and the detailed routing in a third
 # session without the timing data
-$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(call content,slice_eco,flow/extract.tcl flow/eco.tcl flow/route.tcl flow/unblock.tcl flow/supplies.tcl flow/corners.tcl flow/slice/route.tcl)
+$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(call content,slice_eco,flow/extract.tcl flow/eco.tcl flow/hold.tcl flow/route.tcl flow/unblock.tcl flow/supplies.tcl flow/corners.tcl flow/slice/route.tcl)
 	$(call STAGE,voq_slice,5_3_extract,EXTRACT_STAGE=5_2_route) flow/extract.tcl
 	$(call STAGE,voq_slice,5_3_eco_grt,ROUTE_SETTINGS=$(CURDIR)/flow/slice/route.tcl) flow/eco.tcl
 	$(call ECO_ROUTE,voq_slice,5_3_eco_grt,5_3_eco)
@@ -156,6 +158,15 @@ slice-handoff-route: $(SLICE)/handoff_route/voq_slice.lef
 $(SLICE)/handoff_route/voq_slice.lef: $(SLICE)/5_2_route.odb $(call content,slice_handoff,flow/handoff.tcl constraints/voq_slice.func.sdc)
 	$(foreach corner,SS TT FF,$(call STAGE,voq_slice,handoff_route_$(corner),VIEW_CORNER=$(corner) HANDOFF_FROM=5_2_route \
 		HANDOFF_DIR=$(SLICE)/handoff_route) flow/handoff.tcl && ) true
+
+# views of the globally routed slice, with the parasitics that its global
+# routes give, on which the top's clock tree and routing can start while the
+# slice is routed in detail: TOP_ROUTE_SLICE_VIEWS=$(SLICE)/handoff_grt
+.PHONY: slice-handoff-grt
+slice-handoff-grt: $(SLICE)/handoff_grt/voq_slice.lef
+$(SLICE)/handoff_grt/voq_slice.lef: $(SLICE)/5_1_grt.odb $(call content,slice_handoff,flow/handoff.tcl constraints/voq_slice.func.sdc)
+	$(foreach corner,SS TT FF,$(call STAGE,voq_slice,handoff_grt_$(corner),VIEW_CORNER=$(corner) HANDOFF_FROM=5_1_grt \
+		HANDOFF_DIR=$(SLICE)/handoff_grt) flow/handoff.tcl && ) true
 
 # shift through every chain of the hand-off netlist
 .PHONY: slice-scan-shift
@@ -244,35 +255,41 @@ $(TOP)/3_place.odb: $(TOP)/3_1_global.odb $(call content,top_place,flow/top/plac
 # the top is floorplanned and placed on the placed slice's views, and its
 # later stages take the routed slice's hand-off views, whose pins the
 # chains stage holds to those in the database; TOP_SLICE_VIEWS=$(SLICE)/views
-# runs them on the placed slice instead
+# runs them on the placed slice instead. TOP_ROUTE_SLICE_VIEWS gives the
+# stages from the chains to detailed routing other views of the same
+# abstract, such as $(SLICE)/handoff_grt, so that the top is routed while
+# the slice is; its ECO then repairs on TOP_SLICE_VIEWS
 TOP_SLICE_VIEWS ?= $(SLICE_HANDOFF)
-TOP_VIEWS = BLOCK_LEFS=$(TOP_SLICE_VIEWS)/voq_slice.lef BLOCK_LIBS_SS=$(TOP_SLICE_VIEWS)/voq_slice_ss.lib \
-	BLOCK_LIBS_TT=$(TOP_SLICE_VIEWS)/voq_slice_tt.lib BLOCK_LIBS_FF=$(TOP_SLICE_VIEWS)/voq_slice_ff.lib
+TOP_ROUTE_SLICE_VIEWS ?= $(TOP_SLICE_VIEWS)
+views_of = BLOCK_LEFS=$(1)/voq_slice.lef BLOCK_LIBS_SS=$(1)/voq_slice_ss.lib \
+	BLOCK_LIBS_TT=$(1)/voq_slice_tt.lib BLOCK_LIBS_FF=$(1)/voq_slice_ff.lib
+TOP_VIEWS = $(call views_of,$(TOP_SLICE_VIEWS))
+TOP_ROUTE_VIEWS = $(call views_of,$(TOP_ROUTE_SLICE_VIEWS))
 
 # each top segment stitched by location ahead of chain k of slice 0
-$(TOP)/3_4_chains.odb: $(TOP)/3_place.odb $(TOP_SLICE_VIEWS)/voq_slice.lef \
+$(TOP)/3_4_chains.odb: $(TOP)/3_place.odb $(TOP_ROUTE_SLICE_VIEWS)/voq_slice.lef \
 		$(call content,top_chains,flow/top/chains.tcl flow/top/slice_pins.tcl flow/top/legalize.tcl flow/supplies.tcl)
-	$(call STAGE,norwood_voq,3_4_chains,$(TOP_VIEWS)) flow/top/chains.tcl
+	$(call STAGE,norwood_voq,3_4_chains,$(TOP_ROUTE_VIEWS)) flow/top/chains.tcl
 
 # register trees from the hand-built trunk, then in a session of its own the
 # trees of the gates that the tree builder cloned, the slices' branch, the
 # balance against the slices' insertion delay and the repairs
 $(TOP)/4_1_tree.odb: $(TOP)/3_4_chains.odb $(call content,top_tree,flow/top/cts.tcl flow/top/clock.tcl flow/top/legalize.tcl flow/corners.tcl)
-	$(call STAGE,norwood_voq,4_1_tree,$(TOP_VIEWS)) flow/top/cts.tcl
+	$(call STAGE,norwood_voq,4_1_tree,$(TOP_ROUTE_VIEWS)) flow/top/cts.tcl
 
 $(TOP)/4_cts.odb: $(TOP)/4_1_tree.odb $(call content,top_cts,flow/top/cts_repair.tcl flow/top/clock.tcl flow/top/legalize.tcl flow/supplies.tcl flow/corners.tcl)
-	$(call STAGE,norwood_voq,4_cts,$(TOP_VIEWS)) flow/top/cts_repair.tcl
+	$(call STAGE,norwood_voq,4_cts,$(TOP_ROUTE_VIEWS)) flow/top/cts_repair.tcl
 
 # global routing of the top, with the slices open to M7 for the global router
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call content,top_grt,flow/top/global_route.tcl flow/top/legalize.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
-	$(call STAGE,norwood_voq,5_1_grt,$(TOP_VIEWS) ROUTE_SETTINGS=$(CURDIR)/flow/top/route.tcl) flow/top/global_route.tcl
+	$(call STAGE,norwood_voq,5_1_grt,$(TOP_ROUTE_VIEWS) ROUTE_SETTINGS=$(CURDIR)/flow/top/route.tcl) flow/top/global_route.tcl
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(call content,top_route,flow/route.tcl flow/supplies.tcl)
-	$(call STAGE,norwood_voq,5_2_route,$(TOP_VIEWS) ROUTE_FROM=5_1_grt ROUTE_TO=5_2_route,$(ROUTE_LOCK)) flow/route.tcl
+	$(call STAGE,norwood_voq,5_2_route,$(TOP_ROUTE_VIEWS) ROUTE_FROM=5_1_grt ROUTE_TO=5_2_route,$(ROUTE_LOCK)) flow/route.tcl
 
 # the ECO as in the slice, with the slices open to M7 for the global router,
 # and its detailed routing in a session of its own
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call content,top_eco,flow/extract.tcl flow/top/eco.tcl flow/top/legalize.tcl flow/route.tcl flow/unblock.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP_SLICE_VIEWS)/voq_slice.lef $(call content,top_eco,flow/extract.tcl flow/top/eco.tcl flow/hold.tcl flow/top/legalize.tcl flow/route.tcl flow/unblock.tcl flow/supplies.tcl flow/corners.tcl flow/top/route.tcl)
 	$(call STAGE,norwood_voq,5_3_extract,$(TOP_VIEWS) EXTRACT_STAGE=5_2_route) flow/extract.tcl
 	$(call STAGE,norwood_voq,5_3_eco_grt,$(TOP_VIEWS) ROUTE_SETTINGS=$(CURDIR)/flow/top/route.tcl) flow/top/eco.tcl
 	$(call ECO_ROUTE,norwood_voq,5_3_eco_grt,5_3_eco,$(TOP_VIEWS))

@@ -5,7 +5,9 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 set corner $::env(VIEW_CORNER)
 read_libraries $corner
 # HANDOFF_FROM=5_2_route writes early views of the routed slice before its
-# ECO, for the top's stages up to detailed routing
+# ECO, for the top's stages up to detailed routing, and HANDOFF_FROM=5_1_grt
+# views of the globally routed slice on its routes' estimated parasitics,
+# on which the top's clock tree can be balanced while the slice is routed
 set source [expr {[info exists ::env(HANDOFF_FROM)] ? $::env(HANDOFF_FROM) : "final"}]
 set views [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build/handoff"}]
 read_db $build/$source.odb
@@ -14,14 +16,20 @@ read_constraints
 set_propagated_clock [all_clocks]
 file mkdir $views
 
-# parasitics extracted once, in the slow session, and read by the others
-if {$corner eq "SS"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/$level.spef
+# parasitics extracted once, in the slow session, and read by the others;
+# without wires, estimated from the global routes that the database holds
+if {$source eq "5_1_grt"} {
+    set_parasitics
+    estimate_parasitics -global_routing
+} else {
+    if {$corner eq "SS"} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $views/$level.spef
+    }
+    read_spef $views/$level.spef
 }
-read_spef $views/$level.spef
 
-# timing on the extracted parasitics, with the constraints as handed off
+# timing on those parasitics, with the constraints as handed off
 set prefix [expr {$source eq "final" ? "handoff" : "handoff_$source"}]
 utl::teeFileBegin $build/reports/${prefix}_[string tolower $corner].rpt
 report_worst_slack -max
