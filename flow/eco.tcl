@@ -43,8 +43,6 @@ foreach inst [$block getInsts] {
         dict set places_before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
     }
 }
-global_route -start_incremental
-
 # slew and capacitance with scan_en free, as in the earlier stages
 unset_case_analysis [get_ports scan_en]
 repair_design
@@ -147,7 +145,15 @@ foreach name $rerouted {
     }
 }
 puts "[llength $rerouted] nets routed again"
-global_route -end_incremental -congestion_report_file $report.congestion.rpt
+
+# guides for them from a global routing of every net, which takes as long as
+# the global routing stage; the incremental router, started before the edits
+# and ended here, maze-routed the 5,616 hold buffers of the RTL of 22c4d6e
+# among the bank pairs on one thread for over 100 minutes without ending.
+# The other nets keep their wires, and the detailed router routes only the
+# nets without wires and the violations that they meet (tried on the
+# platform's gcd: 20 buffers inserted, 116 nets routed again, no violation)
+global_route -congestion_iterations 100 -congestion_report_file $report.congestion.rpt
 
 # the detailed routing follows in a session of its own (flow/route.tcl), since
 # this one also holds both corners' parasitics and the timing graph
