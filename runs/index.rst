@@ -106,6 +106,7 @@ d835ce6 top   clock tree   -640      -709.1    -56 (FF)  not run  not run       
 d835ce6 top   global route -788      -682.3    -157 (FF) 0        not run          35,577  427,305 um2, 73% of core `layout_22c4d6e`
 7d389c4 slice aging placed -1,221    -6,555    +39.9     not run  not run          149,357 27,819 um2, 54%          `aging_22c4d6e`
 6b42534 slice aging tree   -1,349    -7,104    +6.4 (FF) not run  not run          149,357 29,746 um2, 58%          `aging_22c4d6e`
+380b60f slice global route -1,774    -5,815    -215 (SS) 0        not run          128,194 27,292 um2, 53%          `layout_380b60f`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -167,3 +168,4 @@ Runs that decided something have a record:
 * `layout_22c4d6e`: the slice and top of the mended RTL placed, the slice's worst path from the packer's view of the grant's queue into a grant context's record of its queue's close (-1,179 ps), and the top on the placed views of the slice of ``edc7589``.
 * `top_clock_7d7ead5`: the top's clock tree balanced to the plan's figures, regions within 2.4 ps and the slices' clock pins 0.5 to 7.0 ps early.
 * `aging_22c4d6e`: revision aging synthesized on the mended RTL (149,357 cells, 16.3% more cell area than base), both revisions' floorplan outlines and pins equal at both levels, and revision aging's slice placed at 54% and at 58% after its clock tree in the frozen outline.
+* `layout_380b60f`: the slice of the present RTL built again, with hold repaired at global routing and every net routed again after the repair, which halves the hold misses left to the ECO, and two settings of the global router judged beside it.

@@ -1,0 +1,45 @@
+Slice of the present RTL with hold repaired at global routing
+=============================================================
+
+The RTL is that of ``22c4d6e``, unchanged since. The build folder of the earlier runs was lost with the machine, so the slice and the top were built again from nothing in the main checkout, the slice with ``make THREADS=8`` and the top with ``make THREADS=6``. Figures are at SS unless a corner is named, with the stage's own wire estimates, from each stage's summary report.
+
+Rebuild
+-------
+
+Synthesis, placement, chains and clock tree gave the figures of run record layout_22c4d6e again to the hundredth of a picosecond, since every stage ran at the same thread count:
+
+================================ ======== ========= ============ ===========
+Stage                            Run time WNS (ps)  Hold (ps)    Cells
+================================ ======== ========= ============ ===========
+synthesis                        18 min   n/a       n/a          128,194
+placement (global and detailed)  47 min   -1,179.06 +39.75       128,194
+clock tree                       20 min   -1,191.41 +9.57 (FF)   128,194
+global routing, before repair    22 min   -2,328.26 -433.45 (SS) 128,194
+================================ ======== ========= ============ ===========
+
+The global route again detours the same nets among the bank pairs. Counted on its database as the nets whose guides' box exceeds their pins' box by more than 20 um in width and height together, 1,720 nets detour, all with a pin below y = 100 um, 36 of them clock nets. The worst clock net is again the leaf of bank 3's write buffer entry 1 (156 um beyond its pins), and the next nine are leaves of the write buffer entries of banks 0 and 3, the outer banks, whose buffers stand in the channels between the banks of each pair, and one leaf of grant context 2's held words.
+
+Global routing stage
+--------------------
+
+From ``380b60f`` the stage repairs hold on the global routes' parasitics and routes every net again afterwards, in a second session, so that the ECO after detailed routing is left with the residue. The first session (``5_1_grt_hold``) took 1 h 44 min: 22 minutes of global routing with 24 extra iterations, the slew repair (1,612 buffers on 843 nets, 88 cells resized), five rounds of threshold swaps (472 cells moved to a slower threshold of the same footprint) and the hold repair::
+
+    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS      | Endpoint
+            0 |       0 |       0 |            0 |    +0.0% | -438.345 | -47863.328 | u_bank_ctl.u_bank_3.u_buffer.g_held[1].stored_word[11]$_DFF_P_/SI
+        final |       0 |       6 |            0 |    +1.2% | -181.211 |   -603.716 | u_bank_ctl.u_bank_3.u_buffer.g_held[1].stored_word[84]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The legaliser then moved 6,246 new and resized cells, at most 20.8 um. On the first routes, with the new nets estimated, setup was -1,544 ps, and hold -20.6 ps at SS and -181.2 ps at FF with -0.6 ns of total. The second session (``5_1_grt``, 27 minutes) routed every net again, with no overflow after 17 extra iterations. The clock leaves among the banks took other detours, and hold came back to -215.5 ps at SS and -214.5 ps at FF, with -25.6 ns of total, on 166 endpoints at SS and 460 at FF (before the repair, 1,141 endpoints lay within its 5 ps margin, with -47.9 ns of total). The latest clock pin is now that of bank 3's write buffer entry 2 (742 ps, against 383 ps at a grant context's held word). The slew repair of that session inserted 598 buffers on 342 nets, and the stage ended at -1,773.9 ps with 6,680 failing endpoints, 53% utilization (27,292 um2)::
+
+    Startpoint: u_bank_ctl.u_bank_3.u_buffer.last_row[3]$_DFFE_PP_
+    Endpoint: u_unpacker.window_word[1][49]$_DFFE_PP_
+                                   -1773.92   slack (VIOLATED)
+
+So the repair at global routing halves the hold misses that reach the ECO, and the detours among the banks, which the second routing draws again elsewhere, give back a third of what it mended.
+
+Two settings of the global router were tried on the clock tree's database beside the stage, each in a session of its own outside the flow, with the stage's layer adjustments and 100 extra iterations at most:
+
+- The router's ``-use_cugr`` engine ended in minutes with 30,054 of wire overflow on 63,684 nets, so it was not taken further.
+- Clock nets allowed on M2 to M6 (the stage gives them M4 to M6) routed with no overflow, setup -2,022 ps before repair (against -2,328 ps), and hold -306 ps at SS and -287 ps at FF (against -433 ps and -375 ps). It still detours 1,740 nets, 40 of them clock nets, the worst a leaf of the register tree (124 um) and the write buffer leaves of banks 0 and 3 behind it. It was not taken into this run, which had started detailed routing, because the crowding that causes the detours remains.
+
+The views of the globally routed slice (``make slice-handoff-grt``, written from its global routes' estimated parasitics, one corner a session) give the same abstract as the placed slice's views, line for line, and setup -1,773.9 ps on the SS session.
