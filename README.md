@@ -12,13 +12,13 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -1,179 ps placed, -1,191 ps after the clock tree (hold +9.6 ps at FF), -1,663 ps after global routing, and -1,743 ps with hold -319 ps at SS on the extracted parasitics of the routed slice without its ECO, the hold miss behind a clock leaf detoured among the banks; frozen RTL: -1,130 ps placed, -1,631 ps after global routing, -1,798 ps with hold -61 ps at SS and -106 ps at FF on extracted parasitics after its ECO | layout_22c4d6e, slice_route_1a35cd5, slice_eco_014049c |
+| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -1,179 ps placed, -1,191 ps after the clock tree (hold +9.6 ps at FF), -1,663 ps after global routing, and -1,743 ps with hold -319 ps at SS on the extracted parasitics of the routed slice without its ECO, the hold miss behind a clock leaf detoured among the banks; with hold repaired at global routing (from `380b60f`), -1,774 ps and hold -215 ps at SS and FF on 166 and 460 endpoints after the stage; frozen RTL: -1,130 ps placed, -1,631 ps after global routing, -1,798 ps with hold -61 ps at SS and -106 ps at FF on extracted parasitics after its ECO | layout_22c4d6e, layout_380b60f, slice_route_1a35cd5, slice_eco_014049c |
 | core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -764 ps placed on the present slice's placed views, and on the routed slice's hand-off views -640 ps after the clock tree and -788 ps after global routing (a shift path that the flow times with `scan_en` free), with hold -157 ps at FF left to the ECO; frozen RTL: -679 ps placed and -731 ps after global routing with no overflow | layout_22c4d6e, top_route_ffa8c36 |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 in the workload run; 7 in the random run (below) | bench check |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.99% | bench check |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100% | bench check |
 | closes every cycle | 99% of cycles | 128 descriptors in 128 cycles in every round of the closes run, and 34 in 34 beside reads of empty queues; 88.2% with bursts reading open words beside a close every cycle (`make bench-open-reads-rate`, listed as `open_reads_enqueue_pct`) | bench check, testbench document |
-| CI (`make test`) | under 180 minutes, aim 20 | 10 of 10 parts passed in 54 minutes on a clean clone of `a3ab38c` with an empty HOME; the top's mutant check takes 49 of them and holds about 41 GB in Yosys | CI at `a3ab38c` |
+| CI (`make test`) | under 180 minutes, aim 20 | 10 of 10 parts passed in 54 minutes on a clean clone of `a3ab38c` with an empty HOME, and CI of `644fbcd` passed in 66 minutes; the top's mutant check takes 49 minutes and holds about 41 GB in Yosys | CI at `a3ab38c` and `644fbcd` |
 | bench runs | all pass, under 40 s together | 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), the runs taking 28 s at the top and 30 s at the slice | random_9814faa |
 | coverage | coverage figure | slice 99.77% of lines and 99.73% of branches, top 99.81% and 99.77%, with no exclusion; the random run passes in the coverage build, whose draws differ from the bench check's | coverage check at `5780766` |
 | mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed); the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | `signoff/pending` |
@@ -39,7 +39,7 @@ Bench figures come from `signoff run signoff/NAME.toml --only lock,design,bench 
 
 What is open, with the causes in the run records and each miss in `signoff/pending`:
 
-- Slice timing. Routed and extracted without its ECO, the slice misses setup by 1,743 ps and hold by 319 ps at SS. The routes detour among the bank pairs, where the write buffers and held words crowd the channels, and a detoured clock leaf of bank 3's write buffer causes the hold miss, as it caused the worst clock slew on the frozen RTL. The worst placed path of the present RTL runs from the packer's view of the grant's queue into a grant context's record of its queue's first close (-1,179 ps). On the merge of the first three mends the worst was the chase of an arriving word's link from a bank's read data into the allocator and a bank's write buffer (-1,260 ps), the path of review finding R12.
+- Slice timing. Routed and extracted without its ECO, the slice misses setup by 1,743 ps and hold by 319 ps at SS. The routes detour among the bank pairs, where the write buffers and held words crowd the channels, and a detoured clock leaf of bank 3's write buffer causes the hold miss, as it caused the worst clock slew on the frozen RTL. From `380b60f` hold is repaired at global routing and every net is routed again after the repair, which leaves 166 endpoints at SS and 460 at FF (-215 ps) to the ECO, since the second routing detours the clock leaves among the banks elsewhere (layout_380b60f). The worst placed path of the present RTL runs from the packer's view of the grant's queue into a grant context's record of its queue's first close (-1,179 ps). On the merge of the first three mends the worst was the chase of an arriving word's link from a bank's read data into the allocator and a bank's write buffer (-1,260 ps), the path of review finding R12.
 - Top timing. The worst placed paths end at the grant queues' entries, fed from the grant pins' side through an empty queue's bypass (-655 ps, and -764 ps on the present slice's views), and the reset synchronisers' clear inputs miss their bound by 229 ps at placement.
 - Size. The slice has 128,194 cells at synthesis against the plan's 52,000, and the size check counts 114,460 without buffers and ties on the present RTL's routed slice against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16.3% of cell area and 21,163 cells, where the requirements estimate 2,000 cells, and its utilization in the frozen outline measures 58% after the clock tree against 55%.
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
@@ -78,6 +78,7 @@ Revision aging is built from this RTL with the patch in `eco/`, inside the outli
 | `make slice-gds`, `make slice-handoff`, `make slice-signoff` | the slice's scan chains, clock tree, routing, ECO, fill, GDS, hand-off views for each corner, the scan shift simulation and the full sign-off of the slice |
 | `SLICE_FINAL_FROM=5_2_route` | given to every target that reads the slice's final database or hand-off views, fills the routed slice without its ECO; the later targets rebuild the ECO unless it is given again |
 | `make slice-handoff-route` | early hand-off views of the routed slice before its ECO, on which the top's stages can run up to detailed routing with `TOP_SLICE_VIEWS=build/voq_slice/base/handoff_route` |
+| `make slice-handoff-grt`, `TOP_ROUTE_SLICE_VIEWS=build/voq_slice/base/handoff_grt` | views of the globally routed slice on its routes' estimated parasitics, and the setting that gives them to the top's stages from the chains to detailed routing, so that the top is routed while the slice is; the top's ECO and later stages take `TOP_SLICE_VIEWS` |
 | `make top-handoff` | the routed top's hand-off views: LEF, Liberty for each corner, netlist, SPEF and SDC |
 | `make signoff` | both levels to GDS, the sign-off of each level with the top on the slice's hand-off views, the comparison of both revisions' outlines and pins, the top's hand-off views, and the project's own checks on the final databases (flat timing, summed IR drop, floorplan and SLVT share), with every part run and the failures counted |
 | `make compare-def` | the floorplan DEF of both revisions at both levels, with revision aging built from the patched sources and its top on the base slice's placed views, and `scripts/compare_def.tcl` on each level's pair |
