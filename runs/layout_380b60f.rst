@@ -43,3 +43,14 @@ Two settings of the global router were tried on the clock tree's database beside
 - Clock nets allowed on M2 to M6 (the stage gives them M4 to M6) routed with no overflow, setup -2,022 ps before repair (against -2,328 ps), and hold -306 ps at SS and -287 ps at FF (against -433 ps and -375 ps). It still detours 1,740 nets, 40 of them clock nets, the worst a leaf of the register tree (124 um) and the write buffer leaves of banks 0 and 3 behind it. It was not taken into this run, which had started detailed routing, because the crowding that causes the detours remains.
 
 The views of the globally routed slice (``make slice-handoff-grt``, written from its global routes' estimated parasitics, one corner a session) give the same abstract as the placed slice's views, line for line, and setup -1,773.9 ps on the SS session.
+
+Top on the globally routed slice's views
+----------------------------------------
+
+The top was placed with ``make THREADS=6 top`` on the placed slice's views (47 minutes beside the slice's stages, -764.1 ps, as in layout_22c4d6e), and its chains, clock tree and global routing ran with ``make THREADS=6 top-grt TOP_ROUTE_SLICE_VIEWS=build/voq_slice/base/handoff_grt`` in 37 minutes beside the slice's detailed routing. The clock tree stage inserted 9,643 hold buffers and met the plan's balance at SS after its second balance, with the region means within 2.3 ps of the latest (12 ps allowed) and the slices' registers from 6.2 ps early to 2.3 ps late (12 ps early to 8 ps late allowed). At FF, which the plan does not balance, the slices' registers are 40 to 66 ps later than the top's. Setup is -637.5 ps after the tree with hold +9.7 ps. Global routing ended with no overflow after 10 extra iterations at 6.9% usage, and its slew repair inserted 174 buffers; setup is -796.0 ps, the reset synchronisers' recovery from ``rst_n`` -407.7 ps, and hold -122.9 ps at SS and -134.8 ps at FF, from a slice's read data into a column's read data register, left to the ECO::
+
+    Startpoint: u_slice_6 (rising edge-triggered flip-flop clocked by core_clk)
+    Endpoint: g_column[6].rdata_register[11]$_DFF_P_
+            -134.83   slack (VIOLATED)
+
+The top's detailed routing was not started: on the frozen RTL it took 3 h 12 min and 14.5 GB, and the slice's router holds the machine's memory until it ends.
