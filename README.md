@@ -32,7 +32,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | scan | 8 chains, full scan | present RTL's slice: the shift simulation of its hand-off netlist passes with 13,302 flops in 8 chains of 1,662 or 1,663; frozen RTL: top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain | layout_22c4d6e, top_route_82c6eb1 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | present RTL's routed slice 0.93% on VDD and 0.89% on VSS at 81.2 mW, as on the frozen RTL's at 79.7 mW (listed); the top has no figure at its real load, since its last run (2.21% on VDD) counted the slices as drawing nothing | layout_22c4d6e, slice_signoff_014049c |
 | revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 13 of 15 (the closes run takes 131 to 134 cycles for a round of 128 descriptors, and the random run fails by R13's late first request, both listed under `aging_bench`); synthesized on the present RTL, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, aging_22c4d6e |
-| clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees from the floorplan, balanced to the plan's 12 ps between regions and 8 ps late to 12 ps early for the slices' clock pins (met at SS on the present top with the routed slice's views, regions within 1.7 ps and slices 4.7 ps early to 5.6 ps late, FF not read; on the frozen RTL's top the slices were 29 to 53 ps early at FF) | slice_route_5c846bc, layout_22c4d6e, top_clock_7d7ead5 |
+| clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees from the floorplan, balanced to the plan's 12 ps between regions and 8 ps late to 12 ps early for the slices' clock pins (met at SS on the present top with the routed slice's views, regions within 1.7 ps and slices 4.7 ps early to 5.6 ps late, and on the globally routed slice's views from `380b60f`, regions within 2.3 ps and slices 6.2 ps early to 2.3 ps late, where at FF, which the plan does not balance, the slices' registers are 40 to 66 ps later than the top's; on the frozen RTL's top the slices were 29 to 53 ps early at FF) | slice_route_5c846bc, layout_22c4d6e, layout_380b60f, top_clock_7d7ead5 |
 | routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | present RTL: the slice routed in detail with no violation and no antenna violation, and its ECO stopped in its incremental global routing; the routed slice without the ECO, filled and streamed, passes routing, drc, lvs, placement, grid, macros, power and eight more checks in a partial sign-off, with size, slack, clocks, electrical and ir open and listed; the top through global routing with no overflow on the routed slice's hand-off views. Frozen RTL: the slice's whole sign-off SIGNOFF OPEN with 18 checks passed, and the top routed in detail on that slice's early views with one short left and no ECO | layout_22c4d6e, slice_signoff_014049c, top_route_ffa8c36 |
 
 Bench figures come from `signoff run signoff/NAME.toml --only lock,design,bench -j 2` at both levels. The bench's run time exceeds 40 s when the machine is loaded (50 s beside four other jobs).
