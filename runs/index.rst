@@ -107,6 +107,8 @@ d835ce6 top   global route -788      -682.3    -157 (FF) 0        not run       
 7d389c4 slice aging placed -1,221    -6,555    +39.9     not run  not run          149,357 27,819 um2, 54%          `aging_22c4d6e`
 6b42534 slice aging tree   -1,349    -7,104    +6.4 (FF) not run  not run          149,357 29,746 um2, 58%          `aging_22c4d6e`
 380b60f slice global route -1,774    -5,815    -215 (SS) 0        not run          128,194 27,292 um2, 53%          `layout_380b60f`
+380b60f slice detail route not read  not read  not read  n/a      0                128,194 not measured             `layout_380b60f`
+380b60f slice final        -1,890    -5,996    -182 (FF) n/a      0                128,194 not measured             `layout_380b60f`
 380b60f top   clock tree   -638      -696.8    +9.7      not run  not run          35,577  not measured             `layout_380b60f`
 380b60f top   global route -796      -693.2    -135 (FF) 0        not run          35,577  427,079 um2, 73% of core `layout_380b60f`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================

@@ -54,3 +54,21 @@ The top was placed with ``make THREADS=6 top`` on the placed slice's views (47 m
             -134.83   slack (VIOLATED)
 
 The top's detailed routing was not started: on the frozen RTL it took 3 h 12 min and 14.5 GB, and the slice's router holds the machine's memory until it ends.
+
+Detailed routing, fill and hand-off views of the slice
+------------------------------------------------------
+
+``make THREADS=8 slice-route`` on this global route ended with no violation and no antenna violation in 2 h 44 min of routing (19 h 44 min of processor time), alone on the machine but for the top's stages in its first 40 minutes, at a peak of 47.8 GB, so that the swap file held up to 8 GB. It left 1,556,181 um of wire and 2,088,314 vias. Violations by pass: 80,283, 20,770, 18,622, 1,280, 184, 32, 5 and 0.
+
+``make THREADS=6 slice-final slice-gds slice-layout-picture slice-handoff SLICE_FINAL_FROM=5_2_route`` filled the routed database without the ECO and wrote its stream, picture and hand-off views in 14 minutes. On the extracted parasitics of the hand-off sessions (one corner a session):
+
+====== ========== ========== ========== ==========
+Corner Setup (ps) TNS (ns)   Hold (ps)  Hold TNS (ns)
+====== ========== ========== ========== ==========
+SS     -1,889.6   -5,995.6   -178.9     -9.8
+FF     -802.8     -1,500.5   -181.6     -21.0
+====== ========== ========== ========== ==========
+
+Against the routed slice of layout_22c4d6e without its ECO (hold -319 ps at SS and -279 ps at FF), the hold repair at global routing leaves 140 ps and 98 ps less to mend; setup is 147 ps worse (-1,743 ps there), on the detours among the banks and the hold buffers' load.
+
+The ECO (``make THREADS=6 slice-eco``, flow of ``5bff7b5``) was started beside the fill. On the extracted parasitics its repair moved 130 cells to a slower threshold and inserted 2,642 hold buffers for 598 endpoints, against 494 swaps and 5,616 buffers on the slice of layout_22c4d6e. Its global and detailed routing had not ended when this record was written, so no figure of the ECO's result is given here.
