@@ -72,3 +72,16 @@ FF     -802.8     -1,500.5   -181.6     -21.0
 Against the routed slice of layout_22c4d6e without its ECO (hold -319 ps at SS and -279 ps at FF), the hold repair at global routing leaves 140 ps and 98 ps less to mend; setup is 147 ps worse (-1,743 ps there), on the detours among the banks and the hold buffers' load.
 
 The ECO (``make THREADS=6 slice-eco``, flow of ``5bff7b5``) was started beside the fill. On the extracted parasitics its repair moved 130 cells to a slower threshold and inserted 2,642 hold buffers for 598 endpoints, against 494 swaps and 5,616 buffers on the slice of layout_22c4d6e. Its global and detailed routing had not ended when this record was written, so no figure of the ECO's result is given here.
+
+Partial sign-off of the routed slice without its ECO
+----------------------------------------------------
+
+``signoff run signoff/voq_slice.toml -D rev=base --only routing,antenna,lvs,placement,grid,macros,parasitics,corners,slack,clocks,electrical,power,ir,size,structure,sdc,constrained,exceptions,crossings -j 6`` ran on this final slice in 42 minutes beside the ECO. Because of ``--only``, the run is not a sign-off, and drc, equiv, rtl and gatesim were not run. Verdict: SIGNOFF PARTIAL, with 13 checks passed (placement, structure, grid, crossings, macros, lvs, parasitics, corners, exceptions, constrained, sdc, power at 81.45 mW, routing) and antenna not applicable. Open:
+
+- slack: setup -1,890 ps at SS and hold -179 ps at SS and -182 ps at FF, with 160 hold endpoints at SS and 453 at FF, on the shift path from bank 3's write buffer entry 3 into entry 1. Pulse width misses by 193 ps at 47 clock pins of entry 2.
+- clocks: clock pin slew 638 ps at TT at 184 pins, against 913 ps at 181 pins on the slice of layout_22c4d6e.
+- electrical: 465 pins over the slew limit at SS, worst 949 ps, against 886 pins.
+- ir: 0.93% on VDD and 0.89% on VSS, at the state macro.
+- size: 114,460 cells.
+
+The top's power and ir checks, with the slices loaded at this run's power, were run on the top's global-route database (``-D top_stage=5_1_grt -D slice_report=`` this run's report). Both stopped with "extraction found no routed net", so the top's drop at its real load still needs a routed top.

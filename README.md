@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, each with a bench case that fails before it (RTL freeze, below). On the present RTL the slice is routed in detail with no violation, and the top is taken through global routing on the routed slice's hand-off views (layout_22c4d6e). Figures of a finished ECO, of a whole sign-off in one run and of the top's detailed routing come from the frozen RTL before the mends and say so, and bench figures from the present RTL. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, each with a bench case that fails before it (RTL freeze, below). On the present RTL the slice is routed in detail with no violation, again from `380b60f` with hold repaired at global routing (layout_380b60f: hold -179 ps at SS and -182 ps at FF on the routed slice without its ECO, setup -1,890 ps; its ECO with the new global routing was started and has no result), and the top is taken through global routing on the routed slice's hand-off views (layout_22c4d6e). Figures of a finished ECO, of a whole sign-off in one run and of the top's detailed routing come from the frozen RTL before the mends and say so, and bench figures from the present RTL. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,7 +47,7 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Mutants have no figure while the random run fails. Coverage misses the allocator's second row deferred in one cycle, which no run reaches.
 - Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start. A request of revision aging can still end at a word that a wrap closed before the next word is read, which no run checks (`aging_request_early_end`).
 - Configuration behind a full slice. A slice whose grants are disabled frees no word, so once it reaches its reserve the descriptors for it hold their streams and a packet behind them on stream 0 is never taken. The specification forbids disabling a slice's grants while descriptors for it can still arrive, unless its enqueue is disabled too.
-- Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.2 mW, and the top has not been judged at its real load.
+- Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.2 mW, and the top has not been judged at its real load: the top's power and ir checks, run at `380b60f` on its global-route database with the slices at their measured power, stop with "extraction found no routed net" (layout_380b60f).
 - Not run on the present RTL: the slice's ECO to its end and its whole sign-off in one run, the slice's equiv, rtl and gatesim checks, the top's detailed routing and every stage after it (ECO, fill, GDS, hand-off views and sign-off), flat timing, the summed drop, and `make signoff` from a clean checkout.
 
 ## RTL freeze
