@@ -71,7 +71,7 @@ FF     -802.8     -1,500.5   -181.6     -21.0
 
 Against the routed slice of layout_22c4d6e without its ECO (hold -319 ps at SS and -279 ps at FF), the hold repair at global routing leaves 140 ps and 98 ps less to mend; setup is 147 ps worse (-1,743 ps there), on the detours among the banks and the hold buffers' load.
 
-The ECO (``make THREADS=6 slice-eco``, flow of ``5bff7b5``) was started beside the fill. On the extracted parasitics its repair moved 130 cells to a slower threshold and inserted 2,642 hold buffers for 598 endpoints, against 494 swaps and 5,616 buffers on the slice of layout_22c4d6e. Its global and detailed routing had not ended when this record was written, so no figure of the ECO's result is given here.
+The ECO (``make THREADS=6 slice-eco``, flow of ``5bff7b5``) was started beside the fill. On the extracted parasitics its repair moved 130 cells to a slower threshold and inserted 2,642 hold buffers for 598 endpoints, against 494 swaps and 5,616 buffers on the slice of layout_22c4d6e. The ECO's session also inserted 24 slew buffers on 102 nets. It then took up the wires of 27,826 nets, gave them guides from a global routing of every net, and wrote its database 55 minutes after the extraction. The ECO's detailed routing (one attempt, no DRT-1231) ended with no violation and no antenna violation after 1 h 41 min, at a peak of 47.8 GB. Violations by pass: 63,751, 4,610, 2,615, 181, 14, 2 and 0. So for the first time on the present RTL the slice's ECO ends. Its timing on extracted parasitics is read from its fill and hand-off views, which had not been written when this was committed.
 
 Partial sign-off of the routed slice without its ECO
 ----------------------------------------------------

@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, each with a bench case that fails before it (RTL freeze, below). On the present RTL the slice is routed in detail with no violation, again from `380b60f` with hold repaired at global routing (layout_380b60f: hold -179 ps at SS and -182 ps at FF on the routed slice without its ECO, setup -1,890 ps; its ECO with the new global routing was started and has no result), and the top is taken through global routing on the routed slice's hand-off views (layout_22c4d6e). Figures of a finished ECO, of a whole sign-off in one run and of the top's detailed routing come from the frozen RTL before the mends and say so, and bench figures from the present RTL. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, each with a bench case that fails before it (RTL freeze, below). On the present RTL the slice is routed in detail with no violation, again from `380b60f` with hold repaired at global routing (layout_380b60f: hold -179 ps at SS and -182 ps at FF on the routed slice without its ECO, setup -1,890 ps; its ECO with the new global routing ends with no routing violation after 2,642 hold buffers, its timing not yet read), and the top is taken through global routing on the routed slice's hand-off views (layout_22c4d6e). Figures of a finished ECO, of a whole sign-off in one run and of the top's detailed routing come from the frozen RTL before the mends and say so, and bench figures from the present RTL. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
