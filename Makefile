@@ -21,6 +21,10 @@ content = $(shell mkdir -p $(STAMPS) && hash=$$(cat $(2) | sha1sum | cut -c1-40)
 	{ [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ] || echo "$$hash" > $(STAMPS)/$(1); } && \
 	echo $(STAMPS)/$(1))
 
+# the same for a setting that chooses a stage's input
+setting = $(shell mkdir -p $(STAMPS) && { [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$(2)" ] || echo "$(2)" > $(STAMPS)/$(1); } && \
+	echo $(STAMPS)/$(1))
+
 # the platform sets its own list, so this one must come from the command line
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
@@ -124,7 +128,8 @@ $(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(call content,slice_eco,flow/extra
 # layout, so their cells are let through empty; SLICE_FINAL_FROM=5_2_route
 # fills the routed database without the ECO
 SLICE_FINAL_FROM ?= 5_3_eco
-$(SLICE)/final.odb: $(SLICE)/$(SLICE_FINAL_FROM).odb $(call content,slice_final,flow/final.tcl flow/supplies.tcl)
+$(SLICE)/final.odb: $(SLICE)/$(SLICE_FINAL_FROM).odb $(call content,slice_final,flow/final.tcl flow/supplies.tcl) \
+		$(call setting,slice_final_from,$(SLICE_FINAL_FROM))
 	$(call STAGE,voq_slice,6_final,FINAL_FROM=$(SLICE_FINAL_FROM)) flow/final.tcl
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -296,7 +301,8 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP_SLICE_VIEWS)/voq_slice.lef $(call
 
 # fill on the ECO's database, or with TOP_FINAL_FROM=5_2_route on the routed one
 TOP_FINAL_FROM ?= 5_3_eco
-$(TOP)/final.odb: $(TOP)/$(TOP_FINAL_FROM).odb $(call content,top_final,flow/final.tcl flow/supplies.tcl)
+$(TOP)/final.odb: $(TOP)/$(TOP_FINAL_FROM).odb $(call content,top_final,flow/final.tcl flow/supplies.tcl) \
+		$(call setting,top_final_from,$(TOP_FINAL_FROM))
 	$(call STAGE,norwood_voq,6_final,$(TOP_VIEWS) FINAL_FROM=$(TOP_FINAL_FROM)) flow/final.tcl
 
 # the routed slice's stream is merged with its hand-off views; on the placed
