@@ -71,7 +71,22 @@ FF     -802.8     -1,500.5   -181.6     -21.0
 
 Against the routed slice of layout_22c4d6e without its ECO (hold -319 ps at SS and -279 ps at FF), the hold repair at global routing leaves 140 ps and 98 ps less to mend; setup is 147 ps worse (-1,743 ps there), on the detours among the banks and the hold buffers' load.
 
-The ECO (``make THREADS=6 slice-eco``, flow of ``5bff7b5``) was started beside the fill. On the extracted parasitics its repair moved 130 cells to a slower threshold and inserted 2,642 hold buffers for 598 endpoints, against 494 swaps and 5,616 buffers on the slice of layout_22c4d6e. The ECO's session also inserted 24 slew buffers on 102 nets. It then took up the wires of 27,826 nets, gave them guides from a global routing of every net, and wrote its database 55 minutes after the extraction. The ECO's detailed routing (one attempt, no DRT-1231) ended with no violation and no antenna violation after 1 h 41 min, at a peak of 47.8 GB. Violations by pass: 63,751, 4,610, 2,615, 181, 14, 2 and 0. So for the first time on the present RTL the slice's ECO ends. Its timing on extracted parasitics is read from its fill and hand-off views, which had not been written when this was committed.
+The ECO (``make THREADS=6 slice-eco``, flow of ``5bff7b5``) was started beside the fill. On the extracted parasitics its repair moved 130 cells to a slower threshold and inserted 2,642 hold buffers for 598 endpoints, against 494 swaps and 5,616 buffers on the slice of layout_22c4d6e. The ECO's session also inserted 24 slew buffers on 102 nets. It then took up the wires of 27,826 nets, gave them guides from a global routing of every net, and wrote its database 55 minutes after the extraction. The ECO's detailed routing (one attempt, no DRT-1231) ended with no violation and no antenna violation after 1 h 41 min, at a peak of 47.8 GB. Violations by pass: 63,751, 4,610, 2,615, 181, 14, 2 and 0. So for the first time on the present RTL the slice's ECO ends.
+
+Its fill and the SS session of its hand-off views (``make THREADS=8 slice-final slice-handoff``) gave far worse timing than the routed slice without the ECO::
+
+    worst slack max -3196.38
+    tns max -6570246.00
+    worst slack min -723.32
+    tns min -16792.95
+    place39000/A                          320.00 2648.09 -2328.09 (VIOLATED)
+
+The worst setup path loses 1,150 ps on one wire, from ``place39026`` to ``_182695_`` (103 fF), and the worst hold path ends at a write buffer flop of bank 3 whose clock leaf wire takes 615 ps (1,846 ps of slew). The three pins of that data net lie within 40 um of each other, yet its wire has 3,427 entries against 520 before the ECO and spans the slice from x = 89 to 244 um and y = 10 to 161 um. The ECO's global route gave it those guides (350 boxes over the same span), so the fault lies in the guides and not in the detailed router. Counted over the whole database, 17,590 nets changed their wires, 1,057 of them (7 clock nets) more than doubled and 17 grew over eightfold, and the wire grew from 1,556,181 to 1,591,819 um. So with the wires of the other nets kept, the global router routes the nets that were taken up around them across the slice. The ECO's database was rejected. The fill, stream, picture and hand-off views were written again from the routed database without the ECO (``make THREADS=4 SLICE_FINAL_FROM=5_2_route slice-final slice-handoff slice-gds slice-layout-picture``, 14 minutes), and the SS session gave -1,889.59 ps and hold -178.90 ps again. The sign-off below reads them.
+
+.. image:: pictures/slice_route_380b60f.png
+   :alt: routed slice of 380b60f without its ECO, M3 and M4 of the stream
+
+From ``205f8ef`` the ECO takes up the wires of every net after its edits and routes the whole slice again from new guides, as the routing stage does (2 h 44 min and 47.8 GB there). That has not been run yet, because the top's detailed routing needs the memory first. The Makefile now also redoes the fill when ``SLICE_FINAL_FROM`` or ``TOP_FINAL_FROM`` changes, since a fill from another database was otherwise taken as current.
 
 Partial sign-off of the routed slice without its ECO
 ----------------------------------------------------
