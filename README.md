@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, each with a bench case that fails before it (RTL freeze, below). On the present RTL the slice is routed in detail with no violation, again from `380b60f` with hold repaired at global routing (layout_380b60f: hold -179 ps at SS and -182 ps at FF on the routed slice without its ECO, setup -1,890 ps; its ECO with the new global routing ends with no routing violation after 2,642 hold buffers, its timing not yet read), and the top is taken through global routing on the routed slice's hand-off views (layout_22c4d6e). Figures of a finished ECO, of a whole sign-off in one run and of the top's detailed routing come from the frozen RTL before the mends and say so, and bench figures from the present RTL. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, each with a bench case that fails before it (RTL freeze, below). On the present RTL the slice is routed in detail with no violation, again from `380b60f` with hold repaired at global routing (layout_380b60f: hold -179 ps at SS and -182 ps at FF on the routed slice without its ECO, setup -1,890 ps; its ECO routed 2,642 hold buffers with no violation but from guides that crossed the slice, which took setup to -3,196 ps and hold to -723 ps, so it was rejected, and from `205f8ef` the ECO routes every net again, not yet run), and the top is taken through global routing on the routed slice's hand-off views (layout_22c4d6e). Figures of a finished ECO, of a whole sign-off in one run and of the top's detailed routing come from the frozen RTL before the mends and say so, and bench figures from the present RTL. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | static IR drop | 3% (0.5% slice, 2.5% top) | present RTL's routed slice 0.93% on VDD and 0.89% on VSS at 81.2 mW, as on the frozen RTL's at 79.7 mW (listed); the top has no figure at its real load, since its last run (2.21% on VDD) counted the slices as drawing nothing | layout_22c4d6e, slice_signoff_014049c |
 | revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 13 of 15 (the closes run takes 131 to 134 cycles for a round of 128 descriptors, and the random run fails by R13's late first request, both listed under `aging_bench`); synthesized on the present RTL, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, aging_22c4d6e |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees from the floorplan, balanced to the plan's 12 ps between regions and 8 ps late to 12 ps early for the slices' clock pins (met at SS on the present top with the routed slice's views, regions within 1.7 ps and slices 4.7 ps early to 5.6 ps late, and on the globally routed slice's views from `380b60f`, regions within 2.3 ps and slices 6.2 ps early to 2.3 ps late, where at FF, which the plan does not balance, the slices' registers are 40 to 66 ps later than the top's; on the frozen RTL's top the slices were 29 to 53 ps early at FF) | slice_route_5c846bc, layout_22c4d6e, layout_380b60f, top_clock_7d7ead5 |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | present RTL: the slice routed in detail with no violation and no antenna violation, and its ECO stopped in its incremental global routing; the routed slice without the ECO, filled and streamed, passes routing, drc, lvs, placement, grid, macros, power and eight more checks in a partial sign-off, with size, slack, clocks, electrical and ir open and listed; the top through global routing with no overflow on the routed slice's hand-off views. Frozen RTL: the slice's whole sign-off SIGNOFF OPEN with 18 checks passed, and the top routed in detail on that slice's early views with one short left and no ECO | layout_22c4d6e, slice_signoff_014049c, top_route_ffa8c36 |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | present RTL: the slice routed in detail with no violation and no antenna violation, and its ECO rejected (layout_380b60f); the routed slice without the ECO, filled and streamed, passes routing, drc, lvs, placement, grid, macros, power and eight more checks in a partial sign-off, with size, slack, clocks, electrical and ir open and listed; the top through global routing with no overflow on the routed slice's hand-off views. Frozen RTL: the slice's whole sign-off SIGNOFF OPEN with 18 checks passed, and the top routed in detail on that slice's early views with one short left and no ECO | layout_22c4d6e, slice_signoff_014049c, top_route_ffa8c36 |
 
 Bench figures come from `signoff run signoff/NAME.toml --only lock,design,bench -j 2` at both levels. The bench's run time exceeds 40 s when the machine is loaded (50 s beside four other jobs).
 
@@ -48,7 +48,7 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start. A request of revision aging can still end at a word that a wrap closed before the next word is read, which no run checks (`aging_request_early_end`).
 - Configuration behind a full slice. A slice whose grants are disabled frees no word, so once it reaches its reserve the descriptors for it hold their streams and a packet behind them on stream 0 is never taken. The specification forbids disabling a slice's grants while descriptors for it can still arrive, unless its enqueue is disabled too.
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.2 mW, and the top has not been judged at its real load: the top's power and ir checks, run at `380b60f` on its global-route database with the slices at their measured power, stop with "extraction found no routed net" (layout_380b60f).
-- Not run on the present RTL: the slice's ECO to its end and its whole sign-off in one run, the slice's equiv, rtl and gatesim checks, the top's detailed routing and every stage after it (ECO, fill, GDS, hand-off views and sign-off), flat timing, the summed drop, and `make signoff` from a clean checkout.
+- Not run on the present RTL: the slice's ECO that routes every net again (`205f8ef`) and its whole sign-off in one run, the slice's equiv, rtl and gatesim checks, the top's detailed routing and every stage after it (ECO, fill, GDS, hand-off views and sign-off), flat timing, the summed drop, and `make signoff` from a clean checkout.
 
 ## RTL freeze
 
