@@ -111,6 +111,9 @@ d835ce6 top   global route -788      -682.3    -157 (FF) 0        not run       
 380b60f slice final        -1,890    -5,996    -182 (FF) n/a      0                128,194 not measured             `layout_380b60f`
 380b60f top   clock tree   -638      -696.8    +9.7      not run  not run          35,577  not measured             `layout_380b60f`
 380b60f top   global route -796      -693.2    -135 (FF) 0        not run          35,577  427,079 um2, 73% of core `layout_380b60f`
+5bff7b5 slice ECO          -3,196    -6,570    -723 (SS) n/a      0                128,194 not measured             `layout_380b60f`
+380b60f slice sign-off     -1,890    -5,996    -188 (TT) n/a      pass             128,194 20,656 um2 of cells      `layout_380b60f`
+380b60f top   detail route not read  not read  not read  n/a      1 short          35,577  not measured             `layout_380b60f`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.

@@ -100,3 +100,45 @@ Partial sign-off of the routed slice without its ECO
 - size: 114,460 cells.
 
 The top's power and ir checks, with the slices loaded at this run's power, were run on the top's global-route database (``-D top_stage=5_1_grt -D slice_report=`` this run's report). Both stopped with "extraction found no routed net", so the top's drop at its real load still needs a routed top.
+
+Sign-off of the routed slice without its ECO
+--------------------------------------------
+
+``make THREADS=4 SLICE_FINAL_FROM=5_2_route slice-scan-shift`` passed on the hand-off netlist (13,302 flops in 8 chains of 1,662 or 1,663). ``signoff run signoff/voq_slice.toml -D rev=base -j 6 --record`` then ran every check on the final slice in 1 h 38 min beside the top's detailed routing, the rtl check taking 98 minutes of it, and wrote the slice's row of runs/signoff.csv. Verdict: SIGNOFF FAIL, with 18 checks passed, rtl failed, and bench, mutants, gatesim, size, ir, slack, clocks and electrical open. The record check failed only because the pending row that said the slice had no recorded run was still listed, and that row is removed.
+
+=========== ====== ===========================================================================================
+Check       Result Items and figures
+=========== ====== ===========================================================================================
+lock        PASS   2 of 2
+design      PASS   14 of 14
+structure   PASS   7 of 7, 16 constant outputs, each listed
+placement   PASS   4 of 4
+grid        PASS   7 of 7
+equiv       PASS   6 of 6, compared with scan_en = 0
+crossings   PASS   2 of 2
+coverage    PASS   99.77% of lines and 99.73% of branches
+lvs         PASS   7 of 7, metal and vias traced to the cells' pins (the kit has no LVS deck)
+macros      PASS   11 of 11
+parasitics  PASS   3 of 3
+corners     PASS   11 of 11
+power       PASS   81.45 mW at TT on the workload run (an estimate, the macros having typical views only)
+exceptions  PASS   3 of 3
+constrained PASS   19 of 19
+sdc         PASS   20 of 20
+drc         PASS   3 of 3, 110 of the die's 546 windows, 50,079 markers in 15 rules that stock blocks break too
+routing     PASS   5 of 5, 1,556,181 um of wire and 2,088,314 vias
+bench       OPEN   14 of 15, the random run's late start of review finding R13 (listed)
+mutants     OPEN   no figure while the random run fails (listed)
+gatesim     OPEN   23 of 24, the random run on the synthesized netlist from every start (R13's late start)
+size        OPEN   114,460 cells, buffers and ties aside, against 78,000
+slack       OPEN   setup -1,890 ps at SS, hold -179 ps (SS), -188 ps (TT), -182 ps (FF), pulse width -193 ps
+                   at 47 clock pins, output setup -25 ps at ``scan_out[0]``
+clocks      OPEN   clock pin slew 638 ps at TT against 60 ps at 184 pins; port skew passes
+electrical  OPEN   465 pins over the 320 ps slew limit at SS, worst 949 ps
+ir          OPEN   0.93% on VDD and 0.89% on VSS against 0.5%, worst at the state macro
+rtl         FAIL   3 of 6: 16 of 180 outputs, 5,009 of 12,100 registers and 169 of 994 macro inputs reported
+                   different from the RTL
+record      FAIL   the stale pending row above
+=========== ====== ===========================================================================================
+
+The rtl check's outputs item is new against the frozen RTL's slice, where it passed (slice_signoff_014049c). The 16 outputs are ``req_data[130:127]`` and ``req_data[143:132]``, the drop flags, response and spare bits, which the base RTL loads as zeros into the request register of ``voq_req_out`` (a register without reset) and the final netlist drives as constants. Its registers item reports 5,009 registers where 4,346 were not proved on the frozen RTL's slice, the first ``u_packer.fresh_body[1][0]``. Neither was traced further in this run, and both stand in signoff/pending as ``voq_slice:rtl:outputs`` and ``voq_slice:rtl:registers``.
