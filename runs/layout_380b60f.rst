@@ -53,7 +53,7 @@ The top was placed with ``make THREADS=6 top`` on the placed slice's views (47 m
     Endpoint: g_column[6].rdata_register[11]$_DFF_P_
             -134.83   slack (VIOLATED)
 
-The top's detailed routing was not started: on the frozen RTL it took 3 h 12 min and 14.5 GB, and the slice's router holds the machine's memory until it ends.
+The top's detailed routing was held back until the slice's had ended, since that router held the machine's memory. It is described under the top's routing below.
 
 Detailed routing, fill and hand-off views of the slice
 ------------------------------------------------------
@@ -142,3 +142,68 @@ record      FAIL   the stale pending row above
 =========== ====== ===========================================================================================
 
 The rtl check's outputs item is new against the frozen RTL's slice, where it passed (slice_signoff_014049c). The 16 outputs are ``req_data[130:127]`` and ``req_data[143:132]``, the drop flags, response and spare bits, which the base RTL loads as zeros into the request register of ``voq_req_out`` (a register without reset) and the final netlist drives as constants. Its registers item reports 5,009 registers where 4,346 were not proved on the frozen RTL's slice, the first ``u_packer.fresh_body[1][0]``. Neither was traced further in this run, and both stand in signoff/pending as ``voq_slice:rtl:outputs`` and ``voq_slice:rtl:registers``.
+
+Top routing, fill and hand-off views
+------------------------------------
+
+``make THREADS=8 top-route TOP_ROUTE_SLICE_VIEWS=build/voq_slice/base/handoff_grt`` routed the top in detail in 1 h 57 min, beside the slice's sign-off, at a peak of 14.3 GB, leaving 1,490,808 um of wire and 650,966 vias and no antenna violation. From the 17th iteration to the 64th one short remained::
+
+    violation type: Short
+        srcs: net:_23925_ inst:u_slice_5
+        bbox = (536.3090, 117.5680) - (536.3520, 117.6000) on Layer M6
+
+The net runs from ``_50327_``, in the channel between the two rows of slices, to the repair buffer ``place42486``, which stands in the 12 um channel east of slice 5, and its M6 wire enters the slice's blockage at the slice's east edge by 43 nm. The top's ECO stage routes again the nets in the routing stage's violations, but it was not run, so the fill, stream and views below carry the short.
+
+``make THREADS=8 SLICE_FINAL_FROM=5_2_route TOP_FINAL_FROM=5_2_route TOP_ROUTE_SLICE_VIEWS=build/voq_slice/base/handoff_grt top-final top-gds top-layout-picture top-handoff`` filled the routed top without an ECO and wrote its stream (with the slice's routed stream merged eight times), picture and hand-off views on the routed slice's hand-off views, in 5 minutes. On the hand-off sessions' extracted parasitics:
+
+====== ========== ========== ========== ==========
+Corner Setup (ps) TNS (ns)   Hold (ps)  Hold TNS (ns)
+====== ========== ========== ========== ==========
+SS     -579.2     -530.5     -106.5     -3.7
+TT     -530.0     -70.9      -117.2     -9.9
+FF     -431.5     -4.3       -121.1     -14.7
+====== ========== ========== ========== ==========
+
+.. image:: pictures/top_final_380b60f.png
+   :alt: routed top of 380b60f with the routed slice merged, M3 and M4 of the stream
+
+Flat timing
+-----------
+
+``make THREADS=6 flat-timing`` (one session a mode and corner, through ``FLAT_SESSIONS``) read the top's hand-off netlist and parasitics above and the routed slice's hand-off netlist and parasitics for each of the eight copies, with propagated clocks. The sessions of func at SS and FF took about 45 minutes each at up to 29 GB::
+
+    flat timing: FAIL func SS setup WNS -1877.0 ps TNS -48088.956 ns, worst through the slices' ports -620.3 ps (propagated clocks)
+    flat timing: FAIL func SS hold WNS -192.6 ps TNS -149.190 ns, worst through the slices' ports -192.6 ps (propagated clocks)
+    flat timing: INFO func FF setup WNS -801.9 ps TNS -11950.732 ns, worst through the slices' ports -158.6 ps (propagated clocks)
+    flat timing: FAIL func FF hold WNS -181.6 ps TNS -248.999 ns, worst through the slices' ports -156.9 ps (propagated clocks)
+
+The worst setup path is the slice's own (slice 2, from bank 3's write buffer to grant context 0's held words), 13 ps better than in the slice alone. The worst hold path at SS crosses a slice boundary, from slice 6's ``u_regs.cfg_rdata[11]`` to column 6's ``rdata_register[11]`` in the band, at -192.6 ps, where the top on the slice's timing views reads -106.5 ps from the same slice pin to the same register, so the views hide 86 ps of this hold miss. At FF the worst hold path is the slice's own (bank 3's write buffer shift path, -181.6 ps) and the worst across a boundary -156.9 ps. The worst boundary setup path runs from the configuration decoder's ``cfg_wdata[5]`` to slice 7's ``u_regs.access_data[5]`` (-620.3 ps).
+
+Partial sign-off of the routed top
+----------------------------------
+
+``signoff run signoff/norwood_voq.toml -D rev=base --only routing,antenna,lvs,placement,grid,macros,parasitics,corners,slack,clocks,electrical,power,ir,size,structure,sdc,constrained,exceptions,crossings,equiv,rtl,levels,design,lock -j 4 --out build/sig-top-a`` ran on the filled top in 57 minutes beside flat timing. Because of ``--only`` it is not a sign-off, and drc, bench, coverage, mutants and gatesim were not run. Verdict: SIGNOFF FAIL, with 15 checks passed (lock, size, structure, crossings, design, placement, grid, lvs, parasitics, corners, power, macros, exceptions, constrained, sdc):
+
+=========== ====== ===========================================================================================
+Check       Result Items and figures
+=========== ====== ===========================================================================================
+equiv       OPEN   5 of 6, ``u_slice_0/scan_in[7:0]`` rewired by the chains (the 'tool:' row, tried again on
+                   signoff 1.6d with the same outcome)
+rtl         FAIL   the same macro item open; the registers item passes, so its pending row is removed
+routing     FAIL   the M6 short at slice 5's east edge
+ir          FAIL   4.18% on VDD and 5.54% on VSS against 2.5%
+slack       OPEN   setup -617 ps at SS, hold -106 ps (SS) and -121 ps (FF), recovery -96 ps from ``rst_n``
+clocks      OPEN   port skew 85 ps at SS against 47 ps, clock pin slew 299 ps at TT at 95 pins
+electrical  OPEN   213 pins over the slew limit at SS, worst 708 ps
+levels      OPEN   the slice's whole sign-off says FAIL
+=========== ====== ===========================================================================================
+
+The power check counts each slice at the 81.45 mW of the slice's run, 683.9 mW for the block. With that load the top's drop is the largest yet measured::
+
+    drop/VDD: 4.178 % (at most 2.5), 29.2 mV at u_slice_5 (408.264, 113.487)
+    drop/VSS: 5.5444 % (at most 2.5), 38.8 mV at u_slice_4 (140.088, 113.103)
+
+    ir sum: FAIL VDD 5.107% (voq_slice-base 0.9291% and norwood_voq-base 4.178% with each slice at 81.45 mW, limit 3.0%)
+    ir sum: FAIL VSS 6.433% (voq_slice-base 0.8884% and norwood_voq-base 5.544% with each slice at 81.45 mW, limit 3.0%)
+
+The worst points lie inside the lower row of slices, the farthest from the band, where each slice's current reaches its M6 supply pins only through the top's M7 straps. The earlier figure of 2.21% counted the slices as drawing nothing. A denser M7 grid over the slices, or more of the slice's M6 pins reached from M7, is the next change to judge, and neither was tried here.

@@ -8,19 +8,19 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, each with a bench case that fails before it (RTL freeze, below). On the present RTL the slice is routed in detail with no violation, again from `380b60f` with hold repaired at global routing (layout_380b60f: hold -179 ps at SS and -182 ps at FF on the routed slice without its ECO, setup -1,890 ps; its ECO routed 2,642 hold buffers with no violation but from guides that crossed the slice, which took setup to -3,196 ps and hold to -723 ps, so it was rejected, and from `205f8ef` the ECO routes every net again, not yet run), and the top is taken through global routing on the routed slice's hand-off views (layout_22c4d6e). Figures of a finished ECO, of a whole sign-off in one run and of the top's detailed routing come from the frozen RTL before the mends and say so, and bench figures from the present RTL. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, each with a bench case that fails before it (RTL freeze, below). On the present RTL both levels are routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). The slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open. Its ECO was routed but rejected, because guides drawn beside the kept wires detoured the nets taken up (setup -3,196 ps), and the ECO that routes every net again (`205f8ef`) has not been run. The top is routed with one short at a slice's edge, and its checks other than drc, run in one partial sign-off, leave slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (4.18% on VDD and 5.54% on VSS at the slices' real load) and routing open. Flat timing is run from the repository's own views. Figures without a run of `380b60f` come from earlier runs and name them. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -1,179 ps placed, -1,191 ps after the clock tree (hold +9.6 ps at FF), -1,663 ps after global routing, and -1,743 ps with hold -319 ps at SS on the extracted parasitics of the routed slice without its ECO, the hold miss behind a clock leaf detoured among the banks; with hold repaired at global routing (from `380b60f`), -1,774 ps and hold -215 ps at SS and FF on 166 and 460 endpoints after the stage; frozen RTL: -1,130 ps placed, -1,631 ps after global routing, -1,798 ps with hold -61 ps at SS and -106 ps at FF on extracted parasitics after its ECO | layout_22c4d6e, layout_380b60f, slice_route_1a35cd5, slice_eco_014049c |
-| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -764 ps placed on the present slice's placed views, and on the routed slice's hand-off views -640 ps after the clock tree and -788 ps after global routing (a shift path that the flow times with `scan_en` free), with hold -157 ps at FF left to the ECO; frozen RTL: -679 ps placed and -731 ps after global routing with no overflow | layout_22c4d6e, top_route_ffa8c36 |
+| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -1,179 ps placed, -1,191 ps after the clock tree (hold +9.6 ps at FF), -1,774 ps after global routing with hold repaired there (hold -215 ps), and in the whole sign-off of the routed slice without its ECO setup -1,890 ps at SS and hold -179 ps (SS), -188 ps (TT) and -182 ps (FF), the hold misses behind clock leaves detoured among the banks; frozen RTL: -1,798 ps with hold -106 ps at FF after its ECO | layout_22c4d6e, layout_380b60f, slice_eco_014049c |
+| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -764 ps placed; routed and filled without its ECO on the routed slice's hand-off views, setup -617 ps at SS (grant pins to the grant decoder) and hold -106 ps at SS and -121 ps at FF (a slice's configuration read data into a column's register) in sign-off; flat timing of the whole block: setup -1,877 ps and hold -192.6 ps at SS, -181.6 ps at FF | layout_380b60f |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 in the workload run; 7 in the random run (below) | bench check |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.99% | bench check |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100% | bench check |
 | closes every cycle | 99% of cycles | 128 descriptors in 128 cycles in every round of the closes run, and 34 in 34 beside reads of empty queues; 88.2% with bursts reading open words beside a close every cycle (`make bench-open-reads-rate`, listed as `open_reads_enqueue_pct`) | bench check, testbench document |
 | CI (`make test`) | under 180 minutes, aim 20 | 10 of 10 parts passed in 54 minutes on a clean clone of `a3ab38c` with an empty HOME, and CI of `644fbcd` passed in 66 minutes; the top's mutant check takes 49 minutes and holds about 41 GB in Yosys | CI at `a3ab38c` and `644fbcd` |
 | bench runs | all pass, under 40 s together | 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), the runs taking 28 s at the top and 30 s at the slice | random_9814faa |
-| coverage | coverage figure | slice 99.77% of lines and 99.73% of branches, top 99.81% and 99.77%, with no exclusion; the random run passes in the coverage build, whose draws differ from the bench check's | coverage check at `5780766` |
+| coverage | coverage figure | slice 99.77% of lines and 99.73% of branches with no exclusion, in the whole sign-off of `380b60f`; top 99.81% and 99.77% at `5780766` | layout_380b60f, coverage check at `5780766` |
 | mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed); the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | `signoff/pending` |
 | slice utilization | 55% with revision aging | revision aging on the present RTL 54% placed and 58% after the clock tree in the frozen outline, over the target and listed; present RTL (base) 49% placed and 52% after the clock tree and global routing | aging_22c4d6e, layout_22c4d6e |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um | top_route_b025c87 |
@@ -29,11 +29,11 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | SRAMs | 56 | 56 (7 a slice) | bank_count |
 | cells | about 223,000 instances | slice 128,194 cells at synthesis (the size check counts 114,460 without buffers and ties on the present RTL's routed slice, against at most 78,000, listed) | layout_22c4d6e |
 | SLVT share | at most 25% of cells | frozen RTL: slice 8.33%, top 5.41%, whole block 8.19% | slice_route_5c846bc, top_route_b025c87 |
-| scan | 8 chains, full scan | present RTL's slice: the shift simulation of its hand-off netlist passes with 13,302 flops in 8 chains of 1,662 or 1,663; frozen RTL: top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain | layout_22c4d6e, top_route_82c6eb1 |
-| static IR drop | 3% (0.5% slice, 2.5% top) | present RTL's routed slice 0.93% on VDD and 0.89% on VSS at 81.2 mW, as on the frozen RTL's at 79.7 mW (listed); the top has no figure at its real load, since its last run (2.21% on VDD) counted the slices as drawing nothing | layout_22c4d6e, slice_signoff_014049c |
+| scan | 8 chains, full scan | present RTL's slice: the shift simulation of its routed hand-off netlist passes with 13,302 flops in 8 chains of 1,662 or 1,663; frozen RTL: top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain | layout_380b60f, top_route_82c6eb1 |
+| static IR drop | 3% (0.5% slice, 2.5% top) | present RTL: slice 0.93% on VDD and 0.89% on VSS at 81.45 mW; top 4.18% on VDD and 5.54% on VSS with each slice drawing its 81.45 mW, worst inside the lower row's slices; summed 5.1% and 6.4% (all listed) | layout_380b60f |
 | revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 13 of 15 (the closes run takes 131 to 134 cycles for a round of 128 descriptors, and the random run fails by R13's late first request, both listed under `aging_bench`); synthesized on the present RTL, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, aging_22c4d6e |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees from the floorplan, balanced to the plan's 12 ps between regions and 8 ps late to 12 ps early for the slices' clock pins (met at SS on the present top with the routed slice's views, regions within 1.7 ps and slices 4.7 ps early to 5.6 ps late, and on the globally routed slice's views from `380b60f`, regions within 2.3 ps and slices 6.2 ps early to 2.3 ps late, where at FF, which the plan does not balance, the slices' registers are 40 to 66 ps later than the top's; on the frozen RTL's top the slices were 29 to 53 ps early at FF) | slice_route_5c846bc, layout_22c4d6e, layout_380b60f, top_clock_7d7ead5 |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | present RTL: the slice routed in detail with no violation and no antenna violation, and its ECO rejected (layout_380b60f); the routed slice without the ECO, filled and streamed, passes routing, drc, lvs, placement, grid, macros, power and eight more checks in a partial sign-off, with size, slack, clocks, electrical and ir open and listed; the top through global routing with no overflow on the routed slice's hand-off views. Frozen RTL: the slice's whole sign-off SIGNOFF OPEN with 18 checks passed, and the top routed in detail on that slice's early views with one short left and no ECO | layout_22c4d6e, slice_signoff_014049c, top_route_ffa8c36 |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | present RTL, routed without ECOs: the slice's whole sign-off SIGNOFF FAIL, with routing, drc, lvs, equiv, coverage, power and 12 more passed, rtl failed (16 constant request outputs, 5,009 registers and 169 macro inputs reported different, listed) and slack, clocks, electrical, ir, size, gatesim, bench and mutants open; the top routed with one short at slice 5's east edge, and in a partial sign-off without drc passing lvs, equiv's and rtl's other items, power, placement, grid and ten more, with slack, clocks, electrical and ir open | layout_380b60f |
 
 Bench figures come from `signoff run signoff/NAME.toml --only lock,design,bench -j 2` at both levels. The bench's run time exceeds 40 s when the machine is loaded (50 s beside four other jobs).
 
@@ -76,7 +76,7 @@ Revision aging is built from this RTL with the patch in `eco/`, inside the outli
 | `make slice` | synthesis, floorplan, scan flop swap, power grid and placement of the slice, and its views for the top |
 | `make top` | the same for the top, on the slice's views |
 | `make slice-gds`, `make slice-handoff`, `make slice-signoff` | the slice's scan chains, clock tree, routing, ECO, fill, GDS, hand-off views for each corner, the scan shift simulation and the full sign-off of the slice |
-| `SLICE_FINAL_FROM=5_2_route` | given to every target that reads the slice's final database or hand-off views, fills the routed slice without its ECO; the later targets rebuild the ECO unless it is given again |
+| `SLICE_FINAL_FROM=5_2_route`, `TOP_FINAL_FROM=5_2_route` | given to every target that reads a level's final database or hand-off views, fills the routed level without its ECO; the fill is redone whenever the setting differs from the last make run's, and the later targets rebuild the ECO unless it is given again |
 | `make slice-handoff-route` | early hand-off views of the routed slice before its ECO, on which the top's stages can run up to detailed routing with `TOP_SLICE_VIEWS=build/voq_slice/base/handoff_route` |
 | `make slice-handoff-grt`, `TOP_ROUTE_SLICE_VIEWS=build/voq_slice/base/handoff_grt` | views of the globally routed slice on its routes' estimated parasitics, and the setting that gives them to the top's stages from the chains to detailed routing, so that the top is routed while the slice is; the top's ECO and later stages take `TOP_SLICE_VIEWS` |
 | `make top-handoff` | the routed top's hand-off views: LEF, Liberty for each corner, netlist, SPEF and SDC |
