@@ -39,16 +39,17 @@ Bench figures come from `signoff run signoff/NAME.toml --only lock,design,bench 
 
 What is open, with the causes in the run records and each miss in `signoff/pending`:
 
-- Slice timing. Routed and extracted without its ECO, the slice misses setup by 1,743 ps and hold by 319 ps at SS. The routes detour among the bank pairs, where the write buffers and held words crowd the channels, and a detoured clock leaf of bank 3's write buffer causes the hold miss, as it caused the worst clock slew on the frozen RTL. From `380b60f` hold is repaired at global routing and every net is routed again after the repair, which leaves 166 endpoints at SS and 460 at FF (-215 ps) to the ECO, since the second routing detours the clock leaves among the banks elsewhere (layout_380b60f). The worst placed path of the present RTL runs from the packer's view of the grant's queue into a grant context's record of its queue's first close (-1,179 ps). On the merge of the first three mends the worst was the chase of an arriving word's link from a bank's read data into the allocator and a bank's write buffer (-1,260 ps), the path of review finding R12.
-- Top timing. The worst placed paths end at the grant queues' entries, fed from the grant pins' side through an empty queue's bypass (-655 ps, and -764 ps on the present slice's views), and the reset synchronisers' clear inputs miss their bound by 229 ps at placement.
+- Slice timing. Routed without its ECO, the slice misses setup by 1,890 ps and hold by 179 ps at SS and 182 ps at FF in its whole sign-off. The routes detour among the bank pairs, where the write buffers and held words crowd the channels, and detoured clock leaves of bank 3's write buffer cause the hold misses, the clock pin slew (638 ps) and the pulse width misses. Hold is repaired at global routing from `380b60f`, and the ECO must mend the rest. Its first run was rejected for its detoured guides, and the version that routes every net again (`205f8ef`) has not been run (layout_380b60f).
+- Top timing. Routed without its ECO, the top misses setup by 617 ps at SS, from the grant pins to the grant decoder's registers in the band, and hold by 121 ps at FF, from the slices' configuration read data into the columns' registers. Flat timing reads that hold miss at -192.6 ps at SS, 86 ps worse than the top on the slice's timing views. One short on M6 remains at slice 5's east edge, and the top's ECO, which routes such nets again and repairs hold, has not been run.
 - Size. The slice has 128,194 cells at synthesis against the plan's 52,000, and the size check counts 114,460 without buffers and ties on the present RTL's routed slice against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16.3% of cell area and 21,163 cells, where the requirements estimate 2,000 cells, and its utilization in the frozen outline measures 58% after the clock tree against 55%.
+- Comparison with the RTL. The slice's rtl check reports 16 outputs (the request's constant drop flag, response and spare bits), 5,009 registers and 169 macro inputs as different from the RTL, while equiv proves the final netlist equal to the synthesized one. Why the proof of those points fails has not been traced. At the top, the slices' scan inputs rewired by the chains cannot be named to the command (a 'tool:' row).
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
 - Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 88.2% of the offered cycles, because one read port serves both.
 - Mutants have no figure while the random run fails. Coverage misses the allocator's second row deferred in one cycle, which no run reaches.
 - Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start. A request of revision aging can still end at a word that a wrap closed before the next word is read, which no run checks (`aging_request_early_end`).
 - Configuration behind a full slice. A slice whose grants are disabled frees no word, so once it reaches its reserve the descriptors for it hold their streams and a packet behind them on stream 0 is never taken. The specification forbids disabling a slice's grants while descriptors for it can still arrive, unless its enqueue is disabled too.
-- Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.2 mW, and the top has not been judged at its real load: the top's power and ir checks, run at `380b60f` on its global-route database with the slices at their measured power, stop with "extraction found no routed net" (layout_380b60f).
-- Not run on the present RTL: the slice's ECO that routes every net again (`205f8ef`) and its whole sign-off in one run, the slice's equiv, rtl and gatesim checks, the top's detailed routing and every stage after it (ECO, fill, GDS, hand-off views and sign-off), flat timing, the summed drop, and `make signoff` from a clean checkout.
+- Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.45 mW. With each slice drawing that power, the top's drop is 4.18% on VDD and 5.54% on VSS against its 2.5%, worst inside the lower row of slices, so the sum is 5.1% and 6.4% against 3% (layout_380b60f).
+- Not run on the present RTL: the slice's ECO that routes every net again (`205f8ef`), the top's ECO, the top's drc, bench, coverage, mutants and gatesim checks, a whole sign-off of the top in one run, and `make signoff` from a clean checkout.
 
 ## RTL freeze
 
