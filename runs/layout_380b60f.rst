@@ -170,14 +170,18 @@ FF     -431.5     -4.3       -121.1     -14.7
 Flat timing
 -----------
 
-``make THREADS=6 flat-timing`` (one session a mode and corner, through ``FLAT_SESSIONS``) read the top's hand-off netlist and parasitics above and the routed slice's hand-off netlist and parasitics for each of the eight copies, with propagated clocks. The sessions of func at SS and FF took about 45 minutes each at up to 29 GB::
+``make THREADS=6 flat-timing`` (one session a mode and corner, through ``FLAT_SESSIONS``) read the top's hand-off netlist and parasitics above and the routed slice's hand-off netlist and parasitics for each of the eight copies, with propagated clocks. The sessions of func at SS and FF took about 45 minutes each at up to 29 GB, and those of shift about 20 minutes each::
 
     flat timing: FAIL func SS setup WNS -1877.0 ps TNS -48088.956 ns, worst through the slices' ports -620.3 ps (propagated clocks)
     flat timing: FAIL func SS hold WNS -192.6 ps TNS -149.190 ns, worst through the slices' ports -192.6 ps (propagated clocks)
     flat timing: INFO func FF setup WNS -801.9 ps TNS -11950.732 ns, worst through the slices' ports -158.6 ps (propagated clocks)
     flat timing: FAIL func FF hold WNS -181.6 ps TNS -248.999 ns, worst through the slices' ports -156.9 ps (propagated clocks)
+    flat timing: FAIL shift SS setup WNS -96.5 ps TNS -0.650 ns, worst through the slices' ports 3434.4 ps (propagated clocks)
+    flat timing: FAIL shift SS hold WNS -94.8 ps TNS -3.037 ns, worst through the slices' ports -94.8 ps (propagated clocks)
+    flat timing: INFO shift FF setup WNS 266.7 ps TNS 0.000 ns, worst through the slices' ports 4010.0 ps (propagated clocks)
+    flat timing: FAIL shift FF hold WNS -85.3 ps TNS -22.360 ns, worst through the slices' ports -85.3 ps (propagated clocks)
 
-The worst setup path is the slice's own (slice 2, from bank 3's write buffer to grant context 0's held words), 13 ps better than in the slice alone. The worst hold path at SS crosses a slice boundary, from slice 6's ``u_regs.cfg_rdata[11]`` to column 6's ``rdata_register[11]`` in the band, at -192.6 ps, where the top on the slice's timing views reads -106.5 ps from the same slice pin to the same register, so the views hide 86 ps of this hold miss. At FF the worst hold path is the slice's own (bank 3's write buffer shift path, -181.6 ps) and the worst across a boundary -156.9 ps. The worst boundary setup path runs from the configuration decoder's ``cfg_wdata[5]`` to slice 7's ``u_regs.access_data[5]`` (-620.3 ps).
+The worst setup path is the slice's own (slice 2, from bank 3's write buffer to grant context 0's held words), 13 ps better than in the slice alone. The worst hold path at SS crosses a slice boundary, from slice 6's ``u_regs.cfg_rdata[11]`` to column 6's ``rdata_register[11]`` in the band, at -192.6 ps, where the top on the slice's timing views reads -106.5 ps from the same slice pin to the same register, so the views hide 86 ps of this hold miss. At FF the worst hold path is the slice's own (bank 3's write buffer shift path, -181.6 ps) and the worst across a boundary -156.9 ps. The worst boundary setup path runs from the configuration decoder's ``cfg_wdata[5]`` to slice 7's ``u_regs.access_data[5]`` (-620.3 ps). In shift mode the worst setup path is the recovery of the south reset synchroniser from ``rst_n`` (as in the top's own sign-off), and the worst hold paths cross a slice boundary, from slice 1's configuration response valid into ``column_rvalid[1]`` at SS (-94.8 ps) and from slice 1's grant ready into column 1's grant skid at FF (-85.3 ps).
 
 Partial sign-off of the routed top
 ----------------------------------
