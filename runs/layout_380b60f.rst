@@ -211,3 +211,8 @@ The power check counts each slice at the 81.45 mW of the slice's run, 683.9 mW f
     ir sum: FAIL VSS 6.433% (voq_slice-base 0.8884% and norwood_voq-base 5.544% with each slice at 81.45 mW, limit 3.0%)
 
 The worst points lie inside the lower row of slices, the farthest from the band, where each slice's current reaches its M6 supply pins only through the top's M7 straps. The earlier figure of 2.21% counted the slices as drawing nothing. A denser M7 grid over the slices, or more of the slice's M6 pins reached from M7, is the next change to judge, and neither was tried here.
+
+Top ECO
+-------
+
+``make THREADS=6 SLICE_FINAL_FROM=5_2_route TOP_FINAL_FROM=5_2_route TOP_ROUTE_SLICE_VIEWS=build/voq_slice/base/handoff_grt top-eco`` was started on the routed top after the partial sign-off, on the routed slice's hand-off views. On the extracted parasitics it read the figures of the hand-off sessions (setup -579.2 ps, hold -106.5 ps at SS and -121.1 ps at FF), inserted 134 slew buffers on 153 nets and resized 18 cells, and inserted 1,764 hold buffers for 1,731 endpoints. Its incremental global routing of the 14,645 nets taken up ended within three minutes, at the top's low usage, where the slice's had not ended in 100 minutes. Its detailed routing had 10,940 violations at 80% of the first pass after 40 minutes, and had not ended when this record was committed, so the ECO's result, and a fill, stream and sign-off of it, are left to the next run.

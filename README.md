@@ -40,7 +40,7 @@ Bench figures come from `signoff run signoff/NAME.toml --only lock,design,bench 
 What is open, with the causes in the run records and each miss in `signoff/pending`:
 
 - Slice timing. Routed without its ECO, the slice misses setup by 1,890 ps and hold by 179 ps at SS and 182 ps at FF in its whole sign-off. The routes detour among the bank pairs, where the write buffers and held words crowd the channels, and detoured clock leaves of bank 3's write buffer cause the hold misses, the clock pin slew (638 ps) and the pulse width misses. Hold is repaired at global routing from `380b60f`, and the ECO must mend the rest. Its first run was rejected for its detoured guides, and the version that routes every net again (`205f8ef`) has not been run (layout_380b60f).
-- Top timing. Routed without its ECO, the top misses setup by 617 ps at SS, from the grant pins to the grant decoder's registers in the band, and hold by 121 ps at FF, from the slices' configuration read data into the columns' registers. Flat timing reads that hold miss at -192.6 ps at SS, 86 ps worse than the top on the slice's timing views. One short on M6 remains at slice 5's east edge, and the top's ECO, which routes such nets again and repairs hold, has not been run.
+- Top timing. Routed without its ECO, the top misses setup by 617 ps at SS, from the grant pins to the grant decoder's registers in the band, and hold by 121 ps at FF, from the slices' configuration read data into the columns' registers. Flat timing reads that hold miss at -192.6 ps at SS, 86 ps worse than the top on the slice's timing views. One short on M6 remains at slice 5's east edge. The top's ECO, which routes such nets again and repairs hold (1,764 hold buffers), was still in detailed routing when these figures were committed.
 - Size. The slice has 128,194 cells at synthesis against the plan's 52,000, and the size check counts 114,460 without buffers and ties on the present RTL's routed slice against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16.3% of cell area and 21,163 cells, where the requirements estimate 2,000 cells, and its utilization in the frozen outline measures 58% after the clock tree against 55%.
 - Comparison with the RTL. The slice's rtl check reports 16 outputs (the request's constant drop flag, response and spare bits), 5,009 registers and 169 macro inputs as different from the RTL, while equiv proves the final netlist equal to the synthesized one. Why the proof of those points fails has not been traced. At the top, the slices' scan inputs rewired by the chains cannot be named to the command (a 'tool:' row).
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
@@ -49,7 +49,7 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start. A request of revision aging can still end at a word that a wrap closed before the next word is read, which no run checks (`aging_request_early_end`).
 - Configuration behind a full slice. A slice whose grants are disabled frees no word, so once it reaches its reserve the descriptors for it hold their streams and a packet behind them on stream 0 is never taken. The specification forbids disabling a slice's grants while descriptors for it can still arrive, unless its enqueue is disabled too.
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.45 mW. With each slice drawing that power, the top's drop is 4.18% on VDD and 5.54% on VSS against its 2.5%, worst inside the lower row of slices, so the sum is 5.1% and 6.4% against 3% (layout_380b60f).
-- Not run on the present RTL: the slice's ECO that routes every net again (`205f8ef`), the top's ECO, the top's drc, bench, coverage, mutants and gatesim checks, a whole sign-off of the top in one run, and `make signoff` from a clean checkout.
+- Not run on the present RTL: the slice's ECO that routes every net again (`205f8ef`), the top's ECO to its end, the top's drc, bench, coverage, mutants and gatesim checks, a whole sign-off of the top in one run, and `make signoff` from a clean checkout.
 
 ## RTL freeze
 
