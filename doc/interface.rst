@@ -249,7 +249,7 @@ Bits     Field     Meaning
 
 A read of an address that names no register returns zero with ``error`` set. A write to it changes nothing and is answered with ``error`` set. A write to a read-only register changes nothing and is answered without error.
 
-With lane 0 ready, the response to a packet transferred in cycle t is valid on the lane in cycle t+8 for a slice register and in cycle t+5 for a top register or a select that names no register set. Requests of slice 0 that are already between the slice port and the pins leave first, at most four of them, so they delay the response by up to four cycles while lane 0 is ready. When a response and a request of slice 0 are ready for lane 0 in the same cycle, the response goes first and slice 0's request waits. Any other order between them is free.
+With lane 0 ready, the response to a packet transferred in cycle t is valid on the lane in cycle t+8 for a slice register and in cycle t+5 for a top register, an address that names no register, or a select that names no register set. Requests of slice 0 that are already between the slice port and the pins leave first, at most four of them, so they delay the response by up to four cycles while lane 0 is ready. When a response and a request of slice 0 are ready for lane 0 in the same cycle, the response goes first and slice 0's request waits. Any other order between them is free.
 
 Slice registers
 ~~~~~~~~~~~~~~~
