@@ -72,10 +72,30 @@ own_check = status=0; $(2) || status=$$?; \
 	exit $$status
 
 # revision aging from the patch in eco/: the part fails when the patch does
-# not apply, the bench does not build or a run fails; the bench of the whole
-# top took 23 minutes to build on one thread and its runs 2 more
+# not apply or the bench does not build, whatever signoff/pending holds; a run
+# that fails is open only under its own row aging_bench_RUN, and such a row
+# fails the part once its run passes; the bench of the whole top took 23
+# minutes to build on one thread and its runs 2 more
 ci-aging-bench:
-	$(call own_check,aging_bench,timeout 3600 $(MAKE) --no-print-directory aging-bench THREADS=1)
+	$(MAKE) --no-print-directory aging-src
+	timeout 3600 $(MAKE) --no-print-directory $(AGING)/bench/Vnorwood_voq_tb THREADS=1
+	-timeout 3600 $(MAKE) --no-print-directory aging-bench THREADS=1
+	@status=0; \
+	for row in $$(awk '/^aging_bench/ {print $$1}' signoff/pending); do \
+		case " $(AGING_TESTS) " in *" $${row#aging_bench_} "*) ;; \
+		*) echo "$$row: names no run of revision aging's bench"; status=1;; esac; \
+	done; \
+	for test in $(AGING_TESTS); do \
+		result=$$(grep "^aging $$test: " $(AGING)/runs/summary.txt 2>/dev/null); \
+		listed=$$(grep -c "^aging_bench_$$test[[:space:]]" signoff/pending); \
+		case "$$result" in \
+		"") echo "aging_bench_$$test: FAIL, no result"; status=1;; \
+		*"BENCH PASS"*) [ $$listed -eq 0 ] || { echo "aging_bench_$$test: passes, so its row in signoff/pending must be removed"; status=1; };; \
+		*) if [ $$listed -ne 0 ]; then echo "aging_bench_$$test: OPEN, listed in signoff/pending ($$result)"; \
+		   else echo "aging_bench_$$test: FAIL ($$result)"; status=1; fi;; \
+		esac; \
+	done; \
+	exit $$status
 
 ci-four-state:
 	$(call own_check,four_state,timeout 1800 scripts/four_state.sh $(CI)/four_state)
