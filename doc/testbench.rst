@@ -25,8 +25,10 @@ backpressure random enqueues and grants with gaps, every lane stalled at       a
 config       reads and writes of every register of slices 0, 3 and 7 and of    every response, error bit and tag, ``DISCARDED``, enqueue and grant
              the top, unmapped addresses, read-only writes, marked words on    enables of slice 0, with its descriptors on streams 1 to 7 taken
              streams 1 to 7, grants of slice 2 disabled while its lane is      and discarded, ``GNT_COUNT`` of slice 2 while bursts that it took
-             stalled, then descriptors for slice 2 with its enqueue disabled   before its grants were disabled end, the answer to the write behind
-             ahead of the write that enables it again on stream 0              slice 2's descriptors (see below)
+             stalled, then descriptors for slice 2 with its enqueue disabled   before its grants were disabled end, the answers to the writes
+             ahead of the write that enables it again on stream 0, then        behind slice 2's descriptors (see below)
+             stream 0 fills slice 2 to its reserve with its grants disabled
+             ahead of the write that enables them
 fill         stream 1 alone fills slice 0 to the reserve, keeps it there for   ``ENQ_COUNT`` and ``FREE_WORDS`` against the packing of the words
              400 cycles while grants free words, drains a quarter of its       taken, the closing-word reads at every offset, ``FREE_WORDS`` after
              queues and fills it again, then drains it, then a word close      each grant that sends a closing word (see below)
@@ -109,7 +111,12 @@ The ``config`` run then turns to slice 2, whose lane the bench holds stalled. Tw
 Enqueue disabled ahead of a packet
 ----------------------------------
 
-The ``config`` run ends by disabling slice 2's enqueue and offering ten descriptors for its queue 9 on stream 0, followed on stream 0 by the write that enables it again. The slice must take and discard the ten, so the write must be answered within 100 cycles of being queued, after which slice 2 must read CONTROL 3 with ``ENQ_COUNT`` and ``FREE_WORDS`` unchanged, and queue 9 must then send only the descriptor offered after the write.
+The ``config`` run then disables slice 2's enqueue and offers ten descriptors for its queue 9 on stream 0, followed on stream 0 by two descriptors for slice 3 and the write that enables slice 2 again. The write may pass the last two descriptors ahead of it, so those two are for another slice. Slice 2 must take and discard the ten, so the write must be answered within 100 cycles of being queued, after which slice 2 must read CONTROL 3 with ``ENQ_COUNT`` and ``FREE_WORDS`` unchanged, and queue 9 must then send only the descriptor offered after the write.
+
+Grants disabled ahead of a packet
+---------------------------------
+
+The ``config`` run ends with slice 2's CONTROL at 1 (grants disabled) and ``EPOCH_PERIOD`` at 0xFFFFF. Stream 0 then offers 2,100 descriptors for queues 16 to 127 of slice 2 in turn, page 1 and 40 bytes each, with each queue's flags taking the values 1, 2 and 3 in turn, so that every word closes after two descriptors. The stream offers a descriptor only in a cycle in which it is ready, so it holds none at the pins when ready falls. The slice reaches its reserve, its column and stream 0's skid fill with descriptors for it, and the stream stops after about 1,900 of them. Once stream 0 has not been ready for 50 cycles, the stream offers the write that sets CONTROL to 3 ahead of its remaining descriptors and holds it. The write must be taken no later than two cycles after it is first offered and answered within 100 cycles, and a drain then grants slice 2 until the remaining descriptors have all been taken and sent. The run reports a bench error if the slice takes every descriptor before the stream stops.
 
 Joined grants and open-word reads
 ---------------------------------

@@ -83,6 +83,11 @@ module norwood_voq_tb;
   localparam int DISABLED_AHEAD = 10;
   localparam int DISABLED_ANSWER_CYCLES = 100;
 
+  localparam int FULL_FIRST_QUEUE = 16;
+  localparam int FULL_DESCRIPTORS = 2100;
+  localparam int FULL_STALL_CYCLES = 50;
+  localparam int FULL_ANSWER_CYCLES = 100;
+
   localparam int CLOSES_ROUNDS = 8;
   localparam int CLOSES_PHASE_B = 5 * QUEUES;
 
@@ -116,6 +121,7 @@ module norwood_voq_tb;
   bit enq_busy[STREAMS];
   bit enq_done[STREAMS];
   bit enq_exact[STREAMS];
+  bit enq_when_ready[STREAMS];
   logic [11:0] gnt_fifo[GRANT_STREAMS][$];
   bit gnt_busy[GRANT_STREAMS];
   bit gnt_done[GRANT_STREAMS];
@@ -170,6 +176,9 @@ module norwood_voq_tb;
   logic [11:0] gnt_last[GRANT_STREAMS];
   request_word_t responses[$];
   longint enq_accepted_at[STREAMS];
+  longint enq_offered_at[STREAMS];
+  bit enq_holding[STREAMS];
+  longint packet_wait;
   longint gnt_accepted_at[GRANT_STREAMS];
   bit rate_logging;
   int rate_stream;
@@ -250,11 +259,16 @@ module norwood_voq_tb;
       enqueue_word_t word;
       word = enq_data[56*n +: 56];
       enq_done[n] = enq_valid[n] && enq_ready[n];
+      if (enq_valid[n] && !enq_holding[n])
+        enq_offered_at[n] = cycle;
+      enq_holding[n] = enq_valid[n] && !enq_ready[n];
       if (open_counting && enq_valid[n] && !word[55])
         open_offered[n]++;
       if (enq_valid[n] && enq_ready[n]) begin
         if (n == 0 && packet_open)
           fail("stream 0 took a word while a configuration packet waited for its response");
+        if (n == 0 && word[55])
+          packet_wait = cycle - enq_offered_at[0];
         if (!word[55] && in_enqueue_window(cycle)) begin
           enq_window_count++;
           enq_slice_count[word[54:52]]++;
@@ -347,7 +361,8 @@ module norwood_voq_tb;
       enq_busy[n] = 0;
       if (enq_fifo[n].size() == 0 && traffic != TRAFFIC_NONE && !in_reset)
         generate_descriptor(n);
-      if (enq_fifo[n].size() > 0 && $urandom_range(99) >= enq_gap_pct) begin
+      if (enq_fifo[n].size() > 0 && $urandom_range(99) >= enq_gap_pct &&
+          !(enq_when_ready[n] && !enq_ready[n] && !enq_fifo[n][0][55])) begin
         enq_data[56*n +: 56] = enq_fifo[n].pop_front();
         enq_exact[n] = enq_fifo_exact[n].pop_front();
         enq_busy[n] = 1;
@@ -569,6 +584,7 @@ module norwood_voq_tb;
       for (int q = 0; q < QUEUES; q++)
         offered_stream[s][q] = -1;
     enq_busy = '{default: 0};
+    enq_holding = '{default: 0};
     gnt_busy = '{default: 0};
     req_stalled = '{default: 0};
     responses.delete();
@@ -1074,6 +1090,7 @@ module norwood_voq_tb;
     wait_packets();
     grants_held_in_bursts();
     packet_behind_disabled();
+    packet_behind_full_slice();
     final_checks();
   endtask
 
@@ -1086,6 +1103,9 @@ module norwood_voq_tb;
     wait_packets();
     for (int i = 0; i < DISABLED_AHEAD; i++)
       push_on(0, 2, 9, 64);
+    // the write may pass the last two descriptors ahead of it, so these are for another slice
+    push_on(0, 3, 100, 64);
+    push_on(0, 3, 100, 64);
     config_write(2, SLICE_CONTROL, 32'h0000_0003);
     offered = cycle;
     while (enq_fifo[0].size() > 0 || enq_busy[0] || sb.packets.size() > 0) begin
@@ -1103,6 +1123,62 @@ module norwood_voq_tb;
     config_read(2, SLICE_FREE_WORDS, 1);
     push_descriptor(2, 9, 64);
     wait_packets();
+  endtask
+
+  // slice 2's grants are disabled while stream 0 fills it to its reserve, offering a descriptor only
+  // while the stream is ready; once the stream has stopped, the write that enables the grants again
+  // waits at the pins behind the descriptors held for the slice, and must be answered
+  task automatic packet_behind_full_slice();
+    longint stopped;
+    longint offered;
+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
+    config_write(2, SLICE_CONTROL, 32'h0000_0001);
+    wait_packets();
+
+    // each queue's flags take the values 1, 2 and 3 in turn, so every word closes after two descriptors
+    for (int q = FULL_FIRST_QUEUE; q < QUEUES; q++) begin
+      queue_page[2][q] = 9'd1;
+      queue_flags[2][q] = 4'd3;
+    end
+    for (int i = 0; i < FULL_DESCRIPTORS; i++) begin
+      int q;
+      q = FULL_FIRST_QUEUE + i % (QUEUES - FULL_FIRST_QUEUE);
+      queue_flags[2][q] = queue_flags[2][q] % 3 + 1;
+      push_on(0, 2, q, 40);
+    end
+    enq_when_ready[0] = 1;
+    stopped = cycle;
+    while (cycle - stopped < FULL_STALL_CYCLES) begin
+      wait_cycles(1);
+      if (enq_ready[0])
+        stopped = cycle;
+      if (enq_fifo[0].size() == 0) begin
+        fail("bench error: slice 2 took every descriptor for it with its grants disabled");
+        finish_run();
+      end
+    end
+
+    // the packet goes ahead of the descriptors not yet offered
+    enq_fifo[0].push_front(config_word(1, 2, SLICE_CONTROL, next_tag, 32'h0000_0003));
+    enq_fifo_exact[0].push_front(1'b1);
+    next_tag = (next_tag + 37) % 1024;
+    responses.delete();
+    offered = cycle;
+    while (responses.size() == 0) begin
+      wait_cycles(1);
+      if (cycle - offered > FULL_ANSWER_CYCLES) begin
+        fail($sformatf("the write of slice 2's CONTROL offered %0d cycles after stream 0 stopped for the slice at its reserve is not answered in %0d cycles; enq_ready %b",
+                       FULL_STALL_CYCLES, FULL_ANSWER_CYCLES, enq_ready));
+        finish_run();
+      end
+    end
+    if (packet_wait > 2)
+      fail($sformatf("the write of slice 2's CONTROL held on stream 0 is taken %0d cycles after it was first offered",
+                     packet_wait));
+    $display("NOTE config: the write behind slice 2 at its reserve taken %0d cycles after it was first offered and answered %0d cycles after it was queued, %0d descriptors not yet offered",
+             packet_wait, cycle - offered, enq_fifo[0].size());
+    drain(0);
+    enq_when_ready[0] = 0;
   endtask
 
   // grants are disabled on slice 2 while bursts that it took before still wait behind its stalled
@@ -2616,6 +2692,10 @@ module norwood_voq_tb;
     enq_accepted_at = '{default: 0};
     gnt_accepted_at = '{default: 0};
     enq_done = '{default: 0};
+    enq_when_ready = '{default: 0};
+    enq_offered_at = '{default: 0};
+    enq_holding = '{default: 0};
+    packet_wait = 0;
     gnt_done = '{default: 0};
     lane_high = '{default: 1};
     lane_hold = '{default: 0};

@@ -60,6 +60,7 @@ package voq_scoreboard_pkg;
     longint accepted;
     bit exact;
     bit enable_change;
+    voq_descriptor passable[$];
   endclass
 
   class voq_scoreboard;
@@ -83,6 +84,9 @@ package voq_scoreboard_pkg;
     // descriptors that a slice with enqueue disabled took and discarded
     voq_descriptor discards[SLICES][QUEUES][$];
     int discarded_descriptors;
+
+    // the last two descriptors of stream 0, which a packet behind them may pass
+    voq_descriptor stream_0_last[$];
 
     int quiet_run[$];
     longint lane_dirty[SLICES];
@@ -149,6 +153,7 @@ package voq_scoreboard_pkg;
         covered_until[s] = -1;
       end
       packets.delete();
+      stream_0_last.delete();
       registers.reset();
       epochs.clear();
       discarded = 0;
@@ -254,6 +259,7 @@ package voq_scoreboard_pkg;
           p.data = word[31:0];
           p.accepted = now;
           p.exact = exact;
+          p.passable = stream_0_last;
           if (p.write && p.select < SLICES && p.address == SLICE_CONTROL)
             p.enable_change = p.data[0] != enabled_after_packets(p.select);
           if (packets.size() == 0)
@@ -275,6 +281,11 @@ package voq_scoreboard_pkg;
         d.flags = word[35:32];
         d.body = word[31:8];
         d.accepted = now;
+        if (stream == 0) begin
+          stream_0_last.push_back(d);
+          if (stream_0_last.size() > 2)
+            void'(stream_0_last.pop_front());
+        end
         if (enabled_after_packets(d.slice) != registers.control[d.slice][0])
           fail($sformatf("bench error: descriptor for queue %0d.%0d offered while a write of its slice's enqueue enable waits",
                          d.slice, d.queue));
@@ -304,8 +315,9 @@ package voq_scoreboard_pkg;
 
     // a write of CONTROL taken at the pins in cycle a governs what the slice accepts from
     // a + ENABLE_STAGES on, and a slice with enqueue disabled discards every descriptor for it ahead of
-    // the write on stream 0; any other descriptor of the slice must be certainly at the slice by
-    // then, since the specification leaves its side of the write free
+    // the write on stream 0 but the last two, which the write may pass; any other descriptor of the
+    // slice must be certainly at the slice by then, since the specification leaves its side of the
+    // write free
     function void check_enable_order(voq_packet p);
       int s;
       s = p.select;
@@ -325,12 +337,19 @@ package voq_scoreboard_pkg;
           longint t;
           d = discards[s][q][i];
           t = arrival(d);
-          if (d.stream == 0 || (t >= 0 && t < p.accepted + ENABLE_STAGES))
+          if ((d.stream == 0 && !may_pass(p, d)) || (t >= 0 && t < p.accepted + ENABLE_STAGES))
             continue;
           fail($sformatf("bench error: descriptor of queue %0d.%0d discarded at %0d may have reached the slice after the write of CONTROL accepted at %0d",
                          s, q, d.accepted, p.accepted));
         end
       end
+    endfunction
+
+    function bit may_pass(voq_packet p, voq_descriptor d);
+      foreach (p.passable[i])
+        if (p.passable[i] == d)
+          return 1;
+      return 0;
     endfunction
 
     function bit was_discarded(int slice, int queue, logic [23:0] body);
