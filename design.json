@@ -35,6 +35,7 @@
       "+test=fill",
       "+test=empty",
       "+test=closes",
+      "+test=open_reads",
       "+test=bursts",
       "+test=race",
       "+test=layouts",

@@ -36,6 +36,7 @@
       "+test=fill",
       "+test=empty",
       "+test=closes",
+      "+test=open_reads",
       "+test=bursts",
       "+test=race",
       "+test=layouts",

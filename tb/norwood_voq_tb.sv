@@ -99,6 +99,13 @@ module norwood_voq_tb;
   localparam int OPEN_RATE_WARMUP = 4 * QUEUES;
   localparam int OPEN_RATE_CYCLES = 6000;
 
+  localparam int OPEN_READS_SLICES = 4;
+  localparam int OPEN_READS_PAGE = 11;
+  localparam int OPEN_READS_CYCLES = 1536;
+  localparam int OPEN_READS_FEW = 8;
+  localparam int OPEN_READS_FEW_CYCLES = 1000;
+  localparam int OPEN_READS_CHANGE_PCT = 30;
+
   voq_scoreboard sb;
   string test;
   int seed;
@@ -2281,6 +2288,87 @@ module norwood_voq_tb;
     final_checks();
   endtask
 
+  // streams 0 to 3 each feed a slice of their own, one descriptor a cycle over its 128 queues in
+  // turn, with pages 11, 12 and 13 in turn, so that every other round closes a word with each
+  // descriptor, while both grant streams send 4-cell grants back to back for random queues holding
+  // three or more descriptors; then every stream feeds a slice of its own over 8 queues with 30% of
+  // header changes, and the grants go to those queues
+  task automatic run_open_reads();
+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
+    wait_packets();
+    open_reads_case("pages in turn", OPEN_READS_SLICES, QUEUES, 0, 3, OPEN_READS_CYCLES);
+    final_checks();
+    open_reads_case("eight queues", SLICES, OPEN_READS_FEW, OPEN_READS_CHANGE_PCT, 1, OPEN_READS_FEW_CYCLES);
+    final_checks();
+  endtask
+
+  task automatic open_reads_case(string name, int slices, int queues, int change_pct, int depth, int cycles);
+    int next_descriptor[SLICES];
+    longint from;
+    longint to;
+    next_descriptor = '{default: 0};
+    open_offered = '{default: 0};
+    open_taken = '{default: 0};
+    from = cycle + 4 * queues;
+    to = from + cycles;
+    while (cycle < to) begin
+      at_negedge();
+      open_counting = cycle >= from && cycle < to;
+
+      // one descriptor a cycle on stream n, for slice n
+      for (int n = 0; n < slices; n++)
+        while (enq_fifo[n].size() < 4) begin
+          int q;
+          q = next_descriptor[n] % queues;
+          if (change_pct == 0) begin
+            queue_page[n][q] = 9'(OPEN_READS_PAGE + (next_descriptor[n] / queues) % 3);
+            queue_flags[n][q] = 4'd0;
+          end else if ($urandom_range(99) < change_pct) begin
+            new_header(n, q);
+          end
+          push_on(n, n, q, $urandom_range(199, 1));
+          next_descriptor[n]++;
+        end
+
+      // a 4-cell grant on each idle grant stream, for a random queue with enough descriptors
+      for (int g = 0; g < GRANT_STREAMS; g++) begin
+        int first_slice;
+        int first_queue;
+        bit found;
+        if (gnt_fifo[g].size() > 0)
+          continue;
+        found = 0;
+        first_slice = $urandom_range(slices - 1);
+        first_queue = $urandom_range(queues - 1);
+        for (int i = 0; i < slices && !found; i++)
+          for (int j = 0; j < queues && !found; j++) begin
+            int s;
+            int q;
+            s = (first_slice + i) % slices;
+            q = (first_queue + j) % queues;
+            if (sb.queues[s][q].waiting() >= depth && sb.queues[s][q].pending_grants == 0 && offered_stream[s][q] < 0) begin
+              grant(g, s, q, 4);
+              offered_stream[s][q] = g;
+              found = 1;
+            end
+          end
+      end
+    end
+    open_counting = 0;
+    stop_sources();
+
+    for (int n = 0; n < slices; n++) begin
+      $display("NOTE open_reads: %s, stream %0d to slice %0d took %0d descriptors in %0d offered cycles",
+               name, n, n, open_taken[n], open_offered[n]);
+      if (open_offered[n] < cycles)
+        fail($sformatf("bench error: open_reads: %s, stream %0d offered descriptors in only %0d of %0d cycles",
+                       name, n, open_offered[n], cycles));
+      else if (open_taken[n] < open_offered[n])
+        fail($sformatf("open_reads: %s, stream %0d to slice %0d took %0d descriptors in %0d offered cycles",
+                       name, n, n, open_taken[n], open_offered[n]));
+    end
+  endtask
+
   // slice 0 traffic of the review run comes on stream 1 alone, so that its enqueue port can take
   // one descriptor a cycle whatever the queue
   task automatic run_review();
@@ -2652,6 +2740,7 @@ module norwood_voq_tb;
       "closes": run_closes();
       "bursts": run_bursts();
       "open_reads_rate": run_open_reads_rate();
+      "open_reads": run_open_reads();
       "race": run_race();
       "layouts": run_layouts();
       "review": run_review();
