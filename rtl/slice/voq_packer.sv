@@ -212,10 +212,16 @@ module voq_packer #(
         return result;
     endfunction
 
+    // first slots of issued closes that wait for the write port
+    localparam int HOLD = 4;
+
     logic        p1_valid;
-    logic        hold_valid;
-    logic [6:0]  hold_queue;
-    logic [23:0] hold_body;
+    logic        hold_valid [HOLD];
+    logic [6:0]  hold_queue [HOLD];
+    logic [23:0] hold_body  [HOLD];
+    logic        hold_full;
+    logic        head_held;
+    logic        second_held;
     logic [10:0] p1_address;
     logic [10:0] p1_link;
     logic [3:0]  p1_ends;
@@ -249,10 +255,10 @@ module voq_packer #(
     assign queued_for_queue = (cq_valid[0] && cq_queue[0] == queue) || (cq_valid[1] && cq_queue[1] == queue);
     assign cq_full          = cq_valid[1];
     assign second_room      = bank_room(cq_address[1][10:8], p1_valid, p1_address[10:8], room_one, room_two);
-    assign free_issue       = cq_valid[0] && head_room && !hold_valid;
+    assign free_issue       = cq_valid[0] && head_room && !hold_full && !head_held;
     assign free_direct      = !free_issue && old_room;
     assign closing_read     = unpacker_port && open_kind == KIND_CLOSING;
-    assign issue_second     = closing_read && open_entry && cq_valid[1] && second_room && !hold_valid;
+    assign issue_second     = closing_read && open_entry && cq_valid[1] && second_room && !hold_full && !second_held;
     assign issue_first      = unpacker_port && free_issue && !issue_second
                            && (cq_unread[0] || (closing_read && !open_entry));
     assign busy_issue       = issue_second || issue_first;
@@ -314,10 +320,18 @@ module voq_packer #(
         end
     end
 
+    logic drain_held;
+
+    always_comb begin
+        drain_held = 1'b0;
+        for (int i = 0; i < HOLD; i++)
+            drain_held = drain_held || (hold_valid[i] && hold_queue[i] == drain_queue);
+    end
+
     assign drain_ok = drain_valid && drain_count != 3'd0 && drain_used == drain_count && drain_tail == drain_address
                    && !(proceed && queue == drain_queue)
                    && !(cq_valid[0] && cq_queue[0] == drain_queue) && !(cq_valid[1] && cq_queue[1] == drain_queue)
-                   && !(hold_valid && hold_queue == drain_queue);
+                   && !drain_held;
 
     always_ff @(posedge clk) begin
         if (!rst_n)
@@ -583,31 +597,83 @@ module voq_packer #(
     logic [3:0]  previous_mask;
     logic [95:0] previous_slots;
 
-    // the new word's first slot of a close issued beside an append waits in the holder for a free
+    // the new word's first slot of a close issued beside a write waits in the holder for a free
     // write cycle or for the next append to its queue, which carries it
-    logic in_write;
-    logic hold_merge;
-    logic hold_load;
-    logic hold_drain;
+    logic        in_write;
+    logic        hold_any;
+    logic        hold_merge;
+    logic [23:0] hold_merge_body;
+    logic        hold_load;
+    logic [6:0]  hold_first_queue;
+    logic [23:0] hold_first_body;
+    logic        hold_take  [HOLD];
+    logic        hold_clear [HOLD];
 
-    assign in_write   = proceed && !close_defer;
-    assign hold_merge = hold_valid && hold_queue == queue;
-    assign hold_load  = cq_issue && in_write && !follow_append;
-    assign hold_drain = hold_valid && (!in_write || hold_merge);
+    assign in_write  = proceed && !close_defer;
+    assign hold_load = cq_issue && !follow_append && (in_write || hold_any);
 
-    always_ff @(posedge clk) begin
-        if (!rst_n)
-            hold_valid <= 1'b0;
-        else if (hold_load)
-            hold_valid <= 1'b1;
-        else if (hold_drain)
-            hold_valid <= 1'b0;
+    // a close does not issue while the holder keeps a slot of its queue, so the holder keeps at most
+    // one slot a queue and writes them in order
+    always_comb begin
+        head_held   = 1'b0;
+        second_held = 1'b0;
+        for (int i = 0; i < HOLD; i++) begin
+            head_held   = head_held || (hold_valid[i] && hold_queue[i] == cq_queue[0]);
+            second_held = second_held || (hold_valid[i] && hold_queue[i] == cq_queue[1]);
+        end
+    end
+
+    always_comb begin
+        logic found;
+        logic free_found;
+        hold_any         = 1'b0;
+        hold_full        = 1'b1;
+        hold_merge       = 1'b0;
+        hold_merge_body  = 24'd0;
+        hold_first_queue = 7'd0;
+        hold_first_body  = 24'd0;
+        found            = 1'b0;
+        free_found       = 1'b0;
+        for (int i = 0; i < HOLD; i++) begin
+            hold_any  = hold_any || hold_valid[i];
+            hold_full = hold_full && hold_valid[i];
+            hold_take[i]  = !hold_valid[i] && !free_found;
+            free_found    = free_found || !hold_valid[i];
+            hold_clear[i] = 1'b0;
+            if (hold_valid[i] && hold_queue[i] == queue) begin
+                hold_merge      = 1'b1;
+                hold_merge_body = hold_merge_body | hold_body[i];
+                hold_clear[i]   = in_write;
+            end
+            if (hold_valid[i] && !found) begin
+                hold_first_queue = hold_queue[i];
+                hold_first_body  = hold_body[i];
+                hold_clear[i]    = hold_clear[i] || !in_write;
+            end
+            found = found || hold_valid[i];
+        end
     end
 
     always_ff @(posedge clk) begin
-        if (hold_load) begin
-            hold_queue <= issue_queue;
-            hold_body  <= issue_body;
+        if (!rst_n) begin
+            for (int i = 0; i < HOLD; i++)
+                hold_valid[i] <= 1'b0;
+        end else begin
+            for (int i = 0; i < HOLD; i++) begin
+                if (hold_load && hold_take[i])
+                    hold_valid[i] <= 1'b1;
+                else if (hold_clear[i])
+                    hold_valid[i] <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < HOLD; i++) begin
+            if (hold_load && hold_take[i]) begin
+                hold_queue[i] <= issue_queue;
+                hold_body[i]  <= issue_body;
+            end
         end
     end
 
@@ -616,7 +682,7 @@ module voq_packer #(
             write_valid    <= 1'b0;
             previous_valid <= 1'b0;
         end else begin
-            write_valid    <= in_write || cq_issue || hold_valid;
+            write_valid    <= in_write || cq_issue || hold_any;
             previous_valid <= write_valid;
         end
     end
@@ -626,15 +692,15 @@ module voq_packer #(
             write_queue <= queue;
             write_mask  <= write_mask_next | {3'b000, hold_merge || follow_append};
             if (hold_merge)
-                write_slots <= {write_slots_next[95:24], hold_body};
+                write_slots <= {write_slots_next[95:24], hold_merge_body};
             else if (follow_append)
                 write_slots <= {write_slots_next[95:24], cq_body[0]};
             else
                 write_slots <= write_slots_next;
-        end else if (hold_valid) begin
-            write_queue <= hold_queue;
+        end else if (hold_any) begin
+            write_queue <= hold_first_queue;
             write_mask  <= 4'b0001;
-            write_slots <= {72'd0, hold_body};
+            write_slots <= {72'd0, hold_first_body};
         end else begin
             write_queue <= issue_queue;
             write_mask  <= 4'b0001;
@@ -687,8 +753,14 @@ module voq_packer #(
 
     always_ff @(posedge clk) begin
         merge_queue <= read_queue;
-        merge_hold  <= hold_valid && hold_queue == read_queue;
-        merge_body  <= hold_body;
+        merge_hold  <= 1'b0;
+        merge_body  <= 24'd0;
+        for (int i = 0; i < HOLD; i++) begin
+            if (hold_valid[i] && hold_queue[i] == read_queue) begin
+                merge_hold <= 1'b1;
+                merge_body <= hold_body[i];
+            end
+        end
     end
 
     always_comb begin
