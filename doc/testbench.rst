@@ -159,7 +159,7 @@ Enqueue rate beside open-word reads
 
 The test ``open_reads_rate`` is selected by ``+test=open_reads_rate`` but is not one of the runs of ``design.json``, and ``make bench-open-reads-rate`` builds the bench and runs it. Streams 0 to 3 each feed a slice of their own with one descriptor a cycle, rotating over the slice's 128 queues. A queue's descriptors take three headers in turn, so each word holds two descriptors and every other round closes a word with each descriptor. 4-cell grants for queues that hold three or more descriptors are offered on both grant streams, so the bursts read open words while the words close. The one open-word read port serves the closes and these reads, so the close queue fills and each further read costs the slice an enqueue cycle, as the interface specification states under Latency and throughput. The rate is therefore a known miss of one descriptor a cycle.
 
-After four rounds the test counts, over 6,000 cycles, the cycles in which each stream offers a descriptor and the descriptors that it transfers. It prints ``FIGURE open_reads_enqueue_pct_n`` for stream and slice n and ``FIGURE open_reads_enqueue_pct`` for the lowest of the four, with no bound. It fails on the scoreboard's checks, the final drain and the ``FREE_WORDS`` reads, as every run does, and reports a bench error when a stream did not offer a descriptor in every counted cycle. With the RTL of ``9814faa`` the four slices take 88.18% to 88.20% of the offered cycles (stream 0 takes 5,292 descriptors in 6,000 cycles).
+After four rounds the test counts, over 6,000 cycles, the cycles in which each stream offers a descriptor and the descriptors that it transfers. It prints ``FIGURE open_reads_enqueue_pct_n`` for stream and slice n and ``FIGURE open_reads_enqueue_pct`` for the lowest of the four, with no bound. It fails on the scoreboard's checks, the final drain and the ``FREE_WORDS`` reads, as every run does, and reports a bench error when a stream did not offer a descriptor in every counted cycle. With the RTL of ``709ae4d`` each of the four slices takes 88.33% of the offered cycles (5,300 descriptors in 6,000 cycles).
 
 Coverage and mutants
 --------------------

@@ -17,9 +17,9 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 in the workload run; 7 in the random run (below) | bench check |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.99% | bench check |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100% | bench check |
-| closes every cycle | 99% of cycles | 128 descriptors in 128 cycles in every round of the closes run, and 34 in 34 beside reads of empty queues; 88.2% with bursts reading open words beside a close every cycle (`make bench-open-reads-rate`, listed as `open_reads_enqueue_pct`) | bench check, testbench document |
+| closes every cycle | 99% of cycles | 128 descriptors in 128 cycles in every round of the closes run, and 34 in 34 beside reads of empty queues; 95.4% to 97.9% in the open_reads run and 88.3% in `make bench-open-reads-rate` with bursts reading open words beside a close every cycle (both listed) | bench check, testbench document |
 | CI (`make test`) | under 180 minutes, aim 20 | 10 of 10 parts passed in 54 minutes on a clean clone of `a3ab38c` with an empty HOME, and CI of `0317c1c` passed in 67 minutes; the top's mutant check takes 49 minutes and holds about 41 GB in Yosys | CI at `a3ab38c` and `0317c1c` |
-| bench runs | all pass, under 40 s together | 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), the runs taking 28 s at the top and 30 s at the slice | random_9814faa |
+| bench runs | all pass, under 40 s together | 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), the runs taking 28 s at the top and 30 s at the slice; the open_reads run added at `c9ee06e` fails as well (listed) and takes 5 s, not yet run through the sign-off command | random_9814faa |
 | coverage | coverage figure | slice 99.77% of lines and 99.73% of branches with no exclusion, in the whole sign-off of `380b60f`; top 99.81% and 99.77% at `5780766` | layout_380b60f, coverage check at `5780766` |
 | mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed); the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | `signoff/pending` |
 | slice utilization | 55% with revision aging | revision aging on the present RTL 54% placed and 58% after the clock tree in the frozen outline, over the target and listed; present RTL (base) 49% placed and 52% after the clock tree and global routing | aging_22c4d6e, layout_22c4d6e |
@@ -44,7 +44,7 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Size. The slice has 128,194 cells at synthesis against the plan's 52,000, and the size check counts 114,460 without buffers and ties on the present RTL's routed slice against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16.3% of cell area and 21,163 cells, where the requirements estimate 2,000 cells, and its utilization in the frozen outline measures 58% after the clock tree against 55%.
 - Comparison with the RTL. The slice's rtl check reports 16 outputs (the request's constant drop flag, response and spare bits), 5,009 registers and 169 macro inputs as different from the RTL, while equiv proves the final netlist equal to the synthesized one. Why the proof of those points fails has not been traced. At the top, the slices' scan inputs rewired by the chains cannot be named to the command (a 'tool:' row).
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
-- Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 88.2% of the offered cycles, because one read port serves both.
+- Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 95.4% to 97.9% of the offered cycles in the open_reads run and 88.3% in `make bench-open-reads-rate`, because one read port serves both and the close queue holds two closes.
 - Mutants have no figure while the random run fails. Coverage misses the allocator's second row deferred in one cycle, which no run reaches.
 - Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start. A request of revision aging can still end at a word that a wrap closed before the next word is read, which no run checks (`aging_request_early_end`).
 - Configuration behind a full slice. A slice whose grants are disabled frees no word, so once it reaches its reserve the descriptors for it hold their streams and a packet behind them on stream 0 is never taken. The specification forbids disabling a slice's grants while descriptors for it can still arrive, unless its enqueue is disabled too.
@@ -57,6 +57,7 @@ The base RTL was frozen at `aa1a21e`. Each later change to `rtl/` states in its 
 
 | Commit | Change | Test that fails before it |
 |---|---|---|
+| `709ae4d` | the holder of issued closes' first slots keeps four slots, so a waiting close issues in any cycle in which the open-word read port is free | open_reads run, which still fails after it (listed) |
 | `a9ae2a3` | a burst's read of an empty or drained open word of the latest grant's queue leaves the read port to a close | closes run, reads of empty queues |
 | `9819604` | a slice with its enqueue disabled takes and discards descriptors, so a packet behind them on stream 0 is answered | config run, packet behind a disabled slice |
 | `d2dd1ea` | a fully sent word is freed when it closes, not at its queue's next burst | fill run, sent words freed |
