@@ -41,7 +41,7 @@ ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	PROJECT_ROOT=$(CURDIR) FLOW_VARIANT=$(REV) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-$(SLICE)/synth.v: $(call content,slice_synth,$(SLICE_SOURCES) flow/slice/config.mk constraints/voq_slice.func.sdc)
+$(SLICE)/synth.v: $(call content,slice_synth,$(SLICE_SOURCES) flow/slice/config.mk flow/synth_arrays.tcl constraints/voq_slice.func.sdc)
 	mkdir -p $(SLICE)/logs
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(SLICE)/orfs \
 		SLICE_SOURCES="$(SLICE_SOURCES)" clean_synth synth
@@ -49,7 +49,7 @@ $(SLICE)/synth.v: $(call content,slice_synth,$(SLICE_SOURCES) flow/slice/config.
 	cp $(SLICE)/orfs/reports/asap7/voq_slice/$(REV)/synth_stat.txt $(SLICE)/logs/synth_stat.txt
 
 # the top's netlist ends at Yosys, since the slice's views come in at the floorplan
-$(TOP)/synth.v: $(call content,top_synth,$(TOP_SOURCES) flow/top/config.mk constraints/norwood_voq.func.sdc)
+$(TOP)/synth.v: $(call content,top_synth,$(TOP_SOURCES) flow/top/config.mk flow/synth_arrays.tcl constraints/norwood_voq.func.sdc)
 	mkdir -p $(TOP)/logs
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP)/orfs \
 		TOP_SOURCES="$(TOP_SOURCES)" clean_synth $(TOP)/orfs/results/asap7/norwood_voq/$(REV)/1_2_yosys.v

@@ -5,6 +5,7 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(SLICE_SOURCES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/voq_slice.func.sdc
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_arrays.tcl
 
 # macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \

@@ -5,6 +5,7 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(TOP_SOURCES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/norwood_voq.func.sdc
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_arrays.tcl
 
 # the slice is a black box here, so that the top needs none of its views
 # until the floorplan; the macro views serve the constraints' derates
