@@ -406,8 +406,8 @@ top-signoff: $(TOP)/final.gds top-scan-shift
 # slice's hand-off views, the command at each level, then the project's own
 # checks on the final databases; every part runs and the last line counts
 # the failures
-SIGNOFF_PARTS = slice-signoff top-signoff compare-def top-handoff flat-timing ir-sum final-floorplan slvt-share
-.PHONY: signoff ir-sum final-floorplan slvt-share
+SIGNOFF_PARTS = slice-signoff top-signoff compare-def top-handoff flat-timing top-ir ir-sum final-floorplan slvt-share
+.PHONY: signoff top-ir ir-sum final-floorplan slvt-share
 signoff:
 	@failed=0; for part in $(SIGNOFF_PARTS); do \
 		$(MAKE) --no-print-directory $$part TOP_SLICE_VIEWS=$(SLICE_HANDOFF) \
@@ -416,8 +416,20 @@ signoff:
 	echo "make signoff: $$failed of $(words $(SIGNOFF_PARTS)) parts failed"; \
 	[ $$failed -eq 0 ]
 
+# the top's static drop with each slice's current entering at every strap
+# that crosses its supply pins, which the command's ir check cannot model,
+# and the drops of both levels added
+TOP_IR := $(TOP)/reports/top_ir.txt
+
+top-ir: $(TOP)/final.odb
+	mkdir -p $(TOP)/reports $(TOP)/logs
+	TOP_DB=$(TOP)/final.odb SLICE_REPORT=$(BUILD)/signoff/voq_slice-$(REV)/report.json \
+		TOP_REPORT=$(BUILD)/signoff/norwood_voq-$(REV)/report.json CONFIG=signoff/norwood_voq.toml \
+		LIMITS=signoff/norwood_voq.limits.toml OUT=$(TOP_IR) FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/logs/top_ir.log scripts/top_ir.tcl
+
 ir-sum:
-	tclsh scripts/ir_sum.tcl $(BUILD)/signoff/voq_slice-$(REV)/report.json $(BUILD)/signoff/norwood_voq-$(REV)/report.json
+	tclsh scripts/ir_sum.tcl $(BUILD)/signoff/voq_slice-$(REV)/report.json $(BUILD)/signoff/norwood_voq-$(REV)/report.json $(TOP_IR)
 
 final-floorplan: $(SLICE)/final.odb $(TOP)/final.odb
 	LEVEL=voq_slice CHECK_DB=$(SLICE)/final.odb CHECK_STAGE=final REV=$(REV) PROJECT_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads 1 \

@@ -216,3 +216,22 @@ Top ECO
 -------
 
 ``make THREADS=6 SLICE_FINAL_FROM=5_2_route TOP_FINAL_FROM=5_2_route TOP_ROUTE_SLICE_VIEWS=build/voq_slice/base/handoff_grt top-eco`` was started on the routed top after the partial sign-off, on the routed slice's hand-off views. On the extracted parasitics it read the figures of the hand-off sessions (setup -579.2 ps, hold -106.5 ps at SS and -121.1 ps at FF), inserted 134 slew buffers on 153 nets and resized 18 cells, and inserted 1,764 hold buffers for 1,731 endpoints. Its incremental global routing of the 14,645 nets taken up ended within three minutes, at the top's low usage, where the slice's had not ended in 100 minutes. Its detailed routing had 10,940 violations at 80% of the first pass after 40 minutes, and had not ended when this record was committed, so the ECO's result, and a fill, stream and sign-off of it, are left to the next run.
+
+The session that ran it ended with the detailed routing at 70% of its first pass (5,533 violations after 34 minutes), which stopped the run. The top's ECO has no result.
+
+Top IR drop with the slices' load spread
+----------------------------------------
+
+The solver behind the ir check joins a hard macro's supply pin to the grid at one node of each pin shape, the node nearest the instance's centre. ``write_pg_spice`` of the top on its power grid, with each slice at 81.45 mW, shows it: slice 5's VDD pin joins 38 nodes, one on each M6 stripe of its abstract, all at x = 408.08 um on its centre line, so the slice's 116 mA enters the top's grid along one column of vias. The grid itself carries 874 via arrays from the top's M7 straps to that slice's M6 pins on VDD and 912 on VSS, spread over the slice. The figures of the partial sign-off measure that column, not the grid.
+
+``scripts/top_ir.tcl`` (``make top-ir``) stands in for the check. It runs the same solver on the final top, with the layer resistances taken from the platform's extraction settings, each rail fed at the bump sites of ``signoff/norwood_voq.toml``, each slice at the power of the slice's own run and the top's cells at the rest of the top's measured power, shared out by cell area. It gives the slice's M6 pins one more shape for each 10.8 um (the pitch of each rail's M7 straps), so that a slice's current enters at every strap that crosses its pins. With timing libraries loaded the solver's drop went wrong by hundreds of millivolts (cells at -0.63 V), so the script reads none. On the top of ``380b60f`` with the slice's and top's reports of the runs above::
+
+    VDD: 1.871% (13.1 mV, at most 2.5%)
+    VSS: 0.951% (6.7 mV, at most 2.5%)
+    top_ir: pass, 1824 pin shapes added at a pitch of 10.8 um, cells at 32.254791991933075 mW, slices at 81.4510191578222 mW each
+
+    ir sum: PASS VDD 2.8% (voq_slice-base 0.9291% and norwood_voq-base (top_ir.txt) 1.871% with each slice at 81.4510191578222 mW, limit 3.0%)
+    ir sum: PASS VSS 1.839% (voq_slice-base 0.8884% and norwood_voq-base (top_ir.txt) 0.951% with each slice at 81.4510191578222 mW, limit 3.0%)
+
+On the power grid alone, with only the slices drawing current, the same solver gave 29.2 mV on VDD with the abstract's stripes, 4.5 mV with one shape for each 10.8 um and 3.5 mV with one for each 2.7 um. Widening the M7 straps three times over lowered the centre-line figure only from 29.2 to 25.1 mV, and halving their pitch raised it to 29.9 mV, so the grid was left as it is. The item stays open under ``norwood_voq:ir`` as a fault of the command, and the slice's own 0.93% is still over its 0.5% share.
+

@@ -1,6 +1,7 @@
-# usage: tclsh scripts/ir_sum.tcl SLICE_REPORT TOP_REPORT
+# usage: tclsh scripts/ir_sum.tcl SLICE_REPORT TOP_REPORT [TOP_IR]
 # exits 1 unless the static drops of both levels, added for each rail, stay
-# within 3% of the supply
+# within 3% of the supply; with TOP_IR, the output of scripts/top_ir.tcl, the
+# top's drops are taken from it
 package require json
 
 set limit 3.0
@@ -50,19 +51,47 @@ proc slice_load {slice_path slice top_path top} {
     error "the top's drop in $top_path counts no power of $name's own run, so the slices drew nothing"
 }
 
+# drops and slice load from the output of scripts/top_ir.tcl
+proc own_drops {path} {
+    if {![file exists $path]} { error "no output of the top's own drop check at $path" }
+    set file [open $path]
+    set drops {}
+    set load ""
+    foreach line [split [string trim [read $file]] "\n"] {
+        if {[regexp {^drop (\S+) ([0-9.]+)$} $line -> rail percent]} {
+            dict set drops $rail $percent
+        } elseif {[regexp {^slice_mw ([0-9.eE+-]+)$} $line -> load]} {
+        } elseif {![regexp {^(cells_mw|pitch_um) [0-9.eE+-]+$} $line]} {
+            close $file
+            error "unreadable line in $path: $line"
+        }
+    }
+    close $file
+    if {![dict size $drops] || $load eq ""} { error "$path gives no drop or no slice load" }
+    return [list $drops $load]
+}
+
 if {[catch {
-    lassign $argv slice_path top_path
+    lassign $argv slice_path top_path top_ir_path
     if {$top_path eq ""} { error "two reports are needed, the slice's and the top's" }
     set slice [read_report $slice_path]
     set top [read_report $top_path]
     set slice_name [dict get $slice name]
     set top_name [dict get $top name]
     set slice_drops [rail_drops $slice_path $slice]
-    set top_drops [rail_drops $top_path $top]
+    if {$top_ir_path eq ""} {
+        set top_drops [rail_drops $top_path $top]
+        set load [slice_load $slice_path $slice $top_path $top]
+    } else {
+        lassign [own_drops $top_ir_path] top_drops load
+        set top_name "$top_name ([file tail $top_ir_path])"
+        if {abs($load - [dict get $slice figures power_mw]) > 1e-3 * $load} {
+            error "$top_ir_path loads each slice with $load mW, and $slice_path gives [dict get $slice figures power_mw] mW"
+        }
+    }
     if {[lsort [dict keys $slice_drops]] ne [lsort [dict keys $top_drops]]} {
         error "the rails differ: [dict keys $slice_drops] in $slice_name, [dict keys $top_drops] in $top_name"
     }
-    set load [slice_load $slice_path $slice $top_path $top]
 } message]} {
     puts "ir sum: FAIL, check did not run: $message"
     exit 1
