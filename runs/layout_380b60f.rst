@@ -233,5 +233,5 @@ The solver behind the ir check joins a hard macro's supply pin to the grid at on
     ir sum: PASS VDD 2.8% (voq_slice-base 0.9291% and norwood_voq-base (top_ir.txt) 1.871% with each slice at 81.4510191578222 mW, limit 3.0%)
     ir sum: PASS VSS 1.839% (voq_slice-base 0.8884% and norwood_voq-base (top_ir.txt) 0.951% with each slice at 81.4510191578222 mW, limit 3.0%)
 
-On the power grid alone, with only the slices drawing current, the same solver gave 29.2 mV on VDD with the abstract's stripes, 4.5 mV with one shape for each 10.8 um and 3.5 mV with one for each 2.7 um. Widening the M7 straps three times over lowered the centre-line figure only from 29.2 to 25.1 mV, and halving their pitch raised it to 29.9 mV, so the grid was left as it is. The item stays open under ``norwood_voq:ir`` as a fault of the command, and the slice's own 0.93% is still over its 0.5% share.
+With the added shapes made as long as the stripes, so that the slice joins the grid as the command's solver joins it, the script gives 4.171% on VDD and 5.543% on VSS, the figures of the check within its rounding. On the power grid alone, with only the slices drawing current, the same solver gave 29.2 mV on VDD with the abstract's stripes, 4.5 mV with one shape for each 10.8 um and 3.5 mV with one for each 2.7 um. Widening the M7 straps three times over lowered the centre-line figure only from 29.2 to 25.1 mV, and halving their pitch raised it to 29.9 mV, so the grid was left as it is. The item stays open under ``norwood_voq:ir`` as a fault of the command, and the slice's own 0.93% is still over its 0.5% share.
 
