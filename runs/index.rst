@@ -114,6 +114,9 @@ d835ce6 top   global route -788      -682.3    -157 (FF) 0        not run       
 5bff7b5 slice ECO          -3,196    -6,570    -723 (SS) n/a      0                128,194 not measured             `layout_380b60f`
 380b60f slice sign-off     -1,890    -5,996    -188 (TT) n/a      pass             128,194 20,656 um2 of cells      `layout_380b60f`
 380b60f top   detail route not read  not read  not read  n/a      1 short          35,577  not measured             `layout_380b60f`
+fccda33 slice placement    -1,255    -4,724    +32.5     not run  not run          128,660 25,256 um2, 49%          `layout_fccda33`
+fccda33 slice clock tree   -1,315    -5,055    +7.4      not run  not run          128,660 26,658 um2, 52%          `layout_fccda33`
+fccda33 top   placement    -576      -292.1    +42.7     not run  not run          36,761  425,691 um2, 73% of core `layout_fccda33`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -175,4 +178,5 @@ Runs that decided something have a record:
 * `layout_22c4d6e`: the slice and top of the mended RTL placed, the slice's worst path from the packer's view of the grant's queue into a grant context's record of its queue's close (-1,179 ps), and the top on the placed views of the slice of ``edc7589``.
 * `top_clock_7d7ead5`: the top's clock tree balanced to the plan's figures, regions within 2.4 ps and the slices' clock pins 0.5 to 7.0 ps early.
 * `aging_22c4d6e`: revision aging synthesized on the mended RTL (149,357 cells, 16.3% more cell area than base), both revisions' floorplan outlines and pins equal at both levels, and revision aging's slice placed at 54% and at 58% after its clock tree in the frozen outline.
+* `layout_fccda33`: both levels of the RTL with the packet register of stream 0, the packer's four-slot holder and the synthesis that keeps flop names, through the slice's clock tree and the top's placement.
 * `layout_380b60f`: the slice of the present RTL built again, with hold repaired at global routing and every net routed again after the repair, which halves the hold misses left to the ECO, and two settings of the global router judged beside it.
