@@ -35,7 +35,6 @@
       "+test=fill",
       "+test=empty",
       "+test=closes",
-      "+test=open_reads",
       "+test=bursts",
       "+test=race",
       "+test=layouts",

@@ -38,10 +38,10 @@ empty        grants to empty and nearly empty queues, then racing enqueues     c
              and grants on 16 queues                                           burst
 closes       closes of drained open words on slice 0, then a close with every  no lost cycle for the drained closes, 99% of cycles taking a
              descriptor on slices 1 to 7 while bursts read closed words, then  descriptor with bursts in closed words, at most one lost cycle for
-             open words, then after a reset closes on slice 0 beside reads of  each burst that may read an open word, and no lost cycle beside the
-             empty queues                                                      reads of empty queues
-open_reads   every stream to a slice of its own at one descriptor a cycle,     a descriptor taken in every cycle that each stream offers one
-             words closing while bursts read open words (see below)
+             open words, then after a reset closes on slice 0 beside reads of  each burst that may read an open word, no lost cycle beside the
+             empty queues, then every stream to a slice of its own at one      reads of empty queues, and a descriptor taken in every cycle that
+             descriptor a cycle with words closing while bursts read open      each stream offers one beside open-word reads
+             words (see below)
 bursts       closes on slices 1 to 7 while their bursts read one bank (see     a descriptor taken every cycle by slices 1 to 7, request rate inside
              below), then back-to-back grants of mixed size on 8 queues of     and between the bursts of slice 0
              slice 0, often to one queue on both grant streams in one cycle
@@ -87,9 +87,9 @@ The closes run ends with a reset and a case on slice 0, again fed by stream 1 al
 Closes beside open-word reads
 -----------------------------
 
-The ``open_reads`` run has two cases. In the first, streams 0 to 3 each feed a slice of their own with one descriptor a cycle, rotating over the slice's 128 queues, with flags 0 and pages 11, 12 and 13 in turn from one round to the next, and lengths drawn from 1 to 199 bytes. Each word then holds two descriptors, and every other round closes a word with each descriptor. Both grant streams offer 4-cell grants back to back, each for a queue of slices 0 to 3, drawn at random, that holds three or more descriptors and has no grant outstanding, so the bursts read open words while the words close. In the second case every stream feeds a slice of its own over 8 queues, one descriptor a cycle with a new header in 30% of them, and the grants go to those queues once they hold a descriptor. ``EPOCH_PERIOD`` is 0xFFFFF throughout.
+The closes run ends with two cases of open-word reads. In the first, streams 0 to 3 each feed a slice of their own with one descriptor a cycle, rotating over the slice's 128 queues, with flags 0 and pages 11, 12 and 13 in turn from one round to the next, and lengths drawn from 1 to 199 bytes. Each word then holds two descriptors, and every other round closes a word with each descriptor. Both grant streams offer 4-cell grants back to back, each for a queue of slices 0 to 3, drawn at random, that holds three or more descriptors and has no grant outstanding, so the bursts read open words while the words close. In the second case every stream feeds a slice of its own over 8 queues, one descriptor a cycle with a new header in 30% of them, and the grants go to those queues once they hold a descriptor. ``EPOCH_PERIOD`` is 0xFFFFF throughout.
 
-After four rounds of its queues each case counts, over 1,536 and 1,000 cycles, the cycles in which each stream offers a descriptor and the descriptors that it transfers. A stream that does not transfer a descriptor in every cycle in which it offers one fails the run, and a stream that offered in fewer cycles than counted is a bench error. Without the holder of four entries (RTL of ``5897264``) the four slices of the first case take 1,430 to 1,486 descriptors in 1,536 offered cycles, and three of the second case 999 in 1,000. With it the first case takes 1,466 to 1,504 (95.4% to 97.9%) and the second every offered cycle, so the run fails and is listed.
+After four rounds of its queues each case counts, over 1,536 and 1,000 cycles, the cycles in which each stream offers a descriptor and the descriptors that it transfers. A stream that does not transfer a descriptor in every cycle in which it offers one fails the run, and a stream that offered in fewer cycles than counted is a bench error. As a run of its own, without the holder of four entries (RTL of ``5897264``), the four slices of the first case take 1,430 to 1,486 descriptors in 1,536 offered cycles, and three of the second case 999 in 1,000. Run as the last part of the closes run, after a reset, with the holder the first case takes 1,451 to 1,494 (94.5% to 97.3%) and the second takes 999 in 1,000 on slices 5 and 7, so the closes run fails and is listed.
 
 Closes beside bank reads
 ------------------------

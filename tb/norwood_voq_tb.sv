@@ -1636,6 +1636,13 @@ module norwood_voq_tb;
     final_checks();
     empty_reads_beside_closes();
     final_checks();
+
+    // bursts reading open words beside a close every cycle, after a reset,
+    // since the earlier parts fed slice 0's queues from other streams
+    at_negedge();
+    apply_reset(12);
+    wait_ready();
+    run_open_reads();
   endtask
 
   // slice 0, fed by stream 1 alone from reset: queues 0 to 9 get open words of three slots, and while

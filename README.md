@@ -17,9 +17,9 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 in the workload run; 7 in the random run (below) | bench check |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.99% | bench check |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100% | bench check |
-| closes every cycle | 99% of cycles | 128 descriptors in 128 cycles in every round of the closes run, and 34 in 34 beside reads of empty queues; 95.4% to 97.9% in the open_reads run and 88.3% in `make bench-open-reads-rate` with bursts reading open words beside a close every cycle (both listed) | bench check, testbench document |
+| closes every cycle | 99% of cycles | 128 descriptors in 128 cycles in every round of the closes run, and 34 in 34 beside reads of empty queues; 94.5% to 97.3% in the open-word reads of the closes run and 88.3% in `make bench-open-reads-rate` with bursts reading open words beside a close every cycle (both listed) | bench check, testbench document |
 | CI (`make test`) | under 180 minutes, aim 20 | 10 of 10 parts passed in 54 minutes on a clean clone of `a3ab38c` with an empty HOME, and CI of `0317c1c` passed in 67 minutes; the top's mutant check takes 49 minutes and holds about 41 GB in Yosys | CI at `a3ab38c` and `0317c1c` |
-| bench runs | all pass, under 40 s together | 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), the runs taking 28 s at the top and 30 s at the slice; the open_reads run added at `c9ee06e` fails as well (listed) and takes 5 s, not yet run through the sign-off command | random_9814faa |
+| bench runs | all pass, under 40 s together | 13 of 15 items at the top, the closes run failing in its last part, the open-word reads (listed), and the random run by the late first request of review finding R13 (listed); the runs took 23.4 s | bench check at `b95fdb8`, random_9814faa |
 | coverage | coverage figure | slice 99.77% of lines and 99.73% of branches with no exclusion, in the whole sign-off of `380b60f`; top 99.81% and 99.77% at `5780766` | layout_380b60f, coverage check at `5780766` |
 | mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed); the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | `signoff/pending` |
 | slice utilization | 55% with revision aging | revision aging on the present RTL 54% placed and 58% after the clock tree in the frozen outline, over the target and listed; present RTL (base) 49% placed and 52% after the clock tree and global routing | aging_22c4d6e, layout_22c4d6e |
@@ -31,7 +31,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | SLVT share | at most 25% of cells | frozen RTL: slice 8.33%, top 5.41%, whole block 8.19% | slice_route_5c846bc, top_route_b025c87 |
 | scan | 8 chains, full scan | present RTL's slice: the shift simulation of its routed hand-off netlist passes with 13,302 flops in 8 chains of 1,662 or 1,663; frozen RTL: top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain | layout_380b60f, top_route_82c6eb1 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | RTL of `380b60f`: slice 0.93% on VDD and 0.89% on VSS at 81.45 mW; top 1.87% on VDD and 0.95% on VSS with each slice drawing its 81.45 mW in `make top-ir`, which stands in for the command's check (that check reads 4.18% and 5.54% because its solver feeds each slice's whole current in along the slice's centre line, a 'tool:' row); summed 2.80% and 1.84% | layout_380b60f |
-| revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 13 of 16 at `709ae4d`, open_reads failing as in revision base (the closes run takes 131 to 134 cycles for a round of 128 descriptors, and the random run fails by R13's late first request, listed under `aging_bench_closes` and `aging_bench_random`); synthesized on the present RTL, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, aging_22c4d6e |
+| revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 13 of 15 (the closes run, whose open-word reads fail as in revision base, takes 131 to 134 cycles for a round of 128 descriptors, and the random run fails by R13's late first request, listed under `aging_bench_closes` and `aging_bench_random`); synthesized on the present RTL, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, aging_22c4d6e |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees from the floorplan, balanced to the plan's 12 ps between regions and 8 ps late to 12 ps early for the slices' clock pins (met at SS on the present top with the routed slice's views, regions within 1.7 ps and slices 4.7 ps early to 5.6 ps late, and on the globally routed slice's views from `380b60f`, regions within 2.3 ps and slices 6.2 ps early to 2.3 ps late, where at FF, which the plan does not balance, the slices' registers are 40 to 66 ps later than the top's; on the frozen RTL's top the slices were 29 to 53 ps early at FF) | slice_route_5c846bc, layout_22c4d6e, layout_380b60f, top_clock_7d7ead5 |
 | routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | present RTL, routed without ECOs: the slice's whole sign-off SIGNOFF FAIL, with routing, drc, lvs, equiv, coverage, power and 12 more passed, rtl failed (16 constant request outputs, 5,009 registers and 169 macro inputs reported different, listed) and slack, clocks, electrical, ir, size, gatesim, bench and mutants open; the top routed with one short at slice 5's east edge, and in a partial sign-off without drc passing lvs, equiv's and rtl's other items, power, placement, grid and ten more, with slack, clocks, electrical and ir open | layout_380b60f |
 
@@ -44,9 +44,9 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Size. The slice has 128,194 cells at synthesis against the plan's 52,000, and the size check counts 114,460 without buffers and ties on the present RTL's routed slice against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16.3% of cell area and 21,163 cells, where the requirements estimate 2,000 cells, and its utilization in the frozen outline measures 58% after the clock tree against 55%.
 - Comparison with the RTL. The slice's rtl check reports 16 outputs (the request's constant drop flag, response and spare bits), 5,009 registers and 169 macro inputs as different from the RTL, while equiv proves the final netlist equal to the synthesized one. Why the proof of those points fails has not been traced. At the top, the slices' scan inputs rewired by the chains cannot be named to the command (a 'tool:' row).
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
-- Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 95.4% to 97.9% of the offered cycles in the open_reads run and 88.3% in `make bench-open-reads-rate`, because one read port serves both and the close queue holds two closes.
+- Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 94.5% to 97.3% of the offered cycles in the closes run's open-word reads and 88.3% in `make bench-open-reads-rate`, because one read port serves both and the close queue holds two closes.
 - Mutants have no figure while the random run fails. Coverage misses the allocator's second row deferred in one cycle, which no run reaches.
-- Revision aging's bench passes 13 of 16, the open_reads run failing as in revision base. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start. A request of revision aging can still end at a word that a wrap closed before the next word is read, which no run checks (`aging_request_early_end`).
+- Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start. A request of revision aging can still end at a word that a wrap closed before the next word is read, which no run checks (`aging_request_early_end`).
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.45 mW. The command's ir check at the top cannot spread a slice's current over its supply pins, so `make top-ir` stands in for it (1.87% and 0.95% on the top of `380b60f`, summed with the slice's 2.80% and 1.84%).
 - Not run on the present RTL: the slice's ECO that routes every net again (`205f8ef`), the top's ECO to its end, the top's drc, bench, coverage, mutants and gatesim checks, a whole sign-off of the top in one run, and `make signoff` from a clean checkout.
 
@@ -56,7 +56,7 @@ The base RTL was frozen at `aa1a21e`. Each later change to `rtl/` states in its 
 
 | Commit | Change | Test that fails before it |
 |---|---|---|
-| `709ae4d` | the holder of issued closes' first slots keeps four slots, so a waiting close issues in any cycle in which the open-word read port is free | open_reads run, which still fails after it (listed) |
+| `709ae4d` | the holder of issued closes' first slots keeps four slots, so a waiting close issues in any cycle in which the open-word read port is free | closes run (open-word reads), which still fails after it (listed) |
 | `a9ae2a3` | a burst's read of an empty or drained open word of the latest grant's queue leaves the read port to a close | closes run, reads of empty queues |
 | `9819604` | a slice with its enqueue disabled takes and discards descriptors, so a packet behind them on stream 0 is answered | config run, packet behind a disabled slice |
 | `d2dd1ea` | a fully sent word is freed when it closes, not at its queue's next burst | fill run, sent words freed |
