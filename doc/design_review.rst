@@ -223,3 +223,8 @@ A further reading of the plan and the requirements raised five cases, with nothi
      - serious
      - Already handled. Each grant keeps its own burst of its cells and the credit carried to it, with its own ``last``. The burst count has four bits, and only the credit carried between bursts is capped at four. With the burst count capped at four cells, the ``empty`` run fails (a burst of five cells ends after four requests while a descriptor is visible) and the ``review`` run stops on its watchdog.
      - bench run ``review`` (grants 0 to 8 cycles apart, and bursts of c + credit = 8)
+   * - R30
+     - A packet register beside stream 0's skid takes a packet past descriptors that wait for a slice. Stream 0 then carries descriptors for a slice whose grants are disabled until the slice's free words reach the reserve and its column and stream 0's skid fill. The next word is a descriptor for that slice, which the source holds at the pins until it is taken, and the packet that enables the slice's grants comes after it, so the packet is never offered.
+     - serious
+     - Not fixed. The register mends only a source that offers descriptors while stream 0 is ready. It also lets a packet pass the last two descriptors of stream 0, adds a path of about 1,070 um from lane 0's pins to stream 0's ready register, and keeps a spare entry that no source following the specification reaches. The planned fix is that a slice whose grants are disabled discards what it accepts once its free words reach the reserve, as a slice with its enqueue disabled does, and the packet register is withdrawn.
+     - bench run ``config`` (a source that offers only while stream 0 is ready); the holding source has no run yet

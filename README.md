@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends and at `d68fbc7` by a fifth in the top's enqueue skid, each with a bench case that fails before it (RTL freeze, below). The figures given below for the present RTL are of the RTL before `d68fbc7`, which has not been synthesized or laid out. On that RTL both levels are routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). The slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open. Its ECO was routed but rejected, because guides drawn beside the kept wires detoured the nets taken up (setup -3,196 ps), and the ECO that routes every net again (`205f8ef`) has not been run. The top is routed with one short at a slice's edge, and its checks other than drc, run in one partial sign-off, leave slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (4.18% on VDD and 5.54% on VSS at the slices' real load) and routing open. Flat timing is run from the repository's own views. Figures without a run of `380b60f` come from earlier runs and name them. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `d68fbc7` by a packet register beside stream 0's skid and at `709ae4d` by the packer's holder of four slots, each with a bench case that fails before it (RTL freeze, below), and from `c1c0def` synthesis keeps every flop's element name. The present RTL is laid out through the slice's clock tree (setup -1,315 ps at SS) and the top's placement (-576 ps), and its routing and sign-off are not run (run record layout_fccda33). The routed figures below are of the RTL before `d68fbc7`. On it both levels are routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). The slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open. Its ECO was routed but rejected, because guides drawn beside the kept wires detoured the nets taken up (setup -3,196 ps), and the ECO that routes every net again (`205f8ef`) has not been run. The top is routed with one short at a slice's edge, and its checks other than drc, run in one partial sign-off, leave slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (4.18% on VDD and 5.54% on VSS at the slices' real load) and routing open. Flat timing is run from the repository's own views. Figures without a run of `380b60f` come from earlier runs and name them. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,11 +42,13 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Slice timing. Routed without its ECO, the slice misses setup by 1,890 ps and hold by 179 ps at SS and 182 ps at FF in its whole sign-off. The routes detour among the bank pairs, where the write buffers and held words crowd the channels, and detoured clock leaves of bank 3's write buffer cause the hold misses, the clock pin slew (638 ps) and the pulse width misses. Hold is repaired at global routing from `380b60f`, and the ECO must mend the rest. Its first run was rejected for its detoured guides, and the version that routes every net again (`205f8ef`) has not been run (layout_380b60f).
 - Top timing. Routed without its ECO, the top misses setup by 617 ps at SS, from the grant pins to the grant decoder's registers in the band, and hold by 121 ps at FF, from the slices' configuration read data into the columns' registers. Flat timing reads that hold miss at -192.6 ps at SS, 86 ps worse than the top on the slice's timing views. One short on M6 remains at slice 5's east edge. The top's ECO, which routes such nets again and repairs hold (1,764 hold buffers), was still in detailed routing when these figures were committed.
 - Size. The slice has 128,194 cells at synthesis against the plan's 52,000, and the size check counts 114,460 without buffers and ties on the present RTL's routed slice against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16.3% of cell area and 21,163 cells, where the requirements estimate 2,000 cells, and its utilization in the frozen outline measures 58% after the clock tree against 55%.
-- Comparison with the RTL. The slice's rtl check reports 16 outputs (the request's constant drop flag, response and spare bits), 5,009 registers and 169 macro inputs as different from the RTL, while equiv proves the final netlist equal to the synthesized one. Why the proof of those points fails has not been traced. At the top, the slices' scan inputs rewired by the chains cannot be named to the command (a 'tool:' row).
+- Comparison with the RTL. The slice's rtl check reports 16 outputs (the request's constant drop flag, response and spare bits), 5,009 registers and 169 macro inputs as different from the RTL on the routed slice of `380b60f`, while equiv proves the final netlist equal to the synthesized one. Synthesis had merged arrays whose elements are read together into wider words and named the flops after those words, so registers were paired wrongly or not at all. From `c1c0def` it maps the arrays to flops first and keeps the element names, and the rtl check has not been run on a netlist of that synthesis. At the top, the slices' scan inputs rewired by the chains cannot be named to the command (a 'tool:' row).
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
 - Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 94.5% to 97.3% of the offered cycles in the closes run's open-word reads and 88.3% in `make bench-open-reads-rate`, because one read port serves both and the close queue holds two closes.
 - Mutants have no figure while the random run fails. Coverage misses the allocator's second row deferred in one cycle, which no run reaches.
-- Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start. A request of revision aging can still end at a word that a wrap closed before the next word is read, which no run checks (`aging_request_early_end`).
+- Configuration behind a full slice. The packet register of `d68fbc7` takes a packet past descriptors for a slice that holds stream 0 at its reserve with its grants disabled, when the source offers descriptors only while stream 0 is ready. A source that holds its word until it is taken, as the specification asks, can still hold a descriptor for that slice at the pins, and the packet behind it is never offered. The register also lets a packet pass the last two descriptors of stream 0, adds a path across the die from lane 0's pins to stream 0's ready register that the plan does not budget, and keeps a spare entry that a source following the specification never reaches (design review R30). A slice that discards at its reserve while its grants are disabled, with the packet register withdrawn, is not finished.
+- Revision aging, not mended: a descriptor is lost and the one before it sent twice when the first descriptor of a queue after an aging wrap closes the queue's word while the held first slot of that word's close waits (`aging_descriptor_lost`), and a request inside a burst still ends before a word that a wrap started (`aging_request_early_end`). No bench run holds either case yet.
+- Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start.
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.45 mW. The command's ir check at the top cannot spread a slice's current over its supply pins, so `make top-ir` stands in for it (1.87% and 0.95% on the top of `380b60f`, summed with the slice's 2.80% and 1.84%).
 - Not run on the present RTL: the slice's ECO that routes every net again (`205f8ef`), the top's ECO to its end, the top's drc, bench, coverage, mutants and gatesim checks, a whole sign-off of the top in one run, and `make signoff` from a clean checkout.
 
