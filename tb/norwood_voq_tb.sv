@@ -85,8 +85,9 @@ module norwood_voq_tb;
 
   localparam int FULL_FIRST_QUEUE = 16;
   localparam int FULL_DESCRIPTORS = 2100;
-  localparam int FULL_STALL_CYCLES = 50;
   localparam int FULL_ANSWER_CYCLES = 100;
+  localparam int FULL_AFTER = 16;
+  localparam int FULL_HELD_CYCLES = 50;
 
   localparam int CLOSES_ROUNDS = 8;
   localparam int CLOSES_PHASE_B = 5 * QUEUES;
@@ -128,7 +129,6 @@ module norwood_voq_tb;
   bit enq_busy[STREAMS];
   bit enq_done[STREAMS];
   bit enq_exact[STREAMS];
-  bit enq_when_ready[STREAMS];
   logic [11:0] gnt_fifo[GRANT_STREAMS][$];
   bit gnt_busy[GRANT_STREAMS];
   bit gnt_done[GRANT_STREAMS];
@@ -183,9 +183,6 @@ module norwood_voq_tb;
   logic [11:0] gnt_last[GRANT_STREAMS];
   request_word_t responses[$];
   longint enq_accepted_at[STREAMS];
-  longint enq_offered_at[STREAMS];
-  bit enq_holding[STREAMS];
-  longint packet_wait;
   longint gnt_accepted_at[GRANT_STREAMS];
   bit rate_logging;
   int rate_stream;
@@ -266,16 +263,11 @@ module norwood_voq_tb;
       enqueue_word_t word;
       word = enq_data[56*n +: 56];
       enq_done[n] = enq_valid[n] && enq_ready[n];
-      if (enq_valid[n] && !enq_holding[n])
-        enq_offered_at[n] = cycle;
-      enq_holding[n] = enq_valid[n] && !enq_ready[n];
       if (open_counting && enq_valid[n] && !word[55])
         open_offered[n]++;
       if (enq_valid[n] && enq_ready[n]) begin
         if (n == 0 && packet_open)
           fail("stream 0 took a word while a configuration packet waited for its response");
-        if (n == 0 && word[55])
-          packet_wait = cycle - enq_offered_at[0];
         if (!word[55] && in_enqueue_window(cycle)) begin
           enq_window_count++;
           enq_slice_count[word[54:52]]++;
@@ -368,8 +360,7 @@ module norwood_voq_tb;
       enq_busy[n] = 0;
       if (enq_fifo[n].size() == 0 && traffic != TRAFFIC_NONE && !in_reset)
         generate_descriptor(n);
-      if (enq_fifo[n].size() > 0 && $urandom_range(99) >= enq_gap_pct &&
-          !(enq_when_ready[n] && !enq_ready[n] && !enq_fifo[n][0][55])) begin
+      if (enq_fifo[n].size() > 0 && $urandom_range(99) >= enq_gap_pct) begin
         enq_data[56*n +: 56] = enq_fifo[n].pop_front();
         enq_exact[n] = enq_fifo_exact[n].pop_front();
         enq_busy[n] = 1;
@@ -591,7 +582,6 @@ module norwood_voq_tb;
       for (int q = 0; q < QUEUES; q++)
         offered_stream[s][q] = -1;
     enq_busy = '{default: 0};
-    enq_holding = '{default: 0};
     gnt_busy = '{default: 0};
     req_stalled = '{default: 0};
     responses.delete();
@@ -748,6 +738,9 @@ module norwood_voq_tb;
       fail($sformatf("run ends with %0d descriptors and %0d grants outstanding", sb.waiting_descriptors(), sb.waiting_grants()));
     if (req_valid != 0)
       fail($sformatf("requests still valid at the end: %b", req_valid));
+    for (int s = 0; s < SLICES; s++)
+      if (sb.undecided[s].size() > 0)
+        fail($sformatf("bench error: %0d descriptors of slice %0d never known as stored or discarded", sb.undecided[s].size(), s));
   endtask
 
   // a queue whose descriptors were all discarded answers a grant without slots, and its slice's
@@ -1110,9 +1103,6 @@ module norwood_voq_tb;
     wait_packets();
     for (int i = 0; i < DISABLED_AHEAD; i++)
       push_on(0, 2, 9, 64);
-    // the write may pass the last two descriptors ahead of it, so these are for another slice
-    push_on(0, 3, 100, 64);
-    push_on(0, 3, 100, 64);
     config_write(2, SLICE_CONTROL, 32'h0000_0003);
     offered = cycle;
     while (enq_fifo[0].size() > 0 || enq_busy[0] || sb.packets.size() > 0) begin
@@ -1132,60 +1122,68 @@ module norwood_voq_tb;
     wait_packets();
   endtask
 
-  // slice 2's grants are disabled while stream 0 fills it to its reserve, offering a descriptor only
-  // while the stream is ready; once the stream has stopped, the write that enables the grants again
-  // waits at the pins behind the descriptors held for the slice, and must be answered
+  // slice 2's grants are disabled while stream 0 carries more descriptors for it than fit above its
+  // reserve, each held at the pins until taken, and behind them the write that enables the grants
+  // again; the slice takes them all, so the write is answered, and it stores those up to its reserve
   task automatic packet_behind_full_slice();
-    longint stopped;
-    longint offered;
+    longint queued;
+    int enq_before;
+    int stored;
     config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
     config_write(2, SLICE_CONTROL, 32'h0000_0001);
     wait_packets();
+    enq_before = sb.enq_count[2];
 
     // each queue's flags take the values 1, 2 and 3 in turn, so every word closes after two descriptors
     for (int q = FULL_FIRST_QUEUE; q < QUEUES; q++) begin
       queue_page[2][q] = 9'd1;
       queue_flags[2][q] = 4'd3;
     end
-    for (int i = 0; i < FULL_DESCRIPTORS; i++) begin
-      int q;
-      q = FULL_FIRST_QUEUE + i % (QUEUES - FULL_FIRST_QUEUE);
-      queue_flags[2][q] = queue_flags[2][q] % 3 + 1;
-      push_on(0, 2, q, 40);
-    end
-    enq_when_ready[0] = 1;
-    stopped = cycle;
-    while (cycle - stopped < FULL_STALL_CYCLES) begin
+    for (int i = 0; i < FULL_DESCRIPTORS; i++)
+      push_full(FULL_FIRST_QUEUE + i % (QUEUES - FULL_FIRST_QUEUE));
+    config_write(2, SLICE_CONTROL, 32'h0000_0003);
+    queued = cycle;
+    while (enq_fifo[0].size() > 0 || enq_busy[0] || sb.packets.size() > 0) begin
       wait_cycles(1);
-      if (enq_ready[0])
-        stopped = cycle;
-      if (enq_fifo[0].size() == 0) begin
-        fail("bench error: slice 2 took every descriptor for it with its grants disabled");
+      if (cycle - queued > FULL_DESCRIPTORS + FULL_ANSWER_CYCLES) begin
+        fail($sformatf("the write of slice 2's CONTROL behind %0d descriptors for the slice, whose grants are disabled, is not answered in %0d cycles; enq_ready %b, %0d words of stream 0 not taken",
+                       FULL_DESCRIPTORS, FULL_DESCRIPTORS + FULL_ANSWER_CYCLES, enq_ready, enq_fifo[0].size() + enq_busy[0]));
         finish_run();
       end
     end
+    $display("NOTE config: the write behind %0d descriptors for slice 2 with its grants disabled answered %0d cycles after they were queued",
+             FULL_DESCRIPTORS, cycle - queued);
 
-    // the packet goes ahead of the descriptors not yet offered
-    enq_fifo[0].push_front(config_word(1, 2, SLICE_CONTROL, next_tag, 32'h0000_0003));
-    enq_fifo_exact[0].push_front(1'b1);
-    next_tag = (next_tag + 37) % 1024;
+    // the count of stored descriptors tells which of them the slice kept
     responses.delete();
-    offered = cycle;
-    while (responses.size() == 0) begin
-      wait_cycles(1);
-      if (cycle - offered > FULL_ANSWER_CYCLES) begin
-        fail($sformatf("the write of slice 2's CONTROL offered %0d cycles after stream 0 stopped for the slice at its reserve is not answered in %0d cycles; enq_ready %b",
-                       FULL_STALL_CYCLES, FULL_ANSWER_CYCLES, enq_ready));
-        finish_run();
-      end
+    config_access(0, 2, SLICE_ENQ_COUNT, 0, 0);
+    wait_packets();
+    wait_cycles(ENQUEUE_STAGES + SETTLE + 2);
+    if (responses.size() == 0) begin
+      fail("config: no response to the read of slice 2's ENQ_COUNT");
+      finish_run();
     end
-    if (packet_wait > 2)
-      fail($sformatf("the write of slice 2's CONTROL held on stream 0 is taken %0d cycles after it was first offered",
-                     packet_wait));
-    $display("NOTE config: the write behind slice 2 at its reserve taken %0d cycles after it was first offered and answered %0d cycles after it was queued, %0d descriptors not yet offered",
-             packet_wait, cycle - offered, enq_fifo[0].size());
+    stored = int'(responses[0][31:0]) - sb.enq_count[2];
+    if (int'(responses[0][31:0]) - enq_before >= FULL_DESCRIPTORS)
+      fail("bench error: slice 2 stored every descriptor, so it never reached its reserve");
+    sb.settle_reserve(2, stored);
+    config_read(2, SLICE_FREE_WORDS, 1);
+    config_read(2, SLICE_ENQ_COUNT, 1);
+    wait_packets();
+
+    // with its grants enabled the slice holds its stream at the reserve again, until bursts free words
+    for (int i = 0; i < FULL_AFTER; i++)
+      push_full(FULL_FIRST_QUEUE + i);
+    wait_cycles(FULL_HELD_CYCLES);
+    if (enq_ready[0] || !enq_busy[0])
+      fail($sformatf("config: slice 2 at its reserve with its grants enabled took all but %0d of %0d descriptors in %0d cycles; enq_ready %b",
+                     enq_fifo[0].size() + enq_busy[0], FULL_AFTER, FULL_HELD_CYCLES, enq_ready));
     drain(0);
-    enq_when_ready[0] = 0;
+  endtask
+
+  task automatic push_full(int q);
+    queue_flags[2][q] = queue_flags[2][q] % 3 + 1;
+    push_on(0, 2, q, 40);
   endtask
 
   // grants are disabled on slice 2 while bursts that it took before still wait behind its stalled
@@ -2780,10 +2778,6 @@ module norwood_voq_tb;
     enq_accepted_at = '{default: 0};
     gnt_accepted_at = '{default: 0};
     enq_done = '{default: 0};
-    enq_when_ready = '{default: 0};
-    enq_offered_at = '{default: 0};
-    enq_holding = '{default: 0};
-    packet_wait = 0;
     gnt_done = '{default: 0};
     lane_high = '{default: 1};
     lane_hold = '{default: 0};

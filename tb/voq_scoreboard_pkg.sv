@@ -7,6 +7,9 @@ package voq_scoreboard_pkg;
   // slice once every enqueue stream has been ready for SETTLE + 1 cycles after its three stages
   localparam int SETTLE = 20;
 
+  // descriptors that a slice with grants disabled may still store once it is at its reserve
+  localparam int RESERVE_LATE = 8;
+
   localparam int HISTORY_DEPTH = 32;
 
   longint now;
@@ -60,7 +63,6 @@ package voq_scoreboard_pkg;
     longint accepted;
     bit exact;
     bit enable_change;
-    voq_descriptor passable[$];
   endclass
 
   class voq_scoreboard;
@@ -85,8 +87,9 @@ package voq_scoreboard_pkg;
     voq_descriptor discards[SLICES][QUEUES][$];
     int discarded_descriptors;
 
-    // the last two descriptors of stream 0, which a packet behind them may pass
-    voq_descriptor stream_0_last[$];
+    // descriptors that a slice with grants disabled took near its reserve, each stored or discarded
+    // as the slice's count of stored descriptors later shows
+    voq_descriptor undecided[SLICES][$];
 
     int quiet_run[$];
     longint lane_dirty[SLICES];
@@ -142,6 +145,7 @@ package voq_scoreboard_pkg;
           discards[s][q].delete();
         end
         grants[s].delete();
+        undecided[s].delete();
         previous[s] = null;
         history[s].delete();
         history_dropped[s] = 0;
@@ -153,7 +157,6 @@ package voq_scoreboard_pkg;
         covered_until[s] = -1;
       end
       packets.delete();
-      stream_0_last.delete();
       registers.reset();
       epochs.clear();
       discarded = 0;
@@ -259,7 +262,6 @@ package voq_scoreboard_pkg;
           p.data = word[31:0];
           p.accepted = now;
           p.exact = exact;
-          p.passable = stream_0_last;
           if (p.write && p.select < SLICES && p.address == SLICE_CONTROL)
             p.enable_change = p.data[0] != enabled_after_packets(p.select);
           if (packets.size() == 0)
@@ -281,11 +283,6 @@ package voq_scoreboard_pkg;
         d.flags = word[35:32];
         d.body = word[31:8];
         d.accepted = now;
-        if (stream == 0) begin
-          stream_0_last.push_back(d);
-          if (stream_0_last.size() > 2)
-            void'(stream_0_last.pop_front());
-        end
         if (enabled_after_packets(d.slice) != registers.control[d.slice][0])
           fail($sformatf("bench error: descriptor for queue %0d.%0d offered while a write of its slice's enqueue enable waits",
                          d.slice, d.queue));
@@ -294,13 +291,101 @@ package voq_scoreboard_pkg;
           discarded_descriptors++;
           return;
         end
-        m = queues[d.slice][d.queue];
-        if (m.size() > 0 && m.items[m.size() - 1].stream != stream)
-          fail($sformatf("bench error: queue %0d.%0d fed from two streams", d.slice, d.queue));
-        m.items.push_back(d);
-        enq_count[d.slice]++;
-        accepted_descriptors++;
+        if (!registers.control[d.slice][1] && (undecided[d.slice].size() > 0 || !room_certain(d.slice))) begin
+          undecided[d.slice].push_back(d);
+          return;
+        end
+        store(d);
       end
+    endfunction
+
+    function void store(voq_descriptor d);
+      voq_queue_model m;
+      m = queues[d.slice][d.queue];
+      if (m.size() > 0 && m.items[m.size() - 1].stream != d.stream)
+        fail($sformatf("bench error: queue %0d.%0d fed from two streams", d.slice, d.queue));
+      m.items.push_back(d);
+      enq_count[d.slice]++;
+      accepted_descriptors++;
+    endfunction
+
+    // a waiting descriptor holds at most one closed word, and a word sent in full may still wait in
+    // a write buffer (four banks of four entries)
+    function bit room_certain(int slice);
+      int waiting;
+      waiting = 16;
+      for (int q = 0; q < QUEUES; q++)
+        waiting += queues[slice][q].waiting();
+      return FREE_AFTER_RESET - waiting > RESERVE_WORDS;
+    endfunction
+
+    // with its grants disabled a slice stores the descriptors that it accepts until the words they
+    // close leave no more than the reserve free, then at most RESERVE_LATE more, and discards the
+    // rest; stored is how many of the undecided ones its ENQ_COUNT counts
+    function void settle_reserve(int slice, int stored);
+      pack_state_t pack[QUEUES];
+      bit holding[QUEUES];
+      int free;
+      int at_reserve;
+      int count;
+      count = undecided[slice].size();
+      free = free_words(slice);
+      if (free < 0) begin
+        fail($sformatf("bench error: slice %0d's free words unknown before its undecided descriptors", slice));
+        return;
+      end
+      for (int q = 0; q < QUEUES; q++) begin
+        pack[q] = queues[slice][q].pack;
+        holding[q] = queues[slice][q].waiting() > 0;
+      end
+      at_reserve = free <= RESERVE_WORDS ? 0 : -1;
+      for (int i = 0; i < count; i++) begin
+        voq_descriptor d;
+        longint low;
+        longint high;
+        int size;
+        header_t word_header;
+        int word;
+        int closed;
+        d = undecided[slice][i];
+        if (!settled(d)) begin
+          fail($sformatf("bench error: undecided descriptor %0d of slice %0d not yet at its slice", i, slice));
+          return;
+        end
+        epoch_bounds(d.accepted + ENQUEUE_STAGES, arrival(d), low, high);
+        if (low != high) begin
+          fail($sformatf("bench error: epoch of undecided descriptor %0d of slice %0d uncertain", i, slice));
+          return;
+        end
+        d.epoch = low;
+        d.header_known = 1;
+        closed = pack[d.queue].word;
+        pack_step(pack[d.queue], d.header(), size, word_header, word);
+        if (holding[d.queue] && word != closed)
+          free--;
+        holding[d.queue] = 1;
+        if (at_reserve < 0 && free <= RESERVE_WORDS)
+          at_reserve = i + 1;
+      end
+      if (at_reserve < 0 && stored != count)
+        fail($sformatf("slice %0d with grants disabled stored %0d of %0d descriptors before reaching its reserve",
+                       slice, stored, count));
+      if (at_reserve >= 0 && (stored < at_reserve || stored > at_reserve + RESERVE_LATE || stored > count))
+        fail($sformatf("slice %0d with grants disabled stored %0d of %0d descriptors, where its reserve is reached after %0d and at most %0d more are stored",
+                       slice, stored, count, at_reserve, RESERVE_LATE));
+      $display("NOTE slice %0d with grants disabled: reserve reached after %0d of %0d descriptors, %0d stored",
+               slice, at_reserve, count, stored);
+      for (int i = 0; i < count; i++) begin
+        voq_descriptor d;
+        d = undecided[slice][i];
+        if (i < stored) begin
+          store(d);
+        end else begin
+          discards[d.slice][d.queue].push_back(d);
+          discarded_descriptors++;
+        end
+      end
+      undecided[slice].delete();
     endfunction
 
     // enqueue enable of the slice once the packets already accepted have been executed
@@ -315,9 +400,8 @@ package voq_scoreboard_pkg;
 
     // a write of CONTROL taken at the pins in cycle a governs what the slice accepts from
     // a + ENABLE_STAGES on, and a slice with enqueue disabled discards every descriptor for it ahead of
-    // the write on stream 0 but the last two, which the write may pass; any other descriptor of the
-    // slice must be certainly at the slice by then, since the specification leaves its side of the
-    // write free
+    // the write on stream 0; any other descriptor of the slice must be certainly at the slice by
+    // then, since the specification leaves its side of the write free
     function void check_enable_order(voq_packet p);
       int s;
       s = p.select;
@@ -337,19 +421,12 @@ package voq_scoreboard_pkg;
           longint t;
           d = discards[s][q][i];
           t = arrival(d);
-          if ((d.stream == 0 && !may_pass(p, d)) || (t >= 0 && t < p.accepted + ENABLE_STAGES))
+          if (d.stream == 0 || (t >= 0 && t < p.accepted + ENABLE_STAGES))
             continue;
           fail($sformatf("bench error: descriptor of queue %0d.%0d discarded at %0d may have reached the slice after the write of CONTROL accepted at %0d",
                          s, q, d.accepted, p.accepted));
         end
       end
-    endfunction
-
-    function bit may_pass(voq_packet p, voq_descriptor d);
-      foreach (p.passable[i])
-        if (p.passable[i] == d)
-          return 1;
-      return 0;
     endfunction
 
     function bit was_discarded(int slice, int queue, logic [23:0] body);

@@ -33,6 +33,7 @@ module voq_slice #(
     logic                 grant_enable;
     logic [10:0]          free_words;
     logic                 above_reserve;
+    logic                 store;
     logic                 enqueue_event;
     logic                 grant_event;
     logic                 empty_event;
@@ -109,12 +110,16 @@ module voq_slice #(
         reset_n <= rst_n;
     end
 
+    // a slice with grants disabled frees no word, so at its reserve it takes and drops descriptors
+    // rather than hold their streams for ever
+    assign store = enqueue_enable && (grant_enable || above_reserve);
+
     voq_enq_in u_enq_in (
         .clk       (clk),
         .rst_n     (reset_n),
         .scan_en   (scan_en),
         .enable    (state_ready),
-        .store     (enqueue_enable),
+        .store     (store),
         .room      (above_reserve),
         .enq_valid (enq_valid),
         .enq_ready (enq_ready),

@@ -30,11 +30,10 @@ module norwood_voq (
     logic [7:0]        head_valid;
     logic [7:0][47:0]  head_data;
     logic [7:0]        head_pop;
+    logic [7:0]        stream_0_low;
     logic              packet_valid;
-    logic [54:0]       packet_data;
     logic              packet_take;
     logic              packet_done;
-    logic [7:1][47:0]  enq_packet_unused;
     logic [7:0]        xbar_valid;
     logic [7:0][43:0]  xbar_data;
     logic [7:0]        enq_return;
@@ -166,10 +165,7 @@ module norwood_voq (
         .in_data      (enq_data[55:0]),
         .out_valid    (head_valid[0]),
         .out_pop      (head_pop[0]),
-        .out_data     (head_data[0]),
-        .packet_valid (packet_valid),
-        .packet_take  (packet_take),
-        .packet_data  (packet_data)
+        .out_data     ({head_data[0], stream_0_low})
     );
 
     for (genvar n = 1; n < 8; n++) begin : g_stream
@@ -187,10 +183,7 @@ module norwood_voq (
             .in_data      (enq_data[56 * n + 8 +: 48]),
             .out_valid    (head_valid[n]),
             .out_pop      (head_pop[n]),
-            .out_data     (head_data[n]),
-            .packet_valid (enq_packet_unused[n][47]),
-            .packet_take  (1'b0),
-            .packet_data  (enq_packet_unused[n][46:0])
+            .out_data     (head_data[n])
         );
 
         assign enq_spare_unused[n] = enq_data[56 * n +: 8];
@@ -204,6 +197,8 @@ module norwood_voq (
         .head_valid    (head_valid),
         .head_data     (head_data),
         .head_pop      (head_pop),
+        .packet_valid  (packet_valid),
+        .packet_take   (packet_take),
         .column_return (enq_return),
         .out_valid     (xbar_valid),
         .out_data      (xbar_data),
@@ -216,7 +211,7 @@ module norwood_voq (
         .reset_n        (leaf_reset_n[WEST]),
         .scan_en        (scan_en),
         .packet_valid   (packet_valid),
-        .packet_data    (packet_data),
+        .packet_data    ({head_data[0][46:0], stream_0_low}),
         .packet_take    (packet_take),
         .packet_done    (packet_done),
         .cfg_valid      (cfg_valid),

@@ -5,6 +5,8 @@ module norwood_xbar (
     input  logic [7:0]       head_valid,
     input  logic [7:0][47:0] head_data,
     output logic [7:0]       head_pop,
+    output logic             packet_valid,
+    input  logic             packet_take,
     input  logic [7:0]       column_return,
     output logic [7:0]       out_valid,
     output logic [7:0][43:0] out_data,
@@ -43,10 +45,10 @@ module norwood_xbar (
     for (genvar n = 0; n < 8; n++) begin : g_stream
         assign marked[n] = head_data[n][47];
         assign target[n] = 8'd1 << head_data[n][46:44];
-        assign head_pop[n] = (|granted_to[n]) | discard[n];
+        assign head_pop[n] = (|granted_to[n]) | discard[n] | ((n == 0) & packet_take);
     end
 
-    // stream 0 takes its packets aside, so its head is never marked
+    assign packet_valid = head_valid[0] & marked[0];
     assign discard = head_valid & marked & 8'hFE;
 
     // one round-robin arbiter, output register and credit count per slice
