@@ -7,8 +7,10 @@ package voq_scoreboard_pkg;
   // slice once every enqueue stream has been ready for SETTLE + 1 cycles after its three stages
   localparam int SETTLE = 20;
 
-  // descriptors that a slice with grants disabled may still store once it is at its reserve
-  localparam int RESERVE_LATE = 8;
+  // descriptors that a slice with grants disabled may still store once it is at its reserve; its
+  // store setting reaches the port two registers after the close that reaches the reserve, and the
+  // input register and skid hold no more than three descriptors in that time
+  localparam int RESERVE_LATE = 3;
 
   localparam int HISTORY_DEPTH = 32;
 
