@@ -197,7 +197,7 @@ Two cases were raised against the age rule of revision aging, which is kept as a
 Second review of the plan
 -------------------------
 
-A further reading of the plan and the requirements raised five cases, with nothing run. Each was then tried on the design with a directed bench run. R27, R28 and R29 concern the base design, and R25 and R26, in the section on revision aging above, the age rule of revision aging.
+A further reading of the plan and the requirements raised five cases, with nothing run. Each was then tried on the design with a directed bench run. R27, R28 and R29 concern the base design, and R25 and R26, in the section on revision aging above, the age rule of revision aging. R30 comes from the bench's ``config`` run and is listed here with them.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +223,8 @@ A further reading of the plan and the requirements raised five cases, with nothi
      - serious
      - Already handled. Each grant keeps its own burst of its cells and the credit carried to it, with its own ``last``. The burst count has four bits, and only the credit carried between bursts is capped at four. With the burst count capped at four cells, the ``empty`` run fails (a burst of five cells ends after four requests while a descriptor is visible) and the ``review`` run stops on its watchdog.
      - bench run ``review`` (grants 0 to 8 cycles apart, and bursts of c + credit = 8)
+   * - R30
+     - A slice with its grants disabled reaches its reserve and holds ``enq_ready`` low. A descriptor for it waits at stream 0's pins, held there by its source until taken, and the configuration packet behind it, the write that would enable the grants again, is never offered.
+     - serious
+     - Done. At its reserve a slice with grants disabled keeps ``enq_ready`` high and discards the descriptors that it accepts, as with its enqueue disabled, until its grants are enabled again. The packet then reaches the head of stream 0 in order.
+     - bench run ``config``

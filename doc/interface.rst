@@ -190,7 +190,7 @@ Capacity
 
 Each slice has four banks of 256 words, 1,024 words in all. Every queue always owns one word, its open word, so 128 words are held by open words. A word leaves the bank when its last descriptor has been sent and is free again from then on. A word can be sent before the slice has begun to write it to its bank, and it is then free only once that write has begun, so ``FREE_WORDS`` may count it some cycles after its last request.
 
-While its enqueue is enabled, the slice deasserts ``enq_ready`` when 8 or fewer words are free (the reserve), so that the descriptors already in its pipeline can always close their words. The register ``FREE_WORDS`` gives the number of free words.
+While its enqueue and grants are enabled, the slice deasserts ``enq_ready`` when 8 or fewer words are free (the reserve), so that the descriptors already in its pipeline can always close their words. The register ``FREE_WORDS`` gives the number of free words.
 
 Stored descriptors are never lost. A descriptor is gone from the slice only once it has been sent in a request.
 
@@ -229,9 +229,7 @@ Bits     Field     Meaning
 
 Packets are executed one at a time in the order of arrival. Every packet is answered by one response on request lane 0, whether it is a read or a write. A read returns the value that the register held in one cycle between the packet's transfer and its response's transfer. Stream 0 is not ready for a further word while a packet waits for its response to leave. A write followed by a read of the same register returns the written value.
 
-Stream 0 takes a packet into a register of its own beside its skid, so a packet never waits behind descriptors, even when they are for a slice that holds ``enq_ready`` low. A marked word that the source holds on stream 0 is taken no later than the second cycle after the later of the cycle in which it is first offered and the cycle in which the previous packet's response leaves lane 0.
-
-The decoder takes a packet from that register at the earliest in the cycle after the pins take it, and a slice register access reaches the slice in the next cycle, w. A write of CONTROL sets the enqueue enable for the descriptors that the slice accepts from cycle w+3 on (see `Slice registers`_), which is before the response leaves lane 0, so the written value governs every descriptor behind the packet on stream 0. Of the descriptors ahead of the packet on stream 0, the last two that stream 0 took before it can still wait in the skid, and the packet may pass them, so the order of a packet against those two is free. Every earlier descriptor has left the skid when the pins take the packet. It is in the crossbar output register no later than cycle w-1 and, unless descriptors that the slice has not yet taken wait in its column, is offered to the slice by cycle w. The earlier value governs it if the slice accepts it by cycle w+2. Only a slice that holds ``enq_ready`` low leaves descriptors waiting in its column, and the written value governs one that it accepts in cycle w+3 or later. The order of a write of CONTROL against the descriptors ahead of it on stream 0 is therefore free for the last two of them, and for the others only when they wait for a stalled slice until cycle w+3 or later. A slice with its enqueue disabled stalls only during its initialisation, so every descriptor for it that stream 0 carries between a write that clears bit 0 and the next write that sets it is discarded, except the last two that stream 0 takes before that next write.
+The decoder takes a packet from stream 0's skid at the earliest in the cycle after the pins take it and after the word ahead of it has left the skid, and a slice register access reaches the slice in the next cycle, w. A packet reaches the head of the skid once the descriptors ahead of it have been taken, which a slice with its grants disabled also does at its reserve (see `Slice registers`_). A write of CONTROL sets the enqueue enable for the descriptors that the slice accepts from cycle w+3 on, which is before the response leaves lane 0, so the written value governs every descriptor behind the packet on stream 0. A descriptor ahead of the packet on stream 0 is in the crossbar output register no later than cycle w-1 and, unless descriptors that the slice has not yet taken wait in its column, is offered to the slice by cycle w. The earlier value governs it if the slice accepts it by cycle w+2. Only a slice that holds ``enq_ready`` low leaves descriptors waiting in its column, and the written value governs one that it accepts in cycle w+3 or later. The order of a write of CONTROL against the descriptors ahead of it on stream 0 is therefore free only for descriptors that wait for a stalled slice until cycle w+3 or later. A slice with its enqueue disabled stalls only during its initialisation, so every descriptor for it that stream 0 carries between a write that clears bit 0 and the next write that sets it is discarded.
 
 Responses
 ~~~~~~~~~
@@ -269,7 +267,7 @@ Address Name          Access Reset          Function
 0x07    SCRATCH       RW     0              no function
 ======= ============= ====== ============== ===============================================================
 
-A write of CONTROL whose access reaches the slice in cycle w (``cfg_valid`` high) sets the enqueue enable (bit 0) for the descriptors that the slice accepts from cycle w+3 on. With the enable clear, the slice keeps ``enq_ready`` high from cycle w+3, except during its initialisation, and discards every descriptor that it accepts. A discarded descriptor is neither stored nor counted in ENQ_COUNT. Clearing bit 1 holds the slice's ``gnt_ready`` low. Bursts already accepted finish. A slice with grants disabled frees no word, so once its free words fall to the reserve it holds ``enq_ready`` low and the descriptors for it hold back their streams, until a write sets bit 1 again. A packet on stream 0 is taken past them (see `Configuration packets`_). Unused bits read zero. FREE_WORDS reads 896 after reset because every queue's open word is allocated.
+A write of CONTROL whose access reaches the slice in cycle w (``cfg_valid`` high) sets the enqueue enable (bit 0) for the descriptors that the slice accepts from cycle w+3 on. With the enable clear, the slice keeps ``enq_ready`` high from cycle w+3, except during its initialisation, and discards every descriptor that it accepts. A discarded descriptor is neither stored nor counted in ENQ_COUNT. Clearing bit 1 holds the slice's ``gnt_ready`` low. Bursts already accepted finish. A slice with grants disabled frees words only through the bursts that it accepted before. It stores the descriptors that it accepts while more than 8 words are free, and at most three that it accepts after the one whose close leaves 8 or fewer free. Otherwise it keeps ``enq_ready`` high and discards what it accepts, as with its enqueue disabled, until a write sets bit 1 again. Descriptors for it therefore never hold back their streams. Unused bits read zero. FREE_WORDS reads 896 after reset because every queue's open word is allocated.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -351,8 +349,7 @@ two grants for one slice in one cycle at the top                    stream 0's f
 two enqueue streams for one slice in one cycle                      round-robin, one a cycle
 a grant for the queue of a running burst                            served after that burst, from the state it leaves
 a register write and a read of the same register                    in packet order
-a configuration packet and descriptors ahead of it on stream 0      the packet may pass the last two of them (see `Configuration packets`_)
-a write of CONTROL and descriptors for its slice on stream 0        the written value governs the descriptors behind the packet and the earlier one those ahead of it, except the last two ahead of it and one that a stalled slice accepts from the third cycle after the write reaches it (see `Configuration packets`_)
+a write of CONTROL and descriptors for its slice on stream 0        the written value governs the descriptors behind the packet and the earlier one those ahead of it, except one that a stalled slice accepts from the third cycle after the write reaches it (see `Configuration packets`_)
 a reset in mid-traffic                                              everything is discarded (see `Reset`_)
 =================================================================== =============================================================================================
 

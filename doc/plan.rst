@@ -115,8 +115,8 @@ Top
 =================== ==========================================================================================
 Unit                Function
 =================== ==========================================================================================
-norwood_enq_skid    registered skid at each enqueue pin (8); on stream 0 a packet register beside it, from which the decoder takes packets
-norwood_xbar        8x8 crossbar with a round-robin arbiter for each slice; marked words of streams 1 to 7 discarded
+norwood_enq_skid    registered skid at each enqueue pin (8)
+norwood_xbar        8x8 crossbar with a round-robin arbiter for each slice; configuration packets taken off stream 0
 norwood_cfg         configuration decoder, slice register bus, top registers, responses into lane 0
 norwood_epoch       epoch counter with its prescaler, registered to every slice
 norwood_gnt_decode  grant registers at the south pins and a 4-entry grant queue for each slice
@@ -135,7 +135,6 @@ Wires between the west end of the band, the south pins, the east end and the far
 * A request lane crosses the die on credits as well. The column's send register is loaded only while the column holds a credit, and the pins' end takes whatever arrives into its output register or one of two entries behind it. Each request that leaves at the pins returns a credit through a register there. The loop is two cycles, so the lane holds three requests at the pins and the column starts with three credits. The column's skid takes a request that finds no credit, and its registered ready to the slice falls while the skid is full.
 * Register read data is registered at each column before the configuration decoder's read select. A response leaves one cycle later than without it.
 * The slices' started flags are registered once more before the top combines them.
-* Stream 0 puts a marked word into its packet register and never into its skid, so a packet does not wait for descriptors that a stalled slice holds in the skid. Its ready is registered and cannot follow the word offered in the same cycle, so the offered word's mark is registered and ready rises in the next cycle for a marked word that waits at the pins, even while the skid is full. A descriptor taken in that cycle, from a source that did not hold its word, goes into the packet register as a spare entry behind the skid and moves into the skid once it empties.
 
 The placer draws a register toward its far inputs, which leaves too little of the cycle on its output side. The power stage therefore places the registers of the ready, valid and request outputs beside their pins, the edge synchronisers beside the middle of their edge's gated pins, and the grant column registers beside their slice's grant pins, before global placement. The request output registers stand a flop's width apart, so that their load multiplexers and the pins' wires have room between them, and the two entries behind each are left to the placer. Each lane's column skid and send registers stand beside its slice's request pins, since the placer drew them to the east end as well. With the entries beside the pins, the last 20 um of the band had held most of the global router's overflow.
 

@@ -120,12 +120,12 @@ The ``config`` run then turns to slice 2, whose lane the bench holds stalled. Tw
 Enqueue disabled ahead of a packet
 ----------------------------------
 
-The ``config`` run then disables slice 2's enqueue and offers ten descriptors for its queue 9 on stream 0, followed on stream 0 by two descriptors for slice 3 and the write that enables slice 2 again. The write may pass the last two descriptors ahead of it, so those two are for another slice. Slice 2 must take and discard the ten, so the write must be answered within 100 cycles of being queued, after which slice 2 must read CONTROL 3 with ``ENQ_COUNT`` and ``FREE_WORDS`` unchanged, and queue 9 must then send only the descriptor offered after the write.
+The ``config`` run then disables slice 2's enqueue and offers ten descriptors for its queue 9 on stream 0, followed on stream 0 by the write that enables slice 2 again. Slice 2 must take and discard the ten, so the write must be answered within 100 cycles of being queued, after which slice 2 must read CONTROL 3 with ``ENQ_COUNT`` and ``FREE_WORDS`` unchanged, and queue 9 must then send only the descriptor offered after the write.
 
 Grants disabled ahead of a packet
 ---------------------------------
 
-The ``config`` run ends with slice 2's CONTROL at 1 (grants disabled) and ``EPOCH_PERIOD`` at 0xFFFFF. Stream 0 then offers 2,100 descriptors for queues 16 to 127 of slice 2 in turn, page 1 and 40 bytes each, with each queue's flags taking the values 1, 2 and 3 in turn, so that every word closes after two descriptors. The stream offers a descriptor only in a cycle in which it is ready, so it holds none at the pins when ready falls. The slice reaches its reserve, its column and stream 0's skid fill with descriptors for it, and the stream stops after about 1,900 of them. Once stream 0 has not been ready for 50 cycles, the stream offers the write that sets CONTROL to 3 ahead of its remaining descriptors and holds it. The write must be taken no later than two cycles after it is first offered and answered within 100 cycles, and a drain then grants slice 2 until the remaining descriptors have all been taken and sent. The run reports a bench error if the slice takes every descriptor before the stream stops.
+The ``config`` run ends with slice 2's CONTROL at 1 (grants disabled) and ``EPOCH_PERIOD`` at 0xFFFFF. Stream 0 then carries 2,100 descriptors for queues 16 to 127 of slice 2 in turn, page 1 and 40 bytes each, with each queue's flags taking the values 1, 2 and 3 in turn, so that every word closes after two descriptors, and behind them the write that sets CONTROL to 3. The source holds each word at the pins until it is taken. The slice must take every descriptor, so the write must be answered within 2,200 cycles of the descriptors being queued. A read of ``ENQ_COUNT`` then gives the number that the slice stored. The scoreboard follows the packing from the slice's free words to the descriptor whose close leaves 8 or fewer words free. The slice must store every descriptor up to that one and at most three more, and discard the rest. The run reports a bench error if the slice stores every descriptor. With grants enabled, 16 more descriptors for slice 2 follow on stream 0, and the slice must still hold one of them at the pins 50 cycles later, because it is at its reserve. A drain then grants slice 2 until every stored descriptor has been sent.
 
 Joined grants and open-word reads
 ---------------------------------

@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends and at `d68fbc7` by a fifth in the top's enqueue skid, each with a bench case that fails before it (RTL freeze, below). The figures given below for the present RTL are of the RTL before `d68fbc7`, which has not been synthesized or laid out. On that RTL both levels are routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). The slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open. Its ECO was routed but rejected, because guides drawn beside the kept wires detoured the nets taken up (setup -3,196 ps), and the ECO that routes every net again (`205f8ef`) has not been run. The top is routed with one short at a slice's edge, and its checks other than drc, run in one partial sign-off, leave slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (4.18% on VDD and 5.54% on VSS at the slices' real load) and routing open. Flat timing is run from the repository's own views. Figures without a run of `380b60f` come from earlier runs and name them. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends and later at `709ae4d` and `68642aa`, each with a bench case that fails before it (RTL freeze, below). The figures given below for the present RTL are of the RTL of `22c4d6e`, and the two later changes have not been synthesized or laid out. On that RTL both levels are routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). The slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open. Its ECO was routed but rejected, because guides drawn beside the kept wires detoured the nets taken up (setup -3,196 ps), and the ECO that routes every net again (`205f8ef`) has not been run. The top is routed with one short at a slice's edge, and its checks other than drc, run in one partial sign-off, leave slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (4.18% on VDD and 5.54% on VSS at the slices' real load) and routing open. Flat timing is run from the repository's own views. Figures without a run of `380b60f` come from earlier runs and name them. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -61,7 +61,7 @@ The base RTL was frozen at `aa1a21e`. Each later change to `rtl/` states in its 
 | `9819604` | a slice with its enqueue disabled takes and discards descriptors, so a packet behind them on stream 0 is answered | config run, packet behind a disabled slice |
 | `d2dd1ea` | a fully sent word is freed when it closes, not at its queue's next burst | fill run, sent words freed |
 | `8eecd60` | a word freed while its close waits in the close queue stays out of the free maps until that close issues | race run, held close reuse |
-| `d68fbc7` | stream 0 takes configuration packets into a register beside its skid, so a packet is taken past descriptors held for a slice at its reserve | config run, packet behind a slice with grants disabled at its reserve |
+| `68642aa` | a slice with grants disabled keeps `enq_ready` high at its reserve and discards the descriptors that it accepts, so a packet behind them on stream 0 is answered | config run, packet behind a slice with grants disabled at its reserve (`packet_behind_full_slice`) |
 
 Revision aging is built from this RTL with the patch in `eco/`, inside the outlines and pins below, which both revisions share.
 
