@@ -197,7 +197,7 @@ Two cases were raised against the age rule of revision aging, which is kept as a
 Second review of the plan
 -------------------------
 
-A further reading of the plan and the requirements raised five cases, with nothing run. Each was then tried on the design with a directed bench run. R27, R28 and R29 concern the base design, and R25 and R26, in the section on revision aging above, the age rule of revision aging.
+A further reading of the plan and the requirements raised five cases, with nothing run. Each was then tried on the design with a directed bench run. R27, R28 and R29 concern the base design, and R25 and R26, in the section on revision aging above, the age rule of revision aging. R30 comes from the bench's ``config`` run and is listed here with them.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +224,7 @@ A further reading of the plan and the requirements raised five cases, with nothi
      - Already handled. Each grant keeps its own burst of its cells and the credit carried to it, with its own ``last``. The burst count has four bits, and only the credit carried between bursts is capped at four. With the burst count capped at four cells, the ``empty`` run fails (a burst of five cells ends after four requests while a descriptor is visible) and the ``review`` run stops on its watchdog.
      - bench run ``review`` (grants 0 to 8 cycles apart, and bursts of c + credit = 8)
    * - R30
-     - A packet register beside stream 0's skid takes a packet past descriptors that wait for a slice. Stream 0 then carries descriptors for a slice whose grants are disabled until the slice's free words reach the reserve and its column and stream 0's skid fill. The next word is a descriptor for that slice, which the source holds at the pins until it is taken, and the packet that enables the slice's grants comes after it, so the packet is never offered.
+     - A slice with its grants disabled reaches its reserve and holds ``enq_ready`` low. A descriptor for it waits at stream 0's pins, held there by its source until taken, and the configuration packet behind it, the write that would enable the grants again, is never offered.
      - serious
-     - Not fixed. The register mends only a source that offers descriptors while stream 0 is ready. It also lets a packet pass the last two descriptors of stream 0, adds a path of about 1,070 um from lane 0's pins to stream 0's ready register, and keeps a spare entry that no source following the specification reaches. The planned fix is that a slice whose grants are disabled discards what it accepts once its free words reach the reserve, as a slice with its enqueue disabled does, and the packet register is withdrawn.
-     - bench run ``config`` (a source that offers only while stream 0 is ready); the holding source has no run yet
+     - Done. At its reserve a slice with grants disabled keeps ``enq_ready`` high and discards the descriptors that it accepts, as with its enqueue disabled, until its grants are enabled again. The packet then reaches the head of stream 0 in order.
+     - bench run ``config``

@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `d68fbc7` by a packet register beside stream 0's skid and at `709ae4d` by the packer's holder of four slots, each with a bench case that fails before it (RTL freeze, below), and from `c1c0def` synthesis keeps every flop's element name. The present RTL is laid out through the slice's clock tree (setup -1,315 ps at SS) and the top's placement (-576 ps), and its routing and sign-off are not run (run record layout_fccda33). The routed figures below are of the RTL before `d68fbc7`. On it both levels are routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). The slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open. Its ECO was routed but rejected, because guides drawn beside the kept wires detoured the nets taken up (setup -3,196 ps), and the ECO that routes every net again (`205f8ef`) has not been run. The top is routed with one short at a slice's edge, and its checks other than drc, run in one partial sign-off, leave slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (4.18% on VDD and 5.54% on VSS at the slices' real load) and routing open. Flat timing is run from the repository's own views. Figures without a run of `380b60f` come from earlier runs and name them. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `709ae4d` by the packer's holder of four slots and at `68642aa` by a slice that discards at its reserve while its grants are disabled, each with a bench case that fails before it (RTL freeze, below), and from `c1c0def` synthesis keeps every flop's element name. The RTL of `fccda33`, which held a packet register beside stream 0's skid (`d68fbc7`, since withdrawn for `68642aa`), is laid out through the slice's clock tree (setup -1,315 ps at SS) and the top's placement (-576 ps) (run record layout_fccda33). The present RTL is not laid out, and the routed figures below are of the RTL of `22c4d6e`. On it both levels are routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). The slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open. Its ECO was routed but rejected, because guides drawn beside the kept wires detoured the nets taken up (setup -3,196 ps), and the ECO that routes every net again (`205f8ef`) has not been run. The top is routed with one short at a slice's edge, and its checks other than drc, run in one partial sign-off, leave slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (4.18% on VDD and 5.54% on VSS at the slices' real load) and routing open. Flat timing is run from the repository's own views. Figures without a run of `380b60f` come from earlier runs and name them. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,7 +46,6 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
 - Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 94.5% to 97.3% of the offered cycles in the closes run's open-word reads and 88.3% in `make bench-open-reads-rate`, because one read port serves both and the close queue holds two closes.
 - Mutants have no figure while the random run fails. Coverage misses the allocator's second row deferred in one cycle, which no run reaches.
-- Configuration behind a full slice. The packet register of `d68fbc7` takes a packet past descriptors for a slice that holds stream 0 at its reserve with its grants disabled, when the source offers descriptors only while stream 0 is ready. A source that holds its word until it is taken, as the specification asks, can still hold a descriptor for that slice at the pins, and the packet behind it is never offered. The register also lets a packet pass the last two descriptors of stream 0, adds a path across the die from lane 0's pins to stream 0's ready register that the plan does not budget, and keeps a spare entry that a source following the specification never reaches (design review R30). A slice that discards at its reserve while its grants are disabled, with the packet register withdrawn, is not finished.
 - Revision aging, not mended: a descriptor is lost and the one before it sent twice when the first descriptor of a queue after an aging wrap closes the queue's word while the held first slot of that word's close waits (`aging_descriptor_lost`), and a request inside a burst still ends before a word that a wrap started (`aging_request_early_end`). No bench run holds either case yet.
 - Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start.
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.45 mW. The command's ir check at the top cannot spread a slice's current over its supply pins, so `make top-ir` stands in for it (1.87% and 0.95% on the top of `380b60f`, summed with the slice's 2.80% and 1.84%).
@@ -63,7 +62,7 @@ The base RTL was frozen at `aa1a21e`. Each later change to `rtl/` states in its 
 | `9819604` | a slice with its enqueue disabled takes and discards descriptors, so a packet behind them on stream 0 is answered | config run, packet behind a disabled slice |
 | `d2dd1ea` | a fully sent word is freed when it closes, not at its queue's next burst | fill run, sent words freed |
 | `8eecd60` | a word freed while its close waits in the close queue stays out of the free maps until that close issues | race run, held close reuse |
-| `d68fbc7` | stream 0 takes configuration packets into a register beside its skid, so a packet is taken past descriptors held for a slice at its reserve | config run, packet behind a slice with grants disabled at its reserve |
+| `68642aa` | a slice with grants disabled keeps `enq_ready` high at its reserve and discards the descriptors that it accepts, so a packet behind them on stream 0 is answered | config run, packet behind a slice with grants disabled at its reserve (`packet_behind_full_slice`) |
 
 Revision aging is built from this RTL with the patch in `eco/`, inside the outlines and pins below, which both revisions share.
 
