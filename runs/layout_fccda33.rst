@@ -1,7 +1,7 @@
 Slice and top of the mended RTL, through placement
 ==================================================
 
-The RTL is that of ``fccda33``: the stream-0 packet register of ``d68fbc7``, the packer's four-slot holder of ``709ae4d``, and the synthesis of ``c1c0def``, which maps unpacked arrays to flops ahead of Yosys's memory passes so that every flop keeps its element's name. Both levels were started from nothing in the main checkout, the slice with ``make THREADS=8`` up to global routing and the top with ``make THREADS=6 top`` on the placed slice's views. Figures are at SS unless a corner is named, from each stage's summary report.
+The RTL is that of ``fccda33``: the stream-0 packet register of ``d68fbc7``, withdrawn after this run for the slice's discard at its reserve (``68642aa``), which changes ``voq_slice`` by one term of its store enable, the packer's four-slot holder of ``709ae4d``, and the synthesis of ``c1c0def``, which maps unpacked arrays to flops ahead of Yosys's memory passes so that every flop keeps its element's name. Both levels were started from nothing in the main checkout, the slice with ``make THREADS=8`` up to global routing and the top with ``make THREADS=6 top`` on the placed slice's views. Figures are at SS unless a corner is named, from each stage's summary report.
 
 ================================ ======== ========= ============ =========== ==================
 Stage                            Ended    WNS (ps)  Hold (ps)    Cells       Area
