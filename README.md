@@ -19,7 +19,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100% | bench check |
 | closes every cycle | 99% of cycles | 128 descriptors in 128 cycles in every round of the closes run, and 34 in 34 beside reads of empty queues; 94.5% to 97.3% in the open-word reads of the closes run and 88.3% in `make bench-open-reads-rate` with bursts reading open words beside a close every cycle (both listed) | bench check, testbench document |
 | CI (`make test`) | under 180 minutes, aim 20 | 10 of 10 parts passed in 54 minutes on a clean clone of `a3ab38c` with an empty HOME, and CI of `0317c1c` passed in 67 minutes; the top's mutant check takes 49 minutes and holds about 41 GB in Yosys | CI at `a3ab38c` and `0317c1c` |
-| bench runs | all pass, under 40 s together | 13 of 15 items at the top, the closes run failing in its last part, the open-word reads (listed), and the random run by the late first request of review finding R13 (listed); the runs took 23.4 s | bench check at `ddd2cc7`, random_9814faa |
+| bench runs | all pass, under 40 s together | 13 of 15 items at the top, the closes run failing in its last part, the open-word reads (listed), and the random run by the late first request of review finding R13 (listed); the runs took 23.8 s | bench check at `7d76e93`, random_9814faa |
 | coverage | coverage figure | slice 99.77% of lines and 99.73% of branches with no exclusion, in the whole sign-off of `380b60f`; top 99.81% and 99.77% at `5780766` | layout_380b60f, coverage check at `5780766` |
 | mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed); the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | `signoff/pending` |
 | slice utilization | 55% with revision aging | revision aging on the present RTL 54% placed and 58% after the clock tree in the frozen outline, over the target and listed; present RTL (base) 49% placed and 52% after the clock tree and global routing | aging_22c4d6e, layout_22c4d6e |
