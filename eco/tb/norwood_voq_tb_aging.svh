@@ -435,3 +435,80 @@ task automatic sent_word_ahead_behind(int q, int other, int sent);
   aging_logging = 0;
   expect_apart("sent word ahead behind a burst", 4, q, x, y, 0);
 endtask
+
+// X closes a word of three slots in the last cycle of a generation before its wrap, while bursts of
+// two other queues read their open words, Y of another queue follows, and Z, the queue's first
+// descriptor after the wrap, closes X's word at once, with W behind it; the queue's grant must send
+// every one once, in order. The lead of the two grants over X is swept, one queue group a setting.
+task automatic renew_hold(int s, int b, int lead);
+  wait_epoch_value(6, 0);
+  for (int k = 0; k < 3; k++) begin
+    void'(push_case(s, s, k == 0 ? b : b + 3 + k, 9'h001, 4'd1, 30));
+    void'(push_case(s, s, k == 0 ? b : b + 3 + k, 9'h001, 4'd2, 30));
+  end
+  for (int q = b + 2; q <= b + 3; q++)
+    repeat (2)
+      void'(push_case(s, s, q, 9'h003, 4'd0, 30));
+  wait_epoch_value(14, 18 - lead);
+  grant(0, s, b + 2, 1);
+  grant(1, s, b + 3, 1);
+  wait_cycles(lead);
+  void'(push_case(s, s, b + 4, 9'h001, 4'd3, 30));
+  void'(push_case(s, s, b + 5, 9'h001, 4'd3, 30));
+  void'(push_case(s, s, b, 9'h001, 4'd3, 30));
+  void'(push_case(s, s, b + 1, 9'h002, 4'd0, 30));
+  void'(push_case(s, s, b, 9'h001, 4'd3, 30));
+  void'(push_case(s, s, b, 9'h001, 4'd3, 30));
+  wait_cycles(51);
+  grant(0, s, b, 4);
+  wait_bursts();
+endtask
+
+// A and B a generation apart with one header, C and D in one word, X in a word of its own and Y a
+// generation after X with X's header, all on slice 1's queue 30: one 4-cell grant must send
+// [A, B], [C, D] and [X, Y], the last request starting in the word after the one that [C, D] used up
+task automatic renew_second_word();
+  logic [23:0] a;
+  logic [23:0] b;
+  logic [23:0] c;
+  logic [23:0] d;
+  logic [23:0] x;
+  logic [23:0] y;
+  config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h0000_000F);
+  wait_packets();
+  wait_epoch_value(0, 4);
+  aging_log.delete();
+  aging_logging = 1;
+  a = push_case(1, 1, 30, 9'h006, 4'd2, 30);
+  wait_cycles(256);
+  b = push_case(1, 1, 30, 9'h006, 4'd2, 15);
+  wait_cycles(256);
+  c = push_case(1, 1, 30, 9'h002, 4'd1, 30);
+  wait_cycles(1);
+  d = push_case(1, 1, 30, 9'h002, 4'd5, 30);
+  wait_cycles(3);
+  x = push_case(1, 1, 30, 9'h003, 4'd3, 10);
+  wait_cycles(256);
+  y = push_case(1, 1, 30, 9'h003, 4'd3, 12);
+  wait_cycles(40);
+  grant(0, 1, 30, 4);
+  wait_bursts();
+  foreach (aging_log[r])
+    if (aging_log[r].lane == 1)
+      $display("NOTE %s: queue 1.30 request %h", test, aging_log[r].word);
+  aging_logging = 0;
+  expect_apart("second word", 1, 30, a, b, 0);
+  expect_apart("second word", 1, 30, b, c, 1);
+  expect_apart("second word", 1, 30, c, d, 0);
+  expect_apart("second word", 1, 30, d, x, 1);
+  expect_apart("second word", 1, 30, x, y, 0);
+endtask
+
+// words that a wrap starts, met by requests that start in a word's end and by a close that waits
+task automatic run_aging_renew();
+  renew_second_word();
+  sent_word_ahead_behind(51, 59, 4);
+  for (int i = 0; i < 16; i++)
+    renew_hold(1, 8 * i, i);
+  final_checks();
+endtask
