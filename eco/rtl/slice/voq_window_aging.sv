@@ -37,9 +37,8 @@ module voq_window_aging #(
     input  logic [127:0] pair_word,
     input  logic         end_past,
     input  logic [10:0]  past_link,
-    output logic [3:0]   counted [3],
-    output logic [3:0]   dropped [3],
-    output logic         follows [2],
+    output logic [3:0]   counted [2],
+    output logic [3:0]   dropped [2],
     output logic [1:0]   end_generation
 );
 
@@ -155,8 +154,8 @@ module voq_window_aging #(
     );
 
     // the window's shift, applied to generations and flags
-    logic [3:0] counted_after [3];
-    logic [3:0] dropped_after [3];
+    logic [3:0] counted_after [2];
+    logic [3:0] dropped_after [2];
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
@@ -164,7 +163,7 @@ module voq_window_aging #(
             kept = k + 32'(shift) < 4 && window_valid[k + 32'(shift)];
             after_generation[k] = kept ? window_generation[k + 32'(shift)]
                                 : (pair_lands ? pair_generation : arrival_generation);
-            if (k < 3) begin
+            if (k < 2) begin
                 if (kept && !refresh_hit[k + 32'(shift)]) begin
                     counted_after[k] = window_word[k + 32'(shift)][116:113] & ~stale_held[k + 32'(shift)];
                     dropped_after[k] = window_word[k + 32'(shift)][116:113] & stale_held[k + 32'(shift)];
@@ -182,9 +181,9 @@ module voq_window_aging #(
     // generations and flags of the words that a burst starts with, from the second word when the
     // first is dropped; the chain still starts at the first, whose address sets the second's generation
     logic [1:0]   start_generation [3];
-    logic [1:0]   load_generation  [3];
-    logic [127:0] load_word        [3];
-    logic [3:0]   stale_start      [3];
+    logic [1:0]   load_generation  [2];
+    logic [127:0] load_word        [2];
+    logic [3:0]   stale_start      [2];
 
     always_comb begin
         logic [1:0] earlier;
@@ -198,11 +197,9 @@ module voq_window_aging #(
             load_generation[k] = start_drop ? start_generation[k + 1] : start_generation[k];
             load_word[k]       = start_drop ? start_word[k + 1] : start_word[k];
         end
-        load_generation[2] = start_generation[2];
-        load_word[2]       = start_drop ? 128'd0 : start_word[2];
     end
 
-    for (genvar k = 0; k < 3; k++) begin : g_start
+    for (genvar k = 0; k < 2; k++) begin : g_start
         voq_stale u_stale (
             .word       (load_word[k]),
             .generation (load_generation[k]),
@@ -215,26 +212,20 @@ module voq_window_aging #(
     // flags are formed again every cycle from the words and the epoch, so none is older than a cycle
     always_ff @(posedge clk) begin
         if (start) begin
-            for (int k = 0; k < 3; k++) begin
+            for (int k = 0; k < 2; k++) begin
                 window_generation[k] <= generation_step(load_generation[k], wrap);
                 counted[k]           <= load_word[k][116:113] & ~stale_start[k];
                 dropped[k]           <= load_word[k][116:113] & stale_start[k];
             end
+            window_generation[2] <= generation_step(start_generation[2], wrap);
         end else if (active) begin
             for (int k = 0; k < 4; k++)
                 window_generation[k] <= generation_step(after_generation[k], wrap);
-            for (int k = 0; k < 3; k++) begin
+            for (int k = 0; k < 2; k++) begin
                 counted[k] <= counted_after[k];
                 dropped[k] <= dropped_after[k];
             end
         end
-    end
-
-    // a generation's first word can share the header of the word before it; no start older than the
-    // previous generation's is kept, so a word of generation 2 is taken to be followed by one
-    for (genvar k = 0; k < 2; k++) begin : g_follows
-        assign follows[k] = window_generation[k] == 2'd2
-                         || (window_generation[k] == 2'd1 && window_word[k][127:117] == context_current[ring_head]);
     end
 
     // generation of the queue's head word after the burst, beside the head address; a head that the

@@ -14,13 +14,10 @@ module voq_window_drop (
     input  logic [2:0]  window_count,
     input  logic        arrive,
     input  logic        arrive_refresh,
-    input  logic        late_valid,
-    input  logic [10:0] late_address,
     output logic        start_drop,
     output logic        window_drop,
     output logic        keep_one,
     output logic        keep_two,
-    output logic        keep_after,
     output logic        spent_valid,
     output logic [10:0] spent_address
 );
@@ -48,24 +45,18 @@ module voq_window_drop (
     assign keep_one = window_count == 3'd1 && !(arrive && !arrive_refresh);
     assign keep_two = (window_count == 3'd2 && !(arrive && !arrive_refresh)) || spent_valid;
 
-    // the same for a request that starts in the second word, whose first is exhausted
-    assign keep_after = window_count == 3'd2 && !(arrive && !arrive_refresh);
-
     // the dropped head is released in the next cycle on the second release port, which that cycle's
-    // request leaves free by keeping a second exhausted word; so is a sent word that a burst's last
-    // request ends on while the port releases the word before it, in a cycle in which no burst starts
+    // request leaves free by keeping a second exhausted word
     always_ff @(posedge clk) begin
         if (!rst_n)
             spent_valid <= 1'b0;
         else
-            spent_valid <= (start && start_drop) || late_valid;
+            spent_valid <= start && start_drop;
     end
 
     always_ff @(posedge clk) begin
         if (start && start_drop)
             spent_address <= head_address;
-        else if (late_valid)
-            spent_address <= late_address;
     end
 
 endmodule
