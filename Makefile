@@ -464,7 +464,7 @@ $(AGING)/src/applied: $(AGING_INPUTS)
 AGING_SLICE_SOURCES = $(wildcard $(AGING)/src/rtl/lib/*.sv) $(wildcard $(AGING)/src/rtl/slice/*.sv)
 
 # the bench of revision aging, built as the base bench is, with the clock gate's model
-AGING_TESTS ?= aging_refill aging_wait aging_limits workload reset backpressure config fill empty closes bursts race layouts review random
+AGING_TESTS ?= aging_refill aging_wait aging_limits aging_renew aging_reach workload reset backpressure config fill empty closes bursts race layouts review random
 
 $(AGING)/bench/Vnorwood_voq_tb: $(AGING)/src/applied sim/fakeram_256x128.v sim/fakeregfile_128x64.v scripts/scan_shift_icg.v
 	cd $(AGING)/src && verilator --binary --timing -Wno-fatal --top-module norwood_voq_tb -j $(THREADS) -Itb \

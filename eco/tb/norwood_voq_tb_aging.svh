@@ -439,8 +439,9 @@ endtask
 // X closes a word of three slots in the last cycle of a generation before its wrap, while bursts of
 // two other queues read their open words, Y of another queue follows, and Z, the queue's first
 // descriptor after the wrap, closes X's word at once, with W behind it; the queue's grant must send
-// every one once, in order. The lead of the two grants over X is swept, one queue group a setting.
-task automatic renew_hold(int s, int b, int lead);
+// every one once, in order. The cycle of X and the delay of the two grants are swept, one queue
+// group a setting.
+task automatic renew_hold(int s, int b, int late, int delay);
   wait_epoch_value(6, 0);
   for (int k = 0; k < 3; k++) begin
     void'(push_case(s, s, k == 0 ? b : b + 3 + k, 9'h001, 4'd1, 30));
@@ -449,16 +450,16 @@ task automatic renew_hold(int s, int b, int lead);
   for (int q = b + 2; q <= b + 3; q++)
     repeat (2)
       void'(push_case(s, s, q, 9'h003, 4'd0, 30));
-  wait_epoch_value(14, 18 - lead);
-  grant(0, s, b + 2, 1);
-  grant(1, s, b + 3, 1);
-  wait_cycles(lead);
+  wait_epoch_value(14, 19 + late);
   void'(push_case(s, s, b + 4, 9'h001, 4'd3, 30));
   void'(push_case(s, s, b + 5, 9'h001, 4'd3, 30));
   void'(push_case(s, s, b, 9'h001, 4'd3, 30));
   void'(push_case(s, s, b + 1, 9'h002, 4'd0, 30));
   void'(push_case(s, s, b, 9'h001, 4'd3, 30));
   void'(push_case(s, s, b, 9'h001, 4'd3, 30));
+  wait_cycles(delay);
+  grant(0, s, b + 2, 1);
+  grant(1, s, b + 3, 1);
   wait_cycles(51);
   grant(0, s, b, 4);
   wait_bursts();
@@ -504,11 +505,18 @@ task automatic renew_second_word();
   expect_apart("second word", 1, 30, x, y, 0);
 endtask
 
-// words that a wrap starts, met by requests that start in a word's end and by a close that waits
+// words that a wrap starts behind a close that waits
 task automatic run_aging_renew();
+  config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h0000_000F);
+  wait_packets();
+  for (int i = 0; i < 36; i++)
+    renew_hold(1 + i / 16, 8 * (i % 16), i / 12, i % 12);
+  final_checks();
+endtask
+
+// requests that reach a word that a wrap started
+task automatic run_aging_reach();
   renew_second_word();
   sent_word_ahead_behind(51, 59, 4);
-  for (int i = 0; i < 16; i++)
-    renew_hold(1, 8 * i, i);
   final_checks();
 endtask
