@@ -284,7 +284,7 @@ The gate-level check runs each run from three random starts and from all ones. V
 Revision aging
 --------------
 
-``make aging-bench`` builds the bench of revision aging from the patched copy and runs the three aging runs below and every base run on it. These runs are not in ``design.json``, because the design there is revision base. The closes run fails in revision aging. In the third of its rounds with bursts in closed words only, slices 2, 3, 5, 6 and 7 take 128 descriptors in 131 to 134 cycles, where the run allows 129. Revision aging's running burst reads on until its held slots cover four for every request left, without base's count of held words of fewer than four slots (implementation plan, Dequeue). On an earlier base, before the free of a fully sent word at its close, a build with base's count restored took every round in 128 cycles and passed the run; that build has not been made on the present base. The random run fails in revision aging as in revision base, on lane 0 queue 5 with its first request 7 cycles after the grant was due, the late start of review finding R13, nine cycles earlier than in revision base; it was not traced further. In revision aging the scoreboard also checks every drop flag. For each descriptor sent it takes the range of aging epochs in which the request may have been formed, from the grant's acceptance, the lane's stalls and the requests that the slice and the top can hold in front of a stalled lane, and requires the flag to be set when the descriptor was stale over the whole range and clear when it was fresh over the whole range. A descriptor whose state changes inside the range is not judged, and neither is the rule that its request takes the longest run. Flags of header slots and of empty answers must be zero, stale descriptors count no bytes toward the 256-byte limit, and the eight DROP_COUNT registers of slice 0 must equal the flags seen.
+``make aging-bench`` builds the bench of revision aging from the patched copy and runs the five aging runs below and every base run on it. These runs are not in ``design.json``, because the design there is revision base. The closes run fails in revision aging. In the third of its rounds with bursts in closed words only, slices 2, 3, 5, 6 and 7 take 128 descriptors in 131 to 134 cycles, where the run allows 129. Revision aging's running burst reads on until its held slots cover four for every request left, without base's count of held words of fewer than four slots (implementation plan, Dequeue). On an earlier base, before the free of a fully sent word at its close, a build with base's count restored took every round in 128 cycles and passed the run; that build has not been made on the present base. The random run fails in revision aging as in revision base, on lane 0 queue 5 with its first request 7 cycles after the grant was due, the late start of review finding R13, nine cycles earlier than in revision base; it was not traced further. In revision aging the scoreboard also checks every drop flag. For each descriptor sent it takes the range of aging epochs in which the request may have been formed, from the grant's acceptance, the lane's stalls and the requests that the slice and the top can hold in front of a stalled lane, and requires the flag to be set when the descriptor was stale over the whole range and clear when it was fresh over the whole range. A descriptor whose state changes inside the range is not judged, and neither is the rule that its request takes the longest run. Flags of header slots and of empty answers must be zero, stale descriptors count no bytes toward the 256-byte limit, and the eight DROP_COUNT registers of slice 0 must equal the flags seen.
 
 ============= ======================================================================= =====================================================================
 Run           Traffic                                                                 Checked beyond the scoreboard
@@ -299,6 +299,11 @@ aging_wait    epochs of 100 cycles, limit 2 for class 4. 20 descriptors of 200 b
               in epoch 2, and lane 0 is held low from the first request to epoch 6.
 aging_limits  epochs of 50 cycles, limits 1 (class 0) and 15 (class 7). Descriptors   at least 16 stale and 1 fresh descriptor judged
               stamped in epochs 1 to 4, 10 and 14 to 17 are granted in epoch 19.
+aging_renew   epochs of 16 cycles, aging off. 36 groups of six queues on slices       none
+              1 to 3, each with a word of three slots closed just before a wrap
+              and closed again at once by the first descriptor after it.
+aging_reach   epochs of 16 cycles, aging off. Requests that reach a word that a       the requests of the two cases below
+              wrap started, on slice 1 queue 30 and slice 4 queue 51.
 ============= ======================================================================= =====================================================================
 
 The first queue of ``aging_refill`` is the case of a later enqueue that would make an expired descriptor look fresh. Its first descriptor is 17 epochs old when its request is formed, while its 4-bit stamp reads an age of (17 - 0) mod 16 = 1 and a count of the epochs since the queue's last enqueue reads 0. It must leave flagged and be counted in DROP_COUNT_3. Queue 19 is the case that an idle count leaves open, a queue fed in every epoch and not served for 16.
@@ -328,4 +333,8 @@ linked word ages         slice 5 queue 127, limit 14, epochs of one cycle: 43 by
 
 The cases of ``aging_wait`` run on slice 4 with epochs of 16 cycles. A queue's only descriptor D is sent by a grant 30 cycles after it, X comes 300 cycles after D, and Y 255 cycles after X, so that a wrap between them gives Y the header of X, epoch included, and starts a word with it. The word of D, drained and with no burst of its queue, is restarted in place by X, which takes its slot 0, so the burst reads the word of X at offset zero and none of the cases starts a burst on a head word with every slot sent. A 4-cell grant 40 cycles after Y must send X and Y in one request. The grant comes alone (queue 11), one cycle behind a 4-cell grant of a queue whose two descriptors of 200 bytes are in its open word (queue 19), so that the burst waits a cycle before its first request, and behind one whose three such descriptors are in its open word (queue 35), so that the burst starts as the word of Y arrives and sends at once.
 
-The bench's epoch model cannot place the epoch once it has run at one cycle an epoch, so drop flags under a limit after ``linked word ages`` go unjudged, and that case comes last. A queue whose head word has every slot sent and whose burst starts right behind a 4-cell burst that sends its open word, as in the cases of ``aging_wait`` but with four descriptors in that open word, still sends X and Y apart, because the word of Y is read only as the burst starts and the request ends at the end of the word of X. No run checks it.
+The bench's epoch model cannot place the epoch once it has run at one cycle an epoch, so drop flags under a limit after ``linked word ages`` go unjudged, and that case comes last.
+
+In each group of ``aging_renew``, X closes its queue's word of three slots in the last cycles before a wrap, while 1-cell bursts of two other queues read their open words. Its close then waits in the close queue and can issue beside the next descriptor, of another queue, which leaves X's body in the packer's holder. Z, the queue's first descriptor after the wrap, closes the word of X at once, W joins the word of Z, and a 4-cell grant 51 cycles later sends the queue. The cycle of X is swept over three settings and the delay of the two grants over twelve, one group a setting.
+
+``aging_reach`` fails in revision aging. Its first case runs on slice 1's queue 30 with epochs of 16 cycles. A and B (page 6) come a generation apart with one header, C and D (page 2) share a word, X (page 3) has a word of its own and Y comes a generation after X with its header, and one 4-cell grant 40 cycles after Y must send [A, B], [C, D] and [X, Y]. The request of X is formed in the cycle in which the word of Y arrives and ends at the end of the word of X, because the loop asks for a further word only after a full word or inside a descriptor. The second case is that of ``aging_wait`` with four descriptors of 200 bytes in the open word ahead (queue 51 behind queue 59), which must send X and Y in one request and does.

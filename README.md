@@ -31,7 +31,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | SLVT share | at most 25% of cells | frozen RTL: slice 8.33%, top 5.41%, whole block 8.19% | slice_route_5c846bc, top_route_b025c87 |
 | scan | 8 chains, full scan | present RTL's slice: the shift simulation of its routed hand-off netlist passes with 13,302 flops in 8 chains of 1,662 or 1,663; frozen RTL: top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain | layout_380b60f, top_route_82c6eb1 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | present RTL: slice 0.93% on VDD and 0.89% on VSS at 81.45 mW; top 4.18% on VDD and 5.54% on VSS with each slice drawing its 81.45 mW, worst inside the lower row's slices; summed 5.1% and 6.4% (all listed) | layout_380b60f |
-| revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 13 of 15 (the closes run takes 131 to 134 cycles for a round of 128 descriptors, and the random run fails by R13's late first request, both listed under `aging_bench`); synthesized on the present RTL, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, aging_22c4d6e |
+| revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 14 of 17 (the closes run takes 131 to 134 cycles for a round of 128 descriptors, and the random run fails by R13's late first request, both listed under `aging_bench`, and the aging_reach run fails by a request that ends early, listed under `aging_request_early_end`); synthesized on the present RTL, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, aging_22c4d6e |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees from the floorplan, balanced to the plan's 12 ps between regions and 8 ps late to 12 ps early for the slices' clock pins (met at SS on the present top with the routed slice's views, regions within 1.7 ps and slices 4.7 ps early to 5.6 ps late, and on the globally routed slice's views from `380b60f`, regions within 2.3 ps and slices 6.2 ps early to 2.3 ps late, where at FF, which the plan does not balance, the slices' registers are 40 to 66 ps later than the top's; on the frozen RTL's top the slices were 29 to 53 ps early at FF) | slice_route_5c846bc, layout_22c4d6e, layout_380b60f, top_clock_7d7ead5 |
 | routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | present RTL, routed without ECOs: the slice's whole sign-off SIGNOFF FAIL, with routing, drc, lvs, equiv, coverage, power and 12 more passed, rtl failed (16 constant request outputs, 5,009 registers and 169 macro inputs reported different, listed) and slack, clocks, electrical, ir, size, gatesim, bench and mutants open; the top routed with one short at slice 5's east edge, and in a partial sign-off without drc passing lvs, equiv's and rtl's other items, power, placement, grid and ten more, with slack, clocks, electrical and ir open | layout_380b60f |
 
@@ -46,7 +46,7 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
 - Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 88.2% of the offered cycles, because one read port serves both.
 - Mutants have no figure while the random run fails. Coverage misses the allocator's second row deferred in one cycle, which no run reaches.
-- Revision aging's bench passes 13 of 15. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start. A request of revision aging can still end at a word that a wrap closed before the next word is read, which no run checks (`aging_request_early_end`).
+- Revision aging's bench passes 14 of 17. Its closes run loses up to 6 cycles in a round of 128 closes, and its random run meets R13's late start. A request of revision aging can still end at a word that a wrap closed when the next word arrives in the cycle in which the request is formed, as its aging_reach run shows (`aging_request_early_end`).
 - Configuration behind a full slice. A slice whose grants are disabled frees no word, so once it reaches its reserve the descriptors for it hold their streams and a packet behind them on stream 0 is never taken. The specification forbids disabling a slice's grants while descriptors for it can still arrive, unless its enqueue is disabled too.
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.45 mW. With each slice drawing that power, the top's drop is 4.18% on VDD and 5.54% on VSS against its 2.5%, worst inside the lower row of slices, so the sum is 5.1% and 6.4% against 3% (layout_380b60f).
 - Not run on the present RTL: the slice's ECO that routes every net again (`205f8ef`), the top's ECO to its end, the top's drc, bench, coverage, mutants and gatesim checks, a whole sign-off of the top in one run, and `make signoff` from a clean checkout.
