@@ -10,6 +10,7 @@ slice synthesis                  06:17    n/a       n/a          128,660     21,
 slice placement                  07:00    -1,255.43 +32.52       128,660     25,256 um2, 49%
 slice clock tree                 07:21    -1,315.06 +7.37        128,660     26,658 um2, 52%
 slice global route, unrepaired   07:37    -2,195.76 -216.70      128,660     1,866,984 um of wire
+slice global route, hold repair  08:12    -1,678.33 -134.67      128,660     1,866,984 um of wire
 top synthesis                    06:01    n/a       n/a          36,761      5,488 um2 of cells
 top placement                    07:37    -575.64   +42.65       36,761      425,691 um2, 73%
 ================================ ======== ========= ============ =========== ==========================
@@ -22,4 +23,4 @@ Against ``380b60f`` the slice has 466 more cells (the holder's three more slots 
 .. image:: pictures/top_place_fccda33.png
    :alt: placed top of fccda33
 
-Global routing left no overflow. Its first session had repaired slew and was repairing hold from -216.70 ps (``u_unpacker.g_context[0].held_word[0][47]``) when this record was committed, where ``380b60f`` started that repair from -433.45 ps. Not reached in this record: the end of the slice's global routing stage and its detailed routing, the top's clock tree and routing, and a sign-off of either level. The rtl check of the sign-off command was not run on a netlist of the new synthesis, so whether its registers now pair with the RTL's is not known.
+Global routing left no overflow. Its first session repaired slew and then hold from -216.70 ps to -134.67 ps with 22 hold buffers (``u_unpacker.g_context[0].held_word[0][47]``, a shift path), where ``380b60f`` started that repair from -433.45 ps and ended at -181.2 ps. The second session, which routes every net again after the repair, was running when this record was committed. Not reached in this record: the end of the slice's global routing stage and its detailed routing, the top's clock tree and routing, and a sign-off of either level. The rtl check of the sign-off command was not run on a netlist of the new synthesis, so whether its registers now pair with the RTL's is not known.
