@@ -10,7 +10,7 @@ slice synthesis                  06:17    n/a       n/a          128,660     21,
 slice placement                  07:00    -1,255.43 +32.52       128,660     25,256 um2, 49%
 slice clock tree                 07:21    -1,315.06 +7.37        128,660     26,658 um2, 52%
 slice global route, unrepaired   07:37    -2,195.76 -216.70      128,660     1,866,984 um of wire
-slice global route, hold repair  08:12    -1,678.33 -134.67      128,660     1,866,984 um of wire
+slice global route, hold repair  08:12    -1,678.33 -134.67      128,660     not measured
 top synthesis                    06:01    n/a       n/a          36,761      5,488 um2 of cells
 top placement                    07:37    -575.64   +42.65       36,761      425,691 um2, 73%
 ================================ ======== ========= ============ =========== ==========================
