@@ -197,7 +197,7 @@ Two cases were raised against the age rule of revision aging, which is kept as a
 Second review of the plan
 -------------------------
 
-A further reading of the plan and the requirements raised five cases, with nothing run. Each was then tried on the design with a directed bench run. R27, R28 and R29 concern the base design, and R25 and R26, in the section on revision aging above, the age rule of revision aging. R30 comes from the bench's ``config`` run and is listed here with them.
+A further reading of the plan and the requirements raised five cases, with nothing run. Each was then tried on the design with a directed bench run. R27, R28 and R29 concern the base design, and R25 and R26, in the section on revision aging above, the age rule of revision aging. R30 was raised by a reading of a later change to stream 0's packet path, given only the requirements and the plan, and that change was withdrawn for the fix that the row gives.
 
 .. list-table::
    :header-rows: 1
