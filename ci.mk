@@ -62,12 +62,13 @@ ci-layout:
 ci-early-top:
 	$(MAKE) --no-print-directory early-top
 
-# an own check whose key stands in signoff/pending is open: its failure is
-# printed and passes, and once it passes the row must go
-own_check = status=0; $(2) || status=$$?; \
-	if grep -q '^$(1)[[:space:]]' signoff/pending; then \
-		if [ $$status -eq 0 ]; then echo "$(1): passes, so its row in signoff/pending must be removed"; exit 1; fi; \
-		echo "$(1): OPEN, failed with status $$status and listed in signoff/pending"; exit 0; \
+# an own check whose key stands in signoff/pending, or in the list given as
+# the third argument, is open: its failure is printed and passes, and once it
+# passes the row must go
+own_check = list=$(or $(3),signoff/pending); status=0; $(2) || status=$$?; \
+	if grep -q '^$(1)[[:space:]]' $$list; then \
+		if [ $$status -eq 0 ]; then echo "$(1): passes, so its row in $$list must be removed"; exit 1; fi; \
+		echo "$(1): OPEN, failed with status $$status and listed in $$list"; exit 0; \
 	fi; \
 	exit $$status
 
@@ -80,22 +81,7 @@ ci-aging-bench:
 	$(MAKE) --no-print-directory aging-src
 	timeout 3600 $(MAKE) --no-print-directory $(AGING)/bench/Vnorwood_voq_tb THREADS=1
 	-timeout 3600 $(MAKE) --no-print-directory aging-bench THREADS=1
-	@status=0; \
-	for row in $$(awk '/^aging_bench/ {print $$1}' signoff/pending); do \
-		case " $(AGING_TESTS) " in *" $${row#aging_bench_} "*) ;; \
-		*) echo "$$row: names no run of revision aging's bench"; status=1;; esac; \
-	done; \
-	for test in $(AGING_TESTS); do \
-		result=$$(grep "^aging $$test: " $(AGING)/runs/summary.txt 2>/dev/null); \
-		listed=$$(grep -c "^aging_bench_$$test[[:space:]]" signoff/pending); \
-		case "$$result" in \
-		"") echo "aging_bench_$$test: FAIL, no result"; status=1;; \
-		*"BENCH PASS"*) [ $$listed -eq 0 ] || { echo "aging_bench_$$test: passes, so its row in signoff/pending must be removed"; status=1; };; \
-		*) if [ $$listed -ne 0 ]; then echo "aging_bench_$$test: OPEN, listed in signoff/pending ($$result)"; \
-		   else echo "aging_bench_$$test: FAIL ($$result)"; status=1; fi;; \
-		esac; \
-	done; \
-	exit $$status
+	scripts/aging_bench_judge.sh $(AGING)/runs/summary.txt signoff/pending $(AGING_TESTS)
 
 ci-four-state:
 	$(call own_check,four_state,timeout 1800 scripts/four_state.sh $(CI)/four_state)
