@@ -559,3 +559,4 @@ compare-def:
 
 
 include ci.mk
+include tests/cases.mk

@@ -1,7 +1,7 @@
 # continuous integration: every part runs, and the last line counts them
 CI := $(BUILD)/ci
 CI_PARTS := ci-mutants ci-layout ci-function-top ci-function-slice ci-aging-bench ci-coverage ci-early-top \
-	ci-four-state ci-grant-latency ci-slvt-share
+	ci-four-state ci-grant-latency ci-slvt-share ci-check-cases
 
 # CI runs CI_THREADS parts side by side. The slice's synthesis is a single
 # thread, so the checks that need no layout run beside it, one thread each,
@@ -13,7 +13,7 @@ CI_PARTS := ci-mutants ci-layout ci-function-top ci-function-slice ci-aging-benc
 CI_THREADS ?= 6
 MUTANT_JOBS ?= 3
 CI_BENCH = $(addprefix $(CI)/,$(addsuffix .done,ci-function-top ci-function-slice ci-aging-bench ci-early-top \
-	ci-four-state ci-grant-latency ci-coverage))
+	ci-four-state ci-grant-latency ci-coverage ci-check-cases))
 
 .PHONY: test ci $(CI_PARTS)
 test: ci
@@ -82,6 +82,10 @@ ci-aging-bench:
 	timeout 3600 $(MAKE) --no-print-directory $(AGING)/bench/Vnorwood_voq_tb THREADS=1
 	-timeout 3600 $(MAKE) --no-print-directory aging-bench THREADS=1
 	scripts/aging_bench_judge.sh $(AGING)/runs/summary.txt signoff/pending $(AGING_TESTS)
+
+# the own checks on their hand-made cases, in seconds
+ci-check-cases:
+	$(MAKE) --no-print-directory check-cases
 
 ci-four-state:
 	$(call own_check,four_state,timeout 1800 scripts/four_state.sh $(CI)/four_state)
