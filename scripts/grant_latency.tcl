@@ -16,6 +16,9 @@ if {[catch {
     if {![regexp {^FIGURE grant_latency_max ([0-9]+)$} [lindex $figures 0] -> cycles]} {
         error "unreadable line '[lindex $figures 0]' in $path"
     }
+
+    # expr reads a leading zero as octal and compares 08 and 09 as strings
+    set cycles [scan $cycles %d]
 } message]} {
     puts "grant latency: FAIL, check did not run: $message"
     exit 1

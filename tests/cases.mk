@@ -20,6 +20,7 @@ check-cases:
 	\
 	expect pass "grant latency: PASS, 6 cycles" tclsh scripts/grant_latency.tcl $(CASES)/grant_latency/good.log; \
 	expect fail "grant latency: FAIL, 7 cycles" tclsh scripts/grant_latency.tcl $(CASES)/grant_latency/over_limit.log; \
+	expect fail "grant latency: FAIL, 9 cycles" tclsh scripts/grant_latency.tcl $(CASES)/grant_latency/leading_zero.log; \
 	expect fail "0 lines 'FIGURE grant_latency_max'" tclsh scripts/grant_latency.tcl $(CASES)/grant_latency/no_figure.log; \
 	expect fail "2 lines 'FIGURE grant_latency_max'" tclsh scripts/grant_latency.tcl $(CASES)/grant_latency/two_figures.log; \
 	expect fail "unreadable line 'FIGURE grant_latency_max 6.5'" tclsh scripts/grant_latency.tcl $(CASES)/grant_latency/unreadable.log; \
