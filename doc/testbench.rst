@@ -354,3 +354,48 @@ The bench's epoch model cannot place the epoch once it has run at one cycle an e
 In each group of ``aging_renew``, X closes its queue's word of three slots in the last cycles before a wrap, while 1-cell bursts of two other queues read their open words. Its close then waits in the close queue and can issue beside the next descriptor, of another queue, which leaves X's body in the packer's holder. Z, the queue's first descriptor after the wrap, closes the word of X at once, W joins the word of Z, and a 4-cell grant 51 cycles later sends the queue. The cycle of X is swept over three settings and the delay of the two grants over twelve, one group a setting.
 
 ``aging_reach`` fails in revision aging. Its first case runs on slice 1's queue 30 with epochs of 16 cycles. A and B (page 6) come a generation apart with one header, C and D (page 2) share a word, X (page 3) has a word of its own and Y comes a generation after X with its header, and one 4-cell grant 40 cycles after Y must send [A, B], [C, D] and [X, Y]. The request of X is formed in the cycle in which the word of Y arrives and ends at the end of the word of X, because the loop asks for a further word only after a full word or inside a descriptor. The second case is that of ``aging_wait`` with four descriptors of 200 bytes in the open word ahead (queue 51 behind queue 59), which must send X and Y in one request and does.
+
+Own checks
+----------
+
+The project's own checks that read text files are run on small inputs written by hand in ``tests/cases/`` by ``make check-cases``, which CI runs as a part of its own. Every good case must pass and every bad case must fail with the message that names its fault.
+
+=================== ============================================== ==============================================================
+Check               Good cases                                     Bad cases
+=================== ============================================== ==============================================================
+grant latency       a workload log with ``grant_latency_max`` 6    7 cycles, 09 cycles, no figure, two figures, a figure of 6.5,
+                                                                   a missing log, no log named
+pending rows of an  a passing check without its row, a failing     a failing check without its row (a row of
+own check           check with its row                             ``grant_latency_max`` does not count), a passing check with
+                                                                   its row
+summed IR drop      the reports of both levels, alone and with     a sum over 3% on VDD from the reports and on VSS with the
+                    the output of the top's own drop check         top's own drop, one report, a missing report, a truncated
+                                                                   report, no items of the ir check, an unreadable drop, a top
+                                                                   that counts each slice at another power or at none, rails
+                                                                   that differ, a missing or unreadable own drop, an own drop
+                                                                   that loads each slice with another power
+DEF comparison      the same pins in another order and layout,     a pin moved, a pin missing, a pin added, fewer pins than the
+                    with components between                        PINS line declares, a wider die, other units, no DIEAREA, no
+                                                                   PINS section, an unreadable pin statement, a missing DEF of
+                                                                   either revision
+aging bench rows    a summary whose failing runs are listed        a run missing from the summary, a missing summary, a failing
+                                                                   run without its row, a listed run that passes, a row that
+                                                                   names no run, a missing pending list
+=================== ============================================== ==============================================================
+
+The checks on databases and simulations have no cases. They were run once on the bad inputs below, and each failed.
+
+=================== ============================================================= ==========================================================
+Check               Bad input                                                     Result
+=================== ============================================================= ==========================================================
+four-state          a copy of the RTL without the reset of ``lane_main_valid``    FAIL, ``req_valid`` unknown in 2,197 of 2,200 cycles,
+                    in ``norwood_req_retime``                                     where the present RTL passes
+floorplan           a missing database, a file that is not a database, an         FAIL, check did not run
+                    unknown stage
+SLVT share          a missing database, a file that is not a database             FAIL, check did not run
+flat timing         a missing SPEF, an unknown mode                               FAIL, check did not run
+top's own drop      a missing slice report, a top report that counts each slice   stops with an error (status 1)
+                    at another power, a missing database
+=================== ============================================================= ==========================================================
+
+Their judgements of a built database were not seen to fail on a bad one (an SLVT share over 25%, a misplaced pin or macro, negative slack, a drop over the limit). The shift simulations of the slice and the top were not run on a bad input, since they need a routed netlist.

@@ -88,6 +88,7 @@ Revision aging is built from this RTL with the patch in `eco/`, inside the outli
 | `make top-ir`, `make ir-sum` | the top's static drop with each slice's current entering at every M7 strap over its supply pins, from the final top and both levels' sign-off reports, and the drops of both levels added for each rail |
 | `make aging-src`, `make aging-bench`, `make aging-synth` | revision aging: the patch in `eco/` applied to a copy of the sources, its bench, which fails unless every run passes, and its synthesis |
 | `make bench-open-reads-rate` | the bench's test of the enqueue rate beside open-word reads, which is not one of the sign-off's runs; it prints `open_reads_enqueue_pct` and fails only on the bench's own checks |
+| `make check-cases` | the own checks that read text files (grant latency, summed IR drop, DEF comparison and the pending rows of an own check and of revision aging's bench) on the good and bad inputs written by hand in `tests/cases/`, failing unless every good case passes and every bad case fails with its message |
 
 The build folder `build/` is local and may be a link to a cache folder. A stage is redone when the content of its inputs changes, not their dates. Every result is rebuilt from the committed files.
 
