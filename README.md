@@ -20,7 +20,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | closes every cycle | 99% of cycles | 128 descriptors in 128 cycles in every round of the closes run, and 34 in 34 beside reads of empty queues; 94.5% to 97.3% in the open-word reads of the closes run and 88.3% in `make bench-open-reads-rate` with bursts reading open words beside a close every cycle (both listed) | bench check, testbench document |
 | CI (`make test`) | under 180 minutes, aim 20 | 10 of 10 parts passed in 54 minutes on a clean clone of `a3ab38c` with an empty HOME, and CI of `0317c1c` passed in 67 minutes; the top's mutant check takes 49 minutes and holds about 41 GB in Yosys | CI at `a3ab38c` and `0317c1c` |
 | bench runs | all pass, under 40 s together | 13 of 15 items at the top, the closes run failing in its last part, the open-word reads (listed), and the random run by the late first request of review finding R13 (listed); the runs took 23.8 s | bench check at `7d76e93`, random_9814faa |
-| coverage | coverage figure | slice 99.77% of lines and 99.73% of branches with no exclusion, in the whole sign-off of `380b60f`; top 99.81% and 99.77% at `5780766` | layout_380b60f, coverage check at `5780766` |
+| coverage | 90% of lines and branches | no figure on the present RTL, because the check stops at both levels on the closes run's failing open-word reads (listed); earlier, slice 99.77% of lines and 99.73% of branches with no exclusion in the whole sign-off of `380b60f`, and top 99.81% and 99.77% at `5780766` | coverage check at `3c18e63`, layout_380b60f |
 | mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed); the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | `signoff/pending` |
 | slice utilization | 55% with revision aging | revision aging on the present RTL 54% placed and 58% after the clock tree in the frozen outline, over the target and listed; present RTL (base) 49% placed and 52% after the clock tree and global routing | aging_22c4d6e, layout_22c4d6e |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um | top_route_b025c87 |
@@ -45,7 +45,7 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Comparison with the RTL. The slice's rtl check reports 16 outputs (the request's constant drop flag, response and spare bits), 5,009 registers and 169 macro inputs as different from the RTL on the routed slice of `380b60f`, while equiv proves the final netlist equal to the synthesized one. Synthesis had merged arrays whose elements are read together into wider words and named the flops after those words, so registers were paired wrongly or not at all. From `c1c0def` it maps the arrays to flops first and keeps the element names, and the rtl check has not been run on a netlist of that synthesis. At the top, the slices' scan inputs rewired by the chains cannot be named to the command (a 'tool:' row).
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
 - Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 94.5% to 97.3% of the offered cycles in the closes run's open-word reads and 88.3% in `make bench-open-reads-rate`, because one read port serves both and the close queue holds two closes.
-- Mutants have no figure while the random run fails. Coverage misses the allocator's second row deferred in one cycle, which no run reaches.
+- Coverage and mutants have no figure while the closes and random runs fail. Coverage misses the allocator's second row deferred in one cycle, which no run reaches.
 - Revision aging's bench passes 12 of 17. Its closes run loses up to 6 cycles in a round of 128 closes, its random run meets R13's late start, and its config run stops on a bench error in the full-slice case. A request of revision aging can still end at a word that a wrap started when that word arrives in the cycle in which the request is formed, as its aging_reach run shows (`aging_request_early_end`). A descriptor can still be lost, and the one before it sent twice, when a wrap's first descriptor closes its queue's word while the word's first slot waits in the packer's holder: the mend in the patch passed the aging_renew run on the packer of `5897264`, and its port onto the holder of four slots fails that run (`aging_bench_aging_renew`).
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.45 mW. The command's ir check at the top cannot spread a slice's current over its supply pins, so `make top-ir` stands in for it (1.87% and 0.95% on the top of `380b60f`, summed with the slice's 2.80% and 1.84%).
 - Not run on the present RTL: the slice's ECO that routes every net again (`205f8ef`), the top's ECO to its end, the top's drc, bench, coverage, mutants and gatesim checks, a whole sign-off of the top in one run, and `make signoff` from a clean checkout.
