@@ -117,6 +117,10 @@ d835ce6 top   global route -788      -682.3    -157 (FF) 0        not run       
 fccda33 slice placement    -1,255    -4,724    +32.5     not run  not run          128,660 25,256 um2, 49%          `layout_fccda33`
 fccda33 slice clock tree   -1,315    -5,055    +7.4      not run  not run          128,660 26,658 um2, 52%          `layout_fccda33`
 fccda33 top   placement    -576      -292.1    +42.7     not run  not run          36,761  425,691 um2, 73% of core `layout_fccda33`
+3c18e63 slice placement    -1,145    -4,649    +35.8     not run  not run          130,460 25,430 um2, 50%          `layout_3c18e63`
+3c18e63 slice clock tree   -1,221    -4,916    +9.8 (FF) not run  not run          130,460 26,758 um2, 52%          `layout_3c18e63`
+3c18e63 slice global route failed    failed    not read  120      not run          130,460 not measured             `layout_3c18e63`
+3c18e63 top   placement    -834      -289.0    +42.8     not run  not run          35,669  425,466 um2, 73% of core `layout_3c18e63`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -180,3 +184,5 @@ Runs that decided something have a record:
 * `aging_22c4d6e`: revision aging synthesized on the mended RTL (149,357 cells, 16.3% more cell area than base), both revisions' floorplan outlines and pins equal at both levels, and revision aging's slice placed at 54% and at 58% after its clock tree in the frozen outline.
 * `layout_fccda33`: both levels of the RTL with the packet register of stream 0, the packer's four-slot holder and the synthesis that keeps flop names, through the slice's clock tree and the top's placement.
 * `layout_380b60f`: the slice of the present RTL built again, with hold repaired at global routing and every net routed again after the repair, which halves the hold misses left to the ECO, and two settings of the global router judged beside it.
+* `close_queue_depth`: close queues of 8 to 32 entries against the enqueue rate beside open-word reads, none of which passes, and the designs left to try.
+* `layout_3c18e63`: both levels of the present RTL placed, the slice's global routing stopped with 120 overflow over the inner banks, which only M6 crosses, and the rtl check passing on the new synthesis.

@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `709ae4d` by the packer's holder of four slots and at `68642aa` by a slice that discards at its reserve while its grants are disabled, each with a bench case that fails before it (RTL freeze, below), and from `c1c0def` synthesis keeps every flop's element name. The RTL of `fccda33`, which held a packet register beside stream 0's skid (`d68fbc7`, since withdrawn for `68642aa`), is laid out through the slice's clock tree (setup -1,315 ps at SS) and the top's placement (-576 ps) (run record layout_fccda33). The present RTL is not laid out, and the routed figures below are of the RTL of `22c4d6e`. On it both levels are routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). The slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open. Its ECO was routed but rejected, because guides drawn beside the kept wires detoured the nets taken up (setup -3,196 ps), and the ECO that routes every net again (`205f8ef`) has not been run. The top is routed with one short at a slice's edge, and its checks other than drc, run in one partial sign-off, leave slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (the command's 4.18% and 5.54%, whose solver feeds each slice's current in along its centre line, a 'tool:' row, where `make top-ir` gives 1.87% and 0.95%) and routing open. Flat timing is run from the repository's own views. Figures without a run of `380b60f` come from earlier runs and name them. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `709ae4d` by the packer's holder of four slots and at `68642aa` by a slice that discards at its reserve while its grants are disabled, each with a bench case that fails before it (RTL freeze, below), and from `c1c0def` synthesis keeps every flop's element name. The present RTL is laid out through the slice's clock tree (setup -1,221 ps at SS) and the top's placement (-834 ps), and the slice's global routing stopped with 120 gcells of overflow over the inner banks, which only M6 crosses (run record layout_3c18e63). The routed figures below are of the RTL of `22c4d6e`. On it both levels are routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). The slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open. Its ECO was routed but rejected, because guides drawn beside the kept wires detoured the nets taken up (setup -3,196 ps), and the ECO that routes every net again (`205f8ef`) has not been run. The top is routed with one short at a slice's edge, and its checks other than drc, run in one partial sign-off, leave slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (the command's 4.18% and 5.54%, whose solver feeds each slice's current in along its centre line, a 'tool:' row, where `make top-ir` gives 1.87% and 0.95%) and routing open. Flat timing is run from the repository's own views. Figures without a run of `380b60f` come from earlier runs and name them. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,9 +42,9 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Slice timing. Routed without its ECO, the slice misses setup by 1,890 ps and hold by 179 ps at SS and 182 ps at FF in its whole sign-off. The routes detour among the bank pairs, where the write buffers and held words crowd the channels, and detoured clock leaves of bank 3's write buffer cause the hold misses, the clock pin slew (638 ps) and the pulse width misses. Hold is repaired at global routing from `380b60f`, and the ECO must mend the rest. Its first run was rejected for its detoured guides, and the version that routes every net again (`205f8ef`) has not been run (layout_380b60f).
 - Top timing. Routed without its ECO, the top misses setup by 617 ps at SS, from the grant pins to the grant decoder's registers in the band, and hold by 121 ps at FF, from the slices' configuration read data into the columns' registers. Flat timing reads that hold miss at -192.6 ps at SS, 86 ps worse than the top on the slice's timing views. One short on M6 remains at slice 5's east edge. The top's ECO, which routes such nets again and repairs hold (1,764 hold buffers), was still in detailed routing when these figures were committed.
 - Size. The slice has 128,194 cells at synthesis against the plan's 52,000, and the size check counts 114,460 without buffers and ties on the present RTL's routed slice against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16.3% of cell area and 21,163 cells, where the requirements estimate 2,000 cells, and its utilization in the frozen outline measures 58% after the clock tree against 55%.
-- Comparison with the RTL. The slice's rtl check reports 16 outputs (the request's constant drop flag, response and spare bits), 5,009 registers and 169 macro inputs as different from the RTL on the routed slice of `380b60f`, while equiv proves the final netlist equal to the synthesized one. Synthesis had merged arrays whose elements are read together into wider words and named the flops after those words, so registers were paired wrongly or not at all. From `c1c0def` it maps the arrays to flops first and keeps the element names, and the rtl check has not been run on a netlist of that synthesis. At the top, the slices' scan inputs rewired by the chains cannot be named to the command (a 'tool:' row).
+- Comparison with the RTL. The slice's rtl check failed on the routed slice of `380b60f` (16 outputs, 5,009 registers and 169 macro inputs reported different), because that synthesis merged arrays into wider words and named the flops after them. Synthesis now keeps every flop's element name, and on the placed and chained slice of the present RTL the check passes registers, macros and outputs (layout_3c18e63). No final slice of the present RTL has been checked. At the top, the slices' scan inputs rewired by the chains cannot be named to the command (a 'tool:' row).
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
-- Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 94.5% to 97.3% of the offered cycles in the closes run's open-word reads and 88.3% in `make bench-open-reads-rate`, because one read port serves both and the close queue holds two closes.
+- Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 94.5% to 97.3% of the offered cycles in the closes run's open-word reads and 88.3% in `make bench-open-reads-rate`, because one read port serves both and the close queue holds two closes. A close queue of 16 or 32 entries raised the last figure to 93.9% or 97.0% and still failed, so it was not merged (close_queue_depth).
 - Coverage and mutants have no figure while the closes and random runs fail. Coverage misses the allocator's second row deferred in one cycle, which no run reaches.
 - Revision aging's bench passes 12 of 17. Its closes run loses up to 6 cycles in a round of 128 closes, its random run meets R13's late start, and its config run stops on a bench error in the full-slice case. A request of revision aging can still end at a word that a wrap started when that word arrives in the cycle in which the request is formed, as its aging_reach run shows (`aging_request_early_end`). A descriptor can still be lost, and the one before it sent twice, when a wrap's first descriptor closes its queue's word while the word's first slot waits in the packer's holder: the mend in the patch passed the aging_renew run on the packer of `5897264`, and its port onto the holder of four slots fails that run (`aging_bench_aging_renew`).
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.45 mW. The command's ir check at the top cannot spread a slice's current over its supply pins, so `make top-ir` stands in for it (1.87% and 0.95% on the top of `380b60f`, summed with the slice's 2.80% and 1.84%).
