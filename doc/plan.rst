@@ -96,7 +96,7 @@ With its generation g, a descriptor's age A is exact. For g = 0, A = (E - S) mod
 
 ``voq_stale`` forms the flags of the four window words and of the arriving word every cycle, from the registered words and the aging epoch and ahead of the window's shift, and the shift selects them as it selects the words. The word that a close linked, read beside the refresh of the closed word, arrives in the same cycle and enters the window behind it. It gets flags of its own, from its own slot ends and a generation taken from the refreshed word's along the chain, since the refreshed word's flags would mark another word's slots. Only the two words that the offset loop reads keep registered flags, as the slot ends of fresh descriptors and the slot ends of stale ones. The loop's length sum selects the first where base selects the slot ends, at the same depth, so aging adds no logic to the loop. Because the flags are formed again in every cycle, a word that waits in the window while ``req_ready`` is low never carries a flag from an earlier epoch. The words of a waiting burst hold no flags, and get them as the burst starts. The head generation's write is registered and forwarded to a grant that reads it in the next cycle, as the credit is, so that the loop does not reach the 128 enables.
 
-The offset loop reads the first two window words, so a request that starts in the second word cannot reach the third. In revision base it never needs to, because a closed word of fewer than four slots is always followed by a word of another header. A generation's first descriptor breaks that rule, since it starts a word even when it has the header of the word before. A closed word whose slots have all been sent therefore leaves the window as soon as a word follows it. In a cycle without a request the window shifts it out and releases it on the first release port. A burst that starts on such a head word with its second word held loads the window from the second word at slot offset 0, and the head word is released in the next cycle on the second release port. In that cycle a request that uses up both window words keeps the second one, as the last word is kept when nothing follows it, so no cycle releases more than two words. The shift and next offset of a cycle without a request, and the condition that keeps a word, are formed from registers, so the loop's path is not lengthened. A request can still end at a word closed by a generation's first descriptor when the word after it has not yet been read, because the loop asks for a further word only after a full word or inside a descriptor.
+The offset loop reads the first two window words, so a request that starts in the second word cannot reach the third. In revision base it never needs to, because a closed word of fewer than four slots is always followed by a word of another header. A generation's first descriptor breaks that rule, since it starts a word even when it has the header of the word before. A closed word whose slots have all been sent therefore leaves the window as soon as a word follows it. In a cycle without a request the window shifts it out and releases it on the first release port. A burst that starts on such a head word with its second word held loads the window from the second word at slot offset 0, and the head word is released in the next cycle on the second release port. In that cycle a request that uses up both window words keeps the second one, as the last word is kept when nothing follows it, so no cycle releases more than two words. The shift and next offset of a cycle without a request, and the condition that keeps a word, are formed from registers, so the loop's path is not lengthened. Words of one slot can be used up two in a request, so the chase must hold the word after them a cycle ahead. The running burst therefore reads a fifth word while it holds four when the request of that cycle takes the last descriptor of a closed head word, because that request shifts the head word out before the new word arrives. This condition is formed from registers beside the loop as well.
 
 The slice was synthesized in both revisions from the RTL of ``22c4d6e`` with the patch in ``eco/`` (``make slice-synth`` and ``make aging-synth``). Area is the synthesized area of cells and macros, and the cell area leaves out the macros' 6,329 um2 of Liberty area.
 

@@ -353,4 +353,4 @@ The bench's epoch model cannot place the epoch once it has run at one cycle an e
 
 In each group of ``aging_renew``, X closes its queue's word of three slots in the last cycles before a wrap, while 1-cell bursts of two other queues read their open words. Its close then waits in the close queue and can issue beside the next descriptor, of another queue, which leaves X's body in the packer's holder. Z, the queue's first descriptor after the wrap, closes the word of X at once, W joins the word of Z, and a 4-cell grant 51 cycles later sends the queue. The cycle of X is swept over three settings and the delay of the two grants over twelve, one group a setting.
 
-``aging_reach`` fails in revision aging. Its first case runs on slice 1's queue 30 with epochs of 16 cycles. A and B (page 6) come a generation apart with one header, C and D (page 2) share a word, X (page 3) has a word of its own and Y comes a generation after X with its header, and one 4-cell grant 40 cycles after Y must send [A, B], [C, D] and [X, Y]. The request of X is formed in the cycle in which the word of Y arrives and ends at the end of the word of X, because the loop asks for a further word only after a full word or inside a descriptor. The second case is that of ``aging_wait`` with four descriptors of 200 bytes in the open word ahead (queue 51 behind queue 59), which must send X and Y in one request and does.
+The first case of ``aging_reach`` runs on slice 1's queue 30 with epochs of 16 cycles. A and B (page 6) come a generation apart with one header, C and D (page 2) share a word, X (page 3) has a word of its own and Y comes a generation after X with its header, and one 4-cell grant 40 cycles after Y must send [A, B], [C, D] and [X, Y]. The word of Y must be read while the window still holds the words of A and B, so that it is in the window when the request of X is formed. The second case is that of ``aging_wait`` with four descriptors of 200 bytes in the open word ahead (queue 51 behind queue 59), which must send X and Y in one request and does.
