@@ -125,7 +125,7 @@ The ``config`` run then disables slice 2's enqueue and offers ten descriptors fo
 Grants disabled ahead of a packet
 ---------------------------------
 
-The ``config`` run ends with slice 2's CONTROL at 1 (grants disabled) and ``EPOCH_PERIOD`` at 0xFFFFF. Stream 0 then carries 2,100 descriptors for queues 16 to 127 of slice 2 in turn, page 1 and 40 bytes each, with each queue's flags taking the values 1, 2 and 3 in turn, so that every word closes after two descriptors, and behind them the write that sets CONTROL to 3. The source holds each word at the pins until it is taken. The slice must take every descriptor, so the write must be answered within 2,200 cycles of the descriptors being queued. A read of ``ENQ_COUNT`` then gives the number that the slice stored. The scoreboard follows the packing from the slice's free words to the descriptor whose close leaves 8 or fewer words free. The slice must store every descriptor up to that one and at most three more, and discard the rest. The run reports a bench error if the slice stores every descriptor. With grants enabled, 16 more descriptors for slice 2 follow on stream 0, and the slice must still hold one of them at the pins 50 cycles later, because it is at its reserve. A drain then grants slice 2 until every stored descriptor has been sent.
+The ``config`` run ends with slice 2's CONTROL at 1 (grants disabled) and ``EPOCH_PERIOD`` at 0xFFFFF. The scoreboard counts the slice's free words only when it knows the epoch of every descriptor that the slice holds. Under the run's period of 48 cycles it learns some of them only as they are sent, so every queue is drained first. The period is then written in a stretch of 24 cycles in which the running period cannot advance the epoch, so that the frozen epoch is known. Stream 0 then carries 2,100 descriptors for queues 16 to 127 of slice 2 in turn, page 1 and 40 bytes each, with each queue's flags taking the values 1, 2 and 3 in turn, so that every word closes after two descriptors, and behind them the write that sets CONTROL to 3. The source holds each word at the pins until it is taken. The slice must take every descriptor, so the write must be answered within 2,200 cycles of the descriptors being queued. A read of ``ENQ_COUNT`` then gives the number that the slice stored. The scoreboard follows the packing from the slice's free words to the descriptor whose close leaves 8 or fewer words free. The slice must store every descriptor up to that one and at most three more, and discard the rest. The run reports a bench error if the slice stores every descriptor. With grants enabled, 16 more descriptors for slice 2 follow on stream 0, and the slice must still hold one of them at the pins 50 cycles later, because it is at its reserve. A drain then grants slice 2 until every stored descriptor has been sent.
 
 Joined grants and open-word reads
 ---------------------------------

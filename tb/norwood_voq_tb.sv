@@ -88,6 +88,7 @@ module norwood_voq_tb;
   localparam int FULL_ANSWER_CYCLES = 100;
   localparam int FULL_AFTER = 16;
   localparam int FULL_HELD_CYCLES = 50;
+  localparam int FULL_WRITE_CYCLES = 24;
 
   localparam int CLOSES_ROUNDS = 8;
   localparam int CLOSES_PHASE_B = 5 * QUEUES;
@@ -1129,6 +1130,10 @@ module norwood_voq_tb;
     longint queued;
     int enq_before;
     int stored;
+    // the scoreboard counts the slice's free words only when it knows every stored descriptor's
+    // epoch, and under the run's short period it learns some of them only as they are sent
+    drain(0);
+    wait_epoch_steady(FULL_WRITE_CYCLES);
     config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
     config_write(2, SLICE_CONTROL, 32'h0000_0001);
     wait_packets();
@@ -1179,6 +1184,23 @@ module norwood_voq_tb;
       fail($sformatf("config: slice 2 at its reserve with its grants enabled took all but %0d of %0d descriptors in %0d cycles; enq_ready %b",
                      enq_fifo[0].size() + enq_busy[0], FULL_AFTER, FULL_HELD_CYCLES, enq_ready));
     drain(0);
+  endtask
+
+  // waits for a stretch in which the running period cannot advance the epoch, so that a period
+  // written now leaves the epoch known
+  task automatic wait_epoch_steady(int span);
+    longint low;
+    longint high;
+    longint later_low;
+    longint later_high;
+    for (int i = 0; i < 1000; i++) begin
+      sb.epochs.bounds(cycle, low, high);
+      sb.epochs.bounds(cycle + span, later_low, later_high);
+      if (low == later_high)
+        return;
+      wait_cycles(1);
+    end
+    fail($sformatf("bench error: the epoch is never certain for %0d cycles", span));
   endtask
 
   task automatic push_full(int q);
