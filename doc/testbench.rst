@@ -125,7 +125,7 @@ The ``config`` run then disables slice 2's enqueue and offers ten descriptors fo
 Grants disabled ahead of a packet
 ---------------------------------
 
-The ``config`` run ends with slice 2's CONTROL at 1 (grants disabled) and ``EPOCH_PERIOD`` at 0xFFFFF. Stream 0 then carries 2,100 descriptors for queues 16 to 127 of slice 2 in turn, page 1 and 40 bytes each, with each queue's flags taking the values 1, 2 and 3 in turn, so that every word closes after two descriptors, and behind them the write that sets CONTROL to 3. The source holds each word at the pins until it is taken. The slice must take every descriptor, so the write must be answered within 2,200 cycles of the descriptors being queued. A read of ``ENQ_COUNT`` then gives the number that the slice stored. The scoreboard follows the packing from the slice's free words to the descriptor whose close leaves 8 or fewer words free. The slice must store every descriptor up to that one and at most three more, and discard the rest. The run reports a bench error if the slice stores every descriptor. With grants enabled, 16 more descriptors for slice 2 follow on stream 0, and the slice must still hold one of them at the pins 50 cycles later, because it is at its reserve. A drain then grants slice 2 until every stored descriptor has been sent.
+The ``config`` run ends with slice 2's CONTROL at 1 (grants disabled) and ``EPOCH_PERIOD`` at 0xFFFFF. The scoreboard counts the slice's free words only when it knows the epoch of every descriptor that the slice holds. Under the run's period of 48 cycles it learns some of them only as they are sent, so every queue is drained first. The period is then written in a stretch of 24 cycles in which the running period cannot advance the epoch, so that the frozen epoch is known. Stream 0 then carries 2,100 descriptors for queues 16 to 127 of slice 2 in turn, page 1 and 40 bytes each, with each queue's flags taking the values 1, 2 and 3 in turn, so that every word closes after two descriptors, and behind them the write that sets CONTROL to 3. The source holds each word at the pins until it is taken. The slice must take every descriptor, so the write must be answered within 2,200 cycles of the descriptors being queued. A read of ``ENQ_COUNT`` then gives the number that the slice stored. The scoreboard follows the packing from the slice's free words to the descriptor whose close leaves 8 or fewer words free. The slice must store every descriptor up to that one and at most three more, and discard the rest. The run reports a bench error if the slice stores every descriptor. With grants enabled, 16 more descriptors for slice 2 follow on stream 0, and the slice must still hold one of them at the pins 50 cycles later, because it is at its reserve. A drain then grants slice 2 until every stored descriptor has been sent.
 
 Joined grants and open-word reads
 ---------------------------------
@@ -353,14 +353,6 @@ The bench's epoch model cannot place the epoch once it has run at one cycle an e
 
 In each group of ``aging_renew``, X closes its queue's word of three slots in the last cycles before a wrap, while 1-cell bursts of two other queues read their open words. Its close then waits in the close queue and can issue beside the next descriptor, of another queue, which leaves X's body in the packer's holder. Z, the queue's first descriptor after the wrap, closes the word of X at once, W joins the word of Z, and a 4-cell grant 51 cycles later sends the queue. The cycle of X is swept over three settings and the delay of the two grants over twelve, one group a setting.
 
-``aging_reach`` fails in revision aging. Its first case runs on slice 1's queue 30 with epochs of 16 cycles. A and B (page 6) come a generation apart with one header, C and D (page 2) share a word, X (page 3) has a word of its own and Y comes a generation after X with its header, and one 4-cell grant 40 cycles after Y must send [A, B], [C, D] and [X, Y]. The request of X is formed in the cycle in which the word of Y arrives and ends at the end of the word of X, because the loop asks for a further word only after a full word or inside a descriptor. The second case is that of ``aging_wait`` with four descriptors of 200 bytes in the open word ahead (queue 51 behind queue 59), which must send X and Y in one request and does.
-
-Own checks
-----------
-
-The project's own checks that read text files are run on small inputs written by hand in ``tests/cases/`` by ``make check-cases``, which CI runs as a part of its own. Every good case must pass and every bad case must fail with the message that names its fault.
-
-=================== ============================================== ==============================================================
 Check               Good cases                                     Bad cases
 =================== ============================================== ==============================================================
 grant latency       a workload log with ``grant_latency_max`` 6    7 cycles, 09 cycles, no figure, two figures, a figure of 6.5,
@@ -399,3 +391,12 @@ top's own drop      a missing slice report, a top report that counts each slice 
 =================== ============================================================= ==========================================================
 
 Their judgements of a built database were not seen to fail on a bad one (an SLVT share over 25%, a misplaced pin or macro, negative slack, a drop over the limit). The shift simulations of the slice and the top were not run on a bad input, since they need a routed netlist.
+=======
+The first case of ``aging_reach`` runs on slice 1's queue 30 with epochs of 16 cycles. A and B (page 6) come a generation apart with one header, C and D (page 2) share a word, X (page 3) has a word of its own and Y comes a generation after X with its header, and one 4-cell grant 40 cycles after Y must send [A, B], [C, D] and [X, Y]. The word of Y must be read while the window still holds the words of A and B, so that it is in the window when the request of X is formed. The second case is that of ``aging_wait`` with four descriptors of 200 bytes in the open word ahead (queue 51 behind queue 59), which must send X and Y in one request and does.
+
+Own checks
+----------
+
+The project's own checks that read text files are run on small inputs written by hand in ``tests/cases/`` by ``make check-cases``, which CI runs as a part of its own. Every good case must pass and every bad case must fail with the message that names its fault.
+
+=================== ============================================== =======================================================
