@@ -112,6 +112,8 @@ The ``race`` run then turns to slices 2 to 7, each fed by its own stream. In eac
 
 With the RTL of this bench the closes meet the reading bursts on slices 2 to 4, where queue 9's burst frees row 2 of bank 1, queue 9's first word, while that word's close waits. An allocator that makes the row free at once gives it to queue 27, which then sends queue 9's descriptors in place of its own, so the run fails. The specification leaves the placement of words free, so the case keeps its purpose only while the RTL places words and issues closes in this way.
 
+The run ends with three rounds on slices 2 to 7 in which two closes wait for the reading bursts, the first issues beside an append, and a third close is the stream's last descriptor, so that it issues after the stream has gone idle while the holder still keeps a slot. A later append and a 4-cell grant of its queue must send the new word's first descriptor, and with the RTL of this bench the idle issue meets a held slot on slice 5 in the first round and on slice 3 in the third.
+
 Grant enable during bursts
 --------------------------
 

@@ -2079,6 +2079,7 @@ module norwood_voq_tb;
     wait_bursts();
     waiting_close_links(1);
     held_close_reuse();
+    idle_close_slot();
     final_checks();
   endtask
 
@@ -2182,6 +2183,75 @@ module norwood_voq_tb;
       $display("NOTE race: slice %0d, closes of queues %0d and %0d after %0d appends, then closes of queues %0d to %0d",
                s, waiting, closing, s - 2, starters[0], starters[starters.size() - 1]);
     end
+  endtask
+
+  // two closes wait while reading bursts hold the open-word port, and a third one ends the train.
+  // the first issues beside an append and keeps its slot in the holder, and the last close waits
+  // behind the second and issues after the stream has gone idle, while the packer's input still
+  // shows its closing descriptor, whose body a later append and a grant of that queue must read
+  // back from the new word
+  task automatic idle_close_slot();
+    for (int round = 0; round < 3; round++)
+      for (int s = 2; s < SLICES; s++) begin
+        int base;
+        int readers[$];
+        int fresh[$];
+        int first;
+        int second;
+        int last;
+        int lead;
+        int between;
+        int filled;
+        enqueue_word_t train[$];
+        base = 48 + 24 * round;
+        for (int r = 0; r < 8; r++)
+          readers.push_back(base + r);
+        first = base + 8;
+        second = base + 9;
+        last = base + 10;
+        for (int f = 0; f < 13; f++)
+          fresh.push_back(base + 11 + f);
+        lead = round == 2 ? 2 : 0;
+        between = s - 2 + (round == 1 ? 6 : 0);
+        filled = 0;
+
+        // queue words
+        foreach (readers[r])
+          repeat (2)
+            push_on(s, s, readers[r], 200);
+        repeat (3)
+          push_on(s, s, first, 60);
+        repeat (3)
+          push_on(s, s, second, 60);
+        repeat (3)
+          push_on(s, s, last, 60);
+        wait_sources();
+        wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+
+        // closes, appends and the last close, then nothing
+        repeat (lead)
+          train.push_back(make_descriptor(s, fresh[filled++], 20));
+        new_header(s, first);
+        train.push_back(make_descriptor(s, first, 60));
+        new_header(s, second);
+        train.push_back(make_descriptor(s, second, 60));
+        repeat (between)
+          train.push_back(make_descriptor(s, fresh[filled++], 20));
+        new_header(s, last);
+        train.push_back(make_descriptor(s, last, 60));
+        foreach (readers[r])
+          grant(r % GRANT_STREAMS, s, readers[r], 1);
+        offer_train(s, train);
+        wait_bursts();
+        wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+
+        // a second slot in the new word, so that the grant reads the word and not the first-slot table
+        push_on(s, s, last, 60);
+        wait_sources();
+        wait_cycles(ENQUEUE_STAGES + SETTLE + VISIBLE_AFTER + 2);
+        grant(0, s, last, 4);
+        wait_bursts();
+      end
   endtask
 
   // every slot layout of a word and of a request
