@@ -609,8 +609,10 @@ module voq_packer #(
     logic        hold_take  [HOLD];
     logic        hold_clear [HOLD];
 
+    // the append carries the slot only when it is written, because the input goes on showing the
+    // last descriptor after the stream has gone idle
     assign in_write  = proceed && !close_defer;
-    assign hold_load = cq_issue && !follow_append && (in_write || hold_any);
+    assign hold_load = cq_issue && !(follow_append && in_write) && (in_write || hold_any);
 
     // a close does not issue while the holder keeps a slot of its queue, so the holder keeps at most
     // one slot a queue and writes them in order
