@@ -62,6 +62,7 @@ The base RTL was frozen at `aa1a21e`. Each later change to `rtl/` states in its 
 | `d2dd1ea` | a fully sent word is freed when it closes, not at its queue's next burst | fill run, sent words freed |
 | `8eecd60` | a word freed while its close waits in the close queue stays out of the free maps until that close issues | race run, held close reuse |
 | `68642aa` | a slice with grants disabled keeps `enq_ready` high at its reserve and discards the descriptors that it accepts, so a packet behind them on stream 0 is answered | config run, packet behind a slice with grants disabled at its reserve (`packet_behind_full_slice`) |
+| `738b57a` | a close that issues while the stream is idle loads its new word's first slot into the holder, since no append carries it | race run, close issued after the stream goes idle beside a held slot (`idle_close_slot`) |
 
 Revision aging is built from this RTL with the patch in `eco/`, inside the outlines and pins below, which both revisions share.
 
