@@ -8,12 +8,12 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `709ae4d` by the packer's holder of four slots and at `68642aa` by a slice that discards at its reserve while its grants are disabled, each with a bench case that fails before it (RTL freeze, below), and from `c1c0def` synthesis keeps every flop's element name. The present RTL is laid out through the slice's clock tree (setup -1,221 ps at SS) and the top's placement (-834 ps), and the slice's global routing stopped with 120 gcells of overflow over the inner banks, which only M6 crosses (run record layout_3c18e63). The routed figures below are of the RTL of `22c4d6e`. On it both levels are routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). The slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open. Its ECO was routed but rejected, because guides drawn beside the kept wires detoured the nets taken up (setup -3,196 ps), and the ECO that routes every net again (`205f8ef`) has not been run. The top is routed with one short at a slice's edge, and its checks other than drc, run in one partial sign-off, leave slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (the command's 4.18% and 5.54%, whose solver feeds each slice's current in along its centre line, a 'tool:' row, where `make top-ir` gives 1.87% and 0.95%) and routing open. Flat timing is run from the repository's own views. Figures without a run of `380b60f` come from earlier runs and name them. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `709ae4d` by the packer's holder of four slots at `68642aa` by a slice that discards at its reserve while its grants are disabled and at `738b57a` by a close whose first slot was dropped when it issued while the stream was idle, each with a bench case that fails before it (RTL freeze, below), and from `c1c0def` synthesis keeps every flop's element name. The RTL of `3c18e63`, which differs from the present RTL by the packer's term of `738b57a`, is laid out through the slice's clock tree (setup -1,221 ps at SS) and the top's placement (-834 ps), and the slice's global routing stopped with 120 gcells of overflow over the inner banks, which only M6 crosses (run record layout_3c18e63). The routed figures below are of the RTL of `22c4d6e`. On it both levels are routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). The slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open. Its ECO was routed but rejected, because guides drawn beside the kept wires detoured the nets taken up (setup -3,196 ps), and the ECO that routes every net again (`205f8ef`) has not been run. The top is routed with one short at a slice's edge, and its checks other than drc, run in one partial sign-off, leave slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (the command's 4.18% and 5.54%, whose solver feeds each slice's current in along its centre line, a 'tool:' row, where `make top-ir` gives 1.87% and 0.95%) and routing open. Flat timing is run from the repository's own views. Figures without a run of `380b60f` come from earlier runs and name them. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -1,145 ps placed and -1,221 ps after the clock tree (hold +9.8 ps at FF), with global routing stopped on overflow; RTL of `22c4d6e`: -1,774 ps after global routing with hold repaired there (hold -215 ps), and in the whole sign-off of the routed slice without its ECO setup -1,890 ps at SS and hold -179 ps (SS), -188 ps (TT) and -182 ps (FF), the hold misses behind clock leaves detoured among the banks; frozen RTL: -1,798 ps with hold -106 ps at FF after its ECO | layout_3c18e63, layout_380b60f, slice_eco_014049c |
-| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | present RTL: -834 ps placed (grant decoder's push registers to slice 4's grant queue); RTL of `22c4d6e`: routed and filled without its ECO on the routed slice's hand-off views, setup -617 ps at SS (grant pins to the grant decoder) and hold -106 ps at SS and -121 ps at FF (a slice's configuration read data into a column's register) in sign-off; flat timing of the whole block: setup -1,877 ps and hold -192.6 ps at SS, -181.6 ps at FF | layout_3c18e63, layout_380b60f |
+| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | RTL of `3c18e63`: -1,145 ps placed and -1,221 ps after the clock tree (hold +9.8 ps at FF), with global routing stopped on overflow; RTL of `22c4d6e`: -1,774 ps after global routing with hold repaired there (hold -215 ps), and in the whole sign-off of the routed slice without its ECO setup -1,890 ps at SS and hold -179 ps (SS), -188 ps (TT) and -182 ps (FF), the hold misses behind clock leaves detoured among the banks; frozen RTL: -1,798 ps with hold -106 ps at FF after its ECO | layout_3c18e63, layout_380b60f, slice_eco_014049c |
+| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | RTL of `3c18e63`: -834 ps placed (grant decoder's push registers to slice 4's grant queue); RTL of `22c4d6e`: routed and filled without its ECO on the routed slice's hand-off views, setup -617 ps at SS (grant pins to the grant decoder) and hold -106 ps at SS and -121 ps at FF (a slice's configuration read data into a column's register) in sign-off; flat timing of the whole block: setup -1,877 ps and hold -192.6 ps at SS, -181.6 ps at FF | layout_3c18e63, layout_380b60f |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 in the workload run; 7 in the random run (below) | bench check |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.99% | bench check |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100% | bench check |
@@ -22,7 +22,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | bench runs | all pass, under 40 s together | 13 of 15 items at the top, the closes run failing in its last part, the open-word reads (listed), and the random run by the late first request of review finding R13 (listed); the runs took 23.8 s | bench check at `7d76e93`, random_9814faa |
 | coverage | 90% of lines and branches | no figure on the present RTL, because the check stops at both levels on the closes run's failing open-word reads (listed); earlier, slice 99.77% of lines and 99.73% of branches with no exclusion in the whole sign-off of `380b60f`, and top 99.81% and 99.77% at `5780766` | coverage check at `3c18e63`, layout_380b60f |
 | mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed); the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | `signoff/pending` |
-| slice utilization | 55% with revision aging | revision aging on the present RTL 54% placed and 58% after the clock tree in the frozen outline, over the target and listed; present RTL (base) 50% placed and 52% after the clock tree | aging_22c4d6e, layout_3c18e63 |
+| slice utilization | 55% with revision aging | revision aging on the present RTL 54% placed and 58% after the clock tree in the frozen outline, over the target and listed; RTL of `3c18e63` (base) 50% placed and 52% after the clock tree | aging_22c4d6e, layout_3c18e63 |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um | top_route_b025c87 |
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | top_route_b025c87 |
 | pin sides | enqueue and configuration west, requests east, grants south | as specified | top_route_b025c87 |
@@ -42,7 +42,7 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Slice timing. Routed without its ECO, the slice misses setup by 1,890 ps and hold by 179 ps at SS and 182 ps at FF in its whole sign-off. The routes detour among the bank pairs, where the write buffers and held words crowd the channels, and detoured clock leaves of bank 3's write buffer cause the hold misses, the clock pin slew (638 ps) and the pulse width misses. Hold is repaired at global routing from `380b60f`, and the ECO must mend the rest. Its first run was rejected for its detoured guides, and the version that routes every net again (`205f8ef`) has not been run (layout_380b60f).
 - Top timing. Routed without its ECO, the top misses setup by 617 ps at SS, from the grant pins to the grant decoder's registers in the band, and hold by 121 ps at FF, from the slices' configuration read data into the columns' registers. Flat timing reads that hold miss at -192.6 ps at SS, 86 ps worse than the top on the slice's timing views. One short on M6 remains at slice 5's east edge. The top's ECO, which routes such nets again and repairs hold (1,764 hold buffers), was still in detailed routing when these figures were committed.
 - Size. The slice has 130,460 cells at synthesis against the plan's 52,000, and the size check counted 114,460 without buffers and ties on the routed slice of `380b60f` against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16.3% of cell area and 21,163 cells, where the requirements estimate 2,000 cells, and its utilization in the frozen outline measures 58% after the clock tree against 55%.
-- Comparison with the RTL. The slice's rtl check failed on the routed slice of `380b60f` (16 outputs, 5,009 registers and 169 macro inputs reported different), because that synthesis merged arrays into wider words and named the flops after them. Synthesis now keeps every flop's element name, and on the placed and chained slice of the present RTL the check passes registers, macros and outputs (layout_3c18e63). No final slice of the present RTL has been checked. At the top, the slices' scan inputs rewired by the chains cannot be named to the command (a 'tool:' row).
+- Comparison with the RTL. The slice's rtl check failed on the routed slice of `380b60f` (16 outputs, 5,009 registers and 169 macro inputs reported different), because that synthesis merged arrays into wider words and named the flops after them. Synthesis now keeps every flop's element name, and on the placed and chained slice of `3c18e63` the check passes registers, macros and outputs (layout_3c18e63). No final slice of the present RTL has been checked. At the top, the slices' scan inputs rewired by the chains cannot be named to the command (a 'tool:' row).
 - Late first requests (R13). The random run fails at cycle 5315 at both levels, and seeds 1 to 160 fail 4 (random_9814faa).
 - Enqueue rate beside open-word reads. With a close every cycle and bursts reading open words, a slice takes 94.5% to 97.3% of the offered cycles in the closes run's open-word reads and 88.3% in `make bench-open-reads-rate`, because one read port serves both and the close queue holds two closes. A close queue of 16 or 32 entries raised the last figure to 93.9% or 97.0% and still failed, so it was not merged (close_queue_depth).
 - Coverage and mutants have no figure while the closes and random runs fail. Coverage misses the allocator's second row deferred in one cycle, which no run reaches.
