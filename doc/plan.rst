@@ -163,7 +163,7 @@ base, frozen RTL, clock tree        51% (measured)
 revision aging after the clock tree about 58% (estimate)
 =================================== ==========================================
 
-The four banks stand along the south edge in two pairs. Each pair is mirrored (MY on the west bank, R0 on the east bank) so that the pins of both banks, which lie on one edge of the macro, face a channel of 30 um between them. The channel holds the outer bank's write buffer (560 registers and clock gates), the hold buffers on both banks' inputs and the first registers of the read data. After global placement every register and clock gate of a bank's write buffer is moved to one side of its bank: the outer banks' into the channel beside their pins, and the inner banks' behind the bank, next to the logic that reads the held words. The placer had left some of them on each side, and a gated clock leaf that served registers on both sides of a bank then ran about 150 um round it, because only M6 crosses a bank from west to east. Holding every buffer in its channel instead sent the inner banks' held words, which the unpacker reads from the core, across the banks, and global routing overflowed there. The open-word and state macros sit north-west of the banks near the packer, and the window and request logic sit north of the bank channels.
+The four banks stand along the south edge in two pairs, with a channel of 30 um between the banks of each pair. The west pair stands in orientation MY and the east pair in R0, so the pins of an outer bank, which lie on one edge of the macro, face its pair's channel, and those of an inner bank face the core. Only M6 crosses a bank from west to east, so the wires over an inner bank are those of its outer neighbour alone: its read data on the way to the unpacker and the held words that its write buffer takes from the packer. After global placement every register and clock gate of a bank's write buffer is moved beside its bank's pins, the outer banks' into the channel and the inner banks' into the core, because a gated clock leaf that served registers on both sides of a bank ran about 150 um round it. With the pins of both banks of a pair facing the channel, every wire of an inner bank crossed that bank too, and global routing overflowed over the inner banks. The channel holds the outer bank's write buffer, the hold buffers on its inputs and the first registers of its read data. The open-word and state macros sit north-west of the banks near the packer, and the window and request logic sit north of the bank channels.
 
 All slice pins are on the north edge on M5: reset, scan, configuration, epoch and enqueue in the west half, grants and the clock in the middle and requests in the east half. The edge has 301 signal pins, which need 301 of its 5,337 M5 tracks.
 

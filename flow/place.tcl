@@ -23,21 +23,15 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 
-# the registers and clock gates of each bank's write buffer stand on one
-# side of the bank, since a gated clock leaf that served both sides ran about
-# 150 um round the bank (only M6 crosses one); a bank at the core's edge
-# keeps its buffer at its pins, and a bank inside keeps it behind the bank,
-# next to the logic that reads the held words, so that only the write port's
-# wires cross the bank
+# the registers and clock gates of each bank's write buffer stand beside the
+# bank's pins, since a gated clock leaf that served both sides ran about
+# 150 um round the bank (only M6 crosses one)
 set block [ord::get_db_block]
-set core [$block getCoreArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set moved 0
 foreach bank [instances_of fakeram_256x128] {
     set outline [$bank getBBox]
-    set pins_east [expr {[$bank getOrient] eq "MY"}]
-    set outer [expr {[$outline xMin] <= [$core xMin] || [$outline xMax] >= [$core xMax]}]
-    set east [expr {$outer ? $pins_east : !$pins_east}]
+    set east [expr {[$bank getOrient] eq "MY"}]
     regsub {u_macro\.u_macro$} [$bank getName] {u_buffer.} prefix
     set column 0
     foreach inst [$block getInsts] {

@@ -104,7 +104,7 @@ proc check_slice {block} {
     set core_bottom [um [$core yMin]]
     set bank_detail {}
     set ok 1
-    foreach index {0 1 2 3} orientation {MY R0 MY R0} {
+    foreach index {0 1 2 3} orientation {MY MY R0 R0} {
         set found {}
         foreach inst $banks {
             if {[regexp {bank(?:_|\\?\[)([0-9]+)} [$inst getName] -> number] && $number == $index} { set found $inst }

@@ -21,8 +21,10 @@ set core_left [microns [$core xMin]]
 set core_right [microns [$core xMax]]
 set core_bottom [microns [$core yMin]]
 
-# banks along the south edge in two mirrored pairs, each pair's pins facing
-# its own channel
+# banks along the south edge in two pairs; an outer bank's pins face the
+# channel of its pair and an inner bank's face the core, since only M6 crosses
+# a bank from west to east and every wire of an inner bank whose pins faced
+# the channel crossed it, which overflowed global routing there
 set bank_master [[ord::get_db] findMaster fakeram_256x128]
 set bank_width [microns [$bank_master getWidth]]
 set bank_channel 30.0
@@ -32,7 +34,7 @@ set bank_x [list \
     [expr {$core_left + $bank_width + $bank_channel}] \
     [expr {$core_right - 2 * $bank_width - $bank_channel}] \
     [expr {$core_right - $bank_width}]]
-set bank_orientation {MY R0 MY R0}
+set bank_orientation {MY MY R0 R0}
 
 # the bank number is the one in the instance path, u_bank_N or g_bank[N]
 # (escaped in a flat netlist)

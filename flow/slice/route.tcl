@@ -1,7 +1,7 @@
 # capacity held back on each layer for the detailed router; M4 carries the
 # bank pins and overflowed beside them first, so it keeps more. M5 and M6
-# are the only layers over the banks, where the inner banks' write buffer
-# nets cross, and they overflowed there with a quarter held back
+# are the only layers over the banks, where the outer banks' nets cross the
+# inner banks, and they overflowed there with a quarter held back
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
