@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The top's placement, clock tree and global routing rows of ``b025c87`` and ``e079fa2`` are on the views of the grown slice (256.2 x 203.6 um), and its detail route row on those of the 206.1 x 153.1 um slice. The rows of ``82c6eb1`` come from a build with ``make -j2 THREADS=4 top`` and the top's stages after placement, on the RTL of ``d60082c``. The slice of ``d60082c`` has been routed with no violation, and its timing there is from the parasitics that the ECO extracts. The slice rows of ``32b1cc7`` and ``5c846bc`` hold the RTL of ``7a89cc6``, and the overflow marked * is that of a global route without extra iterations on the placed database, since the stage itself was stopped. The top rows of ``8ff43cb`` are on the placed views of the grown slice, and its global route timing marked * is from before the stage's hold repair, which was stopped. The slice's final row of ``6b42534`` is the routed database of ``22c4d6e`` filled without its ECO, with the timing of its partial sign-off. The top rows of ``c49a2e3`` are on the placed views of the slice of ``22c4d6e``, and the top's global route of ``c49a2e3`` leaves hold to the ECO stage. The top rows of ``d835ce6`` are on the hand-off views of that routed slice without its ECO.
+Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The top's placement, clock tree and global routing rows of ``b025c87`` and ``e079fa2`` are on the views of the grown slice (256.2 x 203.6 um), and its detail route row on those of the 206.1 x 153.1 um slice. The rows of ``82c6eb1`` come from a build with ``make -j2 THREADS=4 top`` and the top's stages after placement, on the RTL of ``d60082c``. The slice of ``d60082c`` has been routed with no violation, and its timing there is from the parasitics that the ECO extracts. The slice rows of ``32b1cc7`` and ``5c846bc`` hold the RTL of ``7a89cc6``, and the overflow marked * is that of a global route without extra iterations on the placed database, since the stage itself was stopped. The top rows of ``8ff43cb`` are on the placed views of the grown slice, and its global route timing marked * is from before the stage's hold repair, which was stopped. The slice's final row of ``6b42534`` is the routed database of ``22c4d6e`` filled without its ECO, with the timing of its partial sign-off. The top rows of ``c49a2e3`` are on the placed views of the slice of ``22c4d6e``, and the top's global route of ``c49a2e3`` leaves hold to the ECO stage. The top rows of ``d835ce6`` are on the hand-off views of that routed slice without its ECO. The slice's global route row of ``560ac34`` is from before the stage's hold repair, on the RTL of ``3c18e63``.
 
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 Commit  Level Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC              Cells   Area                     Record
@@ -121,6 +121,9 @@ fccda33 top   placement    -576      -292.1    +42.7     not run  not run       
 3c18e63 slice clock tree   -1,221    -4,916    +9.8 (FF) not run  not run          130,460 26,758 um2, 52%          `layout_3c18e63`
 3c18e63 slice global route failed    failed    not read  120      not run          130,460 not measured             `layout_3c18e63`
 3c18e63 top   placement    -834      -289.0    +42.8     not run  not run          35,669  425,466 um2, 73% of core `layout_3c18e63`
+560ac34 slice placement    -1,172    -4,717    +39.8     not run  not run          130,460 25,402 um2, 50%          `layout_3c18e63`
+560ac34 slice clock tree   -1,203    -4,921    +9.9 (FF) not run  not run          130,460 26,750 um2, 52%          `layout_3c18e63`
+560ac34 slice global route -1,692    -5,483    -264 (SS) 0        not run          130,460 1,738,375 um of wire     `layout_3c18e63`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -185,4 +188,4 @@ Runs that decided something have a record:
 * `layout_fccda33`: both levels of the RTL with the packet register of stream 0, the packer's four-slot holder and the synthesis that keeps flop names, through the slice's clock tree and the top's placement.
 * `layout_380b60f`: the slice of the present RTL built again, with hold repaired at global routing and every net routed again after the repair, which halves the hold misses left to the ECO, and two settings of the global router judged beside it.
 * `close_queue_depth`: close queues of 8 to 32 entries against the enqueue rate beside open-word reads, none of which passes, and the designs left to try.
-* `layout_3c18e63`: both levels of the present RTL placed, the slice's global routing stopped with 120 overflow over the inner banks, which only M6 crosses, and the rtl check passing on the new synthesis.
+* `layout_3c18e63`: both levels of the RTL of ``3c18e63`` placed, the slice's global routing stopped with 120 overflow over the inner banks, which only M6 crosses, the inner banks turned to face the core, after which it ends with no overflow, and the rtl check passing on the new synthesis.

@@ -39,7 +39,35 @@ A global route of the same clock tree database with three extra iterations and c
 .. image:: pictures/slice_congestion_3c18e63.png
    :alt: gcells with overflow after three extra iterations, over the inner banks
 
-The cause is the floorplan's. The placement of ``fccda33``, which differs little from this one in the pictures, cleared its overflow after 23 extra iterations, so the margin was small. The fix that follows turns each inner bank so that its pins face the core (``MY MY R0 R0`` from west to east) and keeps every bank's write buffer beside its pins, so that only the outer banks' wires cross an inner bank.
+The cause is the floorplan's. The placement of ``fccda33``, which differs little from this one in the pictures, cleared its overflow after 23 extra iterations, so the margin was small.
+
+The inner banks turned to the core
+----------------------------------
+
+Commit ``560ac34`` turns each inner bank so that its pins face the core (``MY MY R0 R0`` from west to east) and keeps every bank's write buffer beside its pins, the outer banks' in the channel and the inner banks' in the core, so that only the outer banks' wires cross an inner bank. The same synthesized netlist was placed again from the floorplan in a build of its own with ``THREADS=6``, and its clock tree database went through the same three-iteration global route and then through the stage itself.
+
+=============================================== ==================== ====================
+Figure                                          pins to the channel  inner banks to core
+=============================================== ==================== ====================
+placed WNS                                      -1,144.79 ps         -1,172.28 ps
+WNS after the clock tree                        -1,221.36 ps         -1,202.95 ps
+hold after the clock tree (FF)                  +9.77 ps             +9.86 ps
+overflow after three extra iterations           9,050                2,253
+wire after three extra iterations               1,720,467 um         1,635,462 um
+global routing stage                            stopped, 120 after   no overflow after 15
+                                                64 iterations        iterations, 11 minutes
+wire at the end of global routing               1,978,453 um         1,738,375 um
+WNS before the hold repair                      not reached          -1,691.72 ps
+hold before the hold repair (SS)                not reached          -264.22 ps
+=============================================== ==================== ====================
+
+The remaining overflow of the three-iteration route lies over the east inner bank (bank 2), marked red below, because the held words of bank 3 come from the packer at the west of the slice and cross bank 2 on their way to the channel. The stage cleared it. The floorplan check and the early sign-off pass on the new placement (4 checks passed, 56,728 timed endpoints).
+
+.. image:: pictures/slice_place_560ac34.png
+   :alt: placed slice with the inner banks facing the core, each write buffer beside its bank's pins
+
+.. image:: pictures/slice_congestion_560ac34.png
+   :alt: gcells with overflow after three extra iterations, over bank 2 only
 
 The rtl check on the new synthesis
 ----------------------------------
@@ -54,4 +82,4 @@ The sign-off's rtl check was run on the placed and chained slice of this run (``
 
 Registers, macros and outputs now pair with the RTL, where the routed slice of ``380b60f`` had 5,009 registers, 169 macro inputs and 16 outputs reported different, so the three rows became one that says no final slice of the present RTL has been checked. The database lacks the clock tree, the repairs and the routing, which equiv compares against the synthesized netlist on the final slice.
 
-Not reached in this record: the slice's global routing with hold repair, its detailed routing, the top's clock tree and routing, and a sign-off of either level.
+Not reached in this record: the end of the slice's global routing stage with its hold repair, its detailed routing, the top's clock tree and routing on the new slice, and a sign-off of either level. The packer's mend of ``738b57a`` came after this synthesis.

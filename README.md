@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `709ae4d` by the packer's holder of four slots at `68642aa` by a slice that discards at its reserve while its grants are disabled and at `738b57a` by a close whose first slot was dropped when it issued while the stream was idle, each with a bench case that fails before it (RTL freeze, below), and from `c1c0def` synthesis keeps every flop's element name. The RTL of `3c18e63`, which differs from the present RTL by the packer's term of `738b57a`, is laid out through the slice's clock tree (setup -1,221 ps at SS) and the top's placement (-834 ps), and the slice's global routing stopped with 120 gcells of overflow over the inner banks, which only M6 crosses (run record layout_3c18e63). The routed figures below are of the RTL of `22c4d6e`. On it both levels are routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). The slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open. Its ECO was routed but rejected, because guides drawn beside the kept wires detoured the nets taken up (setup -3,196 ps), and the ECO that routes every net again (`205f8ef`) has not been run. The top is routed with one short at a slice's edge, and its checks other than drc, run in one partial sign-off, leave slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (the command's 4.18% and 5.54%, whose solver feeds each slice's current in along its centre line, a 'tool:' row, where `make top-ir` gives 1.87% and 0.95%) and routing open. Flat timing is run from the repository's own views. Figures without a run of `380b60f` come from earlier runs and name them. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `709ae4d` by the packer's holder of four slots at `68642aa` by a slice that discards at its reserve while its grants are disabled and at `738b57a` by a close whose first slot was dropped when it issued while the stream was idle, each with a bench case that fails before it (RTL freeze, below), and from `c1c0def` synthesis keeps every flop's element name. The RTL of `3c18e63`, which differs from the present RTL by the packer's term of `738b57a`, is laid out through the slice's clock tree (setup -1,221 ps at SS) and the top's placement (-834 ps), and the slice's global routing stopped with 120 gcells of overflow over the inner banks, which only M6 crosses. With the inner banks turned to face the core (`560ac34`), it ends with no overflow and -1,692 ps before its hold repair (run record layout_3c18e63). The routed figures below are of the RTL of `22c4d6e`. On it both levels are routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). The slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open. Its ECO was routed but rejected, because guides drawn beside the kept wires detoured the nets taken up (setup -3,196 ps), and the ECO that routes every net again (`205f8ef`) has not been run. The top is routed with one short at a slice's edge, and its checks other than drc, run in one partial sign-off, leave slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (the command's 4.18% and 5.54%, whose solver feeds each slice's current in along its centre line, a 'tool:' row, where `make top-ir` gives 1.87% and 0.95%) and routing open. Flat timing is run from the repository's own views. Figures without a run of `380b60f` come from earlier runs and name them. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
