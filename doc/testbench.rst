@@ -355,6 +355,14 @@ The bench's epoch model cannot place the epoch once it has run at one cycle an e
 
 In each group of ``aging_renew``, X closes its queue's word of three slots in the last cycles before a wrap, while 1-cell bursts of two other queues read their open words. Its close then waits in the close queue and can issue beside the next descriptor, of another queue, which leaves X's body in the packer's holder. Z, the queue's first descriptor after the wrap, closes the word of X at once, W joins the word of Z, and a 4-cell grant 51 cycles later sends the queue. The cycle of X is swept over three settings and the delay of the two grants over twelve, one group a setting.
 
+The first case of ``aging_reach`` runs on slice 1's queue 30 with epochs of 16 cycles. A and B (page 6) come a generation apart with one header, C and D (page 2) share a word, X (page 3) has a word of its own and Y comes a generation after X with its header, and one 4-cell grant 40 cycles after Y must send [A, B], [C, D] and [X, Y]. The word of Y must be read while the window still holds the words of A and B, so that it is in the window when the request of X is formed. The second case is that of ``aging_wait`` with four descriptors of 200 bytes in the open word ahead (queue 51 behind queue 59), which must send X and Y in one request and does.
+
+Own checks
+----------
+
+The project's own checks that read text files are run on small inputs written by hand in ``tests/cases/`` by ``make check-cases``, which CI runs as a part of its own. Every good case must pass and every bad case must fail with the message that names its fault.
+
+=================== ============================================== ==============================================================
 Check               Good cases                                     Bad cases
 =================== ============================================== ==============================================================
 grant latency       a workload log with ``grant_latency_max`` 6    7 cycles, 09 cycles, no figure, two figures, a figure of 6.5,
@@ -393,12 +401,3 @@ top's own drop      a missing slice report, a top report that counts each slice 
 =================== ============================================================= ==========================================================
 
 Their judgements of a built database were not seen to fail on a bad one (an SLVT share over 25%, a misplaced pin or macro, negative slack, a drop over the limit). The shift simulations of the slice and the top were not run on a bad input, since they need a routed netlist.
-=======
-The first case of ``aging_reach`` runs on slice 1's queue 30 with epochs of 16 cycles. A and B (page 6) come a generation apart with one header, C and D (page 2) share a word, X (page 3) has a word of its own and Y comes a generation after X with its header, and one 4-cell grant 40 cycles after Y must send [A, B], [C, D] and [X, Y]. The word of Y must be read while the window still holds the words of A and B, so that it is in the window when the request of X is formed. The second case is that of ``aging_wait`` with four descriptors of 200 bytes in the open word ahead (queue 51 behind queue 59), which must send X and Y in one request and does.
-
-Own checks
-----------
-
-The project's own checks that read text files are run on small inputs written by hand in ``tests/cases/`` by ``make check-cases``, which CI runs as a part of its own. Every good case must pass and every bad case must fail with the message that names its fault.
-
-=================== ============================================== =======================================================
