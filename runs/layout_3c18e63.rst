@@ -59,6 +59,8 @@ global routing stage                            stopped, 120 after   no overflow
 wire at the end of global routing               1,978,453 um         1,738,375 um
 WNS before the hold repair                      not reached          -1,691.72 ps
 hold before the hold repair (SS)                not reached          -264.22 ps
+WNS after the hold repair                       not reached          -1,419.11 ps
+hold after the hold repair (worse corner)       not reached          -41.77 ps (+7.81 at SS)
 =============================================== ==================== ====================
 
 The remaining overflow of the three-iteration route lies over the east inner bank (bank 2), marked red below, because the held words of bank 3 come from the packer at the west of the slice and cross bank 2 on their way to the channel. The stage cleared it. The floorplan check and the early sign-off pass on the new placement (4 checks passed, 56,728 timed endpoints).
@@ -82,4 +84,4 @@ The sign-off's rtl check was run on the placed and chained slice of this run (``
 
 Registers, macros and outputs now pair with the RTL, where the routed slice of ``380b60f`` had 5,009 registers, 169 macro inputs and 16 outputs reported different, so the three rows became one that says no final slice of the present RTL has been checked. The database lacks the clock tree, the repairs and the routing, which equiv compares against the synthesized netlist on the final slice.
 
-Not reached in this record: the end of the slice's global routing stage with its hold repair, its detailed routing, the top's clock tree and routing on the new slice, and a sign-off of either level. The packer's mend of ``738b57a`` came after this synthesis.
+Not reached in this record: the second half of the slice's global routing stage, which routes every net again after the hold repair, its detailed routing, the top's clock tree and routing on the new slice, and a sign-off of either level. The packer's mend of ``738b57a`` came after this synthesis.
