@@ -218,7 +218,7 @@ Every flip-flop is on a chain except the stages of the four reset synchronisers,
 Power
 -----
 
-The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top's grid has the same in the band and channels, M7 straps over the whole die that reach the slices' M6 pins, and M8 and M9 straps. Sign-off feeds the top at the core's bump sites, one each 50 um for each rail, each bump given as points spread over its 16 um pad on the M9 straps.
+The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The M5 straps stand every 5.4 um over the core and every 2.16 um over the three 128x64 register files, which are only 8.4 um wide. The top's grid has the same in the band and channels, M7 straps over the whole die that reach the slices' M6 pins, and M8 and M9 straps. Sign-off feeds the top at the core's bump sites, one each 50 um for each rail, each bump given as points spread over its 16 um pad on the M9 straps.
 
 The static drop limit of 3% of the supply is shared between the levels because their drops add: 0.5% inside a slice and 2.5% in the top. Macro power for the drop analysis is 3.5 mW for each 256x128 bank and 2 mW for each 128x64 register file, 20 mW a slice.
 

@@ -20,6 +20,15 @@ add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
 # macros, whose supply pins are M4 bars across their width
+# the 128x64 files are 8.4 um wide, so the core's M5 pitch gave each rail a
+# single strap over them, and they were the three worst nodes of the drop;
+# their own straps at 2.16 um give each rail four
+define_pdn_grid -name files -voltage_domains CORE -macro -cells fakeregfile_128x64 -orient {R0 MY MX R180} \
+    -halo {2 2 2 2}
+add_pdn_stripe -grid files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_connect -grid files -layers {M4 M5}
+add_pdn_connect -grid files -layers {M5 M6}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {2 2 2 2} -default
 add_pdn_connect -grid macros -layers {M4 M5}
 
