@@ -124,6 +124,9 @@ fccda33 top   placement    -576      -292.1    +42.7     not run  not run       
 560ac34 slice placement    -1,172    -4,717    +39.8     not run  not run          130,460 25,402 um2, 50%          `layout_3c18e63`
 560ac34 slice clock tree   -1,203    -4,921    +9.9 (FF) not run  not run          130,460 26,750 um2, 52%          `layout_3c18e63`
 560ac34 slice global route -1,692    -5,483    -264 (SS) 0        not run          130,460 1,738,375 um of wire     `layout_3c18e63`
+3bc8398 slice placement    -1,204    -4,733    +39.9     not run  not run          129,642 25,279 um2, 49%          `layout_3bc8398`
+3bc8398 slice clock tree   -1,182    -4,950    +9.9 (FF) not run  not run          129,642 26,650 um2, 52%          `layout_3bc8398`
+3bc8398 slice global route -1,354    -5,430    -76.5(FF) 0        not run          129,642 26,855 um2, 52%          `layout_3bc8398`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -189,3 +192,4 @@ Runs that decided something have a record:
 * `layout_380b60f`: the slice of the present RTL built again, with hold repaired at global routing and every net routed again after the repair, which halves the hold misses left to the ECO, and two settings of the global router judged beside it.
 * `close_queue_depth`: close queues of 8 to 32 entries against the enqueue rate beside open-word reads, none of which passes, and the designs left to try.
 * `layout_3c18e63`: both levels of the RTL of ``3c18e63`` placed, the slice's global routing stopped with 120 overflow over the inner banks, which only M6 crosses, the inner banks turned to face the core, after which it ends with no overflow, and the rtl check passing on the new synthesis.
+* `layout_3bc8398`: the slice of the RTL of ``738b57a`` on the flipped floorplan through global routing, with no overflow in either session, and M5 straps every 2.16 um over the register files, which were the worst nodes of the drop.
