@@ -143,8 +143,8 @@ The grant decoder's pin side stands beside the middle of the grant pins in the s
 Floorplan
 ---------
 
-Slice
-~~~~~
+Slice floorplan
+~~~~~~~~~~~~~~~
 
 The slice is a rectangle sized for 55% utilization with the revision aging RTL after the routing stages. Utilization counts standard cells, taps and macros over the core area. The placement and clock tree of the base RTL of ``7a89cc6`` on the earlier outline of 206.0 by 153.1 um (run record Slice of 7a89cc6 to detailed routing) used 24,317 um2 after the clock tree, of which 17,856 um2 were standard cells and taps, 1.31 times the synthesized cell area. The same factor on revision aging's cell area, with 3% for the repair of the routing stages, gives 21,684 um2, and with the macros 28,145 um2. At 55% that is a core of 51,170 um2. The frozen base RTL, larger than that of ``7a89cc6``, measures 48% placed and 51% after the clock tree and global routing in this outline (run record Slice of the frozen RTL to detailed routing). The base RTL of ``22c4d6e`` measures 49% placed and 52% after the clock tree (run record Slice and top of the mended RTL to placement). Revision aging on that RTL measures 54% placed and 58% after the clock tree in this outline (run record Revision aging on the mended RTL), over the 55% target. The outline and pins stay frozen, and the miss is listed.
 
@@ -167,8 +167,8 @@ The four banks stand along the south edge in two pairs, with a channel of 30 um 
 
 All slice pins are on the north edge on M5: reset, scan, configuration, epoch and enqueue in the west half, grants and the clock in the middle and requests in the east half. The edge has 301 signal pins, which need 301 of its 5,337 M5 tracks.
 
-Top
-~~~
+Top floorplan
+~~~~~~~~~~~~~
 
 The top is a rectangle of about 2:1. A band 112 um deep runs along the north edge and holds all top logic and the long wires. Its depth is the keep-out's 40 um, the 60 um between the keep-out and the north edge, and a 12 um channel below the keep-out. The slices stand below the band in two rows of four, all in orientation R0, with channels of 12 um between them and at the die edges. Vertical channels are 11.88 um (44 rows), so that every slice stands on whole rows and on the M5 pin tracks. The south channel gives up whole rows where needed, so that the north edge of each slice row lies at least a pin's depth (0.192 um) inside a gcell of the global router (0.57 um from the die's corner). Where that edge falls on a gcell boundary, each slice pin's gcell lies wholly inside the slice, and a pin beside an M7 strap has no track out. A slice 153.09 um high keeps 11.88 um, and one 203.58 um high gets 11.61 um (43 rows).
 
