@@ -107,7 +107,7 @@ base       128,194  13,302     541         21,517       15,188
 aging      149,357  16,859     807         23,997       17,668
 ========== ======== ========== =========== ============ ================
 
-Revision aging adds 21,163 cells, 3,557 flip-flops and 16.3% of cell area, where the requirements estimate about 2,000 cells. The cell count moves by about 2,400 between sources of the same logic, since on the frozen RTL the patch of ``5d843f2``, which differs only in the module that forms two signals, gave 145,447 cells against 147,838 at ``c655fb2``. The two starts and the head generation of each queue in ``voq_aging`` are 3,072 of the flip-flops, and each of them is read through a 128-way select. Both revisions share one outline, so it is sized from revision aging, as derived under `Slice`_ below.
+Revision aging adds 21,163 cells, 3,557 flip-flops and 16.3% of cell area, where the requirements estimate about 2,000 cells. The cell count moves by about 2,400 between sources of the same logic, since on the frozen RTL the patch of ``5d843f2``, which differs only in the module that forms two signals, gave 145,447 cells against 147,838 at ``c655fb2``. The two starts and the head generation of each queue in ``voq_aging`` are 3,072 of the flip-flops, and each of them is read through a 128-way select. Both revisions share one outline, so it is sized from revision aging, as derived under `Slice floorplan`_ below.
 
 Top
 ---
