@@ -12,8 +12,9 @@ module voq_alloc #(
     input  logic [10:0] release_address_0,
     input  logic        release_1,
     input  logic [10:0] release_address_1,
-    input  logic [1:0]  close_valid,
-    input  logic [21:0] close_address,
+    input  logic [1:0]  release_hold,
+    input  logic        late_release,
+    input  logic [10:0] late_address,
     output logic [10:0] free_words,
     output logic        above_reserve
 );
@@ -79,76 +80,16 @@ module voq_alloc #(
         freed_address[1] <= release_address_1;
     end
 
-    // a released row whose close still waits in the packer's close queue stays out of the free maps
-    // until that close has issued, or a new owner's close could write the row before it. Each such
-    // row is the address of a close-queue entry, so at most two wait at once, and since one entry
-    // issues a cycle at most, one of them is freed a cycle. An issued close's write keeps its order
-    // in the bank's write buffer, whose reads take the youngest entry of a row
-    logic        deferred_valid   [2];
-    logic [10:0] deferred_address [2];
-    logic        source_valid     [4];
-    logic [10:0] source_address   [4];
-    logic        source_waits     [4];
-    logic        next_valid       [2];
-    logic [10:0] next_address     [2];
-    logic        freed_free       [2];
-    logic        late_valid;
-    logic [10:0] late_address;
+    // a released row whose close still waits in the packer is held there and comes back as a late
+    // release once that close has issued, so that no new owner's close can write the row before it;
+    // an issued close's write keeps its order in the bank's write buffer, whose reads take the
+    // youngest entry of a row
+    logic freed_free [2];
+    logic late_valid;
 
-    always_comb begin
-        source_valid[0]   = freed_valid[0];
-        source_address[0] = freed_address[0];
-        source_valid[1]   = freed_valid[1];
-        source_address[1] = freed_address[1];
-        source_valid[2]   = deferred_valid[0];
-        source_address[2] = deferred_address[0];
-        source_valid[3]   = deferred_valid[1];
-        source_address[3] = deferred_address[1];
-        for (int i = 0; i < 4; i++) begin
-            source_waits[i] = source_valid[i] && ((close_valid[0] && close_address[10:0] == source_address[i])
-                                               || (close_valid[1] && close_address[21:11] == source_address[i]));
-        end
-    end
-
-    assign freed_free[0] = freed_valid[0] && !source_waits[0];
-    assign freed_free[1] = freed_valid[1] && !source_waits[1];
-    assign late_valid    = (deferred_valid[0] && !source_waits[2]) || (deferred_valid[1] && !source_waits[3]);
-    assign late_address  = (deferred_valid[0] && !source_waits[2]) ? deferred_address[0] : deferred_address[1];
-
-    // waiting rows, first in entry 0
-    always_comb begin
-        logic found;
-        found = 1'b0;
-        next_valid[0]   = 1'b0;
-        next_valid[1]   = 1'b0;
-        next_address[0] = deferred_address[0];
-        next_address[1] = deferred_address[1];
-        for (int i = 0; i < 4; i++) begin
-            if (source_waits[i] && !found) begin
-                next_valid[0]   = 1'b1;
-                next_address[0] = source_address[i];
-                found = 1'b1;
-            end else if (source_waits[i]) begin
-                next_valid[1]   = 1'b1;
-                next_address[1] = source_address[i];
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            deferred_valid[0] <= 1'b0;
-            deferred_valid[1] <= 1'b0;
-        end else begin
-            deferred_valid[0] <= next_valid[0];
-            deferred_valid[1] <= next_valid[1];
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        deferred_address[0] <= next_address[0];
-        deferred_address[1] <= next_address[1];
-    end
+    assign freed_free[0] = freed_valid[0] && !release_hold[0];
+    assign freed_free[1] = freed_valid[1] && !release_hold[1];
+    assign late_valid    = late_release;
 
     // bank choice, away from the read bank and the queue's current bank if possible, in turn from
     // the bank after the last one taken; a word is written when its queue closes again, which in a

@@ -19,12 +19,13 @@ module voq_packer #(
     input  logic             open_request,
     input  logic [1:0]       open_kind,
     input  logic [6:0]       open_queue,
-    input  logic             open_entry,
     input  logic             open_same,
     output logic [127:0]     open_word,
     output logic             open_last,
     output logic [127:0]     pending_word,
     input  logic [6:0]       query_queue,
+    output logic             query_waits,
+    output logic [10:0]      query_closing,
     input  logic             drain_valid,
     input  logic [6:0]       drain_queue,
     input  logic [10:0]      drain_address,
@@ -39,9 +40,15 @@ module voq_packer #(
     output logic [10:0]      tail_update_address,
     output logic [10:0]      tail_update_previous,
     output logic [2:0]       tail_update_used,
-    output logic [1:0]       close_valid,
-    output logic [13:0]      close_queue,
-    output logic [21:0]      close_address
+    output logic             close_waiting,
+    output logic             close_urgent,
+    output logic             close_issue,
+    output logic [6:0]       close_issue_queue,
+    input  logic [1:0]       release_check,
+    input  logic [6:0]       release_queue,
+    output logic [1:0]       release_hold,
+    output logic             late_release,
+    output logic [10:0]      late_address
 );
 
     localparam logic [1:0] KIND_OPEN    = 2'd0;
@@ -52,17 +59,8 @@ module voq_packer #(
     logic [16:0] tag_header    [0:127];
     logic [3:0]  tag_ends      [0:127];
     logic [10:0] tag_tail      [0:127];
-
-    // close queue, entry 0 is the oldest
-    logic        cq_valid   [0:1];
-    logic [6:0]  cq_queue   [0:1];
-    logic [10:0] cq_address [0:1];
-    logic [10:0] cq_link    [0:1];
-    logic [16:0] cq_header  [0:1];
-    logic [3:0]  cq_ends    [0:1];
-    logic [23:0] cq_body    [0:1];
-    logic        cq_unread  [0:1];
-    logic [16:0] cq_new_header [0:1];
+    logic [10:0] tag_previous  [0:127];
+    logic [23:0] tag_first     [0:127];
 
     // descriptor fields
     logic [6:0]  queue;
@@ -77,6 +75,7 @@ module voq_packer #(
     logic [16:0] current_header;
     logic [3:0]  current_ends;
     logic [10:0] current_tail;
+    logic [23:0] current_first;
     logic [2:0]  used;
     logic        empty;
     logic        same_header;
@@ -91,6 +90,7 @@ module voq_packer #(
     logic [3:0]  stage_ends;
     logic [16:0] stage_header;
     logic [10:0] stage_tail;
+    logic [10:0] stage_previous;
     logic [23:0] stage_body;
     logic        stage_hit;
 
@@ -104,6 +104,7 @@ module voq_packer #(
     assign stage_hit      = stage_valid && stage_queue == queue;
     assign current_header = (stage_hit && stage_starts) ? stage_header : tag_header[queue];
     assign current_ends   = stage_hit ? stage_ends : tag_ends[queue];
+    assign current_first  = (stage_hit && stage_starts) ? stage_body : tag_first[queue];
     assign drained_now    = (drained_valid && drained_queue == queue) || (drained[queue] && !stage_hit);
     assign current_tail   = (stage_hit && stage_closes) ? stage_tail : tag_tail[queue];
 
@@ -112,66 +113,6 @@ module voq_packer #(
     logic restarts;
 
     assign restarts = drained_now && !append_held;
-
-    // first slots of the last words started
-    // an unpacker read of a word that still holds only its first slot is answered from here, and
-    // the read port goes to a close in that cycle
-    localparam int FRESH = 8;
-
-    logic        fresh_valid [FRESH];
-    logic [6:0]  fresh_queue [FRESH];
-    logic [23:0] fresh_body  [FRESH];
-    logic [2:0]  fresh_next;
-    logic        fresh_hit;
-    logic [23:0] fresh_read;
-    logic        query_idle;
-
-    // a read of the latest grant's open word needs no slot either when that word holds none or has
-    // been drained, and its tags are selected by the registered grant queue, so that the late read
-    // request meets only one more compare
-    assign query_idle = tag_ends[query_queue] == 4'd0 || drained[query_queue]
-                     || (drained_valid && drained_queue == query_queue);
-
-    always_comb begin
-        fresh_hit  = 1'b0;
-        fresh_read = 24'd0;
-        for (int i = 0; i < FRESH; i++) begin
-            if (fresh_valid[i] && fresh_queue[i] == open_queue) begin
-                fresh_hit  = 1'b1;
-                fresh_read = fresh_read | fresh_body[i];
-            end
-        end
-        if (query_idle && query_queue == open_queue)
-            fresh_hit = 1'b1;
-        if (stage_valid && stage_queue == open_queue)
-            fresh_hit = 1'b0;
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            fresh_next <= 3'd0;
-            for (int i = 0; i < FRESH; i++)
-                fresh_valid[i] <= 1'b0;
-        end else if (stage_valid) begin
-            for (int i = 0; i < FRESH; i++) begin
-                if (fresh_queue[i] == stage_queue)
-                    fresh_valid[i] <= 1'b0;
-                if (stage_starts && fresh_next == 3'(i))
-                    fresh_valid[i] <= 1'b1;
-            end
-            if (stage_starts)
-                fresh_next <= fresh_next + 3'd1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < FRESH; i++) begin
-            if (stage_valid && stage_starts && fresh_next == 3'(i)) begin
-                fresh_queue[i] <= stage_queue;
-                fresh_body[i]  <= stage_body;
-            end
-        end
-    end
 
     always_comb begin
         used = 3'd0;
@@ -186,20 +127,39 @@ module voq_packer #(
     assign need        = (empty || same_header) ? 3'd1 : 3'd2;
     assign closes      = !empty && (used + need > 3'd4);
 
-    // open-word read port, the unpacker first, then the oldest waiting close, then a new close
-    logic       unpacker_port;
-    logic       shared_read;
-    logic       old_room;
-    logic       head_room;
-    logic       queued_for_queue;
-    logic       cq_issue;
-    logic       direct_read;
-    logic       unread_close;
-    logic       stall;
-    logic       proceed;
-    logic       close_now;
-    logic       close_defer;
-    logic       cq_full;
+    // waiting closes, one a queue at most
+    // a close takes no decision from the open-word port: its word's old slots stay in the row until the
+    // close reads them, and the queue's next append waits for that read, so the decision depends on
+    // registers only
+    logic [127:0] waiting;
+    logic         queue_waits;
+    logic         stall;
+    logic         proceed;
+
+    assign queue_waits = waiting[queue];
+    assign stall       = !in_valid || (closes && !take_ok) || queue_waits;
+    assign proceed     = !stall;
+    assign in_pop      = proceed;
+    assign take        = proceed && closes && !restarts;
+    assign restart     = proceed && closes && restarts;
+    assign close_read  = take;
+
+    assign tail_update          = take;
+    assign tail_update_queue    = queue;
+    assign tail_update_address  = take_address;
+    assign tail_update_previous = current_tail;
+    assign tail_update_used     = used;
+    assign avoid_current = current_tail[10:8];
+
+    assign close_waiting = waiting != '0;
+    assign close_urgent  = in_valid && queue_waits;
+
+    // old word of a waiting close, forwarded from the stage
+    function automatic logic [10:0] previous_of(input logic [6:0] at, input logic valid, input logic [6:0] staged,
+                                                input logic staged_closes, input logic [10:0] staged_previous,
+                                                input logic [10:0] stored);
+        return (valid && staged_closes && staged == at) ? staged_previous : stored;
+    endfunction
 
     function automatic logic bank_room(input logic [2:0] bank, input logic busy, input logic [2:0] busy_bank,
                                        input logic [BANKS-1:0] one, input logic [BANKS-1:0] two);
@@ -212,97 +172,118 @@ module voq_packer #(
         return result;
     endfunction
 
-    // first slots of issued closes that wait for the write port
-    localparam int HOLD = 4;
+    // an unpacker read of a word that holds at most its first slot, or of a drained word, is answered
+    // from the tags and the first-slot copies, and leaves the port free
+    logic lean;
 
+    always_comb begin
+        lean = tag_ends[open_queue][3:1] == 3'd0 || drained[open_queue]
+            || (drained_valid && drained_queue == open_queue);
+        if (stage_valid && stage_queue == open_queue)
+            lean = stage_ends[3:1] == 3'd0;
+    end
+
+    // waiting close to issue, the stalled append's own first, then in turn from the last one issued
+    logic [6:0]   turn;
+    logic [6:0]   turn_queue;
+    logic [6:0]   candidate_queue;
+    logic         candidate_valid;
+
+    // lowest set bit in two levels, so that no chain runs through all 128
+    function automatic logic [7:0] first_waiting(input logic [127:0] bits);
+        logic [15:0] group_any;
+        logic [3:0]  group;
+        logic [7:0]  group_bits;
+        logic [2:0]  low;
+        for (int g = 0; g < 16; g++)
+            group_any[g] = |bits[8*g +: 8];
+        group = 4'd0;
+        for (int g = 15; g >= 0; g--) begin
+            if (group_any[g])
+                group = 4'(g);
+        end
+        group_bits = bits[8*group +: 8];
+        low = 3'd0;
+        for (int i = 7; i >= 0; i--) begin
+            if (group_bits[i])
+                low = 3'(i);
+        end
+        return {group_any != 16'd0, group, low};
+    endfunction
+
+    always_comb begin
+        logic [7:0]   all_first;
+        logic [7:0]   later_first;
+        logic [127:0] later;
+        for (int q = 0; q < 128; q++)
+            later[q] = waiting[q] && 7'(q) >= turn;
+        all_first       = first_waiting(waiting);
+        later_first     = first_waiting(later);
+        candidate_valid = all_first[7];
+        turn_queue      = later_first[7] ? later_first[6:0] : all_first[6:0];
+    end
+
+    assign candidate_queue = close_urgent ? queue : turn_queue;
+
+    // the port goes to the unpacker first, then to a waiting close, and a close of this cycle's
+    // descriptor issues at once beside the unpacker's read of the same open word, on a free port, or
+    // with no read when its word is drained
+    logic        unpacker_port;
     logic        p1_valid;
-    logic        hold_valid [HOLD];
-    logic [6:0]  hold_queue [HOLD];
-    logic [23:0] hold_body  [HOLD];
-    logic        hold_full;
-    logic        head_held;
-    logic        second_held;
     logic [10:0] p1_address;
-    logic [10:0] p1_link;
-    logic [3:0]  p1_ends;
-    logic [16:0] p1_header;
+    logic [10:0] open_previous;
+    logic [10:0] candidate_previous;
+    logic        shared_issue;
+    logic        free_issue;
+    logic        late_issue;
+    logic        direct_issue;
     logic [6:0]  read_queue;
     logic        read_port;
 
-    // both outcomes of the unpacker's port request are formed first, because it arrives late
-    logic       free_issue;
-    logic       free_direct;
-    logic       stall_base;
-    logic       stall_free;
-    logic       stall_taken;
+    assign unpacker_port      = open_request && open_kind != KIND_PENDING && !(open_kind == KIND_OPEN && lean);
+    assign open_previous      = previous_of(open_queue, stage_valid, stage_queue, stage_closes, stage_previous,
+                                            tag_previous[open_queue]);
+    assign candidate_previous = previous_of(candidate_queue, stage_valid, stage_queue, stage_closes, stage_previous,
+                                            tag_previous[candidate_queue]);
+    assign shared_issue = unpacker_port && open_kind == KIND_CLOSING
+                       && bank_room(open_previous[10:8], p1_valid, p1_address[10:8], room_one, room_two);
+    assign free_issue   = !unpacker_port && candidate_valid
+                       && bank_room(candidate_previous[10:8], p1_valid, p1_address[10:8], room_one, room_two);
+    assign late_issue   = shared_issue || free_issue;
+    assign direct_issue = take && !late_issue
+                       && bank_room(current_tail[10:8], p1_valid, p1_address[10:8], room_one, room_two)
+                       && (drained_now || (!unpacker_port && !candidate_valid)
+                           || (unpacker_port && open_kind == KIND_OPEN && open_same));
 
-    // an append may follow its queue's oldest close in the cycle in which that close issues without
-    // the unpacker, because the close reads the old slots a cycle ahead of the append's write, and
-    // the append carries the new word's first slot
-    logic       follow_append;
-
-    // a waiting close issues beside the unpacker's read of its own closing word, whichever entry
-    // holds it, and a close whose word was drained while it waited issues without a read
-    logic       second_room;
-    logic       closing_read;
-    logic       issue_second;
-    logic       issue_first;
-    logic       busy_issue;
-
-    assign unpacker_port    = open_request && open_kind != KIND_PENDING && !(open_kind == KIND_OPEN && fresh_hit);
-    assign old_room         = bank_room(current_tail[10:8], p1_valid, p1_address[10:8], room_one, room_two);
-    assign head_room        = bank_room(cq_address[0][10:8], p1_valid, p1_address[10:8], room_one, room_two);
-    assign queued_for_queue = (cq_valid[0] && cq_queue[0] == queue) || (cq_valid[1] && cq_queue[1] == queue);
-    assign cq_full          = cq_valid[1];
-    assign second_room      = bank_room(cq_address[1][10:8], p1_valid, p1_address[10:8], room_one, room_two);
-    assign free_issue       = cq_valid[0] && head_room && !hold_full && !head_held;
-    assign free_direct      = !free_issue && old_room;
-    assign closing_read     = unpacker_port && open_kind == KIND_CLOSING;
-    assign issue_second     = closing_read && open_entry && cq_valid[1] && second_room && !hold_full && !second_held;
-    assign issue_first      = unpacker_port && free_issue && !issue_second
-                           && (cq_unread[0] || (closing_read && !open_entry));
-    assign busy_issue       = issue_second || issue_first;
-    assign follow_append    = free_issue && cq_queue[0] == queue && !(cq_valid[1] && cq_queue[1] == queue) && !closes;
-    assign stall_base       = !in_valid || (closes && !take_ok);
-    assign stall_free       = stall_base || (queued_for_queue && !follow_append)
-                           || (closes && !free_direct && cq_full && !free_issue);
-    assign stall_taken      = stall_base || queued_for_queue || (closes && cq_full && !old_room);
-    assign shared_read      = unpacker_port && open_kind == KIND_OPEN && open_same && old_room && !busy_issue;
-    assign cq_issue         = (!unpacker_port && free_issue) || busy_issue;
-    assign direct_read      = !unpacker_port && free_direct;
-    assign unread_close     = drained_now && old_room && !cq_issue;
-
-    always_comb begin
-        if (!unpacker_port)
-            stall = stall_free;
-        else if (closes && cq_full && !busy_issue && !(open_kind == KIND_OPEN && open_same) && !(drained_now && old_room))
-            stall = 1'b1;
-        else
-            stall = stall_taken;
-    end
-
-    assign proceed     = !stall;
-    assign in_pop      = proceed;
-    assign close_now   = proceed && closes && !restarts && (shared_read || direct_read || unread_close);
-    assign close_defer = proceed && closes && !restarts && !(shared_read || direct_read || unread_close);
-    assign take        = proceed && closes && !restarts;
-    assign restart     = proceed && closes && restarts;
-    assign close_read  = proceed && closes && !unread_close && !drained_now;
-
-    assign tail_update          = proceed && closes && !restarts;
-    assign tail_update_queue    = queue;
-    assign tail_update_address  = take_address;
-    assign tail_update_previous = current_tail;
-    assign tail_update_used     = used;
-    assign avoid_current = current_tail[10:8];
+    assign close_issue       = late_issue || direct_issue;
+    assign close_issue_queue = !late_issue ? queue : (unpacker_port ? open_queue : candidate_queue);
 
     // a read that nobody takes is harmless, so the enable does not wait for the decision
-    assign read_port  = unpacker_port || cq_valid[0] || in_valid;
-    assign read_queue = unpacker_port ? (open_kind == KIND_CLOSING ? cq_queue[open_entry] : open_queue)
-                                      : (free_issue ? cq_queue[0] : queue);
+    assign read_port  = open_request || candidate_valid || in_valid;
+    assign read_queue = unpacker_port ? open_queue : (candidate_valid ? candidate_queue : queue);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            waiting <= '0;
+            turn    <= 7'd0;
+        end else begin
+            for (int q = 0; q < 128; q++) begin
+                if (close_issue && close_issue_queue == 7'(q))
+                    waiting[q] <= 1'b0;
+                else if (take && queue == 7'(q))
+                    waiting[q] <= 1'b1;
+            end
+            if (free_issue && !close_urgent)
+                turn <= turn_queue + 7'd1;
+        end
+    end
+
+    assign query_waits   = waiting[query_queue];
+    assign query_closing = previous_of(query_queue, stage_valid, stage_queue, stage_closes, stage_previous,
+                                       tag_previous[query_queue]);
 
     // the burst has sent every descriptor of the open word, nothing has been appended since, and no
-    // close of the queue is pending
+    // close of the queue waits
     logic [3:0]  drain_ends;
     logic [10:0] drain_tail;
     logic [2:0]  drain_used;
@@ -320,18 +301,8 @@ module voq_packer #(
         end
     end
 
-    logic drain_held;
-
-    always_comb begin
-        drain_held = 1'b0;
-        for (int i = 0; i < HOLD; i++)
-            drain_held = drain_held || (hold_valid[i] && hold_queue[i] == drain_queue);
-    end
-
     assign drain_ok = drain_valid && drain_count != 3'd0 && drain_used == drain_count && drain_tail == drain_address
-                   && !(proceed && queue == drain_queue)
-                   && !(cq_valid[0] && cq_queue[0] == drain_queue) && !(cq_valid[1] && cq_queue[1] == drain_queue)
-                   && !drain_held;
+                   && !(proceed && queue == drain_queue) && !waiting[drain_queue];
 
     always_ff @(posedge clk) begin
         if (!rst_n)
@@ -355,10 +326,61 @@ module voq_packer #(
         end
     end
 
+    // released words that wait for their close
+    // a released word that is its queue's waiting close stays out of the free maps until that close
+    // has issued, or a new owner's close could write the row before it; the unpacker marks the
+    // releases of such words, and each queue has at most one
+    logic [1:0]   check_valid;
+    logic [6:0]   check_queue;
+    logic [127:0] released;
+    logic         p1_release;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            check_valid <= 2'b00;
+        else
+            check_valid <= release_check;
+    end
+
+    always_ff @(posedge clk) begin
+        check_queue <= release_queue;
+    end
+
+    assign release_hold = check_valid & {2{waiting[check_queue]}};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            released <= '0;
+        end else begin
+            for (int q = 0; q < 128; q++) begin
+                if (close_issue && close_issue_queue == 7'(q))
+                    released[q] <= 1'b0;
+                else if (release_hold != 2'b00 && check_queue == 7'(q))
+                    released[q] <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        p1_release <= close_issue && (released[close_issue_queue]
+                                      || (release_hold != 2'b00 && check_queue == close_issue_queue));
+    end
+
+    assign late_release = p1_valid && p1_release;
+    assign late_address = p1_address;
+
     // slots of the append
+    // a word's first slot is kept in its queue's copy until the next append, which writes it to slot
+    // 0 beside its own slots; a close writes the old word's header, slot ends and link to the spare
+    // bits of its row, where its late issue reads them
     logic [3:0]  write_mask_next;
     logic [95:0] write_slots_next;
     logic [3:0]  ends_next;
+    logic        spare_next;
+    logic [31:0] spare_slots_next;
+
+    assign spare_next       = closes && !restarts;
+    assign spare_slots_next = {current_header[16], current_ends, take_address, current_header[15:0]};
 
     // the slots are stored through constant selects, because Verilator returns
     // zeros for the variable part-selects that Yosys writes for this block
@@ -371,9 +393,9 @@ module voq_packer #(
         write_slots_next = 96'd0;
         ends_next        = current_ends;
         if (closes) begin
-            write_mask_next        = 4'b0001;
-            write_slots_next[23:0] = body;
-            ends_next              = 4'b0001;
+            ends_next = 4'b0001;
+        end else if (empty) begin
+            ends_next = 4'b0001;
         end else if (need == 3'd1) begin
             write_mask_next[position] = 1'b1;
             ends_next[position]       = 1'b1;
@@ -394,6 +416,10 @@ module voq_packer #(
                     write_slots_next[24*i +: 24] = body;
             end
         end
+        if (used == 3'd1 && !(closes && restarts)) begin
+            write_mask_next[0]      = 1'b1;
+            write_slots_next[23:0]  = current_first;
+        end
     end
 
     // tag update, one gate per queue
@@ -411,13 +437,14 @@ module voq_packer #(
     end
 
     always_ff @(posedge clk) begin
-        stage_queue  <= queue;
-        stage_starts <= starts;
-        stage_closes <= closes && !restarts;
-        stage_ends   <= ends_next;
-        stage_header <= header;
-        stage_tail   <= take_address;
-        stage_body   <= body;
+        stage_queue    <= queue;
+        stage_starts   <= starts;
+        stage_closes   <= closes && !restarts;
+        stage_ends     <= ends_next;
+        stage_header   <= header;
+        stage_tail     <= take_address;
+        stage_previous <= current_tail;
+        stage_body     <= body;
     end
 
     for (genvar q = 0; q < 128; q++) begin : g_tag
@@ -451,7 +478,9 @@ module voq_packer #(
 
         logic [3:0]  ends;
         logic [10:0] tail;
+        logic [10:0] previous;
         logic [16:0] word_header;
+        logic [23:0] first;
 
         always_ff @(posedge gclk_tag) begin
             if (!rst_n)
@@ -467,273 +496,78 @@ module voq_packer #(
                 tail <= stage_tail;
         end
 
+        always_ff @(posedge gclk_tail) begin
+            previous <= tail;
+        end
+
         always_ff @(posedge gclk_header) begin
             word_header <= stage_header;
+            first       <= stage_body;
         end
 
-        assign tag_ends[q]   = ends;
-        assign tag_tail[q]   = tail;
-        assign tag_header[q] = word_header;
+        assign tag_ends[q]     = ends;
+        assign tag_tail[q]     = tail;
+        assign tag_previous[q] = previous;
+        assign tag_header[q]   = word_header;
+        assign tag_first[q]    = first;
     end
 
-    // close queue
-    logic cq_push;
-    logic issue_head;
-    logic push_unread;
-    logic drain_hit [0:1];
-
-    assign cq_push    = close_defer;
-    assign issue_head = cq_issue && !issue_second;
-
-    // a burst that has sent every descriptor of a waiting close's word lets it go without a read
-    always_comb begin
-        for (int k = 0; k < 2; k++) begin
-            logic [2:0] entry_used;
-            entry_used = 3'd0;
-            for (int i = 0; i < 4; i++) begin
-                if (cq_ends[k][i])
-                    entry_used = 3'(i + 1);
-            end
-            drain_hit[k] = drain_valid && cq_valid[k] && drain_queue == cq_queue[k] && drain_address == cq_address[k]
-                        && drain_count == entry_used;
-        end
-    end
-
-    assign push_unread = drained_now || (drain_valid && drain_queue == queue && drain_address == current_tail
-                                         && drain_count == used && drain_count != 3'd0);
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            cq_valid[0] <= 1'b0;
-            cq_valid[1] <= 1'b0;
-        end else begin
-            if (issue_head) begin
-                cq_valid[0] <= cq_valid[1] || cq_push;
-                cq_valid[1] <= cq_valid[1] && cq_push;
-            end else if (issue_second) begin
-                cq_valid[1] <= cq_push;
-            end else if (cq_push) begin
-                if (cq_valid[0])
-                    cq_valid[1] <= 1'b1;
-                else
-                    cq_valid[0] <= 1'b1;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (issue_head) begin
-            if (cq_valid[1]) begin
-                cq_queue[0]   <= cq_queue[1];
-                cq_address[0] <= cq_address[1];
-                cq_link[0]    <= cq_link[1];
-                cq_header[0]  <= cq_header[1];
-                cq_ends[0]    <= cq_ends[1];
-                cq_body[0]    <= cq_body[1];
-                cq_new_header[0] <= cq_new_header[1];
-                cq_unread[0]  <= cq_unread[1] || drain_hit[1];
-            end else begin
-                cq_queue[0]   <= queue;
-                cq_address[0] <= current_tail;
-                cq_link[0]    <= take_address;
-                cq_header[0]  <= current_header;
-                cq_ends[0]    <= current_ends;
-                cq_body[0]    <= body;
-                cq_new_header[0] <= header;
-                cq_unread[0]  <= push_unread;
-            end
-        end else if (cq_push && !cq_valid[0]) begin
-            cq_queue[0]   <= queue;
-            cq_address[0] <= current_tail;
-            cq_link[0]    <= take_address;
-            cq_header[0]  <= current_header;
-            cq_ends[0]    <= current_ends;
-            cq_body[0]    <= body;
-            cq_new_header[0] <= header;
-            cq_unread[0]  <= push_unread;
-        end else begin
-            cq_unread[0]  <= cq_unread[0] || drain_hit[0];
-        end
-        if (cq_push && (issue_second || (cq_valid[0] && !cq_issue) || (issue_head && cq_valid[1]))) begin
-            cq_queue[1]   <= queue;
-            cq_address[1] <= current_tail;
-            cq_link[1]    <= take_address;
-            cq_header[1]  <= current_header;
-            cq_ends[1]    <= current_ends;
-            cq_body[1]    <= body;
-            cq_new_header[1] <= header;
-            cq_unread[1]  <= push_unread;
-        end else begin
-            cq_unread[1]  <= cq_unread[1] || drain_hit[1];
-        end
-    end
-
-    // entry taken by this cycle's issue
-    logic [6:0]  issue_queue;
-    logic [10:0] issue_address;
-    logic [10:0] issue_link;
-    logic [16:0] issue_header;
-    logic [3:0]  issue_ends;
-    logic [23:0] issue_body;
-
-    assign issue_queue   = issue_second ? cq_queue[1] : cq_queue[0];
-    assign issue_address = issue_second ? cq_address[1] : cq_address[0];
-    assign issue_link    = issue_second ? cq_link[1] : cq_link[0];
-    assign issue_header  = issue_second ? cq_header[1] : cq_header[0];
-    assign issue_ends    = issue_second ? cq_ends[1] : cq_ends[0];
-    assign issue_body    = issue_second ? cq_body[1] : cq_body[0];
-
-    assign close_valid   = {cq_valid[1], cq_valid[0]};
-    assign close_queue   = {cq_queue[1], cq_queue[0]};
-    assign close_address = {cq_address[1], cq_address[0]};
-
-    // macro write, the slot 0 of a waiting close is written after its read
+    // macro write, one for each append
     logic        write_valid;
     logic [6:0]  write_queue;
     logic [3:0]  write_mask;
+    logic        write_spare;
     logic [95:0] write_slots;
+    logic [31:0] spare_slots;
     logic        previous_valid;
     logic [6:0]  previous_queue;
     logic [3:0]  previous_mask;
+    logic        previous_spare;
     logic [95:0] previous_slots;
-
-    // the new word's first slot of a close issued beside a write waits in the holder for a free
-    // write cycle or for the next append to its queue, which carries it
-    logic        in_write;
-    logic        hold_any;
-    logic        hold_merge;
-    logic [23:0] hold_merge_body;
-    logic        hold_load;
-    logic [6:0]  hold_first_queue;
-    logic [23:0] hold_first_body;
-    logic        hold_take  [HOLD];
-    logic        hold_clear [HOLD];
-
-    // the append carries the slot only when it is written, because the input goes on showing the
-    // last descriptor after the stream has gone idle
-    assign in_write  = proceed && !close_defer;
-    assign hold_load = cq_issue && !(follow_append && in_write) && (in_write || hold_any);
-
-    // a close does not issue while the holder keeps a slot of its queue, so the holder keeps at most
-    // one slot a queue and writes them in order
-    always_comb begin
-        head_held   = 1'b0;
-        second_held = 1'b0;
-        for (int i = 0; i < HOLD; i++) begin
-            head_held   = head_held || (hold_valid[i] && hold_queue[i] == cq_queue[0]);
-            second_held = second_held || (hold_valid[i] && hold_queue[i] == cq_queue[1]);
-        end
-    end
-
-    always_comb begin
-        logic found;
-        logic free_found;
-        hold_any         = 1'b0;
-        hold_full        = 1'b1;
-        hold_merge       = 1'b0;
-        hold_merge_body  = 24'd0;
-        hold_first_queue = 7'd0;
-        hold_first_body  = 24'd0;
-        found            = 1'b0;
-        free_found       = 1'b0;
-        for (int i = 0; i < HOLD; i++) begin
-            hold_any  = hold_any || hold_valid[i];
-            hold_full = hold_full && hold_valid[i];
-            hold_take[i]  = !hold_valid[i] && !free_found;
-            free_found    = free_found || !hold_valid[i];
-            hold_clear[i] = 1'b0;
-            if (hold_valid[i] && hold_queue[i] == queue) begin
-                hold_merge      = 1'b1;
-                hold_merge_body = hold_merge_body | hold_body[i];
-                hold_clear[i]   = in_write;
-            end
-            if (hold_valid[i] && !found) begin
-                hold_first_queue = hold_queue[i];
-                hold_first_body  = hold_body[i];
-                hold_clear[i]    = hold_clear[i] || !in_write;
-            end
-            found = found || hold_valid[i];
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            for (int i = 0; i < HOLD; i++)
-                hold_valid[i] <= 1'b0;
-        end else begin
-            for (int i = 0; i < HOLD; i++) begin
-                if (hold_load && hold_take[i])
-                    hold_valid[i] <= 1'b1;
-                else if (hold_clear[i])
-                    hold_valid[i] <= 1'b0;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < HOLD; i++) begin
-            if (hold_load && hold_take[i]) begin
-                hold_queue[i] <= issue_queue;
-                hold_body[i]  <= issue_body;
-            end
-        end
-    end
+    logic [31:0] previous_spare_slots;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_valid    <= 1'b0;
             previous_valid <= 1'b0;
         end else begin
-            write_valid    <= in_write || cq_issue || hold_any;
+            write_valid    <= proceed;
             previous_valid <= write_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (in_write) begin
-            write_queue <= queue;
-            write_mask  <= write_mask_next | {3'b000, hold_merge || follow_append};
-            if (hold_merge)
-                write_slots <= {write_slots_next[95:24], hold_merge_body};
-            else if (follow_append)
-                write_slots <= {write_slots_next[95:24], cq_body[0]};
-            else
-                write_slots <= write_slots_next;
-        end else if (hold_any) begin
-            write_queue <= hold_first_queue;
-            write_mask  <= 4'b0001;
-            write_slots <= {72'd0, hold_first_body};
-        end else begin
-            write_queue <= issue_queue;
-            write_mask  <= 4'b0001;
-            write_slots <= {72'd0, issue_body};
-        end
-        previous_queue <= write_queue;
-        previous_mask  <= write_mask;
-        previous_slots <= write_slots;
+        write_queue <= queue;
+        write_mask  <= write_mask_next;
+        write_spare <= spare_next;
+        write_slots <= write_slots_next;
+        spare_slots <= spare_slots_next;
+        previous_queue       <= write_queue;
+        previous_mask        <= write_mask;
+        previous_spare       <= write_spare;
+        previous_slots       <= write_slots;
+        previous_spare_slots <= spare_slots;
     end
 
     logic [63:0] low_mask;
     logic [63:0] high_mask;
-    // bits 63:48 of both macros are spare and never read
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [63:0] low_word;
     logic [63:0] high_word;
-    /* verilator lint_on UNUSEDSIGNAL */
 
-    // slots 0 and 1 in the low macro, slots 2 and 3 in the high macro, bits 63:48 unused
-    assign low_mask  = {16'd0, {24{write_mask[1]}}, {24{write_mask[0]}}};
-    assign high_mask = {16'd0, {24{write_mask[3]}}, {24{write_mask[2]}}};
+    // slots 0 and 1 in the low macro, slots 2 and 3 in the high macro, the spare bits 63:48 of both
+    // hold a waiting close's old header, slot ends and link
+    assign low_mask  = {{16{write_spare}}, {24{write_mask[1]}}, {24{write_mask[0]}}};
+    assign high_mask = {{16{write_spare}}, {24{write_mask[3]}}, {24{write_mask[2]}}};
 
     voq_regfile_128x64 u_open_lo (
         .clk           (clk),
         .read_enable   (read_port),
         .read_address  (read_queue),
         .read_data     (low_word),
-        .write_enable  (write_valid && (write_mask[1:0] != 2'b00)),
+        .write_enable  (write_valid && (write_mask[1:0] != 2'b00 || write_spare)),
         .write_address (write_queue),
         .write_mask    (low_mask),
-        .write_data    ({16'd0, write_slots[47:0]})
+        .write_data    ({spare_slots[15:0], write_slots[47:0]})
     );
 
     voq_regfile_128x64 u_open_hi (
@@ -741,56 +575,52 @@ module voq_packer #(
         .read_enable   (read_port),
         .read_address  (read_queue),
         .read_data     (high_word),
-        .write_enable  (write_valid && (write_mask[3:2] != 2'b00)),
+        .write_enable  (write_valid && (write_mask[3:2] != 2'b00 || write_spare)),
         .write_address (write_queue),
         .write_mask    (high_mask),
-        .write_data    ({16'd0, write_slots[95:48]})
+        .write_data    ({spare_slots[31:16], write_slots[95:48]})
     );
 
     // read data with the write of the read cycle merged in
     logic [6:0]  merge_queue;
-    logic        merge_hold;
-    logic [23:0] merge_body;
     logic [95:0] read_slots;
+    logic [31:0] read_spare;
 
     always_ff @(posedge clk) begin
         merge_queue <= read_queue;
-        merge_hold  <= 1'b0;
-        merge_body  <= 24'd0;
-        for (int i = 0; i < HOLD; i++) begin
-            if (hold_valid[i] && hold_queue[i] == read_queue) begin
-                merge_hold <= 1'b1;
-                merge_body <= hold_body[i];
-            end
-        end
     end
 
     always_comb begin
         read_slots = {high_word[47:0], low_word[47:0]};
-        if (merge_hold)
-            read_slots[23:0] = merge_body;
+        read_spare = {high_word[63:48], low_word[63:48]};
         if (previous_valid && previous_queue == merge_queue) begin
             for (int i = 0; i < 4; i++) begin
                 if (previous_mask[i])
                     read_slots[24*i +: 24] = previous_slots[24*i +: 24];
             end
+            if (previous_spare)
+                read_spare = previous_spare_slots;
         end
     end
 
-    // closed word to the bank write buffer
+    // closed word to the bank write buffer, its header, ends and link from the decision when it
+    // issues at once and from the spare bits when it waited
+    logic        p1_stored;
+    logic [10:0] p1_link;
+    logic [3:0]  p1_ends;
+    logic [16:0] p1_header;
+
     always_ff @(posedge clk) begin
         if (!rst_n)
             p1_valid <= 1'b0;
         else
-            p1_valid <= cq_issue || close_now;
+            p1_valid <= close_issue;
     end
 
     always_ff @(posedge clk) begin
-        if (cq_issue) begin
-            p1_address <= issue_address;
-            p1_link    <= issue_link;
-            p1_ends    <= issue_ends;
-            p1_header  <= issue_header;
+        p1_stored <= late_issue;
+        if (late_issue) begin
+            p1_address <= unpacker_port ? open_previous : candidate_previous;
         end else begin
             p1_address <= current_tail;
             p1_link    <= take_address;
@@ -799,48 +629,43 @@ module voq_packer #(
         end
     end
 
-    assign push           = p1_valid;
-    assign push_address   = p1_address;
-    assign push_word      = {p1_link, p1_ends, p1_header, read_slots};
+    assign push         = p1_valid;
+    assign push_address = p1_address;
+    assign push_word    = p1_stored ? {read_spare[26:16], read_spare[30:27], read_spare[31], read_spare[15:0], read_slots}
+                                    : {p1_link, p1_ends, p1_header, read_slots};
 
     // unpacker reads, the view of one word as it stands in the cycle of the read
     logic [1:0]  view_kind;
-    logic        view_fresh;
+    logic        view_lean;
     logic [6:0]  view_queue;
-    logic [16:0] view_header;
-    logic [3:0]  view_ends;
-    logic [10:0] view_link;
     logic [23:0] view_body;
     logic [16:0] open_header;
     logic [3:0]  open_ends;
-
-    logic [16:0] pending_header;
+    logic [10:0] open_link;
 
     assign query_tail = (stage_valid && stage_closes && stage_queue == query_queue) ? stage_tail
                                                                                     : tag_tail[query_queue];
 
     always_ff @(posedge clk) begin
-        view_kind      <= open_kind;
-        view_queue     <= open_queue;
-        view_header    <= cq_header[open_entry];
-        view_ends      <= cq_ends[open_entry];
-        view_link      <= (open_kind == KIND_CLOSING) ? cq_link[open_entry] : 11'd0;
-        view_fresh     <= open_kind == KIND_OPEN && fresh_hit;
-        view_body      <= (open_kind == KIND_OPEN) ? fresh_read : cq_body[open_entry];
-        pending_header <= cq_new_header[open_entry];
+        view_kind  <= open_kind;
+        view_queue <= open_queue;
+        view_lean  <= open_kind == KIND_OPEN && lean;
     end
 
-    // the tags of an open or pending word are read in the cycle after the request, because the
-    // request comes late, and they then hold what that cycle saw with the stage's write
-    assign open_header = (view_kind == KIND_CLOSING) ? view_header : tag_header[view_queue];
-    assign open_ends   = (view_kind == KIND_CLOSING) ? view_ends
+    // the tags and the first slot of an open or pending word are read in the cycle after the request,
+    // because the request comes late, and they then hold what that cycle saw with the stage's write;
+    // a closing word's own header, ends and link come with its slots
+    assign view_body   = tag_first[view_queue];
+    assign open_header = (view_kind == KIND_CLOSING) ? {read_spare[31], read_spare[15:0]} : tag_header[view_queue];
+    assign open_ends   = (view_kind == KIND_CLOSING) ? read_spare[30:27]
                        : ((view_kind == KIND_PENDING) ? 4'b0001 : tag_ends[view_queue]);
+    assign open_link   = (view_kind == KIND_CLOSING) ? read_spare[26:16] : 11'd0;
 
     assign open_last = view_kind != KIND_CLOSING;
-    assign open_word = {view_link, open_ends, open_header,
-                        (view_kind == KIND_PENDING || view_fresh) ? {72'd0, view_body} : read_slots};
+    assign open_word = {open_link, open_ends, open_header,
+                        (view_kind == KIND_PENDING || view_lean) ? {72'd0, view_body} : read_slots};
 
     // the new word behind a closing word, delivered beside it
-    assign pending_word = {11'd0, 4'b0001, pending_header, 72'd0, view_body};
+    assign pending_word = {11'd0, 4'b0001, tag_header[view_queue], 72'd0, view_body};
 
 endmodule

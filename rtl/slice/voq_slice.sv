@@ -66,7 +66,6 @@ module voq_slice #(
     logic [1:0]           open_kind;
     logic [6:0]           open_queue;
     logic                 open_same;
-    logic                 open_entry;
     logic [127:0]         open_word;
     logic                 open_last;
     logic [127:0]         pending_word;
@@ -88,9 +87,17 @@ module voq_slice #(
     logic                 link_write_enable;
     logic [6:0]           link_write_queue;
     logic [22:0]          link_write_data;
-    logic [1:0]           close_valid;
-    logic [13:0]          close_queue;
-    logic [21:0]          close_address;
+    logic                 query_waits;
+    logic [10:0]          query_closing;
+    logic                 close_waiting;
+    logic                 close_urgent;
+    logic                 close_issue;
+    logic [6:0]           close_issue_queue;
+    logic [1:0]           release_check;
+    logic [6:0]           release_queue;
+    logic [1:0]           release_hold;
+    logic                 late_release;
+    logic [10:0]          late_address;
 
     logic                 state_read_enable;
     logic [6:0]           state_read_queue;
@@ -150,13 +157,14 @@ module voq_slice #(
         .open_request    (open_request),
         .open_kind       (open_kind),
         .open_queue      (open_queue),
-        .open_entry      (open_entry),
         .open_same       (open_same),
         .open_word       (open_word),
         .open_last       (open_last),
         .pending_word    (pending_word),
         .query_queue     (query_queue),
         .query_tail      (query_tail),
+        .query_waits     (query_waits),
+        .query_closing   (query_closing),
         .drain_valid     (drain_valid),
         .drain_queue     (drain_queue),
         .drain_address   (drain_address),
@@ -170,9 +178,15 @@ module voq_slice #(
         .tail_update_address (tail_update_address),
         .tail_update_previous (tail_update_previous),
         .tail_update_used     (tail_update_used),
-        .close_valid     (close_valid),
-        .close_queue     (close_queue),
-        .close_address   (close_address)
+        .close_waiting     (close_waiting),
+        .close_urgent      (close_urgent),
+        .close_issue       (close_issue),
+        .close_issue_queue (close_issue_queue),
+        .release_check     (release_check),
+        .release_queue     (release_queue),
+        .release_hold      (release_hold),
+        .late_release      (late_release),
+        .late_address      (late_address)
     );
 
     voq_alloc #(.BANKS(BANKS)) u_alloc (
@@ -187,8 +201,9 @@ module voq_slice #(
         .release_address_0 (release_address_0),
         .release_1         (release_1),
         .release_address_1 (release_address_1),
-        .close_valid       (close_valid),
-        .close_address     (close_address),
+        .release_hold      (release_hold),
+        .late_release      (late_release),
+        .late_address      (late_address),
         .free_words        (free_words),
         .above_reserve     (above_reserve)
     );
@@ -239,7 +254,6 @@ module voq_slice #(
         .open_request       (open_request),
         .open_kind          (open_kind),
         .open_queue         (open_queue),
-        .open_entry         (open_entry),
         .open_same          (open_same),
         .append_queue       (descriptor[47:41]),
         .open_word          (open_word),
@@ -247,6 +261,8 @@ module voq_slice #(
         .pending_word       (pending_word),
         .query_queue        (query_queue),
         .query_tail         (query_tail),
+        .query_waits        (query_waits),
+        .query_closing      (query_closing),
         .drain_valid        (drain_valid),
         .drain_queue        (drain_queue),
         .drain_address      (drain_address),
@@ -263,9 +279,10 @@ module voq_slice #(
         .link_write_enable  (link_write_enable),
         .link_write_queue   (link_write_queue),
         .link_write_data    (link_write_data),
-        .close_valid        (close_valid),
-        .close_queue        (close_queue),
-        .close_address      (close_address),
+        .close_waiting      (close_waiting),
+        .close_urgent       (close_urgent),
+        .close_issue        (close_issue),
+        .close_issue_queue  (close_issue_queue),
         .read_enable        (read_enable),
         .read_row           (read_row),
         .read_word          (read_word),
@@ -274,6 +291,8 @@ module voq_slice #(
         .release_address_0  (release_address_0),
         .release_1          (release_1),
         .release_address_1  (release_address_1),
+        .release_check      (release_check),
+        .release_queue      (release_queue),
         .out_valid          (request_valid),
         .out_data           (request),
         .out_ready          (request_ready),

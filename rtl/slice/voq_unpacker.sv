@@ -20,7 +20,6 @@ module voq_unpacker #(
     output logic                 open_request,
     output logic [1:0]           open_kind,
     output logic [6:0]           open_queue,
-    output logic                 open_entry,
     output logic                 open_same,
     input  logic [6:0]           append_queue,
     input  logic [127:0]         open_word,
@@ -36,6 +35,8 @@ module voq_unpacker #(
     input  logic                 restart,
     input  logic                 close_read,
     input  logic [10:0]          query_tail,
+    input  logic                 query_waits,
+    input  logic [10:0]          query_closing,
     input  logic                 tail_update,
     input  logic [6:0]           tail_update_queue,
     input  logic [10:0]          tail_update_address,
@@ -44,9 +45,10 @@ module voq_unpacker #(
     output logic                 link_write_enable,
     output logic [6:0]           link_write_queue,
     output logic [22:0]          link_write_data,
-    input  logic [1:0]           close_valid,
-    input  logic [13:0]          close_queue,
-    input  logic [21:0]          close_address,
+    input  logic                 close_waiting,
+    input  logic                 close_urgent,
+    input  logic                 close_issue,
+    input  logic [6:0]           close_issue_queue,
     output logic [BANKS-1:0]     read_enable,
     output logic [8*BANKS-1:0]   read_row,
     input  logic [128*BANKS-1:0] read_word,
@@ -55,6 +57,8 @@ module voq_unpacker #(
     output logic [10:0]          release_address_0,
     output logic                 release_1,
     output logic [10:0]          release_address_1,
+    output logic [1:0]           release_check,
+    output logic [6:0]           release_queue,
     output logic                 out_valid,
     output logic [143:0]         out_data,
     input  logic                 out_ready,
@@ -87,39 +91,21 @@ module voq_unpacker #(
         return sum[2:0];
     endfunction
 
-    // open word, closing word in the close queue, new word waiting behind its close, or bank, from the
-    // address compares with the tail and with the close queue's words
-    function automatic logic [2:0] class_of(input logic tail_hit, input logic [1:0] close_hit,
-                                            input logic [6:0] queue, input logic [1:0] cq_valid,
-                                            input logic [13:0] cq_queue);
+    // open word, closing word of the queue's waiting close, new word behind that close, or bank, from
+    // the address compares with the tail and with the waiting close's old word
+    function automatic logic [1:0] class_of(input logic tail_hit, input logic close_hit, input logic waits);
         logic [1:0] kind;
-        logic       entry;
-        kind  = KIND_BANK;
-        entry = 1'b0;
-        if (tail_hit) begin
-            kind = KIND_OPEN;
-            for (int k = 0; k < 2; k++) begin
-                if (cq_valid[k] && cq_queue[7*k +: 7] == queue) begin
-                    kind  = KIND_PENDING;
-                    entry = 1'(k);
-                end
-            end
-        end else begin
-            for (int k = 0; k < 2; k++) begin
-                if (cq_valid[k] && close_hit[k]) begin
-                    kind  = KIND_CLOSING;
-                    entry = 1'(k);
-                end
-            end
-        end
-        return {entry, kind};
+        kind = KIND_BANK;
+        if (tail_hit)
+            kind = waits ? KIND_PENDING : KIND_OPEN;
+        else if (waits && close_hit)
+            kind = KIND_CLOSING;
+        return kind;
     endfunction
 
-    function automatic logic [2:0] classify(input logic [10:0] address, input logic [6:0] queue,
-                                            input logic [10:0] tail, input logic [1:0] cq_valid,
-                                            input logic [13:0] cq_queue, input logic [21:0] cq_address);
-        return class_of(address == tail, {cq_address[21:11] == address, cq_address[10:0] == address},
-                        queue, cq_valid, cq_queue);
+    function automatic logic [1:0] classify(input logic [10:0] address, input logic [10:0] tail,
+                                            input logic waits, input logic [10:0] closing);
+        return class_of(address == tail, address == closing, waits);
     endfunction
 
     // per-queue credit, written a cycle after the burst end and forwarded
@@ -178,7 +164,7 @@ module voq_unpacker #(
             close_recent <= close_read;
     end
 
-    assign close_pressure = close_valid[0] || close_recent;
+    assign close_pressure = close_waiting || close_recent;
 
     // grant register
     logic       granted;
@@ -229,6 +215,8 @@ module voq_unpacker #(
     logic         context_word_equal    [CONTEXTS];
     logic         context_pair          [CONTEXTS];
     logic         context_pair_open     [CONTEXTS];
+    logic         context_waits         [CONTEXTS];
+    logic [10:0]  context_closing       [CONTEXTS];
     logic         context_close_seen    [CONTEXTS];
     logic         context_close_known   [CONTEXTS];
     logic [10:0]  context_close_word    [CONTEXTS];
@@ -282,9 +270,9 @@ module voq_unpacker #(
     logic [2:0]   arrive_used    [CONTEXTS];
     logic [2:0]   pair_used      [CONTEXTS];
     logic         arrive_tail    [CONTEXTS];
-    logic [1:0]   arrive_close   [CONTEXTS];
+    logic         arrive_close   [CONTEXTS];
     logic         pair_tail      [CONTEXTS];
-    logic [1:0]   pair_close     [CONTEXTS];
+    logic         pair_close     [CONTEXTS];
     logic         arrive_reaches [CONTEXTS];
 
     always_comb begin
@@ -328,7 +316,7 @@ module voq_unpacker #(
         logic [10:0] source_link    [BANKS + 1];
         logic [3:0]  source_ends    [BANKS + 1];
         logic        source_tail    [BANKS + 1][CONTEXTS];
-        logic [1:0]  source_close   [BANKS + 1];
+        logic        source_close   [BANKS + 1][CONTEXTS];
         logic        source_reaches [BANKS + 1][CONTEXTS];
         for (int b = 0; b < BANKS; b++) begin
             source_link[b] = read_word[128*b+117 +: 11];
@@ -337,9 +325,9 @@ module voq_unpacker #(
         source_link[BANKS] = open_word[127:117];
         source_ends[BANKS] = open_word[116:113];
         for (int s = 0; s <= BANKS; s++) begin
-            source_close[s] = {close_address[21:11] == source_link[s], close_address[10:0] == source_link[s]};
             for (int i = 0; i < CONTEXTS; i++) begin
                 source_tail[s][i]    = source_link[s] == context_tail[i];
+                source_close[s][i]   = source_link[s] == context_closing[i];
                 source_reaches[s][i] = (source_ends[s][3] && context_offset[i] != 3'd0)
                                     || context_offset[i] >= used_slots(source_ends[s]);
             end
@@ -351,21 +339,20 @@ module voq_unpacker #(
             pair_none       = !context_pair_open[i] && context_pair_address[i][10:8] >= 3'(BANKS);
             arrive_tail[i]  = (arrive_none && context_tail[i] == 11'd0)
                            || (context_flight_port[i] == PORT_OPEN && source_tail[BANKS][i]);
-            arrive_close[i] = {2{arrive_none}} & {close_address[21:11] == 11'd0, close_address[10:0] == 11'd0}
-                            | {2{context_flight_port[i] == PORT_OPEN}} & source_close[BANKS];
+            arrive_close[i] = (arrive_none && context_closing[i] == 11'd0)
+                           || (context_flight_port[i] == PORT_OPEN && source_close[BANKS][i]);
             pair_tail[i]    = (pair_none && context_tail[i] == 11'd0) || (context_pair_open[i] && source_tail[BANKS][i]);
-            pair_close[i]   = {2{pair_none}} & {close_address[21:11] == 11'd0, close_address[10:0] == 11'd0}
-                            | {2{context_pair_open[i]}} & source_close[BANKS];
+            pair_close[i]   = (pair_none && context_closing[i] == 11'd0) || (context_pair_open[i] && source_close[BANKS][i]);
             // a word from no bank is the open word, as in arrive_word
             arrive_reaches[i] = context_flight_port[i] >= 3'(BANKS) && source_reaches[BANKS][i];
             for (int b = 0; b < BANKS; b++) begin
                 arrive_reaches[i] = arrive_reaches[i] || (context_flight_port[i] == 3'(b) && source_reaches[b][i]);
                 arrive_tail[i]  = arrive_tail[i] || (context_flight_port[i] == 3'(b) && source_tail[b][i]);
-                arrive_close[i] = arrive_close[i] | ({2{context_flight_port[i] == 3'(b)}} & source_close[b]);
+                arrive_close[i] = arrive_close[i] || (context_flight_port[i] == 3'(b) && source_close[b][i]);
                 pair_tail[i]    = pair_tail[i] || (!context_pair_open[i] && context_pair_address[i][10:8] == 3'(b)
                                                    && source_tail[b][i]);
-                pair_close[i]   = pair_close[i] | ({2{!context_pair_open[i] && context_pair_address[i][10:8] == 3'(b)}}
-                                                   & source_close[b]);
+                pair_close[i]   = pair_close[i] || (!context_pair_open[i] && context_pair_address[i][10:8] == 3'(b)
+                                                    && source_close[b][i]);
             end
         end
     end
@@ -490,7 +477,7 @@ module voq_unpacker #(
     logic        want_urgent  [CONTEXTS];
     logic        marked       [CONTEXTS];
     logic [2:0]  want_port    [CONTEXTS];
-    logic [2:0]  want_class   [CONTEXTS];
+    logic [1:0]  want_class   [CONTEXTS];
     logic        launching    [CONTEXTS];
     logic        follow_want  [CONTEXTS];
     logic [2:0]  chain_held   [CONTEXTS];
@@ -519,9 +506,9 @@ module voq_unpacker #(
             logic         link_arrives;
             logic         link_paired;
             logic         address_link;
-            logic [2:0]   registered_class;
-            logic [2:0]   arrive_class;
-            logic [2:0]   pair_class;
+            logic [1:0]   registered_class;
+            logic [1:0]   arrive_class;
+            logic [1:0]   pair_class;
             age        = context_age[i];
             // a running burst that holds the open word can end at any request
             launching[i] = (active && age == 3'd1 && (remaining <= 4'd1 || (window_open & window_valid) != 4'd0))
@@ -633,10 +620,9 @@ module voq_unpacker #(
                              && context_close_known[i] && context_close_word[i] == context_head[i]
                              && context_word_valid[i] == 2'b00 && !context_pair_due[i] && !arrive_pair[i];
             // each candidate is classed on its own and the class selected like the address
-            registered_class = classify(want_address[i], context_queue[i], context_tail[i],
-                                        close_valid, close_queue, close_address);
-            arrive_class     = class_of(arrive_tail[i], arrive_close[i], context_queue[i], close_valid, close_queue);
-            pair_class       = class_of(pair_tail[i], pair_close[i], context_queue[i], close_valid, close_queue);
+            registered_class = classify(want_address[i], context_tail[i], context_waits[i], context_closing[i]);
+            arrive_class     = class_of(arrive_tail[i], arrive_close[i], context_waits[i]);
+            pair_class       = class_of(pair_tail[i], pair_close[i], context_waits[i]);
             want_class[i] = registered_class;
             if (address_link && link_paired) begin
                 want_address[i] = pair_link[i];
@@ -751,7 +737,7 @@ module voq_unpacker #(
     logic        new_follow;
     logic [10:0] new_head;
     logic [2:0]  new_credit;
-    logic [2:0]  new_class;
+    logic [1:0]  new_class;
     logic [2:0]  new_port;
     logic        new_want;
     logic [10:0] new_tail;
@@ -765,7 +751,7 @@ module voq_unpacker #(
 
     assign new_head    = state_now[13:3];
     assign new_credit  = (table_write && table_queue == grant_queue) ? table_credit : credit_table[grant_queue];
-    assign new_class   = classify(new_head, grant_queue, query_tail, close_valid, close_queue, close_address);
+    assign new_class   = classify(new_head, query_tail, query_waits, query_closing);
     assign new_port    = (new_class[1:0] == KIND_BANK) ? new_head[10:8] : PORT_OPEN;
     assign new_tail    = (tail_update && tail_update_queue == grant_queue) ? tail_update_address : query_tail;
 
@@ -800,18 +786,17 @@ module voq_unpacker #(
         end
     end
 
-    logic [2:0] new_link_class;
+    logic [1:0] new_link_class;
     logic [2:0] new_pair_port;
     logic       new_pair;
     logic       new_pending;
 
     // each source of the link is classed on its own, so that the record's compares do not follow the macro
-    assign new_link_class = record_head ? classify(record_link, grant_queue, query_tail, close_valid, close_queue, close_address)
-                          : (delayed_head ? classify(delayed_link, grant_queue, query_tail, close_valid, close_queue, close_address)
-                                       : classify(state_now[24:14], grant_queue, query_tail, close_valid, close_queue, close_address));
+    assign new_link_class = record_head ? classify(record_link, query_tail, query_waits, query_closing)
+                          : (delayed_head ? classify(delayed_link, query_tail, query_waits, query_closing)
+                                       : classify(state_now[24:14], query_tail, query_waits, query_closing));
     assign new_pair_port  = (new_link_class[1:0] == KIND_BANK) ? new_link[10:8] : PORT_OPEN;
-    assign new_pending    = new_known && new_class[1:0] == KIND_CLOSING && new_link_class[1:0] == KIND_PENDING
-                         && new_class[2] == new_link_class[2];
+    assign new_pending    = new_known && new_class[1:0] == KIND_CLOSING && new_link_class[1:0] == KIND_PENDING;
     assign new_pair       = new_known && new_class[1:0] != KIND_OPEN && new_class[1:0] != KIND_PENDING
                          && new_pair_port != new_port;
 
@@ -838,14 +823,14 @@ module voq_unpacker #(
     logic        follow_active;
     logic        follow_owner [CONTEXTS];
     logic [10:0] follow_address;
-    logic [2:0]  follow_class;
+    logic [1:0]  follow_class;
     logic [2:0]  follow_port;
 
     always_comb begin
         follow_request = 1'b0;
         follow_active  = 1'b0;
         follow_address = 11'd0;
-        follow_class   = 3'd0;
+        follow_class   = 2'd0;
         for (int i = 0; i < CONTEXTS; i++) begin
             follow_request = follow_request | follow_want[i];
             follow_active  = follow_active | (follow_want[i] && is_active[i]);
@@ -853,9 +838,9 @@ module voq_unpacker #(
         for (int i = 0; i < CONTEXTS; i++) begin
             follow_owner[i] = follow_want[i] && (is_active[i] || !follow_active);
             follow_address  = follow_address | ({11{follow_owner[i]}} & (follow_copy[i] ? context_copy_link[i] : context_close_link[i]));
-            follow_class    = follow_class | ({3{follow_owner[i]}} & classify(follow_copy[i] ? context_copy_link[i] : context_close_link[i],
-                                                                              context_queue[i], context_tail[i],
-                                                                              close_valid, close_queue, close_address));
+            follow_class    = follow_class | ({2{follow_owner[i]}} & classify(follow_copy[i] ? context_copy_link[i] : context_close_link[i],
+                                                                              context_tail[i], context_waits[i],
+                                                                              context_closing[i]));
         end
         follow_port = (follow_class[1:0] == KIND_BANK) ? follow_address[10:8] : PORT_OPEN;
     end
@@ -917,7 +902,7 @@ module voq_unpacker #(
     // the word after the running burst's refresh goes before the reads of every later burst
     always_comb begin
         follow_claim = (follow_request && follow_active) ? (8'd1 << follow_port) : 8'd0;
-        if (close_valid[1])
+        if (close_urgent)
             follow_claim[PORT_OPEN] = 1'b0;
         active_want = 8'd0;
         for (int i = 0; i < CONTEXTS; i++)
@@ -951,10 +936,10 @@ module voq_unpacker #(
             context_grant[i] = want_onehot[i] & ~blocked;
             granted_read[i]  = context_grant[i] != 8'd0;
         end
-        // with the close queue full, a head read of the open word gives the port to the oldest close
-        // for one cycle, which the head read's cycle of slack covers
+        // while an append waits for its queue's close, a head read of the open word gives the port to
+        // that close for one cycle, which the head read's cycle of slack covers
         new_grant = new_want ? (new_onehot & ~urgent_ports & ~follow_claim) : 8'd0;
-        if (close_valid[1])
+        if (close_urgent)
             new_grant[PORT_OPEN] = 1'b0;
         new_granted = new_grant != 8'd0;
     end
@@ -981,8 +966,7 @@ module voq_unpacker #(
     always_comb begin
         follow_pending = 1'b0;
         for (int i = 0; i < CONTEXTS; i++)
-            follow_pending = follow_pending | (follow_owner[i] && granted_read[i] && want_class[i][1:0] == KIND_CLOSING
-                                               && want_class[i][2] == follow_class[2]);
+            follow_pending = follow_pending | (follow_owner[i] && granted_read[i] && want_class[i][1:0] == KIND_CLOSING);
         follow_pending = follow_pending && follow_class[1:0] == KIND_PENDING;
     end
 
@@ -996,7 +980,7 @@ module voq_unpacker #(
         // an open second word yields to waiting closes only while its head read goes ahead from slot
         // zero, because a head that has lost its bank, or one read at a later offset, may hold no slot
         // left, and the first request then needs both words
-        if (new_granted ? (close_pressure && new_offset == 3'd0) : close_valid[1])
+        if (new_granted ? (close_pressure && new_offset == 3'd0) : close_urgent)
             new_link_grant[PORT_OPEN] = 1'b0;
         new_link_granted = new_link_grant != 8'd0;
         port_used = port_used | new_link_grant;
@@ -1008,7 +992,7 @@ module voq_unpacker #(
             follow_grant = follow_claim & ~active_want;
         else if (follow_request && follow_refresh_granted)
             follow_grant = (8'd1 << follow_port) & ~port_used;
-        if (close_valid[1])
+        if (close_urgent)
             follow_grant[PORT_OPEN] = 1'b0;
         follow_granted = follow_grant != 8'd0 || follow_pending;
         port_used = port_used | follow_grant;
@@ -1046,19 +1030,15 @@ module voq_unpacker #(
         logic context_open;
         context_open = 1'b0;
         open_kind    = 2'd0;
-        open_entry   = 1'b0;
         open_queue   = 7'd0;
         for (int i = 0; i < CONTEXTS; i++) begin
             context_open = context_open || context_grant[i][PORT_OPEN];
             open_kind    = open_kind  | ({2{context_grant[i][PORT_OPEN]}} & want_class[i][1:0]);
-            open_entry   = open_entry | (context_grant[i][PORT_OPEN] & want_class[i][2]);
             open_queue   = open_queue | ({7{context_grant[i][PORT_OPEN]}} & context_queue[i]);
         end
         open_kind    = open_kind  | ({2{new_grant[PORT_OPEN]}} & new_class[1:0])
                                   | ({2{new_link_grant[PORT_OPEN]}} & new_link_class[1:0])
                                   | ({2{follow_grant[PORT_OPEN]}} & follow_class[1:0]);
-        open_entry   = open_entry | (new_grant[PORT_OPEN] & new_class[2]) | (new_link_grant[PORT_OPEN] & new_link_class[2])
-                                  | (follow_grant[PORT_OPEN] & follow_class[2]);
         context_open = context_open || follow_grant[PORT_OPEN];
         for (int i = 0; i < CONTEXTS; i++)
             open_queue = open_queue | ({7{follow_grant[PORT_OPEN] && follow_owner[i]}} & context_queue[i]);
@@ -1292,6 +1272,18 @@ module voq_unpacker #(
     assign release_address_0 = window_address[0];
     assign release_1         = shift == 2'd2 || end_past;
     assign release_address_1 = (shift == 2'd2) ? window_address[1] : after_address[0];
+
+    // a released word that is its queue's waiting close, or the word that closes in this cycle, is
+    // marked, so that the packer holds it until that close has issued
+    logic release_closing_0;
+    logic release_closing_1;
+
+    assign release_queue     = context_queue[ring_head];
+    assign release_closing_0 = (context_waits[ring_head] && release_address_0 == context_closing[ring_head])
+                            || (tail_update && tail_update_queue == release_queue && tail_update_previous == release_address_0);
+    assign release_closing_1 = (context_waits[ring_head] && release_address_1 == context_closing[ring_head])
+                            || (tail_update && tail_update_queue == release_queue && tail_update_previous == release_address_1);
+    assign release_check     = {release_1 && release_closing_1, release_0 && release_closing_0};
 
     // burst end, with credit carried only from an empty answer
     logic [2:0]  empty_credit;
@@ -1873,6 +1865,27 @@ module voq_unpacker #(
         logic close_here;
 
         assign close_here = tail_update && tail_update_queue == (creating ? grant_queue : context_queue[i]);
+
+        // waiting close of the queue and its old word, as the packer holds them
+        logic waits_queue;
+        logic issued;
+
+        assign waits_queue = creating ? query_waits : context_waits[i];
+        assign issued      = close_issue && close_issue_queue == (creating ? grant_queue : context_queue[i]);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n)
+                context_waits[i] <= 1'b0;
+            else
+                context_waits[i] <= (waits_queue || close_here) && !issued;
+        end
+
+        always_ff @(posedge clk) begin
+            if (close_here)
+                context_closing[i] <= tail_update_previous;
+            else if (creating)
+                context_closing[i] <= query_closing;
+        end
 
         // first close of the queue since the context's last read of the open-word port, which is the
         // close of the word that read returned as open; a burst that joins or takes over the words of
