@@ -606,6 +606,8 @@ module voq_packer #(
     // closed word to the bank write buffer, its header, ends and link from the decision when it
     // issues at once and from the spare bits when it waited
     logic        p1_stored;
+    logic        p1_lean;
+    logic [23:0] p1_first;
     logic [10:0] p1_link;
     logic [3:0]  p1_ends;
     logic [16:0] p1_header;
@@ -617,8 +619,12 @@ module voq_packer #(
             p1_valid <= close_issue;
     end
 
+    // a word closed at its first slot, as at a wrap in revision aging, has that slot only in the copy
+    // when its close issues at once, since the close's own write comes a cycle after the read
     always_ff @(posedge clk) begin
         p1_stored <= late_issue;
+        p1_lean   <= !late_issue && used == 3'd1;
+        p1_first  <= current_first;
         if (late_issue) begin
             p1_address <= unpacker_port ? open_previous : candidate_previous;
         end else begin
@@ -632,7 +638,7 @@ module voq_packer #(
     assign push         = p1_valid;
     assign push_address = p1_address;
     assign push_word    = p1_stored ? {read_spare[26:16], read_spare[30:27], read_spare[31], read_spare[15:0], read_slots}
-                                    : {p1_link, p1_ends, p1_header, read_slots};
+                                    : {p1_link, p1_ends, p1_header, read_slots[95:24], p1_lean ? p1_first : read_slots[23:0]};
 
     // unpacker reads, the view of one word as it stands in the cycle of the read
     logic [1:0]  view_kind;
