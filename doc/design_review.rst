@@ -17,7 +17,7 @@ Bench runs are named by their ``+test=`` plusarg in ``design.json``.
    * - R1
      - 100 queues each hold a full open word and one descriptor a cycle arrives for queues 0, 1, 2 and so on. Every descriptor closes a word, and with closes using the open-word read port and the state macro a grant waited about 100 cycles for its reads.
      - serious
-     - The packer keeps each queue's tail address in its tags and never reads the state macro. The burst wins the open-word read port and a displaced close waits in a two-entry close queue. ``enq_ready`` drops only when the input skid or the close queue is full or the free words reach the reserve. A read of a word still in a bank write buffer is served from the buffer.
+     - The packer keeps each queue's tail address in its tags and never reads the state macro. The burst wins the open-word read port and a displaced close waits for a free port cycle, at most one a queue (in a two-entry close queue up to ``3c18e63``). ``enq_ready`` drops only when the input skid is full or the free words reach the reserve. A read of a word still in a bank write buffer is served from the buffer.
      - bench run ``closes``
    * - R2
      - Grant A (4 cells) is accepted in cycle 0 and sends in cycles 5 to 8. Grant B, accepted in cycle 1 into a second queue entry in the slice, cannot send before cycle 9. Bursts run one after another gave about 4 requests in 8 cycles.

@@ -175,7 +175,7 @@ Latency and throughput
 Figure                                                     Value
 ========================================================== =========================
 slice grant accepted to first request at the slice port    at most 6 cycles with req_ready high, 5 when the slice is idle
-descriptors accepted per slice                             one per cycle while no word close waits
+descriptors accepted per slice                             one per cycle
 requests issued per slice                                  one per cycle while a burst has cells left
 ========================================================== =========================
 
@@ -183,7 +183,7 @@ The slice accepts a grant only when its first request can leave within 6 cycles,
 
 A grant accepted in cycle a sends its first request at the slice port no later than cycle a+6, counted while ``req_ready`` is high. When the slice is idle in cycle a, which means that every burst accepted before a has sent its last request at the slice port by cycle a, the first request leaves no later than a+5. When the grant was accepted at least five cycles before the previous burst's last request, its first request follows that request without an idle cycle. Because P only moves earlier when a burst ends early, a grant waiting at the port is taken in the first cycle that the admission rule allows.
 
-Above the reserve (see `Capacity`_), a slice takes one descriptor in every cycle while no word close waits in its close queue. A close reads the slots of its queue's open word through the read port that also serves the bursts' reads of open words, and a burst's read goes first. A close that finds the port taken, or the write buffer of its bank full, waits in the close queue, which holds two closes. A descriptor for a queue whose close waits is taken no earlier than the cycle in which that close leaves the queue. A close that must wait while both entries are full, and neither leaves in that cycle, is not taken in that cycle. The port serves one read a cycle, so while a word closes in every cycle the close queue does not empty, and once both entries are full each burst's read of an open word costs one cycle, unless it reads the word that closes in that cycle. A burst's read takes no port, which then serves a close, when the word holds only its first slot and is one of the last eight words started, or when it is the open word of the queue of the grant that the slice accepted last and holds no descriptor, or only descriptors already sent with none appended since.
+Above the reserve (see `Capacity`_), a slice takes one descriptor in every cycle, except a descriptor for a queue whose last word close has not yet read its word. A close reads the slots of its queue's open word through the read port that also serves the bursts' reads of open words, and a burst's read goes first. A close that finds the port taken, or the write buffer of its bank full, waits, and each queue has at most one waiting close. Waiting closes take the port in the cycles that the bursts leave free, the close of the queue whose descriptor waits at the slice's input first and the others in turn by queue number from the one after the queue last served, so no close waits longer than the bursts' reads hold the port. A descriptor for a queue whose close waits is taken no earlier than the cycle after that close has read its word. A burst's read takes no port when the word holds no descriptor or only its first slot, when it is the new word behind a waiting close, or when it holds only descriptors already sent with none appended since.
 
 Capacity
 ~~~~~~~~
@@ -342,7 +342,7 @@ Meeting requests
 Requests that meet                                                  Outcome
 =================================================================== =============================================================================================
 enqueue and grant for one queue in one cycle at the slice           the descriptor is visible to a later grant per `Visibility`_; this grant may or may not send it
-a word close and an open-word read by the burst                     the burst's read goes first; the close waits in the close queue and the descriptor order holds; a read that needs no port (see `Latency and throughput`_) leaves it to the close; the close of an open word whose every descriptor has been sent, with none appended since, reads nothing and does not wait
+a word close and an open-word read by the burst                     the burst's read goes first; the close waits for a free port cycle and the descriptor order holds; a read that needs no port (see `Latency and throughput`_) leaves it to the close; the close of an open word whose every descriptor has been sent, with none appended since, reads nothing and issues in its own cycle unless a waiting close issues in that cycle
 a bank read and a bank write to one bank in one cycle               the read goes first; the write waits in the bank's write buffer, and reads of it are served from there
 a configuration response and slice 0's request on lane 0            the response goes first
 two grants for one slice in one cycle at the top                    stream 0's first

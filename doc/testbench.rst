@@ -89,7 +89,7 @@ Closes beside open-word reads
 
 The closes run ends with two cases of open-word reads. In the first, streams 0 to 3 each feed a slice of their own with one descriptor a cycle, rotating over the slice's 128 queues, with flags 0 and pages 11, 12 and 13 in turn from one round to the next, and lengths drawn from 1 to 199 bytes. Each word then holds two descriptors, and every other round closes a word with each descriptor. Both grant streams offer 4-cell grants back to back, each for a queue of slices 0 to 3, drawn at random, that holds three or more descriptors and has no grant outstanding, so the bursts read open words while the words close. In the second case every stream feeds a slice of its own over 8 queues, one descriptor a cycle with a new header in 30% of them, and the grants go to those queues once they hold a descriptor. ``EPOCH_PERIOD`` is 0xFFFFF throughout.
 
-After four rounds of its queues each case counts, over 1,536 and 1,000 cycles, the cycles in which each stream offers a descriptor and the descriptors that it transfers. A stream that does not transfer a descriptor in every cycle in which it offers one fails the run, and a stream that offered in fewer cycles than counted is a bench error. As a run of its own, without the holder of four entries (RTL of ``5897264``), the four slices of the first case take 1,430 to 1,486 descriptors in 1,536 offered cycles, and three of the second case 999 in 1,000. Run as the last part of the closes run, after a reset, with the holder the first case takes 1,451 to 1,494 (94.5% to 97.3%) and the second takes 999 in 1,000 on slices 5 and 7, so the closes run fails and is listed.
+After four rounds of its queues each case counts, over 1,536 and 1,000 cycles, the cycles in which each stream offers a descriptor and the descriptors that it transfers. A stream that does not transfer a descriptor in every cycle in which it offers one fails the run, and a stream that offered in fewer cycles than counted is a bench error. With the RTL of ``3c18e63``, whose close queue held two closes, the first case took 1,451 to 1,494 descriptors in 1,536 offered cycles (94.5% to 97.3%) and the second 999 in 1,000 on slices 5 and 7, so the closes run failed. With the waiting closes kept per queue (RTL of ``61e764c``) every stream of both cases transfers a descriptor in every offered cycle, 1,536 of 1,536 and 1,000 of 1,000.
 
 Closes beside bank reads
 ------------------------
@@ -101,18 +101,18 @@ After reset the slice places the first words of queues 8r + b and 8r + b + 4 in 
 Closes behind a second word
 ---------------------------
 
-The ``race`` run ends on slice 1, which it has not used before. Each of four linked queues (12r + 6) gets eleven one-slot descriptors, which fill a head word and a second word and leave three slots in its open word. A closing queue (12r + 7) gets three slots in its open word, and a reading queue (12r + 8) two descriptors of 200 bytes. For each linked queue in turn, a descriptor with a new header closes the open word of the closing queue, and the next one closes the open word of the linked queue. A 1-cell grant for the reading queue and a 4-cell grant for the linked queue follow r + 1 cycles later. The reading burst takes the open-word read port for its head, so the first close waits in the close queue and the second waits behind it. The linked grant reads its head and second word together, and as they arrive its burst is next to start and wants the word after them. That word must be read through the close queue, because its bank row has not been written yet.
+The ``race`` run ends on slice 1, which it has not used before. Each of four linked queues (12r + 6) gets eleven one-slot descriptors, which fill a head word and a second word and leave three slots in its open word. A closing queue (12r + 7) gets three slots in its open word, and a reading queue (12r + 8) two descriptors of 200 bytes. For each linked queue in turn, a descriptor with a new header closes the open word of the closing queue, and the next one closes the open word of the linked queue. A 1-cell grant for the reading queue and a 4-cell grant for the linked queue follow r + 1 cycles later. The reading burst takes the open-word read port for its head, so both closes wait. The linked grant reads its head and second word together, and as they arrive its burst is next to start and wants the word after them. That word must be read as a closing word from the open-word macros, because its bank row has not been written yet.
 
-Before each case, 1-cell grants for the empty queues 120 to 127 bring the number of grants that slice 1 has accepted to the value that places the linked grant in grant context 5, since the slice takes its contexts in turn. With the RTL of this bench the second words of queues 18, 30 and 42 are in bank 3, and in the case of queue 18 the arrival meets the waiting close (see Coverage and mutants). The specification leaves the placement of words and the use of contexts free, so the case keeps its purpose only while the RTL places words and grants in this way.
+Before each case, 1-cell grants for the empty queues 120 to 127 bring the number of grants that slice 1 has accepted to the value that places the linked grant in grant context 5, since the slice takes its contexts in turn. With the RTL of ``3c18e63`` the second words of queues 18, 30 and 42 are in bank 3, and in the case of queue 18 the arrival meets the waiting close (see Coverage and mutants). The specification leaves the placement of words and the use of contexts free, so the case keeps its purpose only while the RTL places words and grants in this way.
 
 Closes behind a held slot
 -------------------------
 
-The ``race`` run then turns to slices 2 to 7, each fed by its own stream. In each slice the reading queues 0 to 7 hold two descriptors of 200 bytes in their open words, and queues 8 and 9 and the starting queues 16 to 27 hold three slots each. Eight 1-cell grants for the reading queues and one for queue 9 are queued, and the slice's stream follows two cycles later, one descriptor a cycle. On slice s it offers s - 2 appends to the fresh queues 32 to 47, closes of queues 8 and 9, fourteen more appends, and three descriptors with a new header for each starting queue, which close its open word and then the word that this close started. The reading bursts take the open-word read port for their heads, so both closes wait in the close queue. The first issues beside an append, and its new word's first slot waits in the holder, which keeps the second close waiting as long as a descriptor arrives every cycle. The burst of queue 9 reads the waiting close's word, sends it and frees its row, and the starting queues' closes take that row again and write it before the waiting close does. The final drain reads the newer word, which the late write of the waiting close must not have replaced.
+The ``race`` run then turns to slices 2 to 7, each fed by its own stream. In each slice the reading queues 0 to 7 hold two descriptors of 200 bytes in their open words, and queues 8 and 9 and the starting queues 16 to 27 hold three slots each. Eight 1-cell grants for the reading queues and one for queue 9 are queued, and the slice's stream follows two cycles later, one descriptor a cycle. On slice s it offers s - 2 appends to the fresh queues 32 to 47, closes of queues 8 and 9, fourteen more appends, and three descriptors with a new header for each starting queue, which close its open word and then the word that this close started. The reading bursts take the open-word read port for their heads, so both closes wait. With the RTL of ``3c18e63`` the first issued beside an append, and its new word's first slot waited in a holder of four entries, which kept the second close waiting as long as a descriptor arrived every cycle. The burst of queue 9 reads the waiting close's word, sends it and frees its row, and the starting queues' closes take that row again and write it before the waiting close does. The final drain reads the newer word, which the late write of the waiting close must not have replaced.
 
-With the RTL of this bench the closes meet the reading bursts on slices 2 to 4, where queue 9's burst frees row 2 of bank 1, queue 9's first word, while that word's close waits. An allocator that makes the row free at once gives it to queue 27, which then sends queue 9's descriptors in place of its own, so the run fails. The specification leaves the placement of words free, so the case keeps its purpose only while the RTL places words and issues closes in this way.
+With the RTL of ``3c18e63`` the closes meet the reading bursts on slices 2 to 4, where queue 9's burst frees row 2 of bank 1, queue 9's first word, while that word's close waits. An allocator that makes the row free at once gives it to queue 27, which then sends queue 9's descriptors in place of its own, so the run fails. The specification leaves the placement of words free, so the case keeps its purpose only while the RTL places words and issues closes in this way.
 
-The run ends with three rounds on slices 2 to 7 in which two closes wait for the reading bursts, the first issues beside an append, and a third close is the stream's last descriptor, so that it issues after the stream has gone idle while the holder still keeps a slot. A later append and a 4-cell grant of its queue must send the new word's first descriptor, and with the RTL of this bench the idle issue meets a held slot on slice 5 in the first round and on slice 3 in the third.
+The run ends with three rounds on slices 2 to 7 in which two closes wait for the reading bursts, the first issues beside an append, and a third close is the stream's last descriptor, so that it issues after the stream has gone idle. A later append and a 4-cell grant of its queue must send the new word's first descriptor. With the RTL of ``3c18e63`` the idle issue met a slot still kept in the holder on slice 5 in the first round and on slice 3 in the third.
 
 Grant enable during bursts
 --------------------------
@@ -166,9 +166,9 @@ The scoreboard learns of a write to ``EPOCH_PERIOD`` only from its response, whi
 Enqueue rate beside open-word reads
 -----------------------------------
 
-The test ``open_reads_rate`` is selected by ``+test=open_reads_rate`` but is not one of the runs of ``design.json``, and ``make bench-open-reads-rate`` builds the bench and runs it. Streams 0 to 3 each feed a slice of their own with one descriptor a cycle, rotating over the slice's 128 queues. A queue's descriptors take three headers in turn, so each word holds two descriptors and every other round closes a word with each descriptor. 4-cell grants for queues that hold three or more descriptors are offered on both grant streams, so the bursts read open words while the words close. The one open-word read port serves the closes and these reads, so the close queue fills and each further read costs the slice an enqueue cycle, as the interface specification states under Latency and throughput. The rate is therefore a known miss of one descriptor a cycle.
+The test ``open_reads_rate`` is selected by ``+test=open_reads_rate`` but is not one of the runs of ``design.json``, and ``make bench-open-reads-rate`` builds the bench and runs it. Streams 0 to 3 each feed a slice of their own with one descriptor a cycle, rotating over the slice's 128 queues. A queue's descriptors take three headers in turn, so each word holds two descriptors and every other round closes a word with each descriptor. 4-cell grants for queues that hold three or more descriptors are offered on both grant streams, so the bursts read open words while the words close. The one open-word read port serves the closes and these reads, so closes wait while the bursts read, and the slice must still take a descriptor in every offered cycle (interface specification, Latency and throughput).
 
-After four rounds the test counts, over 6,000 cycles, the cycles in which each stream offers a descriptor and the descriptors that it transfers. It prints ``FIGURE open_reads_enqueue_pct_n`` for stream and slice n and ``FIGURE open_reads_enqueue_pct`` for the lowest of the four, with no bound. It fails on the scoreboard's checks, the final drain and the ``FREE_WORDS`` reads, as every run does, and reports a bench error when a stream did not offer a descriptor in every counted cycle. With the RTL of ``709ae4d`` each of the four slices takes 88.33% of the offered cycles (5,300 descriptors in 6,000 cycles).
+After four rounds the test counts, over 6,000 cycles, the cycles in which each stream offers a descriptor and the descriptors that it transfers. It prints ``FIGURE open_reads_enqueue_pct_n`` for stream and slice n and ``FIGURE open_reads_enqueue_pct`` for the lowest of the four, with no bound. It fails on the scoreboard's checks, the final drain and the ``FREE_WORDS`` reads, as every run does, and reports a bench error when a stream did not offer a descriptor in every counted cycle. With the RTL of ``709ae4d`` each of the four slices took 88.33% of the offered cycles (5,300 descriptors in 6,000 cycles), and with the RTL of ``61e764c`` each takes 100% (6,000 in 6,000).
 
 Coverage and mutants
 --------------------
@@ -353,7 +353,7 @@ The cases of ``aging_wait`` run on slice 4 with epochs of 16 cycles. A queue's o
 
 The bench's epoch model cannot place the epoch once it has run at one cycle an epoch, so drop flags under a limit after ``linked word ages`` go unjudged, and that case comes last.
 
-In each group of ``aging_renew``, X closes its queue's word of three slots in the last cycles before a wrap, while 1-cell bursts of two other queues read their open words. Its close then waits in the close queue and can issue beside the next descriptor, of another queue, which leaves X's body in the packer's holder. Z, the queue's first descriptor after the wrap, closes the word of X at once, W joins the word of Z, and a 4-cell grant 51 cycles later sends the queue. The cycle of X is swept over three settings and the delay of the two grants over twelve, one group a setting.
+In each group of ``aging_renew``, X closes its queue's word of three slots in the last cycles before a wrap, while 1-cell bursts of two other queues read their open words. Its close then waits, and with the RTL of ``3c18e63`` could issue beside the next descriptor, of another queue, which left X's body in the packer's holder. With the waiting closes kept per queue, X's body stays in its queue's first-slot copy. Z, the queue's first descriptor after the wrap, closes the word of X at once, W joins the word of Z, and a 4-cell grant 51 cycles later sends the queue. The cycle of X is swept over three settings and the delay of the two grants over twelve, one group a setting.
 
 The first case of ``aging_reach`` runs on slice 1's queue 30 with epochs of 16 cycles. A and B (page 6) come a generation apart with one header, C and D (page 2) share a word, X (page 3) has a word of its own and Y comes a generation after X with its header, and one 4-cell grant 40 cycles after Y must send [A, B], [C, D] and [X, Y]. The word of Y must be read while the window still holds the words of A and B, so that it is in the window when the request of X is formed. The second case is that of ``aging_wait`` with four descriptors of 200 bytes in the open word ahead (queue 51 behind queue 59), which must send X and Y in one request and does.
 
