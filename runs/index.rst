@@ -188,4 +188,5 @@ Runs that decided something have a record:
 * `layout_fccda33`: both levels of the RTL with the packet register of stream 0, the packer's four-slot holder and the synthesis that keeps flop names, through the slice's clock tree and the top's placement.
 * `layout_380b60f`: the slice of the present RTL built again, with hold repaired at global routing and every net routed again after the repair, which halves the hold misses left to the ECO, and two settings of the global router judged beside it.
 * `close_queue_depth`: close queues of 8 to 32 entries against the enqueue rate beside open-word reads, none of which passes, and the designs left to try.
+* `open_reads_61e764c`: closes that wait one a queue with their old word in the macros' spare bits and a first-slot copy a queue, which give one descriptor a cycle beside open-word reads, the random run's R13 failure on the new RTL traced, and 156,328 cells at synthesis.
 * `layout_3c18e63`: both levels of the RTL of ``3c18e63`` placed, the slice's global routing stopped with 120 overflow over the inner banks, which only M6 crosses, the inner banks turned to face the core, after which it ends with no overflow, and the rtl check passing on the new synthesis.
