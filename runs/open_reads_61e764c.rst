@@ -1,5 +1,5 @@
 Waiting closes per queue and the enqueue rate beside open-word reads, commit 61e764c
-=================================================================================
+====================================================================================
 
 Up to ``3c18e63`` a close read its queue's open word through the one read port of the open-word macros in the cycle of its decision, or waited in a close queue of two entries, and a burst's read of an open word went first. With a word closing in every cycle the port was oversubscribed, the close queue stayed full, and each further burst read cost the slice an enqueue cycle. A deeper queue did not mend this (run record close_queue_depth).
 
@@ -14,7 +14,7 @@ A generation's first descriptor closes a word at its first slot, and a close tha
 Results
 -------
 
-Bench figures are from ``signoff run signoff/NAME.toml --only lock,design,bench -j 2`` at both levels, ``make bench-open-reads-rate THREADS=4`` and ``make aging-bench THREADS=4``. The RTL of ``3c18e63`` gives the figures of the earlier records (close_queue_depth, random_9814faa).
+Bench figures are from ``signoff run signoff/NAME.toml --only lock,design,bench -j 2`` at both levels, ``make bench-open-reads-rate THREADS=2`` and ``make aging-bench THREADS=4``. The RTL of ``3c18e63`` gives the figures of the earlier records (close_queue_depth, random_9814faa).
 
 ======================================================= ============================== ==============================
 Measure                                                 ``3c18e63``                    ``61e764c``
@@ -45,7 +45,24 @@ The burst of queue 6 was running in cycle 5261, the burst of queue 5 next to sta
 
 This is R13's read conflict as in random_9814faa: a read that a burst makes for a later burst of its own queue takes the port from the burst between them. One cycle earlier, in 5260, the running burst of queue 4 wanted to refresh 0x201 for the grant of queue 4 taken then, and as a look-ahead read it gave way to the waiting close of queue 6, which issued in that cycle. Whether that refresh would have spared the read of cycle 5262 was not traced, and neither was the cycle where the traffic of the two RTLs parts.
 
+Monitor counts
+--------------
+
+A second copy of the bench, built in the same way with a monitor of each slice's packer, counted the closes by how they issued, the descriptors held behind their queue's waiting close, the most closes waiting at once and the released words held for their close:
+
+=================== ============================ ========================== ============== ============
+Run                 closes at once / waiting     held descriptors            most waiting   held words
+=================== ============================ ========================== ============== ============
+closes              720 to 1,198 / 282 to 694    0                          6 to 10        1 to 7
+open_reads_rate     1,147 to 1,156 / 1,039 to    0                          22             0 or 16
+                    1,048
+race                13 to 46 / 0 to 10           0                          0 to 3         0
+random (slice 0)    1,075 / 187                  23                         2              9
+=================== ============================ ========================== ============== ============
+
+In the random run 19 of the waiting closes issued for the queue of a held descriptor. No close issued at once on a word of one slot, which revision base never closes.
+
 Not checked
 -----------
 
-Timing was not run on the new RTL. The per-queue lookups of the waiting flags, the first-slot copies and the old words are new 128-way selects, and the turn among waiting closes is a priority search over 128 flags into the macro's read address. The enqueue decision no longer reads the unpacker's request, which was the slice's worst path (bank read data to the input's clock gate enable), but the request still reaches the macro address and the issue of a close through the select of the closing row's old word. Coverage, mutants and gate-level simulation were not run. Seeds 1 to 160 of the random run were not run on this RTL. Whether the race run's cases still meet a waiting close in the way their descriptions give for the RTL of ``3c18e63`` was not traced, and they pass.
+Timing was not run on the new RTL. The per-queue lookups of the waiting flags, the first-slot copies and the old words are new 128-way selects, and the turn among waiting closes is a priority search over 128 flags into the macro's read address. The enqueue decision no longer reads the unpacker's request, which was the slice's worst path (bank read data to the input's clock gate enable), but the request still reaches the macro address and the issue of a close through the select of the closing row's old word. Coverage, mutants and gate-level simulation were not run. Seeds 1 to 160 of the random run were not run on this RTL. The race run's case of a held close's reuse, written for the close queue, holds no released word on the new RTL (above), so it no longer reaches the rule that keeps such a word out of the free maps, which the closes and random runs reach. Whether its other cases still meet a waiting close in the way their descriptions give for the RTL of ``3c18e63`` was not traced, and they pass.
