@@ -65,4 +65,4 @@ In the random run 19 of the waiting closes issued for the queue of a held descri
 Not checked
 -----------
 
-Timing was not run on the new RTL. The per-queue lookups of the waiting flags, the first-slot copies and the old words are new 128-way selects, and the turn among waiting closes is a priority search over 128 flags into the macro's read address. The enqueue decision no longer reads the unpacker's request, which was the slice's worst path (bank read data to the input's clock gate enable), but the request still reaches the macro address and the issue of a close through the select of the closing row's old word. Coverage, mutants and gate-level simulation were not run. Seeds 1 to 160 of the random run were not run on this RTL. The race run's case of a held close's reuse, written for the close queue, holds no released word on the new RTL (above), so it no longer reaches the rule that keeps such a word out of the free maps, which the closes and random runs reach. Whether its other cases still meet a waiting close in the way their descriptions give for the RTL of ``3c18e63`` was not traced, and they pass.
+Timing was not run on the new RTL. The per-queue lookups of the waiting flags, the first-slot copies and the old words are new 128-way selects, and the turn among waiting closes is a priority search over 128 flags into the macro's read address. The enqueue decision no longer reads the unpacker's request, which was the slice's worst path (bank read data to the input's clock gate enable), but the request still reaches the macro address and the issue of a close through the select of the closing row's old word. Coverage, mutants and gate-level simulation were not run. Seeds 1 to 160 of the random run were not run on this RTL. The race run's case of a held close's reuse, written for the close queue, holds no released word on the new RTL (above), so it no longer reaches the rule that keeps such a word out of the free maps, which the closes and random runs reach. No run catches that rule either: a copy of the RTL with the hold taken out (every released word freed at once), built and started as the check builds and starts the bench, passed open_reads_rate and every run of the check but random, which failed at cycle 5269 as above. A case in which a new owner's close writes a released row before the waiting close of its old owner was not written. Whether its other cases still meet a waiting close in the way their descriptions give for the RTL of ``3c18e63`` was not traced, and they pass.
