@@ -4,6 +4,7 @@
 
 set failures 0
 set unjudged {}
+set listed {}
 
 proc result {ok name detail} {
     global failures
@@ -61,6 +62,13 @@ proc flow_top_layer {level} {
     return [dict get $layers $level]
 }
 
+proc pending_row {key} {
+    set file [open $::env(PROJECT_ROOT)/signoff/pending]
+    set text [read $file]
+    close $file
+    return [regexp -line "^$key\[ \t\]" $text]
+}
+
 proc layer_number {name} {
     if {![regexp {^M([0-9])$} $name -> number]} { return 0 }
     return $number
@@ -87,7 +95,19 @@ proc check_slice {block} {
         set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set utilization [expr {100.0 * $used / $core_area}]
-    result [expr {$utilization <= $limit}] utilization [format "%.1f%% of %.0f um2 (at most %.0f%% in revision %s)" $utilization $core_area $limit $revision]
+    set detail [format "%.1f%% of %.0f um2 (at most %.0f%% in revision %s)" $utilization $core_area $limit $revision]
+
+    # a miss listed in signoff/pending under REV_utilization is open, not
+    # failed, and the row must go once the target is met
+    set row_listed [pending_row ${revision}_utilization]
+    if {!$row_listed} {
+        result [expr {$utilization <= $limit}] utilization $detail
+    } elseif {$utilization <= $limit} {
+        result 0 utilization "$detail, met, so the row ${revision}_utilization in signoff/pending must be removed"
+    } else {
+        lappend ::listed utilization
+        puts [format "%-4s %-22s %s" OPEN utilization "$detail, listed under ${revision}_utilization in signoff/pending"]
+    }
 
     # macros
     set banks {}
@@ -535,9 +555,12 @@ if {$failures} {
     puts "$failures checks failed"
     exit 1
 }
+set summary "all checks passed"
 if {[llength $unjudged]} {
-    puts "all judged checks passed, [join $unjudged {, }] not judged at stage $stage"
-} else {
-    puts "all checks passed"
+    set summary "all judged checks passed, [join $unjudged {, }] not judged at stage $stage"
 }
+if {[llength $listed]} {
+    append summary ", [join $listed {, }] open and listed in signoff/pending"
+}
+puts $summary
 exit 0

@@ -20,9 +20,9 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | closes every cycle | 99% of cycles | RTL of `61e764c`: 128 descriptors in 128 cycles in every round of the closes run, 34 in 34 beside reads of empty queues, and with bursts reading open words beside a close every cycle 1,536 in 1,536 offered cycles on slices 0 to 3 and 1,000 in 1,000 on every slice in the closes run's open-word reads and 100% in `make bench-open-reads-rate` (94.5% to 97.3%, 999 in 1,000 and 88.3% on the RTL of `3c18e63`) | bench check, open_reads_61e764c |
 | CI (`make test`) | under 180 minutes, aim 20 | 10 of 10 parts passed in 54 minutes on a clean clone of `a3ab38c` with an empty HOME, and CI of `0317c1c` passed in 67 minutes; the top's mutant check takes 49 minutes and holds about 41 GB in Yosys | CI at `a3ab38c` and `0317c1c` |
 | bench runs | all pass, under 40 s together | RTL of `61e764c`: 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), and the check took 168 s with its build; the runs alone took 23.8 s at `7d76e93` | bench check, open_reads_61e764c |
-| coverage | 90% of lines and branches | no figure on the present RTL, where the check was not run (up to `3c18e63` it stopped at both levels on the closes run's failing open-word reads); earlier, slice 99.77% of lines and 99.73% of branches with no exclusion in the whole sign-off of `380b60f`, and top 99.81% and 99.77% at `5780766` | coverage check at `3c18e63`, layout_380b60f |
-| mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed); the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | `signoff/pending` |
-| slice utilization | 55% with revision aging | revision aging on the present RTL 54% placed and 58% after the clock tree in the frozen outline, over the target and listed; RTL of `3c18e63` (base) 50% placed and 52% after the clock tree | aging_22c4d6e, layout_3c18e63 |
+| coverage | 90% of lines and branches | RTL of `61e764c`: slice 99.76% of lines and 99.72% of branches, top 99.80% and 99.76%, with no exclusion | coverage check in the CI run of `b74f9fe` |
+| mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed), so the CI run of `b74f9fe` drew none; the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | mutants check in the CI run of `b74f9fe`, `signoff/pending` |
+| slice utilization | 55% with revision aging | base RTL of `61e764c`: 56.4% placed and 60.3% after the clock tree, over the 52% that the floorplan check allows base and listed; revision aging on the RTL of `22c4d6e` 54% placed and 58% after the clock tree in the frozen outline, over the target and listed; RTL of `3c18e63` (base) 49% placed | floorplan check at `b74f9fe`, aging_22c4d6e, layout_3c18e63 |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um | top_route_b025c87 |
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | top_route_b025c87 |
 | pin sides | enqueue and configuration west, requests east, grants south | as specified | top_route_b025c87 |
@@ -45,7 +45,8 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Comparison with the RTL. The slice's rtl check failed on the routed slice of `380b60f` (16 outputs, 5,009 registers and 169 macro inputs reported different), because that synthesis merged arrays into wider words and named the flops after them. Synthesis now keeps every flop's element name, and on the placed and chained slice of `3c18e63` the check passes registers, macros and outputs (layout_3c18e63). No final slice of the present RTL has been checked. At the top, the slices' scan inputs rewired by the chains cannot be named to the command (a 'tool:' row).
 - Late first requests (R13). The random run fails at cycle 5269 at both levels on the RTL of `61e764c` (open_reads_61e764c), as it failed at cycle 5315 before, and seeds 1 to 160 failed 4 on the RTL of `9814faa` (random_9814faa).
 - Timing of the waiting closes. The per-queue waiting closes of `61e764c` take the unpacker's port request out of the enqueue decision, the slice's worst path on earlier RTL, but add selects over the 128 queues' flags, first slots and old words, and their timing has not been run (open_reads_61e764c).
-- Coverage and mutants have no figure on the present RTL. Mutants draw none while the random run fails, and coverage was not run.
+- Mutants have no figure on the present RTL, since the check draws none while the random run fails.
+- Utilization. The base slice of the present RTL places at 56.4% and reaches 60.3% after the clock tree, over the 52% that leaves revision aging room under 55%, because the waiting closes add 25,868 cells. The floorplan check reads this item as open while its row stands in `signoff/pending`.
 - Revision aging's bench passes 16 of 17 on the RTL of `61e764c`. Its random run meets R13's late start.
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.45 mW. The command's ir check at the top cannot spread a slice's current over its supply pins, so `make top-ir` stands in for it (1.87% and 0.95% on the top of `380b60f`, summed with the slice's 2.80% and 1.84%).
 - Not run on the present RTL: the slice's ECO that routes every net again (`205f8ef`), the top's ECO to its end, the top's drc, bench, coverage, mutants and gatesim checks, a whole sign-off of the top in one run, and `make signoff` from a clean checkout.
