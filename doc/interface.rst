@@ -166,7 +166,7 @@ Visibility
 
 A descriptor accepted at the slice's enqueue port in cycle t is visible to every burst whose grant the slice accepts in cycle t+8 or later. A burst whose grant was accepted earlier may or may not send it. Whether it does is free, but descriptors of one queue are always sent in the order in which the slice accepted them, and each exactly once.
 
-Within a burst, every request takes the longest run of visible descriptors that the rules above allow. A request never ends early because the slice has not yet read a word.
+Within a burst, every request takes the longest run of visible descriptors that the rules above allow. A request never ends early because the slice has not yet read a word, except in revision aging at the end of a word, where whether a request ends before a descriptor that fits is free.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
