@@ -128,16 +128,17 @@ module voq_packer #(
     assign closes      = !empty && (used + need > 3'd4);
 
     // waiting closes, one a queue at most
-    // a close takes no decision from the open-word port: its word's old slots stay in the row until the
-    // close reads them, and the queue's next append waits for that read, so the decision depends on
-    // registers only
+    // a waiting close's old slots stay in its row until the close reads them; an append writes the row
+    // a cycle after its decision, so the queue's next append may go in the cycle in which that close
+    // issues, but a second close of the queue waits for it
     logic [127:0] waiting;
     logic         queue_waits;
+    logic         own_issue;
     logic         stall;
     logic         proceed;
 
     assign queue_waits = waiting[queue];
-    assign stall       = !in_valid || (closes && !take_ok) || queue_waits;
+    assign stall       = !in_valid || (closes && !take_ok) || (queue_waits && (closes || !own_issue));
     assign proceed     = !stall;
     assign in_pop      = proceed;
     assign take        = proceed && closes && !restarts;
@@ -250,6 +251,7 @@ module voq_packer #(
     assign free_issue   = !unpacker_port && candidate_valid
                        && bank_room(candidate_previous[10:8], p1_valid, p1_address[10:8], room_one, room_two);
     assign late_issue   = shared_issue || free_issue;
+    assign own_issue    = free_issue && close_urgent;
     assign direct_issue = take && !late_issue
                        && bank_room(current_tail[10:8], p1_valid, p1_address[10:8], room_one, room_two)
                        && (drained_now || (!unpacker_port && !candidate_valid)
