@@ -40,8 +40,9 @@ closes       closes of drained open words on slice 0, then a close with every  n
              descriptor on slices 1 to 7 while bursts read closed words, then  descriptor with bursts in closed words, at most one lost cycle for
              open words, then after a reset closes on slice 0 beside reads of  each burst that may read an open word, no lost cycle beside the
              empty queues, then every stream to a slice of its own at one      reads of empty queues, and a descriptor taken in every cycle that
-             descriptor a cycle with words closing while bursts read open      each stream offers one beside open-word reads
-             words (see below)
+             descriptor a cycle with words closing while bursts read open      each stream offers one beside open-word reads, and on stream 3
+             words, then closes of one queue on slice 3 while bursts of other  behind the waiting closes of its queue
+             queues read open words (see below)
 bursts       closes on slices 1 to 7 while their bursts read one bank (see     a descriptor taken every cycle by slices 1 to 7, request rate inside
              below), then back-to-back grants of mixed size on 8 queues of     and between the bursts of slice 0
              slice 0, often to one queue on both grant streams in one cycle
@@ -82,14 +83,19 @@ The closes run begins on slice 0, with stream 1 alone. The closing queues are th
 Closes beside reads of empty queues
 -----------------------------------
 
-The closes run ends with a reset and a case on slice 0, again fed by stream 1 alone. Queues 0 to 9 get open words of three slots. 4-cell grants for queues that have never held a descriptor then arrive on both grant streams every 2 to 6 cycles, and 22 cycles after the first of them stream 1 offers 34 descriptors one a cycle. The first ten have a third header and close the ten words, and the other 24 start words on queues 10 to 33. The bursts' reads of the latest grant's empty open word take no port, so the slice must take a descriptor in every cycle from the first one that the pins take to the last. As in the drained closes, a cycle that the slice loses while the stream still offers descriptors is lost at the pins as well. The run reports a bench error when fewer than four of these bursts send their empty answer on the lane from the first descriptor to 8 cycles after the last.
+The closes run then resets and turns to a case on slice 0, again fed by stream 1 alone. Queues 0 to 9 get open words of three slots. 4-cell grants for queues that have never held a descriptor then arrive on both grant streams every 2 to 6 cycles, and 22 cycles after the first of them stream 1 offers 34 descriptors one a cycle. The first ten have a third header and close the ten words, and the other 24 start words on queues 10 to 33. The bursts' reads of the latest grant's empty open word take no port, so the slice must take a descriptor in every cycle from the first one that the pins take to the last. As in the drained closes, a cycle that the slice loses while the stream still offers descriptors is lost at the pins as well. The run reports a bench error when fewer than four of these bursts send their empty answer on the lane from the first descriptor to 8 cycles after the last.
 
 Closes beside open-word reads
 -----------------------------
 
-The closes run ends with two cases of open-word reads. In the first, streams 0 to 3 each feed a slice of their own with one descriptor a cycle, rotating over the slice's 128 queues, with flags 0 and pages 11, 12 and 13 in turn from one round to the next, and lengths drawn from 1 to 199 bytes. Each word then holds two descriptors, and every other round closes a word with each descriptor. Both grant streams offer 4-cell grants back to back, each for a queue of slices 0 to 3, drawn at random, that holds three or more descriptors and has no grant outstanding, so the bursts read open words while the words close. In the second case every stream feeds a slice of its own over 8 queues, one descriptor a cycle with a new header in 30% of them, and the grants go to those queues once they hold a descriptor. ``EPOCH_PERIOD`` is 0xFFFFF throughout.
+After another reset the closes run turns to two cases of open-word reads. In the first, streams 0 to 3 each feed a slice of their own with one descriptor a cycle, rotating over the slice's 128 queues, with flags 0 and pages 11, 12 and 13 in turn from one round to the next, and lengths drawn from 1 to 199 bytes. Each word then holds two descriptors, and every other round closes a word with each descriptor. Both grant streams offer 4-cell grants back to back, each for a queue of slices 0 to 3, drawn at random, that holds three or more descriptors and has no grant outstanding, so the bursts read open words while the words close. In the second case every stream feeds a slice of its own over 8 queues, one descriptor a cycle with a new header in 30% of them, and the grants go to those queues once they hold a descriptor. ``EPOCH_PERIOD`` is 0xFFFFF throughout.
 
 After four rounds of its queues each case counts, over 1,536 and 1,000 cycles, the cycles in which each stream offers a descriptor and the descriptors that it transfers. A stream that does not transfer a descriptor in every cycle in which it offers one fails the run, and a stream that offered in fewer cycles than counted is a bench error. With the RTL of ``3c18e63``, whose close queue held two closes, the first case took 1,451 to 1,494 descriptors in 1,536 offered cycles (94.5% to 97.3%) and the second 999 in 1,000 on slices 5 and 7, so the closes run failed. With the waiting closes kept per queue (RTL of ``61e764c``) every stream of both cases transfers a descriptor in every offered cycle, 1,536 of 1,536 and 1,000 of 1,000.
+
+Descriptors behind a waiting close
+----------------------------------
+
+The closes run ends after a reset on slice 3, fed by stream 3 alone, with ``EPOCH_PERIOD`` at 0xFFFFF and every descriptor 20 bytes long with flags 0. Queues 1 to 8 each get two descriptors of page 7, which leave an open word of two slots, and the slice is then idle for 60 cycles. From cycle 0 the stream offers 80 descriptors of queue 0, one a cycle, with pages 1, 2 and 3 in turn, so that every second descriptor from the third closes the queue's word. In cycles 9, 16 and so on to 58, grant stream 0 carries a 1-cell grant for each of queues 1 to 8 in turn, and each burst reads its queue's open word. A close that finds the read port taken by such a read waits, and the next descriptor of queue 0 arrives while it waits. The slice must still take a descriptor in every cycle in which the stream offers one, from the first descriptor to the last. The run reports a bench error when fewer than eight of these bursts read an open word between the arrivals of the first and last descriptors at the slice. With the RTL of ``61e764c`` the slice refuses the descriptor after a close in cycles 25, 32, 39, 46, 53, 60 and 67, nine cycles after each grant from the second on, so it takes the 80 descriptors in 87 offered cycles and the closes run fails.
 
 Closes beside bank reads
 ------------------------
@@ -302,7 +308,7 @@ The gate-level check runs each run from three random starts and from all ones. V
 Revision aging
 --------------
 
-``make aging-bench`` builds the bench of revision aging from the patched copy and runs the five aging runs below and every base run on it. These runs are not in ``design.json``, because the design there is revision base. The closes run fails in revision aging. In the third of its rounds with bursts in closed words only, slices 2, 3, 5, 6 and 7 take 128 descriptors in 131 to 134 cycles, where the run allows 129. Revision aging's running burst reads on until its held slots cover four for every request left, without base's count of held words of fewer than four slots (implementation plan, Dequeue). On an earlier base, before the free of a fully sent word at its close, a build with base's count restored took every round in 128 cycles and passed the run; that build has not been made on the present base. The random run fails in revision aging as in revision base, on lane 0 queue 5 with its first request 7 cycles after the grant was due, the late start of review finding R13, nine cycles earlier than in revision base; it was not traced further. In revision aging the scoreboard also checks every drop flag. For each descriptor sent it takes the range of aging epochs in which the request may have been formed, from the grant's acceptance, the lane's stalls and the requests that the slice and the top can hold in front of a stalled lane, and requires the flag to be set when the descriptor was stale over the whole range and clear when it was fresh over the whole range. A descriptor whose state changes inside the range is not judged, and neither is the rule that its request takes the longest run. Flags of header slots and of empty answers must be zero, stale descriptors count no bytes toward the 256-byte limit, and the eight DROP_COUNT registers of slice 0 must equal the flags seen.
+``make aging-bench`` builds the bench of revision aging from the patched copy and runs the five aging runs below and every base run on it. These runs are not in ``design.json``, because the design there is revision base. The closes run fails in revision aging as in revision base, on the descriptors behind a waiting close, with 80 descriptors in 87 offered cycles. Its rounds with bursts in closed words only take 128 cycles each in both revisions. The random run fails in revision aging as in revision base, on lane 0 queue 5 with its first request 7 cycles after the grant was due, the late start of review finding R13, nine cycles earlier than in revision base; it was not traced further. In revision aging the scoreboard also checks every drop flag. For each descriptor sent it takes the range of aging epochs in which the request may have been formed, from the grant's acceptance, the lane's stalls and the requests that the slice and the top can hold in front of a stalled lane, and requires the flag to be set when the descriptor was stale over the whole range and clear when it was fresh over the whole range. A descriptor whose state changes inside the range is not judged, and neither is the rule that its request takes the longest run. Flags of header slots and of empty answers must be zero, stale descriptors count no bytes toward the 256-byte limit, and the eight DROP_COUNT registers of slice 0 must equal the flags seen.
 
 ============= ======================================================================= =====================================================================
 Run           Traffic                                                                 Checked beyond the scoreboard
