@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The top's placement, clock tree and global routing rows of ``b025c87`` and ``e079fa2`` are on the views of the grown slice (256.2 x 203.6 um), and its detail route row on those of the 206.1 x 153.1 um slice. The rows of ``82c6eb1`` come from a build with ``make -j2 THREADS=4 top`` and the top's stages after placement, on the RTL of ``d60082c``. The slice of ``d60082c`` has been routed with no violation, and its timing there is from the parasitics that the ECO extracts. The slice rows of ``32b1cc7`` and ``5c846bc`` hold the RTL of ``7a89cc6``, and the overflow marked * is that of a global route without extra iterations on the placed database, since the stage itself was stopped. The top rows of ``8ff43cb`` are on the placed views of the grown slice, and its global route timing marked * is from before the stage's hold repair, which was stopped. The slice's final row of ``6b42534`` is the routed database of ``22c4d6e`` filled without its ECO, with the timing of its partial sign-off. The top rows of ``c49a2e3`` are on the placed views of the slice of ``22c4d6e``, and the top's global route of ``c49a2e3`` leaves hold to the ECO stage. The top rows of ``d835ce6`` are on the hand-off views of that routed slice without its ECO. The slice's global route row of ``560ac34`` is from before the stage's hold repair, on the RTL of ``3c18e63``. The slice rows of ``b74f9fe`` hold the RTL of ``61e764c``, and its global route row is from before the stage's hold repair.
+Each row is one flow run from a clean build of the named commit (``make slice top``). Commit ``a9c0cbc`` holds the slice RTL of ``49db439``. Timing is at SS with ideal clocks, estimated wires, 5% derates and 28 ps of setup uncertainty, and hold at SS, until the clock tree is built, and with the built tree and hold at SS and FF after it (the worse of the two is given). Only the slice has reached routing, fill and a GDS, on the netlist of ``ddb7368``, with timing on its extracted parasitics after detailed routing. The top's placement, clock tree and global routing rows of ``b025c87`` and ``e079fa2`` are on the views of the grown slice (256.2 x 203.6 um), and its detail route row on those of the 206.1 x 153.1 um slice. The rows of ``82c6eb1`` come from a build with ``make -j2 THREADS=4 top`` and the top's stages after placement, on the RTL of ``d60082c``. The slice of ``d60082c`` has been routed with no violation, and its timing there is from the parasitics that the ECO extracts. The slice rows of ``32b1cc7`` and ``5c846bc`` hold the RTL of ``7a89cc6``, and the overflow marked * is that of a global route without extra iterations on the placed database, since the stage itself was stopped. The top rows of ``8ff43cb`` are on the placed views of the grown slice, and its global route timing marked * is from before the stage's hold repair, which was stopped. The slice's final row of ``6b42534`` is the routed database of ``22c4d6e`` filled without its ECO, with the timing of its partial sign-off. The top rows of ``c49a2e3`` are on the placed views of the slice of ``22c4d6e``, and the top's global route of ``c49a2e3`` leaves hold to the ECO stage. The top rows of ``d835ce6`` are on the hand-off views of that routed slice without its ECO. The slice's global route row of ``560ac34`` is from before the stage's hold repair, on the RTL of ``3c18e63``. The slice rows of ``b74f9fe`` hold the RTL of ``61e764c``, and its global route row is from before the stage's hold repair. The rows of ``e5828f4`` hold the RTL of ``3a8ef09``, and the level ``aging`` names revision aging's slice.
 
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 Commit  Level Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC              Cells   Area                     Record
@@ -130,6 +130,10 @@ fccda33 top   placement    -576      -292.1    +42.7     not run  not run       
 b74f9fe slice placement    -1,545    -5,183    +39.8     not run  not run          156,328 56.4%                    `layout_b74f9fe`
 b74f9fe slice clock tree   -1,463    -5,535    +7.9 (FF) not run  not run          156,328 60.3%                    `layout_b74f9fe`
 b74f9fe slice global route -2,107    -6,236    -319 (SS) not read not run          156,328 not measured             `layout_b74f9fe`
+e5828f4 slice placement    -1,657    -5,562    +13.3     not run  not run          156,044 55.9%                    `layout_3a8ef09`
+e5828f4 slice clock tree   -1,640    -5,803    +7.8 (FF) not run  not run          156,044 59.7%                    `layout_3a8ef09`
+e5828f4 aging placement    -1,561    -6,809    +41.0     not run  not run          176,707 62.0%                    `layout_3a8ef09`
+e5828f4 aging clock tree   -1,658    -7,399    +8.0 (FF) not run  not run          176,707 66.8%                    `layout_3a8ef09`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -198,3 +202,4 @@ Runs that decided something have a record:
 * `layout_3c18e63`: both levels of the RTL of ``3c18e63`` placed, the slice's global routing stopped with 120 overflow over the inner banks, which only M6 crosses, the inner banks turned to face the core, after which it ends with no overflow, and the rtl check passing on the new synthesis.
 * `layout_3bc8398`: the slice of the RTL of ``738b57a`` on the flipped floorplan through global routing, with no overflow in either session, and M5 straps every 2.16 um over the register files, which were the worst nodes of the drop.
 * `layout_b74f9fe`: the base slice of the RTL of ``61e764c`` through the clock tree, at 56.4% placed and 60.3% after the tree, with the packer's selects over 128 queues on the worst paths (-1,545 ps placed).
+* `layout_3a8ef09`: both revisions of the slice of the RTL of ``3a8ef09`` through the clock tree in the frozen outline, revision aging at 62.0% placed and 66.8% after the tree against 55%, base at 55.9% and 59.7%, and setup about -1.65 ns in both, into the packer's released flags.

@@ -2,38 +2,38 @@
 
 Norwood-VOQ is the virtual output queue descriptor buffer of a scheduled-fabric ingress core, in ASAP7 at 1.0625 GHz. It holds 1,024 queues in eight identical slices of 128 queues (`voq_slice`, hardened once and placed eight times) under a top of shared logic (`norwood_voq`). Descriptors arrive on eight 56-bit enqueue streams, are packed two to four to a 128-bit queue word in each slice's four 256x128 banks, and leave as 144-bit cell requests on eight lanes when the fabric grants a queue.
 
-![slice of the present RTL, routed (M3 and M4 of the stream)](runs/pictures/slice_route_22c4d6e.png)
+![slice of the RTL of 22c4d6e, routed (M3 and M4 of the stream)](runs/pictures/slice_route_22c4d6e.png)
 
 The documents are the [interface specification](doc/interface.rst), the [implementation plan](doc/plan.rst) with its floorplan, clocking and budgets, the [design review](doc/design_review.rst) and the [testbench](doc/testbench.rst). Run records and the table of runs are under [Runs](runs/index.rst).
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `709ae4d` by the packer's holder of four slots at `68642aa` by a slice that discards at its reserve while its grants are disabled at `738b57a` by a close whose first slot was dropped when it issued while the stream was idle and at `61e764c` by closes that wait for the open-word read port one a queue, in place of the close queue, each with a bench case that fails before it (RTL freeze, below), and from `c1c0def` synthesis keeps every flop's element name. The RTL of `3c18e63`, which differs from the present RTL by the packer's term of `738b57a`, is laid out through the slice's clock tree (setup -1,221 ps at SS) and the top's placement (-834 ps), and the slice's global routing stopped with 120 gcells of overflow over the inner banks, which only M6 crosses. With the inner banks turned to face the core (`560ac34`), it ends with no overflow and -1,692 ps before its hold repair (run record layout_3c18e63). The routed figures below are of the RTL of `22c4d6e`. On it both levels are routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). The slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open. Its ECO was routed but rejected, because guides drawn beside the kept wires detoured the nets taken up (setup -3,196 ps), and the ECO that routes every net again (`205f8ef`) has not been run. The top is routed with one short at a slice's edge, and its checks other than drc, run in one partial sign-off, leave slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (the command's 4.18% and 5.54%, whose solver feeds each slice's current in along its centre line, a 'tool:' row, where `make top-ir` gives 1.87% and 0.95%) and routing open. Flat timing is run from the repository's own views. Figures without a run of `380b60f` come from earlier runs and name them. The figures of this page are those of commit `c49a2e3` and later, as each row's run names.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `709ae4d` by the packer's holder of four slots, at `68642aa` by a slice that discards at its reserve while its grants are disabled, at `738b57a` by a close whose first slot was dropped when it issued while the stream was idle, at `61e764c` by closes that wait for the open-word read port one a queue, in place of the close queue, and at `3a8ef09` by a descriptor of a waiting queue taken in the cycle in which its close issues, each with a bench case that fails before it (RTL freeze, below). The present RTL is that of `3a8ef09`, with the bench of `716f0ad`. On it both revisions of the slice are synthesized, placed and given their clock tree in the frozen outline at `e5828f4` (run record layout_3a8ef09). Revision aging, the revision that ships, has not been routed on any RTL. The last routed layout is of the RTL of `22c4d6e`: both levels of revision base routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). On it the slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open, and the top, routed with one short at a slice's edge, leaves slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (the command's 4.18% and 5.54%, whose solver feeds each slice's current in along its centre line, a 'tool:' row, where `make top-ir` gives 1.87% and 0.95%) and routing open in a partial sign-off. Every figure names the run that made it and the RTL it was measured on. The figures of this page are those of commit `c49a2e3` and later, as each row's run names, and its newest are from `e5828f4` and `716f0ad`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | RTL of `3c18e63`: -1,145 ps placed and -1,221 ps after the clock tree (hold +9.8 ps at FF), with global routing stopped on overflow; RTL of `22c4d6e`: -1,774 ps after global routing with hold repaired there (hold -215 ps), and in the whole sign-off of the routed slice without its ECO setup -1,890 ps at SS and hold -179 ps (SS), -188 ps (TT) and -182 ps (FF), the hold misses behind clock leaves detoured among the banks; frozen RTL: -1,798 ps with hold -106 ps at FF after its ECO | layout_3c18e63, layout_380b60f, slice_eco_014049c |
+| core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | RTL of `3a8ef09`: base -1,657 ps placed (hold +13.3 ps) and -1,640 ps after the clock tree (hold +7.8 ps at FF), revision aging -1,561 ps placed (hold +41.0 ps) and -1,658 ps after the clock tree (hold +8.0 ps at FF), the worst paths into the packer's released flags and their select over 128 queues; RTL of `3c18e63`: -1,145 ps placed and -1,221 ps after the clock tree (hold +9.8 ps at FF), with global routing stopped on overflow; RTL of `22c4d6e`: -1,774 ps after global routing with hold repaired there (hold -215 ps), and in the whole sign-off of the routed slice without its ECO setup -1,890 ps at SS and hold -179 ps (SS), -188 ps (TT) and -182 ps (FF), the hold misses behind clock leaves detoured among the banks; frozen RTL: -1,798 ps with hold -106 ps at FF after its ECO | layout_3a8ef09, layout_3c18e63, layout_380b60f, slice_eco_014049c |
 | core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | RTL of `3c18e63`: -834 ps placed (grant decoder's push registers to slice 4's grant queue); RTL of `22c4d6e`: routed and filled without its ECO on the routed slice's hand-off views, setup -617 ps at SS (grant pins to the grant decoder) and hold -106 ps at SS and -121 ps at FF (a slice's configuration read data into a column's register) in sign-off; flat timing of the whole block: setup -1,877 ps and hold -192.6 ps at SS, -181.6 ps at FF | layout_3c18e63, layout_380b60f |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 in the workload run; 7 in the random run (below) | bench check |
-| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.99% | bench check |
+| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.989% on the RTL of `3a8ef09` | workload run, base bench built with Verilator at `3a8ef09` |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100% | bench check |
-| closes every cycle | 99% of cycles | RTL of `61e764c`: 128 descriptors in 128 cycles in every round of the closes run, 34 in 34 beside reads of empty queues, and with bursts reading open words beside a close every cycle 1,536 in 1,536 offered cycles on slices 0 to 3 and 1,000 in 1,000 on every slice in the closes run's open-word reads and 100% in `make bench-open-reads-rate` (94.5% to 97.3%, 999 in 1,000 and 88.3% on the RTL of `3c18e63`) | bench check, open_reads_61e764c |
+| closes every cycle | 99% of cycles | RTL of `3a8ef09`: every stream of the closes run takes a descriptor in each offered cycle in both revisions, among them 80 descriptors in 80 cycles of one queue on slice 3 behind closes that lost the read port to bursts reading other queues' open words (80 in 87 on the RTL of `61e764c`), and 100% in `make bench-open-reads-rate`; RTL of `61e764c`: 128 descriptors in 128 cycles in every round of the closes run, 34 in 34 beside reads of empty queues, and with bursts reading open words beside a close every cycle 1,536 in 1,536 offered cycles on slices 0 to 3 and 1,000 in 1,000 on every slice in the closes run's open-word reads and 100% in `make bench-open-reads-rate` (94.5% to 97.3%, 999 in 1,000 and 88.3% on the RTL of `3c18e63`) | base and aging benches built with Verilator at `716f0ad`, open_reads_61e764c |
 | CI (`make test`) | under 180 minutes, aim 20 | 10 of 10 parts passed in 54 minutes on a clean clone of `a3ab38c` with an empty HOME, and CI of `0317c1c` passed in 67 minutes; the top's mutant check takes 49 minutes and holds about 41 GB in Yosys | CI at `a3ab38c` and `0317c1c` |
-| bench runs | all pass, under 40 s together | RTL of `61e764c`: 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), and the check took 168 s with its build; the runs alone took 23.8 s at `7d76e93` | bench check, open_reads_61e764c |
+| bench runs | all pass, under 40 s together | RTL of `3a8ef09` with the bench of `716f0ad`: 11 of 12 runs pass, the random run failing from cycle 5191 by the late first request of review finding R13 (listed), in the bench built with Verilator; RTL of `61e764c`: 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), and the check took 168 s with its build; the runs alone took 23.8 s at `7d76e93` | bench check, open_reads_61e764c |
 | coverage | 90% of lines and branches | RTL of `61e764c`: slice 99.76% of lines and 99.72% of branches, top 99.80% and 99.76%, with no exclusion | coverage check in the CI run of `b74f9fe` |
 | mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed), so the CI run of `b74f9fe` drew none; the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | mutants check in the CI run of `b74f9fe`, `signoff/pending` |
-| slice utilization | 55% with revision aging | base RTL of `61e764c`: 56.4% placed and 60.3% after the clock tree, over the 52% that the floorplan check allows base and listed; revision aging on the RTL of `22c4d6e` 54% placed and 58% after the clock tree in the frozen outline, over the target and listed; RTL of `3c18e63` (base) 49% placed | floorplan check at `b74f9fe`, aging_22c4d6e, layout_3c18e63 |
+| slice utilization | 55% with revision aging | RTL of `3a8ef09`: revision aging 62.0% placed and 66.8% after the clock tree in the frozen outline, a miss (listed); base 55.9% placed and 59.7% after the clock tree, over the 52% that the floorplan check allows base (listed); base RTL of `61e764c`: 56.4% placed and 60.3% after the clock tree, over the 52% that the floorplan check allows base and listed; revision aging on the RTL of `22c4d6e` 54% placed and 58% after the clock tree in the frozen outline, over the target and listed; RTL of `3c18e63` (base) 49% placed | floorplan check at `e5828f4` (layout_3a8ef09), floorplan check at `b74f9fe`, aging_22c4d6e, layout_3c18e63 |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um | top_route_b025c87 |
 | keep-out | 40 x 40 um, a third along the north edge, 60 um in, placement and M1 to M7 blocked | as specified, no instance inside | top_route_b025c87 |
 | pin sides | enqueue and configuration west, requests east, grants south | as specified | top_route_b025c87 |
 | SRAMs | 56 | 56 (7 a slice) | bank_count |
-| cells | about 223,000 instances | slice 156,328 cells at synthesis on the RTL of `61e764c` (130,460 on `3c18e63`) and top 35,669 (the size check counted 114,460 without buffers and ties on the routed slice of `380b60f`, against at most 78,000, listed) | layout_3c18e63, layout_380b60f |
+| cells | about 223,000 instances | slice 156,044 cells at synthesis on the RTL of `3a8ef09` (revision aging 176,707), 156,328 on the RTL of `61e764c` (130,460 on `3c18e63`) and top 35,669 (the size check counted 114,460 without buffers and ties on the routed slice of `380b60f`, against at most 78,000, listed) | layout_3c18e63, layout_380b60f |
 | SLVT share | at most 25% of cells | frozen RTL: slice 8.33%, top 5.41%, whole block 8.19% | slice_route_5c846bc, top_route_b025c87 |
-| scan | 8 chains, full scan | present RTL's slice: the shift simulation of its routed hand-off netlist passes with 13,302 flops in 8 chains of 1,662 or 1,663; frozen RTL: top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain | layout_380b60f, top_route_82c6eb1 |
+| scan | 8 chains, full scan | slice of the RTL of `22c4d6e`: the shift simulation of its routed hand-off netlist passes with 13,302 flops in 8 chains of 1,662 or 1,663; frozen RTL: top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain | layout_380b60f, top_route_82c6eb1 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | RTL of `380b60f`: slice 0.93% on VDD and 0.89% on VSS at 81.45 mW; top 1.87% on VDD and 0.95% on VSS with each slice drawing its 81.45 mW in `make top-ir`, which stands in for the command's check (that check reads 4.18% and 5.54% because its solver feeds each slice's whole current in along the slice's centre line, a 'tool:' row); summed 2.80% and 1.84% | layout_380b60f |
-| revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 16 of 17 in `make aging-bench THREADS=4` at `61e764c` (the random run fails by R13's late first request, listed under `aging_bench_random`); synthesized on the RTL of `22c4d6e`, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, aging_22c4d6e |
+| revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 16 of 17 in `make aging-bench THREADS=4` at `3a8ef09` and with the bench of `716f0ad` (the random run fails by R13's late first request, listed under `aging_bench_random`); synthesized on the RTL of `3a8ef09`, 176,707 cells against base's 156,044 and 10.8% more cell area (27,279 against 24,628 um2); synthesized on the RTL of `22c4d6e`, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, aging_22c4d6e |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees from the floorplan, balanced to the plan's 12 ps between regions and 8 ps late to 12 ps early for the slices' clock pins (met at SS on the present top with the routed slice's views, regions within 1.7 ps and slices 4.7 ps early to 5.6 ps late, and on the globally routed slice's views from `380b60f`, regions within 2.3 ps and slices 6.2 ps early to 2.3 ps late, where at FF, which the plan does not balance, the slices' registers are 40 to 66 ps later than the top's; on the frozen RTL's top the slices were 29 to 53 ps early at FF) | slice_route_5c846bc, layout_22c4d6e, layout_380b60f, top_clock_7d7ead5 |
-| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | present RTL, routed without ECOs: the slice's whole sign-off SIGNOFF FAIL, with routing, drc, lvs, equiv, coverage, power and 12 more passed, rtl failed (16 constant request outputs, 5,009 registers and 169 macro inputs reported different, listed) and slack, clocks, electrical, ir, size, gatesim, bench and mutants open; the top routed with one short at slice 5's east edge, and in a partial sign-off without drc passing lvs, equiv's and rtl's other items, power, placement, grid and ten more, with slack, clocks, electrical and ir open | layout_380b60f |
+| routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | not routed on the RTL of `3a8ef09`, and revision aging on none; RTL of `22c4d6e` in revision base, routed without ECOs: the slice's whole sign-off SIGNOFF FAIL, with routing, drc, lvs, equiv, coverage, power and 12 more passed, rtl failed (16 constant request outputs, 5,009 registers and 169 macro inputs reported different, listed) and slack, clocks, electrical, ir, size, gatesim, bench and mutants open; the top routed with one short at slice 5's east edge, and in a partial sign-off without drc passing lvs, equiv's and rtl's other items, power, placement, grid and ten more, with slack, clocks, electrical and ir open | layout_380b60f |
 
 Bench figures come from `signoff run signoff/NAME.toml --only lock,design,bench -j 2` at both levels. The bench's run time exceeds 40 s when the machine is loaded (50 s beside four other jobs).
 
@@ -41,15 +41,16 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 
 - Slice timing. Routed without its ECO, the slice misses setup by 1,890 ps and hold by 179 ps at SS and 182 ps at FF in its whole sign-off. The routes detour among the bank pairs, where the write buffers and held words crowd the channels, and detoured clock leaves of bank 3's write buffer cause the hold misses, the clock pin slew (638 ps) and the pulse width misses. Hold is repaired at global routing from `380b60f`, and the ECO must mend the rest. Its first run was rejected for its detoured guides, and the version that routes every net again (`205f8ef`) has not been run (layout_380b60f).
 - Top timing. Routed without its ECO, the top misses setup by 617 ps at SS, from the grant pins to the grant decoder's registers in the band, and hold by 121 ps at FF, from the slices' configuration read data into the columns' registers. Flat timing reads that hold miss at -192.6 ps at SS, 86 ps worse than the top on the slice's timing views. One short on M6 remains at slice 5's east edge. The top's ECO, which routes such nets again and repairs hold (1,764 hold buffers), was still in detailed routing when these figures were committed.
-- Size. The slice has 156,328 cells at synthesis against the plan's 52,000, 25,868 more than the RTL of `3c18e63` for the waiting closes' per-queue flags, first slots and old words and their selects over 128 queues (open_reads_61e764c), and the size check counted 114,460 without buffers and ties on the routed slice of `380b60f` against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds 16.3% of cell area and 21,163 cells, where the requirements estimate 2,000 cells, and its utilization in the frozen outline measures 58% after the clock tree against 55%.
+- Size. The slice has 156,044 cells at synthesis on the RTL of `3a8ef09` against the plan's 52,000, most of the growth since `3c18e63` (130,460) in the waiting closes' per-queue flags, first slots and old words and their selects over 128 queues (open_reads_61e764c), and the size check counted 114,460 without buffers and ties on the routed slice of `380b60f` against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging adds 10.8% of cell area and 20,663 cells on the RTL of `3a8ef09`, where the requirements estimate 2,000 cells.
 - Comparison with the RTL. The slice's rtl check failed on the routed slice of `380b60f` (16 outputs, 5,009 registers and 169 macro inputs reported different), because that synthesis merged arrays into wider words and named the flops after them. Synthesis now keeps every flop's element name, and on the placed and chained slice of `3c18e63` the check passes registers, macros and outputs (layout_3c18e63). No final slice of the present RTL has been checked. At the top, the slices' scan inputs rewired by the chains cannot be named to the command (a 'tool:' row).
-- Late first requests (R13). The random run fails at cycle 5269 at both levels on the RTL of `61e764c` (open_reads_61e764c), as it failed at cycle 5315 before, and seeds 1 to 160 failed 4 on the RTL of `9814faa` (random_9814faa).
-- Timing of the waiting closes. The per-queue waiting closes of `61e764c` take the unpacker's port request out of the enqueue decision, the slice's worst path on earlier RTL, but add selects over the 128 queues' flags, first slots and old words, and their timing has not been run (open_reads_61e764c).
+- Late first requests (R13). The random run fails from cycle 5191 at both levels with 11 errors on the RTL of `3a8ef09`, and from cycle 5184 in revision aging, each a first request 7 cycles after its grant was due. These were not traced on this RTL. On the RTL of `61e764c` it failed at cycle 5269 (open_reads_61e764c), and seeds 1 to 160 failed 4 on the RTL of `9814faa` (random_9814faa).
+- Timing of the waiting closes. The per-queue waiting closes of `61e764c` take the unpacker's port request out of the enqueue decision but add selects over the 128 queues' flags, first slots and old words. On the RTL of `3a8ef09` the base slice's worst placed path runs from the unpacker's registered grant queue into the packer's released flag of the issuing queue (-1,657 ps), and these paths call for pipelining in the RTL (layout_3a8ef09).
 - Mutants have no figure on the present RTL, since the check draws none while the random run fails.
-- Utilization. The base slice of the present RTL places at 56.4% and reaches 60.3% after the clock tree, over the 52% that leaves revision aging room under 55%, because the waiting closes add 25,868 cells. The floorplan check reads this item as open while its row stands in `signoff/pending`.
-- Revision aging's bench passes 16 of 17 on the RTL of `61e764c`. Its random run meets R13's late start.
+- Utilization. Revision aging on the RTL of `3a8ef09` places at 62.0% in the frozen outline and reaches 66.8% after the clock tree, against the specification's 55%, and base at 55.9% and 59.7%, over the 52% that leaves revision aging room under 55%, because the waiting closes add about 26,000 cells. Both are listed (`aging_utilization`, `base_utilization`), and the floorplan check reads the item as open while its row stands in `signoff/pending`. Meeting 55% needs a smaller slice, such as the state macro holding head and credit (R11), since the outline is frozen.
+- Revision aging's bench passes 16 of 17 on the RTL of `3a8ef09`. Its random run meets R13's late start.
+- Descriptors behind a waiting close. A descriptor of a queue whose close waits is taken in the cycle in which that close reads its word, so a close that loses the read port to a burst costs its queue nothing when the port is free in the next cycle. When bursts' reads hold the port in that cycle too, or when the descriptor closes the queue's word again, the descriptor still waits, as the interface specification's Latency and throughput section states; no run measures how often this happens beside a rate target.
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.45 mW. The command's ir check at the top cannot spread a slice's current over its supply pins, so `make top-ir` stands in for it (1.87% and 0.95% on the top of `380b60f`, summed with the slice's 2.80% and 1.84%).
-- Not run on the present RTL: the slice's ECO that routes every net again (`205f8ef`), the top's ECO to its end, the top's drc, bench, coverage, mutants and gatesim checks, a whole sign-off of the top in one run, and `make signoff` from a clean checkout.
+- Not run on the RTL of `3a8ef09`: global and detailed routing of either revision, the ECOs, fill, GDS and hand-off, the top's clock tree and routing, revision aging's top, both sign-offs, the DEF comparison of both revisions on this RTL, and `make signoff` from a clean checkout. Revision aging has never been routed. The slice's ECO that routes every net again (`205f8ef`) has not been run on any RTL.
 
 ## RTL freeze
 
@@ -65,6 +66,7 @@ The base RTL was frozen at `aa1a21e`. Each later change to `rtl/` states in its 
 | `68642aa` | a slice with grants disabled keeps `enq_ready` high at its reserve and discards the descriptors that it accepts, so a packet behind them on stream 0 is answered | config run, packet behind a slice with grants disabled at its reserve (`packet_behind_full_slice`) |
 | `738b57a` | a close that issues while the stream is idle loads its new word's first slot into the holder, since no append carries it | race run, close issued after the stream goes idle beside a held slot (`idle_close_slot`) |
 | `61e764c` | a close that finds the open-word read port taken waits one a queue, with its old word's header, ends and link in the macros' spare bits and each queue's first slot in flops, in place of the close queue, the eight first-slot flops and the holder, so that only a descriptor of a waiting queue is held | closes run (open-word reads), `make bench-open-reads-rate` (88.3%), and on the first step `685ebbf` revision aging's `aging_refill`, `aging_wait`, `aging_renew`, `aging_reach` and `config` (a word closed at its first slot) |
+| `3a8ef09` | a descriptor of a queue whose close waits is taken in the cycle in which that close issues, since its own write reaches the row a cycle later, unless it closes the queue's word again | closes run, descriptors behind a waiting close on slice 3 (80 descriptors in 87 offered cycles before it, in both revisions) |
 
 Revision aging is built from this RTL with the patch in `eco/`, inside the outlines and pins below, which both revisions share.
 
