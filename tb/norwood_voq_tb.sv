@@ -113,7 +113,6 @@ module norwood_voq_tb;
   localparam int OPEN_READS_FEW_CYCLES = 1000;
   localparam int OPEN_READS_CHANGE_PCT = 30;
 
-  localparam int HELD_SLICE = 3;
   localparam int HELD_DESCRIPTORS = 80;
   localparam int HELD_READERS = 8;
   localparam int HELD_READER_PAGE = 7;
@@ -1676,7 +1675,8 @@ module norwood_voq_tb;
     apply_reset(12);
     wait_ready();
     run_open_reads();
-    descriptors_behind_waiting_closes();
+    descriptors_behind_waiting_closes(3, 3);
+    descriptors_behind_waiting_closes(0, 1);
   endtask
 
   // slice 0, fed by stream 1 alone from reset: queues 0 to 9 get open words of three slots, and while
@@ -2556,11 +2556,11 @@ module norwood_voq_tb;
     end
   endtask
 
-  // slice 3, fed by stream 3 alone from reset: queue 0 takes one descriptor a cycle with pages 1, 2
+  // slice s, fed by stream n alone from reset: queue 0 takes one descriptor a cycle with pages 1, 2
   // and 3 in turn, so every second one from the third closes its word, while 1-cell grants every 7
   // cycles make queues 1 to 8 read their open words of two slots; a close that loses the port to such
   // a read waits, and the next descriptor of its queue must still be taken in the next cycle
-  task automatic descriptors_behind_waiting_closes();
+  task automatic descriptors_behind_waiting_closes(int s, int n);
     enqueue_word_t train[$];
     longint first;
     longint last;
@@ -2575,38 +2575,38 @@ module norwood_voq_tb;
 
     // open words of two slots
     for (int q = 1; q <= HELD_READERS; q++) begin
-      queue_page[HELD_SLICE][q] = 9'(HELD_READER_PAGE);
-      queue_flags[HELD_SLICE][q] = 4'd0;
+      queue_page[s][q] = 9'(HELD_READER_PAGE);
+      queue_flags[s][q] = 4'd0;
       repeat (2)
-        push_on(HELD_SLICE, HELD_SLICE, q, HELD_LENGTH);
+        push_on(n, s, q, HELD_LENGTH);
     end
     wait_sources_enqueue();
     wait_cycles(HELD_IDLE);
 
-    queue_flags[HELD_SLICE][0] = 4'd0;
+    queue_flags[s][0] = 4'd0;
     for (int i = 0; i < HELD_DESCRIPTORS; i++) begin
-      queue_page[HELD_SLICE][0] = 9'(1 + i % 3);
-      train.push_back(make_descriptor(HELD_SLICE, 0, HELD_LENGTH));
+      queue_page[s][0] = 9'(1 + i % 3);
+      train.push_back(make_descriptor(s, 0, HELD_LENGTH));
     end
 
     // the train from cycle 0 and the grants from cycle 9, both sources loaded at the same edges
     rate_taken.delete();
-    rate_stream = HELD_SLICE;
+    rate_stream = n;
     rate_logging = 1;
     open_offered = '{default: 0};
     open_taken = '{default: 0};
-    open_refused[HELD_SLICE].delete();
+    open_refused[n].delete();
     open_counting = 1;
     sb.log_bursts = 1;
     at_negedge();
     for (int t = 0; t <= HELD_FIRST_GRANT + (HELD_READERS - 1) * HELD_GRANT_GAP; t++) begin
       if (t == 0)
         foreach (train[i]) begin
-          enq_fifo[HELD_SLICE].push_back(train[i]);
-          enq_fifo_exact[HELD_SLICE].push_back(1'b1);
+          enq_fifo[n].push_back(train[i]);
+          enq_fifo_exact[n].push_back(1'b1);
         end
       if (t >= HELD_FIRST_GRANT && (t - HELD_FIRST_GRANT) % HELD_GRANT_GAP == 0)
-        grant(0, HELD_SLICE, 1 + (t - HELD_FIRST_GRANT) / HELD_GRANT_GAP, 1);
+        grant(0, s, 1 + (t - HELD_FIRST_GRANT) / HELD_GRANT_GAP, 1);
       at_negedge();
     end
     wait_sources_enqueue();
@@ -2617,39 +2617,39 @@ module norwood_voq_tb;
     sb.log_bursts = 0;
 
     if (rate_taken.size() != HELD_DESCRIPTORS) begin
-      fail($sformatf("bench error: descriptors behind waiting closes: %0d of %0d descriptors measured",
-                     rate_taken.size(), HELD_DESCRIPTORS));
-      sb.burst_log[HELD_SLICE].delete();
+      fail($sformatf("bench error: descriptors behind waiting closes: %0d of %0d descriptors of slice %0d measured",
+                     rate_taken.size(), HELD_DESCRIPTORS, s));
+      sb.burst_log[s].delete();
       final_checks();
       return;
     end
     first = rate_taken[0];
-    if (open_refused[HELD_SLICE].size() > 0 && open_refused[HELD_SLICE][0] < first)
-      first = open_refused[HELD_SLICE][0];
+    if (open_refused[n].size() > 0 && open_refused[n][0] < first)
+      first = open_refused[n][0];
     last = rate_taken[HELD_DESCRIPTORS - 1];
 
     // each reading burst must meet the train at the slice
     reads = 0;
-    foreach (sb.burst_log[HELD_SLICE][i]) begin
+    foreach (sb.burst_log[s][i]) begin
       burst_record_t b;
-      b = sb.burst_log[HELD_SLICE][i];
+      b = sb.burst_log[s][i];
       if (b.open_read && b.accepted + GRANT_STAGES > first + ENQUEUE_STAGES &&
           b.first_lane - REQUEST_STAGES <= last + ENQUEUE_STAGES)
         reads++;
     end
-    sb.burst_log[HELD_SLICE].delete();
+    sb.burst_log[s].delete();
 
     lost = "";
-    foreach (open_refused[HELD_SLICE][i])
-      lost = {lost, $sformatf(" %0d", open_refused[HELD_SLICE][i] - first)};
+    foreach (open_refused[n][i])
+      lost = {lost, $sformatf(" %0d", open_refused[n][i] - first)};
     $display("NOTE closes: descriptors behind waiting closes, stream %0d to slice %0d took %0d descriptors in %0d offered cycles with %0d bursts reading open words",
-             HELD_SLICE, HELD_SLICE, open_taken[HELD_SLICE], open_offered[HELD_SLICE], reads);
+             n, s, open_taken[n], open_offered[n], reads);
     if (reads < HELD_READERS)
-      fail($sformatf("bench error: descriptors behind waiting closes: only %0d of %0d bursts read open words among the descriptors",
-                     reads, HELD_READERS));
-    if (open_taken[HELD_SLICE] < open_offered[HELD_SLICE])
+      fail($sformatf("bench error: descriptors behind waiting closes: only %0d of %0d bursts of slice %0d read open words among the descriptors",
+                     reads, HELD_READERS, s));
+    if (open_taken[n] < open_offered[n])
       fail($sformatf("descriptors behind waiting closes: stream %0d to slice %0d took %0d descriptors in %0d offered cycles, refused in cycles%s of the train",
-                     HELD_SLICE, HELD_SLICE, open_taken[HELD_SLICE], open_offered[HELD_SLICE], lost));
+                     n, s, open_taken[n], open_offered[n], lost));
     final_checks();
   endtask
 
