@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `709ae4d` by the packer's holder of four slots, at `68642aa` by a slice that discards at its reserve while its grants are disabled, at `738b57a` by a close whose first slot was dropped when it issued while the stream was idle, at `61e764c` by closes that wait for the open-word read port one a queue, in place of the close queue, and at `3a8ef09` by a descriptor of a waiting queue taken in the cycle in which its close issues, each with a bench case that fails before it (RTL freeze, below). The present RTL is that of `3a8ef09`, with the bench of `716f0ad`. On it both revisions of the slice are synthesized, placed and given their clock tree in the frozen outline at `e5828f4` (run record layout_3a8ef09). Revision aging, the revision that ships, has not been routed on any RTL. The last routed layout is of the RTL of `22c4d6e`: both levels of revision base routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). On it the slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open, and the top, routed with one short at a slice's edge, leaves slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (the command's 4.18% and 5.54%, whose solver feeds each slice's current in along its centre line, a 'tool:' row, where `make top-ir` gives 1.87% and 0.95%) and routing open in a partial sign-off. Every figure names the run that made it and the RTL it was measured on. The figures of this page are those of commit `c49a2e3` and later, as each row's run names, and its newest are from `e5828f4` and `716f0ad`.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `709ae4d` by the packer's holder of four slots, at `68642aa` by a slice that discards at its reserve while its grants are disabled, at `738b57a` by a close whose first slot was dropped when it issued while the stream was idle, at `61e764c` by closes that wait for the open-word read port one a queue, in place of the close queue, and at `3a8ef09` by a descriptor of a waiting queue taken in the cycle in which its close issues, each with a bench case that fails before it (RTL freeze, below). The present RTL is that of `3a8ef09`, with the bench of `fb50e6a`. On it both revisions of the slice are synthesized, placed and given their clock tree in the frozen outline at `e5828f4` (run record layout_3a8ef09). Revision aging, the revision that ships, has not been routed on any RTL. The last routed layout is of the RTL of `22c4d6e`: both levels of revision base routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). On it the slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open, and the top, routed with one short at a slice's edge, leaves slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (the command's 4.18% and 5.54%, whose solver feeds each slice's current in along its centre line, a 'tool:' row, where `make top-ir` gives 1.87% and 0.95%) and routing open in a partial sign-off. Every figure names the run that made it and the RTL it was measured on. The figures of this page are those of commit `c49a2e3` and later, as each row's run names, and its newest are from `e5828f4`, `716f0ad` and `fb50e6a`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -17,9 +17,9 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 in the workload run; 7 in the random run (below) | bench check |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.989% on the RTL of `3a8ef09` | workload run, base bench built with Verilator at `3a8ef09` |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100% | bench check |
-| closes every cycle | 99% of cycles | RTL of `3a8ef09`: every stream of the closes run takes a descriptor in each offered cycle in both revisions, among them 80 descriptors in 80 cycles of one queue on slice 3 behind closes that lost the read port to bursts reading other queues' open words (80 in 87 on the RTL of `61e764c`), and 100% in `make bench-open-reads-rate`; RTL of `61e764c`: 128 descriptors in 128 cycles in every round of the closes run, 34 in 34 beside reads of empty queues, and with bursts reading open words beside a close every cycle 1,536 in 1,536 offered cycles on slices 0 to 3 and 1,000 in 1,000 on every slice in the closes run's open-word reads and 100% in `make bench-open-reads-rate` (94.5% to 97.3%, 999 in 1,000 and 88.3% on the RTL of `3c18e63`) | base and aging benches built with Verilator at `716f0ad`, open_reads_61e764c |
+| closes every cycle | 99% of cycles | RTL of `3a8ef09`: every stream of the closes run takes a descriptor in each offered cycle in both revisions, among them 80 descriptors in 80 cycles of one queue on slice 3 and again on slice 0 behind closes that lost the read port to bursts reading other queues' open words (80 in 87 on the RTL of `61e764c`), and 100% in `make bench-open-reads-rate`; RTL of `61e764c`: 128 descriptors in 128 cycles in every round of the closes run, 34 in 34 beside reads of empty queues, and with bursts reading open words beside a close every cycle 1,536 in 1,536 offered cycles on slices 0 to 3 and 1,000 in 1,000 on every slice in the closes run's open-word reads and 100% in `make bench-open-reads-rate` (94.5% to 97.3%, 999 in 1,000 and 88.3% on the RTL of `3c18e63`) | base benches built with Verilator at `716f0ad` and `fb50e6a`, aging bench at `716f0ad` (closes and random also at `fb50e6a`), open_reads_61e764c |
 | CI (`make test`) | under 180 minutes, aim 20 | 10 of 10 parts passed in 54 minutes on a clean clone of `a3ab38c` with an empty HOME, and CI of `0317c1c` passed in 67 minutes; the top's mutant check takes 49 minutes and holds about 41 GB in Yosys | CI at `a3ab38c` and `0317c1c` |
-| bench runs | all pass, under 40 s together | RTL of `3a8ef09` with the bench of `716f0ad`: 11 of 12 runs pass, the random run failing from cycle 5191 by the late first request of review finding R13 (listed), in the bench built with Verilator; RTL of `61e764c`: 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), and the check took 168 s with its build; the runs alone took 23.8 s at `7d76e93` | bench check, open_reads_61e764c |
+| bench runs | all pass, under 40 s together | RTL of `3a8ef09` with the bench of `716f0ad` and of `fb50e6a`: 11 of 12 runs pass, the random run failing from cycle 5191 by the late first request of review finding R13 (listed), in the bench built with Verilator; RTL of `61e764c`: 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), and the check took 168 s with its build; the runs alone took 23.8 s at `7d76e93` | bench check, open_reads_61e764c |
 | coverage | 90% of lines and branches | RTL of `61e764c`: slice 99.76% of lines and 99.72% of branches, top 99.80% and 99.76%, with no exclusion | coverage check in the CI run of `b74f9fe` |
 | mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed), so the CI run of `b74f9fe` drew none; the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | mutants check in the CI run of `b74f9fe`, `signoff/pending` |
 | slice utilization | 55% with revision aging | RTL of `3a8ef09`: revision aging 62.0% placed and 66.8% after the clock tree in the frozen outline, a miss (listed); base 55.9% placed and 59.7% after the clock tree, over the 52% that the floorplan check allows base (listed); base RTL of `61e764c`: 56.4% placed and 60.3% after the clock tree, over the 52% that the floorplan check allows base and listed; revision aging on the RTL of `22c4d6e` 54% placed and 58% after the clock tree in the frozen outline, over the target and listed; RTL of `3c18e63` (base) 49% placed | floorplan check at `e5828f4` (layout_3a8ef09), floorplan check at `b74f9fe`, aging_22c4d6e, layout_3c18e63 |
@@ -66,7 +66,7 @@ The base RTL was frozen at `aa1a21e`. Each later change to `rtl/` states in its 
 | `68642aa` | a slice with grants disabled keeps `enq_ready` high at its reserve and discards the descriptors that it accepts, so a packet behind them on stream 0 is answered | config run, packet behind a slice with grants disabled at its reserve (`packet_behind_full_slice`) |
 | `738b57a` | a close that issues while the stream is idle loads its new word's first slot into the holder, since no append carries it | race run, close issued after the stream goes idle beside a held slot (`idle_close_slot`) |
 | `61e764c` | a close that finds the open-word read port taken waits one a queue, with its old word's header, ends and link in the macros' spare bits and each queue's first slot in flops, in place of the close queue, the eight first-slot flops and the holder, so that only a descriptor of a waiting queue is held | closes run (open-word reads), `make bench-open-reads-rate` (88.3%), and on the first step `685ebbf` revision aging's `aging_refill`, `aging_wait`, `aging_renew`, `aging_reach` and `config` (a word closed at its first slot) |
-| `3a8ef09` | a descriptor of a queue whose close waits is taken in the cycle in which that close issues, since its own write reaches the row a cycle later, unless it closes the queue's word again | closes run, descriptors behind a waiting close on slice 3 (80 descriptors in 87 offered cycles before it, in both revisions) |
+| `3a8ef09` | a descriptor of a queue whose close waits is taken in the cycle in which that close issues, since its own write reaches the row a cycle later, unless it closes the queue's word again | closes run, descriptors behind a waiting close on slices 3 and 0 (80 descriptors in 87 offered cycles before it, in both revisions) |
 
 Revision aging is built from this RTL with the patch in `eco/`, inside the outlines and pins below, which both revisions share.
 
