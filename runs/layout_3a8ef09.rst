@@ -23,4 +23,6 @@ The worst placed path of base runs from the unpacker's registered grant queue (`
 
 The picture is revision aging's placed slice. Base's is ``pictures/slice_place_3a8ef09.png``.
 
-Not run: global and detailed routing of either revision, the ECOs and everything after them, revision aging's top, and ``make compare-def`` on this RTL.
+``make compare-def THREADS=4``, run at ``386bfb1`` on these floorplans and on both revisions' tops floorplanned on the base slice's placed views, gave ``outline and pins: PASS`` at both levels: 256.176 by 203.580 um with 301 pins at the slice, and 1,084.704 by 542.700 um with 1,679 pins at the top, equal in both revisions' DEF.
+
+Not run: global and detailed routing of either revision, the ECOs and everything after them, and revision aging's top beyond its floorplan.

@@ -31,7 +31,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | SLVT share | at most 25% of cells | frozen RTL: slice 8.33%, top 5.41%, whole block 8.19% | slice_route_5c846bc, top_route_b025c87 |
 | scan | 8 chains, full scan | slice of the RTL of `22c4d6e`: the shift simulation of its routed hand-off netlist passes with 13,302 flops in 8 chains of 1,662 or 1,663; frozen RTL: top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain | layout_380b60f, top_route_82c6eb1 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | RTL of `380b60f`: slice 0.93% on VDD and 0.89% on VSS at 81.45 mW; top 1.87% on VDD and 0.95% on VSS with each slice drawing its 81.45 mW in `make top-ir`, which stands in for the command's check (that check reads 4.18% and 5.54% because its solver feeds each slice's whole current in along the slice's centre line, a 'tool:' row); summed 2.80% and 1.84% | layout_380b60f |
-| revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 16 of 17 in `make aging-bench THREADS=4` at `3a8ef09` and with the bench of `716f0ad` (the random run fails by R13's late first request, listed under `aging_bench_random`); synthesized on the RTL of `3a8ef09`, 176,707 cells against base's 156,044 and 10.8% more cell area (27,279 against 24,628 um2); synthesized on the RTL of `22c4d6e`, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, aging_22c4d6e |
+| revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 16 of 17 in `make aging-bench THREADS=4` at `3a8ef09` and with the bench of `716f0ad` (the random run fails by R13's late first request, listed under `aging_bench_random`); synthesized on the RTL of `3a8ef09`, 176,707 cells against base's 156,044 and 10.8% more cell area (27,279 against 24,628 um2); synthesized on the RTL of `22c4d6e`, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels on the RTL of `3a8ef09` (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, layout_3a8ef09, aging_22c4d6e |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees from the floorplan, balanced to the plan's 12 ps between regions and 8 ps late to 12 ps early for the slices' clock pins (met at SS on the present top with the routed slice's views, regions within 1.7 ps and slices 4.7 ps early to 5.6 ps late, and on the globally routed slice's views from `380b60f`, regions within 2.3 ps and slices 6.2 ps early to 2.3 ps late, where at FF, which the plan does not balance, the slices' registers are 40 to 66 ps later than the top's; on the frozen RTL's top the slices were 29 to 53 ps early at FF) | slice_route_5c846bc, layout_22c4d6e, layout_380b60f, top_clock_7d7ead5 |
 | routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | not routed on the RTL of `3a8ef09`, and revision aging on none; RTL of `22c4d6e` in revision base, routed without ECOs: the slice's whole sign-off SIGNOFF FAIL, with routing, drc, lvs, equiv, coverage, power and 12 more passed, rtl failed (16 constant request outputs, 5,009 registers and 169 macro inputs reported different, listed) and slack, clocks, electrical, ir, size, gatesim, bench and mutants open; the top routed with one short at slice 5's east edge, and in a partial sign-off without drc passing lvs, equiv's and rtl's other items, power, placement, grid and ten more, with slack, clocks, electrical and ir open | layout_380b60f |
 
@@ -50,7 +50,7 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Revision aging's bench passes 16 of 17 on the RTL of `3a8ef09`. Its random run meets R13's late start.
 - Descriptors behind a waiting close. A descriptor of a queue whose close waits is taken in the cycle in which that close reads its word, so a close that loses the read port to a burst costs its queue nothing when the port is free in the next cycle. When bursts' reads hold the port in that cycle too, or when the descriptor closes the queue's word again, the descriptor still waits, as the interface specification's Latency and throughput section states; no run measures how often this happens beside a rate target.
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.45 mW. The command's ir check at the top cannot spread a slice's current over its supply pins, so `make top-ir` stands in for it (1.87% and 0.95% on the top of `380b60f`, summed with the slice's 2.80% and 1.84%).
-- Not run on the RTL of `3a8ef09`: global and detailed routing of either revision, the ECOs, fill, GDS and hand-off, the top's clock tree and routing, revision aging's top, both sign-offs, the DEF comparison of both revisions on this RTL, and `make signoff` from a clean checkout. Revision aging has never been routed. The slice's ECO that routes every net again (`205f8ef`) has not been run on any RTL.
+- Not run on the RTL of `3a8ef09`: global and detailed routing of either revision, the ECOs, fill, GDS and hand-off, the top's clock tree and routing, revision aging's top, both sign-offs, and `make signoff` from a clean checkout. Revision aging has never been routed. The slice's ECO that routes every net again (`205f8ef`) has not been run on any RTL.
 
 ## RTL freeze
 
