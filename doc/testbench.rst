@@ -181,7 +181,7 @@ Coverage and mutants
 
 Both checks need every run to pass with no mutant on in their own builds. CI runs each at both levels (``ci-coverage`` and ``ci-mutants``), and prints a check as open while its rows stand in ``signoff/pending``. The mutants check has no verdict, because its random run fails by R13's late first request. The coverage build draws the random run's traffic differently, and there every run passes.
 
-The coverage check in the CI run of a clean clone of ``b74f9fe`` (RTL of ``61e764c``) passes at both levels with no exclusion: 99.76% of lines and 99.72% of branches at the slice, and 99.80% and 99.76% at the top. Two points are not reached. The slice's default read arm cannot be reached from the top, whose decoder answers unmapped slice addresses itself, and no slice run reads an unmapped address either. No run takes the unpacker's arm that records the queue's new open word as a grant context's second word when the context's read of a closing word is granted while it neither runs nor holds a word (``closing_pair``).
+On the RTL of ``3a8ef09`` the coverage check stops at both levels, because under its coverage build the random run fails at cycle 5464 by the late first request of review finding R13. In the CI run of a clean clone of ``b74f9fe`` (RTL of ``61e764c``) it passed at both levels with no exclusion: 99.76% of lines and 99.72% of branches at the slice, and 99.80% and 99.76% at the top. Two points are not reached. The slice's default read arm cannot be reached from the top, whose decoder answers unmapped slice addresses itself, and no slice run reads an unmapped address either. No run takes the unpacker's arm that records the queue's new open word as a grant context's second word when the context's read of a closing word is granted while it neither runs nor holds a word (``closing_pair``).
 
 The mutants check reads the slice through Yosys, puts the mutant in every slice of the top and simulates Yosys's Verilog in Verilator, with every register and memory starting at all ones. The packer stores its slots through constant selects, because Verilator evaluates wrongly the part-selects with a negative base that Yosys writes for variable ones, and with them the runs pass with no mutant on.
 

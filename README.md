@@ -20,7 +20,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | closes every cycle | 99% of cycles | RTL of `3a8ef09`: every stream of the closes run takes a descriptor in each offered cycle in both revisions, among them 80 descriptors in 80 cycles of one queue on slice 3 and again on slice 0 behind closes that lost the read port to bursts reading other queues' open words (80 in 87 on the RTL of `61e764c`), and 100% in `make bench-open-reads-rate`; RTL of `61e764c`: 128 descriptors in 128 cycles in every round of the closes run, 34 in 34 beside reads of empty queues, and with bursts reading open words beside a close every cycle 1,536 in 1,536 offered cycles on slices 0 to 3 and 1,000 in 1,000 on every slice in the closes run's open-word reads and 100% in `make bench-open-reads-rate` (94.5% to 97.3%, 999 in 1,000 and 88.3% on the RTL of `3c18e63`) | base benches built with Verilator at `716f0ad` and `fb50e6a`, aging bench at `716f0ad` (closes and random also at `fb50e6a`), open_reads_61e764c |
 | CI (`make test`) | under 180 minutes, aim 20 | 10 of 10 parts passed in 54 minutes on a clean clone of `a3ab38c` with an empty HOME, and CI of `0317c1c` passed in 67 minutes; the top's mutant check takes 49 minutes and holds about 41 GB in Yosys | CI at `a3ab38c` and `0317c1c` |
 | bench runs | all pass, under 40 s together | RTL of `3a8ef09` with the bench of `716f0ad` and of `fb50e6a`: 11 of 12 runs pass, the random run failing from cycle 5191 by the late first request of review finding R13 (listed), in the bench built with Verilator; RTL of `61e764c`: 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), and the check took 168 s with its build; the runs alone took 23.8 s at `7d76e93` | bench check, open_reads_61e764c |
-| coverage | 90% of lines and branches | RTL of `61e764c`: slice 99.76% of lines and 99.72% of branches, top 99.80% and 99.76%, with no exclusion | coverage check in the CI run of `b74f9fe` |
+| coverage | 90% of lines and branches | no figure on the RTL of `3a8ef09`, since the check stops where the random run fails under its coverage build at cycle 5464 by R13's late first request (listed); RTL of `61e764c`: slice 99.76% of lines and 99.72% of branches, top 99.80% and 99.76%, with no exclusion | coverage check in the CI runs of `543bbae` and `b74f9fe` |
 | mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed), so the CI run of `b74f9fe` drew none; the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | mutants check in the CI run of `b74f9fe`, `signoff/pending` |
 | slice utilization | 55% with revision aging | RTL of `3a8ef09`: revision aging 62.0% placed and 66.8% after the clock tree in the frozen outline, a miss (listed); base 55.9% placed and 59.7% after the clock tree, over the 52% that the floorplan check allows base (listed); base RTL of `61e764c`: 56.4% placed and 60.3% after the clock tree, over the 52% that the floorplan check allows base and listed; revision aging on the RTL of `22c4d6e` 54% placed and 58% after the clock tree in the frozen outline, over the target and listed; RTL of `3c18e63` (base) 49% placed | floorplan check at `e5828f4` (layout_3a8ef09), floorplan check at `b74f9fe`, aging_22c4d6e, layout_3c18e63 |
 | top outline | rectangle of about 2:1, channels at most 12 um | 1,084.7 x 542.7 um, 2.00:1, channels 11.61 to 12.00 um | top_route_b025c87 |
@@ -45,7 +45,7 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Comparison with the RTL. The slice's rtl check failed on the routed slice of `380b60f` (16 outputs, 5,009 registers and 169 macro inputs reported different), because that synthesis merged arrays into wider words and named the flops after them. Synthesis now keeps every flop's element name, and on the placed and chained slice of `3c18e63` the check passes registers, macros and outputs (layout_3c18e63). No final slice of the present RTL has been checked. At the top, the slices' scan inputs rewired by the chains cannot be named to the command (a 'tool:' row).
 - Late first requests (R13). The random run fails from cycle 5191 at both levels with 11 errors on the RTL of `3a8ef09`, and from cycle 5184 in revision aging, each a first request 7 cycles after its grant was due. These were not traced on this RTL. On the RTL of `61e764c` it failed at cycle 5269 (open_reads_61e764c), and seeds 1 to 160 failed 4 on the RTL of `9814faa` (random_9814faa).
 - Timing of the waiting closes. The per-queue waiting closes of `61e764c` take the unpacker's port request out of the enqueue decision but add selects over the 128 queues' flags, first slots and old words. On the RTL of `3a8ef09` the base slice's worst placed path runs from the unpacker's registered grant queue into the packer's released flag of the issuing queue (-1,657 ps), and these paths call for pipelining in the RTL (layout_3a8ef09).
-- Mutants have no figure on the present RTL, since the check draws none while the random run fails.
+- Coverage and mutants have no figure on the present RTL, since the coverage check stops and the mutants check draws none while the random run fails.
 - Utilization. Revision aging on the RTL of `3a8ef09` places at 62.0% in the frozen outline and reaches 66.8% after the clock tree, against the specification's 55%, and base at 55.9% and 59.7%, over the 52% that leaves revision aging room under 55%, because the waiting closes add about 26,000 cells. Both are listed (`aging_utilization`, `base_utilization`), and the floorplan check reads the item as open while its row stands in `signoff/pending`. Meeting 55% needs a smaller slice, such as the state macro holding head and credit (R11), since the outline is frozen.
 - Revision aging's bench passes 16 of 17 on the RTL of `3a8ef09`. Its random run meets R13's late start.
 - Descriptors behind a waiting close. A descriptor of a queue whose close waits is taken in the cycle in which that close reads its word, so a close that loses the read port to a burst costs its queue nothing when the port is free in the next cycle. When bursts' reads hold the port in that cycle too, or when the descriptor closes the queue's word again, the descriptor still waits, as the interface specification's Latency and throughput section states; no run measures how often this happens beside a rate target.
