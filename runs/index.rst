@@ -134,6 +134,7 @@ e5828f4 slice placement    -1,657    -5,562    +13.3     not run  not run       
 e5828f4 slice clock tree   -1,640    -5,803    +7.8 (FF) not run  not run          156,044 59.7%                    `layout_3a8ef09`
 e5828f4 aging placement    -1,561    -6,809    +41.0     not run  not run          176,707 62.0%                    `layout_3a8ef09`
 e5828f4 aging clock tree   -1,658    -7,399    +8.0 (FF) not run  not run          176,707 66.8%                    `layout_3a8ef09`
+e5828f4 top   placement    -524      -304.2    +42.4     not run  not run          35,669  425,474 um2, 73% of core `layout_3a8ef09`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -202,4 +203,4 @@ Runs that decided something have a record:
 * `layout_3c18e63`: both levels of the RTL of ``3c18e63`` placed, the slice's global routing stopped with 120 overflow over the inner banks, which only M6 crosses, the inner banks turned to face the core, after which it ends with no overflow, and the rtl check passing on the new synthesis.
 * `layout_3bc8398`: the slice of the RTL of ``738b57a`` on the flipped floorplan through global routing, with no overflow in either session, and M5 straps every 2.16 um over the register files, which were the worst nodes of the drop.
 * `layout_b74f9fe`: the base slice of the RTL of ``61e764c`` through the clock tree, at 56.4% placed and 60.3% after the tree, with the packer's selects over 128 queues on the worst paths (-1,545 ps placed).
-* `layout_3a8ef09`: both revisions of the slice of the RTL of ``3a8ef09`` through the clock tree in the frozen outline, revision aging at 62.0% placed and 66.8% after the tree against 55%, base at 55.9% and 59.7%, and setup about -1.65 ns in both, into the packer's released flags.
+* `layout_3a8ef09`: both revisions of the slice of the RTL of ``3a8ef09`` through the clock tree in the frozen outline, revision aging at 62.0% placed and 66.8% after the tree against 55%, base at 55.9% and 59.7%, and setup about -1.65 ns in both, into the packer's released flags, and the base top placed at -524 ps on the placed slice's views.

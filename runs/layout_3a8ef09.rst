@@ -1,5 +1,5 @@
-Both revisions of the slice of the RTL of 3a8ef09 through the clock tree
-========================================================================
+Both revisions of the slice of the RTL of 3a8ef09 through the clock tree, and the top placed
+===========================================================================================
 
 The RTL is that of ``3a8ef09``, in which a descriptor of a queue whose close waits is taken in the cycle in which that close issues. Both revisions of the slice were built at ``e5828f4`` in the main checkout, side by side, with the flow and floorplan of ``3bc8398``: revision base with ``make THREADS=6 slice slice-cts``, and revision aging with ``make aging-src``, then ``slice-place``, ``slice-picture`` and ``slice-cts`` at ``THREADS=8`` with ``REV=aging`` and the patched sources. Figures are at SS unless a corner is named, from each stage's summary report. Utilization is from the floorplan check (``scripts/check_floorplan.tcl``) on the named stage.
 
@@ -21,8 +21,10 @@ The worst placed path of base runs from the unpacker's registered grant queue (`
 .. image:: pictures/slice_aging_place_3a8ef09.png
    :alt: placed slice of revision aging on the RTL of 3a8ef09, flops orange and logic blue, the seven macros green
 
-The picture is revision aging's placed slice. Base's is ``pictures/slice_place_3a8ef09.png``.
+The base top was then placed on the placed base slice's views with ``make THREADS=4 top`` (35,669 cells at synthesis): WNS -523.59 ps, TNS -304 ns and hold +42.35 ps at placement, 73% of the core with each slice counted as one macro. Its worst endpoints are the grant decoder's entries of slice 4's grant queue (``u_gnt_decode.g_slice[4].entry[11]``), the path that was worst on the RTL of ``3c18e63`` at -834 ps (layout_3c18e63), and the top's RTL has not changed since. The two runs differ in the slice's views and in the placement's random start, and the cause of the gain was not traced.
+
+The picture is revision aging's placed slice. Base's is ``pictures/slice_place_3a8ef09.png`` and the top's ``pictures/top_place_3a8ef09.png``.
 
 ``make compare-def THREADS=4``, run at ``386bfb1`` on these floorplans and on both revisions' tops floorplanned on the base slice's placed views, gave ``outline and pins: PASS`` at both levels: 256.176 by 203.580 um with 301 pins at the slice, and 1,084.704 by 542.700 um with 1,679 pins at the top, equal in both revisions' DEF.
 
-Not run: global and detailed routing of either revision, the ECOs and everything after them, and revision aging's top beyond its floorplan.
+Not run: global and detailed routing of either revision at either level, the ECOs and everything after them, the top's clock tree, and revision aging's top beyond its floorplan.

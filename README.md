@@ -8,12 +8,12 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `709ae4d` by the packer's holder of four slots, at `68642aa` by a slice that discards at its reserve while its grants are disabled, at `738b57a` by a close whose first slot was dropped when it issued while the stream was idle, at `61e764c` by closes that wait for the open-word read port one a queue, in place of the close queue, and at `3a8ef09` by a descriptor of a waiting queue taken in the cycle in which its close issues, each with a bench case that fails before it (RTL freeze, below). The present RTL is that of `3a8ef09`, with the bench of `fb50e6a`. On it both revisions of the slice are synthesized, placed and given their clock tree in the frozen outline at `e5828f4` (run record layout_3a8ef09). Revision aging, the revision that ships, has not been routed on any RTL. The last routed layout is of the RTL of `22c4d6e`: both levels of revision base routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). On it the slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open, and the top, routed with one short at a slice's edge, leaves slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (the command's 4.18% and 5.54%, whose solver feeds each slice's current in along its centre line, a 'tool:' row, where `make top-ir` gives 1.87% and 0.95%) and routing open in a partial sign-off. Every figure names the run that made it and the RTL it was measured on. The figures of this page are those of commit `c49a2e3` and later, as each row's run names, and its newest are from `e5828f4`, `716f0ad` and `fb50e6a`.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `709ae4d` by the packer's holder of four slots, at `68642aa` by a slice that discards at its reserve while its grants are disabled, at `738b57a` by a close whose first slot was dropped when it issued while the stream was idle, at `61e764c` by closes that wait for the open-word read port one a queue, in place of the close queue, and at `3a8ef09` by a descriptor of a waiting queue taken in the cycle in which its close issues, each with a bench case that fails before it (RTL freeze, below). The present RTL is that of `3a8ef09`, with the bench of `fb50e6a`. On it both revisions of the slice are synthesized, placed and given their clock tree in the frozen outline at `e5828f4`, and the base top is placed on the placed slice's views (run record layout_3a8ef09). Revision aging, the revision that ships, has not been routed on any RTL. The last routed layout is of the RTL of `22c4d6e`: both levels of revision base routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). On it the slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open, and the top, routed with one short at a slice's edge, leaves slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (the command's 4.18% and 5.54%, whose solver feeds each slice's current in along its centre line, a 'tool:' row, where `make top-ir` gives 1.87% and 0.95%) and routing open in a partial sign-off. Every figure names the run that made it and the RTL it was measured on. The figures of this page are those of commit `c49a2e3` and later, as each row's run names, and its newest are from `e5828f4`, `716f0ad` and `fb50e6a`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | RTL of `3a8ef09`: base -1,657 ps placed (hold +13.3 ps) and -1,640 ps after the clock tree (hold +7.8 ps at FF), revision aging -1,561 ps placed (hold +41.0 ps) and -1,658 ps after the clock tree (hold +8.0 ps at FF), the worst paths into the packer's released flags and their select over 128 queues; RTL of `3c18e63`: -1,145 ps placed and -1,221 ps after the clock tree (hold +9.8 ps at FF), with global routing stopped on overflow; RTL of `22c4d6e`: -1,774 ps after global routing with hold repaired there (hold -215 ps), and in the whole sign-off of the routed slice without its ECO setup -1,890 ps at SS and hold -179 ps (SS), -188 ps (TT) and -182 ps (FF), the hold misses behind clock leaves detoured among the banks; frozen RTL: -1,798 ps with hold -106 ps at FF after its ECO | layout_3a8ef09, layout_3c18e63, layout_380b60f, slice_eco_014049c |
-| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | RTL of `3c18e63`: -834 ps placed (grant decoder's push registers to slice 4's grant queue); RTL of `22c4d6e`: routed and filled without its ECO on the routed slice's hand-off views, setup -617 ps at SS (grant pins to the grant decoder) and hold -106 ps at SS and -121 ps at FF (a slice's configuration read data into a column's register) in sign-off; flat timing of the whole block: setup -1,877 ps and hold -192.6 ps at SS, -181.6 ps at FF | layout_3c18e63, layout_380b60f |
+| core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | RTL of `3a8ef09`: -524 ps placed on the placed base slice's views (the grant decoder's push into slice 4's grant queue, hold +42.4 ps); RTL of `3c18e63`: -834 ps placed (grant decoder's push registers to slice 4's grant queue); RTL of `22c4d6e`: routed and filled without its ECO on the routed slice's hand-off views, setup -617 ps at SS (grant pins to the grant decoder) and hold -106 ps at SS and -121 ps at FF (a slice's configuration read data into a column's register) in sign-off; flat timing of the whole block: setup -1,877 ps and hold -192.6 ps at SS, -181.6 ps at FF | layout_3a8ef09, layout_3c18e63, layout_380b60f |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 in the workload run; 7 in the random run (below) | bench check |
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.989% on the RTL of `3a8ef09` | workload run, base bench built with Verilator at `3a8ef09` |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100% | bench check |
