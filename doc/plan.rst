@@ -146,7 +146,7 @@ Floorplan
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
-The slice is a rectangle sized for 55% utilization with the revision aging RTL after the routing stages. Utilization counts standard cells, taps and macros over the core area. The placement and clock tree of the base RTL of ``7a89cc6`` on the earlier outline of 206.0 by 153.1 um (run record Slice of 7a89cc6 to detailed routing) used 24,317 um2 after the clock tree, of which 17,856 um2 were standard cells and taps, 1.31 times the synthesized cell area. The same factor on revision aging's cell area, with 3% for the repair of the routing stages, gives 21,684 um2, and with the macros 28,145 um2. At 55% that is a core of 51,170 um2. The frozen base RTL, larger than that of ``7a89cc6``, measures 48% placed and 51% after the clock tree and global routing in this outline (run record Slice of the frozen RTL to detailed routing). The base RTL of ``22c4d6e`` measures 49% placed and 52% after the clock tree (run record Slice and top of the mended RTL to placement). Revision aging on that RTL measures 54% placed and 58% after the clock tree in this outline (run record Revision aging on the mended RTL), over the 55% target. The base RTL of ``61e764c``, whose waiting closes add 25,868 cells, measures 56% placed and 60% after the clock tree, over the 52% that the floorplan check allows revision base. The outline and pins stay frozen, and both misses are listed.
+The slice is a rectangle sized for 55% utilization with the revision aging RTL after the routing stages. Utilization counts standard cells, taps and macros over the core area. The placement and clock tree of the base RTL of ``7a89cc6`` on the earlier outline of 206.0 by 153.1 um (run record Slice of 7a89cc6 to detailed routing) used 24,317 um2 after the clock tree, of which 17,856 um2 were standard cells and taps, 1.31 times the synthesized cell area. The same factor on revision aging's cell area, with 3% for the repair of the routing stages, gives 21,684 um2, and with the macros 28,145 um2. At 55% that is a core of 51,170 um2. The frozen base RTL, larger than that of ``7a89cc6``, measures 48% placed and 51% after the clock tree and global routing in this outline (run record Slice of the frozen RTL to detailed routing). The base RTL of ``22c4d6e`` measures 49% placed and 52% after the clock tree (run record Slice and top of the mended RTL to placement). Revision aging on that RTL measures 54% placed and 58% after the clock tree in this outline (run record Revision aging on the mended RTL), over the 55% target. On the present RTL, whose waiting closes add about 26,000 cells, revision base measures 56% placed and 60% after the clock tree, over the 52% that the floorplan check allows it, and revision aging 62% placed and 67% after the clock tree (run record Both revisions of the slice of the RTL of 3a8ef09), so the 55% target is missed. The outline and pins stay frozen, and both misses are listed.
 
 The slice is 52.6 um wider than tall, so that the top, with four slices across and two rows under the band, comes out at 2:1. The core is 1.08 um inside the outline on each side, the width is a whole number of 0.432 um steps (eight sites and nine M5 tracks) and the height a whole number of rows.
 
@@ -160,7 +160,7 @@ register file (fakeregfile_128x64)  8.36 by 33.6 um
 macro area                          6,461 um2
 base, frozen RTL, placed            48% (measured)
 base, frozen RTL, clock tree        51% (measured)
-revision aging after the clock tree about 58% (estimate)
+revision aging after the clock tree 67% (measured)
 =================================== ==========================================
 
 The four banks stand along the south edge in two pairs, with a channel of 30 um between the banks of each pair. The west pair stands in orientation MY and the east pair in R0, so the pins of an outer bank, which lie on one edge of the macro, face its pair's channel, and those of an inner bank face the core. Only M6 crosses a bank from west to east, so the wires over an inner bank are those of its outer neighbour alone: its read data on the way to the unpacker and the held words that its write buffer takes from the packer. After global placement every register and clock gate of a bank's write buffer is moved beside its bank's pins, the outer banks' into the channel and the inner banks' into the core, because a gated clock leaf that served registers on both sides of a bank ran about 150 um round it. With the pins of both banks of a pair facing the channel, every wire of an inner bank crossed that bank too, and global routing overflowed over the inner banks. The channel holds the outer bank's write buffer, the hold buffers on its inputs and the first registers of its read data. The open-word and state macros sit north-west of the banks near the packer, and the window and request logic sit north of the bank channels.
