@@ -146,7 +146,7 @@ Floorplan
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
-The slice is a rectangle sized for 55% utilization with the revision aging RTL after the routing stages. Utilization counts standard cells, taps and macros over the core area. The placement and clock tree of the base RTL of ``7a89cc6`` on the earlier outline of 206.0 by 153.1 um (run record Slice of 7a89cc6 to detailed routing) used 24,317 um2 after the clock tree, of which 17,856 um2 were standard cells and taps, 1.31 times the synthesized cell area. The same factor on revision aging's cell area, with 3% for the repair of the routing stages, gives 21,684 um2, and with the macros 28,145 um2. At 55% that is a core of 51,170 um2. The frozen base RTL, larger than that of ``7a89cc6``, measures 48% placed and 51% after the clock tree and global routing in this outline (run record Slice of the frozen RTL to detailed routing). The base RTL of ``22c4d6e`` measures 49% placed and 52% after the clock tree (run record Slice and top of the mended RTL to placement). Revision aging on that RTL measures 54% placed and 58% after the clock tree in this outline (run record Revision aging on the mended RTL), over the 55% target. On the present RTL, whose waiting closes add about 26,000 cells, revision base measures 56% placed and 60% after the clock tree, over the 52% that the floorplan check allows it, and revision aging 62% placed and 67% after the clock tree (run record Both revisions of the slice of the RTL of 3a8ef09), so the 55% target is missed. The outline and pins stay frozen, and both misses are listed.
+The slice is a rectangle sized for 55% utilization with the revision aging RTL after the routing stages. Utilization counts standard cells, taps and macros over the core area. The placement and clock tree of the base RTL of ``7a89cc6`` on the earlier outline of 206.0 by 153.1 um (run record Slice of 7a89cc6 to detailed routing) used 24,317 um2 after the clock tree, of which 17,856 um2 were standard cells and taps, 1.31 times the synthesized cell area. The same factor on revision aging's cell area, with 3% for the repair of the routing stages, gives 21,684 um2, and with the macros 28,145 um2. At 55% that is a core of 51,170 um2. The frozen base RTL, larger than that of ``7a89cc6``, measures 48% placed and 51% after the clock tree and global routing in this outline (run record Slice of the frozen RTL to detailed routing). The base RTL of ``22c4d6e`` measures 49% placed and 52% after the clock tree (run record Slice and top of the mended RTL to placement). Revision aging on that RTL measures 54% placed and 58% after the clock tree in this outline (run record Revision aging on the mended RTL), over the 55% target. On the present RTL, whose waiting closes add about 26,000 cells, revision base measures 56% placed and 60% after the clock tree, over the 52% that the floorplan check allows it, and revision aging 62% placed and 67% after the clock tree (run record Both revisions of the slice of the RTL of 3a8ef09 through the clock tree, and the top placed), so the 55% target is missed. The outline and pins stay frozen, and both misses are listed.
 
 The slice is 52.6 um wider than tall, so that the top, with four slices across and two rows under the band, comes out at 2:1. The core is 1.08 um inside the outline on each side, the width is a whole number of 0.432 um steps (eight sites and nine M5 tracks) and the height a whole number of rows.
 

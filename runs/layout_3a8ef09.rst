@@ -1,5 +1,5 @@
 Both revisions of the slice of the RTL of 3a8ef09 through the clock tree, and the top placed
-===========================================================================================
+============================================================================================
 
 The RTL is that of ``3a8ef09``, in which a descriptor of a queue whose close waits is taken in the cycle in which that close issues. Both revisions of the slice were built at ``e5828f4`` in the main checkout, side by side, with the flow and floorplan of ``3bc8398``: revision base with ``make THREADS=6 slice slice-cts``, and revision aging with ``make aging-src``, then ``slice-place``, ``slice-picture`` and ``slice-cts`` at ``THREADS=8`` with ``REV=aging`` and the patched sources. Figures are at SS unless a corner is named, from each stage's summary report. Utilization is from the floorplan check (``scripts/check_floorplan.tcl``) on the named stage.
 
