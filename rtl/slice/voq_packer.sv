@@ -140,9 +140,11 @@ module voq_packer #(
     assign queue_waits = waiting[queue];
     assign stall       = !in_valid || (closes && !take_ok) || (queue_waits && (closes || !own_issue));
     assign proceed     = !stall;
+    // a closing descriptor of a waiting queue never proceeds, so the close's take and restart need
+    // neither the port nor the issue of the waiting close
     assign in_pop      = proceed;
-    assign take        = proceed && closes && !restarts;
-    assign restart     = proceed && closes && restarts;
+    assign take        = in_valid && closes && take_ok && !queue_waits && !restarts;
+    assign restart     = in_valid && closes && take_ok && !queue_waits && restarts;
     assign close_read  = take;
 
     assign tail_update          = take;
@@ -332,10 +334,13 @@ module voq_packer #(
     // a released word that is its queue's waiting close stays out of the free maps until that close
     // has issued, or a new owner's close could write the row before it; the unpacker marks the
     // releases of such words, and each queue has at most one
+    // the issuing queue's flag is read and cleared in the cycle after the issue, from registers, which
+    // is safe because the queue no longer waits in that cycle, so no release can mark it again
     logic [1:0]   check_valid;
     logic [6:0]   check_queue;
     logic [127:0] released;
     logic         p1_release;
+    logic [6:0]   p1_queue;
 
     always_ff @(posedge clk) begin
         if (!rst_n)
@@ -355,18 +360,19 @@ module voq_packer #(
             released <= '0;
         end else begin
             for (int q = 0; q < 128; q++) begin
-                if (close_issue && close_issue_queue == 7'(q))
-                    released[q] <= 1'b0;
-                else if (release_hold != 2'b00 && check_queue == 7'(q))
+                if (release_hold != 2'b00 && check_queue == 7'(q))
                     released[q] <= 1'b1;
+                else if (p1_valid && p1_queue == 7'(q))
+                    released[q] <= 1'b0;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        p1_release <= close_issue && (released[close_issue_queue]
-                                      || (release_hold != 2'b00 && check_queue == close_issue_queue));
+        p1_queue <= close_issue_queue;
     end
+
+    assign p1_release = released[p1_queue];
 
     assign late_release = p1_valid && p1_release;
     assign late_address = p1_address;
