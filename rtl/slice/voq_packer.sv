@@ -266,13 +266,25 @@ module voq_packer #(
     assign read_port  = open_request || candidate_valid || in_valid;
     assign read_queue = unpacker_port ? open_queue : (candidate_valid ? candidate_queue : queue);
 
+    // each kind of issue names its queue on its own, so that the port decision only gates the
+    // decoded flags, and an issue of the descriptor's own close clears the flag that its take sets
+    logic [127:0] issued;
+
+    always_comb begin
+        for (int q = 0; q < 128; q++) begin
+            issued[q] = (direct_issue && queue == 7'(q))
+                     || (shared_issue && open_queue == 7'(q))
+                     || (free_issue && candidate_queue == 7'(q));
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             waiting <= '0;
             turn    <= 7'd0;
         end else begin
             for (int q = 0; q < 128; q++) begin
-                if (close_issue && close_issue_queue == 7'(q))
+                if (issued[q])
                     waiting[q] <= 1'b0;
                 else if (take && queue == 7'(q))
                     waiting[q] <= 1'b1;
@@ -629,18 +641,16 @@ module voq_packer #(
 
     // a word closed at its first slot, as at a wrap in revision aging, has that slot only in the copy
     // when its close issues at once, since the close's own write comes a cycle after the read
+    // the decision's header, ends and link are used only after a close that issues at once, so they
+    // are loaded in every cycle
     always_ff @(posedge clk) begin
-        p1_stored <= late_issue;
-        p1_lean   <= !late_issue && used == 3'd1;
-        p1_first  <= current_first;
-        if (late_issue) begin
-            p1_address <= unpacker_port ? open_previous : candidate_previous;
-        end else begin
-            p1_address <= current_tail;
-            p1_link    <= take_address;
-            p1_ends    <= current_ends;
-            p1_header  <= current_header;
-        end
+        p1_stored  <= late_issue;
+        p1_lean    <= used == 3'd1;
+        p1_first   <= current_first;
+        p1_link    <= take_address;
+        p1_ends    <= current_ends;
+        p1_header  <= current_header;
+        p1_address <= !late_issue ? current_tail : (unpacker_port ? open_previous : candidate_previous);
     end
 
     assign push         = p1_valid;
