@@ -121,6 +121,13 @@ module norwood_voq_tb;
   localparam int HELD_FIRST_GRANT = 9;
   localparam int HELD_GRANT_GAP = 7;
 
+  localparam int BEHIND_DESCRIPTORS = 200;
+  localparam int BEHIND_READER = 0;
+  localparam int BEHIND_CLOSER = 2;
+  localparam int BEHIND_READER_PAGE = 7;
+  localparam int BEHIND_FIRST_GRANT = 21;
+  localparam int BEHIND_CELLS = 2;
+
   voq_scoreboard sb;
   string test;
   int seed;
@@ -1677,6 +1684,10 @@ module norwood_voq_tb;
     run_open_reads();
     descriptors_behind_waiting_closes(3, 3);
     descriptors_behind_waiting_closes(0, 1);
+    closes_behind_burst_reads(3, 3, 3);
+    closes_behind_burst_reads(3, 3, 2);
+    closes_behind_burst_reads(0, 1, 3);
+    closes_behind_burst_reads(0, 1, 2);
   endtask
 
   // slice 0, fed by stream 1 alone from reset: queues 0 to 9 get open words of three slots, and while
@@ -2650,6 +2661,100 @@ module norwood_voq_tb;
     if (open_taken[n] < open_offered[n])
       fail($sformatf("descriptors behind waiting closes: stream %0d to slice %0d took %0d descriptors in %0d offered cycles, refused in cycles%s of the train",
                      n, s, open_taken[n], open_offered[n], lost));
+    final_checks();
+  endtask
+
+  // slice s, fed by stream n alone from reset: runs of r descriptors of queue 0, all on one page,
+  // each followed by two of queue 2 with pages 1, 2 and 3 in turn, so that every second descriptor of
+  // queue 2 from the third closes its word and the next one of queue 2 comes a cycle later; 2-cell
+  // grants of queue 0 wait back to back, so that its bursts read its open word in the cycle of such
+  // a close and in the next, and the slice must still take a descriptor every cycle
+  task automatic closes_behind_burst_reads(int s, int n, int r);
+    enqueue_word_t train[$];
+    longint first;
+    longint last;
+    int closer;
+    int reads;
+    string lost;
+
+    at_negedge();
+    apply_reset(12);
+    wait_ready();
+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
+    wait_packets();
+
+    queue_page[s][BEHIND_READER] = 9'(BEHIND_READER_PAGE);
+    queue_flags[s][BEHIND_READER] = 4'd0;
+    queue_flags[s][BEHIND_CLOSER] = 4'd0;
+    closer = 0;
+    for (int i = 0; i < BEHIND_DESCRIPTORS; i++) begin
+      if (i % (r + 2) < r) begin
+        train.push_back(make_descriptor(s, BEHIND_READER, HELD_LENGTH));
+      end else begin
+        queue_page[s][BEHIND_CLOSER] = 9'(1 + closer % 3);
+        closer++;
+        train.push_back(make_descriptor(s, BEHIND_CLOSER, HELD_LENGTH));
+      end
+    end
+
+    // the train from cycle 0, and from cycle 21 a grant waits whenever the one before it is taken
+    rate_taken.delete();
+    rate_stream = n;
+    rate_logging = 1;
+    open_offered = '{default: 0};
+    open_taken = '{default: 0};
+    open_refused[n].delete();
+    open_counting = 1;
+    sb.log_bursts = 1;
+    at_negedge();
+    for (int t = 0; t == 0 || enq_fifo[n].size() > 0 || enq_busy[n]; t++) begin
+      if (t == 0)
+        foreach (train[i]) begin
+          enq_fifo[n].push_back(train[i]);
+          enq_fifo_exact[n].push_back(1'b1);
+        end
+      if (t >= BEHIND_FIRST_GRANT && gnt_fifo[0].size() == 0)
+        grant(0, s, BEHIND_READER, BEHIND_CELLS);
+      at_negedge();
+    end
+    open_counting = 0;
+    rate_logging = 0;
+    rate_stream = 1;
+    wait_bursts();
+    sb.log_bursts = 0;
+
+    if (rate_taken.size() != BEHIND_DESCRIPTORS) begin
+      fail($sformatf("bench error: closes behind burst reads: %0d of %0d descriptors of slice %0d measured",
+                     rate_taken.size(), BEHIND_DESCRIPTORS, s));
+      sb.burst_log[s].delete();
+      final_checks();
+      return;
+    end
+    first = rate_taken[0];
+    if (open_refused[n].size() > 0 && open_refused[n][0] < first)
+      first = open_refused[n][0];
+    last = rate_taken[BEHIND_DESCRIPTORS - 1];
+
+    reads = 0;
+    foreach (sb.burst_log[s][i]) begin
+      burst_record_t b;
+      b = sb.burst_log[s][i];
+      if (b.open_read && b.accepted + GRANT_STAGES > first + ENQUEUE_STAGES &&
+          b.first_lane - REQUEST_STAGES <= last + ENQUEUE_STAGES)
+        reads++;
+    end
+    sb.burst_log[s].delete();
+
+    lost = "";
+    foreach (open_refused[n][i])
+      lost = {lost, $sformatf(" %0d", open_refused[n][i] - first)};
+    $display("NOTE closes: closes behind burst reads, runs of %0d, stream %0d to slice %0d took %0d descriptors in %0d offered cycles with %0d bursts reading open words",
+             r, n, s, open_taken[n], open_offered[n], reads);
+    if (reads == 0)
+      fail($sformatf("bench error: closes behind burst reads: no burst of slice %0d read an open word among the descriptors", s));
+    if (open_taken[n] < open_offered[n])
+      fail($sformatf("closes behind burst reads: runs of %0d, stream %0d to slice %0d took %0d descriptors in %0d offered cycles, refused in cycles%s of the train",
+                     r, n, s, open_taken[n], open_offered[n], lost));
     final_checks();
   endtask
 
