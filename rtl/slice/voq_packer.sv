@@ -128,17 +128,18 @@ module voq_packer #(
     assign closes      = !empty && (used + need > 3'd4);
 
     // waiting closes, one a queue at most
-    // a waiting close's old slots stay in its row until the close reads them; an append writes the row
-    // a cycle after its decision, so the queue's next append may go in the cycle in which that close
-    // issues, but a second close of the queue waits for it
+    // a waiting close's old slots stay in its row until the close reads them, so an append to the new
+    // word before that read is parked instead of written; one queue at a time holds the park, and a
+    // second close of a queue waits for its first
     logic [127:0] waiting;
     logic         queue_waits;
     logic         own_issue;
+    logic         park_blocked;
     logic         stall;
     logic         proceed;
 
     assign queue_waits = waiting[queue];
-    assign stall       = !in_valid || (closes && !take_ok) || (queue_waits && (closes || !own_issue));
+    assign stall       = !in_valid || (closes && !take_ok) || (queue_waits && (closes || (park_blocked && !own_issue)));
     assign proceed     = !stall;
     // a closing descriptor of a waiting queue never proceeds, so the close's take and restart need
     // neither the port nor the issue of the waiting close
@@ -280,6 +281,30 @@ module voq_packer #(
             if (free_issue && !close_urgent)
                 turn <= turn_queue + 7'd1;
         end
+    end
+
+    // park owner, known at the decision
+    // the owner holds the park until its close issues, and then a parked queue's slots may go to
+    // the row in any later write cycle
+    logic       diverts;
+    logic       owner_holds;
+    logic [6:0] owner_queue;
+
+    assign diverts      = queue_waits && !(close_issue && close_issue_queue == queue);
+    assign park_blocked = owner_holds && owner_queue != queue;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            owner_holds <= 1'b0;
+        else if (proceed && diverts)
+            owner_holds <= 1'b1;
+        else if (close_issue && close_issue_queue == owner_queue)
+            owner_holds <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (proceed && diverts)
+            owner_queue <= queue;
     end
 
     assign query_waits   = waiting[query_queue];
@@ -522,6 +547,7 @@ module voq_packer #(
 
     // macro write, one for each append
     logic        write_valid;
+    logic        write_divert;
     logic [6:0]  write_queue;
     logic [3:0]  write_mask;
     logic        write_spare;
@@ -534,14 +560,88 @@ module voq_packer #(
     logic [95:0] previous_slots;
     logic [31:0] previous_spare_slots;
 
+    // parked slots
+    // an append of a waiting queue goes to the park; the park goes to its row with the next write of
+    // that row, in place of a write of another row that parks, or in a cycle without a write, once
+    // its close has issued
+    logic        park_valid;
+    logic [6:0]  park_queue;
+    logic [3:0]  park_mask;
+    logic [95:0] park_slots;
+    logic        park_settled;
+    logic        parks;
+    logic        park_joins;
+    logic        park_leaves;
+    logic        row_write;
+    logic [6:0]  row_queue;
+    logic [3:0]  row_mask;
+    logic [95:0] row_slots;
+    logic        row_spare;
+
+    assign park_settled = owner_queue != park_queue || !owner_holds;
+    assign parks        = write_valid && write_divert;
+    assign park_joins   = park_valid && write_valid && !write_divert && park_queue == write_queue
+                       && (write_mask != 4'd0 || write_spare);
+    assign park_leaves  = park_valid && (park_joins || (parks && park_queue != write_queue)
+                       || (park_settled && !parks && !(write_valid && (write_mask != 4'd0 || write_spare))));
+
+    assign row_spare = write_valid && write_spare && !parks;
+
+    always_comb begin
+        row_write = write_valid && !parks && (write_mask != 4'd0 || write_spare);
+        row_queue = write_queue;
+        row_mask  = write_mask;
+        row_slots = write_slots;
+        if (park_leaves) begin
+            row_write = 1'b1;
+            row_queue = park_queue;
+            row_mask  = park_mask | (park_joins ? write_mask : 4'd0);
+            row_slots = park_slots;
+            for (int i = 0; i < 4; i++) begin
+                if (park_joins && write_mask[i])
+                    row_slots[24*i +: 24] = write_slots[24*i +: 24];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            park_valid <= 1'b0;
+        else if (parks)
+            park_valid <= 1'b1;
+        else if (park_leaves)
+            park_valid <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (parks) begin
+            park_queue <= write_queue;
+            for (int i = 0; i < 4; i++) begin
+                if (write_mask[i])
+                    park_slots[24*i +: 24] <= write_slots[24*i +: 24];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (parks && park_valid && park_queue == write_queue)
+            park_mask <= park_mask | write_mask;
+        else if (parks)
+            park_mask <= write_mask;
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_valid    <= 1'b0;
             previous_valid <= 1'b0;
         end else begin
             write_valid    <= proceed;
-            previous_valid <= write_valid;
+            previous_valid <= row_write;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        write_divert <= diverts;
     end
 
     always_ff @(posedge clk) begin
@@ -550,10 +650,10 @@ module voq_packer #(
         write_spare <= spare_next;
         write_slots <= write_slots_next;
         spare_slots <= spare_slots_next;
-        previous_queue       <= write_queue;
-        previous_mask        <= write_mask;
-        previous_spare       <= write_spare;
-        previous_slots       <= write_slots;
+        previous_queue       <= row_queue;
+        previous_mask        <= row_mask;
+        previous_spare       <= row_spare;
+        previous_slots       <= row_slots;
         previous_spare_slots <= spare_slots;
     end
 
@@ -564,18 +664,18 @@ module voq_packer #(
 
     // slots 0 and 1 in the low macro, slots 2 and 3 in the high macro, the spare bits 63:48 of both
     // hold a waiting close's old header, slot ends and link
-    assign low_mask  = {{16{write_spare}}, {24{write_mask[1]}}, {24{write_mask[0]}}};
-    assign high_mask = {{16{write_spare}}, {24{write_mask[3]}}, {24{write_mask[2]}}};
+    assign low_mask  = {{16{row_spare}}, {24{row_mask[1]}}, {24{row_mask[0]}}};
+    assign high_mask = {{16{row_spare}}, {24{row_mask[3]}}, {24{row_mask[2]}}};
 
     voq_regfile_128x64 u_open_lo (
         .clk           (clk),
         .read_enable   (read_port),
         .read_address  (read_queue),
         .read_data     (low_word),
-        .write_enable  (write_valid && (write_mask[1:0] != 2'b00 || write_spare)),
-        .write_address (write_queue),
+        .write_enable  (row_write && (row_mask[1:0] != 2'b00 || row_spare)),
+        .write_address (row_queue),
         .write_mask    (low_mask),
-        .write_data    ({spare_slots[15:0], write_slots[47:0]})
+        .write_data    ({spare_slots[15:0], row_slots[47:0]})
     );
 
     voq_regfile_128x64 u_open_hi (
@@ -583,19 +683,22 @@ module voq_packer #(
         .read_enable   (read_port),
         .read_address  (read_queue),
         .read_data     (high_word),
-        .write_enable  (write_valid && (write_mask[3:2] != 2'b00 || write_spare)),
-        .write_address (write_queue),
+        .write_enable  (row_write && (row_mask[3:2] != 2'b00 || row_spare)),
+        .write_address (row_queue),
         .write_mask    (high_mask),
-        .write_data    ({spare_slots[31:16], write_slots[95:48]})
+        .write_data    ({spare_slots[31:16], row_slots[95:48]})
     );
 
-    // read data with the write of the read cycle merged in
+    // read data with the write of the read cycle and the park merged in
+    // a close's read takes no parked slots, since they belong to the word behind it
     logic [6:0]  merge_queue;
+    logic        merge_closing;
     logic [95:0] read_slots;
     logic [31:0] read_spare;
 
     always_ff @(posedge clk) begin
-        merge_queue <= read_queue;
+        merge_queue   <= read_queue;
+        merge_closing <= late_issue || (unpacker_port && open_kind == KIND_CLOSING);
     end
 
     always_comb begin
@@ -608,6 +711,12 @@ module voq_packer #(
             end
             if (previous_spare)
                 read_spare = previous_spare_slots;
+        end
+        if (park_valid && park_queue == merge_queue && !merge_closing) begin
+            for (int i = 0; i < 4; i++) begin
+                if (park_mask[i])
+                    read_slots[24*i +: 24] = park_slots[24*i +: 24];
+            end
         end
     end
 
@@ -670,16 +779,33 @@ module voq_packer #(
     // because the request comes late, and they then hold what that cycle saw with the stage's write;
     // a closing word's own header, ends and link come with its slots
     assign view_body   = tag_first[view_queue];
+
+    // the new word behind a waiting close holds its first slot only, or has the rest in the park
+    logic        view_parked;
+    logic [3:0]  pending_ends;
+    logic [95:0] pending_slots;
+
+    assign view_parked = park_valid && park_queue == view_queue;
+    assign pending_ends = view_parked ? tag_ends[view_queue] : 4'b0001;
+
+    always_comb begin
+        pending_slots = {72'd0, view_body};
+        for (int i = 1; i < 4; i++) begin
+            if (view_parked && park_mask[i])
+                pending_slots[24*i +: 24] = park_slots[24*i +: 24];
+        end
+    end
+
     assign open_header = (view_kind == KIND_CLOSING) ? {read_spare[31], read_spare[15:0]} : tag_header[view_queue];
     assign open_ends   = (view_kind == KIND_CLOSING) ? read_spare[30:27]
-                       : ((view_kind == KIND_PENDING) ? 4'b0001 : tag_ends[view_queue]);
+                       : ((view_kind == KIND_PENDING) ? pending_ends : tag_ends[view_queue]);
     assign open_link   = (view_kind == KIND_CLOSING) ? read_spare[26:16] : 11'd0;
 
     assign open_last = view_kind != KIND_CLOSING;
     assign open_word = {open_link, open_ends, open_header,
-                        (view_kind == KIND_PENDING || view_lean) ? {72'd0, view_body} : read_slots};
+                        (view_kind == KIND_PENDING) ? pending_slots : (view_lean ? {72'd0, view_body} : read_slots)};
 
     // the new word behind a closing word, delivered beside it
-    assign pending_word = {11'd0, 4'b0001, tag_header[view_queue], 72'd0, view_body};
+    assign pending_word = {11'd0, pending_ends, tag_header[view_queue], pending_slots};
 
 endmodule
