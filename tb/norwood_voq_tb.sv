@@ -125,7 +125,7 @@ module norwood_voq_tb;
   localparam int BEHIND_READER = 0;
   localparam int BEHIND_CLOSER = 2;
   localparam int BEHIND_READER_PAGE = 7;
-  localparam int BEHIND_FIRST_GRANT = 21;
+  localparam int BEHIND_FIRST_GRANT = 20;
   localparam int BEHIND_CELLS = 2;
 
   voq_scoreboard sb;
@@ -2697,7 +2697,7 @@ module norwood_voq_tb;
       end
     end
 
-    // the train from cycle 0, and from cycle 21 a grant waits whenever the one before it is taken
+    // the train from cycle 0, and from cycle 20 a grant waits whenever the one before it is taken
     rate_taken.delete();
     rate_stream = n;
     rate_logging = 1;
