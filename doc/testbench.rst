@@ -41,8 +41,10 @@ closes       closes of drained open words on slice 0, then a close with every  n
              open words, then after a reset closes on slice 0 beside reads of  each burst that may read an open word, no lost cycle beside the
              empty queues, then every stream to a slice of its own at one      reads of empty queues, and a descriptor taken in every cycle that
              descriptor a cycle with words closing while bursts read open      each stream offers one beside open-word reads, and on streams 3
-             words, then closes of one queue on slice 3 and then on slice 0    and 1 behind the waiting closes of its queue
-             while bursts of other queues read open words (see below)
+             words, then closes of one queue on slice 3 and then on slice 0    and 1 behind the waiting closes of its queue, and beside the
+             while bursts of other queues read open words, then closes of a    reads of a queue that bursts read back to back
+             queue among appends to a queue with grants waiting back to back
+             (see below)
 bursts       closes on slices 1 to 7 while their bursts read one bank (see     a descriptor taken every cycle by slices 1 to 7, request rate inside
              below), then back-to-back grants of mixed size on 8 queues of     and between the bursts of slice 0
              slice 0, often to one queue on both grant streams in one cycle
@@ -96,6 +98,11 @@ Descriptors behind a waiting close
 ----------------------------------
 
 The closes run ends with this case on slice 3, fed by stream 3 alone, and then on slice 0, fed by stream 1 alone, each after a reset. ``EPOCH_PERIOD`` is 0xFFFFF and every descriptor is 20 bytes long with flags 0. Queues 1 to 8 each get two descriptors of page 7, which leave an open word of two slots, and the slice is then idle for 60 cycles. From cycle 0 the stream offers 80 descriptors of queue 0, one a cycle, with pages 1, 2 and 3 in turn, so that every second descriptor from the third closes the queue's word. In cycles 9, 16 and so on to 58, grant stream 0 carries a 1-cell grant for each of queues 1 to 8 in turn, and each burst reads its queue's open word. A close that finds the read port taken by such a read waits, and the next descriptor of queue 0 arrives while it waits. The slice must still take a descriptor in every cycle in which the stream offers one, from the first descriptor to the last. The run reports a bench error when fewer than eight of these bursts read an open word between the arrivals of the first and last descriptors at the slice. A slice that held the descriptor after such a close until the cycle after the close had read its word would refuse it nine cycles after each grant from the second on, and take the 80 descriptors in 87 offered cycles.
+
+Closes behind burst reads
+-------------------------
+
+Four more cases follow, on slice 3 fed by stream 3 and on slice 0 fed by stream 1, each after a reset, with ``EPOCH_PERIOD`` at 0xFFFFF and descriptors of 20 bytes with flags 0. From cycle 0 the stream offers 200 descriptors, one a cycle, in runs of r descriptors of queue 0 (page 7), each run followed by two of queue 2 (pages 1, 2 and 3 in turn), with r = 3 and then r = 2. Every second descriptor of queue 2 from the third closes queue 2's word, and the next one of queue 2 comes in the next cycle. From cycle 20 grant stream 0 holds a 2-cell grant of queue 0 whenever the one before it has been taken, so bursts of queue 0 read its open word in the cycle of such a close and in the next. The slice must take a descriptor in every cycle in which the stream offers one. The run reports a bench error when no burst reads an open word among the descriptors. The RTL of ``0478acb`` held the descriptor after such a close until the close could read, and took the 200 descriptors in 210 offered cycles with runs of three on both slices, refused in cycles 34, 35 and 56 and then every 21 cycles to 203, and in 203 with runs of two, refused in cycles 33 to 35.
 
 Closes beside bank reads
 ------------------------

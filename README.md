@@ -15,11 +15,11 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | core clock at SS, slice | 0.941 ns, placed WNS no worse than -47 ps | RTL of `3a8ef09`: base -1,657 ps placed (hold +13.3 ps) and -1,640 ps after the clock tree (hold +7.8 ps at FF), revision aging -1,561 ps placed (hold +41.0 ps) and -1,658 ps after the clock tree (hold +8.0 ps at FF), the worst paths into the packer's released flags and their select over 128 queues; RTL of `3c18e63`: -1,145 ps placed and -1,221 ps after the clock tree (hold +9.8 ps at FF), with global routing stopped on overflow; RTL of `22c4d6e`: -1,774 ps after global routing with hold repaired there (hold -215 ps), and in the whole sign-off of the routed slice without its ECO setup -1,890 ps at SS and hold -179 ps (SS), -188 ps (TT) and -182 ps (FF), the hold misses behind clock leaves detoured among the banks; frozen RTL: -1,798 ps with hold -106 ps at FF after its ECO | layout_3a8ef09, layout_3c18e63, layout_380b60f, slice_eco_014049c |
 | core clock at SS, top | 0.941 ns, placed WNS no worse than -47 ps | RTL of `3a8ef09`: -524 ps placed on the placed base slice's views (the grant decoder's push into slice 4's grant queue, hold +42.4 ps); RTL of `3c18e63`: -834 ps placed (grant decoder's push registers to slice 4's grant queue); RTL of `22c4d6e`: routed and filled without its ECO on the routed slice's hand-off views, setup -617 ps at SS (grant pins to the grant decoder) and hold -106 ps at SS and -121 ps at FF (a slice's configuration read data into a column's register) in sign-off; flat timing of the whole block: setup -1,877 ps and hold -192.6 ps at SS, -181.6 ps at FF | layout_3a8ef09, layout_3c18e63, layout_380b60f |
 | grant to first request in a slice | at most 6 cycles (5 when idle) | 6 in the workload run; 7 in the random run (below) | bench check |
-| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 99.989% on the RTL of `3a8ef09` | workload run, base bench built with Verilator at `3a8ef09` |
+| descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 100.000% on the RTL of `b446909`, 99.989% on `3a8ef09` | workload run, base bench built with Verilator at `8004911` and `3a8ef09` |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100% | bench check |
-| closes every cycle | 99% of cycles | RTL of `3a8ef09`: every stream of the closes run takes a descriptor in each offered cycle in both revisions, among them 80 descriptors in 80 cycles of one queue on slice 3 and again on slice 0 behind closes that lost the read port to bursts reading other queues' open words (80 in 87 on the RTL of `61e764c`), and 100% in `make bench-open-reads-rate`; RTL of `61e764c`: 128 descriptors in 128 cycles in every round of the closes run, 34 in 34 beside reads of empty queues, and with bursts reading open words beside a close every cycle 1,536 in 1,536 offered cycles on slices 0 to 3 and 1,000 in 1,000 on every slice in the closes run's open-word reads and 100% in `make bench-open-reads-rate` (94.5% to 97.3%, 999 in 1,000 and 88.3% on the RTL of `3c18e63`) | base benches built with Verilator at `716f0ad` and `fb50e6a`, aging bench at `716f0ad` (closes and random also at `fb50e6a`), open_reads_61e764c |
+| closes every cycle | 99% of cycles | RTL of `b446909`: every stream of the closes run takes a descriptor in each offered cycle in both revisions, among them 200 descriptors in 200 cycles of queues 0 and 2 on slices 3 and 0 while bursts of queue 0 read its open word beside queue 2's closes (200 in 210 and in 203 on `0478acb`); RTL of `3a8ef09`: every stream of the closes run takes a descriptor in each offered cycle in both revisions, among them 80 descriptors in 80 cycles of one queue on slice 3 and again on slice 0 behind closes that lost the read port to bursts reading other queues' open words (80 in 87 on the RTL of `61e764c`), and 100% in `make bench-open-reads-rate`; RTL of `61e764c`: 128 descriptors in 128 cycles in every round of the closes run, 34 in 34 beside reads of empty queues, and with bursts reading open words beside a close every cycle 1,536 in 1,536 offered cycles on slices 0 to 3 and 1,000 in 1,000 on every slice in the closes run's open-word reads and 100% in `make bench-open-reads-rate` (94.5% to 97.3%, 999 in 1,000 and 88.3% on the RTL of `3c18e63`) | base benches built with Verilator at `716f0ad` and `fb50e6a`, aging bench at `716f0ad` (closes and random also at `fb50e6a`), open_reads_61e764c |
 | CI (`make test`) | under 180 minutes, aim 20 | 11 of 11 parts passed in 109 minutes on a clean clone of `bae552d` with an empty HOME, the slice's placement and the top's mutant check the longest parts; 10 of 10 passed in 54 minutes on a clean clone of `a3ab38c`, and CI of `0317c1c` passed in 67 minutes; the top's mutant check takes 49 minutes and holds about 41 GB in Yosys | CI at `bae552d`, `a3ab38c` and `0317c1c` |
-| bench runs | all pass, under 40 s together | RTL of `3a8ef09` with the bench of `716f0ad` and of `fb50e6a`: 11 of 12 runs pass, the random run failing from cycle 5191 by the late first request of review finding R13 (listed), in the bench built with Verilator; RTL of `61e764c`: 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), and the check took 168 s with its build; the runs alone took 23.8 s at `7d76e93` | bench check, open_reads_61e764c |
+| bench runs | all pass, under 40 s together | RTL of `b446909` with the bench of `8004911`: 11 of 12 runs pass, the random run failing from cycle 5191 by R13 as before, and `open_reads_rate` passes; RTL of `3a8ef09` with the bench of `716f0ad` and of `fb50e6a`: 11 of 12 runs pass, the random run failing from cycle 5191 by the late first request of review finding R13 (listed), in the bench built with Verilator; RTL of `61e764c`: 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), and the check took 168 s with its build; the runs alone took 23.8 s at `7d76e93` | bench check, open_reads_61e764c |
 | coverage | 90% of lines and branches | no figure on the RTL of `3a8ef09`, since the check stops where the random run fails under its coverage build at cycle 5464 by R13's late first request (listed); RTL of `61e764c`: slice 99.76% of lines and 99.72% of branches, top 99.80% and 99.76%, with no exclusion | coverage check in the CI runs of `543bbae` and `b74f9fe` |
 | mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed), so the CI run of `b74f9fe` drew none; the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | mutants check in the CI run of `b74f9fe`, `signoff/pending` |
 | slice utilization | 55% with revision aging | RTL of `3a8ef09`: revision aging 62.0% placed and 66.8% after the clock tree in the frozen outline, a miss (listed); base 55.9% placed and 59.7% after the clock tree, over the 52% that the floorplan check allows base (listed); base RTL of `61e764c`: 56.4% placed and 60.3% after the clock tree, over the 52% that the floorplan check allows base and listed; revision aging on the RTL of `22c4d6e` 54% placed and 58% after the clock tree in the frozen outline, over the target and listed; RTL of `3c18e63` (base) 49% placed | floorplan check at `e5828f4` (layout_3a8ef09), floorplan check at `b74f9fe`, aging_22c4d6e, layout_3c18e63 |
@@ -31,7 +31,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | SLVT share | at most 25% of cells | frozen RTL: slice 8.33%, top 5.41%, whole block 8.19% | slice_route_5c846bc, top_route_b025c87 |
 | scan | 8 chains, full scan | slice of the RTL of `22c4d6e`: the shift simulation of its routed hand-off netlist passes with 13,302 flops in 8 chains of 1,662 or 1,663; frozen RTL: top chain k through the top's segment k and chain k of slices 0 to 7, 13,000 or 13,001 flops a chain | layout_380b60f, top_route_82c6eb1 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | RTL of `380b60f`: slice 0.93% on VDD and 0.89% on VSS at 81.45 mW; top 1.87% on VDD and 0.95% on VSS with each slice drawing its 81.45 mW in `make top-ir`, which stands in for the command's check (that check reads 4.18% and 5.54% because its solver feeds each slice's whole current in along the slice's centre line, a 'tool:' row); summed 2.80% and 1.84% | layout_380b60f |
-| revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 16 of 17 in `make aging-bench THREADS=4` at `3a8ef09` and with the bench of `716f0ad` (the random run fails by R13's late first request, listed under `aging_bench_random`); synthesized on the RTL of `3a8ef09`, 176,707 cells against base's 156,044 and 10.8% more cell area (27,279 against 24,628 um2); synthesized on the RTL of `22c4d6e`, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels on the RTL of `3a8ef09` (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, layout_3a8ef09, aging_22c4d6e |
+| revision aging | about 2,000 cells more, same outline and pins | the patch in `eco/` applies to the present RTL and CI builds and runs its bench, which passes 16 of 17 in `make aging-bench THREADS=4` at `8004911` and at `3a8ef09` and with the bench of `716f0ad` (the random run fails by R13's late first request, listed under `aging_bench_random`); synthesized on the RTL of `3a8ef09`, 176,707 cells against base's 156,044 and 10.8% more cell area (27,279 against 24,628 um2); synthesized on the RTL of `22c4d6e`, 149,357 cells against base's 128,194 and 16.3% more cell area; `make compare-def` passes at both levels on the RTL of `3a8ef09` (slice 256.176 x 203.580 um and 301 pins, top 1,084.704 x 542.700 um and 1,679 pins, equal in both revisions' floorplan DEF) | testbench document, layout_3a8ef09, aging_22c4d6e |
 | clock trees | designed from the plan | slice: SRAM clock pins on the register tree, M5 wire RC; top: trunk and region trees from the floorplan, balanced to the plan's 12 ps between regions and 8 ps late to 12 ps early for the slices' clock pins (met at SS on the present top with the routed slice's views, regions within 1.7 ps and slices 4.7 ps early to 5.6 ps late, and on the globally routed slice's views from `380b60f`, regions within 2.3 ps and slices 6.2 ps early to 2.3 ps late, where at FF, which the plan does not balance, the slices' registers are 40 to 66 ps later than the top's; on the frozen RTL's top the slices were 29 to 53 ps early at FF) | slice_route_5c846bc, layout_22c4d6e, layout_380b60f, top_clock_7d7ead5 |
 | routing, DRC, LVS, sign-off in every mode | SIGNOFF PASS at both levels | not routed on the RTL of `3a8ef09`, and revision aging on none; RTL of `22c4d6e` in revision base, routed without ECOs: the slice's whole sign-off SIGNOFF FAIL, with routing, drc, lvs, equiv, coverage, power and 12 more passed, rtl failed (16 constant request outputs, 5,009 registers and 169 macro inputs reported different, listed) and slack, clocks, electrical, ir, size, gatesim, bench and mutants open; the top routed with one short at slice 5's east edge, and in a partial sign-off without drc passing lvs, equiv's and rtl's other items, power, placement, grid and ten more, with slack, clocks, electrical and ir open | layout_380b60f |
 
@@ -47,8 +47,8 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Timing of the waiting closes. The per-queue waiting closes of `61e764c` take the unpacker's port request out of the enqueue decision but add selects over the 128 queues' flags, first slots and old words. On the RTL of `3a8ef09` the base slice's worst placed path runs from the unpacker's registered grant queue into the packer's released flag of the issuing queue (-1,657 ps), and these paths call for pipelining in the RTL (layout_3a8ef09).
 - Coverage and mutants have no figure on the present RTL, since the coverage check stops and the mutants check draws none while the random run fails.
 - Utilization. Revision aging on the RTL of `3a8ef09` places at 62.0% in the frozen outline and reaches 66.8% after the clock tree, against the specification's 55%, and base at 55.9% and 59.7%, over the 52% that leaves revision aging room under 55%, because the waiting closes add about 26,000 cells. Both are listed (`aging_utilization`, `base_utilization`), and the floorplan check reads the item as open while its row stands in `signoff/pending`. Meeting 55% needs a smaller slice, such as the state macro holding head and credit (R11), since the outline is frozen.
-- Revision aging's bench passes 16 of 17 on the RTL of `3a8ef09`. Its random run meets R13's late start.
-- Descriptors behind a waiting close. A descriptor of a queue whose close waits is taken in the cycle in which that close reads its word, so a close that loses the read port to a burst costs its queue nothing when the port is free in the next cycle. When bursts' reads hold the port in that cycle too, or when the descriptor closes the queue's word again, the descriptor still waits, as the interface specification's Latency and throughput section states; no run measures how often this happens beside a rate target.
+- Revision aging's bench passes 16 of 17 on the RTL of `b446909` and of `3a8ef09`. Its random run meets R13's late start (from cycle 5184).
+- Descriptors behind a waiting close. An append to the new word behind a waiting close is parked in one register of four slots that the slice's queues share, so it is taken while bursts hold the read port (`b446909`). A descriptor that closes its queue's word again while the queue's close waits, or that appends to a second waiting queue while the park's owner still waits, is still held, as the interface specification's Latency and throughput section states. In the workload run with seeds 1 to 5 the first case held one descriptor for one cycle (seed 2) and the second none, and in the random run with seeds 1 to 5 neither held one. With the grants of the closes run's case of closes behind burst reads started in any cycle from 10 to 40 rather than 20, the slice still refuses 1 to 3 descriptors for starts 24 to 26, 30 to 32, 38 and 39, each a descriptor of queue 2 that closes its word again while the queue's close waits. In the four starts traced (24, 25, 31 and 38) the descriptor's last held cycle is the one in which the waiting close issues, because it is taken no earlier than the cycle after. These figures come from bench builds with counters in the packer and a start argument, which are not committed. The slice with the park synthesizes to 160,498 cells and 25,014 um2 of cells against 157,149 cells and 24,770 um2 on `0478acb` (1.0% more area, 118 more sequential cells), and it has not been placed or timed.
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.45 mW. The command's ir check at the top cannot spread a slice's current over its supply pins, so `make top-ir` stands in for it (1.87% and 0.95% on the top of `380b60f`, summed with the slice's 2.80% and 1.84%).
 - Not run on the RTL of `3a8ef09`: global and detailed routing of either revision, the ECOs, fill, GDS and hand-off, the top's clock tree and routing, revision aging's top, both sign-offs, and `make signoff` from a clean checkout. Revision aging has never been routed. The slice's ECO that routes every net again (`205f8ef`) has not been run on any RTL.
 
@@ -67,6 +67,7 @@ The base RTL was frozen at `aa1a21e`. Each later change to `rtl/` states in its 
 | `738b57a` | a close that issues while the stream is idle loads its new word's first slot into the holder, since no append carries it | race run, close issued after the stream goes idle beside a held slot (`idle_close_slot`) |
 | `61e764c` | a close that finds the open-word read port taken waits one a queue, with its old word's header, ends and link in the macros' spare bits and each queue's first slot in flops, in place of the close queue, the eight first-slot flops and the holder, so that only a descriptor of a waiting queue is held | closes run (open-word reads), `make bench-open-reads-rate` (88.3%), and on the first step `685ebbf` revision aging's `aging_refill`, `aging_wait`, `aging_renew`, `aging_reach` and `config` (a word closed at its first slot) |
 | `3a8ef09` | a descriptor of a queue whose close waits is taken in the cycle in which that close issues, since its own write reaches the row a cycle later, unless it closes the queue's word again | closes run, descriptors behind a waiting close on slices 3 and 0 (80 descriptors in 87 offered cycles before it, in both revisions) |
+| `b446909` | an append to the new word behind a waiting close is parked in one shared register of four slots until that close has read its word, so it is not held while bursts hold the read port | closes run, closes behind burst reads on slices 3 and 0 (200 descriptors in 210 and in 203 offered cycles before it) |
 
 Revision aging is built from this RTL with the patch in `eco/`, inside the outlines and pins below, which both revisions share.
 
