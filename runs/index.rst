@@ -135,6 +135,8 @@ e5828f4 slice clock tree   -1,640    -5,803    +7.8 (FF) not run  not run       
 e5828f4 aging placement    -1,561    -6,809    +41.0     not run  not run          176,707 62.0%                    `layout_3a8ef09`
 e5828f4 aging clock tree   -1,658    -7,399    +8.0 (FF) not run  not run          176,707 66.8%                    `layout_3a8ef09`
 e5828f4 top   placement    -524      -304.2    +42.4     not run  not run          35,669  425,474 um2, 73% of core `layout_3a8ef09`
+d8206b5 slice placement    -1,398    -4,693    +40.2     not run  not run          157,389 56.3%                    `layout_d8206b5`
+d8206b5 aging placement    -1,504    -6,680    +32.3     not run  not run          174,731 61.8%                    `layout_d8206b5`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -204,3 +206,4 @@ Runs that decided something have a record:
 * `layout_3bc8398`: the slice of the RTL of ``738b57a`` on the flipped floorplan through global routing, with no overflow in either session, and M5 straps every 2.16 um over the register files, which were the worst nodes of the drop.
 * `layout_b74f9fe`: the base slice of the RTL of ``61e764c`` through the clock tree, at 56.4% placed and 60.3% after the tree, with the packer's selects over 128 queues on the worst paths (-1,545 ps placed).
 * `layout_3a8ef09`: both revisions of the slice of the RTL of ``3a8ef09`` through the clock tree in the frozen outline, revision aging at 62.0% placed and 66.8% after the tree against 55%, base at 55.9% and 59.7%, and setup about -1.65 ns in both, into the packer's released flags, and the base top placed at -524 ps on the placed slice's views.
+* `layout_d8206b5`: both revisions of the slice of the RTL of ``d8206b5``, the waiting closes' timing change, placed in the frozen outline, base at -1,398 ps (259 ps better than ``3a8ef09``) and 56.3%, revision aging at -1,504 ps and 61.8%, with the worst paths from the banks' read data through the unpacker's port arbitration.
