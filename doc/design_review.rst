@@ -228,3 +228,35 @@ A further reading of the plan and the requirements raised five cases, with nothi
      - serious
      - Done. At its reserve a slice with grants disabled keeps ``enq_ready`` high and discards the descriptors that it accepts, as with its enqueue disabled, until its grants are enabled again. The packet then reaches the head of stream 0 in order.
      - bench run ``config``
+
+Review of the park and of the waiting closes' timing
+----------------------------------------------------
+
+The packer's park of appends behind a waiting close (``b446909``) and the timing change of the waiting closes (``0478acb``, ``d8206b5``) were reviewed by a reviewer who had no part in them, from the requirements, the plan, the specification and the RTL. The reviewer worked cases through the RTL and ran checks of the packer alone, outside the repository. Two packers run in lockstep on the same random inputs and compared in every cycle (34 runs of 20,000 cycles, with and without revision aging's renewing close, with a reset in mid-run and with release checks) found no difference between the RTL before and after the timing change, nor between the park alone and the merged RTL. A random check of the packer against a packing model (80 runs of 100,000 cycles, 2,212,486 closed words and 630,593 appends behind waiting closes) found no lost, doubled or corrupted descriptor, and it failed on each of four faults planted in the park and the released flags. The three findings are about the plan's wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - Queues 0 and 1 each close a word while bursts hold the read port, queue 0's next append takes the park, and queue 1's next descriptor is held. When queue 1's close issues beside the unpacker's read of its closing word, the descriptor is still held in that cycle and taken in the next, while the plan said it is taken in the cycle in which its close issues.
+     - minor
+     - The plan now says that only a close issued on a free port releases the held descriptor in its own cycle. The specification's bound (no earlier than the cycle in which its own close reads its word) holds.
+     - reviewer's packer case (outside the repository)
+   * - R32
+     - In the same case the packer's input pop follows the unpacker's port request through the free-port issue, while the plan said the enqueue decision never depends on that request.
+     - minor
+     - The plan now says that the close's take and its allocation depend only on registers and the allocator, and the release of a held descriptor in its close's cycle on the port request. Whether that path limits the clock was not measured; run record layout_d8206b5 names other worst paths.
+     - document
+   * - R33
+     - The plan said that the pending word returned beside a closing word holds only the first-slot copy and the tags' header, which no longer holds once appends behind the close are parked.
+     - minor
+     - The plan now names the park's slots.
+     - document
+
+The reviewer did not check the unpacker's real order of reads (its check drove closing and pending reads only for waiting queues), revision aging's wrap and epoch paths beyond the renewing close, unknown values (its runs were two-state), synthesis, timing or scan.

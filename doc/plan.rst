@@ -61,14 +61,14 @@ Enqueue
 
 A descriptor enters through the input register and the skid. The packer reads the queue's tag, compares the descriptor's header (page, flags and the stamped epoch) with the word's header, and decides between an append and a close in one cycle. An append is a masked write of one or two slots into the open-word macros in the next cycle. A close reads the old slots, adds the header, slot ends and link, and sends the full word to the bank controller, which writes it at the address that the allocator gave the queue when its previous word closed. The closing descriptor becomes slot 0 of the queue's new open word. A word's first slot is kept in a copy of 24 bits for each queue in flops and reaches the macros only with the queue's next append, which writes it to slot 0 beside its own slots.
 
-The burst's reads of an open word take the open-word read port before a close, so a close does not read in its own cycle unless the port is free, the unpacker reads the same open word in that cycle, or the word is drained (below). Any other close is marked waiting for its queue, and each queue has at most one. Its old word's header, slot ends and link are written to the spare bits 63:48 of the queue's row in both macros, with the masked write of the close's own cycle, which carries no slot because the new word's first slot goes to the copy. The old word's address is kept beside the tail in the queue's tags. The old slots therefore stay in the row until the close reads them. An append to the new word in the meantime is not written to the row but parked in one register of four slots with a mask and a queue number, shared by the 128 queues, and later appends of that queue collect there. The parked slots go to the row with the queue's next write of the row, in place of the write of another queue that parks, or in a cycle with no write, once the close has read its word. Every read of the row other than a close's takes the parked slots over the macros' data, and the new word behind a waiting close is answered from the tags, the first-slot copy and the park. The park's owner is known at the decision from two registers, so the input decision gains one compare. A descriptor for a second waiting queue is held while the park's owner still waits, unless its own close issues in that cycle, and a descriptor that closes its queue's word again is held until the cycle after the waiting close has issued, because the tags keep one old word a queue. The enqueue decision then depends only on registers and the allocator, and never on the unpacker's late port request. A waiting close issues in any cycle in which the unpacker leaves the port free and its bank's write buffer has room, the close of the queue held at the input first and otherwise the next waiting queue in turn from the one after the queue last served, so at most 127 closes issued in turn, besides those of descriptors held at the input, go before any waiting close. A waiting close also issues in the cycle of the unpacker's read of its own closing word, and the burst and the close share that read. The closed word takes its header, slot ends and link from the spare bits that the read returns, and its address from the tags. A burst that ends having sent every descriptor of its queue's open word tells the packer, which marks the word drained if nothing was appended since. When no burst of the queue is held or being taken, the close of a drained word restarts that word in place. The closing descriptor takes its slot 0 at the same address, no word is taken or pushed, and the queue's next grant reads the head at offset 0. The packing is the same as after any other close, because the descriptor does not fit in the drained word. Otherwise the close of a drained word pushes its link, ends and header to the bank in its own cycle without reading the open-word macros, because no descriptor will be taken from its slots, and the held burst releases the word. Only a waiting close issued in the same cycle makes it wait. Either way a queue that is emptied by each grant closes its words without using the port. A drain is also taken while the queue's next descriptor waits at the packer's input without being taken in that cycle, so that the close it brings in the next cycle needs no read. A drain is refused while the queue's close waits. A burst's read of a word that holds no slot or only its first slot, of a waiting close's new word, or of a drained word is answered from the tags and the first-slot copies rather than the macros, so the port is then free for a waiting close. The copy, the tags and the drained mark are selected by the request's queue, with the stage's write forwarded. A bank's read goes before its write, so a closed word waits in the bank's write buffer while the bank is read. With closes every cycle the buffers take runs of closes to one bank, and two entries filled often enough to stall the enqueue port (see the design review, R19), so each bank has four. The allocator gives a closing queue its next word in a bank other than the one being read and other than the queue's current word where it can, taking the banks in turn from the one after the bank it took last. A word is written when its queue closes again, and in a round of closes that comes in the order of the allocations, so a run of allocations to one bank (as choosing the bank with the most free words gave) became a run of writes that filled its buffer while it was read. A buffer writes its oldest word in a cycle in which the bank is not read and shifts it out one cycle later, so that the late read enable reaches only the macro's pins and one flag. The next write in the meantime takes the second entry, and the free room counts the written word as gone, so the buffer behaves at its ports as one that shifts at once.
+The burst's reads of an open word take the open-word read port before a close, so a close does not read in its own cycle unless the port is free, the unpacker reads the same open word in that cycle, or the word is drained (below). Any other close is marked waiting for its queue, and each queue has at most one. Its old word's header, slot ends and link are written to the spare bits 63:48 of the queue's row in both macros, with the masked write of the close's own cycle, which carries no slot because the new word's first slot goes to the copy. The old word's address is kept beside the tail in the queue's tags. The old slots therefore stay in the row until the close reads them. An append to the new word in the meantime is not written to the row but parked in one register of four slots with a mask and a queue number, shared by the 128 queues, and later appends of that queue collect there. The parked slots go to the row with the queue's next write of the row, in place of the write of another queue that parks, or in a cycle with no write, once the close has read its word. Every read of the row other than a close's takes the parked slots over the macros' data, and the new word behind a waiting close is answered from the tags, the first-slot copy and the park. The park's owner is known at the decision from two registers, so the input decision gains one compare. A descriptor for a second waiting queue is held while the park's owner still waits, unless its own close issues on a free port in that cycle, and a descriptor that closes its queue's word again is held until the cycle after the waiting close has issued, because the tags keep one old word a queue. A close that issues beside the unpacker's read of its closing word does not release its held descriptor in that cycle. The close's take and the word it allocates depend only on registers and the allocator, but whether a held descriptor of a waiting queue is taken in its close's cycle depends on the unpacker's late port request. A waiting close issues in any cycle in which the unpacker leaves the port free and its bank's write buffer has room, the close of the queue held at the input first and otherwise the next waiting queue in turn from the one after the queue last served, so at most 127 closes issued in turn, besides those of descriptors held at the input, go before any waiting close. A waiting close also issues in the cycle of the unpacker's read of its own closing word, and the burst and the close share that read. The closed word takes its header, slot ends and link from the spare bits that the read returns, and its address from the tags. A burst that ends having sent every descriptor of its queue's open word tells the packer, which marks the word drained if nothing was appended since. When no burst of the queue is held or being taken, the close of a drained word restarts that word in place. The closing descriptor takes its slot 0 at the same address, no word is taken or pushed, and the queue's next grant reads the head at offset 0. The packing is the same as after any other close, because the descriptor does not fit in the drained word. Otherwise the close of a drained word pushes its link, ends and header to the bank in its own cycle without reading the open-word macros, because no descriptor will be taken from its slots, and the held burst releases the word. Only a waiting close issued in the same cycle makes it wait. Either way a queue that is emptied by each grant closes its words without using the port. A drain is also taken while the queue's next descriptor waits at the packer's input without being taken in that cycle, so that the close it brings in the next cycle needs no read. A drain is refused while the queue's close waits. A burst's read of a word that holds no slot or only its first slot, of a waiting close's new word, or of a drained word is answered from the tags and the first-slot copies rather than the macros, so the port is then free for a waiting close. The copy, the tags and the drained mark are selected by the request's queue, with the stage's write forwarded. A bank's read goes before its write, so a closed word waits in the bank's write buffer while the bank is read. With closes every cycle the buffers take runs of closes to one bank, and two entries filled often enough to stall the enqueue port (see the design review, R19), so each bank has four. The allocator gives a closing queue its next word in a bank other than the one being read and other than the queue's current word where it can, taking the banks in turn from the one after the bank it took last. A word is written when its queue closes again, and in a round of closes that comes in the order of the allocations, so a run of allocations to one bank (as choosing the bank with the most free words gave) became a run of writes that filled its buffer while it was read. A buffer writes its oldest word in a cycle in which the bank is not read and shifts it out one cycle later, so that the late read enable reaches only the macro's pins and one flag. The next write in the meantime takes the second entry, and the free room counts the written word as gone, so the buffer behaves at its ports as one that shifts at once.
 
 Dequeue
 ~~~~~~~
 
 A grant is accepted when its first request can leave within 6 cycles. The state read starts in the cycle after acceptance. The head word and its successor are read together, from a bank, from a bank's write buffer, or through the packer when the head is the open word. The words enter the window, and the offset loop forms one request a cycle. The loop runs from the registered slot offset through slot select, descriptor boundary decode, cell fit and count back to the offset, in one cycle. The loop is formed from the window registers for each offset from 0 to 4, the slots of one word, with the slot positions fixed, and the registered offset selects the slots taken, the shift and the next offset at the end, so that the offset's fanout is not on the loop. The window after each cycle is formed for every shift, with the arrival placed and the refreshed word replaced, and the shift selects it. These selects, and the outcome's selects of the leads and of admission, are AND-OR trees on decoded selects, so that synthesis does not share the adders of the separate cases behind one multiplexer. The counts of the starting context and of the context that joins the burst are read by AND-OR trees on their indices as well, because synthesis otherwise shares one read between the two and its address select then follows the loop's end of burst. Slot lengths, descriptor starts, header equality between window words and per-slot flags are computed when a word enters the window, so that the stale flag of revision aging joins the loop without lengthening it.
 
-Up to six accepted grants are held in a ring of grant contexts. Each context follows its own chain of word links, and one read arbiter serves the four banks and the open-word port, reads that a burst needs soon before look-ahead reads, judged by when each waiting burst starts. The running burst stops its chain once its held words cover the requests it has left: when their slots from the offset give four to each request left, or when its held closed words of fewer than four slots number at least the requests left. Such a word was closed by a descriptor of another header, so every request that reaches its end ends there and none needs the next word. A burst that another burst of its queue follows reads on, since the follower takes over its window. In revision aging a generation's first descriptor closes a word even when it fits, so only the slot count is used there. A waiting close, or a close in the cycle before, goes before a look-ahead read of an open word, and before an open second word read beside its head while that head read goes ahead at slot offset 0. A head read at a later offset, or one that has lost its bank, may find its word with no slot left, so its open second word is then read at once unless a descriptor at the packer's input waits for its queue's close. A head read that is made again after losing its port also reads the word after it, when the queue's close of the head word is recorded, on a port that the urgent reads, the new grant's reads and the running burst's linked word leave free. The oldest such context takes this second read, and only in a cycle in which no refresh wants it. A read of a waiting close's closing word also returns the queue's pending word behind it, whose only slot and header the packer's first-slot copy and tags hold, so that a closing head and its successor take one cycle of the open-word port. A new grant's head read takes this pair when the queue state knows the head's link, and so does a waiting context that holds no word. Such a context cannot start before the read arrives, so both words reach its held words or, if it starts in that cycle, the window. The running burst refreshes an open word that it holds when a later grant of its queue marks that copy stale. While that later burst is due to start within three cycles, the refresh goes before a waiting close, because the later burst can start right after a short burst of another queue. It still yields to the urgent reads of other bursts, which start sooner. The next burst to start refreshes in the cycle of the mark as well, so that a follower taken while its leader starts still runs four cycles after its acceptance. This holds also when a word reaches that burst in the cycle of the mark, because the read that brings it was issued before the follower's acceptance. The refresh then reads the arriving word again. When the queue's close of that word is already recorded, the word that the close linked is read in the same cycle beside the refresh, so that the chase does not wait a cycle for the refreshed link and the window is not left a word short. Each context keeps two such records. One is the queue's latest close, and the other is the close of the open word that the context holds as its youngest word, kept until another word arrives, which still gives the refresh its link after the queue has closed further words. A burst that joins the ending burst or takes over its words takes this record with the words, and a joining burst takes a linked word in flight only when the running burst read it. A grant that joins the ending burst of its queue takes that burst's latest close rather than the one in the state it read, because the burst writes the state back only in the next cycle, and the old record can name a word that has since been released and allocated to the queue again. The next burst to start does the same when it holds a stale copy of its queue's open word as its youngest word, or receives one in that cycle, and that word has closed, unless the running burst needs this read for itself. Beside a second held word the linked word is kept only if that burst has started when it arrives. Its refresh can lose its bank to the running burst, and the linked word is then not read either. For the running burst this read goes before the reads of every later burst and before the new grant's head and second word. For the next burst it takes a port that no urgent read, new head read or new second word uses. It is not held back by a waiting close, and closes its port to reads that are not urgent, as a second word does. When the refreshed word's close still waits and the linked word is its pending word, the refresh's read of the open-word port returns both, and that read counts as a read of the open word for a follower of the queue. Admission projects the end of the requests already owed, at their full cell count and including a grant taken in the same cycle, and raises ``gnt_ready`` when a new grant's first request would still leave within 6 cycles. When a burst ends short, its unsent cells come off the projected end, which never falls below the end that a burst taken two cycles before sets by its own earliest start and count. A grant for a queue whose burst is running or waiting takes no state from the table and continues in that burst's window when the burst ends. The state is written in the cycle after a burst's end, and that write is forwarded to a grant that read the macro in the cycle before. An idle slice answers a grant in 5 cycles. A grant's head word and, where the state gives its link, its second word are read in the cycle after acceptance. The link can also come from a close that the state macro does not hold yet, either the close of the cycle before or one whose write met a burst's write-back. The state macro has one write port and the write-back goes first, so such a record waits in a register of one entry for a cycle without a write-back. A lost record leaves the queue's next grant to read its head and second word one after the other, and a head read that then loses its bank can send the first request a cycle late. Each burst sends its first request five cycles after acceptance (four for a grant behind a burst of its own queue, which needs the time to refresh the open word that burst holds), and never sooner, so it runs exactly as admission projects it. Such a follower forms a request from the open word once a read of that word issued after its own acceptance has arrived. A later grant of the same queue does not make it wait again. Reading the first two words together leaves a cycle of slack for a read that loses its bank.
+Up to six accepted grants are held in a ring of grant contexts. Each context follows its own chain of word links, and one read arbiter serves the four banks and the open-word port, reads that a burst needs soon before look-ahead reads, judged by when each waiting burst starts. The running burst stops its chain once its held words cover the requests it has left: when their slots from the offset give four to each request left, or when its held closed words of fewer than four slots number at least the requests left. Such a word was closed by a descriptor of another header, so every request that reaches its end ends there and none needs the next word. A burst that another burst of its queue follows reads on, since the follower takes over its window. In revision aging a generation's first descriptor closes a word even when it fits, so only the slot count is used there. A waiting close, or a close in the cycle before, goes before a look-ahead read of an open word, and before an open second word read beside its head while that head read goes ahead at slot offset 0. A head read at a later offset, or one that has lost its bank, may find its word with no slot left, so its open second word is then read at once unless a descriptor at the packer's input waits for its queue's close. A head read that is made again after losing its port also reads the word after it, when the queue's close of the head word is recorded, on a port that the urgent reads, the new grant's reads and the running burst's linked word leave free. The oldest such context takes this second read, and only in a cycle in which no refresh wants it. A read of a waiting close's closing word also returns the queue's pending word behind it, whose header and first slot the packer's tags and first-slot copy hold and whose further slots, if any, the park holds, so that a closing head and its successor take one cycle of the open-word port. A new grant's head read takes this pair when the queue state knows the head's link, and so does a waiting context that holds no word. Such a context cannot start before the read arrives, so both words reach its held words or, if it starts in that cycle, the window. The running burst refreshes an open word that it holds when a later grant of its queue marks that copy stale. While that later burst is due to start within three cycles, the refresh goes before a waiting close, because the later burst can start right after a short burst of another queue. It still yields to the urgent reads of other bursts, which start sooner. The next burst to start refreshes in the cycle of the mark as well, so that a follower taken while its leader starts still runs four cycles after its acceptance. This holds also when a word reaches that burst in the cycle of the mark, because the read that brings it was issued before the follower's acceptance. The refresh then reads the arriving word again. When the queue's close of that word is already recorded, the word that the close linked is read in the same cycle beside the refresh, so that the chase does not wait a cycle for the refreshed link and the window is not left a word short. Each context keeps two such records. One is the queue's latest close, and the other is the close of the open word that the context holds as its youngest word, kept until another word arrives, which still gives the refresh its link after the queue has closed further words. A burst that joins the ending burst or takes over its words takes this record with the words, and a joining burst takes a linked word in flight only when the running burst read it. A grant that joins the ending burst of its queue takes that burst's latest close rather than the one in the state it read, because the burst writes the state back only in the next cycle, and the old record can name a word that has since been released and allocated to the queue again. The next burst to start does the same when it holds a stale copy of its queue's open word as its youngest word, or receives one in that cycle, and that word has closed, unless the running burst needs this read for itself. Beside a second held word the linked word is kept only if that burst has started when it arrives. Its refresh can lose its bank to the running burst, and the linked word is then not read either. For the running burst this read goes before the reads of every later burst and before the new grant's head and second word. For the next burst it takes a port that no urgent read, new head read or new second word uses. It is not held back by a waiting close, and closes its port to reads that are not urgent, as a second word does. When the refreshed word's close still waits and the linked word is its pending word, the refresh's read of the open-word port returns both, and that read counts as a read of the open word for a follower of the queue. Admission projects the end of the requests already owed, at their full cell count and including a grant taken in the same cycle, and raises ``gnt_ready`` when a new grant's first request would still leave within 6 cycles. When a burst ends short, its unsent cells come off the projected end, which never falls below the end that a burst taken two cycles before sets by its own earliest start and count. A grant for a queue whose burst is running or waiting takes no state from the table and continues in that burst's window when the burst ends. The state is written in the cycle after a burst's end, and that write is forwarded to a grant that read the macro in the cycle before. An idle slice answers a grant in 5 cycles. A grant's head word and, where the state gives its link, its second word are read in the cycle after acceptance. The link can also come from a close that the state macro does not hold yet, either the close of the cycle before or one whose write met a burst's write-back. The state macro has one write port and the write-back goes first, so such a record waits in a register of one entry for a cycle without a write-back. A lost record leaves the queue's next grant to read its head and second word one after the other, and a head read that then loses its bank can send the first request a cycle late. Each burst sends its first request five cycles after acceptance (four for a grant behind a burst of its own queue, which needs the time to refresh the open word that burst holds), and never sooner, so it runs exactly as admission projects it. Such a follower forms a request from the open word once a read of that word issued after its own acceptance has arrived. A later grant of the same queue does not make it wait again. Reading the first two words together leaves a cycle of slack for a read that loses its bank.
 
 The read arbitration is split by port. Each context's read names one bank or the open-word port as a one-hot vector, and a read loses its port to an older or more urgent read of that port, to a second word known from the queue state or read beside the running burst's refresh, to the new grant's head read and, for a look-ahead read of the open word, to a waiting close. The reads granted on one port are exclusive, so each bank's row is an AND-OR of the grants. A bank that a second word wants is closed to every read that is not urgent, so its use is known from the urgent reads and the new head read alone. Each context's ring position is a register beside the ring head, and a context's lead is the sum over the contexts ahead of it, formed at once. The links of arriving words are taken from the bank outputs by an AND-OR on registered selects and classed on their own (open word, closing word or bank), apart from the registered candidates, so that only the choice between them follows the bank output. The compares that class an arriving link (with the context's tail and the old word of its queue's waiting close) and the check whether an arriving head's first request reaches its second word are made on each bank's output and on the open word, and their results are selected like the words, so that the compares do not wait for the select. The packer takes the header and slot ends of an open or pending word from its tags in the cycle after the unpacker's request, when they hold what the request's cycle saw together with that cycle's append, so that the late request selects no tag in its own cycle. The unpacker also tells the packer whether its request names the queue of the descriptor being appended, compared for each candidate from registers, so that the packer's issue of a close beside that read compares no queue after the request. Each context keeps its queue's waiting flag and the old word of its waiting close, loaded at the grant from the packer's tags and kept up to date by the closes and issues of its queue, so that a class needs no lookup by queue. Each context's lead is a register. It is formed in the cycle before for each outcome of the offset loop, from the ring, burst and context state that the outcome leaves, and the outcome selects it, as for admission. Urgency is still formed in the cycle from the lead, the held words and the arrivals.
 

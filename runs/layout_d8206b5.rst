@@ -27,9 +27,9 @@ aging hold, placed      +41.04 ps            +32.27 ps
 
 Base gains 259 ps of WNS and about 870 ns of TNS, and revision aging 57 ps and 129 ns. The worst base paths now start at bank 3's read data and end at the open-word macros' read address (-1,397.88 ps), the read's queue register and the close's old word address, or start at the packer's registered view queue and end at the waiting flags (-1,358.32 ps). In revision aging they start at bank 0's read data and end at the grant contexts' copies of the waiting flags (``u_unpacker.context_waits``, -1,503.68 ps) and at the close's old word address. Each of them passes through the unpacker's link, class and port arbitration before it reaches the packer. The placed RTL of ``738b57a``, the last before the waiting closes, was at -1,204 ps on this flow (layout_3bc8398), so the waiting closes still cost base about 190 ps. The remaining packer part of these paths is the selection of the old word address over 128 queues by the unpacker's read queue, and the issuing queue's compares in the grant contexts. Moving those would need the unpacker to send the closing word's address with its read, which was not made.
 
-Utilization did not move beyond synthesis noise: base rose by 0.4 points with 1,345 more cells, and revision aging fell by 0.2 points with 1,976 fewer. Revision aging stays over the specification's 55% (``aging_utilization``) and base over 52% (``base_utilization``).
+The figures of ``3a8ef09`` in both tables are those of run record layout_3a8ef09. Utilization did not move beyond synthesis noise: base rose by 0.4 points with 1,345 more cells, and revision aging fell by 0.2 points with 1,976 fewer. Revision aging stays over the specification's 55% (``aging_utilization``) and base over 52% (``base_utilization``).
 
 .. image:: pictures/slice_place_d8206b5.png
    :alt: placed base slice on the RTL of d8206b5, flops orange and logic blue, the seven macros green
 
-Not run on this RTL: global and detailed routing of either revision, the ECOs and everything after them, and the top. The clock tree stages of both revisions were started after placement, and their results are given below where they ended before this record was committed.
+Not run to an end on this RTL: the clock tree of either revision. Base's ``slice-cts`` was stopped after 65 minutes in its hold repair, and revision aging's after 8 minutes, to leave the machine's memory to a clean-clone CI run. Not run: global and detailed routing of either revision, the ECOs and everything after them, and the top.
