@@ -137,6 +137,7 @@ e5828f4 aging clock tree   -1,658    -7,399    +8.0 (FF) not run  not run       
 e5828f4 top   placement    -524      -304.2    +42.4     not run  not run          35,669  425,474 um2, 73% of core `layout_3a8ef09`
 d8206b5 slice placement    -1,398    -4,693    +40.2     not run  not run          157,389 56.3%                    `layout_d8206b5`
 d8206b5 aging placement    -1,504    -6,680    +32.3     not run  not run          174,731 61.8%                    `layout_d8206b5`
+0360335 slice placement    -1,547    -4,626    +15.1     not run  not run          158,839 56.9%                    `layout_d8206b5`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.

@@ -29,6 +29,8 @@ Base gains 259 ps of WNS and about 870 ns of TNS, and revision aging 57 ps and 1
 
 The figures of ``3a8ef09`` in both tables are those of run record layout_3a8ef09. Utilization did not move beyond synthesis noise: base rose by 0.4 points with 1,345 more cells, and revision aging fell by 0.2 points with 1,976 fewer. Revision aging stays over the specification's 55% (``aging_utilization``) and base over 52% (``base_utilization``).
 
+The present RTL, the merge ``0360335`` of this RTL with the park of appends behind a waiting close (``b446909``), was then placed in revision base alone with ``make slice-place THREADS=4`` in another worktree, beside a clean-clone CI run. It has 158,839 cells and 24,960 um2 of cells at synthesis (1,450 and 216 um2 more than ``d8206b5``), places at 56.9%, and gives -1,547.16 ps, TNS -4,626 ns and hold +15.11 ps. Its worst paths start at the unpacker's registered grant queue (``u_unpacker.query_queue``) and end at the open-word macros' read address, a path that the park does not change. The 149 ps against ``d8206b5`` was not traced. It may come from the park's load on shared nets, or from the variation of synthesis and placement with another thread count. Revision aging of the present RTL was not synthesized or placed.
+
 .. image:: pictures/slice_place_d8206b5.png
    :alt: placed base slice on the RTL of d8206b5, flops orange and logic blue, the seven macros green
 
