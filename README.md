@@ -8,7 +8,7 @@ The documents are the [interface specification](doc/interface.rst), the [impleme
 
 ## Status
 
-The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `709ae4d` by the packer's holder of four slots, at `68642aa` by a slice that discards at its reserve while its grants are disabled, at `738b57a` by a close whose first slot was dropped when it issued while the stream was idle, at `61e764c` by closes that wait for the open-word read port one a queue, in place of the close queue, at `3a8ef09` by a descriptor of a waiting queue taken in the cycle in which its close issues, and at `b446909` by appends parked behind a waiting close, each with a bench case that fails before it, and at `0478acb` and `d8206b5` for the timing of the waiting closes (RTL freeze, below). The present RTL is that of `b446909` merged with `d8206b5`, with the bench of `8004911`. The RTL of `d8206b5` is placed in both revisions in the frozen outline (run record layout_d8206b5), and that of `3a8ef09` is placed and given its clock tree in both revisions, with the base top placed on the placed slice's views (run record layout_3a8ef09). The present RTL, the merge `0360335`, is placed in revision base only (158,839 cells, -1,547 ps, 56.9%, in the same record). Revision aging, the revision that ships, has not been routed on any RTL. The last routed layout is of the RTL of `22c4d6e`: both levels of revision base routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). On it the slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open, and the top, routed with one short at a slice's edge, leaves slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (the command's 4.18% and 5.54%, whose solver feeds each slice's current in along its centre line, a 'tool:' row, where `make top-ir` gives 1.87% and 0.95%) and routing open in a partial sign-off. Every figure names the run that made it and the RTL it was measured on. The figures of this page are those of commit `c49a2e3` and later, as each row's run names, and its newest are from the layout of `d8206b5` and the bench of `8004911` and of the merge of both.
+The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at `22c4d6e` by four mends, at `709ae4d` by the packer's holder of four slots, at `68642aa` by a slice that discards at its reserve while its grants are disabled, at `738b57a` by a close whose first slot was dropped when it issued while the stream was idle, at `61e764c` by closes that wait for the open-word read port one a queue, in place of the close queue, at `3a8ef09` by a descriptor of a waiting queue taken in the cycle in which its close issues, and at `b446909` by appends parked behind a waiting close, each with a bench case that fails before it, and at `0478acb` and `d8206b5` for the timing of the waiting closes (RTL freeze, below). The present RTL is that of `b446909` merged with `d8206b5`, with the bench of `8004911`. The RTL of `d8206b5` is placed in both revisions in the frozen outline (run record layout_d8206b5), and that of `3a8ef09` is placed and given its clock tree in both revisions, with the base top placed on the placed slice's views (run record layout_3a8ef09). The present RTL, the merge `0360335`, is placed in revision base only (158,839 cells, -1,547 ps, 56.9%, in the same record). Revision aging, the revision that ships, has not been routed on any RTL. The last routed layout is of the RTL of `22c4d6e`: both levels of revision base routed, filled and streamed from `380b60f` without their ECOs (run record layout_380b60f). On it the slice's whole sign-off fails, with 18 checks passed (drc, lvs, routing, equiv and coverage among them), rtl failed, and slack (setup -1,890 ps, hold -188 ps), clocks, electrical, ir, size, gatesim, bench and mutants open, and the top, routed with one short at a slice's edge, leaves slack (setup -617 ps, hold -121 ps), clocks, electrical, ir (the command's 4.18% and 5.54%, whose solver feeds each slice's current in along its centre line, a 'tool:' row, where `make top-ir` gives 1.87% and 0.95%) and routing open in a partial sign-off. Every figure names the run that made it and the RTL it was measured on. The figures of this page are those of commit `c49a2e3` and later, as each row's run names, and its newest are from the layouts of `d8206b5` and of the merge `0360335` and the benches of `8004911` and `0360335`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
