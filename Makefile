@@ -475,14 +475,27 @@ $(AGING)/src/applied: $(AGING_INPUTS)
 
 AGING_SLICE_SOURCES = $(wildcard $(AGING)/src/rtl/lib/*.sv) $(wildcard $(AGING)/src/rtl/slice/*.sv)
 
+# the benches that make builds with Verilator, outside the sign-off: each is
+# verilated with the model's functions split into pieces of at most 1,000
+# statements and one C++ file for each piece of output, then compiled at -O1,
+# as the sign-off builds its bench, but for the one file that holds the bench's
+# initial process, which scripts/bench_build.mk compiles without optimization
+VERILATOR_BENCH := verilator --cc --main --exe --timing -Wno-fatal --top-module norwood_voq_tb -Itb \
+	--output-split-cfuncs 1000 --output-groups 0
+BENCH_BUILD := $(CURDIR)/scripts/bench_build.mk
+bench_compile = $(MAKE) --no-print-directory -C $(1) -f Vnorwood_voq_tb.mk -f $(BENCH_BUILD) -j $(THREADS) \
+	OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=
+
 # the bench of revision aging, built as the base bench is, with the clock gate's model
 AGING_TESTS ?= aging_refill aging_wait aging_limits aging_renew aging_reach workload reset backpressure config fill empty closes bursts race layouts review random
 
-$(AGING)/bench/Vnorwood_voq_tb: $(AGING)/src/applied sim/fakeram_256x128.v sim/fakeregfile_128x64.v scripts/scan_shift_icg.v
-	cd $(AGING)/src && verilator --binary --timing -Wno-fatal --top-module norwood_voq_tb -j $(THREADS) -Itb \
+$(AGING)/bench/Vnorwood_voq_tb: $(AGING)/src/applied sim/fakeram_256x128.v sim/fakeregfile_128x64.v scripts/scan_shift_icg.v \
+		$(BENCH_BUILD)
+	cd $(AGING)/src && $(VERILATOR_BENCH) -j $(THREADS) \
 		-Mdir $(AGING)/bench $(CURDIR)/scripts/scan_shift_icg.v $(CURDIR)/sim/*.v \
 		rtl/lib/*.sv rtl/slice/*.sv rtl/top/*.sv model/voq_model_pkg.sv tb/voq_scoreboard_pkg.sv tb/norwood_voq_tb.sv \
 		> $(AGING)/bench_build.log 2>&1 || { tail -20 $(AGING)/bench_build.log; exit 1; }
+	$(call bench_compile,$(AGING)/bench) >> $(AGING)/bench_build.log 2>&1 || { tail -20 $(AGING)/bench_build.log; exit 1; }
 
 # each run keeps its log; the summary counts runs whose log ends in a pass,
 # and the target fails unless every run passes
@@ -506,12 +519,13 @@ aging-bench: $(AGING)/bench/Vnorwood_voq_tb
 OPEN_READS := $(BUILD)/open_reads_rate
 
 $(OPEN_READS)/Vnorwood_voq_tb: $(wildcard $(CURDIR)/rtl/*/*.sv $(CURDIR)/model/*.sv $(CURDIR)/tb/*.sv) \
-		sim/fakeram_256x128.v sim/fakeregfile_128x64.v scripts/scan_shift_icg.v
+		sim/fakeram_256x128.v sim/fakeregfile_128x64.v scripts/scan_shift_icg.v $(BENCH_BUILD)
 	mkdir -p $(OPEN_READS)
-	verilator --binary --timing -Wno-fatal --top-module norwood_voq_tb -j $(THREADS) -Itb \
+	$(VERILATOR_BENCH) -j $(THREADS) \
 		-Mdir $(OPEN_READS) scripts/scan_shift_icg.v sim/*.v \
 		rtl/lib/*.sv rtl/slice/*.sv rtl/top/*.sv model/voq_model_pkg.sv tb/voq_scoreboard_pkg.sv tb/norwood_voq_tb.sv \
 		> $(OPEN_READS)/build.log 2>&1 || { tail -20 $(OPEN_READS)/build.log; exit 1; }
+	$(call bench_compile,$(OPEN_READS)) >> $(OPEN_READS)/build.log 2>&1 || { tail -20 $(OPEN_READS)/build.log; exit 1; }
 
 .PHONY: bench-open-reads-rate
 bench-open-reads-rate: $(OPEN_READS)/Vnorwood_voq_tb

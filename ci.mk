@@ -75,8 +75,8 @@ own_check = list=$(or $(3),signoff/pending); status=0; $(2) || status=$$?; \
 # revision aging from the patch in eco/: the part fails when the patch does
 # not apply or the bench does not build, whatever signoff/pending holds; a run
 # that fails is open only under its own row aging_bench_RUN, and such a row
-# fails the part once its run passes; the bench of the whole top took 23
-# minutes to build on one thread and its runs 2 more
+# fails the part once its run passes; the bench's build and its runs have an
+# hour each on one thread
 ci-aging-bench:
 	$(MAKE) --no-print-directory aging-src
 	timeout 3600 $(MAKE) --no-print-directory $(AGING)/bench/Vnorwood_voq_tb THREADS=1
