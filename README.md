@@ -18,7 +18,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 100.000% on the RTL of `b446909`, 99.989% on `3a8ef09` | workload run, base bench built with Verilator at `8004911` and `3a8ef09` |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 100% | bench check |
 | closes every cycle | 99% of cycles | RTL of `b446909`: every stream of the closes run takes a descriptor in each offered cycle in both revisions, among them 200 descriptors in 200 cycles of queues 0 and 2 on slices 3 and 0 while bursts of queue 0 read its open word beside queue 2's closes (200 in 210 and in 203 on `0478acb`); RTL of `3a8ef09`: every stream of the closes run takes a descriptor in each offered cycle in both revisions, among them 80 descriptors in 80 cycles of one queue on slice 3 and again on slice 0 behind closes that lost the read port to bursts reading other queues' open words (80 in 87 on the RTL of `61e764c`), and 100% in `make bench-open-reads-rate`; RTL of `61e764c`: 128 descriptors in 128 cycles in every round of the closes run, 34 in 34 beside reads of empty queues, and with bursts reading open words beside a close every cycle 1,536 in 1,536 offered cycles on slices 0 to 3 and 1,000 in 1,000 on every slice in the closes run's open-word reads and 100% in `make bench-open-reads-rate` (94.5% to 97.3%, 999 in 1,000 and 88.3% on the RTL of `3c18e63`) | base benches built with Verilator at `716f0ad` and `fb50e6a`, aging bench at `716f0ad` (closes and random also at `fb50e6a`), open_reads_61e764c |
-| CI (`make test`) | under 180 minutes, aim 20 | 11 of 11 parts passed in 131 minutes on a clean clone of the tree of `70ee542` (the present RTL, which later commits change only in documents and pending reasons) with an empty HOME, beside a slice placement and a bench build on the same machine; 11 of 11 passed in 109 minutes on a clean clone of `bae552d` with an empty HOME, the slice's placement and the top's mutant check the longest parts; 10 of 10 passed in 54 minutes on a clean clone of `a3ab38c`, and CI of `0317c1c` passed in 67 minutes; the top's mutant check takes 49 minutes and holds about 41 GB in Yosys | CI at `70ee542`, `bae552d`, `a3ab38c` and `0317c1c` |
+| CI (`make test`) | under 180 minutes, aim 20 | 11 of 11 parts passed in 77 minutes (4,613 s) on a clean clone of `876c2fd` (the present RTL) with an empty HOME, alone on a new machine; the aging part took 10 minutes, its bench built on one thread in about 6 minutes and its 17 runs inside the part's hour each, with random open as listed; the slice's synthesis (20 minutes) and placement (57 minutes) the longest path, the top's mutant check 50 minutes beside them | `.ci/run` of a clean clone of `876c2fd` |
 | bench runs | all pass, under 40 s together | RTL of `b446909` with the bench of `8004911`: 11 of 12 runs pass, the random run failing from cycle 5191 by R13 as before, and `open_reads_rate` passes; RTL of `3a8ef09` with the bench of `716f0ad` and of `fb50e6a`: 11 of 12 runs pass, the random run failing from cycle 5191 by the late first request of review finding R13 (listed), in the bench built with Verilator; RTL of `61e764c`: 14 of 15 items at both levels, the random run failing by the late first request of review finding R13 (listed), and the check took 168 s with its build; the runs alone took 23.8 s at `7d76e93` | bench check, open_reads_61e764c |
 | coverage | 90% of lines and branches | no figure on the RTL of `3a8ef09`, since the check stops where the random run fails under its coverage build at cycle 5464 by R13's late first request (listed); RTL of `61e764c`: slice 99.76% of lines and 99.72% of branches, top 99.80% and 99.76%, with no exclusion | coverage check in the CI runs of `543bbae` and `b74f9fe` |
 | mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed), so the CI run of `b74f9fe` drew none; the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | mutants check in the CI run of `b74f9fe`, `signoff/pending` |
