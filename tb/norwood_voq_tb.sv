@@ -123,7 +123,8 @@ module norwood_voq_tb;
 
   localparam int BEHIND_DESCRIPTORS = 200;
   localparam int BEHIND_READER = 0;
-  localparam int BEHIND_CLOSER = 2;
+  localparam int BEHIND_ONE_CLOSER[2] = '{2, 2};
+  localparam int BEHIND_TWO_CLOSERS[2] = '{2, 4};
   localparam int BEHIND_READER_PAGE = 7;
   localparam int BEHIND_FIRST_GRANT = 20;
   localparam int BEHIND_CELLS = 2;
@@ -1684,10 +1685,10 @@ module norwood_voq_tb;
     run_open_reads();
     descriptors_behind_waiting_closes(3, 3);
     descriptors_behind_waiting_closes(0, 1);
-    closes_behind_burst_reads(3, 3, 3);
-    closes_behind_burst_reads(3, 3, 2);
-    closes_behind_burst_reads(0, 1, 3);
-    closes_behind_burst_reads(0, 1, 2);
+    closes_behind_burst_reads(3, 3, 3, BEHIND_ONE_CLOSER, BEHIND_FIRST_GRANT);
+    closes_behind_burst_reads(3, 3, 2, BEHIND_ONE_CLOSER, BEHIND_FIRST_GRANT);
+    closes_behind_burst_reads(0, 1, 3, BEHIND_ONE_CLOSER, BEHIND_FIRST_GRANT);
+    closes_behind_burst_reads(0, 1, 2, BEHIND_ONE_CLOSER, BEHIND_FIRST_GRANT);
   endtask
 
   // slice 0, fed by stream 1 alone from reset: queues 0 to 9 get open words of three slots, and while
@@ -2665,18 +2666,22 @@ module norwood_voq_tb;
   endtask
 
   // slice s, fed by stream n alone from reset: runs of r descriptors of queue 0, all on one page,
-  // each followed by two of queue 2 with pages 1, 2 and 3 in turn, so that every second descriptor of
-  // queue 2 from the third closes its word and the next one of queue 2 comes a cycle later; 2-cell
-  // grants of queue 0 wait back to back, so that its bursts read its open word in the cycle of such
-  // a close and in the next, and the slice must still take a descriptor every cycle
-  task automatic closes_behind_burst_reads(int s, int n, int r);
+  // each followed by one descriptor of each of the two closer queues, whose pages take 1, 2 and 3
+  // in turn, so that every second descriptor of a closer from the third closes its word; 2-cell
+  // grants of queue 0 wait back to back from the given cycle, so that its bursts read its open word
+  // while the closes come, and the slice must still take a descriptor every cycle
+  task automatic closes_behind_burst_reads(int s, int n, int r, int closers[2], int first_grant);
     enqueue_word_t train[$];
     longint first;
     longint last;
     int closer;
+    int closes_sent[QUEUES];
     int reads;
+    string name;
     string lost;
 
+    name = $sformatf("closes behind burst reads, runs of %0d with queues %0d and %0d, grants from cycle %0d",
+                     r, closers[0], closers[1], first_grant);
     at_negedge();
     apply_reset(12);
     wait_ready();
@@ -2685,19 +2690,24 @@ module norwood_voq_tb;
 
     queue_page[s][BEHIND_READER] = 9'(BEHIND_READER_PAGE);
     queue_flags[s][BEHIND_READER] = 4'd0;
-    queue_flags[s][BEHIND_CLOSER] = 4'd0;
+    closes_sent = '{default: 0};
+    foreach (closers[c])
+      queue_flags[s][closers[c]] = 4'd0;
     closer = 0;
     for (int i = 0; i < BEHIND_DESCRIPTORS; i++) begin
       if (i % (r + 2) < r) begin
         train.push_back(make_descriptor(s, BEHIND_READER, HELD_LENGTH));
       end else begin
-        queue_page[s][BEHIND_CLOSER] = 9'(1 + closer % 3);
+        int q;
+        q = closers[closer % 2];
+        queue_page[s][q] = 9'(1 + closes_sent[q] % 3);
+        closes_sent[q]++;
         closer++;
-        train.push_back(make_descriptor(s, BEHIND_CLOSER, HELD_LENGTH));
+        train.push_back(make_descriptor(s, q, HELD_LENGTH));
       end
     end
 
-    // the train from cycle 0, and from cycle 20 a grant waits whenever the one before it is taken
+    // the train from cycle 0, and from the first grant cycle a grant waits whenever the one before it is taken
     rate_taken.delete();
     rate_stream = n;
     rate_logging = 1;
@@ -2713,7 +2723,7 @@ module norwood_voq_tb;
           enq_fifo[n].push_back(train[i]);
           enq_fifo_exact[n].push_back(1'b1);
         end
-      if (t >= BEHIND_FIRST_GRANT && gnt_fifo[0].size() == 0)
+      if (t >= first_grant && gnt_fifo[0].size() == 0)
         grant(0, s, BEHIND_READER, BEHIND_CELLS);
       at_negedge();
     end
@@ -2724,8 +2734,8 @@ module norwood_voq_tb;
     sb.log_bursts = 0;
 
     if (rate_taken.size() != BEHIND_DESCRIPTORS) begin
-      fail($sformatf("bench error: closes behind burst reads: %0d of %0d descriptors of slice %0d measured",
-                     rate_taken.size(), BEHIND_DESCRIPTORS, s));
+      fail($sformatf("bench error: %s: %0d of %0d descriptors of slice %0d measured",
+                     name, rate_taken.size(), BEHIND_DESCRIPTORS, s));
       sb.burst_log[s].delete();
       final_checks();
       return;
@@ -2748,13 +2758,13 @@ module norwood_voq_tb;
     lost = "";
     foreach (open_refused[n][i])
       lost = {lost, $sformatf(" %0d", open_refused[n][i] - first)};
-    $display("NOTE closes: closes behind burst reads, runs of %0d, stream %0d to slice %0d took %0d descriptors in %0d offered cycles with %0d bursts reading open words",
-             r, n, s, open_taken[n], open_offered[n], reads);
+    $display("NOTE closes: %s, stream %0d to slice %0d took %0d descriptors in %0d offered cycles with %0d bursts reading open words",
+             name, n, s, open_taken[n], open_offered[n], reads);
     if (reads == 0)
-      fail($sformatf("bench error: closes behind burst reads: no burst of slice %0d read an open word among the descriptors", s));
+      fail($sformatf("bench error: %s: no burst of slice %0d read an open word among the descriptors", name, s));
     if (open_taken[n] < open_offered[n])
-      fail($sformatf("closes behind burst reads: runs of %0d, stream %0d to slice %0d took %0d descriptors in %0d offered cycles, refused in cycles%s of the train",
-                     r, n, s, open_taken[n], open_offered[n], lost));
+      fail($sformatf("%s: stream %0d to slice %0d took %0d descriptors in %0d offered cycles, refused in cycles%s of the train",
+                     name, n, s, open_taken[n], open_offered[n], lost));
     final_checks();
   endtask
 
