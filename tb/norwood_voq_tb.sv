@@ -127,6 +127,8 @@ module norwood_voq_tb;
   localparam int BEHIND_TWO_CLOSERS[2] = '{2, 4};
   localparam int BEHIND_READER_PAGE = 7;
   localparam int BEHIND_FIRST_GRANT = 20;
+  localparam int BEHIND_AGAIN_GRANT = 25;
+  localparam int BEHIND_PARK_GRANT = 32;
   localparam int BEHIND_CELLS = 2;
 
   voq_scoreboard sb;
@@ -1689,6 +1691,12 @@ module norwood_voq_tb;
     closes_behind_burst_reads(3, 3, 2, BEHIND_ONE_CLOSER, BEHIND_FIRST_GRANT);
     closes_behind_burst_reads(0, 1, 3, BEHIND_ONE_CLOSER, BEHIND_FIRST_GRANT);
     closes_behind_burst_reads(0, 1, 2, BEHIND_ONE_CLOSER, BEHIND_FIRST_GRANT);
+
+    // a close again while the queue's close waits, then appends of two waiting queues
+    closes_behind_burst_reads(3, 3, 3, BEHIND_ONE_CLOSER, BEHIND_AGAIN_GRANT);
+    closes_behind_burst_reads(3, 3, 2, BEHIND_TWO_CLOSERS, BEHIND_PARK_GRANT);
+    closes_behind_burst_reads(0, 1, 3, BEHIND_ONE_CLOSER, BEHIND_AGAIN_GRANT);
+    closes_behind_burst_reads(0, 1, 2, BEHIND_TWO_CLOSERS, BEHIND_PARK_GRANT);
   endtask
 
   // slice 0, fed by stream 1 alone from reset: queues 0 to 9 get open words of three slots, and while
