@@ -42,9 +42,9 @@ closes       closes of drained open words on slice 0, then a close with every  n
              empty queues, then every stream to a slice of its own at one      reads of empty queues, and a descriptor taken in every cycle that
              descriptor a cycle with words closing while bursts read open      each stream offers one beside open-word reads, and on streams 3
              words, then closes of one queue on slice 3 and then on slice 0    and 1 behind the waiting closes of its queue, and beside the
-             while bursts of other queues read open words, then closes of a    reads of a queue that bursts read back to back
-             queue among appends to a queue with grants waiting back to back
-             (see below)
+             while bursts of other queues read open words, then closes of one  reads of a queue that bursts read back to back
+             or two queues among appends to a queue with grants waiting back
+             to back (see below)
 bursts       closes on slices 1 to 7 while their bursts read one bank (see     a descriptor taken every cycle by slices 1 to 7, request rate inside
              below), then back-to-back grants of mixed size on 8 queues of     and between the bursts of slice 0
              slice 0, often to one queue on both grant streams in one cycle
@@ -102,7 +102,19 @@ The closes run ends with this case on slice 3, fed by stream 3 alone, and then o
 Closes behind burst reads
 -------------------------
 
-Four more cases follow, on slice 3 fed by stream 3 and on slice 0 fed by stream 1, each after a reset, with ``EPOCH_PERIOD`` at 0xFFFFF and descriptors of 20 bytes with flags 0. From cycle 0 the stream offers 200 descriptors, one a cycle, in runs of r descriptors of queue 0 (page 7), each run followed by two of queue 2 (pages 1, 2 and 3 in turn), with r = 3 and then r = 2. Every second descriptor of queue 2 from the third closes queue 2's word, and the next one of queue 2 comes in the next cycle. From cycle 20 grant stream 0 holds a 2-cell grant of queue 0 whenever the one before it has been taken, so bursts of queue 0 read its open word in the cycle of such a close and in the next. The slice must take a descriptor in every cycle in which the stream offers one. The run reports a bench error when no burst reads an open word among the descriptors. The RTL of ``0478acb`` held the descriptor after such a close until the close could read, and took the 200 descriptors in 210 offered cycles with runs of three on both slices, refused in cycles 34, 35 and 56 and then every 21 cycles to 203, and in 203 with runs of two, refused in cycles 33 to 35.
+Eight more cases follow, each after a reset, with ``EPOCH_PERIOD`` at 0xFFFFF and descriptors of 20 bytes with flags 0. Every row of the table below runs on slice 3 fed by stream 3 and on slice 0 fed by stream 1. From cycle 0 the stream offers 200 descriptors, one a cycle, in runs of r descriptors of queue 0 (page 7). Each run is followed by one descriptor of each closing queue that the table gives, in that order, and the pages of each closing queue take the values 1, 2 and 3 in turn, so that every second descriptor of a closing queue from the third closes its word. From cycle g grant stream 0 holds a 2-cell grant of queue 0 whenever the one before it has been taken, so the bursts of queue 0 read its open word while the closes arrive, and a close that finds the read port taken waits.
+
+=== ============== === ==============================================================================
+r   Closing queues g   Case
+=== ============== === ==============================================================================
+3   2, 2           20  each close of queue 2 is followed in the next cycle by an append to its new word
+2   2, 2           20  as above, with shorter runs
+3   2, 2           25  a descriptor closes queue 2's word again while its earlier close waits
+2   2, 4           32  an append to queue 4's new word arrives while both closes wait and an append to
+                       queue 2's new word is held behind its close
+=== ============== === ==============================================================================
+
+In every case the slice must take a descriptor in every cycle in which the stream offers one. The run reports a bench error when no burst reads an open word among the descriptors. The cycle in which a close waits depends on when the bursts' reads take the port, which the specification leaves to the slice, so the last two rows meet their case only while the RTL reads in this way. Cycle numbers count from the first descriptor offered, and a refused cycle is reported in the same count.
 
 Closes beside bank reads
 ------------------------
