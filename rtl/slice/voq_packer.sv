@@ -42,9 +42,12 @@ module voq_packer #(
     output logic [2:0]       tail_update_used,
     output logic             close_waiting,
     output logic             close_urgent,
+    output logic             close_forced,
+    output logic             tail_update_waits,
     output logic             close_issue,
     output logic [6:0]       close_issue_queue,
     input  logic [1:0]       release_check,
+    input  logic [1:0]       release_old,
     input  logic [6:0]       release_queue,
     output logic [1:0]       release_hold,
     output logic             late_release,
@@ -129,24 +132,28 @@ module voq_packer #(
 
     // waiting closes, one a queue at most
     // a waiting close's old slots stay in its row until the close reads them, so an append to the new
-    // word before that read is parked instead of written; one queue at a time holds the park, and a
-    // second close of a queue waits for its first
+    // word before that read is parked instead of written; one queue at a time holds the park
+    // a descriptor that closes its queue's word again while the close waits, or that appends to a
+    // second waiting queue while the park is held, forces that close onto the port, since the
+    // unpacker yields it in that cycle; the descriptor is then taken as the close issues, and a second
+    // close of the queue becomes its new waiting close, its word written to the row after the read
     logic [127:0] waiting;
     logic         queue_waits;
-    logic         own_issue;
+    logic [10:0]  queue_previous;
+    logic         forced_room;
     logic         park_blocked;
     logic         stall;
     logic         proceed;
 
-    assign queue_waits = waiting[queue];
-    assign stall       = !in_valid || (closes && !take_ok) || (queue_waits && (closes || (park_blocked && !own_issue)));
-    assign proceed     = !stall;
-    // a closing descriptor of a waiting queue never proceeds, so the close's take and restart need
-    // neither the port nor the issue of the waiting close
-    assign in_pop      = proceed;
-    assign take        = in_valid && closes && take_ok && !queue_waits && !restarts;
-    assign restart     = in_valid && closes && take_ok && !queue_waits && restarts;
-    assign close_read  = take;
+    assign queue_waits  = waiting[queue];
+    // a forced close issues whenever its bank has room, so the take and the stall need only that
+    assign close_forced = in_valid && queue_waits && (closes || park_blocked);
+    assign stall        = !in_valid || (closes && !take_ok) || (queue_waits && (closes || park_blocked) && !forced_room);
+    assign proceed      = !stall;
+    assign in_pop       = proceed;
+    assign take         = in_valid && closes && take_ok && (!queue_waits || forced_room) && !restarts;
+    assign restart      = in_valid && closes && take_ok && !queue_waits && restarts;
+    assign close_read   = take;
 
     assign tail_update          = take;
     assign tail_update_queue    = queue;
@@ -254,13 +261,15 @@ module voq_packer #(
     assign free_issue   = !unpacker_port && candidate_valid
                        && bank_room(candidate_previous[10:8], p1_valid, p1_address[10:8], room_one, room_two);
     assign late_issue   = shared_issue || free_issue;
-    assign own_issue    = free_issue && close_urgent;
+    assign queue_previous = previous_of(queue, stage_valid, stage_queue, stage_closes, stage_previous, tag_previous[queue]);
+    assign forced_room    = bank_room(queue_previous[10:8], p1_valid, p1_address[10:8], room_one, room_two);
     assign direct_issue = take && !late_issue
                        && bank_room(current_tail[10:8], p1_valid, p1_address[10:8], room_one, room_two)
                        && (drained_now || (!unpacker_port && !candidate_valid)
                            || (unpacker_port && open_kind == KIND_OPEN && open_same));
 
     assign close_issue       = late_issue || direct_issue;
+    assign tail_update_waits = take && !direct_issue;
     assign close_issue_queue = !late_issue ? queue : (unpacker_port ? open_queue : candidate_queue);
 
     // a read that nobody takes is harmless, so the enable does not wait for the decision
@@ -285,10 +294,10 @@ module voq_packer #(
             turn    <= 7'd0;
         end else begin
             for (int q = 0; q < 128; q++) begin
-                if (issued[q])
-                    waiting[q] <= 1'b0;
-                else if (take && queue == 7'(q))
+                if (take && !direct_issue && queue == 7'(q))
                     waiting[q] <= 1'b1;
+                else if (issued[q])
+                    waiting[q] <= 1'b0;
             end
             if (free_issue && !close_urgent)
                 turn <= turn_queue + 7'd1;
@@ -371,9 +380,11 @@ module voq_packer #(
     // a released word that is its queue's waiting close stays out of the free maps until that close
     // has issued, or a new owner's close could write the row before it; the unpacker marks the
     // releases of such words, and each queue has at most one
-    // the issuing queue's flag is read and cleared in the cycle after the issue, from registers, which
-    // is safe because the queue no longer waits in that cycle, so no release can mark it again
+    // the issuing queue's flag is read and cleared in the cycle after the issue, from registers; a
+    // release of the word that issued is checked in that cycle too, when the queue may already wait
+    // for its next close, so it is told from a release of that next word and not held
     logic [1:0]   check_valid;
+    logic [1:0]   check_old;
     logic [6:0]   check_queue;
     logic [127:0] released;
     logic         p1_release;
@@ -387,10 +398,14 @@ module voq_packer #(
     end
 
     always_ff @(posedge clk) begin
+        check_old <= release_old;
+    end
+
+    always_ff @(posedge clk) begin
         check_queue <= release_queue;
     end
 
-    assign release_hold = check_valid & {2{waiting[check_queue]}};
+    assign release_hold = check_valid & {2{waiting[check_queue]}} & ~(check_old & {2{p1_valid && p1_queue == check_queue}});
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -91,6 +91,9 @@ module voq_slice #(
     logic [10:0]          query_closing;
     logic                 close_waiting;
     logic                 close_urgent;
+    logic                 close_forced;
+    logic                 tail_update_waits;
+    logic [1:0]           release_old;
     logic                 close_issue;
     logic [6:0]           close_issue_queue;
     logic [1:0]           release_check;
@@ -180,9 +183,12 @@ module voq_slice #(
         .tail_update_used     (tail_update_used),
         .close_waiting     (close_waiting),
         .close_urgent      (close_urgent),
+        .close_forced      (close_forced),
+        .tail_update_waits (tail_update_waits),
         .close_issue       (close_issue),
         .close_issue_queue (close_issue_queue),
         .release_check     (release_check),
+        .release_old       (release_old),
         .release_queue     (release_queue),
         .release_hold      (release_hold),
         .late_release      (late_release),
@@ -276,11 +282,13 @@ module voq_slice #(
         .tail_update_address (tail_update_address),
         .tail_update_previous (tail_update_previous),
         .tail_update_used     (tail_update_used),
+        .tail_update_waits    (tail_update_waits),
         .link_write_enable  (link_write_enable),
         .link_write_queue   (link_write_queue),
         .link_write_data    (link_write_data),
         .close_waiting      (close_waiting),
         .close_urgent       (close_urgent),
+        .close_forced       (close_forced),
         .close_issue        (close_issue),
         .close_issue_queue  (close_issue_queue),
         .read_enable        (read_enable),
@@ -292,6 +300,7 @@ module voq_slice #(
         .release_1          (release_1),
         .release_address_1  (release_address_1),
         .release_check      (release_check),
+        .release_old        (release_old),
         .release_queue      (release_queue),
         .out_valid          (request_valid),
         .out_data           (request),

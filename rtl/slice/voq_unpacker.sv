@@ -42,11 +42,13 @@ module voq_unpacker #(
     input  logic [10:0]          tail_update_address,
     input  logic [10:0]          tail_update_previous,
     input  logic [2:0]           tail_update_used,
+    input  logic                 tail_update_waits,
     output logic                 link_write_enable,
     output logic [6:0]           link_write_queue,
     output logic [22:0]          link_write_data,
     input  logic                 close_waiting,
     input  logic                 close_urgent,
+    input  logic                 close_forced,
     input  logic                 close_issue,
     input  logic [6:0]           close_issue_queue,
     output logic [BANKS-1:0]     read_enable,
@@ -58,6 +60,7 @@ module voq_unpacker #(
     output logic                 release_1,
     output logic [10:0]          release_address_1,
     output logic [1:0]           release_check,
+    output logic [1:0]           release_old,
     output logic [6:0]           release_queue,
     output logic                 out_valid,
     output logic [143:0]         out_data,
@@ -933,6 +936,9 @@ module voq_unpacker #(
                 if (higher[j][i])
                     blocked = blocked | want_onehot[j];
             end
+            // a close that the packer's input needs now takes the port from every read
+            if (close_forced)
+                blocked[PORT_OPEN] = 1'b1;
             context_grant[i] = want_onehot[i] & ~blocked;
             granted_read[i]  = context_grant[i] != 8'd0;
         end
@@ -980,7 +986,7 @@ module voq_unpacker #(
         // an open second word yields to waiting closes only while its head read goes ahead from slot
         // zero, because a head that has lost its bank, or one read at a later offset, may hold no slot
         // left, and the first request then needs both words
-        if (new_granted ? (close_pressure && new_offset == 3'd0) : close_urgent)
+        if (new_granted ? ((close_pressure && new_offset == 3'd0) || close_forced) : close_urgent)
             new_link_grant[PORT_OPEN] = 1'b0;
         new_link_granted = new_link_grant != 8'd0;
         port_used = port_used | new_link_grant;
@@ -1284,6 +1290,8 @@ module voq_unpacker #(
     assign release_closing_1 = (context_waits[ring_head] && release_address_1 == context_closing[ring_head])
                             || (tail_update && tail_update_queue == release_queue && tail_update_previous == release_address_1);
     assign release_check     = {release_1 && release_closing_1, release_0 && release_closing_0};
+    assign release_old       = {context_waits[ring_head] && release_address_1 == context_closing[ring_head],
+                                context_waits[ring_head] && release_address_0 == context_closing[ring_head]};
 
     // burst end, with credit carried only from an empty answer
     logic [2:0]  empty_credit;
@@ -1877,7 +1885,7 @@ module voq_unpacker #(
             if (!rst_n)
                 context_waits[i] <= 1'b0;
             else
-                context_waits[i] <= (waits_queue || close_here) && !issued;
+                context_waits[i] <= (close_here && tail_update_waits) || (waits_queue && !issued);
         end
 
         always_ff @(posedge clk) begin
