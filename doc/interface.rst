@@ -183,7 +183,7 @@ The slice accepts a grant only when its first request can leave within 6 cycles,
 
 A grant accepted in cycle a sends its first request at the slice port no later than cycle a+6, counted while ``req_ready`` is high. When the slice is idle in cycle a, which means that every burst accepted before a has sent its last request at the slice port by cycle a, the first request leaves no later than a+5. When the grant was accepted at least five cycles before the previous burst's last request, its first request follows that request without an idle cycle. Because P only moves earlier when a burst ends early, a grant waiting at the port is taken in the first cycle that the admission rule allows.
 
-Above the reserve (see `Capacity`_), a slice takes one descriptor in every cycle. A close reads the slots of its queue's open word through the read port that also serves the bursts' reads of open words, and a burst's read goes first. A close that finds the port taken, or the write buffer of its bank full, waits, and each queue has at most one waiting close. Waiting closes take the port in the cycles that the bursts leave free, the close of the queue whose descriptor waits at the slice's input first and the others in turn by queue number from the one after the queue last served. A descriptor that appends to the new word behind a waiting close is taken like any other. Its slots are held in a register beside the open-word macros until that close has read its word, and every read of the new word, including one while the close waits, returns them. The register holds the slots of one queue at a time. A descriptor that closes its queue's word again while the queue's close waits, or that appends to the new word of a second waiting queue while the register holds the slots of another queue whose close still waits, takes the port for its own queue's waiting close ahead of every burst's read in that cycle. That close reads its word in the same cycle unless the write buffer of its bank is full, and the descriptor is taken in that cycle. A close made by such a descriptor becomes the queue's waiting close in turn. A burst's read that loses the port in this way is made in a later cycle. A burst's read takes no port when the word holds no descriptor or only its first slot, when it is the new word behind a waiting close, or when it holds only descriptors already sent with none appended since.
+Above the reserve (see `Capacity`_), a slice takes one descriptor in every cycle, except in the two cases at the end of this paragraph. A close reads the slots of its queue's open word through the read port that also serves the bursts' reads of open words, and a burst's read goes first. A close that finds the port taken, or the write buffer of its bank full, waits, and each queue has at most one waiting close. Waiting closes take the port in the cycles that the bursts leave free, the close of the queue whose descriptor waits at the slice's input first and the others in turn by queue number from the one after the queue last served, so no close waits longer than the bursts' reads hold the port. A descriptor that appends to the new word behind a waiting close is taken like any other. Its slots are held in a register beside the open-word macros until that close has read its word, and every read of the new word, including one while the close waits, returns them. The register holds the slots of one queue at a time. A descriptor that appends to the new word of a second waiting queue while the register holds slots behind a close that still waits is taken no earlier than the cycle in which its own close reads its word, or the cycle after the other close reads its word. A descriptor that closes its queue's word again while the queue's close waits is taken no earlier than the cycle in which that close reads its word, and its own close then waits in turn. A burst's read takes no port when the word holds no descriptor or only its first slot, when it is the new word behind a waiting close, or when it holds only descriptors already sent with none appended since.
 
 Capacity
 ~~~~~~~~

@@ -61,7 +61,7 @@ Enqueue
 
 A descriptor enters through the input register and the skid. The packer reads the queue's tag, compares the descriptor's header (page, flags and the stamped epoch) with the word's header, and decides between an append and a close in one cycle. An append is a masked write of one or two slots into the open-word macros in the next cycle. A close reads the old slots, adds the header, slot ends and link, and sends the full word to the bank controller, which writes it at the address that the allocator gave the queue when its previous word closed. The closing descriptor becomes slot 0 of the queue's new open word. A word's first slot is kept in a copy of 24 bits for each queue in flops and reaches the macros only with the queue's next append, which writes it to slot 0 beside its own slots.
 
-The burst's reads of an open word take the open-word read port before a close, so a close does not read in its own cycle unless the port is free, the unpacker reads the same open word in that cycle, or the word is drained (below). Any other close is marked waiting for its queue, and each queue has at most one. Its old word's header, slot ends and link are written to the spare bits 63:48 of the queue's row in both macros, with the masked write of the close's own cycle, which carries no slot because the new word's first slot goes to the copy. The old word's address is kept beside the tail in the queue's tags. The old slots therefore stay in the row until the close reads them. An append to the new word in the meantime is not written to the row but parked in one register of four slots with a mask and a queue number, shared by the 128 queues, and later appends of that queue collect there. The parked slots go to the row with the queue's next write of the row, in place of the write of another queue that parks, or in a cycle with no write, once the close has read its word. Every read of the row other than a close's takes the parked slots over the macros' data, and the new word behind a waiting close is answered from the tags, the first-slot copy and the park. The park's owner is known at the decision from two registers, so the input decision gains one compare. The tags keep one old word a queue and the park one queue's slots, so a descriptor that appends to a second waiting queue while the park's owner still waits, or that closes its queue's word again while the close waits, forces the waiting close of its own queue. The packer raises the forced request with its decision, the unpacker gives the open-word port to no read in that cycle, and the forced close issues on the free port whenever its bank's write buffer has room, so the descriptor is taken in that cycle. The take, the stall and the allocation therefore depend on the tags, the allocator and the write buffer's room, and not on the unpacker's port decision. A close made by the forcing descriptor becomes the queue's new waiting close. Its word is the new word behind the close that issues, with its first slot and later slots in the park or, for a word closed at its first slot, in the copy, and the masked write of the next cycle moves the park, the copy's slot and the word's header, slot ends and link into the row, after the issuing close has read it. The unpacker is told that the take's close waits, so that its contexts keep the queue waiting across the issue. A release of the word that issued comes back to the packer in the cycle after the issue, when the queue may already wait for its next close, so the unpacker marks whether a released word is the waiting close's word, and only a release of the word that closes in that cycle is then held. A read that loses the port to a forced close is made in a later cycle. A waiting close issues in any cycle in which the unpacker leaves the port free and its bank's write buffer has room, the close of the queue held at the input first and otherwise the next waiting queue in turn from the one after the queue last served, so at most 127 closes issued in turn, besides those of descriptors held at the input, go before any waiting close. A waiting close also issues in the cycle of the unpacker's read of its own closing word, and the burst and the close share that read. The closed word takes its header, slot ends and link from the spare bits that the read returns, and its address from the tags. A burst that ends having sent every descriptor of its queue's open word tells the packer, which marks the word drained if nothing was appended since. When no burst of the queue is held or being taken, the close of a drained word restarts that word in place. The closing descriptor takes its slot 0 at the same address, no word is taken or pushed, and the queue's next grant reads the head at offset 0. The packing is the same as after any other close, because the descriptor does not fit in the drained word. Otherwise the close of a drained word pushes its link, ends and header to the bank in its own cycle without reading the open-word macros, because no descriptor will be taken from its slots, and the held burst releases the word. Only a waiting close issued in the same cycle makes it wait. Either way a queue that is emptied by each grant closes its words without using the port. A drain is also taken while the queue's next descriptor waits at the packer's input without being taken in that cycle, so that the close it brings in the next cycle needs no read. A drain is refused while the queue's close waits. A burst's read of a word that holds no slot or only its first slot, of a waiting close's new word, or of a drained word is answered from the tags and the first-slot copies rather than the macros, so the port is then free for a waiting close. The copy, the tags and the drained mark are selected by the request's queue, with the stage's write forwarded. A bank's read goes before its write, so a closed word waits in the bank's write buffer while the bank is read. With closes every cycle the buffers take runs of closes to one bank, and two entries filled often enough to stall the enqueue port (see the design review, R19), so each bank has four. The allocator gives a closing queue its next word in a bank other than the one being read and other than the queue's current word where it can, taking the banks in turn from the one after the bank it took last. A word is written when its queue closes again, and in a round of closes that comes in the order of the allocations, so a run of allocations to one bank (as choosing the bank with the most free words gave) became a run of writes that filled its buffer while it was read. A buffer writes its oldest word in a cycle in which the bank is not read and shifts it out one cycle later, so that the late read enable reaches only the macro's pins and one flag. The next write in the meantime takes the second entry, and the free room counts the written word as gone, so the buffer behaves at its ports as one that shifts at once.
+The burst's reads of an open word take the open-word read port before a close, so a close does not read in its own cycle unless the port is free, the unpacker reads the same open word in that cycle, or the word is drained (below). Any other close is marked waiting for its queue, and each queue has at most one. Its old word's header, slot ends and link are written to the spare bits 63:48 of the queue's row in both macros, with the masked write of the close's own cycle, which carries no slot because the new word's first slot goes to the copy. The old word's address is kept beside the tail in the queue's tags. The old slots therefore stay in the row until the close reads them. An append to the new word in the meantime is not written to the row but parked in one register of four slots with a mask and a queue number, shared by the 128 queues, and later appends of that queue collect there. The parked slots go to the row with the queue's next write of the row, in place of the write of another queue that parks, or in a cycle with no write, once the close has read its word. Every read of the row other than a close's takes the parked slots over the macros' data, and the new word behind a waiting close is answered from the tags, the first-slot copy and the park. The park's owner is known at the decision from two registers, so the input decision gains one compare. A descriptor for a second waiting queue is held while the park's owner still waits, and a descriptor that closes its queue's word again is held while the close waits, because the tags keep one old word a queue and the park one queue's slots. Either is taken in the cycle in which its queue's close issues on a free port. A close that issues beside the unpacker's read of its closing word does not release its held descriptor in that cycle. A close made by the released descriptor becomes the queue's new waiting close. Its word is the new word behind the close that issues, with its first slot and later slots in the park or, for a word closed at its first slot, in the copy, and the masked write of the next cycle moves the park, the copy's slot and the word's header, slot ends and link into the row, after the issuing close has read it. The unpacker is told whether a take's close waits, so that its contexts keep the queue waiting across the issue. A release of the word that issued comes back to the packer in the cycle after the issue, when the queue may already wait for its next close, so the unpacker marks whether a released word is the waiting close's word, and only a release of the word that closes in that cycle is then held. The close's take and the word it allocates depend on registers and the allocator, except that whether a held descriptor of a waiting queue is taken in its close's cycle depends on the unpacker's late port request. The bursts' reads keep the port before every close, because a read that a burst needs soon serves a request whose cycle the admission rule has already fixed. A waiting close issues in any cycle in which the unpacker leaves the port free and its bank's write buffer has room, the close of the queue held at the input first and otherwise the next waiting queue in turn from the one after the queue last served, so at most 127 closes issued in turn, besides those of descriptors held at the input, go before any waiting close. A waiting close also issues in the cycle of the unpacker's read of its own closing word, and the burst and the close share that read. The closed word takes its header, slot ends and link from the spare bits that the read returns, and its address from the tags. A burst that ends having sent every descriptor of its queue's open word tells the packer, which marks the word drained if nothing was appended since. When no burst of the queue is held or being taken, the close of a drained word restarts that word in place. The closing descriptor takes its slot 0 at the same address, no word is taken or pushed, and the queue's next grant reads the head at offset 0. The packing is the same as after any other close, because the descriptor does not fit in the drained word. Otherwise the close of a drained word pushes its link, ends and header to the bank in its own cycle without reading the open-word macros, because no descriptor will be taken from its slots, and the held burst releases the word. Only a waiting close issued in the same cycle makes it wait. Either way a queue that is emptied by each grant closes its words without using the port. A drain is also taken while the queue's next descriptor waits at the packer's input without being taken in that cycle, so that the close it brings in the next cycle needs no read. A drain is refused while the queue's close waits. A burst's read of a word that holds no slot or only its first slot, of a waiting close's new word, or of a drained word is answered from the tags and the first-slot copies rather than the macros, so the port is then free for a waiting close. The copy, the tags and the drained mark are selected by the request's queue, with the stage's write forwarded. A bank's read goes before its write, so a closed word waits in the bank's write buffer while the bank is read. With closes every cycle the buffers take runs of closes to one bank, and two entries filled often enough to stall the enqueue port (see the design review, R19), so each bank has four. The allocator gives a closing queue its next word in a bank other than the one being read and other than the queue's current word where it can, taking the banks in turn from the one after the bank it took last. A word is written when its queue closes again, and in a round of closes that comes in the order of the allocations, so a run of allocations to one bank (as choosing the bank with the most free words gave) became a run of writes that filled its buffer while it was read. A buffer writes its oldest word in a cycle in which the bank is not read and shifts it out one cycle later, so that the late read enable reaches only the macro's pins and one flag. The next write in the meantime takes the second entry, and the free room counts the written word as gone, so the buffer behaves at its ports as one that shifts at once.
 
 Dequeue
 ~~~~~~~

@@ -42,7 +42,6 @@ module voq_packer #(
     output logic [2:0]       tail_update_used,
     output logic             close_waiting,
     output logic             close_urgent,
-    output logic             close_forced,
     output logic             tail_update_waits,
     output logic             close_issue,
     output logic [6:0]       close_issue_queue,
@@ -134,24 +133,21 @@ module voq_packer #(
     // a waiting close's old slots stay in its row until the close reads them, so an append to the new
     // word before that read is parked instead of written; one queue at a time holds the park
     // a descriptor that closes its queue's word again while the close waits, or that appends to a
-    // second waiting queue while the park is held, forces that close onto the port, since the
-    // unpacker yields it in that cycle; the descriptor is then taken as the close issues, and a second
-    // close of the queue becomes its new waiting close, its word written to the row after the read
+    // second waiting queue while the park is held, waits for the close to issue on a free port and
+    // is taken in that cycle; a close made by it becomes the queue's waiting close, its word written
+    // to the row in the next cycle, after the issuing close has read it
     logic [127:0] waiting;
     logic         queue_waits;
-    logic [10:0]  queue_previous;
-    logic         forced_room;
+    logic         own_issue;
     logic         park_blocked;
     logic         stall;
     logic         proceed;
 
     assign queue_waits  = waiting[queue];
-    // a forced close issues whenever its bank has room, so the take and the stall need only that
-    assign close_forced = in_valid && queue_waits && (closes || park_blocked);
-    assign stall        = !in_valid || (closes && !take_ok) || (queue_waits && (closes || park_blocked) && !forced_room);
+    assign stall        = !in_valid || (closes && !take_ok) || (queue_waits && (closes || park_blocked) && !own_issue);
     assign proceed      = !stall;
     assign in_pop       = proceed;
-    assign take         = in_valid && closes && take_ok && (!queue_waits || forced_room) && !restarts;
+    assign take         = in_valid && closes && take_ok && (!queue_waits || own_issue) && !restarts;
     assign restart      = in_valid && closes && take_ok && !queue_waits && restarts;
     assign close_read   = take;
 
@@ -261,8 +257,7 @@ module voq_packer #(
     assign free_issue   = !unpacker_port && candidate_valid
                        && bank_room(candidate_previous[10:8], p1_valid, p1_address[10:8], room_one, room_two);
     assign late_issue   = shared_issue || free_issue;
-    assign queue_previous = previous_of(queue, stage_valid, stage_queue, stage_closes, stage_previous, tag_previous[queue]);
-    assign forced_room    = bank_room(queue_previous[10:8], p1_valid, p1_address[10:8], room_one, room_two);
+    assign own_issue    = free_issue && close_urgent;
     assign direct_issue = take && !late_issue
                        && bank_room(current_tail[10:8], p1_valid, p1_address[10:8], room_one, room_two)
                        && (drained_now || (!unpacker_port && !candidate_valid)

@@ -91,7 +91,6 @@ module voq_slice #(
     logic [10:0]          query_closing;
     logic                 close_waiting;
     logic                 close_urgent;
-    logic                 close_forced;
     logic                 tail_update_waits;
     logic [1:0]           release_old;
     logic                 close_issue;
@@ -183,7 +182,6 @@ module voq_slice #(
         .tail_update_used     (tail_update_used),
         .close_waiting     (close_waiting),
         .close_urgent      (close_urgent),
-        .close_forced      (close_forced),
         .tail_update_waits (tail_update_waits),
         .close_issue       (close_issue),
         .close_issue_queue (close_issue_queue),
@@ -288,7 +286,6 @@ module voq_slice #(
         .link_write_data    (link_write_data),
         .close_waiting      (close_waiting),
         .close_urgent       (close_urgent),
-        .close_forced       (close_forced),
         .close_issue        (close_issue),
         .close_issue_queue  (close_issue_queue),
         .read_enable        (read_enable),

@@ -48,7 +48,6 @@ module voq_unpacker #(
     output logic [22:0]          link_write_data,
     input  logic                 close_waiting,
     input  logic                 close_urgent,
-    input  logic                 close_forced,
     input  logic                 close_issue,
     input  logic [6:0]           close_issue_queue,
     output logic [BANKS-1:0]     read_enable,
@@ -936,9 +935,6 @@ module voq_unpacker #(
                 if (higher[j][i])
                     blocked = blocked | want_onehot[j];
             end
-            // a close that the packer's input needs now takes the port from every read
-            if (close_forced)
-                blocked[PORT_OPEN] = 1'b1;
             context_grant[i] = want_onehot[i] & ~blocked;
             granted_read[i]  = context_grant[i] != 8'd0;
         end
@@ -986,7 +982,7 @@ module voq_unpacker #(
         // an open second word yields to waiting closes only while its head read goes ahead from slot
         // zero, because a head that has lost its bank, or one read at a later offset, may hold no slot
         // left, and the first request then needs both words
-        if (new_granted ? ((close_pressure && new_offset == 3'd0) || close_forced) : close_urgent)
+        if (new_granted ? (close_pressure && new_offset == 3'd0) : close_urgent)
             new_link_grant[PORT_OPEN] = 1'b0;
         new_link_granted = new_link_grant != 8'd0;
         port_used = port_used | new_link_grant;
