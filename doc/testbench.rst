@@ -44,7 +44,7 @@ closes       closes of drained open words on slice 0, then a close with every  n
              words, then closes of one queue on slice 3 and then on slice 0    and 1 behind the waiting closes of its queue, and beside the
              while bursts of other queues read open words, then closes of one  reads of a queue that bursts read back to back
              or two queues among appends to a queue with grants waiting back
-             to back (see below)
+             to back, then bursts beside closes of six queues (see below)
 bursts       closes on slices 1 to 7 while their bursts read one bank (see     a descriptor taken every cycle by slices 1 to 7, request rate inside
              below), then back-to-back grants of mixed size on 8 queues of     and between the bursts of slice 0
              slice 0, often to one queue on both grant streams in one cycle
@@ -115,6 +115,11 @@ r   Closing queues g   Case
 === ============== === ==============================================================================
 
 In every case the slice must take a descriptor in every cycle in which the stream offers one. The run reports a bench error when no burst reads an open word among the descriptors. The cycle in which a close waits depends on when the bursts' reads take the port, which the specification leaves to the slice, so the last two rows meet their case only while the RTL reads in this way. Cycle numbers count from the first descriptor offered, and a refused cycle is reported in the same count.
+
+Bursts beside waiting closes
+----------------------------
+
+The closes run ends on slice 0, fed by stream 1 alone after a reset, with ``EPOCH_PERIOD`` at 0xFFFFF and descriptors of 20 bytes with flags 0. From cycle 0 the stream offers 200 descriptors, one a cycle, in runs of one descriptor of queue 0 (page 7) followed by four of queues 16 to 21 in turn, whose pages take the values 1, 2 and 3 in turn. From cycle 10 grant stream 0 holds a 1-cell grant of queue 0 whenever the one before it has been taken. The bursts of queue 0 then read its open word while closes of several queues wait for the read port at once, and appends of those queues wait behind them. Every burst must meet the latency rule and start without an idle cycle after the burst before it, whichever cycles the slice takes the descriptors in. The run prints the descriptors taken and the cycles offered, which this case does not judge.
 
 Closes beside bank reads
 ------------------------

@@ -129,6 +129,10 @@ module norwood_voq_tb;
   localparam int BEHIND_FIRST_GRANT = 20;
   localparam int BEHIND_AGAIN_GRANT = 25;
   localparam int BEHIND_PARK_GRANT = 32;
+  localparam int CROWD_FIRST = 16;
+  localparam int CROWD_QUEUES = 6;
+  localparam int CROWD_RUN = 4;
+  localparam int CROWD_GRANT = 10;
   localparam int BEHIND_CELLS = 2;
 
   voq_scoreboard sb;
@@ -1697,6 +1701,64 @@ module norwood_voq_tb;
     closes_behind_burst_reads(3, 3, 2, BEHIND_TWO_CLOSERS, BEHIND_PARK_GRANT);
     closes_behind_burst_reads(0, 1, 3, BEHIND_ONE_CLOSER, BEHIND_AGAIN_GRANT);
     closes_behind_burst_reads(0, 1, 2, BEHIND_TWO_CLOSERS, BEHIND_PARK_GRANT);
+    bursts_beside_waiting_closes(0, 1);
+  endtask
+
+  // slice s, fed by stream n alone from reset: one descriptor of queue 0 (page 7), then four of
+  // queues 16 to 21 in turn, whose pages take 1, 2 and 3 in turn, so that many closes wait at once
+  // while 1-cell grants of queue 0 wait back to back and its bursts read its open word; the
+  // scoreboard's latency rule must hold for every burst, however the descriptors are taken
+  task automatic bursts_beside_waiting_closes(int s, int n);
+    enqueue_word_t train[$];
+    int closes_sent[QUEUES];
+    int closer;
+    int errors_before;
+
+    at_negedge();
+    apply_reset(12);
+    wait_ready();
+    config_write(SELECT_TOP, TOP_EPOCH_PERIOD, 32'h000F_FFFF);
+    wait_packets();
+
+    queue_page[s][BEHIND_READER] = 9'(BEHIND_READER_PAGE);
+    queue_flags[s][BEHIND_READER] = 4'd0;
+    closes_sent = '{default: 0};
+    for (int j = 0; j < CROWD_QUEUES; j++)
+      queue_flags[s][CROWD_FIRST + j] = 4'd0;
+    closer = 0;
+    for (int i = 0; i < BEHIND_DESCRIPTORS; i++) begin
+      if (i % (CROWD_RUN + 1) == 0) begin
+        train.push_back(make_descriptor(s, BEHIND_READER, HELD_LENGTH));
+      end else begin
+        int q;
+        q = CROWD_FIRST + closer % CROWD_QUEUES;
+        queue_page[s][q] = 9'(1 + closes_sent[q] % 3);
+        closes_sent[q]++;
+        closer++;
+        train.push_back(make_descriptor(s, q, HELD_LENGTH));
+      end
+    end
+
+    errors_before = errors;
+    open_offered = '{default: 0};
+    open_taken = '{default: 0};
+    open_counting = 1;
+    at_negedge();
+    for (int t = 0; t == 0 || enq_fifo[n].size() > 0 || enq_busy[n]; t++) begin
+      if (t == 0)
+        foreach (train[i]) begin
+          enq_fifo[n].push_back(train[i]);
+          enq_fifo_exact[n].push_back(1'b1);
+        end
+      if (t >= CROWD_GRANT && gnt_fifo[0].size() == 0)
+        grant(0, s, BEHIND_READER, 1);
+      at_negedge();
+    end
+    open_counting = 0;
+    wait_bursts();
+    $display("NOTE closes: bursts beside waiting closes, stream %0d to slice %0d took %0d descriptors in %0d offered cycles, %0d errors",
+             n, s, open_taken[n], open_offered[n], errors - errors_before);
+    final_checks();
   endtask
 
   // slice 0, fed by stream 1 alone from reset: queues 0 to 9 get open words of three slots, and while
