@@ -260,3 +260,25 @@ The packer's park of appends behind a waiting close (``b446909``) and the timing
      - document
 
 The reviewer did not check the unpacker's real order of reads (its check drove closing and pending reads only for waiting queues), revision aging's wrap and epoch paths beyond the renewing close, unknown values (its runs were two-state), synthesis, timing or scan.
+
+Review of the forced closes
+---------------------------
+
+The forced closes of ``284b8dd``, in which a descriptor held behind its queue's waiting close took the open-word read port from the bursts for that close, were reviewed by a reviewer who had no part in them, from the requirements, the plan, the specification and the RTL. The reviewer worked cases through the RTL and ran bench cases of its own in a copy of the testbench, outside the repository. Those cases and the repository's runs found no lost, doubled or corrupted descriptor and no word freed twice or never, also in revision aging with an epoch period of 7, and no fault in the releases of the issuing word and of the next waiting word. The one finding ends the forced closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R34
+     - Slice 0 takes runs of one descriptor of queue 0 and four of queues 16 to 21, whose pages change so that they close every second descriptor, while 1-cell grants of queue 0 wait back to back. The closes of queues 17 to 21 wait while queue 16 holds the park, each of their appends forces its close, and the forced closes take the port from the bursts' reads in four cycles running. First requests leave up to 9 cycles after their grants and bursts start with idle cycles, in 23 of 31 grant starts from cycle 10 to 40 on slices 0 and 3, where the RTL before passed every case.
+     - major
+     - The closes are no longer forced (``483f250``). The bursts' reads keep the port, and a held descriptor is taken when its queue's close issues on a free port. The appends of a second waiting queue are held again (listed).
+     - closes run, bursts beside waiting closes
+
+The reviewer did not reach a forced close whose bank's write buffer was full, did not count revision aging's renewing closes, and ran no timing. The change that stands (``483f250``) keeps the forced version's waiting of a second close behind the one that issues and its release marks, which the reviewer's cases exercised, without the forced port.
