@@ -138,6 +138,9 @@ e5828f4 top   placement    -524      -304.2    +42.4     not run  not run       
 d8206b5 slice placement    -1,398    -4,693    +40.2     not run  not run          157,389 56.3%                    `layout_d8206b5`
 d8206b5 aging placement    -1,504    -6,680    +32.3     not run  not run          174,731 61.8%                    `layout_d8206b5`
 0360335 slice placement    -1,547    -4,626    +15.1     not run  not run          158,839 56.9%                    `layout_d8206b5`
+284b8dd slice placement    -1,428    -4,701    +13.3     not run  not run          160,188 56.8%                    `layout_483f250`
+284b8dd aging placement    -1,341    -6,422    +40.3     not run  not run          179,228 62.6%                    `layout_483f250`
+483f250 slice placement    -1,374    -5,229    +39.9     not run  not run          161,218 57.2%                    `layout_483f250`
 ======= ===== ============ ========= ========= ========= ======== ================ ======= ======================== =======================
 
 Cells are those of the synthesized netlist, before buffering, tap and tie cells. Area is the placed area of standard cells and macros with the utilization of the core (cells, taps and macros over the core area). The top's area counts each slice as one macro.
@@ -208,3 +211,4 @@ Runs that decided something have a record:
 * `layout_b74f9fe`: the base slice of the RTL of ``61e764c`` through the clock tree, at 56.4% placed and 60.3% after the tree, with the packer's selects over 128 queues on the worst paths (-1,545 ps placed).
 * `layout_3a8ef09`: both revisions of the slice of the RTL of ``3a8ef09`` through the clock tree in the frozen outline, revision aging at 62.0% placed and 66.8% after the tree against 55%, base at 55.9% and 59.7%, and setup about -1.65 ns in both, into the packer's released flags, and the base top placed at -524 ps on the placed slice's views.
 * `layout_d8206b5`: both revisions of the slice of the RTL of ``d8206b5``, the waiting closes' timing change, placed in the frozen outline, base at -1,398 ps (259 ps better than ``3a8ef09``) and 56.3%, revision aging at -1,504 ps and 61.8%, with the worst paths from the banks' read data through the unpacker's port arbitration.
+* `layout_483f250`: descriptors held behind a waiting close, the forced closes of ``284b8dd`` that took every case but broke the latency rule (R34) and were withdrawn, the close again taken in its close's cycle at ``483f250`` (11 of 186 sweep cases still refused, the second waiting queue listed), and the base slice placed at -1,374 ps and 57.2% with the take on its worst paths.
