@@ -43,12 +43,12 @@ What is open, with the causes in the run records and each miss in `signoff/pendi
 - Top timing. Routed without its ECO, the top misses setup by 617 ps at SS, from the grant pins to the grant decoder's registers in the band, and hold by 121 ps at FF, from the slices' configuration read data into the columns' registers. Flat timing reads that hold miss at -192.6 ps at SS, 86 ps worse than the top on the slice's timing views. One short on M6 remains at slice 5's east edge. The top's ECO, which routes such nets again and repairs hold (1,764 hold buffers), was still in detailed routing when these figures were committed.
 - Size. The slice has 161,218 cells and 25,153 um2 of cells at synthesis on the present RTL (`483f250`), 160,188 on `284b8dd` and 158,839 on `0360335`, against the plan's 52,000, most of the growth since `3c18e63` (130,460) in the waiting closes' per-queue flags, first slots and old words and their selects over 128 queues (open_reads_61e764c), and the size check counted 114,460 without buffers and ties on the routed slice of `380b60f` against at most 78,000. Holding head and credit in the state macro (R11) is not started. Revision aging has 178,402 cells and 27,469 um2 on the present RTL, 17,184 cells and 9.2% of cell area more than base, where the requirements estimate 2,000 cells.
 - Comparison with the RTL. The slice's rtl check failed on the routed slice of `380b60f` (16 outputs, 5,009 registers and 169 macro inputs reported different), because that synthesis merged arrays into wider words and named the flops after them. Synthesis now keeps every flop's element name, and on the placed and chained slice of `3c18e63` the check passes registers, macros and outputs (layout_3c18e63). No final slice of the present RTL has been checked. At the top, the slices' scan inputs rewired by the chains cannot be named to the command (a 'tool:' row).
-- Late first requests (R13). The random run fails from cycle 5191 at both levels with 11 errors on the RTL of `3a8ef09`, and from cycle 5184 in revision aging, each a first request 7 cycles after its grant was due. These were not traced on this RTL. On the RTL of `61e764c` it failed at cycle 5269 (open_reads_61e764c), and seeds 1 to 160 failed 4 on the RTL of `9814faa` (random_9814faa). A probe outside the repository, with every stream feeding its own slice over 8 queues with 30% header changes and 1-cell to 4-cell grants on both grant streams in every cycle, three in four of them for queue 0, met 224 late first requests of this kind in 32 rounds of 3,000 cycles, on the RTL of `3074665` and of `284b8dd` alike, and no refused descriptor (layout_483f250).
-- Timing of the waiting closes. The per-queue waiting closes of `61e764c` add selects over the 128 queues' flags, first slots and old words. On the RTL of `d8206b5` the close's take no longer waits for the read port's decision and the released flags are read from registers, and the base slice places at -1,398 ps against -1,657 ps on `3a8ef09` and -1,204 ps on `738b57a`, the last RTL before the waiting closes. Its worst paths run from the banks' read data through the unpacker's link, class and port arbitration into the open-word read address, the close's old word address selected over 128 queues, and the waiting flags (layout_d8206b5). The present RTL with the park of `b446909` places base at -1,547 ps, worst on the open-word read address that the park does not change, so the 149 ps against `d8206b5` was not traced to the park and may be the variation of synthesis and placement (4 threads against 6). The present RTL (`483f250`) places base at -1,374 ps with TNS -5,229 ns, 603 ns worse than `0360335`, because the take of a descriptor that closes its queue's word again depends on whether the waiting close issues on a free port in that cycle, and so on the unpacker's late port request; its worst paths end at the park's owner register and the grant contexts' close records (layout_483f250).
-- Coverage and mutants have no figure on the present RTL, since the coverage check stops and the mutants check draws none while the random run fails.
+- Late first requests (R13). The random run fails from cycle 5191 at both levels with 11 errors on the RTL of `3a8ef09` and on the present RTL (`483f250`), and from cycle 5184 in revision aging, each a first request 7 cycles after its grant was due. These were not traced on either RTL. On the RTL of `61e764c` it failed at cycle 5269 (open_reads_61e764c), and seeds 1 to 160 failed 4 on the RTL of `9814faa` (random_9814faa). A probe outside the repository, with every stream feeding its own slice over 8 queues with 30% header changes and 1-cell to 4-cell grants on both grant streams in every cycle, three in four of them for queue 0, met 224 late first requests of this kind in 32 rounds of 3,000 cycles, on the RTL of `3074665` and of `284b8dd` alike, and no refused descriptor (layout_483f250).
+- Timing of the waiting closes. The per-queue waiting closes of `61e764c` add selects over the 128 queues' flags, first slots and old words. On the RTL of `d8206b5` the close's take no longer waits for the read port's decision and the released flags are read from registers, and the base slice places at -1,398 ps against -1,657 ps on `3a8ef09` and -1,204 ps on `738b57a`, the last RTL before the waiting closes. Its worst paths run from the banks' read data through the unpacker's link, class and port arbitration into the open-word read address, the close's old word address selected over 128 queues, and the waiting flags (layout_d8206b5). The RTL of `0360335`, with the park of `b446909`, placed base at -1,547 ps, worst on the open-word read address that the park does not change, so the 149 ps against `d8206b5` was not traced to the park and may be the variation of synthesis and placement (4 threads against 6). The present RTL (`483f250`) places base at -1,374 ps with TNS -5,229 ns, 603 ns worse than `0360335`, because the take of a descriptor that closes its queue's word again depends on whether the waiting close issues on a free port in that cycle, and so on the unpacker's late port request; its worst paths end at the park's owner register and the grant contexts' close records (layout_483f250).
+- Coverage and mutants have no figure on the present RTL, since the coverage check stops and the mutants check draws none while the random and closes runs fail.
 - Utilization. Base on the present RTL (`483f250`) is at 57.2% after global placement, 0.3 to 0.4 points over `0360335` and `284b8dd`, and revision aging placed at 62.6% on `284b8dd` in the frozen outline (61.8% on `d8206b5`, and 62.0% placed and 66.8% after the clock tree on `3a8ef09`), against the specification's 55%, because the waiting closes add about 26,000 cells. Both are listed (`aging_utilization`, `base_utilization`), and the floorplan check reads the item as open while its row stands in `signoff/pending`. Meeting 55% needs a smaller slice, such as the state macro holding head and credit (R11), since the outline is frozen, and it is not started.
 - Revision aging's bench passes 15 of 17 on the present RTL. Its closes run fails in the same two cases as base's, and its random run meets R13's late start (from cycle 5184).
-- Descriptors behind a waiting close. An append to the new word behind a waiting close is parked in one register of four slots that the slice's queues share, so it is taken while bursts hold the read port (`b446909`). A descriptor that closes its queue's word again while the queue's close waits is taken in the cycle in which that close issues on a free port, and a descriptor that appends to a second waiting queue while the park's owner still waits in the cycle in which its own close issues on a free port or the cycle after the owner's close issues, as the interface specification's Latency and throughput section states (`483f250`). Both are held while the bursts' reads keep the port. The closes run fails its two cases of appends of a second waiting queue (queues 2 and 4, grants from cycle 32, 200 descriptors in 201 offered cycles on slices 3 and 0, listed), and over grant starts 10 to 40 the closes behind burst reads still refuse 1 or 2 descriptors in 11 of 186 cases. Taking the port from the bursts' reads for such a close (`284b8dd`) gave 200 in 200 in every one of these cases, but with appends of five waiting queues behind a held park it took the port in four cycles running, and first requests left up to 9 cycles after their grants (layout_483f250), so it was withdrawn. A mend needs room for the appends of every waiting queue, or a read for the closes that the bursts cannot take, and neither fits the 55% utilization in the frozen outline as the slice stands (below).
+- Descriptors behind a waiting close. An append to the new word behind a waiting close is parked in one register of four slots that the slice's queues share, so it is taken while bursts hold the read port (`b446909`). A descriptor that closes its queue's word again while the queue's close waits is taken in the cycle in which that close issues on a free port, and a descriptor that appends to a second waiting queue while the park's owner still waits in the cycle in which its own close issues on a free port or the cycle after the owner's close issues, as the interface specification's Latency and throughput section states (`483f250`). Both are held while the bursts' reads keep the port. The closes run fails its two cases of appends of a second waiting queue (queues 2 and 4, grants from cycle 32, 200 descriptors in 201 offered cycles on slices 3 and 0, listed), and over grant starts 10 to 40 the closes behind burst reads still refuse 1 or 2 descriptors in 11 of 186 cases. Taking the port from the bursts' reads for such a close (`284b8dd`) gave 200 in 200 in every one of these cases, but with appends of five waiting queues behind a held park it took the port in four cycles running, and first requests left up to 9 cycles after their grants (layout_483f250), so it was withdrawn. A mend needs room for the appends of every waiting queue, or a read for the closes that the bursts cannot take, and the slice already exceeds the 55% utilization in the frozen outline without either (Utilization, above).
 - Static IR drop. The slice's drop is 0.93% against its 0.5% share at 81.45 mW. The command's ir check at the top cannot spread a slice's current over its supply pins, so `make top-ir` stands in for it (1.87% and 0.95% on the top of `380b60f`, summed with the slice's 2.80% and 1.84%).
 - Not run on the present RTL or on that of `3a8ef09`: global and detailed routing of either revision, the ECOs, fill, GDS and hand-off, the top's clock tree and routing, revision aging's top, both sign-offs, and `make signoff` from a clean checkout. Revision aging has never been routed. The slice's ECO that routes every net again (`205f8ef`) has not been run on any RTL.
 
