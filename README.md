@@ -18,7 +18,7 @@ The design is not signed off. The base RTL, frozen at `aa1a21e`, was changed at 
 | descriptors accepted per slice | 99.9% of cycles (`enqueue_pct`) | 100.000% on the present RTL (`483f250`) and on that of `0360335` | workload run, base bench built with Verilator at `483f250` and `8004911` |
 | requests per slice while cells are due | 99.9% of cycles (`request_pct`) | 99.997% on the present RTL (`483f250`) and on that of `0360335` | workload run, base bench built with Verilator at `483f250` and at `3074665` |
 | closes every cycle | 99% of cycles | present RTL (`483f250`): every stream of the closes run takes a descriptor in each offered cycle but two, among them 200 descriptors in 200 offered cycles on slices 3 and 0 where queue 2 closes its word again while its close waits (200 in 201 on the RTL of `0360335`, before it), 80 in 80 behind closes that lost the read port, 1,536 in 1,536 and 1,000 in 1,000 beside open-word reads, and 100% in `make bench-open-reads-rate`; where an append of queue 4 meets the park held by queue 2 while both closes wait, 200 in 201 on slices 3 and 0, a miss (listed); with the grants of the closes behind burst reads started in every cycle from 10 to 40 over six mixes of closing queues on slice 3 (186 cases, in a bench build that is not committed), 11 cases refuse 1 or 2 descriptors, against 24 cases refusing 1 to 3 on the RTL of `0360335` | base bench built with Verilator at `483f250`, layout_483f250 |
-| CI (`make test`) | under 180 minutes, aim 20 | 11 of 11 parts passed in 77 minutes (4,613 s) on a clean clone of `876c2fd` (the present RTL) with an empty HOME, alone on a new machine; the aging part took 10 minutes, its bench built on one thread in about 6 minutes and its 17 runs inside the part's hour each, with random open as listed; the slice's synthesis (20 minutes) and placement (57 minutes) the longest path, the top's mutant check 50 minutes beside them | `.ci/run` of a clean clone of `876c2fd` |
+| CI (`make test`) | under 180 minutes, aim 20 | 11 of 11 parts passed in 103 minutes (6,198 s) on a clean clone of `dd6fc1f` (the present RTL) with an empty HOME, beside slice placements in another worktree for about 35 minutes of it, the closes and random runs open as listed; the slice's synthesis (25 minutes) and placement (78 minutes) the longest path, the top's mutant check 67 minutes beside them, the aging part 12 minutes; alone on this machine, a clean clone of `876c2fd` passed in 77 minutes | `.ci/run` of clean clones of `dd6fc1f` and `876c2fd` |
 | bench runs | all pass, under 40 s together | present RTL (`483f250`) with the bench of `7f37137`: 10 of 12 runs pass, the closes run failing in its two cases of appends of a second waiting queue (listed) and the random run from cycle 5191 by the late first request of review finding R13 with the same 11 errors as on the RTL of `3a8ef09` (listed), and `open_reads_rate` passes; the runs took 55 s at the slice and 54 s at the top in the sign-off's bench check at `dd6fc1f`, with closes and random open as listed | base bench built with Verilator at `483f250`, bench check at `dd6fc1f` (layout_483f250) |
 | coverage | 90% of lines and branches | no figure on the RTL of `3a8ef09`, since the check stops where the random run fails under its coverage build at cycle 5464 by R13's late first request (listed); RTL of `61e764c`: slice 99.76% of lines and 99.72% of branches, top 99.80% and 99.76%, with no exclusion | coverage check in the CI runs of `543bbae` and `b74f9fe` |
 | mutants | 85% of all, 70% of control | no figure at either level: with no mutant on, the random run fails by R13 on the RTL as Yosys reads it (listed), so the CI run of `b74f9fe` drew none; the last figure, 25 of 30 mutants at the slice (`7cc6cfb`), is of the frozen RTL's earlier bench | mutants check in the CI run of `b74f9fe`, `signoff/pending` |
